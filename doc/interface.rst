@@ -1,0 +1,507 @@
+Interface of icb
+================
+
+The bridge has four interfaces that carry traffic (the AXI4 slave for local
+requests, the AXI4 master for requests from the peer chip, the event ports and
+the four link lanes), the register ring, and the pass-through bus of the
+neighbouring blocks, which only goes through. This document gives what is seen
+at each of them, the register map, the link's packet format and protocol, and
+what happens when two requests meet on one address or resource.
+
+Every port is registered next to its pin, in both directions.
+
+Clocks and resets
+-----------------
+
+=============== ====== ===========================================================
+Port            Dir    Description
+=============== ====== ===========================================================
+``core_clk``    in     1 GHz functional clock of everything but the ring node
+``core_rst_n``  in     Reset of the core domain, active low, asynchronous assert
+``ring_clk``    in     100 MHz ring clock, asynchronous to ``core_clk``
+``ring_rst_n``  in     Reset of the ring domain, active low, asynchronous assert
+``scan_en``     in     Scan shift enable, 0 in functional mode
+``test_mode``   in     Test mode, 0 in functional mode; bypasses the reset synchronizers
+``scan_in[7:0]``  in   Scan chain inputs (chains 0 to 6 on ``core_clk``, 7 on ``ring_clk``)
+``scan_out[7:0]`` out  Scan chain outputs, low until the chains are stitched
+=============== ====== ===========================================================
+
+Each reset is released through a two-stage synchronizer in its own domain, so
+a block is out of reset three edges of its clock after the pin rises.
+
+AXI4 slave (``s_axi_``)
+-----------------------
+
+All five channels, 48-bit address, 128-bit data, 8-bit ID. ``AWLOCK``, ``AWQOS``,
+``AWREGION``, ``AWPROT`` and the user signals are not present (the same on AR).
+
+=========================== ====== ============================================
+Port                        Dir    Notes
+=========================== ====== ============================================
+``s_axi_awid[7:0]``         in
+``s_axi_awaddr[47:0]``      in
+``s_axi_awlen[7:0]``        in
+``s_axi_awsize[2:0]``       in     1 to 16 bytes
+``s_axi_awburst[1:0]``      in     INCR only; FIXED and WRAP get SLVERR
+``s_axi_awcache[3:0]``      in     bit 0 Bufferable, bit 1 Modifiable
+``s_axi_awvalid``           in
+``s_axi_awready``           out
+``s_axi_wdata[127:0]``      in
+``s_axi_wstrb[15:0]``       in
+``s_axi_wlast``             in
+``s_axi_wvalid``            in
+``s_axi_wready``            out
+``s_axi_bid[7:0]``          out
+``s_axi_bresp[1:0]``        out
+``s_axi_bvalid``            out
+``s_axi_bready``            in
+``s_axi_arid[7:0]``         in
+``s_axi_araddr[47:0]``      in
+``s_axi_arlen[7:0]``        in
+``s_axi_arsize[2:0]``       in
+``s_axi_arburst[1:0]``      in
+``s_axi_arcache[3:0]``      in     not used beyond the port register
+``s_axi_arvalid``           in
+``s_axi_arready``           out
+``s_axi_rid[7:0]``          out
+``s_axi_rdata[127:0]``      out
+``s_axi_rresp[1:0]``        out
+``s_axi_rlast``             out
+``s_axi_rvalid``            out
+``s_axi_rready``            in
+=========================== ====== ============================================
+
+A burst is translated by the outbound window that its start address hits. AXI4
+bursts never cross a 4 KiB page and windows are whole pages, so one burst has
+one window. The lowest-numbered enabled window that matches wins when windows
+overlap. A window matches when ``(addr[47:12] & mask) == (base & mask)``, and the
+remote address is ``(translation & mask) | (addr[47:12] & ~mask)`` with the page
+offset unchanged. A burst that hits no window gets DECERR on every beat (reads)
+or on its B response (writes), and nothing is sent on the link.
+
+Bursts are split into 64-byte line requests. Narrow transfers are allowed and
+use the byte lanes that AXI4 assigns them; the swap is applied to the 128-bit
+beat after that.
+
+Writes
+~~~~~~
+
+Write data is merged into the write combiner. B responses leave in the order in
+which the bursts were accepted, whatever their ID.
+
+* A bufferable write (``AWCACHE[0]`` set) gets OKAY as soon as its last beat is
+  in the combiner.
+* A non-bufferable write (``AWCACHE[0]`` clear) drains its lines at once, and a
+  flush request follows them on the link. Its B response carries the status of
+  the peer's write response to that flush, so it arrives only when the data has
+  been written in the other chip. A remote SLVERR or DECERR is returned as such.
+* A write with ``AWCACHE[1]`` clear (not modifiable) is never merged with
+  another write: its lines drain as soon as its last beat is in.
+
+A combiner line drains when it is full, when a read hits it, when its age
+timer (``COMBINE_AGE``) expires, when a new line needs room (the oldest line
+goes first), when a non-bufferable or non-modifiable write has written it, or
+when an event is accepted (every line written before the event).
+
+Reads
+~~~~~
+
+Each 64-byte line of a read burst takes one of 64 tags, one tag per cycle. R
+beats leave in the order in which the bursts were accepted, whatever their ID.
+A read line that hits a line in the combiner drains that line first, so the
+read sees the data. A read line that is not answered within ``READ_TIMEOUT``
+cycles gets SLVERR on its beats, and so does every outstanding read when the
+peer is seen to reset.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* Two writes to one line, in any two cycles, are merged or drained in
+  acceptance order, so the later data wins in every byte that both write.
+* A read accepted after the B response of a write to the same bytes returns
+  that write's data (or a later write's). A read and a write that overlap and
+  are both outstanding at once may return old or new data per line; the order is
+  free, as in AXI4.
+* An event accepted on ``evt_tx_`` after the B response of a write is raised in
+  the peer only after that write has been written there.
+
+AXI4 master (``m_axi_``)
+------------------------
+
+The same widths as the slave. The master issues only 64-byte INCR bursts of four
+16-byte beats (``AWLEN = 3``, ``AWSIZE = 4``), aligned on the line, with
+``WSTRB`` from the line's byte mask. ``AWCACHE`` and ``ARCACHE`` are driven as
+``0011``. Up to 16 reads are outstanding; ``ARID`` and ``AWID`` are table
+indices and carry no meaning outside the bridge.
+
+=========================== ====== ============================================
+Port                        Dir    Notes
+=========================== ====== ============================================
+``m_axi_awid[7:0]``         out
+``m_axi_awaddr[47:0]``      out
+``m_axi_awlen[7:0]``        out
+``m_axi_awsize[2:0]``       out
+``m_axi_awburst[1:0]``      out
+``m_axi_awcache[3:0]``      out
+``m_axi_awvalid``           out
+``m_axi_awready``           in
+``m_axi_wdata[127:0]``      out
+``m_axi_wstrb[15:0]``       out
+``m_axi_wlast``             out
+``m_axi_wvalid``            out
+``m_axi_wready``            in
+``m_axi_bid[7:0]``          in
+``m_axi_bresp[1:0]``        in
+``m_axi_bvalid``            in
+``m_axi_bready``            out
+``m_axi_arid[7:0]``         out
+``m_axi_araddr[47:0]``      out
+``m_axi_arlen[7:0]``        out
+``m_axi_arsize[2:0]``       out
+``m_axi_arburst[1:0]``      out
+``m_axi_arcache[3:0]``      out
+``m_axi_arvalid``           out
+``m_axi_arready``           in
+``m_axi_rid[7:0]``          in
+``m_axi_rdata[127:0]``      in
+``m_axi_rresp[1:0]``        in
+``m_axi_rlast``             in
+``m_axi_rvalid``            in
+``m_axi_rready``            out
+=========================== ====== ============================================
+
+Requests from the peer are translated by four inbound windows with the same
+base, mask and translation registers as the outbound ones (no swap). An inbound
+write that hits no window is dropped and counted, and a read that hits none is
+answered with DECERR.
+
+Inbound requests are issued in link order with these rules:
+
+* A write is issued once the previous write's address and data have been
+  accepted.
+* A read to a line that has an earlier write without its B response waits for
+  that B.
+* An event is raised only after every earlier write has its B response.
+* A flush is answered only after every earlier write has its B response. Its
+  write response carries SLVERR if any write since the previous flush got
+  SLVERR or missed the inbound windows, DECERR never, and OKAY otherwise.
+
+Events (``evt_``)
+-----------------
+
+=========================== ====== ============================================
+Port                        Dir    Notes
+=========================== ====== ============================================
+``evt_tx_valid``            in     raise ``evt_tx_vector`` in the peer
+``evt_tx_ready``            out
+``evt_tx_vector[5:0]``      in
+``evt_tx_level[2:0]``       in     1 (lowest) to 7 (highest)
+``evt_irq[7:1]``            out    level L is high while a vector is pending at level L
+``evt_rx_valid``            out    a pending vector is offered
+``evt_rx_ready``            in     takes the offered vector and clears it
+``evt_rx_vector[5:0]``      out
+``evt_rx_level[2:0]``       out
+=========================== ====== ============================================
+
+An outbound event is sent after every write accepted before it. An event with
+level 0 is accepted and dropped, and counted in ``EVENT_DROPS``.
+
+Each of the 64 inbound vectors has a pending bit and a level. ``evt_rx_`` offers
+the pending vector of the highest level, and among those the lowest vector
+number. An event for a vector that is already pending leaves it pending once, at
+the higher of the two levels. An event that arrives in the cycle in which its
+vector is taken stays pending.
+
+Link lanes (``lnk_``)
+---------------------
+
+=========================== ====== ============================================
+Port                        Dir    Notes
+=========================== ====== ============================================
+``lnk_tx_data[127:0]``      out    lane k is bits 32k+31 to 32k
+``lnk_tx_valid[3:0]``       out    one bit per lane, all four rise together
+``lnk_rx_data[127:0]``      in     lane k is bits 32k+31 to 32k
+``lnk_rx_valid[3:0]``       in     one bit per lane, each lane up to 8 cycles late
+=========================== ====== ============================================
+
+Pass-through and ring
+---------------------
+
+=========================== ====== ============================================
+Port                        Dir    Notes
+=========================== ====== ============================================
+``pt_in[287:0]``            in     the neighbour's bus, west edge
+``pt_out[287:0]``           out    ``pt_in`` two ``core_clk`` cycles later, east edge
+``ring_in_data[31:0]``      in     ring words from the previous node
+``ring_in_valid``           in
+``ring_out_data[31:0]``     out    ring words to the next node
+``ring_out_valid``          out
+=========================== ====== ============================================
+
+The pass-through has no enable and no reset.
+
+A ring packet is two words on consecutive ``ring_clk`` cycles, a header and a
+data word.
+
+=========== ===================================================================
+Header bits Field
+=========== ===================================================================
+31:28       hop count
+27:26       kind: 0 read request, 1 write request, 2 read response, 3 write response
+25:24       status: 0 OKAY, 2 error
+23:16       zero
+15:2        register word address
+1:0         zero
+=========== ===================================================================
+
+A node takes a request whose hop count is zero and answers it with a response
+packet (kind plus 2, the same address, read data or zero). Any other request
+leaves with its hop count one lower, one cycle later. Responses pass unchanged.
+The ring master has at most one request outstanding. Two copies of the bridge on
+one ring are told apart by hop count alone.
+
+A ring access reaches the registers through a four-phase request and
+acknowledge handshake across the clocks, with the request's words held steady
+until it is acknowledged. Every access gets exactly one response:
+
+* While ``core_rst_n`` is held, or while the core domain has not yet left reset,
+  the node answers with an error status at once.
+* An access that is in the crossing when the core domain is reset is answered
+  with an error status, whatever the length of that reset, and is performed at
+  most once (a write that had been performed before the reset still gets the
+  error status).
+* While ``ring_rst_n`` is held the node forwards nothing. An access in flight
+  when the ring domain is reset is performed at most once; if the core side had
+  taken it, the node sends one error response after the reset ends.
+
+Registers
+---------
+
+Registers are 32 bits wide and sit at word addresses on the ring. Unused
+addresses read as zero and ignore writes. Counters are 16 bits, stop at their
+maximum and clear when written.
+
+=========== ======================== ====== ===================================
+Address     Name                     Access Description
+=========== ======================== ====== ===================================
+0x000       ``ID``                   RO     0x1CB0_000A (revision A)
+0x004       ``LINK_CONTROL``         RW     bit 0: write 1 to retrain the link without a reset
+0x008       ``LINK_STATUS``          RO     bit 0 up, bit 1 training, bits 15:8 training count
+0x00C       ``COMBINE_AGE``          RW     combiner age timer in cycles, reset 256
+0x010       ``READ_TIMEOUT``         RW     read time-out in cycles, reset 4095
+0x020       ``CRC_ERRORS``           RC     packets and control flits with a bad CRC
+0x024       ``LOST_PACKETS``         RC     unacknowledged packets dropped at a peer reset
+0x028       ``DROPPED_COMPLETIONS``  RC     completions dropped for a stale generation or unknown tag
+0x02C       ``READ_TIMEOUTS``        RC     read lines that timed out
+0x030       ``REPLAYS``              RC     replays started (nack or replay timer)
+0x034       ``INBOUND_MISSES``       RC     inbound requests that hit no inbound window
+0x038       ``EVENT_DROPS``          RC     outbound events with level 0
+0x03C       ``PEER_RESETS``          RC     peer resets seen
+0x100+32w   ``OUT_BASE_LO`` (w)      RW     window w, base page bits [31:0] (address bits 43:12)
+0x104+32w   ``OUT_BASE_HI`` (w)      RW     base page bits [35:32] (address bits 47:44)
+0x108+32w   ``OUT_MASK_LO`` (w)      RW
+0x10C+32w   ``OUT_MASK_HI`` (w)      RW
+0x110+32w   ``OUT_TRANS_LO`` (w)     RW
+0x114+32w   ``OUT_TRANS_HI`` (w)     RW
+0x118+32w   ``OUT_CONTROL`` (w)      RW     bit 0 enable, bits 2:1 swap mode
+0x300+32w   ``IN_BASE_LO`` (w)       RW     inbound window w, laid out as the outbound ones
+...         ...                      ...    ``IN_CONTROL`` has only bit 0 (enable)
+0x800-0xFFC                          --     reserved for interrupt moderation (revision B)
+=========== ======================== ====== ===================================
+
+Outbound windows take w from 0 to ``WINDOWS`` minus 1, inbound ones from 0 to 3.
+Every window register resets to zero, so all windows start disabled.
+
+Swap modes: 0 none, 1 swaps bytes within each 16-bit unit, 2 within each 32-bit
+unit, 3 within each 64-bit unit. The same permutation is applied to ``WSTRB``
+and to read data.
+
+Link packets
+------------
+
+A flit is 128 bits and crosses the four lanes in one cycle. A packet is a header
+flit followed by its data flits, sent on consecutive cycles with no pause.
+
+=================== ============ ========= ====================================
+Type                Code [3:0]   Flits     Credits, sequence
+=================== ============ ========= ====================================
+Write, full line    1            5         5, yes
+Write, partial line 2            6         6, yes (flit 1 is the byte mask)
+Read request        3            1         1, yes
+Event               4            1         1, yes
+Flush               5            1         1, yes
+Completion          6            5         none, yes
+Completion, error   7            1         none, yes
+Write response      8            1         none, yes
+Ack                 9            1         none, no
+Nack                10           1         none, no
+Training            11           1         none, no
+=================== ============ ========= ====================================
+
+Header fields common to every packet and to ack and nack flits:
+
+=========== =========================================================================
+Bits        Field
+=========== =========================================================================
+3:0         type
+13:4        sequence number (packets); expected sequence number (nack)
+23:14       acknowledge: the next sequence number that the sender expects to receive
+33:24       freed: receive-buffer flits freed since the link came up, modulo 1024
+65:34       CRC-32 of the packet, or of the flit for ack and nack
+=========== =========================================================================
+
+Type-specific fields:
+
+=================== =========== =================================================
+Type                Bits        Field
+=================== =========== =================================================
+1, 2 (write)        81:66       CRC-16 of the header
+                    123:82      line address (address bits 47:6)
+6 (completion)      81:66       CRC-16 of the header
+                    87:82       tag
+                    89:88       generation
+                    91:90       status (always OKAY)
+3 (read request)    107:66      line address
+                    113:108     tag
+                    115:114     generation
+4 (event)           71:66       vector
+                    74:72       level
+5 (flush)           71:66       tag
+                    73:72       generation
+7, 8                71:66       tag
+                    73:72       generation
+                    75:74       status (SLVERR or DECERR)
+=================== =========== =================================================
+
+All other bits are zero. A partial write's flit 1 holds the 64-bit byte mask of
+the line in bits 63:0 (bit n for byte n), and data flit k holds bytes 16k to
+16k+15 of the line, byte 0 in bits 7:0.
+
+The CRC-32 uses the IEEE 802.3 polynomial (0x04C11DB7), starts at 0xFFFFFFFF, is
+not reflected and has no final inversion, and takes each flit from bit 127 down
+to bit 0. It runs over the packet's data flits in order and then over the header
+with both CRC fields zero, so that the header can be filled in with current ack
+and freed counts at every send. The CRC-16 (polynomial 0x1021, start 0xFFFF, not
+reflected) runs over the header with both CRC fields zero.
+
+Training flit:
+
+=========== ===================================================================
+Bits        Field
+=========== ===================================================================
+3:0         type 11
+4           peer seen: the sender has received a training flit of this session
+5           sender reset: the sender's core domain was reset before this session
+31:16       alignment word 0xBC5A
+39:32       the sender's free receive-buffer flits at the start of the session
+63:48       alignment word 0xBC5A
+95:80       alignment word 0xBC5A
+111:96      CRC-16 of the flit with this field zero
+127:112     alignment word 0xBC5A
+=========== ===================================================================
+
+Link protocol
+-------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+Each side numbers its packets from 0 after training, modulo 1024, and the
+receiver accepts only the next expected number. Acknowledges are cumulative. The
+receiver checks a header in its own cycle: a header with data by its CRC-16, a
+header-only packet or control flit by its CRC-32. The data flits behind a good
+header with the expected sequence number are steered into the receive buffer
+(requests) or into the reorder slot of their tag (completions), and the packet
+is committed only when its CRC-32 is good. A completion whose generation does
+not match its tag's, or whose tag is not outstanding, is committed as received
+but its data is dropped and counted.
+
+Requests (writes, reads, events and flushes) share one queue in acceptance
+order. The head of the queue waits until the peer's receive buffer has a credit
+for each of its flits. Credits are taken at the first transmission, never on a
+replay. Completions and write responses need no credit and pass the queue,
+and control flits pass everything at a flit boundary.
+
+Every header, first sent or replayed, carries the current acknowledge and freed
+counts, and both CRCs are computed on the way out. When either count has changed
+and no header will carry it within four cycles, an ack flit is sent. While the
+link is otherwise idle an ack flit is repeated every 256 cycles.
+
+From the last lane word of a packet at the ``lnk_rx_`` pins to the ack that
+carries it on the ``lnk_tx_`` pins takes at most 12 cycles when the transmitter
+is otherwise idle.
+
+Errors and replay
+~~~~~~~~~~~~~~~~~
+
+After a bad CRC (either one) or a packet whose sequence number is ahead of the
+expected one, the receiver sends one nack with the expected sequence number and
+drops every packet until that number arrives. A packet whose number is behind
+the expected one is a duplicate: it is dropped and an ack is sent.
+
+After a bad header the receiver cannot tell where the packet ends, so it drops
+every flit until it has seen at least two idle cycles in a row, and takes the
+next flit as a header. The transmitter never pauses inside a packet, and leaves
+at least two idle cycles before every replay and every training flit, so payload
+is never parsed as a header.
+
+The transmitter replays go-back-N, from the sequence number of a nack or, when
+the acknowledged sequence has not advanced for 1,024 cycles while packets are
+unacknowledged, from the oldest unacknowledged packet. That timer restarts only
+when the acknowledged sequence advances, a replay starts, or a packet enters an
+empty replay buffer; an ack that repeats the old sequence does not restart it.
+A nack is also a cumulative ack of the packets before its sequence number. The
+transmitter sends no new packet while the replay buffer lacks room for it.
+
+Training
+~~~~~~~~
+
+A side trains after its own core reset (with the sender-reset bit set for the
+whole session), after a deskew overflow or 16 bad CRCs in a row (bit clear),
+after a write of 1 to ``LINK_CONTROL`` (bit clear), and when it receives a
+training flit with the peer-seen bit clear while up (it then joins the peer's
+session).
+
+When a session starts, the side takes a snapshot of its free receive-buffer
+flits and zeroes its freed count in the same cycle, and sends that snapshot in
+every training flit of the session. Training flits are sent singly, at least
+nine idle cycles apart. The receiver drops lane words until it has found the
+alignment word on all four lanes, aligns the lanes on it, and then checks the
+flit's CRC-16.
+
+A side goes up when it receives a training flit with the peer-seen bit set. It
+keeps sending training flits with the bit set, between its packets, until it
+receives a packet or an ack, and it sends one ack flit as soon as it is up. A
+side that is up ignores training flits with the peer-seen bit set.
+
+A session is a reset session if either side's flits carry the sender-reset bit.
+
+* In a reset session both sides restart their sequence numbers, expected
+  sequence numbers and freed counts at zero, and each takes the peer's snapshot
+  as its credit. The side that was not reset also treats the peer as reset: it
+  completes every outstanding read and flush with SLVERR, counts its
+  unacknowledged packets in ``LOST_PACKETS`` and drops them, drops the
+  completions queued for the peer, and marks every read that it had already
+  taken from the peer (in its receive buffer or at its AXI master) so that no
+  completion is ever sent for it. Writes, events and flushes taken before the
+  reset are still carried out. Its read tags that were waiting for a late
+  completion return to the free list with a new generation.
+* Otherwise only the lanes are realigned. Sequence numbers, credits, tags and
+  queues are kept, and each side replays from its oldest unacknowledged packet.
+
+Reset of one domain
+-------------------
+
+A core reset clears every core-domain register. During it ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are low, no ``s_axi_bvalid``,
+``s_axi_rvalid``, ``m_axi_*valid`` or ``lnk_tx_valid`` is driven, ``evt_irq`` and
+``evt_rx_valid`` are low, and ``evt_tx_ready`` is low. Bursts that were in
+progress on either AXI interface are abandoned, since the fabric side of both
+interfaces shares ``core_rst_n``. The first access after the reset ends is
+accepted normally once the synchronizer has released the domain (three
+``core_clk`` edges after the pin rises); outbound traffic waits in the bridge
+until the link is up again. The ring keeps running, and register accesses
+during the reset are answered with an error status.
+
+A ring reset clears only the ring node. The core domain keeps running, and
+register values are kept.
