@@ -1,0 +1,30 @@
+// Behavioural model of the fakeregfile_32x46 two-port register file
+module fakeregfile_32x46 (
+  input              rclk,
+  input              ren_in,
+  input      [4:0]   raddr_in,
+  output reg [45:0]  rdata_out,
+  input              wclk,
+  input              wen_in,
+  input      [4:0]   waddr_in,
+  input      [45:0]  wdata_in,
+  input      [45:0]  wmask_in
+);
+
+  reg [45:0] mem [0:31];
+
+  // Masked write replaces only the selected bits
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read in the same cycle as a write to the word returns the old word
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
