@@ -1,6 +1,215 @@
 Plan of icb
 ===========
 
+The design
+----------
+
+``icb`` is the interchip memory-window bridge of the DSP. It joins the fabric to
+one chip-to-chip serial link, so that our cores and the PCIe root port behind
+the fabric can read, write and raise interrupts in the memory of the chip at the
+other end, and that chip can do the same to us. The peer is another DSP or an
+FPGA. The die carries two bridges, one per link.
+
+Seen from the fabric, the bridge is an AXI4 slave for our requests, an AXI4
+master for the peer's requests, and a pair of event ports. An outbound burst is
+decoded by one of ``WINDOWS`` windows (8 by default), translated to a remote
+address, and byte-swapped for a big-endian peer. Writes are merged into 64-byte
+lines in a write combiner and cross the link as a header and four data flits.
+Each read line takes one of 64 tags, and its data come back out of order into a
+reorder buffer that hands them to the AXI slave in order. Inbound packets pass
+through a 128-flit receive buffer and four inbound windows to the AXI master,
+whose read data go back to the peer as completions. Events cross as single-flit
+packets and are raised on the far side as interrupts of seven priority levels.
+
+The link carries 128-bit flits over four 32-bit lanes, one flit per cycle. It is
+reliable: every packet has a sequence number and a CRC-32, the receiver
+acknowledges cumulatively, and the transmitter keeps a 512-flit copy of what is
+unacknowledged and replays it go-back-N. Requests wait for credits of the peer's
+receive buffer, and training realigns the lanes after a reset or a run of
+errors.
+
+A register ring at 100 MHz configures the bridge. A 288-bit bus between the two
+blocks to our west and east runs straight through, with two pipeline stages that
+belong to the neighbours.
+
+The bridge is one flat hard block on ASAP7, about 48,000 cells and 18 SRAM
+macros, closed at 1.0 GHz at SS. We keep one level because a second level
+would add budgets, views and flat timing and buy nothing at this size. The
+block itself is what chip integration places twice. Revision B adds interrupt
+coalescing and must fit the same outline and pins, so revision A's outline
+and pin order are frozen once it is signed off.
+
+Clocks, resets and modes
+------------------------
+
+============ ================================ ======================= ===========================
+Clock        Period                           Pin                     Domain
+============ ================================ ======================= ===========================
+``core_clk`` 1.0 ns in ``func``, 10 ns in     north edge, centre      everything but the ring node
+             ``shift``
+``ring_clk`` 10 ns, asynchronous to           northwest corner        ring node
+             ``core_clk``
+============ ================================ ======================= ===========================
+
+Each clock has its own reset pin (``core_rst_n``, ``ring_rst_n``), active low,
+asserted asynchronously and released through ``icb_reset_sync``. Every other
+flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous clear. The synchronized core reset reaches about 10,000 flops, so
+every unit registers it again locally and the reset net is timed like data.
+
+A reset of one domain leaves the other running. A core reset also resets the
+fabric side of both AXI interfaces, so no burst is left half done, and the link
+retrains afterwards because the peer was not reset with us. A ring reset clears
+the ring node alone and keeps every register value. Ring accesses always get
+exactly one response, with an error status when either domain is reset under
+them. The interface specification gives the exact behaviour at the pins
+(*Interface of icb*, sections "Reset of one domain" and "Pass-through and ring").
+
+There are two timed modes. ``func`` holds ``scan_en`` and ``test_mode`` at 0 by
+case analysis. ``shift`` holds both at 1 and runs both clocks at 10 ns. Capture
+uses the functional paths and is not timed as a mode of its own.
+
+Signals cross between the clocks only through ``icb_sync``, the reset
+synchronizers and the ring node's request and acknowledge handshake, whose
+address and data are held steady until they are acknowledged. Each crossing is
+bounded by ``set_max_delay 1.0 -ignore_clock_latency`` with
+``set_false_path -hold``. Inside one clock there are no false or multicycle
+paths.
+
+Units and pipeline
+------------------
+
+The units fall into an outbound group, a link group and an inbound group. Every
+unit registers its outputs, so the request path is registered at every unit
+boundary.
+
+========================== ========================================================= ===============================
+Unit                       Holds                                                     Macros
+========================== ========================================================= ===============================
+``icb_axi_slave``          skid buffers of the five channels, burst to line split,
+                           B and R order by acceptance
+``icb_window``             ``WINDOWS`` base, mask and translation compares
+``icb_swap``               byte-lane swap of data and strobes
+``icb_write_combiner``     32 lines of 64 bytes, line-address CAM in flops,          2 x ``fakeregfile_128x64``,
+                           drain policy, request order                               2 x ``fakeregfile_32x46``
+``icb_read_tags``          free list of 64 tags, generations, tag context and its    2 x ``fakeram7_64x28``
+                           write queue, read time-out
+``icb_reorder``            completion data by tag, in-order release to R             4 x ``fakeregfile_128x64``
+``icb_link_tx``            request queue and scheduler, two staging banks, header,
+                           CRCs, sequence, credits, lane striping
+``icb_replay``             512-flit replay copy, ack and nack handling, replay timer 4 x ``fakeram_256x64``
+``icb_link_rx``            per-lane deskew, flit assembly, CRC and sequence check,
+                           ack and nack requests, dispatch
+``icb_rx_buffer``          128-flit request buffer, freed count, stale marks         2 x ``fakeregfile_128x64``
+``icb_inbound``            four inbound windows, AXI4 master, inbound ordering
+``icb_completion_queue``   read data waiting for the transmitter, 32 slots           2 x ``fakeregfile_128x64``
+``icb_events``             outbound event queue, 64 inbound pending vectors
+``icb_ring_node``          ring node in ``ring_clk``, handshake into ``core_clk``
+``icb_regs``               configuration and status registers
+``icb_passthrough``        the neighbours' two 288-bit stages
+========================== ========================================================= ===============================
+
+The top ``icb`` only connects them. SRAMs, clock gates and synchronizers sit
+behind the wrappers ``icb_sram_2p_128x64``, ``icb_sram_2p_32x46``,
+``icb_sram_1p_64x28``, ``icb_sram_1p_256x64``, ``icb_clock_gate``, ``icb_sync``
+and ``icb_reset_sync``.
+
+Outbound
+~~~~~~~~
+
+The AXI slave registers every channel at its pins and splits each burst into
+64-byte line requests, one per cycle. Responses leave in acceptance order
+whatever their ID, so a bufferable write's B can wait behind the B of a
+non-bufferable write accepted before it.
+
+Window decode takes three cycles. The 48-bit address is registered once for
+every group of four windows (duplicated registers that cut its fanout), compared
+against every window in the next cycle, and in the third the lowest-numbered
+hit selects translation and swap mode. A miss answers DECERR and sends nothing.
+The swap select is registered and duplicated for every 32 data bits, and the
+swap itself is one cycle of muxes.
+
+The write combiner looks a line address up in its 32-entry CAM in two cycles
+(compare, then resolve the hit). It also compares the address with the
+allocation in flight, so two writes to one line in consecutive cycles find the
+same entry. A line that has started to drain can no longer be hit, and a later
+write to it opens a new entry that drains after it. Data go into the two data
+macros under the byte mask, and the byte valids and line attributes into the
+two 32x46 macros. The drain rules are those of the interface specification
+("Writes"). The combiner also puts reads, events and flushes in line behind the
+writes they follow, so the request stream that it hands to the transmitter is in
+acceptance order.
+
+The tag free list is a circular FIFO of 64 tag numbers in flops, filled with 0
+to 63 at reset. The granted tag is a register, and the only loop is the head
+pointer increment and a 64-to-1 read of six bits, about ten gate levels, so one
+tag is granted every cycle. Flushes take their tag from the same list. A read
+tag goes back to the tail when its line is released from the reorder buffer
+(its last beat has left the SRAM, or its error beats have gone out), and a flush
+tag when its write response is committed. Each tag has a 2-bit
+generation that the request carries and the answer echoes. A tag whose read
+timed out stays out of the free list until its late answer has been dropped or
+the peer is seen to reset. Grants write the tag context through a 16-entry
+queue in flops, which writes the single-port macro in cycles without a
+completion read.
+
+The reorder buffer holds four beats per tag. The receiver writes completion data
+straight into slot ``tag*4+beat`` as it arrives, and lines are released in
+allocation order from a FIFO of tags, so R data for one ID stay in order.
+
+Link
+~~~~
+
+The transmitter takes requests from the combiner, completions and write
+responses from the completion queue, and replays from the replay buffer. It has
+two staging banks of four data flits and a byte mask each. One bank goes out on
+the lanes while the other is filled from the combiner or the completion queue
+and its data CRC is computed, one flit per cycle. When a header leaves, first
+time or replayed, the transmitter fills in the current ack and freed counts and
+finishes both CRCs in one cycle, then stripes the flit over the lanes and
+registers it at the pins. Control flits go out only between packets.
+
+The replay buffer keeps every packet with its data CRC in place of the final
+CRC. It is single-port: it is written while new flits go out and read only
+during a replay, which sends no new flits. Its two-cycle read latency is hidden
+by the two idle cycles that precede every replay.
+
+The receiver registers the lanes at the pins, deskews each lane in a FIFO, and
+assembles flits. A header with data is checked by its CRC-16 in its own cycle,
+and its data flits are steered into the receive buffer or a reorder slot only
+when that check passes and the sequence number is the expected one. The CRC-32 of a packet covers the data flits first and the header last,
+although the header arrives first. Because the CRC is linear, the receiver
+computes the header's share while the data flits arrive and adds it to the
+data CRC in the compare cycle. A good CRC-32 and the expected sequence number
+commit the packet.
+
+The receive buffer stores request flits as they arrive and commits a packet by
+moving its write pointer. It counts the flits that the inbound unit takes out
+(the freed count that goes back to the peer) and marks packets committed before
+the last peer reset (``rxb_stale``).
+
+Inbound
+~~~~~~~
+
+The inbound unit reads committed request packets in link order, looks the
+address up in four inbound windows (compared like the outbound ones, without
+swap) and drives the AXI master. The master sends only aligned 64-byte
+INCR bursts of four beats and keeps up to 16 reads outstanding. Read data go
+into the completion queue, 32 slots of four beats, from which the transmitter
+copies them into a staging bank. The ordering rules are in the interface
+specification ("AXI4 master").
+
+The event unit keeps outbound events in a queue and hands them to the combiner,
+which releases each one after the lines written before it. Inbound, it holds a
+pending bit and a level for each of the 64 vectors. Finding the highest pending
+level and then the lowest vector at that level is a 64-way selection, so it is
+pipelined over two cycles (per-level OR trees, then a priority pick within the
+level).
+
+The ring node runs on ``ring_clk``, forwards or answers ring packets, and hands
+register accesses to ``icb_regs`` through the handshake. The pass-through is two
+rows of 288 flops with no enable and no reset.
+
 Unit connections
 ----------------
 
@@ -46,3 +255,587 @@ level
                                                 link_tx
 ``stat_*``                       all            regs            counter increments
 ================================ ============== =============== =====================================================
+
+Link protocol
+-------------
+
+The packet format and every rule at the lanes are in *Interface of icb*,
+sections "Link packets" and "Link protocol". This is the outline.
+
+A packet is a header flit and zero, four or five data flits, sent without a
+pause. Reads, events, flushes, write responses and error completions are a
+header alone, full-line writes and completions carry four data flits, and a
+partial write carries its byte mask and then four data flits. Ack, nack and
+training flits are single control flits with no sequence number, and they are
+never replayed.
+
+Each side numbers its packets modulo 1024 and accepts only the next number. The
+receiver acknowledges cumulatively, sends one nack after an error and drops
+everything until the nacked packet comes back, and re-acknowledges duplicates.
+The transmitter replays go-back-N from a nack, or from its oldest
+unacknowledged packet when the acknowledged sequence has stalled for 1,024
+cycles. Every header carries the current ack and freed counts, so acks and
+credits ride on traffic and an ack flit is needed only when no header will
+leave soon.
+
+Writes, reads, events and flushes form one request queue in acceptance order.
+Its head waits until the peer's receive buffer has a credit for each of its
+flits. Completions and write responses take no credit, because every
+outstanding tag already owns its reorder slot, and they pass the queue, so the
+request queue cannot block an answer and the link cannot deadlock.
+
+Training aligns the lanes on an alignment word that every training flit carries
+on each lane. We call it a reset retraining when either side's training flits
+carry the sender-reset bit, and a plain retraining otherwise. A reset retraining
+restarts the link state, and a plain retraining only realigns the lanes and
+replays.
+
+Link protocol decisions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A second review of the plan worked the link protocol through resets, lost
+control flits and corrupted headers. Its six cases all held, and *Interface of
+icb* now has the fixes below. The design review table lists them as S1 to S6.
+
+*Stale completions after a peer reset (S1).* After our core reset our tags and
+generations start again from tag 0 generation 0, while the peer still holds
+reads that we sent before the reset. Its completion for such a read, sent with a
+valid new sequence number, would answer our new read of the same tag with the
+wrong data. So when the link retrains after a peer reset, the side that was
+not reset marks every read it has already committed, in its receive buffer or at
+its AXI master. The read still completes on the fabric, its data are discarded,
+and no completion is sent.
+
+*Replay timer (S2).* When an ack flit repeats the same acknowledged sequence,
+it must not restart the replay timer, or a single lost nack would stall the link
+for good. The timer restarts only when the acknowledged sequence advances, when
+a replay starts, or when a packet enters an empty replay buffer.
+
+*Credits across training (S3).* Flits that the receive buffer frees while the
+link trains used to be lost, since the freed count was zeroed on going up. At a
+90-cycle round trip that is up to about 90 credits, which cuts the write rate to
+a third until the next reset. Now each side takes a snapshot of its free flits
+and zeroes its freed count in the same cycle at the start of training, sends the
+snapshot in every training flit, and does not zero anything on going up.
+
+*Retraining without a reset (S4).* Retraining after errors was taken for a
+reset, which lost writes and leaked read tags. The training flit now carries a
+sender-reset bit. When neither side sets it, only the lanes are realigned.
+Sequence numbers, credits, tags and queues are kept, and both sides replay from
+their oldest unacknowledged packet.
+
+*Resynchronizing after a bad header (S5).* After a header fails its check, the
+receiver cannot tell where that packet ends, and a data flit could be taken for
+a header or, worse, for a training flit with the peer-seen bit clear. So the
+receiver drops flits until it has seen two idle cycles in a row. The transmitter
+never pauses inside a packet and leaves two idle cycles before every replay and
+every training flit, which gives the receiver its restart point.
+
+*Non-bufferable writes (S6).* The plan returned B for every write once its
+data were in the combiner and tested ``AWCACHE[1]`` for bufferability. Bit 0 is
+Bufferable and bit 1 is Modifiable. A write with ``AWCACHE[0]`` clear now drains
+its lines at once and sends a tagged flush behind them. The peer answers the
+flush with a write response after every earlier write has its B, and only then
+do we return B, with the peer's status.
+
+*Interface of icb* leaves the following points open, and we settled them this
+way.
+
+* *Freed count in a plain retraining.* A side zeroes its freed count at the
+  start of training before it knows whether the peer was reset. If it then
+  turns out that neither side was reset, credits are kept, and a freed count
+  restarting from zero would hand the peer a bogus credit jump. So each side
+  also keeps the count it had at the start of training, and the zero takes
+  effect only in a reset retraining. In a plain retraining the count carries
+  on, and since nothing in either buffer is lost, the credits stay exact.
+* *Stale flushes.* A flush committed before a peer reset is marked like a read,
+  waits for the earlier writes as usual, and sends no write response. An old
+  write response would otherwise match a new flush or read with the same tag.
+* *Control flits between packets.* An ack, nack or training flit goes out only
+  between packets, never between the flits of one, because the receiver parses
+  data flits by count and would take a control flit for payload.
+* *Flush tags.* A flush takes its tag from the read tag list. Every answer
+  packet (completion, error completion, write response) therefore answers one
+  of the peer's 64 tags, which bounds the answers in flight (see "Replay" under
+  "Budgets").
+* *Write response status.* A write response carries OKAY or SLVERR. The peer
+  reports an inbound window miss as SLVERR and never sends DECERR, so a
+  non-bufferable write gets OKAY or SLVERR from the peer, DECERR only from a
+  local window miss, and SLVERR when the peer resets before answering.
+
+Ordering
+--------
+
+Writes, reads, events and flushes leave on the link in acceptance order,
+because they go through one request queue. On the outbound side a read that hits
+a line in the combiner drains that line first, and an event drains every line
+written before it, so neither a read nor an interrupt overtakes the data before
+it. The inbound side keeps link order at the AXI master, with the rules of
+*Interface of icb*, section "AXI4 master": the next write waits for the previous
+write's address and data, a read waits for the B of an earlier write to its
+line, and an event or a flush waits for the B of every earlier write. What the
+fabric sees when requests meet on one line is listed in section "Requests that
+meet" of the same document.
+
+Memories
+--------
+
+==================================== ============================ ========================= ==============================
+Use                                  Macros                       Wrapper                   Organisation
+==================================== ============================ ========================= ==============================
+combiner data                        2 x ``fakeregfile_128x64``   ``icb_sram_2p_128x64``    32 lines x 4 beats x 128 bits
+combiner byte valids and attributes  2 x ``fakeregfile_32x46``    ``icb_sram_2p_32x46``     32 lines x (64 + 28) bits
+tag context                          2 x ``fakeram7_64x28``       ``icb_sram_1p_64x28``     64 tags x 56 bits
+reorder buffer                       4 x ``fakeregfile_128x64``   ``icb_sram_2p_128x64``    64 tags x 4 beats x 128 bits
+replay buffer                        4 x ``fakeram_256x64``       ``icb_sram_1p_256x64``    512 flits x 128 bits
+receive buffer                       2 x ``fakeregfile_128x64``   ``icb_sram_2p_128x64``    128 flits x 128 bits
+completion queue                     2 x ``fakeregfile_128x64``   ``icb_sram_2p_128x64``    32 slots x 4 beats x 128 bits
+==================================== ============================ ========================= ==============================
+
+========================== ===== ============== ==========
+Macro                      Count Size (um)      Area (um2)
+========================== ===== ============== ==========
+``fakeregfile_128x64``     10    8.36 x 33.6    280.9
+``fakeregfile_32x46``      2     6.08 x 16.8    102.1
+``fakeram7_64x28``         2     14.63 x 6.0    87.8
+``fakeram_256x64``         4     16.72 x 42.0   702.2
+========================== ===== ============== ==========
+
+Two macros side by side make every 128-bit word. The two-port macros have a
+per-bit write mask, which the combiner uses for byte writes.
+
+Every macro sits behind its wrapper, which registers the read data, so a read
+returns exactly two cycles after its enable and holds until the next read. A
+two-port read of the word being written in the same cycle returns the old word,
+so a unit starts reading a line or slot at least one cycle after its last write
+to it. Contents are undefined after power-up, so no unit uses a word that it has
+not written since reset.
+
+The macros' Liberty has a typical corner only. The macros therefore carry a 10%
+derate, and every figure that rests on their timing or power is an estimate.
+
+The two single-port macro pairs have simple schedules. The tag context is read
+once per completion (one cycle in five at most) and written from its queue in
+the other cycles. The replay buffer is written while new flits go out and read
+only during a replay.
+
+Ports
+-----
+
+The ports are listed pin by pin in *Interface of icb*. Every port is registered
+next to its pin, in both directions.
+
+================================================= ===== ================================= =============
+Group                                             Pins  Edge                              Outside delay
+================================================= ===== ================================= =============
+AXI4 slave (``s_axi_*``)                          450   north, east half                  450 ps
+AXI4 master (``m_axi_*``)                         450   north, west half                  450 ps
+events (``evt_*``)                                29    north, centre                     450 ps
+``core_clk``, ``core_rst_n``                      2     north, centre
+link receive (``lnk_rx_*``)                       132   south, west of centre             350 ps
+link transmit (``lnk_tx_*``)                      132   south, east of centre             350 ps
+pass-through in (``pt_in``)                       288   west, mid band                    550 ps
+pass-through out (``pt_out``)                     288   east, mid band                    550 ps
+ring data and valid, ``ring_clk``, ``ring_rst_n`` 68    west, at the northwest corner     4 ns
+``scan_en``, ``test_mode``, ``scan_in[7:0]``      10    west, just below the mid band
+``scan_out[7:0]``                                 8     east, just below the mid band
+total                                             1,857
+================================================= ===== ================================= =============
+
+An AXI4 interface with 48-bit addresses, 128-bit data and 8-bit IDs is 450
+pins: 75 for AW, 147 for W, 12 for B, 75 for AR and 141 for R.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline comes from the cell and macro areas at 52% utilization, counted as
+cells of the scan netlist plus macros over the core.
+
+* Cells: about 10,000 scan flops at 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um) give
+  3,600 um2, and the other 38,000 cells about 3,000 um2, so 6,600 um2.
+* Macros: 10 x 280.9 + 2 x 102.1 + 2 x 87.8 + 4 x 702.2 = 5,998 um2, about
+  6,000 um2.
+* Core: (6,600 + 6,000) / 0.52 = 24,230 um2. At 2:1 the width is
+  sqrt(2 x 24,230) = 220 um, so the core is 220 x 110 um (24,200 um2, 52.1%).
+
+Revision B adds about 4,000 cells. At revision A's mean of 0.1375 um2 per cell
+(6,600 um2 over 48,000 cells) that is 550 um2, which brings the same core to
+54%, within the 56% that the requirements expect.
+
+This outline is provisional. It is set again from the first scan netlist and
+fixed at RTL freeze, after which it does not change for revision B.
+
+Bands
+~~~~~
+
+The core has three horizontal bands. The upper and lower bands hold every
+macro, and the mid band holds none, so that the pass-through and the
+north-south buses have room at mid-height.
+
+========== =========== ============================== ========================== ============
+Band       Height (um) Tallest macro (um)             Macro widths (um)          Of 220 um
+========== =========== ============================== ========================== ============
+upper      36          33.6 (128x64), 2.4 to spare    33.4 + 16.7 + 6.1 + 14.6   70.9
+middle     30          none                           none
+lower      44          42.0 (256x64), 2.0 to spare    16.7 + 16.7 + 66.9         100.3
+========== =========== ============================== ========================== ============
+
+In the upper band the two 32x46 macros (16.8 um each) stack into one column of
+33.6 um, and the two 64x28 macros (6.0 um each) into one of 12 um. The spare
+2.4 and 2.0 um are the macro halo toward the mid band. The mid band is what is
+left, 110 - 36 - 44 = 30 um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros sit by data flow. The inbound path runs up and down the west side,
+the outbound path down the east side, and the reorder buffer sits between the
+receiver and the AXI slave.
+
+====== ====================================================== ============================== ====================================================
+Band   West                                                   Centre                         East
+====== ====================================================== ============================== ====================================================
+upper  ring node, registers, AXI master, inbound windows      reorder x4, events             combiner data x2, valids x2, tag context x2,
+                                                                                             windows, swap, AXI slave
+middle pass-through stage 1 (fence)                           receiver to reorder            pass-through stage 2 (fence),
+                                                                                             combiner to transmitter
+lower  receive buffer x2, completion queue x2, deskew,        lane pins, receive and         replay x4, staging banks, lane striping
+       CRC check                                              transmit pipelines
+====== ====================================================== ============================== ====================================================
+
+The lane pins take the middle 61 um of the south edge, and the registers behind
+them must sit next to the pins, so no macro stands in front of them. That
+leaves 79.6 um on each side. The four replay macros (66.9 um) go east, next to
+the lane striping. The receive buffer and completion queue (33.4 um together)
+go west, where the receive buffer is filled by the receiver and the completion
+queue by the AXI master above it. The receive buffer feeds the inbound unit
+across the mid band on the west side, and the completion queue feeds the
+transmitter along the lower band.
+
+Every macro sits flush with the north or south core edge. All signal pins of the
+four macro types are on one vertical edge, on M4 (the west edge in ``R0``), so
+each macro is turned (``R0`` or ``MY``) until its pin edge faces its own unit's
+logic. The receive buffer, for example, sits against the west core edge in
+``MY`` with its pins facing east.
+
+The north edge is almost full of pins (below), so the upper-band macros sit
+under some of them. Those pins reach their registers over the macro on M5 or
+M7, since the macros block M1 to M4 only, and the register then sits at the
+macro's inner edge, about 36 um from the pin. That costs one buffer and well
+under the port budget.
+
+Pins
+~~~~
+
+Pins are placed at an average pitch of 0.23 um. They alternate between M5 and
+M7 on the north and south edges and between M4 and M6 on the west and east, so
+the pins on any one layer are twice as far apart.
+
+* North: 931 pins take 931 x 0.23 = 214 um of the 220 um edge. The ring pins
+  (68) would not fit as well (999 x 0.23 = 230 um), so they sit on the west
+  edge at its north end, 68 x 0.23 = 15.6 um down from the corner, where the
+  upper band has no macro.
+* South: 264 lane pins take 264 x 0.23 = 61 um in the middle of the edge,
+  receive west of centre and transmit east.
+* West and east: 288 pass-through pins at 0.23 um would need 66 um, more than
+  twice the 30 um mid band. They are placed at 0.192 um on each of M4 (every
+  fourth track) and M6 (every third track), staggered by half a pitch, so the
+  288 pins take 144 x 0.192 = 27.6 um in the middle of the mid band. ``pt_in[i]``
+  and ``pt_out[i]`` sit at the same height, so the neighbours abut bit for bit.
+* Scan pins sit on the west and east edges just below the mid band, clear of the
+  pass-through. Shift runs at 10 ns, so they may pass over a macro on M6.
+
+Pass-through
+~~~~~~~~~~~~
+
+The pass-through stages are the neighbours' fixed budget and cannot move or
+be added to. Stage 1 is fenced within 20 um of the west edge and stage 2 within
+20 um of the east edge, so each pin path is one buffer and the 180 um crossing
+between the stages gets a full cycle. The bus crosses on M4 and M6. The mid band
+is 30 um high, which gives 625 M4 tracks and 468 M6 tracks, and the 288 bits take
+a quarter of them. The north-south buses cross the mid band on M5 and M7.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+====== ========== ===========================================================
+Layer  Direction  Use
+====== ========== ===========================================================
+M1     vertical   cell pins, supply rails
+M2     horizontal supply rails, local routing
+M3     vertical   local routing
+M4     horizontal routing, macro pins, pass-through, west and east pins
+M5     vertical   routing, straps, north and south pins, mid-band crossings
+M6     horizontal routing, straps, pass-through, west and east pins
+M7     vertical   routing, light straps, north and south pins, crossings
+M8     horizontal power mesh only
+M9     vertical   power mesh only, block supply pins
+====== ========== ===========================================================
+
+Signals use M1 to M7 only.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on the cell rows, M5 and M6 straps, light M7
+straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The
+macros have horizontal supply rails on M4, so M5 straps run over each macro and
+tap every rail they cross.
+
+For IR analysis every ``fakeram_256x64`` is taken at 3 mW and every smaller
+macro at 1.5 mW. The logic's power comes from the workload run on the final
+netlist.
+
+================================== ===== ============ ==========
+Macro                              Count Each (mW)    Total (mW)
+================================== ===== ============ ==========
+``fakeram_256x64``                 4     3.0          12.0
+``fakeregfile_128x64``             10    1.5          15.0
+``fakeregfile_32x46``              2     1.5          3.0
+``fakeram7_64x28``                 2     1.5          3.0
+total                              18                 33.0
+================================== ===== ============ ==========
+
+The static drop is held to 3% per rail, which at the typical corner's 0.70 V is
+21 mV. We keep one level, so the whole 3% belongs to the block, measured from
+its M9 pins. The macros draw 33 mW, or 47 mA at 0.70 V. The densest load is the
+replay bank (12 mW in 67 x 42 um at the southeast corner), so that is where the
+drop is read first.
+
+Clock tree and scan
+-------------------
+
+``core_clk`` has one tree from the north-centre pin. The SRAM clock pins hang on
+the register tree, not on a tree of their own. Port budgets count from the mean
+clock arrival at the port registers, so the registers next to pins on all four
+edges must stay within the sign-off skew limit of that mean. ``ring_clk`` has a
+small tree of its own from the northwest corner to the ring node.
+
+Clock gates are ``ICGx1`` cells behind ``icb_clock_gate``, with ``SE`` tied to
+``scan_en``. Every register group of 8 or more flops that loads under one enable
+gets one. The pass-through stages load every cycle and are not gated.
+
+An odb script replaces the flops with ``SDFHx1`` scan flops after floorplan, and
+the chains are stitched by location after global placement. Chains 0 to 6 are in
+``core_clk``, about 1,400 flops each, and chain 7 is in ``ring_clk``, so no chain
+crosses a clock. The reset synchronizers and the first stage of every
+synchronizer stay out of the chains. ``SDFHx1`` has only a QN output, so every
+flop inverts and a chain's output is its input inverted once per flop. The
+chains enter on the west edge and leave on the east. At 10 ns per shift a chain
+of 1,400 flops loads in 14 us.
+
+Budgets
+-------
+
+Cycle and macros
+~~~~~~~~~~~~~~~~
+
+The cycle is 1,000 ps less 30 ps of setup uncertainty and a 5% derate on cells
+and nets, or about 12 to 15 gate levels between flops. Hold is met with 8 ps of
+uncertainty at SS and FF. A macro read takes 218 ps in the Liberty, 240 ps with
+the 10% derate, so every macro output is registered before any logic uses it.
+SLVT cells are held to 32% of the cells, and LVT is free.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port path is one register and at most a buffer and a wire. What is left
+inside is the cycle less the uncertainty and the outside delay, and the 5%
+derate then scales the inside delay. Flop setup or clock-to-output comes out of
+this figure.
+
+============================= ============ ====================== ======================
+Interface                     Outside (ps) Left, cycle - 30 -     Inside delay after
+                                           outside (ps)           5% derate (ps)
+============================= ============ ====================== ======================
+AXI4 slave, master, events    450          520                    495
+link lanes                    350          620                    590
+pass-through, each side       550          420                    400
+ring (10 ns cycle)            4,000        5,970                  5,686
+============================= ============ ====================== ======================
+
+The tightest, the pass-through, is a pin, one buffer and a flop within 20 um. The
+longest pin paths are the north pins over the upper-band macros, about 36 um of
+M5 or M7 and a buffer against 495 ps.
+
+Acknowledgement latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From a packet's last lane word at the ``lnk_rx_`` pins to its ack on the
+``lnk_tx_`` pins, with the transmitter otherwise idle, the limit is 12 cycles.
+The pipeline takes 9:
+
+===== ============================================================
+Cycle Stage
+===== ============================================================
+1     input register
+2     deskew FIFO (one cycle for the latest lane)
+3     flit assembly
+4     CRC update with the last flit
+5     CRC compare and sequence check, commit
+6     ack request into the transmitter
+7     ack flit and its CRC
+8     lane striping
+9     output register, the ack is on the pins
+===== ============================================================
+
+That leaves three cycles of margin.
+
+Throughput
+~~~~~~~~~~
+
+A full-line write is five flits, so one write every five cycles runs the link at
+100%. The two staging banks make that possible. The combiner's data macros
+deliver one 128-bit word per cycle, four per line, into the idle bank while the
+other one is on the lanes. Acks and credits ride in the headers, which come every five
+cycles, so no ack flit is needed. A partial-line write is six flits and takes
+six cycles. Writes run at full rate in both directions at once. Reads reach the
+same rate when the direction of their completions is not also full of writes,
+because a completion is five flits as well.
+
+Credit loop
+~~~~~~~~~~~
+
+The peer's receive buffer gives us 128 credits, one per flit. At five flits every
+five cycles a credit must come back within 128 cycles of being taken. The
+bridge's own part of that loop is 38 cycles:
+
+====== ==============================================================================
+Cycles Step
+====== ==============================================================================
+1      our request queue head passes its credit check
+3      header fill and CRC, lane striping, output register
+4      the four data flits behind the header
+5      peer: input register, deskew, assembly, CRC update, compare and commit
+11     peer: the inbound unit reads the header (1, plus 2 for the SRAM), resolves
+       its window (3) and takes the five flits (5)
+1      peer: freed count register
+4      peer: wait for the next header, which leaves every five cycles
+3      peer: header fill and CRC, lane striping, output register
+5      ours: input register, deskew, assembly, CRC update and compare
+1      ours: credit counter update
+38     total
+====== ==============================================================================
+
+So full write rate holds while the lane round trip (both directions of the PHY
+and the wires between the chips) is at most 128 - 38 = 90 cycles. The
+workload run writes at that bound. A longer link needs a larger receive buffer.
+
+Read loop
+~~~~~~~~~
+
+64 tags at one read line every five cycles give each tag 64 x 5 = 320 cycles of
+life, from its grant to its return to the free list. About 21 of them are spent
+in our own bridge:
+
+====== ==============================================================================
+Cycles Step
+====== ==============================================================================
+1      tag grant register
+2      combiner lookup, compare and resolve (a read that hits a line drains it first)
+1      request queue entry
+1      credit check
+3      header fill and CRC, lane striping, output register
+5      the completion's last lane word: input register, deskew, assembly, CRC
+       update, compare and commit
+7      reorder release: head tag picked (1), four beat reads (4), SRAM latency (2)
+1      tag written back to the free list
+21     total
+====== ==============================================================================
+
+That leaves 320 - 21 = 299 cycles for everything outside our block: the lanes
+in both directions, the completion's five flits, and the peer's turnaround
+(its receive, its AXI read and its completion). The workload run reads with a
+tag life just under 320 cycles and reports the lane round trip it used. Note
+that the peer's AXI master keeps at most 16 reads outstanding, so at one read
+every five cycles the peer's memory must return a line within 16 x 5 = 80
+cycles of its address.
+
+Replay
+~~~~~~
+
+An ack always travels with or ahead of the credit or tag that it frees. The
+peer commits a packet, and so acknowledges it in its next header, before it
+frees the packet's buffer flits or reuses its tag. So at any time our
+unacknowledged flits are at most
+
+* 128 request flits, one for each credit of the peer's buffer, and
+* 64 answers of at most five flits, one for each peer tag, or 320 flits.
+
+That is 448 flits, against 512 in the replay buffer, so the buffer never holds
+back a packet at these sizes.
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+Every request packet takes at least one credit and every answer holds one of the
+peer's tags, so at most 128 + 64 = 192 packets are unacknowledged at once. The
+10-bit sequence number counts to 1,024. The receiver tells a duplicate (behind
+the expected number) from a packet after a loss (ahead of it) by the modular
+difference, which needs the window to stay below half the range, 512. The 10-bit
+freed count works the same way. The peer's buffer holds at most 128 flits that
+we have sent and not yet seen freed, well below 512.
+
+Tag generations
+~~~~~~~~~~~~~~~
+
+Quarantine does the real work. A timed-out tag is not granted again until its
+late answer has arrived and been dropped, so normally only the current use of a
+tag can be answered. The one exception is a peer reset, after which the
+quarantined tags return to the free list without their answers and with their
+generation advanced. A stale answer for them cannot arrive anyway, because the peer lost
+its state in the reset and the receiver drops everything on the lanes until the
+alignment word. The generation check is the second line of defence against a
+corrupted or misbehaving peer. With two bits, a generation repeats only after
+the same tag has been released this way four times in a row, each by a peer
+reset, while a stale answer cannot outlive even one.
+
+Deskew depth
+~~~~~~~~~~~~
+
+Each lane may be up to 8 cycles late. Take lane 0 eight cycles ahead of lane 3.
+When lane 3's word enters the deskew stage, lane 0 has written that word and the
+eight after it, so its FIFO holds nine words in that cycle, and at every
+following edge one word leaves as one enters. Each lane's FIFO therefore holds
+``DESKEW_DEPTH`` + 1 = 9 words. A tenth word means the skew has grown past 8
+cycles, which is a deskew overflow and starts a retraining.
+
+Tag context write queue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A read burst grants a tag per cycle, and each grant writes the single-port tag
+context. A completion read takes the macro at most one cycle in five. Over a
+burst of 64 grants, completions take at most 13 cycles, so at most 13 writes wait.
+The queue has 16 entries.
+
+Verification
+------------
+
+A transaction-level reference model in SystemVerilog comes before the RTL, and
+the testbench scoreboard uses it. The testbench's remote peer is a behavioural
+model of the other chip on the lanes, with a configurable lane round trip, lane
+skew and error injection.
+
+============================= ================ ==============================================
+Figure                        Run              Measured as
+============================= ================ ==============================================
+``write_out_cycles``          ``workload``     cycles per outbound full-line write, steady state,
+                                               at the 90-cycle lane round trip
+``write_in_cycles``           ``workload``     the same for inbound writes
+``read_cycles``               ``workload``     cycles per read line at a tag life just under
+                                               320 cycles
+``ack_latency_cycles``        ``ack_latency``  last lane word in to the ack on the pins
+============================= ================ ==============================================
+
+The limits of these figures are in ``signoff/icb.limits.toml``. The workload run
+also gives the activity for the power analysis.
+
+Two Murphi models check the link protocol before its RTL is written. The message
+model (``model/link.m``) holds sequence numbers, acks, nacks, replay, credits and
+training, with loss and corruption. The pipeline model (``model/pipeline.m``)
+follows the combiner's lookup and allocation, with its bypass, through the
+request queue to the link, cycle by cycle. What they find and what they leave
+out will be recorded here, and each counterexample becomes a test.
