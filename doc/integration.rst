@@ -1,0 +1,168 @@
+Integration of icb
+==================
+
+``icb`` is a hard block with one bridge per chip-to-chip link, so the die places
+it twice, and both copies are the same layout, netlist and views. Revision A and
+revision B have the same outline, pins and pin order, so either revision drops
+into the same place in the chip floorplan with the same wiring.
+
+Every port is registered next to its pin. The pass-through stages are the only
+flops on the pass-through bus, and there is no combinational path from an input
+to an output.
+
+Outline
+-------
+
+The core is about 220 x 110 um (*Plan of icb*, section "Floorplan"). That
+figure is provisional. The outline is set from the first scan netlist and fixed
+at RTL freeze, and the block's LEF is written from that database.
+
+Two copies on one ring
+----------------------
+
+There is no strap or identity pin, and both copies read the same ``ID`` value.
+The copies are told apart by their place on the register ring. A node answers a
+request whose hop count is zero and passes any other on with the count one
+lower, and responses pass through unchanged. So the ring master reaches the first
+node after it with hop count 0, the next with 1, and so on.
+
+For example, take a ring that runs from the ring master to the bridge of link 0,
+then to the bridge of link 1, then back. A read with hop count 1 passes the first
+bridge, which lowers the count to 0, and is answered by the second. Software
+needs the ring order of the chip to pick the hop count for each link.
+
+While ``ring_rst_n`` of a copy is held, that copy forwards nothing, so the ring is
+open at that node for every node behind it.
+
+Pins
+----
+
+===== ============================================== ================================ ======
+Edge  Ports                                          Position                         Layers
+===== ============================================== ================================ ======
+north ``m_axi_*``                                    west half                        M5, M7
+north ``evt_*``, ``core_clk``, ``core_rst_n``        centre                           M5, M7
+north ``s_axi_*``                                    east half                        M5, M7
+south ``lnk_rx_*``                                   middle of the edge, west half    M5, M7
+south ``lnk_tx_*``                                   middle of the edge, east half    M5, M7
+west  ``ring_in_*``, ``ring_out_*``, ``ring_clk``,   north end (northwest corner)     M4, M6
+      ``ring_rst_n``
+west  ``pt_in``                                      across the mid band              M4, M6
+west  ``scan_en``, ``test_mode``, ``scan_in[7:0]``   just below the mid band          M4, M6
+east  ``pt_out``                                     across the mid band              M4, M6
+east  ``scan_out[7:0]``                              just below the mid band          M4, M6
+===== ============================================== ================================ ======
+
+``pt_in[i]`` and ``pt_out[i]`` sit at the same height, so the west and east
+neighbours line up with the block bit for bit. Their pins must follow the same
+order and pitch. The pin order file, with the position and layer of every pin,
+is written at RTL freeze and handed to the neighbours. It does not change for
+revision B.
+
+Supplies are ``VDD`` and ``VSS`` on the block's M9 straps. Signals use M1 to M7,
+and M8 and M9 carry the block's power mesh.
+
+Clocks and resets
+-----------------
+
+================ ====================================================================
+Pin              Use
+================ ====================================================================
+``core_clk``     1 GHz, clocks everything but the ring node, including the link
+                 lanes and the pass-through
+``core_rst_n``   reset of the core domain, active low, asynchronous assert
+``ring_clk``     100 MHz, asynchronous to ``core_clk``, clocks the ring node only
+``ring_rst_n``   reset of the ring node, active low, asynchronous assert
+``scan_en``      0 in functional mode
+``test_mode``    0 in functional mode, 1 in test to bypass the reset synchronizers
+================ ====================================================================
+
+Each reset is released through a two-stage synchronizer in its own clock, so its
+domain leaves reset three edges after the pin rises. The resets can be asserted
+alone, in any order, at any time.
+
+``core_rst_n`` is also the reset of the fabric side of both AXI interfaces. The
+chip must reset the fabric's ends of ``s_axi_`` and ``m_axi_`` with the same
+signal, because a burst in progress is abandoned at a core reset. During the
+reset the AXI slave's ready outputs, ``evt_tx_ready``, every valid output,
+``evt_irq`` and the lane valids are low. The ring keeps running and answers
+register accesses with an error status. Afterwards the link retrains, the peer
+sees the reset and fails the reads it had sent to us, and outbound traffic
+waits in the bridge until the link is up again.
+
+``ring_rst_n`` resets the ring node alone. The core domain keeps running with its
+register values, and an access caught in the crossing gets exactly one response.
+
+The exact behaviour at the pins is in *Interface of icb*, section "Reset of one
+domain".
+
+Link PHY
+--------
+
+The PHY abuts the south edge. Lane k is bits 32k+31 to 32k of ``lnk_tx_data`` and
+``lnk_rx_data``, with one valid bit per lane. The four transmit valids rise
+together with each flit. On receive, each lane may arrive up to 8 cycles after
+the earliest one, and the block deskews them itself. The PHY's side of each lane
+path has 350 ps of the 1 ns cycle in both directions, and its lane interface is
+clocked by ``core_clk``.
+
+Full write rate needs a lane round trip (both PHY directions and the wires
+between the chips) of at most 90 ``core_clk`` cycles. Full read rate needs the
+lanes in both directions plus the peer's turnaround to stay within about 299
+cycles. The derivations are in *Plan of icb*, section "Budgets". A longer link
+still works, at a lower rate.
+
+Pass-through
+------------
+
+``pt_out`` is ``pt_in`` two ``core_clk`` cycles later. The two stages belong to the
+neighbours' pipeline and are fixed, so the chip can neither move them nor add to
+them. They have no reset, no enable and no clock gate. Stage 1 stands within
+20 um of the west edge and stage 2 within 20 um of the east edge. The west
+neighbour's path to ``pt_in`` and the east neighbour's path from ``pt_out`` each
+have 550 ps of the cycle.
+
+Fabric ports and ring
+---------------------
+
+The AXI4 and event ports give the fabric 450 ps of the cycle in each direction.
+The ring ports give the ring 4 ns of the 10 ns ``ring_clk`` cycle in each
+direction.
+
+Scan
+----
+
+There are eight chains. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by
+``ring_clk``. They enter on the west edge and leave on the east. Shift runs at
+100 MHz with ``scan_en`` and ``test_mode`` at 1. The scan flops have only an
+inverting output, so every chain inverts once per flop. The chain lengths and
+their order are written with the scan netlist.
+
+Power
+-----
+
+For IR analysis the block assumes 3 mW for each ``fakeram_256x64`` and 1.5 mW for
+each smaller macro, 33 mW for the 18 macros:
+
+========================== ===== ==========
+Macro                      Count Each (mW)
+========================== ===== ==========
+``fakeram_256x64``         4     3.0
+``fakeregfile_128x64``     10    1.5
+``fakeregfile_32x46``      2     1.5
+``fakeram7_64x28``         2     1.5
+========================== ===== ==========
+
+The logic's power comes from the workload run on the final netlist. The block
+holds its static drop to 3% per rail from its M9 pins, which is the whole limit
+of the specification. The chip's own grid drop comes on top of it and has to be
+budgeted at chip level.
+
+Hand-off
+--------
+
+For each revision the block is handed over as GDS, LEF, Liberty, netlist, SPEF and
+SDC by mode, with its timing reports, the pin order file and this document. The
+views are written from the signed-off database. The block's timing rests on
+SRAM models that have a typical corner only, with a 10% derate, so its figures
+for paths through the macros are estimates.
