@@ -1,0 +1,223 @@
+Design review of icb
+====================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it (area and pins
+against the floorplan, budgets across boundaries and corners, the clock and
+power plans, the link protocol and the design's own hazards) and reported only
+faults they could show with a failing case. A second review then took the link
+protocol alone through resets, lost control flits and corrupted headers. Every
+finding below held, and the plan now carries its fix. No requirement was eased.
+
+A finding is closed when the test or run in the last column exists and passes.
+Bench runs are selected with ``+test=NAME``. The testbench and the Murphi models
+are still being written, so every finding is open for now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - R1
+     - With one set of staging registers, the next packet's four data flits
+       cannot be read from the combiner and CRC'd before its header is due.
+       Full-line writes leave every 6 cycles and partial writes every 7.
+     - high
+     - Two staging banks in ping-pong, each filled one word per cycle with the
+       wrapper's read latency counted.
+     - ``workload``: ``write_out_cycles`` and ``write_in_cycles`` at most 5.0
+       for full lines, and a partial-line stream at 6.0 (six flits a line).
+       Test not written yet.
+   * - R2
+     - A 32-byte bufferable write waits in the combiner for its age timer. An
+       event raised after it leaves at once, and the peer's handler reads stale
+       data.
+     - high
+     - An accepted event drains every line written before it and queues behind
+       those writes.
+     - ``events``: partial write, then an event, with a long ``COMBINE_AGE``.
+       The peer must see the data before ``evt_irq``. Test not written yet.
+   * - R3
+     - Two writes to one line in consecutive cycles both miss the two-cycle
+       lookup, take two entries and drain in the wrong order. A write to a line
+       that is draining can be lost after its B.
+     - high
+     - The lookup also compares with the allocation in flight. A draining line
+       cannot be hit, and a later write opens a new entry that drains after it.
+     - ``combiner``: back-to-back narrow writes to one line, writes during a
+       drain. Test not written yet. ``model/pipeline.m``, not written yet.
+   * - R4
+     - With a separate credit class per request kind, a read or an event
+       overtakes a write it depends on when few credits are left, and returns
+       old data or raises the interrupt early.
+     - high
+     - Writes, reads, events and flushes go through one queue in acceptance
+       order, and only answers and control flits pass it.
+     - ``review_cases``: read after write and event after write with credits
+       held low. Test not written yet. ``model/link.m`` (order, deadlock), not
+       written yet.
+   * - R5
+     - 128 credits close a loop of at most 128 cycles at full write rate, about
+       38 of them local. At a lane round trip of 200 to 480 cycles writes fall
+       to one per 9 to 19 cycles, so the plan's 480-cycle claim could not hold.
+     - high
+     - The specification states the bound. Full write rate holds up to a
+       90-cycle lane round trip, and the replay buffer never binds (448 of 512
+       flits).
+     - ``workload`` at the 90-cycle lane round trip, plus one longer round trip
+       measured and recorded. Test not written yet.
+   * - R6
+     - When the peer has nothing to send, freed flits are never reported and
+       writes stop after 128 flits. A header replayed after 1,024 cycles
+       carries a freed count old enough to wrap the modular compare, which gives
+       80 credits that do not exist.
+     - high
+     - An ack flit carries ack and freed count when no header will within four
+       cycles, and repeats every 256 idle cycles. Ack, freed count and both CRCs
+       are rebuilt on every send, replays included.
+     - ``review_cases``: one-way write stream to an idle peer.
+       ``link_errors``: lost nack with a long replay delay. Tests not written
+       yet. ``model/link.m``, not written yet.
+   * - R7
+     - A completion header with a flipped tag bit steers its data into a
+       committed reorder slot before its CRC-32 fails, and the slot later goes
+       out with OKAY. A flipped type overwrites committed receive-buffer flits.
+     - high
+     - A CRC-16 over every header with data is checked in the header's cycle.
+       Data are steered only after a good check with the expected sequence
+       number, and committed only on a good CRC-32.
+     - ``link_errors``: bit errors in the tag, type and length fields, in both
+       directions. Test not written yet.
+   * - R8
+     - A read times out, its tag comes round again 64 grants later, and the
+       late completion of the old read is returned as the new read's data with
+       OKAY. The same happens after our core reset.
+     - high
+     - A 2-bit generation per tag, carried and echoed. A timed-out tag stays out
+       of the free list until its answer is dropped or the peer resets (since
+       S4, a retraining without a reset does not release it). A side that sees
+       its peer reset drops the completions queued for it.
+     - ``reads``: read time-out with a late completion. ``resets``: core reset
+       with completions in flight. Tests not written yet.
+   * - R9
+     - After a reset of one side in mid-traffic the lanes pair up across flits
+       (one lane five cycles behind), every flit fails its CRC, and training
+       flits are never decoded.
+     - high
+     - Training flits carry an alignment word on every lane and go out singly,
+       at least nine idle cycles apart. The receiver realigns on them after a
+       reset, a deskew overflow or 16 bad CRCs in a row.
+     - ``skew_training``: core reset alone in mid-traffic at every lane skew
+       from 0 to 8. Test not written yet.
+   * - R10
+     - Each side takes its own late training flits, still in flight after the
+       peer went up, for a peer reset, so bring-up restarts forever. A lost ack
+       of training later drops writes that already have their B.
+     - high
+     - Two-phase training with a peer-seen bit. A side goes up on a flit with
+       the bit set. Since S4 only the sender-reset bit means a peer reset.
+     - ``skew_training``: bring-up at several lane round trips. Test not
+       written yet. ``model/link.m`` (training with loss), not written yet.
+   * - R11
+     - A core reset in mid-burst leaves W beats of an accepted burst to be taken
+       as the next burst's data, drops WVALID mid-burst on the master, and
+       restarts the link with 128 credits while the peer's buffer still holds
+       100 flits.
+     - high
+     - ``core_rst_n`` also resets the fabric side of both AXI interfaces.
+       Training carries each side's free buffer flits as the starting credit,
+       and the freed counts restart at zero (timed as S3 sets out).
+     - ``resets``: core reset alone in mid-traffic, then an access in the first
+       cycle after it. Test not written yet.
+   * - R12
+     - 64 tags at 5 cycles give exactly 320 cycles, but a tag also spends about
+       21 cycles in our own bridge, so at a 319-cycle lane round trip reads run at
+       one per 5.31 cycles.
+     - high
+     - The 320 cycles are the tag's life from grant to return. The
+       specification lists the 21 local cycles and the 299 left for the lanes
+       and the peer. The tag returns when its last beat leaves the reorder SRAM.
+     - ``workload``: ``read_cycles`` at most 5.0 at a tag life just under 320
+       cycles, with the lane round trip reported. Test not written yet.
+   * - R13
+     - A 16-line read burst grants a tag every cycle while completions take the
+       single-port tag context every five cycles, so 3 to 4 grants slip or lose
+       their context writes.
+     - medium
+     - Grants go through a 16-entry write queue in flops that writes the macro
+       in cycles without a completion read.
+     - ``reads``: 64-line read burst with completions arriving, one tag granted
+       per cycle. Test not written yet.
+   * - R14
+     - A ring access in the crossing when either domain is reset gets no
+       response. A core reset shorter than one ``ring_clk`` period can make the
+       core side see a stale request and repeat a write.
+     - medium
+     - Every ring access gets exactly one response. An access in flight at a
+       reset of either domain is answered with an error status and never
+       repeated.
+     - ``resets``: core and ring resets of every length during ring accesses.
+       Test not written yet.
+   * - S1
+     - After our core reset our tags and generations restart, while the peer
+       keeps the reads it had committed. Its completion for one of them, sent
+       with a valid new sequence number, matches our new read of tag 0
+       generation 0 and returns the wrong data.
+     - high
+     - When the link retrains after a peer reset, every read already committed
+       (in the receive buffer or at the AXI master) is marked. Its data are
+       discarded on return and no completion is sent.
+     - ``review_cases``: peer reset with reads committed in our receive buffer
+       and at our AXI master. No completion may be sent for them. Test not
+       written yet.
+   * - S2
+     - Repeated acks with an unchanged sequence keep the replay timer from
+       expiring, so one lost nack hangs the link.
+     - high
+     - The timer restarts only when the acknowledged sequence advances, a
+       replay starts, or a packet enters an empty replay buffer.
+     - ``link_errors``: lost nack while the peer keeps repeating acks. The
+       replay must start within 1,024 cycles. Test not written yet.
+   * - S3
+     - Credits freed during training were lost, up to about 90 at a 90-cycle
+       round trip, which cuts the write rate to a third.
+     - high
+     - At the start of training the free flits are snapshotted and the freed
+       count zeroed in the same cycle. The snapshot goes in every training flit,
+       and nothing is zeroed on going up.
+     - ``review_cases``: peer reset while our receive buffer is nearly full.
+       After training the peer's write rate must return to one line per five
+       cycles. Test not written yet.
+   * - S4
+     - A retraining after link errors was taken for a reset, which lost writes
+       and leaked read tags.
+     - high
+     - A sender-reset bit in the training flit. Without a reset only the lanes
+       are realigned. Sequence numbers, credits, tags and queues are kept, and
+       both sides replay from the oldest unacknowledged packet.
+     - ``link_errors``: 16 bad CRCs in a row in mid-traffic. No write may be
+       lost, no tag leaked, and ``LOST_PACKETS`` must stay at zero. Test not
+       written yet.
+   * - S5
+     - After a corrupted header, payload flits could be taken for a header or a
+       training flit.
+     - high
+     - After a header error the receiver drops flits until two idle cycles in a
+       row. The transmitter never pauses inside a packet and leaves two idle
+       cycles before every replay and training flit.
+     - ``link_errors``: corrupted write header whose data flits look like a
+       header and like a training flit. Test not written yet.
+   * - S6
+     - Non-bufferable writes got their B before reaching the peer's memory, and
+       the wrong ``AWCACHE`` bit was tested (bit 0 is Bufferable, bit 1
+       Modifiable).
+     - high
+     - ``AWCACHE[0]`` clear sends a tagged flush behind the data. The peer
+       answers it with a write response after every earlier write has its B,
+       and only then is B returned, with the peer's status.
+     - ``combiner``: non-bufferable write, B only after the peer's write
+       response, with a remote SLVERR returned as such. Test not written yet.
