@@ -146,8 +146,8 @@ pointer increment and a 64-to-1 read of six bits, about ten gate levels, so one
 tag is granted every cycle. Flushes take their tag from the same list. A read
 tag goes back to the tail when its line is released from the reorder buffer
 (its last beat has left the SRAM, or its error beats have gone out), and a flush
-tag when its write response is committed. Each tag has a 2-bit
-generation that the request carries and the answer echoes. A tag whose read
+tag when its write response is committed. Each tag has a 2-bit generation that
+the request carries and the answer echoes. A tag whose read
 timed out stays out of the free list until its late answer has been dropped or
 the peer is seen to reset. Grants write the tag context through a 16-entry
 queue in flops, which writes the single-port macro in cycles without a
@@ -170,18 +170,19 @@ finishes both CRCs in one cycle, then stripes the flit over the lanes and
 registers it at the pins. Control flits go out only between packets.
 
 The replay buffer keeps every packet with its data CRC in place of the final
-CRC. It is single-port: it is written while new flits go out and read only
-during a replay, which sends no new flits. Its two-cycle read latency is hidden
+CRC. It is single-port, written while new flits go out and read only during a
+replay, which sends no new flits. Its two-cycle read latency is hidden
 by the two idle cycles that precede every replay.
 
 The receiver registers the lanes at the pins, deskews each lane in a FIFO, and
 assembles flits. A header with data is checked by its CRC-16 in its own cycle,
 and its data flits are steered into the receive buffer or a reorder slot only
-when that check passes and the sequence number is the expected one. The CRC-32 of a packet covers the data flits first and the header last,
-although the header arrives first. Because the CRC is linear, the receiver
-computes the header's share while the data flits arrive and adds it to the
-data CRC in the compare cycle. A good CRC-32 and the expected sequence number
-commit the packet.
+when that check passes and the sequence number is the expected one. The CRC-32
+of a packet covers the data flits first and the header last, although the
+header arrives first. Because the CRC is linear, the receiver computes the
+header's share while the data flits arrive, and in the compare cycle it advances
+the data CRC over 128 bits and adds that share. A good CRC-32 and the expected
+sequence number commit the packet.
 
 The receive buffer stores request flits as they arrive and commits a packet by
 moving its write pointer. It counts the flits that the inbound unit takes out
