@@ -13,18 +13,18 @@ Every port is registered next to its pin, in both directions.
 Clocks and resets
 -----------------
 
-=============== ====== ===========================================================
-Port            Dir    Description
-=============== ====== ===========================================================
-``core_clk``    in     1 GHz functional clock of everything but the ring node
-``core_rst_n``  in     Reset of the core domain, active low, asynchronous assert
-``ring_clk``    in     100 MHz ring clock, asynchronous to ``core_clk``
-``ring_rst_n``  in     Reset of the ring domain, active low, asynchronous assert
-``scan_en``     in     Scan shift enable, 0 in functional mode
-``test_mode``   in     Test mode, 0 in functional mode; bypasses the reset synchronizers
-``scan_in[7:0]``  in   Scan chain inputs (chains 0 to 6 on ``core_clk``, 7 on ``ring_clk``)
-``scan_out[7:0]`` out  Scan chain outputs, low until the chains are stitched
-=============== ====== ===========================================================
+================= ====== ===========================================================
+Port              Dir    Description
+================= ====== ===========================================================
+``core_clk``      in     1 GHz functional clock of everything but the ring node
+``core_rst_n``    in     Reset of the core domain, active low, asynchronous assert
+``ring_clk``      in     100 MHz ring clock, asynchronous to ``core_clk``
+``ring_rst_n``    in     Reset of the ring domain, active low, asynchronous assert
+``scan_en``       in     Scan shift enable, 0 in functional mode
+``test_mode``     in     Test mode, 0 in functional mode; bypasses the reset synchronizers
+``scan_in[7:0]``  in     Scan chain inputs (chains 0 to 6 on ``core_clk``, 7 on ``ring_clk``)
+``scan_out[7:0]`` out    Scan chain outputs, low until the chains are stitched
+================= ====== ===========================================================
 
 Each reset is released through a two-stage synchronizer in its own domain, so
 a block is out of reset three edges of its clock after the pin rises.
@@ -370,7 +370,7 @@ Type                Bits        Field
                     73:72       generation
 7, 8                71:66       tag
                     73:72       generation
-                    75:74       status (SLVERR or DECERR)
+                    75:74       status (type 7: SLVERR or DECERR; type 8: OKAY or SLVERR)
 =================== =========== =================================================
 
 All other bits are zero. A partial write's flit 1 holds the 64-bit byte mask of
@@ -390,10 +390,10 @@ Training flit:
 Bits        Field
 =========== ===================================================================
 3:0         type 11
-4           peer seen: the sender has received a training flit of this session
-5           sender reset: the sender's core domain was reset before this session
+4           peer seen: the sender has received a training flit of this round
+5           sender reset: the sender's core domain was reset before this round
 31:16       alignment word 0xBC5A
-39:32       the sender's free receive-buffer flits at the start of the session
+39:32       the sender's free receive-buffer flits at the start of the round
 63:48       alignment word 0xBC5A
 95:80       alignment word 0xBC5A
 111:96      CRC-16 of the flit with this field zero
@@ -420,7 +420,7 @@ Requests (writes, reads, events and flushes) share one queue in acceptance
 order. The head of the queue waits until the peer's receive buffer has a credit
 for each of its flits. Credits are taken at the first transmission, never on a
 replay. Completions and write responses need no credit and pass the queue,
-and control flits pass everything at a flit boundary.
+and control flits pass everything between packets.
 
 Every header, first sent or replayed, carries the current acknowledge and freed
 counts, and both CRCs are computed on the way out. When either count has changed
@@ -456,38 +456,43 @@ transmitter sends no new packet while the replay buffer lacks room for it.
 Training
 ~~~~~~~~
 
-A side trains after its own core reset (with the sender-reset bit set for the
-whole session), after a deskew overflow or 16 bad CRCs in a row (bit clear),
-after a write of 1 to ``LINK_CONTROL`` (bit clear), and when it receives a
-training flit with the peer-seen bit clear while up (it then joins the peer's
-session).
+A side starts a training round after its own core reset (with the sender-reset
+bit set in every training flit of that round), after a deskew overflow or 16
+bad CRCs in a row (bit clear), after a write of 1 to ``LINK_CONTROL`` (bit
+clear), and when it receives a training flit with the peer-seen bit clear while
+up (it then joins the peer's round).
 
-When a session starts, the side takes a snapshot of its free receive-buffer
+When a round starts, the side takes a snapshot of its free receive-buffer
 flits and zeroes its freed count in the same cycle, and sends that snapshot in
-every training flit of the session. Training flits are sent singly, at least
-nine idle cycles apart. The receiver drops lane words until it has found the
-alignment word on all four lanes, aligns the lanes on it, and then checks the
-flit's CRC-16.
+every training flit of the round. It never zeroes the count again on going up,
+so flits freed while the link trains are reported in the first headers after
+it. A side that receives a training flit with the peer-seen bit clear restarts
+its record of the peer's freed count at zero. Training flits are sent singly,
+at least nine idle cycles apart. The receiver drops lane words until it has
+found the alignment word on all four lanes, aligns the lanes on it, and then
+checks the flit's CRC-16.
 
 A side goes up when it receives a training flit with the peer-seen bit set. It
 keeps sending training flits with the bit set, between its packets, until it
 receives a packet or an ack, and it sends one ack flit as soon as it is up. A
 side that is up ignores training flits with the peer-seen bit set.
 
-A session is a reset session if either side's flits carry the sender-reset bit.
+A round is a reset round if either side's flits carry the sender-reset bit.
 
-* In a reset session both sides restart their sequence numbers, expected
-  sequence numbers and freed counts at zero, and each takes the peer's snapshot
-  as its credit. The side that was not reset also treats the peer as reset: it
-  completes every outstanding read and flush with SLVERR, counts its
-  unacknowledged packets in ``LOST_PACKETS`` and drops them, drops the
-  completions queued for the peer, and marks every read that it had already
-  taken from the peer (in its receive buffer or at its AXI master) so that no
-  completion is ever sent for it. Writes, events and flushes taken before the
-  reset are still carried out. Its read tags that were waiting for a late
-  completion return to the free list with a new generation.
+* In a reset round both sides restart their sequence numbers and expected
+  sequence numbers at zero, and each takes the peer's snapshot as its credit.
+  The side that was not reset also treats the peer as reset: it completes
+  every outstanding read and flush with SLVERR, counts its unacknowledged
+  packets in ``LOST_PACKETS`` and drops them, drops the completions queued for
+  the peer, and marks every read and flush that it had already taken from the
+  peer (in its receive buffer or at its AXI master) so that no completion or
+  write response is ever sent for it. Writes and events taken before the reset
+  are still carried out. Its read tags that were waiting for a late completion
+  return to the free list with a new generation.
 * Otherwise only the lanes are realigned. Sequence numbers, credits, tags and
   queues are kept, and each side replays from its oldest unacknowledged packet.
+  Each side's freed count still restarts at zero, as above, and the credits are
+  kept.
 
 Reset of one domain
 -------------------
