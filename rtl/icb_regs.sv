@@ -32,7 +32,7 @@ module icb_regs
   // Counter increments
   input  logic                      stat_crc_error,
   input  logic [9:0]                stat_lost_packets,
-  input  logic                      stat_dropped_completion,
+  input  logic [1:0]                stat_dropped_completions,
   input  logic                      stat_read_timeout,
   input  logic                      stat_replay,
   input  logic                      stat_inbound_miss,
@@ -154,7 +154,7 @@ module icb_regs
 
   assign amount[0] = {9'd0, stat_crc_error};
   assign amount[1] = stat_lost_packets;
-  assign amount[2] = {9'd0, stat_dropped_completion};
+  assign amount[2] = {8'd0, stat_dropped_completions};
   assign amount[3] = {9'd0, stat_read_timeout};
   assign amount[4] = {9'd0, stat_replay};
   assign amount[5] = {9'd0, stat_inbound_miss};
