@@ -293,34 +293,24 @@ module icb_regs
     assign trans_low[w] = trans_word;
 
     // Inbound windows have no swap mode
-    if (w < WINDOWS) begin : g_swap
+    if (w < WINDOWS) begin : g_outbound
+      logic [1:0] mode;
+
       always_ff @(posedge clk) begin
         if (!rst_q) begin
-          swap[w] <= SWAP_NONE;
+          mode <= SWAP_NONE;
         end else if (write_field[6]) begin
-          swap[w] <= access_wdata[2:1];
+          mode <= access_wdata[2:1];
         end
       end
-    end else begin : g_no_swap
-      assign swap[w] = SWAP_NONE;
-    end
-  end
 
-  always_comb begin
-    for (int w = 0; w < ALL_WINDOWS; w++) begin
-      if (w < WINDOWS) begin
-        window_cfg[w].enable = enable[w];
-        window_cfg[w].swap = swap[w];
-        window_cfg[w].base = {base_high[w], base_low[w]};
-        window_cfg[w].mask = {mask_high[w], mask_low[w]};
-        window_cfg[w].translation = {trans_high[w], trans_low[w]};
-      end else begin
-        inbound_cfg[w - WINDOWS].enable = enable[w];
-        inbound_cfg[w - WINDOWS].swap = swap[w];
-        inbound_cfg[w - WINDOWS].base = {base_high[w], base_low[w]};
-        inbound_cfg[w - WINDOWS].mask = {mask_high[w], mask_low[w]};
-        inbound_cfg[w - WINDOWS].translation = {trans_high[w], trans_low[w]};
-      end
+      assign swap[w] = mode;
+      assign window_cfg[w] = {enable[w], mode, base_high[w], base_low[w], mask_high[w], mask_low[w],
+                              trans_high[w], trans_low[w]};
+    end else begin : g_inbound
+      assign swap[w] = SWAP_NONE;
+      assign inbound_cfg[w - WINDOWS] = {enable[w], SWAP_NONE, base_high[w], base_low[w], mask_high[w],
+                                         mask_low[w], trans_high[w], trans_low[w]};
     end
   end
 
