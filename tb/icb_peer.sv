@@ -22,6 +22,8 @@ module icb_peer (
   int credit_hold = 0;
   bit check_lane_valid = 1;
   int check_slack = 0;
+  bit to_dut_storm = 0;
+  bit from_dut_storm = 0;
 
   // Memory and what the DUT sent us
   logic [511:0] mem [logic [41:0]];
@@ -139,12 +141,12 @@ module icb_peer (
     return cycle <= excused_until;
   endfunction
 
-  // A session excuses the replays and late acks around it until the link has
+  // A round excuses the replays and late acks around it until the link has
   // been up for a round trip.
   longint settled_from = 0;
 
   function automatic bit settling();
-    return in_session || cycle <= settled_from || excused();
+    return in_round || cycle <= settled_from || excused();
   endfunction
 
   // Sequence arithmetic, modulo 1024
@@ -278,7 +280,7 @@ module icb_peer (
   // Link state
 
   bit link_up = 0;
-  bit in_session = 0;
+  bit in_round = 0;
   bit peer_seen = 0;
   bit my_reset_bit = 0;
   bit peer_reset_bit = 0;
@@ -292,12 +294,12 @@ module icb_peer (
   longint first_bitset_arrival = NEVER;
   longint dut_hold_from = NEVER;
   longint dut_hold_until = NEVER;
-  bit expect_dut_session = 0;
+  bit expect_dut_round = 0;
 
   bit reset_request = 0;
   bit retrain_request = 0;
   longint quiet_until = RESET_CYCLES;
-  bit session_after_quiet = 1;
+  bit round_after_quiet = 1;
 
   // Transmitter
   command_t commands [$];
@@ -312,6 +314,10 @@ module icb_peer (
   logic [9:0] tx_seq = '0;
   int tx_credit = 0;
   logic [9:0] dut_freed_last = '0;
+  bit realign_pending = 0;
+  int realign_sent = 0;
+  logic [9:0] realign_seqs [$];
+  int realign_flits [$];
   tx_flit_t tx_flits [$];
   int tx_idle_run = RESYNC_GAP;
   bit ack_dirty = 0;
@@ -342,7 +348,6 @@ module icb_peer (
   int occupancy = 0;
   int held_free = 0;
   logic [9:0] freed_count = '0;
-  logic [9:0] freed_since_start = '0;
   longint freed_total = 0;
   longint freed_advertised = 0;
   longint freed_total_at_start = 0;
@@ -546,11 +551,12 @@ module icb_peer (
     return 1;
   endfunction
 
-  function automatic void watch_session_start(input bit dut_reset, input longint pin);
-    if (dut_reset || (in_session && my_reset_bit)) begin
+  function automatic void watch_round_start(input bit dut_reset, input longint pin);
+    if (dut_reset || (in_round && my_reset_bit)) begin
       watch_reset_numbering(pin);
     end
-    expect_dut_session = 0;
+    watch_freed = '0;
+    expect_dut_round = 0;
   endfunction
 
   function automatic void watch_training(input logic [127:0] flit, input longint pin, input longint gap);
@@ -574,19 +580,20 @@ module icb_peer (
       fail("Training: the snapshot counts free flits of a 128-flit buffer", describe(flit));
 
     fresh = !watch_train_open || (!flit[T_PEER_SEEN] && (watch_train_seen || watch_nontrain_since_train))
-            || (expect_dut_session && first_train_arrival != NEVER && pin > first_train_arrival);
+            || (expect_dut_round && first_train_arrival != NEVER
+                && pin > first_train_arrival + REACTION + check_slack);
     ambiguous = first_train_arrival != NEVER && pin > first_train_arrival
                 && watch_last_train_pin <= first_train_arrival + REACTION + check_slack;
     if (fresh) begin
       watch_train_open = 1;
       watch_train_reset = flit[T_SENDER_RESET];
       watch_train_snapshot = flit[T_FREE_LO +: 8];
-      watch_session_start(flit[T_SENDER_RESET], pin);
+      watch_round_start(flit[T_SENDER_RESET], pin);
     end else if (!ambiguous) begin
       if (flit[T_SENDER_RESET] != watch_train_reset)
-        fail("Training: the sender-reset bit holds for the whole session", describe(flit));
+        fail("Training: the sender-reset bit holds for the whole round", describe(flit));
       if (flit[T_FREE_LO +: 8] != watch_train_snapshot)
-        fail("Training: every training flit of a session carries the same snapshot", describe(flit));
+        fail("Training: every training flit of a round carries the same snapshot", describe(flit));
     end else begin
       watch_train_reset = flit[T_SENDER_RESET];
       watch_train_snapshot = flit[T_FREE_LO +: 8];
@@ -827,21 +834,25 @@ module icb_peer (
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Sessions
+  // Rounds
   // ---------------------------------------------------------------------------
 
-  function automatic void start_session(input bit reset_bit, input bit search, input bit joined);
-    in_session = 1;
+  function automatic void start_round(input bit reset_bit, input bit search, input bit joined);
+    in_round = 1;
     link_up = 0;
     peer_seen = 0;
     peer_reset_bit = 0;
     my_reset_bit = reset_bit;
     my_snapshot = 8'(RXBUF_FLITS - occupancy);
-    freed_since_start = '0;
+    freed_count = '0;
     freed_total_at_start = freed_total;
+    freed_advertised = freed_total;
+    // the DUT restarts its count in its own round, and we take no header until up
+    dut_freed_last = '0;
     need_train_flits = 0;
     bitset_sent = 0;
     up_ack_pending = 0;
+    realign_pending = 0;
     nack_pending = 0;
     duplicate_ack = 0;
     replay_active = 0;
@@ -850,7 +861,7 @@ module icb_peer (
     dut_hold_until = NEVER;
     if (!joined) begin
       dut_hold_from = NEVER;
-      expect_dut_session = 1;
+      expect_dut_round = 1;
     end
     deliveries.delete();
     if (search) begin
@@ -894,7 +905,7 @@ module icb_peer (
 
   function automatic void go_up();
     link_up = 1;
-    in_session = 0;
+    in_round = 0;
     need_train_flits = 1;
     up_ack_pending = 1;
     if (my_reset_bit || peer_reset_bit) begin
@@ -908,16 +919,32 @@ module icb_peer (
       tx_seq = '0;
       rx_expected = '0;
       tx_credit = int'(peer_snapshot);
-      dut_freed_last = '0;
-      freed_count = freed_since_start;
       credit_base = longint'(my_snapshot) - freed_total_at_start;
       freed_advertised = freed_total_at_start;
       charged_total = 0;
       for (int seq = 0; seq < 1024; seq++) sent_live[seq] = 0;
       last_word_at_dut_cycle.delete();
       ack_at_dut_cycle.delete();
-    end else if (replay_buffer.size() > 0) begin
-      start_replay(replay_buffer[0].seq);
+    end else begin
+      // Frees that the DUT reported while we trained, or had not reported when
+      // its count restarted, are lost to the kept credit. Its snapshot less our
+      // unacknowledged requests is a lower bound too, until its first ack says
+      // which of them it had committed before the snapshot.
+      int unacknowledged;
+      unacknowledged = 0;
+      realign_seqs.delete();
+      realign_flits.delete();
+      foreach (replay_buffer[index]) begin
+        if (is_request(replay_buffer[index].kind)) begin
+          unacknowledged += int'(replay_buffer[index].body_count) + 1;
+          realign_seqs.push_back(replay_buffer[index].seq);
+          realign_flits.push_back(int'(replay_buffer[index].body_count) + 1);
+        end
+      end
+      if (int'(peer_snapshot) - unacknowledged > tx_credit) tx_credit = int'(peer_snapshot) - unacknowledged;
+      realign_pending = 1;
+      realign_sent = 0;
+      if (replay_buffer.size() > 0) start_replay(replay_buffer[0].seq);
     end
     timer_start = cycle;
     settled_from = cycle + 4 * (one_way_delay + max_skew()) + 2 * check_slack + ACK_IDLE_REPEAT;
@@ -928,10 +955,10 @@ module icb_peer (
     seen = flit[T_PEER_SEEN];
     if (link_up) begin
       if (!seen) begin
-        // the DUT started a session: we join it, already having its flit
-        start_session(0, 0, 1);
+        // the DUT started a round: we join it, already having its flit
+        start_round(0, 0, 1);
         dut_hold_from = pin;
-        expect_dut_session = 0;
+        expect_dut_round = 0;
         peer_seen = 1;
         peer_snapshot = flit[T_FREE_LO +: 8];
         peer_reset_bit = flit[T_SENDER_RESET];
@@ -939,9 +966,9 @@ module icb_peer (
       end
       return;
     end
-    if (!in_session) return;
+    if (!in_round) return;
     // A flit with the bit set that left the DUT before ours could have reached
-    // it and been taken in belongs to an older session.
+    // it and been taken in belongs to an older round.
     if (seen && !(first_train_arrival != NEVER && pin > first_train_arrival + REACTION + check_slack)) return;
     peer_seen = 1;
     peer_snapshot = flit[T_FREE_LO +: 8];
@@ -980,7 +1007,7 @@ module icb_peer (
     rx_expected = '0;
     tx_credit = 0;
     link_up = 0;
-    in_session = 0;
+    in_round = 0;
     nack_pending = 0;
     searching = 1;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -989,7 +1016,7 @@ module icb_peer (
     end
     rx_mode = RX_HEADER;
     quiet_until = cycle + RESET_CYCLES;
-    session_after_quiet = 1;
+    round_after_quiet = 1;
     excuse();
   endfunction
 
@@ -1035,6 +1062,15 @@ module icb_peer (
   function automatic void take_counts(input logic [127:0] flit);
     logic [9:0] freed;
     int step;
+    if (realign_pending) begin
+      int credit;
+      credit = int'(peer_snapshot) - realign_sent;
+      foreach (realign_seqs[index]) begin
+        if (seq_diff(realign_seqs[index], flit[H_ACK_LO +: 10]) < WINDOW) credit -= realign_flits[index];
+      end
+      if (credit > tx_credit) tx_credit = credit;
+      realign_pending = 0;
+    end
     acknowledge(flit[H_ACK_LO +: 10]);
     freed = flit[H_FREED_LO +: 10];
     step = seq_diff(freed, dut_freed_last);
@@ -1058,7 +1094,7 @@ module icb_peer (
     if (!link_up) return;
     rx_crc_run++;
     if (!rx_dropping) send_nack();
-    if (rx_crc_run >= CRC_RUN_LIMIT) start_session(0, 1, 0);
+    if (rx_crc_run >= CRC_RUN_LIMIT) start_round(0, 1, 0);
   endfunction
 
   function automatic void commit(input logic [127:0] header, input logic [4:0][127:0] body);
@@ -1310,7 +1346,7 @@ module icb_peer (
 
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_fifo[lane].size() > DESKEW_DEPTH) begin
-        start_session(0, 1, 0);
+        start_round(0, 1, 0);
         return 0;
       end
     end
@@ -1336,6 +1372,10 @@ module icb_peer (
         excuse();
       end
     end
+    if (on_wire && from_dut_storm) begin
+      flit[4] = !flit[4];
+      excuse();
+    end
     if (on_wire && from_corrupt_kind >= 0) begin
       matched = from_corrupt_kind == 0 ? role == ROLE_DATA
                                        : role == ROLE_HEADER && int'(flit[3:0]) == from_corrupt_kind;
@@ -1359,7 +1399,6 @@ module icb_peer (
     end
     occupancy -= count;
     freed_count += 10'(count);
-    freed_since_start += 10'(count);
     freed_total += count;
     ack_dirty = 1;
   endfunction
@@ -1540,7 +1579,10 @@ module icb_peer (
     if (replay_buffer.size() == 0) timer_start = cycle;
     replay_buffer.push_back(packet);
     replay_flits += flits;
-    if (is_request(packet.kind)) tx_credit -= flits;
+    if (is_request(packet.kind)) begin
+      tx_credit -= flits;
+      realign_sent += flits;
+    end
     if (packet.has_tag) tag_sent[packet.tag] = 1;
     send_packet(packet, 1);
   endfunction
@@ -1645,7 +1687,7 @@ module icb_peer (
     bit request_ready;
     int flits;
     if (!link_up) begin
-      if (in_session && tx_idle_run >= RESYNC_GAP && cycle - last_train_cycle >= TRAIN_PERIOD) send_training();
+      if (in_round && tx_idle_run >= RESYNC_GAP && cycle - last_train_cycle >= TRAIN_PERIOD) send_training();
       return;
     end
     if (need_train_flits && (!bitset_sent || cycle - last_train_cycle >= TRAIN_PERIOD)) begin
@@ -1703,6 +1745,10 @@ module icb_peer (
     entry = tx_flits.pop_front();
     tx_idle_run = 0;
     if (!entry.on_wire) return;
+    if (to_dut_storm) begin
+      entry.data[4] = !entry.data[4];
+      excuse();
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       int slot;
       slot = int'((cycle + one_way_delay + lane_skew[lane]) % RING);
@@ -1727,14 +1773,14 @@ module icb_peer (
       reset_request = 0;
       do_reset();
     end
-    if (session_after_quiet && cycle >= quiet_until) begin
-      session_after_quiet = 0;
-      start_session(1, 1, 0);
+    if (round_after_quiet && cycle >= quiet_until) begin
+      round_after_quiet = 0;
+      start_round(1, 1, 0);
     end
-    if (retrain_request && !session_after_quiet) begin
+    if (retrain_request && !round_after_quiet) begin
       retrain_request = 0;
       excuse();
-      start_session(0, 1, 0);
+      start_round(0, 1, 0);
     end
 
     sample_lanes();
