@@ -206,7 +206,6 @@ module icb_write_combiner
   logic [COMB_LINES-1:0][1:0]              line_age;
   logic [COMB_LINES-1:0]                   line_expired;
   logic [COMB_LINE_W-1:0]                  alloc_line;
-  logic [COMB_LINE_W-1:0]                  prev_line;
 
   // Stage 1: compare against the open lines and the op ahead
 
@@ -248,42 +247,36 @@ module icb_write_combiner
     resolve_same <= compare_same;
   end
 
-  // Stage 2: resolve and act. At most one request is queued per cycle.
+  // Stage 2: resolve and act. At most one request is queued per cycle. Lines
+  // are handled as one-hot vectors here, and line numbers are only encoded
+  // for the SRAM address and the request.
 
+  logic [COMB_LINES-1:0]   prev_hot;
   logic [COMB_LINES-1:0]   candidate;
   logic [COMB_LINES-1:0]   hit_lines;
   logic                    hit_any;
-  logic [COMB_LINE_W-1:0]  hit_line;
   logic [3:0]              hit_words_full;
   logic [3:0]              beat_words_full;
+  logic [COMB_LINES-1:0]   full_lines;
   logic [COMB_LINES-1:0]   age_lines;
+  logic [COMB_LINES-1:0]   age_first;
   logic                    age_any;
-  logic [COMB_LINE_W-1:0]  age_line;
+  logic [COMB_LINES-1:0]   open_first;
   logic                    open_any;
-  logic [COMB_LINE_W-1:0]  open_line;
+  logic [COMB_LINES-1:0]   alloc_next;
   logic                    alloc_free;
   logic                    alloc_taken_open;
   logic                    queue_room;
 
-  always_comb begin
-    candidate = resolve_hits;
-    if (resolve_same) begin
-      candidate = '0;
-      candidate[prev_line] = 1'b1;
-    end
-  end
-
+  assign candidate = resolve_same ? prev_hot : resolve_hits;
   assign hit_lines = candidate & line_open;
   assign hit_any = hit_lines != '0;
 
   always_comb begin
-    hit_line = '0;
     hit_words_full = '0;
     for (int line = 0; line < COMB_LINES; line++) begin
-      if (hit_lines[line]) begin
-        hit_line = hit_line | COMB_LINE_W'(line);
-        hit_words_full = hit_words_full | line_words_full[line];
-      end
+      hit_words_full = hit_words_full | (line_words_full[line] & {4{hit_lines[line]}});
+      full_lines[line] = line_words_full[line] == '1;
     end
   end
 
@@ -296,28 +289,36 @@ module icb_write_combiner
   assign age_any = age_lines != '0;
   assign open_any = line_open != '0;
 
+  // Lowest expired and lowest open line, one-hot
   always_comb begin
-    age_line = '0;
-    open_line = '0;
-    for (int line = COMB_LINES - 1; line >= 0; line--) begin
-      if (age_lines[line]) begin
-        age_line = COMB_LINE_W'(line);
-      end
-      if (line_open[line]) begin
-        open_line = COMB_LINE_W'(line);
-      end
+    logic age_seen;
+    logic open_seen;
+    age_seen = 1'b0;
+    open_seen = 1'b0;
+    for (int line = 0; line < COMB_LINES; line++) begin
+      age_first[line] = age_lines[line] && !age_seen;
+      open_first[line] = line_open[line] && !open_seen;
+      age_seen = age_seen || age_lines[line];
+      open_seen = open_seen || line_open[line];
     end
+  end
+
+  always_comb begin
+    alloc_next = '0;
+    alloc_next[alloc_line] = 1'b1;
   end
 
   assign alloc_free = !line_open[alloc_line] && !line_draining[alloc_line];
   assign alloc_taken_open = line_open[alloc_line];
 
   logic                    close;
+  logic [COMB_LINES-1:0]   close_lines;
   logic [COMB_LINE_W-1:0]  close_line;
   logic                    close_from_beat;
   logic                    close_beat_full;
   logic                    push_op;
   logic                    write;
+  logic [COMB_LINES-1:0]   write_lines;
   logic [COMB_LINE_W-1:0]  write_line;
   logic                    alloc;
   logic                    complete;
@@ -329,12 +330,12 @@ module icb_write_combiner
 
   always_comb begin
     close = 1'b0;
-    close_line = hit_line;
+    close_lines = hit_lines;
     close_from_beat = 1'b0;
     close_beat_full = 1'b0;
     push_op = 1'b0;
     write = 1'b0;
-    write_line = hit_line;
+    write_lines = hit_lines;
     alloc = 1'b0;
     complete = 1'b0;
     second_next = resolve_second;
@@ -344,7 +345,7 @@ module icb_write_combiner
     if (age_any) begin
       if (queue_room) begin
         close = 1'b1;
-        close_line = age_line;
+        close_lines = age_first;
       end
     end else if (resolve_valid) begin
       case (resolve.kind)
@@ -375,9 +376,9 @@ module icb_write_combiner
             if (queue_room || !must_close) begin
               alloc = 1'b1;
               write = 1'b1;
-              write_line = alloc_line;
+              write_lines = alloc_next;
               close = must_close;
-              close_line = alloc_line;
+              close_lines = alloc_next;
               close_from_beat = 1'b1;
               second_next = resolve.burst_last && !resolve.bufferable;
               complete = !(resolve.burst_last && !resolve.bufferable);
@@ -386,7 +387,7 @@ module icb_write_combiner
             // No room: the oldest line is the next to allocate
             if (queue_room) begin
               close = 1'b1;
-              close_line = alloc_line;
+              close_lines = alloc_next;
             end
           end
         end
@@ -407,7 +408,7 @@ module icb_write_combiner
           if (open_any) begin
             if (queue_room) begin
               close = 1'b1;
-              close_line = open_line;
+              close_lines = open_first;
             end
           end else if (queue_room) begin
             push_op = 1'b1;
@@ -418,20 +419,33 @@ module icb_write_combiner
     end
   end
 
+  always_comb begin
+    close_line = '0;
+    write_line = '0;
+    for (int line = 0; line < COMB_LINES; line++) begin
+      if (close_lines[line]) begin
+        close_line = close_line | COMB_LINE_W'(line);
+      end
+      if (write_lines[line]) begin
+        write_line = write_line | COMB_LINE_W'(line);
+      end
+    end
+  end
+
   assign resolve_accept = !resolve_valid || complete;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       resolve_valid <= 1'b0;
       resolve_second <= 1'b0;
-      prev_line <= '0;
+      prev_hot <= '0;
     end else begin
       if (resolve_accept) begin
         resolve_valid <= compare_valid;
       end
       resolve_second <= (compare_take || complete) ? 1'b0 : second_next;
       if (write) begin
-        prev_line <= write_line;
+        prev_hot <= write_lines;
       end
     end
   end
@@ -447,13 +461,10 @@ module icb_write_combiner
   logic                   age_tick;
 
   always_comb begin
-    alloc_hot = '0;
-    write_hot = '0;
-    close_hot = '0;
+    alloc_hot = alloc_next & {COMB_LINES{alloc}};
+    write_hot = write_lines & {COMB_LINES{write}};
+    close_hot = close_lines & {COMB_LINES{close}};
     release_hot = '0;
-    alloc_hot[alloc_line] = alloc;
-    write_hot[write_line] = write;
-    close_hot[close_line] = close;
     release_hot[comb_release_line] = comb_release_valid;
   end
 
@@ -645,7 +656,7 @@ module icb_write_combiner
   always_comb begin
     queue_in = '0;
     if (close) begin
-      queue_in.kind = (close_from_beat ? close_beat_full : line_words_full[close_line] == '1)
+      queue_in.kind = (close_from_beat ? close_beat_full : (close_lines & full_lines) != '0)
                       ? PKT_WRITE_FULL : PKT_WRITE_PARTIAL;
       queue_in.line = close_line;
     end else begin
