@@ -1,0 +1,122 @@
+# icb: reference model, bench, implementation flow and sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 6
+
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results
+STAMPS = $(FLOW_WORK)/stamps
+RTL ?= $(sort $(wildcard rtl/*.sv))
+
+# The platform sets DONT_USE_CELLS with '=', so ours goes on the command
+# line. DFFHQx4 is here because it has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Settings that change what the flow builds; they count in every stage's hash.
+FLOW_SETTINGS = NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_WORK)/logs \
+  REPORTS_DIR=$(FLOW_WORK)/reports OBJECTS_DIR=$(FLOW_WORK)/objects $(FLOW_SETTINGS)
+
+.PHONY: all
+all: place
+
+# Reference model and bench
+.PHONY: model bench
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run signoff/icb.toml --only lock,design,bench --out build/signoff/bench
+
+# Flow stages. A stage reruns only when the hash of its inputs changes: its
+# own scripts, the stamp of the stage before it and the flow settings. The
+# stamp is removed first, so a stage that fails runs again next time.
+#   $(1) stage, $(2) input files, $(3) ORFS targets, $(4) database it writes
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { echo "$(FLOW_SETTINGS)"; cat $(2); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  $(3) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+NETLIST_INPUTS = $(RTL) flow/config.mk
+SYNTH_INPUTS = $(STAMPS)/netlist $(wildcard flow/sdc/*.sdc)
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/io_placement.tcl flow/floorplan.tcl flow/scan_replace.tcl \
+  flow/fences.tcl flow/macro_placement.tcl flow/pdn.tcl flow/setrc.tcl flow/checks/macros.tcl \
+  flow/checks/supplies.tcl
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/port_buffers.tcl flow/scan_stitch.tcl \
+  flow/checks/constraints.tcl flow/checks/supplies.tcl
+PLACE_INPUTS = $(STAMPS)/globalplace
+CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl
+ROUTE_INPUTS = $(STAMPS)/cts
+FINAL_INPUTS = $(STAMPS)/route
+
+.PHONY: netlist synth floorplan globalplace place cts route final
+netlist:
+	$(call stage,netlist,$(NETLIST_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys,$(FLOW_RESULTS)/1_2_yosys.v)
+
+# The SDC is copied again here, so that a change of constraints needs no new
+# netlist.
+synth: netlist
+	$(call stage,synth,$(SYNTH_INPUTS),cp flow/sdc/icb_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth \
+	  && cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v,$(FLOW_RESULTS)/1_synth.odb)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb)
+
+globalplace: floorplan
+	$(call stage,globalplace,$(GLOBAL_PLACE_INPUTS),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_RESULTS)/3_3_place_gp.odb)
+
+place: globalplace
+	$(call stage,place,$(PLACE_INPUTS),$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts,$(FLOW_RESULTS)/4_cts.odb)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(ORFS) do-route,$(FLOW_RESULTS)/5_route.odb)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-final,$(FLOW_RESULTS)/6_final.odb)
+
+# CI: the flow through global placement, whose hooks stop on an illegal macro,
+# an unconnected supply, an unconstrained endpoint or a constraint that matches
+# nothing; then each mode's constraints, the floorplan and scan targets, and
+# sign-off's early checks.
+PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
+RUN = $(ORFS) run ICB_DATABASE=$(PLACED)
+
+.PHONY: ci-flow check-constraints check-floorplan early report-timing
+ci-flow: globalplace check-constraints check-floorplan early
+
+check-constraints: globalplace
+	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/checks/constraints.tcl RUN_LOG_NAME_STEM=constraints_func \
+	  ICB_CHECK_SDC=$(CURDIR)/flow/sdc/icb_func.sdc
+	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/checks/constraints.tcl RUN_LOG_NAME_STEM=constraints_shift \
+	  ICB_CHECK_SDC=$(CURDIR)/flow/sdc/icb_shift.sdc
+
+check-floorplan: globalplace
+	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+early: globalplace
+	signoff run signoff/icb.toml --early $(PLACED) --out build/signoff/early
+
+# Slack at both corners and the worst paths, of the detailed placement unless
+# DATABASE names another
+report-timing:
+	$(ORFS) run ICB_DATABASE=$(or $(DATABASE),$(FLOW_RESULTS)/3_place.odb) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_timing
+
+# Sign-off rebuilds the layout first.
+.PHONY: signoff
+signoff: final
+	signoff run signoff/icb.toml --out build/signoff/icb
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(STAMPS)

@@ -1,0 +1,9 @@
+# icb, constraints of the implementation flow (times in ps)
+#
+# The functional clocks with scan_en and test_mode left free, so that the flow
+# times and repairs the shift paths too.
+
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+source flow/sdc/icb_ports.sdc
