@@ -1,7 +1,6 @@
-// Answers waiting for the transmitter. Read data sit in 32 slots of four
-// 128-bit beats in two 128x64 macros. A slot is reserved when the inbound unit
-// issues a read and freed when the transmitter has copied it, or when the read
-// ends without data. Answers leave in the order they were pushed, and a peer
+// Answers waiting for the transmitter, in push order. Read data sit in 32
+// slots of four beats, reserved when the inbound unit issues a read and freed
+// when the transmitter has copied them or the read ends without data. A peer
 // reset drops every answer still queued and frees its slot.
 module icb_completion_queue
   import icb_pkg::*;

@@ -1,8 +1,7 @@
-// Event ports. Outbound events from evt_tx go to the combiner, which orders
-// them behind earlier writes; level 0 is dropped and counted. Inbound events
-// set a pending bit and level per vector, evt_irq shows the levels in use and
-// evt_rx offers the highest level, lowest vector first. The offer is built in
-// two registered stages, so after a take it is withdrawn until it is rebuilt.
+// Event ports. Outbound events go from evt_tx to the combiner, which orders
+// them behind earlier writes, and level 0 is dropped and counted. Inbound
+// events set a pending bit and level per vector. The offer on evt_rx, highest
+// level and then lowest vector, is built in two registered stages.
 module icb_events
   import icb_pkg::*;
 (

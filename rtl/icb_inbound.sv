@@ -1,9 +1,8 @@
 // Requests from the peer to the AXI4 master. Flits come from the receive
-// buffer in link order and pass a three-stage pipeline: a register slice, the
-// inbound window compare, then translation into the issue stage, which holds
-// one flit and applies the ordering rules. Writes stream their data flits
-// straight into W, reads go out with their table index as ARID and their data
-// go to the completion queue, and events and flushes wait for every earlier B.
+// buffer in link order through a register slice, the inbound window compare
+// and the translation into one issue stage, which applies the ordering rules.
+// Write data flits stream straight into W, reads use their table index as ARID
+// and fill completion slots, and events and flushes wait for every earlier B.
 module icb_inbound
   import icb_pkg::*;
 (

@@ -139,11 +139,19 @@ module icb_regs
 
   // Training count, 8 bits, stops at its maximum
   logic [7:0] training_count;
+  logic training_gclk;
 
-  always_ff @(posedge clk) begin
+  icb_clock_gate u_training_gate (
+    .clk     (clk),
+    .enable  ((stat_training & (training_count != 8'hFF)) | !rst_q),
+    .scan_en (scan_en),
+    .gclk    (training_gclk)
+  );
+
+  always_ff @(posedge training_gclk) begin
     if (!rst_q) begin
       training_count <= '0;
-    end else if (stat_training && training_count != 8'hFF) begin
+    end else begin
       training_count <= training_count + 8'd1;
     end
   end

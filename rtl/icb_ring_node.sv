@@ -1,9 +1,7 @@
-// Register ring node. In ring_clk it forwards packets for other nodes and
-// takes requests whose hop count is zero. A taken request crosses into core_clk
-// with a request, acknowledge and done handshake (req, ack, done) whose words
-// are held steady on each side, and the response packet goes back on the ring.
-// A core reset is reported to the ring side by a flag that the core reset sets
-// and only the ring side's acknowledge clears, so no core reset is ever missed.
+// Register ring node. It forwards packets for other nodes and takes requests
+// whose hop count is zero, which cross into core_clk with a req, ack and done
+// handshake whose words are held steady on each side. A core reset sets a flag
+// that only the ring side's acknowledge clears, so no core reset is missed.
 module icb_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
