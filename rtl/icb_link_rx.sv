@@ -306,11 +306,31 @@ module icb_link_rx
 
   assign f3_last = f3_data && left_now == 3'd1;
 
+  // The transmitter never pauses inside a packet, so an idle cycle there
+  // means that the sender was reset in mid-packet: the packet is given up
+  // and the receiver resynchronizes as after a bad header.
+  logic gap_abort;
+  logic [1:0] gap_abort_pipe;
+
+  assign gap_abort = !f3_valid && left_now != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      gap_abort_pipe <= '0;
+    end else begin
+      gap_abort_pipe <= {gap_abort_pipe[0], gap_abort};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_local_n || train_start) begin
       cls_left <= '0;
       cls_first <= 1'b0;
       cls_resync <= 1'b0;
+    end else if (gap_abort) begin
+      cls_left <= '0;
+      cls_first <= 1'b0;
+      cls_resync <= 1'b1;
     end else if (f3_header) begin
       cls_left <= f3_aligned ? 3'd0 : f3_length - 3'd1;
       cls_first <= !f3_aligned && f3_length != 3'd1;
@@ -517,6 +537,7 @@ module icb_link_rx
   logic tail_in;
   logic tail_good;
   logic tail_bad;
+  logic truncated;
   logic commit;
   logic crc_error;
   logic want_nack;
@@ -568,8 +589,9 @@ module icb_link_rx
   assign tail_good = tail_in && tail_syndrome == '0;
   assign tail_bad = tail_in && tail_syndrome != '0;
 
+  assign truncated = gap_abort_pipe[1] && packet_active && !train_start;
   assign commit = take_short || tail_good;
-  assign crc_error = header_bad || tail_bad;
+  assign crc_error = header_bad || tail_bad || truncated;
   assign want_nack = accept_en && !nack_mode && (crc_error || out_of_order);
 
   always_comb begin
@@ -644,6 +666,8 @@ module icb_link_rx
       end else begin
         packet_dest <= DEST_NONE;
       end
+    end else if (truncated) begin
+      packet_active <= 1'b0;
     end else if (data_in) begin
       packet_active <= !f5_last;
       if (packet_dest == DEST_REORDER) begin
@@ -730,7 +754,7 @@ module icb_link_rx
     end else begin
       rbw_valid <= (take && f5_request) || (data_in && packet_dest == DEST_BUFFER);
       rbw_commit <= (take_short && f5_request) || (tail_good && packet_dest == DEST_BUFFER);
-      rbw_drop <= tail_bad && packet_dest == DEST_BUFFER;
+      rbw_drop <= (tail_bad || truncated) && packet_dest == DEST_BUFFER;
       cpl_wr_en <= data_in && packet_dest == DEST_REORDER;
       cpl_done_valid <= (take_short && f5_answer) || (tail_good && packet_dest != DEST_BUFFER);
       stat_dropped_completions <= (take_short && f5_answer && !f5_tag_ok) || (tail_good && packet_dest == DEST_NONE);

@@ -78,7 +78,9 @@ module icb_link_tx
   input  logic [FLIT_W-1:0] rp_flit,
   input  logic rp_header,
   input  logic rp_first,
-  input  logic rp_ready
+  input  logic rp_ready,
+  input  logic [9:0] rp_unacked_flits,
+  input  logic [2:0] rp_credit_return
 );
 
   // CRC matrices
@@ -197,15 +199,22 @@ module icb_link_tx
   logic session_join;
   logic going_up;
   logic train_sent;
-  logic sent_in_session;
+  logic [4:0] train_count;
+  logic first_phase_seen;
+  logic up_allowed;
   logic fresh;
 
   assign session_join = up && rx_train_valid && !rx_train_seen;
   assign session_begin = up && (rx_retrain || link_cfg.retrain || session_join);
-  // A training flit that was in flight when the session started belongs to
-  // the session before, and we go up only after sending a training flit of
-  // our own, so that the peer can always learn that this session began.
-  assign going_up = training && !train_start && sent_in_session && rx_train_valid && rx_train_seen;
+  // A training flit that was in flight when the round started belongs to the
+  // round before, and we go up only after sending a training flit of our own,
+  // so that the peer can always learn that this round began. After our own
+  // reset the peer may still be confirming a round that went up before the
+  // reset, and its flits then carry the peer-seen bit without having seen
+  // ours, so we also wait for a flit with the bit clear or for sixteen
+  // training flits of our own, longer than any lane round trip.
+  assign up_allowed = train_count != '0 && (!own_reset || first_phase_seen || train_count == 5'd16);
+  assign going_up = training && !train_start && up_allowed && rx_train_valid && rx_train_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -261,9 +270,15 @@ module icb_link_tx
 
   always_ff @(posedge clk) begin
     if (!rst_local_n || session_begin) begin
-      sent_in_session <= 1'b0;
-    end else if (train_sent) begin
-      sent_in_session <= 1'b1;
+      train_count <= '0;
+      first_phase_seen <= 1'b0;
+    end else begin
+      if (train_sent && train_count != 5'd16) begin
+        train_count <= train_count + 5'd1;
+      end
+      if (training && !train_start && rx_train_valid && !rx_train_seen) begin
+        first_phase_seen <= 1'b1;
+      end
     end
   end
 
@@ -340,7 +355,7 @@ module icb_link_tx
 
   // Credits for the peer's receive buffer
 
-  logic [7:0] credits;
+  logic signed [10:0] credits;
   logic [FREED_W-1:0] peer_freed_seen;
   logic [FREED_W-1:0] freed_delta;
   assign freed_delta = rx_peer_freed - peer_freed_seen;
@@ -630,7 +645,8 @@ module icb_link_tx
 
   assign boundary = cur_left == 3'd0;
   assign train_due = (training || confirming) && train_gap > 4'(TRAIN_GAP);
-  assign send_train = boundary && train_due && idle_run == 2'd2;
+  // The snapshot of the new round is in place a cycle after the round starts
+  assign send_train = boundary && train_due && idle_run == 2'd2 && !train_start;
 
   // Freed counts that change every cycle are batched over four cycles, and
   // a changed ack goes out at once
@@ -642,7 +658,7 @@ module icb_link_tx
     assign cpl_bank_ok[b] = bank_busy[b] && bank_ready[b] && bank_cpl[b];
     assign req_bank_ok[b] = bank_busy[b] && bank_ready[b] && !bank_cpl[b]
                             && (older == 1'(b) || !(bank_busy[1-b] && !bank_cpl[1-b]))
-                            && credits >= {5'd0, packet_flits(bank_kind[b])};
+                            && credits >= 11'(packet_flits(bank_kind[b]));
   end
 
   assign replay_wait = rp_valid && rp_header && rp_first;
@@ -837,26 +853,35 @@ module icb_link_tx
   end
 
   // Credits are taken when a request's header is sent, never at staging, so
-  // that the staging time stays out of the credit loop
+  // that the staging time stays out of the credit loop. A reset round starts
+  // from the peer's snapshot. A plain round starts from the snapshot less our
+  // unacknowledged request flits, and the replay buffer hands back those that
+  // the peer's first ack shows were committed before the snapshot, because
+  // the peer's freed count restarts and its frees before the restart are lost.
 
-  logic [7:0] credit_gain;
-  logic [7:0] credit_use;
+  logic signed [10:0] credit_gain;
+  logic signed [10:0] credit_use;
 
-  assign credit_gain = rx_peer_valid ? freed_delta[7:0] : 8'd0;
-  assign credit_use = (send_bank && !send_cpl_bank) ? {5'd0, send_flits} : 8'd0;
+  assign credit_gain = ((rx_peer_valid && up) ? 11'(freed_delta[7:0]) : 11'sd0) + 11'(rp_credit_return);
+  assign credit_use = (send_bank && !send_cpl_bank) ? 11'(send_flits) : 11'sd0;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       credits <= '0;
-      peer_freed_seen <= '0;
-    end else if (train_up && train_reset_session) begin
-      credits <= peer_free;
-      peer_freed_seen <= '0;
+    end else if (train_up) begin
+      credits <= train_reset_session ? 11'(peer_free) : 11'(peer_free) - 11'(rp_unacked_flits);
     end else begin
       credits <= credits + credit_gain - credit_use;
-      if (rx_peer_valid) begin
-        peer_freed_seen <= rx_peer_freed;
-      end
+    end
+  end
+
+  // Our record of the peer's freed count restarts with our round, since the
+  // peer restarts its count in the same round and sends no header until up
+  always_ff @(posedge clk) begin
+    if (!rst_local_n || session_begin || (training && rx_train_valid && !rx_train_seen)) begin
+      peer_freed_seen <= '0;
+    end else if (rx_peer_valid && up) begin
+      peer_freed_seen <= rx_peer_freed;
     end
   end
 

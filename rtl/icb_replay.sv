@@ -6,7 +6,9 @@
 // into a buffer address one packet per two cycles. A nack, the replay timer
 // or a plain retraining starts a go-back-N replay from the oldest
 // unacknowledged packet, read ahead into a four-flit FIFO that the
-// transmitter drains.
+// transmitter drains. The table also counts the request flits still
+// unacknowledged, from which the transmitter rebuilds its credit after a
+// plain retraining.
 module icb_replay
   import icb_pkg::*;
 (
@@ -38,6 +40,9 @@ module icb_replay
   input  logic train_reset_session,
   input  logic train_peer_reset,
 
+  output logic [9:0] rp_unacked_flits,
+  output logic [2:0] rp_credit_return,
+
   output logic stat_replays,
   output logic [SEQ_W-1:0] stat_lost_packets
 );
@@ -58,11 +63,11 @@ module icb_replay
     return has_data(kind) ? 2'd1 : 2'd0;
   endfunction
 
-  function automatic logic [PTR_W-1:0] code_flits(input logic [1:0] code);
+  function automatic logic [2:0] code_flits(input logic [1:0] code);
     case (code)
-      2'd1: return PTR_W'(5);
-      2'd2: return PTR_W'(6);
-      default: return PTR_W'(1);
+      2'd1: return 3'd5;
+      2'd2: return 3'd6;
+      default: return 3'd1;
     endcase
   endfunction
 
@@ -95,20 +100,20 @@ module icb_replay
     end
   end
 
-  // Packet sizes by sequence number
+  // Packet sizes by sequence number, and whether each packet is a request
 
-  logic [SIZE_ENTRIES-1:0][1:0] size_table;
+  logic [SIZE_ENTRIES-1:0][2:0] size_table;
 
   for (genvar e = 0; e < SIZE_ENTRIES; e++) begin : g_size
-    logic [1:0] code;
+    logic [2:0] entry;
 
     always_ff @(posedge clk) begin
       if (rp_wr_valid && rp_wr_header && rp_wr_flit[H_SEQ_LO +: 8] == 8'(e)) begin
-        code <= size_code(rp_wr_flit[3:0]);
+        entry <= {is_request(rp_wr_flit[3:0]), size_code(rp_wr_flit[3:0])};
       end
     end
 
-    assign size_table[e] = code;
+    assign size_table[e] = entry;
   end
 
   // Acks and nacks
@@ -139,7 +144,7 @@ module icb_replay
 
   logic [SEQ_W-1:0] walk_seq;
   logic [PTR_W-1:0] walk_addr;
-  logic [1:0] walk_size;
+  logic [2:0] walk_size;
   logic walk_size_ok;
   logic walk_step;
   logic caught_up;
@@ -160,7 +165,7 @@ module icb_replay
       walk_size_ok <= !walk_step;
       if (walk_step) begin
         walk_seq <= walk_seq + SEQ_W'(1);
-        walk_addr <= walk_addr + code_flits(walk_size);
+        walk_addr <= walk_addr + PTR_W'(code_flits(walk_size[1:0]));
       end
     end
   end
@@ -172,6 +177,56 @@ module icb_replay
       rp_room_ok <= (wp - walk_addr) <= PTR_W'(ROOM_FLITS) && (sent_seq - walk_seq) < SEQ_W'(ROOM_PACKETS);
     end
   end
+
+  // Request flits not yet acknowledged, and after a plain retraining the
+  // credit of those that the peer's first ack shows were committed before
+  // its snapshot
+
+  logic [9:0] unacked_req;
+  logic realign;
+  logic first_ack_known;
+  logic [SEQ_W-1:0] first_ack;
+  logic [2:0] step_req_flits;
+
+  assign step_req_flits = (walk_step && walk_size[2]) ? code_flits(walk_size[1:0]) : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n || restart_session) begin
+      unacked_req <= '0;
+    end else begin
+      unacked_req <= unacked_req + ((rp_wr_valid && rp_wr_header && is_request(rp_wr_flit[3:0]))
+                                    ? 10'(packet_flits(rp_wr_flit[3:0])) : 10'd0)
+                     - 10'(step_req_flits);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n || train_start || restart_session) begin
+      realign <= 1'b0;
+      first_ack_known <= 1'b0;
+    end else if (train_up) begin
+      realign <= 1'b1;
+      first_ack_known <= 1'b0;
+    end else if (realign) begin
+      if (rx_peer_valid && !first_ack_known) begin
+        first_ack <= rx_peer_ack;
+        first_ack_known <= 1'b1;
+      end
+      if (first_ack_known && walk_seq == first_ack) begin
+        realign <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      rp_credit_return <= '0;
+    end else begin
+      rp_credit_return <= (realign && !(first_ack_known && walk_seq == first_ack)) ? step_req_flits : 3'd0;
+    end
+  end
+
+  assign rp_unacked_flits = unacked_req;
 
   // Replay requests and timer
 

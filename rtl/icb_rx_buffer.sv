@@ -76,33 +76,21 @@ module icb_rx_buffer
     end
   end
 
-  // Freed count and the snapshot of free flits at the start of a session.
-  // The count carries on through a plain retraining and restarts from the
-  // session's start in a reset retraining, so that flits freed while the
-  // link trains are still reported.
-
-  logic [FREED_W-1:0] freed_next;
-  logic [FREED_W-1:0] freed_base;
-
-  assign freed_next = rxb_freed + FREED_W'(read_issue);
+  // Freed count and the snapshot of free flits, both restarted when a
+  // training round starts
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       rxb_freed <= '0;
-      freed_base <= '0;
       rxb_freed_changed <= 1'b0;
       rxb_snapshot <= 8'(RXBUF_FLITS);
+    end else if (train_start) begin
+      rxb_freed <= '0;
+      rxb_freed_changed <= 1'b1;
+      rxb_snapshot <= 8'(RXBUF_FLITS) - 8'(commit_next - rd_next);
     end else begin
-      rxb_freed_changed <= read_issue || (train_up && train_reset_session);
-      if (train_up && train_reset_session) begin
-        rxb_freed <= freed_next - freed_base;
-      end else begin
-        rxb_freed <= freed_next;
-      end
-      if (train_start) begin
-        freed_base <= freed_next;
-        rxb_snapshot <= 8'(RXBUF_FLITS) - 8'(commit_next - rd_next);
-      end
+      rxb_freed <= rxb_freed + FREED_W'(read_issue);
+      rxb_freed_changed <= read_issue;
     end
   end
 
