@@ -1,0 +1,41 @@
+include = "signoff/icb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/icb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/icb_shift.sdc"]
+
+# Macros: the kit's views, our own behavioural models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+# Scan ports stand in the RTL with outputs low; the flow stitches the chains
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
