@@ -519,6 +519,8 @@ module icb
   logic                       rp_header;
   logic                       rp_first;
   logic                       rp_ready;
+  logic [9:0]                 rp_unacked_flits;
+  logic [2:0]                 rp_credit_return;
 
   icb_link_tx u_link_tx (
     .clk                 (core_clk),
@@ -580,7 +582,9 @@ module icb
     .rp_flit             (rp_flit),
     .rp_header           (rp_header),
     .rp_first            (rp_first),
-    .rp_ready            (rp_ready)
+    .rp_ready            (rp_ready),
+    .rp_unacked_flits    (rp_unacked_flits),
+    .rp_credit_return    (rp_credit_return)
   );
 
   icb_replay u_replay (
@@ -600,6 +604,8 @@ module icb
     .rp_header           (rp_header),
     .rp_first            (rp_first),
     .rp_ready            (rp_ready),
+    .rp_unacked_flits    (rp_unacked_flits),
+    .rp_credit_return    (rp_credit_return),
     .rx_peer_valid       (rx_peer_valid),
     .rx_peer_nack        (rx_peer_nack),
     .rx_peer_ack         (rx_peer_ack),
