@@ -39,7 +39,7 @@ export ADDER_MAP_FILE :=
 # netlist that it is sized for, at 52% utilization and 2:1. Heights snap to
 # 2.16 um (rows and M4 tracks) and widths to 0.432 um (sites and M5 tracks),
 # so that macros flush with the core edges sit on the routing grid.
-export ICB_SIZED_CELL_AREA ?= 13500
+export ICB_SIZED_CELL_AREA ?= 13700
 ICB_MACRO_AREA = 5998
 export ICB_UTILIZATION = 0.52
 ICB_MARGIN = 2.16

@@ -1,7 +1,6 @@
 # Pins by interface and edge
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
@@ -23,7 +22,7 @@ proc ports_matching {patterns} {
       }
     }
   }
-  return [lmap entry [lsort -index 1 -integer [lsort -index 0 $names]] { lindex $entry 2 }]
+  return [lmap entry [lsort -index 0 [lsort -index 1 -integer $names]] { lindex $entry 2 }]
 }
 
 proc on_track {layer_name axis position} {

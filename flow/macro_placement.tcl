@@ -43,8 +43,11 @@ proc place_row {band x items} {
     set offset 0.0
     set right $x
     foreach inst $macros {
-      set orient [expr {$kind eq "stack" ? $orients : [lindex $orients 0]}]
-      set orients [lrange $orients 1 end]
+      if {$kind eq "stack"} {
+        set orient $orients
+      } else {
+        set orients [lassign $orients orient]
+      }
       set master [$inst getMaster]
       set width [expr {double([$master getWidth]) / $dbu}]
       set height [expr {double([$master getHeight]) / $dbu}]
