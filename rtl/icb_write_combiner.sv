@@ -261,6 +261,7 @@ module icb_write_combiner
   logic [COMB_LINES-1:0]   age_lines;
   logic [COMB_LINES-1:0]   age_first;
   logic                    age_any;
+  logic                    age_waiting;
   logic [COMB_LINES-1:0]   open_first;
   logic                    open_any;
   logic [COMB_LINES-1:0]   alloc_next;
@@ -313,13 +314,15 @@ module icb_write_combiner
 
   logic                    close;
   logic [COMB_LINES-1:0]   close_lines;
-  logic [COMB_LINE_W-1:0]  close_line;
-  logic                    close_from_beat;
-  logic                    close_beat_full;
+  logic                    close_full;
+  logic [COMB_LINE_W-1:0]  hit_line;
+  logic                    hit_full;
+  logic                    age_full;
+  logic                    open_full;
+  logic                    alloc_full;
   logic                    push_op;
   logic                    write;
   logic [COMB_LINES-1:0]   write_lines;
-  logic [COMB_LINE_W-1:0]  write_line;
   logic                    alloc;
   logic                    complete;
   logic                    second_next;
@@ -327,12 +330,15 @@ module icb_write_combiner
   logic                    merge_full;
 
   assign merge_full = (hit_words_full | beat_words_full) == '1;
+  assign hit_full = (hit_lines & full_lines) != '0;
+  assign age_full = (age_first & full_lines) != '0;
+  assign open_full = (open_first & full_lines) != '0;
+  assign alloc_full = full_lines[alloc_line];
 
   always_comb begin
     close = 1'b0;
     close_lines = hit_lines;
-    close_from_beat = 1'b0;
-    close_beat_full = 1'b0;
+    close_full = hit_full;
     push_op = 1'b0;
     write = 1'b0;
     write_lines = hit_lines;
@@ -341,11 +347,13 @@ module icb_write_combiner
     second_next = resolve_second;
     must_close = 1'b0;
 
-    // An expired line goes first and the op waits a cycle
-    if (age_any) begin
+    // An expired line goes first and the op waits. The registered flag
+    // keeps the op's decision short; the close itself uses the current lines.
+    if (age_waiting) begin
       if (queue_room) begin
-        close = 1'b1;
+        close = age_any;
         close_lines = age_first;
+        close_full = age_full;
       end
     end else if (resolve_valid) begin
       case (resolve.kind)
@@ -361,8 +369,7 @@ module icb_write_combiner
             if (queue_room || !must_close) begin
               write = 1'b1;
               close = must_close;
-              close_from_beat = 1'b1;
-              close_beat_full = merge_full;
+              close_full = merge_full;
               second_next = resolve.burst_last && !resolve.bufferable;
               complete = !(resolve.burst_last && !resolve.bufferable);
             end
@@ -379,7 +386,7 @@ module icb_write_combiner
               write_lines = alloc_next;
               close = must_close;
               close_lines = alloc_next;
-              close_from_beat = 1'b1;
+              close_full = 1'b0;
               second_next = resolve.burst_last && !resolve.bufferable;
               complete = !(resolve.burst_last && !resolve.bufferable);
             end
@@ -388,6 +395,7 @@ module icb_write_combiner
             if (queue_room) begin
               close = 1'b1;
               close_lines = alloc_next;
+              close_full = alloc_full;
             end
           end
         end
@@ -409,6 +417,7 @@ module icb_write_combiner
             if (queue_room) begin
               close = 1'b1;
               close_lines = open_first;
+              close_full = open_full;
             end
           end else if (queue_room) begin
             push_op = 1'b1;
@@ -419,18 +428,16 @@ module icb_write_combiner
     end
   end
 
+  // The hit is encoded alongside the decision, not after it
   always_comb begin
-    close_line = '0;
-    write_line = '0;
+    hit_line = '0;
     for (int line = 0; line < COMB_LINES; line++) begin
-      if (close_lines[line]) begin
-        close_line = close_line | COMB_LINE_W'(line);
-      end
-      if (write_lines[line]) begin
-        write_line = write_line | COMB_LINE_W'(line);
+      if (hit_lines[line]) begin
+        hit_line = hit_line | COMB_LINE_W'(line);
       end
     end
   end
+
 
   assign resolve_accept = !resolve_valid || complete;
 
@@ -439,7 +446,9 @@ module icb_write_combiner
       resolve_valid <= 1'b0;
       resolve_second <= 1'b0;
       prev_hot <= '0;
+      age_waiting <= 1'b0;
     end else begin
+      age_waiting <= age_any;
       if (resolve_accept) begin
         resolve_valid <= compare_valid;
       end
@@ -546,6 +555,8 @@ module icb_write_combiner
   // Stage 3: SRAM writes
 
   logic                    store_valid;
+  logic [COMB_LINE_W-1:0]  store_hit_line;
+  logic [COMB_LINE_W-1:0]  store_alloc_line;
   logic [COMB_LINE_W-1:0]  store_line;
   logic [1:0]              store_word;
   logic [DATA_W-1:0]       store_data;
@@ -572,12 +583,17 @@ module icb_write_combiner
   );
 
   always_ff @(posedge store_clk) begin
-    store_line <= write_line;
+    store_hit_line <= hit_line;
+    store_alloc_line <= alloc_line;
     store_word <= resolve.word;
     store_data <= resolve.data;
     store_strb <= resolve.strb;
     store_new <= alloc;
   end
+
+  // The line is picked after the register, to keep the late allocate
+  // decision off the SRAM address
+  assign store_line = store_new ? store_alloc_line : store_hit_line;
 
   always_comb begin
     for (int lane = 0; lane < STRB_W; lane++) begin
@@ -656,9 +672,7 @@ module icb_write_combiner
   always_comb begin
     queue_in = '0;
     if (close) begin
-      queue_in.kind = (close_from_beat ? close_beat_full : (close_lines & full_lines) != '0)
-                      ? PKT_WRITE_FULL : PKT_WRITE_PARTIAL;
-      queue_in.line = close_line;
+      queue_in.kind = close_full ? PKT_WRITE_FULL : PKT_WRITE_PARTIAL;
     end else begin
       queue_in.line_addr = resolve.line_addr;
       queue_in.tag = resolve.tag;
@@ -729,6 +743,11 @@ module icb_write_combiner
     end
     queue_out = queue[queue_head];
     queue_out.line_addr = queue_out.line_addr | head_line_addr;
+    for (int line = 0; line < COMB_LINES; line++) begin
+      if (head_line_hot[line]) begin
+        queue_out.line = queue_out.line | COMB_LINE_W'(line);
+      end
+    end
   end
 
   icb_clock_gate u_out_gate (
