@@ -3,7 +3,9 @@
 module icb
   import icb_pkg::*;
 #(
-  parameter int WINDOWS = 8
+  // Set once from the first synthesis: 4 windows give the netlist nearest
+  // the planned cell count
+  parameter int WINDOWS = 4
 ) (
   // Clocks, resets and scan
   input  logic           core_clk,
