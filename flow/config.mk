@@ -88,3 +88,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # Final
 export GDS_ALLOW_EMPTY = fake.*
+
+# Reports: the stock metrics of each stage took five minutes at placement;
+# scripts/report_timing.tcl gives the figures we read.
+export SKIP_REPORT_METRICS = 1

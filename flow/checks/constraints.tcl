@@ -1,7 +1,10 @@
 # Constraints: every name in the SDC matches, and no endpoint is unconstrained
 #
 # Sourced in the flow after global placement with the flow's SDC, and run on
-# its own for each mode's SDC (ICB_CHECK_SDC, on ICB_DATABASE).
+# its own for each mode's SDC (ICB_CHECK_SDC, on ICB_DATABASE). In shift mode
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
+# the registers behind the gates come out unconstrained there. That mode sets
+# ICB_CHECK_ENDPOINTS to 0 and leaves its endpoints to sign-off's early run.
 
 if {[info exists ::env(ICB_DATABASE)]} {
   source $::env(SCRIPTS_DIR)/util.tcl
@@ -20,12 +23,16 @@ if {[llength $unmatched]} {
   utl::error FLW 980 "[file tail $::env(ICB_CHECK_SDC)] names objects that do not exist"
 }
 
+if {[info exists ::env(ICB_CHECK_ENDPOINTS)] && !$::env(ICB_CHECK_ENDPOINTS)} {
+  utl::info FLW 983 "[file tail $::env(ICB_CHECK_SDC)]: every name matches, endpoints not checked"
+  return
+}
+
 utl::redirectStringBegin
-check_setup -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints
 set messages [utl::redirectStringEnd]
-puts -nonewline $messages
 if {[regexp {There (are|is) (\d+) unconstrained endpoint} $messages -> verb count]} {
-  report_checks -unconstrained -group_path_count 10 -format end
+  puts [join [lrange [split $messages "\n"] 0 10] "\n"]
   utl::error FLW 981 "$count unconstrained endpoints under [file tail $::env(ICB_CHECK_SDC)]"
 }
 utl::info FLW 982 "[file tail $::env(ICB_CHECK_SDC)]: every name matches, every endpoint is constrained"
