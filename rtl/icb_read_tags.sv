@@ -285,22 +285,47 @@ module icb_read_tags
     end
   end
 
-  // Released tags go back one at a time, lowest first
+  // Released tags go back one at a time, lowest first. The search runs in
+  // groups of eight so that it is a tree, not a chain.
 
-  logic              pick_any;
-  logic [TAG_W-1:0]  pick_tag;
-  logic              pick_enable;
+  localparam int PICK_GROUPS = TAGS / 8;
 
-  always_comb begin
-    pick_any = 1'b0;
-    pick_tag = '0;
-    for (int tag = TAGS - 1; tag >= 0; tag--) begin
-      if (release_pending[tag]) begin
-        pick_any = 1'b1;
-        pick_tag = TAG_W'(tag);
+  logic                           pick_any;
+  logic [TAG_W-1:0]               pick_tag;
+  logic                           pick_enable;
+  logic [PICK_GROUPS-1:0]         pick_groups;
+  logic [PICK_GROUPS-1:0]         pick_group_first;
+  logic [PICK_GROUPS-1:0][2:0]    pick_place;
+
+  for (genvar group = 0; group < PICK_GROUPS; group++) begin : g_pick
+    assign pick_groups[group] = release_pending[8*group +: 8] != '0;
+
+    if (group == 0) begin : g_first
+      assign pick_group_first[group] = pick_groups[group];
+    end else begin : g_later
+      assign pick_group_first[group] = pick_groups[group] && pick_groups[group-1:0] == '0;
+    end
+
+    always_comb begin
+      pick_place[group] = 3'd0;
+      for (int place = 7; place >= 0; place--) begin
+        if (release_pending[8*group + place]) begin
+          pick_place[group] = 3'(place);
+        end
       end
     end
   end
+
+  always_comb begin
+    pick_tag = '0;
+    for (int group = 0; group < PICK_GROUPS; group++) begin
+      if (pick_group_first[group]) begin
+        pick_tag = pick_tag | {3'(group), pick_place[group]};
+      end
+    end
+  end
+
+  assign pick_any = pick_groups != '0;
 
   assign pick_enable = !release_valid || !free_valid;
 

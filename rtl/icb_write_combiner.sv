@@ -290,18 +290,38 @@ module icb_write_combiner
   assign age_any = age_lines != '0;
   assign open_any = line_open != '0;
 
-  // Lowest expired and lowest open line, one-hot
-  always_comb begin
-    logic age_seen;
-    logic open_seen;
-    age_seen = 1'b0;
-    open_seen = 1'b0;
-    for (int line = 0; line < COMB_LINES; line++) begin
-      age_first[line] = age_lines[line] && !age_seen;
-      open_first[line] = line_open[line] && !open_seen;
-      age_seen = age_seen || age_lines[line];
-      open_seen = open_seen || line_open[line];
+  // Lowest expired and lowest open line, one-hot. The lines are taken in
+  // groups of four so that the priority logic stays a shallow tree.
+  logic [COMB_LINES/4-2:0] age_groups;
+  logic [COMB_LINES/4-2:0] open_groups;
+
+  for (genvar group = 0; group < COMB_LINES / 4 - 1; group++) begin : g_group
+    assign age_groups[group] = age_lines[4*group +: 4] != '0;
+    assign open_groups[group] = line_open[4*group +: 4] != '0;
+  end
+
+  for (genvar line = 0; line < COMB_LINES; line++) begin : g_first
+    localparam int GROUP = line / 4;
+    localparam int PLACE = line % 4;
+    logic age_before;
+    logic open_before;
+
+    if (GROUP == 0 && PLACE == 0) begin : g_none
+      assign age_before = 1'b0;
+      assign open_before = 1'b0;
+    end else if (GROUP == 0) begin : g_place
+      assign age_before = age_lines[PLACE-1:0] != '0;
+      assign open_before = line_open[PLACE-1:0] != '0;
+    end else if (PLACE == 0) begin : g_group
+      assign age_before = age_groups[GROUP-1:0] != '0;
+      assign open_before = open_groups[GROUP-1:0] != '0;
+    end else begin : g_both
+      assign age_before = age_groups[GROUP-1:0] != '0 || age_lines[4*GROUP +: PLACE] != '0;
+      assign open_before = open_groups[GROUP-1:0] != '0 || line_open[4*GROUP +: PLACE] != '0;
     end
+
+    assign age_first[line] = age_lines[line] && !age_before;
+    assign open_first[line] = line_open[line] && !open_before;
   end
 
   always_comb begin
