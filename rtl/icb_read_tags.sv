@@ -192,19 +192,30 @@ module icb_read_tags
     end
   end
 
+  // The tag is also kept one-hot, so the lookups below are AND-OR trees
+  // rather than 64-way muxes with a wide select fanout.
+  logic [TAGS-1:0] cpl_tag_hot;
+  logic [TAGS-1:0] cpl_gen_equal;
+
   always_ff @(posedge clk) begin
     cpl <= cpl_done;
+    cpl_tag_hot <= TAGS'(1) << cpl_done.tag;
+  end
+
+  always_comb begin
+    for (int tag = 0; tag < TAGS; tag++) begin
+      cpl_gen_equal[tag] = gen[tag] == cpl.gen;
+    end
   end
 
   assign cpl_is_read = cpl.kind == PKT_COMPLETION || cpl.kind == PKT_COMPLETION_ERR;
   assign cpl_is_flush = cpl.kind == PKT_WRITE_RESP;
   assign cpl_match = cpl_valid
                      && !abort
-                     && waiting[cpl.tag]
-                     && gen[cpl.tag] == cpl.gen
-                     && (cpl_is_flush ? is_flush[cpl.tag] : cpl_is_read && !is_flush[cpl.tag]);
+                     && (cpl_tag_hot & waiting & cpl_gen_equal & (cpl_is_flush ? is_flush : ~is_flush)) != '0
+                     && (cpl_is_flush || cpl_is_read);
   assign cpl_late = cpl_match && cpl_is_read
-                    && (quarantined[cpl.tag] || (timeout_valid && timeout_tag == cpl.tag));
+                    && ((cpl_tag_hot & quarantined) != '0 || (timeout_valid && timeout_tag == cpl.tag));
   assign cpl_read_done = cpl_match && cpl_is_read && !cpl_late;
   assign cpl_flush_done = cpl_match && cpl_is_flush;
 
@@ -222,7 +233,7 @@ module icb_read_tags
     timeout_hot = '0;
     push_hot = '0;
     take_hot[grant_tag] = take;
-    cpl_hot[cpl.tag] = cpl_match;
+    cpl_hot = cpl_tag_hot & {TAGS{cpl_match}};
     timeout_hot[timeout_tag] = timeout_valid;
     push_hot[push_tag] = push_valid;
   end
