@@ -1,0 +1,132 @@
+// Register ring master: two-word request packets out, every returning packet logged
+module icb_ring_master (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  output logic [31:0] ring_data,
+  output logic        ring_valid,
+  input  logic [31:0] return_data,
+  input  logic        return_valid
+);
+
+  import icb_tb_pkg::*;
+
+  typedef struct {
+    bit [31:0] header;
+    bit [31:0] data;
+    longint ring_cycle;
+  } ring_packet_t;
+
+  localparam bit [1:0] KIND_READ = 2'd0;
+  localparam bit [1:0] KIND_WRITE = 2'd1;
+  localparam bit [1:0] KIND_READ_RESPONSE = 2'd2;
+  localparam bit [1:0] KIND_WRITE_RESPONSE = 2'd3;
+
+  ring_packet_t received [$];
+  longint ring_cycle;
+  longint packets_seen;
+  int timeout_cycles = 400;
+  bit have_header;
+  bit [31:0] header;
+
+  initial begin
+    ring_valid = 0;
+    ring_data = 0;
+  end
+
+  // Returning packets; a reset of the node may cut one short
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (return_valid) begin
+      if (!have_header) begin
+        header = return_data;
+        have_header = 1;
+      end else begin
+        ring_packet_t packet;
+        packet.header = header;
+        packet.data = return_data;
+        packet.ring_cycle = ring_cycle;
+        received.push_back(packet);
+        packets_seen++;
+        have_header = 0;
+      end
+    end else if (have_header) begin
+      if (ring_rst_n) begin
+        error($sformatf("ring packet of one word (%h)", header));
+      end
+      have_header = 0;
+    end
+  end
+
+  function automatic bit [31:0] make_header(input bit [3:0] hops, input bit [1:0] kind, input bit [1:0] status,
+                                            input bit [15:0] address);
+    return {hops, kind, status, 8'h00, address[15:2], 2'b00};
+  endfunction
+
+  task automatic send(input bit [31:0] packet_header, input bit [31:0] packet_data);
+    @(posedge ring_clk);
+    ring_data <= packet_header;
+    ring_valid <= 1;
+    @(posedge ring_clk);
+    ring_data <= packet_data;
+    @(posedge ring_clk);
+    ring_valid <= 0;
+    ring_data <= $urandom;
+  endtask
+
+  // Index of the first logged response to this address, or -1
+  function automatic int find_response(input bit [15:0] address);
+    foreach (received[i]) begin
+      if (received[i].header[27:26] >= KIND_READ_RESPONSE && received[i].header[15:2] == address[15:2]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // One access to the node at hop count zero; answered is 0 after a time-out
+  task automatic access(input bit write, input bit [15:0] address, input bit [31:0] write_data,
+                        output bit [1:0] status, output bit [31:0] read_data, output bit answered);
+    int index;
+    ring_packet_t packet;
+    send(make_header(4'd0, write ? KIND_WRITE : KIND_READ, 2'd0, address), write ? write_data : 32'h0);
+    answered = 0;
+    status = 0;
+    read_data = 0;
+    for (int waited = 0; waited < timeout_cycles; waited++) begin
+      index = find_response(address);
+      if (index >= 0) begin
+        packet = received[index];
+        received.delete(index);
+        answered = 1;
+        break;
+      end
+      @(posedge ring_clk);
+    end
+    if (answered) begin
+      status = packet.header[25:24];
+      read_data = packet.data;
+      if (packet.header[27:26] != (write ? KIND_WRITE_RESPONSE : KIND_READ_RESPONSE)) begin
+        error($sformatf("ring response kind %0d to a %s of %h", packet.header[27:26], write ? "write" : "read", address));
+      end
+      if (packet.header[23:16] != 0 || packet.header[1:0] != 0) begin
+        error($sformatf("ring response header %h has bits set in its zero fields", packet.header));
+      end
+      if (status != 0 && status != 2) begin
+        error($sformatf("ring response status %0d to %h", status, address));
+      end
+      if (write && packet.data != 0) begin
+        error($sformatf("ring write response to %h carries data %h", address, packet.data));
+      end
+    end
+  endtask
+
+  // Checks that nothing came back over a while, so every access was answered once
+  task automatic expect_quiet(input int cycles, input string context_name);
+    repeat (cycles) @(posedge ring_clk);
+    while (received.size() > 0) begin
+      error($sformatf("%s: unexpected ring packet %h %h", context_name, received[0].header, received[0].data));
+      void'(received.pop_front());
+    end
+  endtask
+
+endmodule
