@@ -172,8 +172,12 @@ module icb_axi_slave
   logic      aw_main_clk;
   logic      aw_spare_clk;
 
-  assign aw_pin = '{id: s_axi_awid, addr: s_axi_awaddr, len: s_axi_awlen, size: s_axi_awsize,
-                    burst: s_axi_awburst, cache: s_axi_awcache[1:0]};
+  assign aw_pin.id = s_axi_awid;
+  assign aw_pin.addr = s_axi_awaddr;
+  assign aw_pin.len = s_axi_awlen;
+  assign aw_pin.size = s_axi_awsize;
+  assign aw_pin.burst = s_axi_awburst;
+  assign aw_pin.cache = s_axi_awcache[1:0];
   assign s_axi_awready = aw_ready_q && rst_n;
   assign aw_accept = s_axi_awvalid && s_axi_awready;
   assign aw_main_load = !aw_main_valid || aw_pop;
@@ -235,8 +239,12 @@ module icb_axi_slave
   logic      ar_main_clk;
   logic      ar_spare_clk;
 
-  assign ar_pin = '{id: s_axi_arid, addr: s_axi_araddr, len: s_axi_arlen, size: s_axi_arsize,
-                    burst: s_axi_arburst, cache: 2'b00};
+  assign ar_pin.id = s_axi_arid;
+  assign ar_pin.addr = s_axi_araddr;
+  assign ar_pin.len = s_axi_arlen;
+  assign ar_pin.size = s_axi_arsize;
+  assign ar_pin.burst = s_axi_arburst;
+  assign ar_pin.cache = 2'b00;
   assign s_axi_arready = ar_ready_q && rst_n;
   assign ar_accept = s_axi_arvalid && s_axi_arready;
   assign ar_main_load = !ar_main_valid || ar_pop;
@@ -298,7 +306,8 @@ module icb_axi_slave
   logic    w_main_clk;
   logic    w_spare_clk;
 
-  assign w_pin = '{data: s_axi_wdata, strb: s_axi_wstrb};
+  assign w_pin.data = s_axi_wdata;
+  assign w_pin.strb = s_axi_wstrb;
   assign s_axi_wready = w_ready_q && rst_n;
   assign w_accept = s_axi_wvalid && s_axi_wready;
   assign w_main_load = !w_main_valid || w_pop;
@@ -424,7 +433,10 @@ module icb_axi_slave
   logic   r_main_clk;
   logic   r_spare_clk;
 
-  assign r_in = '{id: r_id, data: r_data, resp: r_resp, last: r_last};
+  assign r_in.id = r_id;
+  assign r_in.data = r_data;
+  assign r_in.resp = r_resp;
+  assign r_in.last = r_last;
   assign r_ready = r_ready_q;
   assign r_push = r_valid && r_ready_q;
   assign r_pop = r_main_valid && s_axi_rready;
@@ -501,12 +513,12 @@ module icb_axi_slave
   assign ar_pop = ar_wants && !aw_pop;
 
   always_comb begin
-    window_side_in = '{is_write: aw_pop, id: ar_main.id, len: ar_main.len, size: ar_main.size,
-                       burst: ar_main.burst, cache: ar_main.cache};
-    if (aw_pop) begin
-      window_side_in = '{is_write: 1'b1, id: aw_main.id, len: aw_main.len, size: aw_main.size,
-                         burst: aw_main.burst, cache: aw_main.cache};
-    end
+    window_side_in.is_write = aw_pop;
+    window_side_in.id = aw_pop ? aw_main.id : ar_main.id;
+    window_side_in.len = aw_pop ? aw_main.len : ar_main.len;
+    window_side_in.size = aw_pop ? aw_main.size : ar_main.size;
+    window_side_in.burst = aw_pop ? aw_main.burst : ar_main.burst;
+    window_side_in.cache = aw_pop ? aw_main.cache : ar_main.cache;
   end
 
   always_ff @(posedge clk) begin
@@ -549,8 +561,13 @@ module icb_axi_slave
   burst_t  window_burst;
 
   always_comb begin
-    window_burst = '{id: window_side.id, addr: window_addr, len: window_side.len, size: window_side.size,
-                     status: RESP_OKAY, cache: window_side.cache, swap: window_swap};
+    window_burst.id = window_side.id;
+    window_burst.addr = window_addr;
+    window_burst.len = window_side.len;
+    window_burst.size = window_side.size;
+    window_burst.status = RESP_OKAY;
+    window_burst.cache = window_side.cache;
+    window_burst.swap = window_swap;
     if (!window_hit) begin
       window_burst.status = RESP_DECERR;
     end else if (window_side.burst != BURST_INCR || window_side.size > 3'd4) begin
@@ -682,7 +699,8 @@ module icb_axi_slave
   end
   assign b_head_done = b_used[b_head] && b_data_in[b_head] && (!b_wait[b_head] || b_answered[b_head]);
   assign b_push = b_head_done && b_ready_q;
-  assign b_in = '{id: b_id[b_head], resp: b_wait[b_head] ? b_answer[b_head] : b_status[b_head]};
+  assign b_in.id = b_id[b_head];
+  assign b_in.resp = b_wait[b_head] ? b_answer[b_head] : b_status[b_head];
 
   for (genvar entry = 0; entry < B_DEPTH; entry++) begin : g_b
     logic [ID_W-1:0]  id;

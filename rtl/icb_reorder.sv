@@ -165,8 +165,14 @@ module icb_reorder
   logic [LINE_DEPTH-1:0]   line_load;
   logic [LINE_DEPTH-1:0]   line_from_input;
 
-  assign line_in = '{tag: fetch_tag_2, id: ctx_id, offset: ctx_offset, size: ctx_size, beats: ctx_beats,
-                     last: ctx_last, swap: ctx_swap, deadline: ctx_deadline};
+  assign line_in.tag = fetch_tag_2;
+  assign line_in.id = ctx_id;
+  assign line_in.offset = ctx_offset;
+  assign line_in.size = ctx_size;
+  assign line_in.beats = ctx_beats;
+  assign line_in.last = ctx_last;
+  assign line_in.swap = ctx_swap;
+  assign line_in.deadline = ctx_deadline;
 
   always_comb begin
     for (int entry = 0; entry < LINE_DEPTH; entry++) begin
@@ -432,7 +438,10 @@ module icb_reorder
     .lanes_out (swapped_word)
   );
 
-  assign beat_in = '{id: meta_id_2, data: swapped_word, resp: meta_resp_2, last: meta_last_2};
+  assign beat_in.id = meta_id_2;
+  assign beat_in.data = swapped_word;
+  assign beat_in.resp = meta_resp_2;
+  assign beat_in.last = meta_last_2;
 
   // Output queue, head in entry 0. Issue reserves a slot, so the queue can
   // never overflow while the SRAM read is in flight.

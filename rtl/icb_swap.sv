@@ -12,14 +12,10 @@ module icb_swap #(
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     localparam int GROUP = lane / 4;
 
-    always_comb begin
-      case (mode[GROUP])
-        2'd1: lanes_out[LANE_W*lane +: LANE_W] = lanes_in[LANE_W*(lane ^ 1) +: LANE_W];
-        2'd2: lanes_out[LANE_W*lane +: LANE_W] = lanes_in[LANE_W*(lane ^ 3) +: LANE_W];
-        2'd3: lanes_out[LANE_W*lane +: LANE_W] = lanes_in[LANE_W*(lane ^ 7) +: LANE_W];
-        default: lanes_out[LANE_W*lane +: LANE_W] = lanes_in[LANE_W*lane +: LANE_W];
-      endcase
-    end
+    assign lanes_out[LANE_W*lane +: LANE_W] = mode[GROUP] == 2'd1 ? lanes_in[LANE_W*(lane ^ 1) +: LANE_W]
+                                            : mode[GROUP] == 2'd2 ? lanes_in[LANE_W*(lane ^ 3) +: LANE_W]
+                                            : mode[GROUP] == 2'd3 ? lanes_in[LANE_W*(lane ^ 7) +: LANE_W]
+                                            : lanes_in[LANE_W*lane +: LANE_W];
   end
 
 endmodule

@@ -119,10 +119,20 @@ module icb_write_combiner
   assign evt_out_ready = input_ready && pick_any && pick == 2'd2;
 
   always_comb begin
-    op_in = '{kind: OP_WRITE, line_addr: wr_line_addr, word: wr_word, data: wr_data, strb: wr_strb,
-              line_first: wr_line_first, line_last: wr_line_last, burst_last: wr_burst_last,
-              modifiable: wr_modifiable, bufferable: wr_bufferable, tag: wr_flush_tag, gen: wr_flush_gen,
-              vector: evt_out_vector, level: evt_out_level};
+    op_in.kind = OP_WRITE;
+    op_in.line_addr = wr_line_addr;
+    op_in.word = wr_word;
+    op_in.data = wr_data;
+    op_in.strb = wr_strb;
+    op_in.line_first = wr_line_first;
+    op_in.line_last = wr_line_last;
+    op_in.burst_last = wr_burst_last;
+    op_in.modifiable = wr_modifiable;
+    op_in.bufferable = wr_bufferable;
+    op_in.tag = wr_flush_tag;
+    op_in.gen = wr_flush_gen;
+    op_in.vector = evt_out_vector;
+    op_in.level = evt_out_level;
     if (pick == 2'd1) begin
       op_in.kind = OP_READ;
       op_in.line_addr = rd_line_addr;
