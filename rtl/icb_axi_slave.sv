@@ -178,7 +178,7 @@ module icb_axi_slave
   assign aw_pin.size = s_axi_awsize;
   assign aw_pin.burst = s_axi_awburst;
   assign aw_pin.cache = s_axi_awcache[1:0];
-  assign s_axi_awready = aw_ready_q && rst_n;
+  assign s_axi_awready = aw_ready_q;
   assign aw_accept = s_axi_awvalid && s_axi_awready;
   assign aw_main_load = !aw_main_valid || aw_pop;
   assign aw_spare_load = aw_accept && !aw_main_load;
@@ -245,7 +245,7 @@ module icb_axi_slave
   assign ar_pin.size = s_axi_arsize;
   assign ar_pin.burst = s_axi_arburst;
   assign ar_pin.cache = 2'b00;
-  assign s_axi_arready = ar_ready_q && rst_n;
+  assign s_axi_arready = ar_ready_q;
   assign ar_accept = s_axi_arvalid && s_axi_arready;
   assign ar_main_load = !ar_main_valid || ar_pop;
   assign ar_spare_load = ar_accept && !ar_main_load;
@@ -308,7 +308,7 @@ module icb_axi_slave
 
   assign w_pin.data = s_axi_wdata;
   assign w_pin.strb = s_axi_wstrb;
-  assign s_axi_wready = w_ready_q && rst_n;
+  assign s_axi_wready = w_ready_q;
   assign w_accept = s_axi_wvalid && s_axi_wready;
   assign w_main_load = !w_main_valid || w_pop;
   assign w_spare_load = w_accept && !w_main_load;
@@ -414,7 +414,7 @@ module icb_axi_slave
     b_spare <= b_in;
   end
 
-  assign s_axi_bvalid = b_main_valid && rst_n;
+  assign s_axi_bvalid = b_main_valid;
   assign s_axi_bid = b_main.id;
   assign s_axi_bresp = b_main.resp;
 
@@ -484,7 +484,7 @@ module icb_axi_slave
     r_spare <= r_in;
   end
 
-  assign s_axi_rvalid = r_main_valid && rst_n;
+  assign s_axi_rvalid = r_main_valid;
   assign s_axi_rid = r_main.id;
   assign s_axi_rdata = r_main.data;
   assign s_axi_rresp = r_main.resp;
