@@ -210,7 +210,10 @@ Each of the 64 inbound vectors has a pending bit and a level. ``evt_rx_`` offers
 the pending vector of the highest level, and among those the lowest vector
 number. An event for a vector that is already pending leaves it pending once, at
 the higher of the two levels. An event that arrives in the cycle in which its
-vector is taken stays pending.
+vector is taken stays pending. The offer follows the best pending vector in
+every cycle, so ``evt_rx_vector`` and ``evt_rx_level`` may change while
+``evt_rx_valid`` is high, and a newly arrived event is offered two cycles after
+it arrives. After a take the offer is withdrawn for two cycles.
 
 Link lanes (``lnk_``)
 ---------------------
@@ -264,8 +267,12 @@ A ring access reaches the registers through a four-phase request and
 acknowledge handshake across the clocks, with the request's words held steady
 until it is acknowledged. Every access gets exactly one response:
 
-* While ``core_rst_n`` is held, or while the core domain has not yet left reset,
-  the node answers with an error status at once.
+* While ``core_rst_n`` is held, and until the node has seen the core domain
+  leave reset (about three ``ring_clk`` cycles after the synchronized core reset
+  is released), the node answers with an error status at once.
+* A request that arrives while another is still outstanding breaks the ring
+  master's rule and is dropped. A response header carries hop count 0, and the
+  data word of a write response or an error response is zero.
 * An access that is in the crossing when the core domain is reset is answered
   with an error status, whatever the length of that reset, and is performed at
   most once (a write that had been performed before the reset still gets the
