@@ -101,7 +101,7 @@ module icb_axi_slave
   input  logic                        r_last
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
   localparam int B_DEPTH = 8;
   localparam logic [1:0] BURST_INCR = 2'b01;
 

@@ -68,7 +68,8 @@ module icb_read_tags
   output logic                        stat_dropped_completion
 );
 
-  localparam int CTX_W = ID_W + 6 + 3 + 6 + 1 + 2 + TIME_W;
+  localparam int WQ_CTX_W = ID_W + 6 + 3 + 6 + 1 + 2;
+  localparam int CTX_W = WQ_CTX_W + TIME_W;
   localparam int WQ_W = $clog2(CTX_WRITE_QUEUE);
 
   logic rst_n_q;
@@ -382,18 +383,18 @@ module icb_read_tags
   // Context write queue
 
   logic [CTX_WRITE_QUEUE-1:0][TAG_W-1:0]  wq_tag;
-  logic [CTX_WRITE_QUEUE-1:0][CTX_W-1:0]  wq_ctx;
+  logic [CTX_WRITE_QUEUE-1:0][WQ_CTX_W-1:0]  wq_ctx;
   logic [WQ_W-1:0]                        wq_head;
   logic [WQ_W-1:0]                        wq_tail;
-  logic [CTX_W-1:0]                       take_ctx;
+  logic [WQ_CTX_W-1:0]                    take_ctx;
 
-  assign take_ctx = {deadline_now, take_swap, take_last, take_beats, take_size, take_offset, take_id};
+  assign take_ctx = {take_swap, take_last, take_beats, take_size, take_offset, take_id};
   assign wq_push = take && !take_flush;
   assign wq_pop = wq_count != '0 && !ctx_rd_en;
 
   for (genvar entry = 0; entry < CTX_WRITE_QUEUE; entry++) begin : g_wq
-    logic [TAG_W-1:0]  tag;
-    logic [CTX_W-1:0]  context_word;
+    logic [TAG_W-1:0]     tag;
+    logic [WQ_CTX_W-1:0]  context_word;
     logic              entry_clk;
 
     icb_clock_gate u_gate (
@@ -431,7 +432,9 @@ module icb_read_tags
   assign ctx_pending_valid = wq_count != '0;
   assign ctx_pending_tag = wq_tag[wq_head];
 
-  // Context SRAM: reads have priority, the queue writes in the other cycles
+  // Context SRAM: reads have priority, the queue writes in the other cycles.
+  // The deadline is stamped as the context is written, at most a few cycles
+  // after the grant, so that the queue need not carry it.
 
   logic [55:0]       sram_wr_data;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -442,7 +445,7 @@ module icb_read_tags
 
   assign sram_en = ctx_rd_en || wq_pop;
   assign sram_addr = ctx_rd_en ? ctx_rd_tag : wq_tag[wq_head];
-  assign sram_wr_data = {(56 - CTX_W)'(0), wq_ctx[wq_head]};
+  assign sram_wr_data = {(56 - CTX_W)'(0), deadline_now, wq_ctx[wq_head]};
 
   icb_sram_1p_64x28 u_context_low (
     .clk     (clk),

@@ -49,7 +49,7 @@ module icb_reorder
 );
 
   localparam int LINE_DEPTH = 4;
-  localparam int OUT_DEPTH = 4;
+  localparam int OUT_DEPTH = 3;
 
   typedef struct packed {
     logic [TAG_W-1:0]   tag;
@@ -282,7 +282,8 @@ module icb_reorder
   logic                    line_clk;
   logic                    step_clk;
 
-  assign issue = beat_active && out_slots != '0;
+  // A beat may take the slot that this cycle's R transfer frees
+  assign issue = beat_active && (out_slots != '0 || out_pop);
   assign beat_finish = issue && beat_left == '0;
 
   icb_clock_gate u_line_gate (

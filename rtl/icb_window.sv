@@ -36,7 +36,6 @@ module icb_window
   // Stage 1: one address copy per group of four windows
 
   logic                               valid_1;
-  logic [PAGE_W-1:0]                  page_keep_1;
   logic [11:0]                        offset_1;
   logic [SIDE_W-1:0]                  side_1;
   logic                               clk_1;
@@ -76,7 +75,6 @@ module icb_window
   );
 
   always_ff @(posedge clk_1) begin
-    page_keep_1 <= in_addr[ADDR_W-1:12];
     offset_1 <= in_addr[11:0];
     side_1 <= in_side;
   end
@@ -113,7 +111,7 @@ module icb_window
 
   always_ff @(posedge clk_2) begin
     hit_2 <= hit_next;
-    page_2 <= page_keep_1;
+    page_2 <= g_copy[0].page;
     offset_2 <= offset_1;
     side_2 <= side_1;
   end

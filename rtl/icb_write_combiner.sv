@@ -58,7 +58,7 @@ module icb_write_combiner
   input  logic [COMB_LINE_W-1:0]      comb_release_line
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
   localparam int QUEUE_W = $clog2(QUEUE_DEPTH);
 
   typedef enum logic [1:0] {
