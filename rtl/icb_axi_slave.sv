@@ -674,7 +674,6 @@ module icb_axi_slave
   logic                           b_alloc;
   logic                           b_data_done;
   logic [$clog2(B_DEPTH)-1:0]     w_entry;
-
   logic [B_DEPTH-1:0]             b_flush_answer;
 
   assign b_room = !b_used[b_tail];
@@ -697,6 +696,7 @@ module icb_axi_slave
       b_tag[w_entry] <= grant_tag;
     end
   end
+
   assign b_head_done = b_used[b_head] && b_data_in[b_head] && (!b_wait[b_head] || b_answered[b_head]);
   assign b_push = b_head_done && b_ready_q;
   assign b_in.id = b_id[b_head];
@@ -784,6 +784,7 @@ module icb_axi_slave
   logic                    w_load;
   logic                    w_burst_clk;
   logic                    w_step_clk;
+  logic                    w_flush_clk;
 
   assign w_beat = w_active && !w_tag_wait && w_main_valid;
   assign wr_valid = w_beat && w_status == RESP_OKAY;
@@ -889,11 +890,16 @@ module icb_axi_slave
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_flush) begin
-      w_flush_tag <= grant_tag;
-      w_flush_gen <= grant_gen;
-    end
+  icb_clock_gate u_w_flush_gate (
+    .clk     (clk),
+    .enable  (take_flush),
+    .scan_en (scan_en),
+    .gclk    (w_flush_clk)
+  );
+
+  always_ff @(posedge w_flush_clk) begin
+    w_flush_tag <= grant_tag;
+    w_flush_gen <= grant_gen;
   end
 
   // Read lines. Every line of a burst takes a tag, also the lines of a

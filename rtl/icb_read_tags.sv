@@ -382,11 +382,11 @@ module icb_read_tags
 
   // Context write queue
 
-  logic [CTX_WRITE_QUEUE-1:0][TAG_W-1:0]  wq_tag;
+  logic [CTX_WRITE_QUEUE-1:0][TAG_W-1:0]     wq_tag;
   logic [CTX_WRITE_QUEUE-1:0][WQ_CTX_W-1:0]  wq_ctx;
-  logic [WQ_W-1:0]                        wq_head;
-  logic [WQ_W-1:0]                        wq_tail;
-  logic [WQ_CTX_W-1:0]                    take_ctx;
+  logic [WQ_W-1:0]                           wq_head;
+  logic [WQ_W-1:0]                           wq_tail;
+  logic [WQ_CTX_W-1:0]                       take_ctx;
 
   assign take_ctx = {take_swap, take_last, take_beats, take_size, take_offset, take_id};
   assign wq_push = take && !take_flush;
@@ -395,7 +395,7 @@ module icb_read_tags
   for (genvar entry = 0; entry < CTX_WRITE_QUEUE; entry++) begin : g_wq
     logic [TAG_W-1:0]     tag;
     logic [WQ_CTX_W-1:0]  context_word;
-    logic              entry_clk;
+    logic                 entry_clk;
 
     icb_clock_gate u_gate (
       .clk     (clk),

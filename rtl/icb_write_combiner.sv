@@ -475,7 +475,6 @@ module icb_write_combiner
     if (!rst_n_q) begin
       resolve_valid <= 1'b0;
       resolve_second <= 1'b0;
-      prev_hot <= '0;
       age_waiting <= 1'b0;
     end else begin
       age_waiting <= age_any;
@@ -483,10 +482,22 @@ module icb_write_combiner
         resolve_valid <= compare_valid;
       end
       resolve_second <= (compare_take || complete) ? 1'b0 : second_next;
-      if (write) begin
-        prev_hot <= write_lines;
-      end
     end
+  end
+
+  // The line of the last write, for the op behind it. It is only read when
+  // that op's address matched a write, so it needs no reset.
+  logic prev_clk;
+
+  icb_clock_gate u_prev_gate (
+    .clk     (clk),
+    .enable  (write),
+    .scan_en (scan_en),
+    .gclk    (prev_clk)
+  );
+
+  always_ff @(posedge prev_clk) begin
+    prev_hot <= write_lines;
   end
 
   // Line state updates
