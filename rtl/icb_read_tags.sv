@@ -356,7 +356,10 @@ module icb_read_tags
     end
   end
 
-  // Results for the AXI slave and the counters
+  // Results for the AXI slave and the counters. The receiver already counts
+  // a completion whose tag it finds stale or idle, so the drops counted here
+  // are only those it cannot see: a late answer to a timed-out read, and an
+  // answer that commits in the cycle a peer reset is taken.
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -368,7 +371,7 @@ module icb_read_tags
       flush_done_valid <= cpl_flush_done;
       alloc_valid <= take && !take_flush;
       stat_read_timeout <= timeout_valid;
-      stat_dropped_completion <= cpl_valid && !cpl_read_done && !cpl_flush_done;
+      stat_dropped_completion <= cpl_late || (cpl_valid && abort);
     end
   end
 
