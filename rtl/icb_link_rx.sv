@@ -172,12 +172,22 @@ module icb_link_rx
 
   // The alignment word sits in the upper half of every lane, and the lower
   // halves hold the training flit's fixed zeros, which makes a false match on
-  // payload less likely.
-  assign lane_marker[0] = lane_ready[0] && lane_head[0][31:16] == ALIGN_WORD
-                          && lane_head[0][3:0] == CTL_TRAIN && lane_head[0][15:6] == '0;
-  assign lane_marker[1] = lane_ready[1] && lane_head[1][31:16] == ALIGN_WORD && lane_head[1][15:8] == '0;
-  assign lane_marker[2] = lane_ready[2] && lane_head[2][31:16] == ALIGN_WORD && lane_head[2][15:0] == '0;
-  assign lane_marker[3] = lane_ready[3] && lane_head[3][31:16] == ALIGN_WORD;
+  // payload less likely. The match is found as the word enters the FIFO and
+  // kept beside it, to keep the compare out of the pop decision.
+  logic [LANES-1:0] pin_marker;
+  logic [LANES-1:0][LANE_DEPTH-1:0] lane_mark_mem;
+  logic [LANES-1:0][3:0] lane_mark_rd;
+
+  assign pin_marker[0] = pin_data[31:16] == ALIGN_WORD && pin_data[3:0] == CTL_TRAIN && pin_data[15:6] == '0;
+  assign pin_marker[1] = pin_data[63:48] == ALIGN_WORD && pin_data[47:40] == '0;
+  assign pin_marker[2] = pin_data[95:80] == ALIGN_WORD && pin_data[79:64] == '0;
+  assign pin_marker[3] = pin_data[127:112] == ALIGN_WORD;
+
+  // A copy of the read pointer drives only the marker select, away from the
+  // 32-bit head select and its load
+  for (genvar k = 0; k < LANES; k++) begin : g_marker
+    assign lane_marker[k] = lane_ready[k] && lane_mark_mem[k][lane_mark_rd[k]];
+  end
 
   assign flit_pop = align ? &lane_marker : &lane_ready;
 
@@ -196,6 +206,7 @@ module icb_link_rx
       if (!rst_local_n) begin
         lane_wr[k] <= '0;
         lane_rd[k] <= '0;
+        lane_mark_rd[k] <= '0;
         lane_count[k] <= '0;
       end else begin
         if (lane_push[k]) begin
@@ -203,8 +214,13 @@ module icb_link_rx
         end
         if (lane_pop[k]) begin
           lane_rd[k] <= lane_rd[k] == 4'(LANE_DEPTH - 1) ? 4'd0 : lane_rd[k] + 4'd1;
+          lane_mark_rd[k] <= lane_mark_rd[k] == 4'(LANE_DEPTH - 1) ? 4'd0 : lane_mark_rd[k] + 4'd1;
         end
-        lane_count[k] <= lane_count[k] + 4'(lane_push[k]) - 4'(lane_pop[k]);
+        if (lane_push[k] && !lane_pop[k]) begin
+          lane_count[k] <= lane_count[k] + 4'd1;
+        end else if (lane_pop[k] && !lane_push[k]) begin
+          lane_count[k] <= lane_count[k] - 4'd1;
+        end
       end
     end
   end
@@ -213,6 +229,7 @@ module icb_link_rx
     for (genvar e = 0; e < LANE_DEPTH; e++) begin : g_entry
       logic entry_clk;
       logic [LANE_W-1:0] word;
+      logic mark;
 
       icb_clock_gate u_gate (
         .clk     (clk),
@@ -223,9 +240,11 @@ module icb_link_rx
 
       always_ff @(posedge entry_clk) begin
         word <= pin_data[LANE_W*k +: LANE_W];
+        mark <= pin_marker[k];
       end
 
       assign lane_mem[k][e] = word;
+      assign lane_mark_mem[k][e] = mark;
     end
   end
 

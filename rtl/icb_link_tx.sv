@@ -356,6 +356,7 @@ module icb_link_tx
   // Credits for the peer's receive buffer
 
   logic signed [10:0] credits;
+  logic [1:0] credit_ok;
   logic [FREED_W-1:0] peer_freed_seen;
   logic [FREED_W-1:0] freed_delta;
   assign freed_delta = rx_peer_freed - peer_freed_seen;
@@ -449,7 +450,6 @@ module icb_link_tx
   logic [2:0] rd1_slot;
   logic [2:0] rd2_slot;
   logic [2:0] rd3_slot;
-  logic [2:0] rd4_slot;
   logic rd1_first;
   logic rd2_first;
   logic rd3_first;
@@ -505,7 +505,6 @@ module icb_link_tx
     rd3_last <= rd2_last;
     rd3_line <= rd2_line;
     rd4_bank <= rd3_bank;
-    rd4_slot <= rd3_slot;
     rd4_first <= rd3_first;
     rd4_last <= rd3_last;
   end
@@ -590,18 +589,25 @@ module icb_link_tx
 
   // Data CRC of the bank being filled
 
+  // The word arriving for the bank is also kept in a register of its own,
+  // so that the CRC update does not go through the bank's word select.
   logic [31:0] fill_crc;
   logic [31:0] fill_crc_next;
   logic [FLIT_W-1:0] crc_word;
+  logic crc_word_clk;
 
-  always_comb begin
-    if (rd4_slot == SLOT_MASK) begin
-      crc_word = {64'd0, bank_mask[rd4_bank]};
-    end else begin
-      crc_word = bank_data[rd4_bank][rd4_slot[1:0]];
-    end
-    fill_crc_next = crc32_step(rd4_first ? CRC32_INIT : fill_crc, crc_word);
+  icb_clock_gate u_crc_word_gate (
+    .clk     (clk),
+    .enable  (rd3_valid),
+    .scan_en (scan_en),
+    .gclk    (crc_word_clk)
+  );
+
+  always_ff @(posedge crc_word_clk) begin
+    crc_word <= rd3_slot == SLOT_MASK ? {64'd0, comb_mask_rd_data} : read_word;
   end
+
+  assign fill_crc_next = crc32_step(rd4_first ? CRC32_INIT : fill_crc, crc_word);
 
   always_ff @(posedge clk) begin
     if (rd4_valid) begin
@@ -658,7 +664,7 @@ module icb_link_tx
     assign cpl_bank_ok[b] = bank_busy[b] && bank_ready[b] && bank_cpl[b];
     assign req_bank_ok[b] = bank_busy[b] && bank_ready[b] && !bank_cpl[b]
                             && (older == 1'(b) || !(bank_busy[1-b] && !bank_cpl[1-b]))
-                            && credits >= 11'(packet_flits(bank_kind[b]));
+                            && credit_ok[b];
   end
 
   assign replay_wait = rp_valid && rp_header && rp_first;
@@ -860,18 +866,58 @@ module icb_link_tx
   // the peer's freed count restarts and its frees before the restart are lost.
 
   logic signed [10:0] credit_gain;
-  logic signed [10:0] credit_use;
+  logic signed [10:0] credit_base;
+  logic [2:0][10:0] credit_after;
+  logic [1:0][2:0] flits_next;
+  logic [2:0][1:0] credit_fits;
+  logic [1:0] send_request;
 
-  assign credit_gain = ((rx_peer_valid && up) ? 11'(freed_delta[7:0]) : 11'sd0) + 11'(rp_credit_return);
-  assign credit_use = (send_bank && !send_cpl_bank) ? 11'(send_flits) : 11'sd0;
+  // The freed count's step is registered before it reaches the credits
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      credit_gain <= '0;
+    end else begin
+      credit_gain <= ((rx_peer_valid && up) ? 11'(freed_delta[7:0]) : 11'sd0) + 11'(rp_credit_return);
+    end
+  end
+
+  // The credit check of each bank is registered too. The credits after this
+  // cycle are computed for no request sent and for either bank's request, so
+  // that the scheduler's choice only picks one of them at the end.
+  assign credit_base = credits + credit_gain;
+  assign send_request[0] = send_bank && !send_cpl_bank && !send_bank_index;
+  assign send_request[1] = send_bank && !send_cpl_bank && send_bank_index;
+
+  always_comb begin
+    credit_after[0] = credit_base;
+    credit_after[1] = credit_base - 11'(packet_flits(bank_kind[0]));
+    credit_after[2] = credit_base - 11'(packet_flits(bank_kind[1]));
+    for (int b = 0; b < 2; b++) begin
+      flits_next[b] = (take && free_bank == 1'(b)) ? packet_flits(take_kind) : packet_flits(bank_kind[b]);
+    end
+    for (int c = 0; c < 3; c++) begin
+      for (int b = 0; b < 2; b++) begin
+        credit_fits[c][b] = $signed(credit_after[c]) >= $signed(11'(flits_next[b]));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       credits <= '0;
+      credit_ok <= '0;
     end else if (train_up) begin
       credits <= train_reset_session ? 11'(peer_free) : 11'(peer_free) - 11'(rp_unacked_flits);
+      credit_ok <= '0;
+    end else if (send_request[0]) begin
+      credits <= credit_after[1];
+      credit_ok <= credit_fits[1];
+    end else if (send_request[1]) begin
+      credits <= credit_after[2];
+      credit_ok <= credit_fits[2];
     end else begin
-      credits <= credits + credit_gain - credit_use;
+      credits <= credit_after[0];
+      credit_ok <= credit_fits[0];
     end
   end
 

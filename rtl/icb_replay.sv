@@ -3,7 +3,7 @@
 // Every new flit is copied into four single-port macros as it goes out, with
 // each header holding its data CRC in place of the final CRC. A table of
 // packet sizes by sequence number lets the acknowledged sequence be turned
-// into a buffer address one packet per two cycles. A nack, the replay timer
+// into a buffer address one packet per three cycles. A nack, the replay timer
 // or a plain retraining starts a go-back-N replay from the oldest
 // unacknowledged packet, read ahead into a four-flit FIFO that the
 // transmitter drains. The table also counts the request flits still
@@ -144,25 +144,35 @@ module icb_replay
 
   logic [SEQ_W-1:0] walk_seq;
   logic [PTR_W-1:0] walk_addr;
+  logic [15:0][2:0] walk_column;
   logic [2:0] walk_size;
-  logic walk_size_ok;
+  logic [1:0] walk_age;
   logic walk_step;
   logic caught_up;
 
-  assign walk_step = walk_size_ok && walk_seq != ack_seq;
+  assign walk_step = walk_age == 2'd2 && walk_seq != ack_seq;
   assign caught_up = walk_seq == ack_seq;
 
+  // The table is read in two registered steps of sixteen entries each, so a
+  // step of the walker waits two cycles for the next packet's size.
   always_ff @(posedge clk) begin
-    walk_size <= size_table[walk_seq[7:0]];
+    for (int g = 0; g < 16; g++) begin
+      walk_column[g] <= size_table[{4'(g), walk_seq[3:0]}];
+    end
+    walk_size <= walk_column[walk_seq[7:4]];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_local_n || restart_session) begin
       walk_seq <= '0;
       walk_addr <= '0;
-      walk_size_ok <= 1'b0;
+      walk_age <= '0;
     end else begin
-      walk_size_ok <= !walk_step;
+      if (walk_step) begin
+        walk_age <= '0;
+      end else if (walk_age != 2'd2) begin
+        walk_age <= walk_age + 2'd1;
+      end
       if (walk_step) begin
         walk_seq <= walk_seq + SEQ_W'(1);
         walk_addr <= walk_addr + PTR_W'(code_flits(walk_size[1:0]));
