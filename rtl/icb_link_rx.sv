@@ -57,68 +57,43 @@ module icb_link_rx
   output logic stat_dropped_completions
 );
 
-  // CRC matrices
+  // CRC matrices: row i holds the input bits that feed bit i of the result,
+  // the flit in the low bits and the CRC register above it
 
-  typedef logic [31:0][FLIT_W+31:0] crc32_taps_t;
-  typedef logic [15:0][FLIT_W-1:0] crc16_taps_t;
+  localparam int TAP_W = FLIT_W + 32;
 
-  function automatic crc32_taps_t crc32_taps();
-    crc32_taps_t taps;
+  function automatic logic [32*TAP_W-1:0] crc32_matrix();
+    logic [32*TAP_W-1:0] taps;
     logic [31:0] column;
-    for (int j = 0; j < FLIT_W + 32; j++) begin
+    for (int j = 0; j < TAP_W; j++) begin
       if (j < FLIT_W) begin
         column = crc32_flit(32'h0, FLIT_W'(1) << j);
       end else begin
         column = crc32_flit(32'h1 << (j - FLIT_W), '0);
       end
       for (int i = 0; i < 32; i++) begin
-        taps[i][j] = column[i];
+        taps[i*TAP_W + j] = column[i];
       end
     end
     return taps;
   endfunction
 
-  function automatic crc16_taps_t crc16_taps();
-    crc16_taps_t taps;
+  function automatic logic [16*FLIT_W-1:0] crc16_matrix();
+    logic [16*FLIT_W-1:0] taps;
     logic [15:0] column;
     for (int j = 0; j < FLIT_W; j++) begin
       column = crc16_flit(16'h0, FLIT_W'(1) << j);
       for (int i = 0; i < 16; i++) begin
-        taps[i][j] = column[i];
+        taps[i*FLIT_W + j] = column[i];
       end
     end
     return taps;
   endfunction
 
-  localparam crc32_taps_t CRC32_TAPS = crc32_taps();
-  localparam crc16_taps_t CRC16_TAPS = crc16_taps();
+  localparam logic [32*TAP_W-1:0] CRC32_MATRIX = crc32_matrix();
+  localparam logic [16*FLIT_W-1:0] CRC16_MATRIX = crc16_matrix();
   localparam logic [15:0] CRC16_START = crc16_flit(CRC16_INIT, '0);
   localparam logic [31:0] CRC32_START = crc32_flit(CRC32_INIT, '0);
-
-  function automatic logic [31:0] crc32_step(input logic [31:0] crc, input logic [FLIT_W-1:0] flit);
-    logic [31:0] next;
-    for (int i = 0; i < 32; i++) begin
-      next[i] = ^({crc, flit} & CRC32_TAPS[i]);
-    end
-    return next;
-  endfunction
-
-  // The CRC register shifted over 128 zero bits
-  function automatic logic [31:0] crc32_shift(input logic [31:0] crc);
-    logic [31:0] next;
-    for (int i = 0; i < 32; i++) begin
-      next[i] = ^(crc & CRC32_TAPS[i][FLIT_W+31:FLIT_W]);
-    end
-    return next;
-  endfunction
-
-  function automatic logic [15:0] crc16_header(input logic [FLIT_W-1:0] flit);
-    logic [15:0] next;
-    for (int i = 0; i < 16; i++) begin
-      next[i] = CRC16_START[i] ^ (^(flit & CRC16_TAPS[i]));
-    end
-    return next;
-  endfunction
 
   // Header masks: CRC fields read as zero
   localparam logic [FLIT_W-1:0] MASK_SHORT = ~(FLIT_W'(32'hFFFF_FFFF) << H_CRC32_LO);
@@ -439,6 +414,8 @@ module icb_link_rx
   logic [FLIT_W-1:0] f4_masked;
   logic [31:0] f4_crc32_seed;
   logic [FLIT_W-1:0] f4_crc32_in;
+  logic [31:0] f4_crc32_next;
+  logic [15:0] f4_crc16_next;
   logic [31:0] f5_crc32;
 
   always_comb begin
@@ -451,6 +428,14 @@ module icb_link_rx
     end
     f4_crc32_in = f4_header ? f4_masked : f4_flit;
     f4_crc32_seed = (f4_header || f4_first) ? CRC32_INIT : f5_crc32;
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_crc32
+    assign f4_crc32_next[i] = ^({f4_crc32_seed, f4_crc32_in} & CRC32_MATRIX[i*TAP_W +: TAP_W]);
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_crc16
+    assign f4_crc16_next[i] = CRC16_START[i] ^ (^(f4_masked & CRC16_MATRIX[i*FLIT_W +: FLIT_W]));
   end
 
   // Check stage
@@ -500,8 +485,8 @@ module icb_link_rx
     f5_bad_kind <= f4_bad_kind;
     f5_tag_ok <= f4_tag_ok;
     f5_length <= f4_length;
-    f5_crc32 <= crc32_step(f4_crc32_seed, f4_crc32_in);
-    f5_crc16 <= crc16_header(f4_masked);
+    f5_crc32 <= f4_crc32_next;
+    f5_crc16 <= f4_crc16_next;
     f5_diff <= f4_flit[H_SEQ_LO +: SEQ_W] - rx_ack_seq;
     f5_diff_next <= f4_flit[H_SEQ_LO +: SEQ_W] - rx_ack_seq - SEQ_W'(1);
   end
@@ -604,7 +589,9 @@ module icb_link_rx
 
   // A long packet's CRC runs over its data and then its header: shift the
   // data CRC over 128 bits and add the header's share saved at the header.
-  assign tail_syndrome = crc32_shift(f5_crc32) ^ packet_check;
+  for (genvar i = 0; i < 32; i++) begin : g_shift
+    assign tail_syndrome[i] = (^(f5_crc32 & CRC32_MATRIX[i*TAP_W + FLIT_W +: 32])) ^ packet_check[i];
+  end
   assign tail_good = tail_in && tail_syndrome == '0;
   assign tail_bad = tail_in && tail_syndrome != '0;
 

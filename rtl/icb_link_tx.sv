@@ -83,58 +83,42 @@ module icb_link_tx
   input  logic [2:0] rp_credit_return
 );
 
-  // CRC matrices
+  // CRC matrices: row i holds the input bits that feed bit i of the result,
+  // the flit in the low bits and the CRC register above it
 
-  typedef logic [31:0][FLIT_W+31:0] crc32_taps_t;
-  typedef logic [15:0][FLIT_W-1:0] crc16_taps_t;
+  localparam int TAP_W = FLIT_W + 32;
 
-  function automatic crc32_taps_t crc32_taps();
-    crc32_taps_t taps;
+  function automatic logic [32*TAP_W-1:0] crc32_matrix();
+    logic [32*TAP_W-1:0] taps;
     logic [31:0] column;
-    for (int j = 0; j < FLIT_W + 32; j++) begin
+    for (int j = 0; j < TAP_W; j++) begin
       if (j < FLIT_W) begin
         column = crc32_flit(32'h0, FLIT_W'(1) << j);
       end else begin
         column = crc32_flit(32'h1 << (j - FLIT_W), '0);
       end
       for (int i = 0; i < 32; i++) begin
-        taps[i][j] = column[i];
+        taps[i*TAP_W + j] = column[i];
       end
     end
     return taps;
   endfunction
 
-  function automatic crc16_taps_t crc16_taps();
-    crc16_taps_t taps;
+  function automatic logic [16*FLIT_W-1:0] crc16_matrix();
+    logic [16*FLIT_W-1:0] taps;
     logic [15:0] column;
     for (int j = 0; j < FLIT_W; j++) begin
       column = crc16_flit(16'h0, FLIT_W'(1) << j);
       for (int i = 0; i < 16; i++) begin
-        taps[i][j] = column[i];
+        taps[i*FLIT_W + j] = column[i];
       end
     end
     return taps;
   endfunction
 
-  localparam crc32_taps_t CRC32_TAPS = crc32_taps();
-  localparam crc16_taps_t CRC16_TAPS = crc16_taps();
+  localparam logic [32*TAP_W-1:0] CRC32_MATRIX = crc32_matrix();
+  localparam logic [16*FLIT_W-1:0] CRC16_MATRIX = crc16_matrix();
   localparam logic [15:0] CRC16_START = crc16_flit(CRC16_INIT, '0);
-
-  function automatic logic [31:0] crc32_step(input logic [31:0] crc, input logic [FLIT_W-1:0] flit);
-    logic [31:0] next;
-    for (int i = 0; i < 32; i++) begin
-      next[i] = ^({crc, flit} & CRC32_TAPS[i]);
-    end
-    return next;
-  endfunction
-
-  function automatic logic [15:0] crc16_header(input logic [FLIT_W-1:0] flit);
-    logic [15:0] next;
-    for (int i = 0; i < 16; i++) begin
-      next[i] = CRC16_START[i] ^ (^(flit & CRC16_TAPS[i]));
-    end
-    return next;
-  endfunction
 
   // Header bits above the common fields, by packet type
 
@@ -350,7 +334,7 @@ module icb_link_tx
   logic [1:0][PAYLOAD_W-1:0] bank_payload;
   logic [1:0][31:0] bank_crc;
   logic [1:0][63:0] bank_mask;
-  logic [1:0][3:0][FLIT_W-1:0] bank_data;
+  logic [7:0][FLIT_W-1:0] bank_words;
   logic older;
 
   // Credits for the peer's receive buffer
@@ -549,7 +533,7 @@ module icb_link_tx
         word <= read_word;
       end
 
-      assign bank_data[b][s] = word;
+      assign bank_words[4*b + s] = word;
     end
 
     logic mask_clk;
@@ -607,7 +591,13 @@ module icb_link_tx
     crc_word <= rd3_slot == SLOT_MASK ? {64'd0, comb_mask_rd_data} : read_word;
   end
 
-  assign fill_crc_next = crc32_step(rd4_first ? CRC32_INIT : fill_crc, crc_word);
+  logic [31:0] fill_seed;
+
+  assign fill_seed = rd4_first ? CRC32_INIT : fill_crc;
+
+  for (genvar i = 0; i < 32; i++) begin : g_fill_crc
+    assign fill_crc_next[i] = ^({fill_seed, crc_word} & CRC32_MATRIX[i*TAP_W +: TAP_W]);
+  end
 
   always_ff @(posedge clk) begin
     if (rd4_valid) begin
@@ -728,7 +718,7 @@ module icb_link_tx
     end else if (cur_slot == SLOT_MASK) begin
       data_word = {64'd0, bank_mask[cur_src[0]]};
     end else begin
-      data_word = bank_data[cur_src[0]][cur_slot[1:0]];
+      data_word = bank_words[{cur_src[0], cur_slot[1:0]}];
     end
   end
 
@@ -892,13 +882,13 @@ module icb_link_tx
     credit_after[0] = credit_base;
     credit_after[1] = credit_base - 11'(packet_flits(bank_kind[0]));
     credit_after[2] = credit_base - 11'(packet_flits(bank_kind[1]));
-    for (int b = 0; b < 2; b++) begin
-      flits_next[b] = (take && free_bank == 1'(b)) ? packet_flits(take_kind) : packet_flits(bank_kind[b]);
-    end
-    for (int c = 0; c < 3; c++) begin
-      for (int b = 0; b < 2; b++) begin
-        credit_fits[c][b] = $signed(credit_after[c]) >= $signed(11'(flits_next[b]));
-      end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_credit
+    assign flits_next[b] = (take && free_bank == 1'(b)) ? packet_flits(take_kind) : packet_flits(bank_kind[b]);
+
+    for (genvar c = 0; c < 3; c++) begin : g_after
+      assign credit_fits[c][b] = $signed(credit_after[c]) >= $signed(11'(flits_next[b]));
     end
   end
 
@@ -1034,6 +1024,17 @@ module icb_link_tx
 
   // CRCs
 
+  logic [31:0] a_crc32_next;
+  logic [15:0] a_crc16_next;
+
+  for (genvar i = 0; i < 32; i++) begin : g_crc32
+    assign a_crc32_next[i] = ^({a_seed, a_flit} & CRC32_MATRIX[i*TAP_W +: TAP_W]);
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_crc16
+    assign a_crc16_next[i] = CRC16_START[i] ^ (^(a_flit & CRC16_MATRIX[i*FLIT_W +: FLIT_W]));
+  end
+
   logic b_valid;
   logic b_crc32_on;
   logic b_crc16_on;
@@ -1052,8 +1053,8 @@ module icb_link_tx
 
   always_ff @(posedge b_clk) begin
     b_flit <= a_flit;
-    b_crc32 <= crc32_step(a_seed, a_flit);
-    b_crc16 <= crc16_header(a_flit);
+    b_crc32 <= a_crc32_next;
+    b_crc16 <= a_crc16_next;
     b_crc32_on <= a_crc32;
     b_crc16_on <= a_crc16;
     b_train <= a_train;
