@@ -1274,12 +1274,12 @@ module icb_peer (
     end
     if (check_lane_valid && from_dut_valid != '0 && from_dut_valid != '1)
       fail("Link lanes: the four lnk_tx_valid bits rise together",
-           $sformatf("lnk_tx_valid %b at pin cycle %0d", from_dut_valid, cycle - 1));
+           $sformatf("lnk_tx_valid %b at pin cycle %0d", from_dut_valid, cycle));
     if (from_dut_valid == '0) return;
     slot = int'((cycle + one_way_delay) % RING);
     in_ring_data[slot] = from_dut_data;
     in_ring_valid[slot] = from_dut_valid;
-    in_ring_pin[slot] = cycle - 1;
+    in_ring_pin[slot] = cycle;
   endfunction
 
   function automatic bit deskew(output logic [127:0] flit, output longint pin);
@@ -1761,7 +1761,10 @@ module icb_peer (
   // One cycle
   // ---------------------------------------------------------------------------
 
-  always @(posedge clk) begin
+  // We run on the falling edge: the lanes change half a cycle away from the
+  // DUT's sampling edge and its outputs are read in mid-cycle, so neither side
+  // races a clock-gated flop in the RTL or in a zero-delay netlist.
+  always @(negedge clk) begin
     logic [127:0] flit;
     logic [127:0] lanes_out;
     logic [3:0] valid_out;
