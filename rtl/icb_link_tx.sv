@@ -285,7 +285,8 @@ module icb_link_tx
   logic queue_pop;
   request_t head;
 
-  assign req_ready = queue_count != 2'd2;
+  // No request is taken while the unit is still in its own reset
+  assign req_ready = rst_local_n && queue_count != 2'd2;
   assign queue_push = req_valid && req_ready;
   assign head = queue[queue_rd];
 
