@@ -20,10 +20,15 @@ module icb_peer (
   int write_latency = 0;
   bit auto_ack = 1;
   int credit_hold = 0;
-  bit check_lane_valid = 1;
-  int check_slack = 0;
+
+  // While a storm is set, bit 4 of every flit in that direction is flipped;
+  // from the DUT this happens after the checks.
   bit to_dut_storm = 0;
   bit from_dut_storm = 0;
+
+  // Only for a peer that plays the DUT, with lanes skewed and its own delay
+  bit check_lane_valid = 1;
+  int check_slack = 0;
 
   // Memory and what the DUT sent us
   logic [511:0] mem [logic [41:0]];
@@ -127,8 +132,8 @@ module icb_peer (
     $error("BENCH FAIL peer, cycle %0d: %s: %s", cycle, rule, detail);
   endfunction
 
-  // Errors that we cause (injection, resets, training) excuse out-of-place
-  // sequence numbers, nacks and replays for a while.
+  // Errors that we cause (injection, storms, our own reset or retraining)
+  // excuse nacks, out-of-place sequence numbers and late replays for a while.
   longint excused_until = 0;
 
   function automatic void excuse();
@@ -405,6 +410,7 @@ module icb_peer (
     for (int seq = 0; seq < 1024; seq++) begin
       sent_arrival[seq] = 0;
       sent_live[seq] = 0;
+      watch_copy_valid[seq] = 0;
     end
     for (int slot = 0; slot < RING; slot++) begin
       in_ring_valid[slot] = '0;
