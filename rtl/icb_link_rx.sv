@@ -550,10 +550,10 @@ module icb_link_rx
   completion_done_t header_done;
 
   // Packets are taken only from the third cycle of the link being up, once
-  // the expected number has settled after a reset session.
+  // the expected number has settled after a reset round.
   assign accept_en = link_up && up_history == 2'b11;
 
-  // After a session starts only a flit aligned in this session may end the
+  // After a round starts only a flit aligned in this round may end the
   // discard, not a resync header that was already in the pipeline
   assign live = f5_valid && (!discard || (f5_sync && (f5_aligned || !align_wait))) && !train_start;
   assign header_in = live && f5_header;
@@ -776,7 +776,27 @@ module icb_link_rx
   // their answers for the peer must see it in the same cycle as we do
   assign peer_reset = train_peer_reset;
 
-  // Acks, nacks, credits and training to the transmitter
+  // Acks, nacks, credits and training to the transmitter. While the link
+  // trains, ack and nack flits are passed on once they belong to this round,
+  // because the peer's first ack of a round tells the replay buffer which
+  // packets it had already committed. They do once the peer has sent a
+  // training flit of the round, or at once when we joined the peer's round.
+  logic round_armed;
+  logic join_hint;
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      join_hint <= 1'b0;
+      round_armed <= 1'b0;
+    end else begin
+      join_hint <= rx_train_valid && !rx_train_seen;
+      if (train_start) begin
+        round_armed <= join_hint;
+      end else if (live && header_good && f5_train) begin
+        round_armed <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -793,7 +813,7 @@ module icb_link_rx
       rx_retrain <= link_up && (overflow || (crc_error && error_run == 5'(CRC_RUN_LIMIT - 1)));
       rx_traffic <= header_good && accept_en && (sequenced || control);
       rx_train_valid <= header_good && f5_train;
-      rx_peer_valid <= header_good && accept_en && (sequenced || control);
+      rx_peer_valid <= header_good && ((accept_en && (sequenced || control)) || (!link_up && control && round_armed));
       stat_crc_errors <= crc_error;
     end
   end

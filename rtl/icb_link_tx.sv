@@ -1,13 +1,13 @@
 // Link transmitter
 //
-// Requests wait in a short queue until the peer has credits for them, then a
-// request or a completion is copied into one of two staging banks while the
-// other bank is on the lanes, and its data CRC is computed as the words
-// arrive. At every packet boundary the scheduler picks training, nack,
-// replayed, completion, request or ack flits, builds headers with the current
-// ack and freed counts, and the next cycle finishes both CRCs. The training
-// state machine also lives here and tells the other link units when a session
-// starts and when the link comes up.
+// Requests from a short queue and completions are copied into one of two
+// staging banks while the other bank is on the lanes, and their data CRC is
+// computed as the words arrive. At every packet boundary the scheduler picks a
+// training, nack, replayed, completion, request or ack flit, and a request
+// leaves only when the peer has a credit for each of its flits. Headers get the
+// current ack and freed counts, and the next cycle finishes both CRCs. The
+// training state machine also lives here and tells the other link units when a
+// round starts and when the link comes up.
 module icb_link_tx
   import icb_pkg::*;
 (
@@ -621,6 +621,7 @@ module icb_link_tx
   logic ack_dirty;
   logic freed_dirty;
   logic ack_force;
+  logic up_ack_due;
   logic nack_pending;
   logic [SEQ_W-1:0] next_seq;
 
@@ -671,6 +672,8 @@ module icb_link_tx
     train_sent = 1'b0;
     if (!boundary) begin
       send_data = 1'b1;
+    end else if (up && up_ack_due) begin
+      send_ack = 1'b1;
     end else if (send_train) begin
       train_sent = 1'b1;
     end else if (up && !train_due && !first_train_due) begin
@@ -942,6 +945,7 @@ module icb_link_tx
       ack_dirty <= 1'b0;
       freed_dirty <= 1'b0;
       ack_force <= 1'b0;
+      up_ack_due <= 1'b0;
       nack_pending <= 1'b0;
     end else begin
       if (sel_valid) begin
@@ -967,8 +971,11 @@ module icb_link_tx
         freed_dirty <= freed_dirty || rxb_freed_changed;
         ack_force <= ack_force || rx_ack_send;
       end
+      if (!up || send_ack) begin
+        up_ack_due <= 1'b0;
+      end
       if (train_up) begin
-        ack_force <= 1'b1;
+        up_ack_due <= 1'b1;
       end
       if (!up || send_nack) begin
         nack_pending <= 1'b0;

@@ -1,14 +1,13 @@
 // Replay buffer of the link transmitter
 //
-// Every new flit is copied into four single-port macros as it goes out, with
-// each header holding its data CRC in place of the final CRC. A table of
-// packet sizes by sequence number lets the acknowledged sequence be turned
-// into a buffer address one packet per three cycles. A nack, the replay timer
-// or a plain retraining starts a go-back-N replay from the oldest
-// unacknowledged packet, read ahead into a four-flit FIFO that the
-// transmitter drains. The table also counts the request flits still
-// unacknowledged, from which the transmitter rebuilds its credit after a
-// plain retraining.
+// Every new flit is copied into four single-port macros as it goes out, each
+// header with its data CRC in place of the final CRC. A table of packet sizes
+// by sequence number turns the acknowledged sequence into a buffer address,
+// one packet per three cycles, and counts the request flits still
+// unacknowledged, from which the transmitter rebuilds its credit after a plain
+// retraining. A nack, the replay timer or a plain retraining starts a go-back-N
+// replay from the oldest unacknowledged packet, read ahead into a four-flit
+// FIFO that the transmitter drains.
 module icb_replay
   import icb_pkg::*;
 (
@@ -188,17 +187,25 @@ module icb_replay
     end
   end
 
-  // Request flits not yet acknowledged, and after a plain retraining the
-  // credit of those that the peer's first ack shows were committed before
-  // its snapshot
+  // Request flits not yet acknowledged. After a plain retraining the
+  // transmitter starts its credit from the peer's snapshot less these, and
+  // gets back the flits of the packets that the peer had committed before its
+  // snapshot: those below the first ack that the peer sends in the round,
+  // which it sends as soon as it is up and before it takes any packet.
 
   logic [9:0] unacked_req;
+  logic unacked;
+  logic replay_start;
   logic realign;
-  logic first_ack_known;
-  logic [SEQ_W-1:0] first_ack;
+  logic bound_open;
+  logic [SEQ_W-1:0] realign_bound;
+  logic [SEQ_W-1:0] bound_distance;
+  logic behind_bound;
   logic [2:0] step_req_flits;
 
   assign step_req_flits = (walk_step && walk_size[2]) ? code_flits(walk_size[1:0]) : 3'd0;
+  assign bound_distance = realign_bound - walk_seq;
+  assign behind_bound = bound_distance != '0 && !bound_distance[SEQ_W-1];
 
   always_ff @(posedge clk) begin
     if (!rst_local_n || restart_session) begin
@@ -211,19 +218,22 @@ module icb_replay
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n || train_start || restart_session) begin
+    if (!rst_local_n || restart_session) begin
       realign <= 1'b0;
-      first_ack_known <= 1'b0;
-    end else if (train_up) begin
-      realign <= 1'b1;
-      first_ack_known <= 1'b0;
-    end else if (realign) begin
-      if (rx_peer_valid && !first_ack_known) begin
-        first_ack <= rx_peer_ack;
-        first_ack_known <= 1'b1;
-      end
-      if (first_ack_known && walk_seq == first_ack) begin
+      bound_open <= 1'b0;
+    end else if (train_start) begin
+      realign <= 1'b0;
+      bound_open <= 1'b1;
+      realign_bound <= ack_advance ? rx_peer_ack : ack_seq;
+    end else begin
+      if (train_up) begin
+        realign <= 1'b1;
+      end else if (realign && !bound_open && !behind_bound) begin
         realign <= 1'b0;
+      end
+      if (bound_open && rx_peer_valid && ack_in_window) begin
+        realign_bound <= rx_peer_ack;
+        bound_open <= 1'b0;
       end
     end
   end
@@ -232,7 +242,7 @@ module icb_replay
     if (!rst_local_n) begin
       rp_credit_return <= '0;
     end else begin
-      rp_credit_return <= (realign && !(first_ack_known && walk_seq == first_ack)) ? step_req_flits : 3'd0;
+      rp_credit_return <= (realign && behind_bound) ? step_req_flits : 3'd0;
     end
   end
 
@@ -242,13 +252,11 @@ module icb_replay
 
   logic [$clog2(REPLAY_TIMEOUT)-1:0] timer;
   logic timer_expired;
-  logic unacked;
   logic pending;
   logic pending_counted;
   logic reading;
   logic aborting;
   logic flush;
-  logic replay_start;
   logic [2:0] fifo_count;
   logic [1:0] inflight;
 
