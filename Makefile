@@ -47,11 +47,11 @@ endef
 NETLIST_INPUTS = $(RTL) flow/config.mk
 SYNTH_INPUTS = $(STAMPS)/netlist $(wildcard flow/sdc/*.sdc)
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/io_placement.tcl flow/floorplan.tcl flow/scan_replace.tcl \
-  flow/fences.tcl flow/macro_placement.tcl flow/pdn.tcl flow/setrc.tcl flow/checks/macros.tcl \
+  flow/pass_through.tcl flow/macro_placement.tcl flow/pdn.tcl flow/setrc.tcl flow/checks/macros.tcl \
   flow/checks/supplies.tcl
-GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/port_buffers.tcl flow/scan_stitch.tcl \
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/global_place.tcl flow/fences.tcl flow/scan_stitch.tcl \
   flow/checks/constraints.tcl flow/checks/supplies.tcl
-PLACE_INPUTS = $(STAMPS)/globalplace
+PLACE_INPUTS = $(STAMPS)/globalplace flow/detail_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl
 ROUTE_INPUTS = $(STAMPS)/cts
 FINAL_INPUTS = $(STAMPS)/route

@@ -64,6 +64,7 @@ export MACRO_PLACEMENT_TCL = $(ICB_FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(ICB_FLOW_DIR)/checks/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(ICB_FLOW_DIR)/pass_through.tcl
 export PDN_TCL = $(ICB_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(ICB_FLOW_DIR)/checks/supplies.tcl
 export LAYER_PARASITICS_FILE = $(ICB_FLOW_DIR)/setrc.tcl
@@ -79,6 +80,7 @@ export POST_GLOBAL_PLACE_TCL = $(ICB_FLOW_DIR)/global_place.tcl
 # The detailed placement optimizer moves fence members out of their regions
 # (DPL-0008), so it stays off.
 export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = $(ICB_FLOW_DIR)/detail_place.tcl
 
 # Clock tree: the port budgets follow the tree, so timing repair waits for
 # the constraints to be read again with the tree built.

@@ -1,8 +1,9 @@
-# Pass-through fences: stage 1 at the west pins, stage 2 at the east pins
+# Pass-through fences: stage 1 within the fence width of the west edge and
+# stage 2 of the east edge
 #
-# Each fence holds its stage's flops and the buffers and inverters between
-# them and the pins. Sourced again after global placement, to take in the
-# port buffers that placement added.
+# Built after global placement, in place of the blockages that kept the fence
+# areas clear. Each fence holds the stage cells placed there and the buffers
+# that placement added at the pins, for detailed placement to legalize.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,55 +12,36 @@ set fence_width [expr {round($::env(ICB_FENCE_WIDTH) * $dbu)}]
 set band_low [expr {[$core yMin] + round($::env(ICB_LOWER_BAND) * $dbu)}]
 set band_high [expr {[$core yMax] - round($::env(ICB_UPPER_BAND) * $dbu)}]
 
-proc is_flop {inst} {
-  expr {[$inst findITerm CLK] ne "NULL"}
-}
-
-# Cells from a pass-through pin up to and including its flop
-proc stage_cells {bterm} {
-  set cells {}
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set sinks [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-      if {[llength $sinks] != 1} {
-        utl::error FLW 930 "[$bterm getName] fans out to [llength $sinks] pins before its flop"
-      }
-      set inst [[lindex $sinks 0] getInst]
-    } else {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
+foreach side {west east} pattern {pt_in* pt_out*} x_low [list [$core xMin] [expr {[$core xMax] - $fence_width}]] {
+  set x_high [expr {$x_low + $fence_width}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] == $x_low && [$box xMax] == $x_high && [$box yMin] == $band_low && [$box yMax] == $band_high} {
+      odb::dbBlockage_destroy $blockage
     }
-    lappend cells $inst
-    if {[is_flop $inst]} {
-      return $cells
-    }
-    set next [expr {[$bterm getIoType] eq "INPUT" ? [$inst getFirstOutput] : [$inst getFirstInput]}]
-    set net [$next getNet]
   }
-  utl::error FLW 931 "[$bterm getName] reaches no flop"
-}
 
-foreach {side pattern x_low} [list west pt_in* [$core xMin] east pt_out* [expr {[$core xMax] - $fence_width}]] {
   set name pass_through_$side
-  set region [$block findRegion $name]
-  if {$region eq "NULL"} {
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $x_low $band_low [expr {$x_low + $fence_width}] $band_high
-    odb::dbGroup_create $region $name
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x_low $band_low $x_high $band_high
+  set group [odb::dbGroup_create $region $name]
+
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [$inst getPlacementStatus] ne "FIRM"} continue
+    if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $band_low && [$box yMax] <= $band_high} {
+      $group addInst $inst
+    }
   }
-  set group [$block findGroup $name]
-  set added 0
   foreach bterm [$block getBTerms] {
     if {![string match $pattern [$bterm getName]]} continue
-    foreach inst [stage_cells $bterm] {
-      if {[$inst getGroup] eq "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
         $group addInst $inst
-        incr added
       }
     }
   }
-  utl::info FLW 932 "Fence $name: $added cells added, [llength [$group getInsts]] in all"
+  utl::info FLW 932 "Fence $name: [llength [$group getInsts]] cells"
 }

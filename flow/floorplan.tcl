@@ -1,4 +1,4 @@
-# After floorplan: scan flops, the outline's utilization, pass-through fences
+# After floorplan: scan flops and the outline's utilization
 
 source $::env(ICB_FLOW_DIR)/scan_replace.tcl
 
@@ -23,5 +23,3 @@ utl::info FLW 910 [format "Core %.2f x %.2f um, sized for %s um2 of cells" \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $::env(ICB_SIZED_CELL_AREA)]
 utl::info FLW 911 [format "Scan netlist: %d cells, %.0f um2, macros %.0f um2, utilization %.1f%%" \
   [llength [$block getInsts]] $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-
-source $::env(ICB_FLOW_DIR)/fences.tcl

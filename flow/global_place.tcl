@@ -1,5 +1,5 @@
-# After global placement: port buffers into the fences, scan chains, and the
-# flow's own checks of supplies and constraints
+# After global placement: the pass-through fences, scan chains, and the flow's
+# own checks of supplies and constraints
 
 source $::env(ICB_FLOW_DIR)/fences.tcl
 source $::env(ICB_FLOW_DIR)/scan_stitch.tcl

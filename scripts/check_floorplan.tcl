@@ -197,6 +197,41 @@ for {set bit 0} {$bit < 288} {incr bit} {
 }
 judge pin-sides $faults "$placed pins"
 
+# Pass-through: every stage flop within the fence width of its edge
+set faults {}
+set reach [expr {round($::env(ICB_FENCE_WIDTH) * $dbu)}]
+set stage_flops 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match pt_* $name]} continue
+  set net [$bterm getNet]
+  set flop ""
+  for {set step 0} {$step < 4 && $flop eq ""} {incr step} {
+    if {[string match pt_in* $name]} {
+      set next [lindex [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }] 0]
+    } else {
+      set next [[$net getFirstOutput] getInst]
+    }
+    if {[$next findITerm CLK] ne "NULL"} {
+      set flop $next
+    } else {
+      set net [[expr {[string match pt_in* $name] ? [$next getFirstOutput] : [$next getFirstInput]}] getNet]
+    }
+  }
+  if {$flop eq ""} {
+    lappend faults "$name reaches no flop within four cells"
+    continue
+  }
+  incr stage_flops
+  set box [$flop getBBox]
+  if {[string match pt_in* $name] && [$box xMax] > [$core xMin] + $reach} {
+    lappend faults "[$flop getName] of $name stands [format %.1f [um [expr {[$box xMax] - [$core xMin]}]]] um from the west edge"
+  } elseif {[string match pt_out* $name] && [$box xMin] < [$core xMax] - $reach} {
+    lappend faults "[$flop getName] of $name stands [format %.1f [um [expr {[$core xMax] - [$box xMin]}]]] um from the east edge"
+  }
+}
+judge pass-through $faults "$stage_flops stage flops within $::env(ICB_FENCE_WIDTH) um of their edge"
+
 # Routing layers: signals up to M7, supplies on M8 and M9 with their pins on M9
 set faults {}
 if {$::env(MAX_ROUTING_LAYER) ne "M7"} {

@@ -45,9 +45,9 @@ with tempfile.TemporaryDirectory() as work:
 # Cells by threshold voltage (LVT green, RVT grey, SLVT orange), macros blue,
 # fences red, signal pins black
 styles = {
-    "RVTN.OBS": (0xa0a0a0, 0xc8c8c8, 0, 0),
-    "LVTN.OBS": (0x60a060, 0xa0d0a0, 0, 0),
-    "SLVTN.OBS": (0xd08030, 0xf0b070, 0, 0),
+    "RVTN.OBS": (0xa8a8a8, 0xa8a8a8, 1, 0),
+    "LVTN.OBS": (0x70b070, 0x70b070, 1, 0),
+    "SLVTN.OBS": (0xf08020, 0xf08020, 1, 0),
     "M4.OBS": (0x2050a0, 0x90b0e0, 1, 0),
     "REGIONS": (0xc02020, 0xc02020, 2, 1),
 }
