@@ -29,6 +29,21 @@ model:
 bench:
 	signoff run signoff/icb.toml --only lock,design,bench --out build/signoff/bench
 
+# Continuous integration: the function checks on the RTL and bench, then the
+# flow through global placement with its checks and sign-off's early run. Each
+# step runs even when one before it failed, and the last line counts them.
+CI_STEPS = bench globalplace check-constraints check-floorplan early
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Flow stages. A stage reruns only when the hash of its inputs changes: its
 # own scripts, the stamp of the stage before it and the flow settings. The
 # stamp is removed first, so a stage that fails runs again next time.
