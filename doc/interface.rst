@@ -475,9 +475,14 @@ every training flit of the round. It never zeroes the count again on going up,
 so flits freed while the link trains are reported in the first headers after
 it. A side that receives a training flit with the peer-seen bit clear restarts
 its record of the peer's freed count at zero. Training flits are sent singly,
-at least nine idle cycles apart. The receiver drops lane words until it has
-found the alignment word on all four lanes, aligns the lanes on it, and then
-checks the flit's CRC-16.
+at least 17 cycles apart (more than twice the largest lane skew), with at least
+two idle cycles before each. The receiver drops lane words until it has found
+the alignment word on all four lanes within eight cycles of the first lane that
+found it; a lane that found it and waits longer for the others gives up its
+place, so that lanes are never paired across two training flits. It then aligns
+the lanes and checks the flit's CRC-16. While a side trains it commits no packet
+and frames what it receives by the packets' lengths, so payload is never taken
+for a header.
 
 A side goes up when it receives a training flit with the peer-seen bit set. It
 keeps sending training flits with the bit set, between its packets, until it
