@@ -166,11 +166,27 @@ module icb_link_rx
 
   assign flit_pop = align ? &lane_marker : &lane_ready;
 
+  // A lane that has found its alignment word waits at most ALIGN_WINDOW
+  // cycles for the others and then drops it. Training flits are further apart
+  // than twice the largest skew, so lanes are never paired across two flits.
+  logic [3:0] align_wait_count;
+  logic align_expired;
+
+  assign align_expired = align_wait_count == 4'(ALIGN_WINDOW);
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n || !align || flit_pop || !(|lane_marker) || align_expired) begin
+      align_wait_count <= '0;
+    end else begin
+      align_wait_count <= align_wait_count + 4'd1;
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       lane_overflow[k] = pin_valid[k] && lane_full[k] && !flit_pop;
       lane_push[k] = pin_valid[k] && !(lane_overflow[k] && !align);
-      lane_pop[k] = flit_pop || (align && lane_ready[k] && (!lane_marker[k] || lane_overflow[k]));
+      lane_pop[k] = flit_pop || (align && lane_ready[k] && (!lane_marker[k] || lane_overflow[k] || align_expired));
     end
   end
 

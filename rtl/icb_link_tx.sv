@@ -616,7 +616,7 @@ module icb_link_tx
   logic [1:0] cur_src;
   logic [2:0] cur_slot;
   logic [1:0] idle_run;
-  logic [3:0] train_gap;
+  logic [4:0] train_gap;
   logic [7:0] since_ack;
   logic ack_dirty;
   logic freed_dirty;
@@ -642,7 +642,7 @@ module icb_link_tx
   logic [2:0] send_flits;
 
   assign boundary = cur_left == 3'd0;
-  assign train_due = (training || confirming) && train_gap > 4'(TRAIN_GAP);
+  assign train_due = (training || confirming) && train_gap > 5'(TRAIN_GAP);
   // The snapshot of the new round is in place a cycle after the round starts
   assign send_train = boundary && train_due && idle_run == 2'd2 && !train_start;
 
@@ -956,7 +956,7 @@ module icb_link_tx
       if (train_sent) begin
         train_gap <= '0;
       end else if (train_gap != '1) begin
-        train_gap <= train_gap + 4'd1;
+        train_gap <= train_gap + 5'd1;
       end
       if (sel_ack || !up) begin
         since_ack <= '0;

@@ -16,12 +16,13 @@ package icb_pkg;
   localparam int SEQ_W = 10;
   localparam int FREED_W = 10;
   localparam int DESKEW_DEPTH = 8;
+  localparam int ALIGN_WINDOW = 8;
   localparam int RXBUF_FLITS = 128;
   localparam int REPLAY_FLITS = 512;
   localparam int REPLAY_TIMEOUT = 1024;
   localparam int ACK_IDLE_REPEAT = 256;
   localparam int ACK_HOLD_CYCLES = 4;
-  localparam int TRAIN_GAP = 9;
+  localparam int TRAIN_GAP = 16;
   localparam int RESYNC_GAP = 2;
   localparam int CRC_RUN_LIMIT = 16;
 
