@@ -56,8 +56,8 @@
   "bench": {
     "top": "icb_tb",
     "files": [
-      "tb/icb_tb_pkg.sv",
       "model/icb_ref_model.sv",
+      "tb/icb_tb_pkg.sv",
       "tb/icb_peer.sv",
       "tb/icb_axi_master.sv",
       "tb/icb_axi_memory.sv",
