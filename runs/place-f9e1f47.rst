@@ -47,3 +47,21 @@ stage on six threads, detailed placement with the repair 2 min 3 s. Global
 placement's congestion estimate left 0.80% of the routing tiles over
 capacity. ``scripts/check_floorplan.tcl`` passed on the globally placed
 database, with 7.3% of the cells in SLVT.
+
+Sign-off's early run on the globally placed database passed lock, placement,
+exceptions and constrained, and failed sdc only because the limits give no
+port budget for the scan ports and none for any port in shift mode. With
+those entries added to a trial copy of the configuration (the scan ports at
+0.45 ns, the functional ports in shift at their functional figures) it ended
+``SIGNOFF PARTIAL`` with sdc passing, 23 of 23 items.
+
+A first clock tree ran to check the hooks. The tree took 59 s, the
+constraints were read again with the tree built, and the repair that follows
+found 14,460 hold endpoints at the fast corner, worst -60.4 ps, most of them
+scan paths from QN to the next SI. We stopped it after 15 minutes with the
+hold TNS down from -42.2 to -32.5 ns and 5.2% more area, so nothing after
+placement is recorded here.
+
+The whole of ``make ci-flow`` took about 30 minutes on six threads
+(synthesis 6, floorplan 3, global placement 14, the checks 3 and the early
+run 4), against an aim of 20.
