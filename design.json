@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/sdc/icb_func.sdc",
-      "flow/sdc/icb_shift.sdc"
+      "flow/sdc/icb_func.sdc"
     ]
   },
   "goal": {

@@ -23,16 +23,17 @@ if {[llength $unmatched]} {
   utl::error FLW 980 "[file tail $::env(ICB_CHECK_SDC)] names objects that do not exist"
 }
 
+# The script also runs at top level, where a return would end openroad with
+# an error, so the endpoint check sits in the else branch
 if {[info exists ::env(ICB_CHECK_ENDPOINTS)] && !$::env(ICB_CHECK_ENDPOINTS)} {
   utl::info FLW 983 "[file tail $::env(ICB_CHECK_SDC)]: every name matches, endpoints not checked"
-  return
+} else {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set messages [utl::redirectStringEnd]
+  if {[regexp {There (are|is) (\d+) unconstrained endpoint} $messages -> verb count]} {
+    puts [join [lrange [split $messages "\n"] 0 10] "\n"]
+    utl::error FLW 981 "$count unconstrained endpoints under [file tail $::env(ICB_CHECK_SDC)]"
+  }
+  utl::info FLW 982 "[file tail $::env(ICB_CHECK_SDC)]: every name matches, every endpoint is constrained"
 }
-
-utl::redirectStringBegin
-check_setup -verbose -unconstrained_endpoints
-set messages [utl::redirectStringEnd]
-if {[regexp {There (are|is) (\d+) unconstrained endpoint} $messages -> verb count]} {
-  puts [join [lrange [split $messages "\n"] 0 10] "\n"]
-  utl::error FLW 981 "$count unconstrained endpoints under [file tail $::env(ICB_CHECK_SDC)]"
-}
-utl::info FLW 982 "[file tail $::env(ICB_CHECK_SDC)]: every name matches, every endpoint is constrained"
