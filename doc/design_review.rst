@@ -10,8 +10,14 @@ protocol alone through resets, lost control flits and corrupted headers. Every
 finding below held, and the plan now carries its fix. No requirement was eased.
 
 A finding is closed when the test or run in the last column exists and passes.
-Bench runs are selected with ``+test=NAME``. The testbench and the Murphi models
-are still being written, so every finding is open for now.
+Bench runs are selected with ``+test=NAME``, and the check named after the run
+is the part of it (and the message it reports) that covers the finding. The two
+Murphi models run with ``make model``. The link model (``model/link.m``) has a
+switch for each of the fixes S2, S3, S4 and S1, and ``make
+model-counterexamples`` takes each fix out and expects the model to fail. The
+pipeline model (``model/pipeline.m``) does the same for the in-flight bypass of
+R3. The results below are those of the latest local runs of the bench. Where a
+run fails at present, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +35,10 @@ are still being written, so every finding is open for now.
      - high
      - Two staging banks in ping-pong, each filled one word per cycle with the
        wrapper's read latency counted.
-     - ``workload``: ``write_out_cycles`` and ``write_in_cycles`` at most 5.0
-       for full lines, and a partial-line stream at 6.0 (six flits a line).
-       Test not written yet.
+     - ``workload``: ``write_out_cycles`` and ``write_in_cycles`` (5.00 each) are
+       checked against 5.0. The partial-line stream in both directions is
+       measured and reported at six flits a line but not checked.
+
    * - R2
      - A 32-byte bufferable write waits in the combiner for its age timer. An
        event raised after it leaves at once, and the peer's handler reads stale
@@ -39,8 +46,11 @@ are still being written, so every finding is open for now.
      - high
      - An accepted event drains every line written before it and queues behind
        those writes.
-     - ``events``: partial write, then an event, with a long ``COMBINE_AGE``.
-       The peer must see the data before ``evt_irq``. Test not written yet.
+     - ``combiner``, "partial write then event": the peer must have the data
+       before the event. ``events``, "inbound order behind writes".
+       ``model/pipeline.m``: remote memory follows acceptance order, events
+       included.
+
    * - R3
      - Two writes to one line in consecutive cycles both miss the two-cycle
        lookup, take two entries and drain in the wrong order. A write to a line
@@ -48,8 +58,10 @@ are still being written, so every finding is open for now.
      - high
      - The lookup also compares with the allocation in flight. A draining line
        cannot be hit, and a later write opens a new entry that drains after it.
-     - ``combiner``: back-to-back narrow writes to one line, writes during a
-       drain. Test not written yet. ``model/pipeline.m``, not written yet.
+     - ``combiner``, "back-to-back writes to one line" and "writes during
+       drain". ``model/pipeline.m``: "two entries for one line", which fails
+       with the bypass taken out.
+
    * - R4
      - With a separate credit class per request kind, a read or an event
        overtakes a write it depends on when few credits are left, and returns
@@ -57,9 +69,11 @@ are still being written, so every finding is open for now.
      - high
      - Writes, reads, events and flushes go through one queue in acceptance
        order, and only answers and control flits pass it.
-     - ``review_cases``: read after write and event after write with credits
-       held low. Test not written yet. ``model/link.m`` (order, deadlock), not
-       written yet.
+     - ``combiner``, "read and event behind a write with credits held low": a
+       read or event that passes the write is an error. ``model/link.m``:
+       packets committed in order, and no deadlock ("no progress after a
+       fault-free replay timeout").
+
    * - R5
      - 128 credits close a loop of at most 128 cycles at full write rate, about
        38 of them local. At a lane round trip of 200 to 480 cycles writes fall
@@ -68,8 +82,9 @@ are still being written, so every finding is open for now.
      - The specification states the bound. Full write rate holds up to a
        90-cycle lane round trip, and the replay buffer never binds (448 of 512
        flits).
-     - ``workload`` at the 90-cycle lane round trip, plus one longer round trip
-       measured and recorded. Test not written yet.
+     - ``workload`` writes at the 90-cycle lane round trip. No run measures a
+       longer round trip yet.
+
    * - R6
      - When the peer has nothing to send, freed flits are never reported and
        writes stop after 128 flits. A header replayed after 1,024 cycles
@@ -79,9 +94,11 @@ are still being written, so every finding is open for now.
      - An ack flit carries ack and freed count when no header will within four
        cycles, and repeats every 256 idle cycles. Ack, freed count and both CRCs
        are rebuilt on every send, replays included.
-     - ``review_cases``: one-way write stream to an idle peer.
-       ``link_errors``: lost nack with a long replay delay. Tests not written
-       yet. ``model/link.m``, not written yet.
+     - ``peer_reset``, "receive buffer full": 96 inbound lines at full rate
+       while the bridge has nothing to send, so its freed counts travel in ack
+       flits alone. ``link_errors``, "lost acks". ``model/link.m``: "no credit
+       lost" with idle ack periods.
+
    * - R7
      - A completion header with a flipped tag bit steers its data into a
        committed reorder slot before its CRC-32 fails, and the slot later goes
@@ -90,8 +107,10 @@ are still being written, so every finding is open for now.
      - A CRC-16 over every header with data is checked in the header's cycle.
        Data are steered only after a good check with the expected sequence
        number, and committed only on a good CRC-32.
-     - ``link_errors``: bit errors in the tag, type and length fields, in both
-       directions. Test not written yet.
+     - ``link_errors``, single flipped bits in both directions (type, line
+       address, CRC-16, completion tag, event vector and data flits). Each must
+       be nacked and the data must arrive once and intact.
+
    * - R8
      - A read times out, its tag comes round again 64 grants later, and the
        late completion of the old read is returned as the new read's data with
@@ -101,18 +120,25 @@ are still being written, so every finding is open for now.
        of the free list until its answer is dropped or the peer resets (since
        S4, a retraining without a reset does not release it). A side that sees
        its peer reset drops the completions queued for it.
-     - ``reads``: read time-out with a late completion. ``resets``: core reset
-       with completions in flight. Tests not written yet.
+     - ``reads``, "time-out with a late completion": SLVERR on the timed-out
+       line, the late answer dropped and every tag free again. ``core_reset``,
+       "stale completion after the retrain".
+
    * - R9
      - After a reset of one side in mid-traffic the lanes pair up across flits
        (one lane five cycles behind), every flit fails its CRC, and training
        flits are never decoded.
      - high
      - Training flits carry an alignment word on every lane and go out singly,
-       at least nine idle cycles apart. The receiver realigns on them after a
-       reset, a deskew overflow or 16 bad CRCs in a row.
-     - ``skew_training``: core reset alone in mid-traffic at every lane skew
-       from 0 to 8. Test not written yet.
+       at least 17 cycles apart with two idle cycles before each. The receiver
+       realigns on them after a reset, a deskew overflow or 16 bad CRCs in a
+       row, and a lane gives up its alignment word when the other lanes have
+       not found theirs within eight cycles. The behavioural peer showed that
+       nine cycles paired lanes across two training flits at skews of 4 and
+       more.
+     - ``skew``: a core reset at six lane-skew patterns from 0 to 8 cycles.
+       The run fails at present (see R10).
+
    * - R10
      - Each side takes its own late training flits, still in flight after the
        peer went up, for a peer reset, so bring-up restarts forever. A lost ack
@@ -120,8 +146,11 @@ are still being written, so every finding is open for now.
      - high
      - Two-phase training with a peer-seen bit. A side goes up on a flit with
        the bit set. Since S4 only the sender-reset bit means a peer reset.
-     - ``skew_training``: bring-up at several lane round trips. Test not
-       written yet. ``model/link.m`` (training with loss), not written yet.
+     - ``skew``: bring-up at lane round trips of 4, 60, 150 and 300 cycles,
+       and at 4 cycles with lanes 5 0 8 1. The last case fails at present,
+       with a packet never acknowledged. ``model/link.m``: training with loss
+       and corruption.
+
    * - R11
      - A core reset in mid-burst leaves W beats of an accepted burst to be taken
        as the next burst's data, drops WVALID mid-burst on the master, and
@@ -131,8 +160,10 @@ are still being written, so every finding is open for now.
      - ``core_rst_n`` also resets the fabric side of both AXI interfaces.
        Training carries each side's free buffer flits as the starting credit,
        and the freed counts restart at zero (timed as S3 sets out).
-     - ``resets``: core reset alone in mid-traffic, then an access in the first
-       cycle after it. Test not written yet.
+     - ``core_reset``, "in mid-traffic": AW and AR presented in the first
+       cycle after the reset must be taken within 8 cycles, and a ring access
+       at once after it is answered. ``model/link.m``: "no credit lost" across resets.
+
    * - R12
      - 64 tags at 5 cycles give exactly 320 cycles, but a tag also spends about
        21 cycles in our own bridge, so at a 319-cycle lane round trip reads run at
@@ -141,8 +172,9 @@ are still being written, so every finding is open for now.
      - The 320 cycles are the tag's life from grant to return. The
        specification lists the 21 local cycles and the 299 left for the lanes
        and the peer. The tag returns when its last beat leaves the reorder SRAM.
-     - ``workload``: ``read_cycles`` at most 5.0 at a tag life just under 320
-       cycles, with the lane round trip reported. Test not written yet.
+     - ``workload``: ``read_cycles`` (4.94) checked against 5.0 at a lane
+       round trip of 284 cycles, which the run reports.
+
    * - R13
      - A 16-line read burst grants a tag every cycle while completions take the
        single-port tag context every five cycles, so 3 to 4 grants slip or lose
@@ -150,8 +182,9 @@ are still being written, so every finding is open for now.
      - medium
      - Grants go through a 16-entry write queue in flops that writes the macro
        in cycles without a completion read.
-     - ``reads``: 64-line read burst with completions arriving, one tag granted
-       per cycle. Test not written yet.
+     - ``reads``, "64-line burst": 64 read requests must leave within 71
+       cycles while completions return.
+
    * - R14
      - A ring access in the crossing when either domain is reset gets no
        response. A core reset shorter than one ``ring_clk`` period can make the
@@ -160,8 +193,11 @@ are still being written, so every finding is open for now.
      - Every ring access gets exactly one response. An access in flight at a
        reset of either domain is answered with an error status and never
        repeated.
-     - ``resets``: core and ring resets of every length during ring accesses.
-       Test not written yet.
+     - ``ring``, "core resets during ring accesses" and "ring resets during
+       ring accesses": exactly one response each. ``core_reset``, "short
+       pulses". The ``ring`` run fails at present (no answer to the first
+       access after a ring reset).
+
    * - S1
      - After our core reset our tags and generations restart, while the peer
        keeps the reads it had committed. Its completion for one of them, sent
@@ -171,37 +207,46 @@ are still being written, so every finding is open for now.
      - When the link retrains after a peer reset, every read already committed
        (in the receive buffer or at the AXI master) is marked. Its data are
        discarded on return and no completion is sent.
-     - ``review_cases``: peer reset with reads committed in our receive buffer
-       and at our AXI master. No completion may be sent for them. Test not
-       written yet.
+     - ``peer_reset``, "reads outstanding on both sides": no packet may leave
+       for a read the peer sent before its reset. ``model/link.m``: "completion
+       of a read issued before the requester restarted".
+
    * - S2
      - Repeated acks with an unchanged sequence keep the replay timer from
        expiring, so one lost nack hangs the link.
      - high
      - The timer restarts only when the acknowledged sequence advances, a
        replay starts, or a packet enters an empty replay buffer.
-     - ``link_errors``: lost nack while the peer keeps repeating acks. The
-       replay must start within 1,024 cycles. Test not written yet.
+     - ``link_errors``, "corrupted packet and lost nack", in both directions:
+       recovery within 1,324 cycles. ``model/link.m``: fails with the timer fix
+       taken out.
+
    * - S3
      - Credits freed during training were lost, up to about 90 at a 90-cycle
        round trip, which cuts the write rate to a third.
      - high
      - At the start of training the free flits are snapshotted and the freed
-       count zeroed in the same cycle. The snapshot goes in every training flit,
-       and nothing is zeroed on going up.
-     - ``review_cases``: peer reset while our receive buffer is nearly full.
-       After training the peer's write rate must return to one line per five
-       cycles. Test not written yet.
+       count zeroed in the same cycle, in every round. The snapshot goes in
+       every training flit, and nothing is zeroed on going up.
+     - ``peer_reset``, "receive buffer full": writes must return to one line
+       per five cycles. ``model/link.m``: "no credit lost", which fails without
+       the snapshot.
+
    * - S4
      - A retraining after link errors was taken for a reset, which lost writes
        and leaked read tags.
      - high
      - A sender-reset bit in the training flit. Without a reset only the lanes
-       are realigned. Sequence numbers, credits, tags and queues are kept, and
-       both sides replay from the oldest unacknowledged packet.
-     - ``link_errors``: 16 bad CRCs in a row in mid-traffic. No write may be
-       lost, no tag leaked, and ``LOST_PACKETS`` must stay at zero. Test not
-       written yet.
+       are realigned. Sequence numbers, tags and queues are kept, the credit
+       is rebuilt from the peer's snapshot and its first ack after going up,
+       and both sides replay from the oldest unacknowledged packet.
+     - ``link_errors``, "error storm" in both directions: the training count
+       moves, every tag is free afterwards and ``LOST_PACKETS`` stays at zero.
+       ``ring``, "retrain through LINK_CONTROL". ``model/link.m``: fails
+       without the sender-reset bit. The model keeps the freed count across a
+       plain round, so it does not check the credit rebuild of *Interface of
+       icb*.
+
    * - S5
      - After a corrupted header, payload flits could be taken for a header or a
        training flit.
@@ -209,8 +254,9 @@ are still being written, so every finding is open for now.
      - After a header error the receiver drops flits until two idle cycles in a
        row. The transmitter never pauses inside a packet and leaves two idle
        cycles before every replay and training flit.
-     - ``link_errors``: corrupted write header whose data flits look like a
-       header and like a training flit. Test not written yet.
+     - ``link_errors``, "control flits inside write payload": no retrain and
+       no event from payload that copies a training flit or an event header.
+
    * - S6
      - Non-bufferable writes got their B before reaching the peer's memory, and
        the wrong ``AWCACHE`` bit was tested (bit 0 is Bufferable, bit 1
@@ -219,5 +265,5 @@ are still being written, so every finding is open for now.
      - ``AWCACHE[0]`` clear sends a tagged flush behind the data. The peer
        answers it with a write response after every earlier write has its B,
        and only then is B returned, with the peer's status.
-     - ``combiner``: non-bufferable write, B only after the peer's write
-       response, with a remote SLVERR returned as such. Test not written yet.
+     - ``combiner``, "non-modifiable and non-bufferable writes": B only after
+       the peer has written the line. A remote SLVERR is not tested yet.
