@@ -79,9 +79,18 @@ remote address is ``(translation & mask) | (addr[47:12] & ~mask)`` with the page
 offset unchanged. A burst that hits no window gets DECERR on every beat (reads)
 or on its B response (writes), and nothing is sent on the link.
 
+A burst that hits a window but has ``AxBURST`` FIXED or WRAP, or ``AxSIZE``
+above 16 bytes, gets SLVERR in the same way. A window miss takes precedence,
+so such a burst outside every window gets DECERR.
+
 Bursts are split into 64-byte line requests. Narrow transfers are allowed and
-use the byte lanes that AXI4 assigns them; the swap is applied to the 128-bit
-beat after that.
+use the byte lanes that AXI4 assigns them, and strobes outside a beat's byte
+lanes are cleared. The swap is applied to the 128-bit beat after that. The
+number of W beats is taken from ``AWLEN``, and ``WLAST`` is ignored.
+
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` come straight from registers. After a core reset the first
+transfer is taken one cycle after the reset synchronizer releases the domain.
 
 Writes
 ~~~~~~
@@ -89,19 +98,34 @@ Writes
 Write data is merged into the write combiner. B responses leave in the order in
 which the bursts were accepted, whatever their ID.
 
-* A bufferable write (``AWCACHE[0]`` set) gets OKAY as soon as its last beat is
-  in the combiner.
-* A non-bufferable write (``AWCACHE[0]`` clear) drains its lines at once, and a
-  flush request follows them on the link. Its B response carries the status of
-  the peer's write response to that flush, so it arrives only when the data has
-  been written in the other chip. A remote SLVERR or DECERR is returned as such.
+The combiner takes one input per cycle, round robin between write beats, read
+lines and events. The order in which they win this arbitration is the
+acceptance order used everywhere below.
+
+* A bufferable write (``AWCACHE[0]`` set) gets OKAY when its last beat wins the
+  combiner's arbitration.
+* A non-bufferable write (``AWCACHE[0]`` clear) takes a flush tag before its
+  first beat. Each of its lines drains after the burst's last beat into it, and
+  a flush request follows them on the link. Its B response carries the status
+  of the peer's write response to that flush (OKAY or SLVERR), so it arrives
+  only when the data has been written in the other chip. Up to 8 write bursts
+  can wait for their B in this way.
 * A write with ``AWCACHE[1]`` clear (not modifiable) is never merged with
-  another write: its lines drain as soon as its last beat is in.
+  another write. Its first beat in a line closes any open line for that
+  address, and its lines drain as soon as its last beat is in.
 
 A combiner line drains when it is full, when a read hits it, when its age
-timer (``COMBINE_AGE``) expires, when a new line needs room (the oldest line
-goes first), when a non-bufferable or non-modifiable write has written it, or
-when an event is accepted (every line written before the event).
+timer expires, when a new line needs room, when a non-bufferable or
+non-modifiable write has written it, or when an event is accepted (every line
+written before the event). Lines are allocated in ring order, so the line that
+drains for room is the oldest. The age timer ticks every
+max(1, ``COMBINE_AGE``/4) cycles and a line drains on its fourth tick, between
+3/4 and 1 times ``COMBINE_AGE`` after it was opened.
+
+A drained line goes as a full-line write only if each of its four 16-byte words
+was written by a beat with all 16 strobes set. Otherwise it goes as a partial
+write with its byte mask, even if the mask is all ones. Partial writes are six
+flits, so a stream of them runs at one line every 6 cycles.
 
 Reads
 ~~~~~
@@ -111,7 +135,15 @@ beats leave in the order in which the bursts were accepted, whatever their ID.
 A read line that hits a line in the combiner drains that line first, so the
 read sees the data. A read line that is not answered within ``READ_TIMEOUT``
 cycles gets SLVERR on its beats, and so does every outstanding read when the
-peer is seen to reset.
+peer is seen to reset. The time-out runs from the write of the line's tag
+context and is checked when the line is at the head of the release order.
+
+Every read line takes a tag, including the lines of a burst that fails locally
+(DECERR or SLVERR), which send nothing on the link. A tag stays busy until its
+line is answered. A tag that timed out stays busy too, so its late answer is
+committed, dropped and counted in ``DROPPED_COMPLETIONS``, and only then is the
+tag free. Error beats carry whatever data the reorder slot held, and
+``RDATA`` has no meaning on them.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -183,8 +215,20 @@ Inbound requests are issued in link order with these rules:
   that B.
 * An event is raised only after every earlier write has its B response.
 * A flush is answered only after every earlier write has its B response. Its
-  write response carries SLVERR if any write since the previous flush got
-  SLVERR or missed the inbound windows, DECERR never, and OKAY otherwise.
+  write response carries SLVERR if any write since the previous flush got a B
+  response other than OKAY or missed the inbound windows, DECERR never, and
+  OKAY otherwise.
+
+A read waits for an earlier write to its line by comparing bits 21:6 of the
+translated address against up to 16 outstanding writes. Two different lines
+that alias in those bits only delay the read. Every inbound read spends at
+least two cycles in the issue stage.
+
+A read whose AXI response is not OKAY is answered with an error completion
+(type 7) that carries the first non-OKAY ``RRESP`` of its four beats. A read
+that was marked stale at a peer reset is still issued on ``m_axi_`` and its data
+are discarded, and a stale read that misses the inbound windows is dropped
+without a response.
 
 Events (``evt_``)
 -----------------
@@ -269,7 +313,9 @@ until it is acknowledged. Every access gets exactly one response:
 
 * While ``core_rst_n`` is held, and until the node has seen the core domain
   leave reset (about three ``ring_clk`` cycles after the synchronized core reset
-  is released), the node answers with an error status at once.
+  is released), the node answers with an error status at once. A core reset
+  shorter than a ``ring_clk`` period is still seen, because it sets a flag in
+  the ring domain that only the ring side's acknowledge clears.
 * A request that arrives while another is still outstanding breaks the ring
   master's rule and is dropped. A response header carries hop count 0, and the
   data word of a write response or an error response is zero.
@@ -286,19 +332,20 @@ Registers
 
 Registers are 32 bits wide and sit at word addresses on the ring. Unused
 addresses read as zero and ignore writes. Counters are 16 bits, stop at their
-maximum and clear when written.
+maximum and clear when written. A write to a counter wins over an increment in
+the same cycle.
 
 =========== ======================== ====== ===================================
 Address     Name                     Access Description
 =========== ======================== ====== ===================================
 0x000       ``ID``                   RO     0x1CB0_000A (revision A)
-0x004       ``LINK_CONTROL``         RW     bit 0: write 1 to retrain the link without a reset
-0x008       ``LINK_STATUS``          RO     bit 0 up, bit 1 training, bits 15:8 training count
+0x004       ``LINK_CONTROL``         WO     bit 0: write 1 to retrain the link without a reset; reads 0
+0x008       ``LINK_STATUS``          RO     bit 0 up, bit 1 training, bits 15:8 training rounds started (saturates at 255)
 0x00C       ``COMBINE_AGE``          RW     combiner age timer in cycles, reset 256
 0x010       ``READ_TIMEOUT``         RW     read time-out in cycles, reset 4095
 0x020       ``CRC_ERRORS``           RC     packets and control flits with a bad CRC
-0x024       ``LOST_PACKETS``         RC     unacknowledged packets dropped at a peer reset
-0x028       ``DROPPED_COMPLETIONS``  RC     completions dropped for a stale generation or unknown tag
+0x024       ``LOST_PACKETS``         RC     unacknowledged packets dropped at a peer reset, all added at once
+0x028       ``DROPPED_COMPLETIONS``  RC     completions dropped (see below)
 0x02C       ``READ_TIMEOUTS``        RC     read lines that timed out
 0x030       ``REPLAYS``              RC     replays started (nack or replay timer)
 0x034       ``INBOUND_MISSES``       RC     inbound requests that hit no inbound window
@@ -316,8 +363,15 @@ Address     Name                     Access Description
 0x800-0xFFC                          --     reserved for interrupt moderation (revision B)
 =========== ======================== ====== ===================================
 
-Outbound windows take w from 0 to ``WINDOWS`` minus 1, inbound ones from 0 to 3.
-Every window register resets to zero, so all windows start disabled.
+Outbound windows take w from 0 to ``WINDOWS`` minus 1 (``WINDOWS`` is 4), and
+inbound ones from 0 to 3. Every window register resets to zero, so all windows
+start disabled.
+
+``DROPPED_COMPLETIONS`` counts the completions that the receiver drops (stale
+generation, or a tag that is not outstanding) and those that the read tags
+drop. The read tags count only two cases that the receiver cannot see: the
+late answer to a timed-out read, and an answer that commits in the cycle in
+which a peer reset is taken.
 
 Swap modes: 0 none, 1 swaps bytes within each 16-bit unit, 2 within each 32-bit
 unit, 3 within each 64-bit unit. The same permutation is applied to ``WSTRB``
@@ -351,8 +405,8 @@ Header fields common to every packet and to ack and nack flits:
 Bits        Field
 =========== =========================================================================
 3:0         type
-13:4        sequence number (packets); expected sequence number (nack)
-23:14       acknowledge: the next sequence number that the sender expects to receive
+13:4        sequence number (packets), expected sequence number (nack), zero (ack)
+23:14       acknowledge: the next sequence number that the sender expects to receive (the same as bits 13:4 in a nack)
 33:24       freed: receive-buffer flits freed since the link came up, modulo 1024
 65:34       CRC-32 of the packet, or of the flit for ack and nack
 =========== =========================================================================
@@ -380,7 +434,7 @@ Type                Bits        Field
                     75:74       status (type 7: SLVERR or DECERR; type 8: OKAY or SLVERR)
 =================== =========== =================================================
 
-All other bits are zero. A partial write's flit 1 holds the 64-bit byte mask of
+All other bits are zero. A write header uses bits 123:0. A partial write's flit 1 holds the 64-bit byte mask of
 the line in bits 63:0 (bit n for byte n), and data flit k holds bytes 16k to
 16k+15 of the line, byte 0 in bits 7:0.
 
@@ -389,7 +443,9 @@ not reflected and has no final inversion, and takes each flit from bit 127 down
 to bit 0. It runs over the packet's data flits in order and then over the header
 with both CRC fields zero, so that the header can be filled in with current ack
 and freed counts at every send. The CRC-16 (polynomial 0x1021, start 0xFFFF, not
-reflected) runs over the header with both CRC fields zero.
+reflected) runs over the header with both CRC fields zero. A header-only
+packet has no CRC-16, and its bits 81:66 are payload, so only the CRC-32 field
+is zeroed for its CRC-32.
 
 Training flit:
 
@@ -501,10 +557,20 @@ A round is a reset round if either side's flits carry the sender-reset bit.
   write response is ever sent for it. Writes and events taken before the reset
   are still carried out. Its read tags that were waiting for a late completion
   return to the free list with a new generation.
-* Otherwise only the lanes are realigned. Sequence numbers, credits, tags and
-  queues are kept, and each side replays from its oldest unacknowledged packet.
-  Each side's freed count still restarts at zero, as above, and the credits are
-  kept.
+* Otherwise only the lanes are realigned. Sequence numbers, tags and queues
+  are kept, and each side replays from its oldest unacknowledged packet. Each
+  side's freed count still restarts at zero, as above, so each side rebuilds
+  its credit from the peer's snapshot and the peer's first ack after going up:
+
+  credit = snapshot - (own unacknowledged request flits at or after that ack's
+  sequence number) - (request flits first sent since going up)
+
+  The unacknowledged packets will be replayed, and a replay takes no credit, so
+  their room is taken from the snapshot here. The flits first sent since going
+  up took their credit after the snapshot was made. For example, with a
+  snapshot of 100, an ack of 37, request packets 37 and 38 (five flits each)
+  still unacknowledged, and one read request sent since going up, the credit is
+  100 - 10 - 1 = 89. Replayed flits take no credit, as always.
 
 Reset of one domain
 -------------------
