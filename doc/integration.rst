@@ -13,9 +13,10 @@ to an output.
 Outline
 -------
 
-The core is about 220 x 110 um (*Plan of icb*, section "Floorplan"). That
-figure is provisional. The outline is set from the first scan netlist and fixed
-at RTL freeze, and the block's LEF is written from that database.
+The core is 275.2 x 138.2 um inside a 2.16 um margin, so the die is
+279.5 x 142.6 um. It was sized from the first scan netlist (*Plan of icb*,
+section "Floorplan") and stays provisional until RTL freeze, when it is fixed
+and the block's LEF is written from that database.
 
 Two copies on one ring
 ----------------------
@@ -37,21 +38,34 @@ open at that node for every node behind it.
 Pins
 ----
 
-===== ============================================== ================================ ======
-Edge  Ports                                          Position                         Layers
-===== ============================================== ================================ ======
-north ``m_axi_*``                                    west half                        M5, M7
-north ``evt_*``, ``core_clk``, ``core_rst_n``        centre                           M5, M7
-north ``s_axi_*``                                    east half                        M5, M7
-south ``lnk_rx_*``                                   middle of the edge, west half    M5, M7
-south ``lnk_tx_*``                                   middle of the edge, east half    M5, M7
-west  ``ring_in_*``, ``ring_out_*``, ``ring_clk``,   north end (northwest corner)     M4, M6
-      ``ring_rst_n``
-west  ``pt_in``                                      across the mid band              M4, M6
-west  ``scan_en``, ``test_mode``, ``scan_in[7:0]``   just below the mid band          M4, M6
-east  ``pt_out``                                     across the mid band              M4, M6
-east  ``scan_out[7:0]``                              just below the mid band          M4, M6
-===== ============================================== ================================ ======
+Positions are along the edge from the die's west or south end, and the centre
+of the north and south edges is x = 139.8 um. Pins alternate between the two
+layers of their edge, so the pitch on one layer is twice the pitch given.
+
+===== ============================================== ======================================= ====== ======
+Edge  Ports                                          Position                                Pitch  Layers
+                                                                                             (um)
+===== ============================================== ======================================= ====== ======
+north ``m_axi_*`` (450)                              103.5 um ending 3.7 um west of centre   0.23   M5, M7
+north ``evt_tx_*`` (11)                              3.5 to 1.2 um west of centre            0.23   M5, M7
+north ``core_clk``, ``core_rst_n``                   0.7 um each side of centre              1.4    M5, M7
+north ``evt_rx_*``, ``evt_irq*`` (18)                1.2 to 5.1 um east of centre            0.23   M5, M7
+north ``s_axi_*`` (450)                              103.5 um starting 5.3 um east of centre 0.23   M5, M7
+south ``lnk_rx_*`` (132)                             30.4 um ending 0.1 um west of centre    0.23   M5, M7
+south ``lnk_tx_*`` (132)                             30.4 um starting 0.1 um east of centre  0.23   M5, M7
+west  ``ring_*`` (68)                                15.6 um ending 0.5 um below the top     0.23   M4, M6
+west  ``pt_in`` (288)                                27.6 um centred on the mid band         0.096  M4, M6
+west  ``scan_en``, ``test_mode``, ``scan_in[7:0]``   1 to 4 um below the mid band            0.33   M4, M6
+east  ``pt_out`` (288)                               27.6 um centred on the mid band         0.096  M4, M6
+east  ``scan_out[7:0]``                              1 to 4 um below the mid band            0.43   M4, M6
+===== ============================================== ======================================= ====== ======
+
+Each pin is snapped to the nearest routing track of its layer. The mid band
+runs from 44 um to 102.2 um above the core's south edge, so the pass-through
+pins sit between about 59 and 87 um. The ring pins sit on the west edge at its
+north end, not on the north edge, because the north edge holds 931 pins
+already. The pass-through pins are denser than the others (0.192 um on each of
+M4 and M6, staggered), so that the 288 bits fit in the middle of the mid band.
 
 ``pt_in[i]`` and ``pt_out[i]`` sit at the same height, so the west and east
 neighbours line up with the block bit for bit. Their pins must follow the same
@@ -132,17 +146,25 @@ direction.
 Scan
 ----
 
-There are eight chains. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by
-``ring_clk``. They enter on the west edge and leave on the east. Shift runs at
-100 MHz with ``scan_en`` and ``test_mode`` at 1. The scan flops have only an
-inverting output, so every chain inverts once per flop. The chain lengths and
-their order are written with the scan netlist.
+There are eight chains. Chains 0 to 6 are clocked by ``core_clk`` and hold
+about 2,756 flops each, and chain 7 is clocked by ``ring_clk`` and holds 146.
+They enter on the west edge and leave on the east. Shift runs at 100 MHz with
+``scan_en`` and ``test_mode`` at 1, so a load of the longest chain takes about
+27.6 us. The scan flops have only an inverting output, so every chain inverts
+once per flop.
+
+The first stage of every synchronizer is in a chain, directly ahead of its own
+second stage, so that it feeds nothing else. Only the four reset-synchronizer
+flops stay out of the chains. The exact lengths and order are written with
+the scan netlist.
 
 Power
 -----
 
 For IR analysis the block assumes 3 mW for each ``fakeram_256x64`` and 1.5 mW for
-each smaller macro, 33 mW for the 18 macros:
+each smaller macro, 33 mW for the 18 macros. These are the specification's
+figures, not results. The macros' Liberty has a typical corner only, so every
+drop figure that rests on the macros is an estimate.
 
 ========================== ===== ==========
 Macro                      Count Each (mW)
