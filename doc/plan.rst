@@ -12,7 +12,7 @@ FPGA. The die carries two bridges, one per link.
 
 Seen from the fabric, the bridge is an AXI4 slave for our requests, an AXI4
 master for the peer's requests, and a pair of event ports. An outbound burst is
-decoded by one of ``WINDOWS`` windows (8 by default), translated to a remote
+decoded by one of ``WINDOWS`` windows (4, see "Size"), translated to a remote
 address, and byte-swapped for a big-endian peer. Writes are merged into 64-byte
 lines in a write combiner and cross the link as a header and four data flits.
 Each read line takes one of 64 tags, and its data come back out of order into a
@@ -32,8 +32,10 @@ A register ring at 100 MHz configures the bridge. A 288-bit bus between the two
 blocks to our west and east runs straight through, with two pipeline stages that
 belong to the neighbours.
 
-The bridge is one flat hard block on ASAP7, about 48,000 cells and 18 SRAM
-macros, closed at 1.0 GHz at SS. We keep one level because a second level
+The bridge is one flat hard block on ASAP7 with 18 SRAM macros, closed at
+1.0 GHz at SS. The requirements estimate 48,000 cells. The first synthesis
+gave about 85,600 cells and 20,000 flops, and the outline is sized from that
+netlist (see "Size"). We keep one level because a second level
 would add budgets, views and flat timing and buy nothing at this size. The
 block itself is what chip integration places twice. Revision B adds interrupt
 coalescing and must fit the same outline and pins, so revision A's outline
@@ -54,7 +56,7 @@ Clock        Period                           Pin                     Domain
 Each clock has its own reset pin (``core_rst_n``, ``ring_rst_n``), active low,
 asserted asynchronously and released through ``icb_reset_sync``. Every other
 flop has a synchronous reset or none, because no ASAP7 scan flop has an
-asynchronous clear. The synchronized core reset reaches about 10,000 flops, so
+asynchronous clear. The synchronized core reset reaches about 20,000 flops, so
 every unit registers it again locally and the reset net is timed like data.
 
 A reset of one domain leaves the other running. A core reset also resets the
@@ -126,8 +128,11 @@ Window decode takes three cycles. The 48-bit address is registered once for
 every group of four windows (duplicated registers that cut its fanout), compared
 against every window in the next cycle, and in the third the lowest-numbered
 hit selects translation and swap mode. A miss answers DECERR and sends nothing.
-The swap select is registered and duplicated for every 32 data bits, and the
-swap itself is one cycle of muxes.
+The swap select is registered and meant to be duplicated for every 32 data
+bits, and the swap itself is one cycle of muxes. Yosys merges identical flops,
+so the netlist has one copy of the swap select, and its fanout is left to
+buffering. This is a known weakness. The per-group address copies survive,
+because each has its own clock gate.
 
 The write combiner looks a line address up in its 32-entry CAM in two cycles
 (compare, then resolve the hit). It also compares the address with the
@@ -135,8 +140,11 @@ allocation in flight, so two writes to one line in consecutive cycles find the
 same entry. A line that has started to drain can no longer be hit, and a later
 write to it opens a new entry that drains after it. Data go into the two data
 macros under the byte mask, and the byte valids and line attributes into the
-two 32x46 macros. The drain rules are those of the interface specification
-("Writes"). The combiner also puts reads, events and flushes in line behind the
+two 32x46 macros. The line attributes are kept in flops, and the 28 spare bits
+of the valid macros are unused. Lines are allocated in ring order, so the line
+at the allocation pointer is the oldest. The age timer ticks every
+max(1, ``COMBINE_AGE``/4) cycles and a line drains on its fourth tick. The drain
+rules are those of the interface specification ("Writes"). The combiner also puts reads, events and flushes in line behind the
 writes they follow, so the request stream that it hands to the transmitter is in
 acceptance order.
 
@@ -155,7 +163,16 @@ completion read.
 
 The reorder buffer holds four beats per tag. The receiver writes completion data
 straight into slot ``tag*4+beat`` as it arrives, and lines are released in
-allocation order from a FIFO of tags, so R data for one ID stay in order.
+allocation order from a FIFO of tags, so R data for one ID stay in order. The
+reorder buffer reads a line's tag context once, when its tag reaches the head
+of the allocation order, and the read time-out (which runs from the context
+write) is checked on that head line.
+
+Committed completions and peer resets reach the read tags only. The read tags
+give the AXI slave its flush results (``flush_done``, ``flush_abort``) and the
+reorder buffer a state per tag. ``tag_busy`` means that the tag waits for an
+answer, so a timed-out tag stays busy and its late answer is committed, dropped
+and counted.
 
 Link
 ~~~~
@@ -264,8 +281,12 @@ cycle.
      - completion data flit into slot ``tag*4+beat`` (8 bits)
    * - ``cpl_done_valid``, ``cpl_done``
      - link_rx
-     - tags, reorder, axi_slave
+     - read_tags
      - a committed completion, completion error or write response (``completion_done_t``), one per cycle at most
+   * - ``flush_done_valid/tag/status``, ``flush_abort``
+     - read_tags
+     - axi_slave
+     - a flush's write response, or every waiting flush aborted at a peer reset
    * - ``tag_gen``, ``tag_busy``
      - read_tags
      - link_rx
@@ -300,7 +321,7 @@ cycle.
      - the link is up
    * - ``peer_reset``
      - link_rx
-     - all
+     - read_tags, link group, inbound group
      - pulse: a reset round started by the peer
    * - ``window_cfg``, ``inbound_cfg``
      - regs
@@ -380,8 +401,8 @@ snapshot in every training flit, and does not zero anything on going up.
 *Retraining without a reset (S4).* Retraining after errors was taken for a
 reset, which lost writes and leaked read tags. The training flit now carries a
 sender-reset bit. When neither side sets it, only the lanes are realigned.
-Sequence numbers, credits, tags and queues are kept, and both sides replay from
-their oldest unacknowledged packet.
+Sequence numbers, tags and queues are kept, the credit is rebuilt (below), and
+both sides replay from their oldest unacknowledged packet.
 
 *Resynchronizing after a bad header (S5).* After a header fails its check, the
 receiver cannot tell where that packet ends, and a data flit could be taken for
@@ -401,12 +422,14 @@ do we return B, with the peer's status.
 way.
 
 * *Freed count in a plain retraining.* A side zeroes its freed count at the
-  start of training before it knows whether the peer was reset. If it then
-  turns out that neither side was reset, credits are kept, and a freed count
-  restarting from zero would hand the peer a bogus credit jump. So each side
-  also keeps the count it had at the start of training, and the zero takes
-  effect only in a reset retraining. In a plain retraining the count carries
-  on, and since nothing in either buffer is lost, the credits stay exact.
+  start of every round, before it knows whether the peer was reset, and the
+  receiver restarts its record of the peer's freed count on the peer's round.
+  In a plain round the credit is then rebuilt from the peer's snapshot and the
+  peer's first ack after going up. The unacknowledged request flits at or
+  after that ack's sequence number, and the request flits first sent since
+  going up, are taken off the snapshot. The interface specification gives the
+  rule with an example. The link model (``model/link.m``) still checks the
+  earlier rule, in which the count carries on through a plain round.
 * *Stale flushes.* A flush committed before a peer reset is marked like a read,
   waits for the earlier writes as usual, and sends no write response. An old
   write response would otherwise match a new flush or read with the same tag.
@@ -443,7 +466,7 @@ Memories
 Use                                  Macros                       Wrapper                   Organisation
 ==================================== ============================ ========================= ==============================
 combiner data                        2 x ``fakeregfile_128x64``   ``icb_sram_2p_128x64``    32 lines x 4 beats x 128 bits
-combiner byte valids and attributes  2 x ``fakeregfile_32x46``    ``icb_sram_2p_32x46``     32 lines x (64 + 28) bits
+combiner byte valids                 2 x ``fakeregfile_32x46``    ``icb_sram_2p_32x46``     32 lines x 64 bits (28 unused)
 tag context                          2 x ``fakeram7_64x28``       ``icb_sram_1p_64x28``     64 tags x 56 bits
 reorder buffer                       4 x ``fakeregfile_128x64``   ``icb_sram_2p_128x64``    64 tags x 4 beats x 128 bits
 replay buffer                        4 x ``fakeram_256x64``       ``icb_sram_1p_256x64``    512 flits x 128 bits
