@@ -534,21 +534,37 @@ Outline
 ~~~~~~~
 
 The outline comes from the cell and macro areas at 52% utilization, counted as
-cells of the scan netlist plus macros over the core.
+cells of the scan netlist plus macros over the core, at 2:1.
 
-* Cells: about 10,000 scan flops at 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um) give
-  3,600 um2, and the other 38,000 cells about 3,000 um2, so 6,600 um2.
-* Macros: 10 x 280.9 + 2 x 102.1 + 2 x 87.8 + 4 x 702.2 = 5,998 um2, about
-  6,000 um2.
-* Core: (6,600 + 6,000) / 0.52 = 24,230 um2. At 2:1 the width is
-  sqrt(2 x 24,230) = 220 um, so the core is 220 x 110 um (24,200 um2, 52.1%).
+================================ ================ =================================
+Figure                           Plan (estimate)  Measured (first synthesis, 7fe8508)
+================================ ================ =================================
+cells                            48,000           85,550
+flops                            about 10,000     20,267
+clock gates                                       284
+standard-cell area (um2)         6,600            11,992
+scan netlist area (um2)          6,600            13,677
+macro area (um2)                 5,998            5,998
+core (um)                        220 x 110        275.2 x 138.2
+================================ ================ =================================
 
-Revision B adds about 4,000 cells. At revision A's mean of 0.1375 um2 per cell
-(6,600 um2 over 48,000 cells) that is 550 um2, which brings the same core to
-54%, within the 56% that the requirements expect.
+* Plan: 10,000 scan flops at 0.36 um2 (``SDFHx1``) and 38,000 other cells give
+  6,600 um2. With 5,998 um2 of macros the core is (6,600 + 6,000) / 0.52 =
+  24,230 um2, or 220 x 110 um.
+* Measured: the flow sizes the core from ``ICB_SIZED_CELL_AREA`` = 13,700 um2
+  (``flow/config.mk``). (13,700 + 5,998) / 0.52 = 37,880 um2, which at 2:1 and
+  snapped to the site and row grid is 275.2 x 138.2 um.
 
-This outline is provisional. It is set again from the first scan netlist and
-fixed at RTL freeze, after which it does not change for revision B.
+The placement at f9e1f47 reached 50.2% (13,087 um2 of cells and 5,998 um2 of
+macros), a little below 52% because the RTL lost some cells after the netlist
+that the outline was sized from. Revision B adds about 4,000 cells in the
+requirements' estimate. At the measured mean of 0.159 um2 per scan-netlist
+cell that is 635 um2, or 51.8%, and if revision B is underestimated by the same
+factor of 1.8 as revision A, it is 1,140 um2, or 53.2%. Both are within the
+56% that the requirements expect.
+
+This outline is provisional until RTL freeze. It does not change after that,
+for revision B either.
 
 Bands
 ~~~~~
@@ -558,24 +574,26 @@ macro, and the mid band holds none, so that the pass-through and the
 north-south buses have room at mid-height.
 
 ========== =========== ============================== ========================== ============
-Band       Height (um) Tallest macro (um)             Macro widths (um)          Of 220 um
+Band       Height (um) Tallest macro (um)             Macro widths (um)          Of 275.2 um
 ========== =========== ============================== ========================== ============
-upper      36          33.6 (128x64), 2.4 to spare    33.4 + 16.7 + 6.1 + 14.6   70.9
-middle     30          none                           none
-lower      44          42.0 (256x64), 2.0 to spare    16.7 + 16.7 + 66.9         100.3
+upper      36          33.6 (128x64), 2.4 to spare    66.9 + 33.4 + 6.1 + 14.6   121.0
+middle     58          none                           none
+lower      44          42.0 (256x64), 2.0 to spare    33.4 + 16.7 + 66.9         117.0
 ========== =========== ============================== ========================== ============
 
 In the upper band the two 32x46 macros (16.8 um each) stack into one column of
 33.6 um, and the two 64x28 macros (6.0 um each) into one of 12 um. The spare
 2.4 and 2.0 um are the macro halo toward the mid band. The mid band is what is
-left, 110 - 36 - 44 = 30 um.
+left, 138.2 - 36 - 44 = 58 um, against the plan's 110 - 36 - 44 = 30 um. The
+band heights were kept, so the mid band took all of the extra height.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The macros sit by data flow. The inbound path runs up and down the west side,
 the outbound path down the east side, and the reorder buffer sits between the
-receiver and the AXI slave.
+receiver and the AXI slave. ``flow/macro_placement.tcl`` finds each unit's
+macros by instance name and places them in rows against the core edge.
 
 ====== ====================================================== ============================== ====================================================
 Band   West                                                   Centre                         East
@@ -588,20 +606,27 @@ lower  receive buffer x2, completion queue x2, deskew,        lane pins, receive
        CRC check                                              transmit pipelines
 ====== ====================================================== ============================== ====================================================
 
+* Upper band, centre: the reorder buffer as two back-to-back pairs (``R0`` and
+  ``MY``) with a 10 um channel between the pairs, centred on the core.
+* Upper band, east: the combiner data pair (``R0``, ``MY``), 10 um, the two
+  valid macros stacked, 10 um, and the two tag-context macros stacked, flush
+  with the east edge.
+* Lower band, west: the receive buffer and the completion queue, all four in
+  ``MY`` with their pins facing east, from the west edge with 10 um channels.
+  Both units sit here because the lane pins need the centre of the south edge.
+* Lower band, east: the four replay macros (``MY``, ``R0`` ``MY``, ``R0``), whose
+  pins share two 6 um channels, the last one flush with the east edge.
+
 The lane pins take the middle 61 um of the south edge, and the registers behind
-them must sit next to the pins, so no macro stands in front of them. That
-leaves 79.6 um on each side. The four replay macros (66.9 um) go east, next to
-the lane striping. The receive buffer and completion queue (33.4 um together)
-go west, where the receive buffer is filled by the receiver and the completion
-queue by the AXI master above it. The receive buffer feeds the inbound unit
-across the mid band on the west side, and the completion queue feeds the
-transmitter along the lower band.
+them must sit next to the pins, so no macro stands in front of them. The
+receive buffer feeds the inbound unit across the mid band on the west side,
+and the completion queue feeds the transmitter along the lower band.
 
 Every macro sits flush with the north or south core edge. All signal pins of the
 four macro types are on one vertical edge, on M4 (the west edge in ``R0``), so
-each macro is turned (``R0`` or ``MY``) until its pin edge faces its own unit's
-logic. The receive buffer, for example, sits against the west core edge in
-``MY`` with its pins facing east.
+each macro is turned until its pin edge faces its own unit's logic. The 6 um
+tag-context macros needed the M6 straps every 4.32 um to reach the grid (see
+"Power grid").
 
 The north edge is almost full of pins (below), so the upper-band macros sit
 under some of them. Those pins reach their registers over the macro on M5 or
@@ -616,16 +641,18 @@ Pins are placed at an average pitch of 0.23 um. They alternate between M5 and
 M7 on the north and south edges and between M4 and M6 on the west and east, so
 the pins on any one layer are twice as far apart.
 
-* North: 931 pins take 931 x 0.23 = 214 um of the 220 um edge. The ring pins
-  (68) would not fit as well (999 x 0.23 = 230 um), so they sit on the west
+* North: 931 pins take 931 x 0.23 = 214 um. That was almost all of the planned
+  220 um edge, and is 77% of the 279.5 um die edge now. The ring pins (68)
+  would not have fitted as well (999 x 0.23 = 230 um), so they sit on the west
   edge at its north end, 68 x 0.23 = 15.6 um down from the corner, where the
-  upper band has no macro.
+  upper band has no macro. ``flow/io_placement.tcl`` places them there, and the
+  integration notes list every pin group's position.
 * South: 264 lane pins take 264 x 0.23 = 61 um in the middle of the edge,
   receive west of centre and transmit east.
 * West and east: 288 pass-through pins at 0.23 um would need 66 um, more than
-  twice the 30 um mid band. They are placed at 0.192 um on each of M4 (every
-  fourth track) and M6 (every third track), staggered by half a pitch, so the
-  288 pins take 144 x 0.192 = 27.6 um in the middle of the mid band. ``pt_in[i]``
+  twice the planned 30 um mid band. They are placed at 0.192 um on each of M4
+  and M6, staggered by half a pitch, so the 288 pins take 144 x 0.192 = 27.6 um
+  in the middle of the mid band (now 58 um). ``pt_in[i]``
   and ``pt_out[i]`` sit at the same height, so the neighbours abut bit for bit.
 * Scan pins sit on the west and east edges just below the mid band, clear of the
   pass-through. Shift runs at 10 ns, so they may pass over a macro on M6.
@@ -635,10 +662,14 @@ Pass-through
 
 The pass-through stages are the neighbours' fixed budget and cannot move or
 be added to. Stage 1 is fenced within 20 um of the west edge and stage 2 within
-20 um of the east edge, so each pin path is one buffer and the 180 um crossing
-between the stages gets a full cycle. The bus crosses on M4 and M6. The mid band
-is 30 um high, which gives 625 M4 tracks and 468 M6 tracks, and the 288 bits take
-a quarter of them. The north-south buses cross the mid band on M5 and M7.
+20 um of the east edge, so each pin path is one buffer and the crossing
+between the stages (about 235 um now, 180 um in the plan) gets a full cycle.
+A script places each stage flop on the row next to its pin and fixes it, and
+the fences are built after global placement. The detailed placement optimizer
+(``ENABLE_DPO``) is off, because it moved cells out of the fences. The bus
+crosses on M4 and M6. The mid band is 58 um high, which gives about 1,210 M4
+tracks and 910 M6 tracks (625 and 468 in the planned 30 um), and the 288 bits
+take an eighth of them. The north-south buses cross the mid band on M5 and M7.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -662,7 +693,8 @@ Signals use M1 to M7 only.
 Power grid
 ----------
 
-The grid has M1 and M2 rails on the cell rows, M5 and M6 straps, light M7
+The grid has M1 and M2 rails on the cell rows, M5 straps, M6 straps every
+4.32 um (so that each 6 um tag-context macro has one to tie into), light M7
 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The
 macros have horizontal supply rails on M4, so M5 straps run over each macro and
 tap every rail they cross.
@@ -684,7 +716,7 @@ total                              18                 33.0
 The static drop is held to 3% per rail, which at the typical corner's 0.70 V is
 21 mV. We keep one level, so the whole 3% belongs to the block, measured from
 its M9 pins. The macros draw 33 mW, or 47 mA at 0.70 V. The densest load is the
-replay bank (12 mW in 67 x 42 um at the southeast corner), so that is where the
+replay bank (12 mW in 79 x 42 um at the southeast corner), so that is where the
 drop is read first.
 
 Clock tree and scan
@@ -702,12 +734,13 @@ gets one. The pass-through stages load every cycle and are not gated.
 
 An odb script replaces the flops with ``SDFHx1`` scan flops after floorplan, and
 the chains are stitched by location after global placement. Chains 0 to 6 are in
-``core_clk``, about 1,400 flops each, and chain 7 is in ``ring_clk``, so no chain
-crosses a clock. The reset synchronizers and the first stage of every
-synchronizer stay out of the chains. ``SDFHx1`` has only a QN output, so every
-flop inverts and a chain's output is its input inverted once per flop. The
-chains enter on the west edge and leave on the east. At 10 ns per shift a chain
-of 1,400 flops loads in 14 us.
+``core_clk``, about 2,756 flops each (the plan had 1,400), and chain 7 is in
+``ring_clk`` with 146, so no chain crosses a clock. The first stage of every
+synchronizer is chained directly ahead of its own second stage, so that it
+feeds nothing else, and only the four reset-synchronizer flops stay plain.
+``SDFHx1`` has only a QN output, so every flop inverts and a chain's output is
+its input inverted once per flop. The chains enter on the west edge and leave
+on the east. At 10 ns per shift a chain of 2,756 flops loads in 27.6 us.
 
 Budgets
 -------
@@ -719,7 +752,8 @@ The cycle is 1,000 ps less 30 ps of setup uncertainty and a 5% derate on cells
 and nets, or about 12 to 15 gate levels between flops. Hold is met with 8 ps of
 uncertainty at SS and FF. A macro read takes 218 ps in the Liberty, 240 ps with
 the 10% derate, so every macro output is registered before any logic uses it.
-SLVT cells are held to 32% of the cells, and LVT is free.
+SLVT cells are held to 32% of the cells, and LVT is free. The placement at
+f9e1f47 has 6.5% SLVT.
 
 Port budgets
 ~~~~~~~~~~~~
