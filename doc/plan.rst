@@ -566,6 +566,30 @@ factor of 1.8 as revision A, it is 1,140 um2, or 53.2%. Both are within the
 This outline is provisional until RTL freeze. It does not change after that,
 for revision B either.
 
+Size
+~~~~
+
+The window count is the requirements' sizing parameter (4 to 12 accepted). We
+synthesized the same RTL (68c4728 with the combiner changes of 2d57dcb) with
+``WINDOWS`` 8 and 4 and got 87,277 and 85,621 cells, about 414 cells per window.
+No accepted value comes near 48,000, so ``WINDOWS`` was set to 4, the value
+nearest the plan, once (e6bcbf0). The run records are in ``runs/``
+(``runs.rst``, ``synthesis-7fe8508.rst`` and the placement records).
+
+The flops by unit at 7fe8508 show where the excess over the plan lies:
+
+====================== ===== ====================== =====
+Unit                   Flops Unit                   Flops
+====================== ===== ====================== =====
+``write_combiner``     3,196 ``regs``               1,526
+``link_tx``            2,135 ``replay``             1,394
+``axi_slave``          2,133 ``rx_buffer``            738
+``link_rx``            2,093 ``passthrough``          576
+``inbound``            2,035 ``completion_queue``     519
+``read_tags``          1,840 ``events``               338
+``reorder``            1,531 ``ring_node``            236
+====================== ===== ====================== =====
+
 Bands
 ~~~~~
 
@@ -576,9 +600,9 @@ north-south buses have room at mid-height.
 ========== =========== ============================== ========================== ============
 Band       Height (um) Tallest macro (um)             Macro widths (um)          Of 275.2 um
 ========== =========== ============================== ========================== ============
-upper      36          33.6 (128x64), 2.4 to spare    66.9 + 33.4 + 6.1 + 14.6   121.0
+upper      36          33.6 (128x64), 2.4 to spare    33.4 + 16.7 + 6.1 + 14.6   70.9
 middle     58          none                           none
-lower      44          42.0 (256x64), 2.0 to spare    33.4 + 16.7 + 66.9         117.0
+lower      44          42.0 (256x64), 2.0 to spare    33.4 + 66.9                100.3
 ========== =========== ============================== ========================== ============
 
 In the upper band the two 32x46 macros (16.8 um each) stack into one column of
@@ -782,7 +806,7 @@ Acknowledgement latency
 
 From a packet's last lane word at the ``lnk_rx_`` pins to its ack on the
 ``lnk_tx_`` pins, with the transmitter otherwise idle, the limit is 12 cycles.
-The pipeline takes 9:
+The pipeline takes 9, and the ``ack_latency`` run measures 9:
 
 ===== ============================================================
 Cycle Stage
@@ -949,9 +973,70 @@ Figure                        Run              Measured as
 The limits of these figures are in ``signoff/icb.limits.toml``. The workload run
 also gives the activity for the power analysis.
 
-Two Murphi models check the link protocol before its RTL is written. The message
-model (``model/link.m``) holds sequence numbers, acks, nacks, replay, credits and
-training, with loss and corruption. The pipeline model (``model/pipeline.m``)
-follows the combiner's lookup and allocation, with its bypass, through the
-request queue to the link, cycle by cycle. What they find and what they leave
-out will be recorded here, and each counterexample becomes a test.
+Two Murphi models check the link protocol, and ``make model`` runs them. The
+message model (``model/link.m``) holds sequence numbers, acks, nacks, replay,
+credits and training, with loss and corruption and the resets of either side.
+The full combination runs past five minutes, so it is checked in three
+configurations: faults without resets, resets without corruption, and plain
+retrainings without corruption. Each fix of the link protocol decisions (S1 to
+S4) has a switch, and ``make model-counterexamples`` checks that the model fails
+without it. The model keeps the freed count through a plain round, which is the
+earlier rule, so the credit rebuild described above is not model-checked. The
+pipeline model (``model/pipeline.m``) follows the combiner's lookup and
+allocation, with its in-flight bypass, through the request queue to the remote
+memory, cycle by cycle, with two lines, two addresses and a queue of three.
+
+The bench figures at present are ``write_out_cycles`` 5.00,
+``write_in_cycles`` 5.00, ``read_cycles`` 4.94 to 4.96 (at a lane round trip of
+284 cycles) and ``ack_latency_cycles`` 9. Partial-line streams run at one line
+every 6 cycles, as six flits a line require. The figures that rest on SRAM
+timing or power (macro read paths, IR drop) are estimates, because the
+macros' Liberty has a typical corner only.
+
+Decisions made while building
+-----------------------------
+
+These points were settled while the units were built, and the interface
+specification gives the behaviour at the pins for each of them.
+
+* The training flits are sent at least 17 cycles apart with two idle cycles
+  before each, and a lane gives up its alignment word when the other lanes have
+  not found theirs within eight cycles. With nine cycles, the behavioural peer
+  paired lanes across two training flits at skews of 4 and more.
+* Flushes taken before a peer reset get no write response, because the
+  requester's tags restarted. Write responses carry OKAY or SLVERR, and error
+  completions SLVERR or DECERR. Control flits go between packets only.
+* An ack flit has a zero sequence field, and a nack carries the expected number
+  in both its sequence and ack fields. A header-only packet zeroes only its
+  CRC-32 field for the CRC, since its bits 81:66 are payload.
+* The ring node crosses with a four-phase request, acknowledge and done
+  handshake. It answers with an error while the core domain is in reset and
+  until it has seen the domain leave reset, sees a core reset shorter than a
+  ``ring_clk`` period through a flag that only its own acknowledge clears, and
+  gives one error response after a ring reset to an access that the core had
+  taken. A second request while one is outstanding is dropped.
+* Registers: ``LINK_CONTROL`` reads 0, the training count counts rounds started
+  and saturates, a counter write wins over an increment, ``LOST_PACKETS`` adds
+  the replay buffer's count at once, and ``DROPPED_COMPLETIONS`` counts the
+  receiver's drops and the two cases that only the read tags see.
+* Events: the offer follows the best pending vector every cycle, a new event is
+  offered two cycles after it arrives, and the offer is withdrawn for two cycles
+  after a take.
+* Inbound: stale reads are still issued and their data discarded, a stale read
+  that misses the windows is dropped, a failing read completes as type 7 with
+  its first non-OKAY response, and any non-OKAY B counts for the flush status.
+  A read compares bits 21:6 of its translated address against up to 16
+  outstanding writes, so an alias only delays it. Every inbound read spends at
+  least two cycles in the issue stage.
+* Outbound: the error precedence is window miss (DECERR) before FIXED, WRAP or
+  a size above 16 bytes (SLVERR). Strobes outside a beat's byte lanes are
+  cleared, the burst length comes from AW and ``WLAST`` is ignored. The
+  combiner's round-robin input arbitration (write beats, read lines, events)
+  defines the acceptance order, and a bufferable write's B is due when its last
+  beat wins it. A non-bufferable write takes its flush tag before its first
+  beat, and up to 8 write bursts wait for B. A line goes as a full write only if
+  each of its four words got a beat with all 16 strobes. Every read line takes a
+  tag, including the lines of a burst that fails locally, and error beats carry
+  stale data. The ``s_axi_`` ready and valid outputs come straight from
+  registers, and the first transfer after reset is taken one cycle after the
+  synchronizer's release.
