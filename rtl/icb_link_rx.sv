@@ -733,10 +733,13 @@ module icb_link_rx
     end
   end
 
+  // While the link trains, any header that fails its check may come from
+  // lanes paired across two flits, so the search for the alignment word
+  // starts again.
   always_ff @(posedge clk) begin
     if (!rst_local_n || train_start) begin
       align <= 1'b1;
-    end else if (overflow || (header_bad && f5_aligned && !link_up)) begin
+    end else if (overflow || (header_bad && !link_up)) begin
       align <= 1'b1;
     end else if (flit_pop) begin
       align <= 1'b0;
