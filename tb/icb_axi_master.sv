@@ -39,6 +39,52 @@ module icb_axi_master (
   import icb_ref_model::*;
   import icb_tb_pkg::*;
 
+  // Values decided at the rising edge and driven at the falling edge, half a
+  // cycle away from the edge on which the DUT samples them
+  logic [7:0] awid_q;
+  logic [47:0] awaddr_q;
+  logic [7:0] awlen_q;
+  logic [2:0] awsize_q;
+  logic [1:0] awburst_q;
+  logic [3:0] awcache_q;
+  logic awvalid_q;
+  logic [127:0] wdata_q;
+  logic [15:0] wstrb_q;
+  logic wlast_q;
+  logic wvalid_q;
+  logic bready_q;
+  logic [7:0] arid_q;
+  logic [47:0] araddr_q;
+  logic [7:0] arlen_q;
+  logic [2:0] arsize_q;
+  logic [1:0] arburst_q;
+  logic [3:0] arcache_q;
+  logic arvalid_q;
+  logic rready_q;
+
+  always @(negedge clk) begin
+    awid <= awid_q;
+    awaddr <= awaddr_q;
+    awlen <= awlen_q;
+    awsize <= awsize_q;
+    awburst <= awburst_q;
+    awcache <= awcache_q;
+    awvalid <= awvalid_q;
+    wdata <= wdata_q;
+    wstrb <= wstrb_q;
+    wlast <= wlast_q;
+    wvalid <= wvalid_q;
+    bready <= bready_q;
+    arid <= arid_q;
+    araddr <= araddr_q;
+    arlen <= arlen_q;
+    arsize <= arsize_q;
+    arburst <= arburst_q;
+    arcache <= arcache_q;
+    arvalid <= arvalid_q;
+    rready <= rready_q;
+  end
+
   // Knobs
   int w_gap_percent = 0;
   int b_ready_percent = 100;
@@ -119,7 +165,7 @@ module icb_axi_master (
   // Write address
   always @(posedge clk) begin
     if (!rst_n) begin
-      awvalid <= 0;
+      awvalid_q <= 0;
     end else begin
       if (aw_busy && awready) begin
         aw_current.accepted_cycle = cycle;
@@ -129,24 +175,24 @@ module icb_axi_master (
       end
       if (!aw_busy && aw_queue.size() > 0 && aw_queue[0].ready_cycle <= cycle) begin
         aw_current = aw_queue.pop_front();
-        awid <= aw_current.id;
-        awaddr <= aw_current.address;
-        awlen <= aw_current.length;
-        awsize <= aw_current.size;
-        awburst <= aw_current.burst;
-        awcache <= aw_current.cache;
+        awid_q <= aw_current.id;
+        awaddr_q <= aw_current.address;
+        awlen_q <= aw_current.length;
+        awsize_q <= aw_current.size;
+        awburst_q <= aw_current.burst;
+        awcache_q <= aw_current.cache;
         aw_busy = 1;
       end
-      awvalid <= aw_busy;
+      awvalid_q <= aw_busy;
     end
   end
 
   // Write data, which may run ahead of its address
   always @(posedge clk) begin
     if (!rst_n) begin
-      wvalid <= 0;
+      wvalid_q <= 0;
     end else begin
-      if (wvalid && wready) begin
+      if (wvalid_q && wready) begin
         w_beats++;
         if (w_beat == int'(w_current.length)) begin
           w_current.last_beat_cycle = cycle;
@@ -161,18 +207,18 @@ module icb_axi_master (
         w_busy = 1;
         w_beat = 0;
       end
-      if (wvalid && !wready) begin
-        wvalid <= 1;
+      if (wvalid_q && !wready) begin
+        wvalid_q <= 1;
       end else if (w_busy && ($urandom_range(99) >= w_gap_percent)) begin
-        wdata <= w_current.data[w_beat];
-        wstrb <= w_current.strobes[w_beat];
-        wlast <= (w_beat == int'(w_current.length));
-        wvalid <= 1;
+        wdata_q <= w_current.data[w_beat];
+        wstrb_q <= w_current.strobes[w_beat];
+        wlast_q <= (w_beat == int'(w_current.length));
+        wvalid_q <= 1;
       end else begin
-        wvalid <= 0;
-        wdata <= {4{$urandom}};
-        wstrb <= 16'($urandom);
-        wlast <= 1'($urandom);
+        wvalid_q <= 0;
+        wdata_q <= {4{$urandom}};
+        wstrb_q <= 16'($urandom);
+        wlast_q <= 1'($urandom);
       end
     end
   end
@@ -180,7 +226,7 @@ module icb_axi_master (
   // Write response
   always @(posedge clk) begin
     if (!rst_n) begin
-      bready <= 0;
+      bready_q <= 0;
       if (!in_reset) begin
         abandon();
       end
@@ -193,10 +239,10 @@ module icb_axi_master (
                           bvalid, bid, bresp, b_held_id, b_held_resp));
         end
       end
-      b_waiting = bvalid && !bready;
+      b_waiting = bvalid && !bready_q;
       b_held_id = bid;
       b_held_resp = bresp;
-      if (bvalid && bready) begin
+      if (bvalid && bready_q) begin
         if (b_queue.size() == 0) begin
           error($sformatf("s_axi B (id %0h resp %0d) with no accepted write burst", bid, bresp));
         end else begin
@@ -217,14 +263,14 @@ module icb_axi_master (
           writes_done++;
         end
       end
-      bready <= ($urandom_range(99) < b_ready_percent);
+      bready_q <= ($urandom_range(99) < b_ready_percent);
     end
   end
 
   // Read address
   always @(posedge clk) begin
     if (!rst_n) begin
-      arvalid <= 0;
+      arvalid_q <= 0;
     end else begin
       if (ar_busy && arready) begin
         ar_current.accepted_cycle = cycle;
@@ -234,34 +280,34 @@ module icb_axi_master (
       end
       if (!ar_busy && ar_queue.size() > 0 && ar_queue[0].ready_cycle <= cycle) begin
         ar_current = ar_queue.pop_front();
-        arid <= ar_current.id;
-        araddr <= ar_current.address;
-        arlen <= ar_current.length;
-        arsize <= ar_current.size;
-        arburst <= ar_current.burst;
-        arcache <= ar_current.cache;
+        arid_q <= ar_current.id;
+        araddr_q <= ar_current.address;
+        arlen_q <= ar_current.length;
+        arsize_q <= ar_current.size;
+        arburst_q <= ar_current.burst;
+        arcache_q <= ar_current.cache;
         ar_busy = 1;
       end
-      arvalid <= ar_busy;
+      arvalid_q <= ar_busy;
     end
   end
 
   // Read data
   always @(posedge clk) begin
     if (!rst_n) begin
-      rready <= 0;
+      rready_q <= 0;
     end else begin
       if (r_waiting) begin
         if (!rvalid || rid != r_held_id || rdata != r_held_data || rresp != r_held_resp || rlast != r_held_last) begin
           error("s_axi R beat changed before it was taken");
         end
       end
-      r_waiting = rvalid && !rready;
+      r_waiting = rvalid && !rready_q;
       r_held_id = rid;
       r_held_data = rdata;
       r_held_resp = rresp;
       r_held_last = rlast;
-      if (rvalid && rready) begin
+      if (rvalid && rready_q) begin
         r_beats++;
         if (r_queue.size() == 0) begin
           error($sformatf("s_axi R beat (id %0h) with no accepted read burst", rid));
@@ -303,7 +349,7 @@ module icb_axi_master (
           end
         end
       end
-      rready <= ($urandom_range(99) < r_ready_percent);
+      rready_q <= ($urandom_range(99) < r_ready_percent);
     end
   end
 

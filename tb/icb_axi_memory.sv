@@ -39,6 +39,33 @@ module icb_axi_memory (
   import icb_ref_model::*;
   import icb_tb_pkg::*;
 
+  // Values decided at the rising edge and driven at the falling edge
+  logic awready_q;
+  logic wready_q;
+  logic [7:0] bid_q;
+  logic [1:0] bresp_q;
+  logic bvalid_q;
+  logic arready_q;
+  logic [7:0] rid_q;
+  logic [127:0] rdata_q;
+  logic [1:0] rresp_q;
+  logic rlast_q;
+  logic rvalid_q;
+
+  always @(negedge clk) begin
+    awready <= awready_q;
+    wready <= wready_q;
+    bid <= bid_q;
+    bresp <= bresp_q;
+    bvalid <= bvalid_q;
+    arready <= arready_q;
+    rid <= rid_q;
+    rdata <= rdata_q;
+    rresp <= rresp_q;
+    rlast <= rlast_q;
+    rvalid <= rvalid_q;
+  end
+
   // Knobs
   int write_latency = 2;
   int read_latency = 8;
@@ -126,8 +153,8 @@ module icb_axi_memory (
   // Write address and data; a burst is written when its last beat is in
   always @(posedge clk) begin
     if (!rst_n) begin
-      awready <= 0;
-      wready <= 0;
+      awready_q <= 0;
+      wready_q <= 0;
       if (!in_reset) begin
         aw_pending.delete();
         w_beats.delete();
@@ -149,13 +176,13 @@ module icb_axi_memory (
       if (w_waiting && (!wvalid || wdata != w_held_data || wstrb != w_held_strobes)) begin
         error("m_axi W changed before it was taken");
       end
-      aw_waiting = awvalid && !awready;
+      aw_waiting = awvalid && !awready_q;
       aw_held = awaddr;
-      w_waiting = wvalid && !wready;
+      w_waiting = wvalid && !wready_q;
       w_held_data = wdata;
       w_held_strobes = wstrb;
 
-      if (awvalid && awready) begin
+      if (awvalid && awready_q) begin
         request_t request;
         check_burst("AW", awaddr, awlen, awsize, awburst, awcache);
         request.id = awid;
@@ -163,7 +190,7 @@ module icb_axi_memory (
         aw_pending.push_back(request);
         unanswered_writes.push_back(awaddr[47:6]);
       end
-      if (wvalid && wready) begin
+      if (wvalid && wready_q) begin
         w_beats.push_back(wdata);
         w_strobes.push_back(wstrb);
         if (wlast != (w_beats.size() == 4)) begin
@@ -199,15 +226,15 @@ module icb_axi_memory (
         write_log_cycle.push_back(cycle);
         b_pending.push_back(response);
       end
-      awready <= !stall_writes && ($urandom_range(99) < aw_ready_percent);
-      wready <= !stall_writes && ($urandom_range(99) < w_ready_percent);
+      awready_q <= !stall_writes && ($urandom_range(99) < aw_ready_percent);
+      wready_q <= !stall_writes && ($urandom_range(99) < w_ready_percent);
     end
   end
 
   // Write response
   always @(posedge clk) begin
     if (!rst_n) begin
-      bvalid <= 0;
+      bvalid_q <= 0;
       b_busy = 0;
     end else begin
       if (b_busy && bready) begin
@@ -219,25 +246,25 @@ module icb_axi_memory (
       if (!b_busy && b_pending.size() > 0 && b_pending[0].due <= cycle) begin
         response_t response;
         response = b_pending.pop_front();
-        bid <= response.id;
-        bresp <= response.resp;
+        bid_q <= response.id;
+        bresp_q <= response.resp;
         b_busy = 1;
       end
-      bvalid <= b_busy;
+      bvalid_q <= b_busy;
     end
   end
 
   // Read address
   always @(posedge clk) begin
     if (!rst_n) begin
-      arready <= 0;
+      arready_q <= 0;
     end else begin
       if (ar_waiting && (!arvalid || araddr != ar_held)) begin
         error("m_axi AR changed before it was taken");
       end
-      ar_waiting = arvalid && !arready;
+      ar_waiting = arvalid && !arready_q;
       ar_held = araddr;
-      if (arvalid && arready) begin
+      if (arvalid && arready_q) begin
         read_job_t job;
         check_burst("AR", araddr, arlen, arsize, arburst, arcache);
         if (line_written_unanswered(araddr[47:6])) begin
@@ -257,14 +284,14 @@ module icb_axi_memory (
           error($sformatf("m_axi has %0d reads outstanding, at most 16 allowed", reads_outstanding));
         end
       end
-      arready <= !stall_reads && ($urandom_range(99) < ar_ready_percent);
+      arready_q <= !stall_reads && ($urandom_range(99) < ar_ready_percent);
     end
   end
 
   // Read data, in order
   always @(posedge clk) begin
     if (!rst_n) begin
-      rvalid <= 0;
+      rvalid_q <= 0;
       r_busy = 0;
       r_beat = 0;
     end else begin
@@ -286,12 +313,12 @@ module icb_axi_memory (
       if (r_busy) begin
         bit [511:0] contents;
         contents = line_data(r_pending[0].line);
-        rid <= r_pending[0].id;
-        rdata <= contents[128*r_beat +: 128];
-        rresp <= r_pending[0].resp;
-        rlast <= (r_beat == 3);
+        rid_q <= r_pending[0].id;
+        rdata_q <= contents[128*r_beat +: 128];
+        rresp_q <= r_pending[0].resp;
+        rlast_q <= (r_beat == 3);
       end
-      rvalid <= r_busy;
+      rvalid_q <= r_busy;
     end
   end
 

@@ -27,13 +27,26 @@ module icb_ring_master (
   int timeout_cycles = 400;
   bit have_header;
   bit [31:0] header;
+  longint last_reset_cycle = -100;
 
-  initial begin
-    ring_valid = 0;
-    ring_data = 0;
+  bit [31:0] send_queue [$];
+  longint words_sent;
+
+  // Words leave on the falling edge, half a cycle away from the edge on
+  // which the node samples them
+  always @(negedge ring_clk) begin
+    if (send_queue.size() > 0) begin
+      ring_data <= send_queue.pop_front();
+      ring_valid <= 1;
+      words_sent++;
+    end else begin
+      ring_data <= $urandom;
+      ring_valid <= 0;
+    end
   end
 
-  // Returning packets; a reset of the node may cut one short
+  // Returning packets; a reset of the node may cut one short, up to a few
+  // cycles after the pin, as the node's reset is synchronized
   always @(posedge ring_clk) begin
     ring_cycle++;
     if (return_valid) begin
@@ -50,11 +63,19 @@ module icb_ring_master (
         have_header = 0;
       end
     end else if (have_header) begin
-      if (ring_rst_n) begin
+      if (ring_cycle - last_reset_cycle > 4) begin
         error($sformatf("ring packet of one word (%h)", header));
       end
       have_header = 0;
     end
+    if (!ring_rst_n) begin
+      last_reset_cycle = ring_cycle;
+    end
+  end
+
+  // A reset pulse shorter than a ring cycle is seen by the node's synchronizer
+  always @(negedge ring_rst_n) begin
+    last_reset_cycle = ring_cycle;
   end
 
   function automatic bit [31:0] make_header(input bit [3:0] hops, input bit [1:0] kind, input bit [1:0] status,
@@ -62,15 +83,16 @@ module icb_ring_master (
     return {hops, kind, status, 8'h00, address[15:2], 2'b00};
   endfunction
 
+  // Returns on the edge on which the node samples the data word
   task automatic send(input bit [31:0] packet_header, input bit [31:0] packet_data);
+    longint target;
+    target = words_sent + send_queue.size() + 2;
+    send_queue.push_back(packet_header);
+    send_queue.push_back(packet_data);
+    while (words_sent < target) begin
+      @(negedge ring_clk);
+    end
     @(posedge ring_clk);
-    ring_data <= packet_header;
-    ring_valid <= 1;
-    @(posedge ring_clk);
-    ring_data <= packet_data;
-    @(posedge ring_clk);
-    ring_valid <= 0;
-    ring_data <= $urandom;
   endtask
 
   // Index of the first logged response to this address, or -1

@@ -329,6 +329,9 @@ module icb_tb;
     end
     pt_history[1] = pt_history[0];
     pt_history[0] = pt_in;
+  end
+
+  always @(negedge core_clk) begin
     for (int k = 0; k < 9; k++) begin
       pt_in[32*k +: 32] <= $urandom;
     end
@@ -456,25 +459,36 @@ module icb_tb;
   int peer_events_checked;
   int events_accepted;
 
+  // Event inputs are decided at the rising edge and driven at the falling edge
+  logic evt_tx_valid_q;
+  logic [5:0] evt_tx_vector_q;
+  logic [2:0] evt_tx_level_q;
+
+  always @(negedge core_clk) begin
+    evt_tx_valid <= evt_tx_valid_q;
+    evt_tx_vector <= evt_tx_vector_q;
+    evt_tx_level <= evt_tx_level_q;
+  end
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      evt_tx_valid <= 0;
+      evt_tx_valid_q <= 0;
     end else begin
-      if (evt_tx_valid && evt_tx_ready) begin
+      if (evt_tx_valid_q && evt_tx_ready) begin
         events_accepted++;
-        if (model.outbound_event(evt_tx_level)) begin
+        if (model.outbound_event(evt_tx_level_q)) begin
           events_expected.push_back(event_queue[0]);
         end
         void'(event_queue.pop_front());
       end
       if (event_queue.size() > 0) begin
-        evt_tx_valid <= 1;
-        evt_tx_vector <= event_queue[0].vector;
-        evt_tx_level <= event_queue[0].level;
+        evt_tx_valid_q <= 1;
+        evt_tx_vector_q <= event_queue[0].vector;
+        evt_tx_level_q <= event_queue[0].level;
       end else begin
-        evt_tx_valid <= 0;
-        evt_tx_vector <= 6'($urandom);
-        evt_tx_level <= 3'($urandom);
+        evt_tx_valid_q <= 0;
+        evt_tx_vector_q <= 6'($urandom);
+        evt_tx_level_q <= 3'($urandom);
       end
     end
   end
@@ -525,6 +539,8 @@ module icb_tb;
 
   inbound_event_t inbound_events [$];
   bit evt_auto_take;
+  bit evt_auto_ready;
+  bit evt_manual_ready;
   bit evt_check_level = 1;
   int evt_taken;
   longint evt_take_cycle [VECTORS];
@@ -600,7 +616,11 @@ module icb_tb;
     evt_valid_held = evt_rx_valid;
     evt_vector_held = evt_rx_vector;
     evt_level_held = evt_rx_level;
-    evt_rx_ready <= evt_auto_take && ($urandom_range(3) != 0);
+    evt_auto_ready <= evt_auto_take && ($urandom_range(3) != 0);
+  end
+
+  always @(negedge core_clk) begin
+    evt_rx_ready <= evt_auto_take ? evt_auto_ready : evt_manual_ready;
   end
 
   function automatic void resync_inbound_counts();
@@ -640,11 +660,28 @@ module icb_tb;
 
   // Register ring
 
+  // The ring node learns through a synchronizer handshake that the core has
+  // left reset, so it may still answer with an error for a few ring cycles
+  // after the pin rises. Such an access is repeated; later errors fail.
+  localparam real CORE_DOWN_GRACE_NS = 120.0;
+  realtime core_release_time = -1.0e9;
+
+  always @(posedge core_rst_n) begin
+    core_release_time = $realtime;
+  end
+
   task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] write_data,
                             output bit [31:0] read_data, input bit expect_okay = 1);
     bit [1:0] status;
     bit answered;
+    realtime sent_time;
+    sent_time = $realtime;
     ring.access(write, address, write_data, status, read_data, answered);
+    while (answered && status == 2 && expect_okay && core_rst_n && sent_time - core_release_time < CORE_DOWN_GRACE_NS) begin
+      note($sformatf("ring access %0.0f ns after a core reset answered with an error, repeated", sent_time - core_release_time));
+      sent_time = $realtime;
+      ring.access(write, address, write_data, status, read_data, answered);
+    end
     if (!answered) begin
       error($sformatf("no ring response to the %s of register %h", write ? "write" : "read", address));
     end else if (expect_okay && status != 0) begin
@@ -1031,8 +1068,11 @@ module icb_tb;
 
   // Outbound events
 
-  function automatic void raise_event(input bit [VECTOR_W-1:0] vector, input bit [LEVEL_W-1:0] level);
+  // The event is offered once every write before it has its B, so that each
+  // line in the record must have reached the peer when the peer raises it
+  task automatic raise_event(input bit [VECTOR_W-1:0] vector, input bit [LEVEL_W-1:0] level);
     outbound_event_t record;
+    wait_writes(5000, "writes before an event");
     record.vector = vector;
     record.level = level;
     foreach (lines_since_event[i]) begin
@@ -1042,7 +1082,7 @@ module icb_tb;
     end
     lines_since_event.delete();
     event_queue.push_back(record);
-  endfunction
+  endtask
 
   task automatic wait_events_out(input int limit, input string what);
     int waited;
@@ -1078,12 +1118,14 @@ module icb_tb;
   task automatic take_events_in_order(input string what, input int settle = 12);
     int guard;
     guard = 0;
+    repeat (settle) @(posedge core_clk);
     while (model.pending_count() > 0 && guard < VECTORS + 4) begin
       check_events_settled(what);
-      @(negedge core_clk);
-      evt_rx_ready = evt_rx_valid;
-      @(negedge core_clk);
-      evt_rx_ready = 0;
+      #0.1;
+      evt_manual_ready = evt_rx_valid;
+      @(posedge core_clk);
+      #0.1;
+      evt_manual_ready = 0;
       repeat (settle) @(posedge core_clk);
       guard++;
     end
@@ -1669,9 +1711,9 @@ module icb_tb;
     for (int k = 0; k < 4; k++) begin
       peer_write(IN_REMOTE + 48'h6_0000 + 48'(64 * k), random_line());
     end
-    for (int t = 0; t < 1400; t += 8) begin
+    for (int t = 0; t < 1400; t++) begin
       peer.drop_next_from_dut(CTL_ACK);
-      repeat (8) @(posedge core_clk);
+      @(posedge core_clk);
     end
     wait_inbound(2000, "inbound writes with lost acks");
     wait_until_counter(peer.replays_done, count_before + 1, 1000, "peer replay after its acks were lost");
@@ -1680,9 +1722,9 @@ module icb_tb;
     full_lines(OUT_LOCAL + 48'h6_0000, 4, lines);
     void'(write_burst(OUT_LOCAL + 48'h6_0000, 16));
     count_before = peer.duplicates_dropped;
-    for (int t = 0; t < 1400; t += 8) begin
+    for (int t = 0; t < 1400; t++) begin
       peer.drop_next_to_dut(CTL_ACK);
-      repeat (8) @(posedge core_clk);
+      @(posedge core_clk);
     end
     wait_remote(2000, "outbound writes with lost acks");
     wait_until_counter(peer.duplicates_dropped, count_before + 1, 1000, "duplicates at the peer after the DUT's replay time-out");
@@ -1690,9 +1732,10 @@ module icb_tb;
     counter_at_least(REG_REPLAYS, 1, "REPLAYS after lost acks");
 
     // A corrupted packet whose nack is lost too, with nothing else to send:
-    // the replay timer must recover it within about 1,024 cycles
+    // the replay timer must recover it within about 1,024 cycles. The DUT's
+    // replay buffer is empty first, so that its timer starts with this packet.
     note("link errors: corrupted packet and lost nack, from the DUT");
-    repeat (300) @(posedge core_clk);
+    repeat (800) @(posedge core_clk);
     log_start = peer.write_line.size();
     lines.delete();
     full_lines(OUT_LOCAL + 48'h7_0000, 1, lines);
@@ -1764,6 +1807,9 @@ module icb_tb;
     // inbound writes queued: retrain without reset, nothing lost or leaked
     note("link errors: error storm toward the DUT");
     repeat (300) @(posedge core_clk);
+    // After a bad header the receiver skips to the next idle gap, so back-to-back
+    // packets count as one error and sixteen can take a few thousand cycles
+    reg_write(REG_READ_TIMEOUT, 60000);
     reg_read(REG_LINK_STATUS, status_before);
     peer.read_latency = 60;
     reads.delete();
@@ -1847,16 +1893,19 @@ module icb_tb;
       void'(write_burst(OUT_LOCAL + 48'h1_0000 + 48'(256 * i), 16));
       void'(read_burst(OUT_LOCAL + 48'h4_0000 + 48'(256 * i), 16));
     end
-    for (int i = 0; i < 4; i++) begin
-      int handle;
-      peer_read_start(IN_REMOTE + 48'h1_0000 + 48'(64 * i), handle);
-      handles.push_back(handle);
-    end
     for (int i = 0; i < 8; i++) begin
       peer_write(IN_REMOTE + 48'h2_0000 + 48'(64 * i), random_line());
     end
     peer_event(6'd12, 3'd3);
     raise_event(6'd7, 3'd2);
+    for (int i = 0; i < 8; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h2_0000 + 48'(256 * i), 16));
+    end
+    for (int i = 0; i < 4; i++) begin
+      int handle;
+      peer_read_start(IN_REMOTE + 48'h1_0000 + 48'(64 * i), handle);
+      handles.push_back(handle);
+    end
     repeat (60) @(posedge core_clk);
     sessions = peer.training_sessions;
     foreach (handles[i]) begin
@@ -1875,7 +1924,7 @@ module icb_tb;
     #0.4;
     core_rst_n = 1;
     release_cycle = cycle;
-    @(posedge core_clk);
+    repeat (2) @(posedge core_clk);
     #0.1;
     if (!s_axi_awvalid || !s_axi_arvalid) begin
       error("the bench did not present AW and AR in the first cycle after the core reset");
@@ -2086,6 +2135,16 @@ module icb_tb;
     end
   endtask
 
+  // A block leaves reset three edges of its clock after its reset pin rises.
+  // Returns after the falling edge that follows the first rising edge, so that
+  // a ring word queued now is driven on the next falling edge and sampled on
+  // the third rising edge.
+  task automatic first_cycle_after_ring_reset();
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    #1.0;
+  endtask
+
   // Register ring: map, counters, forwarding, ring reset in mid-traffic,
   // and core and ring resets of several lengths during ring accesses
   task automatic test_ring();
@@ -2113,7 +2172,8 @@ module icb_tb;
     reg_write(REG_READ_TIMEOUT, 32'h0ABC);
     reg_expect(REG_COMBINE_AGE, 32'h1234, "COMBINE_AGE");
     reg_expect(REG_READ_TIMEOUT, 32'h0ABC, "READ_TIMEOUT");
-    for (int w = 0; w < 8; w++) begin
+    probe_windows();
+    for (int w = 0; w < model.windows; w++) begin
       bit [15:0] base_register;
       base_register = 16'h100 + 16'(32 * w);
       reg_write(base_register, 32'hA500_0000 | 32'(w * 4099));
@@ -2124,7 +2184,7 @@ module icb_tb;
       reg_write(base_register + 20, 32'((w + 9) % 16));
       reg_write(base_register + 24, 32'(w % 8) & 32'h6);
     end
-    for (int w = 0; w < 8; w++) begin
+    for (int w = 0; w < model.windows; w++) begin
       bit [15:0] base_register;
       base_register = 16'h100 + 16'(32 * w);
       reg_expect(base_register, 32'hA500_0000 | 32'(w * 4099), "OUT_BASE_LO");
@@ -2151,7 +2211,7 @@ module icb_tb;
     foreach (model.inbound[w]) begin
       model.inbound[w] = '{default: 0};
     end
-    for (int w = 0; w < 8; w++) begin
+    for (int w = 0; w < model.windows; w++) begin
       reg_write(16'h118 + 16'(32 * w), 0);
     end
     for (int w = 0; w < 4; w++) begin
@@ -2159,8 +2219,10 @@ module icb_tb;
     end
     reg_write(16'h040, 32'hFFFF_FFFF);
     reg_expect(16'h040, 0, "unused address 040");
-    reg_write(16'h200, 32'hFFFF_FFFF);
-    reg_expect(16'h200, 0, "outbound window 8, absent");
+    reg_write(16'h100 + 16'(32 * model.windows), 32'hFFFF_FFFF);
+    reg_expect(16'h100 + 16'(32 * model.windows), 0, "an outbound window past the last");
+    reg_write(16'h2FC, 32'hFFFF_FFFF);
+    reg_expect(16'h2FC, 0, "unused address 2FC");
     reg_write(16'h7FC, 32'hFFFF_FFFF);
     reg_expect(16'h7FC, 0, "unused address 7FC");
     reg_write(16'h800, 32'hFFFF_FFFF);
@@ -2245,7 +2307,7 @@ module icb_tb;
     end
     repeat (40) @(posedge core_clk);
     ring_reset(35.0);
-    @(posedge ring_clk);
+    first_cycle_after_ring_reset();
     ring.access(0, REG_COMBINE_AGE, 0, status, data, answered);
     if (!answered || status != 0 || data != 32'h1234) begin
       error($sformatf("first ring access after a ring reset: answered %0b status %0d data %h", answered, status, data));
@@ -2314,7 +2376,7 @@ module icb_tb;
         #(offsets[o]);
         reset_cycle = ring.ring_cycle;
         ring_reset(ring_lengths[l]);
-        @(posedge ring_clk);
+        first_cycle_after_ring_reset();
         ring.access(0, REG_ID, 0, status, data, answered);
         if (!answered || status != 0 || data != ID_VALUE) begin
           error($sformatf("ring read in the first cycle after a %0.1f ns ring reset: answered %0b status %0d data %h",
@@ -2352,63 +2414,75 @@ module icb_tb;
     finish_checks("ring");
   endtask
 
-  // Outbound windows: hits, misses, overlaps, swaps, narrow and long bursts;
-  // inbound windows: hits, misses and overlaps
+  // The window count is a parameter of the design; windows past it read as zero
+  task automatic probe_windows();
+    bit [31:0] data;
+    model.windows = 0;
+    for (int w = 0; w < MAX_WINDOWS; w++) begin
+      reg_write(16'h100 + 16'(32 * w), 32'h0000_F00D);
+      reg_read(16'h100 + 16'(32 * w), data);
+      reg_write(16'h100 + 16'(32 * w), 0);
+      if (data != 32'h0000_F00D) begin
+        break;
+      end
+      model.windows = w + 1;
+    end
+    note($sformatf("%0d outbound windows answer on the ring", model.windows));
+    if (model.windows < 4) begin
+      error($sformatf("only %0d outbound windows; the specification accepts 4 to 12", model.windows));
+    end
+  endtask
+
+  // Outbound windows: every swap mode, narrow and long bursts, then overlaps,
+  // high address bits, a disabled window and misses; inbound windows likewise
   task automatic test_windows();
-    axi_write tr;
     int log_start;
     bit [31:0] data;
-    bit [47:0] bases [6] = '{48'h0000_1000_0000, 48'h0000_1100_0000, 48'h0000_1200_0000, 48'h0000_1300_0000,
-                             48'h0000_1400_0000, 48'hA005_0123_4000};
+    bit [47:0] bases [4] = '{48'h0000_1000_0000, 48'h0000_1100_0000, 48'h0000_1200_0000, 48'h0000_1300_0000};
+    bit [47:0] decode_probes [4] = '{48'h0000_1000_0100, 48'h0000_1010_0100, 48'hA005_0123_4000, 48'hA7F5_1234_5000};
 
     start_up();
-    set_outbound(0, 48'h0000_1000_0000, MASK_16M, 48'h0000_8000_0000, SWAP_NONE);
-    set_outbound(1, 48'h0000_1100_0000, MASK_16M, 48'h0000_8100_0000, SWAP_16);
-    set_outbound(2, 48'h0000_1200_0000, MASK_16M, 48'h0000_8200_0000, SWAP_32);
-    set_outbound(3, 48'h0000_1300_0000, MASK_16M, 48'h0000_8300_0000, SWAP_64);
-    set_outbound(4, 48'h0000_1000_0000, 36'hF_FFFF_FF00, 48'h0000_9000_0000, SWAP_64);
-    set_outbound(5, 48'h0000_1400_0000, MASK_4K, 48'h0000_9100_0000, SWAP_NONE);
-    set_outbound(6, 48'h0000_1500_0000, MASK_16M, 48'h0000_9200_0000, SWAP_NONE, 0);
-    set_outbound(7, 48'hA005_0000_0000, 36'hF_00F0_0000, 48'h5003_0000_0000, SWAP_16);
+    probe_windows();
+    for (int w = 0; w < 4; w++) begin
+      set_outbound(w, bases[w], MASK_16M, 48'h0000_8000_0000 + 48'(w) * 48'h100_0000, 2'(w));
+      preload_remote_lines(bases[w], 24);
+    end
     set_inbound(0, 48'h0000_4000_0000, MASK_16M, 48'h0000_2000_0000);
     set_inbound(1, 48'h0000_4000_0000, 36'hF_FFFF_FFF0, 48'h0000_2800_0000);
     set_inbound(2, 48'h0000_4100_0000, MASK_4K, 48'h0000_2900_0000);
     set_inbound(3, 48'h0000_4200_0000, MASK_16M, 48'h0000_2A00_0000, 0);
-    for (int i = 0; i < 6; i++) begin
-      preload_remote_lines(bases[i], 24);
-    end
 
-    // Full lines through every window, then read back
-    note("windows: full lines through each window");
-    for (int i = 0; i < 6; i++) begin
-      void'(write_burst(bases[i] + 48'h100, 8));
+    // Full lines through every swap mode, then read back
+    note("windows: full lines in every swap mode");
+    for (int w = 0; w < 4; w++) begin
+      void'(write_burst(bases[w] + 48'h100, 8));
     end
     wait_writes(2000, "full lines through each window");
-    for (int i = 0; i < 6; i++) begin
-      void'(read_burst(bases[i] + 48'h100, 8));
-      void'(read_burst(bases[i] + 48'h200, 8));
+    for (int w = 0; w < 4; w++) begin
+      void'(read_burst(bases[w] + 48'h100, 8));
+      void'(read_burst(bases[w] + 48'h200, 8));
     end
     wait_reads(2000, "reads through each window");
 
     // Narrow transfers of every size, aligned and not, in every swap mode
     note("windows: narrow transfers");
-    for (int i = 0; i < 6; i++) begin
+    for (int w = 0; w < 4; w++) begin
       for (int size = 0; size < 4; size++) begin
         bit [47:0] address;
-        address = bases[i] + 48'h400 + 48'(64 * size) + 48'((3 * i + 5 * size) % 16);
+        address = bases[w] + 48'h400 + 48'(64 * size) + 48'((3 * w + 5 * size) % 16);
         void'(write_burst(address, 1, 3'(size)));
         void'(write_burst(address + 48'h20, 8 >> (size / 2), 3'(size), 4'b0011, 2'b01, 1));
       end
     end
     wait_writes(2000, "narrow writes");
-    for (int i = 0; i < 6; i++) begin
+    for (int w = 0; w < 4; w++) begin
       for (int size = 0; size < 4; size++) begin
         bit [47:0] address;
-        address = bases[i] + 48'h400 + 48'(64 * size) + 48'((3 * i + 5 * size) % 16);
+        address = bases[w] + 48'h400 + 48'(64 * size) + 48'((3 * w + 5 * size) % 16);
         void'(read_burst(address, 1, 3'(size)));
         void'(read_burst(address + 48'h20, 8 >> (size / 2), 3'(size)));
       end
-      void'(read_burst(bases[i] + 48'h400, 16));
+      void'(read_burst(bases[w] + 48'h400, 16));
     end
     wait_reads(2000, "narrow reads");
 
@@ -2417,22 +2491,47 @@ module icb_tb;
     void'(write_burst(48'h0000_1000_2038, 16));
     void'(write_burst(48'h0000_1100_2008, 9, 3'd4, 4'b0011, 2'b01, 1));
     void'(write_burst(48'h0000_1300_2004, 20, 3'd2));
-    void'(write_burst(48'h0000_1000_5000, 256));
+    void'(write_burst(48'h0000_1200_5000, 256));
     wait_writes(3000, "bursts across lines");
     void'(read_burst(48'h0000_1000_2030, 16));
     void'(read_burst(48'h0000_1100_2000, 12));
     void'(read_burst(48'h0000_1300_2004, 20, 3'd2));
-    void'(read_burst(48'h0000_1000_5000, 256));
+    void'(read_burst(48'h0000_1200_5000, 256));
     wait_reads(3000, "reads across lines");
 
-    // Misses, a disabled window, and burst types other than INCR
-    note("windows: misses and unsupported bursts");
+    // Decode: a small window inside a large one (the lower number wins), a
+    // window on the top address bits with a split mask, and a disabled one
+    note("windows: overlaps, high addresses, misses");
+    set_outbound(0, 48'h0000_1000_0000, 36'hF_FFFF_FF00, 48'h0000_9000_0000, SWAP_64);
+    set_outbound(1, 48'h0000_1000_0000, MASK_16M, 48'h0000_8000_0000, SWAP_NONE);
+    set_outbound(2, 48'hA005_0000_0000, 36'hF_00F0_0000, 48'h5003_0000_0000, SWAP_16);
+    set_outbound(3, 48'h0000_1500_0000, MASK_16M, 48'h0000_9200_0000, SWAP_NONE, 0);
+    foreach (decode_probes[i]) begin
+      preload_remote_lines(decode_probes[i] + 48'h100, 4);
+      void'(write_burst(decode_probes[i], 8, 3'd4, 4'b0011, 2'b01, 1));
+    end
+    wait_writes(2000, "writes through overlapping windows");
+    foreach (decode_probes[i]) begin
+      void'(read_burst(decode_probes[i], 16));
+    end
+    wait_reads(2000, "reads through overlapping windows");
+    for (int w = 4; w < model.windows; w++) begin
+      bit [47:0] local_base;
+      local_base = 48'h0000_2000_0000 + 48'(w) * 48'h100_0000;
+      set_outbound(w, local_base, MASK_16M, 48'h0000_A000_0000 + 48'(w) * 48'h100_0000, 2'(w));
+      void'(write_burst(local_base + 48'h40, 4));
+      wait_writes(1000, "write through a high-numbered window");
+      void'(read_burst(local_base + 48'h40, 4));
+    end
+    wait_reads(1000, "reads through high-numbered windows");
+
     log_start = peer.write_line.size();
     void'(write_burst(48'h0000_3000_0000, 4));
     void'(write_burst(48'h0000_1500_0040, 4));
     void'(write_burst(48'hB005_0000_0000, 2));
     void'(read_burst(48'h0000_3000_0000, 4));
     void'(read_burst(48'h0000_1500_0000, 8));
+    void'(read_burst(48'hA006_0000_0000, 2));
     void'(write_burst(48'h0000_1000_6000, 4, 3'd4, 4'b0011, 2'b00));
     void'(write_burst(48'h0000_1000_6040, 4, 3'd4, 4'b0011, 2'b10));
     void'(read_burst(48'h0000_1000_6000, 4, 3'd4, 2'b00));
@@ -2873,18 +2972,19 @@ module icb_tb;
       while (peer.cycle < arrival + offset - 1) begin
         @(posedge core_clk);
       end
-      @(negedge core_clk);
-      evt_rx_ready = 1;
+      #0.1;
+      evt_manual_ready = 1;
       @(posedge core_clk);
       take_cycle = peer.cycle;
       #0.1;
-      evt_rx_ready = 0;
+      evt_manual_ready = 0;
       model.pending_level[51] = 2;
       repeat (40) @(posedge core_clk);
-      if (stable && take_cycle <= arrival && !evt_irq[2]) begin
+      // The arrival is estimated from the pins, to within two cycles
+      if (stable && arrival >= take_cycle + 3 && !evt_irq[2]) begin
         error($sformatf("an event for vector 51 that arrived %0d cycles after its take was lost", arrival - take_cycle));
       end
-      if (take_cycle > arrival + 2 && evt_irq[2]) begin
+      if (take_cycle >= arrival + 3 && evt_irq[2]) begin
         error($sformatf("an event for vector 51 that arrived %0d cycles before its take stayed pending", take_cycle - arrival));
       end
       if (!evt_irq[2]) begin
@@ -2940,6 +3040,9 @@ module icb_tb;
     end
 
     // Both sides reset at once, at several lane round trips
+    for (int lane = 0; lane < 4; lane++) begin
+      peer.lane_skew[lane] = 0;
+    end
     foreach (delays[d]) begin
       note($sformatf("skew: bring-up at a lane round trip of %0d cycles", 2 * delays[d]));
       #0.31;
@@ -2973,15 +3076,36 @@ module icb_tb;
       end
     end
     finish_checks("skew");
+
+    // Bring-up with both sides reset, the shortest round trip and a large skew
+    note("skew: bring-up at a lane round trip of 4 cycles with lanes 5 0 8 1");
+    #0.31;
+    core_rst_n = 0;
+    dut_core_reset_effects();
+    reset_peer();
+    peer.one_way_delay = 2;
+    peer.lane_skew = '{5, 0, 8, 1};
+    repeat (30) @(posedge core_clk);
+    #0.4;
+    core_rst_n = 1;
+    wait_link_up(3000, "bring-up with skew");
+    resync_inbound_counts();
+    set_default_windows();
+    for (int i = 0; i < 4; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h6_0000 + 48'(256 * i), 16));
+      peer_write(IN_REMOTE + 48'h6_0000 + 48'(64 * i), random_line());
+    end
+    finish_checks("bring-up with skew");
   endtask
 
   // Run selection
 
-  localparam int READ_ONE_WAY = 145;
+  localparam int READ_ONE_WAY = 142;
   localparam int READ_PEER_LATENCY = 4;
 
   int watchdog_cycles = 1000;
   string test_name;
+  int seed;
 
   // Watchdog
   initial begin
@@ -2999,7 +3123,10 @@ module icb_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    void'($urandom(test_name.len() * 7919 + 17));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = test_name.len() * 7919 + 17;
+    end
+    void'($urandom(seed));
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "ack_latency": watchdog_cycles = 10000;

@@ -10,8 +10,11 @@ package icb_tb_pkg;
 
   function automatic void error(input string message);
     errors++;
+    if (errors > error_limit) begin
+      return;
+    end
     $display("ERROR at cycle %0d: %s", cycle, message);
-    if (errors >= error_limit) begin
+    if (errors == error_limit) begin
       $display("too many errors");
       $display("BENCH FAIL");
       $finish;
