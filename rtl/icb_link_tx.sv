@@ -935,12 +935,13 @@ module icb_link_tx
     end
   end
 
-  // Ack, nack and gap bookkeeping
+  // Ack, nack and gap bookkeeping. The gap since the last training flit
+  // starts from zero at a reset, since a flit may have left just before it.
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       idle_run <= '0;
-      train_gap <= '1;
+      train_gap <= '0;
       since_ack <= '0;
       ack_dirty <= 1'b0;
       freed_dirty <= 1'b0;
