@@ -439,6 +439,7 @@ begin
   side[s].heard := true;
   if side[s].confirming then
     side[s].confirming := false;
+    side[s].trained := false;
     if !m.orphan then
       side[s].reset_seen := false;
     end;

@@ -1,0 +1,97 @@
+# Murphi protocol models, checked with rumur
+
+MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(MODEL_DIR)/../build/model
+THREADS ?= 3
+RUMUR ?= rumur
+CC ?= cc
+CFLAGS_MODEL := -O2 -mcx16 -pthread
+
+# Link model configurations, each a set of constant overrides
+set = s/^  $(1): [a-z]*;/  $(1): $(2);/;
+LINK_FAULTS := $(call set,RESETS,false)$(call set,RETRAINS,false)$(call set,READS,false)
+LINK_RESETS := $(call set,CORRUPTION,false)$(call set,RETRAINS,false)$(call set,WRITES,false)$(call set,EVENTS,false)
+LINK_RETRAINS := $(call set,CORRUPTION,false)$(call set,RESETS,false)$(call set,READS,false)
+
+# Each fix taken out, with the configuration that shows the failure and the
+# message the checker must stop on
+FAILS_link_no_timer_fix := $(LINK_FAULTS)$(call set,FIX_TIMER,false)
+EXPECT_link_no_timer_fix := no progress after a fault-free replay timeout
+FAILS_link_no_snapshot_fix := $(LINK_RESETS)$(call set,FIX_SNAPSHOT,false)
+EXPECT_link_no_snapshot_fix := no credit lost
+FAILS_link_no_sender_reset_fix := $(LINK_RETRAINS)$(call set,FIX_SENDER_RESET,false)
+EXPECT_link_no_sender_reset_fix := packet dropped by a session that no reset caused
+FAILS_link_no_stale_reads_fix := $(LINK_RESETS)$(call set,FIX_STALE_READS,false)
+EXPECT_link_no_stale_reads_fix := completion of a read issued before the requester restarted
+FAILS_link_contract_training := $(LINK_RESETS)$(call set,TRAINING_AMENDMENT,false)
+EXPECT_link_contract_training := packet committed after its sender dropped it
+FAILS_link_rebase_on_retrain := $(LINK_RETRAINS)$(call set,REBASE_ON_RETRAIN,true)
+EXPECT_link_rebase_on_retrain := no credit lost
+FAILS_pipeline_no_bypass := $(call set,INFLIGHT_BYPASS,false)
+EXPECT_pipeline_no_bypass := two entries for one line
+FAILS_pipeline_no_bypass_data := $(call set,INFLIGHT_BYPASS,false)$(call set,CHECK_OWNERSHIP,false)
+EXPECT_pipeline_no_bypass_data := read returns data other than that of the writes before it
+
+CHECKS := link_faults link_resets link_retrains pipeline
+COUNTEREXAMPLES := link_no_timer_fix link_no_snapshot_fix link_no_sender_reset_fix \
+  link_no_stale_reads_fix link_contract_training link_rebase_on_retrain \
+  pipeline_no_bypass pipeline_no_bypass_data
+
+.PHONY: model model-counterexamples
+.SECONDARY:
+
+model: $(addprefix $(BUILD)/,$(addsuffix .pass,$(CHECKS)))
+
+model-counterexamples: $(addprefix $(BUILD)/,$(addsuffix .fail,$(COUNTEREXAMPLES)))
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/link_faults.m: $(MODEL_DIR)/link.m | $(BUILD)
+	sed '$(LINK_FAULTS)' $< > $@
+
+$(BUILD)/link_resets.m: $(MODEL_DIR)/link.m | $(BUILD)
+	sed '$(LINK_RESETS)' $< > $@
+
+$(BUILD)/link_retrains.m: $(MODEL_DIR)/link.m | $(BUILD)
+	sed '$(LINK_RETRAINS)' $< > $@
+
+$(BUILD)/pipeline.m: $(MODEL_DIR)/pipeline.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/link_%.m: $(MODEL_DIR)/link.m | $(BUILD)
+	sed '$(FAILS_link_$*)' $< > $@
+
+$(BUILD)/pipeline_%.m: $(MODEL_DIR)/pipeline.m | $(BUILD)
+	sed '$(FAILS_pipeline_$*)' $< > $@
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --threads $(THREADS) --output $@ $<
+
+$(BUILD)/%.checker: $(BUILD)/%.c
+	$(CC) $(CFLAGS_MODEL) -o $@ $<
+
+# The checker exits non-zero on a failed property or a deadlock
+$(BUILD)/%.pass: $(BUILD)/%.checker
+	@echo "checking $*"
+	@start=$$(date +%s); \
+	if ./$< > $(BUILD)/$*.log 2>&1; then \
+	  echo "$*: $$(grep -E '^[[:space:]]*[0-9]+ states' $(BUILD)/$*.log | tail -1 | sed 's/^[[:space:]]*//') ($$(( $$(date +%s) - start )) s wall)"; \
+	  touch $@; \
+	else \
+	  grep -A3 'error trace for\|violated' $(BUILD)/$*.log; \
+	  echo "$*: FAILED, trace in $(BUILD)/$*.log"; exit 1; \
+	fi
+
+# A variant passes this target only when the checker stops on the expected error
+$(BUILD)/%.fail: $(BUILD)/%.checker
+	@echo "checking $* (must fail)"
+	@if ./$< > $(BUILD)/$*.log 2>&1; then \
+	  echo "$*: the fault was not found"; exit 1; \
+	elif grep -q '$(EXPECT_$*)' $(BUILD)/$*.log; then \
+	  echo "$*: fails as expected after $$(grep -c '^Rule .* fired\.' $(BUILD)/$*.log) steps: $(EXPECT_$*)"; \
+	  touch $@; \
+	else \
+	  grep -A2 'error trace for' $(BUILD)/$*.log; \
+	  echo "$*: failed on another error, trace in $(BUILD)/$*.log"; exit 1; \
+	fi
