@@ -190,6 +190,11 @@ module icb_link_tx
 
   assign session_join = up && rx_train_valid && !rx_train_seen;
   assign session_begin = up && (rx_retrain || link_cfg.retrain || session_join);
+  // The first training flit of every round goes out with the peer-seen bit
+  // clear, whatever arrived before it, because a flit from the peer can still
+  // belong to the peer's last round, and a peer that is up joins only on a
+  // flit with the bit clear.
+  //
   // A training flit that was in flight when the round started belongs to the
   // round before, and we go up only after sending a training flit of our own,
   // so that the peer can always learn that this round began. After our own
@@ -741,7 +746,7 @@ module icb_link_tx
       sel_new = cur_src != SRC_REPLAY;
     end else if (train_sent) begin
       sel_flit[3:0] = CTL_TRAIN;
-      sel_flit[T_PEER_SEEN] = peer_seen;
+      sel_flit[T_PEER_SEEN] = peer_seen && train_count != '0;
       sel_flit[T_SENDER_RESET] = own_reset;
       sel_flit[31:16] = ALIGN_WORD;
       sel_flit[T_FREE_LO +: 8] = rxb_snapshot;
