@@ -24,7 +24,7 @@ module icb_ring_master (
   ring_packet_t received [$];
   longint ring_cycle;
   longint packets_seen;
-  int timeout_cycles = 400;
+  int timeout_cycles = 100;
   bit have_header;
   bit [31:0] header;
   longint last_reset_cycle = -100;

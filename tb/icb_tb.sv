@@ -670,7 +670,7 @@ module icb_tb;
     core_release_time = $realtime;
   end
 
-  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] write_data,
+  task automatic do_reg_access(input bit write, input bit [15:0] address, input bit [31:0] write_data,
                             output bit [31:0] read_data, input bit expect_okay = 1);
     bit [1:0] status;
     bit answered;
@@ -689,18 +689,18 @@ module icb_tb;
     end
   endtask
 
-  task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
+  task automatic do_reg_write(input bit [15:0] address, input bit [31:0] data);
     bit [31:0] unused;
-    reg_access(1, address, data, unused);
+    do_reg_access(1, address, data, unused);
   endtask
 
-  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
-    reg_access(0, address, 0, data);
+  task automatic do_reg_read(input bit [15:0] address, output bit [31:0] data);
+    do_reg_access(0, address, 0, data);
   endtask
 
-  task automatic reg_expect(input bit [15:0] address, input bit [31:0] expected, input string what);
+  task automatic do_reg_expect(input bit [15:0] address, input bit [31:0] expected, input string what);
     bit [31:0] data;
-    reg_read(address, data);
+    do_reg_read(address, data);
     if (data != expected) begin
       error($sformatf("register %h (%s) reads %h, expected %h", address, what, data, expected));
     end
@@ -840,7 +840,7 @@ module icb_tb;
     return tr;
   endfunction
 
-  task automatic wait_writes(input int limit, input string what);
+  task automatic do_wait_writes(input int limit, input string what);
     int waited;
     waited = 0;
     while (axi.writes_pending() > 0 || axi.w_queue.size() > 0) begin
@@ -853,7 +853,7 @@ module icb_tb;
     end
   endtask
 
-  task automatic wait_reads(input int limit, input string what);
+  task automatic do_wait_reads(input int limit, input string what);
     int waited;
     waited = 0;
     while (axi.reads_pending() > 0) begin
@@ -917,7 +917,7 @@ module icb_tb;
     return count;
   endfunction
 
-  task automatic wait_remote(input int limit, input string what);
+  task automatic do_wait_remote(input int limit, input string what);
     int waited;
     waited = 0;
     while (remote_mismatches(0) > 0) begin
@@ -954,7 +954,7 @@ module icb_tb;
     return count;
   endfunction
 
-  task automatic wait_inbound(input int limit, input string what);
+  task automatic do_wait_inbound(input int limit, input string what);
     int waited;
     waited = 0;
     while (expected_inbound.size() > 0) begin
@@ -1084,7 +1084,7 @@ module icb_tb;
     event_queue.push_back(record);
   endtask
 
-  task automatic wait_events_out(input int limit, input string what);
+  task automatic do_wait_events_out(input int limit, input string what);
     int waited;
     waited = 0;
     while (event_queue.size() > 0 || events_expected.size() > 0) begin
@@ -1238,7 +1238,7 @@ module icb_tb;
     peer.reset_peer();
   endtask
 
-  task automatic wait_link_up(input int limit, input string what);
+  task automatic do_wait_link_up(input int limit, input string what);
     int waited;
     bit [31:0] status;
     waited = 0;
@@ -1252,13 +1252,13 @@ module icb_tb;
     end
     // The DUT's side is up too, once the ring can see it
     waited = 0;
-    reg_read(REG_LINK_STATUS, status);
+    do_reg_read(REG_LINK_STATUS, status);
     while (!status[0]) begin
       if (waited >= 20) begin
         error($sformatf("%s: LINK_STATUS %h, the DUT's side is not up", what, status));
         return;
       end
-      reg_read(REG_LINK_STATUS, status);
+      do_reg_read(REG_LINK_STATUS, status);
       waited++;
     end
   endtask
@@ -1278,44 +1278,201 @@ module icb_tb;
 
   // Counters read through the ring
 
-  task automatic counter_expect(input bit [15:0] address, input int expected, input string what);
+  task automatic do_counter_expect(input bit [15:0] address, input int expected, input string what);
     bit [31:0] data;
-    reg_read(address, data);
+    do_reg_read(address, data);
     if (data != expected) begin
       error($sformatf("%s counter reads %0d, expected %0d", what, data, expected));
     end
   endtask
 
-  task automatic counter_at_least(input bit [15:0] address, input int minimum, input string what);
+  task automatic do_counter_at_least(input bit [15:0] address, input int minimum, input string what);
     bit [31:0] data;
-    reg_read(address, data);
+    do_reg_read(address, data);
     if (data < minimum) begin
       error($sformatf("%s counter reads %0d, expected at least %0d", what, data, minimum));
     end
   endtask
 
-  task automatic counters_clean(input string what);
-    counter_expect(REG_CRC_ERRORS, 0, {what, ": CRC_ERRORS"});
-    counter_expect(REG_LOST_PACKETS, 0, {what, ": LOST_PACKETS"});
-    counter_expect(REG_DROPPED_COMPLETIONS, 0, {what, ": DROPPED_COMPLETIONS"});
-    counter_expect(REG_READ_TIMEOUTS, 0, {what, ": READ_TIMEOUTS"});
-    counter_expect(REG_REPLAYS, 0, {what, ": REPLAYS"});
-    counter_expect(REG_PEER_RESETS, 0, {what, ": PEER_RESETS"});
+  task automatic do_counters_clean(input string what);
+    do_counter_expect(REG_CRC_ERRORS, 0, {what, ": CRC_ERRORS"});
+    do_counter_expect(REG_LOST_PACKETS, 0, {what, ": LOST_PACKETS"});
+    do_counter_expect(REG_DROPPED_COMPLETIONS, 0, {what, ": DROPPED_COMPLETIONS"});
+    do_counter_expect(REG_READ_TIMEOUTS, 0, {what, ": READ_TIMEOUTS"});
+    do_counter_expect(REG_REPLAYS, 0, {what, ": REPLAYS"});
+    do_counter_expect(REG_PEER_RESETS, 0, {what, ": PEER_RESETS"});
   endtask
 
   // Final checks of every run
-  task automatic finish_checks(input string what);
-    wait_writes(3000, what);
-    wait_reads(3000, what);
-    wait_inbound(3000, what);
-    wait_events_out(3000, what);
-    wait_remote(3000, what);
+  task automatic do_finish_checks(input string what);
+    do_wait_writes(3000, what);
+    do_wait_reads(3000, what);
+    do_wait_inbound(3000, what);
+    do_wait_events_out(3000, what);
+    do_wait_remote(3000, what);
     void'(local_mismatches(1));
     foreach (events_expected[i]) begin
       if (!events_expected[i].optional) begin
         error($sformatf("%s: outbound event vector %0d never raised in the peer", what, events_expected[i].vector));
       end
     end
+  endtask
+
+  // Service process. The longer helpers run here, each written once, and a run
+  // calls them through short wrappers: Verilator inlines a task into every
+  // caller, and inlined bodies made the bench slow to compile.
+
+  typedef enum int {
+    SERVICE_REG_ACCESS,
+    SERVICE_REG_EXPECT,
+    SERVICE_WAIT_WRITES,
+    SERVICE_WAIT_READS,
+    SERVICE_WAIT_REMOTE,
+    SERVICE_WAIT_INBOUND,
+    SERVICE_WAIT_EVENTS,
+    SERVICE_LINK_UP,
+    SERVICE_COUNTER_EXPECT,
+    SERVICE_COUNTER_AT_LEAST,
+    SERVICE_COUNTERS_CLEAN,
+    SERVICE_FINISH
+  } service_t;
+
+  typedef struct {
+    service_t kind;
+    bit write;
+    bit [15:0] address;
+    bit [31:0] data;
+    int number;
+    bit expect_okay;
+    string what;
+  } service_request_t;
+
+  service_request_t service_requests [$];
+  int services_issued;
+  int services_started;
+  int services_done;
+  bit [31:0] service_result;
+  event service_called;
+  event service_returned;
+
+  initial begin
+    forever begin
+      service_request_t request;
+      bit [31:0] result;
+      while (services_issued == services_started) begin
+        @(service_called);
+      end
+      services_started++;
+      request = service_requests.pop_front();
+      result = 0;
+      case (request.kind)
+        SERVICE_REG_ACCESS: do_reg_access(request.write, request.address, request.data, result, request.expect_okay);
+        SERVICE_REG_EXPECT: do_reg_expect(request.address, request.data, request.what);
+        SERVICE_WAIT_WRITES: do_wait_writes(request.number, request.what);
+        SERVICE_WAIT_READS: do_wait_reads(request.number, request.what);
+        SERVICE_WAIT_REMOTE: do_wait_remote(request.number, request.what);
+        SERVICE_WAIT_INBOUND: do_wait_inbound(request.number, request.what);
+        SERVICE_WAIT_EVENTS: do_wait_events_out(request.number, request.what);
+        SERVICE_LINK_UP: do_wait_link_up(request.number, request.what);
+        SERVICE_COUNTER_EXPECT: do_counter_expect(request.address, request.number, request.what);
+        SERVICE_COUNTER_AT_LEAST: do_counter_at_least(request.address, request.number, request.what);
+        SERVICE_COUNTERS_CLEAN: do_counters_clean(request.what);
+        default: do_finish_checks(request.what);
+      endcase
+      service_result = result;
+      services_done++;
+      -> service_returned;
+    end
+  end
+
+  task automatic call_service(input service_t kind, input bit write, input bit [15:0] address, input bit [31:0] data,
+                              input int number, input string what, output bit [31:0] result, input bit expect_okay = 1);
+    service_request_t request;
+    int ticket;
+    request.kind = kind;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.number = number;
+    request.expect_okay = expect_okay;
+    request.what = what;
+    ticket = services_issued;
+    service_requests.push_back(request);
+    services_issued++;
+    -> service_called;
+    while (services_done <= ticket) begin
+      @(service_returned);
+    end
+    result = service_result;
+  endtask
+
+  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] write_data,
+                            output bit [31:0] read_data, input bit expect_okay = 1);
+    call_service(SERVICE_REG_ACCESS, write, address, write_data, 0, "", read_data, expect_okay);
+  endtask
+
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    call_service(SERVICE_REG_ACCESS, 1, address, data, 0, "", unused);
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
+    call_service(SERVICE_REG_ACCESS, 0, address, 0, 0, "", data);
+  endtask
+
+  task automatic reg_expect(input bit [15:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] unused;
+    call_service(SERVICE_REG_EXPECT, 0, address, expected, 0, what, unused);
+  endtask
+
+  task automatic wait_writes(input int limit, input string what);
+    bit [31:0] unused;
+    call_service(SERVICE_WAIT_WRITES, 0, 0, 0, limit, what, unused);
+  endtask
+
+  task automatic wait_reads(input int limit, input string what);
+    bit [31:0] unused;
+    call_service(SERVICE_WAIT_READS, 0, 0, 0, limit, what, unused);
+  endtask
+
+  task automatic wait_remote(input int limit, input string what);
+    bit [31:0] unused;
+    call_service(SERVICE_WAIT_REMOTE, 0, 0, 0, limit, what, unused);
+  endtask
+
+  task automatic wait_inbound(input int limit, input string what);
+    bit [31:0] unused;
+    call_service(SERVICE_WAIT_INBOUND, 0, 0, 0, limit, what, unused);
+  endtask
+
+  task automatic wait_events_out(input int limit, input string what);
+    bit [31:0] unused;
+    call_service(SERVICE_WAIT_EVENTS, 0, 0, 0, limit, what, unused);
+  endtask
+
+  task automatic wait_link_up(input int limit, input string what);
+    bit [31:0] unused;
+    call_service(SERVICE_LINK_UP, 0, 0, 0, limit, what, unused);
+  endtask
+
+  task automatic counter_expect(input bit [15:0] address, input int expected, input string what);
+    bit [31:0] unused;
+    call_service(SERVICE_COUNTER_EXPECT, 0, address, 0, expected, what, unused);
+  endtask
+
+  task automatic counter_at_least(input bit [15:0] address, input int minimum, input string what);
+    bit [31:0] unused;
+    call_service(SERVICE_COUNTER_AT_LEAST, 0, address, 0, minimum, what, unused);
+  endtask
+
+  task automatic counters_clean(input string what);
+    bit [31:0] unused;
+    call_service(SERVICE_COUNTERS_CLEAN, 0, 0, 0, 0, what, unused);
+  endtask
+
+  task automatic finish_checks(input string what);
+    bit [31:0] unused;
+    call_service(SERVICE_FINISH, 0, 0, 0, 0, what, unused);
   endtask
 
   // Steady-state rate: cycles per line between the quarter and nine tenths of a stream
@@ -1356,6 +1513,7 @@ module icb_tb;
     real write_in;
     real read_rate;
     real partial_rate;
+    real long_write_rate;
     axi_read reads [$];
     axi_read probe;
     int handles [$];
@@ -1445,6 +1603,20 @@ module icb_tb;
     end
     read_rate = steady_rate(stamps);
 
+    // Full-line writes to an idle peer at this longer round trip: credits come
+    // back in ack flits alone, and the rate falls as the credit loop grows
+    out_start = peer.write_cycle.size();
+    for (int i = 0; i < 16; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h4_0000 + 48'(256 * i), 16));
+    end
+    wait_writes(4000, "outbound writes at the longer round trip");
+    wait_remote(2000, "outbound writes at the longer round trip");
+    stamps.delete();
+    for (int i = out_start; i < peer.write_cycle.size(); i++) begin
+      stamps.push_back(peer.write_cycle[i]);
+    end
+    long_write_rate = steady_rate(stamps);
+
     // Mixed traffic for the rest of the design: narrow writes, reads of
     // written lines, events both ways, inbound reads and a flush. The lanes
     // keep their longer delay, since shortening it could overlay flits in flight.
@@ -1488,6 +1660,8 @@ module icb_tb;
     $display("FIGURE read_cycles %0.2f", read_rate);
     note($sformatf("partial-line writes leave every %0.2f cycles; reads ran at a lane round trip of %0d cycles",
                    partial_rate, 2 * READ_ONE_WAY));
+    note($sformatf("full-line writes to an idle peer at that round trip leave every %0.2f cycles", long_write_rate));
+    note($sformatf("one line read from AR to last R beat, idle: %0d cycles", read_round_trip));
     if (write_out > 5.0 || write_in > 5.0 || read_rate > 5.0) begin
       error($sformatf("throughput: write out %0.2f, write in %0.2f, read %0.2f cycles per line; the limit is 5.0",
                       write_out, write_in, read_rate));
