@@ -106,17 +106,19 @@ states a second, which is hours at these sizes.
 Runs
 ~~~~
 
-The full combination of faults, resets and retrains exceeds the five-minute
-budget by far (140 million states after 20 minutes, with no error), so
-``make model`` checks three configurations.
+The full combination of faults, resets and retrainings exceeds the
+five-minute budget by far (140 million states after 20 minutes, with no
+error), so ``make model`` checks three configurations. Together with the
+pipeline run it takes about 14 minutes on three threads.
 
-============= ============================================== =========== ========
-Run           Environment                                    States      Time
-============= ============================================== =========== ========
-link_faults   loss and corruption; writes and events         24,159,487  257 s
-link_resets   core resets of both sides and loss; reads      5,550,526   60 s
-link_retrains retrains of both sides and loss; writes, events 24,979,649  247 s
-============= ============================================== =========== ========
+============= =============================================== =========== ========
+Run           Environment                                     States      Time
+============= =============================================== =========== ========
+link_faults   loss and corruption; writes and events          24,178,644  261 s
+link_resets   core resets of both sides and loss; reads       5,335,592   65 s
+link_retrains retrainings of both sides and loss; writes,     24,172,430  238 s
+              events
+============= =============================================== =========== ========
 
 Corruption is therefore never combined with a reset, reads never with a
 retrain, and writes never with a core reset.
@@ -193,7 +195,7 @@ proof takes over ten minutes, so it is not part of the run.
 ============= ============ =======
 Run           States       Time
 ============= ============ =======
-pipeline      1,518,060    181 s
+pipeline      1,518,060    189 s
 ============= ============ =======
 
 What it leaves out
@@ -211,27 +213,28 @@ Counterexamples
 
 Each fix below is a switch in a model. ``make -C model model-counterexamples``
 takes it out and passes only if the checker stops on the expected error. The
-step counts are from one run; rumur's parallel search can find a trace a few
-steps longer or shorter. The models call a training round a session.
+steps are the rules fired in the trace, over two runs, since rumur's parallel
+search does not always find the shortest trace. The models call a training
+round a session.
 
-====================================== ============== ===== ============================
-Fix taken out                          Run            Steps Error
-====================================== ============== ===== ============================
-Stale mark on reads (S1)               link_resets    35    completion of a read issued
-                                                            before the requester restarted
-Replay timer restart (S2)              link_faults    38    no progress after a
-                                                            fault-free replay timeout
-Snapshot and zeroing in one step (S3)  link_resets    28    no credit lost
-Sender-reset bit (S4)                  link_retrains  15    packet dropped by a session
-                                                            that no reset caused
-Training rules on time (below)         link_resets    11    packet committed after its
-                                                            sender dropped it
-Credit rebased on the snapshot alone   link_retrains  33    no credit lost
+====================================== ============== ======== ============================
+Fix taken out                          Run            Steps    Error
+====================================== ============== ======== ============================
+Stale mark on reads (S1)               link_resets    35 to 37 completion of a read issued
+                                                               before the requester restarted
+Replay timer restart (S2)              link_faults    32 to 38 no progress after a
+                                                               fault-free replay timeout
+Snapshot and zeroing in one step (S3)  link_resets    28 to 30 no credit lost
+Sender-reset bit (S4)                  link_retrains  15 to 25 packet dropped by a session
+                                                               that no reset caused
+Training rules on time (below)         link_resets    11       packet committed after its
+                                                               sender dropped it
+Credit rebased on the snapshot alone   link_retrains  33 to 35 no credit lost
 in a plain round
-In-flight bypass (R3)                  pipeline       5     two entries for one line
-In-flight bypass (R3), ownership       pipeline       5     read returns data other than
-check off                                                   that of the writes before it
-====================================== ============== ===== ============================
+In-flight bypass (R3)                  pipeline       5        two entries for one line
+In-flight bypass (R3), ownership       pipeline       5        read returns data other than
+check off                                                      that of the writes before it
+====================================== ============== ======== ============================
 
 S1. Side 0 sends a read and is reset. Side 1 commits the read, joins the reset
 round, drains the read to its master and answers it later. The completion
