@@ -22,9 +22,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 all: place
 
 # Reference model and bench
-.PHONY: model bench
+.PHONY: model model-counterexamples bench
 model:
 	$(MAKE) -C model
+
+# Each protocol fix taken out in turn; passes only when the checker fails
+model-counterexamples:
+	$(MAKE) -C model model-counterexamples
 
 bench:
 	signoff run signoff/icb.toml --only lock,design,bench --out build/signoff/bench
