@@ -529,8 +529,8 @@ When a round starts, the side takes a snapshot of its free receive-buffer
 flits and zeroes its freed count in the same cycle, and sends that snapshot in
 every training flit of the round. It never zeroes the count again on going up,
 so flits freed while the link trains are reported in the first headers after
-it. A side that receives a training flit with the peer-seen bit clear restarts
-its record of the peer's freed count at zero. Training flits are sent singly,
+it. A side restarts its record of the peer's freed count at zero when it
+starts or joins a round. Training flits are sent singly,
 at least 17 cycles apart (more than twice the largest lane skew), with at least
 two idle cycles before each. The receiver drops lane words until it has found
 the alignment word on all four lanes within eight cycles of the first lane that
@@ -540,10 +540,19 @@ the lanes and checks the flit's CRC-16. While a side trains it commits no packet
 and frames what it receives by the packets' lengths, so payload is never taken
 for a header.
 
-A side goes up when it receives a training flit with the peer-seen bit set. It
-keeps sending training flits with the bit set, between its packets, until it
-receives a packet or an ack, and it sends one ack flit as soon as it is up. A
-side that is up ignores training flits with the peer-seen bit set.
+The first training flit of every round carries the peer-seen bit clear. A side
+goes up when it receives a training flit with the peer-seen bit set. After its
+own core reset it goes up only once it has received a training flit with the
+bit clear or has sent 16 training flits of its own, so that confirming flits
+left over from the peer's previous round are not taken for a reply. It keeps
+sending training flits with the bit set, between its packets, until it receives
+a packet or an ack. The first flit after going up is an ack flit, sent before
+any packet, so it carries the round's expected sequence number. A side that is
+up ignores training flits with the peer-seen bit set.
+
+An idle cycle inside a packet means that its sender was reset in the middle of
+it. The receiver drops the packet, counts a CRC error, sends a nack and waits
+for an idle gap, as after a bad header.
 
 A round is a reset round if either side's flits carry the sender-reset bit.
 
