@@ -267,3 +267,52 @@ run fails at present, the row says so.
        and only then is B returned, with the peer's status.
      - ``combiner``, "non-modifiable and non-bufferable writes": B only after
        the peer has written the line. A remote SLVERR is not tested yet.
+
+Findings of the protocol models
+-------------------------------
+
+The Murphi models found one more fault in the training handshake, which
+neither review had. It is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - M1
+     - Both sides have just been reset. B answers A's training flit with the
+       peer-seen bit set and is reset again while that flit is in flight. A goes
+       up on the old flit and sends a read. The new B goes up on A's answer to
+       the old B, and B's next flit with the bit clear reaches A while A is up,
+       so A takes it for a peer reset and restarts at sequence 0 while its read
+       is committed at B. A's next packet is then taken as a duplicate and lost.
+       The trace is 11 steps long (*Protocol models*).
+     - high
+     - Open. No handshake can tell a flit of an earlier round from a new one
+       without state that survives a core reset, so the fix is a rule on time.
+       The link model passes with four rules: a side that starts a round ignores
+       training flits for a hold-off longer than the confirm window plus the
+       lane round trip, confirming flits stop one idle period after going up, a
+       side still training one idle period after seeing the peer clears its
+       peer-seen bit, and no new packet is sent in a round before something has
+       been received from the peer in it. The transmitter has only a weaker
+       guard (after its own reset it goes up only on a peer's clear flit or
+       after 16 of its own flits). The rules are not yet in the specification
+       or the RTL.
+     - ``model/link.m`` with its training rules on passes; with them off it
+       fails. No bench test yet: two peer resets within one lane round trip
+       during bring-up, then a read as soon as the link is up.
+   * - M2
+     - A plain round rebuilds the credit from the peer's snapshot and its first
+       ack after going up. If that ack is lost, the rebuild can over-count, and
+       the receiver's space check then nacks a request instead of storing it.
+     - medium
+     - Open. The receive buffer's space check keeps data safe, and replay
+       recovers the packet. The link model still checks the earlier rule, in
+       which the freed count carries on through a plain round, so the rebuild
+       is not model-checked.
+     - No test yet.
