@@ -86,7 +86,6 @@ module icb_axi_memory (
   longint reads_responded;
   int reads_outstanding;
   int reads_outstanding_peak;
-  longint last_write_response_cycle;
 
   typedef struct {
     bit [7:0] id;
@@ -239,7 +238,6 @@ module icb_axi_memory (
     end else begin
       if (b_busy && bready) begin
         writes_responded++;
-        last_write_response_cycle = cycle;
         void'(unanswered_writes.pop_front());
         b_busy = 0;
       end

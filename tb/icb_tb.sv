@@ -543,7 +543,6 @@ module icb_tb;
   bit evt_manual_ready;
   bit evt_check_level = 1;
   int evt_taken;
-  longint evt_take_cycle [VECTORS];
   longint inbound_hits_sent;
   longint inbound_hits_lost;
   bit [7:1] irq_before;
@@ -608,7 +607,6 @@ module icb_tb;
         end
         model.take(vector);
         evt_taken++;
-        evt_take_cycle[vector] = cycle;
       end
     end
     irq_before = evt_irq;
@@ -1134,8 +1132,6 @@ module icb_tb;
 
   // Resets
 
-  int core_resets;
-  int peer_resets;
 
   // What a core reset of the DUT does to the expected state
   function automatic void dut_core_reset_effects();
@@ -1169,7 +1165,6 @@ module icb_tb;
     lines_since_event.delete();
     model.bad_written = 0;
     inbound_flush_error = 0;
-    core_resets++;
   endfunction
 
   // The core reset pin is asserted between clock edges, as it is asynchronous
@@ -1230,7 +1225,6 @@ module icb_tb;
     inbound_reads.delete();
     model.bad_written = 0;
     inbound_flush_error = 0;
-    peer_resets++;
   endfunction
 
   task automatic reset_peer();
@@ -1623,14 +1617,15 @@ module icb_tb;
     peer.read_latency = 4;
     note("workload: mixed traffic");
     evt_auto_take = 1;
+    set_outbound(1, OUT_LOCAL + 48'h100_0000, MASK_16M, OUT_REMOTE + 48'h100_0000, SWAP_64);
     for (int i = 0; i < 24; i++) begin
       bit [47:0] address;
-      address = OUT_LOCAL + 48'h3_0000 + 48'(64 * (i % 8)) + 48'(8 * ($urandom % 8));
+      address = OUT_LOCAL + 48'(i % 2) * 48'h100_0000 + 48'h3_0000 + 48'(64 * (i % 8)) + 48'(8 * ($urandom % 8));
       void'(write_burst(address, 1 + $urandom % 2, 3'($urandom % 4), 4'b0011));
     end
     wait_writes(3000, "narrow writes");
     for (int i = 0; i < 8; i++) begin
-      void'(read_burst(OUT_LOCAL + 48'h3_0000 + 48'(64 * i), 4));
+      void'(read_burst(OUT_LOCAL + 48'(i % 2) * 48'h100_0000 + 48'h3_0000 + 48'(64 * i), 4));
     end
     raise_event(6'd5, 3'd3);
     raise_event(6'd40, 3'd7);
@@ -1672,7 +1667,6 @@ module icb_tb;
   task automatic test_ack_latency();
     int worst;
     int measured;
-    int first_sequence;
     start_up();
     set_default_windows();
     evt_auto_take = 1;
@@ -3053,7 +3047,6 @@ module icb_tb;
   // Events: every level both ways, order behind writes, priority and merging
   task automatic test_events();
     axi_write tr;
-    longint pending_from;
     int latency;
     int latencies [$];
     bit stable;
