@@ -3084,14 +3084,20 @@ module icb_tb;
     repeat (400) @(posedge core_clk);
     take_events_in_order("inbound events");
 
-    // Inbound events wait for the B of every earlier write
+    // Inbound events wait for the B of every earlier write, and a read of a
+    // line written just before waits for that write's B
     note("events: inbound order behind writes");
     memory.write_latency = 150;
     for (int i = 0; i < 4; i++) begin
       peer_write(IN_REMOTE + 48'h1_0000 + 48'(64 * i), random_line());
     end
-    peer_event(6'd33, 3'd4);
-    repeat (900) @(posedge core_clk);
+    begin
+      int handle;
+      peer_read_start(IN_REMOTE + 48'h1_0040, handle);
+      peer_event(6'd33, 3'd4);
+      peer_read_finish(handle, "inbound read behind a slow write to its line");
+    end
+    repeat (600) @(posedge core_clk);
     take_events_in_order("event behind slow writes");
     memory.write_latency = 2;
 
