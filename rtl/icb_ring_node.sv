@@ -52,11 +52,12 @@ module icb_ring_node (
   // Ring side
   //--------------------------------------------------------------------------
 
+  // The synchronized ring reset reaches only this node's few flops at
+  // 100 MHz, so it is used as it comes, and the node takes a word on the
+  // third ring_clk edge after the pin rises, as the interface states.
   logic ring_rst_q;
 
-  always_ff @(posedge ring_clk) begin
-    ring_rst_q <= ring_rst_n;
-  end
+  assign ring_rst_q = ring_rst_n;
 
   logic ack_ring;
   logic core_flag_ring;
