@@ -91,8 +91,10 @@ Pin              Use
 ``test_mode``    0 in functional mode, 1 in test to bypass the reset synchronizers
 ================ ====================================================================
 
-Each reset is released through a two-stage synchronizer in its own clock, so its
-domain leaves reset three edges after the pin rises. The resets can be asserted
+Each reset is released through a two-stage synchronizer in its own clock. The
+ring node takes a word on the third ``ring_clk`` edge after the pin rises, and
+the core domain leaves reset on the fourth ``core_clk`` edge, since its units
+register the synchronized reset once more. The resets can be asserted
 alone, in any order, at any time.
 
 ``core_rst_n`` is also the reset of the fabric side of both AXI interfaces. The

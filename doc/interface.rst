@@ -26,8 +26,11 @@ Port              Dir    Description
 ``scan_out[7:0]`` out    Scan chain outputs, low until the chains are stitched
 ================= ====== ===========================================================
 
-Each reset is released through a two-stage synchronizer in its own domain, so
-a block is out of reset three edges of its clock after the pin rises.
+Each reset is released through a two-stage synchronizer in its own domain.
+The ring node takes a word on the third ``ring_clk`` edge after ``ring_rst_n``
+rises. Every core-domain unit registers the synchronized reset once more, so
+the core domain leaves reset on the fourth ``core_clk`` edge after
+``core_rst_n`` rises; the AXI ready signals rise no earlier than that edge.
 
 AXI4 slave (``s_axi_``)
 -----------------------
@@ -590,8 +593,8 @@ A core reset clears every core-domain register. During it ``s_axi_awready``,
 ``evt_rx_valid`` are low, and ``evt_tx_ready`` is low. Bursts that were in
 progress on either AXI interface are abandoned, since the fabric side of both
 interfaces shares ``core_rst_n``. The first access after the reset ends is
-accepted normally once the synchronizer has released the domain (three
-``core_clk`` edges after the pin rises); outbound traffic waits in the bridge
+accepted normally once the domain has left reset (the fourth ``core_clk``
+edge after the pin rises); outbound traffic waits in the bridge
 until the link is up again. The ring keeps running, and register accesses
 during the reset are answered with an error status.
 
