@@ -82,7 +82,7 @@ Check                                         Meaning
 packet committed twice, out of order          every packet is committed once and in order,
                                               across replays and retrains
 packet committed after its sender dropped it  no packet of a dropped round is committed
-packet dropped by a session that no reset     packets are dropped only for a core reset
+packet dropped by a round that no reset       packets are dropped only for a core reset
 caused                                        that the side has not yet heard past
 completion of a read issued before the        a read committed before a requester reset is
 requester restarted                           never answered to the new requester
@@ -214,8 +214,7 @@ Counterexamples
 Each fix below is a switch in a model. ``make -C model model-counterexamples``
 takes it out and passes only if the checker stops on the expected error. The
 steps are the rules fired in the trace, over two runs, since rumur's parallel
-search does not always find the shortest trace. The models call a training
-round a session.
+search does not always find the shortest trace.
 
 ====================================== ============== ======== ============================
 Fix taken out                          Run            Steps    Error
@@ -225,7 +224,7 @@ Stale mark on reads (S1)               link_resets    35 to 37 completion of a r
 Replay timer restart (S2)              link_faults    32 to 38 no progress after a
                                                                fault-free replay timeout
 Snapshot and zeroing in one step (S3)  link_resets    28 to 30 no credit lost
-Sender-reset bit (S4)                  link_retrains  15 to 25 packet dropped by a session
+Sender-reset bit (S4)                  link_retrains  15 to 25 packet dropped by a round
                                                                that no reset caused
 Training rules on time (below)         link_resets    11       packet committed after its
                                                                sender dropped it

@@ -20,7 +20,7 @@ EXPECT_link_no_timer_fix := no progress after a fault-free replay timeout
 FAILS_link_no_snapshot_fix := $(LINK_RESETS)$(call set,FIX_SNAPSHOT,false)
 EXPECT_link_no_snapshot_fix := no credit lost
 FAILS_link_no_sender_reset_fix := $(LINK_RETRAINS)$(call set,FIX_SENDER_RESET,false)
-EXPECT_link_no_sender_reset_fix := packet dropped by a session that no reset caused
+EXPECT_link_no_sender_reset_fix := packet dropped by a round that no reset caused
 FAILS_link_no_stale_reads_fix := $(LINK_RESETS)$(call set,FIX_STALE_READS,false)
 EXPECT_link_no_stale_reads_fix := completion of a read issued before the requester restarted
 FAILS_link_contract_training := $(LINK_RESETS)$(call set,TRAINING_AMENDMENT,false)

@@ -94,7 +94,7 @@ type
     confirming: boolean;
     peer_seen: boolean;
     own_reset: boolean;
-    reset_session: boolean;
+    reset_round: boolean;
     snapshot: flits_t;
     holdoff: boolean;
     heard: boolean;
@@ -536,14 +536,14 @@ begin
 end;
 
 
--- Sessions
+-- Rounds
 
 -- Sequence numbers, replay and credits restart. The side that was not reset
 -- fails its sent read, drops its unacknowledged packets and queued completions,
 -- and marks the reads it has taken so that they are never answered.
-procedure enter_reset_session(s: side_id);
+procedure enter_reset_round(s: side_id);
 begin
-  side[s].reset_session := true;
+  side[s].reset_round := true;
   side[s].snapshot := free_flits(s);
   if FIX_SNAPSHOT then
     side[s].freed := 0;
@@ -551,7 +551,7 @@ begin
   for i: slot_t do
     if i < side[s].count then
       if !side[s].replay[i].delivered then
-        assert side[s].reset_seen "packet dropped by a session that no reset caused";
+        assert side[s].reset_seen "packet dropped by a round that no reset caused";
       end;
     end;
   end;
@@ -582,7 +582,7 @@ begin
   end;
 end;
 
-procedure start_session(s: side_id);
+procedure start_round(s: side_id);
 begin
   side[s].trained := false;
   side[s].holdoff := false;
@@ -590,7 +590,7 @@ begin
   side[s].confirming := false;
   side[s].peer_seen := false;
   side[s].own_reset := false;
-  side[s].reset_session := false;
+  side[s].reset_round := false;
   side[s].in_error := false;
   side[s].drop_to_gap := false;
   side[s].ack_due := false;
@@ -601,7 +601,7 @@ begin
     side[s].freed := 0;
   end;
   if !FIX_SENDER_RESET then
-    enter_reset_session(s);
+    enter_reset_round(s);
   end;
 end;
 
@@ -614,7 +614,7 @@ begin
   side[s].ack_due := true;
   side[s].in_error := false;
   side[s].drop_to_gap := false;
-  if side[s].reset_session then
+  if side[s].reset_round then
     side[s].peer_snapshot := snapshot;
     side[s].peer_freed := 0;
     side[s].used := 0;
@@ -633,8 +633,8 @@ begin
   end;
 end;
 
--- A side that started the session itself ignores training flits until the
--- hold-off ends, so that no flit the peer sent for an earlier session is taken.
+-- A side that started the round itself ignores training flits until the
+-- hold-off ends, so that no flit the peer sent for an earlier round is taken.
 procedure take_training(r: side_id; m: message_t);
 begin
   if side[r].holdoff then
@@ -644,14 +644,14 @@ begin
     if m.peer_seen then
       return;
     end;
-    start_session(r);
+    start_round(r);
   end;
   if !side[r].peer_seen then
     side[r].trained := false;
   end;
   side[r].peer_seen := true;
-  if m.sender_reset & !side[r].reset_session then
-    enter_reset_session(r);
+  if m.sender_reset & !side[r].reset_round then
+    enter_reset_round(r);
   end;
   if m.peer_seen then
     go_up(r, m.snapshot);
@@ -709,7 +709,7 @@ begin
   side[s].confirming := false;
   side[s].peer_seen := false;
   side[s].own_reset := true;
-  side[s].reset_session := true;
+  side[s].reset_round := true;
   side[s].snapshot := RX_FLITS;
   side[s].holdoff := TRAINING_AMENDMENT;
   side[s].trained := false;
@@ -774,7 +774,7 @@ ruleset s: side_id do
     RETRAINS & side[s].up
   ==>
   begin
-    start_session(s);
+    start_round(s);
     side[s].holdoff := TRAINING_AMENDMENT;
     side[0].stall := 0;
     side[1].stall := 0;

@@ -499,7 +499,7 @@ module icb
   // Training state from the transmitter
   logic                       train_start;
   logic                       train_up;
-  logic                       train_reset_session;
+  logic                       train_reset_round;
   logic                       train_peer_reset;
 
   // Receive buffer counts
@@ -570,7 +570,7 @@ module icb
     .rxb_snapshot        (rxb_snapshot),
     .train_start         (train_start),
     .train_up            (train_up),
-    .train_reset_session (train_reset_session),
+    .train_reset_round (train_reset_round),
     .train_peer_reset    (train_peer_reset),
     .rp_wr_valid         (rp_wr_valid),
     .rp_wr_flit          (rp_wr_flit),
@@ -614,7 +614,7 @@ module icb
     .link_up             (link_up),
     .train_start         (train_start),
     .train_up            (train_up),
-    .train_reset_session (train_reset_session),
+    .train_reset_round (train_reset_round),
     .train_peer_reset    (train_peer_reset),
     .stat_replays        (stat_replays),
     .stat_lost_packets   (stat_lost_packets)
@@ -642,7 +642,7 @@ module icb
     .link_up                  (link_up),
     .train_start              (train_start),
     .train_up                 (train_up),
-    .train_reset_session      (train_reset_session),
+    .train_reset_round      (train_reset_round),
     .train_peer_reset         (train_peer_reset),
     .rx_ack_seq               (rx_ack_seq),
     .rx_ack_changed           (rx_ack_changed),
@@ -680,7 +680,7 @@ module icb
     .rbw_space           (rbw_space),
     .train_start         (train_start),
     .train_up            (train_up),
-    .train_reset_session (train_reset_session),
+    .train_reset_round (train_reset_round),
     .train_peer_reset    (train_peer_reset),
     .rxb_freed           (rxb_freed),
     .rxb_freed_changed   (rxb_freed_changed),

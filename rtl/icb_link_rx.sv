@@ -35,7 +35,7 @@ module icb_link_rx
   input  logic link_up,
   input  logic train_start,
   input  logic train_up,
-  input  logic train_reset_session,
+  input  logic train_reset_round,
   input  logic train_peer_reset,
 
   output logic [SEQ_W-1:0] rx_ack_seq,
@@ -664,7 +664,7 @@ module icb_link_rx
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n || train_start || (train_up && train_reset_session)) begin
+    if (!rst_local_n || train_start || (train_up && train_reset_round)) begin
       nack_mode <= 1'b0;
     end else if (want_nack) begin
       nack_mode <= 1'b1;
@@ -708,7 +708,7 @@ module icb_link_rx
   // Expected sequence number
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n || (train_up && train_reset_session)) begin
+    if (!rst_local_n || (train_up && train_reset_round)) begin
       rx_ack_seq <= '0;
       advanced <= 1'b0;
       rx_ack_changed <= 1'b0;

@@ -63,7 +63,7 @@ module icb_link_tx
 
   output logic train_start,
   output logic train_up,
-  output logic train_reset_session,
+  output logic train_reset_round,
   output logic train_peer_reset,
 
   output logic rp_wr_valid,
@@ -179,8 +179,8 @@ module icb_link_tx
   logic confirming;
   logic first_train_due;
   logic [7:0] peer_free;
-  logic session_begin;
-  logic session_join;
+  logic round_begin;
+  logic round_join;
   logic going_up;
   logic train_sent;
   logic [4:0] train_count;
@@ -188,8 +188,8 @@ module icb_link_tx
   logic up_allowed;
   logic fresh;
 
-  assign session_join = up && rx_train_valid && !rx_train_seen;
-  assign session_begin = up && (rx_retrain || link_cfg.retrain || session_join);
+  assign round_join = up && rx_train_valid && !rx_train_seen;
+  assign round_begin = up && (rx_retrain || link_cfg.retrain || round_join);
   // The first training flit of every round goes out with the peer-seen bit
   // clear, whatever arrived before it, because a flit from the peer can still
   // belong to the peer's last round, and a peer that is up joins only on a
@@ -217,24 +217,24 @@ module icb_link_tx
       fresh <= 1'b1;
       train_start <= 1'b0;
       train_up <= 1'b0;
-      train_reset_session <= 1'b0;
+      train_reset_round <= 1'b0;
       train_peer_reset <= 1'b0;
       stat_trainings <= 1'b0;
     end else begin
       fresh <= 1'b0;
-      train_start <= session_begin;
+      train_start <= round_begin;
       train_up <= going_up;
       train_peer_reset <= going_up && !own_reset && (peer_reset_bit || rx_train_reset);
-      stat_trainings <= session_begin || fresh;
+      stat_trainings <= round_begin || fresh;
       if (going_up) begin
-        train_reset_session <= own_reset || peer_reset_bit || rx_train_reset;
+        train_reset_round <= own_reset || peer_reset_bit || rx_train_reset;
       end
-      if (session_begin) begin
+      if (round_begin) begin
         up <= 1'b0;
         training <= 1'b1;
-        peer_seen <= session_join;
+        peer_seen <= round_join;
         own_reset <= 1'b0;
-        peer_reset_bit <= session_join && rx_train_reset;
+        peer_reset_bit <= round_join && rx_train_reset;
         confirming <= 1'b0;
         first_train_due <= 1'b0;
       end else if (going_up) begin
@@ -258,7 +258,7 @@ module icb_link_tx
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n || session_begin) begin
+    if (!rst_local_n || round_begin) begin
       train_count <= '0;
       first_phase_seen <= 1'b0;
     end else begin
@@ -906,7 +906,7 @@ module icb_link_tx
       credits <= '0;
       credit_ok <= '0;
     end else if (train_up) begin
-      credits <= train_reset_session ? 11'(peer_free) : 11'(peer_free) - 11'(rp_unacked_flits);
+      credits <= train_reset_round ? 11'(peer_free) : 11'(peer_free) - 11'(rp_unacked_flits);
       credit_ok <= '0;
     end else if (send_request[0]) begin
       credits <= credit_after[1];
@@ -923,7 +923,7 @@ module icb_link_tx
   // Our record of the peer's freed count restarts with our round, since the
   // peer restarts its count in the same round and sends no header until up
   always_ff @(posedge clk) begin
-    if (!rst_local_n || session_begin || (training && rx_train_valid && !rx_train_seen)) begin
+    if (!rst_local_n || round_begin || (training && rx_train_valid && !rx_train_seen)) begin
       peer_freed_seen <= '0;
     end else if (rx_peer_valid && up) begin
       peer_freed_seen <= rx_peer_freed;
@@ -933,7 +933,7 @@ module icb_link_tx
   // Sequence numbers
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n || (train_up && train_reset_session)) begin
+    if (!rst_local_n || (train_up && train_reset_round)) begin
       next_seq <= '0;
     end else if (send_bank) begin
       next_seq <= next_seq + SEQ_W'(1);

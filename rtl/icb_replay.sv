@@ -36,7 +36,7 @@ module icb_replay
   input  logic link_up,
   input  logic train_start,
   input  logic train_up,
-  input  logic train_reset_session,
+  input  logic train_reset_round,
   input  logic train_peer_reset,
 
   output logic [9:0] rp_unacked_flits,
@@ -76,9 +76,9 @@ module icb_replay
     rst_local_n <= rst_n;
   end
 
-  logic restart_session;
+  logic restart_round;
 
-  assign restart_session = train_up && train_reset_session;
+  assign restart_round = train_up && train_reset_round;
 
   // Write side
 
@@ -86,7 +86,7 @@ module icb_replay
   logic [SEQ_W-1:0] sent_seq;
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n || restart_session) begin
+    if (!rst_local_n || restart_round) begin
       wp <= '0;
       sent_seq <= '0;
     end else begin
@@ -131,7 +131,7 @@ module icb_replay
   assign nack_in = rx_peer_valid && rx_peer_nack && ack_in_window;
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n || restart_session) begin
+    if (!rst_local_n || restart_round) begin
       ack_seq <= '0;
     end else if (ack_advance) begin
       ack_seq <= rx_peer_ack;
@@ -162,7 +162,7 @@ module icb_replay
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n || restart_session) begin
+    if (!rst_local_n || restart_round) begin
       walk_seq <= '0;
       walk_addr <= '0;
       walk_age <= '0;
@@ -208,7 +208,7 @@ module icb_replay
   assign behind_bound = bound_distance != '0 && !bound_distance[SEQ_W-1];
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n || restart_session) begin
+    if (!rst_local_n || restart_round) begin
       unacked_req <= '0;
     end else begin
       unacked_req <= unacked_req + ((rp_wr_valid && rp_wr_header && is_request(rp_wr_flit[3:0]))
@@ -218,7 +218,7 @@ module icb_replay
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n || restart_session) begin
+    if (!rst_local_n || restart_round) begin
       realign <= 1'b0;
       bound_open <= 1'b0;
     end else if (train_start) begin
@@ -275,7 +275,7 @@ module icb_replay
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_local_n || train_start || restart_session) begin
+    if (!rst_local_n || train_start || restart_round) begin
       pending <= 1'b0;
       pending_counted <= 1'b0;
     end else if (train_up) begin

@@ -20,7 +20,7 @@ module icb_rx_buffer
 
   input  logic train_start,
   input  logic train_up,
-  input  logic train_reset_session,
+  input  logic train_reset_round,
   input  logic train_peer_reset,
   output logic [FREED_W-1:0] rxb_freed,
   output logic rxb_freed_changed,

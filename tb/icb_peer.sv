@@ -46,7 +46,7 @@ module icb_peer (
   int nacks_received = 0;
   int replays_done = 0;
   int duplicates_dropped = 0;
-  int training_sessions = 0;
+  int training_rounds = 0;
   int packets_from_dut = 0;
   int packets_to_dut = 0;
   int protocol_errors = 0;
@@ -880,7 +880,7 @@ module icb_peer (
     rx_mode = RX_HEADER;
     rx_dropping = 0;
     rx_crc_run = 0;
-    training_sessions++;
+    training_rounds++;
   endfunction
 
   // The DUT's reset means that it has lost what it sent us and what we sent it

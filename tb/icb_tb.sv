@@ -1933,7 +1933,7 @@ module icb_tb;
     repeat (300) @(posedge core_clk);
     expect_no_events = 1;
     reg_read(REG_LINK_STATUS, status_before);
-    count_before = peer.training_sessions;
+    count_before = peer.training_rounds;
     for (int k = 0; k < 2; k++) begin
       bit [511:0] data;
       bit [9:0] sequence_number;
@@ -1961,9 +1961,9 @@ module icb_tb;
     check_written_once(log_start, lines, "control flit copies");
     repeat (300) @(posedge core_clk);
     reg_read(REG_LINK_STATUS, status_after);
-    if (status_after[15:8] != status_before[15:8] || peer.training_sessions != count_before) begin
-      error($sformatf("payload copies of control flits started a retrain (training count %0d to %0d, peer sessions %0d to %0d)",
-                      status_before[15:8], status_after[15:8], count_before, peer.training_sessions));
+    if (status_after[15:8] != status_before[15:8] || peer.training_rounds != count_before) begin
+      error($sformatf("payload copies of control flits started a retrain (training count %0d to %0d, peer rounds %0d to %0d)",
+                      status_before[15:8], status_after[15:8], count_before, peer.training_rounds));
     end
     if (peer.event_count != peer_events_checked || events_expected.size() != 0) begin
       error("payload copies of an event header raised an event in the peer");
@@ -2009,7 +2009,7 @@ module icb_tb;
 
     note("link errors: error storm from the DUT");
     repeat (300) @(posedge core_clk);
-    count_before = peer.training_sessions;
+    count_before = peer.training_rounds;
     log_start = peer.write_line.size();
     lines.delete();
     full_lines(OUT_LOCAL + 48'h9_0000, 32, lines);
@@ -2023,7 +2023,7 @@ module icb_tb;
     end
     repeat (30) @(posedge core_clk);
     peer.from_dut_storm = 1;
-    wait_until_counter(peer.training_sessions, count_before + 1, 8000, "retrain of the peer after 16 CRC errors in a row");
+    wait_until_counter(peer.training_rounds, count_before + 1, 8000, "retrain of the peer after 16 CRC errors in a row");
     peer.from_dut_storm = 0;
     foreach (handles[i]) begin
       peer_read_finish(handles[i], "peer read across a retrain");
@@ -2042,7 +2042,7 @@ module icb_tb;
     axi_read old_read;
     axi_read reads [$];
     int handles [$];
-    int sessions;
+    int rounds;
     bit [1:0] status;
     bit [31:0] data;
     bit answered;
@@ -2075,7 +2075,7 @@ module icb_tb;
       handles.push_back(handle);
     end
     repeat (60) @(posedge core_clk);
-    sessions = peer.training_sessions;
+    rounds = peer.training_rounds;
     foreach (handles[i]) begin
       inbound_reads[handles[i]].require_error = 1;
     end
@@ -2118,8 +2118,8 @@ module icb_tb;
     end
     handles.delete();
     wait_link_up(4000, "retrain after the core reset");
-    if (peer.training_sessions == sessions) begin
-      error("the peer saw no training session after the DUT's core reset");
+    if (peer.training_rounds == rounds) begin
+      error("the peer saw no training round after the DUT's core reset");
     end
     wait_events_out(10, "events across the core reset");
     resync_inbound_counts();
@@ -2320,7 +2320,7 @@ module icb_tb;
     bit [1:0] status;
     bit answered;
     bit [31:0] link_before;
-    int sessions;
+    int rounds;
     real core_lengths [5] = '{0.4, 3.0, 7.0, 25.0, 150.0};
     real ring_lengths [3] = '{3.0, 15.0, 60.0};
     real offsets [4] = '{0.0, 8.0, 15.0, 30.0};
@@ -2422,9 +2422,9 @@ module icb_tb;
     // Retrain without reset through LINK_CONTROL
     note("ring: retrain through LINK_CONTROL");
     reg_read(REG_LINK_STATUS, link_before);
-    sessions = peer.training_sessions;
+    rounds = peer.training_rounds;
     reg_write(REG_LINK_CONTROL, 1);
-    wait_until_counter(peer.training_sessions, sessions + 1, 2000, "training session after LINK_CONTROL");
+    wait_until_counter(peer.training_rounds, rounds + 1, 2000, "training round after LINK_CONTROL");
     wait_link_up(3000, "retrain through LINK_CONTROL");
     reg_read(REG_LINK_STATUS, data);
     if (data[15:8] != link_before[15:8] + 8'd1) begin
@@ -3172,7 +3172,7 @@ module icb_tb;
   task automatic test_skew();
     int skews [6][4] = '{'{0, 0, 0, 0}, '{8, 0, 0, 0}, '{0, 8, 3, 5}, '{1, 2, 3, 4}, '{8, 8, 8, 8}, '{5, 0, 8, 1}};
     int delays [4] = '{2, 30, 75, 150};
-    int sessions;
+    int rounds;
     int bring_up_start;
     bit [31:0] status_before;
     bit [31:0] status_after;
@@ -3231,7 +3231,7 @@ module icb_tb;
       note($sformatf("skew: link up %0d cycles after the reset", int'(cycle) - bring_up_start));
       resync_inbound_counts();
       reg_read(REG_LINK_STATUS, status_before);
-      sessions = peer.training_sessions;
+      rounds = peer.training_rounds;
       set_default_windows();
       for (int i = 0; i < 4; i++) begin
         void'(write_burst(OUT_LOCAL + 48'h5_0000 + 48'(1024 * d + 256 * i), 16));
@@ -3243,7 +3243,7 @@ module icb_tb;
       wait_inbound(3000, "inbound writes after bring-up");
       wait_remote(2000, "writes after bring-up");
       reg_read(REG_LINK_STATUS, status_after);
-      if (status_after[15:8] != status_before[15:8] || peer.training_sessions != sessions || !status_after[0]) begin
+      if (status_after[15:8] != status_before[15:8] || peer.training_rounds != rounds || !status_after[0]) begin
         error($sformatf("training went on after bring-up at a round trip of %0d (LINK_STATUS %h then %h)",
                         2 * delays[d], status_before, status_after));
       end
