@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 all: place
 
 # Reference model and bench
-.PHONY: model model-counterexamples bench
+.PHONY: model model-counterexamples bench mutants
 model:
 	$(MAKE) -C model
 
@@ -33,10 +33,14 @@ model-counterexamples:
 bench:
 	signoff run signoff/icb.toml --only lock,design,bench --out build/signoff/bench
 
-# Continuous integration: the function checks on the RTL and bench, then the
+# The bench's mutants, run in CI since the bench first passed
+mutants:
+	signoff run signoff/icb.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+# Continuous integration: the function checks on the RTL, bench and mutants, then the
 # flow through global placement with its checks and sign-off's early run. Each
 # step runs even when one before it failed, and the last line counts them.
-CI_STEPS = bench globalplace check-constraints check-floorplan early
+CI_STEPS = mutants globalplace check-constraints check-floorplan early
 
 .PHONY: ci
 ci:
