@@ -18,4 +18,5 @@ divergence  f9e1f47 global, stop
 fixed cells f9e1f47 global, stop
 supply pins f9e1f47 floorplan, stop
 placement   f9e1f47 detailed place  37.9     0        -11.9     0.80%        13,620
+placement   dc10611 detailed place  39.0     0        -11.7                  13,088
 =========== ======= =============== ======== ======== ========= ======== === ==========
