@@ -40,7 +40,8 @@ which it is offered, so the 20 worst endpoints all start at that pin::
   u_events.level[115]$_SDFFE_PN0P_/D                     901.9
   slack                                                   39.0
 
-Every other path has more slack. Clocks are still ideal, so the hold misses
+Every other ``core_clk`` path has more slack, and the worst ``ring_clk``
+setup path (``ring_in_data[28]`` into the ring node) has 5,456.9 ps. Clocks are still ideal, so the hold misses
 at the fast corner (scan and data paths between neighbouring flops) are left
 to the repair after the clock tree, which has not been run on this RTL.
 
