@@ -74,7 +74,9 @@ module icb_axi_memory (
   int ar_ready_percent = 100;
   bit stall_writes;
   bit stall_reads;
+  bit b_out_of_order;
   bit bad_line [bit [LINE_ADDR_W-1:0]];
+  bit [7:0] beat_resp [bit [LINE_ADDR_W-1:0]];
 
   bit [511:0] mem [bit [LINE_ADDR_W-1:0]];
 
@@ -94,6 +96,7 @@ module icb_axi_memory (
 
   typedef struct {
     bit [7:0] id;
+    bit [LINE_ADDR_W-1:0] line;
     bit [1:0] resp;
     longint due;
   } response_t;
@@ -102,6 +105,7 @@ module icb_axi_memory (
     bit [7:0] id;
     bit [LINE_ADDR_W-1:0] line;
     bit [1:0] resp;
+    bit [7:0] beat_resp;
     longint due;
   } read_job_t;
 
@@ -115,6 +119,7 @@ module icb_axi_memory (
   int r_beat;
   bit r_busy;
   bit b_busy;
+  bit [LINE_ADDR_W-1:0] b_line;
 
   // Held-request checks
   bit aw_waiting;
@@ -210,6 +215,7 @@ module icb_axi_memory (
           write.mask[16*k +: 16] = w_strobes.pop_front();
         end
         response.id = request.id;
+        response.line = request.line;
         response.resp = bad_line.exists(request.line) ? RESP_SLVERR : RESP_OKAY;
         response.due = cycle + write_latency;
         if (!bad_line.exists(request.line)) begin
@@ -238,14 +244,37 @@ module icb_axi_memory (
     end else begin
       if (b_busy && bready) begin
         writes_responded++;
-        void'(unanswered_writes.pop_front());
+        foreach (unanswered_writes[i]) begin
+          if (unanswered_writes[i] == b_line) begin
+            unanswered_writes.delete(i);
+            break;
+          end
+        end
         b_busy = 0;
       end
       if (!b_busy && b_pending.size() > 0 && b_pending[0].due <= cycle) begin
         response_t response;
-        response = b_pending.pop_front();
+        int pick;
+        pick = 0;
+
+        // Out of order: any due response whose ID has no older response waiting, as AXI allows
+        if (b_out_of_order) begin
+          for (int i = 1; i < b_pending.size(); i++) begin
+            bit older_same_id;
+            older_same_id = 0;
+            for (int j = 0; j < i; j++) begin
+              older_same_id = older_same_id || b_pending[j].id == b_pending[i].id;
+            end
+            if (b_pending[i].due <= cycle && !older_same_id && $urandom_range(1) == 1) begin
+              pick = i;
+            end
+          end
+        end
+        response = b_pending[pick];
+        b_pending.delete(pick);
         bid_q <= response.id;
         bresp_q <= response.resp;
+        b_line = response.line;
         b_busy = 1;
       end
       bvalid_q <= b_busy;
@@ -271,6 +300,7 @@ module icb_axi_memory (
         job.id = arid;
         job.line = araddr[47:6];
         job.resp = bad_line.exists(job.line) ? RESP_SLVERR : RESP_OKAY;
+        job.beat_resp = beat_resp.exists(job.line) ? beat_resp[job.line] : {4{job.resp}};
         job.due = cycle + read_latency;
         r_pending.push_back(job);
         reads_accepted++;
@@ -313,7 +343,7 @@ module icb_axi_memory (
         contents = line_data(r_pending[0].line);
         rid_q <= r_pending[0].id;
         rdata_q <= contents[128*r_beat +: 128];
-        rresp_q <= r_pending[0].resp;
+        rresp_q <= r_pending[0].beat_resp[2*r_beat +: 2];
         rlast_q <= (r_beat == 3);
       end
       rvalid_q <= r_busy;

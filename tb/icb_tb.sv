@@ -1003,6 +1003,13 @@ module icb_tb;
     if (expected.status == RESP_OKAY && memory.bad_line.exists(expected.line)) begin
       expected.status = RESP_SLVERR;
     end
+    if (expected.status == RESP_OKAY && memory.beat_resp.exists(expected.line)) begin
+      for (int beat = 3; beat >= 0; beat--) begin
+        if (memory.beat_resp[expected.line][2*beat +: 2] != RESP_OKAY) begin
+          expected.status = memory.beat_resp[expected.line][2*beat +: 2];
+        end
+      end
+    end
     expected.allow_error = allow_error;
     expected.address = address;
     peer.send_read_nb(address, handle);
@@ -2910,6 +2917,22 @@ module icb_tb;
     void'(read_burst(OUT_LOCAL + 48'h3_0800, 4));
     wait_reads(1000, "read of a bad line");
 
+    // Non-bufferable writes in a row, so that every B entry carries a remote status
+    for (int k = 0; k < 20; k++) begin
+      if (k % 5 == 3) begin
+        tr = write_burst(OUT_LOCAL + 48'h3_0800, 1 + k % 4, 3'd4, 4'b0010);
+        wait_write_done(tr, 2000, "non-bufferable write to a bad line in a run");
+        model.forget_remote(target.address[47:6], '1);
+      end else begin
+        tr = write_burst(OUT_LOCAL + 48'h3_1000 + 48'(64 * k), 1 + k % 4, 3'd4, 4'(2 * (k % 2)));
+        wait_write_done(tr, 2000, "non-bufferable write in a run");
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      void'(write_burst(OUT_LOCAL + 48'h3_2000 + 48'(64 * k), 4, 3'd4, 4'b0000));
+    end
+    wait_writes(3000, "eight non-bufferable writes at once");
+
     // With the peer's credits held low, a read and an event must not pass the write before them
     note("combiner: read and event behind a write with credits held low");
     repeat (700) @(posedge core_clk);
@@ -3041,6 +3064,61 @@ module icb_tb;
     void'(read_burst(OUT_LOCAL + 48'h4_0000, 8));
     void'(read_burst(OUT_LOCAL + 48'h4_0000, 2, 3'd3));
     wait_reads(1000, "reads of a bad line");
+
+    // Inbound reads that m_axi answers with SLVERR, enough to pass through every read entry
+    note("reads: inbound reads answered with SLVERR");
+    begin
+      int handles [$];
+      for (int i = 0; i < 40; i++) begin
+        bit [47:0] address;
+        translation_t local_target;
+        int handle;
+        address = IN_REMOTE + 48'h6_0000 + 48'(64 * i);
+        local_target = model.translate_in(address[47:6]);
+        if (i % 3 == 0) begin
+          memory.bad_line[local_target.address[47:6]] = 1;
+        end else if (i % 3 == 1) begin
+          bit [7:0] responses;
+          responses = '0;
+          responses[2*(i % 4) +: 2] = 2'(RESP_SLVERR + (i / 4) % 2);
+          for (int beat = i % 4 + 1; beat < 4; beat++) begin
+            responses[2*beat +: 2] = 2'(RESP_SLVERR + (i / 4 + beat) % 2);
+          end
+          memory.beat_resp[local_target.address[47:6]] = responses;
+        end
+        peer_read_start(address, handle);
+        handles.push_back(handle);
+        if (i % 8 == 7) begin
+          foreach (handles[k]) begin
+            peer_read_finish(handles[k], "inbound read with an m_axi error");
+          end
+          handles.delete();
+        end
+      end
+    end
+
+    // Inbound writes whose B come back out of order, with reads and a flush behind them
+    note("reads: inbound writes with B out of order");
+    memory.b_out_of_order = 1;
+    for (int round = 0; round < 4; round++) begin
+      int handles [$];
+      memory.write_latency = 30 + 60 * round;
+      for (int i = 0; i < 24; i++) begin
+        peer_write(IN_REMOTE + 48'h7_0000 + 48'(64 * ((i * 7 + round) % 32)), random_line());
+        if (i % 6 == 5) begin
+          int handle;
+          peer_read_start(IN_REMOTE + 48'h7_0000 + 48'(64 * ((i * 7 + round) % 32)), handle);
+          handles.push_back(handle);
+        end
+      end
+      peer_flush("flush behind writes with B out of order");
+      foreach (handles[k]) begin
+        peer_read_finish(handles[k], "inbound read behind writes with B out of order");
+      end
+    end
+    wait_inbound(3000, "inbound writes with B out of order");
+    memory.b_out_of_order = 0;
+    memory.write_latency = 2;
     finish_checks("reads");
   endtask
 
@@ -3165,6 +3243,21 @@ module icb_tb;
       end
       take_events_in_order("event near its take");
     end
+
+    // A repeated event must keep the higher level, whichever comes first
+    note("events: repeated events on every vector");
+    for (int v = 0; v < VECTORS; v++) begin
+      peer_event(6'(v), 3'(2 + v % 6));
+      peer_event(6'(v), 3'(1 + v % 6));
+    end
+    repeat (400) @(posedge core_clk);
+    take_events_in_order("lower event on a pending vector");
+    for (int v = 0; v < VECTORS; v++) begin
+      peer_event(6'(v), 3'(1 + v % 6));
+      peer_event(6'(v), 3'(2 + v % 6));
+    end
+    repeat (400) @(posedge core_clk);
+    take_events_in_order("higher event on a pending vector");
     finish_checks("events");
   endtask
 
