@@ -3065,36 +3065,46 @@ module icb_tb;
     void'(read_burst(OUT_LOCAL + 48'h4_0000, 2, 3'd3));
     wait_reads(1000, "reads of a bad line");
 
-    // Inbound reads that m_axi answers with SLVERR, enough to pass through every read entry
-    note("reads: inbound reads answered with SLVERR");
+    // Inbound reads with m_axi errors, enough at once to pass through every read entry
+    note("reads: inbound reads with m_axi errors");
     begin
       int handles [$];
+      int latency;
+      latency = memory.read_latency;
+      memory.read_latency = 100;
       for (int i = 0; i < 40; i++) begin
         bit [47:0] address;
         translation_t local_target;
         int handle;
         address = IN_REMOTE + 48'h6_0000 + 48'(64 * i);
         local_target = model.translate_in(address[47:6]);
-        if (i % 3 == 0) begin
+        // The first error beat sets the status, and the later beats differ from it
+        if (i % 8 == 0) begin
           memory.bad_line[local_target.address[47:6]] = 1;
-        end else if (i % 3 == 1) begin
+        end else if (i % 4 != 3) begin
           bit [7:0] responses;
+          bit [1:0] first;
+          int first_beat;
+          first = 2'(RESP_SLVERR + i % 2);
+          first_beat = (i / 2) % 3;
           responses = '0;
-          responses[2*(i % 4) +: 2] = 2'(RESP_SLVERR + (i / 4) % 2);
-          for (int beat = i % 4 + 1; beat < 4; beat++) begin
-            responses[2*beat +: 2] = 2'(RESP_SLVERR + (i / 4 + beat) % 2);
+          responses[2*first_beat +: 2] = first;
+          for (int beat = first_beat + 1; beat < 3; beat++) begin
+            responses[2*beat +: 2] = first ^ 2'b01;
           end
+          responses[7:6] = (i % 5 < 2) ? RESP_OKAY : (first ^ 2'b01);
           memory.beat_resp[local_target.address[47:6]] = responses;
         end
         peer_read_start(address, handle);
         handles.push_back(handle);
-        if (i % 8 == 7) begin
+        if (i % 20 == 19) begin
           foreach (handles[k]) begin
             peer_read_finish(handles[k], "inbound read with an m_axi error");
           end
           handles.delete();
         end
       end
+      memory.read_latency = latency;
     end
 
     // Inbound writes whose B come back out of order, with reads and a flush behind them
