@@ -17,7 +17,8 @@ switch for each of the fixes S2, S3, S4 and S1, and ``make
 model-counterexamples`` takes each fix out and expects the model to fail. The
 pipeline model (``model/pipeline.m``) does the same for the in-flight bypass of
 R3. The results below are those of the latest local runs of the bench. Where a
-run fails at present, the row says so.
+run fails at present, the row says so. At commit 77eae49 all eleven runs pass
+(``make mutants``).
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +138,7 @@ run fails at present, the row says so.
        nine cycles paired lanes across two training flits at skews of 4 and
        more.
      - ``skew``: a core reset at six lane-skew patterns from 0 to 8 cycles.
-       The run fails at present (see R10).
+       It passes since the alignment search was bounded to eight cycles.
 
    * - R10
      - Each side takes its own late training flits, still in flight after the
@@ -147,8 +148,8 @@ run fails at present, the row says so.
      - Two-phase training with a peer-seen bit. A side goes up on a flit with
        the bit set. Since S4 only the sender-reset bit means a peer reset.
      - ``skew``: bring-up at lane round trips of 4, 60, 150 and 300 cycles,
-       and at 4 cycles with lanes 5 0 8 1. The last case fails at present,
-       with a packet never acknowledged. ``model/link.m``: training with loss
+       and at 4 cycles with lanes 5 0 8 1, which failed until training flits
+       were spaced 17 cycles apart and now passes. ``model/link.m``: training with loss
        and corruption.
 
    * - R11
@@ -195,8 +196,8 @@ run fails at present, the row says so.
        repeated.
      - ``ring``, "core resets during ring accesses" and "ring resets during
        ring accesses": exactly one response each. ``core_reset``, "short
-       pulses". The ``ring`` run fails at present (no answer to the first
-       access after a ring reset).
+       pulses". The ``ring`` run passes since the ring node takes a word on the
+       third edge after its reset pin rises, as the interface states.
 
    * - S1
      - After our core reset our tags and generations restart, while the peer
@@ -266,7 +267,8 @@ run fails at present, the row says so.
        answers it with a write response after every earlier write has its B,
        and only then is B returned, with the peer's status.
      - ``combiner``, "non-modifiable and non-bufferable writes": B only after
-       the peer has written the line. A remote SLVERR is not tested yet.
+       the peer has written the line, and a write to the peer's bad line gets
+       the peer's SLVERR in its B, through every B entry.
 
 Findings of the protocol models
 -------------------------------

@@ -24,12 +24,12 @@ early constraint checks have been run by `signoff`.
 | `core_clk` setup at SS, after placement (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | no worse than -50 ps at placement, 0 at sign-off | +39.0 ps | dc10611, `runs/place-dc10611.rst` | met at placement; sign-off not run |
 | Hold at FF | 0 ps, 8 ps uncertainty | -11.7 ps before the clock tree | dc10611, `runs/place-dc10611.rst` | open: repaired after the clock tree, not run yet |
 | `ring_clk` setup at SS, 10 ns | 0 ps | +5,456.9 ps | dc10611, `runs/place-dc10611.rst` | met at placement |
-| Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | 2c0b670, `make mutants` (bench run `workload`) | met |
-| Writes in, cycles per line | 5.0 | 5.00 | 2c0b670, same run | met |
-| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 2c0b670, same run | met |
-| Ack latency, last lane word in to ack out | 12 cycles | 9 | 2c0b670, bench run `ack_latency` | met |
-| Bench runs on the RTL | all pass | 11 of 11 | 2c0b670, `make mutants` | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 20 of 30, 13 of 20 | 2c0b670, `make mutants` | open, in `signoff/pending` |
+| Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | 77eae49, `make mutants` (bench run `workload`) | met |
+| Writes in, cycles per line | 5.0 | 5.00 | 77eae49, same run | met |
+| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 77eae49, same run | met |
+| Ack latency, last lane word in to ack out | 12 cycles | 9 | 77eae49, bench run `ack_latency` | met |
+| Bench runs on the RTL | all pass | 11 of 11 | 77eae49, `make mutants` | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 22 of 30, and 14 of 20 | 77eae49, `make mutants` | control met; all modules open, in `signoff/pending` |
 | Cells after synthesis | about 48,000 planned, at most 96,000 | 81,280 (`WINDOWS` = 4) | dc10611, `runs/place-dc10611.rst` | over the plan, under the ceiling |
 | Utilization (scan netlist and macros over the core) | 52% | 50.2% on a 275.2 x 138.2 um core | dc10611, `scripts/check_floorplan.tcl` | outline provisional until RTL freeze |
 | Aspect ratio | about 2:1 | 1.99:1 | dc10611 | met |
@@ -59,8 +59,11 @@ Closed:
 
 Open:
 
-* Mutants: 20 of 30 and 13 of 20 are caught; the bars are 26 and 14. The
-  survivors are listed in the mutants report and need sharper bench checks.
+* Mutants: 22 of 30 over all modules are caught against a bar of 26 (the
+  control draw passes with 14 of 20). The survivors are listed in the mutants
+  report and need sharper bench checks; three of them (the reset
+  synchronizer's test-mode path, a clock gate's inverted clock and an idle
+  SRAM read enable) show no difference in functional mode.
 * A fault in the training handshake found by the link model (item M1 of the
   review table): a side can go up on a training flit left over from a round
   before the peer's second reset. The model passes with four timing rules that
@@ -86,8 +89,8 @@ It installs what it needs from Debian's packages and runs `make ci`: sign-off's
 lock, design, bench and mutant checks on the RTL, the flow through global placement
 with its own checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies, floorplan and scan targets) and sign-off's early
-run on the placed database. It took about 45 minutes on 15 cores, most of it
-in synthesis and global placement.
+run on the placed database. It took 31 minutes on this machine (commit
+2c0b670), most of it in synthesis and global placement; the aim is 20.
 
 Other targets: `make model` (the Murphi models, outside CI), `make synth`,
 `floorplan`, `globalplace`, `place`, `cts`, `route`, `final` (each stage
