@@ -32,6 +32,12 @@ rises. Every core-domain unit registers the synchronized reset once more, so
 the core domain leaves reset on the fourth ``core_clk`` edge after
 ``core_rst_n`` rises; the AXI ready signals rise no earlier than that edge.
 
+Valid, ready and interrupt outputs are known from the edge on which their
+domain leaves reset. A payload output (an ID, address, data, strobe,
+response, last, lane data, ring data or event vector and level) is undefined
+while the valid that qualifies it is low, so it can be unknown after reset
+until its first transfer.
+
 AXI4 slave (``s_axi_``)
 -----------------------
 

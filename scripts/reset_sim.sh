@@ -90,7 +90,7 @@ for ready in 0 1; do
   log=$out/ready$ready.log
   timeout 300 vvp -n "$image" +ready=$ready >"$log" 2>&1
   status=$?
-  grep -e '^UNKNOWN' -e '^RESET SIM' -e '^FATAL' -e 'error' "$log"
+  grep -e '^UNKNOWN' -e '^UNDEFINED' -e '^RESET SIM' -e '^FATAL' -e 'error' "$log"
   last=$(tail -n 1 "$log")
   if [ $status -eq 0 ] && [ "$last" = "RESET SIM PASS" ] && ! grep -q '^UNKNOWN' "$log"; then
     echo "reset-sim: ready $ready passed"

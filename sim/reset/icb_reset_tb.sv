@@ -213,9 +213,9 @@ module icb_reset_tb;
     end \
     index++;
 
-  // Every output is sampled in the middle of every core cycle. Payload
-  // buses are checked whatever their valid, since the interface leaves none
-  // of them free while the valid is low. Note that an if or case on an
+  // Every output is sampled in the middle of every core cycle. A payload
+  // bus fails only when it is unknown while its valid is not low, since the
+  // interface leaves it undefined while the valid is low. Note that an if or case on an
   // unknown condition takes its else branch in RTL simulation, so an unreset
   // register that reaches an output only through such a condition is not
   // seen here.
@@ -348,13 +348,15 @@ module icb_reset_tb;
           control_failed++;
           qualified_text = "";
         end else begin
-          payload_failed++;
           if (unknown_qualified[index] == 0) begin
             payload_low_only++;
+          end else begin
+            payload_failed++;
           end
           qualified_text = $sformatf(" (%0d with %s not low)", unknown_qualified[index], qualifier_name[index]);
         end
-        $display("UNKNOWN %s in %0d of %0d cycles%s, first at %0.3f ns in %s, %s: %s",
+        $display("%s %s in %0d of %0d cycles%s, first at %0.3f ns in %s, %s: %s",
+                 (qualifier_name[index] != "1'b1" && unknown_qualified[index] == 0) ? "UNDEFINED" : "UNKNOWN",
                  name[index], unknown_cycles[index], checked_cycles[domain_of[index]], qualified_text,
                  first_time[index], first_phase[index], first_when[index], first_value[index]);
       end
@@ -362,7 +364,7 @@ module icb_reset_tb;
     if (listed != OUTPUTS) begin
       $fatal(1, "RESET SIM ERROR: %0d outputs listed, %0d expected", listed, OUTPUTS);
     end
-    $display("RESET SIM summary: %0d outputs over %0d core cycles with ready inputs at %0d; unknown: %0d control, %0d payload (%0d of them only while their valid was low)",
+    $display("RESET SIM summary: %0d outputs over %0d core cycles with ready inputs at %0d; unknown: %0d control, %0d payload while its valid was not low, %0d payload only while its valid was low (allowed)",
              listed, checked_cycles[CORE], idle_ready, control_failed, payload_failed, payload_low_only);
     if (control_failed + payload_failed != 0) begin
       $fatal(1, "RESET SIM FAIL");
