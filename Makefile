@@ -69,17 +69,18 @@ endef
 
 NETLIST_INPUTS = $(RTL) flow/config.mk
 SYNTH_INPUTS = $(STAMPS)/netlist $(wildcard flow/sdc/*.sdc)
-FLOORPLAN_INPUTS = $(STAMPS)/synth flow/io_placement.tcl flow/floorplan.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.mk flow/io_placement.tcl flow/floorplan.tcl flow/scan_replace.tcl \
   flow/pass_through.tcl flow/macro_placement.tcl flow/pdn.tcl flow/setrc.tcl flow/checks/macros.tcl \
   flow/checks/supplies.tcl
-GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/global_place.tcl flow/fences.tcl flow/scan_stitch.tcl \
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/place.mk flow/global_place.tcl flow/fences.tcl flow/scan_stitch.tcl \
   flow/checks/constraints.tcl flow/checks/supplies.tcl
 PLACE_INPUTS = $(STAMPS)/globalplace flow/detail_place.tcl
-CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl
-ROUTE_INPUTS = $(STAMPS)/cts
+CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts flow/route.mk
+ROUTE_INPUTS = $(STAMPS)/globalroute
 FINAL_INPUTS = $(STAMPS)/route
 
-.PHONY: netlist synth floorplan globalplace place cts route final
+.PHONY: netlist synth floorplan globalplace place cts globalroute route final
 netlist:
 	$(call stage,netlist,$(NETLIST_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys,$(FLOW_RESULTS)/1_2_yosys.v)
 
@@ -101,11 +102,14 @@ place: globalplace
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts,$(FLOW_RESULTS)/4_cts.odb)
 
-route: cts
-	$(call stage,route,$(ROUTE_INPUTS),$(ORFS) do-route,$(FLOW_RESULTS)/5_route.odb)
+globalroute: cts
+	$(call stage,globalroute,$(GLOBAL_ROUTE_INPUTS),$(ORFS) do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
+
+route: globalroute
+	$(call stage,route,$(ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
 
 final: route
-	$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-final,$(FLOW_RESULTS)/6_final.odb)
+	$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-final do-gds,$(FLOW_RESULTS)/6_final.gds)
 
 # CI: the flow through global placement, whose hooks stop on an illegal macro,
 # an unconnected supply, an unconstrained endpoint or a constraint that matches
@@ -135,10 +139,26 @@ report-timing:
 	$(ORFS) run ICB_DATABASE=$(or $(DATABASE),$(FLOW_RESULTS)/3_place.odb) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_timing
 
-# Sign-off rebuilds the layout first.
-.PHONY: signoff
+# Sign-off rebuilds the layout first, then runs the command and the
+# project's own checks. Each step runs even when one before it failed.
+SIGNOFF_STEPS = signoff-run reset-sim
+
+.PHONY: signoff signoff-run reset-sim
 signoff: final
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
 	signoff run signoff/icb.toml --out build/signoff/icb
+
+# No control output unknown after either reset, in Icarus
+reset-sim:
+	scripts/reset_sim.sh --out build/reset
 
 .PHONY: clean-flow
 clean-flow:

@@ -1,13 +1,102 @@
-# After the clock tree: constraints again with the tree built, so that port
-# budgets count from the registers' mean clock arrival, then timing repair
+# After the clock tree: SRAM clock pins onto the register tree, constraints
+# again with the tree built, then timing repair at both corners
 
+set block [ord::get_db_block]
+
+proc is_clock_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match INV* $master]}
+}
+
+# Nets of the tree below a net, through buffers and inverters but not
+# through clock gates
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_clock_repeater $inst]} {
+        continue
+      }
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+        lappend nets $output
+      }
+    }
+  }
+  return $nets
+}
+
+# Each SRAM clock pin gets a buffer of its own beside it, driven from the
+# net above the leaf buffer nearest to it. An SRAM clock pin loads 25 fF, so
+# on a leaf net it would slow that leaf and arrive well after the registers.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set hung 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set root [$block findNet $net_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set source $root
+  set best_distance -1
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_repeater [$driver getInst]]} {
+      continue
+    }
+    set has_register 0
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && [[$sink getInst] findITerm SI] ne "NULL"} {
+        set has_register 1
+        break
+      }
+    }
+    if {!$has_register} {
+      continue
+    }
+    lassign [centre_of [$driver getInst]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set source [[[$driver getInst] getFirstInput] getNet]
+    }
+  }
+  set name "sram_clkbuf_$hung"
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr hung
+}
+global_connect
+detailed_placement
+utl::info FLW 981 "Hung $hung SRAM clock pins on the register tree, each through its own buffer"
+
+# Port budgets count from the registers' mean clock arrival, so the
+# constraints are read again with the tree built.
 set ::clock_tree_built 1
 source $::env(ICB_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
 
+# Hold repair may use the HB delay cells, which the platform bars with the
+# other small cells. They give a hold buffer's delay in less area.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_clock_skew -setup
 report_metrics 4 "cts after repair" false false

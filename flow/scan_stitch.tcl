@@ -211,3 +211,11 @@ foreach flops $chains index {0 1 2 3 4 5 6 7} {
 }
 
 utl::info FLW 970 "Scan chains of $lengths flops, [dict size $second_of] synchronizers in order"
+
+# Chain list for the scan shift simulation: index, length, first and last flop
+set chain_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $chain_file "# chain length first_flop last_flop (written by flow/scan_stitch.tcl)"
+foreach flops $chains index {0 1 2 3 4 5 6 7} {
+  puts $chain_file "$index [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
+}
+close $chain_file

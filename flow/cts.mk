@@ -1,0 +1,9 @@
+# Clock tree: the port budgets follow the tree, so timing repair waits for
+# the constraints to be read again with the tree built. The SRAM clock pins
+# leave their nets for the tree builder and join the register tree after it.
+# The tree is of BUFx12 alone, for a short insertion delay.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ICB_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(ICB_FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
