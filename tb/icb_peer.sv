@@ -21,6 +21,10 @@ module icb_peer (
   bit auto_ack = 1;
   int credit_hold = 0;
 
+  // Completions sent twice, the copy as a packet of its own
+  int completion_copies = 0;
+  localparam int COPY_DELAY = 64;
+
   // While a storm is set, bit 4 of every flit in that direction is flipped;
   // from the DUT this happens after the checks.
   bit to_dut_storm = 0;
@@ -106,12 +110,14 @@ module icb_peer (
   typedef struct packed {
     longint due;
     logic stale;
+    logic copy;
     packet_t packet;
   } scheduled_t;
 
   typedef struct packed {
     logic [127:0] data;
     logic on_wire;
+    logic header;
   } tx_flit_t;
 
   typedef struct packed {
@@ -1469,6 +1475,7 @@ module icb_peer (
           item.due = entry.commit_cycle + read_latency;
           if (item.due < cycle) item.due = cycle;
           item.stale = entry.stale;
+          item.copy = 0;
           item.packet = answer;
           scheduled.push_back(item);
         end
@@ -1497,7 +1504,16 @@ module icb_peer (
       scheduled_t item;
       item = scheduled.pop_front();
       if (!item.stale) completion_queue.push_back(item.packet);
+      if (item.copy) continue;
       free_flits(1);
+
+      // The copy leaves well after the first, when its tag is no longer outstanding
+      if (!item.stale && completion_copies > 0 && item.packet.kind == PKT_COMPLETION) begin
+        completion_copies--;
+        item.due = cycle + COPY_DELAY;
+        item.copy = 1;
+        scheduled.push_back(item);
+      end
     end
   endfunction
 
@@ -1517,6 +1533,7 @@ module icb_peer (
     for (int index = 0; index <= body_count; index++) begin
       entry.data = index == 0 ? header : body[index - 1];
       entry.on_wire = !drop_all;
+      entry.header = index == 0;
       if (index == 0 && to_drop_kind > 0 && to_drop_kind == int'(header[3:0])) begin
         entry.on_wire = 0;
         drop_all = 1;
@@ -1869,10 +1886,8 @@ module icb_peer (
     commands.push_back(command);
   endtask
 
-  task automatic send_flush(output logic [1:0] status);
+  task automatic send_flush_nb(output int handle);
     command_t command;
-    logic [511:0] unused;
-    int handle;
     wait_for_room();
     handle = next_handle;
     next_handle++;
@@ -1881,6 +1896,12 @@ module icb_peer (
     command.kind = PKT_FLUSH;
     command.handle = handle;
     commands.push_back(command);
+  endtask
+
+  task automatic send_flush(output logic [1:0] status);
+    logic [511:0] unused;
+    int handle;
+    send_flush_nb(handle);
     wait_read(handle, unused, status);
   endtask
 
@@ -1911,6 +1932,11 @@ module icb_peer (
     retrain_request = 1;
     while (retrain_request) @(posedge clk);
   endtask
+
+  // A packet has started on the lanes and has flits still to send
+  function automatic bit mid_packet();
+    return tx_flits.size() > 0 && !tx_flits[0].header;
+  endfunction
 
   function automatic bit is_up();
     return link_up;

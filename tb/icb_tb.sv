@@ -1713,6 +1713,62 @@ module icb_tb;
     end
   endtask
 
+  // Answers while the peer holds its credits: outbound writes use up the
+  // credits, and reads and flushes from the peer must still be answered,
+  // since completions and write responses take no credit
+  task automatic test_credits();
+    int handles [$];
+    int flush_handle;
+    longint reads_before;
+    logic [511:0] flush_data;
+    logic [1:0] flush_status;
+    bit answered;
+
+    start_up();
+    set_default_windows();
+    peer.credit_hold = 1;
+    for (int i = 0; i < 10; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h1_0000 + 48'(256 * i), 16));
+    end
+    repeat (300) @(posedge core_clk);
+    note($sformatf("credits: the peer committed %0d write packets before its credits ran out", peer.write_line.size()));
+    reads_before = memory.reads_accepted;
+    for (int i = 0; i < 4; i++) begin
+      int handle;
+      peer_read_start(IN_REMOTE + 48'h1_0000 + 48'(64 * i), handle);
+      handles.push_back(handle);
+    end
+    peer.send_flush_nb(flush_handle);
+    foreach (handles[i]) begin
+      wait_peer_answer(handles[i], 500, "inbound read while the peer holds its credits", answered);
+    end
+    wait_peer_answer(flush_handle, 500, "inbound flush while the peer holds its credits", answered);
+    note($sformatf("credits: m_axi took %0d of the 4 reads while the peer held its credits",
+                   memory.reads_accepted - reads_before));
+    if (peer.write_line.size() >= 40) begin
+      error("the outbound writes never ran out of credits");
+    end
+    peer.credit_hold = 0;
+    foreach (handles[i]) begin
+      peer_read_finish(handles[i], "inbound read after the credits came back");
+    end
+    peer.wait_read(flush_handle, flush_data, flush_status);
+    if (flush_status != RESP_OKAY) begin
+      error($sformatf("inbound flush answered with status %0d", flush_status));
+    end
+    finish_checks("credits");
+  endtask
+
+  // Read requests leaving the DUT, counted while no write data goes out
+  bit count_read_requests;
+  longint read_request_cycles [$];
+
+  always @(posedge core_clk) begin
+    if (count_read_requests && lnk_tx_valid == 4'hF && lnk_tx_data[3:0] == PKT_READ) begin
+      read_request_cycles.push_back(cycle);
+    end
+  end
+
   // Helpers for the error and reset runs
 
   bit expect_no_events;
@@ -1821,9 +1877,11 @@ module icb_tb;
     evt_auto_take = 1;
     preload_remote_lines(OUT_LOCAL + 48'h4_0000, 256);
 
-    // Single header and data flit errors toward the DUT
+    // Single header and data flit errors toward the DUT, while the DUT
+    // sends writes, so that its nack may have to wait for a packet boundary
     for (int i = 0; i < 6; i++) begin
       count_before = peer.nacks_received;
+      void'(write_burst(OUT_LOCAL + 48'hA_0000 + 48'(1024 * i), 32));
       peer.corrupt_next_to_dut(to_dut_kinds[i], to_dut_bits[i]);
       case (to_dut_kinds[i])
         PKT_COMPLETION: begin
@@ -1843,6 +1901,7 @@ module icb_tb;
       wait_until_counter(peer.nacks_received, count_before + 1, 2000, $sformatf("nack for a flipped bit %0d of a type %0d flit", to_dut_bits[i], to_dut_kinds[i]));
       wait_reads(3000, "reads after a flipped completion");
       wait_inbound(3000, "inbound writes after a flipped flit");
+      wait_writes(3000, "outbound writes beside a flipped flit");
     end
     repeat (200) @(posedge core_clk);
     if (model.pending_count() != 0) begin
@@ -1998,6 +2057,9 @@ module icb_tb;
     count_before = dut_training_flits;
     peer.to_dut_storm = 1;
     wait_until_counter(dut_training_flits, count_before + 1, 8000, "retrain of the DUT after 16 CRC errors in a row");
+    // The storm goes on while the DUT trains, so that it also drops bad
+    // training flits, more than sixteen in a row
+    repeat (600) @(posedge core_clk);
     peer.to_dut_storm = 0;
     wait_reads(6000, "64 reads across a retrain");
     wait_inbound(4000, "inbound writes across a retrain");
@@ -2039,6 +2101,38 @@ module icb_tb;
     wait_remote(3000, "writes across a retrain");
     check_written_once(log_start, lines, "storm from the DUT");
     counter_expect(REG_PEER_RESETS, 0, "PEER_RESETS after the peer's retrain");
+
+    // One lane falls 14 cycles behind in mid-packet, beyond the 8 that the
+    // deskew holds: the DUT retrains without a reset once the lane is back
+    // within 8 cycles, and nothing is lost or written twice
+    note("link errors: lane skew beyond the deskew depth");
+    repeat (300) @(posedge core_clk);
+    reg_read(REG_LINK_STATUS, status_before);
+    count_before = dut_training_flits;
+    log_start = peer.write_line.size();
+    lines.delete();
+    full_lines(OUT_LOCAL + 48'hB_0000, 16, lines);
+    for (int i = 0; i < 4; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'hB_0000 + 48'(256 * i), 16));
+    end
+    for (int k = 0; k < 8; k++) begin
+      peer_write(IN_REMOTE + 48'hB_0000 + 48'(64 * k), random_line());
+    end
+    repeat (20) @(posedge core_clk);
+    peer.excuse();
+    peer.lane_skew[2] = 14;
+    wait_until_counter(dut_training_flits, count_before + 1, 2000, "retrain of the DUT after a deskew overflow");
+    peer.lane_skew[2] = 5;
+    wait_writes(4000, "writes across a deskew overflow");
+    wait_inbound(4000, "inbound writes across a deskew overflow");
+    wait_remote(3000, "writes across a deskew overflow");
+    check_written_once(log_start, lines, "deskew overflow");
+    reg_read(REG_LINK_STATUS, status_after);
+    if (status_after[15:8] == status_before[15:8]) begin
+      error("LINK_STATUS training count did not move after a deskew overflow");
+    end
+    counter_expect(REG_PEER_RESETS, 0, "PEER_RESETS after a deskew overflow");
+    counter_expect(REG_LOST_PACKETS, 0, "LOST_PACKETS after a deskew overflow");
     finish_checks("link errors");
   endtask
 
@@ -2189,11 +2283,48 @@ module icb_tb;
       void'(write_burst(OUT_LOCAL + 48'h5_0000 + 48'(256 * i), 16));
       peer_write(IN_REMOTE + 48'h5_0000 + 48'(64 * i), random_line());
     end
+    wait_writes(2000, "writes after short core resets");
+    wait_inbound(2000, "inbound writes after short core resets");
+
+    // In test mode the reset pins bypass the synchronizers: the bridge runs
+    // while the pins are high, and a core reset still resets the core domain
+    note("core reset: test mode");
+    test_mode = 1;
+    repeat (4) @(posedge core_clk);
+    reg_expect(REG_ID, ID_VALUE, "ID in test mode");
+    for (int i = 0; i < 4; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h6_0000 + 48'(256 * i), 16));
+      void'(read_burst(OUT_LOCAL + 48'h4_0000 + 48'(256 * i), 16));
+      peer_write(IN_REMOTE + 48'h6_0000 + 48'(64 * i), random_line());
+    end
+    wait_writes(2000, "writes in test mode");
+    wait_reads(2000, "reads in test mode");
+    wait_inbound(2000, "inbound writes in test mode");
+    rounds = peer.training_rounds;
+    core_reset(5.0);
+    repeat (4) @(posedge core_clk);
+    wait_link_up(4000, "retrain after a core reset in test mode");
+    if (peer.training_rounds == rounds) begin
+      error("the peer saw no training round after a core reset in test mode");
+    end
+    resync_inbound_counts();
+    set_default_windows();
+    for (int i = 0; i < 4; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h7_0000 + 48'(256 * i), 16));
+      peer_write(IN_REMOTE + 48'h7_0000 + 48'(64 * i), random_line());
+    end
+    wait_writes(2000, "writes after a core reset in test mode");
+    wait_inbound(2000, "inbound writes after a core reset in test mode");
+    test_mode = 0;
     finish_checks("core reset");
   endtask
 
   // Peer resets: reads on both sides, a full receive buffer, then full rate
   task automatic test_peer_reset();
+    axi_read late;
+    axi_write flushed;
+    bit [511:0] stale_data [$];
+    bit [LINE_ADDR_W-1:0] stale_lines [$];
     axi_read reads [$];
     int handle;
     int handles [$];
@@ -2246,6 +2377,116 @@ module icb_tb;
     counter_expect(REG_PEER_RESETS, 1, "PEER_RESETS");
     resync_inbound_counts();
 
+    // A flush and a timed-out read still waiting for the peer at its reset:
+    // the write's B is SLVERR, and the read's tag comes back to the free list
+    note("peer reset: a flush and a timed-out read waiting for the peer");
+    reg_write(REG_READ_TIMEOUT, 200);
+    peer.read_latency = 3000;
+    peer.write_latency = 800;
+    late = read_burst(OUT_LOCAL + 48'h4_0000, 4);
+    late.allow_error = 1;
+    flushed = write_burst(OUT_LOCAL + 48'h7_0000, 4, 3'd4, 4'b0010);
+    wait_read_done(late, 1000, "read that times out before a peer reset");
+    if (late.error_beats != 4) begin
+      error($sformatf("a read with no answer in READ_TIMEOUT got %0d SLVERR beats of 4", late.error_beats));
+    end
+    repeat (50) @(posedge core_clk);
+    if (flushed.done) begin
+      error("a non-bufferable write got its B before the peer answered its flush");
+    end
+    reset_peer();
+    wait_write_done(flushed, 1000, "non-bufferable write across a peer reset");
+    if (flushed.resp != RESP_SLVERR) begin
+      error($sformatf("a non-bufferable write whose flush was lost at a peer reset got BRESP %0d, expected SLVERR",
+                      flushed.resp));
+    end
+    wait_link_up(4000, "retrain after a peer reset with a flush outstanding");
+    peer.write_latency = 0;
+    reg_write(REG_READ_TIMEOUT, 4095);
+    counter_expect(REG_READ_TIMEOUTS, 1, "READ_TIMEOUTS");
+    peer.read_latency = 300;
+    count_read_requests = 1;
+    read_request_cycles.delete();
+    for (int i = 0; i < 16; i++) begin
+      void'(read_burst(OUT_LOCAL + 48'h4_0000 + 48'(256 * (i % 4)), 16));
+    end
+    repeat (150) @(posedge core_clk);
+    if (read_request_cycles.size() != 64) begin
+      error($sformatf("%0d tags free after a peer reset took back a timed-out tag, expected 64",
+                      read_request_cycles.size()));
+    end
+    count_read_requests = 0;
+    wait_reads(3000, "64 reads after the peer reset");
+    peer.read_latency = 4;
+    resync_inbound_counts();
+
+    // Requests from the peer still in the receive buffer at its reset: the
+    // writes and the event are carried out, the reads are still issued on
+    // m_axi, and nothing is answered. The requests sent after the reset,
+    // right behind them in the buffer, are answered as usual.
+    note("peer reset: requests still in the receive buffer");
+    memory.stall_writes = 1;
+    stale_data.delete();
+    stale_lines.delete();
+    for (int i = 0; i < 3; i++) begin
+      bit [511:0] data;
+      translation_t local_target;
+      data = random_line();
+      local_target = model.translate_in(LINE_ADDR_W'((IN_REMOTE + 48'h5_0000 + 48'(64 * i)) >> 6));
+      stale_data.push_back(data);
+      stale_lines.push_back(local_target.address[47:6]);
+      peer_write(IN_REMOTE + 48'h5_0000 + 48'(64 * i), data);
+      if (i == 1) begin
+        peer_read_start(IN_REMOTE + 48'h5_0400, handle);
+        peer_read_start(IN_REMOTE + 48'h5_0440, handle);
+        peer_read_start(48'h0000_7700_0000, handle);
+        peer.send_flush_nb(handle);
+        peer_event(6'd44, 3'd6);
+      end
+    end
+    peer_read_start(IN_REMOTE + 48'h5_0480, handle);
+    wait_peer_idle(1000, "requests committed before the peer reset");
+    reads_before = memory.reads_accepted;
+    reset_peer();
+    wait_link_up(4000, "retrain with requests in the receive buffer");
+    packets_before = peer.packets_from_dut;
+    memory.stall_writes = 0;
+    for (int i = 0; i < 3; i++) begin
+      wait_local_line(stale_lines[i], stale_data[i], 1000, "write in the receive buffer at a peer reset");
+    end
+    repeat (300) @(posedge core_clk);
+    if (memory.reads_accepted - reads_before != 3) begin
+      error($sformatf("%0d reads issued on m_axi for the 3 reads that hit a window in the receive buffer at a peer reset",
+                      memory.reads_accepted - reads_before));
+    end
+    if (peer.packets_from_dut != packets_before) begin
+      error($sformatf("the DUT sent %0d packets for requests taken before the peer reset",
+                      peer.packets_from_dut - packets_before));
+    end
+    take_events_in_order("event in the receive buffer at a peer reset");
+    expected_inbound.delete();
+    resync_inbound_counts();
+    for (int i = 0; i < 4; i++) begin
+      peer_read_start(IN_REMOTE + 48'h5_0400 + 48'(64 * i), handle);
+      handles.push_back(handle);
+    end
+    begin
+      bit answered;
+      bit all_answered;
+      all_answered = 1;
+      foreach (handles[i]) begin
+        wait_peer_answer(handles[i], 1000, "read sent after the peer reset", answered);
+        if (answered) begin
+          peer_read_finish(handles[i], "read sent after the peer reset");
+        end
+        all_answered &= answered;
+      end
+      if (all_answered) begin
+        peer_flush("flush sent after the peer reset");
+      end
+    end
+    handles.delete();
+
     // A peer reset with the DUT's receive buffer full, then full write rate
     note("peer reset: receive buffer full");
     memory.stall_writes = 1;
@@ -2286,12 +2527,84 @@ module icb_tb;
       error($sformatf("after a peer reset with a full receive buffer, writes arrive every %0.2f cycles (credits lost)", rate));
     end
 
+    // A peer reset in the middle of a packet leaves an idle cycle inside it:
+    // the DUT drops the packet and counts one CRC error
+    note("peer reset: in the middle of a packet");
+    reg_write(REG_CRC_ERRORS, 0);
+    for (int i = 0; i < 12; i++) begin
+      peer_write(IN_REMOTE + 48'h8_0000 + 48'(64 * i), random_line());
+    end
+    stalled = 0;
+    while (!peer.mid_packet() && stalled < 2000) begin
+      @(posedge core_clk);
+      stalled++;
+    end
+    if (!peer.mid_packet()) begin
+      error("the peer never started a write packet");
+    end
+    reset_peer();
+    wait_link_up(4000, "retrain after a peer reset in mid-packet");
+    counter_expect(REG_CRC_ERRORS, 1, "CRC_ERRORS after a peer reset in mid-packet");
+    repeat (600) @(posedge core_clk);
+    expected_inbound.delete();
+    resync_inbound_counts();
+
     // Outbound traffic is whole again
     for (int i = 0; i < 4; i++) begin
       void'(write_burst(OUT_LOCAL + 48'h6_0000 + 48'(256 * i), 16));
       void'(read_burst(OUT_LOCAL + 48'h4_0000 + 48'(256 * i), 16));
     end
     finish_checks("peer reset");
+  endtask
+
+  // The peer has nothing left to send or to have acknowledged
+  task automatic wait_peer_idle(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (peer.commands.size() > 0 || peer.host_queue.size() > 0 || peer.replay_buffer.size() > 0) begin
+      if (waited >= limit) begin
+        error($sformatf("%s: the peer still has requests unacknowledged after %0d cycles", what, limit));
+        return;
+      end
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // Whether the peer's read or flush has its answer
+  function automatic bit peer_result_done(input int handle);
+    return peer.result_done.exists(handle) && peer.result_done[handle];
+  endfunction
+
+  // Waits for that answer; done is clear after a time-out
+  task automatic wait_peer_answer(input int handle, input int limit, input string what, output bit done);
+    int waited;
+    waited = 0;
+    done = 1;
+    while (!peer_result_done(handle)) begin
+      if (waited >= limit) begin
+        error($sformatf("%s: no answer after %0d cycles", what, limit));
+        done = 0;
+        return;
+      end
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // Waits until a local line holds the data that a peer write put there
+  task automatic wait_local_line(input bit [LINE_ADDR_W-1:0] line, input bit [511:0] data, input int limit,
+                                 input string what);
+    int waited;
+    waited = 0;
+    while (memory.line_data(line) != data) begin
+      if (waited >= limit) begin
+        error($sformatf("%s: local line %h never written", what, line));
+        return;
+      end
+      @(posedge core_clk);
+      waited++;
+    end
   endtask
 
   // Waits for responses to one address over a while and returns them
@@ -2398,6 +2711,12 @@ module icb_tb;
     reg_expect(16'h100 + 16'(32 * model.windows), 0, "an outbound window past the last");
     reg_write(16'h2FC, 32'hFFFF_FFFF);
     reg_expect(16'h2FC, 0, "unused address 2FC");
+    reg_write(16'h11C, 32'hFFFF_FFFF);
+    reg_expect(16'h11C, 0, "unused word 11C of outbound window 0");
+    reg_expect(16'h118, 0, "OUT_CONTROL of window 0 after a write to 11C");
+    reg_write(16'h37C, 32'hFFFF_FFFF);
+    reg_expect(16'h37C, 0, "unused word 37C of inbound window 3");
+    reg_expect(16'h378, 0, "IN_CONTROL of window 3 after a write to 37C");
     reg_write(16'h7FC, 32'hFFFF_FFFF);
     reg_expect(16'h7FC, 0, "unused address 7FC");
     reg_write(16'h800, 32'hFFFF_FFFF);
@@ -2532,6 +2851,32 @@ module icb_tb;
     if (!answered || status != 2) begin
       error($sformatf("ring read during a core reset: answered %0b status %0d", answered, status));
     end
+
+    // The same with packets for later nodes right behind the read: each is
+    // forwarded a cycle after it arrives, and the one error response follows them
+    ring.expect_quiet(2, "before a read with packets behind it");
+    ring.send_queue.push_back(ring.make_header(4'd0, 2'd0, 2'd0, REG_ID));
+    ring.send_queue.push_back(32'h0);
+    for (int k = 0; k < 3; k++) begin
+      ring.send_queue.push_back(ring.make_header(4'd2, 2'd1, 2'd0, 16'h00C));
+      ring.send_queue.push_back(32'hF00D_0000 | 32'(k));
+    end
+    repeat (20) @(posedge ring_clk);
+    if (ring.received.size() != 4) begin
+      error($sformatf("a read and three packets for later nodes in a core reset came back as %0d packets", ring.received.size()));
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (ring.received[k].header != ring.make_header(4'd1, 2'd1, 2'd0, 16'h00C)
+            || ring.received[k].data != (32'hF00D_0000 | 32'(k))) begin
+          error($sformatf("packet %0d for a later node came back as %h %h", k, ring.received[k].header, ring.received[k].data));
+        end
+      end
+      if (ring.received[3].header != ring.make_header(4'd0, 2'd2, 2'd2, REG_ID) || ring.received[3].data != 0) begin
+        error($sformatf("the read in a core reset was answered with %h %h after the forwarded packets",
+                        ring.received[3].header, ring.received[3].data));
+      end
+    end
+    ring.received.delete();
     #0.4;
     core_rst_n = 1;
 
@@ -2608,6 +2953,36 @@ module icb_tb;
     end
   endtask
 
+  // Bursts with AxSIZE above the 16-byte bus inside a window get SLVERR on
+  // their B and on every R beat, and write nothing
+  task automatic wide_burst_errors(input bit [47:0] address);
+    axi_write tr;
+    axi_read rd;
+    for (int size = 5; size < 8; size++) begin
+      tr = make_write(address + 48'(256 * (size - 5)), 2, 3'(size));
+      tr.expected_resp = RESP_SLVERR;
+      tr.ready_cycle = cycle;
+      axi.push_write(tr);
+      rd = new();
+      rd.id = next_id;
+      next_id = next_id + 8'd53;
+      rd.address = address + 48'(256 * (size - 5));
+      rd.length = 8'd2;
+      rd.size = 3'(size);
+      for (int beat = 0; beat < 3; beat++) begin
+        read_beat_t expected;
+        expected.data = '0;
+        expected.lanes = '0;
+        expected.resp = RESP_SLVERR;
+        expected.last = beat == 2;
+        expected.remote_line = '0;
+        rd.beats.push_back(expected);
+      end
+      rd.ready_cycle = cycle;
+      axi.push_read(rd);
+    end
+  endtask
+
   // Outbound windows: every swap mode, narrow and long bursts, then overlaps,
   // high address bits, a disabled window and misses; inbound windows likewise
   task automatic test_windows();
@@ -2661,18 +3036,27 @@ module icb_tb;
     end
     wait_reads(2000, "narrow reads");
 
-    // Bursts that cross lines, from an unaligned start, and one of 4 KiB
-    note("windows: bursts across lines");
+    // Bursts that cross lines, from an unaligned start, and one of 4 KiB.
+    // B and R are taken on about a third of the cycles, so that responses
+    // wait in the slave's skid buffers and must hold until taken.
+    note("windows: bursts across lines, B and R held back");
+    axi.b_ready_percent = 30;
+    axi.r_ready_percent = 30;
     void'(write_burst(48'h0000_1000_2038, 16));
     void'(write_burst(48'h0000_1100_2008, 9, 3'd4, 4'b0011, 2'b01, 1));
     void'(write_burst(48'h0000_1300_2004, 20, 3'd2));
     void'(write_burst(48'h0000_1200_5000, 256));
+    for (int i = 0; i < 8; i++) begin
+      void'(write_burst(48'h0000_1000_3000 + 48'(64 * i), 1, 3'd3));
+    end
     wait_writes(3000, "bursts across lines");
     void'(read_burst(48'h0000_1000_2030, 16));
     void'(read_burst(48'h0000_1100_2000, 12));
     void'(read_burst(48'h0000_1300_2004, 20, 3'd2));
     void'(read_burst(48'h0000_1200_5000, 256));
     wait_reads(3000, "reads across lines");
+    axi.b_ready_percent = 100;
+    axi.r_ready_percent = 100;
 
     // Decode: a small window inside a large one (the lower number wins), a
     // window on the top address bits with a split mask, and a disabled one
@@ -2711,6 +3095,7 @@ module icb_tb;
     void'(write_burst(48'h0000_1000_6040, 4, 3'd4, 4'b0011, 2'b10));
     void'(read_burst(48'h0000_1000_6000, 4, 3'd4, 2'b00));
     void'(read_burst(48'h0000_1000_6040, 4, 3'd4, 2'b10));
+    wide_burst_errors(48'h0000_1000_6080);
     wait_writes(1000, "misses");
     wait_reads(1000, "misses");
     repeat (400) @(posedge core_clk);
@@ -2891,6 +3276,31 @@ module icb_tb;
     if (peer.write_line.size() == log_start) begin
       error("a non-modifiable write waited in the combiner");
     end
+
+    // A non-modifiable write closes the open line of its address before its
+    // own data goes in, so the peer gets two packets, old line first
+    note("combiner: non-modifiable write to an open line");
+    target = model.translate_out(OUT_LOCAL + 48'h3_0400);
+    line = target.address[47:6];
+    log_start = peer.write_line.size();
+    tr = write_burst(OUT_LOCAL + 48'h3_0400, 1, 3'd3);
+    wait_write_done(tr, 1000, "write that opens a line");
+    repeat (100) @(posedge core_clk);
+    if (peer.write_line.size() != log_start) begin
+      error("a bufferable partial line left the combiner with no drain condition");
+    end
+    tr = write_burst(OUT_LOCAL + 48'h3_0404, 1, 3'd2, 4'b0001);
+    wait_write_done(tr, 1000, "non-modifiable write to an open line");
+    repeat (300) @(posedge core_clk);
+    count = 0;
+    for (int i = log_start; i < peer.write_line.size(); i++) begin
+      count += peer.write_line[i] == line;
+    end
+    if (count != 2) begin
+      error($sformatf("a non-modifiable write into an open line reached the peer as %0d packets for that line, expected 2", count));
+    end
+    wait_remote(200, "non-modifiable write into an open line");
+
     for (int k = 0; k < 4; k++) begin
       bit [3:0] cache;
       cache = k[0] ? 4'b0010 : 4'b0000;
@@ -2917,7 +3327,11 @@ module icb_tb;
     void'(read_burst(OUT_LOCAL + 48'h3_0800, 4));
     wait_reads(1000, "read of a bad line");
 
-    // Non-bufferable writes in a row, so that every B entry carries a remote status
+    // Non-bufferable writes in a row, so that every B entry carries a remote
+    // status, while reads of other lines come back
+    for (int i = 0; i < 8; i++) begin
+      void'(read_burst(OUT_LOCAL + 48'h1_0800 + 48'(256 * (i % 4)), 16));
+    end
     for (int k = 0; k < 20; k++) begin
       if (k % 5 == 3) begin
         tr = write_burst(OUT_LOCAL + 48'h3_0800, 1 + k % 4, 3'd4, 4'b0010);
@@ -2930,6 +3344,7 @@ module icb_tb;
     end
     for (int k = 0; k < 8; k++) begin
       void'(write_burst(OUT_LOCAL + 48'h3_2000 + 48'(64 * k), 4, 3'd4, 4'b0000));
+      void'(read_burst(OUT_LOCAL + 48'h1_0800 + 48'(256 * (k % 4)), 16));
     end
     wait_writes(3000, "eight non-bufferable writes at once");
 
@@ -2947,6 +3362,10 @@ module icb_tb;
     tr = write_burst(OUT_LOCAL + 48'h1_0D00, 1, 3'd3);
     wait_write_done(tr, 1000, "write before an event with credits held");
     raise_event(6'd30, 3'd2);
+    // Non-modifiable writes that must close lines while the request queue is full
+    void'(write_burst(OUT_LOCAL + 48'h1_0E00, 1, 3'd3));
+    void'(write_burst(OUT_LOCAL + 48'h1_0E08, 1, 3'd3, 4'b0001));
+    void'(write_burst(OUT_LOCAL + 48'h1_0E40, 4, 3'd4, 4'b0001));
     repeat (400) @(posedge core_clk);
     if (rd.done) begin
       error("a read passed the write before it while the peer held its credits");
@@ -2958,16 +3377,6 @@ module icb_tb;
     wait_read_done(rd, 2000, "read after credits came back");
     finish_checks("combiner");
   endtask
-
-  // Read requests leaving the DUT, counted while no write data goes out
-  bit count_read_requests;
-  longint read_request_cycles [$];
-
-  always @(posedge core_clk) begin
-    if (count_read_requests && lnk_tx_valid == 4'hF && lnk_tx_data[3:0] == PKT_READ) begin
-      read_request_cycles.push_back(cycle);
-    end
-  end
 
   // Tags: a 64-line burst, all 64 tags out, time-outs with late completions
   task automatic test_reads();
@@ -3129,6 +3538,38 @@ module icb_tb;
     wait_inbound(3000, "inbound writes with B out of order");
     memory.b_out_of_order = 0;
     memory.write_latency = 2;
+
+    // A completion that the peer sends twice: the copy finds its tag idle,
+    // so it is committed, dropped and counted, and no later read sees it
+    note("reads: a completion sent twice");
+    reg_write(REG_DROPPED_COMPLETIONS, 0);
+    peer.completion_copies = 1;
+    rd = read_burst(OUT_LOCAL + 48'h1_0000, 4);
+    wait_read_done(rd, 1000, "read whose completion is sent twice");
+    repeat (300) @(posedge core_clk);
+    if (peer.completion_copies != 0) begin
+      error("the peer never sent the copy of a completion");
+    end
+    counter_expect(REG_DROPPED_COMPLETIONS, 1, "DROPPED_COMPLETIONS after a completion sent twice");
+    for (int i = 0; i < 8; i++) begin
+      void'(read_burst(OUT_LOCAL + 48'h1_0000 + 48'(256 * i), 16));
+    end
+    wait_reads(2000, "reads after a completion sent twice");
+
+    // Inbound reads come back on m_axi faster than completions leave, so
+    // that answers queue up in the completion queue
+    note("reads: 48 inbound reads at once");
+    begin
+      int handles [$];
+      for (int i = 0; i < 48; i++) begin
+        int handle;
+        peer_read_start(IN_REMOTE + 48'h5_0000 + 48'(64 * i), handle);
+        handles.push_back(handle);
+      end
+      foreach (handles[k]) begin
+        peer_read_finish(handles[k], "one of 48 inbound reads at once");
+      end
+    end
     finish_checks("reads");
   endtask
 
@@ -3415,6 +3856,7 @@ module icb_tb;
       "reads": watchdog_cycles = 40000;
       "events": watchdog_cycles = 40000;
       "skew": watchdog_cycles = 60000;
+      "credits": watchdog_cycles = 10000;
       default: begin
         error($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3518,6 +3960,14 @@ module icb_tb;
     #0.1;
     if (test_name == "skew") begin
       test_skew();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "credits") begin
+      test_credits();
       finish_run();
     end
   end
