@@ -89,3 +89,9 @@ input_ns = [0.0, 4.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "icb_inbound"
+text = ["default: begin"]
+reason = "the receiver steers only request packets (types 1 to 5) into the receive buffer, and the issue stage has a case item for each, so no header reaches the default"
