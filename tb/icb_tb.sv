@@ -2877,6 +2877,25 @@ module icb_tb;
       end
     end
     ring.received.delete();
+
+    // A second read behind them, sent before the first is answered, breaks
+    // the ring master's rule of one outstanding request and is dropped
+    ring.send_queue.push_back(ring.make_header(4'd0, 2'd0, 2'd0, REG_ID));
+    ring.send_queue.push_back(32'h0);
+    for (int k = 0; k < 3; k++) begin
+      ring.send_queue.push_back(ring.make_header(4'd2, 2'd1, 2'd0, 16'h00C));
+      ring.send_queue.push_back(32'hF00D_0000 | 32'(k));
+    end
+    ring.send_queue.push_back(ring.make_header(4'd0, 2'd0, 2'd0, REG_READ_TIMEOUT));
+    ring.send_queue.push_back(32'h0);
+    repeat (20) @(posedge ring_clk);
+    if (ring.find_response(REG_ID) < 0) begin
+      error("a read in a core reset with a second read behind it got no response");
+    end
+    if (ring.find_response(REG_READ_TIMEOUT) >= 0) begin
+      error("a second read sent before the first was answered got a response; it must be dropped");
+    end
+    ring.received.delete();
     #0.4;
     core_rst_n = 1;
 
