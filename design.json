@@ -79,7 +79,8 @@
       "+test=combiner",
       "+test=reads",
       "+test=events",
-      "+test=skew"
+      "+test=skew",
+      "+test=credits"
     ]
   },
   "spec": "doc/interface.rst",
