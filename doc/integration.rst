@@ -69,12 +69,45 @@ M4 and M6, staggered), so that the 288 bits fit in the middle of the mid band.
 
 ``pt_in[i]`` and ``pt_out[i]`` sit at the same height, so the west and east
 neighbours line up with the block bit for bit. Their pins must follow the same
-order and pitch. The pin order file, with the position and layer of every pin,
-is written at RTL freeze and handed to the neighbours. It does not change for
-revision B.
+order and pitch, which the pin order file gives pin by pin.
 
 Supplies are ``VDD`` and ``VSS`` on the block's M9 straps. Signals use M1 to M7,
 and M8 and M9 carry the block's power mesh.
+
+Pin order
+---------
+
+``doc/icb_pins.csv`` lists every signal pin with its edge, its place in order
+along that edge, its direction, its layer and the position of its centre in um.
+Order and position count from the die's west end on the north and south edges
+and from its south end on the west and east edges, as in the table above. The
+rows run north, south, west, east, and the first line names the database that
+the file was written from and the die size. For example, bit 0 of the
+pass-through bus is:
+
+.. code-block:: text
+
+   west,11,pt_in[0],input,M4,59.340
+   east,9,pt_out[0],output,M4,59.340
+
+So the west neighbour drives bit 0 into the eleventh pin from the south end of
+the west edge, on M4 at 59.340 um above the die's south edge, and the east
+neighbour takes it from the ninth pin of the east edge at the same height.
+
+``scripts/write_pin_order.tcl`` writes the file from a database whose pins are
+placed. It runs through the flow's environment like ``scripts/report_timing.tcl``,
+with ``ICB_DATABASE`` naming the database and ``ICB_PIN_ORDER`` the file
+(``doc/icb_pins.csv`` by default). Pins are placed at floorplan by
+``flow/io_placement.tcl`` and do not move in later stages, so the floorplan
+database (``2_floorplan.odb``) serves. ``scripts/check_targets.tcl`` holds the
+final database to the committed file and fails on any pin whose edge, order,
+direction, layer or position (to 1 nm) differs, or that is missing on either
+side.
+
+The outline is provisional until RTL freeze, so the file is written again from
+the frozen floorplan and handed over then. Revision B must keep it exactly.
+Written from revision B's floorplan it has to come out identical, and revision
+B's final database is held to the same committed file.
 
 Clocks and resets
 -----------------
@@ -160,33 +193,51 @@ second stage, so that it feeds nothing else. Only the four reset-synchronizer
 flops stay out of the chains. The exact lengths and order are written with
 the scan netlist.
 
-Power
------
+SRAM power for IR analysis
+--------------------------
 
-For IR analysis the block assumes 3 mW for each ``fakeram_256x64`` and 1.5 mW for
-each smaller macro, 33 mW for the 18 macros. These are the specification's
-figures, not results. The macros' Liberty has a typical corner only, so every
-drop figure that rests on the macros is an estimate.
+The macros' Liberty is a typical-corner placeholder, so the static IR analysis
+takes the specification's figures for them: 3 mW for each ``fakeram_256x64``
+and 1.5 mW for each smaller macro. With the 18 macros of the plan that is
+33 mW, or 47 mA at the 0.70 V of the typical corner. These are assumptions,
+not results, and every drop figure that rests on them is an estimate.
 
-========================== ===== ==========
-Macro                      Count Each (mW)
-========================== ===== ==========
-``fakeram_256x64``         4     3.0
-``fakeregfile_128x64``     10    1.5
-``fakeregfile_32x46``      2     1.5
-``fakeram7_64x28``         2     1.5
-========================== ===== ==========
+====================== ================================================ ===== ========= ==========
+Macro                  Use                                              Count Each (mW) Total (mW)
+====================== ================================================ ===== ========= ==========
+``fakeram_256x64``     replay buffer                                    4     3.0       12.0
+``fakeregfile_128x64`` combiner data 2, reorder buffer 4, receive       10    1.5       15.0
+                       buffer 2, completion queue 2
+``fakeregfile_32x46``  combiner byte valids                             2     1.5       3.0
+``fakeram7_64x28``     tag context                                      2     1.5       3.0
+total                                                                   18              33.0
+====================== ================================================ ===== ========= ==========
 
-The logic's power comes from the workload run on the final netlist. The block
-holds its static drop to 3% per rail from its M9 pins, which is the whole limit
-of the specification. The chip's own grid drop comes on top of it and has to be
-budgeted at chip level.
+The figures stand in ``signoff/icb.limits.toml``, the file of the
+specification's limits, under ``[power]``:
+
+.. code-block:: toml
+
+   macro_mw = { fakeram_256x64 = 3.0, fakeregfile_128x64 = 1.5, fakeregfile_32x46 = 1.5, fakeram7_64x28 = 1.5 }
+
+Sign-off's power check runs the bench's workload on the final netlist with
+extracted parasitics and adds each figure to every instance of that macro, on
+top of what the macro's Liberty gives for the workload's activity. The ir check
+then draws that power from the block's M9 supply pins and holds the static drop
+on ``VDD`` and on ``VSS`` to 3% each (``ir_drop_pct`` under ``[limits]`` in the
+same file). The densest load is the replay bank, 12 mW in the lower band's east
+end, so that is where the drop is read first.
+
+The logic's power comes from the same workload run. The 3% is the whole limit
+of the specification, measured from the block's own M9 pins, so the chip's grid
+drop comes on top of it and has to be budgeted at chip level. The IR check has
+not been run yet, because it needs the routed database.
 
 Hand-off
 --------
 
 For each revision the block is handed over as GDS, LEF, Liberty, netlist, SPEF and
-SDC by mode, with its timing reports, the pin order file and this document. The
-views are written from the signed-off database. The block's timing rests on
-SRAM models that have a typical corner only, with a 10% derate, so its figures
-for paths through the macros are estimates.
+SDC by mode, with its timing reports, the pin order file (``doc/icb_pins.csv``)
+and this document. The views are written from the signed-off database. The
+block's timing rests on SRAM models that have a typical corner only, with a 10%
+derate, so its figures for paths through the macros are estimates.
