@@ -141,7 +141,7 @@ report-timing:
 
 # Sign-off rebuilds the layout first, then runs the command and the
 # project's own checks. Each step runs even when one before it failed.
-SIGNOFF_STEPS = signoff-run reset-sim
+SIGNOFF_STEPS = signoff-run reset-sim check-targets
 
 .PHONY: signoff signoff-run reset-sim
 signoff: final
@@ -155,6 +155,14 @@ signoff: final
 
 signoff-run:
 	signoff run signoff/icb.toml --out build/signoff/icb
+
+# The specification's targets that signoff does not measure, on the final
+# database unless DATABASE names another file in the results folder
+.PHONY: check-targets
+check-targets: DATABASE ?= 6_final.odb
+check-targets:
+	$(ORFS) run ICB_DATABASE=$(FLOW_RESULTS)/$(DATABASE) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
 
 # No control output unknown after either reset, in Icarus
 reset-sim:

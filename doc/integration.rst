@@ -13,10 +13,10 @@ to an output.
 Outline
 -------
 
-The core is 275.2 x 138.2 um inside a 2.16 um margin, so the die is
-279.5 x 142.6 um. It was sized from the first scan netlist (*Plan of icb*,
-section "Floorplan") and stays provisional until RTL freeze, when it is fixed
-and the block's LEF is written from that database.
+The die is 277.776 x 138.240 um (38,400 um2), a core of 273.456 x 133.920 um
+inside a 2.16 um margin. The outline was fixed at RTL freeze from the scan
+netlist of the frozen RTL at 52% utilization (*Plan of icb*, section
+"Floorplan"), and revision B keeps it.
 
 Two copies on one ring
 ----------------------
@@ -39,7 +39,7 @@ Pins
 ----
 
 Positions are along the edge from the die's west or south end, and the centre
-of the north and south edges is x = 139.8 um. Pins alternate between the two
+of the north and south edges is x = 138.888 um. Pins alternate between the two
 layers of their edge, so the pitch on one layer is twice the pitch given.
 
 ===== ============================================== ======================================= ====== ======

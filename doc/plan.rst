@@ -534,37 +534,38 @@ Outline
 ~~~~~~~
 
 The outline comes from the cell and macro areas at 52% utilization, counted as
-cells of the scan netlist plus macros over the core, at 2:1.
+cells of the scan netlist plus macros over the core, at about 2:1. It was set
+at RTL freeze from the scan netlist of the frozen RTL and does not move after
+that, for revision B either.
 
-================================ ================ =================================
-Figure                           Plan (estimate)  Measured (first synthesis, 7fe8508)
-================================ ================ =================================
-cells                            48,000           85,550
-flops                            about 10,000     20,267
-clock gates                                       284
-standard-cell area (um2)         6,600            11,992
-scan netlist area (um2)          6,600            13,677
+================================ ================ ===================================
+Figure                           Plan (estimate)  Frozen RTL (scan netlist, 31a6069)
+================================ ================ ===================================
+cells                            48,000           81,850 (81,832 and 18 macros)
+flops                            about 10,000     19,448 scan flops
+standard-cell area (um2)         6,600            13,037
 macro area (um2)                 5,998            5,998
-core (um)                        220 x 110        275.2 x 138.2
-================================ ================ =================================
+core (um)                        220 x 110        273.456 x 133.920
+die (um)                                          277.776 x 138.240, 38,400 um2
+utilization                      52%              52.0%
+================================ ================ ===================================
 
 * Plan: 10,000 scan flops at 0.36 um2 (``SDFHx1``) and 38,000 other cells give
   6,600 um2. With 5,998 um2 of macros the core is (6,600 + 6,000) / 0.52 =
   24,230 um2, or 220 x 110 um.
-* Measured: the flow sizes the core from ``ICB_SIZED_CELL_AREA`` = 13,700 um2
-  (``flow/config.mk``). (13,700 + 5,998) / 0.52 = 37,880 um2, which at 2:1 and
-  snapped to the site and row grid is 275.2 x 138.2 um.
+* Frozen: ``ICB_SIZED_CELL_AREA`` = 13,040 um2 (``flow/floorplan.mk``), the
+  scan netlist's 13,037 um2 rounded up. (13,040 + 5,998) / 0.52 = 36,612 um2.
+  The core height is a multiple of the 4.32 um M6 strap pitch, so that the
+  macros flush with the top and the bottom edges both lie under a strap:
+  sqrt(36,612 / 2) = 135.3 um rounds to 31 pitches, 133.92 um. The width then
+  keeps the area, 36,612 / 133.92 = 273.4 um, on the 0.432 um site grid:
+  273.456 um. The core is 2.04:1 and the die, with a 2.16 um margin on each
+  side, 2.01:1.
 
-The placement at f9e1f47 reached 50.2% (13,087 um2 of cells and 5,998 um2 of
-macros), a little below 52% because the RTL lost some cells after the netlist
-that the outline was sized from. Revision B adds about 4,000 cells in the
-requirements' estimate. At the measured mean of 0.159 um2 per scan-netlist
-cell that is 635 um2, or 51.8%, and if revision B is underestimated by the same
-factor of 1.8 as revision A, it is 1,140 um2, or 53.2%. Both are within the
-56% that the requirements expect.
-
-This outline is provisional until RTL freeze. It does not change after that,
-for revision B either.
+Revision B adds about 4,000 cells in the requirements' estimate. At the mean
+of 0.159 um2 per scan-netlist cell that is 635 um2, or 53.7%, and if revision
+B is underestimated by the same factor of 1.8 as revision A, it is 1,140 um2,
+or 55.1%. Both are within the 56% that the requirements expect.
 
 Size
 ~~~~

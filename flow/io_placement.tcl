@@ -58,8 +58,14 @@ proc place_span {names edge layers from to} {
       west { set location [list 0 [on_track $layer y $along]] }
       east { set location [list $die_width [on_track $layer y $along]] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width 0.192] \
-      -force_to_die_boundary
+
+    # A pin is the layer's width across its track and 0.192 um deep.
+    if {$edge eq "north" || $edge eq "south"} {
+      set size [list $width 0.192]
+    } else {
+      set size [list 0.192 $width]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }

@@ -87,13 +87,14 @@ if {![regexp {Core ([0-9.]+) x ([0-9.]+) um} $core_line -> log_width log_height]
 } elseif {abs($log_macro_area - $macro_area) > 1.0} {
   lappend faults [format "the log's macros take %s um2, this database's %.0f um2" $log_macro_area $macro_area]
 } else {
-  set utilization_limit 52.0
+  # The outline is set by 52% and snaps to the strap pitch and the site
+  # grid, so the scan netlist may sit half a point either side of it.
   set utilization [expr {100.0 * ($netlist_area + $macro_area) / $core_area}]
-  if {$utilization > $utilization_limit} {
-    lappend faults [format "%.2f%% is over %.0f%%" $utilization $utilization_limit]
+  if {abs($utilization - 52.0) > 0.5} {
+    lappend faults [format "%.2f%% is more than 0.5 points from 52%%" $utilization]
   }
-  set detail [format "%.2f%%, at most %.0f%% (scan netlist %s um2, macros %.0f um2, core %.0f um2)" \
-    $utilization $utilization_limit $netlist_area $macro_area $core_area]
+  set detail [format "%.2f%%, 52%% within 0.5 points (scan netlist %s um2, macros %.0f um2, core %.0f um2)" \
+    $utilization $netlist_area $macro_area $core_area]
 }
 judge utilization $faults $detail
 puts [format "%-6s %-14s %.1f%% in this database (cells %.0f um2 without fillers and taps, macros %.0f um2)" \
