@@ -379,7 +379,17 @@ module icb_link_tx
   assign free_bank = bank_busy[0];
   assign cpl_ready = up && !train_up && fill_idle && any_free;
   assign take_cpl = cpl_valid && cpl_ready;
-  assign take_req = !take_cpl && up && !train_up && fill_idle && any_free && queue_count != 2'd0;
+
+  // A request takes a bank only while the other bank holds no request that
+  // waits for credit, so one bank is always left for answers. Two request
+  // banks waiting for credits would hold every answer back, and two bridges
+  // under two-way reads can then deadlock.
+  logic request_room;
+
+  assign request_room = bank_busy[0] ? (bank_cpl[0] || credit_ok[0])
+                                     : (!bank_busy[1] || bank_cpl[1] || credit_ok[1]);
+  assign take_req = !take_cpl && up && !train_up && fill_idle && any_free && request_room
+                    && queue_count != 2'd0;
   assign take = take_cpl || take_req;
   assign queue_pop = take_req;
   assign take_kind = take_cpl ? cpl.kind : head.kind;
