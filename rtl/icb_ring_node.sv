@@ -83,6 +83,7 @@ module icb_ring_node (
 
   // Packet framing at the pins
   logic pending;
+  logic resp_valid;
   logic accept_header;
   logic accept_data;
   logic expect_data;
@@ -114,9 +115,11 @@ module icb_ring_node (
   logic header_gclk;
   logic wdata_gclk;
 
-  // A request that arrives while another is pending breaks the ring master's
-  // one-outstanding rule and is dropped.
-  assign accept_header = for_us & ~pending;
+  // A request that arrives before the last one has been answered breaks the
+  // ring master's one-outstanding rule and is dropped. Pending clears when the
+  // response is loaded, and the response can then wait for the ring input to
+  // go idle, so the loaded response blocks a new request too.
+  assign accept_header = for_us & ~pending & ~resp_valid;
   assign accept_data = take_data & ring_in_valid;
 
   icb_clock_gate u_header_gate (
@@ -144,7 +147,6 @@ module icb_ring_node (
 
   // Handshake and response
   handshake_t state;
-  logic resp_valid;
   logic resp_second;
   logic load_resp;
   logic [31:0] next_header;
