@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 6
+ROUTE_THREADS ?= 12
 
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results
@@ -12,11 +13,15 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 # line. DFFHQx4 is here because it has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Settings that change what the flow builds; they count in every stage's hash.
-FLOW_SETTINGS = NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# Settings that change what the flow builds; they count in every stage's
+# hash, with the stage's thread count. Routing runs on more threads than the
+# stages before it.
+FLOW_SETTINGS = 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_WORK)/logs \
   REPORTS_DIR=$(FLOW_WORK)/reports OBJECTS_DIR=$(FLOW_WORK)/objects $(FLOW_SETTINGS)
+ORFS = $(ORFS_BASE) NUM_CORES=$(THREADS)
+ORFS_ROUTE = $(ORFS_BASE) NUM_CORES=$(ROUTE_THREADS)
 
 .PHONY: all
 all: place
@@ -53,12 +58,14 @@ ci:
 	test $$failed -eq 0
 
 # Flow stages. A stage reruns only when the hash of its inputs changes: its
-# own scripts, the stamp of the stage before it and the flow settings. The
-# stamp is removed first, so a stage that fails runs again next time.
-#   $(1) stage, $(2) input files, $(3) ORFS targets, $(4) database it writes
+# own scripts, the stamp of the stage before it, the flow settings and its
+# thread count. The stamp is removed first, so a stage that fails runs again
+# next time.
+#   $(1) stage, $(2) input files, $(3) command, $(4) database it writes,
+#   $(5) thread count
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$( { echo "$(FLOW_SETTINGS)"; cat $(2); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { echo "$(FLOW_SETTINGS) NUM_CORES=$(5)"; cat $(2); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -82,34 +89,34 @@ FINAL_INPUTS = $(STAMPS)/route
 
 .PHONY: netlist synth floorplan globalplace place cts globalroute route final
 netlist:
-	$(call stage,netlist,$(NETLIST_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys,$(FLOW_RESULTS)/1_2_yosys.v)
+	$(call stage,netlist,$(NETLIST_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys,$(FLOW_RESULTS)/1_2_yosys.v,$(THREADS))
 
 # The SDC is copied again here, so that a change of constraints needs no new
 # netlist.
 synth: netlist
 	$(call stage,synth,$(SYNTH_INPUTS),cp flow/sdc/icb_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth \
-	  && cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v,$(FLOW_RESULTS)/1_synth.odb)
+	  && cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v,$(FLOW_RESULTS)/1_synth.odb,$(THREADS))
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb)
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb,$(THREADS))
 
 globalplace: floorplan
-	$(call stage,globalplace,$(GLOBAL_PLACE_INPUTS),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_RESULTS)/3_3_place_gp.odb)
+	$(call stage,globalplace,$(GLOBAL_PLACE_INPUTS),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_RESULTS)/3_3_place_gp.odb,$(THREADS))
 
 place: globalplace
-	$(call stage,place,$(PLACE_INPUTS),$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb)
+	$(call stage,place,$(PLACE_INPUTS),$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb,$(THREADS))
 
 cts: place
-	$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts,$(FLOW_RESULTS)/4_cts.odb)
+	$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts,$(FLOW_RESULTS)/4_cts.odb,$(THREADS))
 
 globalroute: cts
-	$(call stage,globalroute,$(GLOBAL_ROUTE_INPUTS),$(ORFS) do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
+	$(call stage,globalroute,$(GLOBAL_ROUTE_INPUTS),$(ORFS_ROUTE) do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb,$(ROUTE_THREADS))
 
 route: globalroute
-	$(call stage,route,$(ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
+	$(call stage,route,$(ROUTE_INPUTS),$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_THREADS))
 
 final: route
-	$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-final do-gds,$(FLOW_RESULTS)/6_final.gds)
+	$(call stage,final,$(FINAL_INPUTS),$(ORFS_ROUTE) do-final do-gds,$(FLOW_RESULTS)/6_final.gds,$(ROUTE_THREADS))
 
 # CI: the flow through global placement, whose hooks stop on an illegal macro,
 # an unconnected supply, an unconstrained endpoint or a constraint that matches
