@@ -318,3 +318,42 @@ neither review had. It is open.
        which the freed count carries on through a plain round, so the rebuild
        is not model-checked.
      - No test yet.
+
+Findings of the bench
+---------------------
+
+Two later bench runs failed on the RTL. Both are fixed in the RTL, and the run
+in the last column passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - B1
+     - Outbound writes use up the peer's credits, and the peer then sends four
+       reads and a flush. The transmitter gave both staging banks to requests
+       that wait for credits, so no completion or write response could be
+       staged, and all five went unanswered until the credits came back. Two
+       bridges under two-way reads can deadlock this way.
+     - high
+     - A request takes a staging bank only while the other bank holds no
+       request that waits for its credit, so one bank is always left for
+       answers. Throughput and ack latency are unchanged (5.00, 5.00 and 4.94
+       cycles per line, 9 cycles).
+     - ``credits``: every read and the flush is answered within 500 cycles
+       while the peer holds its credits.
+   * - B2
+     - The ring node answers a request with an error during a core reset, and
+       the response waits behind packets for later nodes. A second request for
+       the node arrives behind them before the first is answered. The node took
+       it and answered both, although the interface says it is dropped.
+     - low
+     - A request for the node is also dropped while a loaded response waits to
+       leave, not only while the access is pending.
+     - ``ring``: "a second read sent before the first was answered got a
+       response".
