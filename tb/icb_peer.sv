@@ -43,6 +43,7 @@ module icb_peer (
   longint event_cycle [$];
   longint write_cycle [$];
   logic [41:0] write_line [$];
+  logic [63:0] write_mask [$];
 
   // Counters
   int crc_errors_seen = 0;
@@ -1428,6 +1429,7 @@ module icb_peer (
     end
     write_cycle.push_back(cycle);
     write_line.push_back(entry.line);
+    write_mask.push_back(entry.mask);
     free_flits(int'(entry.flits));
   endfunction
 

@@ -1779,20 +1779,31 @@ module icb_tb;
     end
   end
 
-  // Lines of full-line writes: each must be committed by the peer exactly once
+  // Lines of full-line writes: every byte of each must be committed by the
+  // peer exactly once. A line whose age timer runs out leaves as partial
+  // writes with disjoint masks, which the interface allows, but a replayed
+  // packet committed twice writes its bytes again.
   function automatic void check_written_once(input int log_start, input bit [LINE_ADDR_W-1:0] lines [$], input string what);
-    int count [bit [LINE_ADDR_W-1:0]];
+    int count [bit [LINE_ADDR_W-1:0]][64];
     foreach (lines[i]) begin
-      count[lines[i]] = 0;
+      count[lines[i]] = '{default: 0};
     end
     for (int i = log_start; i < peer.write_line.size(); i++) begin
       if (count.exists(peer.write_line[i])) begin
-        count[peer.write_line[i]]++;
+        for (int byte_index = 0; byte_index < 64; byte_index++) begin
+          if (peer.write_mask[i][byte_index]) begin
+            count[peer.write_line[i]][byte_index]++;
+          end
+        end
       end
     end
     foreach (count[line]) begin
-      if (count[line] != 1) begin
-        error($sformatf("%s: the peer committed line %h %0d times", what, line, count[line]));
+      for (int byte_index = 0; byte_index < 64; byte_index++) begin
+        if (count[line][byte_index] != 1) begin
+          error($sformatf("%s: the peer committed byte %0d of line %h %0d times", what, byte_index, line,
+                          count[line][byte_index]));
+          break;
+        end
       end
     end
   endfunction
