@@ -27,7 +27,7 @@ ORFS_ROUTE = $(ORFS_BASE) NUM_CORES=$(ROUTE_THREADS)
 all: place
 
 # Reference model and bench
-.PHONY: model model-counterexamples bench mutants
+.PHONY: model model-counterexamples bench function
 model:
 	$(MAKE) -C model
 
@@ -38,14 +38,16 @@ model-counterexamples:
 bench:
 	signoff run signoff/icb.toml --only lock,design,bench --out build/signoff/bench
 
-# The bench's mutants, run in CI since the bench first passed
-mutants:
-	signoff run signoff/icb.toml --only lock,design,bench,mutants --out build/signoff/mutants
+# The bench with its coverage and mutants, run in CI (mutants since the bench
+# first passed, coverage since RTL freeze)
+function:
+	signoff run signoff/icb.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Continuous integration: the function checks on the RTL, bench and mutants, then the
-# flow through global placement with its checks and sign-off's early run. Each
-# step runs even when one before it failed, and the last line counts them.
-CI_STEPS = mutants globalplace check-constraints check-floorplan early
+# Continuous integration: the function checks on the RTL, bench, coverage and
+# mutants, then the flow through global placement with its checks and
+# sign-off's early run. Each step runs even when one before it failed, and the
+# last line counts them.
+CI_STEPS = function globalplace check-constraints check-floorplan early
 
 .PHONY: ci
 ci:
