@@ -539,11 +539,11 @@ at RTL freeze from the scan netlist of the frozen RTL and does not move after
 that, for revision B either.
 
 ================================ ================ ===================================
-Figure                           Plan (estimate)  Frozen RTL (scan netlist, 31a6069)
+Figure                           Plan (estimate)  Frozen RTL (scan netlist, 53af2ef)
 ================================ ================ ===================================
-cells                            48,000           81,850 (81,832 and 18 macros)
+cells                            48,000           82,015 (81,997 and 18 macros)
 flops                            about 10,000     19,448 scan flops
-standard-cell area (um2)         6,600            13,037
+standard-cell area (um2)         6,600            13,048
 macro area (um2)                 5,998            5,998
 core (um)                        220 x 110        273.456 x 133.920
 die (um)                                          277.776 x 138.240, 38,400 um2
@@ -554,13 +554,24 @@ utilization                      52%              52.0%
   6,600 um2. With 5,998 um2 of macros the core is (6,600 + 6,000) / 0.52 =
   24,230 um2, or 220 x 110 um.
 * Frozen: ``ICB_SIZED_CELL_AREA`` = 13,040 um2 (``flow/floorplan.mk``), the
-  scan netlist's 13,037 um2 rounded up. (13,040 + 5,998) / 0.52 = 36,612 um2.
+  13,037 um2 of the scan netlist before the last two RTL fixes, rounded up.
+  (13,040 + 5,998) / 0.52 = 36,612 um2. The frozen netlist's 13,048 um2 gives
+  the same outline, at 52.01%.
   The core height is a multiple of the 4.32 um M6 strap pitch, so that the
   macros flush with the top and the bottom edges both lie under a strap:
   sqrt(36,612 / 2) = 135.3 um rounds to 31 pitches, 133.92 um. The width then
   keeps the area, 36,612 / 133.92 = 273.4 um, on the 0.432 um site grid:
   273.456 um. The core is 2.04:1 and the die, with a 2.16 um margin on each
   side, 2.01:1.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of revision A is frozen at commit 53af2ef (``rtl/`` last changed in
+86ac49f). Its scan netlist has 82,015 cells, 81,997 standard cells and 18
+macros, and the outline above is fixed from it. A change to revision A after
+this point is an ECO on the frozen database, and revision B is built in the
+same outline and pins.
 
 Revision B adds about 4,000 cells in the requirements' estimate. At the mean
 of 0.159 um2 per scan-netlist cell that is 635 um2, or 53.7%, and if revision
