@@ -150,7 +150,7 @@ report-timing:
 
 # Sign-off rebuilds the layout first, then runs the command and the
 # project's own checks. Each step runs even when one before it failed.
-SIGNOFF_STEPS = signoff-run reset-sim check-targets
+SIGNOFF_STEPS = signoff-run scan-sim reset-sim check-targets
 
 .PHONY: signoff signoff-run reset-sim
 signoff: final
@@ -172,6 +172,14 @@ check-targets: DATABASE ?= 6_final.odb
 check-targets:
 	$(ORFS) run ICB_DATABASE=$(FLOW_RESULTS)/$(DATABASE) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
+
+# Scan shift at 100 MHz through every chain of a netlist or database, in Icarus
+NETLIST ?= build/flow/results/6_final.v
+CHAINS ?= build/flow/reports/scan_chains.txt
+
+.PHONY: scan-sim
+scan-sim:
+	sim/scan/scan_sim.sh $(NETLIST) $(CHAINS) build/scan-sim
 
 # No control output unknown after either reset, in Icarus
 reset-sim:

@@ -182,7 +182,7 @@ Scan
 ----
 
 There are eight chains. Chains 0 to 6 are clocked by ``core_clk`` and hold
-about 2,756 flops each, and chain 7 is clocked by ``ring_clk`` and holds 146.
+about 2,757 flops each, and chain 7 is clocked by ``ring_clk`` and holds 145.
 They enter on the west edge and leave on the east. Shift runs at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1, so a load of the longest chain takes about
 27.6 us. The scan flops have only an inverting output, so every chain inverts

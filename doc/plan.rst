@@ -770,8 +770,8 @@ gets one. The pass-through stages load every cycle and are not gated.
 
 An odb script replaces the flops with ``SDFHx1`` scan flops after floorplan, and
 the chains are stitched by location after global placement. Chains 0 to 6 are in
-``core_clk``, about 2,756 flops each (the plan had 1,400), and chain 7 is in
-``ring_clk`` with 146, so no chain crosses a clock. The first stage of every
+``core_clk``, about 2,757 flops each (the plan had 1,400), and chain 7 is in
+``ring_clk`` with 145, so no chain crosses a clock. The first stage of every
 synchronizer is chained directly ahead of its own second stage, so that it
 feeds nothing else, and only the four reset-synchronizer flops stay plain.
 ``SDFHx1`` has only a QN output, so every flop inverts and a chain's output is
