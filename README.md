@@ -16,29 +16,39 @@ configuration, the specification in `doc/` and the run records in `runs/`.
 ## Targets and results
 
 Every figure names the commit and run that produced it. Nothing is signed off
-yet: the layout has not been routed, so only the function checks and the
-early constraint checks have been run by `signoff`.
+yet. The RTL of revision A is frozen at 53af2ef (see below), and its layout is
+being routed; until that run and a full `signoff` run on it are recorded, the
+figures after placement are from the flow's own reports.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS, after placement (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | no worse than -50 ps at placement, 0 at sign-off | +39.0 ps | dc10611, `runs/place-dc10611.rst` | met at placement; sign-off not run |
-| Hold at FF | 0 ps, 8 ps uncertainty | -11.7 ps before the clock tree | dc10611, `runs/place-dc10611.rst` | open: repaired after the clock tree, not run yet |
-| `ring_clk` setup at SS, 10 ns | 0 ps | +5,456.9 ps | dc10611, `runs/place-dc10611.rst` | met at placement |
-| Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | 77eae49, `make mutants` (bench run `workload`) | met |
-| Writes in, cycles per line | 5.0 | 5.00 | 77eae49, same run | met |
-| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 77eae49, same run | met |
-| Ack latency, last lane word in to ack out | 12 cycles | 9 | 77eae49, bench run `ack_latency` | met |
-| Bench runs on the RTL | all pass | 11 of 11 | 77eae49, `make mutants` | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 22 of 30, and 14 of 20 | 77eae49, `make mutants` | control met; all modules open, in `signoff/pending` |
-| Cells after synthesis | about 48,000 planned, at most 96,000 | 81,280 (`WINDOWS` = 4) | dc10611, `runs/place-dc10611.rst` | over the plan, under the ceiling |
-| Utilization (scan netlist and macros over the core) | 52% | 50.2% on a 275.2 x 138.2 um core | dc10611, `scripts/check_floorplan.tcl` | outline provisional until RTL freeze |
-| Aspect ratio | about 2:1 | 1.99:1 | dc10611 | met |
-| SLVT share of cells | at most 32% | 6.4% | dc10611, `scripts/check_floorplan.tcl` | met at placement |
-| Signal layers | M1 to M7, supplies on M8 and M9 | flow settings and grid as required | dc10611, `scripts/check_floorplan.tcl` | held at placement; no routing yet |
-| Constraints (port budgets, drivers, loads, derates, exceptions) | the specification's limits | sdc, constrained and exceptions pass | dc10611, `signoff run --early` | met before routing |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +0.72 ps after global routing and repair, with the built tree and estimated parasitics | 53af2ef, flow log `5_1_grt` | flow met; sign-off not run |
+| Hold at FF, 8 ps uncertainty | 0 ps | +5.0 ps after global routing and repair (the flow's 5 ps margin) | 53af2ef, flow log `5_1_grt` | flow met; sign-off not run |
+| Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | 53af2ef, `make function` (bench run `workload`) | met |
+| Writes in, cycles per line | 5.0 | 5.00 | 53af2ef, same run | met |
+| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 53af2ef, same run | met |
+| Ack latency, last lane word in to ack out | 12 cycles | 9 | 53af2ef, bench run `ack_latency` | met |
+| Bench runs on the RTL | all pass | 12 of 12 | 53af2ef, `make function` | met |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.29% of branches | 53af2ef, `make function` | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 15 of 20 | 53af2ef, `make function` | met |
+| Cells of the scan netlist | about 48,000 planned, at most 96,000 | 82,015 | 53af2ef, `make floorplan` | over the plan, under the ceiling |
+| Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2) | 53af2ef, `make floorplan` | met; outline frozen |
+| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 53af2ef | met |
+| SLVT share of cells | at most 32% | 5.7% after the clock tree | 31a6069, `make check-targets` | met |
 | Static IR drop | 3% per rail | not measured | | open |
-| Coverage | 90% of lines and branches | not measured | | open |
-| Routing, antennas, DRC, LVS, power, equivalence, crossings, gate-level simulation | pass | not run | | open |
+| Routing, antennas, DRC, LVS, power, equivalence, crossings, gate-level simulation, timing with extracted parasitics | pass | not run | | open |
+
+## RTL freeze
+
+The RTL of revision A is frozen at commit 53af2ef (`rtl/` last changed in
+86ac49f, the fixes of the bench findings B1 and B2 in
+`doc/design_review.rst`). Its scan netlist has 82,015 cells (81,997 standard
+cells and 18 macros, 13,048 um2 of standard cells). At 52% utilization and
+about 2:1 that gives the outline, which does not move after freeze and which
+revision B must fit: a die of 277.776 x 138.240 um (38,400 um2) with a core of
+273.456 x 133.920 um. The derivation is in `doc/plan.rst`, section
+"Floorplan", and the pin order that the neighbours need is
+`doc/icb_pins.csv`, described in `doc/integration.rst`.
 
 ## What is closed and what is open
 
@@ -46,38 +56,45 @@ Closed:
 
 * The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`)
   and the review table (`doc/design_review.rst`), with every finding of the
-  design review and of the second review mapped to a bench run.
-* The full RTL of revision A at its final sizes, with `WINDOWS` set to 4 from
-  the first synthesis count (`runs/synthesis-7fe8508.rst`).
+  design review, the second review and the bench mapped to a bench run.
+* The RTL of revision A, frozen, with `WINDOWS` set to 4 from the first
+  synthesis count (`runs/synthesis-7fe8508.rst`).
 * The Murphi models of the link messages and of the outbound pipeline
-  (`make model`, results in `doc/models.rst`), each second-review fix shown
-  to be needed by a failing run without it.
-* The self-checking testbench with a behavioural peer chip: all eleven runs
-  pass, and the throughput and ack-latency figures meet the specification.
-* The flow through detailed placement at 1.0 ns on the designed floorplan, with
-  setup met at the slow corner.
+  (`make model`, results in `doc/models.rst`).
+* The self-checking testbench with a behavioural peer chip: all twelve runs
+  pass with 99.84% of lines and 99.29% of branches covered and 26 of 30
+  mutants caught, and the throughput and ack-latency figures meet the
+  specification. CI runs coverage and mutants with the bench.
+* The project's own checks: the scan shift simulation through all eight
+  chains (`make scan-sim`), the four-state reset simulation in Icarus
+  (`make reset-sim`) and the targets that `signoff` does not measure
+  (`make check-targets`). Each was seen to fail on a bad input.
+* The flow through global routing on the frozen RTL with no overflow, setup
+  and hold met in the flow's own timing.
 
 Open:
 
-* Mutants: 22 of 30 over all modules are caught against a bar of 26 (the
-  control draw passes with 14 of 20). The survivors are listed in the mutants
-  report and need sharper bench checks; three of them (the reset
-  synchronizer's test-mode path, a clock gate's inverted clock and an idle
-  SRAM read enable) show no difference in functional mode.
+* Detailed routing, the GDS and the full `signoff` run on the frozen RTL's
+  layout are in progress; nothing is signed off.
 * A fault in the training handshake found by the link model (item M1 of the
   review table): a side can go up on a training flit left over from a round
   before the peer's second reset. The model passes with four timing rules that
-  are not yet in the specification or the RTL. The plain-round credit rebuild
-  is not model-checked (M2).
-* The clock tree, routing, GDS and every sign-off check after placement have
-  not been run, so nothing is signed off. The outline is provisional until RTL
-  freeze.
+  are not in the specification or the RTL. The plain-round credit rebuild is
+  not model-checked (M2). After freeze these need an ECO.
+* The four surviving mutants over all modules and five in control logic are
+  listed in the mutants report. Seven branches and four lines are not reached
+  by the bench (the coverage report lists them, with a 65,535-count counter
+  saturation among them).
+* The SRAM clocks of the upper band arrive about 100 ps after the registers
+  that feed them, because the nearest leaf buffer is 30 to 50 um away, so hold
+  repair pads their data pins (`runs/route-c46d8f5.rst`). Clock-gate enables
+  are clocked about 220 ps before their registers.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
   counts by unit are in `runs/synthesis-7fe8508.rst`.
 * Every figure that rests on the SRAM macros' timing or power is an estimate,
   since their Liberty views are typical only.
-* The flow is one level, so flat timing is the block's own timing; no separate
-  flat analysis is needed.
+* The block has one level, so its own timing is the flat timing; no separate
+  flat analysis is run.
 
 ## Running it
 
@@ -86,21 +103,32 @@ The test command, which CI runs on a clean checkout:
     bash .ci/run
 
 It installs what it needs from Debian's packages and runs `make ci`: sign-off's
-lock, design, bench and mutant checks on the RTL, the flow through global placement
-with its own checks (unconstrained endpoints, unmatched constraints, illegal
-macros, unconnected supplies, floorplan and scan targets) and sign-off's early
-run on the placed database. It took 31 minutes on this machine (commit
-2c0b670), most of it in synthesis and global placement; the aim is 20.
+lock, design, bench, coverage and mutant checks on the RTL (`make function`),
+the flow through global placement with its own checks (unconstrained
+endpoints, unmatched constraints, illegal macros, unconnected supplies,
+floorplan and scan targets) and sign-off's early run on the placed database.
+It took 31 minutes on this machine before coverage joined it (commit 2c0b670),
+most of it in synthesis and global placement; the aim is 20.
 
-Other targets: `make model` (the Murphi models, outside CI), `make synth`,
-`floorplan`, `globalplace`, `place`, `cts`, `route`, `final` (each stage
-reruns only when the content of its inputs changes), `make report-timing`,
-`make bench` and `make signoff`.
+`make signoff` rebuilds the layout from the netlist to the GDS and then runs
+`signoff` in full (`make signoff-run`) and the project's own checks: the scan
+shift simulation (`make scan-sim`), the reset simulation (`make reset-sim`) and
+the targets check (`make check-targets`). Each step runs even when one before
+it failed, and the last line counts them. The stages before routing run on
+`THREADS` threads (default 6) and routing on `ROUTE_THREADS` (default 12);
+results repeat exactly only at the same counts, and the run on the frozen RTL
+used `THREADS=3`.
+
+Other targets: `make model` (the Murphi models, outside CI), the flow stages
+`make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`,
+`route` and `final` (each reruns only when the content of its inputs
+changes), `make report-timing` and `make bench`.
 
 Required tools, all on the machine image: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with `read_slang`,
-Verilator and KLayout. `make model` also needs Debian's `rumur`.
+Verilator, Icarus Verilog and KLayout. `make model` also needs Debian's
+`rumur`.
 
 ## Layout of the repository
 
@@ -108,9 +136,9 @@ Verilator and KLayout. `make model` also needs Debian's `rumur`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `icb.sv` is the top |
 | `tb/`, `model/` | the top-level testbench, the behavioural peer chip, the reference model and the Murphi models |
-| `sim/macros/` | behavioural models of the four SRAM macros |
+| `sim/` | behavioural models of the four SRAM macros, the scan shift and the reset simulations |
 | `flow/` | ORFS configuration, Tcl hooks and constraints by mode (`flow/sdc/`) |
-| `scripts/` | the floorplan and scan check, timing report and layout picture |
+| `scripts/` | the floorplan and scan check, the targets check, the pin order writer, timing report and layout picture |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | the specification (`plan.rst`), interface, integration notes, design review, protocol models |
 | `runs/` | the run table and a record of each run that decided something |
