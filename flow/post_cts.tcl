@@ -30,12 +30,14 @@ proc tree_nets {root} {
 # Each SRAM clock pin gets a buffer of its own beside it, driven from the
 # net above the leaf buffer nearest to it. An SRAM clock pin loads 25 fF, so
 # on a leaf net it would slow that leaf and arrive well after the registers.
+# The buffer is a BUFx12 like the leaves: a BUFx4 took 86 ps into that load
+# at the slow corner, against 41 ps for a leaf.
 proc centre_of {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set hung 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin net_name

@@ -6,7 +6,7 @@ that 52% of its scan netlist gives through the clock tree and global routing,
 on six threads up to the tree and twelve from global routing on. They found
 four faults of the flow, each fixed before the next run. The last one was
 stopped in detailed routing when two bench findings changed the RTL, and the
-flow was started again on the frozen RTL (``runs/final-53af2ef.rst``).
+flow was started again on the frozen RTL (``runs/route-53af2ef.rst``).
 
 Outline
 -------

@@ -8,20 +8,22 @@ tiles over capacity. Area is the standard-cell area of the database that the
 run reached. A run that stopped names the stage where a check or a decision
 stopped it. From the clock tree on, slack and hold are with the built tree
 (hold at the fast corner after repair), and overflow is global routing's.
+DRC is the router's violation count where the run stopped.
 
-=========== ======= ================== ======== ======== ========= ======== === ==========
-Run         Commit  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (um2)
-=========== ======= ================== ======== ======== ========= ======== === ==========
-synthesis   7fe8508 synthesis                                                   11,992
+=========== ======= ================== ======== ======== ========= ======== ====== ==========
+Run         Commit  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2)
+=========== ======= ================== ======== ======== ========= ======== ====== ==========
+synthesis   7fe8508 synthesis                                                      11,992
 power grid  7fe8508 floorplan, stop
-placement   7fe8508 detailed place     -465.8   -28,030  -11.5     1.18%        13,964
+placement   7fe8508 detailed place     -465.8   -28,030  -11.5     1.18%           13,964
 divergence  f9e1f47 global, stop
 fixed cells f9e1f47 global, stop
 supply pins f9e1f47 floorplan, stop
-placement   f9e1f47 detailed place     37.9     0        -11.9     0.80%        13,620
-placement   dc10611 detailed place     39.0     0        -11.7                  13,088
+placement   f9e1f47 detailed place     37.9     0        -11.9     0.80%           13,620
+placement   dc10611 detailed place     39.0     0        -11.7                     13,088
 outline     31a6069 floorplan, stop
 tree        31a6069 clock tree, stop
 tree        31a6069 global route, stop 0.07     0        5.0
-route       c46d8f5 detail route, stop 0.08     0        5.0       0            14,709
-=========== ======= ================== ======== ======== ========= ======== === ==========
+route       c46d8f5 detail route, stop 0.08     0        5.0       0               14,709
+route       53af2ef detail route, stop 0.72     0        5.0       0        35,675 14,689
+=========== ======= ================== ======== ======== ========= ======== ====== ==========

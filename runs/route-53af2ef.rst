@@ -1,0 +1,62 @@
+Frozen RTL through global routing
+=================================
+
+This run took the frozen RTL (53af2ef) from synthesis through detailed
+routing, with ``make final FLOW_WORK=build/freeze THREADS=3
+ROUTE_THREADS=12``. It met timing in the flow up to global routing, and its
+detailed routing was stopped after the first of the router's iterations, which
+took 62 minutes and left 35,675 violations. No GDS was written, so no full
+``signoff`` run has been made on it.
+
+==================================== ================ ======================
+Stage                                Setup WNS, SS    Hold WNS, FF
+==================================== ================ ======================
+scan netlist (floorplan)             82,015 cells, 13,048 um2, 52.0%
+detailed placement                   0 ps (repaired)  not repaired
+clock tree and repair                +0.12 ps         +5.0 ps, 3,903 buffers
+global route and repair              +0.72 ps         +5.0 ps, 493 buffers
+==================================== ================ ======================
+
+Global routing had no overflow, with 27% of the M2 to M7 resources used
+(M2 40%, M7 2%). The placement density target was 0.62, the clock tree used
+BUFx12 alone, and each SRAM clock pin had a BUFx4 of its own.
+
+Detailed routing
+----------------
+
+The router's first iteration ended with::
+
+  [INFO DRT-0199]   Number of violations = 35675.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+  Recheck             32   6179      0   4548      0   1363      0    215
+  Short                0   2979    156    834     34    671     46    200
+  eolKeepOut           0   8262      0   1310      0   1181      0    111
+  [INFO DRT-0267] cpu time = 11:24:07, elapsed time = 01:02:18, memory = 31157.50 (MB)
+
+and the second iteration reached 10% in 16 minutes, so the run would not have
+ended within hours. Most violations are on M2 and M3, where the cell pins are
+reached. A count of cell area in 5.4 um bins of the globally routed database
+shows why: 43 bins are over 80% full and 6 over 90%, while 178 bins are under
+10%. The picture (``layout-53af2ef.png``, cells by threshold voltage, macros
+blue, pass-through fences red) shows dense round clusters of register cells.
+Global placement packed cells to its target density of 0.62, and the clock
+tree and hold buffers then added 12% to the cell area in the same places.
+
+The SRAM clocks were also still late. The clock path of
+``u_read_tags.u_context_high`` at the slow corner::
+
+  clkbuf_6_63__f_core_clk_regs/Y (BUFx12)   fanout 12          394.19
+  sram_clkbuf_4/Y (BUFx4)                   25.39 fF   85.77   479.96
+  u_read_tags.u_context_high.u_macro/clk                        482.55
+
+against 392 ps at a leaf of the same branch, so hold repair padded the SRAM
+data pins.
+
+Changes for the next run
+------------------------
+
+* The placement density target is 0.52 (``flow/place.mk``), which the free
+  area of the core allows, to leave room for the tree and hold buffers.
+* Each SRAM clock buffer is a BUFx12 (``flow/post_cts.tcl``), like the leaves.
+
+The next run starts from global placement on the same netlist and floorplan.

@@ -11,19 +11,21 @@ The block is one flat hard macro on ASAP7 at 1.0 GHz at the slow corner, with
 revision A: RTL, testbench, constraints by mode, the flow scripts, the sign-off
 configuration, the specification in `doc/` and the run records in `runs/`.
 
-![Placed layout at commit dc10611: macros in the upper and lower bands, pass-through fences at the west and east edges](runs/layout-dc10611.png)
+![Globally routed layout of the frozen RTL (53af2ef): cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-53af2ef.png)
 
 ## Targets and results
 
 Every figure names the commit and run that produced it. Nothing is signed off
-yet. The RTL of revision A is frozen at 53af2ef (see below), and its layout is
-being routed; until that run and a full `signoff` run on it are recorded, the
-figures after placement are from the flow's own reports.
+yet. The RTL of revision A is frozen at 53af2ef (see below). Its layout met
+timing in the flow through global routing, but detailed routing did not
+converge (35,675 violations after the router's first iteration,
+`runs/route-53af2ef.rst`), so no GDS exists and no full `signoff` run has been
+made. The figures after placement are from the flow's own reports.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +0.72 ps after global routing and repair, with the built tree and estimated parasitics | 53af2ef, flow log `5_1_grt` | flow met; sign-off not run |
-| Hold at FF, 8 ps uncertainty | 0 ps | +5.0 ps after global routing and repair (the flow's 5 ps margin) | 53af2ef, flow log `5_1_grt` | flow met; sign-off not run |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +0.72 ps after global routing and repair, with the built tree and estimated parasitics | 53af2ef, `runs/route-53af2ef.rst` | flow met; sign-off not run |
+| Hold at FF, 8 ps uncertainty | 0 ps | +5.0 ps after global routing and repair (the flow's 5 ps margin), with 4,396 hold buffers | 53af2ef, `runs/route-53af2ef.rst` | flow met; sign-off not run |
 | Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | 53af2ef, `make function` (bench run `workload`) | met |
 | Writes in, cycles per line | 5.0 | 5.00 | 53af2ef, same run | met |
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 53af2ef, same run | met |
@@ -35,6 +37,7 @@ figures after placement are from the flow's own reports.
 | Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2) | 53af2ef, `make floorplan` | met; outline frozen |
 | Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 53af2ef | met |
 | SLVT share of cells | at most 32% | 5.7% after the clock tree | 31a6069, `make check-targets` | met |
+| Routing | no violation | 35,675 router violations after the first iteration, mostly on M2 and M3; stopped | 53af2ef, `runs/route-53af2ef.rst` | open |
 | Static IR drop | 3% per rail | not measured | | open |
 | Routing, antennas, DRC, LVS, power, equivalence, crossings, gate-level simulation, timing with extracted parasitics | pass | not run | | open |
 
@@ -71,11 +74,18 @@ Closed:
   (`make check-targets`). Each was seen to fail on a bad input.
 * The flow through global routing on the frozen RTL with no overflow, setup
   and hold met in the flow's own timing.
+* CI on a clean clone of b7f3352 with an empty HOME: `ci: 5 passed, 0 failed`
+  in 44 minutes, while the machine was also routing.
 
 Open:
 
-* Detailed routing, the GDS and the full `signoff` run on the frozen RTL's
-  layout are in progress; nothing is signed off.
+* Detailed routing of the frozen RTL did not converge: cells were packed to
+  the placement density of 0.62 and the clock tree and hold buffers added
+  12% in the same places, so 43 bins of 5.4 um are over 80% full. The next
+  run places at 0.52 and gives each SRAM clock a BUFx12
+  (`runs/route-53af2ef.rst`). Until it is routed there is no GDS, and no
+  full `signoff` run, scan shift on the final netlist or targets check on the
+  routed database has been made; nothing is signed off.
 * A fault in the training handshake found by the link model (item M1 of the
   review table): a side can go up on a training flit left over from a round
   before the peer's second reset. The model passes with four timing rules that
@@ -85,10 +95,10 @@ Open:
   listed in the mutants report. Seven branches and four lines are not reached
   by the bench (the coverage report lists them, with a 65,535-count counter
   saturation among them).
-* The SRAM clocks of the upper band arrive about 100 ps after the registers
-  that feed them, because the nearest leaf buffer is 30 to 50 um away, so hold
-  repair pads their data pins (`runs/route-c46d8f5.rst`). Clock-gate enables
-  are clocked about 220 ps before their registers.
+* The SRAM clocks arrived up to 90 ps after the registers that feed them,
+  because their BUFx4 took 86 ps into the 25 fF clock pin, so hold repair
+  padded their data pins (`runs/route-53af2ef.rst`); the next run uses BUFx12.
+  Clock-gate enables are clocked about 220 ps before their registers.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
   counts by unit are in `runs/synthesis-7fe8508.rst`.
 * Every figure that rests on the SRAM macros' timing or power is an estimate,
@@ -107,8 +117,9 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-It took 31 minutes on this machine before coverage joined it (commit 2c0b670),
-most of it in synthesis and global placement; the aim is 20.
+It took 44 minutes on a clean clone of b7f3352 while the machine was also
+routing (31 minutes alone at 2c0b670, before coverage joined it), most of it
+in synthesis and global placement; the aim is 20.
 
 `make signoff` rebuilds the layout from the netlist to the GDS and then runs
 `signoff` in full (`make signoff-run`) and the project's own checks: the scan
