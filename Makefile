@@ -47,15 +47,22 @@ function:
 # mutants, then the flow through global placement with its checks and
 # sign-off's early run. Each step runs even when one before it failed, and the
 # last line counts them.
-CI_STEPS = function globalplace check-constraints check-floorplan early
+CI_STEPS = globalplace check-constraints check-floorplan early
 
+# The function checks run beside the flow, since neither waits for the other;
+# their log is printed when they end.
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build; \
+	$(MAKE) --no-print-directory function > build/ci-function.log 2>&1 & function_job=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
 	done; \
+	if wait $$function_job; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: step function failed"; fi; \
+	cat build/ci-function.log; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
