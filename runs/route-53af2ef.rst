@@ -59,4 +59,27 @@ Changes for the next run
   area of the core allows, to leave room for the tree and hold buffers.
 * Each SRAM clock buffer is a BUFx12 (``flow/post_cts.tcl``), like the leaves.
 
-The next run starts from global placement on the same netlist and floorplan.
+Run 27983b6
+-----------
+
+The next run started from global placement on the same netlist and floorplan,
+with both changes:
+
+==================================== ================ ======================
+Stage                                Setup WNS, SS    Hold WNS, FF
+==================================== ================ ======================
+clock tree and repair                -12.3 ps         +5.0 ps, 1,912 buffers
+global route and repair              +0.09 ps         +5.0 ps, 598 buffers
+==================================== ================ ======================
+
+Hold buffers fell from 4,396 to 2,510. The three setup misses after the tree
+were clock-gate enables in the write combiner, and repair with global-route
+parasitics closed them. Global routing had no overflow with 27.7% of the
+resources used (M2 42%) and 947,125 um of wire, 3% more than at 0.62. Bins of
+5.4 um over 80% full fell from 43 to 8, and those over 70% from 233 to 38
+(``layout-27983b6.png``). The two dense round clusters left in the lower half
+are register arrays. The standard-cell area is 14,758 um2 (94,468 cells).
+
+The register tree is still uneven: at the slow corner a register of the
+write combiner is clocked at 351 ps and one of the AXI slave at 488 ps. Its
+detailed routing had not ended when this record was written.

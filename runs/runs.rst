@@ -26,4 +26,5 @@ tree        31a6069 clock tree, stop
 tree        31a6069 global route, stop 0.07     0        5.0
 route       c46d8f5 detail route, stop 0.08     0        5.0       0               14,709
 route       53af2ef detail route, stop 0.72     0        5.0       0        35,675 14,689
+route       27983b6 global route       0.09     0        5.0       0               14,758
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

@@ -11,21 +11,23 @@ The block is one flat hard macro on ASAP7 at 1.0 GHz at the slow corner, with
 revision A: RTL, testbench, constraints by mode, the flow scripts, the sign-off
 configuration, the specification in `doc/` and the run records in `runs/`.
 
-![Globally routed layout of the frozen RTL (53af2ef): cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-53af2ef.png)
+![Globally routed layout of the frozen RTL at commit 27983b6: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-27983b6.png)
 
 ## Targets and results
 
 Every figure names the commit and run that produced it. Nothing is signed off
-yet. The RTL of revision A is frozen at 53af2ef (see below). Its layout met
-timing in the flow through global routing, but detailed routing did not
-converge (35,675 violations after the router's first iteration,
-`runs/route-53af2ef.rst`), so no GDS exists and no full `signoff` run has been
-made. The figures after placement are from the flow's own reports.
+yet. The RTL of revision A is frozen at 53af2ef (see below). Its layout meets
+timing in the flow through global routing. The first detailed routing did not
+converge (35,675 violations after the router's first iteration), and the run
+placed at a lower density (27983b6) had not finished detailed routing when
+this was written (`runs/route-53af2ef.rst`), so no GDS exists and no full
+`signoff` run has been made. The figures after placement are from the flow's
+own reports.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +0.72 ps after global routing and repair, with the built tree and estimated parasitics | 53af2ef, `runs/route-53af2ef.rst` | flow met; sign-off not run |
-| Hold at FF, 8 ps uncertainty | 0 ps | +5.0 ps after global routing and repair (the flow's 5 ps margin), with 4,396 hold buffers | 53af2ef, `runs/route-53af2ef.rst` | flow met; sign-off not run |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +0.09 ps after global routing and repair, with the built tree and estimated parasitics | 27983b6, `runs/route-53af2ef.rst` | flow met; sign-off not run |
+| Hold at FF, 8 ps uncertainty | 0 ps | +5.0 ps after global routing and repair (the flow's 5 ps margin), with 2,510 hold buffers | 27983b6, `runs/route-53af2ef.rst` | flow met; sign-off not run |
 | Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | 53af2ef, `make function` (bench run `workload`) | met |
 | Writes in, cycles per line | 5.0 | 5.00 | 53af2ef, same run | met |
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 53af2ef, same run | met |
@@ -37,7 +39,7 @@ made. The figures after placement are from the flow's own reports.
 | Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2) | 53af2ef, `make floorplan` | met; outline frozen |
 | Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 53af2ef | met |
 | SLVT share of cells | at most 32% | 5.7% after the clock tree | 31a6069, `make check-targets` | met |
-| Routing | no violation | 35,675 router violations after the first iteration, mostly on M2 and M3; stopped | 53af2ef, `runs/route-53af2ef.rst` | open |
+| Routing | no violation | no global-routing overflow; 35,675 router violations after the first detailed iteration at a placement density of 0.62 (stopped); the run at 0.52 not finished | 53af2ef and 27983b6, `runs/route-53af2ef.rst` | open |
 | Static IR drop | 3% per rail | not measured | | open |
 | Routing, antennas, DRC, LVS, power, equivalence, crossings, gate-level simulation, timing with extracted parasitics | pass | not run | | open |
 
@@ -79,13 +81,17 @@ Closed:
 
 Open:
 
-* Detailed routing of the frozen RTL did not converge: cells were packed to
-  the placement density of 0.62 and the clock tree and hold buffers added
-  12% in the same places, so 43 bins of 5.4 um are over 80% full. The next
-  run places at 0.52 and gives each SRAM clock a BUFx12
-  (`runs/route-53af2ef.rst`). Until it is routed there is no GDS, and no
-  full `signoff` run, scan shift on the final netlist or targets check on the
-  routed database has been made; nothing is signed off.
+* Detailed routing of the frozen RTL did not converge at a placement density
+  of 0.62, where the clock tree and hold buffers added 12% in already full
+  places (43 bins of 5.4 um over 80%). At 0.52, with a BUFx12 for each SRAM
+  clock, 8 bins are over 80%, hold buffers fell from 4,396 to 2,510 and the
+  flow met timing through global routing, but its detailed routing had not
+  finished (`runs/route-53af2ef.rst`). Until a run is routed there is no GDS,
+  and no full `signoff` run, scan shift on the final netlist or targets check
+  on the routed database has been made; nothing is signed off.
+* The register tree is uneven (registers clocked from 351 to 488 ps at the
+  slow corner), which costs hold buffers and may fail sign-off's check of the
+  port registers' skew.
 * A fault in the training handshake found by the link model (item M1 of the
   review table): a side can go up on a training flit left over from a round
   before the peer's second reset. The model passes with four timing rules that
@@ -95,10 +101,8 @@ Open:
   listed in the mutants report. Seven branches and four lines are not reached
   by the bench (the coverage report lists them, with a 65,535-count counter
   saturation among them).
-* The SRAM clocks arrived up to 90 ps after the registers that feed them,
-  because their BUFx4 took 86 ps into the 25 fF clock pin, so hold repair
-  padded their data pins (`runs/route-53af2ef.rst`); the next run uses BUFx12.
-  Clock-gate enables are clocked about 220 ps before their registers.
+* Clock-gate enables are clocked about 220 ps before their registers, so
+  their paths are the worst after the tree.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
   counts by unit are in `runs/synthesis-7fe8508.rst`.
 * Every figure that rests on the SRAM macros' timing or power is an estimate,
