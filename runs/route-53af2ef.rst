@@ -81,5 +81,20 @@ resources used (M2 42%) and 947,125 um of wire, 3% more than at 0.62. Bins of
 are register arrays. The standard-cell area is 14,758 um2 (94,468 cells).
 
 The register tree is still uneven: at the slow corner a register of the
-write combiner is clocked at 351 ps and one of the AXI slave at 488 ps. Its
-detailed routing had not ended when this record was written.
+write combiner is clocked at 351 ps and one of the AXI slave at 488 ps.
+
+The router's first iteration took 55 minutes and left 32,628 violations,
+against 35,675 at 0.62, so the lower density was not the main cause::
+
+  [INFO DRT-0199]   Number of violations = 32628.
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+  Recheck             37      0   5564      0   3658      0    982      0    200
+  Short                0      1   2988    140    729     29    685     51    137
+  eolKeepOut           0      0   8220      0   1204      0    996      0     75
+
+Most are still end-of-line and short violations on M2, where the cell pins
+are reached. Where they lie has not been read yet (the router writes its
+report only at the end). One candidate is the HB delay cells that hold repair
+may use since the clock-tree change: the platform bars its small cells
+(``*xp*``), and 2,000 to 8,000 of them went into these runs. The run was
+still in the router's second iteration when this record was written.

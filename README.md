@@ -85,8 +85,10 @@ Open:
   of 0.62, where the clock tree and hold buffers added 12% in already full
   places (43 bins of 5.4 um over 80%). At 0.52, with a BUFx12 for each SRAM
   clock, 8 bins are over 80%, hold buffers fell from 4,396 to 2,510 and the
-  flow met timing through global routing, but its detailed routing had not
-  finished (`runs/route-53af2ef.rst`). Until a run is routed there is no GDS,
+  flow met timing through global routing, but the router's first iteration
+  still left 32,628 violations, mostly on M2, and its detailed routing had
+  not finished (`runs/route-53af2ef.rst`). Where the violations lie has not
+  been read; the HB delay cells freed for hold repair are one candidate. Until a run is routed there is no GDS,
   and no full `signoff` run, scan shift on the final netlist or targets check
   on the routed database has been made; nothing is signed off.
 * The register tree is uneven (registers clocked from 351 to 488 ps at the
