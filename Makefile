@@ -170,7 +170,7 @@ signoff: final
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/icb.toml --out build/signoff/icb
+	signoff run signoff/icb.toml -D results=$(FLOW_RESULTS) --out build/signoff/icb $(SIGNOFF_ARGS)
 
 # The specification's targets that signoff does not measure, on the final
 # database unless DATABASE names another file in the results folder
@@ -181,8 +181,8 @@ check-targets:
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
 
 # Scan shift at 100 MHz through every chain of a netlist or database, in Icarus
-NETLIST ?= build/flow/results/6_final.v
-CHAINS ?= build/flow/reports/scan_chains.txt
+NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHAINS ?= $(FLOW_WORK)/reports/scan_chains.txt
 
 .PHONY: scan-sim
 scan-sim:
