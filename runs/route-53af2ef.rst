@@ -92,9 +92,34 @@ against 35,675 at 0.62, so the lower density was not the main cause::
   Short                0      1   2988    140    729     29    685     51    137
   eolKeepOut           0      0   8220      0   1204      0    996      0     75
 
-Most are still end-of-line and short violations on M2, where the cell pins
-are reached. Where they lie has not been read yet (the router writes its
-report only at the end). One candidate is the HB delay cells that hold repair
-may use since the clock-tree change: the platform bars its small cells
-(``*xp*``), and 2,000 to 8,000 of them went into these runs. The run was
-still in the router's second iteration when this record was written.
+Most are end-of-line and short violations on M2, where the cell pins are
+reached.
+
+Detailed routing of run 27983b6
+-------------------------------
+
+The router was started again on the same globally routed database, with a
+violation report after each iteration (``-drc_report_iter_step 1``, which
+changes only the reports), on 12 threads. It converged:
+
+========= ========== ========== =========== =========================
+Iteration Violations Elapsed    Peak memory Note
+========= ========== ========== =========== =========================
+0         32,628     64 min     35 GB       first routing
+1         4,144      74 min     39 GB
+2         2,908      51 min     39 GB
+3         260        39 min     39 GB
+4         94         25 min     39 GB       one worker busy most of it
+========= ========== ========== =========== =========================
+
+The report after iteration 1 (4,144 violations, counted in 10 um bins) shows
+them spread over the core with one hot spot: 669 in the four bins at x 110 to
+130 um, y 60 to 80 um. After iteration 4, 86 of the 94 lie in the 20 um bin
+at x 100 to 120 um, y 60 to 80 um. That bin holds 1,376 cells at 64% of its
+area: the write combiner's address comparators (265 XNOR2x2, 120 AND4x1 and
+55 AND5x1 over 302 scan flops), 32 of its clock gates with 88 BUFx12 of
+their gated trees, and 174 HB4xp67 hold delay cells. Pins per area, not cell
+area, make it hard: its own cells are small and many-pinned, and the gated
+trees and hold cells add their pins in the same place. Spreading this
+cluster (a lower local density or cell padding over the write combiner's
+comparators) is the first change for the next run.

@@ -17,12 +17,14 @@ configuration, the specification in `doc/` and the run records in `runs/`.
 
 Every figure names the commit and run that produced it. Nothing is signed off
 yet. The RTL of revision A is frozen at 53af2ef (see below). Its layout meets
-timing in the flow through global routing. The first detailed routing did not
-converge (35,675 violations after the router's first iteration), and the run
-placed at a lower density (27983b6) had not finished detailed routing when
-this was written (`runs/route-53af2ef.rst`), so no GDS exists and no full
-`signoff` run has been made. The figures after placement are from the flow's
-own reports.
+timing in the flow through global routing. Detailed routing of run 27983b6
+converged from 32,628 violations after the router's first iteration to 94
+after its fifth (iteration 4), 86 of them in one 20 um hot spot over the write
+combiner's comparators (`runs/route-53af2ef.rst`); it was still routing when
+this was written, so no GDS exists and no full `signoff` run has been made.
+The logic checks of `signoff` (size, structure, equiv, rtl, crossings) pass on
+that run's globally routed database, whose netlist routing does not change.
+The figures after placement are from the flow's own reports.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -39,9 +41,10 @@ own reports.
 | Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2) | 53af2ef, `make floorplan` | met; outline frozen |
 | Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 53af2ef | met |
 | SLVT share of cells | at most 32% | 5.7% after the clock tree | 31a6069, `make check-targets` | met |
-| Routing | no violation | no global-routing overflow; 35,675 router violations after the first detailed iteration at a placement density of 0.62 (stopped); the run at 0.52 not finished | 53af2ef and 27983b6, `runs/route-53af2ef.rst` | open |
+| Routing | no violation | no global-routing overflow; detailed routing at 94 violations after iteration 4 of run 27983b6, 86 in one hot spot (still routing) | 27983b6, `runs/route-53af2ef.rst` | open |
 | Static IR drop | 3% per rail | not measured | | open |
-| Routing, antennas, DRC, LVS, power, equivalence, crossings, gate-level simulation, timing with extracted parasitics | pass | not run | | open |
+| Size, structure, equivalence (equiv, rtl) and crossings in `signoff` | pass | pass, with the constant outputs and unread inputs that the interface specifies listed under `[[allow]]` and the ring node's crossings under `[[crossing]]` | 23d3158, `signoff run --only size,structure,equiv,rtl,crossings` on the globally routed database of 27983b6 | passed on that database; not yet on a final one |
+| Routing, antennas, DRC, LVS, power, gate-level simulation, timing with extracted parasitics | pass | not run | | open |
 
 ## RTL freeze
 
@@ -83,14 +86,16 @@ Open:
 
 * Detailed routing of the frozen RTL did not converge at a placement density
   of 0.62, where the clock tree and hold buffers added 12% in already full
-  places (43 bins of 5.4 um over 80%). At 0.52, with a BUFx12 for each SRAM
-  clock, 8 bins are over 80%, hold buffers fell from 4,396 to 2,510 and the
-  flow met timing through global routing, but the router's first iteration
-  still left 32,628 violations, mostly on M2, and its detailed routing had
-  not finished (`runs/route-53af2ef.rst`). Where the violations lie has not
-  been read; the HB delay cells freed for hold repair are one candidate. Until a run is routed there is no GDS,
-  and no full `signoff` run, scan shift on the final netlist or targets check
-  on the routed database has been made; nothing is signed off.
+  places. At 0.52, with a BUFx12 for each SRAM clock (run 27983b6), the
+  router went from 32,628 violations to 94 in five iterations of 25 to 74
+  minutes each on 12 threads (up to 39 GB), and was still routing when this
+  was written. 86 of the 94 lie over the write combiner's address
+  comparators, where 1,376 cells in 20 x 20 um (XNOR2, AND4 and AND5 over
+  its flops, 32 clock gates with 88 tree buffers and 174 HB4 hold cells) put
+  many pins in one place; spreading them is the first change for the next
+  run. Until a run is routed there is no GDS, and no full `signoff` run,
+  scan shift on the final netlist or targets check on the routed database
+  has been made; nothing is signed off.
 * The register tree is uneven (registers clocked from 351 to 488 ps at the
   slow corner), which costs hold buffers and may fail sign-off's check of the
   port registers' skew.
