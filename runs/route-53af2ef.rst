@@ -105,11 +105,12 @@ changes only the reports), on 12 threads. It converged:
 ========= ========== ========== =========== =========================
 Iteration Violations Elapsed    Peak memory Note
 ========= ========== ========== =========== =========================
-0         32,628     64 min     35 GB       first routing
+0         32,628     64 min     35 GB       first routing, beside a logic check
 1         4,144      74 min     39 GB
 2         2,908      51 min     39 GB
 3         260        39 min     39 GB
 4         94         25 min     39 GB       one worker busy most of it
+5         88 at 40%  over 50 min            still running, one thread
 ========= ========== ========== =========== =========================
 
 The report after iteration 1 (4,144 violations, counted in 10 um bins) shows
@@ -118,8 +119,30 @@ them spread over the core with one hot spot: 669 in the four bins at x 110 to
 at x 100 to 120 um, y 60 to 80 um. That bin holds 1,376 cells at 64% of its
 area: the write combiner's address comparators (265 XNOR2x2, 120 AND4x1 and
 55 AND5x1 over 302 scan flops), 32 of its clock gates with 88 BUFx12 of
-their gated trees, and 174 HB4xp67 hold delay cells. Pins per area, not cell
-area, make it hard: its own cells are small and many-pinned, and the gated
-trees and hold cells add their pins in the same place. Spreading this
-cluster (a lower local density or cell padding over the write combiner's
-comparators) is the first change for the next run.
+their gated trees, and 174 HB4xp67 hold delay cells. The same 20 um bin, counted in the
+databases of each stage:
+
+=================== ===== =========== =================================
+Database            Cells Cell area   Added there
+=================== ===== =========== =================================
+global placement    1,037 51%
+detailed placement  1,045 52%
+clock tree, repair  1,369 64%         32 ICGx1, 88 BUFx12, 174 HB4xp67
+global route        1,376 64%
+=================== ===== =========== =================================
+
+So placement left the spot at the target density, and the clock tree step
+made it: the write combiner's clock gates were moved in beside their
+registers, with the BUFx12 trees below them, and hold repair put its delay
+cells on the paths into them (why those paths miss hold has not been read
+yet). Over the whole design, the 268 clock gates
+drive 13,492 sinks through 2,934 buffers and inverters (the write combiner's 40 gates:
+2,478 sinks, 457 buffers), from 3 to 54 buffers a gate: one buffer for 4.6 sinks, where
+the tree builder clustered the 6,005 sinks of the main register net 20 to a
+leaf buffer (its log). Padding the many-pinned cells (XNOR2, XOR2,
+AND4, AND5, OR4, OR5; 9,125 cells) with one site at each side through
+``set_placement_padding`` before global placement gave the same global
+placement, bin for bin, so the placer does not read that padding. The change
+for the next run therefore goes to the gated branches of the tree: fewer
+buffers below the gates, and gated and free branches balanced so that hold
+repair needs fewer cells there.

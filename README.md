@@ -20,8 +20,8 @@ yet. The RTL of revision A is frozen at 53af2ef (see below). Its layout meets
 timing in the flow through global routing. Detailed routing of run 27983b6
 converged from 32,628 violations after the router's first iteration to 94
 after its fifth (iteration 4), 86 of them in one 20 um hot spot over the write
-combiner's comparators (`runs/route-53af2ef.rst`); it was still routing when
-this was written, so no GDS exists and no full `signoff` run has been made.
+combiner's comparators (`runs/route-53af2ef.rst`); its sixth iteration ran on
+one thread for over 50 minutes, and it was still routing when this was written, so no GDS exists and no full `signoff` run has been made.
 The logic checks of `signoff` (size, structure, equiv, rtl, crossings) pass on
 that run's globally routed database, whose netlist routing does not change.
 The figures after placement are from the flow's own reports.
@@ -92,8 +92,13 @@ Open:
   was written. 86 of the 94 lie over the write combiner's address
   comparators, where 1,376 cells in 20 x 20 um (XNOR2, AND4 and AND5 over
   its flops, 32 clock gates with 88 tree buffers and 174 HB4 hold cells) put
-  many pins in one place; spreading them is the first change for the next
-  run. Until a run is routed there is no GDS, and no full `signoff` run,
+  many pins in one place. Placement left that spot at 52%; the clock-tree
+  step brought it to 64% with the gates, their BUFx12 trees and the hold
+  cells. Over the design, 268 clock gates drive 13,492 sinks through 2,934
+  tree buffers, one for 4.6 sinks, against 20 sinks to a leaf buffer on the
+  main register net; the gated branches are the first change for the next
+  run. Padding cells before global placement changed nothing (the placer
+  does not read it). Until a run is routed there is no GDS, and no full `signoff` run,
   scan shift on the final netlist or targets check on the routed database
   has been made; nothing is signed off.
 * The register tree is uneven (registers clocked from 351 to 488 ps at the
