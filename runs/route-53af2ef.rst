@@ -142,7 +142,25 @@ the tree builder clustered the 6,005 sinks of the main register net 20 to a
 leaf buffer (its log). Padding the many-pinned cells (XNOR2, XOR2,
 AND4, AND5, OR4, OR5; 9,125 cells) with one site at each side through
 ``set_placement_padding`` before global placement gave the same global
-placement, bin for bin, so the placer does not read that padding. The change
-for the next run therefore goes to the gated branches of the tree: fewer
-buffers below the gates, and gated and free branches balanced so that hold
-repair needs fewer cells there.
+placement, bin for bin, so the placer does not read that padding. A clock-tree step with
+the sink clusters raised from the builder's choice (20 on the main net, 10 on
+gated nets) to 30 (``CTS_CLUSTER_SIZE=30``, not committed) left the spot as
+it was (1,368 cells, the same 88 BUFx12 and 173 hold cells) and missed hold
+by 16 ps at an SRAM data pin, so cluster size is not the cause.
+
+Cell counts of the whole design, from its databases:
+
+=================== ====== ============ ========== ==========
+Database            Cells  Cell area    Tree cells HB cells
+=================== ====== ============ ========== ==========
+detailed placement  86,833 13,249 um2   0          0
+clock tree, repair  99,230 14,869 um2   2,747      7,992
+global route        99,836 14,914 um2   2,747      7,855
+=================== ====== ============ ========== ==========
+
+(cells include taps; tree cells are those named ``clkbuf*``). The HB delay
+cells are 7.9% of the cells, more than the 2,510 that the repair's messages
+count as inserted hold buffers (RSZ-0032), so repair adds them by other moves
+too; how has not been read. The change for the next run goes to the clock
+tree: fewer buffers below the gates, and gated and free branches arriving
+together, so that hold repair needs fewer cells.
