@@ -159,8 +159,12 @@ global route        99,836 14,914 um2   2,747      7,855
 =================== ====== ============ ========== ==========
 
 (cells include taps; tree cells are those named ``clkbuf*``). The HB delay
-cells are 7.9% of the cells, more than the 2,510 that the repair's messages
-count as inserted hold buffers (RSZ-0032), so repair adds them by other moves
-too; how has not been read. The change for the next run goes to the clock
+cells are 7.9% of the cells, about three times the 2,510 insertions that
+the repair's messages count (RSZ-0032: 1,912 after the tree, 598 after
+global routing), so an insertion is a chain of delay cells. Hold repair
+after the tree started from -109.6 ps at the fast corner, at the data pins
+of the write combiner's SRAMs (``u_write_combiner.u_data_high`` and
+``u_data_low``), and ended with +4.1% of cell area; the SRAM input pins of
+the tag contexts were the last to close. The change for the next run goes to the clock
 tree: fewer buffers below the gates, and gated and free branches arriving
 together, so that hold repair needs fewer cells.

@@ -96,8 +96,10 @@ Open:
   step brought it to 64% with the gates, their BUFx12 trees and the hold
   cells. Over the design, 268 clock gates drive 13,492 sinks through 2,934
   tree buffers, one for 4.6 sinks, against 20 sinks to a leaf buffer on the
-  main register net; the gated branches are the first change for the next
-  run. Padding cells before global placement changed nothing (the placer
+  main register net. Hold repair added 7,855 HB delay cells (7.9% of the
+  cells), starting from -110 ps at the SRAM data pins of the write
+  combiner. The gated branches and the hold at the SRAM inputs are the
+  first changes for the next run. Padding cells before global placement changed nothing (the placer
   does not read it). Until a run is routed there is no GDS, and no full `signoff` run,
   scan shift on the final netlist or targets check on the routed database
   has been made; nothing is signed off.
