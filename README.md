@@ -99,7 +99,9 @@ Open:
   main register net. Hold repair added 7,855 HB delay cells (7.9% of the
   cells), starting from -110 ps at the SRAM data pins of the write
   combiner. The gated branches and the hold at the SRAM inputs are the
-  first changes for the next run. Padding cells before global placement changed nothing (the placer
+  first changes for the next run. Detailed routing now stops after five
+  iterations (`flow/route.mk`); the ECO stage that is to clear what it
+  leaves is not written yet. Padding cells before global placement changed nothing (the placer
   does not read it). Until a run is routed there is no GDS, and no full `signoff` run,
   scan shift on the final netlist or targets check on the routed database
   has been made; nothing is signed off.
