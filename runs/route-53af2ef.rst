@@ -165,6 +165,25 @@ global routing), so an insertion is a chain of delay cells. Hold repair
 after the tree started from -109.6 ps at the fast corner, at the data pins
 of the write combiner's SRAMs (``u_write_combiner.u_data_high`` and
 ``u_data_low``), and ended with +4.1% of cell area; the SRAM input pins of
-the tag contexts were the last to close. The change for the next run goes to the clock
+the tag contexts were the last to close.
+
+The cause shows in the repaired paths into those pins at global routing
+(``make report-timing``'s environment, estimated parasitics, fast corner for
+hold and slow for setup):
+
+================================================ ========= ======== =========== ========== ===========
+Endpoint                                         Launch    SRAM     Hold cells  Hold slack Setup slack
+                                                 clock     clock    on the path
+================================================ ========= ======== =========== ========== ===========
+``u_write_combiner.u_data_high.u_macro/wdata_in`` 217.4 ps  305.2 ps 3 HB4xp67    +28.2 ps   +497.8 ps
+``u_read_tags.u_context_low.u_macro/wd_in``       218.2 ps  292.3 ps 2 HB4xp67    +13.1 ps   +90.0 ps
+================================================ ========= ======== =========== ========== ===========
+
+An SRAM's clock arrives 74 to 88 ps after the registers that feed it: its
+own BUFx12 adds 48 to 60 ps into the 25 fF clock pin, below a leaf buffer's
+parent that arrives at 242 ps. With the SRAM view's 50 ps hold time and 8 ps
+of uncertainty, each SRAM input then needs about 100 ps of delay cells. The
+inputs have setup slack to spare, so the next run takes each SRAM's clock
+from higher in the tree, to arrive with its registers or before them. The change for the next run goes to the clock
 tree: fewer buffers below the gates, and gated and free branches arriving
 together, so that hold repair needs fewer cells.

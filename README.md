@@ -98,8 +98,11 @@ Open:
   tree buffers, one for 4.6 sinks, against 20 sinks to a leaf buffer on the
   main register net. Hold repair added 7,855 HB delay cells (7.9% of the
   cells), starting from -110 ps at the SRAM data pins of the write
-  combiner. The gated branches and the hold at the SRAM inputs are the
-  first changes for the next run. Detailed routing now stops after five
+  combiner: an SRAM's clock arrives 74 to 88 ps after the registers that
+  feed it (its own buffer below a leaf's parent), and with the SRAM view's
+  50 ps hold time each input needs about 100 ps of delay cells. The SRAM
+  clock taps and the gated branches are the first changes for the next
+  run. Detailed routing now stops after five
   iterations (`flow/route.mk`); the ECO stage that is to clear what it
   leaves is not written yet. Padding cells before global placement changed nothing (the placer
   does not read it). Until a run is routed there is no GDS, and no full `signoff` run,
