@@ -179,8 +179,8 @@ Endpoint                                         Launch    SRAM     Hold cells  
 ``u_read_tags.u_context_low.u_macro/wd_in``       218.2 ps  292.3 ps 2 HB4xp67    +13.1 ps   +90.0 ps
 ================================================ ========= ======== =========== ========== ===========
 
-An SRAM's clock arrives 74 to 88 ps after the registers that feed it: its
-own BUFx12 adds 48 to 60 ps into the 25 fF clock pin, below a leaf buffer's
+In both paths (the only two read) the SRAM's clock arrives 88 and 74 ps
+after the register that feeds it: its own BUFx12 adds 48 to 60 ps into the 25 fF clock pin, below a leaf buffer's
 parent that arrives at 242 ps. With the SRAM view's 50 ps hold time and 8 ps
 of uncertainty, each SRAM input then needs about 100 ps of delay cells. The
 inputs have setup slack to spare, so the next run takes each SRAM's clock

@@ -98,8 +98,9 @@ Open:
   tree buffers, one for 4.6 sinks, against 20 sinks to a leaf buffer on the
   main register net. Hold repair added 7,855 HB delay cells (7.9% of the
   cells), starting from -110 ps at the SRAM data pins of the write
-  combiner: an SRAM's clock arrives 74 to 88 ps after the registers that
-  feed it (its own buffer below a leaf's parent), and with the SRAM view's
+  combiner: in the two such paths read, the SRAM's clock arrives 88 and
+  74 ps after the register that feeds it (its own buffer below a leaf's
+  parent), and with the SRAM view's
   50 ps hold time each input needs about 100 ps of delay cells. The SRAM
   clock taps and the gated branches are the first changes for the next
   run. Detailed routing now stops after five
