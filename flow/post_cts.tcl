@@ -37,6 +37,15 @@ proc centre_of {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The SRAM's buffer adds 48 to 60 ps at the fast corner, and a level of the
+# tree 16 to 25 ps. Tapped at the leaf's parent (one level up), two SRAMs
+# were clocked 88 and 74 ps after the registers that feed them, and with the
+# SRAM view's 50 ps hold time their inputs needed about 100 ps of delay
+# cells, while they had 90 ps and more of setup slack. The tap is three
+# levels above the leaf: on the placement of run 27983b6, delay cells that
+# end at SRAM inputs fell from 249 to 136 and all delay cells from 7,992 to
+# 7,651, with the worst setup slack after the tree step -11.5 ps (was -12.3).
+set ::sram_tap_levels 3
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set hung 0
 foreach entry $::sram_clock_pins {
@@ -67,6 +76,15 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
       set source [[[$driver getInst] getFirstInput] getNet]
     }
+  }
+  # Climb from the leaf's parent net towards the root, while the net's
+  # driver is a tree buffer
+  for {set level 1} {$level < $::sram_tap_levels} {incr level} {
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_repeater [$driver getInst]]} {
+      break
+    }
+    set source [[[$driver getInst] getFirstInput] getNet]
   }
   set name "sram_clkbuf_$hung"
   set buffer [odb::dbInst_create $block $sram_buffer $name]

@@ -183,7 +183,41 @@ In both paths (the only two read) the SRAM's clock arrives 88 and 74 ps
 after the register that feeds it: its own BUFx12 adds 48 to 60 ps into the 25 fF clock pin, below a leaf buffer's
 parent that arrives at 242 ps. With the SRAM view's 50 ps hold time and 8 ps
 of uncertainty, each SRAM input then needs about 100 ps of delay cells. The
-inputs have setup slack to spare, so the next run takes each SRAM's clock
-from higher in the tree, to arrive with its registers or before them. The change for the next run goes to the clock
+inputs have setup slack to spare, so each SRAM's clock is now taken from
+three levels above the leaf (``flow/post_cts.tcl``).
+
+Clock-tree step with the higher SRAM taps
+-----------------------------------------
+
+The tree step alone (``do-cts`` on 3 threads, from the detailed placement of
+run 27983b6, build folder apart from the run's) with the SRAM clocks tapped
+three levels above the leaf, against the same step of run 27983b6. Delay
+cells are counted by where their chain ends:
+
+============================== =========== ============
+Figure                         27983b6     higher taps
+============================== =========== ============
+hold endpoints before repair   8,191       7,684
+worst hold before repair       -109.6 ps   -124.4 ps
+hold insertions (RSZ-0032)     1,912       1,894
+HB cells                       7,992       7,651
+  ending at a scan-in pin      5,428       5,485
+  ending at an SRAM input      249         136
+  ending elsewhere             2,315       2,030
+worst setup after the step     -12.3 ps    -11.5 ps
+cells in the hot 20 um bin     1,369       1,369
+============================== =========== ============
+
+The SRAM inputs now need few delay cells, but they were never the bulk: two
+thirds of the HB cells sit on scan shift paths, where a scan-out drives the
+next scan-in with no logic between, so any clock skew beyond the flop's
+clock-to-output needs delay. The chains are stitched by location after
+global placement, before the tree exists, and the tree clocks neighbouring
+flops up to about 130 ps apart where a gated branch meets a free one (the
+worst hold before repair is now a scan-in of the reorder unit). The hot spot
+over the write combiner is unchanged, so its 174 hold cells are on its scan
+paths. The next run therefore orders each chain by the built tree (a
+register clocked late ahead of one clocked early, which shift at 100 MHz
+allows), as well as trimming the gated branches. The change for the next run goes to the clock
 tree: fewer buffers below the gates, and gated and free branches arriving
 together, so that hold repair needs fewer cells.
