@@ -100,10 +100,15 @@ Open:
   cells), starting from -110 ps at the SRAM data pins of the write
   combiner: in the two such paths read, the SRAM's clock arrives 88 and
   74 ps after the register that feeds it (its own buffer below a leaf's
-  parent), and with the SRAM view's
-  50 ps hold time each input needs about 100 ps of delay cells. The SRAM
-  clock taps and the gated branches are the first changes for the next
-  run. Detailed routing now stops after five
+  parent), and with the SRAM view's 50 ps hold time each input needs
+  about 100 ps of delay cells. The SRAM clocks are now tapped three levels
+  above the leaf, which on the same placement took the delay cells at SRAM
+  inputs from 249 to 136. But two thirds of the HB cells (5,428 of 7,992)
+  sit on scan shift paths, since the chains are stitched by location before
+  the tree exists and the tree clocks neighbours up to about 130 ps apart;
+  the hot spot's hold cells are among them. Ordering each chain by the
+  built tree, and trimming the gated branches, are the first changes for
+  the next run. Detailed routing now stops after five
   iterations (`flow/route.mk`); the ECO stage that is to clear what it
   leaves is not written yet. Padding cells before global placement changed nothing (the placer
   does not read it). Until a run is routed there is no GDS, and no full `signoff` run,
