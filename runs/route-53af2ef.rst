@@ -212,9 +212,10 @@ The SRAM inputs now need few delay cells, but they were never the bulk: two
 thirds of the HB cells sit on scan shift paths, where a scan-out drives the
 next scan-in with no logic between, so any clock skew beyond the flop's
 clock-to-output needs delay. The chains are stitched by location after
-global placement, before the tree exists, and the tree clocks neighbouring
-flops up to about 130 ps apart where a gated branch meets a free one (the
-worst hold before repair is now a scan-in of the reorder unit). The hot spot
+global placement, before the tree exists, and a scan-in missed hold by up to
+124 ps before repair (a scan-in of the reorder unit), so the tree clocks
+some neighbours in a chain over 100 ps apart. Where such pairs lie (gated
+against free branches is the guess) has not been read. The hot spot
 over the write combiner is unchanged, so its 174 hold cells are on its scan
 paths. The next run therefore orders each chain by the built tree (a
 register clocked late ahead of one clocked early, which shift at 100 MHz

@@ -104,8 +104,8 @@ Open:
   about 100 ps of delay cells. The SRAM clocks are now tapped three levels
   above the leaf, which on the same placement took the delay cells at SRAM
   inputs from 249 to 136. But two thirds of the HB cells (5,428 of 7,992)
-  sit on scan shift paths, since the chains are stitched by location before
-  the tree exists and the tree clocks neighbours up to about 130 ps apart;
+  sit on scan shift paths: the chains are stitched by location before the
+  tree exists, and a scan-in missed hold by up to 124 ps before repair;
   the hot spot's hold cells are among them. Ordering each chain by the
   built tree, and trimming the gated branches, are the first changes for
   the next run. Detailed routing now stops after five
