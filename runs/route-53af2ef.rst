@@ -216,8 +216,8 @@ global placement, before the tree exists, and a scan-in missed hold by up to
 124 ps before repair (a scan-in of the reorder unit), so the tree clocks
 some neighbours in a chain over 100 ps apart. Where such pairs lie (gated
 against free branches is the guess) has not been read. The hot spot
-over the write combiner is unchanged, so its 174 hold cells are on its scan
-paths. The next run therefore orders each chain by the built tree (a
+over the write combiner is unchanged, and all 174 of its HB cells end at
+scan-in pins (counted in the tree step's database of run 27983b6). The next run therefore orders each chain by the built tree (a
 register clocked late ahead of one clocked early, which shift at 100 MHz
 allows), as well as trimming the gated branches. The change for the next run goes to the clock
 tree: fewer buffers below the gates, and gated and free branches arriving

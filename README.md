@@ -106,7 +106,7 @@ Open:
   inputs from 249 to 136. But two thirds of the HB cells (5,428 of 7,992)
   sit on scan shift paths: the chains are stitched by location before the
   tree exists, and a scan-in missed hold by up to 124 ps before repair;
-  the hot spot's hold cells are among them. Ordering each chain by the
+  all 174 HB cells of the hot spot end at scan-in pins. Ordering each chain by the
   built tree, and trimming the gated branches, are the first changes for
   the next run. Detailed routing now stops after five
   iterations (`flow/route.mk`); the ECO stage that is to clear what it
