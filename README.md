@@ -79,8 +79,10 @@ Closed:
   (`make check-targets`). Each was seen to fail on a bad input.
 * The flow through global routing on the frozen RTL with no overflow, setup
   and hold met in the flow's own timing.
-* CI on a clean clone of 7e649ae with an empty HOME: `ci: 5 passed, 0 failed`
-  in 23 minutes, while the machine was also running the flow.
+* CI on a clean clone of 55e83cf with an empty HOME: `ci: 5 passed, 0 failed`
+  in 27 minutes, while the machine was also running the detailed router
+  (23 minutes at 7e649ae). Later commits change the routing and clock-tree
+  scripts, which CI does not run, and the docs.
 
 Open:
 
@@ -146,10 +148,10 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of 7e649ae
-with an empty HOME it took 23 minutes (`ci: 5 passed, 0 failed`) while the
-machine was also running the flow, most of it in synthesis and global
-placement; the aim is 20.
+The function checks run beside the flow steps. On a clean clone of 55e83cf
+with an empty HOME it took 27 minutes (`ci: 5 passed, 0 failed`) while the
+machine was also running the detailed router, most of it in synthesis and
+global placement; the aim is 20.
 
 `make signoff` rebuilds the layout from the netlist to the GDS and then runs
 `signoff` in full (`make signoff-run`) and the project's own checks: the scan
