@@ -100,7 +100,7 @@ Detailed routing of run 27983b6
 
 The router was started again on the same globally routed database, with a
 violation report after each iteration (``-drc_report_iter_step 1``, which
-changes only the reports), on 12 threads. It converged:
+changes only the reports), on 12 threads. It converged, slowly at the end:
 
 ========= ========== ========== =========== =========================
 Iteration Violations Elapsed    Peak memory Note
@@ -110,7 +110,8 @@ Iteration Violations Elapsed    Peak memory Note
 2         2,908      51 min     39 GB
 3         260        39 min     39 GB
 4         94         25 min     39 GB       one worker busy most of it
-5         88 at 40%  over 50 min            still running, one thread
+5         24         98 min     39 GB       one thread most of it
+6         running
 ========= ========== ========== =========== =========================
 
 The report after iteration 1 (4,144 violations, counted in 10 um bins) shows

@@ -20,8 +20,9 @@ yet. The RTL of revision A is frozen at 53af2ef (see below). Its layout meets
 timing in the flow through global routing. Detailed routing of run 27983b6
 converged from 32,628 violations after the router's first iteration to 94
 after its fifth (iteration 4), 86 of them in one 20 um hot spot over the write
-combiner's comparators (`runs/route-53af2ef.rst`); its sixth iteration ran on
-one thread for over 50 minutes, and it was still routing when this was written, so no GDS exists and no full `signoff` run has been made.
+combiner's comparators (`runs/route-53af2ef.rst`); its sixth iteration took
+98 minutes, mostly on one thread, and left 24, and it was still routing when
+this was written, so no GDS exists and no full `signoff` run has been made.
 The logic checks of `signoff` (size, structure, equiv, rtl, crossings) pass on
 that run's globally routed database, whose netlist routing does not change.
 The figures after placement are from the flow's own reports.
