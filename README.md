@@ -19,7 +19,7 @@ Every figure names the commit and run that produced it. Nothing is signed off
 yet. The RTL of revision A is frozen at 53af2ef (see below). Its layout meets
 timing in the flow through global routing. Detailed routing of run 27983b6
 converged from 32,628 violations after the router's first iteration to 94
-after its fifth (iteration 4), 86 of them in one 20 um hot spot over the write
+after its fifth (iteration 4) and 24 after its sixth, 86 of them in one 20 um hot spot over the write
 combiner's comparators (`runs/route-53af2ef.rst`); its sixth iteration took
 98 minutes, mostly on one thread, and left 24, and it was still routing when
 this was written, so no GDS exists and no full `signoff` run has been made.
@@ -42,7 +42,7 @@ The figures after placement are from the flow's own reports.
 | Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2) | 53af2ef, `make floorplan` | met; outline frozen |
 | Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 53af2ef | met |
 | SLVT share of cells | at most 32% | 5.7% after the clock tree | 31a6069, `make check-targets` | met |
-| Routing | no violation | no global-routing overflow; detailed routing at 94 violations after iteration 4 of run 27983b6, 86 in one hot spot (still routing) | 27983b6, `runs/route-53af2ef.rst` | open |
+| Routing | no violation | no global-routing overflow; detailed routing at 24 violations after iteration 5 of run 27983b6 (94 after iteration 4, 86 of them in one hot spot; still routing) | 27983b6, `runs/route-53af2ef.rst` | open |
 | Static IR drop | 3% per rail | not measured | | open |
 | Size, structure, equivalence (equiv, rtl) and crossings in `signoff` | pass | pass, with the constant outputs and unread inputs that the interface specifies listed under `[[allow]]` and the ring node's crossings under `[[crossing]]` | 23d3158, `signoff run --only size,structure,equiv,rtl,crossings` on the globally routed database of 27983b6 | passed on that database; not yet on a final one |
 | Routing, antennas, DRC, LVS, power, gate-level simulation, timing with extracted parasitics | pass | not run | | open |
