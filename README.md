@@ -19,10 +19,10 @@ Every figure names the commit and run that produced it. Nothing is signed off
 yet. The RTL of revision A is frozen at 53af2ef (see below). Its layout meets
 timing in the flow through global routing. Detailed routing of run 27983b6
 converged from 32,628 violations after the router's first iteration to 94
-after its fifth (iteration 4) and 24 after its sixth, 86 of them in one 20 um hot spot over the write
-combiner's comparators (`runs/route-53af2ef.rst`); its sixth iteration took
-98 minutes, mostly on one thread, and left 24, and it was still routing when
-this was written, so no GDS exists and no full `signoff` run has been made.
+after its fifth, 86 of them in one 20 um hot spot over the write combiner's
+comparators, and to 24 after its sixth, which took 98 minutes, mostly on one
+thread (`runs/route-53af2ef.rst`). It was still routing when this was
+written, so no GDS exists and no full `signoff` run has been made.
 The logic checks of `signoff` (size, structure, equiv, rtl, crossings) pass on
 that run's globally routed database, whose netlist routing does not change.
 The figures after placement are from the flow's own reports.
@@ -30,7 +30,7 @@ The figures after placement are from the flow's own reports.
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +0.09 ps after global routing and repair, with the built tree and estimated parasitics | 27983b6, `runs/route-53af2ef.rst` | flow met; sign-off not run |
-| Hold at FF, 8 ps uncertainty | 0 ps | +5.0 ps after global routing and repair (the flow's 5 ps margin), with 2,510 hold buffers | 27983b6, `runs/route-53af2ef.rst` | flow met; sign-off not run |
+| Hold at FF, 8 ps uncertainty | 0 ps | +5.0 ps after global routing and repair (the flow's 5 ps margin), with 2,510 hold insertions of 7,855 HB delay cells | 27983b6, `runs/route-53af2ef.rst` | flow met; sign-off not run |
 | Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | 53af2ef, `make function` (bench run `workload`) | met |
 | Writes in, cycles per line | 5.0 | 5.00 | 53af2ef, same run | met |
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 53af2ef, same run | met |
@@ -91,8 +91,8 @@ Open:
   of 0.62, where the clock tree and hold buffers added 12% in already full
   places. At 0.52, with a BUFx12 for each SRAM clock (run 27983b6), the
   router went from 32,628 violations to 94 in five iterations of 25 to 74
-  minutes each on 12 threads (up to 39 GB), and was still routing when this
-  was written. 86 of the 94 lie over the write combiner's address
+  minutes each on 12 threads (up to 39 GB) and to 24 in a sixth of 98
+  minutes, and was still routing when this was written. 86 of the 94 lie over the write combiner's address
   comparators, where 1,376 cells in 20 x 20 um (XNOR2, AND4 and AND5 over
   its flops, 32 clock gates with 88 tree buffers and 174 HB4 hold cells) put
   many pins in one place. Placement left that spot at 52%; the clock-tree
