@@ -172,17 +172,17 @@ The cause shows in the repaired paths into those pins at global routing
 (``make report-timing``'s environment, estimated parasitics, fast corner for
 hold and slow for setup):
 
-================================================ ========= ======== =========== ========== ===========
-Endpoint                                         Launch    SRAM     Hold cells  Hold slack Setup slack
-                                                 clock     clock    on the path
-================================================ ========= ======== =========== ========== ===========
-``u_write_combiner.u_data_high.u_macro/wdata_in`` 217.4 ps  305.2 ps 3 HB4xp67    +28.2 ps   +497.8 ps
-``u_read_tags.u_context_low.u_macro/wd_in``       218.2 ps  292.3 ps 2 HB4xp67    +13.1 ps   +90.0 ps
-================================================ ========= ======== =========== ========== ===========
+==================================================== ========= ======== ============ ========== ===========
+Endpoint                                             Launch    SRAM     Hold cells   Hold slack Setup slack
+                                                     clock     clock    on the path
+==================================================== ========= ======== ============ ========== ===========
+``u_write_combiner.u_data_high.u_macro/wdata_in``    217.4 ps  305.2 ps 3 HB4xp67    +28.2 ps   +497.8 ps
+``u_read_tags.u_context_low.u_macro/wd_in``          218.2 ps  292.3 ps 2 HB4xp67    +13.1 ps   +90.0 ps
+==================================================== ========= ======== ============ ========== ===========
 
 In both paths (the only two read) the SRAM's clock arrives 88 and 74 ps
-after the register that feeds it: its own BUFx12 adds 48 to 60 ps into the 25 fF clock pin, below a leaf buffer's
-parent that arrives at 242 ps. With the SRAM view's 50 ps hold time and 8 ps
+after the register that feeds it: its own BUFx12 adds 48 to 60 ps into the
+25 fF clock pin, below a leaf buffer's parent that arrives at 242 ps. With the SRAM view's 50 ps hold time and 8 ps
 of uncertainty, each SRAM input then needs about 100 ps of delay cells. The
 inputs have setup slack to spare, so each SRAM's clock is now taken from
 three levels above the leaf (``flow/post_cts.tcl``).
@@ -214,12 +214,13 @@ thirds of the HB cells sit on scan shift paths, where a scan-out drives the
 next scan-in with no logic between, so any clock skew beyond the flop's
 clock-to-output needs delay. The chains are stitched by location after
 global placement, before the tree exists, and a scan-in missed hold by up to
-124 ps before repair (a scan-in of the reorder unit), so the tree clocks
+124 ps before repair in this trial (a scan-in of the reorder unit), so the tree clocks
 some neighbours in a chain over 100 ps apart. Where such pairs lie (gated
 against free branches is the guess) has not been read. The hot spot
 over the write combiner is unchanged, and all 174 of its HB cells end at
-scan-in pins (counted in the tree step's database of run 27983b6). The next run therefore orders each chain by the built tree (a
-register clocked late ahead of one clocked early, which shift at 100 MHz
-allows), as well as trimming the gated branches. The change for the next run goes to the clock
-tree: fewer buffers below the gates, and gated and free branches arriving
-together, so that hold repair needs fewer cells.
+scan-in pins (counted in the tree step's database of run 27983b6).
+
+Changes for the next run: order each chain by the built tree (a register
+clocked late ahead of one clocked early, so that shift needs no delay
+cells; shift at 100 MHz leaves setup to spare), and fewer buffers below the
+clock gates, with gated and free branches arriving together.
