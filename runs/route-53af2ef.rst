@@ -215,8 +215,23 @@ next scan-in with no logic between, so any clock skew beyond the flop's
 clock-to-output needs delay. The chains are stitched by location after
 global placement, before the tree exists, and a scan-in missed hold by up to
 124 ps before repair in this trial (a scan-in of the reorder unit), so the tree clocks
-some neighbours in a chain over 100 ps apart. Where such pairs lie (gated
-against free branches is the guess) has not been read. The hot spot
+some neighbours in a chain over 100 ps apart. Three scan-in paths of the
+hot spot, read at global routing (fast corner, estimated parasitics), run
+between registers of different write-combiner tags, each behind its own
+clock gate, and each holds one HB4xp67 (45 to 47 ps):
+
+================================ ================================ ========= =========
+Launch register                  Capture register                 Launch    Capture
+                                                                  clock     clock
+================================ ================================ ========= =========
+``g_tag[4].address[13]``         ``g_tag[20].address[31]``        207.1 ps  260.7 ps
+``g_tag[12].address[32]``        ``g_tag[19].address[32]``        206.9 ps  261.1 ps
+``g_tag[21].address[9]``         ``g_tag[10].address[39]``        212.3 ps  261.9 ps
+================================ ================================ ========= =========
+
+Clock to QN is 32 ps and the scan-in hold time 5.5 to 5.7 ps, so the 50 to
+54 ps between the two gated branches (their gates hang on different leaves
+of the register tree, 157 and 187 ps) is what the delay cell covers. The hot spot
 over the write combiner is unchanged, and all 174 of its HB cells end at
 scan-in pins (counted in the tree step's database of run 27983b6).
 
