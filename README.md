@@ -20,8 +20,8 @@ yet. The RTL of revision A is frozen at 53af2ef (see below). Its layout meets
 timing in the flow through global routing. Detailed routing of run 27983b6
 converged from 32,628 violations after the router's first iteration to 94
 after its fifth, 86 of them in one 20 um hot spot over the write combiner's
-comparators, and to 24 after its sixth, which took 98 minutes, mostly on one
-thread (`runs/route-53af2ef.rst`). It was still routing when this was
+comparators, to 24 after its sixth, which took 98 minutes, mostly on one
+thread, and to 20 after its seventh (`runs/route-53af2ef.rst`). It was still routing when this was
 written, so no GDS exists and no full `signoff` run has been made.
 The logic checks of `signoff` (size, structure, equiv, rtl, crossings) pass on
 that run's globally routed database, whose netlist routing does not change.
@@ -42,7 +42,7 @@ The figures after placement are from the flow's own reports.
 | Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2) | 53af2ef, `make floorplan` | met; outline frozen |
 | Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 53af2ef | met |
 | SLVT share of cells | at most 32% | 5.7% after the clock tree | 31a6069, `make check-targets` | met |
-| Routing | no violation | no global-routing overflow; detailed routing at 24 violations after iteration 5 of run 27983b6 (94 after iteration 4, 86 of them in one hot spot; still routing) | 27983b6, `runs/route-53af2ef.rst` | open |
+| Routing | no violation | no global-routing overflow; detailed routing at 20 violations after iteration 6 of run 27983b6 (94 after iteration 4, 86 of them in one hot spot; still routing) | 27983b6, `runs/route-53af2ef.rst` | open |
 | Static IR drop | 3% per rail | not measured | | open |
 | Size, structure, equivalence (equiv, rtl) and crossings in `signoff` | pass | pass, with the constant outputs and unread inputs that the interface specifies listed under `[[allow]]` and the ring node's crossings under `[[crossing]]` | 23d3158, `signoff run --only size,structure,equiv,rtl,crossings` on the globally routed database of 27983b6 | passed on that database; not yet on a final one |
 | Routing, antennas, DRC, LVS, power, gate-level simulation, timing with extracted parasitics | pass | not run | | open |
@@ -91,8 +91,9 @@ Open:
   of 0.62, where the clock tree and hold buffers added 12% in already full
   places. At 0.52, with a BUFx12 for each SRAM clock (run 27983b6), the
   router went from 32,628 violations to 94 in five iterations of 25 to 74
-  minutes each on 12 threads (up to 39 GB) and to 24 in a sixth of 98
-  minutes, and was still routing when this was written. 86 of the 94 lie over the write combiner's address
+  minutes each on 12 threads (up to 39 GB), to 24 in a sixth of 98
+  minutes and to 20 in a seventh, and was still routing when this was
+  written. 86 of the 94 lie over the write combiner's address
   comparators, where 1,376 cells in 20 x 20 um (XNOR2, AND4 and AND5 over
   its flops, 32 clock gates with 88 tree buffers and 174 HB4 hold cells) put
   many pins in one place. Placement left that spot at 52%; the clock-tree
