@@ -111,7 +111,7 @@ Iteration Violations Elapsed    Peak memory Note
 3         260        39 min     39 GB
 4         94         25 min     39 GB       one worker busy most of it
 5         24         98 min     39 GB       one thread most of it
-6         20         12 min     39 GB
+6         20         23 min     39 GB       one thread
 7         running
 ========= ========== ========== =========== =========================
 
