@@ -7,3 +7,7 @@ export PRE_CTS_TCL = $(ICB_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(ICB_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
+
+# Tree levels above the leaf at which each SRAM's clock buffer is tapped
+# (see post_cts.tcl)
+export SRAM_TAP_LEVELS = 1

@@ -38,14 +38,18 @@ proc centre_of {inst} {
 }
 
 # The SRAM's buffer adds 48 to 60 ps at the fast corner, and a level of the
-# tree 16 to 25 ps. Tapped at the leaf's parent (one level up), two SRAMs
-# were clocked 88 and 74 ps after the registers that feed them, and with the
-# SRAM view's 50 ps hold time their inputs needed about 100 ps of delay
-# cells, while they had 90 ps and more of setup slack. The tap is three
-# levels above the leaf: on the placement of run 27983b6, delay cells that
-# end at SRAM inputs fell from 249 to 136 and all delay cells from 7,992 to
-# 7,651, with the worst setup slack after the tree step -11.5 ps (was -12.3).
-set ::sram_tap_levels 3
+# tree 16 to 25 ps. SRAM_TAP_LEVELS counts the levels above the leaf at
+# which an SRAM's buffer is tapped: 1 is the leaf's parent, as in run
+# 27983b6, where two SRAMs were clocked 88 and 74 ps after the registers that
+# feed them, and with the SRAM view's 50 ps hold time their inputs needed
+# about 100 ps of delay cells, while they had 90 ps and more of setup slack.
+# With 3, on the placement of run 27983b6, delay cells that end at SRAM
+# inputs fell from 249 to 136 and all delay cells from 7,992 to 7,651, with
+# the worst setup slack after the tree step -11.5 ps (was -12.3).
+set ::sram_tap_levels 1
+if {[info exists ::env(SRAM_TAP_LEVELS)] && $::env(SRAM_TAP_LEVELS) ne ""} {
+  set ::sram_tap_levels $::env(SRAM_TAP_LEVELS)
+}
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set hung 0
 foreach entry $::sram_clock_pins {
