@@ -11,3 +11,7 @@ export HOLD_SLACK_MARGIN = 5
 # Tree levels above the leaf at which each SRAM's clock buffer is tapped
 # (see post_cts.tcl)
 export SRAM_TAP_LEVELS = 1
+
+# Scan chains stitched again in clock order after the tree (see
+# scan_reorder.tcl): 0 keeps the order by location, as in run 27983b6
+export SCAN_REORDER = 0

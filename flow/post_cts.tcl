@@ -114,6 +114,12 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Scan chains stitched again in clock order (SCAN_REORDER = 1)
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) eq "1"} {
+  source [file join $::env(ICB_FLOW_DIR) scan_reorder.tcl]
+  estimate_parasitics -placement
+}
+
 # Hold repair may use the HB delay cells, which the platform bars with the
 # other small cells. They give a hold buffer's delay in less area.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
