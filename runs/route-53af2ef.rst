@@ -240,3 +240,45 @@ Changes for the next run: order each chain by the built tree (a register
 clocked late ahead of one clocked early, so that shift needs no delay
 cells; shift at 100 MHz leaves setup to spare), and fewer buffers below the
 clock gates, with gated and free branches arriving together.
+
+Scan chains in clock order (trial)
+----------------------------------
+
+``flow/scan_reorder.tcl`` stitches each chain again once the tree is built,
+ahead of hold repair: it keeps the chain's flops and, from each flop, takes
+the next among the following 32 of the old order by distance, plus 1 um for
+each ps by which the next clock arrives later, plus 5 um for a change of
+leaf net (its header gives the rule and the weights, which were read off
+the tree of run 27983b6). A trial ran the tree step and global routing from
+the detailed placement of run 27983b6 (build folder apart from the run's, 2
+threads, ``SCAN_REORDER=1 SRAM_TAP_LEVELS=3`` on the command line, commit
+7548e80), against the run itself (SRAM taps one level up, chains by
+location):
+
+=================================== =========== ============
+Figure                              27983b6     trial
+=================================== =========== ============
+hold endpoints before repair, tree  8,191       4,693
+worst hold before repair, tree      -109.6 ps   -150.3 ps
+HB cells after the tree step        7,992       4,600
+  ending at a scan-in pin           5,428       2,303
+  ending at an SRAM input           249         136
+cell area after the tree step       14,869 um2  14,521 um2
+worst setup after the tree step     -12.3 ps    -14.6 ps
+worst hold after the tree step      +5.0 ps     -11.0 ps (one SRAM data pin)
+setup after global route, repair    +0.09 ps    +0.92 ps
+hold after global route, repair     +5.0 ps     +5.0 ps
+cells after global route            99,836      96,384
+HB cells after global route         7,855       4,486
+wire after global route             947,125 um  955,733 um
+global-route overflow               0           0
+hot 20 um bin: cell area            65%         62%
+hot 20 um bin: HB cells             174         82
+=================================== =========== ============
+
+Chain lengths grow by about 40% (chain 0: 4,342 to 6,022 um of Manhattan
+distance), which the wire total absorbs. The worst hold before repair is a
+scan-in behind one of the forced picks (a flop left 64 places behind is
+taken next wherever the chain is). The hot spot keeps its 32 clock gates and
+88 tree buffers, so it is only 3 points lower; the trial has not been
+routed in detail.

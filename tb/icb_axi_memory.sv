@@ -300,7 +300,8 @@ module icb_axi_memory (
         job.id = arid;
         job.line = araddr[47:6];
         job.resp = bad_line.exists(job.line) ? RESP_SLVERR : RESP_OKAY;
-        job.beat_resp = beat_resp.exists(job.line) ? beat_resp[job.line] : {4{job.resp}};
+        job.beat_resp = {4{job.resp}};
+        if (beat_resp.exists(job.line)) job.beat_resp = beat_resp[job.line];
         job.due = cycle + read_latency;
         r_pending.push_back(job);
         reads_accepted++;

@@ -1421,7 +1421,8 @@ module icb_peer (
       flush_error = 1;
     end else begin
       logic [511:0] line;
-      line = mem.exists(entry.line) ? mem[entry.line] : '0;
+      line = '0;
+      if (mem.exists(entry.line)) line = mem[entry.line];
       for (int byte_index = 0; byte_index < 64; byte_index++) begin
         if (entry.mask[byte_index]) line[8 * byte_index +: 8] = entry.data[8 * byte_index +: 8];
       end
@@ -1468,7 +1469,8 @@ module icb_peer (
             answer.header[H_SHORT_STATUS_LO +: 2] = RESP_SLVERR;
           end else begin
             logic [511:0] line;
-            line = mem.exists(entry.line) ? mem[entry.line] : '0;
+            line = '0;
+            if (mem.exists(entry.line)) line = mem[entry.line];
             answer = new_packet(PKT_COMPLETION);
             answer.header[H_CPL_TAG_LO +: TAG_W] = entry.tag;
             answer.header[H_CPL_GEN_LO +: GEN_W] = entry.gen;
@@ -1953,7 +1955,8 @@ module icb_peer (
   endfunction
 
   function automatic logic [511:0] mem_read(input logic [41:0] line);
-    return mem.exists(line) ? mem[line] : '0;
+    if (mem.exists(line)) return mem[line];
+    return '0;
   endfunction
 
   task automatic mem_write(input logic [41:0] line, input logic [511:0] data);

@@ -21,16 +21,23 @@ module icb_ring_master (
   localparam bit [1:0] KIND_READ_RESPONSE = 2'd2;
   localparam bit [1:0] KIND_WRITE_RESPONSE = 2'd3;
 
+  // Every variable starts from a stated value, so that a run from a random
+  // start (as on a netlist) behaves as one from zero
   ring_packet_t received [$];
-  longint ring_cycle;
-  longint packets_seen;
+  longint ring_cycle = 0;
+  longint packets_seen = 0;
   int timeout_cycles = 100;
-  bit have_header;
-  bit [31:0] header;
+  bit have_header = 0;
+  bit [31:0] header = '0;
   longint last_reset_cycle = -100;
 
   bit [31:0] send_queue [$];
-  longint words_sent;
+  longint words_sent = 0;
+
+  initial begin
+    ring_data = '0;
+    ring_valid = 0;
+  end
 
   // Words leave on the falling edge, half a cycle away from the edge on
   // which the node samples them
@@ -46,10 +53,20 @@ module icb_ring_master (
   end
 
   // Returning packets; a reset of the node may cut one short, up to a few
-  // cycles after the pin, as the node's reset is synchronized
+  // cycles after the pin, as the node's reset is synchronized. Nothing is
+  // logged before the first ring reset has acted (the pin low for more than
+  // three cycles, past the node's reset synchronizer), when the node's
+  // registers may still hold whatever they powered up with.
+  bit reset_seen = 0;
+  int reset_low_cycles = 0;
+
   always @(posedge ring_clk) begin
     ring_cycle++;
-    if (return_valid) begin
+    reset_low_cycles = ring_rst_n ? 0 : reset_low_cycles + 1;
+    if (reset_low_cycles > 3) begin
+      reset_seen = 1;
+    end
+    if (reset_seen && return_valid) begin
       if (!have_header) begin
         header = return_data;
         have_header = 1;

@@ -339,8 +339,11 @@ module icb_tb;
 
   // Quiet ports during a core reset
 
-  int reset_low_cycles;
-  int reset_high_cycles;
+  // Outputs are judged only once a core reset has acted: before it, the
+  // DUT's registers hold whatever they powered up with
+  int reset_low_cycles = 0;
+  int reset_high_cycles = 0;
+  bit reset_acted = 0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -353,6 +356,7 @@ module icb_tb;
       end
     end
     if (reset_low_cycles > 3) begin
+      reset_acted = 1;
       if (s_axi_awready || s_axi_wready || s_axi_arready) begin
         error("s_axi ready high during core reset");
       end
@@ -369,7 +373,7 @@ module icb_tb;
         error("event outputs active during core reset");
       end
     end
-    if (lnk_tx_valid != 0 && lnk_tx_valid != 4'hF) begin
+    if (reset_acted && lnk_tx_valid != 0 && lnk_tx_valid != 4'hF) begin
       error($sformatf("lnk_tx_valid %b: the four lanes must rise together", lnk_tx_valid));
     end
   end
