@@ -112,8 +112,12 @@ Iteration Violations Elapsed    Peak memory Note
 4         94         25 min     39 GB       one worker busy most of it
 5         24         98 min     39 GB       one thread most of it
 6         20         23 min     39 GB       one thread
-7         running
+7         stopped    at 60%     34 GB       20 violations; the machine stopped
 ========= ========== ========== =========== =========================
+
+The machine stopped during iteration 7, before the router wrote its
+database, so this routing left no result. The run to GDS below routed the
+same database again with the router stopped after iteration 3.
 
 The report after iteration 1 (4,144 violations, counted in 10 um bins) shows
 them spread over the core with one hot spot: 669 in the four bins at x 110 to
@@ -282,3 +286,54 @@ scan-in behind one of the forced picks (a flop left 64 places behind is
 taken next wherever the chain is). The hot spot keeps its 32 clock gates and
 88 tree buffers, so it is only 3 points lower; the trial has not been
 routed in detail.
+
+Run 27983b6 to GDS
+------------------
+
+The globally routed database of run 27983b6 was routed in detail again, with
+``flow/route.mk`` of a008fa0: the router stops after iteration 3, and the
+antenna rounds after detailed routing are off (antenna repair runs after
+global routing). Then fill, the final stage and the GDS, through the ORFS
+targets ``do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-final
+do-gds`` on 12 threads, in the run's build folder. The router repeated the
+earlier run's counts exactly, iteration for iteration:
+
+========= ========== ========== ===========
+Iteration Violations Elapsed    Peak memory
+========= ========== ========== ===========
+0         32,628     43 min     34 GB
+1         4,144      68 min     38 GB
+2         2,908      46 min     38 GB
+3         260        36 min     38 GB
+========= ========== ========== ===========
+
+Detailed routing took 3 h 22 min in all (10 minutes of pin access first), the
+final stage with extraction and the GDS 20 minutes. The 260 violations::
+
+  Viol/Layer          M2     M3     V3     M4     V4     M5     V5     M6
+  CutSpcTbl            0      0     13      0      8      0      1      0
+  EOL                  6      1      0      5      0      2      0      0
+  Metal Spacing       17     42      0     26      0      6      0      3
+  Recheck              4      6      0      9      0      2      0      0
+  Short               10     17      0      5      0      4      0      0
+  eolKeepOut          36      7      0     18      0     12      0      0
+
+171 of them lie in the 20 um bin at x 100 to 120 um, y 60 to 80 um, the hot
+spot over the write combiner's comparators; the rest are spread, none more
+than 24 to a bin. Wire: 775,482 um (router's total).
+``layout-27983b6-gds.png`` shows the final database (cells by threshold
+voltage, macros blue, pass-through fences red).
+
+The project's own checks on this database and its netlist
+(``make scan-sim reset-sim check-targets FLOW_WORK=build/freeze``):
+
+* scan shift: all 8 chains pass, 5,620 shift cycles at 10 ns on
+  ``6_final.v``;
+* reset simulation: no control output unknown after either reset;
+* targets: utilization 52.0% of the scan netlist (56.7% with this
+  database's 14,758 um2 of cells), aspect ratio 2.01:1, SLVT 6.2% of cells
+  (LVT 29,349, RVT 59,253, SLVT 5,866), 1,857 pins on the plan's sides in
+  the pin order file's order. Clock insertion with extracted parasitics:
+  ``core_clk`` 352.0 to 479.6 ps at the slow corner (skew 127.6 ps) and
+  195.8 to 280.9 ps at the fast one (85.1 ps); ``ring_clk`` 151.5 to 165.3
+  ps (13.9 ps) and 83.5 to 88.2 ps (4.7 ps). The plan sets no bar on these.
