@@ -192,6 +192,27 @@ scan-sim:
 reset-sim:
 	scripts/reset_sim.sh --out build/reset
 
+# Hand-off views of the final database: GDS and netlist, abstract LEF, SPEF
+# and functional-mode Liberty at each corner, SDC of each mode
+VIEWS = build/views
+VIEW_FILES = icb.gds icb.v icb.lef icb_slow.lib icb_fast.lib icb_slow.spef icb_fast.spef icb_func.sdc icb_shift.sdc
+VIEW_RUN = $(ORFS_BASE) NUM_CORES=1 run ICB_DATABASE=$(FLOW_RESULTS)/6_final.odb ICB_VIEWS=$(CURDIR)/$(VIEWS) \
+  RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl
+
+.PHONY: views
+views: final
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/icb.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/icb.v
+	$(VIEW_RUN) ICB_VIEW=lef RUN_LOG_NAME_STEM=views_lef
+	$(VIEW_RUN) ICB_VIEW=lib CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(VIEW_RUN) ICB_VIEW=lib CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(VIEW_RUN) ICB_VIEW=sdc ICB_MODE=func RUN_LOG_NAME_STEM=views_func
+	$(VIEW_RUN) ICB_VIEW=sdc ICB_MODE=shift RUN_LOG_NAME_STEM=views_shift
+	@for file in $(VIEW_FILES); do \
+	  test -s $(VIEWS)/$$file || { echo "views: $(VIEWS)/$$file was not written"; exit 1; }; \
+	done; echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(STAMPS)
