@@ -230,14 +230,45 @@ end, so that is where the drop is read first.
 
 The logic's power comes from the same workload run. The 3% is the whole limit
 of the specification, measured from the block's own M9 pins, so the chip's grid
-drop comes on top of it and has to be budgeted at chip level. The IR check has
-not been run yet, because it needs the routed database.
+drop comes on top of it and has to be budgeted at chip level.
+
+On the first routed GDS (``runs/signoff-27983b6.rst``) the placeholder Liberty
+gave each macro 2.8 to 5.5 mW on the workload, so with the figures above added
+the macros drew 116 mW of the block's 143 mW, against the 33 mW that the
+specification assumes for them. The drop there was 13.7% on ``VDD`` and 16.1%
+on ``VSS``, at the tag-context macros in the top-right corner, where the grid
+has no M8 strap above y 119.6 um. Both rails are open items of sign-off.
 
 Hand-off
 --------
 
 For each revision the block is handed over as GDS, LEF, Liberty, netlist, SPEF and
 SDC by mode, with its timing reports, the pin order file (``doc/icb_pins.csv``)
-and this document. The views are written from the signed-off database. The
-block's timing rests on SRAM models that have a typical corner only, with a 10%
-derate, so its figures for paths through the macros are estimates.
+and this document. ``make views`` writes them from the final database into
+``build/views``:
+
+================== ==============================================================
+File               Contents
+================== ==============================================================
+``icb.gds``        the layout, as the flow streams it
+``icb.v``          the final netlist, with the scan chains
+``icb.lef``        abstract of the block: outline, pins, obstructions up to M9
+``icb_slow.lib``   timing model of the functional mode at the slow corner
+``icb_fast.lib``   the same at the fast corner
+``icb_slow.spef``  parasitics extracted from the layout (ASAP7 has one set of
+``icb_fast.spef``  extraction rules, so the two files are equal)
+``icb_func.sdc``   constraints of the functional mode, port budgets resolved
+``icb_shift.sdc``  constraints of scan shift, the same way
+================== ==============================================================
+
+Each Liberty file is written in a session of its own with only its corner's
+libraries loaded, because with both loaded the model takes the slow delays at
+the fast corner too and would hide hold misses at the top. The models are
+written without the port driver that the SDC sets, since it would be added to
+every arc, and with the clocks' source latency at zero. The SDC files keep the
+drivers and loads and give every port budget against a reference register
+(``-reference_pin``), as ``signoff`` times them. The views are meant to be
+written from the signed-off database; those of run 27983b6, which is not
+signed off, serve only for early integration. The block's timing rests on SRAM
+models that have a typical corner only, with a 10% derate, so its figures for
+paths through the macros are estimates.

@@ -8,8 +8,11 @@ tiles over capacity. Area is the standard-cell area of the database that the
 run reached. A run that stopped names the stage where a check or a decision
 stopped it. From the clock tree on, slack and hold are with the built tree
 (hold at the fast corner after repair), and overflow is global routing's.
-DRC is the router's violation count where the run stopped, or after its
-last finished iteration for a run still routing (27983b6: iteration 6).
+DRC is the router's violation count where the run stopped (the first
+27983b6 row: after its seventh iteration, when the machine stopped). The
+sign-off row gives ``signoff``'s own figures on the GDS: slack and hold with
+extracted parasitics, and DRC as its router check's count of markers (the
+router's own count was 260).
 
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
 Run         Commit  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2)
@@ -27,5 +30,6 @@ tree        31a6069 clock tree, stop
 tree        31a6069 global route, stop 0.07     0        5.0
 route       c46d8f5 detail route, stop 0.08     0        5.0       0               14,709
 route       53af2ef detail route, stop 0.72     0        5.0       0        35,675 14,689
-route       27983b6 detail route       0.09     0        5.0       0        20     14,758
+route       27983b6 detail route, stop 0.09     0        5.0       0        20     14,758
+sign-off    cc212af GDS, full sign-off -40.2    -783.6   -1.5      0        177    14,758
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

@@ -11,41 +11,45 @@ The block is one flat hard macro on ASAP7 at 1.0 GHz at the slow corner, with
 revision A: RTL, testbench, constraints by mode, the flow scripts, the sign-off
 configuration, the specification in `doc/` and the run records in `runs/`.
 
-![Globally routed layout of the frozen RTL at commit 27983b6: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-27983b6.png)
+![Final layout of run 27983b6 on the frozen RTL: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-27983b6-gds.png)
 
 ## Targets and results
 
-Every figure names the commit and run that produced it. Nothing is signed off
-yet. The RTL of revision A is frozen at 53af2ef (see below). Its layout meets
-timing in the flow through global routing. Detailed routing of run 27983b6
-converged from 32,628 violations after the router's first iteration to 94
-after its fifth, 86 of them in one 20 um hot spot over the write combiner's
-comparators, to 24 after its sixth, which took 98 minutes, mostly on one
-thread, and to 20 after its seventh (`runs/route-53af2ef.rst`). It was still routing when this was
-written, so no GDS exists and no full `signoff` run has been made.
-The logic checks of `signoff` (size, structure, equiv, rtl, crossings) pass on
-that run's globally routed database, whose netlist routing does not change.
-The figures after placement are from the flow's own reports.
+Every figure names the commit and run that produced it. Nothing is signed
+off. The RTL of revision A is frozen at 53af2ef (see below). Run 27983b6 took
+it to GDS, with detailed routing stopped after four iterations at 260
+violations. A full `signoff` run on that GDS in both modes, at commit cc212af
+after a rebuild from an empty build folder that repeated the run exactly
+(`runs/signoff-27983b6.rst`), ended `SIGNOFF FAIL` with 21 checks passed.
+Routing, LVS, DRC, slack, clocks, electrical and IR drop fail, and each failure
+stands in `signoff/pending` with its figure and cause, so that a second run
+on the same GDS ended `SIGNOFF OPEN`. The project's own checks
+(scan shift, reset simulation, targets) pass on the final database.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +0.09 ps after global routing and repair, with the built tree and estimated parasitics | 27983b6, `runs/route-53af2ef.rst` | flow met; sign-off not run |
-| Hold at FF, 8 ps uncertainty | 0 ps | +5.0 ps after global routing and repair (the flow's 5 ps margin), with 2,510 hold insertions of 7,855 HB delay cells | 27983b6, `runs/route-53af2ef.rst` | flow met; sign-off not run |
-| Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | 53af2ef, `make function` (bench run `workload`) | met |
-| Writes in, cycles per line | 5.0 | 5.00 | 53af2ef, same run | met |
-| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 53af2ef, same run | met |
-| Ack latency, last lane word in to ack out | 12 cycles | 9 | 53af2ef, bench run `ack_latency` | met |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | -40.2 ps, 63 endpoints, all pass-through inputs (+0.09 ps in the flow after global routing) | cc212af, `runs/signoff-27983b6.rst` | open |
+| Hold at FF, 8 ps uncertainty | 0 ps | -1.5 ps, 6 endpoints, in both modes | cc212af, same run | open |
+| Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | cc212af, `signoff` goals (bench run `workload`) | met |
+| Writes in, cycles per line | 5.0 | 5.00 | cc212af, same run | met |
+| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | cc212af, same run | met |
+| Ack latency, last lane word in to ack out | 12 cycles | 9 | cc212af, same run (bench run `ack_latency`) | met |
 | Bench runs on the RTL | all pass | 12 of 12 | 53af2ef, `make function` | met |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.29% of branches | 53af2ef, `make function` | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 15 of 20 | 53af2ef, `make function` | met |
-| Cells of the scan netlist | about 48,000 planned, at most 96,000 | 82,015 | 53af2ef, `make floorplan` | over the plan, under the ceiling |
-| Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2) | 53af2ef, `make floorplan` | met; outline frozen |
-| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 53af2ef | met |
-| SLVT share of cells | at most 32% | 5.7% after the clock tree | 31a6069, `make check-targets` | met |
-| Routing | no violation | no global-routing overflow; detailed routing at 20 violations after iteration 6 of run 27983b6 (94 after iteration 4, 86 of them in one hot spot; still routing) | 27983b6, `runs/route-53af2ef.rst` | open |
-| Static IR drop | 3% per rail | not measured | | open |
-| Size, structure, equivalence (equiv, rtl) and crossings in `signoff` | pass | pass, with the constant outputs and unread inputs that the interface specifies listed under `[[allow]]` and the ring node's crossings under `[[crossing]]` | 23d3158, `signoff run --only size,structure,equiv,rtl,crossings` on the globally routed database of 27983b6 | passed on that database; not yet on a final one |
-| Routing, antennas, DRC, LVS, power, gate-level simulation, timing with extracted parasitics | pass | not run | | open |
+| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | cc212af, `runs/signoff-27983b6.rst` | met |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.29% of branches | cc212af, same run | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 15 of 20 | cc212af, same run | met |
+| Cells of the scan netlist | about 48,000 planned, at most 96,000 | 82,015 (81,349 in the synthesised netlist that `signoff` counts) | 53af2ef, `make floorplan`; cc212af | over the plan, under the ceiling |
+| Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2); 56.7% in the final database | cc212af, `make check-targets` | met; outline frozen |
+| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | cc212af, `make check-targets` | met |
+| SLVT share of cells | at most 32% | 6.2% | cc212af, `make check-targets` | met |
+| Routing (router check, LVS trace, DRC deck) | no violation | 177 router markers and 33 shorts, 113 of the markers in one 20 um hot spot; 10 shorts in the GDS; 8 DRC markers in 79 sampled windows | cc212af, `runs/signoff-27983b6.rst` | open |
+| Static IR drop | 3% per rail | 13.7% on VDD, 16.1% on VSS, at the tag-context SRAMs in the top-right corner (an estimate: macro power from placeholder views) | cc212af, same run | open |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | 88 pins over the 0.32 ns slew limit at SS, worst 0.373 ns | cc212af, same run | open |
+| Clock-pin slew at TT | 60 ps | 101.2 ps, 31 of 19,452 clock pins over | cc212af, same run | open |
+| Clock insertion and skew | no bar in the plan | `core_clk` 352.0 to 479.6 ps at SS (skew 127.6 ps), `ring_clk` 151.5 to 165.3 ps; port registers within 48.5 ps of the mean, which passes | cc212af, `make check-targets` and `signoff` clocks | figures |
+| Power on the bench's workload | none set | 143.3 mW, 116.1 mW of it in the macros (an estimate) | cc212af, same run | figure |
+| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions in `signoff` | pass | pass | cc212af, same run | met |
+| Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | cc212af, same run | not applicable |
 
 ## RTL freeze
 
@@ -78,49 +82,54 @@ Closed:
   chains (`make scan-sim`), the four-state reset simulation in Icarus
   (`make reset-sim`) and the targets that `signoff` does not measure
   (`make check-targets`). Each was seen to fail on a bad input.
-* The flow through global routing on the frozen RTL with no overflow, setup
-  and hold met in the flow's own timing.
-* CI on a clean clone of 55e83cf with an empty HOME: `ci: 5 passed, 0 failed`
-  in 27 minutes, while the machine was also running the detailed router
-  (23 minutes at 7e649ae). Later commits change the routing and clock-tree
-  scripts, which CI does not run, and the docs.
+* The flow from the frozen RTL to GDS (`make final`), and `make signoff`,
+  which rebuilds it from an empty build folder and runs `signoff` and the
+  project's own checks: 1 h 38 min to the GDS and 21 minutes of sign-off on
+  15 cores (`runs/signoff-27983b6.rst`). The stages repeat exactly at the
+  same thread counts.
+* The full `signoff` run on that GDS, in both modes, with every failure
+  listed in `signoff/pending`. Its gate-level simulation first failed from a
+  random start because of the bench (a peer memory read that Verilator filled
+  with random data, and two monitors that acted before reset); the bench was
+  fixed, and the RTL passes 84 of 84 runs from random, all-ones and all-zero
+  starts.
+* CI on a clean clone of c2f1feb with an empty HOME: `ci: 5 passed, 0 failed`
+  in 31 minutes, while the machine was also routing. Later commits change the
+  routing and clock-tree scripts, which CI does not run, and the records.
 
 Open:
 
-* Detailed routing of the frozen RTL did not converge at a placement density
-  of 0.62, where the clock tree and hold buffers added 12% in already full
-  places. At 0.52, with a BUFx12 for each SRAM clock (run 27983b6), the
-  router went from 32,628 violations to 94 in five iterations of 25 to 74
-  minutes each on 12 threads (up to 39 GB), to 24 in a sixth of 98
-  minutes and to 20 in a seventh, and was still routing when this was
-  written. 86 of the 94 lie over the write combiner's address
-  comparators, where 1,376 cells in 20 x 20 um (XNOR2, AND4 and AND5 over
-  its flops, 32 clock gates with 88 tree buffers and 174 HB4 hold cells) put
-  many pins in one place. Placement left that spot at 52%; the clock-tree
-  step brought it to 64% with the gates, their BUFx12 trees and the hold
-  cells. Over the design, 268 clock gates drive 13,492 sinks through 2,934
-  tree buffers, one for 4.6 sinks, against 20 sinks to a leaf buffer on the
-  main register net. Hold repair added 7,855 HB delay cells (7.9% of the
-  cells), starting from -110 ps at the SRAM data pins of the write
-  combiner: in the two such paths read, the SRAM's clock arrives 88 and
-  74 ps after the register that feeds it (its own buffer below a leaf's
-  parent), and with the SRAM view's 50 ps hold time each input needs
-  about 100 ps of delay cells. The SRAM clocks are now tapped three levels
-  above the leaf, which on the same placement took the delay cells at SRAM
-  inputs from 249 to 136. But two thirds of the HB cells (5,428 of 7,992)
-  sit on scan shift paths: the chains are stitched by location before the
-  tree exists, and a scan-in missed hold by up to 124 ps before repair;
-  all 174 HB cells of the hot spot end at scan-in pins. Ordering each chain by the
-  built tree, and trimming the gated branches, are the first changes for
-  the next run. Detailed routing now stops after five
-  iterations (`flow/route.mk`); the ECO stage that is to clear what it
-  leaves is not written yet. Padding cells before global placement changed nothing (the placer
-  does not read it). Until a run is routed there is no GDS, and no full `signoff` run,
-  scan shift on the final netlist or targets check on the routed database
-  has been made; nothing is signed off.
-* The register tree is uneven (registers clocked from 351 to 488 ps at the
-  slow corner), which costs hold buffers and may fail sign-off's check of the
-  port registers' skew.
+* Routing. Detailed routing stops after four iterations (`flow/route.mk`),
+  since each later one ran for up to 98 minutes on one thread, and leaves 260
+  violations, most of them in one 20 x 20 um hot spot over the write
+  combiner's address comparators. There 1,376 cells (XNOR2, AND4 and AND5
+  over its flops, 32 clock gates with 88 tree buffers and 174 HB4 hold cells)
+  put many pins in one place; placement left the spot at 52% and the
+  clock-tree step brought it to 64%. Two thirds of the design's 7,992 HB
+  delay cells sit on scan shift paths, because the chains are stitched by
+  location before the tree exists. Restitching the chains in clock order
+  after the tree, with the SRAM clocks tapped three levels up, took the HB
+  cells to 4,486 and the hot spot to 62% through global routing
+  (`runs/route-53af2ef.rst`); that is the first change for the next run.
+  The ECO stage that is to clear what the router leaves is not written yet,
+  and the antenna rounds after detailed routing are skipped (the kit has no
+  antenna rules, and antenna repair runs after global routing).
+* IR drop. The top 16.5 to 19.7 um of the core has no M8 strap, so the M9
+  supply pins do not reach the upper band's SRAMs; a pair of M8 straps near
+  the top edge is the next change to the grid. Sign-off counts each macro at
+  its placeholder Liberty's power plus the specification's 3 or 1.5 mW (116
+  mW for the 18), where the specification assumes 33 mW in all.
+* Timing and slew with extracted parasitics: the 63 pass-through input paths
+  carry two hold cells each and miss setup by up to 40.2 ps; six hold
+  endpoints miss by up to 1.5 ps, beyond the flow's 5 ps margin; 72
+  scan-enable pins and 16 logic inputs on BUFx10 nets of 74 to 113 loads
+  exceed the 0.32 ns slew limit; 31 clock pins at the ends of gated branches
+  exceed the 60 ps clock slew at TT.
+* The hand-off views (`make views`, described in `doc/integration.rst`) are
+  written from run 27983b6, which is not signed off.
+* The register tree is uneven (registers clocked from 352.0 to 479.6 ps at
+  the slow corner with extracted parasitics), which costs hold buffers;
+  sign-off's port-register skew passes at 48.5 ps against 50.
 * A fault in the training handshake found by the link model (item M1 of the
   review table): a side can go up on a training flit left over from a round
   before the peer's second reset. The model passes with four timing rules that
@@ -155,19 +164,22 @@ with an empty HOME it took 27 minutes (`ci: 5 passed, 0 failed`) while the
 machine was also running the detailed router, most of it in synthesis and
 global placement; the aim is 20.
 
-`make signoff` rebuilds the layout from the netlist to the GDS and then runs
+`make signoff` rebuilds the layout from the RTL to the GDS and then runs
 `signoff` in full (`make signoff-run`) and the project's own checks: the scan
 shift simulation (`make scan-sim`), the reset simulation (`make reset-sim`) and
 the targets check (`make check-targets`). Each step runs even when one before
 it failed, and the last line counts them. The stages before routing run on
 `THREADS` threads (default 6) and routing on `ROUTE_THREADS` (default 12);
-results repeat exactly only at the same counts, and the run on the frozen RTL
-used `THREADS=3`.
+results repeat exactly only at the same counts, and the runs on the frozen RTL
+used `THREADS=3`. Detailed routing needs about 38 GB on 12 threads. From an
+empty build folder the whole of `make signoff` took about 2 hours on 15 cores
+(`runs/signoff-27983b6.rst`).
 
 Other targets: `make model` (the Murphi models, outside CI), the flow stages
 `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`,
 `route` and `final` (each reruns only when the content of its inputs
-changes), `make report-timing` and `make bench`.
+changes), `make report-timing`, `make bench` and `make views` (the hand-off views of the
+final database, in `build/views`).
 
 Required tools, all on the machine image: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in
