@@ -9,9 +9,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 
 # Tree levels above the leaf at which each SRAM's clock buffer is tapped
-# (see post_cts.tcl)
-export SRAM_TAP_LEVELS = 1
+# (see post_cts.tcl); at 1, run 27983b6 needed 249 delay cells at SRAM inputs
+export SRAM_TAP_LEVELS = 3
 
 # Scan chains stitched again in clock order after the tree (see
-# scan_reorder.tcl): 0 keeps the order by location, as in run 27983b6
-export SCAN_REORDER = 0
+# scan_reorder.tcl); in the order by location (0, as in run 27983b6) two
+# thirds of the hold cells sat on shift paths
+export SCAN_REORDER = 1

@@ -73,7 +73,8 @@ same GDS ended::
   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
   faults
 
-with the 19 figures of ``runs/signoff.csv`` repeated (``record`` passed).
+with the figures of ``runs/signoff.csv`` repeated (``record`` passed, 19 of
+19 items).
 
 What failed and why
 -------------------

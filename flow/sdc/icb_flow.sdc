@@ -7,3 +7,7 @@ create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 source flow/sdc/icb_ports.sdc
+
+# Placement's repair drove up to 113 scan-enable pins from one buffer, and
+# the far pins missed the slew limit after routing.
+set_max_fanout 32 [current_design]
