@@ -105,6 +105,76 @@ global_connect
 detailed_placement
 utl::info FLW 981 "Hung $hung SRAM clock pins on the register tree, each through its own buffer"
 
+# Pass-through inputs: at the fast corner the west stage's leaves clock about
+# 30 ps after the registers' mean arrival, from which the input budget counts,
+# so hold repair put HB4 cells on each input, and at the slow corner these
+# cost up to 0.33 ns of setup (run 27983b6). PT_TAP_LEVELS moves the input of
+# each leaf buffer that clocks only the west stage that many levels up the
+# tree, so that those registers clock earlier. 0 leaves the tree as built.
+set pt_tap_levels 0
+if {[info exists ::env(PT_TAP_LEVELS)] && $::env(PT_TAP_LEVELS) ne ""} {
+  set pt_tap_levels $::env(PT_TAP_LEVELS)
+}
+set moved 0
+if {$pt_tap_levels > 0} {
+  foreach inst [$block getInsts] {
+    if {![is_clock_repeater $inst] || [$inst getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set leaf [[$inst getFirstOutput] getNet]
+    if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks 0
+    set stage 0
+    foreach sink [$leaf getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      incr sinks
+      if {[string match {u_passthrough.west_stage*} [[$sink getInst] getName]]} {
+        incr stage
+      }
+    }
+    # Leaves of which at least three quarters are west-stage registers
+    if {$stage == 0 || 4 * $stage < 3 * $sinks} {
+      continue
+    }
+    set input [$inst getFirstInput]
+    set source [$input getNet]
+    for {set level 0} {$level < $pt_tap_levels} {incr level} {
+      set driver [$source getFirstOutput]
+      if {$driver eq "NULL" || ![is_clock_repeater [$driver getInst]]} {
+        break
+      }
+      set source [[[$driver getInst] getFirstInput] getNet]
+    }
+    $input disconnect
+    $input connect $source
+    incr moved
+  }
+}
+# Tree buffers left without a load go
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_repeater $inst] || [$inst getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set removed 1
+    incr unloaded
+  }
+}
+utl::info FLW 982 "Moved $moved west-stage leaf buffers $pt_tap_levels levels up the tree, removed $unloaded unloaded tree buffers"
+
 # Port budgets count from the registers' mean clock arrival, so the
 # constraints are read again with the tree built.
 set ::clock_tree_built 1
