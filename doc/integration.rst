@@ -237,7 +237,9 @@ gave each macro 2.8 to 5.5 mW on the workload, so with the figures above added
 the macros drew 116 mW of the block's 143 mW, against the 33 mW that the
 specification assumes for them. The drop there was 13.7% on ``VDD`` and 16.1%
 on ``VSS``, at the tag-context macros in the top-right corner, where the grid
-has no M8 strap above y 119.6 um. Both rails are open items of sign-off.
+had no M8 strap above y 119.6 um. With an M8 pair near the top edge (run
+8173b33, ``runs/route-8173b33.rst``) it was 5.9% and 7.8%, at the same macros.
+Both rails are open items of sign-off.
 
 Hand-off
 --------

@@ -732,8 +732,10 @@ Power grid
 The grid has M1 and M2 rails on the cell rows, M5 straps, M6 straps every
 4.32 um (so that each 6 um tag-context macro has one to tie into), light M7
 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The
-macros have horizontal supply rails on M4, so M5 straps run over each macro and
-tap every rail they cross.
+M8 pairs repeat every 21.6 um from the bottom, which leaves the top 17 um
+without one, so one more pair sits near the top edge over the upper band's
+macros. The macros have horizontal supply rails on M4, so M5 straps run over
+each macro and tap every rail they cross.
 
 For IR analysis every ``fakeram_256x64`` is taken at 3 mW and every smaller
 macro at 1.5 mW. The logic's power comes from the workload run on the final
@@ -769,7 +771,10 @@ Clock gates are ``ICGx1`` cells behind ``icb_clock_gate``, with ``SE`` tied to
 gets one. The pass-through stages load every cycle and are not gated.
 
 An odb script replaces the flops with ``SDFHx1`` scan flops after floorplan, and
-the chains are stitched by location after global placement. Chains 0 to 6 are in
+the chains are stitched by location after global placement. Once the clock
+tree is built they are stitched again in the order of their clock branches,
+so that fewer shift paths cross between branches and need hold cells.
+Chains 0 to 6 are in
 ``core_clk``, about 2,757 flops each (the plan had 1,400), and chain 7 is in
 ``ring_clk`` with 145, so no chain crosses a clock. The first stage of every
 synchronizer is chained directly ahead of its own second stage, so that it

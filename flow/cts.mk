@@ -16,3 +16,8 @@ export SRAM_TAP_LEVELS = 3
 # scan_reorder.tcl); in the order by location (0, as in run 27983b6) two
 # thirds of the hold cells sat on shift paths
 export SCAN_REORDER = 1
+
+# Tree levels by which the west stage's leaf buffers are moved up, so that
+# the pass-through inputs need fewer hold cells (see post_cts.tcl); 0 leaves
+# the tree as built
+export PT_TAP_LEVELS = 0

@@ -10,9 +10,9 @@ stopped it. From the clock tree on, slack and hold are with the built tree
 (hold at the fast corner after repair), and overflow is global routing's.
 DRC is the router's violation count where the run stopped (the first
 27983b6 row: after its seventh iteration, when the machine stopped). The
-sign-off row gives ``signoff``'s own figures on the GDS: slack and hold with
+sign-off rows give ``signoff``'s own figures on the GDS: slack and hold with
 extracted parasitics, and DRC as its router check's count of markers (the
-router's own count was 260).
+router's own counts were 260 and 268).
 
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
 Run         Commit  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2)
@@ -32,4 +32,6 @@ route       c46d8f5 detail route, stop 0.08     0        5.0       0            
 route       53af2ef detail route, stop 0.72     0        5.0       0        35,675 14,689
 route       27983b6 detail route, stop 0.09     0        5.0       0        20     14,758
 sign-off    cc212af GDS, full sign-off -40.2    -783.6   -1.5      0        177    14,758
+west taps   983d139 global route, stop 0.24     0        5.0       0               14,357
+sign-off    8173b33 GDS, full sign-off -18.4    -202.0   -6.2      0        180    14,354
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

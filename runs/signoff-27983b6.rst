@@ -62,7 +62,8 @@ sdc          pass   23 of 23
 constrained  pass   19 of 19
 exceptions   pass   3 of 3
 goals        pass   writes 5.0 and 5.0, reads 4.94 cycles per line, ack 9
-record       n/a    17 figures written to ``runs/signoff.csv``
+record       n/a    17 figures written to ``runs/signoff.csv`` (since renewed
+                    by run 8173b33)
 ============ ====== ============================================================
 
 The run took 21 minutes with ten jobs. Every failure then went into

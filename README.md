@@ -11,45 +11,51 @@ The block is one flat hard macro on ASAP7 at 1.0 GHz at the slow corner, with
 revision A: RTL, testbench, constraints by mode, the flow scripts, the sign-off
 configuration, the specification in `doc/` and the run records in `runs/`.
 
-![Final layout of run 27983b6 on the frozen RTL: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-27983b6-gds.png)
+![Final layout of run 8173b33 on the frozen RTL: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-8173b33-gds.png)
 
 ## Targets and results
 
 Every figure names the commit and run that produced it. Nothing is signed
 off. The RTL of revision A is frozen at 53af2ef (see below). Run 27983b6 took
 it to GDS, with detailed routing stopped after four iterations at 260
-violations. A full `signoff` run on that GDS in both modes, at commit cc212af
-after a rebuild from an empty build folder that repeated the run exactly
-(`runs/signoff-27983b6.rst`), ended `SIGNOFF FAIL` with 21 checks passed.
-Routing, LVS, DRC, slack, clocks, electrical and IR drop fail, and each failure
-stands in `signoff/pending` with its figure and cause, so that a second run
-on the same GDS ended `SIGNOFF OPEN`. The project's own checks
-(scan shift, reset simulation, targets) pass on the final database.
+violations, and the first full `signoff` run on that GDS in both modes
+(`runs/signoff-27983b6.rst`, commit cc212af) ended `SIGNOFF FAIL` with 21
+checks passed. Run 8173b33 then took the first changes that it called for
+(scan order after the tree, SRAM clock taps, a fanout limit and an M8 pair at
+the top edge) to GDS (`runs/route-8173b33.rst`): the slew check passes, the IR
+drop and the setup misses more than halved, and routing, LVS, DRC, hold, clock
+slew, port-register skew and IR drop remain open. Each of its failures stands
+in `signoff/pending` with its figure and cause, and the last full run on its
+GDS ended `SIGNOFF OPEN`. The project's own checks (scan shift, reset
+simulation, targets) pass on both final databases. The table gives run
+8173b33, whose flow the head of the repository keeps (with `PT_TAP_LEVELS`
+at 0).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | -40.2 ps, 63 endpoints, all pass-through inputs (+0.09 ps in the flow after global routing) | cc212af, `runs/signoff-27983b6.rst` | open |
-| Hold at FF, 8 ps uncertainty | 0 ps | -1.5 ps, 6 endpoints, in both modes | cc212af, same run | open |
-| Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | cc212af, `signoff` goals (bench run `workload`) | met |
-| Writes in, cycles per line | 5.0 | 5.00 | cc212af, same run | met |
-| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | cc212af, same run | met |
-| Ack latency, last lane word in to ack out | 12 cycles | 9 | cc212af, same run (bench run `ack_latency`) | met |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | -18.4 ps, 30 endpoints, all pass-through inputs (-40.2 ps on 63 in run 27983b6) | 8173b33, `runs/route-8173b33.rst` | open |
+| Hold at FF, 8 ps uncertainty | 0 ps | -6.2 ps, 18 endpoints, in both modes (-1.5 ps on 6 in run 27983b6) | 8173b33, same run | open |
+| Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | 8173b33, `signoff` goals (bench run `workload`) | met |
+| Writes in, cycles per line | 5.0 | 5.00 | 8173b33, same run | met |
+| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 8173b33, same run | met |
+| Ack latency, last lane word in to ack out | 12 cycles | 9 | 8173b33, same run (bench run `ack_latency`) | met |
 | Bench runs on the RTL | all pass | 12 of 12 | 53af2ef, `make function` | met |
-| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | cc212af, `runs/signoff-27983b6.rst` | met |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.29% of branches | cc212af, same run | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 15 of 20 | cc212af, same run | met |
-| Cells of the scan netlist | about 48,000 planned, at most 96,000 | 82,015 (81,349 in the synthesised netlist that `signoff` counts) | 53af2ef, `make floorplan`; cc212af | over the plan, under the ceiling |
-| Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2); 56.7% in the final database | cc212af, `make check-targets` | met; outline frozen |
-| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | cc212af, `make check-targets` | met |
-| SLVT share of cells | at most 32% | 6.2% | cc212af, `make check-targets` | met |
-| Routing (router check, LVS trace, DRC deck) | no violation | 177 router markers and 33 shorts, 113 of the markers in one 20 um hot spot; 10 shorts in the GDS; 8 DRC markers in 79 sampled windows | cc212af, `runs/signoff-27983b6.rst` | open |
-| Static IR drop | 3% per rail | 13.7% on VDD, 16.1% on VSS, at the tag-context SRAMs in the top-right corner (an estimate: macro power from placeholder views) | cc212af, same run | open |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | 88 pins over the 0.32 ns slew limit at SS, worst 0.373 ns | cc212af, same run | open |
-| Clock-pin slew at TT | 60 ps | 101.2 ps, 31 of 19,452 clock pins over | cc212af, same run | open |
-| Clock insertion and skew | no bar in the plan | `core_clk` 352.0 to 479.6 ps at SS (skew 127.6 ps), `ring_clk` 151.5 to 165.3 ps; port registers within 48.5 ps of the mean, which passes | cc212af, `make check-targets` and `signoff` clocks | figures |
-| Power on the bench's workload | none set | 143.3 mW, 116.1 mW of it in the macros (an estimate) | cc212af, same run | figure |
-| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions in `signoff` | pass | pass | cc212af, same run | met |
-| Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | cc212af, same run | not applicable |
+| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 8173b33, same run | met |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.29% of branches | 8173b33, same run | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 15 of 20 | 8173b33, same run | met |
+| Cells of the scan netlist | about 48,000 planned, at most 96,000 | 82,015 (81,349 in the synthesised netlist that `signoff` counts) | 53af2ef, `make floorplan`; 8173b33 | over the plan, under the ceiling |
+| Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2); 55.6% in the final database | 8173b33, `make check-targets` | met; outline frozen |
+| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 8173b33, `make check-targets` | met |
+| SLVT share of cells | at most 32% | 6.4% | 8173b33, `make check-targets` | met |
+| Routing (router check, LVS trace, DRC deck) | no violation | 180 router markers and 33 shorts, 141 of the markers in the hot spot over the write combiner; 20 shorts in the GDS; 21 DRC markers in the sampled windows | 8173b33, `runs/route-8173b33.rst` | open |
+| Static IR drop | 3% per rail | 5.9% on VDD, 7.8% on VSS, at the tag-context SRAMs in the top-right corner (13.7% and 16.1% in run 27983b6); an estimate, with macro power from placeholder views | 8173b33, same run | open |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | none over (88 pins over the slew limit in run 27983b6) | 8173b33, same run | met |
+| Clock-pin slew at TT | 60 ps | 69.2 ps, 17 of 19,452 clock pins over | 8173b33, same run | open |
+| Port registers' clock within 50 ps of the mean | 50 ps | 54.9 ps at SS, 23 of 2,400 registers over (48.5 ps in run 27983b6) | 8173b33, same run | open |
+| Clock insertion and skew | no bar in the plan | `core_clk` 341.4 to 469.5 ps at SS (skew 128.1 ps), `ring_clk` 150.4 to 162.9 ps | 8173b33, `make check-targets` | figures |
+| Power on the bench's workload | none set | 143.1 mW, 116.1 mW of it in the macros (an estimate) | 8173b33, same run | figure |
+| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions in `signoff` | pass | pass | 8173b33, same run | met |
+| Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
 ## RTL freeze
 
@@ -99,36 +105,35 @@ Closed:
 Open:
 
 * Routing. Detailed routing stops after four iterations (`flow/route.mk`),
-  since each later one ran for up to 98 minutes on one thread, and leaves 260
-  violations, most of them in one 20 x 20 um hot spot over the write
-  combiner's address comparators. There 1,376 cells (XNOR2, AND4 and AND5
-  over its flops, 32 clock gates with 88 tree buffers and 174 HB4 hold cells)
-  put many pins in one place; placement left the spot at 52% and the
-  clock-tree step brought it to 64%. Two thirds of the design's 7,992 HB
-  delay cells sit on scan shift paths, because the chains are stitched by
-  location before the tree exists. Restitching the chains in clock order
-  after the tree, with the SRAM clocks tapped three levels up, took the HB
-  cells to 4,486 and the hot spot to 62% through global routing
-  (`runs/route-53af2ef.rst`); that is the first change for the next run.
-  The ECO stage that is to clear what the router leaves is not written yet,
-  and the antenna rounds after detailed routing are skipped (the kit has no
-  antenna rules, and antenna repair runs after global routing).
-* IR drop. The top 16.5 to 19.7 um of the core has no M8 strap, so the M9
-  supply pins do not reach the upper band's SRAMs; a pair of M8 straps near
-  the top edge is the next change to the grid. Sign-off counts each macro at
-  its placeholder Liberty's power plus the specification's 3 or 1.5 mW (116
-  mW for the 18), where the specification assumes 33 mW in all.
-* Timing and slew with extracted parasitics: the 63 pass-through input paths
-  carry two hold cells each and miss setup by up to 40.2 ps; six hold
-  endpoints miss by up to 1.5 ps, beyond the flow's 5 ps margin; 72
-  scan-enable pins and 16 logic inputs on BUFx10 nets of 74 to 113 loads
-  exceed the 0.32 ns slew limit; 31 clock pins at the ends of gated branches
-  exceed the 60 ps clock slew at TT.
+  since each later one ran for up to 98 minutes on one thread, and leaves
+  about 260 violations, most of them in one hot spot over the write
+  combiner's address comparators. Run 27983b6 had 174 HB hold cells there;
+  with the scan chains restitched in clock order after the tree, run 8173b33
+  has 84 (3,905 HB cells in all, against 7,855), yet the router left 268
+  violations, 112 of them on the combiner's tag clock nets. So the cause is
+  the 32 tag clock gates and their BUFx12 trees over the comparators, and
+  that is the next change. The ECO stage that is to clear what the router
+  leaves is not written yet, and the antenna rounds after detailed routing
+  are skipped (the kit has no antenna rules, and antenna repair runs after
+  global routing).
+* IR drop. The M8 pair at the top edge took the drop from 13.7% to 5.9% on
+  VDD and from 16.1% to 7.8% on VSS. What is left is at the SRAMs, which
+  sign-off counts at their placeholder Liberty's power plus the
+  specification's 3 or 1.5 mW (116 mW for the 18), where the specification
+  assumes 33 mW in all.
+* Timing with extracted parasitics (run 8173b33): 30 pass-through input
+  paths carry two hold cells each and miss setup by up to 18.4 ps; moving the
+  west stage's leaves two levels up the tree (`PT_TAP_LEVELS`, off by
+  default) left 8 such inputs through global routing. 18 hold endpoints miss
+  by up to 6.2 ps, beyond the flow's 5 ps margin, 12 of them in the routing
+  hot spot. 17 clock pins at the ends of gated branches exceed the 60 ps
+  clock slew at TT, and the tag-context read registers clock 54.9 ps after
+  the mean, 4.9 ps over the port-register limit.
 * The hand-off views (`make views`, described in `doc/integration.rst`) are
-  written from run 27983b6, which is not signed off.
-* The register tree is uneven (registers clocked from 352.0 to 479.6 ps at
-  the slow corner with extracted parasitics), which costs hold buffers;
-  sign-off's port-register skew passes at 48.5 ps against 50.
+  written from a run that is not signed off.
+* The register tree is uneven (registers clocked from 341.4 to 469.5 ps at
+  the slow corner with extracted parasitics in run 8173b33), which costs
+  hold buffers.
 * A fault in the training handshake found by the link model (item M1 of the
   review table): a side can go up on a training flit left over from a round
   before the peer's second reset. The model passes with four timing rules that
