@@ -99,8 +99,8 @@ Closed:
   with random data, and two monitors that acted before reset); the bench was
   fixed, and the RTL passes 84 of 84 runs from random, all-ones and all-zero
   starts.
-* CI on a clean clone of 8173b33 with an empty HOME: `ci: 5 passed, 0 failed`
-  in 7 minutes on 15 cores, while the machine was also running the flow.
+* CI on a clean clone of 3939557 with an empty HOME: `ci: 5 passed, 0 failed`
+  in 6 minutes on 15 cores.
 
 Open:
 
@@ -163,9 +163,9 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of 8173b33
-with an empty HOME it took 7 minutes on 15 cores (`ci: 5 passed, 0 failed`)
-while the machine was also running the flow; the aim is 20.
+The function checks run beside the flow steps. On a clean clone of 3939557
+with an empty HOME it took 6 minutes on 15 cores (`ci: 5 passed, 0 failed`);
+the aim is 20.
 
 `make signoff` rebuilds the layout from the RTL to the GDS and then runs
 `signoff` in full (`make signoff-run`) and the project's own checks: the scan
