@@ -19,5 +19,16 @@ export SCAN_REORDER = 1
 
 # Tree levels by which the west stage's leaf buffers are moved up, so that
 # the pass-through inputs need fewer hold cells (see post_cts.tcl); 0 leaves
-# the tree as built
-export PT_TAP_LEVELS = 0
+# the tree as built. With the gates cloned the west stage clocked 11.5 ps
+# after the registers' mean at the fast corner (placement estimate), and one
+# level is about 20 ps there.
+export PT_TAP_LEVELS = 1
+
+# Clock gates with more sinks than this, or spread wider than the diameter
+# (um), are cloned by sink cluster before the tree (see pre_cts.tcl). On the
+# placement of run 8173b33, with the SRAM branch buffers, the registers'
+# arrivals at the slow corner went from 388 to 469 ps to 381 to 442 ps
+# (placement estimate), and the gates from about 220 ps ahead of their
+# registers to 85 ps.
+export GATE_CLONE_SINKS = 12
+export GATE_CLONE_DIAMETER = 20

@@ -52,6 +52,7 @@ if {[info exists ::env(SRAM_TAP_LEVELS)] && $::env(SRAM_TAP_LEVELS) ne ""} {
 }
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set hung 0
+set sram_taps {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin net_name
   set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -99,11 +100,42 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  dict lappend sram_taps [$source getName] $buffer
   incr hung
+}
+
+# Where several SRAM buffers tap one tree net, their long wires made that
+# net the slowest of its level: in run 8173b33 one level-3 net drove 13 of
+# them across the east half and clocked the registers below it 40 ps late.
+# Such a group is driven instead by a branch buffer beside the net's own
+# driver, fed from the net above, so the tree net takes one short stub and
+# the SRAMs keep the same number of buffers.
+set branches 0
+dict for {source_name buffers} $sram_taps {
+  set source [$block findNet $source_name]
+  set driver [$source getFirstOutput]
+  if {[llength $buffers] < 2 || $driver eq "NULL" || ![is_clock_repeater [$driver getInst]]} {
+    continue
+  }
+  set driver [$driver getInst]
+  set name "sram_branch_$branches"
+  set branch [odb::dbInst_create $block $sram_buffer $name]
+  lassign [$driver getLocation] x y
+  $branch setLocation $x $y
+  $branch setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  [$branch findITerm A] connect [[$driver getFirstInput] getNet]
+  [$branch findITerm Y] connect $net
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+  }
+  incr branches
 }
 global_connect
 detailed_placement
-utl::info FLW 981 "Hung $hung SRAM clock pins on the register tree, each through its own buffer"
+utl::info FLW 981 "Hung $hung SRAM clock pins on the register tree, each through its own buffer, $branches groups through a branch buffer"
 
 # Pass-through inputs: at the fast corner the west stage's leaves clock about
 # 30 ps after the registers' mean arrival, from which the input budget counts,

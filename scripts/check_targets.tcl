@@ -116,9 +116,11 @@ judge vt-mix $faults [format "SLVT %.1f%%, at most 32%% (LVT %d, RVT %d, SLVT %d
   $slvt [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL]]
 
 # Clocks: insertion delay and skew at the register and macro clock pins, from
-# the late arrivals with the tree propagated. The plan gives no budget for
-# either, so both are printed as figures. A routed database is extracted, any
-# other estimated from placement.
+# the late arrivals with the tree propagated. The skew budget of the plan
+# ("Clock tree and scan") holds every register's arrival within
+# ICB_SKEW_BUDGET ps (40) of the registers' mean at each corner; the SRAM
+# clock pins are tapped early on purpose and are given as a figure. A routed
+# database is extracted, any other estimated from placement.
 set ::clock_tree_built 1
 read_sdc $root/flow/sdc/icb_func.sdc
 set_propagated_clock [all_clocks]
@@ -144,12 +146,15 @@ if {$routed} {
 }
 sta::find_timing
 
+set skew_budget [expr {[info exists ::env(ICB_SKEW_BUDGET)] ? $::env(ICB_SKEW_BUDGET) : 40.0}]
 foreach clock {core_clk ring_clk} {
   set faults {}
   set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
   set direct 0
   set arrivals {}
+  set macro_arrivals {}
   foreach pin $sinks {
+    set is_macro [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
     if {[[[sta::sta_to_db_pin $pin] getNet] getBTermCount]} {
       incr direct
     }
@@ -171,7 +176,11 @@ foreach clock {core_clk ring_clk} {
     $paths finish
     foreach corner $::env(CORNERS) {
       if {[dict exists $latest $corner]} {
-        dict lappend arrivals $corner [dict get $latest $corner]
+        if {$is_macro} {
+          dict lappend macro_arrivals $corner [dict get $latest $corner]
+        } else {
+          dict lappend arrivals $corner [dict get $latest $corner]
+        }
       } else {
         lappend faults "no $clock arrival at [get_full_name $pin] at the $corner corner"
       }
@@ -187,14 +196,26 @@ foreach clock {core_clk ring_clk} {
     judge clock-$clock $faults "not measured"
     continue
   }
+  set details {}
   foreach corner $::env(CORNERS) {
     set values [dict get $arrivals $corner]
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "%-6s %-14s %-4s insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps (%d pins, %s; no bar in the plan)" \
-      FIGURE clock-$clock $corner $low $high $mean [expr {$high - $low}] [llength $values] $parasitics]
+    set over [llength [lmap value $values { if {abs($value - $mean) <= $skew_budget} continue; set value }]]
+    if {$over} {
+      lappend faults [format "%s: %d of %d register clock pins more than %.0f ps from the mean of %.1f ps (%.1f to %.1f ps)" \
+        $corner $over [llength $values] $skew_budget $mean $low $high]
+    }
+    lappend details [format "%s %.1f to %.1f ps, mean %.1f ps" $corner $low $high $mean]
+    if {[dict exists $macro_arrivals $corner]} {
+      set macro_values [dict get $macro_arrivals $corner]
+      puts [format "%-6s %-14s %-4s SRAM clock pins %.1f to %.1f ps (%d pins, %s)" FIGURE clock-$clock $corner \
+        [tcl::mathfunc::min {*}$macro_values] [tcl::mathfunc::max {*}$macro_values] [llength $macro_values] $parasitics]
+    }
   }
+  judge clock-$clock $faults [format "registers within %.0f ps of their mean: %s (%d pins, %s)" \
+    $skew_budget [join $details "; "] [llength [dict get $arrivals [lindex $::env(CORNERS) 0]]] $parasitics]
 }
 
 # Pins: each port on the side that the plan gives its interface, and every
