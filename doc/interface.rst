@@ -465,7 +465,7 @@ Bits        Field
 4           peer seen: the sender has received a training flit of this round
 5           sender reset: the sender's core domain was reset before this round
 31:16       alignment word 0xBC5A
-39:32       the sender's free receive-buffer flits at the start of the round
+39:32       the sender's snapshot of free receive-buffer flits (see Training)
 63:48       alignment word 0xBC5A
 95:80       alignment word 0xBC5A
 111:96      CRC-16 of the flit with this field zero
@@ -534,12 +534,14 @@ bad CRCs in a row (bit clear), after a write of 1 to ``LINK_CONTROL`` (bit
 clear), and when it receives a training flit with the peer-seen bit clear while
 up (it then joins the peer's round).
 
-When a round starts, the side takes a snapshot of its free receive-buffer
-flits and zeroes its freed count in the same cycle, and sends that snapshot in
-every training flit of the round. It never zeroes the count again on going up,
-so flits freed while the link trains are reported in the first headers after
-it. A side restarts its record of the peer's freed count at zero when it
-starts or joins a round. Training flits are sent singly,
+A side takes a snapshot of its free receive-buffer flits and zeroes its freed
+count in the same cycle at two points: when its own core reset ends, and when
+it learns in a round that the peer was reset, from the first training flit
+with the sender-reset bit that it takes while not reset itself. At the same
+points it restarts its record of the peer's freed count at zero. The snapshot
+goes in every training flit. Freed counts are never zeroed on going up or in a
+plain round, so flits freed while the link trains are reported in the first
+headers after it. Training flits are sent singly,
 at least 17 cycles apart (more than twice the largest lane skew), with at least
 two idle cycles before each. The receiver drops lane words until it has found
 the alignment word on all four lanes within eight cycles of the first lane that
@@ -549,15 +551,52 @@ the lanes and checks the flit's CRC-16. While a side trains it commits no packet
 and frames what it receives by the packets' lengths, so payload is never taken
 for a header.
 
-The first training flit of every round carries the peer-seen bit clear. A side
-goes up when it receives a training flit with the peer-seen bit set. After its
-own core reset it goes up only once it has received a training flit with the
-bit clear or has sent 16 training flits of its own, so that confirming flits
-left over from the peer's previous round are not taken for a reply. It keeps
-sending training flits with the bit set, between its packets, until it receives
-a packet or an ack. The first flit after going up is an ack flit, sent before
-any packet, so it carries the round's expected sequence number. A side that is
-up ignores training flits with the peer-seen bit set.
+The first training flit of every round carries the peer-seen bit clear, and a
+side sets the bit once it has taken a training flit of the peer. A side goes up
+when it takes a training flit with the peer-seen bit set, provided it has
+already sent a training flit in the round. It keeps sending training flits with
+the bit set, between its packets, until it receives a packet, an ack or a nack.
+The first flit after going up is an ack flit, sent before any packet, so it
+carries the round's expected sequence number. A side that is up ignores
+training flits with the peer-seen bit set.
+
+A training flit does not say which round it belongs to, and no state survives a
+core reset, so a side could go up on a flit that the peer sent before its own
+latest reset, restart at sequence 0 and lose a committed packet. Four rules on
+time prevent this. Both sides must follow all four, because the link model
+fails with the rules on one side only.
+
+#. A side that starts a round itself (after its own core reset, a deskew
+   overflow, 16 bad CRCs or a write to ``LINK_CONTROL``) ignores every training
+   flit it receives for the hold-off. A side that joins the peer's round has no
+   hold-off.
+#. A side stops sending training flits with the peer-seen bit set one confirm
+   window after going up, even if it has received nothing from the peer.
+#. A side that has taken a training flit of the peer and is still not up one
+   confirm window later clears its peer-seen bit again, so that a peer which
+   went up on an older flit sees a new round and joins it. The window restarts
+   when the bit is set again.
+#. After going up, a side sends no new packet until it has received a packet,
+   an ack or a nack from the peer in the round. Replays, acks and nacks may go
+   out before that.
+
+The timers hold for a lane round trip of up to 450 cycles and the lane skew of
+up to 8 cycles. The answer to a training flit is back at its sender within the
+lane round trip, the skew in each direction, 19 cycles of waiting for the next
+training flit and 12 cycles from receive pins to transmit pins, which is at most
+497 cycles. The confirm window must be longer, so that a normal bring-up never
+reaches it. The peer may still send flits of its earlier round for one confirm
+window after it acted on our last flit before our round started, so the last
+of them arrives at most 497 + 512 = 1,009 cycles after that start, and the
+hold-off must be longer.
+
+=================== ======= =====================================================
+Timer               Cycles  Runs from
+=================== ======= =====================================================
+Hold-off            1,024   the start of a round that the side starts itself
+Confirm window      512     going up (rule 2), or setting the peer-seen bit
+                            while training (rule 3)
+=================== ======= =====================================================
 
 An idle cycle inside a packet means that its sender was reset in the middle of
 it. The receiver drops the packet, counts a CRC error, sends a nack and waits
@@ -575,20 +614,12 @@ A round is a reset round if either side's flits carry the sender-reset bit.
   write response is ever sent for it. Writes and events taken before the reset
   are still carried out. Its read tags that were waiting for a late completion
   return to the free list with a new generation.
-* Otherwise only the lanes are realigned. Sequence numbers, tags and queues
-  are kept, and each side replays from its oldest unacknowledged packet. Each
-  side's freed count still restarts at zero, as above, so each side rebuilds
-  its credit from the peer's snapshot and the peer's first ack after going up:
-
-  credit = snapshot - (own unacknowledged request flits at or after that ack's
-  sequence number) - (request flits first sent since going up)
-
-  The unacknowledged packets will be replayed, and a replay takes no credit, so
-  their room is taken from the snapshot here. The flits first sent since going
-  up took their credit after the snapshot was made. For example, with a
-  snapshot of 100, an ack of 37, request packets 37 and 38 (five flits each)
-  still unacknowledged, and one read request sent since going up, the credit is
-  100 - 10 - 1 = 89. Replayed flits take no credit, as always.
+* Otherwise the round is a plain round, and only the lanes are realigned.
+  Sequence numbers, tags, queues, freed counts and credits are kept, the
+  snapshot in the training flits is ignored, and each side replays from its
+  oldest unacknowledged packet. Such a packet took its credit when it was
+  first sent, and its room in the peer's buffer stays reserved until the peer
+  commits and frees it, so the replay takes no credit.
 
 Reset of one domain
 -------------------

@@ -421,15 +421,12 @@ do we return B, with the peer's status.
 *Interface of icb* leaves the following points open, and we settled them this
 way.
 
-* *Freed count in a plain retraining.* A side zeroes its freed count at the
-  start of every round, before it knows whether the peer was reset, and the
-  receiver restarts its record of the peer's freed count on the peer's round.
-  In a plain round the credit is then rebuilt from the peer's snapshot and the
-  peer's first ack after going up. The unacknowledged request flits at or
-  after that ack's sequence number, and the request flits first sent since
-  going up, are taken off the snapshot. The interface specification gives the
-  rule with an example. The link model (``model/link.m``) still checks the
-  earlier rule, in which the count carries on through a plain round.
+* *Freed count in a plain retraining.* Freed counts and credits carry on
+  through a plain round. A side zeroes its freed count and takes its snapshot
+  only at its own reset and when it learns that the peer was reset. An earlier
+  rule zeroed the count in every round and rebuilt the credit from the peer's
+  first ack after going up, and the link model showed that it over-counts when
+  that ack is lost.
 * *Stale flushes.* A flush committed before a peer reset is marked like a read,
   waits for the earlier writes as usual, and sends no write response. An old
   write response would otherwise match a new flush or read with the same tag.
@@ -996,9 +993,8 @@ credits and training, with loss and corruption and the resets of either side.
 The full combination runs past five minutes, so it is checked in three
 configurations: faults without resets, resets without corruption, and plain
 retrainings without corruption. Each fix of the link protocol decisions (S1 to
-S4) has a switch, and ``make model-counterexamples`` checks that the model fails
-without it. The model keeps the freed count through a plain round, which is the
-earlier rule, so the credit rebuild described above is not model-checked. The
+S4) and each of the four training rules has a switch, and ``make
+model-counterexamples`` checks that the model fails without it. The
 pipeline model (``model/pipeline.m``) follows the combiner's lookup and
 allocation, with its in-flight bypass, through the request queue to the remote
 memory, cycle by cycle, with two lines, two addresses and a queue of three.

@@ -36,11 +36,24 @@ const
   FIX_SENDER_RESET: true;
   FIX_STALE_READS: true;
 
-  -- Amendments to the training handshake; false is the contract as written
+  -- Rules on time in the training handshake; false is the handshake without
+  -- them. Each rule can be taken out alone, and each side can be made to
+  -- ignore all four.
   TRAINING_AMENDMENT: true;
+  RULE_HOLDOFF: true;
+  RULE_CONFIRM_WINDOW: true;
+  RULE_SEEN_TIMEOUT: true;
+  RULE_HEARD_FIRST: true;
+  RULES_REQUESTER: true;
+  RULES_RESPONDER: true;
 
-  -- Contract decisions that can be reverted
+  -- Contract decisions that can be reverted. In a plain round the freed
+  -- counts carry on unless one of these zeroes them at the start of the round
+  -- and rebuilds the credit at going up: from the snapshot alone, or from the
+  -- snapshot less the unacknowledged request flits that the peer's first ack
+  -- of the round shows it had not committed.
   REBASE_ON_RETRAIN: false;
+  REBUILD_FROM_FIRST_ACK: false;
 
   REQUESTER: 0;
   RESPONDER: 1;
@@ -51,6 +64,7 @@ type
   gid_t: 0..GID_MOD-1;
   freed_t: 0..FREED_MOD-1;
   flits_t: 0..RX_FLITS;
+  credit_t: -REPLAY_FLITS..FREED_MOD;
   slot_t: 0..REPLAY_SLOTS-1;
   count_t: 0..REPLAY_SLOTS;
   rx_slot_t: 0..RX_FLITS-1;
@@ -99,6 +113,11 @@ type
     holdoff: boolean;
     heard: boolean;
     trained: boolean;
+    armed: boolean;
+    bound_open: boolean;
+    realign: boolean;
+    debt: 0..REPLAY_FLITS;
+    first_ack: boolean;
 
     replay: array [slot_t] of replay_entry_t;
     count: count_t;
@@ -185,9 +204,12 @@ begin
   return (a + n) % FREED_MOD;
 end;
 
-function available(s: side_id): freed_t;
+-- The rebuild of a plain round charges the unacknowledged request flits as a
+-- debt outside the modular count, because the credit can then be negative.
+function available(s: side_id): credit_t;
 begin
-  return (side[s].peer_snapshot + side[s].peer_freed + FREED_MOD - side[s].used) % FREED_MOD;
+  return (side[s].peer_snapshot + side[s].peer_freed + FREED_MOD - side[s].used) % FREED_MOD
+         - side[s].debt;
 end;
 
 function replay_flits(s: side_id): 0..REPLAY_FLITS * 2;
@@ -197,6 +219,20 @@ begin
   for i: slot_t do
     if i < side[s].count then
       total := total + flits(side[s].replay[i].kind);
+    end;
+  end;
+  return total;
+end;
+
+function replay_request_flits(s: side_id; n: count_t): 0..REPLAY_FLITS * 2;
+var total: 0..REPLAY_FLITS * 2;
+begin
+  total := 0;
+  for i: slot_t do
+    if i < side[s].count & i < n then
+      if credited(side[s].replay[i].kind) then
+        total := total + flits(side[s].replay[i].kind);
+      end;
     end;
   end;
   return total;
@@ -225,6 +261,24 @@ end;
 function peer(s: side_id): side_id;
 begin
   return 1 - s;
+end;
+
+-- With the rebuild, a side that has gone up sends its ack before any other
+-- flit and takes no packet before that ack has left
+function ack_first(s: side_id): boolean;
+begin
+  return REBUILD_FROM_FIRST_ACK & side[s].up & side[s].first_ack;
+end;
+
+function is_packet(kind: kind_t): boolean;
+begin
+  return kind = WRITE | kind = READ | kind = EVENT | kind = COMPLETION;
+end;
+
+function follows(s: side_id; enabled: boolean): boolean;
+begin
+  return TRAINING_AMENDMENT & enabled
+         & (s = REQUESTER -> RULES_REQUESTER) & (s = RESPONDER -> RULES_RESPONDER);
 end;
 
 
@@ -279,6 +333,9 @@ begin
   m.gap := side[s].gap_due;
   side[s].gap_due := false;
   side[s].ack_due := false;
+  if REBUILD_FROM_FIRST_ACK then
+    side[s].first_ack := false;
+  end;
 end;
 
 function packet_message(s: side_id; i: slot_t): message_t;
@@ -413,10 +470,22 @@ end;
 -- Cumulative acknowledge and freed count from a good header, ack or nack
 procedure take_ack(s: side_id; ack: seq_t; freed: freed_t);
 var n: seq_t;
+var returned: 0..REPLAY_FLITS * 2;
 begin
   n := seq_distance(ack, side[s].base);
   if n > side[s].count then
     error "acknowledge outside the unacknowledged packets";
+  end;
+  if side[s].realign then
+    returned := replay_request_flits(s, n);
+    if returned <= side[s].debt then
+      side[s].debt := side[s].debt - returned;
+    else
+      side[s].used := (side[s].used + FREED_MOD - (returned - side[s].debt)) % FREED_MOD;
+      side[s].debt := 0;
+    end;
+    side[s].realign := false;
+    side[s].bound_open := false;
   end;
   if n > 0 then
     release(s, n);
@@ -433,6 +502,22 @@ end;
 
 
 -- Receiver
+
+-- While a side trains in a plain round it takes acks that belong to the round
+-- for its replay buffer alone. The first closes the bound of the rebuild.
+procedure take_training_ack(s: side_id; ack: seq_t);
+var n: seq_t;
+begin
+  n := seq_distance(ack, side[s].base);
+  if n > side[s].count then
+    error "acknowledge outside the unacknowledged packets";
+  end;
+  side[s].bound_open := false;
+  if n > 0 then
+    release(s, n);
+    restart_timer(s);
+  end;
+end;
 
 procedure heard_from_peer(s: side_id; m: message_t);
 begin
@@ -596,9 +681,14 @@ begin
   side[s].ack_due := false;
   side[s].nack_due := false;
   side[s].gap_due := false;
-  if REBASE_ON_RETRAIN then
+  if REBASE_ON_RETRAIN | REBUILD_FROM_FIRST_ACK then
     side[s].snapshot := free_flits(s);
     side[s].freed := 0;
+  end;
+  if REBUILD_FROM_FIRST_ACK then
+    side[s].armed := false;
+    side[s].bound_open := true;
+    side[s].realign := false;
   end;
   if !FIX_SENDER_RESET then
     enter_reset_round(s);
@@ -618,6 +708,7 @@ begin
     side[s].peer_snapshot := snapshot;
     side[s].peer_freed := 0;
     side[s].used := 0;
+    side[s].debt := 0;
     if !FIX_SNAPSHOT then
       side[s].freed := 0;
     end;
@@ -626,10 +717,21 @@ begin
       side[s].peer_snapshot := snapshot;
       side[s].peer_freed := 0;
       side[s].used := 0;
+    elsif REBUILD_FROM_FIRST_ACK then
+      side[s].peer_snapshot := snapshot;
+      side[s].peer_freed := 0;
+      side[s].used := 0;
+      side[s].debt := replay_request_flits(s, REPLAY_SLOTS);
+      side[s].realign := side[s].bound_open;
     end;
     if side[s].count > 0 then
       start_replay(s);
     end;
+  end;
+  if REBUILD_FROM_FIRST_ACK then
+    side[s].armed := false;
+    side[s].bound_open := false;
+    side[s].first_ack := true;
   end;
 end;
 
@@ -645,6 +747,9 @@ begin
       return;
     end;
     start_round(r);
+  end;
+  if REBUILD_FROM_FIRST_ACK then
+    side[r].armed := true;
   end;
   if !side[r].peer_seen then
     side[r].trained := false;
@@ -667,6 +772,12 @@ begin
   if !side[r].up then
     if m.kind = TRAIN then
       take_training(r, m);
+    elsif REBUILD_FROM_FIRST_ACK & side[r].armed & !side[r].reset_round & !side[r].drop_to_gap then
+      if m.kind = ACK then
+        take_training_ack(r, m.ack);
+      elsif m.kind = NACK then
+        take_training_ack(r, m.seq);
+      end;
     end;
     return;
   end;
@@ -711,8 +822,13 @@ begin
   side[s].own_reset := true;
   side[s].reset_round := true;
   side[s].snapshot := RX_FLITS;
-  side[s].holdoff := TRAINING_AMENDMENT;
+  side[s].holdoff := follows(s, RULE_HOLDOFF);
   side[s].trained := false;
+  side[s].armed := false;
+  side[s].bound_open := false;
+  side[s].realign := false;
+  side[s].debt := 0;
+  side[s].first_ack := false;
   clear_replay(s);
   side[s].ack_due := false;
   side[s].nack_due := false;
@@ -775,7 +891,7 @@ ruleset s: side_id do
   ==>
   begin
     start_round(s);
-    side[s].holdoff := TRAINING_AMENDMENT;
+    side[s].holdoff := follows(s, RULE_HOLDOFF);
     side[0].stall := 0;
     side[1].stall := 0;
   end;
@@ -789,6 +905,7 @@ ruleset s: side_id; fault: 0..3 do
     channel[s].count > 0
     & (fault < 2 | CORRUPTION)
     & (fault != 3 | channel[s].slot[0].kind = WRITE | channel[s].slot[0].kind = COMPLETION)
+    & !(is_packet(channel[s].slot[0].kind) & ack_first(peer(s)))
   ==>
   var m: message_t;
   begin
@@ -827,6 +944,7 @@ end;
 ruleset s: side_id do
   rule "send training flit"
     (!side[s].up | side[s].confirming)
+    & !ack_first(s)
     & room(s, 1)
     & !training_in_flight(s, training_message(s))
   ==>
@@ -836,7 +954,7 @@ ruleset s: side_id do
   end;
 
   rule "send replayed packet"
-    side[s].up & side[s].sent < side[s].count & room(s, 1)
+    side[s].up & side[s].sent < side[s].count & room(s, 1) & !ack_first(s)
   ==>
   var m: message_t;
   begin
@@ -858,7 +976,7 @@ ruleset s: side_id do
   end;
 
   rule "send nack flit"
-    side[s].up & side[s].nack_due & room(s, 1)
+    side[s].up & side[s].nack_due & room(s, 1) & !ack_first(s)
   ==>
   var m: message_t;
   begin
@@ -903,8 +1021,8 @@ end;
 
 function can_send_new(s: side_id; kind: kind_t): boolean;
 begin
-  return side[s].up & side[s].sent = side[s].count & room(s, 1)
-         & (side[s].heard | !TRAINING_AMENDMENT)
+  return side[s].up & side[s].sent = side[s].count & room(s, 1) & !ack_first(s)
+         & (side[s].heard | !follows(s, RULE_HEARD_FIRST))
          & side[s].count < REPLAY_SLOTS
          & replay_flits(s) + flits(kind) <= REPLAY_FLITS;
 end;
@@ -1005,12 +1123,12 @@ begin
   for s: side_id do
     side[s].holdoff := false;
     side[s].trained := false;
-    if TRAINING_AMENDMENT then
-      if side[s].up then
+    if side[s].up then
+      if follows(s, RULE_CONFIRM_WINDOW) then
         side[s].confirming := false;
-      elsif side[s].peer_seen then
-        side[s].peer_seen := false;
       end;
+    elsif side[s].peer_seen & follows(s, RULE_SEEN_TIMEOUT) then
+      side[s].peer_seen := false;
     end;
     if side[s].up then
       if side[s].count > 0 & side[s].timer < TIMER_LIMIT then
