@@ -498,6 +498,7 @@ module icb
 
   // Training state from the transmitter
   logic                       train_start;
+  logic                       train_snapshot;
   logic                       train_up;
   logic                       train_reset_round;
   logic                       train_peer_reset;
@@ -521,8 +522,6 @@ module icb
   logic                       rp_header;
   logic                       rp_first;
   logic                       rp_ready;
-  logic [9:0]                 rp_unacked_flits;
-  logic [2:0]                 rp_credit_return;
 
   icb_link_tx u_link_tx (
     .clk                 (core_clk),
@@ -569,6 +568,7 @@ module icb
     .rxb_freed_changed   (rxb_freed_changed),
     .rxb_snapshot        (rxb_snapshot),
     .train_start         (train_start),
+    .train_snapshot      (train_snapshot),
     .train_up            (train_up),
     .train_reset_round (train_reset_round),
     .train_peer_reset    (train_peer_reset),
@@ -584,9 +584,7 @@ module icb
     .rp_flit             (rp_flit),
     .rp_header           (rp_header),
     .rp_first            (rp_first),
-    .rp_ready            (rp_ready),
-    .rp_unacked_flits    (rp_unacked_flits),
-    .rp_credit_return    (rp_credit_return)
+    .rp_ready            (rp_ready)
   );
 
   icb_replay u_replay (
@@ -606,8 +604,6 @@ module icb
     .rp_header           (rp_header),
     .rp_first            (rp_first),
     .rp_ready            (rp_ready),
-    .rp_unacked_flits    (rp_unacked_flits),
-    .rp_credit_return    (rp_credit_return),
     .rx_peer_valid       (rx_peer_valid),
     .rx_peer_nack        (rx_peer_nack),
     .rx_peer_ack         (rx_peer_ack),
@@ -679,6 +675,7 @@ module icb
     .rbw_drop            (rbw_drop),
     .rbw_space           (rbw_space),
     .train_start         (train_start),
+    .train_snapshot      (train_snapshot),
     .train_up            (train_up),
     .train_reset_round (train_reset_round),
     .train_peer_reset    (train_peer_reset),

@@ -62,6 +62,7 @@ module icb_link_tx
   input  logic [7:0] rxb_snapshot,
 
   output logic train_start,
+  output logic train_snapshot,
   output logic train_up,
   output logic train_reset_round,
   output logic train_peer_reset,
@@ -78,9 +79,7 @@ module icb_link_tx
   input  logic [FLIT_W-1:0] rp_flit,
   input  logic rp_header,
   input  logic rp_first,
-  input  logic rp_ready,
-  input  logic [9:0] rp_unacked_flits,
-  input  logic [2:0] rp_credit_return
+  input  logic rp_ready
 );
 
   // CRC matrices: row i holds the input bits that feed bit i of the result,
@@ -171,6 +170,9 @@ module icb_link_tx
 
   // Training state
 
+  localparam int TRAIN_HOLDOFF = 1024;
+  localparam int TRAIN_WINDOW = 512;
+
   logic up;
   logic training;
   logic peer_seen;
@@ -178,32 +180,38 @@ module icb_link_tx
   logic peer_reset_bit;
   logic confirming;
   logic first_train_due;
+  logic holdoff;
+  logic heard;
   logic [7:0] peer_free;
   logic round_begin;
   logic round_join;
+  logic train_take;
   logic going_up;
   logic train_sent;
-  logic [4:0] train_count;
-  logic first_phase_seen;
-  logic up_allowed;
+  logic round_flit_sent;
+  logic [9:0] train_timer;
+  logic holdoff_end;
+  logic seen_expired;
+  logic confirm_expired;
   logic fresh;
 
   assign round_join = up && rx_train_valid && !rx_train_seen;
   assign round_begin = up && (rx_retrain || link_cfg.retrain || round_join);
-  // The first training flit of every round goes out with the peer-seen bit
-  // clear, whatever arrived before it, because a flit from the peer can still
-  // belong to the peer's last round, and a peer that is up joins only on a
-  // flit with the bit clear.
-  //
-  // A training flit that was in flight when the round started belongs to the
-  // round before, and we go up only after sending a training flit of our own,
-  // so that the peer can always learn that this round began. After our own
-  // reset the peer may still be confirming a round that went up before the
-  // reset, and its flits then carry the peer-seen bit without having seen
-  // ours, so we also wait for a flit with the bit clear or for sixteen
-  // training flits of our own, longer than any lane round trip.
-  assign up_allowed = train_count != '0 && (!own_reset || first_phase_seen || train_count == 5'd16);
-  assign going_up = training && !train_start && up_allowed && rx_train_valid && rx_train_seen;
+
+  // A round that we start ourselves ignores every training flit for the
+  // hold-off, because flits of the peer's earlier rounds can still be on the
+  // lanes. We also go up only after sending a flit of our own round, so that
+  // the peer can always learn that this round began.
+  assign train_take = training && !train_start && !holdoff && rx_train_valid;
+  assign going_up = train_take && round_flit_sent && rx_train_seen;
+
+  assign holdoff_end = holdoff && train_timer == 10'(TRAIN_HOLDOFF - 1);
+  assign seen_expired = training && peer_seen && train_timer == 10'(TRAIN_WINDOW - 1);
+  assign confirm_expired = confirming && train_timer == 10'(TRAIN_WINDOW - 1);
+
+  // Snapshot and freed count restart when we learn that the peer was reset
+  assign train_snapshot = (train_take && rx_train_reset && !own_reset && !peer_reset_bit)
+                          || (round_begin && round_join && rx_train_reset);
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -214,6 +222,8 @@ module icb_link_tx
       peer_reset_bit <= 1'b0;
       confirming <= 1'b0;
       first_train_due <= 1'b0;
+      holdoff <= 1'b1;
+      heard <= 1'b0;
       fresh <= 1'b1;
       train_start <= 1'b0;
       train_up <= 1'b0;
@@ -229,6 +239,9 @@ module icb_link_tx
       if (going_up) begin
         train_reset_round <= own_reset || peer_reset_bit || rx_train_reset;
       end
+      if (holdoff_end) begin
+        holdoff <= 1'b0;
+      end
       if (round_begin) begin
         up <= 1'b0;
         training <= 1'b1;
@@ -237,17 +250,29 @@ module icb_link_tx
         peer_reset_bit <= round_join && rx_train_reset;
         confirming <= 1'b0;
         first_train_due <= 1'b0;
+        holdoff <= !round_join;
+        heard <= 1'b0;
       end else if (going_up) begin
         up <= 1'b1;
         training <= 1'b0;
         peer_seen <= 1'b1;
         confirming <= 1'b1;
         first_train_due <= 1'b1;
-      end else if (training && !train_start && rx_train_valid) begin
+        heard <= 1'b0;
+      end else if (train_take) begin
         peer_seen <= 1'b1;
         peer_reset_bit <= peer_reset_bit || rx_train_reset;
       end else begin
+        // A side that has seen the peer and is still not up clears the bit
+        // again, so that a peer which went up on an older flit joins anew
+        if (seen_expired) begin
+          peer_seen <= 1'b0;
+        end
         if (up && rx_traffic) begin
+          confirming <= 1'b0;
+          first_train_due <= 1'b0;
+          heard <= 1'b1;
+        end else if (confirm_expired) begin
           confirming <= 1'b0;
           first_train_due <= 1'b0;
         end else if (train_sent) begin
@@ -257,17 +282,21 @@ module icb_link_tx
     end
   end
 
+  // One timer serves the hold-off, the peer-seen window and the confirm
+  // window, which never overlap
+  always_ff @(posedge clk) begin
+    if (!rst_local_n || round_begin || going_up || seen_expired || (train_take && !peer_seen)) begin
+      train_timer <= '0;
+    end else if (train_timer != '1) begin
+      train_timer <= train_timer + 10'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_local_n || round_begin) begin
-      train_count <= '0;
-      first_phase_seen <= 1'b0;
-    end else begin
-      if (train_sent && train_count != 5'd16) begin
-        train_count <= train_count + 5'd1;
-      end
-      if (training && !train_start && rx_train_valid && !rx_train_seen) begin
-        first_phase_seen <= 1'b1;
-      end
+      round_flit_sent <= 1'b0;
+    end else if (train_sent) begin
+      round_flit_sent <= 1'b1;
     end
   end
 
@@ -700,11 +729,11 @@ module icb_link_tx
         end else if (ack_due && !replay_wait) begin
           send_ack = 1'b1;
         end
-      end else if (|cpl_bank_ok && rp_room_ok) begin
+      end else if (|cpl_bank_ok && rp_room_ok && heard) begin
         send_bank = 1'b1;
         send_cpl_bank = 1'b1;
         send_bank_index = !cpl_bank_ok[0];
-      end else if (|req_bank_ok && rp_room_ok) begin
+      end else if (|req_bank_ok && rp_room_ok && heard) begin
         send_bank = 1'b1;
         send_bank_index = !req_bank_ok[0];
       end else if (ack_due) begin
@@ -756,7 +785,7 @@ module icb_link_tx
       sel_new = cur_src != SRC_REPLAY;
     end else if (train_sent) begin
       sel_flit[3:0] = CTL_TRAIN;
-      sel_flit[T_PEER_SEEN] = peer_seen && train_count != '0;
+      sel_flit[T_PEER_SEEN] = peer_seen && round_flit_sent;
       sel_flit[T_SENDER_RESET] = own_reset;
       sel_flit[31:16] = ALIGN_WORD;
       sel_flit[T_FREE_LO +: 8] = rxb_snapshot;
@@ -869,10 +898,7 @@ module icb_link_tx
 
   // Credits are taken when a request's header is sent, never at staging, so
   // that the staging time stays out of the credit loop. A reset round starts
-  // from the peer's snapshot. A plain round starts from the snapshot less our
-  // unacknowledged request flits, and the replay buffer hands back those that
-  // the peer's first ack shows were committed before the snapshot, because
-  // the peer's freed count restarts and its frees before the restart are lost.
+  // from the peer's snapshot, and a plain round leaves the credits alone.
 
   logic signed [10:0] credit_gain;
   logic signed [10:0] credit_base;
@@ -886,7 +912,7 @@ module icb_link_tx
     if (!rst_local_n) begin
       credit_gain <= '0;
     end else begin
-      credit_gain <= ((rx_peer_valid && up) ? 11'(freed_delta[7:0]) : 11'sd0) + 11'(rp_credit_return);
+      credit_gain <= (rx_peer_valid && up) ? 11'(freed_delta[7:0]) : 11'sd0;
     end
   end
 
@@ -915,8 +941,8 @@ module icb_link_tx
     if (!rst_local_n) begin
       credits <= '0;
       credit_ok <= '0;
-    end else if (train_up) begin
-      credits <= train_reset_round ? 11'(peer_free) : 11'(peer_free) - 11'(rp_unacked_flits);
+    end else if (train_up && train_reset_round) begin
+      credits <= 11'(peer_free);
       credit_ok <= '0;
     end else if (send_request[0]) begin
       credits <= credit_after[1];
@@ -930,10 +956,10 @@ module icb_link_tx
     end
   end
 
-  // Our record of the peer's freed count restarts with our round, since the
-  // peer restarts its count in the same round and sends no header until up
+  // Our record of the peer's freed count restarts when we learn of its reset,
+  // since the peer restarted its count then and sends no header until up
   always_ff @(posedge clk) begin
-    if (!rst_local_n || round_begin || (training && rx_train_valid && !rx_train_seen)) begin
+    if (!rst_local_n || train_snapshot) begin
       peer_freed_seen <= '0;
     end else if (rx_peer_valid && up) begin
       peer_freed_seen <= rx_peer_freed;

@@ -3,9 +3,8 @@
 // Every new flit is copied into four single-port macros as it goes out, each
 // header with its data CRC in place of the final CRC. A table of packet sizes
 // by sequence number turns the acknowledged sequence into a buffer address,
-// one packet per three cycles, and counts the request flits still
-// unacknowledged, from which the transmitter rebuilds its credit after a plain
-// retraining. A nack, the replay timer or a plain retraining starts a go-back-N
+// one packet per three cycles. A nack, the replay timer or a plain retraining
+// starts a go-back-N
 // replay from the oldest unacknowledged packet, read ahead into a four-flit
 // FIFO that the transmitter drains.
 module icb_replay
@@ -38,9 +37,6 @@ module icb_replay
   input  logic train_up,
   input  logic train_reset_round,
   input  logic train_peer_reset,
-
-  output logic [9:0] rp_unacked_flits,
-  output logic [2:0] rp_credit_return,
 
   output logic stat_replays,
   output logic [SEQ_W-1:0] stat_lost_packets
@@ -99,16 +95,16 @@ module icb_replay
     end
   end
 
-  // Packet sizes by sequence number, and whether each packet is a request
+  // Packet sizes by sequence number
 
-  logic [SIZE_ENTRIES-1:0][2:0] size_table;
+  logic [SIZE_ENTRIES-1:0][1:0] size_table;
 
   for (genvar e = 0; e < SIZE_ENTRIES; e++) begin : g_size
-    logic [2:0] entry;
+    logic [1:0] entry;
 
     always_ff @(posedge clk) begin
       if (rp_wr_valid && rp_wr_header && rp_wr_flit[H_SEQ_LO +: 8] == 8'(e)) begin
-        entry <= {is_request(rp_wr_flit[3:0]), size_code(rp_wr_flit[3:0])};
+        entry <= size_code(rp_wr_flit[3:0]);
       end
     end
 
@@ -143,8 +139,8 @@ module icb_replay
 
   logic [SEQ_W-1:0] walk_seq;
   logic [PTR_W-1:0] walk_addr;
-  logic [15:0][2:0] walk_column;
-  logic [2:0] walk_size;
+  logic [15:0][1:0] walk_column;
+  logic [1:0] walk_size;
   logic [1:0] walk_age;
   logic walk_step;
   logic caught_up;
@@ -174,7 +170,7 @@ module icb_replay
       end
       if (walk_step) begin
         walk_seq <= walk_seq + SEQ_W'(1);
-        walk_addr <= walk_addr + PTR_W'(code_flits(walk_size[1:0]));
+        walk_addr <= walk_addr + PTR_W'(code_flits(walk_size));
       end
     end
   end
@@ -187,69 +183,10 @@ module icb_replay
     end
   end
 
-  // Request flits not yet acknowledged. After a plain retraining the
-  // transmitter starts its credit from the peer's snapshot less these, and
-  // gets back the flits of the packets that the peer had committed before its
-  // snapshot: those below the first ack that the peer sends in the round,
-  // which it sends as soon as it is up and before it takes any packet.
-
-  logic [9:0] unacked_req;
-  logic unacked;
-  logic replay_start;
-  logic realign;
-  logic bound_open;
-  logic [SEQ_W-1:0] realign_bound;
-  logic [SEQ_W-1:0] bound_distance;
-  logic behind_bound;
-  logic [2:0] step_req_flits;
-
-  assign step_req_flits = (walk_step && walk_size[2]) ? code_flits(walk_size[1:0]) : 3'd0;
-  assign bound_distance = realign_bound - walk_seq;
-  assign behind_bound = bound_distance != '0 && !bound_distance[SEQ_W-1];
-
-  always_ff @(posedge clk) begin
-    if (!rst_local_n || restart_round) begin
-      unacked_req <= '0;
-    end else begin
-      unacked_req <= unacked_req + ((rp_wr_valid && rp_wr_header && is_request(rp_wr_flit[3:0]))
-                                    ? 10'(packet_flits(rp_wr_flit[3:0])) : 10'd0)
-                     - 10'(step_req_flits);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_local_n || restart_round) begin
-      realign <= 1'b0;
-      bound_open <= 1'b0;
-    end else if (train_start) begin
-      realign <= 1'b0;
-      bound_open <= 1'b1;
-      realign_bound <= ack_advance ? rx_peer_ack : ack_seq;
-    end else begin
-      if (train_up) begin
-        realign <= 1'b1;
-      end else if (realign && !bound_open && !behind_bound) begin
-        realign <= 1'b0;
-      end
-      if (bound_open && rx_peer_valid && ack_in_window) begin
-        realign_bound <= rx_peer_ack;
-        bound_open <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_local_n) begin
-      rp_credit_return <= '0;
-    end else begin
-      rp_credit_return <= (realign && behind_bound) ? step_req_flits : 3'd0;
-    end
-  end
-
-  assign rp_unacked_flits = unacked_req;
-
   // Replay requests and timer
 
+  logic unacked;
+  logic replay_start;
   logic [$clog2(REPLAY_TIMEOUT)-1:0] timer;
   logic timer_expired;
   logic pending;

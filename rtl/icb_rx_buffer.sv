@@ -19,6 +19,7 @@ module icb_rx_buffer
   output logic [7:0] rbw_space,
 
   input  logic train_start,
+  input  logic train_snapshot,
   input  logic train_up,
   input  logic train_reset_round,
   input  logic train_peer_reset,
@@ -76,15 +77,15 @@ module icb_rx_buffer
     end
   end
 
-  // Freed count and the snapshot of free flits, both restarted when a
-  // training round starts
+  // Freed count and the snapshot of free flits, both restarted at our reset
+  // and when the link learns that the peer was reset
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       rxb_freed <= '0;
       rxb_freed_changed <= 1'b0;
       rxb_snapshot <= 8'(RXBUF_FLITS);
-    end else if (train_start) begin
+    end else if (train_snapshot) begin
       rxb_freed <= '0;
       rxb_freed_changed <= 1'b1;
       rxb_snapshot <= 8'(RXBUF_FLITS) - 8'(commit_next - rd_next);
