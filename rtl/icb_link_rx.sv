@@ -795,27 +795,7 @@ module icb_link_rx
   // their answers for the peer must see it in the same cycle as we do
   assign peer_reset = train_peer_reset;
 
-  // Acks, nacks, credits and training to the transmitter. While the link
-  // trains, ack and nack flits are passed on once they belong to this round,
-  // because the peer's first ack of a round tells the replay buffer which
-  // packets it had already committed. They do once the peer has sent a
-  // training flit of the round, or at once when we joined the peer's round.
-  logic round_armed;
-  logic join_hint;
-
-  always_ff @(posedge clk) begin
-    if (!rst_local_n) begin
-      join_hint <= 1'b0;
-      round_armed <= 1'b0;
-    end else begin
-      join_hint <= rx_train_valid && !rx_train_seen;
-      if (train_start) begin
-        round_armed <= join_hint;
-      end else if (live && header_good && f5_train) begin
-        round_armed <= 1'b1;
-      end
-    end
-  end
+  // Acks, nacks, credits and training to the transmitter
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -832,7 +812,7 @@ module icb_link_rx
       rx_retrain <= link_up && (overflow || (crc_error && error_run == 5'(CRC_RUN_LIMIT - 1)));
       rx_traffic <= header_good && accept_en && (sequenced || control);
       rx_train_valid <= header_good && f5_train;
-      rx_peer_valid <= header_good && ((accept_en && (sequenced || control)) || (!link_up && control && round_armed));
+      rx_peer_valid <= header_good && accept_en && (sequenced || control);
       stat_crc_errors <= crc_error;
     end
   end
