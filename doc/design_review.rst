@@ -13,7 +13,8 @@ A finding is closed when the test or run in the last column exists and passes.
 Bench runs are selected with ``+test=NAME``, and the check named after the run
 is the part of it (and the message it reports) that covers the finding. The two
 Murphi models run with ``make model``. The link model (``model/link.m``) has a
-switch for each of the fixes S2, S3, S4 and S1, and ``make
+switch for each of the fixes S2, S3, S4 and S1, for each of the four training
+rules of M1 and for the credit rebuild of M2, and ``make
 model-counterexamples`` takes each fix out and expects the model to fail. The
 pipeline model (``model/pipeline.m``) does the same for the in-flight bypass of
 R3. The results below are those of the latest local runs of the bench. Where a
@@ -226,9 +227,10 @@ run fails at present, the row says so. At commit 77eae49 all eleven runs pass
      - Credits freed during training were lost, up to about 90 at a 90-cycle
        round trip, which cuts the write rate to a third.
      - high
-     - At the start of training the free flits are snapshotted and the freed
-       count zeroed in the same cycle, in every round. The snapshot goes in
-       every training flit, and nothing is zeroed on going up.
+     - The free flits are snapshotted and the freed count zeroed in the same
+       cycle, at a side's own reset and when it learns that the peer was reset
+       (since M2, not in a plain round). The snapshot goes in every training
+       flit, and nothing is zeroed on going up.
      - ``peer_reset``, "receive buffer full": writes must return to one line
        per five cycles. ``model/link.m``: "no credit lost", which fails without
        the snapshot.
@@ -238,15 +240,15 @@ run fails at present, the row says so. At commit 77eae49 all eleven runs pass
        and leaked read tags.
      - high
      - A sender-reset bit in the training flit. Without a reset only the lanes
-       are realigned. Sequence numbers, tags and queues are kept, the credit
-       is rebuilt from the peer's snapshot and its first ack after going up,
-       and both sides replay from the oldest unacknowledged packet.
+       are realigned. Sequence numbers, tags, queues, freed counts and credits
+       are kept (since M2), and both sides replay from the oldest
+       unacknowledged packet.
      - ``link_errors``, "error storm" in both directions: the training count
        moves, every tag is free afterwards and ``LOST_PACKETS`` stays at zero.
-       ``ring``, "retrain through LINK_CONTROL". ``model/link.m``: fails
-       without the sender-reset bit. The model keeps the freed count across a
-       plain round, so it does not check the credit rebuild of *Interface of
-       icb*.
+       ``ring``, "retrain through LINK_CONTROL". Both runs fail at present,
+       because the behavioural peer still restarts its record of our freed
+       count in a plain round (see M2). ``model/link.m``: fails without the
+       sender-reset bit.
 
    * - S5
      - After a corrupted header, payload flits could be taken for a header or a
@@ -273,8 +275,9 @@ run fails at present, the row says so. At commit 77eae49 all eleven runs pass
 Findings of the protocol models
 -------------------------------
 
-The Murphi models found one more fault in the training handshake, which
-neither review had. It is open.
+The Murphi models found two more faults in the link protocol, which neither
+review had. Both are fixed in the specification and the RTL. Their bench cases
+are not written yet, so both stay open.
 
 .. list-table::
    :header-rows: 1
@@ -294,30 +297,36 @@ neither review had. It is open.
        is committed at B. A's next packet is then taken as a duplicate and lost.
        The trace is 11 steps long (*Protocol models*).
      - high
-     - Open. No handshake can tell a flit of an earlier round from a new one
-       without state that survives a core reset, so the fix is a rule on time.
-       The link model passes with four rules: a side that starts a round ignores
-       training flits for a hold-off longer than the confirm window plus the
-       lane round trip, confirming flits stop one idle period after going up, a
-       side still training one idle period after seeing the peer clears its
-       peer-seen bit, and no new packet is sent in a round before something has
-       been received from the peer in it. The transmitter has only a weaker
-       guard (after its own reset it goes up only on a peer's clear flit or
-       after 16 of its own flits). The rules are not yet in the specification
-       or the RTL.
-     - ``model/link.m`` with its training rules on passes; with them off it
-       fails. No bench test yet: two peer resets within one lane round trip
-       during bring-up, then a read as soon as the link is up.
+     - No handshake can tell a flit of an earlier round from a new one without
+       state that survives a core reset, so the fix is four rules on time
+       (*Interface of icb*, Training): a hold-off of 1,024 cycles after a round
+       that a side starts itself, confirming flits for at most 512 cycles after
+       going up, the peer-seen bit cleared again after 512 cycles without going
+       up, and no new packet before something has been received from the peer.
+       They replace the transmitter's earlier guard (16 training flits after its
+       own reset). Each rule is needed, and both sides must follow them: with
+       the rules on one side only, the other side fails when it is reset twice.
+     - ``model/link.m``: passes with the rules, and fails with each rule taken
+       out alone and with the rules on one side only. Bench: ``peer_reset``,
+       "two peer resets in bring-up", not written yet. The behavioural peer
+       must follow all four rules for it.
    * - M2
-     - A plain round rebuilds the credit from the peer's snapshot and its first
-       ack after going up. If that ack is lost, the rebuild can over-count, and
-       the receiver's space check then nacks a request instead of storing it.
+     - A plain round rebuilt the credit from the peer's snapshot and its first
+       ack after going up. When that ack is lost, the first ack that arrives
+       already counts a replayed write that the peer committed after its
+       snapshot, and the write's flits come back twice, once through the rebuild
+       and once through the freed count (37 steps, *Protocol models*). The
+       credit then exceeds the peer's free buffer.
      - medium
-     - Open. The receive buffer's space check keeps data safe, and replay
-       recovers the packet. The link model still checks the earlier rule, in
-       which the freed count carries on through a plain round, so the rebuild
-       is not model-checked.
-     - No test yet.
+     - Freed counts and credits carry on through a plain round. A side zeroes
+       its freed count and takes its snapshot only at its own reset and when it
+       learns that the peer was reset, and the rebuild is gone from the
+       transmitter and the replay buffer.
+     - ``model/link.m``: ``link_retrains`` passes with the freed counts kept,
+       and fails with the rebuild (``REBUILD_FROM_FIRST_ACK``). Bench:
+       ``credits``, "plain round with the first ack lost", not written yet.
+       ``link_errors`` and ``ring`` fail at present, because the behavioural
+       peer still restarts its record of our freed count in a plain round.
 
 Findings of the bench
 ---------------------

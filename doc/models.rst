@@ -8,7 +8,7 @@ later (``model/pipeline.m``). Both are explicit-state models, generated into C
 by rumur and compiled with ``cc -O2 -mcx16 -pthread``. ``make model`` runs the
 passing configurations, and ``make -C model model-counterexamples`` shows that
 each fix in the protocol is needed by taking it out and requiring the checker
-to fail. Every run uses three threads.
+to fail. ``THREADS`` sets the checker's threads (three by default).
 
 Link model
 ----------
@@ -30,10 +30,11 @@ Link protocol, and the plan, Link protocol:
   a count changed, and a repeated ack in every idle period;
 * credits per flit, taken at the first transmission only, with the freed count
   compared modulo its range;
-* two-phase training with the peer-seen and sender-reset bits, the snapshot of
-  free flits, reset and plain rounds, and the side that was not reset failing
-  its sent read, dropping its unacknowledged packets and queued completions,
-  and marking the reads it has taken (S1);
+* two-phase training with the peer-seen and sender-reset bits and the four
+  rules on time, the snapshot of free flits, reset and plain rounds (with
+  freed counts and credits kept through a plain round), and the side that was
+  not reset failing its sent read, dropping its unacknowledged packets and
+  queued completions, and marking the reads it has taken (S1);
 * loss of any message, corruption of a header or control flit (the receiver
   drops flits until an idle gap) and of a packet's data (a bad CRC-32), and a
   core reset or a retrain of either side at any time.
@@ -41,6 +42,12 @@ Link protocol, and the plan, Link protocol:
 The idle gap is a flag on the message that follows it. The transmitter sets it
 before every replay and every training flit, and the repeated ack always has
 one, since it follows 256 idle cycles.
+
+The training rules use the same step. A hold-off ends, a confirm window
+closes and a peer-seen bit is cleared at the next idle period. In the design
+they are timers of 1,024 and 512 cycles, each longer than a training flit
+takes to be answered, so that, as in the model, the flits in flight have
+arrived when they expire.
 
 Time passes in idle periods of 256 cycles. An idle period can only pass when
 both channels are empty, no ack, nack or replay is waiting, no replay timer has
@@ -109,14 +116,17 @@ Runs
 The full combination of faults, resets and retrainings exceeds the
 five-minute budget by far (140 million states after 20 minutes, with no
 error), so ``make model`` checks three configurations. Together with the
-pipeline run it takes about 14 minutes on three threads.
+pipeline run it took 8.6 minutes on two threads, on the models of commit
+ecf192e. The passing configurations have had the four training rules of M1 and
+the freed counts kept through a plain round (M2) from the start, so the switches
+added for M1 and M2 left their state counts as they were.
 
 ============= =============================================== =========== ========
 Run           Environment                                     States      Time
 ============= =============================================== =========== ========
-link_faults   loss and corruption; writes and events          24,178,644  261 s
-link_resets   core resets of both sides and loss; reads       5,335,592   65 s
-link_retrains retrainings of both sides and loss; writes,     24,172,430  238 s
+link_faults   loss and corruption; writes and events          24,178,644  196 s
+link_resets   core resets of both sides and loss; reads       5,335,592   43 s
+link_retrains retrainings of both sides and loss; writes,     24,172,430  158 s
               events
 ============= =============================================== =========== ========
 
@@ -195,7 +205,7 @@ proof takes over ten minutes, so it is not part of the run.
 ============= ============ =======
 Run           States       Time
 ============= ============ =======
-pipeline      1,518,060    189 s
+pipeline      1,518,060    116 s
 ============= ============ =======
 
 What it leaves out
@@ -213,23 +223,38 @@ Counterexamples
 
 Each fix below is a switch in a model. ``make -C model model-counterexamples``
 takes it out and passes only if the checker stops on the expected error. The
-steps are the rules fired in the trace, over two runs, since rumur's parallel
-search does not always find the shortest trace.
+steps are the rules fired in the trace, over two or more runs, since rumur's
+parallel search does not always find the shortest trace.
 
 ====================================== ============== ======== ============================
 Fix taken out                          Run            Steps    Error
 ====================================== ============== ======== ============================
 Stale mark on reads (S1)               link_resets    35 to 37 completion of a read issued
                                                                before the requester restarted
-Replay timer restart (S2)              link_faults    32 to 38 no progress after a
+Replay timer restart (S2)              link_faults    28 to 38 no progress after a
                                                                fault-free replay timeout
-Snapshot and zeroing in one step (S3)  link_resets    28 to 30 no credit lost
+Snapshot and zeroing in one step (S3)  link_resets    28 to 41 no credit lost
 Sender-reset bit (S4)                  link_retrains  15 to 25 packet dropped by a round
                                                                that no reset caused
-Training rules on time (below)         link_resets    11       packet committed after its
+All four training rules (M1)           link_resets    11 to 16 packet committed after its
                                                                sender dropped it
-Credit rebased on the snapshot alone   link_retrains  33 to 35 no credit lost
-in a plain round
+Hold-off (M1, rule 1)                  link_resets    15 to 22 packet committed after its
+                                                               sender dropped it
+Confirm window (M1, rule 2)            link_resets    54 to 56 no credit lost
+Peer-seen timeout (M1, rule 3)         link_retrains  50 to 57 no progress after a
+                                                               fault-free replay timeout
+No new packet before hearing from the  link_resets    26 to 28 packet dropped by a round
+peer (M1, rule 4)                                              that no reset caused
+The rules on the responder (side 1)    link_resets    23 to 24 packet committed after its
+                                                               sender dropped it
+The rules on the requester (side 0)    link_resets    20 to 23 acknowledge outside the
+                                                               unacknowledged packets
+Freed counts kept through a plain      link_retrains  37 to 50 credits above the receive
+round (M2), credit rebuilt from the                            buffer
+first ack instead
+Freed counts kept through a plain      link_retrains  33 to 50 no credit lost
+round, credit rebased on the snapshot
+alone instead
 In-flight bypass (R3)                  pipeline       5        two entries for one line
 In-flight bypass (R3), ownership       pipeline       5        read returns data other than
 check off                                                      that of the writes before it
@@ -251,6 +276,11 @@ so the freed flit is counted nowhere and side 0 stays one credit short.
 
 S4. Without the bit every round restarts the numbering. After a retraining,
 side 0 drops an unacknowledged write as lost although neither side was reset.
+
+M1. The traces are described below, under Findings against the specification.
+With the rules on one side only, the side without them is reset twice in
+bring-up and goes up on a flit of the earlier round, so a side that follows
+the rules does not protect a peer that does not.
 
 R3. Two writes to line 0 in consecutive cycles both miss, since the first one's
 allocation is not yet in the tags, and take two live lines. With only the data
@@ -284,23 +314,33 @@ A shortened trace (side 0 is A, side 1 is B, both just reset):
    acknowledged without being committed.
 
 No handshake over a lossy channel can tell such a flit from a new one without
-state that survives a core reset, so the fix has to be a rule on time. We added
-four rules, which the passing runs include:
+state that survives a core reset, so the fix has to be a rule on time. The
+interface specification, Training, now has four rules, which the passing runs
+include:
 
 #. A side that starts a round (its own core reset, or a retraining it starts)
-   ignores every training flit it receives for a hold-off time.
-#. A side stops sending training flits with peer-seen set one idle period after
+   ignores every training flit it receives for a hold-off of 1,024 cycles.
+#. A side stops sending training flits with peer-seen set 512 cycles after
    going up, even if it has heard nothing from the peer.
-#. A side in training that has seen the peer but is not up after an idle period
+#. A side in training that has seen the peer but is not up 512 cycles later
    clears its peer-seen bit, so that the peer sees a new round.
 #. A side sends no new packet in a round until it has received a packet, ack or
    nack from the peer in that round.
 
-The hold-off must cover the peer's confirm window (rule 2) and the lane round
-trip. With a 256-cycle idle period and a lane round trip of up to 300 cycles,
-768 cycles is enough. Rule 4 is there because rule 3 otherwise makes a
-fault-free bring-up lose a read: a side goes up, sends the read, and then joins
-the peer's restarted round, which the model showed before rule 4 was added.
+Each rule is needed. Taken out alone, rules 1, 2 and 4 fail in
+``link_resets`` and rule 3 fails in ``link_retrains`` (table above). With the
+rules on one side only the model fails in both directions: the side without
+them is reset twice in bring-up and goes up on a flit of its earlier round.
+Both chips must therefore follow all four, and so must the behavioural peer of
+the bench, since a bridge that follows them does not protect a peer that does
+not. Rule 4 is there because rule 3 otherwise makes a fault-free bring-up lose
+a read: a side goes up, sends the read, and then joins the peer's restarted
+round.
+
+The hold-off must cover the peer's confirm window and the time it takes to
+answer a training flit, and the confirm window must be longer than that answer
+time. The specification derives both for a lane round trip of up to 450
+cycles.
 
 An earlier attempt that marked training flits with the sender's up state,
 without any rule on time, still failed after two quick resets of one side, and
@@ -310,16 +350,36 @@ with the four rules above.
 Freed count in a plain round
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface specification zeroes the freed count at the start of every round
-and, in a plain round, rebuilds the credit from the peer's snapshot and its
-first ack after going up, less the request flits still unacknowledged or sent
-since. The model does not hold that rebuild. It keeps the earlier rule, in
-which the snapshot and the zeroing happen only in a reset round and the count
-carries on through a plain round. What the model does show is that the rebuild
-cannot be the snapshot alone: with ``REBASE_ON_RETRAIN`` set, the credit is
-taken from the snapshot with nothing subtracted, and a write that was in
-flight at the start of the round is counted twice. The rebuild as now
-specified still needs a model run.
+The interface specification used to zero the freed count at the start of every
+round and, in a plain round, to rebuild the credit from the peer's snapshot and
+its first ack after going up, less the request flits unacknowledged at or after
+that ack or sent since. With ``REBUILD_FROM_FIRST_ACK`` set the model holds
+that rebuild as the RTL had it. The bound is the first ack of the round, taken
+while training once a training flit of the round has arrived, and a side sends
+its first ack before it takes any packet. Because the credit can go below zero
+in between, the run widens the freed count to modulo 8 and keeps the charged
+flits apart from it. ``link_retrains`` then fails with credits above the
+receive buffer. The shortest trace (37 steps, side 0 is A, side 1 is B):
+
+#. Both sides are up. B starts a retraining with a snapshot of 2 free flits,
+   and drops a write that A sends meanwhile.
+#. A joins B's round, B goes up on A's answer, and B's first ack (expected
+   sequence 0) is lost.
+#. A goes up, charges its unacknowledged write (2 flits) against B's snapshot,
+   which leaves no credit, and replays the write.
+#. B commits the write, drains it, and sends an ack that expects sequence 1,
+   with a freed count of 2.
+#. That is the first ack A receives in the round, so A takes the write as
+   committed before the snapshot and returns its 2 flits. The freed count
+   returns them again, and A holds 4 credits for a 2-flit buffer.
+
+The fix is the rule that the model already held. Freed counts and credits
+carry on through a plain round, and a side zeroes its count and takes its
+snapshot only at its own reset and when it learns that the peer was reset. The
+specification and the RTL now follow it. The rebuild cannot be the snapshot
+alone either: with ``REBASE_ON_RETRAIN`` set, the credit is taken from the
+snapshot with nothing subtracted, and a write that was in flight at the start
+of the round is counted twice.
 
 Decisions
 ---------
@@ -327,12 +387,13 @@ Decisions
 These are the points that the interface specification and the plan leave open,
 and how the models settle them. They should go into the specification.
 
-* The four training rules above, with a hold-off of at least the confirm window
-  plus the lane round trip.
+* The four training rules above, now in the specification with a hold-off of
+  1,024 cycles and a confirm window of 512.
 * The model takes the snapshot and zeroes the freed count when a side learns
   that a round is a reset round: at its own core reset, or at the first
   training flit of the round with the sender-reset bit set. The peer takes the
-  snapshot from the flit with peer-seen set that brings it up.
+  snapshot from the flit with peer-seen set that brings it up. The
+  specification now has this rule too (M2).
 * The acknowledge and freed fields of a header are used only when the whole
   packet passes its checks.
 * Any header or control flit that fails its check, including a training flit

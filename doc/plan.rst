@@ -395,14 +395,15 @@ a replay starts, or when a packet enters an empty replay buffer.
 link trains used to be lost, since the freed count was zeroed on going up. At a
 90-cycle round trip that is up to about 90 credits, which cuts the write rate to
 a third until the next reset. Now each side takes a snapshot of its free flits
-and zeroes its freed count in the same cycle at the start of training, sends the
-snapshot in every training flit, and does not zero anything on going up.
+and zeroes its freed count in the same cycle, at its own reset and when it
+learns that the peer was reset, sends the snapshot in every training flit, and
+does not zero anything on going up.
 
 *Retraining without a reset (S4).* Retraining after errors was taken for a
 reset, which lost writes and leaked read tags. The training flit now carries a
 sender-reset bit. When neither side sets it, only the lanes are realigned.
-Sequence numbers, tags and queues are kept, the credit is rebuilt (below), and
-both sides replay from their oldest unacknowledged packet.
+Sequence numbers, tags, queues, freed counts and credits are kept, and both
+sides replay from their oldest unacknowledged packet.
 
 *Resynchronizing after a bad header (S5).* After a header fails its check, the
 receiver cannot tell where that packet ends, and a data flit could be taken for

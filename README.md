@@ -134,11 +134,13 @@ Open:
 * The register tree is uneven (registers clocked from 341.4 to 469.5 ps at
   the slow corner with extracted parasitics in run 8173b33), which costs
   hold buffers.
-* A fault in the training handshake found by the link model (item M1 of the
-  review table): a side can go up on a training flit left over from a round
-  before the peer's second reset. The model passes with four timing rules that
-  are not in the specification or the RTL. The plain-round credit rebuild is
-  not model-checked (M2). After freeze these need an ECO.
+* Two faults found by the link model after the freeze (items M1 and M2 of the
+  review table): a side could go up on a training flit left over from a round
+  before the peer's second reset, and the plain-round credit rebuild
+  over-counted when the peer's first ack was lost. The specification and the
+  RTL now have four training rules on time and keep the freed counts through a
+  plain round. Their bench cases are not written yet, and the behavioural peer
+  still follows the earlier rules, so the `link_errors` and `ring` runs fail.
 * The four surviving mutants over all modules and five in control logic are
   listed in the mutants report. Seven branches and four lines are not reached
   by the bench (the coverage report lists them, with a 65,535-count counter
