@@ -1,5 +1,6 @@
 # Power grid: M1 and M2 rails, M5 and M6 straps, light M7 straps and an M8
-# and M9 mesh whose M9 straps are the block's supply pins
+# and M9 mesh whose M9 straps are the block's supply pins. Each macro has its
+# own M5, M6 and M7 straps that rise straight to the M8 mesh.
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -12,14 +13,17 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
-# M6 every 4.32 um, so that each 6 um tall tag context macro has a strap to tie into.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-# The pitch leaves the top 17 um without M8, where the upper band's SRAMs
-# sit, so one more pair goes near the top edge.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 125.28 -number_of_straps 1
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 10.8
+
+# M8 alternates VSS and VDD every 3 um, in step with the upper band so that
+# each 6 um tag-context macro has one strap of each net over it.
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.8 -pitch 6.0 -offset 2.82
+
+# M9 pairs every 10.8 um from the west core edge, and one more pair at the
+# east edge, so that the corner macros lie under the block's supply pins.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 0.8
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 268.656 -number_of_straps 1
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -30,9 +34,46 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Default V8 arrays break the GDS wire rules.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macros: M5 straps across their M4 supply pins, tied to the M6 straps
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeregfile_128x64 fakeregfile_32x46 fakeram7_64x28 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# Macro halos
+#
+# A macro grid drops its straps inside another macro's halo, which left the
+# facing halves of the stacked tag-context and valid macros without M6 and cut
+# VSS off the upper tag-context macro. So the masters that stand in stacks get
+# no halo above or below, and the others keep 2 um all round.
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set stacked {}
+set single {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
+    if {[$other_box yMax] == [$box yMin] || [$other_box yMin] == [$box yMax]} {
+      lappend stacked [[$inst getMaster] getName]
+    }
+  }
+}
+set stacked [lsort -unique $stacked]
+set single {}
+foreach inst $macros {
+  set master [[$inst getMaster] getName]
+  if {$master ni $stacked && $master ni $single} { lappend single $master }
+}
+
+# Macros: M5 straps across their M4 supply rails, M6 every 2.16 um and M7
+# every 4.32 um, so that the rails reach M8 within a few um
+foreach {grid masters halo} [list macros $single {2.0 2.0 2.0 2.0} stacked_macros $stacked {2.0 0.0 2.0 0.0}] {
+  if {![llength $masters]} continue
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $masters -halo $halo
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.54
+  add_pdn_stripe -grid $grid -layer M7 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
