@@ -20,10 +20,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offs
 # each 6 um tag-context macro has one strap of each net over it.
 add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.8 -pitch 6.0 -offset 2.82
 
-# M9 pairs every 10.8 um from the west core edge, and one more pair at the
-# east edge, so that the corner macros lie under the block's supply pins.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 0.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 268.656 -number_of_straps 1
+# M9 pairs in 24 equal steps from the west core edge to the east one, so
+# that the corner macros lie under the block's supply pins
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
+set m9_pitch [expr {round(($core_width - 4.8) / 24 * 1000) / 1000.0}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -offset 0.8
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -39,8 +42,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # A macro grid drops its straps inside another macro's halo, which left the
 # facing halves of the stacked tag-context and valid macros without M6 and cut
 # VSS off the upper tag-context macro. So the masters that stand in stacks get
-# no halo above or below, and the others keep 2 um all round.
-set block [ord::get_db_block]
+# no halo above or below. The others keep 2.16 um all round: at 2 um the
+# core's M7 straps under the upper band ended 30 nm inside a VSS M8 strap, and
+# the via in that sliver broke V7.AUX.1.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -66,7 +70,7 @@ foreach inst $macros {
 
 # Macros: M5 straps across their M4 supply rails, M6 every 2.16 um and M7
 # every 4.32 um, so that the rails reach M8 within a few um
-foreach {grid masters halo} [list macros $single {2.0 2.0 2.0 2.0} stacked_macros $stacked {2.0 0.0 2.0 0.0}] {
+foreach {grid masters halo} [list macros $single {2.16 2.16 2.16 2.16} stacked_macros $stacked {2.16 0.0 2.16 0.0}] {
   if {![llength $masters]} continue
   define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $masters -halo $halo
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
