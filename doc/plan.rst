@@ -766,7 +766,44 @@ small tree of its own from the northwest corner to the ring node.
 
 Clock gates are ``ICGx1`` cells behind ``icb_clock_gate``, with ``SE`` tied to
 ``scan_en``. Every register group of 8 or more flops that loads under one enable
-gets one. The pass-through stages load every cycle and are not gated.
+gets one. The pass-through stages load every cycle and are not gated. Before
+the tree is built, a gate whose registers number more than 12 or spread over
+more than 20 um is copied once for each cluster of them, and each copy is
+placed at its cluster's centre. The copies share the gate's clock, enable and
+test enable. Without this, each of the write combiner's 32 tag gates drove a
+tree across the whole 40 x 40 um comparator array, and every gate was clocked
+about 220 ps ahead of its registers, which made the enable paths the worst in
+the block after the tree. With the copies a gate is about 85 ps ahead.
+
+Skew budget
+~~~~~~~~~~~
+
+Sign-off holds every port register within 50 ps of the mean clock arrival at
+the port registers, at both corners, because the port budgets below count from
+that mean. We build the tree to a tighter figure, so that the move from the
+flow's estimate to sign-off's extraction does not cross the limit: in run
+8173b33 the arrivals spread over 127 ps in the estimate after the tree and
+128 ps in the extraction after routing, but their mean moved by 27 ps. Hold is
+met with 8 ps of uncertainty, and a shift path from one flop's ``QN`` straight
+into the next ``SI`` has only the flop's clock-to-output as delay, so every ps
+by which the capturing flop is clocked later than the launching one comes out
+of that, and beyond it the path needs a hold cell. The budget is therefore:
+
+=========== ====================================================================
+Clock       Budget
+=========== ====================================================================
+core_clk    every register within 40 ps of the registers' mean arrival, at SS
+            and at FF
+ring_clk    every register within 40 ps of the mean (the tree spans 15 ps)
+SRAM clocks tapped three levels above the leaves, so ahead of the mean by up
+            to about 70 ps at SS, because each SRAM input has 50 ps of hold time
+=========== ====================================================================
+
+``scripts/check_targets.tcl`` holds the registers to this budget on every
+database it reads, with extracted parasitics once routed, and gives the SRAM
+clock pins as a figure. On the final database of run 8173b33 it fails, with
+911 of 19,305 registers over at SS (361.6 to 469.5 ps around a mean of
+408.7 ps).
 
 An odb script replaces the flops with ``SDFHx1`` scan flops after floorplan, and
 the chains are stitched by location after global placement. Once the clock
