@@ -357,3 +357,94 @@ in the last column passes.
        leave, not only while the access is pending.
      - ``ring``: "a second read sent before the first was answered got a
        response".
+
+Revision B
+----------
+
+Revision B's interrupt coalescing is specified in *Interface of icb*,
+"Revision B: interrupt coalescing". It changes the architecture, so it gets
+the same review as the plan before its RTL is written, and that review has not
+taken place yet. The table lists the questions that the requirements leave
+open and that the specification settles, each with its choice and reason, for
+the reviewers to work from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Question
+     - Choice
+     - Reason
+   * - Which side coalesces
+     - The receiver of event packets. A pending vector is held or raised, and
+       only raised vectors drive ``evt_irq`` and ``evt_rx``.
+     - The interrupt rate that matters is that of the cores that take the
+       interrupts, and those cores set the registers of their own bridge. It
+       works with any peer, including an FPGA or a revision A bridge that
+       sends one packet per event, and the link packets stay as they are.
+       The pending table already holds a level for every vector and forms
+       the per-level OR that drives ``evt_irq``, while the sender would need
+       a level per vector and a second way into the combiner. Event packets
+       are one flit, so coalescing at the sender would save little link
+       bandwidth.
+   * - When a vector is raised
+     - When its count reaches its threshold or its level's timer expires,
+       whichever comes first.
+     - The threshold cuts the interrupt rate under load, and the timer bounds
+       the latency of an event that no other follows.
+   * - Threshold 0 and 1
+     - 1 raises at once, so the vector is never held. 0 leaves raising to the
+       timer alone.
+     - Threshold 0 gives moderation by time alone without an extra enable bit,
+       and with holdoff 0 it still raises at once.
+   * - Holdoff 0
+     - Raises every pending vector of the level at once, whatever its
+       threshold. It is the reset value.
+     - After reset the bridge behaves as revision A. Since every nonzero
+       holdoff is at most 255 ticks, no setting can hold a vector forever.
+   * - Count saturation
+     - The count stops at 15 and keeps counting while the vector is raised.
+     - No threshold is above 15, so a stopped count has always reached its
+       threshold. ``EVENT_COUNT`` then shows how many events a take covers.
+   * - Timer unit
+     - Ticks of 256 ``core_clk`` cycles from one free-running prescaler, with
+       8-bit holdoffs (256 ns to 65.28 us at 1 GHz). The tick edges count from
+       the edge on which the core domain leaves reset.
+     - The pending table is in ``core_clk``, and timing in ``ring_clk`` would
+       need another crossing. One shared prescaler costs 8 flops, and the
+       price is at most one tick of uncertainty, which the specification
+       bounds (256 x (H - 1) + 2 to 256 x H + 1 cycles).
+   * - When a timer runs
+     - While its level has a held vector. It restarts from zero when it
+       expires or when the level has no held vector.
+     - The requirements give one timer per level. This choice bounds the
+       wait of every held vector by its level's holdoff.
+   * - A write during a count or a wait
+     - Thresholds and holdoffs are compared in every cycle. A write never
+       changes a count, never stops a timer and never withdraws a raised
+       vector.
+     - A lower threshold or holdoff then takes effect at once without a
+       special case, and an interrupt line never falls without a take.
+   * - Two vectors raised in one cycle
+     - Offered as in revision A, highest level first, then lowest vector.
+     - The offer logic stays as it is.
+   * - Reset of one domain
+     - A core reset clears pending vectors, counts, timers, the prescaler and
+       the moderation registers. A ring reset changes none of them.
+     - The registers and the pending table are in the core domain, as every
+       register of revision A is.
+   * - Register map
+     - ``HOLDOFF`` at 0x804 to 0x81C, ``THRESHOLD`` at 0x840 to 0x85C (eight
+       vectors a word), ``EVENT_COUNT`` at 0x880 to 0x89C, read only. It
+       awaits the lead customer's approval.
+     - The range was reserved in revision A. Counts are readable so that
+       software and the testbench can see what a held vector has collected.
+   * - Size and timing
+     - About 700 flops (9 a vector, 16 a level and the prescaler). With their
+       logic and the read multiplexer of 23 more words we estimate 3,000 to
+       3,500 cells, or 53.5% utilization at the plan's mean cell area. No
+       synthesis has been run.
+     - Within the requirements' 4,000 cells and 56%. The longest new path is
+       the per-level OR of held vectors and a compare with the holdoff into
+       the 64 raise bits, about the depth of revision A's per-level OR into
+       ``evt_irq`` plus a 7-to-1 select. It has not been timed.

@@ -606,3 +606,175 @@ during the reset are answered with an error status.
 
 A ring reset clears only the ring node. The core domain keeps running, and
 register values are kept.
+
+Revision B: interrupt coalescing
+--------------------------------
+
+Revision B coalesces inbound events, so that a burst of events from the peer
+reaches the local cores as one interrupt. Everything above describes
+revision A and holds for revision B except where this section says otherwise.
+There are no new pins, the link packets are unchanged, and the outbound event
+path is the same. Revision B's ``ID`` register reads 0x1CB0_000B.
+
+Coalescing is done where event packets are received. An inbound event still
+sets its vector's pending bit and level as described under "Events", but a
+pending vector is now either held or raised. Only raised vectors drive
+``evt_irq`` and are offered on ``evt_rx``. A held vector counts its events
+and waits until its count reaches its threshold or the holdoff timer of its
+level expires, whichever comes first, and is then raised. It stays raised
+until it is taken. The holdoffs reset to zero, which raises every pending
+vector at once, so after a core reset revision B behaves exactly as revision A.
+
+For example, take vector 12 with a threshold of 4, and level 3 with a holdoff
+of 10 ticks. Three events for vector 12 at level 3 arrive close together, and
+the vector is held with a count of 3. If a fourth event arrives within the
+holdoff, ``evt_irq[3]`` rises one cycle after it. If none does, the vector is
+raised when the timer of level 3 expires, 2,306 to 2,561 cycles after the
+first event. Either way the core takes vector 12 once, and its count returns
+to zero.
+
+Counts, thresholds and holdoffs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 64 vectors has a 4-bit event count and a 4-bit threshold, and
+each level from 1 to 7 has an 8-bit holdoff and an 8-bit timer. The timers
+count ticks, and a tick is 256 ``core_clk`` cycles. A free-running 8-bit
+prescaler, shared by the seven timers, makes the ticks. Counting the edge on
+which the core domain leaves reset as edge 1, the timers advance on edges 256,
+512, 768 and so on.
+
+The count of a vector is the number of events received for it since it was
+last taken. It stops at 15, and because no threshold is above 15, a count
+that has stopped has always reached its threshold. Only a vector that is not
+pending has a count of 0. An event that arrives in the cycle in which
+its vector is taken leaves the vector pending with a count of 1, at that
+event's level. Events keep counting while a vector is raised, so
+``EVENT_COUNT`` shows how many events a take covers, up to 15. An inbound
+event with level 0 is ignored and not counted. At most one inbound event
+reaches the pending table in a cycle.
+
+================ ============ ===============================================
+Threshold        Holdoff      A pending vector is raised
+================ ============ ===============================================
+any              0            at once, as in revision A
+1                any          at once, so the vector is never held
+0                1 to 255     when the timer of its level expires
+2 to 15          1 to 255     on its count reaching the threshold, or when
+                              the timer of its level expires, whichever comes
+                              first
+================ ============ ===============================================
+
+When a vector is raised
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rule below is evaluated in one ``core_clk`` cycle and takes effect at
+the end of it. The count and level of a vector are those after the cycle's
+event, if there is one, and a threshold or holdoff is the register's value
+during the cycle (a write to it takes effect at the end of the cycle in which
+it is performed). A pending vector is raised at the end of a cycle when any of
+these holds:
+
+* its threshold is not 0 and its count is at or above its threshold,
+* the holdoff of its level is 0,
+* the timer of its level expires in that cycle.
+
+The timer of level L depends on the vectors held at level L at the start of
+the cycle, that is, before the cycle's event:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - At the start of the cycle
+     - At the end of the cycle
+   * - No vector is held at level L.
+     - The timer is 0.
+   * - A vector is held at level L and the timer is at or above
+       ``HOLDOFF`` (L).
+     - The timer expires. Every pending vector at level L is raised, and the
+       timer is 0.
+   * - A vector is held at level L and the timer is below ``HOLDOFF`` (L).
+     - The timer is one higher if the cycle ends on a tick edge, and
+       unchanged otherwise.
+
+The timer never passes 255. A vector that becomes held at a level with no
+other held vector stays held for at least 256 x (H - 1) + 2 and at most
+256 x H + 1 cycles, counted from the edge on which it becomes held to the
+edge on which it is raised, where H is the level's holdoff. A vector that
+becomes held while the timer of its level is already running is raised
+earlier, never later. When an event raises the level of a held vector, the
+vector leaves the old level's timer and joins the new level's, and the bound
+counts from that event.
+
+A raised vector is offered and drives its ``evt_irq`` line as a newly arrived
+event does in revision A. ``evt_irq`` rises one cycle after the vector is
+raised, and the offer follows one cycle after that. When an event raises its
+vector at once, the latency from the event to ``evt_irq`` and to the offer is
+therefore that of revision A.
+
+Several vectors can be raised at the end of one cycle, because an expiring
+timer raises every pending vector of its level, several levels can expire
+together, and the cycle's event can raise its own vector as well. They are
+offered in the order of revision A, the highest level first and among those
+the lowest vector number. Their ``evt_irq`` lines rise together.
+
+Writes to the registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A write never changes a count, and never withdraws a raised vector. Because
+the rules above are evaluated in every cycle, a write acts on a count or timer
+that is in progress as follows:
+
+* A threshold written at or below a held vector's count (and not 0) raises
+  that vector at the end of the cycle after the write. A threshold written
+  above the count, or 0, leaves the vector held until its count reaches the
+  new threshold or its timer expires.
+* A running timer keeps its value when its holdoff is written. A holdoff
+  written at or below the timer's value, including 0, raises every pending
+  vector of that level at the end of the cycle after the write. A higher
+  holdoff extends the wait, and the ticks already counted still count.
+
+Either raise shows on ``evt_irq`` before the response of the write leaves
+the ring node. An event in the cycle in which a write is performed is judged
+against the old value, and the new value applies from the next cycle.
+
+Resets
+~~~~~~
+
+A core reset clears every pending vector (held or raised), every count and
+timer, the prescaler and the moderation registers, which return to the reset
+values in the table below. Events held or raised when it is asserted are
+lost, as in revision A, and the peer does not send them again. A moderation
+register write that is in the crossing at a core reset gets an error status,
+and the register holds its reset value after the reset whether or not the
+write was performed.
+
+A ring reset leaves the core domain as it is. Counts, timers and held vectors
+carry on, and vectors are raised on time while the ring is in reset. A write
+that is in flight at a ring reset is performed at most once, as for every
+register, so software reads the register back when it is unsure.
+
+Moderation registers
+~~~~~~~~~~~~~~~~~~~~
+
+The moderation registers sit in the range that revision A reserves
+(0x800 to 0xFFC). This register map awaits the lead customer's approval and
+may still move within that range. Every other address in the range reads as
+zero and ignores writes, and so do the unused bits of each register.
+
+============== ===================== ====== =========== ======================================
+Address        Name                  Access Reset       Description
+============== ===================== ====== =========== ======================================
+0x800+4L       ``HOLDOFF`` (L)       RW     0           bits 7:0: holdoff of level L in
+                                                        ticks, for L from 1 to 7
+0x840+4k       ``THRESHOLD`` (k)     RW     0           bits 4i+3:4i: threshold of vector
+                                                        8k+i, for k and i from 0 to 7
+0x880+4k       ``EVENT_COUNT`` (k)   RO     0           bits 4i+3:4i: count of vector 8k+i,
+                                                        for k and i from 0 to 7
+============== ===================== ====== =========== ======================================
+
+Address 0x800 itself has no register, since level 0 has no timer. For
+example, the threshold of vector 13 is in bits 23:20 of ``THRESHOLD`` (1) at
+0x844, and changing it alone takes a read, a change of those bits and a write.
+A read of ``EVENT_COUNT`` returns the counts of the cycle in which the read is
+decoded.
