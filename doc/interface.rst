@@ -616,7 +616,9 @@ revision A and holds for revision B except where this section says otherwise.
 There are no new pins, the link packets are unchanged, and the outbound event
 path is the same. Revision B's ``ID`` register reads 0x1CB0_000B.
 
-Coalescing is done where event packets are received. An inbound event still
+Coalescing is done where event packets are received, so that the bridge
+whose cores take the interrupts sets their rate, whatever the peer is. The
+peer still sends one event packet for every event. An inbound event still
 sets its vector's pending bit and level as described under "Events", but a
 pending vector is now either held or raised. Only raised vectors drive
 ``evt_irq`` and are offered on ``evt_rx``. A held vector counts its events
