@@ -699,12 +699,12 @@ the cycle, that is, before the cycle's event:
      - The timer is one higher if the cycle ends on a tick edge, and
        unchanged otherwise.
 
-The timer never passes 255. A vector that becomes held at a level with no
-other held vector stays held for at least 256 x (H - 1) + 2 and at most
-256 x H + 1 cycles, counted from the edge on which it becomes held to the
-edge on which it is raised, where H is the level's holdoff. A vector that
-becomes held while the timer of its level is already running is raised
-earlier, never later. When an event raises the level of a held vector, the
+The timer never passes 255. A vector that becomes held in a cycle that starts
+with no vector held at its level stays held for at least 256 x (H - 1) + 2
+and at most 256 x H + 1 cycles, counted from the edge on which it becomes
+held to the edge on which it is raised, where H is the level's holdoff. A
+vector that becomes held in any other cycle joins a timer that is already
+running, so it is raised within the same upper bound. When an event raises the level of a held vector, the
 vector leaves the old level's timer and joins the new level's, and the bound
 counts from that event.
 
