@@ -647,8 +647,8 @@ which the core domain leaves reset as edge 1, the timers advance on edges 256,
 
 The count of a vector is the number of events received for it since it was
 last taken. It stops at 15, and because no threshold is above 15, a count
-that has stopped has always reached its threshold. Only a vector that is not
-pending has a count of 0. An event that arrives in the cycle in which
+that has stopped has reached any threshold other than 0. Only a vector that
+is not pending has a count of 0. An event that arrives in the cycle in which
 its vector is taken leaves the vector pending with a count of 1, at that
 event's level. Events keep counting while a vector is raised, so
 ``EVENT_COUNT`` shows how many events a take covers, up to 15. An inbound
