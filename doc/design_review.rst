@@ -372,10 +372,9 @@ Revision B
 
 Revision B's interrupt coalescing is specified in *Interface of icb*,
 "Revision B: interrupt coalescing". It changes the architecture, so it gets
-the same review as the plan before its RTL is written, and that review has not
-taken place yet. The table lists the questions that the requirements leave
-open and that the specification settles, each with its choice and reason, for
-the reviewers to work from.
+the same review as the plan before its RTL is written. The first table lists
+the questions that the requirements leave open and that the specification
+settles, each with its choice and reason. The review's findings follow it.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +456,168 @@ the reviewers to work from.
        the per-level OR of held vectors and a compare with the holdoff into
        the 64 raise bits, about the depth of revision A's per-level OR into
        ``evt_irq`` plus a 7-to-1 select. It has not been timed.
+
+Review of revision B
+~~~~~~~~~~~~~~~~~~~~
+
+The review worked from the requirements and the plan. It read the
+specification's revision B section in full, with the parts of revision A
+that it relies on (the event ports, the register ring, the register map and
+the reset of one domain), the questions above, the reference model's
+revision B patch (``eco/revb/model.patch``), and revision A's event unit and
+register file for cost and timing. The link protocol, the AXI interfaces and
+the bench were not read for it. The model agrees with the text on every rule
+checked (the raise conditions, the timer table, when a write takes effect, an
+event in the cycle of a take, saturation, level 0, the register decode and
+the reset values), except for the point in R6.
+
+Size and timing were checked on a sketch of the pending table written from
+the rules as they stand, not on the project's RTL, and not kept in the
+repository. It was synthesized with yosys and abc on the ASAP7 RVT libraries
+at SS, then repaired and timed with OpenROAD with ideal wires and clocks,
+30 ps of setup uncertainty and a 5% late derate, next to the same sketch with
+coalescing switched off. Its figures are estimates.
+
+No fault was found in the cases of thresholds 0, 1 and 2 to 15 against
+holdoffs 0 and 1 to 255, count saturation, thresholds and holdoffs written
+while a count or timer runs, a core reset during a ring access, each reset
+alone, or the first access after each reset, where revision A's ring node
+rules apply unchanged. A raised vector is never withdrawn, so the offer on
+``evt_rx`` cannot name a held vector. Every new flop has a synchronous core
+reset with a stated value and joins chains 0 to 6, about 100 flops a chain.
+The specification now carries the text changes that R5 and R7 and part of R2
+call for. The other changes are for the RTL, the model and the questions
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - Item
+     - Failing case or question
+     - Severity
+     - Required change
+     - Covered by
+   * - R1
+     - A take acts on the vector flops in the cycle of the handshake, and
+       ``evt_rx_ready`` to those flops is already revision A's worst path
+       (39.0 ps at placement with ideal clocks, run record "Placement of the
+       landing RTL"). Revision B puts the count's clear or restart, the
+       threshold compare and the raise decision behind the take, and the take
+       loads 9 flops a vector instead of 4. In the sketch, with the take
+       arriving at 568 ps as in that run, the path grows from 6 to 10 gate
+       levels and its slack falls from 56.8 to -113.6 ps.
+     - high
+     - Design: compute each vector's next count, level and held bit for both
+       values of the take and select with the take last, so that the take
+       passes one multiplexer as in revision A. If that does not close,
+       register ``evt_rx_ready`` next to its pin as every other port is, and
+       restate the take in the specification one cycle later (the offer
+       withdrawn for three cycles, and an event in the cycle after the
+       handshake starting a new count).
+     - Revision B's placement and sign-off timing, with every
+       ``evt_rx_ready`` path at SS reported and positive. ``events``
+       (revision B), "takes in every cycle": a stream of events to vectors
+       with thresholds 2 to 4, taken as soon as offered. Not written yet.
+   * - R2
+     - Every rule is stated in the cycle in which an event reaches the
+       pending table or a ring write is performed, and neither cycle is tied
+       to the pins. The model must be called in exactly those cycles, so a
+       bench written from the specification cannot drive it, cannot check
+       the holdoff bounds to the cycle, and cannot tell a right outcome from
+       a wrong one when an event meets a write. For example, with count 1 and
+       threshold 2, a write of threshold 4 and the second event for the
+       vector come close together. Judged against the old value the vector is
+       raised at once, and against the new one it stays held for two more
+       events or its timer.
+     - medium
+     - Specification: give the cycles from an event packet's last lane word
+       at ``lnk_rx_`` to the pending table while no earlier inbound write
+       waits for its B, and the range of ``core_clk`` edges, counted from the
+       ``ring_clk`` edge that takes a write's data word, in which the write is
+       performed. State that an event in that range is judged against the old
+       or the new value, exactly one of them, and the same for a read of
+       ``EVENT_COUNT``. The read's own cycle (counts at its start, without
+       that cycle's event) is now stated.
+     - ``events`` (revision B), "event during a moderation write": events at
+       every cycle offset around a ``THRESHOLD`` and a ``HOLDOFF`` write, one
+       of the two outcomes accepted and no other. "Holdoff bounds": H of 1, 2
+       and 255 at several prescaler phases, checked to the cycle. Not written
+       yet.
+   * - R3
+     - A timer expires only if a vector of its level was held at the start
+       of the cycle. That puts a 64-input OR of the held bits, the timer
+       compare and a 7-to-1 select by the event's new level into one loop
+       from the held bits back to them. In the sketch this loop met by 6.7 ps
+       without wires, where the worst register path of the sketch without
+       coalescing had 593 ps. The questions above say it has not been timed.
+     - medium
+     - Specification, model and RTL together: a timer expires in every cycle
+       that starts with it at or above its holdoff, whatever is held, so that
+       expiry comes from the timer and holdoff flops alone and can be
+       registered. The held vectors then only decide whether the timer runs.
+       Behaviour changes only in the cycle after the last held vector of a
+       level left as its timer became due, where an arriving event is raised
+       at once, and the lower bound excludes that cycle.
+     - Revision B's placement timing, with the loop reported. ``events``
+       (revision B), "event after the last held vector left": the changed
+       case. Not written yet.
+   * - R4
+     - The size row counts about 700 flops and estimates 3,000 to 3,500
+       cells. The sketch has the same 696 flops but adds 6,049 cells and
+       672 um2 to revision A's pending table, about 1.5 times the
+       requirements' 4,000 cells. In the outline that is 53.8%, within the
+       56% target (which leaves 1,462 um2 above revision A's 19,046 um2), so
+       only the figure is wrong.
+     - low
+     - Questions above: about 6,000 cells and 53.8% until revision B's first
+       synthesis replaces them. Two savings are open to the design. The
+       pending bit equals a nonzero count (64 flops), and with the moderation
+       registers decoded in ``icb_events`` about 80 nets of the access port
+       cross from the register file instead of 568 of thresholds, holdoffs
+       and counts.
+     - Revision B's first synthesis and floorplan check: cells added and
+       utilization against 56%.
+   * - R5
+     - Level 3 has a holdoff of 10 ticks and level 4 one of 40. Vector 12 is
+       held at level 3, and 2,300 cycles later an event for it arrives at
+       level 4, where nothing is held. It is raised 9,986 to 10,241 cycles
+       after that event, or 12,286 to 12,541 after its first, against at most
+       2,561 at level 3. The specification gave the restart but not the wait
+       from the first event, and the questions above say that every wait is
+       bounded by its level's holdoff.
+     - low
+     - Specification: the wait from the first event is at most the sum of
+       the upper bounds of the levels at which the vector has been held (now
+       stated under "When a vector is raised"). Questions above, "When a
+       timer runs": the bound counts from the last change of level. No
+       design change.
+     - ``events`` (revision B), "level change of a held vector": the case
+       above, raised within 9,986 to 10,241 cycles of the level 4 event and
+       not at level 3's expiry. Not written yet.
+   * - R6
+     - The model's comment has the bench call ``clock()`` at the end of
+       every cycle "once the core domain has left reset". Read plainly, the
+       first call is one edge after the edge on which the domain leaves
+       reset, and the model's timers then advance on edges 257, 513 and so
+       on, one cycle after the specification's 256 and 512. Every expiry in
+       the model is one cycle late against a correct RTL.
+     - low
+     - Model: the comment says that the first call is for the cycle that
+       ends on the edge on which the core domain leaves reset (the fourth
+       ``core_clk`` edge after ``core_rst_n`` rises). No specification change.
+     - ``events`` (revision B), "holdoff bounds" after a core reset, as in
+       R2.
+   * - R7
+     - Three statements could not be held to. After a core reset revision B
+       was said to behave exactly as revision A, but ``EVENT_COUNT`` reads
+       the counts of pending vectors where revision A reads zero.
+       ``EVENT_COUNT`` was said to show how many events a take covers, but
+       it clears at the take, and the take also covers events that arrive
+       after the read. The example's 2,306 to 2,561 cycles hold only when no
+       other vector is held at level 3.
+     - low
+     - Specification: the three sentences are corrected under "Revision B:
+       interrupt coalescing" and "Counts, thresholds and holdoffs".
+     - ``events`` (revision B), "reset values": ``ID`` reads 0x1CB0_000B and
+       ``EVENT_COUNT`` the counts of pending vectors. Not written yet.

@@ -656,13 +656,15 @@ pending vector is now either held or raised. Only raised vectors drive
 and waits until its count reaches its threshold or the holdoff timer of its
 level expires, whichever comes first, and is then raised. It stays raised
 until it is taken. The holdoffs reset to zero, which raises every pending
-vector at once, so after a core reset revision B behaves exactly as revision A.
+vector at once, so after a core reset the event ports behave as in revision A.
+Only the ``ID`` and ``EVENT_COUNT`` registers read differently.
 
 For example, take vector 12 with a threshold of 4, and level 3 with a holdoff
 of 10 ticks. Three events for vector 12 at level 3 arrive close together, and
-the vector is held with a count of 3. If a fourth event arrives within the
-holdoff, ``evt_irq[3]`` rises one cycle after it. If none does, the vector is
-raised when the timer of level 3 expires, 2,306 to 2,561 cycles after the
+the vector is held with a count of 3. No other vector is held at level 3
+when the first event arrives. If a fourth event arrives within the holdoff,
+``evt_irq[3]`` rises one cycle after it. If none does, the vector is raised
+when the timer of level 3 expires, 2,306 to 2,561 cycles after the
 first event. Either way the core takes vector 12 once, and its count returns
 to zero.
 
@@ -682,9 +684,11 @@ that has stopped has reached any threshold other than 0. Only a vector that
 is not pending has a count of 0. An event that arrives in the cycle in which
 its vector is taken leaves the vector pending with a count of 1, at that
 event's level. Events keep counting while a vector is raised, so
-``EVENT_COUNT`` shows how many events a take covers, up to 15. An inbound
-event with level 0 is ignored and not counted. At most one inbound event
-reaches the pending table in a cycle.
+``EVENT_COUNT`` shows how many events have arrived since the last take, up
+to 15. A take also covers the events that arrive after a read of
+``EVENT_COUNT`` and before the take. An inbound event with level 0 is ignored
+and not counted. At most one inbound event reaches the pending table in a
+cycle.
 
 ================ ============ ===============================================
 Threshold        Holdoff      A pending vector is raised
@@ -735,9 +739,11 @@ with no vector held at its level stays held for at least 256 x (H - 1) + 2
 and at most 256 x H + 1 cycles, counted from the edge on which it becomes
 held to the edge on which it is raised, where H is the level's holdoff. A
 vector that becomes held in any other cycle joins a timer that is already
-running, so it is raised within the same upper bound. When an event raises the level of a held vector, the
-vector leaves the old level's timer and joins the new level's, and the bound
-counts from that event.
+running, so it is raised within the same upper bound. When an event raises
+the level of a held vector, the vector leaves the old level's timer and joins
+the new level's, and the bound counts from that event. Its wait from its
+first event can then be longer than the bound of either level, up to the sum
+of the upper bounds of the levels at which it has been held.
 
 A raised vector is offered and drives its ``evt_irq`` line as a newly arrived
 event does in revision A. ``evt_irq`` rises one cycle after the vector is
@@ -809,5 +815,5 @@ Address        Name                  Access Reset       Description
 Address 0x800 itself has no register, since level 0 has no timer. For
 example, the threshold of vector 13 is in bits 23:20 of ``THRESHOLD`` (1) at
 0x844, and changing it alone takes a read, a change of those bits and a write.
-A read of ``EVENT_COUNT`` returns the counts of the cycle in which the read is
-decoded.
+A read of ``EVENT_COUNT`` returns the counts at the start of the cycle in
+which the read is decoded, without that cycle's event.
