@@ -482,8 +482,8 @@ No fault was found in the cases of thresholds 0, 1 and 2 to 15 against
 holdoffs 0 and 1 to 255, count saturation, thresholds and holdoffs written
 while a count or timer runs, a core reset during a ring access, each reset
 alone, or the first access after each reset, where revision A's ring node
-rules apply unchanged. A raised vector is never withdrawn, so the offer on
-``evt_rx`` cannot name a held vector. Every new flop has a synchronous core
+rules apply unchanged. A raised vector is never withdrawn and the offer
+pauses for two cycles after a take, so ``evt_rx`` never offers a held vector. Every new flop has a synchronous core
 reset with a stated value and joins chains 0 to 6, about 100 flops a chain.
 The specification now carries the text changes that R5 and R7 and part of R2
 call for. The other changes are for the RTL, the model and the questions
