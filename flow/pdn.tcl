@@ -1,6 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, light M7 straps and an M8
-# and M9 mesh whose M9 straps are the block's supply pins. Each macro has its
-# own M5, M6 and M7 straps that rise straight to the M8 mesh.
+# Power grid: core straps up to an M8 and M9 mesh, and a grid of each macro's own
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -39,10 +37,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro halos
 #
-# A macro grid drops its straps inside another macro's halo, which left the
-# facing halves of the stacked tag-context and valid macros without M6 and cut
-# VSS off the upper tag-context macro. So the masters that stand in stacks get
-# no halo above or below. The others keep 2.16 um all round: at 2 um the
+# Masters that stand in stacks get no halo above or below, because a macro
+# grid drops its straps inside a neighbour's halo, and that cut VSS off the
+# upper tag-context macro. The others keep 2.16 um all round. At 2 um the
 # core's M7 straps under the upper band ended 30 nm inside a VSS M8 strap, and
 # the via in that sliver broke V7.AUX.1.
 set macros {}
@@ -50,7 +47,6 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 set stacked {}
-set single {}
 foreach inst $macros {
   set box [$inst getBBox]
   foreach other $macros {
