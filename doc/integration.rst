@@ -225,8 +225,7 @@ extracted parasitics and adds each figure to every instance of that macro, on
 top of what the macro's Liberty gives for the workload's activity. The ir check
 then draws that power from the block's M9 supply pins and holds the static drop
 on ``VDD`` and on ``VSS`` to 3% each (``ir_drop_pct`` under ``[limits]`` in the
-same file). The densest load is the replay bank, 12 mW in the lower band's east
-end, so that is where the drop is read first.
+same file).
 
 The logic's power comes from the same workload run. The 3% is the whole limit
 of the specification, measured from the block's own M9 pins, so the chip's grid
@@ -239,7 +238,30 @@ specification assumes for them. The drop there was 13.7% on ``VDD`` and 16.1%
 on ``VSS``, at the tag-context macros in the top-right corner, where the grid
 had no M8 strap above y 119.6 um. With an M8 pair near the top edge (run
 8173b33, ``runs/route-8173b33.rst``) it was 5.9% and 7.8%, at the same macros.
-Both rails are open items of sign-off.
+
+The present grid gives each macro its own straps up to M8 (the plan's "Power
+grid" section). We rebuilt the floorplan with it at commit b6f2674, put the
+cells of run 8173b33 on that grid in place of its own, and ran the same
+analysis that sign-off runs, with the same power per instance:
+
+=============== ======== ======== ======== ========
+Grid            ``VDD``  ``VSS``  ``VDD``  ``VSS``
+                (116 mW) (116 mW) (33 mW)  (33 mW)
+=============== ======== ======== ======== ========
+run 8173b33     5.90%    7.77%    1.98%    2.59%
+commit b6f2674  1.20%    1.18%    1.18%    0.88%
+=============== ======== ======== ======== ========
+
+The first two columns count the macros as sign-off does (116 mW in all), and
+the last two at the specification's figures alone (33 mW).
+
+The figures are estimates until a full run routes the block on this grid,
+and both rails stay on sign-off's pending list until then. With this grid the
+worst ``VDD`` point is a clock buffer at (237.5, 134.2) um, in the channel
+between the write combiner's data and valid macros, where no M7 strap runs
+because the channels are left to signals. The worst ``VSS`` point is the lower
+valid macro under sign-off's count, and a buffer in the same channel with the
+specification's figures.
 
 Hand-off
 --------

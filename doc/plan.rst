@@ -660,9 +660,9 @@ and the completion queue feeds the transmitter along the lower band.
 
 Every macro sits flush with the north or south core edge. All signal pins of the
 four macro types are on one vertical edge, on M4 (the west edge in ``R0``), so
-each macro is turned until its pin edge faces its own unit's logic. The 6 um
-tag-context macros needed the M6 straps every 4.32 um to reach the grid (see
-"Power grid").
+each macro is turned until its pin edge faces its own unit's logic. Each macro
+has straps of its own up to M8, and the M8 pitch follows the 6 um tag-context
+macros (see "Power grid").
 
 The north edge is almost full of pins (below), so the upper-band macros sit
 under some of them. Those pins reach their registers over the macro on M5 or
@@ -719,7 +719,8 @@ M3     vertical   local routing
 M4     horizontal routing, macro pins, pass-through, west and east pins
 M5     vertical   routing, straps, north and south pins, mid-band crossings
 M6     horizontal routing, straps, pass-through, west and east pins
-M7     vertical   routing, light straps, north and south pins, crossings
+M7     vertical   routing, light straps, macro straps, north and south pins,
+                  crossings
 M8     horizontal power mesh only
 M9     vertical   power mesh only, block supply pins
 ====== ========== ===========================================================
@@ -729,13 +730,55 @@ Signals use M1 to M7 only.
 Power grid
 ----------
 
-The grid has M1 and M2 rails on the cell rows, M5 straps, M6 straps every
-4.32 um (so that each 6 um tag-context macro has one to tie into), light M7
-straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The
-M8 pairs repeat every 21.6 um from the bottom, which leaves the top 17 um
-without one, so one more pair sits near the top edge over the upper band's
-macros. The macros have horizontal supply rails on M4, so M5 straps run over
-each macro and tap every rail they cross.
+The standard cells get M1 and M2 rails on their rows, M5 and M6 straps every
+4.32 um and M7 straps every 21.6 um. Above them, M8 straps 1.2 um wide
+alternate between ``VSS`` and ``VDD`` every 3 um over the whole core, and M9
+pairs of 1.6 um straps stand in 24 equal steps from the west core edge to the
+east one, (273.456 - 4.8) / 24 = 11.194 um apart, so that every corner lies
+under both supplies. The M9 straps are the block's supply pins.
+M8 and M9 carry no signals, so their density costs no tracks.
+
+Each macro has a grid of its own. Its M5 straps every 2.16 um tap the M4 supply
+rails, M6 straps every 2.16 um cross them, and M7 straps 0.288 um wide every
+4.32 um rise straight into the M8 mesh. The core's straps on M5 to M7 stay
+2.16 um clear of every macro, except between the two stacked tag-context
+macros and the two stacked valid macros, which have no halo between them. A
+macro grid drops its straps inside a neighbour's halo, and with one there the
+upper tag-context macro lost its lower M6 straps and its ``VSS`` was cut off.
+The halo is 2.16 um and not the 2 um of the rows, because at 2 um the core's
+M7 straps under the upper band ended 30 nm inside a ``VSS`` M8 strap, and the
+via in that sliver broke the deck's rule V7.AUX.1.
+
+================== ========================= ======== ==================
+Layer              Straps                    Pitch    Longest run to the
+                                             (um)     layer above (um)
+================== ========================= ======== ==================
+M4 (macro rails)   0.096 um, in the macro    0.768    1.1
+M5 (macro)         0.12 um                   2.16     1.1
+M6 (macro)         0.288 um                  2.16     2.2
+M7 (macro)         0.288 um                  4.32     3.0
+M8                 1.2 um, VSS and VDD       6.0      5.6
+                   alternating
+M9                 1.6 um pairs, supply pins 11.194   fed along its length
+================== ========================= ======== ==================
+
+The static drop is held to 3% per rail, which at the typical corner's 0.70 V is
+21 mV. We keep one level, so the whole 3% belongs to the block, measured from
+its M9 pins. Sign-off feeds each rail along its M9 straps, so the drop builds
+up on the way down. Its sheet resistance is 0.38 to 0.46 ohm a square from M5
+to M9, so a 0.288 um M6 or M7 strap has 1.3 to 1.4 ohm per um, and a V5 or V6
+cut 8 to 12 ohm.
+
+The macros set the grid. Sign-off counts each of them at 4.3 to 7.0 mW (the
+Liberty's power on the workload plus the figures below), which is up to 10 mA
+in 8.4 x 33.6 um for a ``fakeregfile_128x64``. The first grid carried a
+tag-context macro's 6 mA over one M6 strap and one M7 strap of each net, and
+a few mA along a few um of 1.4 ohm per um took 41 mV on ``VDD``. ``VSS`` was
+worse (54 mV), because the M8 pair at the top edge put ``VDD`` across the upper
+tag-context macro's lower edge and ``VSS`` 2 um below it, so ``VSS`` ran twice
+as far down its M7 strap. With the macro grids no strap below M8 carries a
+macro's current more than 3 um, and the M8 pitch is the tag-context macros'
+height, so each of them has one strap of each rail over it.
 
 For IR analysis every ``fakeram_256x64`` is taken at 3 mW and every smaller
 macro at 1.5 mW. The logic's power comes from the workload run on the final
@@ -751,11 +794,14 @@ Macro                              Count Each (mW)    Total (mW)
 total                              18                 33.0
 ================================== ===== ============ ==========
 
-The static drop is held to 3% per rail, which at the typical corner's 0.70 V is
-21 mV. We keep one level, so the whole 3% belongs to the block, measured from
-its M9 pins. The macros draw 33 mW, or 47 mA at 0.70 V. The densest load is the
-replay bank (12 mW in 79 x 42 um at the southeast corner), so that is where the
-drop is read first.
+The grid takes signal tracks only over the macros. There the macro grid's M6
+straps cover 31% of the M6 tracks and its M7 straps 16% of the M7 tracks,
+against 16% and 7% for the core straps that crossed the macros before. The
+north pins that cross the upper band run on M5 and M7 with one M7 pin every
+0.46 um, or one in seven M7 tracks, so they still fit. The channels between
+macros keep no core strap on M6 or M7 within 2.16 um of a macro, and the mid band,
+with the write combiner's crowded region, has the same M2 to M7 straps as
+before.
 
 Clock tree and scan
 -------------------
