@@ -101,11 +101,33 @@ commit b6f2674::
   PASS  grid         7 of 7 items passed, 53 s
   PASS  macros       19 of 19 items passed, 115 s
 
+To see what the grid costs the router, the clock-tree database of run
+8173b33 was routed globally (pin access, then ``global_route`` with the flow's
+arguments, 3 threads) once with its own grid and once with the grid of commit
+b6f2674 in its place:
+
+================================ ============ ============
+Figure                           old grid     new grid
+================================ ============ ============
+M6 resources                     606,276      602,844
+M7 resources                     666,838      655,946
+M2 / M3 / M4 usage               39.7 / 37.8  40.2 / 38.5
+                                 / 34.1%      / 34.7%
+overflow                         0            0
+wire length, um                  953,280      960,429
+pins without access point        0            0
+================================ ============ ============
+
+The grid takes 0.6% of the M6 and 1.6% of the M7 resources, and global
+routing still ends with no overflow. We have not traced the small rise on M2
+to M4 and in wire length, which lies outside the macros' grid layers.
+
 What was not run
 ----------------
 
 The figures are estimates, on the cells and power of run 8173b33. The block
-has not been placed, routed or timed on the new grid, so its cost in routing
-over the macros is not measured, and sign-off's ir check has not judged it.
+has not been placed, detail-routed or timed on the new grid, so its cost in
+routing is known only from global routing, and sign-off's ir check has not
+judged it.
 Sign-off's DRC runs the deck on a sample of the die's windows (79 of 392), so
 the grid's DRC is checked in the windows of the seeds named above only.
