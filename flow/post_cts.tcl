@@ -143,11 +143,16 @@ utl::info FLW 981 "Hung $hung SRAM clock pins on the register tree, each through
 # cost up to 0.33 ns of setup (run 27983b6). PT_TAP_LEVELS moves the input of
 # each leaf buffer that clocks only the west stage that many levels up the
 # tree, so that those registers clock earlier. 0 leaves the tree as built.
+# Moved straight onto the upper net, 20 leaves took that net from 4 loads to
+# 24 and clocked the registers of its other branches 40 ps late, so the
+# leaves that share a net are driven by a branch buffer beside that net's
+# driver, fed from the net above it, as the SRAM groups are.
 set pt_tap_levels 0
 if {[info exists ::env(PT_TAP_LEVELS)] && $::env(PT_TAP_LEVELS) ne ""} {
   set pt_tap_levels $::env(PT_TAP_LEVELS)
 }
 set moved 0
+set pt_moves {}
 if {$pt_tap_levels > 0} {
   foreach inst [$block getInsts] {
     if {![is_clock_repeater $inst] || [$inst getFirstOutput] eq "NULL"} {
@@ -181,11 +186,37 @@ if {$pt_tap_levels > 0} {
       }
       set source [[[$driver getInst] getFirstInput] getNet]
     }
-    $input disconnect
-    $input connect $source
+    dict lappend pt_moves [$source getName] $input
     incr moved
   }
 }
+dict for {source_name inputs} $pt_moves {
+  set source [$block findNet $source_name]
+  set driver [$source getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_repeater [$driver getInst]]} {
+    foreach input $inputs {
+      $input disconnect
+      $input connect $source
+    }
+    continue
+  }
+  set driver [$driver getInst]
+  set name "pt_branch_$branches"
+  set branch [odb::dbInst_create $block $sram_buffer $name]
+  lassign [$driver getLocation] x y
+  $branch setLocation $x $y
+  $branch setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  [$branch findITerm A] connect [[$driver getFirstInput] getNet]
+  [$branch findITerm Y] connect $net
+  foreach input $inputs {
+    $input disconnect
+    $input connect $net
+  }
+  incr branches
+}
+detailed_placement
 # Tree buffers left without a load go
 set removed 1
 set unloaded 0
