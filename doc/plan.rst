@@ -565,9 +565,27 @@ utilization                      52%              52.0%
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of revision A is frozen at commit 53af2ef (``rtl/`` last changed in
-86ac49f). Its scan netlist has 82,015 cells, 81,997 standard cells and 18
-macros, and the outline above is fixed from it. A change to revision A after
+The RTL of revision A was first frozen at commit 53af2ef (``rtl/`` last
+changed in 86ac49f). Its scan netlist has 82,015 cells, 81,997 standard cells
+and 18 macros, and the outline above is fixed from it.
+
+The link model then found two protocol faults that must not ship, items M1
+and M2 of the review table, and the freeze moved to 495b5e6, the second of the
+two RTL commits that fix them:
+
+* 53451db, M1 and M2: the transmitter follows the four training rules on time
+  (a 1,024-cycle hold-off after a round it starts, a 512-cycle confirm window
+  and peer-seen timeout on one timer, and no new packet before a packet, ack
+  or nack from the peer), replacing its 16-flit guard. Freed counts,
+  snapshot and the record of the peer's count restart only at a reset, so a
+  plain round keeps its credits, and the replay buffer's credit rebuild goes.
+* 495b5e6, M2: the receiver passes acks and nacks to the transmitter only
+  while the link is up, since nothing needs them during training once the
+  rebuild is gone.
+
+The outline stays as it was. The new scan netlist has 80,625 cells and
+12,842 um2 of standard cells, 51.44% of the same core with the macros (run
+69082dd), which we report and do not re-target. A change to revision A after
 this point is an ECO on the frozen database, and revision B is built in the
 same outline and pins.
 
