@@ -66,6 +66,31 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Revision B: revision A's sources with every patch in eco/revb applied in
+# name order, in build/revb/src. The copy is rebuilt when the content of a
+# source or a patch changes. Its design.json names the copied files from the
+# root of the repository, which is where signoff reads it.
+REVB_SRC = build/revb/src
+REVB_PATCHES = $(sort $(wildcard eco/revb/*.patch))
+REVB_SOURCES = design.json $(sort $(shell find rtl tb model sim -type f))
+
+.PHONY: revb-src
+revb-src:
+	@hash=$$( { echo $(REVB_SOURCES) $(REVB_PATCHES); cat $(REVB_SOURCES) $(REVB_PATCHES); } | sha256sum | cut -c1-64); \
+	if [ -f $(REVB_SRC)/design.json ] && [ "$$hash" = "$$(cat build/revb/src.hash 2>/dev/null)" ]; then \
+	  echo "revb-src: sources and patches unchanged"; \
+	else \
+	  rm -rf $(REVB_SRC) build/revb/src.hash && mkdir -p $(REVB_SRC) && \
+	  cp -r rtl tb model sim design.json $(REVB_SRC)/ && \
+	  for patch in $(REVB_PATCHES); do \
+	    echo "revb-src: applying $$patch"; \
+	    patch -d $(REVB_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch -s < $$patch \
+	      || { echo "revb-src: $$patch does not apply"; rm -rf $(REVB_SRC); exit 1; }; \
+	  done && \
+	  sed -i -E 's#"(rtl|tb|model|sim)/#"$(REVB_SRC)/\1/#' $(REVB_SRC)/design.json && \
+	  echo $$hash > build/revb/src.hash; \
+	fi
+
 # Flow stages. A stage reruns only when the hash of its inputs changes: its
 # own scripts, the stamp of the stage before it, the flow settings and its
 # thread count. The stamp is removed first, so a stage that fails runs again
