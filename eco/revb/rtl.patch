@@ -1,0 +1,357 @@
+Revision B's RTL: coalescing of inbound events as *Interface of icb*,
+"Revision B: interrupt coalescing", specifies it, with the moderation
+registers in the event block and ID 0x1CB0_000B. Made with diff -ruN between
+revision A's rtl/ and the edited copy, with the file dates left out, and
+applied to a copy of the repository with patch -p1.
+
+diff -ruN a/rtl/icb.sv b/rtl/icb.sv
+--- a/rtl/icb.sv
++++ b/rtl/icb.sv
+@@ -157,6 +157,7 @@
+   logic [31:0] access_wdata;
+   logic        access_done;
+   logic [31:0] access_rdata;
++  logic [31:0] moderation_rdata;
+ 
+   //--------------------------------------------------------------------------
+   // Outbound group
+@@ -799,26 +800,31 @@
+   );
+ 
+   icb_events u_events (
+-    .clk             (core_clk),
+-    .rst_n           (core_rst_sync),
+-    .scan_en         (scan_en),
+-    .evt_tx_valid    (evt_tx_valid),
+-    .evt_tx_ready    (evt_tx_ready),
+-    .evt_tx_vector   (evt_tx_vector),
+-    .evt_tx_level    (evt_tx_level),
+-    .evt_out_valid   (evt_out_valid),
+-    .evt_out_ready   (evt_out_ready),
+-    .evt_out_vector  (evt_out_vector),
+-    .evt_out_level   (evt_out_level),
+-    .stat_event_drop (stat_event_drop),
+-    .rx_event_valid  (rx_event_valid),
+-    .rx_event_vector (rx_event_vector),
+-    .rx_event_level  (rx_event_level),
+-    .evt_irq         (evt_irq),
+-    .evt_rx_valid    (evt_rx_valid),
+-    .evt_rx_ready    (evt_rx_ready),
+-    .evt_rx_vector   (evt_rx_vector),
+-    .evt_rx_level    (evt_rx_level)
++    .clk              (core_clk),
++    .rst_n            (core_rst_sync),
++    .scan_en          (scan_en),
++    .evt_tx_valid     (evt_tx_valid),
++    .evt_tx_ready     (evt_tx_ready),
++    .evt_tx_vector    (evt_tx_vector),
++    .evt_tx_level     (evt_tx_level),
++    .evt_out_valid    (evt_out_valid),
++    .evt_out_ready    (evt_out_ready),
++    .evt_out_vector   (evt_out_vector),
++    .evt_out_level    (evt_out_level),
++    .stat_event_drop  (stat_event_drop),
++    .rx_event_valid   (rx_event_valid),
++    .rx_event_vector  (rx_event_vector),
++    .rx_event_level   (rx_event_level),
++    .evt_irq          (evt_irq),
++    .evt_rx_valid     (evt_rx_valid),
++    .evt_rx_ready     (evt_rx_ready),
++    .evt_rx_vector    (evt_rx_vector),
++    .evt_rx_level     (evt_rx_level),
++    .access_valid     (access_valid),
++    .access_write     (access_write),
++    .access_addr      (access_addr),
++    .access_wdata     (access_wdata),
++    .moderation_rdata (moderation_rdata)
+   );
+ 
+   icb_ring_node u_ring_node (
+@@ -851,6 +857,7 @@
+     .access_wdata             (access_wdata),
+     .access_done              (access_done),
+     .access_rdata             (access_rdata),
++    .moderation_rdata         (moderation_rdata),
+     .window_cfg               (window_cfg),
+     .inbound_cfg              (inbound_cfg),
+     .link_cfg                 (link_cfg),
+diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
+--- a/rtl/icb_events.sv
++++ b/rtl/icb_events.sv
+@@ -1,7 +1,9 @@
+ // Event ports. Outbound events go from evt_tx to the combiner, which orders
+ // them behind earlier writes, and level 0 is dropped and counted. Inbound
+-// events set a pending bit and level per vector. The offer on evt_rx, highest
+-// level and then lowest vector, is built in two registered stages.
++// events set a pending bit and level per vector, and a pending vector is held
++// until its event count reaches its threshold or its level's holdoff timer
++// expires. Only raised vectors drive evt_irq and the offer on evt_rx, highest
++// level and then lowest vector, which is built in two registered stages.
+ module icb_events
+   import icb_pkg::*;
+ (
+@@ -27,6 +29,13 @@
+   input  logic [VECTOR_W-1:0] rx_event_vector,
+   input  logic [LEVEL_W-1:0]  rx_event_level,
+ 
++  // Moderation registers on the ring access port
++  input  logic                access_valid,
++  input  logic                access_write,
++  input  logic [13:0]         access_addr,
++  input  logic [31:0]         access_wdata,
++  output logic [31:0]         moderation_rdata,
++
+   // Inbound event pins
+   output logic [7:1]          evt_irq,
+   output logic                evt_rx_valid,
+@@ -74,35 +83,186 @@
+     end
+   end
+ 
+-  // Pending table
++  // Moderation registers: holdoff per level at word 0x200 + L, thresholds
++  // eight vectors a word from 0x210, event counts from 0x220
++  localparam logic [10:0] A_HOLDOFF_PAGE = 11'h040;
++  localparam logic [10:0] A_THRESHOLD_PAGE = 11'h042;
++  localparam logic [10:0] A_COUNT_PAGE = 11'h044;
++
++  logic       write_strobe;
++  logic [2:0] index;
++  logic       hit_holdoff;
++  logic       hit_threshold;
++  logic       hit_count;
++
++  assign write_strobe = access_valid & access_write;
++  assign index = access_addr[2:0];
++  assign hit_holdoff = access_addr[13:3] == A_HOLDOFF_PAGE;
++  assign hit_threshold = access_addr[13:3] == A_THRESHOLD_PAGE;
++  assign hit_count = access_addr[13:3] == A_COUNT_PAGE;
++
++  // Level 0 has no holdoff register and reads as zero
++  logic [7:0][7:0]         holdoff;
++  logic [VECTORS-1:0][3:0] threshold;
++
++  assign holdoff[0] = '0;
++
++  for (genvar l = 1; l < 8; l++) begin : g_holdoff
++    logic       gclk;
++    logic [7:0] value;
++
++    icb_clock_gate u_gate (
++      .clk     (clk),
++      .enable  ((write_strobe & hit_holdoff & (index == 3'(l))) | !rst_q),
++      .scan_en (scan_en),
++      .gclk    (gclk)
++    );
++
++    always_ff @(posedge gclk) begin
++      if (!rst_q) begin
++        value <= '0;
++      end else begin
++        value <= access_wdata[7:0];
++      end
++    end
++
++    assign holdoff[l] = value;
++  end
++
++  for (genvar k = 0; k < 8; k++) begin : g_threshold
++    logic        gclk;
++    logic [31:0] word;
++
++    icb_clock_gate u_gate (
++      .clk     (clk),
++      .enable  ((write_strobe & hit_threshold & (index == 3'(k))) | !rst_q),
++      .scan_en (scan_en),
++      .gclk    (gclk)
++    );
++
++    always_ff @(posedge gclk) begin
++      if (!rst_q) begin
++        word <= '0;
++      end else begin
++        word <= access_wdata;
++      end
++    end
++
++    assign threshold[8*k +: 8] = word;
++  end
++
++  // Tick prescaler, free running from the end of reset
++  logic [7:0] prescaler;
++  logic       tick;
++
++  always_ff @(posedge clk) begin
++    if (!rst_q) begin
++      prescaler <= '0;
++    end else begin
++      prescaler <= prescaler + 8'd1;
++    end
++  end
++
++  assign tick = prescaler == 8'hFF;
++
++  // Pending table. A pending vector is held or raised.
+   logic [VECTORS-1:0]              pending;
++  logic [VECTORS-1:0]              held;
+   logic [VECTORS-1:0][LEVEL_W-1:0] level;
++  logic [VECTORS-1:0][3:0]         count;
++  logic [VECTORS-1:0]              raised;
++  logic [7:1]                      held_any;
++  logic [7:0]                      raise_level;
+   logic                            offer_fire;
+ 
++  assign raised = pending & ~held;
++
+   for (genvar v = 0; v < VECTORS; v++) begin : g_vector
+-    logic arrive;
+-    logic cleared;
++    logic               arrive;
++    logic               cleared;
++    logic               fresh;
++    logic [LEVEL_W-1:0] next_level;
++    logic [3:0]         next_count;
++    logic               raise;
+ 
+     assign arrive = rx_event_valid & (rx_event_vector == VECTOR_W'(v)) & (rx_event_level != '0);
+     assign cleared = offer_fire & (evt_rx_vector == VECTOR_W'(v));
++    assign fresh = arrive & (!pending[v] | cleared);
+ 
+-    // An event in the cycle of the take stays pending at its own level
+-    always_ff @(posedge clk) begin
+-      if (!rst_q) begin
+-        pending[v] <= 1'b0;
+-        level[v] <= '0;
++    // An event in the cycle of the take starts the vector again at its own
++    // level with a count of 1
++    always_comb begin
++      next_level = level[v];
++      next_count = count[v];
++      if (fresh) begin
++        next_level = rx_event_level;
++        next_count = 4'd1;
+       end else if (arrive) begin
+-        pending[v] <= 1'b1;
+-        if (!pending[v] || cleared || rx_event_level > level[v]) begin
+-          level[v] <= rx_event_level;
++        if (rx_event_level > level[v]) begin
++          next_level = rx_event_level;
++        end
++        if (count[v] != 4'hF) begin
++          next_count = count[v] + 4'd1;
+         end
+       end else if (cleared) begin
++        next_count = '0;
++      end
++    end
++
++    assign raise = ((threshold[v] != '0) & (next_count >= threshold[v])) | raise_level[next_level];
++
++    always_ff @(posedge clk) begin
++      if (!rst_q) begin
+         pending[v] <= 1'b0;
++        held[v] <= 1'b0;
++        level[v] <= '0;
++        count[v] <= '0;
++      end else begin
++        pending[v] <= arrive | (pending[v] & !cleared);
++        held[v] <= (fresh | (held[v] & !cleared)) & !raise;
++        level[v] <= next_level;
++        count[v] <= next_count;
++      end
++    end
++  end
++
++  // Holdoff timers. A level's timer runs while the level has a held vector,
++  // and when it reaches the holdoff every pending vector of the level is
++  // raised. Holdoff 0 raises at once.
++  logic [7:1][7:0] timer;
++  logic [7:1]      expire;
++
++  assign raise_level[0] = 1'b0;
++
++  for (genvar l = 1; l < 8; l++) begin : g_timer
++    assign expire[l] = held_any[l] & (timer[l] >= holdoff[l]);
++    assign raise_level[l] = expire[l] | (holdoff[l] == '0);
++
++    always_ff @(posedge clk) begin
++      if (!rst_q || !held_any[l] || expire[l]) begin
++        timer[l] <= '0;
++      end else if (tick) begin
++        timer[l] <= timer[l] + 8'd1;
+       end
+     end
+   end
+ 
+-  // Stage 1: lowest pending vector of each level, and the interrupt lines
++  // Moderation read word, registered in icb_regs
++  always_comb begin
++    moderation_rdata = '0;
++    if (hit_holdoff) begin
++      moderation_rdata = {24'd0, holdoff[index]};
++    end
++    if (hit_threshold) begin
++      moderation_rdata = threshold[8*index +: 8];
++    end
++    if (hit_count) begin
++      moderation_rdata = count[8*index +: 8];
++    end
++  end
++
++  // Stage 1: lowest raised vector of each level, the interrupt lines, and the
++  // levels that hold a vector
+   logic [7:1][VECTOR_W-1:0] first_vector;
+   logic [7:1][VECTOR_W-1:0] lowest;
+   logic [7:1]               any;
+@@ -110,12 +270,16 @@
+   always_comb begin
+     for (int l = 1; l < 8; l++) begin
+       any[l] = 1'b0;
++      held_any[l] = 1'b0;
+       lowest[l] = '0;
+       for (int v = VECTORS - 1; v >= 0; v--) begin
+-        if (pending[v] && level[v] == LEVEL_W'(l)) begin
++        if (raised[v] && level[v] == LEVEL_W'(l)) begin
+           any[l] = 1'b1;
+           lowest[l] = VECTOR_W'(v);
+         end
++        if (held[v] && level[v] == LEVEL_W'(l)) begin
++          held_any[l] = 1'b1;
++        end
+       end
+     end
+   end
+diff -ruN a/rtl/icb_regs.sv b/rtl/icb_regs.sv
+--- a/rtl/icb_regs.sv
++++ b/rtl/icb_regs.sv
+@@ -18,6 +18,7 @@
+   input  logic [31:0]               access_wdata,
+   output logic                      access_done,
+   output logic [31:0]               access_rdata,
++  input  logic [31:0]               moderation_rdata,
+ 
+   // Configuration
+   output window_cfg_t [WINDOWS-1:0] window_cfg,
+@@ -40,7 +41,7 @@
+   input  logic                      stat_peer_reset
+ );
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h1CB0_000A;
++  localparam logic [31:0] ID_VALUE = 32'h1CB0_000B;
+   localparam int COUNTERS = 8;
+ 
+   // Word addresses
+@@ -322,11 +323,11 @@
+     end
+   end
+ 
+-  // Read word, an AND-OR of every readable register
++  // Read word, an AND-OR of every readable register and the moderation word
+   logic [31:0] read_word;
+ 
+   always_comb begin
+-    read_word = '0;
++    read_word = moderation_rdata;
+     if (access_addr == A_ID) begin
+       read_word = ID_VALUE;
+     end
