@@ -104,7 +104,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
    // Inbound event pins
    output logic [7:1]          evt_irq,
    output logic                evt_rx_valid,
-@@ -74,35 +83,186 @@
+@@ -74,35 +83,200 @@
      end
    end
  
@@ -127,8 +127,10 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +  assign hit_threshold = access_addr[13:3] == A_THRESHOLD_PAGE;
 +  assign hit_count = access_addr[13:3] == A_COUNT_PAGE;
 +
-+  // Level 0 has no holdoff register and reads as zero
++  // Level 0 has no holdoff register and reads as zero. Threshold words hold
++  // eight vectors each, so both views have the same bits.
 +  logic [7:0][7:0]         holdoff;
++  logic [7:0][31:0]        threshold_word;
 +  logic [VECTORS-1:0][3:0] threshold;
 +
 +  assign holdoff[0] = '0;
@@ -174,8 +176,10 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +      end
 +    end
 +
-+    assign threshold[8*k +: 8] = word;
++    assign threshold_word[k] = word;
 +  end
++
++  assign threshold = threshold_word;
 +
 +  // Tick prescaler, free running from the end of reset
 +  logic [7:0] prescaler;
@@ -196,12 +200,15 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +  logic [VECTORS-1:0]              held;
    logic [VECTORS-1:0][LEVEL_W-1:0] level;
 +  logic [VECTORS-1:0][3:0]         count;
++  logic [VECTORS-1:0][3:0]         count_read;
 +  logic [VECTORS-1:0]              raised;
 +  logic [7:1]                      held_any;
 +  logic [7:0]                      raise_level;
++  logic                            raise_event_level;
    logic                            offer_fire;
  
 +  assign raised = pending & ~held;
++  assign raise_event_level = raise_level[rx_event_level];
 +
    for (genvar v = 0; v < VECTORS; v++) begin : g_vector
 -    logic arrive;
@@ -209,6 +216,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +    logic               arrive;
 +    logic               cleared;
 +    logic               fresh;
++    logic               level_up;
 +    logic [LEVEL_W-1:0] next_level;
 +    logic [3:0]         next_count;
 +    logic               raise;
@@ -216,6 +224,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
      assign arrive = rx_event_valid & (rx_event_vector == VECTOR_W'(v)) & (rx_event_level != '0);
      assign cleared = offer_fire & (evt_rx_vector == VECTOR_W'(v));
 +    assign fresh = arrive & (!pending[v] | cleared);
++    assign level_up = fresh | (arrive & (rx_event_level > level[v]));
  
 -    // An event in the cycle of the take stays pending at its own level
 -    always_ff @(posedge clk) begin
@@ -225,46 +234,48 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +    // An event in the cycle of the take starts the vector again at its own
 +    // level with a count of 1
 +    always_comb begin
-+      next_level = level[v];
++      next_level = level_up ? rx_event_level : level[v];
 +      next_count = count[v];
 +      if (fresh) begin
-+        next_level = rx_event_level;
 +        next_count = 4'd1;
        end else if (arrive) begin
 -        pending[v] <= 1'b1;
 -        if (!pending[v] || cleared || rx_event_level > level[v]) begin
 -          level[v] <= rx_event_level;
-+        if (rx_event_level > level[v]) begin
-+          next_level = rx_event_level;
-+        end
 +        if (count[v] != 4'hF) begin
 +          next_count = count[v] + 4'd1;
          end
-       end else if (cleared) begin
-+        next_count = '0;
+-      end else if (cleared) begin
 +      end
 +    end
 +
-+    assign raise = ((threshold[v] != '0) & (next_count >= threshold[v])) | raise_level[next_level];
++    assign raise = ((threshold[v] != '0) & (next_count >= threshold[v]))
++                   | (level_up ? raise_event_level : raise_level[level[v]]);
 +
 +    always_ff @(posedge clk) begin
 +      if (!rst_q) begin
          pending[v] <= 1'b0;
 +        held[v] <= 1'b0;
-+        level[v] <= '0;
-+        count[v] <= '0;
 +      end else begin
 +        pending[v] <= arrive | (pending[v] & !cleared);
 +        held[v] <= (fresh | (held[v] & !cleared)) & !raise;
-+        level[v] <= next_level;
-+        count[v] <= next_count;
 +      end
 +    end
++
++    // Level and count have no reset and a take leaves them, because they are
++    // used only while the vector is pending and its first event sets them
++    always_ff @(posedge clk) begin
++      level[v] <= next_level;
++      count[v] <= next_count;
++    end
++
++    assign count_read[v] = pending[v] ? count[v] : '0;
 +  end
 +
 +  // Holdoff timers. A level's timer runs while the level has a held vector,
 +  // and when it reaches the holdoff every pending vector of the level is
-+  // raised. Holdoff 0 raises at once.
++  // raised. Holdoff 0 raises at once. A reset clears the timers through
++  // held_any, since held is reset.
 +  logic [7:1][7:0] timer;
 +  logic [7:1]      expire;
 +
@@ -275,7 +286,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +    assign raise_level[l] = expire[l] | (holdoff[l] == '0);
 +
 +    always_ff @(posedge clk) begin
-+      if (!rst_q || !held_any[l] || expire[l]) begin
++      if (!held_any[l] || expire[l]) begin
 +        timer[l] <= '0;
 +      end else if (tick) begin
 +        timer[l] <= timer[l] + 8'd1;
@@ -285,16 +296,20 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
  
 -  // Stage 1: lowest pending vector of each level, and the interrupt lines
 +  // Moderation read word, registered in icb_regs
++  logic [7:0][31:0] count_word;
++
++  assign count_word = count_read;
++
 +  always_comb begin
 +    moderation_rdata = '0;
 +    if (hit_holdoff) begin
 +      moderation_rdata = {24'd0, holdoff[index]};
 +    end
 +    if (hit_threshold) begin
-+      moderation_rdata = threshold[8*index +: 8];
++      moderation_rdata = threshold_word[index];
 +    end
 +    if (hit_count) begin
-+      moderation_rdata = count[8*index +: 8];
++      moderation_rdata = count_word[index];
 +    end
 +  end
 +
@@ -303,7 +318,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
    logic [7:1][VECTOR_W-1:0] first_vector;
    logic [7:1][VECTOR_W-1:0] lowest;
    logic [7:1]               any;
-@@ -110,12 +270,16 @@
+@@ -110,12 +284,16 @@
    always_comb begin
      for (int l = 1; l < 8; l++) begin
        any[l] = 1'b0;
