@@ -86,6 +86,16 @@ if {![regexp {Core ([0-9.]+) x ([0-9.]+) um} $core_line -> log_width log_height]
     $log_width $log_height [um [$core dx]] [um [$core dy]]]
 } elseif {abs($log_macro_area - $macro_area) > 1.0} {
   lappend faults [format "the log's macros take %s um2, this database's %.0f um2" $log_macro_area $macro_area]
+} elseif {[info exists ::env(ICB_UTILIZATION_CEILING)]} {
+  # Revision B keeps revision A's outline, so its scan netlist is held to a
+  # ceiling (56% in the requirements) rather than to the sizing figure.
+  set utilization [expr {100.0 * ($netlist_area + $macro_area) / $core_area}]
+  set ceiling $::env(ICB_UTILIZATION_CEILING)
+  if {$utilization > $ceiling} {
+    lappend faults [format "%.2f%% is over %s%%" $utilization $ceiling]
+  }
+  set detail [format "%.2f%%, at most %s%% (scan netlist %s um2, macros %.0f um2, core %.0f um2)" \
+    $utilization $ceiling $netlist_area $macro_area $core_area]
 } else {
   # The outline is set by 52% and snaps to the strap pitch and the site
   # grid, so the scan netlist may sit half a point either side of it.

@@ -24,8 +24,8 @@ reason = "revision B is an ECO in revision A's outline, with no new pins"
 
 # Revision B's own targets. Cells: revision A's 81,349 synthesised cells and
 # the 4,000 that the requirements estimate for coalescing. Utilization in the
-# same core (at most 56%, counted on the scan netlist and macros as for
-# revision A) is judged by scripts/check_targets.tcl.
+# same core, counted on the scan netlist and macros as for revision A, is
+# judged by scripts/check_targets.tcl with ICB_UTILIZATION_CEILING=56.
 [[goal]]
 figure = "synth_cells"
 max = 85349
