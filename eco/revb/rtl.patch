@@ -104,7 +104,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
    // Inbound event pins
    output logic [7:1]          evt_irq,
    output logic                evt_rx_valid,
-@@ -74,35 +83,200 @@
+@@ -74,35 +83,191 @@
      end
    end
  
@@ -217,61 +217,53 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +    logic               cleared;
 +    logic               fresh;
 +    logic               level_up;
-+    logic [LEVEL_W-1:0] next_level;
-+    logic [3:0]         next_count;
-+    logic               raise;
++    logic [3:0]         stepped_count;
++    logic               raise_fresh;
++    logic               raise_held;
  
      assign arrive = rx_event_valid & (rx_event_vector == VECTOR_W'(v)) & (rx_event_level != '0);
      assign cleared = offer_fire & (evt_rx_vector == VECTOR_W'(v));
 +    assign fresh = arrive & (!pending[v] | cleared);
-+    assign level_up = fresh | (arrive & (rx_event_level > level[v]));
++    assign level_up = arrive & (rx_event_level > level[v]);
++    assign stepped_count = (arrive && count[v] != 4'hF) ? count[v] + 4'd1 : count[v];
++
++    // A take comes from evt_rx_ready late in the cycle, so the raise of a
++    // vector that starts again (new, or taken with an event in the same
++    // cycle) is formed apart and selected last
++    assign raise_fresh = (threshold[v] == 4'd1) | raise_event_level;
++    assign raise_held = ((threshold[v] != '0) & (stepped_count >= threshold[v]))
++                        | (level_up ? raise_event_level : raise_level[level[v]]);
  
 -    // An event in the cycle of the take stays pending at its own level
--    always_ff @(posedge clk) begin
--      if (!rst_q) begin
--        pending[v] <= 1'b0;
+     always_ff @(posedge clk) begin
+       if (!rst_q) begin
+         pending[v] <= 1'b0;
 -        level[v] <= '0;
-+    // An event in the cycle of the take starts the vector again at its own
-+    // level with a count of 1
-+    always_comb begin
-+      next_level = level_up ? rx_event_level : level[v];
-+      next_count = count[v];
-+      if (fresh) begin
-+        next_count = 4'd1;
-       end else if (arrive) begin
+-      end else if (arrive) begin
 -        pending[v] <= 1'b1;
 -        if (!pending[v] || cleared || rx_event_level > level[v]) begin
 -          level[v] <= rx_event_level;
-+        if (count[v] != 4'hF) begin
-+          next_count = count[v] + 4'd1;
-         end
+-        end
 -      end else if (cleared) begin
-+      end
-+    end
-+
-+    assign raise = ((threshold[v] != '0) & (next_count >= threshold[v]))
-+                   | (level_up ? raise_event_level : raise_level[level[v]]);
-+
-+    always_ff @(posedge clk) begin
-+      if (!rst_q) begin
-         pending[v] <= 1'b0;
+-        pending[v] <= 1'b0;
 +        held[v] <= 1'b0;
 +      end else begin
 +        pending[v] <= arrive | (pending[v] & !cleared);
-+        held[v] <= (fresh | (held[v] & !cleared)) & !raise;
-+      end
-+    end
++        held[v] <= fresh ? !raise_fresh : held[v] & !cleared & !raise_held;
+       end
+     end
 +
 +    // Level and count have no reset and a take leaves them, because they are
 +    // used only while the vector is pending and its first event sets them
 +    always_ff @(posedge clk) begin
-+      level[v] <= next_level;
-+      count[v] <= next_count;
++      level[v] <= (fresh | level_up) ? rx_event_level : level[v];
++      count[v] <= fresh ? 4'd1 : stepped_count;
 +    end
 +
 +    assign count_read[v] = pending[v] ? count[v] : '0;
-+  end
-+
+   end
+ 
+-  // Stage 1: lowest pending vector of each level, and the interrupt lines
 +  // Holdoff timers. A level's timer runs while the level has a held vector,
 +  // and when it reaches the holdoff every pending vector of the level is
 +  // raised. Holdoff 0 raises at once. A reset clears the timers through
@@ -290,11 +282,10 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +        timer[l] <= '0;
 +      end else if (tick) begin
 +        timer[l] <= timer[l] + 8'd1;
-       end
-     end
-   end
- 
--  // Stage 1: lowest pending vector of each level, and the interrupt lines
++      end
++    end
++  end
++
 +  // Moderation read word, registered in icb_regs
 +  logic [7:0][31:0] count_word;
 +
@@ -318,7 +309,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
    logic [7:1][VECTOR_W-1:0] first_vector;
    logic [7:1][VECTOR_W-1:0] lowest;
    logic [7:1]               any;
-@@ -110,12 +284,16 @@
+@@ -110,12 +275,16 @@
    always_comb begin
      for (int l = 1; l < 8; l++) begin
        any[l] = 1'b0;
