@@ -1091,3 +1091,59 @@ specification gives the behaviour at the pins for each of them.
   stale data. The ``s_axi_`` ready and valid outputs come straight from
   registers, and the first transfer after reset is taken one cycle after the
   synchronizer's release.
+
+Revision B
+----------
+
+Revision B's coalescing (*Interface of icb*, "Revision B: interrupt
+coalescing") sits in the event block, ``icb_events``, next to the pending table
+that it extends, in the centre of the upper band. Each vector gains a held bit,
+a 4-bit event count and a 4-bit threshold, and each level an 8-bit holdoff and
+an 8-bit timer, with one 8-bit tick prescaler for all seven timers. That is 9
+flops a vector and 16 a level, 696 in all. Only raised vectors (pending and not
+held) feed stage 1 of the offer and ``evt_irq``, so the offer logic of
+revision A is unchanged.
+
+The moderation registers are decoded in the event block from the ring node's
+access port. The register block ORs their read word into its own registered
+read data, so the ring node, the crossing and the ports stay as they are. The
+thresholds and holdoffs are written through one clock gate per register word,
+15 gates in all. Levels and counts have no reset, because they are used only
+while their vector is pending and its first event sets them. Note that
+``evt_rx_ready`` reaches the pending table straight from its pin, as in
+revision A, so the raise of a vector that starts again in the cycle of a take
+is formed apart and selected last. The RTL is the patch
+``eco/revb/rtl.patch``, and ``make revb-src`` applies it to a copy in
+``build/revb/src``.
+
+We synthesized both revisions with ``make netlist`` and ``make floorplan`` in
+a scratch build folder, revision B from the patch at commit 0637b96 and
+revision A from the same head of ``rtl/``, which carries the link fixes made
+after the freeze (the frozen netlist of run 8173b33 had 81,349 cells).
+
+=============================================== ============ ============ ========
+Figure                                          Revision A   Revision B   Change
+=============================================== ============ ============ ========
+cells of the synthesised netlist (signoff)      79,959       85,859       +5,900
+flops                                           19,157       19,853       +696
+clock gates                                     268          283          +15
+standard-cell area, synthesised (um2)           11,239       11,943       +704
+``icb_events`` synthesized alone (cells)        3,801        10,196       +6,395
+scan netlist at floorplan (um2)                 12,842       13,597       +755
+utilization in the frozen core                  51.4%        53.5%        +2.1
+=============================================== ============ ============ ========
+
+The area fits the outline with room to spare, well within the 56% that the
+requirements expect. The cell count does not meet the requirements' estimate
+of about 4,000. It is 5,900 over revision A at the same head, and 510 over the
+85,349 (81,349 and 4,000) that ``signoff/icb_revb.toml`` sets. Most of the new
+logic is per vector: the step of the count and its compare with the threshold,
+the select of its level's raise, the per-level OR of held vectors that runs
+the timers, and the multiplexer of the 23 readable words. The flow's ABC
+script maps for delay, and equivalent forms of this logic synthesized alone
+moved by up to 700 cells.
+
+With ideal wires at the slow corner, the synthesised netlist's worst path into
+the event block from a register has 409 ps of slack (a level to a held bit),
+and from ``evt_rx_ready`` 147.5 ps, against 440 ps and 142.1 ps for revision
+A. Revision B has not been placed or routed.
