@@ -87,9 +87,13 @@ revb-src:
 	    patch -d $(REVB_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch -s < $$patch \
 	      || { echo "revb-src: $$patch does not apply"; rm -rf $(REVB_SRC); exit 1; }; \
 	  done && \
-	  sed -i -E 's#"(rtl|tb|model|sim)/#"$(REVB_SRC)/\1/#' $(REVB_SRC)/design.json && \
+	  sed -i -E 's#"(rtl|tb|model|sim)/#"$(REVB_SRC)/\1/#g' $(REVB_SRC)/design.json && \
 	  echo $$hash > build/revb/src.hash; \
 	fi
+
+.PHONY: revb-bench
+revb-bench: revb-src
+	signoff run signoff/icb_revb.toml --only lock,design,bench --out build/signoff/revb-bench
 
 # Flow stages. A stage reruns only when the hash of its inputs changes: its
 # own scripts, the stamp of the stage before it, the flow settings and its
