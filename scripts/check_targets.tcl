@@ -100,6 +100,16 @@ if {![regexp {Core ([0-9.]+) x ([0-9.]+) um} $core_line -> log_width log_height]
   set utilization [expr {100.0 * ($netlist_area + $macro_area) / $core_area}]
   set detail [format "outline sized for %s um2 at %.2f%%, 52%% within 0.5 points; this scan netlist %.2f%% (%s um2, macros %.0f um2, core %.0f um2)" \
     $sized_area $outline $utilization $netlist_area $macro_area $core_area]
+
+  # Revision B keeps revision A's outline, so its scan netlist is held to a
+  # ceiling as well (56% in the requirements).
+  if {[info exists ::env(ICB_UTILIZATION_CEILING)]} {
+    set ceiling $::env(ICB_UTILIZATION_CEILING)
+    if {$utilization > $ceiling} {
+      lappend faults [format "%.2f%% is over %s%%" $utilization $ceiling]
+    }
+    append detail [format ", at most %s%%" $ceiling]
+  }
 }
 judge utilization $faults $detail
 puts [format "%-6s %-14s %.1f%% in this database (cells %.0f um2 without fillers and taps, macros %.0f um2)" \
