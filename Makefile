@@ -127,6 +127,31 @@ route: globalroute
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(ORFS_ROUTE) do-final do-gds,$(FLOW_RESULTS)/6_final.gds,$(ROUTE_THREADS))
 
+# ECO on the routed database: sign-off extracts the final database, then
+# flow/eco.tcl repairs timing on those parasitics and reroutes what changed,
+# and the flow's final report and GDS steps run on its database. Sign-off,
+# the own checks and the views read the ECO's results folder.
+ECO_WORK = $(FLOW_WORK)/eco
+ECO_RESULTS = $(ECO_WORK)/results
+ECO_PARASITICS = $(ECO_WORK)/signoff/parasitics
+ECO_THREADS ?= $(ROUTE_THREADS)
+ORFS_ECO = $(ORFS_BASE) NUM_CORES=$(ECO_THREADS) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_WORK)/logs \
+  REPORTS_DIR=$(ECO_WORK)/reports OBJECTS_DIR=$(ECO_WORK)/objects
+ECO_INPUTS = $(STAMPS)/final flow/eco.tcl
+
+# Sign-off's verdict on the parasitics is not needed here, only its files.
+ECO_EXTRACT = signoff run signoff/icb.toml --only parasitics -D results=$(FLOW_RESULTS) --out $(ECO_WORK)/signoff \
+  -j $(ECO_THREADS); test -s $(ECO_PARASITICS)/SS.spef && test -s $(ECO_PARASITICS)/FF.spef
+ECO_REPAIR = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+  ICB_DATABASE=$(FLOW_RESULTS)/6_final.odb ICB_PARASITICS=$(ECO_PARASITICS)
+ECO_FINAL = cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && cp $(FLOW_RESULTS)/1_synth.v $(ECO_RESULTS) \
+  && $(ORFS_ECO) do-6_report do-gds
+
+.PHONY: eco
+eco: final
+	$(call stage,eco,$(ECO_INPUTS),rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) && { $(ECO_EXTRACT); } \
+	  && $(ECO_REPAIR) && test -s $(ECO_RESULTS)/6_1_fill.odb && $(ECO_FINAL),$(ECO_RESULTS)/6_final.gds,$(ECO_THREADS))
+
 # CI: the flow through global placement, whose hooks stop on an illegal macro,
 # an unconnected supply, an unconstrained endpoint or a constraint that matches
 # nothing; then each mode's constraints, the floorplan and scan targets, and
@@ -160,7 +185,7 @@ report-timing:
 SIGNOFF_STEPS = signoff-run scan-sim reset-sim check-targets
 
 .PHONY: signoff signoff-run reset-sim
-signoff: final
+signoff: eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -170,18 +195,18 @@ signoff: final
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/icb.toml -D results=$(FLOW_RESULTS) --out build/signoff/icb $(SIGNOFF_ARGS)
+	signoff run signoff/icb.toml -D results=$(ECO_RESULTS) --out build/signoff/icb $(SIGNOFF_ARGS)
 
-# The specification's targets that signoff does not measure, on the final
-# database unless DATABASE names another file in the results folder
+# The specification's targets that signoff does not measure, on the ECO's
+# database unless DATABASE names another file in its results folder
 .PHONY: check-targets
 check-targets: DATABASE ?= 6_final.odb
 check-targets:
-	$(ORFS) run ICB_DATABASE=$(FLOW_RESULTS)/$(DATABASE) \
+	$(ORFS) run ICB_DATABASE=$(ECO_RESULTS)/$(DATABASE) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
 
 # Scan shift at 100 MHz through every chain of a netlist or database, in Icarus
-NETLIST ?= $(FLOW_RESULTS)/6_final.v
+NETLIST ?= $(ECO_RESULTS)/6_final.v
 CHAINS ?= $(FLOW_WORK)/reports/scan_chains.txt
 
 .PHONY: scan-sim
@@ -192,18 +217,18 @@ scan-sim:
 reset-sim:
 	scripts/reset_sim.sh --out build/reset
 
-# Hand-off views of the final database: GDS and netlist, abstract LEF, SPEF
+# Hand-off views of the ECO's database: GDS and netlist, abstract LEF, SPEF
 # and functional-mode Liberty at each corner, SDC of each mode
 VIEWS = build/views
 VIEW_FILES = icb.gds icb.v icb.lef icb_slow.lib icb_fast.lib icb_slow.spef icb_fast.spef icb_func.sdc icb_shift.sdc
-VIEW_RUN = $(ORFS_BASE) NUM_CORES=1 run ICB_DATABASE=$(FLOW_RESULTS)/6_final.odb ICB_VIEWS=$(CURDIR)/$(VIEWS) \
+VIEW_RUN = $(ORFS_BASE) NUM_CORES=1 run ICB_DATABASE=$(ECO_RESULTS)/6_final.odb ICB_VIEWS=$(CURDIR)/$(VIEWS) \
   RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl
 
 .PHONY: views
-views: final
+views: eco
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/icb.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/icb.v
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/icb.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/icb.v
 	$(VIEW_RUN) ICB_VIEW=lef RUN_LOG_NAME_STEM=views_lef
 	$(VIEW_RUN) ICB_VIEW=lib CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(VIEW_RUN) ICB_VIEW=lib CORNERS=fast RUN_LOG_NAME_STEM=views_fast
@@ -215,4 +240,4 @@ views: final
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(STAMPS)
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/eco $(STAMPS)

@@ -1,0 +1,183 @@
+# ECO on the routed database: timing repair on sign-off's parasitics, then
+# an incremental reroute. Run through the flow's environment (make eco).
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ICB_DATABASE)
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# Parasitics
+# Sign-off's extraction is read again after the constraints, because a
+# set_load after read_spef is timed wrongly until the file is read again. The
+# kit has one extraction rule set, so SS.spef and FF.spef hold the same
+# extraction, and each is still read for its own corner.
+source $::env(LAYER_PARASITICS_FILE)
+
+proc read_extracted {} {
+  foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner [file join $::env(ICB_PARASITICS) $name.spef]
+  }
+}
+read_extracted
+
+# Constraints
+# The flow's SDC leaves scan_en and test_mode free, so one repair covers the
+# functional and shift modes. Port budgets count from the mean clock arrival,
+# which is measured again on the extracted wires.
+set ::clock_tree_built 1
+source $::env(ICB_SDC)
+set_propagated_clock [all_clocks]
+read_extracted
+
+proc report_slack {label} {
+  puts [format "eco: %-7s setup WNS %7.1f ps TNS %9.1f ps (slow), hold WNS %7.1f ps TNS %9.1f ps (fast)" $label \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+    [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+}
+report_slack before
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+
+# Placement and connections before the repair
+proc placement_of {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc pins_of {net} {
+  set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  lsort $names
+}
+
+set placement_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placement_before [$inst getName] [placement_of $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [pins_of $net]
+  }
+}
+
+# Repair
+# Fillers go first, so that new and resized cells find room next to their
+# loads. The HB delay cells are allowed for hold, as in the tree stage.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# The rerouted nets are timed on placement estimates until sign-off extracts
+# them again, so both margins stay a few picoseconds above zero.
+set setup_margin 2
+set hold_margin 5
+set cells_before [llength [$block getInsts]]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+report_slack repaired
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placement_before $name]
+      && [dict get $placement_before $name] eq [placement_of $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed, moved or were resized
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placement_before $name] || [dict get $placement_before $name] ne [placement_of $inst]} {
+    dict set changed_insts $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins [pins_of $net]
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
+    }
+    set changed [dict exists $changed_insts [[$iterm getInst] getName]]
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+utl::info FLW 991 "ECO: $added cells added, [dict size $changed_insts] new, resized or moved, wires of $rerouted nets removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Detailed routing, to convergence
+# DRT-1231 (a pin with no access point) can stop the router on nets that the
+# ECO did not touch. Their wires are removed as well and the router runs
+# again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch { detailed_route {*}$route_args } message]} {
+    break
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set nets {}
+  foreach {match pin_name} [regexp -all -inline {[Pp]in (\S+)} $message] {
+    set iterm [$block findITerm [string trim $pin_name "."]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  foreach {match net_name} [regexp -all -inline {net (\S+)} $message] {
+    set net [$block findNet [string trim $net_name "."]]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {![llength $nets]} {
+    error $message
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 992 "DRT-1231 on [llength $nets] nets; their wires are removed and routing runs again"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Timing after the reroute, still on sign-off's parasitics except for the
+# rerouted nets, which are estimated from placement
+report_slack routed
+utl::info FLW 993 "ECO took [expr {([clock seconds] - $started) / 60}] minutes"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
