@@ -134,6 +134,9 @@ utl::info FLW 991 "ECO: $added cells added, [dict size $changed_insts] new, resi
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Detailed routing, to convergence
+# The router's first iteration visits the whole die however few nets are
+# open, and on run 8173b33 it grew past 35 GB at four threads and past 16 GB
+# early on at two, as the flow's own route does. Give it the route's memory.
 # DRT-1231 (a pin with no access point) can stop the router on nets that the
 # ECO did not touch. Their wires are removed as well and the router runs
 # again.
