@@ -67,8 +67,11 @@ The router's first iteration visits every region of the die even when only
 of that iteration at four threads. At two threads it was at 16.5 GB right at
 the start. It reached 18.9 GB at four threads when the guides of the
 untouched nets were removed, which cut track assignment to the rerouted
-nets but not the memory. We stopped each of these runs because the stage
-could have no more than 20 GB beside another route. The flow's own route of
+nets but not the memory. Run step by step from the saved database with
+workers of 3 gcells instead of 7 (``-single_step_dr`` and ``drt::step_dr``),
+it went from 2.3 GB to 20.2 GB as the first iteration began. We stopped each
+of these runs because the stage could have no more than 20 GB beside another
+route. The flow's own route of
 this design used 34 to 36 GB at twelve threads, so ``make eco`` needs about
 the same memory as ``make route``. Removing the guides was not kept in the
 script.
@@ -117,7 +120,9 @@ What was checked and what was not
   the extraction with the same ``signoff`` command line, the repair through
   the flow's ``run`` target outside ``make``, and the final report and GDS
   steps on the unchanged database copied into the ECO's results folder.
-  These gave a GDS of the same size as the flow's own.
+  These gave a GDS of the same size as the flow's own, and ``signoff --only
+  parasitics,slack`` on that folder repeated the figures of 8173b33 (setup
+  -18.4 ps on 30 endpoints, hold -6.2 ps on 18 in both modes).
 * The handling of DRT-1231 was never triggered.
 * Setup and hold after the repair are timed on sign-off's parasitics for the
   untouched nets. The new and changed nets have no wire parasitics until
