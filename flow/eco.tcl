@@ -69,8 +69,8 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# The rerouted nets are timed on placement estimates until sign-off extracts
-# them again, so both margins stay a few picoseconds above zero.
+# New and changed nets carry no wire parasitics until sign-off extracts them
+# again, so both margins stay a few picoseconds above zero.
 set setup_margin 2
 set hold_margin 5
 set cells_before [llength [$block getInsts]]
@@ -177,8 +177,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Timing after the reroute, still on sign-off's parasitics except for the
-# rerouted nets, which are estimated from placement
+# Timing after the reroute, on sign-off's parasitics for the untouched nets
+# and without wire parasitics on the rerouted ones
 report_slack routed
 utl::info FLW 993 "ECO took [expr {([clock seconds] - $started) / 60}] minutes"
 
