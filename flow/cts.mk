@@ -6,7 +6,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ICB_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(ICB_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 5
+
+# Hold is repaired to 10 ps on estimated parasitics. On run 8173b33 the
+# estimate after global routing was above sign-off's extracted slack by 0.1 ps
+# on average over the 2,026 endpoints within 10 ps, by 6.4 ps at the 99th
+# percentile and by 14.0 ps at most, and 16 of sign-off's 18 misses were
+# among the 39 that lost more than 5 ps. The ECO stage repairs the few that
+# lose more than 10 on the extracted parasitics.
+export HOLD_SLACK_MARGIN = 10
 
 # Tree levels above the leaf at which each SRAM's clock buffer is tapped
 # (see post_cts.tcl); at 1, run 27983b6 needed 249 delay cells at SRAM inputs
