@@ -20,6 +20,7 @@ module icb_peer (
   int write_latency = 0;
   bit auto_ack = 1;
   int credit_hold = 0;
+  int reset_cycles = 8;
 
   // Completions sent twice, the copy as a packet of its own
   int completion_copies = 0;
@@ -65,7 +66,6 @@ module icb_peer (
   localparam int RING = 4096;
   localparam int WINDOW = 512;
   localparam int TRAIN_PERIOD = 17;
-  localparam int RESET_CYCLES = 8;
   localparam int HOST_QUEUE_DEPTH = 32;
   localparam int STARTUP_IDLE = 4;
   localparam int ACK_DEADLINE = 64;
@@ -310,7 +310,7 @@ module icb_peer (
 
   bit reset_request = 0;
   bit retrain_request = 0;
-  longint quiet_until = RESET_CYCLES;
+  longint quiet_until = 8;
   bit round_after_quiet = 1;
 
   // Transmitter
@@ -1028,7 +1028,7 @@ module icb_peer (
       lane_locked[lane] = 0;
     end
     rx_mode = RX_HEADER;
-    quiet_until = cycle + RESET_CYCLES;
+    quiet_until = cycle + reset_cycles;
     round_after_quiet = 1;
     excuse();
   endfunction

@@ -1760,7 +1760,78 @@ module icb_tb;
     if (flush_status != RESP_OKAY) begin
       error($sformatf("inbound flush answered with status %0d", flush_status));
     end
+    plain_round_first_ack_lost();
     finish_checks("credits");
+  endtask
+
+  // A plain round in mid-stream, and the peer's first ack after it corrupted
+  // on the lanes. The DUT rebuilds its credit from the peer's snapshot and
+  // that ack, so a write it replays after going up must not be counted
+  // twice when a later ack stands in for the lost one. The peer then holds
+  // its buffer until the DUT has used every credit, and fails a request for
+  // which its buffer has no room. Writes then stream at the 90-cycle lane
+  // round trip.
+  task automatic plain_round_first_ack_lost();
+    longint stamps [$];
+    bit [LINE_ADDR_W-1:0] lines [$];
+    int log_start;
+    int hold_start;
+    int stream_start;
+    int nacks_before;
+    int waited;
+    real rate;
+
+    note("credits: plain round with the first ack lost");
+    peer.one_way_delay = 45;
+    repeat (300) @(posedge core_clk);
+    log_start = peer.write_line.size();
+    for (int i = 0; i < 8; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h2_0000 + 48'(256 * i), 16));
+    end
+    full_lines(OUT_LOCAL + 48'h2_0000, 32, lines);
+    waited = 0;
+    while (peer.write_line.size() < log_start + 6 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    peer.retrain_peer();
+    peer.corrupt_next_to_dut(CTL_ACK, 20);
+    wait_link_up(4000, "plain round with the first ack lost");
+    wait_writes(3000, "writes across the plain round");
+    repeat (200) @(posedge core_clk);
+
+    hold_start = peer.write_line.size();
+    peer.credit_hold = 1;
+    for (int i = 0; i < 10; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h3_0000 + 48'(256 * i), 16));
+    end
+    full_lines(OUT_LOCAL + 48'h3_0000, 40, lines);
+    repeat (600) @(posedge core_clk);
+    note($sformatf("credits: %0d write packets committed while the peer held its buffer after the round",
+                   peer.write_line.size() - hold_start));
+    peer.credit_hold = 0;
+    wait_writes(3000, "writes held after the plain round");
+
+    nacks_before = peer.nacks_sent;
+    stream_start = peer.write_cycle.size();
+    for (int i = 0; i < STREAM_LINES / 4; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h8_0000 + 48'(256 * i), 16));
+    end
+    full_lines(OUT_LOCAL + 48'h8_0000, STREAM_LINES, lines);
+    wait_writes(4000, "write stream after the plain round");
+    wait_remote(2000, "write stream after the plain round");
+    for (int i = stream_start; i < peer.write_cycle.size(); i++) begin
+      stamps.push_back(peer.write_cycle[i]);
+    end
+    rate = steady_rate(stamps);
+    note($sformatf("credits: writes after the plain round leave every %0.2f cycles", rate));
+    if (rate > 5.0) begin
+      error($sformatf("after a plain round with its first ack lost, writes leave every %0.2f cycles", rate));
+    end
+    if (peer.nacks_sent != nacks_before) begin
+      error($sformatf("the peer sent %0d nacks during the write stream", peer.nacks_sent - nacks_before));
+    end
+    check_written_once(log_start, lines, "plain round with the first ack lost");
   endtask
 
   // Read requests leaving the DUT, counted while no write data goes out
@@ -2564,12 +2635,81 @@ module icb_tb;
     expected_inbound.delete();
     resync_inbound_counts();
 
+    two_peer_resets_in_bring_up();
+
     // Outbound traffic is whole again
     for (int i = 0; i < 4; i++) begin
       void'(write_burst(OUT_LOCAL + 48'h6_0000 + 48'(256 * i), 16));
       void'(read_burst(OUT_LOCAL + 48'h4_0000 + 48'(256 * i), 16));
     end
     finish_checks("peer reset");
+  endtask
+
+  // Ack flits leaving the DUT. The first after a round is the one that goes
+  // out as the DUT's side comes up.
+  int dut_ack_flits;
+
+  always @(posedge core_clk) begin
+    if (lnk_tx_valid == 4'hF && lnk_tx_data[3:0] == CTL_ACK) begin
+      dut_ack_flits++;
+    end
+  end
+
+  // The peer is reset a second time just after its first confirming flit of
+  // the round has left, so that flit reaches the DUT from a round that no
+  // longer exists. The second reset lasts 60 cycles, which leaves the DUT time
+  // to send a packet before the peer's new round reaches it. A read issued
+  // as soon as the DUT's side comes up must return its data, with no lost
+  // packet and nothing dropped as a duplicate.
+  task automatic two_peer_resets_in_bring_up();
+    axi_read first_read;
+    axi_read second_read;
+    axi_write write_after;
+    int duplicates_before;
+    int acks_before;
+    int waited;
+
+    note("peer reset: two peer resets in bring-up");
+    peer.one_way_delay = 45;
+    repeat (200) @(posedge core_clk);
+    reg_write(REG_LOST_PACKETS, 0);
+    duplicates_before = peer.duplicates_dropped;
+
+    reset_peer();
+    waited = 0;
+    while (!(peer.in_round && peer.bitset_sent) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!(peer.in_round && peer.bitset_sent)) begin
+      error("two peer resets in bring-up: the peer sent no confirming flit in its first round");
+    end
+    peer.reset_cycles = 60;
+    acks_before = dut_ack_flits;
+    reset_peer();
+    peer.reset_cycles = 8;
+    waited = 0;
+    while (dut_ack_flits == acks_before && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    first_read = read_burst(OUT_LOCAL + 48'h4_0100, 4);
+
+    wait_read_done(first_read, 3000, "read after two peer resets in bring-up");
+    if (first_read.error_beats != 0) begin
+      error($sformatf("read after two peer resets in bring-up got %0d SLVERR beats of 4", first_read.error_beats));
+    end
+    wait_link_up(4000, "after two peer resets in bring-up");
+    second_read = read_burst(OUT_LOCAL + 48'h4_0140, 4);
+    write_after = write_burst(OUT_LOCAL + 48'h6_4000, 4);
+    wait_read_done(second_read, 2000, "second read after two peer resets in bring-up");
+    wait_write_done(write_after, 2000, "write after two peer resets in bring-up");
+    wait_remote(2000, "write after two peer resets in bring-up");
+    counter_expect(REG_LOST_PACKETS, 0, "LOST_PACKETS after two peer resets in bring-up");
+    if (peer.duplicates_dropped != duplicates_before) begin
+      error($sformatf("after two peer resets in bring-up the peer dropped %0d packets of the DUT as duplicates",
+                      peer.duplicates_dropped - duplicates_before));
+    end
   endtask
 
   // The peer has nothing left to send or to have acknowledged
