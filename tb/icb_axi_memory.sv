@@ -75,6 +75,7 @@ module icb_axi_memory (
   bit stall_writes;
   bit stall_reads;
   bit b_out_of_order;
+  bit ready_waits_for_valid;
   bit bad_line [bit [LINE_ADDR_W-1:0]];
   bit [7:0] beat_resp [bit [LINE_ADDR_W-1:0]];
 
@@ -231,8 +232,8 @@ module icb_axi_memory (
         write_log_cycle.push_back(cycle);
         b_pending.push_back(response);
       end
-      awready_q <= !stall_writes && ($urandom_range(99) < aw_ready_percent);
-      wready_q <= !stall_writes && ($urandom_range(99) < w_ready_percent);
+      awready_q <= !stall_writes && ($urandom_range(99) < aw_ready_percent) && (awvalid || !ready_waits_for_valid);
+      wready_q <= !stall_writes && ($urandom_range(99) < w_ready_percent) && (wvalid || !ready_waits_for_valid);
     end
   end
 
@@ -313,7 +314,7 @@ module icb_axi_memory (
           error($sformatf("m_axi has %0d reads outstanding, at most 16 allowed", reads_outstanding));
         end
       end
-      arready_q <= !stall_reads && ($urandom_range(99) < ar_ready_percent);
+      arready_q <= !stall_reads && ($urandom_range(99) < ar_ready_percent) && (arvalid || !ready_waits_for_valid);
     end
   end
 

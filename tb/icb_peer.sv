@@ -26,6 +26,19 @@ module icb_peer (
   int completion_copies = 0;
   localparam int COPY_DELAY = 64;
 
+  // Completions that go out behind an answer with the generation that their
+  // tag carried two uses before, and with every data bit inverted
+  int stale_generation_answers = 0;
+  int stale_generation_sent = 0;
+
+  // Our last acknowledged packet sent again on request, as a duplicate. The
+  // first ack or header from the DUT that can answer it is recorded: the
+  // path from the pins to an ack on the lanes takes nine cycles at least.
+  localparam int ANSWER_MIN_CYCLES = 9;
+  bit duplicate_request = 0;
+  longint duplicate_arrival = 0;
+  longint duplicate_answer_pin = 0;
+
   // While a storm is set, bit 4 of every flit in that direction is flipped;
   // from the DUT this happens after the checks.
   bit to_dut_storm = 0;
@@ -378,6 +391,11 @@ module icb_peer (
   int tag_handle [TAGS];
   int next_tag = 0;
   int next_handle = 1;
+  packet_t last_acknowledged;
+  bit have_acknowledged = 0;
+
+  // Generations of the DUT's last three reads and flushes of each tag
+  logic [1:0] dut_tag_gens [TAGS][$];
   bit result_done [int];
   logic [511:0] result_data [int];
   logic [1:0] result_status [int];
@@ -660,6 +678,7 @@ module icb_peer (
            $sformatf("no ack or header from pin cycle %0d to %0d", watch_last_carrier_pin, pin));
     watch_last_carrier_pin = pin;
     watch_carrier_known = 1;
+    if (duplicate_answer_pin == NEVER && pin >= duplicate_arrival + ANSWER_MIN_CYCLES) duplicate_answer_pin = pin;
   endfunction
 
   function automatic void watch_sequence(input logic [127:0] header, input logic [4:0][127:0] body,
@@ -898,6 +917,7 @@ module icb_peer (
     end
     foreach (scheduled[index]) scheduled[index].stale = 1;
     completion_queue.delete();
+    for (int tag = 0; tag < TAGS; tag++) dut_tag_gens[tag].delete();
   endfunction
 
   function automatic void complete_tag(input int tag, input logic [511:0] data, input logic [1:0] status);
@@ -1065,6 +1085,8 @@ module icb_peer (
       packet = replay_buffer.pop_front();
       replay_flits -= int'(packet.body_count) + 1;
       sent_live[packet.seq] = 0;
+      last_acknowledged = packet;
+      have_acknowledged = 1;
     end
     if (step > 0) begin
       timer_start = cycle;
@@ -1160,6 +1182,10 @@ module icb_peer (
           entry.gen = header[H_SHORT_GEN_LO +: GEN_W];
         end
       endcase
+      if (kind == PKT_READ || kind == PKT_FLUSH) begin
+        dut_tag_gens[entry.tag].push_back(entry.gen);
+        if (dut_tag_gens[entry.tag].size() > 3) void'(dut_tag_gens[entry.tag].pop_front());
+      end
       inbound_queue.push_back(entry);
       return;
     end
@@ -1507,6 +1533,19 @@ module icb_peer (
     while (scheduled.size() > 0 && scheduled[0].due <= cycle) begin
       scheduled_t item;
       item = scheduled.pop_front();
+      if (!item.stale && !item.copy && stale_generation_answers > 0 && item.packet.kind == PKT_COMPLETION) begin
+        int tag;
+        tag = int'(item.packet.header[H_CPL_TAG_LO +: TAG_W]);
+        if (dut_tag_gens[tag].size() == 3) begin
+          packet_t stale_answer;
+          stale_answer = item.packet;
+          stale_answer.header[H_CPL_GEN_LO +: GEN_W] = dut_tag_gens[tag][0];
+          for (int flit = 0; flit < 4; flit++) stale_answer.body[flit] = ~item.packet.body[flit];
+          completion_queue.push_back(stale_answer);
+          stale_generation_answers--;
+          stale_generation_sent++;
+        end
+      end
       if (!item.stale) completion_queue.push_back(item.packet);
       if (item.copy) continue;
       free_flits(1);
@@ -1732,6 +1771,14 @@ module icb_peer (
       send_control(CTL_ACK);
       return;
     end
+    if (duplicate_request) begin
+      if (tx_idle_run < RESYNC_GAP) return;
+      duplicate_request = 0;
+      duplicate_arrival = arrival_at_dut(0);
+      duplicate_answer_pin = NEVER;
+      send_packet(last_acknowledged, 0);
+      return;
+    end
     if (replay_active) begin
       if (replay_index >= replay_buffer.size()) begin
         replay_active = 0;
@@ -1930,6 +1977,11 @@ module icb_peer (
   task automatic reset_peer();
     reset_request = 1;
     while (reset_request) @(posedge clk);
+  endtask
+
+  task automatic send_duplicate();
+    duplicate_request = have_acknowledged;
+    while (duplicate_request) @(posedge clk);
   endtask
 
   task automatic retrain_peer();

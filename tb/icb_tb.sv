@@ -1709,12 +1709,45 @@ module icb_tb;
     if (measured < 8) begin
       error($sformatf("only %0d of 8 packets have an ack latency", measured));
     end
+    duplicates_behind_writes();
     finish_checks("ack latency");
     counters_clean("ack latency");
     $display("FIGURE ack_latency_cycles %0d", worst);
     if (worst > 12) begin
       error($sformatf("ack latency %0d cycles; the limit is 12", worst));
     end
+  endtask
+
+  // The peer sends its last acknowledged packet again while the DUT sends a
+  // one-line write, at a different offset each time, so that the duplicate
+  // is seen in every cycle of the write's data flits. Every duplicate must be
+  // answered by an ack or a header within 64 cycles.
+  task automatic duplicates_behind_writes();
+    int shortest;
+    int longest;
+    shortest = 1000;
+    longest = 0;
+    note("ack latency: duplicates while the DUT sends a write");
+    for (int offset = 0; offset < 32; offset++) begin
+      longint answer;
+      void'(write_burst(OUT_LOCAL + 48'h2_0000 + 48'(64 * offset), 4));
+      repeat (offset) @(posedge core_clk);
+      peer.send_duplicate();
+      while (cycle <= peer.duplicate_arrival + 64 + peer.one_way_delay) begin
+        @(posedge core_clk);
+      end
+      answer = peer.duplicate_answer_pin - peer.duplicate_arrival;
+      if (answer > 64) begin
+        error($sformatf("a duplicate reached the DUT at cycle %0d and was not acknowledged within 64 cycles",
+                        peer.duplicate_arrival));
+      end else begin
+        if (answer < shortest) shortest = int'(answer);
+        if (answer > longest) longest = int'(answer);
+      end
+      repeat (100) @(posedge core_clk);
+    end
+    note($sformatf("ack latency: duplicates answered after %0d to %0d cycles", shortest, longest));
+    wait_writes(1000, "writes with duplicates behind them");
   endtask
 
   // Answers while the peer holds its credits: outbound writes use up the
@@ -2219,6 +2252,25 @@ module icb_tb;
     end
     counter_expect(REG_PEER_RESETS, 0, "PEER_RESETS after a deskew overflow");
     counter_expect(REG_LOST_PACKETS, 0, "LOST_PACKETS after a deskew overflow");
+
+    // A replay after 256 full-line writes in a row, so that every entry of
+    // the replay copy's table of packet sizes has held a five-flit packet
+    // that the replay reader has stepped over
+    note("link errors: a replay after 256 full-line writes");
+    for (int i = 0; i < 64; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'hC_0000 + 48'(256 * i), 16));
+    end
+    wait_writes(4000, "256 full-line writes");
+    count_before = peer.crc_errors_seen;
+    log_start = peer.write_line.size();
+    lines.delete();
+    full_lines(OUT_LOCAL + 48'hD_0000, 8, lines);
+    peer.corrupt_next_from_dut(PKT_WRITE_FULL, 100);
+    void'(write_burst(OUT_LOCAL + 48'hD_0000, 32));
+    wait_until_counter(peer.crc_errors_seen, count_before + 1, 2000, "flipped header after 256 full-line writes");
+    wait_writes(3000, "writes replayed after 256 full-line writes");
+    wait_remote(2000, "writes replayed after 256 full-line writes");
+    check_written_once(log_start, lines, "replay after 256 full-line writes");
     finish_checks("link errors");
   endtask
 
@@ -2461,6 +2513,8 @@ module icb_tb;
     peer_read_start(IN_REMOTE + 48'h1_0040, handle);
     peer_read_finish(handle, "peer read after its reset");
     counter_expect(REG_PEER_RESETS, 1, "PEER_RESETS");
+    reg_write(REG_PEER_RESETS, 0);
+    counter_expect(REG_PEER_RESETS, 0, "PEER_RESETS after it was written");
     resync_inbound_counts();
 
     // A flush and a timed-out read still waiting for the peer at its reset:
@@ -2917,6 +2971,38 @@ module icb_tb;
       peer_write(IN_REMOTE + 48'h1_0000 + 48'(64 * i), random_line());
     end
     wait_writes(2000, "writes after a retrain");
+
+    // The same retrain, with the peer's second training flit corrupted into
+    // a bad ack and the DUT's first confirming flit lost. The peer joined the
+    // round with its first flit, so it can only come up on a later confirming
+    // flit, and a header that fails its check must not end the DUT's confirming.
+    note("ring: retrain with a bad header after coming up");
+    rounds = peer.training_rounds;
+    fork
+      reg_write(REG_LINK_CONTROL, 1);
+      begin
+        int acks_before;
+        int waited;
+        waited = 0;
+        while (!(peer.training_rounds > rounds && peer.first_train_arrival < 64'h7FFF_FFFF_FFFF_FFFF)
+               && waited < 3000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        peer.corrupt_next_to_dut(CTL_TRAIN, 1);
+        acks_before = dut_ack_flits;
+        while (dut_ack_flits == acks_before && waited < 3000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        peer.drop_next_from_dut(CTL_TRAIN);
+      end
+    join
+    wait_link_up(3000, "retrain with a bad header after coming up");
+    for (int i = 0; i < 4; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h1_0000 + 48'(256 * i), 16));
+    end
+    wait_writes(2000, "writes after a retrain with a bad header");
 
     // Forwarding: requests for later nodes leave one hop lower, responses pass as they are
     note("ring: forwarding");
@@ -3730,6 +3816,23 @@ module icb_tb;
     end
     wait_reads(2000, "reads after a completion sent twice");
 
+    // A stale answer ahead of the real one, carrying the generation of its
+    // tag two uses before, is dropped and counted. Every tag is used twice
+    // here, each after at least two earlier uses.
+    note("reads: answers with the generation of two uses before");
+    reg_write(REG_DROPPED_COMPLETIONS, 0);
+    peer.stale_generation_answers = 128;
+    for (int i = 0; i < 32; i++) begin
+      void'(read_burst(OUT_LOCAL + 48'h1_0000 + 48'(256 * (i % 16)), 16));
+    end
+    wait_reads(3000, "reads behind stale answers");
+    repeat (100) @(posedge core_clk);
+    if (peer.stale_generation_sent != 128) begin
+      error($sformatf("the peer sent %0d answers with an old generation, expected 128", peer.stale_generation_sent));
+    end
+    counter_expect(REG_DROPPED_COMPLETIONS, peer.stale_generation_sent, "DROPPED_COMPLETIONS after stale answers");
+    peer.stale_generation_answers = 0;
+
     // Inbound reads come back on m_axi faster than completions leave, so
     // that answers queue up in the completion queue
     note("reads: 48 inbound reads at once");
@@ -3743,6 +3846,50 @@ module icb_tb;
       foreach (handles[k]) begin
         peer_read_finish(handles[k], "one of 48 inbound reads at once");
       end
+    end
+
+    // A memory that raises its ready signals only once it sees valid, as
+    // AXI allows
+    note("reads: inbound reads and writes to a memory whose ready waits for valid");
+    memory.ready_waits_for_valid = 1;
+    begin
+      int handles [$];
+      for (int i = 0; i < 8; i++) begin
+        int handle;
+        peer_write(IN_REMOTE + 48'h9_0000 + 48'(64 * i), random_line());
+        peer_read_start(IN_REMOTE + 48'h9_0400 + 48'(64 * i), handle);
+        handles.push_back(handle);
+      end
+      foreach (handles[k]) begin
+        peer_read_finish(handles[k], "inbound read from a memory whose ready waits for valid");
+      end
+      wait_inbound(2000, "inbound writes to a memory whose ready waits for valid");
+    end
+    memory.ready_waits_for_valid = 0;
+
+    // Sixteen slow inbound reads hold every read entry, each with two
+    // different error responses after an OKAY beat. The first error response
+    // is the status, whichever entry the read holds.
+    note("reads: 16 inbound reads with errors outstanding at once");
+    begin
+      int handles [$];
+      int latency;
+      latency = memory.read_latency;
+      memory.read_latency = 200;
+      for (int i = 0; i < 16; i++) begin
+        bit [47:0] address;
+        translation_t local_target;
+        int handle;
+        address = IN_REMOTE + 48'hA_0000 + 48'(64 * i);
+        local_target = model.translate_in(address[47:6]);
+        memory.beat_resp[local_target.address[47:6]] = {RESP_OKAY, RESP_SLVERR, RESP_DECERR, RESP_OKAY};
+        peer_read_start(address, handle);
+        handles.push_back(handle);
+      end
+      foreach (handles[k]) begin
+        peer_read_finish(handles[k], "one of 16 inbound reads with errors outstanding at once");
+      end
+      memory.read_latency = latency;
     end
     finish_checks("reads");
   endtask
@@ -3802,6 +3949,18 @@ module icb_tb;
     end
     repeat (600) @(posedge core_clk);
     take_events_in_order("event behind slow writes");
+
+    // Twelve slow writes hold write entries 0 to 11 at once on m_axi, and
+    // the event behind them still waits for every B. Records of events that
+    // merged into a level already pending are never matched by a rising
+    // level, so the list is cleared first, with every event taken.
+    inbound_events.delete();
+    for (int i = 0; i < 12; i++) begin
+      peer_write(IN_REMOTE + 48'h1_1000 + 48'(64 * i), random_line());
+    end
+    peer_event(6'd34, 3'd5);
+    repeat (700) @(posedge core_clk);
+    take_events_in_order("event behind twelve slow writes");
     memory.write_latency = 2;
 
     // The delay from an event's last lane word to its pending bit
@@ -4020,7 +4179,7 @@ module icb_tb;
     void'($urandom(seed));
     case (test_name)
       "workload": watchdog_cycles = 40000;
-      "ack_latency": watchdog_cycles = 10000;
+      "ack_latency": watchdog_cycles = 20000;
       "link_errors": watchdog_cycles = 80000;
       "core_reset": watchdog_cycles = 40000;
       "peer_reset": watchdog_cycles = 30000;
