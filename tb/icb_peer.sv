@@ -321,6 +321,18 @@ module icb_peer (
   longint dut_hold_until = NEVER;
   bit expect_dut_round = 0;
 
+  // Training rules on time. Clearing training_rules leaves only our older
+  // guard against flits of an earlier round, for cases that test the DUT's
+  // rules alone.
+  localparam int HOLD_OFF = 1024;
+  localparam int CONFIRM_WINDOW = 512;
+  bit training_rules = 1;
+  longint hold_off_until = 0;
+  longint seen_until = 0;
+  longint confirm_until = 0;
+  bit train_sent_in_round = 0;
+  bit heard_in_round = 0;
+
   bit reset_request = 0;
   bit retrain_request = 0;
   longint quiet_until = 8;
@@ -339,10 +351,6 @@ module icb_peer (
   logic [9:0] tx_seq = '0;
   int tx_credit = 0;
   logic [9:0] dut_freed_last = '0;
-  bit realign_pending = 0;
-  int realign_sent = 0;
-  logic [9:0] realign_seqs [$];
-  int realign_flits [$];
   tx_flit_t tx_flits [$];
   int tx_idle_run = RESYNC_GAP;
   bit ack_dirty = 0;
@@ -869,22 +877,29 @@ module icb_peer (
   // Rounds
   // ---------------------------------------------------------------------------
 
+  // Snapshot of our free flits, with our freed count and our record of the
+  // DUT's restarted, at our own reset and when we learn of the DUT's
+  function automatic void take_snapshot();
+    my_snapshot = 8'(RXBUF_FLITS - occupancy);
+    freed_count = '0;
+    freed_total_at_start = freed_total;
+    freed_advertised = freed_total;
+    dut_freed_last = '0;
+  endfunction
+
   function automatic void start_round(input bit reset_bit, input bit search, input bit joined);
     in_round = 1;
     link_up = 0;
     peer_seen = 0;
     peer_reset_bit = 0;
     my_reset_bit = reset_bit;
-    my_snapshot = 8'(RXBUF_FLITS - occupancy);
-    freed_count = '0;
-    freed_total_at_start = freed_total;
-    freed_advertised = freed_total;
-    // the DUT restarts its count in its own round, and we take no header until up
-    dut_freed_last = '0;
+    if (reset_bit) take_snapshot();
+    hold_off_until = joined ? 0 : cycle + HOLD_OFF;
+    train_sent_in_round = 0;
+    heard_in_round = 0;
     need_train_flits = 0;
     bitset_sent = 0;
     up_ack_pending = 0;
-    realign_pending = 0;
     nack_pending = 0;
     duplicate_ack = 0;
     replay_active = 0;
@@ -940,6 +955,7 @@ module icb_peer (
     link_up = 1;
     in_round = 0;
     need_train_flits = 1;
+    confirm_until = cycle + CONFIRM_WINDOW;
     up_ack_pending = 1;
     if (my_reset_bit || peer_reset_bit) begin
       if (peer_reset_bit) begin
@@ -959,28 +975,24 @@ module icb_peer (
       last_word_at_dut_cycle.delete();
       ack_at_dut_cycle.delete();
     end else begin
-      // Frees that the DUT reported while we trained, or had not reported when
-      // its count restarted, are lost to the kept credit. Its snapshot less our
-      // unacknowledged requests is a lower bound too, until its first ack says
-      // which of them it had committed before the snapshot.
-      int unacknowledged;
-      unacknowledged = 0;
-      realign_seqs.delete();
-      realign_flits.delete();
-      foreach (replay_buffer[index]) begin
-        if (is_request(replay_buffer[index].kind)) begin
-          unacknowledged += int'(replay_buffer[index].body_count) + 1;
-          realign_seqs.push_back(replay_buffer[index].seq);
-          realign_flits.push_back(int'(replay_buffer[index].body_count) + 1);
-        end
-      end
-      if (int'(peer_snapshot) - unacknowledged > tx_credit) tx_credit = int'(peer_snapshot) - unacknowledged;
-      realign_pending = 1;
-      realign_sent = 0;
+      // A plain round keeps counts and credits, and replays what is unacknowledged
       if (replay_buffer.size() > 0) start_replay(replay_buffer[0].seq);
     end
     timer_start = cycle;
     settled_from = cycle + 4 * (one_way_delay + max_skew()) + 2 * check_slack + ACK_IDLE_REPEAT;
+  endfunction
+
+  // The DUT's sender-reset bit, the first time we take it while not reset
+  // ourselves, restarts our counts
+  function automatic void learn_dut_reset();
+    if (!peer_reset_bit && !my_reset_bit) take_snapshot();
+    peer_reset_bit = 1;
+    forget_dut_requests();
+  endfunction
+
+  function automatic void set_peer_seen();
+    if (!peer_seen) seen_until = cycle + CONFIRM_WINDOW;
+    peer_seen = 1;
   endfunction
 
   function automatic void take_training(input logic [127:0] flit, input longint pin);
@@ -989,27 +1001,26 @@ module icb_peer (
     if (link_up) begin
       if (!seen) begin
         // the DUT started a round: we join it, already having its flit
+        // A flit that we sent before joining may still bring the DUT up in
+        // its old round, so the DUT is held only once those have arrived
         start_round(0, 0, 1);
-        dut_hold_from = pin;
+        dut_hold_from = arrival_at_dut(0) + REACTION + check_slack;
         expect_dut_round = 0;
-        peer_seen = 1;
+        set_peer_seen();
         peer_snapshot = flit[T_FREE_LO +: 8];
-        peer_reset_bit = flit[T_SENDER_RESET];
-        if (peer_reset_bit) forget_dut_requests();
+        if (flit[T_SENDER_RESET]) learn_dut_reset();
       end
       return;
     end
     if (!in_round) return;
+    if (training_rules && cycle < hold_off_until) return;
     // A flit with the bit set that left the DUT before ours could have reached
     // it and been taken in belongs to an older round.
     if (seen && !(first_train_arrival != NEVER && pin > first_train_arrival + REACTION + check_slack)) return;
-    peer_seen = 1;
+    set_peer_seen();
     peer_snapshot = flit[T_FREE_LO +: 8];
-    if (flit[T_SENDER_RESET]) begin
-      peer_reset_bit = 1;
-      forget_dut_requests();
-    end
-    if (seen) go_up();
+    if (flit[T_SENDER_RESET]) learn_dut_reset();
+    if (seen && (train_sent_in_round || !training_rules)) go_up();
   endfunction
 
   function automatic void do_reset();
@@ -1097,15 +1108,6 @@ module icb_peer (
   function automatic void take_counts(input logic [127:0] flit);
     logic [9:0] freed;
     int step;
-    if (realign_pending) begin
-      int credit;
-      credit = int'(peer_snapshot) - realign_sent;
-      foreach (realign_seqs[index]) begin
-        if (seq_diff(realign_seqs[index], flit[H_ACK_LO +: 10]) < WINDOW) credit -= realign_flits[index];
-      end
-      if (credit > tx_credit) tx_credit = credit;
-      realign_pending = 0;
-    end
     acknowledge(flit[H_ACK_LO +: 10]);
     freed = flit[H_FREED_LO +: 10];
     step = seq_diff(freed, dut_freed_last);
@@ -1244,6 +1246,7 @@ module icb_peer (
     if (!link_up) return;
 
     need_train_flits = 0;
+    heard_in_round = 1;
     take_counts(flit);
     if (kind == CTL_ACK) return;
     if (kind == CTL_NACK) begin
@@ -1647,7 +1650,6 @@ module icb_peer (
     replay_flits += flits;
     if (is_request(packet.kind)) begin
       tx_credit -= flits;
-      realign_sent += flits;
     end
     if (packet.has_tag) tag_sent[packet.tag] = 1;
     send_packet(packet, 1);
@@ -1669,7 +1671,10 @@ module icb_peer (
   function automatic void send_training();
     logic [127:0] flit;
     longint arrival;
-    flit = training_flit(peer_seen, my_reset_bit, my_snapshot);
+    bit seen_bit;
+    seen_bit = peer_seen && (train_sent_in_round || link_up);
+    flit = training_flit(seen_bit, my_reset_bit, my_snapshot);
+    if (in_round) train_sent_in_round = 1;
     last_train_cycle = cycle;
     if (queue_flits(flit, '0, 0)) begin
       arrival = arrival_at_dut(0);
@@ -1677,12 +1682,12 @@ module icb_peer (
         first_train_arrival = arrival;
         if (dut_hold_from == NEVER) dut_hold_from = arrival + REACTION + check_slack;
       end
-      if (peer_seen && first_bitset_arrival == NEVER) begin
+      if (seen_bit && first_bitset_arrival == NEVER) begin
         first_bitset_arrival = arrival;
         dut_hold_until = arrival;
       end
     end
-    if (peer_seen) bitset_sent = 1;
+    if (seen_bit) bitset_sent = 1;
   endfunction
 
   function automatic bit replay_room(input int flits);
@@ -1756,6 +1761,7 @@ module icb_peer (
       if (in_round && tx_idle_run >= RESYNC_GAP && cycle - last_train_cycle >= TRAIN_PERIOD) send_training();
       return;
     end
+    if (need_train_flits && training_rules && cycle >= confirm_until) need_train_flits = 0;
     if (need_train_flits && (!bitset_sent || cycle - last_train_cycle >= TRAIN_PERIOD)) begin
       if (tx_idle_run >= RESYNC_GAP && cycle - last_train_cycle >= TRAIN_PERIOD) send_training();
       return;
@@ -1792,10 +1798,11 @@ module icb_peer (
       end
     end
 
-    answer_ready = completion_queue.size() > 0
+    answer_ready = completion_queue.size() > 0 && (heard_in_round || !training_rules)
                    && replay_room(int'(completion_queue[0].body_count) + 1);
     flits = host_queue.size() > 0 ? int'(host_queue[0].body_count) + 1 : 0;
-    request_ready = host_queue.size() > 0 && tx_credit >= flits && replay_room(flits);
+    request_ready = host_queue.size() > 0 && (heard_in_round || !training_rules) && tx_credit >= flits
+                    && replay_room(flits);
     if (auto_ack && !answer_ready && !request_ready
         && (ack_dirty || duplicate_ack || cycle - last_carrier_cycle >= ACK_IDLE_REPEAT)) begin
       send_control(CTL_ACK);
@@ -1854,6 +1861,7 @@ module icb_peer (
       round_after_quiet = 0;
       start_round(1, 1, 0);
     end
+    if (training_rules && in_round && peer_seen && cycle >= seen_until) peer_seen = 0;
     if (retrain_request && !round_after_quiet) begin
       retrain_request = 0;
       excuse();
