@@ -276,8 +276,8 @@ Findings of the protocol models
 -------------------------------
 
 The Murphi models found two more faults in the link protocol, which neither
-review had. Both are fixed in the specification and the RTL. Their bench cases
-are not written yet, so both stay open.
+review had. Both are fixed in the specification and the RTL, and the bench
+case of each fails on the RTL of 53af2ef and passes on the fixed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -307,9 +307,14 @@ are not written yet, so both stay open.
        own reset). Each rule is needed, and both sides must follow them: with
        the rules on one side only, the other side fails when it is reset twice.
      - ``model/link.m``: passes with the rules, and fails with each rule taken
-       out alone and with the rules on one side only. Bench: ``peer_reset``,
-       "two peer resets in bring-up", not written yet. The behavioural peer
-       must follow all four rules for it.
+       out alone and with the rules on one side only. ``peer_reset``, "two peer
+       resets in bring-up": the peer is reset again as its first confirming
+       flit leaves, and a read is issued as soon as the DUT comes up. The read
+       may end with SLVERR, because the DUT learns of the second reset while
+       it is outstanding, but ``LOST_PACKETS`` must stay at zero, the peer must
+       drop nothing as a duplicate, and a read and a write after bring-up must
+       complete. On the RTL of 53af2ef ``LOST_PACKETS`` reads 1. The
+       behavioural peer follows all four rules.
    * - M2
      - A plain round rebuilt the credit from the peer's snapshot and its first
        ack after going up. When that ack is lost, the first ack that arrives
@@ -323,16 +328,18 @@ are not written yet, so both stay open.
        learns that the peer was reset, and the rebuild is gone from the
        transmitter and the replay buffer.
      - ``model/link.m``: ``link_retrains`` passes with the freed counts kept,
-       and fails with the rebuild (``REBUILD_FROM_FIRST_ACK``). Bench:
-       ``credits``, "plain round with the first ack lost", not written yet.
-       ``link_errors`` and ``ring`` fail at present, because the behavioural
-       peer still restarts its record of our freed count in a plain round.
+       and fails with the rebuild (``REBUILD_FROM_FIRST_ACK``). ``credits``,
+       "plain round with the first ack lost": the peer's first ack after a
+       plain round in mid-stream is corrupted, the peer then holds its buffer
+       until the DUT has used every credit, and writes stream at the 90-cycle
+       lane round trip (5.00 cycles a line). On the RTL of 53af2ef the DUT
+       sends a 26th write with 125 of 128 flits in use.
 
 Findings of the bench
 ---------------------
 
-Two later bench runs failed on the RTL. Both are fixed in the RTL, and the run
-in the last column passes.
+Three later bench runs failed on the RTL. B1 and B2 are fixed in the RTL, and
+their runs pass. B3 is open, and its run fails.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +373,17 @@ in the last column passes.
        leave, not only while the access is pending.
      - ``ring``: "a second read sent before the first was answered got a
        response".
+   * - B3
+     - With the behavioural peer following the training rules, one write to
+       ``LINK_CONTROL`` took four training rounds. The peer joins the DUT's
+       round and sets its peer-seen bit, while the DUT ignores every flit for
+       its 1,024-cycle hold-off. The peer's 512-cycle peer-seen window runs out
+       in the meantime, so it sends a flit with the bit clear about every 512
+       cycles, and when one reaches the DUT just after it went up, the DUT
+       joins a new round. The link comes up and nothing is lost.
+     - low
+     - Open. The specification says that a normal bring-up never reaches the
+       confirm window, which does not hold for a round that one side starts
+       and the other joins.
+     - ``ring``, "retrain through LINK_CONTROL", which fails with the training
+       count 4 after one retrain from 1.

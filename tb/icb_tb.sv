@@ -2903,10 +2903,22 @@ module icb_tb;
       bit [15:0] base_register;
       base_register = 16'h300 + 16'(32 * w);
       reg_write(base_register, 32'h0F0F_0000 | 32'(w));
+      reg_write(base_register + 4, 32'((w + 5) % 16));
+      reg_write(base_register + 8, 32'h3C00_0000 | 32'(w * 11));
+      reg_write(base_register + 12, 32'((w + 7) % 16));
       reg_write(base_register + 16, 32'h00F0_F000 | 32'(w));
+      reg_write(base_register + 20, 32'((w + 12) % 16));
       reg_write(base_register + 24, 32'h7);
+    end
+    for (int w = 0; w < 4; w++) begin
+      bit [15:0] base_register;
+      base_register = 16'h300 + 16'(32 * w);
       reg_expect(base_register, 32'h0F0F_0000 | 32'(w), "IN_BASE_LO");
+      reg_expect(base_register + 4, 32'((w + 5) % 16), "IN_BASE_HI");
+      reg_expect(base_register + 8, 32'h3C00_0000 | 32'(w * 11), "IN_MASK_LO");
+      reg_expect(base_register + 12, 32'((w + 7) % 16), "IN_MASK_HI");
       reg_expect(base_register + 16, 32'h00F0_F000 | 32'(w), "IN_TRANS_LO");
+      reg_expect(base_register + 20, 32'((w + 12) % 16), "IN_TRANS_HI");
       reg_expect(base_register + 24, 32'h1, "IN_CONTROL");
     end
     foreach (model.outbound[w]) begin
@@ -3956,6 +3968,20 @@ module icb_tb;
     end
     repeat (600) @(posedge core_clk);
     take_events_in_order("event behind slow writes");
+
+    // The same for a line whose translated address has bits 21 to 6 all set,
+    // so that every bit of the read's compare counts, with the write in each
+    // of the 16 write entries in turn behind slow writes to other lines
+    for (int entry = 0; entry < 16; entry++) begin
+      int handle;
+      for (int k = 0; k < entry; k++) begin
+        peer_write(IN_REMOTE + 48'h1_2000 + 48'(64 * k), random_line());
+      end
+      peer_write(IN_REMOTE + 48'h3F_FFC0, random_line());
+      peer_read_start(IN_REMOTE + 48'h3F_FFC0, handle);
+      peer_read_finish(handle, $sformatf("inbound read behind a slow write in entry %0d to a line with address bits 21 to 6 set",
+                                         entry));
+    end
 
     // Twelve slow writes hold write entries 0 to 11 at once on m_axi, and
     // the event behind them still waits for every B. Records of events that
