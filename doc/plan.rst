@@ -1007,6 +1007,70 @@ every 6 cycles, as six flits a line require. The figures that rest on SRAM
 timing or power (macro read paths, IR drop) are estimates, because the
 macros' Liberty has a typical corner only.
 
+Mutants that no test reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check was run with the draws of seeds 1, 2 and 3 on the RTL
+of 53af2ef, and each survivor got a bench case where one can tell it from the
+design. The survivors below change nothing that a port shows, or nothing that
+the interface specifies, so they stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no test can reach it
+   * - ``u_regs.access_done`` keeps its value at a core reset
+     - It follows ``access_valid`` a cycle late, and the ring node clears
+       ``access_valid`` with the same registered reset. The one cycle in which
+       they differ falls inside the ring node's reset, and the read word it
+       loads is reloaded before a later response uses it.
+   * - ``u_inbound.stat_inbound_miss`` keeps its value at a core reset
+     - The same pattern. The one cycle in which it differs falls inside the
+       reset of the register that counts it.
+   * - Replay size table, ``kind == PKT_WRITE_FULL`` with bit 0 stuck at 1
+     - It differs only for type 0, which never enters the replay copy.
+   * - ``packet_flits`` of an empty staging bank, partial-write compare with
+       bit 1 stuck at 1
+     - It differs only for type 0, and the credit after a bank's send is kept
+       only when that bank holds a request.
+   * - Clock inverted at the gate of an inbound read entry
+     - The entry's tag, generation and slot are loaded half a cycle early with
+       the same values. Nothing reads them before the read's first R beat,
+       which comes a cycle after the AR handshake at the earliest.
+   * - Read enable of a byte-valid macro stuck at 1
+     - The wrapper loads its output register only in the cycle after a read it
+       asked for, so extra reads change nothing.
+   * - ``read_status`` bit 1 stuck at 1 on an R beat
+     - ``read_status`` is used only once ``read_error`` is set, and then it
+       holds an error response, whose bit 1 is set anyway.
+   * - ``rxb_freed_changed`` not set at the start of a round
+     - The transmitter drops the flag while the link is down, and the link
+       goes down in the cycle in which the round starts.
+   * - Ring node's ``core_down`` without ``core_flag_ring``
+     - An access that arrives in the first ring cycle of a core reset is
+       answered one ring cycle later, still with an error. The interface sets
+       no response time.
+   * - Combiner queue pop without ``!req_valid``
+     - A drained line waits one more cycle while the transmitter's request
+       queue is full. The link sets the pace, and writes still leave every 5.00
+       cycles.
+   * - Link receiver, ``f3_kind <= CTL_TRAIN`` stuck at 1
+     - Flits of types 12 to 15 with a good CRC are then ignored instead of
+       nacked. The interface does not say what the receiver does with such a
+       flit, so a test needs that rule first.
+
+These survivors of the same draws are reachable, and no case catches them
+yet: the replay size table entry of sequence 113 taking a five-flit packet as
+one flit (a replay after 256 full-line writes does not catch it), the
+completion queue's pop bit for completions, the alignment-mark read pointer
+of one deskew lane, ``f5_valid`` stuck at 1, and tag 21 never leaving the
+release list (64 flushes before 64 reads do not catch it). With the training
+rules in the RTL, ``header_good`` stuck at 1 in ``rx_traffic`` also survives
+the ``ring`` case written for it, because the rounds that follow a retrain
+there bring the peer up by another way.
+
 Decisions made while building
 -----------------------------
 

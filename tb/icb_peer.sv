@@ -36,6 +36,9 @@ module icb_peer (
   // path from the pins to an ack on the lanes takes nine cycles at least.
   localparam int ANSWER_MIN_CYCLES = 9;
   bit duplicate_request = 0;
+
+  // An ack flit with a bad CRC, sent on request in or out of a round
+  bit bad_header_request = 0;
   longint duplicate_arrival = 0;
   longint duplicate_answer_pin = 0;
 
@@ -1757,6 +1760,19 @@ module icb_peer (
     bit answer_ready;
     bit request_ready;
     int flits;
+    if (bad_header_request) begin
+      logic [127:0] flit;
+      if (tx_idle_run < RESYNC_GAP) return;
+      bad_header_request = 0;
+      flit = '0;
+      flit[3:0] = CTL_ACK;
+      flit[H_ACK_LO +: 10] = rx_expected;
+      flit = seal(flit, '0, 0);
+      flit[H_CRC32_LO] = !flit[H_CRC32_LO];
+      void'(queue_flits(flit, '0, 0));
+      excuse();
+      return;
+    end
     if (!link_up) begin
       if (in_round && tx_idle_run >= RESYNC_GAP && cycle - last_train_cycle >= TRAIN_PERIOD) send_training();
       return;
@@ -1985,6 +2001,11 @@ module icb_peer (
   task automatic reset_peer();
     reset_request = 1;
     while (reset_request) @(posedge clk);
+  endtask
+
+  task automatic send_bad_header();
+    bad_header_request = 1;
+    while (bad_header_request) @(posedge clk);
   endtask
 
   task automatic send_duplicate();

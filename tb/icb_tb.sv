@@ -2485,13 +2485,21 @@ module icb_tb;
       reads.push_back(read_burst(OUT_LOCAL + 48'h4_0000 + 48'(256 * i), 16));
     end
     memory.read_latency = 300;
+    peer.auto_ack = 0;
     peer_read_start(IN_REMOTE + 48'h1_0000, handle);
     repeat (100) @(posedge core_clk);
     reads_before = memory.reads_responded;
     packets_before = peer.packets_from_dut;
     reset_peer();
+    peer.auto_ack = 1;
     wait_link_up(4000, "retrain after the peer reset");
     peer.read_latency = 4;
+
+    // The read requests went unacknowledged, as the peer sent no ack flit, so
+    // they count as lost, and the counter clears when written
+    counter_at_least(REG_LOST_PACKETS, 1, "LOST_PACKETS after a peer reset with reads unacknowledged");
+    reg_write(REG_LOST_PACKETS, 0);
+    counter_expect(REG_LOST_PACKETS, 0, "LOST_PACKETS after it was written");
     wait_reads(2000, "reads outstanding at the peer reset");
     foreach (reads[i]) begin
       if (reads[i].error_beats != 16) begin
@@ -2991,10 +2999,11 @@ module icb_tb;
     end
     wait_writes(2000, "writes after a retrain");
 
-    // The same retrain, with the peer's second training flit corrupted into
-    // a bad ack and the DUT's first confirming flit lost. The peer joined the
-    // round with its first flit, so it can only come up on a later confirming
-    // flit, and a header that fails its check must not end the DUT's confirming.
+    // The same retrain, with the DUT's first two confirming flits lost and a
+    // bad ack header from the peer, which is still training, right after the
+    // DUT comes up. The DUT must keep confirming, since a header that fails
+    // its check is not a packet or an ack, so the peer comes up on its third
+    // confirming flit.
     note("ring: retrain with a bad header after coming up");
     rounds = peer.training_rounds;
     fork
@@ -3002,19 +3011,33 @@ module icb_tb;
       begin
         int acks_before;
         int waited;
+        longint dut_up_cycle;
         waited = 0;
-        while (!(peer.training_rounds > rounds && peer.first_train_arrival < 64'h7FFF_FFFF_FFFF_FFFF)
-               && waited < 3000) begin
+        while (peer.training_rounds == rounds && waited < 3000) begin
           @(posedge core_clk);
           waited++;
         end
-        peer.corrupt_next_to_dut(CTL_TRAIN, 1);
         acks_before = dut_ack_flits;
-        while (dut_ack_flits == acks_before && waited < 3000) begin
+        while (dut_ack_flits == acks_before && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        dut_up_cycle = cycle;
+        peer.drop_next_from_dut(CTL_TRAIN);
+        peer.send_bad_header();
+        while (peer.from_drop_kind >= 0 && waited < 4000) begin
           @(posedge core_clk);
           waited++;
         end
         peer.drop_next_from_dut(CTL_TRAIN);
+        while (!peer.is_up() && cycle < dut_up_cycle + 4000) begin
+          @(posedge core_clk);
+        end
+        note($sformatf("ring: the peer came up %0d cycles after the DUT's first ack", cycle - dut_up_cycle));
+        if (!peer.is_up() || cycle > dut_up_cycle + 150) begin
+          error($sformatf("the peer came up %0d cycles after the DUT, with two confirming flits lost and a bad header",
+                          cycle - dut_up_cycle));
+        end
       end
     join
     wait_link_up(3000, "retrain with a bad header after coming up");
@@ -3654,6 +3677,33 @@ module icb_tb;
     end
     peer.credit_hold = 0;
     wait_read_done(rd, 2000, "read after credits came back");
+
+    // One partial write in each of the 32 lines, drained by the age timer.
+    // A line drains on its fourth tick, no earlier than 3/4 of COMBINE_AGE
+    // after it was opened, and the peer commits it later still.
+    note("combiner: 32 partial lines on the age timer");
+    reg_write(REG_COMBINE_AGE, 1000);
+    repeat (1500) @(posedge core_clk);
+    log_start = peer.write_line.size();
+    writes.delete();
+    for (int i = 0; i < 32; i++) begin
+      writes.push_back(write_burst(OUT_LOCAL + 48'h6_0000 + 48'(64 * i), 1));
+    end
+    wait_writes(2000, "32 partial lines");
+    wait_remote(3000, "32 partial lines on the age timer");
+    foreach (writes[i]) begin
+      target = model.translate_out(writes[i].address);
+      for (int k = log_start; k < peer.write_line.size(); k++) begin
+        if (peer.write_line[k] == target.address[47:6]) begin
+          if (peer.write_cycle[k] < writes[i].accepted_cycle + 750) begin
+            error($sformatf("partial line %h committed %0d cycles after its write, under 3/4 of COMBINE_AGE 1000",
+                            target.address[47:6], peer.write_cycle[k] - writes[i].accepted_cycle));
+          end
+          break;
+        end
+      end
+    end
+    reg_write(REG_COMBINE_AGE, 20000);
     finish_checks("combiner");
   endtask
 
@@ -3699,6 +3749,27 @@ module icb_tb;
                       read_request_cycles.size()));
     end
     wait_reads(3000, "68 reads with a slow peer");
+    peer.read_latency = 4;
+
+    // Flushes take their tags from the same list and give them back another
+    // way. After 64 non-bufferable writes every tag has served a flush, and
+    // all 64 must still go out at once.
+    note("reads: 64 outstanding after every tag has served a flush");
+    for (int i = 0; i < 64; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h3_0000 + 48'(64 * i), 4, 3'd4, 4'b0010));
+    end
+    wait_writes(3000, "64 non-bufferable writes");
+    peer.read_latency = 300;
+    read_request_cycles.delete();
+    for (int i = 0; i < 17; i++) begin
+      void'(read_burst(OUT_LOCAL + 48'h1_0000 + 48'(256 * i), 16, 3'd4));
+    end
+    repeat (150) @(posedge core_clk);
+    if (read_request_cycles.size() != 64) begin
+      error($sformatf("%0d read requests left after 64 flushes, with 68 lines asked and a slow peer, expected 64",
+                      read_request_cycles.size()));
+    end
+    wait_reads(3000, "68 reads after 64 flushes");
     peer.read_latency = 4;
 
     // Narrow reads and reads of mixed lengths, in acceptance order across IDs
