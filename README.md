@@ -39,7 +39,7 @@ at 0).
 | Writes in, cycles per line | 5.0 | 5.00 | 8173b33, same run | met |
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 8173b33, same run | met |
 | Ack latency, last lane word in to ack out | 12 cycles | 9 | 8173b33, same run (bench run `ack_latency`) | met |
-| Bench runs on the RTL | all pass | 12 of 12 | 53af2ef, `make function` | met |
+| Bench runs on the RTL | all pass | 11 of 12, `ring` fails (B3) | 5fe0040, `signoff --only design,bench` | open |
 | Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 8173b33, same run | met |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.29% of branches | 8173b33, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 15 of 20 | 8173b33, same run | met |
@@ -139,8 +139,11 @@ Open:
   before the peer's second reset, and the plain-round credit rebuild
   over-counted when the peer's first ack was lost. The specification and the
   RTL now have four training rules on time and keep the freed counts through a
-  plain round. Their bench cases are not written yet, and the behavioural peer
-  still follows the earlier rules, so the `link_errors` and `ring` runs fail.
+  plain round, and the behavioural peer follows them. The bench cases of M1
+  (`peer_reset`) and M2 (`credits`) fail on the RTL of 53af2ef and pass on the
+  fixed RTL. With both sides following the rules, one write to `LINK_CONTROL`
+  takes four training rounds (item B3), so the `ring` run fails, and sign-off's
+  coverage and mutant checks, which need every run to pass, do not run.
 * The four surviving mutants over all modules and five in control logic are
   listed in the mutants report. Seven branches and four lines are not reached
   by the bench (the coverage report lists them, with a 65,535-count counter
