@@ -1063,7 +1063,8 @@ the interface specifies, so they stay.
 
 These survivors of the same draws are reachable, and no case catches them
 yet: the replay size table entry of sequence 113 taking a five-flit packet as
-one flit (a replay after 256 full-line writes does not catch it), the
+one flit (a replay after 256 full-line writes does not catch it) or written
+on every header, the
 completion queue's pop bit for completions, the alignment-mark read pointer
 of one deskew lane, ``f5_valid`` stuck at 1, and tag 21 never leaving the
 release list (64 flushes before 64 reads do not catch it). With the training

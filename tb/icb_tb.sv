@@ -2880,6 +2880,9 @@ module icb_tb;
     if (!data[0] || data[1]) begin
       error($sformatf("LINK_STATUS %h with the link up", data));
     end
+    if (data[15:8] != 8'd1) begin
+      error($sformatf("LINK_STATUS counts %0d training rounds after the core reset and one bring-up", data[15:8]));
+    end
     reg_write(REG_COMBINE_AGE, 32'h1234);
     reg_write(REG_READ_TIMEOUT, 32'h0ABC);
     reg_expect(REG_COMBINE_AGE, 32'h1234, "COMBINE_AGE");
