@@ -1062,15 +1062,15 @@ the interface specifies, so they stay.
        flit, so a test needs that rule first.
 
 These survivors of the same draws are reachable, and no case catches them
-yet: the replay size table entry of sequence 113 taking a five-flit packet as
-one flit (a replay after 256 full-line writes does not catch it) or written
-on every header, the
-completion queue's pop bit for completions, the alignment-mark read pointer
-of one deskew lane, ``f5_valid`` stuck at 1, and tag 21 never leaving the
-release list (64 flushes before 64 reads do not catch it). With the training
-rules in the RTL, ``header_good`` stuck at 1 in ``rx_traffic`` also survives
-the ``ring`` case written for it, because the rounds that follow a retrain
-there bring the peer up by another way.
+yet: two in the replay copy's table of packet sizes (the entry of sequence 113
+taking a five-flit packet as one flit, and the entry of sequence 253 written
+at every header, which a replay after 256 full-line writes does not catch),
+the completion queue's pop bit for completions, the alignment-mark read
+pointer of one deskew lane, ``f5_valid`` stuck at 1, and tag 21 never leaving
+the release list (64 flushes before 64 reads do not catch it). With the
+training rules in the RTL, ``header_good`` stuck at 1 in ``rx_traffic`` also
+survives the ``ring`` case written for it, because the rounds that follow a
+retrain there bring the peer up by another way.
 
 Decisions made while building
 -----------------------------
