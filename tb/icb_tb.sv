@@ -2534,6 +2534,12 @@ module icb_tb;
     late = read_burst(OUT_LOCAL + 48'h4_0000, 4);
     late.allow_error = 1;
     flushed = write_burst(OUT_LOCAL + 48'h7_0000, 4, 3'd4, 4'b0010);
+
+    // 63 more non-bufferable writes, so that nearly every tag waits for a
+    // flush and the peer reset releases them all at once
+    for (int i = 1; i < 64; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h7_0000 + 48'(64 * i), 4, 3'd4, 4'b0010));
+    end
     wait_read_done(late, 1000, "read that times out before a peer reset");
     if (late.error_beats != 4) begin
       error($sformatf("a read with no answer in READ_TIMEOUT got %0d SLVERR beats of 4", late.error_beats));
@@ -2550,6 +2556,7 @@ module icb_tb;
     end
     wait_link_up(4000, "retrain after a peer reset with a flush outstanding");
     peer.write_latency = 0;
+    wait_writes(4000, "non-bufferable writes across a peer reset");
     reg_write(REG_READ_TIMEOUT, 4095);
     counter_expect(REG_READ_TIMEOUTS, 1, "READ_TIMEOUTS");
     peer.read_latency = 300;
