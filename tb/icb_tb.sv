@@ -1978,6 +1978,7 @@ module icb_tb;
   // Header and data errors in both directions, lost acks and nacks,
   // error storms that force a retrain, and payload that looks like control
   task automatic test_link_errors();
+    int duplicates;
     bit [LINE_ADDR_W-1:0] lines [$];
     int log_start;
     int count_before;
@@ -2261,6 +2262,7 @@ module icb_tb;
       void'(write_burst(OUT_LOCAL + 48'hC_0000 + 48'(256 * i), 16));
     end
     wait_writes(4000, "256 full-line writes");
+    duplicates = peer.duplicates_dropped;
     count_before = peer.crc_errors_seen;
     log_start = peer.write_line.size();
     lines.delete();
@@ -2271,6 +2273,13 @@ module icb_tb;
     wait_writes(3000, "writes replayed after 256 full-line writes");
     wait_remote(2000, "writes replayed after 256 full-line writes");
     check_written_once(log_start, lines, "replay after 256 full-line writes");
+
+    // The nack acknowledges every packet before it, so the replay starts at
+    // the nacked packet and brings the peer nothing it has already taken
+    if (peer.duplicates_dropped != duplicates) begin
+      error($sformatf("the replay after 256 full-line writes brought the peer %0d packets it already had",
+                      peer.duplicates_dropped - duplicates));
+    end
     finish_checks("link errors");
   endtask
 
