@@ -1066,10 +1066,7 @@ yet: two in the replay copy's table of packet sizes (the entry of sequence 113
 taking a five-flit packet as one flit, and the entry of sequence 253 written
 at every header, which a replay after 256 full-line writes does not catch),
 the completion queue's pop bit for completions, the alignment-mark read
-pointer of one deskew lane, and ``f5_valid`` stuck at 1. With the
-training rules in the RTL, ``header_good`` stuck at 1 in ``rx_traffic`` also
-survives the ``ring`` case written for it, because the rounds that follow a
-retrain there bring the peer up by another way.
+pointer of one deskew lane, and ``f5_valid`` stuck at 1.
 
 Decisions made while building
 -----------------------------

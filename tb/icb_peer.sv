@@ -324,12 +324,9 @@ module icb_peer (
   longint dut_hold_until = NEVER;
   bit expect_dut_round = 0;
 
-  // Training rules on time. Clearing training_rules leaves only our older
-  // guard against flits of an earlier round, for cases that test the DUT's
-  // rules alone.
+  // Training rules on time
   localparam int HOLD_OFF = 1024;
   localparam int CONFIRM_WINDOW = 512;
-  bit training_rules = 1;
   longint hold_off_until = 0;
   longint seen_until = 0;
   longint confirm_until = 0;
@@ -1016,14 +1013,14 @@ module icb_peer (
       return;
     end
     if (!in_round) return;
-    if (training_rules && cycle < hold_off_until) return;
+    if (cycle < hold_off_until) return;
     // A flit with the bit set that left the DUT before ours could have reached
     // it and been taken in belongs to an older round.
     if (seen && !(first_train_arrival != NEVER && pin > first_train_arrival + REACTION + check_slack)) return;
     set_peer_seen();
     peer_snapshot = flit[T_FREE_LO +: 8];
     if (flit[T_SENDER_RESET]) learn_dut_reset();
-    if (seen && (train_sent_in_round || !training_rules)) go_up();
+    if (seen && train_sent_in_round) go_up();
   endfunction
 
   function automatic void do_reset();
@@ -1777,7 +1774,7 @@ module icb_peer (
       if (in_round && tx_idle_run >= RESYNC_GAP && cycle - last_train_cycle >= TRAIN_PERIOD) send_training();
       return;
     end
-    if (need_train_flits && training_rules && cycle >= confirm_until) need_train_flits = 0;
+    if (need_train_flits && cycle >= confirm_until) need_train_flits = 0;
     if (need_train_flits && (!bitset_sent || cycle - last_train_cycle >= TRAIN_PERIOD)) begin
       if (tx_idle_run >= RESYNC_GAP && cycle - last_train_cycle >= TRAIN_PERIOD) send_training();
       return;
@@ -1814,10 +1811,10 @@ module icb_peer (
       end
     end
 
-    answer_ready = completion_queue.size() > 0 && (heard_in_round || !training_rules)
+    answer_ready = completion_queue.size() > 0 && heard_in_round
                    && replay_room(int'(completion_queue[0].body_count) + 1);
     flits = host_queue.size() > 0 ? int'(host_queue[0].body_count) + 1 : 0;
-    request_ready = host_queue.size() > 0 && (heard_in_round || !training_rules) && tx_credit >= flits
+    request_ready = host_queue.size() > 0 && heard_in_round && tx_credit >= flits
                     && replay_room(flits);
     if (auto_ack && !answer_ready && !request_ready
         && (ack_dirty || duplicate_ack || cycle - last_carrier_cycle >= ACK_IDLE_REPEAT)) begin
@@ -1877,7 +1874,7 @@ module icb_peer (
       round_after_quiet = 0;
       start_round(1, 1, 0);
     end
-    if (training_rules && in_round && peer_seen && cycle >= seen_until) peer_seen = 0;
+    if (in_round && peer_seen && cycle >= seen_until) peer_seen = 0;
     if (retrain_request && !round_after_quiet) begin
       retrain_request = 0;
       excuse();
