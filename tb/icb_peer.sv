@@ -20,10 +20,27 @@ module icb_peer (
   int write_latency = 0;
   bit auto_ack = 1;
   int credit_hold = 0;
+  int reset_cycles = 8;
 
   // Completions sent twice, the copy as a packet of its own
   int completion_copies = 0;
   localparam int COPY_DELAY = 64;
+
+  // Completions that go out behind an answer with the generation that their
+  // tag carried two uses before, and with every data bit inverted
+  int stale_generation_answers = 0;
+  int stale_generation_sent = 0;
+
+  // Our last acknowledged packet sent again on request, as a duplicate. The
+  // first ack or header from the DUT that can answer it is recorded: the
+  // path from the pins to an ack on the lanes takes nine cycles at least.
+  localparam int ANSWER_MIN_CYCLES = 9;
+  bit duplicate_request = 0;
+
+  // An ack flit with a bad CRC, sent on request in or out of a round
+  bit bad_header_request = 0;
+  longint duplicate_arrival = 0;
+  longint duplicate_answer_pin = 0;
 
   // While a storm is set, bit 4 of every flit in that direction is flipped;
   // from the DUT this happens after the checks.
@@ -65,7 +82,6 @@ module icb_peer (
   localparam int RING = 4096;
   localparam int WINDOW = 512;
   localparam int TRAIN_PERIOD = 17;
-  localparam int RESET_CYCLES = 8;
   localparam int HOST_QUEUE_DEPTH = 32;
   localparam int STARTUP_IDLE = 4;
   localparam int ACK_DEADLINE = 64;
@@ -308,9 +324,18 @@ module icb_peer (
   longint dut_hold_until = NEVER;
   bit expect_dut_round = 0;
 
+  // Training rules on time
+  localparam int HOLD_OFF = 1024;
+  localparam int CONFIRM_WINDOW = 512;
+  longint hold_off_until = 0;
+  longint seen_until = 0;
+  longint confirm_until = 0;
+  bit train_sent_in_round = 0;
+  bit heard_in_round = 0;
+
   bit reset_request = 0;
   bit retrain_request = 0;
-  longint quiet_until = RESET_CYCLES;
+  longint quiet_until = 8;
   bit round_after_quiet = 1;
 
   // Transmitter
@@ -326,10 +351,6 @@ module icb_peer (
   logic [9:0] tx_seq = '0;
   int tx_credit = 0;
   logic [9:0] dut_freed_last = '0;
-  bit realign_pending = 0;
-  int realign_sent = 0;
-  logic [9:0] realign_seqs [$];
-  int realign_flits [$];
   tx_flit_t tx_flits [$];
   int tx_idle_run = RESYNC_GAP;
   bit ack_dirty = 0;
@@ -378,6 +399,11 @@ module icb_peer (
   int tag_handle [TAGS];
   int next_tag = 0;
   int next_handle = 1;
+  packet_t last_acknowledged;
+  bit have_acknowledged = 0;
+
+  // Generations of the DUT's last three reads and flushes of each tag
+  logic [1:0] dut_tag_gens [TAGS][$];
   bit result_done [int];
   logic [511:0] result_data [int];
   logic [1:0] result_status [int];
@@ -660,6 +686,7 @@ module icb_peer (
            $sformatf("no ack or header from pin cycle %0d to %0d", watch_last_carrier_pin, pin));
     watch_last_carrier_pin = pin;
     watch_carrier_known = 1;
+    if (duplicate_answer_pin == NEVER && pin >= duplicate_arrival + ANSWER_MIN_CYCLES) duplicate_answer_pin = pin;
   endfunction
 
   function automatic void watch_sequence(input logic [127:0] header, input logic [4:0][127:0] body,
@@ -850,22 +877,29 @@ module icb_peer (
   // Rounds
   // ---------------------------------------------------------------------------
 
+  // Snapshot of our free flits, with our freed count and our record of the
+  // DUT's restarted, at our own reset and when we learn of the DUT's
+  function automatic void take_snapshot();
+    my_snapshot = 8'(RXBUF_FLITS - occupancy);
+    freed_count = '0;
+    freed_total_at_start = freed_total;
+    freed_advertised = freed_total;
+    dut_freed_last = '0;
+  endfunction
+
   function automatic void start_round(input bit reset_bit, input bit search, input bit joined);
     in_round = 1;
     link_up = 0;
     peer_seen = 0;
     peer_reset_bit = 0;
     my_reset_bit = reset_bit;
-    my_snapshot = 8'(RXBUF_FLITS - occupancy);
-    freed_count = '0;
-    freed_total_at_start = freed_total;
-    freed_advertised = freed_total;
-    // the DUT restarts its count in its own round, and we take no header until up
-    dut_freed_last = '0;
+    if (reset_bit) take_snapshot();
+    hold_off_until = joined ? 0 : cycle + HOLD_OFF;
+    train_sent_in_round = 0;
+    heard_in_round = 0;
     need_train_flits = 0;
     bitset_sent = 0;
     up_ack_pending = 0;
-    realign_pending = 0;
     nack_pending = 0;
     duplicate_ack = 0;
     replay_active = 0;
@@ -898,6 +932,7 @@ module icb_peer (
     end
     foreach (scheduled[index]) scheduled[index].stale = 1;
     completion_queue.delete();
+    for (int tag = 0; tag < TAGS; tag++) dut_tag_gens[tag].delete();
   endfunction
 
   function automatic void complete_tag(input int tag, input logic [511:0] data, input logic [1:0] status);
@@ -920,6 +955,7 @@ module icb_peer (
     link_up = 1;
     in_round = 0;
     need_train_flits = 1;
+    confirm_until = cycle + CONFIRM_WINDOW;
     up_ack_pending = 1;
     if (my_reset_bit || peer_reset_bit) begin
       if (peer_reset_bit) begin
@@ -939,28 +975,24 @@ module icb_peer (
       last_word_at_dut_cycle.delete();
       ack_at_dut_cycle.delete();
     end else begin
-      // Frees that the DUT reported while we trained, or had not reported when
-      // its count restarted, are lost to the kept credit. Its snapshot less our
-      // unacknowledged requests is a lower bound too, until its first ack says
-      // which of them it had committed before the snapshot.
-      int unacknowledged;
-      unacknowledged = 0;
-      realign_seqs.delete();
-      realign_flits.delete();
-      foreach (replay_buffer[index]) begin
-        if (is_request(replay_buffer[index].kind)) begin
-          unacknowledged += int'(replay_buffer[index].body_count) + 1;
-          realign_seqs.push_back(replay_buffer[index].seq);
-          realign_flits.push_back(int'(replay_buffer[index].body_count) + 1);
-        end
-      end
-      if (int'(peer_snapshot) - unacknowledged > tx_credit) tx_credit = int'(peer_snapshot) - unacknowledged;
-      realign_pending = 1;
-      realign_sent = 0;
+      // A plain round keeps counts and credits, and replays what is unacknowledged
       if (replay_buffer.size() > 0) start_replay(replay_buffer[0].seq);
     end
     timer_start = cycle;
     settled_from = cycle + 4 * (one_way_delay + max_skew()) + 2 * check_slack + ACK_IDLE_REPEAT;
+  endfunction
+
+  // The DUT's sender-reset bit, the first time we take it while not reset
+  // ourselves, restarts our counts
+  function automatic void learn_dut_reset();
+    if (!peer_reset_bit && !my_reset_bit) take_snapshot();
+    peer_reset_bit = 1;
+    forget_dut_requests();
+  endfunction
+
+  function automatic void set_peer_seen();
+    if (!peer_seen) seen_until = cycle + CONFIRM_WINDOW;
+    peer_seen = 1;
   endfunction
 
   function automatic void take_training(input logic [127:0] flit, input longint pin);
@@ -969,27 +1001,26 @@ module icb_peer (
     if (link_up) begin
       if (!seen) begin
         // the DUT started a round: we join it, already having its flit
+        // A flit that we sent before joining may still bring the DUT up in
+        // its old round, so the DUT is held only once those have arrived
         start_round(0, 0, 1);
-        dut_hold_from = pin;
+        dut_hold_from = arrival_at_dut(0) + REACTION + check_slack;
         expect_dut_round = 0;
-        peer_seen = 1;
+        set_peer_seen();
         peer_snapshot = flit[T_FREE_LO +: 8];
-        peer_reset_bit = flit[T_SENDER_RESET];
-        if (peer_reset_bit) forget_dut_requests();
+        if (flit[T_SENDER_RESET]) learn_dut_reset();
       end
       return;
     end
     if (!in_round) return;
+    if (cycle < hold_off_until) return;
     // A flit with the bit set that left the DUT before ours could have reached
     // it and been taken in belongs to an older round.
     if (seen && !(first_train_arrival != NEVER && pin > first_train_arrival + REACTION + check_slack)) return;
-    peer_seen = 1;
+    set_peer_seen();
     peer_snapshot = flit[T_FREE_LO +: 8];
-    if (flit[T_SENDER_RESET]) begin
-      peer_reset_bit = 1;
-      forget_dut_requests();
-    end
-    if (seen) go_up();
+    if (flit[T_SENDER_RESET]) learn_dut_reset();
+    if (seen && train_sent_in_round) go_up();
   endfunction
 
   function automatic void do_reset();
@@ -1028,7 +1059,7 @@ module icb_peer (
       lane_locked[lane] = 0;
     end
     rx_mode = RX_HEADER;
-    quiet_until = cycle + RESET_CYCLES;
+    quiet_until = cycle + reset_cycles;
     round_after_quiet = 1;
     excuse();
   endfunction
@@ -1065,6 +1096,8 @@ module icb_peer (
       packet = replay_buffer.pop_front();
       replay_flits -= int'(packet.body_count) + 1;
       sent_live[packet.seq] = 0;
+      last_acknowledged = packet;
+      have_acknowledged = 1;
     end
     if (step > 0) begin
       timer_start = cycle;
@@ -1075,15 +1108,6 @@ module icb_peer (
   function automatic void take_counts(input logic [127:0] flit);
     logic [9:0] freed;
     int step;
-    if (realign_pending) begin
-      int credit;
-      credit = int'(peer_snapshot) - realign_sent;
-      foreach (realign_seqs[index]) begin
-        if (seq_diff(realign_seqs[index], flit[H_ACK_LO +: 10]) < WINDOW) credit -= realign_flits[index];
-      end
-      if (credit > tx_credit) tx_credit = credit;
-      realign_pending = 0;
-    end
     acknowledge(flit[H_ACK_LO +: 10]);
     freed = flit[H_FREED_LO +: 10];
     step = seq_diff(freed, dut_freed_last);
@@ -1160,6 +1184,10 @@ module icb_peer (
           entry.gen = header[H_SHORT_GEN_LO +: GEN_W];
         end
       endcase
+      if (kind == PKT_READ || kind == PKT_FLUSH) begin
+        dut_tag_gens[entry.tag].push_back(entry.gen);
+        if (dut_tag_gens[entry.tag].size() > 3) void'(dut_tag_gens[entry.tag].pop_front());
+      end
       inbound_queue.push_back(entry);
       return;
     end
@@ -1218,6 +1246,7 @@ module icb_peer (
     if (!link_up) return;
 
     need_train_flits = 0;
+    heard_in_round = 1;
     take_counts(flit);
     if (kind == CTL_ACK) return;
     if (kind == CTL_NACK) begin
@@ -1507,6 +1536,19 @@ module icb_peer (
     while (scheduled.size() > 0 && scheduled[0].due <= cycle) begin
       scheduled_t item;
       item = scheduled.pop_front();
+      if (!item.stale && !item.copy && stale_generation_answers > 0 && item.packet.kind == PKT_COMPLETION) begin
+        int tag;
+        tag = int'(item.packet.header[H_CPL_TAG_LO +: TAG_W]);
+        if (dut_tag_gens[tag].size() == 3) begin
+          packet_t stale_answer;
+          stale_answer = item.packet;
+          stale_answer.header[H_CPL_GEN_LO +: GEN_W] = dut_tag_gens[tag][0];
+          for (int flit = 0; flit < 4; flit++) stale_answer.body[flit] = ~item.packet.body[flit];
+          completion_queue.push_back(stale_answer);
+          stale_generation_answers--;
+          stale_generation_sent++;
+        end
+      end
       if (!item.stale) completion_queue.push_back(item.packet);
       if (item.copy) continue;
       free_flits(1);
@@ -1608,7 +1650,6 @@ module icb_peer (
     replay_flits += flits;
     if (is_request(packet.kind)) begin
       tx_credit -= flits;
-      realign_sent += flits;
     end
     if (packet.has_tag) tag_sent[packet.tag] = 1;
     send_packet(packet, 1);
@@ -1630,7 +1671,10 @@ module icb_peer (
   function automatic void send_training();
     logic [127:0] flit;
     longint arrival;
-    flit = training_flit(peer_seen, my_reset_bit, my_snapshot);
+    bit seen_bit;
+    seen_bit = peer_seen && (train_sent_in_round || link_up);
+    flit = training_flit(seen_bit, my_reset_bit, my_snapshot);
+    if (in_round) train_sent_in_round = 1;
     last_train_cycle = cycle;
     if (queue_flits(flit, '0, 0)) begin
       arrival = arrival_at_dut(0);
@@ -1638,12 +1682,12 @@ module icb_peer (
         first_train_arrival = arrival;
         if (dut_hold_from == NEVER) dut_hold_from = arrival + REACTION + check_slack;
       end
-      if (peer_seen && first_bitset_arrival == NEVER) begin
+      if (seen_bit && first_bitset_arrival == NEVER) begin
         first_bitset_arrival = arrival;
         dut_hold_until = arrival;
       end
     end
-    if (peer_seen) bitset_sent = 1;
+    if (seen_bit) bitset_sent = 1;
   endfunction
 
   function automatic bit replay_room(input int flits);
@@ -1713,10 +1757,24 @@ module icb_peer (
     bit answer_ready;
     bit request_ready;
     int flits;
+    if (bad_header_request) begin
+      logic [127:0] flit;
+      if (tx_idle_run < RESYNC_GAP) return;
+      bad_header_request = 0;
+      flit = '0;
+      flit[3:0] = CTL_ACK;
+      flit[H_ACK_LO +: 10] = rx_expected;
+      flit = seal(flit, '0, 0);
+      flit[H_CRC32_LO] = !flit[H_CRC32_LO];
+      void'(queue_flits(flit, '0, 0));
+      excuse();
+      return;
+    end
     if (!link_up) begin
       if (in_round && tx_idle_run >= RESYNC_GAP && cycle - last_train_cycle >= TRAIN_PERIOD) send_training();
       return;
     end
+    if (need_train_flits && cycle >= confirm_until) need_train_flits = 0;
     if (need_train_flits && (!bitset_sent || cycle - last_train_cycle >= TRAIN_PERIOD)) begin
       if (tx_idle_run >= RESYNC_GAP && cycle - last_train_cycle >= TRAIN_PERIOD) send_training();
       return;
@@ -1732,6 +1790,14 @@ module icb_peer (
       send_control(CTL_ACK);
       return;
     end
+    if (duplicate_request) begin
+      if (tx_idle_run < RESYNC_GAP) return;
+      duplicate_request = 0;
+      duplicate_arrival = arrival_at_dut(0);
+      duplicate_answer_pin = NEVER;
+      send_packet(last_acknowledged, 0);
+      return;
+    end
     if (replay_active) begin
       if (replay_index >= replay_buffer.size()) begin
         replay_active = 0;
@@ -1745,10 +1811,11 @@ module icb_peer (
       end
     end
 
-    answer_ready = completion_queue.size() > 0
+    answer_ready = completion_queue.size() > 0 && heard_in_round
                    && replay_room(int'(completion_queue[0].body_count) + 1);
     flits = host_queue.size() > 0 ? int'(host_queue[0].body_count) + 1 : 0;
-    request_ready = host_queue.size() > 0 && tx_credit >= flits && replay_room(flits);
+    request_ready = host_queue.size() > 0 && heard_in_round && tx_credit >= flits
+                    && replay_room(flits);
     if (auto_ack && !answer_ready && !request_ready
         && (ack_dirty || duplicate_ack || cycle - last_carrier_cycle >= ACK_IDLE_REPEAT)) begin
       send_control(CTL_ACK);
@@ -1807,6 +1874,7 @@ module icb_peer (
       round_after_quiet = 0;
       start_round(1, 1, 0);
     end
+    if (in_round && peer_seen && cycle >= seen_until) peer_seen = 0;
     if (retrain_request && !round_after_quiet) begin
       retrain_request = 0;
       excuse();
@@ -1930,6 +1998,16 @@ module icb_peer (
   task automatic reset_peer();
     reset_request = 1;
     while (reset_request) @(posedge clk);
+  endtask
+
+  task automatic send_bad_header();
+    bad_header_request = 1;
+    while (bad_header_request) @(posedge clk);
+  endtask
+
+  task automatic send_duplicate();
+    duplicate_request = have_acknowledged;
+    while (duplicate_request) @(posedge clk);
   endtask
 
   task automatic retrain_peer();
