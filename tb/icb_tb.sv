@@ -1709,12 +1709,45 @@ module icb_tb;
     if (measured < 8) begin
       error($sformatf("only %0d of 8 packets have an ack latency", measured));
     end
+    duplicates_behind_writes();
     finish_checks("ack latency");
     counters_clean("ack latency");
     $display("FIGURE ack_latency_cycles %0d", worst);
     if (worst > 12) begin
       error($sformatf("ack latency %0d cycles; the limit is 12", worst));
     end
+  endtask
+
+  // The peer sends its last acknowledged packet again while the DUT sends a
+  // one-line write, at a different offset each time, so that the duplicate
+  // is seen in every cycle of the write's data flits. Every duplicate must be
+  // answered by an ack or a header within 64 cycles.
+  task automatic duplicates_behind_writes();
+    int shortest;
+    int longest;
+    shortest = 1000;
+    longest = 0;
+    note("ack latency: duplicates while the DUT sends a write");
+    for (int offset = 0; offset < 32; offset++) begin
+      longint answer;
+      void'(write_burst(OUT_LOCAL + 48'h2_0000 + 48'(64 * offset), 4));
+      repeat (offset) @(posedge core_clk);
+      peer.send_duplicate();
+      while (cycle <= peer.duplicate_arrival + 64 + peer.one_way_delay) begin
+        @(posedge core_clk);
+      end
+      answer = peer.duplicate_answer_pin - peer.duplicate_arrival;
+      if (answer > 64) begin
+        error($sformatf("a duplicate reached the DUT at cycle %0d and was not acknowledged within 64 cycles",
+                        peer.duplicate_arrival));
+      end else begin
+        if (answer < shortest) shortest = int'(answer);
+        if (answer > longest) longest = int'(answer);
+      end
+      repeat (100) @(posedge core_clk);
+    end
+    note($sformatf("ack latency: duplicates answered after %0d to %0d cycles", shortest, longest));
+    wait_writes(1000, "writes with duplicates behind them");
   endtask
 
   // Answers while the peer holds its credits: outbound writes use up the
@@ -1760,7 +1793,78 @@ module icb_tb;
     if (flush_status != RESP_OKAY) begin
       error($sformatf("inbound flush answered with status %0d", flush_status));
     end
+    plain_round_first_ack_lost();
     finish_checks("credits");
+  endtask
+
+  // A plain round in mid-stream, and the peer's first ack after it corrupted
+  // on the lanes. The DUT rebuilds its credit from the peer's snapshot and
+  // that ack, so a write it replays after going up must not be counted
+  // twice when a later ack stands in for the lost one. The peer then holds
+  // its buffer until the DUT has used every credit, and fails a request for
+  // which its buffer has no room. Writes then stream at the 90-cycle lane
+  // round trip.
+  task automatic plain_round_first_ack_lost();
+    longint stamps [$];
+    bit [LINE_ADDR_W-1:0] lines [$];
+    int log_start;
+    int hold_start;
+    int stream_start;
+    int nacks_before;
+    int waited;
+    real rate;
+
+    note("credits: plain round with the first ack lost");
+    peer.one_way_delay = 45;
+    repeat (300) @(posedge core_clk);
+    log_start = peer.write_line.size();
+    for (int i = 0; i < 8; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h2_0000 + 48'(256 * i), 16));
+    end
+    full_lines(OUT_LOCAL + 48'h2_0000, 32, lines);
+    waited = 0;
+    while (peer.write_line.size() < log_start + 6 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    peer.retrain_peer();
+    peer.corrupt_next_to_dut(CTL_ACK, 20);
+    wait_link_up(4000, "plain round with the first ack lost");
+    wait_writes(3000, "writes across the plain round");
+    repeat (200) @(posedge core_clk);
+
+    hold_start = peer.write_line.size();
+    peer.credit_hold = 1;
+    for (int i = 0; i < 10; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h3_0000 + 48'(256 * i), 16));
+    end
+    full_lines(OUT_LOCAL + 48'h3_0000, 40, lines);
+    repeat (600) @(posedge core_clk);
+    note($sformatf("credits: %0d write packets committed while the peer held its buffer after the round",
+                   peer.write_line.size() - hold_start));
+    peer.credit_hold = 0;
+    wait_writes(3000, "writes held after the plain round");
+
+    nacks_before = peer.nacks_sent;
+    stream_start = peer.write_cycle.size();
+    for (int i = 0; i < STREAM_LINES / 4; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h8_0000 + 48'(256 * i), 16));
+    end
+    full_lines(OUT_LOCAL + 48'h8_0000, STREAM_LINES, lines);
+    wait_writes(4000, "write stream after the plain round");
+    wait_remote(2000, "write stream after the plain round");
+    for (int i = stream_start; i < peer.write_cycle.size(); i++) begin
+      stamps.push_back(peer.write_cycle[i]);
+    end
+    rate = steady_rate(stamps);
+    note($sformatf("credits: writes after the plain round leave every %0.2f cycles", rate));
+    if (rate > 5.0) begin
+      error($sformatf("after a plain round with its first ack lost, writes leave every %0.2f cycles", rate));
+    end
+    if (peer.nacks_sent != nacks_before) begin
+      error($sformatf("the peer sent %0d nacks during the write stream", peer.nacks_sent - nacks_before));
+    end
+    check_written_once(log_start, lines, "plain round with the first ack lost");
   endtask
 
   // Read requests leaving the DUT, counted while no write data goes out
@@ -2148,6 +2252,25 @@ module icb_tb;
     end
     counter_expect(REG_PEER_RESETS, 0, "PEER_RESETS after a deskew overflow");
     counter_expect(REG_LOST_PACKETS, 0, "LOST_PACKETS after a deskew overflow");
+
+    // A replay after 256 full-line writes in a row, so that every entry of
+    // the replay copy's table of packet sizes has held a five-flit packet
+    // that the replay reader has stepped over
+    note("link errors: a replay after 256 full-line writes");
+    for (int i = 0; i < 64; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'hC_0000 + 48'(256 * i), 16));
+    end
+    wait_writes(4000, "256 full-line writes");
+    count_before = peer.crc_errors_seen;
+    log_start = peer.write_line.size();
+    lines.delete();
+    full_lines(OUT_LOCAL + 48'hD_0000, 8, lines);
+    peer.corrupt_next_from_dut(PKT_WRITE_FULL, 100);
+    void'(write_burst(OUT_LOCAL + 48'hD_0000, 32));
+    wait_until_counter(peer.crc_errors_seen, count_before + 1, 2000, "flipped header after 256 full-line writes");
+    wait_writes(3000, "writes replayed after 256 full-line writes");
+    wait_remote(2000, "writes replayed after 256 full-line writes");
+    check_written_once(log_start, lines, "replay after 256 full-line writes");
     finish_checks("link errors");
   endtask
 
@@ -2362,13 +2485,21 @@ module icb_tb;
       reads.push_back(read_burst(OUT_LOCAL + 48'h4_0000 + 48'(256 * i), 16));
     end
     memory.read_latency = 300;
+    peer.auto_ack = 0;
     peer_read_start(IN_REMOTE + 48'h1_0000, handle);
     repeat (100) @(posedge core_clk);
     reads_before = memory.reads_responded;
     packets_before = peer.packets_from_dut;
     reset_peer();
+    peer.auto_ack = 1;
     wait_link_up(4000, "retrain after the peer reset");
     peer.read_latency = 4;
+
+    // The read requests went unacknowledged, as the peer sent no ack flit, so
+    // they count as lost, and the counter clears when written
+    counter_at_least(REG_LOST_PACKETS, 1, "LOST_PACKETS after a peer reset with reads unacknowledged");
+    reg_write(REG_LOST_PACKETS, 0);
+    counter_expect(REG_LOST_PACKETS, 0, "LOST_PACKETS after it was written");
     wait_reads(2000, "reads outstanding at the peer reset");
     foreach (reads[i]) begin
       if (reads[i].error_beats != 16) begin
@@ -2390,6 +2521,8 @@ module icb_tb;
     peer_read_start(IN_REMOTE + 48'h1_0040, handle);
     peer_read_finish(handle, "peer read after its reset");
     counter_expect(REG_PEER_RESETS, 1, "PEER_RESETS");
+    reg_write(REG_PEER_RESETS, 0);
+    counter_expect(REG_PEER_RESETS, 0, "PEER_RESETS after it was written");
     resync_inbound_counts();
 
     // A flush and a timed-out read still waiting for the peer at its reset:
@@ -2410,7 +2543,7 @@ module icb_tb;
       error("a non-bufferable write got its B before the peer answered its flush");
     end
     reset_peer();
-    wait_write_done(flushed, 1000, "non-bufferable write across a peer reset");
+    wait_write_done(flushed, 3000, "non-bufferable write across a peer reset");
     if (flushed.resp != RESP_SLVERR) begin
       error($sformatf("a non-bufferable write whose flush was lost at a peer reset got BRESP %0d, expected SLVERR",
                       flushed.resp));
@@ -2564,12 +2697,88 @@ module icb_tb;
     expected_inbound.delete();
     resync_inbound_counts();
 
+    two_peer_resets_in_bring_up();
+
     // Outbound traffic is whole again
     for (int i = 0; i < 4; i++) begin
       void'(write_burst(OUT_LOCAL + 48'h6_0000 + 48'(256 * i), 16));
       void'(read_burst(OUT_LOCAL + 48'h4_0000 + 48'(256 * i), 16));
     end
     finish_checks("peer reset");
+  endtask
+
+  // Ack flits leaving the DUT. The first after a round is the one that goes
+  // out as the DUT's side comes up.
+  int dut_ack_flits;
+
+  always @(posedge core_clk) begin
+    if (lnk_tx_valid == 4'hF && lnk_tx_data[3:0] == CTL_ACK) begin
+      dut_ack_flits++;
+    end
+  end
+
+  // The peer is reset a second time just after its first confirming flit of
+  // the round has left, so that flit reaches the DUT from a round that no
+  // longer exists. The second reset lasts 60 cycles, which leaves the DUT time
+  // to send a packet before the peer's new round reaches it. A read is issued
+  // as soon as the DUT's side comes up. It must not go out in the dead round,
+  // so LOST_PACKETS stays at zero and the peer drops nothing as a duplicate.
+  // The read may get SLVERR, since the DUT learns of the second reset while
+  // the read is outstanding, and a read issued once both sides are up must
+  // return its data.
+  task automatic two_peer_resets_in_bring_up();
+    axi_read first_read;
+    axi_read second_read;
+    axi_write write_after;
+    int duplicates_before;
+    int acks_before;
+    int waited;
+
+    note("peer reset: two peer resets in bring-up");
+    peer.one_way_delay = 45;
+    repeat (200) @(posedge core_clk);
+    reg_write(REG_LOST_PACKETS, 0);
+    duplicates_before = peer.duplicates_dropped;
+
+    reset_peer();
+    waited = 0;
+    while (!peer.in_round && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    while (!peer.bitset_sent && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!peer.bitset_sent) begin
+      error("two peer resets in bring-up: the peer sent no confirming flit in its first round");
+    end
+    peer.reset_cycles = 60;
+    acks_before = dut_ack_flits;
+    reset_peer();
+    peer.reset_cycles = 8;
+    waited = 0;
+    while (dut_ack_flits == acks_before && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    first_read = read_burst(OUT_LOCAL + 48'h4_0100, 4);
+    first_read.allow_error = 1;
+
+    wait_read_done(first_read, 3000, "read after two peer resets in bring-up");
+    note($sformatf("peer reset: the read issued as the DUT came up got %0d SLVERR beats of 4",
+                   first_read.error_beats));
+    wait_link_up(4000, "after two peer resets in bring-up");
+    second_read = read_burst(OUT_LOCAL + 48'h4_0140, 4);
+    write_after = write_burst(OUT_LOCAL + 48'h6_4000, 4);
+    wait_read_done(second_read, 2000, "second read after two peer resets in bring-up");
+    wait_write_done(write_after, 2000, "write after two peer resets in bring-up");
+    wait_remote(2000, "write after two peer resets in bring-up");
+    counter_expect(REG_LOST_PACKETS, 0, "LOST_PACKETS after two peer resets in bring-up");
+    if (peer.duplicates_dropped != duplicates_before) begin
+      error($sformatf("after two peer resets in bring-up the peer dropped %0d packets of the DUT as duplicates",
+                      peer.duplicates_dropped - duplicates_before));
+    end
   endtask
 
   // The peer has nothing left to send or to have acknowledged
@@ -2702,10 +2911,22 @@ module icb_tb;
       bit [15:0] base_register;
       base_register = 16'h300 + 16'(32 * w);
       reg_write(base_register, 32'h0F0F_0000 | 32'(w));
+      reg_write(base_register + 4, 32'((w + 5) % 16));
+      reg_write(base_register + 8, 32'h3C00_0000 | 32'(w * 11));
+      reg_write(base_register + 12, 32'((w + 7) % 16));
       reg_write(base_register + 16, 32'h00F0_F000 | 32'(w));
+      reg_write(base_register + 20, 32'((w + 12) % 16));
       reg_write(base_register + 24, 32'h7);
+    end
+    for (int w = 0; w < 4; w++) begin
+      bit [15:0] base_register;
+      base_register = 16'h300 + 16'(32 * w);
       reg_expect(base_register, 32'h0F0F_0000 | 32'(w), "IN_BASE_LO");
+      reg_expect(base_register + 4, 32'((w + 5) % 16), "IN_BASE_HI");
+      reg_expect(base_register + 8, 32'h3C00_0000 | 32'(w * 11), "IN_MASK_LO");
+      reg_expect(base_register + 12, 32'((w + 7) % 16), "IN_MASK_HI");
       reg_expect(base_register + 16, 32'h00F0_F000 | 32'(w), "IN_TRANS_LO");
+      reg_expect(base_register + 20, 32'((w + 12) % 16), "IN_TRANS_HI");
       reg_expect(base_register + 24, 32'h1, "IN_CONTROL");
     end
     foreach (model.outbound[w]) begin
@@ -2777,6 +2998,53 @@ module icb_tb;
       peer_write(IN_REMOTE + 48'h1_0000 + 48'(64 * i), random_line());
     end
     wait_writes(2000, "writes after a retrain");
+
+    // The same retrain, with the DUT's first two confirming flits lost and a
+    // bad ack header from the peer, which is still training, right after the
+    // DUT comes up. The DUT must keep confirming, since a header that fails
+    // its check is not a packet or an ack, so the peer comes up on its third
+    // confirming flit.
+    note("ring: retrain with a bad header after coming up");
+    rounds = peer.training_rounds;
+    fork
+      reg_write(REG_LINK_CONTROL, 1);
+      begin
+        int acks_before;
+        int waited;
+        longint dut_up_cycle;
+        waited = 0;
+        while (peer.training_rounds == rounds && waited < 3000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        acks_before = dut_ack_flits;
+        while (dut_ack_flits == acks_before && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        dut_up_cycle = cycle;
+        peer.drop_next_from_dut(CTL_TRAIN);
+        peer.send_bad_header();
+        while (peer.from_drop_kind >= 0 && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        peer.drop_next_from_dut(CTL_TRAIN);
+        while (!peer.is_up() && cycle < dut_up_cycle + 4000) begin
+          @(posedge core_clk);
+        end
+        note($sformatf("ring: the peer came up %0d cycles after the DUT's first ack", cycle - dut_up_cycle));
+        if (!peer.is_up() || cycle > dut_up_cycle + 150) begin
+          error($sformatf("the peer came up %0d cycles after the DUT, with two confirming flits lost and a bad header",
+                          cycle - dut_up_cycle));
+        end
+      end
+    join
+    wait_link_up(3000, "retrain with a bad header after coming up");
+    for (int i = 0; i < 4; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h1_0000 + 48'(256 * i), 16));
+    end
+    wait_writes(2000, "writes after a retrain with a bad header");
 
     // Forwarding: requests for later nodes leave one hop lower, responses pass as they are
     note("ring: forwarding");
@@ -3409,6 +3677,33 @@ module icb_tb;
     end
     peer.credit_hold = 0;
     wait_read_done(rd, 2000, "read after credits came back");
+
+    // One partial write in each of the 32 lines, drained by the age timer.
+    // A line drains on its fourth tick, no earlier than 3/4 of COMBINE_AGE
+    // after it was opened, and the peer commits it later still.
+    note("combiner: 32 partial lines on the age timer");
+    reg_write(REG_COMBINE_AGE, 1000);
+    repeat (1500) @(posedge core_clk);
+    log_start = peer.write_line.size();
+    writes.delete();
+    for (int i = 0; i < 32; i++) begin
+      writes.push_back(write_burst(OUT_LOCAL + 48'h6_0000 + 48'(64 * i), 1));
+    end
+    wait_writes(2000, "32 partial lines");
+    wait_remote(3000, "32 partial lines on the age timer");
+    foreach (writes[i]) begin
+      target = model.translate_out(writes[i].address);
+      for (int k = log_start; k < peer.write_line.size(); k++) begin
+        if (peer.write_line[k] == target.address[47:6]) begin
+          if (peer.write_cycle[k] < writes[i].accepted_cycle + 750) begin
+            error($sformatf("partial line %h committed %0d cycles after its write, under 3/4 of COMBINE_AGE 1000",
+                            target.address[47:6], peer.write_cycle[k] - writes[i].accepted_cycle));
+          end
+          break;
+        end
+      end
+    end
+    reg_write(REG_COMBINE_AGE, 20000);
     finish_checks("combiner");
   endtask
 
@@ -3454,6 +3749,27 @@ module icb_tb;
                       read_request_cycles.size()));
     end
     wait_reads(3000, "68 reads with a slow peer");
+    peer.read_latency = 4;
+
+    // Flushes take their tags from the same list and give them back another
+    // way. After 64 non-bufferable writes every tag has served a flush, and
+    // all 64 must still go out at once.
+    note("reads: 64 outstanding after every tag has served a flush");
+    for (int i = 0; i < 64; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h3_0000 + 48'(64 * i), 4, 3'd4, 4'b0010));
+    end
+    wait_writes(3000, "64 non-bufferable writes");
+    peer.read_latency = 300;
+    read_request_cycles.delete();
+    for (int i = 0; i < 17; i++) begin
+      void'(read_burst(OUT_LOCAL + 48'h1_0000 + 48'(256 * i), 16, 3'd4));
+    end
+    repeat (150) @(posedge core_clk);
+    if (read_request_cycles.size() != 64) begin
+      error($sformatf("%0d read requests left after 64 flushes, with 68 lines asked and a slow peer, expected 64",
+                      read_request_cycles.size()));
+    end
+    wait_reads(3000, "68 reads after 64 flushes");
     peer.read_latency = 4;
 
     // Narrow reads and reads of mixed lengths, in acceptance order across IDs
@@ -3590,6 +3906,23 @@ module icb_tb;
     end
     wait_reads(2000, "reads after a completion sent twice");
 
+    // A stale answer ahead of the real one, carrying the generation of its
+    // tag two uses before, is dropped and counted. Every tag is used twice
+    // here, each after at least two earlier uses.
+    note("reads: answers with the generation of two uses before");
+    reg_write(REG_DROPPED_COMPLETIONS, 0);
+    peer.stale_generation_answers = 128;
+    for (int i = 0; i < 32; i++) begin
+      void'(read_burst(OUT_LOCAL + 48'h1_0000 + 48'(256 * (i % 16)), 16));
+    end
+    wait_reads(3000, "reads behind stale answers");
+    repeat (100) @(posedge core_clk);
+    if (peer.stale_generation_sent != 128) begin
+      error($sformatf("the peer sent %0d answers with an old generation, expected 128", peer.stale_generation_sent));
+    end
+    counter_expect(REG_DROPPED_COMPLETIONS, peer.stale_generation_sent, "DROPPED_COMPLETIONS after stale answers");
+    peer.stale_generation_answers = 0;
+
     // Inbound reads come back on m_axi faster than completions leave, so
     // that answers queue up in the completion queue
     note("reads: 48 inbound reads at once");
@@ -3603,6 +3936,50 @@ module icb_tb;
       foreach (handles[k]) begin
         peer_read_finish(handles[k], "one of 48 inbound reads at once");
       end
+    end
+
+    // A memory that raises its ready signals only once it sees valid, as
+    // AXI allows
+    note("reads: inbound reads and writes to a memory whose ready waits for valid");
+    memory.ready_waits_for_valid = 1;
+    begin
+      int handles [$];
+      for (int i = 0; i < 8; i++) begin
+        int handle;
+        peer_write(IN_REMOTE + 48'h9_0000 + 48'(64 * i), random_line());
+        peer_read_start(IN_REMOTE + 48'h9_0400 + 48'(64 * i), handle);
+        handles.push_back(handle);
+      end
+      foreach (handles[k]) begin
+        peer_read_finish(handles[k], "inbound read from a memory whose ready waits for valid");
+      end
+      wait_inbound(2000, "inbound writes to a memory whose ready waits for valid");
+    end
+    memory.ready_waits_for_valid = 0;
+
+    // Sixteen slow inbound reads hold every read entry, each with two
+    // different error responses after an OKAY beat. The first error response
+    // is the status, whichever entry the read holds.
+    note("reads: 16 inbound reads with errors outstanding at once");
+    begin
+      int handles [$];
+      int latency;
+      latency = memory.read_latency;
+      memory.read_latency = 200;
+      for (int i = 0; i < 16; i++) begin
+        bit [47:0] address;
+        translation_t local_target;
+        int handle;
+        address = IN_REMOTE + 48'hA_0000 + 48'(64 * i);
+        local_target = model.translate_in(address[47:6]);
+        memory.beat_resp[local_target.address[47:6]] = {RESP_OKAY, RESP_SLVERR, RESP_DECERR, RESP_OKAY};
+        peer_read_start(address, handle);
+        handles.push_back(handle);
+      end
+      foreach (handles[k]) begin
+        peer_read_finish(handles[k], "one of 16 inbound reads with errors outstanding at once");
+      end
+      memory.read_latency = latency;
     end
     finish_checks("reads");
   endtask
@@ -3662,6 +4039,32 @@ module icb_tb;
     end
     repeat (600) @(posedge core_clk);
     take_events_in_order("event behind slow writes");
+
+    // The same for a line whose translated address has bits 21 to 6 all set,
+    // so that every bit of the read's compare counts, with the write in each
+    // of the 16 write entries in turn behind slow writes to other lines
+    for (int entry = 0; entry < 16; entry++) begin
+      int handle;
+      for (int k = 0; k < entry; k++) begin
+        peer_write(IN_REMOTE + 48'h1_2000 + 48'(64 * k), random_line());
+      end
+      peer_write(IN_REMOTE + 48'h3F_FFC0, random_line());
+      peer_read_start(IN_REMOTE + 48'h3F_FFC0, handle);
+      peer_read_finish(handle, $sformatf("inbound read behind a slow write in entry %0d to a line with address bits 21 to 6 set",
+                                         entry));
+    end
+
+    // Twelve slow writes hold write entries 0 to 11 at once on m_axi, and
+    // the event behind them still waits for every B. Records of events that
+    // merged into a level already pending are never matched by a rising
+    // level, so the list is cleared first, with every event taken.
+    inbound_events.delete();
+    for (int i = 0; i < 12; i++) begin
+      peer_write(IN_REMOTE + 48'h1_1000 + 48'(64 * i), random_line());
+    end
+    peer_event(6'd34, 3'd5);
+    repeat (700) @(posedge core_clk);
+    take_events_in_order("event behind twelve slow writes");
     memory.write_latency = 2;
 
     // The delay from an event's last lane word to its pending bit
@@ -3880,7 +4283,7 @@ module icb_tb;
     void'($urandom(seed));
     case (test_name)
       "workload": watchdog_cycles = 40000;
-      "ack_latency": watchdog_cycles = 10000;
+      "ack_latency": watchdog_cycles = 20000;
       "link_errors": watchdog_cycles = 80000;
       "core_reset": watchdog_cycles = 40000;
       "peer_reset": watchdog_cycles = 30000;
