@@ -532,7 +532,8 @@ A side starts a training round after its own core reset (with the sender-reset
 bit set in every training flit of that round), after a deskew overflow or 16
 bad CRCs in a row (bit clear), after a write of 1 to ``LINK_CONTROL`` (bit
 clear), and when it receives a training flit with the peer-seen bit clear while
-up (it then joins the peer's round).
+up and no longer sending training flits of its own (it then joins the peer's
+round).
 
 A side takes a snapshot of its free receive-buffer flits and zeroes its freed
 count in the same cycle at two points: when its own core reset ends, and when
@@ -558,7 +559,11 @@ already sent a training flit in the round. It keeps sending training flits with
 the bit set, between its packets, until it receives a packet, an ack or a nack.
 The first flit after going up is an ack flit, sent before any packet, so it
 carries the round's expected sequence number. A side that is up ignores
-training flits with the peer-seen bit set.
+training flits with the peer-seen bit set. While it still sends its own
+training flits after going up, it also ignores those with the bit clear,
+because the peer sent them before it took our answer. A peer that joined our
+round clears its bit again under rule 3 while our hold-off ignores its flits,
+so without this, one write to ``LINK_CONTROL`` could take several rounds.
 
 A training flit does not say which round it belongs to, and no state survives a
 core reset, so a side could go up on a flit that the peer sent before its own
@@ -588,7 +593,11 @@ training flit and 12 cycles from receive pins to transmit pins, which is at most
 reaches it. The peer may still send flits of its earlier round for one confirm
 window after it acted on our last flit before our round started, so the last
 of them arrives at most 497 + 512 = 1,009 cycles after that start, and the
-hold-off must be longer.
+hold-off must be longer. Every flit that the peer sends with the bit clear
+before it takes our first flit after going up reaches us within 497 cycles,
+inside the confirm window, where it is ignored. A peer that was reset instead
+keeps sending such flits through its own hold-off, so we join its round once
+the confirm window has closed.
 
 =================== ======= =====================================================
 Timer               Cycles  Runs from

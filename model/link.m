@@ -44,6 +44,11 @@ const
   RULE_CONFIRM_WINDOW: true;
   RULE_SEEN_TIMEOUT: true;
   RULE_HEARD_FIRST: true;
+
+  -- A side that is up and still confirming ignores training flits with the
+  -- peer-seen bit clear as well, since they left before the peer took its
+  -- answer
+  CONFIRMING_IGNORES_CLEAR: true;
   RULES_REQUESTER: true;
   RULES_RESPONDER: true;
 
@@ -744,6 +749,9 @@ begin
   end;
   if side[r].up then
     if m.peer_seen then
+      return;
+    end;
+    if side[r].confirming & follows(r, CONFIRMING_IGNORES_CLEAR) then
       return;
     end;
     start_round(r);
