@@ -195,7 +195,11 @@ module icb_link_tx
   logic confirm_expired;
   logic fresh;
 
-  assign round_join = up && rx_train_valid && !rx_train_seen;
+  // While we confirm, a flit with the peer-seen bit clear was sent before the
+  // peer took our answer, so we do not join on it. A peer that joined our round
+  // can clear its bit while we ignore it in the hold-off, and that flit would
+  // otherwise start a second round just after we went up.
+  assign round_join = up && !confirming && rx_train_valid && !rx_train_seen;
   assign round_begin = up && (rx_retrain || link_cfg.retrain || round_join);
 
   // A round that we start ourselves ignores every training flit for the

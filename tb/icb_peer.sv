@@ -483,6 +483,8 @@ module icb_peer (
   bit watch_train_reset = 0;
   logic [7:0] watch_train_snapshot = '0;
   bit watch_nontrain_since_train = 0;
+  bit watch_up_pending = 0;
+  longint watch_confirm_end = -1;
 
   bit watch_seq_known = 0;
   logic [9:0] watch_stream_next = '0;
@@ -599,6 +601,7 @@ module icb_peer (
     end
     watch_freed = '0;
     expect_dut_round = 0;
+    watch_up_pending = 1;
   endfunction
 
   function automatic void watch_training(input logic [127:0] flit, input longint pin, input longint gap);
@@ -835,7 +838,15 @@ module icb_peer (
       return ROLE_HEADER;
     end
     watch_nontrain_since_train = 1;
-    if (pin >= dut_hold_from && pin < dut_hold_until)
+
+    // The DUT's first ack of a round marks it going up. It ignores our flits
+    // with the bit clear while it confirms, and joins on the next one after.
+    if (kind == CTL_ACK && watch_up_pending) begin
+      watch_up_pending = 0;
+      watch_confirm_end = pin + CONFIRM_WINDOW;
+    end
+    if (pin >= dut_hold_from && pin < dut_hold_until
+        && pin >= watch_confirm_end + TRAIN_PERIOD + REACTION + check_slack)
       fail("Training: a side sends packets and acks only once it is up",
            $sformatf("%s at pin cycle %0d, our first training flit with peer seen reached the DUT at %0d",
                      describe(flit), pin, dut_hold_until));
@@ -1002,6 +1013,8 @@ module icb_peer (
     bit seen;
     seen = flit[T_PEER_SEEN];
     if (link_up) begin
+      // while we confirm, a cleared bit predates our answer
+      if (training_rules && need_train_flits && cycle < confirm_until) return;
       if (!seen) begin
         // the DUT started a round: we join it, already having its flit
         // A flit that we sent before joining may still bring the DUT up in
