@@ -16,6 +16,8 @@ Murphi models run with ``make model``. The link model (``model/link.m``) has a
 switch for each of the fixes S2, S3, S4 and S1, for each of the four training
 rules of M1 and for the credit rebuild of M2, and ``make
 model-counterexamples`` takes each fix out and expects the model to fail. The
+rule of B3 has a switch as well but no counterexample, because the model
+cannot show the rounds that it saves. The
 pipeline model (``model/pipeline.m``) does the same for the in-flight bypass of
 R3. The results below are those of the latest local runs of the bench. Where a
 run fails at present, the row says so. At commit 77eae49 all eleven runs pass
@@ -338,8 +340,8 @@ case of each fails on the RTL of 53af2ef and passes on the fixed RTL.
 Findings of the bench
 ---------------------
 
-Three later bench runs failed on the RTL. B1 and B2 are fixed in the RTL, and
-their runs pass. B3 is open, and its run fails.
+Three later bench runs failed on the RTL. All three are fixed in the RTL, and
+their runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -382,11 +384,21 @@ their runs pass. B3 is open, and its run fails.
        cycles, and when one reaches the DUT just after it went up, the DUT
        joins a new round. The link comes up and nothing is lost.
      - low
-     - Open. The specification says that a normal bring-up never reaches the
-       confirm window, which does not hold for a round that one side starts
-       and the other joins.
-     - ``ring``, "retrain through LINK_CONTROL", which fails with the training
-       count 4 after one retrain from 1.
+     - A side that is up ignores training flits with the bit clear as well as
+       those with it set for as long as it still sends its own confirming
+       flits (until it hears from the peer, or one confirm window). Every
+       cleared flit that the joiner sent before taking the starter's answer
+       arrives within 497 cycles, so it falls inside that time. A peer that
+       was reset is joined once the confirm window closes. The behavioural
+       peer follows the same rule. Giving the joiner a longer peer-seen
+       window instead (hold-off plus confirm window) fails the link model,
+       because the joiner's flits with the bit set then outlast a later
+       hold-off of a peer that is reset again.
+     - ``ring``, "retrain through LINK_CONTROL": the training count moves by
+       one. It read 4 after one retrain from 1 on the RTL of 720f5c7.
+       ``model/link.m`` passes with the rule (``CONFIRMING_IGNORES_CLEAR``),
+       but cannot count rounds, since its timers all end when no flit is in
+       flight (*Protocol models*).
 
 Revision B
 ----------

@@ -31,7 +31,8 @@ Link protocol, and the plan, Link protocol:
 * credits per flit, taken at the first transmission only, with the freed count
   compared modulo its range;
 * two-phase training with the peer-seen and sender-reset bits and the four
-  rules on time, the snapshot of free flits, reset and plain rounds (with
+  rules on time, a side that is up ignoring flits with the bit clear while it
+  confirms (B3), the snapshot of free flits, reset and plain rounds (with
   freed counts and credits kept through a plain round), and the side that was
   not reset failing its sent read, dropping its unacknowledged packets and
   queued completions, and marking the reads it has taken (S1);
@@ -115,20 +116,27 @@ Runs
 
 The full combination of faults, resets and retrainings exceeds the
 five-minute budget by far (140 million states after 20 minutes, with no
-error), so ``make model`` checks three configurations. Together with the
-pipeline run it took 8.6 minutes on two threads, on the models of commit
-ecf192e. The passing configurations have had the four training rules of M1 and
-the freed counts kept through a plain round (M2) from the start, so the switches
-added for M1 and M2 left their state counts as they were.
+error), so ``make model`` checks three configurations. The passing
+configurations have had the four training rules of M1 and the freed counts
+kept through a plain round (M2) from the start, so the switches added for M1
+and M2 left their state counts as they were. The rule of B3 removes some
+joins, and with them some states. The table gives the link runs on the model
+of commit 0dcec1c on three threads, with that rule and with its switch
+``CONFIRMING_IGNORES_CLEAR`` cleared, which gives the model as it was before.
+``link_faults`` has no rounds after bring-up and did not change, so it was not
+run again without the rule. The pipeline run is unchanged (below).
 
-============= =============================================== =========== ========
-Run           Environment                                     States      Time
-============= =============================================== =========== ========
-link_faults   loss and corruption; writes and events          24,178,644  196 s
-link_resets   core resets of both sides and loss; reads       5,335,592   43 s
-link_retrains retrainings of both sides and loss; writes,     24,172,430  158 s
+============= ============================================ =========== ======= =========== =======
+Run           Environment                                  States      Time    Before B3   Time
+============= ============================================ =========== ======= =========== =======
+link_faults   loss and corruption; writes and events       24,178,644  148 s   24,178,644
+link_resets   core resets of both sides and loss; reads    5,325,238   32 s    5,335,592   32 s
+link_retrains retrainings of both sides and loss; writes,  24,006,874  113 s   24,172,430  121 s
               events
-============= =============================================== =========== ========
+============= ============================================ =========== ======= =========== =======
+
+The counts before B3 are the same as on the model of commit ecf192e, where the
+three runs took 196, 43 and 158 s on two threads.
 
 Corruption is therefore never combined with a reset, reads never with a
 retrain, and writes never with a core reset.
@@ -146,6 +154,12 @@ What it leaves out
 * Two identical training flits in flight at once. A flit is sent again only
   once its copy has arrived or been lost, which changes no receiver state.
 * The 16-error and deskew-overflow triggers, which are a retrain at any time.
+* The number of rounds that one retrain takes. Every timer ends in an idle
+  period, when no flit is in flight, so the joiner's peer-seen window and the
+  starter's hold-off always end together, and the race of B3 (a cleared bit
+  that reaches the starter just after it went up) cannot occur. The model
+  shows that the rule for B3 keeps every other property, and the bench counts
+  the rounds.
 
 Pipeline model
 --------------
@@ -224,28 +238,30 @@ Counterexamples
 Each fix below is a switch in a model. ``make -C model model-counterexamples``
 takes it out and passes only if the checker stops on the expected error. The
 steps are the rules fired in the trace, over two or more runs, since rumur's
-parallel search does not always find the shortest trace.
+parallel search does not always find the shortest trace. The latest run, on
+the model of commit 0dcec1c with the rule of B3, is included, and every
+variant failed on its expected error.
 
 ====================================== ============== ======== ============================
 Fix taken out                          Run            Steps    Error
 ====================================== ============== ======== ============================
-Stale mark on reads (S1)               link_resets    35 to 37 completion of a read issued
+Stale mark on reads (S1)               link_resets    35 to 50 completion of a read issued
                                                                before the requester restarted
 Replay timer restart (S2)              link_faults    28 to 38 no progress after a
                                                                fault-free replay timeout
 Snapshot and zeroing in one step (S3)  link_resets    28 to 41 no credit lost
 Sender-reset bit (S4)                  link_retrains  15 to 25 packet dropped by a round
                                                                that no reset caused
-All four training rules (M1)           link_resets    11 to 16 packet committed after its
+All four training rules (M1)           link_resets    11 to 18 packet committed after its
                                                                sender dropped it
 Hold-off (M1, rule 1)                  link_resets    15 to 22 packet committed after its
                                                                sender dropped it
-Confirm window (M1, rule 2)            link_resets    54 to 56 no credit lost
-Peer-seen timeout (M1, rule 3)         link_retrains  50 to 57 no progress after a
+Confirm window (M1, rule 2)            link_resets    54 to 61 no credit lost
+Peer-seen timeout (M1, rule 3)         link_retrains  50 to 63 no progress after a
                                                                fault-free replay timeout
-No new packet before hearing from the  link_resets    26 to 28 packet dropped by a round
+No new packet before hearing from the  link_resets    26 to 34 packet dropped by a round
 peer (M1, rule 4)                                              that no reset caused
-The rules on the responder (side 1)    link_resets    23 to 24 packet committed after its
+The rules on the responder (side 1)    link_resets    18 to 24 packet committed after its
                                                                sender dropped it
 The rules on the requester (side 0)    link_resets    20 to 23 acknowledge outside the
                                                                unacknowledged packets
@@ -255,7 +271,7 @@ first ack instead
 Freed counts kept through a plain      link_retrains  33 to 50 no credit lost
 round, credit rebased on the snapshot
 alone instead
-In-flight bypass (R3)                  pipeline       5        two entries for one line
+In-flight bypass (R3)                  pipeline       4 to 5   two entries for one line
 In-flight bypass (R3), ownership       pipeline       5        read returns data other than
 check off                                                      that of the writes before it
 ====================================== ============== ======== ============================
@@ -380,6 +396,31 @@ specification and the RTL now follow it. The rebuild cannot be the snapshot
 alone either: with ``REBASE_ON_RETRAIN`` set, the credit is taken from the
 snapshot with nothing subtracted, and a write that was in flight at the start
 of the round is counted twice.
+
+Rounds of a one-sided retrain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench found that one write to ``LINK_CONTROL`` took four rounds with the
+four rules (B3), which the model cannot show (What it leaves out). In the
+design the starter ignores every flit for its 1,024-cycle hold-off, while the
+joiner's 512-cycle peer-seen window runs out and it sends a flit with the bit
+clear. Around the end of the hold-off this happens again, and when that flit
+reaches the starter just after it went up on an earlier flit, the starter
+joins a new round.
+
+Such a flit always left the joiner before the joiner took the starter's
+answer, and that answer is back within 497 cycles. The fix is that a side that
+is up ignores flits with the bit clear while it still confirms, which is
+``CONFIRMING_IGNORES_CLEAR`` in the model, and the three runs pass with it.
+
+We first tried a longer peer-seen window for the joiner (the hold-off and a
+confirm window), so that it would not clear its bit while the starter is in
+its hold-off. ``link_resets`` failed on it after 41 steps with a packet
+dropped by a round that no reset caused. The joiner's flits with the bit set
+outlast the hold-off of a peer that was reset after the join, so the new peer
+goes up on an answer to its earlier incarnation, which is what the hold-off is
+there to prevent. The window would have to exceed the hold-off and the
+hold-off the window, so no length of it works.
 
 Decisions
 ---------
