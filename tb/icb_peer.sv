@@ -1011,7 +1011,7 @@ module icb_peer (
     seen = flit[T_PEER_SEEN];
     if (link_up) begin
       // while we confirm, a cleared bit predates our answer
-      if (training_rules && need_train_flits && cycle < confirm_until) return;
+      if (need_train_flits && cycle < confirm_until) return;
       if (!seen) begin
         // the DUT started a round: we join it, already having its flit
         // A flit that we sent before joining may still bring the DUT up in
