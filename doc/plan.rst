@@ -570,8 +570,9 @@ changed in 86ac49f). Its scan netlist has 82,015 cells, 81,997 standard cells
 and 18 macros, and the outline above is fixed from it.
 
 The link model then found two protocol faults that must not ship, items M1
-and M2 of the review table, and the freeze moved to 495b5e6, the second of the
-two RTL commits that fix them:
+and M2 of the review table, and the bench found a third once its peer
+followed the fix (B3). The freeze moved to bcf223f, the last of the three RTL
+commits that fix them:
 
 * 53451db, M1 and M2: the transmitter follows the four training rules on time
   (a 1,024-cycle hold-off after a round it starts, a 512-cycle confirm window
@@ -582,10 +583,13 @@ two RTL commits that fix them:
 * 495b5e6, M2: the receiver passes acks and nacks to the transmitter only
   while the link is up, since nothing needs them during training once the
   rebuild is gone.
+* bcf223f, B3: a side that is up ignores training flits with the peer-seen
+  bit clear for as long as it still sends its own confirming flits, so that
+  a retrain that one side starts takes one round and not four.
 
-The outline stays as it was. The new scan netlist has 80,625 cells and
-12,842 um2 of standard cells, 51.44% of the same core with the macros (run
-69082dd), which we report and do not re-target. A change to revision A after
+The outline stays as it was. The scan netlist of 495b5e6 has 80,625 cells
+and 12,842 um2 of standard cells, 51.44% of the same core with the macros
+(run 69082dd), which we report and do not re-target. A change to revision A after
 this point is an ECO on the frozen database, and revision B is built in the
 same outline and pins.
 
