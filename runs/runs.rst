@@ -34,4 +34,7 @@ route       27983b6 detail route, stop 0.09     0        5.0       0        20  
 sign-off    cc212af GDS, full sign-off -40.2    -783.6   -1.5      0        177    14,758
 west taps   983d139 global route, stop 0.24     0        5.0       0               14,357
 sign-off    8173b33 GDS, full sign-off -18.4    -202.0   -6.2      0        180    14,354
+tree trials 4e86606 global route, stop 0.44     0        5.0       0
+route       69082dd detail route, stop 0.20     0        5.0       0        7,707
+route       9bdb8a0 detail route, stop 0.03     0        5.0       0        33,818
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
