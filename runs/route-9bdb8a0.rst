@@ -15,7 +15,7 @@ Neither reached the GDS, and neither was meant to be the last run. Run
 violations) for three reasons found while it routed. Its grid was the first
 version, which had left four V7.AUX.1 markers and no VDD strap on M9 at the
 east edge. Its west-stage leaves, moved one level up onto the upper net,
-took that net from 4 loads to 24 and clocked 58 registers of its other
+took that net from 4 loads to 24 and clocked 62 registers of its other
 branches up to 42.7 ps after the mean (estimate after the tree), over the
 40 ps budget. And the router at 8 threads and an ECO trial beside it used
 44 of the machine's 47 GB.
@@ -33,6 +33,6 @@ scan netlist, cells                      80,625       80,625
 gates copied / added copies              252 / 977    252 / 977
 HB cells inserted, tree / global route   2,982 / 247  2,916 / 265
 worst setup after global route, ps       +0.20        +0.03
-registers beyond 40 ps of the mean       58           0
+registers beyond 40 ps of the mean       62           0
 router, first iteration                  7,707 at 40% 33,818
 ======================================== ============ ============
