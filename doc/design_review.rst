@@ -377,13 +377,22 @@ taken place yet. The table lists the questions that the requirements leave
 open and that the specification settles, each with its choice and reason, for
 the reviewers to work from.
 
+The bench cases of revision B run on the patched copy of the repository,
+inside the ``events``, ``core_reset`` and ``ring`` runs. Each case also holds
+``evt_irq`` to the reference model in every cycle, with every inbound event
+given to the model in the cycle in which it reaches the pending table. That
+cycle is measured at the start of each case from events raised at once, and a
+case stops comparing only while a register write crosses into the core
+domain. The last column names the cases that pass.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 35 45
+   :widths: 16 26 32 26
 
    * - Question
      - Choice
      - Reason
+     - Covered by
    * - Which side coalesces
      - The receiver of event packets. A pending vector is held or raised, and
        only raised vectors drive ``evt_irq`` and ``evt_rx``.
@@ -396,25 +405,36 @@ the reviewers to work from.
        a level per vector and a second way into the combiner. Event packets
        are one flit, so coalescing at the sender would save little link
        bandwidth.
+     - ``events``: every case compares ``evt_irq`` with the reference model in
+       every cycle, events timed to the cycle in which they reach the pending
+       table (0 mismatches).
    * - When a vector is raised
      - When its count reaches its threshold or its level's timer expires,
        whichever comes first.
      - The threshold cuts the interrupt rate under load, and the timer bounds
        the latency of an event that no other follows.
+     - ``events``: each threshold from 1 to 15 raises its vector on the event
+       that reaches it, and held vectors are raised by their level's timer.
    * - Threshold 0 and 1
      - 1 raises at once, so the vector is never held. 0 leaves raising to the
        timer alone.
      - Threshold 0 gives moderation by time alone without an extra enable bit,
        and with holdoff 0 it still raises at once.
+     - ``events``: threshold 1 raises on the first event. A vector with
+       threshold 0 stays held through 17 events until its holdoff is lowered.
    * - Holdoff 0
      - Raises every pending vector of the level at once, whatever its
        threshold. It is the reset value.
      - After reset the bridge behaves as revision A. Since every nonzero
        holdoff is at most 255 ticks, no setting can hold a vector forever.
+     - ``events``: holdoff 0 raises a vector of threshold 15 on its first
+       event. ``core_reset``: after a core reset an event is raised at once.
    * - Count saturation
      - The count stops at 15 and keeps counting while the vector is raised.
      - No threshold is above 15, so a stopped count has always reached its
        threshold. ``EVENT_COUNT`` then shows how many events a take covers.
+     - ``events``: ``EVENT_COUNT`` reads 15 after 17 events on a held vector,
+       and after 17 events on a vector raised at the third.
    * - Timer unit
      - Ticks of 256 ``core_clk`` cycles from one free-running prescaler, with
        8-bit holdoffs (256 ns to 65.28 us at 1 GHz). The tick edges count from
@@ -423,31 +443,57 @@ the reviewers to work from.
        need another crossing. One shared prescaler costs 8 flops, and the
        price is at most one tick of uncertainty, which the specification
        bounds (256 x (H - 1) + 2 to 256 x H + 1 cycles).
+     - ``events``: holdoffs of 1 to 7 ticks at levels 1 to 7, each started just
+       before and just after a tick edge, end after 2 to 1,793 cycles, both
+       ends of the bound. ``core_reset``: a holdoff after a core reset expires
+       on the model's cycle.
    * - When a timer runs
      - While its level has a held vector. It restarts from zero when it
        expires or when the level has no held vector.
      - The requirements give one timer per level. This choice bounds the
        wait of every held vector by its level's holdoff.
+     - ``events``: two vectors of one level raised by one expiry, and the
+       lockstep check of every case.
    * - A write during a count or a wait
      - Thresholds and holdoffs are compared in every cycle. A write never
        changes a count, never stops a timer and never withdraws a raised
        vector.
      - A lower threshold or holdoff then takes effect at once without a
        special case, and an interrupt line never falls without a take.
+     - ``events``: thresholds written above, at and below a count and to 0.
+       Holdoffs written below the timer and to 0 raise the level before the
+       write's response. A holdoff raised from 3 to 5 a tick into the wait ends
+       it 1,281 cycles after the event, as a holdoff of 5 from the start would.
    * - Two vectors raised in one cycle
      - Offered as in revision A, highest level first, then lowest vector.
      - The offer logic stays as it is.
+     - ``events``: vectors 25 and 30 raised by one expiry are taken in that
+       order, seven levels expiring on one edge raise their lines together and
+       are taken from level 7 down, and a threshold reached on the edge of
+       another level's expiry raises both lines together.
    * - Reset of one domain
      - A core reset clears pending vectors, counts, timers, the prescaler and
        the moderation registers. A ring reset changes none of them.
      - The registers and the pending table are in the core domain, as every
        register of revision A is.
+     - ``core_reset``: a core reset in mid-traffic clears held and raised
+       vectors, counts and registers. A ``HOLDOFF`` write in the crossing is
+       answered with an error and reads 0, and a ring read in the first cycle
+       after the reset is answered. An event sent then is lost while our side
+       trains, as for any packet. ``ring``: a timer expires on time during a
+       400 ns ring reset, counts and registers are kept, and a ``THRESHOLD``
+       write and an event reach the bridge in the first ring cycle after a ring
+       reset. This case passes, but the ``ring`` run fails later at the retrain
+       through ``LINK_CONTROL`` (see M2).
    * - Register map
      - ``HOLDOFF`` at 0x804 to 0x81C, ``THRESHOLD`` at 0x840 to 0x85C (eight
        vectors a word), ``EVENT_COUNT`` at 0x880 to 0x89C, read only. It
        awaits the lead customer's approval.
      - The range was reserved in revision A. Counts are readable so that
        software and the testbench can see what a held vector has collected.
+     - ``events``: reset values, read-back of every ``HOLDOFF`` and
+       ``THRESHOLD``, unused bits, a write to ``EVENT_COUNT``, and unused
+       addresses from 0x800 to 0xFFC reading as zero.
    * - Size and timing
      - About 700 flops (9 a vector, 16 a level and the prescaler). With their
        logic and the read multiplexer of 23 more words we estimate 3,000 to
@@ -457,3 +503,4 @@ the reviewers to work from.
        the per-level OR of held vectors and a compare with the holdoff into
        the 64 raise bits, about the depth of revision A's per-level OR into
        ``evt_irq`` plus a 7-to-1 select. It has not been timed.
+     - Not a bench question.

@@ -155,7 +155,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
      // Retrain without reset through LINK_CONTROL
      note("ring: retrain through LINK_CONTROL");
      reg_read(REG_LINK_STATUS, link_before);
-@@ -3743,9 +3822,749 @@
+@@ -3743,9 +3822,754 @@
      end
      repeat (400) @(posedge core_clk);
      take_events_in_order("higher event on a pending vector");
@@ -575,6 +575,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +      set_holdoff(level, level);
 +    end
 +    for (int level = 1; level < 8; level++) begin
++      int held [2];
 +      for (int late = 0; late < 2; late++) begin
 +        bit [VECTOR_W-1:0] vector;
 +        vector = 6'(8 * (level - 1) + 3 + late);
@@ -583,9 +584,12 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +        peer_event_timed(vector, 3'(level), arrival);
 +        wait_raise(level, rises, 256 * level + 400, $sformatf("holdoff %0d at level %0d", level, level), raise_edge);
 +        check_hold(arrival, raise_edge, level, $sformatf("level %0d", level), shortest, longest);
++        held[late] = int'(raise_edge - arrival);
 +        order = '{vector};
 +        take_expecting(order, "held vector");
 +      end
++      note($sformatf("events: level %0d with a holdoff of %0d held its vectors for %0d and %0d cycles", level, level,
++                     held[0], held[1]));
 +    end
 +    note($sformatf("events: held vectors were raised after %0d to %0d cycles", shortest, longest));
 +
@@ -733,6 +737,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +        sent_time = $realtime;
 +        ring.access(0, REG_HOLDOFF + 16'd12, 0, status, data, answered);
 +        while (answered && status == 2 && $realtime - sent_time < CORE_DOWN_GRACE_NS) begin
++          note("core reset: HOLDOFF (3) read in the first cycle after the reset answered with an error, repeated");
 +          ring.access(0, REG_HOLDOFF + 16'd12, 0, status, data, answered);
 +        end
 +        if (!answered || status != 0 || data != 0) begin
@@ -905,7 +910,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
    // Lane skew from 0 to 8 cycles with a core reset at each, and bring-up at several round trips
    task automatic test_skew();
      int skews [6][4] = '{'{0, 0, 0, 0}, '{8, 0, 0, 0}, '{0, 8, 3, 5}, '{1, 2, 3, 4}, '{8, 8, 8, 8}, '{5, 0, 8, 1}};
-@@ -3882,13 +4701,13 @@
+@@ -3882,13 +4706,13 @@
        "workload": watchdog_cycles = 40000;
        "ack_latency": watchdog_cycles = 10000;
        "link_errors": watchdog_cycles = 80000;
