@@ -155,7 +155,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
      // Retrain without reset through LINK_CONTROL
      note("ring: retrain through LINK_CONTROL");
      reg_read(REG_LINK_STATUS, link_before);
-@@ -3743,9 +3822,754 @@
+@@ -3743,9 +3822,835 @@
      end
      repeat (400) @(posedge core_clk);
      take_events_in_order("higher event on a pending vector");
@@ -569,6 +569,44 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +    order = '{34};
 +    take_expecting(order, "count reaching a written threshold");
 +
++    // An event of level 0 is not counted
++    peer_event_timed(6'd34, 3'd4, arrival);
++    peer_event_timed(6'd34, 3'd0, arrival);
++    repeat (40) @(posedge core_clk);
++    expect_count(34, 1, "an event of level 0 on a held vector");
++    peer_event_timed(6'd36, 3'd0, arrival);
++    repeat (40) @(posedge core_clk);
++    expect_count(36, 0, "an event of level 0 alone");
++
++    // An event in the cycle of the take starts a new count of 1 at its own level
++    note("events: an event in the cycle its raised vector is taken");
++    set_holdoff(6, 255);
++    set_threshold(35, 2);
++    peer_event_timed(6'd35, 3'd4, arrival);
++    peer_event_timed(6'd35, 3'd4, arrival);
++    repeat (20) @(posedge core_clk);
++    peer_event_timed(6'd35, 3'd6, arrival);
++    while (peer.cycle < arrival - 1) begin
++      @(posedge core_clk);
++    end
++    #0.1;
++    evt_manual_ready = 1;
++    @(posedge core_clk);
++    #0.1;
++    evt_manual_ready = 0;
++    if (taken_log.size() == 0 || taken_log[$] != 35) begin
++      error("the take meant for the cycle of the event's arrival did not take vector 35");
++    end
++    repeat (40) @(posedge core_clk);
++    if (evt_irq[6] || !model.held[35]) begin
++      error($sformatf("an event in the cycle of its vector's take: evt_irq %b, expected the vector held at level 6", evt_irq));
++    end
++    expect_count(35, 1, "an event in the cycle of its vector's take");
++    set_holdoff(6, 0);
++    set_holdoff(4, 0);
++    order = '{35, 34};
++    take_expecting(order, "vectors left held");
++
 +    // Holdoff of each level, started just before a tick and just after one
 +    note("events: holdoff timers at each level");
 +    for (int level = 1; level < 8; level++) begin
@@ -652,6 +690,49 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +    end
 +    order = '{44, 17};
 +    take_expecting(order, "threshold and expiry together");
++
++    // Every vector held alone at its level, for every level, seven vectors
++    // at a time, so that each vector's own term of each level's timer is used
++    note("events: every vector held at every level");
++    for (int k = 0; k < 8; k++) begin
++      moderation_write(REG_THRESHOLD + 16'(4 * k), 0);
++    end
++    for (int level = 1; level < 8; level++) begin
++      set_holdoff(level, 1);
++    end
++    for (int round = 0; round < VECTORS; round++) begin
++      int waited;
++      order.delete();
++      for (int level = 7; level >= 1; level--) begin
++        order.push_back((round + 9 * level) % VECTORS);
++        peer_event_timed(6'(order[$]), 3'(level), arrival);
++      end
++      waited = 0;
++      while ((model.held_count() > 0 || timed_events.size() > 0) && waited < 600) begin
++        @(posedge core_clk);
++        waited++;
++      end
++      take_expecting(order, $sformatf("round %0d of vectors held at every level", round));
++    end
++
++    // Every count stops at 15
++    note("events: every count stopping at 15");
++    set_holdoff(2, 255);
++    for (int v = 0; v < VECTORS; v++) begin
++      for (int k = 0; k < 17; k++) begin
++        peer_event_timed(6'(v), 3'd2, arrival);
++      end
++    end
++    repeat (40) @(posedge core_clk);
++    for (int k = 0; k < 8; k++) begin
++      expect_count(8 * k, 15, "17 events on every vector");
++    end
++    set_holdoff(2, 0);
++    order.delete();
++    for (int v = 0; v < VECTORS; v++) begin
++      order.push_back(v);
++    end
++    take_expecting(order, "every vector after 17 events");
 +
 +    for (int level = 1; level < 8; level++) begin
 +      set_holdoff(level, 0);
@@ -910,7 +991,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
    // Lane skew from 0 to 8 cycles with a core reset at each, and bring-up at several round trips
    task automatic test_skew();
      int skews [6][4] = '{'{0, 0, 0, 0}, '{8, 0, 0, 0}, '{0, 8, 3, 5}, '{1, 2, 3, 4}, '{8, 8, 8, 8}, '{5, 0, 8, 1}};
-@@ -3882,13 +4706,13 @@
+@@ -3882,13 +4787,13 @@
        "workload": watchdog_cycles = 40000;
        "ack_latency": watchdog_cycles = 10000;
        "link_errors": watchdog_cycles = 80000;
