@@ -433,8 +433,10 @@ domain. The last column names the cases that pass.
      - The count stops at 15 and keeps counting while the vector is raised.
      - No threshold is above 15, so a stopped count has always reached its
        threshold. ``EVENT_COUNT`` then shows how many events a take covers.
-     - ``events``: ``EVENT_COUNT`` reads 15 after 17 events on a held vector,
-       and after 17 events on a vector raised at the third.
+     - ``events``: ``EVENT_COUNT`` reads 15 after 17 events on each of the 64
+       vectors, and after 17 events on a vector raised at the third. An event
+       of level 0 is not counted, and an event in the cycle of its vector's
+       take leaves it held with a count of 1 at the event's level.
    * - Timer unit
      - Ticks of 256 ``core_clk`` cycles from one free-running prescaler, with
        8-bit holdoffs (256 ns to 65.28 us at 1 GHz). The tick edges count from
@@ -452,8 +454,9 @@ domain. The last column names the cases that pass.
        expires or when the level has no held vector.
      - The requirements give one timer per level. This choice bounds the
        wait of every held vector by its level's holdoff.
-     - ``events``: two vectors of one level raised by one expiry, and the
-       lockstep check of every case.
+     - ``events``: every vector held alone at its level, for each of the seven
+       levels, is raised by that level's timer, and two vectors of one level
+       are raised by one expiry.
    * - A write during a count or a wait
      - Thresholds and holdoffs are compared in every cycle. A write never
        changes a count, never stops a timer and never withdraws a raised
@@ -478,13 +481,15 @@ domain. The last column names the cases that pass.
        register of revision A is.
      - ``core_reset``: a core reset in mid-traffic clears held and raised
        vectors, counts and registers. A ``HOLDOFF`` write in the crossing is
-       answered with an error and reads 0, and a ring read in the first cycle
-       after the reset is answered. An event sent then is lost while our side
-       trains, as for any packet. ``ring``: a timer expires on time during a
-       400 ns ring reset, counts and registers are kept, and a ``THRESHOLD``
-       write and an event reach the bridge in the first ring cycle after a ring
-       reset. This case passes, but the ``ring`` run fails later at the retrain
-       through ``LINK_CONTROL`` (see M2).
+       answered with an error and reads 0. A ring read sent in the first cycle
+       after the reset gets an error, as revision A's bench allows for 120 ns
+       while the ring node learns that the core has left reset, and its repeat
+       is answered. An event sent in that cycle is lost while our side trains,
+       as for any packet, and the next one is raised at once. ``ring``: a timer
+       expires on time during a 400 ns ring reset, counts and registers are
+       kept, and a ``THRESHOLD`` write and an event reach the bridge in the
+       first ring cycle after a ring reset. This case passes, but the ``ring``
+       run fails later at the retrain through ``LINK_CONTROL`` (see M2).
    * - Register map
      - ``HOLDOFF`` at 0x804 to 0x81C, ``THRESHOLD`` at 0x840 to 0x85C (eight
        vectors a word), ``EVENT_COUNT`` at 0x880 to 0x89C, read only. It

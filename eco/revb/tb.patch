@@ -788,6 +788,8 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +      peer_write(IN_REMOTE + 48'h2_0000 + 48'(64 * i), random_line());
 +    end
 +    repeat (40) @(posedge core_clk);
++    // The reset comes 2 ns after the node took the write's data word, while
++    // the write crosses into the core domain
 +    lockstep_paused = 1;
 +    ring.send(ring.make_header(0, 1, 0, REG_HOLDOFF + 16'd24), 32'h77);
 +    #2.0;
@@ -800,9 +802,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +    end
 +    repeat (10) @(posedge core_clk);
 +
-+    // A ring access and an inbound event in the first cycle after the reset
-+    // ends. The event leaves the peer at once and reaches the bridge once the
-+    // link is up again.
++    // A ring access and an inbound event in the first cycle after the reset ends
 +    #0.4;
 +    core_rst_n = 1;
 +    lockstep_paused = 0;
