@@ -155,7 +155,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
      // Retrain without reset through LINK_CONTROL
      note("ring: retrain through LINK_CONTROL");
      reg_read(REG_LINK_STATUS, link_before);
-@@ -3743,9 +3822,835 @@
+@@ -3743,9 +3822,838 @@
      end
      repeat (400) @(posedge core_clk);
      take_events_in_order("higher event on a pending vector");
@@ -170,6 +170,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +  localparam bit [15:0] REG_EVENT_COUNT = 16'h880;
 +
 +  int taken_log [$];
++  longint taken_cycle;
 +  realtime ring_edge_time;
 +
 +  always @(posedge ring_clk) begin
@@ -179,6 +180,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +  always @(posedge core_clk) begin
 +    if (evt_rx_valid && evt_rx_ready) begin
 +      taken_log.push_back(int'(evt_rx_vector));
++      taken_cycle = peer.cycle;
 +    end
 +  end
 +
@@ -594,8 +596,9 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +    @(posedge core_clk);
 +    #0.1;
 +    evt_manual_ready = 0;
-+    if (taken_log.size() == 0 || taken_log[$] != 35) begin
-+      error("the take meant for the cycle of the event's arrival did not take vector 35");
++    if (taken_log.size() == 0 || taken_log[$] != 35 || taken_cycle != arrival) begin
++      error($sformatf("the take meant for the cycle of the event's arrival on edge %0d took vector %0d on edge %0d", arrival,
++                      taken_log.size() > 0 ? taken_log[$] : -1, taken_cycle));
 +    end
 +    repeat (40) @(posedge core_clk);
 +    if (evt_irq[6] || !model.held[35]) begin
@@ -991,7 +994,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
    // Lane skew from 0 to 8 cycles with a core reset at each, and bring-up at several round trips
    task automatic test_skew();
      int skews [6][4] = '{'{0, 0, 0, 0}, '{8, 0, 0, 0}, '{0, 8, 3, 5}, '{1, 2, 3, 4}, '{8, 8, 8, 8}, '{5, 0, 8, 1}};
-@@ -3882,13 +4787,13 @@
+@@ -3882,13 +4790,13 @@
        "workload": watchdog_cycles = 40000;
        "ack_latency": watchdog_cycles = 10000;
        "link_errors": watchdog_cycles = 80000;
