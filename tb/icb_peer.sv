@@ -497,6 +497,11 @@ module icb_peer (
   longint watch_last_carrier_pin = 0;
   int watch_overdue_reported = -1;
 
+  // A packet of ours that the DUT may already hold draws an ack with
+  // unchanged counts, so acks are not judged for a while after it arrives.
+  localparam int RESEND_ACK_WINDOW = 64;
+  longint resend_arrival = -RESEND_ACK_WINDOW;
+
   // What our flits told the DUT, by the cycle they reached its pins
   delivery_t deliveries [$];
   logic [9:0] dut_ack_delivered = '0;
@@ -648,12 +653,16 @@ module icb_peer (
   endfunction
 
   // Ack and freed counts in a header, ack or nack
-  function automatic void watch_counts(input logic [127:0] flit, input longint pin);
+  function automatic void watch_counts(input logic [127:0] flit, input longint pin, input bit after_training);
     logic [9:0] ack;
     logic [9:0] freed;
+    logic [9:0] previous_ack;
+    logic [9:0] previous_freed;
     int step;
     ack = flit[H_ACK_LO +: 10];
     freed = flit[H_FREED_LO +: 10];
+    previous_ack = watch_ack;
+    previous_freed = watch_freed;
     if (watch_counts_known) begin
       step = seq_diff(ack, watch_ack);
       if (step >= WINDOW) begin
@@ -687,6 +696,15 @@ module icb_peer (
     if (watch_carrier_known && pin - watch_last_carrier_pin > ACK_IDLE_REPEAT + IDLE_ACK_SLACK)
       fail("Normal operation: an ack flit is repeated every 256 cycles while the link is idle",
            $sformatf("no ack or header from pin cycle %0d to %0d", watch_last_carrier_pin, pin));
+
+    // No ack flit without a changed count before the idle repeat is due
+    if (flit[3:0] == CTL_ACK && watch_carrier_known && !after_training && !settling()
+        && ack == previous_ack && freed == previous_freed
+        && pin - watch_last_carrier_pin < ACK_IDLE_REPEAT - IDLE_ACK_SLACK
+        && pin >= resend_arrival + RESEND_ACK_WINDOW)
+      fail("Normal operation: an ack flit is sent only for a changed count, or every 256 cycles while idle",
+           $sformatf("ack %0d, freed %0d unchanged since pin cycle %0d, again at %0d",
+                     ack, freed, watch_last_carrier_pin, pin));
     watch_last_carrier_pin = pin;
     watch_carrier_known = 1;
     if (duplicate_answer_pin == NEVER && pin >= duplicate_arrival + ANSWER_MIN_CYCLES) duplicate_answer_pin = pin;
@@ -785,6 +803,7 @@ module icb_peer (
   function automatic int watch(input logic [127:0] flit, input longint pin);
     longint gap;
     logic [3:0] kind;
+    bit after_training;
     gap = watch_have_last ? pin - watch_last_pin - 1 : longint'(1000);
     watch_have_last = 1;
     watch_last_pin = pin;
@@ -834,6 +853,7 @@ module icb_peer (
       watch_lost_frame = 1;
       return ROLE_HEADER;
     end
+    after_training = !watch_nontrain_since_train;
     watch_nontrain_since_train = 1;
 
     // The DUT's first ack of a round marks it going up. It ignores our flits
@@ -847,7 +867,7 @@ module icb_peer (
       fail("Training: a side sends packets and acks only once it is up",
            $sformatf("%s at pin cycle %0d, our first training flit with peer seen reached the DUT at %0d",
                      describe(flit), pin, dut_hold_until));
-    watch_counts(flit, pin);
+    watch_counts(flit, pin, after_training);
 
     if (kind == CTL_ACK) begin
       watch_replay_due(pin);
@@ -1646,6 +1666,7 @@ module icb_peer (
       last_word_at_dut_cycle[int'(packet.seq)] = arrival;
       sent_arrival[packet.seq] = arrival;
     end
+    if (!first) resend_arrival = arrival;
     if (first) begin
       ack_at_dut_cycle.delete(int'(packet.seq));
       sent_live[packet.seq] = 1;
