@@ -138,7 +138,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
      inbound_events.delete();
      lines_since_event.delete();
      model.bad_written = 0;
-@@ -2331,6 +2407,7 @@
+@@ -2463,6 +2539,7 @@
      wait_writes(2000, "writes after a core reset in test mode");
      wait_inbound(2000, "inbound writes after a core reset in test mode");
      test_mode = 0;
@@ -146,7 +146,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
      finish_checks("core reset");
    endtask
  
-@@ -2760,6 +2837,8 @@
+@@ -3000,6 +3077,8 @@
      reg_write(REG_INBOUND_MISSES, 0);
      counter_expect(REG_INBOUND_MISSES, 0, "INBOUND_MISSES after a write");
  
@@ -155,7 +155,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
      // Retrain without reset through LINK_CONTROL
      note("ring: retrain through LINK_CONTROL");
      reg_read(REG_LINK_STATUS, link_before);
-@@ -3743,9 +3822,838 @@
+@@ -4165,9 +4244,838 @@
      end
      repeat (400) @(posedge core_clk);
      take_events_in_order("higher event on a pending vector");
@@ -994,9 +994,9 @@ copy of the repository with patch -p1 after the model and RTL patches.
    // Lane skew from 0 to 8 cycles with a core reset at each, and bring-up at several round trips
    task automatic test_skew();
      int skews [6][4] = '{'{0, 0, 0, 0}, '{8, 0, 0, 0}, '{0, 8, 3, 5}, '{1, 2, 3, 4}, '{8, 8, 8, 8}, '{5, 0, 8, 1}};
-@@ -3882,13 +4790,13 @@
+@@ -4304,13 +5212,13 @@
        "workload": watchdog_cycles = 40000;
-       "ack_latency": watchdog_cycles = 10000;
+       "ack_latency": watchdog_cycles = 20000;
        "link_errors": watchdog_cycles = 80000;
 -      "core_reset": watchdog_cycles = 40000;
 +      "core_reset": watchdog_cycles = 60000;
