@@ -3024,6 +3024,7 @@ module icb_tb;
     // its check is not a packet or an ack, so the peer comes up on its third
     // confirming flit.
     note("ring: retrain with a bad header after coming up");
+    reg_read(REG_LINK_STATUS, link_before);
     rounds = peer.training_rounds;
     fork
       reg_write(REG_LINK_CONTROL, 1);
@@ -3060,6 +3061,14 @@ module icb_tb;
       end
     join
     wait_link_up(3000, "retrain with a bad header after coming up");
+
+    // A DUT that took the bad header for the peer's answer stops confirming
+    // and then joins the peer's next flit with the bit clear as a new round
+    reg_read(REG_LINK_STATUS, data);
+    if (data[15:8] != link_before[15:8] + 8'd1) begin
+      error($sformatf("LINK_STATUS training count %0d after one retrain with a bad header from %0d", data[15:8],
+                      link_before[15:8]));
+    end
     for (int i = 0; i < 4; i++) begin
       void'(write_burst(OUT_LOCAL + 48'h1_0000 + 48'(256 * i), 16));
     end
