@@ -155,7 +155,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
      // Retrain without reset through LINK_CONTROL
      note("ring: retrain through LINK_CONTROL");
      reg_read(REG_LINK_STATUS, link_before);
-@@ -4165,9 +4244,838 @@
+@@ -4174,9 +4253,838 @@
      end
      repeat (400) @(posedge core_clk);
      take_events_in_order("higher event on a pending vector");
@@ -994,7 +994,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
    // Lane skew from 0 to 8 cycles with a core reset at each, and bring-up at several round trips
    task automatic test_skew();
      int skews [6][4] = '{'{0, 0, 0, 0}, '{8, 0, 0, 0}, '{0, 8, 3, 5}, '{1, 2, 3, 4}, '{8, 8, 8, 8}, '{5, 0, 8, 1}};
-@@ -4304,13 +5212,13 @@
+@@ -4313,13 +5221,13 @@
        "workload": watchdog_cycles = 40000;
        "ack_latency": watchdog_cycles = 20000;
        "link_errors": watchdog_cycles = 80000;
