@@ -415,7 +415,11 @@ inside the ``events``, ``core_reset`` and ``ring`` runs. Each case also holds
 given to the model in the cycle in which it reaches the pending table. That
 cycle is measured at the start of each case from events raised at once, and a
 case stops comparing only while a register write crosses into the core
-domain. The last column names the cases that pass.
+domain. The last column names the cases. At commit 4053216 they pass, with
+revision B's twelve runs, 99.84% of lines and 99.40% of branches covered, and
+26 of 30 mutants caught (19 of 20 in control logic). The five drawn in the
+event block, which revision B rewrites, are all caught, and the survivors are
+those of revision A's draw.
 
 .. list-table::
    :header-rows: 1
@@ -520,8 +524,7 @@ domain. The last column names the cases that pass.
        as for any packet, and the next one is raised at once. ``ring``: a timer
        expires on time during a 400 ns ring reset, counts and registers are
        kept, and a ``THRESHOLD`` write and an event reach the bridge in the
-       first ring cycle after a ring reset. This case passes, but the ``ring``
-       run fails later at the retrain through ``LINK_CONTROL`` (see M2).
+       first ring cycle after a ring reset.
    * - Register map
      - ``HOLDOFF`` at 0x804 to 0x81C, ``THRESHOLD`` at 0x840 to 0x85C (eight
        vectors a word), ``EVENT_COUNT`` at 0x880 to 0x89C, read only. It

@@ -1120,6 +1120,21 @@ of 53af2ef, and each survivor got a bench case where one can tell it from the
 design. The survivors below change nothing that a port shows, or nothing that
 the interface specifies, so they stay.
 
+The default draw on the RTL frozen at bcf223f left two more, which the bench
+now catches. With ``freed_dirty`` inverted the transmitter sends an ack flit
+about every four cycles on an idle link. The peer therefore fails an ack flit
+that repeats the last ack and freed counts before the 256-cycle repeat is
+due, except in training, after injected errors and after the peer's own
+replays, and every run fails with the mutant. With ``header_good`` stuck at 1
+in ``rx_traffic``, a header that fails its CRC counts as the peer's answer. In
+ring's retrain with a bad header the DUT then stops confirming and joins the
+peer's next flit with the bit clear as a second round, so the case now
+requires ``LINK_STATUS`` to count exactly one round. At commit 4053216 the
+draw's survivors are the rows on ``access_done``, the size table (the entry
+of sequence 138), the inbound read entry's clock gate, the byte-valid read
+enable and the combiner's ``open_full``, and the check catches 26 of 30 and
+19 of 20 in control logic.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -1135,7 +1150,8 @@ the interface specifies, so they stay.
      - The same pattern. The one cycle in which it differs falls inside the
        reset of the register that counts it.
    * - Replay size table, ``kind == PKT_WRITE_FULL`` with bit 0 stuck at 1
-     - It differs only for type 0, which never enters the replay copy.
+     - It differs only for type 0, which never enters the replay copy, so a
+       replay through the mutated entry brings the same packets.
    * - ``packet_flits`` of an empty staging bank, partial-write compare with
        bit 1 stuck at 1
      - It differs only for type 0, and the credit after a bank's send is kept
@@ -1144,6 +1160,10 @@ the interface specifies, so they stay.
      - The entry's tag, generation and slot are loaded half a cycle early with
        the same values. Nothing reads them before the read's first R beat,
        which comes a cycle after the AR handshake at the earliest.
+   * - Combiner's ``open_full`` stuck at 0
+     - It is 0 in every reachable state. A new line holds a single beat,
+       and the write that fills a line closes it in the same cycle, so an
+       event that drains the open lines never finds a full one.
    * - Read enable of a byte-valid macro stuck at 1
      - The wrapper loads its output register only in the cycle after a read it
        asked for, so extra reads change nothing.

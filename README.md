@@ -39,10 +39,11 @@ at 0).
 | Writes in, cycles per line | 5.0 | 5.00 | 8173b33, same run | met |
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 8173b33, same run | met |
 | Ack latency, last lane word in to ack out | 12 cycles | 9 | 8173b33, same run (bench run `ack_latency`) | met |
-| Bench runs on the RTL | all pass | 11 of 12, `ring` fails (B3) | 5fe0040, `signoff --only design,bench` | open |
+| Bench runs on the RTL | all pass | 12 of 12 | 4053216, `signoff --only lock,design,bench,coverage,mutants` | met |
 | Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 8173b33, same run | met |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.29% of branches | 8173b33, same run | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 15 of 20 | 8173b33, same run | met |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
+| Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the five mutants drawn in the event block, which revision B rewrites, caught | 4053216, `signoff/icb_revb.toml`, same checks | met |
 | Cells of the scan netlist | about 48,000 planned, at most 96,000 | 82,015 (81,349 in the synthesised netlist that `signoff` counts) | 53af2ef, `make floorplan`; 8173b33 | over the plan, under the ceiling |
 | Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2); 55.6% in the final database | 8173b33, `make check-targets` | met; outline frozen |
 | Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 8173b33, `make check-targets` | met |
@@ -141,13 +142,16 @@ Open:
   RTL now have four training rules on time and keep the freed counts through a
   plain round, and the behavioural peer follows them. The bench cases of M1
   (`peer_reset`) and M2 (`credits`) fail on the RTL of 53af2ef and pass on the
-  fixed RTL. With both sides following the rules, one write to `LINK_CONTROL`
-  takes four training rounds (item B3), so the `ring` run fails, and sign-off's
-  coverage and mutant checks, which need every run to pass, do not run.
-* The four surviving mutants over all modules and five in control logic are
-  listed in the mutants report. Seven branches and four lines are not reached
-  by the bench (the coverage report lists them, with a 65,535-count counter
-  saturation among them).
+  fixed RTL. One write to `LINK_CONTROL` took four training rounds with both
+  sides following the rules (item B3), until a side that still confirms was
+  made to ignore training flits with the bit clear. With that fix (the RTL of
+  bcf223f) all twelve runs pass again, and so do the coverage and mutant
+  checks at 4053216.
+* The four surviving mutants over all modules and the one in control logic
+  (4053216) are listed, with the reason that no test reaches each, in *Plan
+  of icb*, "Mutants that no test reaches". Six branches and four lines are
+  not reached by the bench (the coverage report lists them, with a
+  65,535-count counter saturation among them).
 * Clock-gate enables are clocked about 220 ps before their registers, so
   their paths are the worst after the tree.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
