@@ -264,6 +264,28 @@ because the channels are left to signals. The worst ``VSS`` point is the lower
 valid macro under sign-off's count, and a buffer in the same channel with the
 specification's figures.
 
+Between revisions
+-----------------
+
+Revision B drops into the same place as revision A. The outline, the pins,
+their layers and their order are the same, and sign-off holds revision B to
+revision A's final database for all four (``[frozen]`` in
+``signoff/icb_revb.toml``). What changes for the integrator is in the
+register map and the interrupt behaviour only:
+
+* ``ID`` reads 0x1CB0_000B in place of 0x1CB0_000A, so software can tell the
+  two apart.
+* The moderation registers (*Interface of icb*, "Revision B: interrupt
+  coalescing") answer in the range that revision A reserved. Their layout
+  awaits the lead customer's approval.
+* Every holdoff resets to 0, which raises each inbound event at once, so
+  after a core reset revision B behaves as revision A at the pins until
+  software programs a holdoff.
+* The block grows by about 5,900 cells in synthesis (85,859 against 79,959
+  at the same commit), so its power and its IR drop rise a little. The
+  timing views, SPEF and Liberty of each revision come from its own final
+  database.
+
 Hand-off
 --------
 

@@ -8,8 +8,10 @@ up to 64 reads are outstanding, and the link carries 128-bit flits over four
 32-bit lanes with sequence numbers, CRCs, acknowledges and go-back-N replay.
 The block is one flat hard macro on ASAP7 at 1.0 GHz at the slow corner, with
 18 SRAM macros, placed twice on the die (once per link). This repository holds
-revision A: RTL, testbench, constraints by mode, the flow scripts, the sign-off
-configuration, the specification in `doc/` and the run records in `runs/`.
+revision A (RTL, testbench, constraints by mode, the flow scripts, the sign-off
+configuration, the specification in `doc/` and the run records in `runs/`) and
+revision B, which adds interrupt coalescing in the same outline and pins, as
+patches in `eco/revb/` that `make revb-src` applies to a copy.
 
 ![Final layout of run 8173b33 on the frozen RTL: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-8173b33-gds.png)
 
@@ -60,14 +62,17 @@ at 0).
 
 ## RTL freeze
 
-The RTL of revision A is frozen at commit 53af2ef (`rtl/` last changed in
-86ac49f, the fixes of the bench findings B1 and B2 in
-`doc/design_review.rst`). Its scan netlist has 82,015 cells (81,997 standard
-cells and 18 macros, 13,048 um2 of standard cells). At 52% utilization and
-about 2:1 that gives the outline, which does not move after freeze and which
-revision B must fit: a die of 277.776 x 138.240 um (38,400 um2) with a core of
-273.456 x 133.920 um. The derivation is in `doc/plan.rst`, section
-"Floorplan", and the pin order that the neighbours need is
+The RTL of revision A was first frozen at commit 53af2ef. Its scan netlist
+had 82,015 cells (13,048 um2 of standard cells), and at 52% utilization and
+about 2:1 it gave the outline, which does not move and which revision B must
+fit: a die of 277.776 x 138.240 um (38,400 um2) with a core of 273.456 x
+133.920 um. The link model and the bench then found three protocol faults
+(M1, M2 and B3 in `doc/design_review.rst`), and the freeze moved to bcf223f,
+the last of the three RTL commits that fix them. `doc/plan.rst`, "RTL
+freeze", gives the reason for each change. The new scan netlist has 80,625
+cells and 12,842 um2 of standard cells, 51.4% of the same core, which is
+reported and not re-targeted. The derivation of the outline is in
+`doc/plan.rst`, "Floorplan", and the pin order that the neighbours need is
 `doc/icb_pins.csv`, described in `doc/integration.rst`.
 
 ## What is closed and what is open
