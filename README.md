@@ -18,20 +18,21 @@ patches in `eco/revb/` that `make revb-src` applies to a copy.
 ## Targets and results
 
 Every figure names the commit and run that produced it. Nothing is signed
-off. The RTL of revision A is frozen at 53af2ef (see below). Run 27983b6 took
-it to GDS, with detailed routing stopped after four iterations at 260
-violations, and the first full `signoff` run on that GDS in both modes
-(`runs/signoff-27983b6.rst`, commit cc212af) ended `SIGNOFF FAIL` with 21
-checks passed. Run 8173b33 then took the first changes that it called for
-(scan order after the tree, SRAM clock taps, a fanout limit and an M8 pair at
-the top edge) to GDS (`runs/route-8173b33.rst`): the slew check passes, the IR
-drop and the setup misses more than halved, and routing, LVS, DRC, hold, clock
-slew, port-register skew and IR drop remain open. Each of its failures stands
-in `signoff/pending` with its figure and cause, and the last full run on its
-GDS ended `SIGNOFF OPEN`. The project's own checks (scan shift, reset
-simulation, targets) pass on both final databases. The table gives run
-8173b33, whose flow the head of the repository keeps (with `PT_TAP_LEVELS`
-at 0).
+off, and release 1.0 is not marked. The last full `signoff` run on a GDS is
+that of run 8173b33 (`runs/route-8173b33.rst`), on the RTL of the first
+freeze: it ended `SIGNOFF OPEN` with 22 checks passed, and routing, LVS, DRC,
+hold, setup, clock-pin slew, port-register skew and IR drop stand in
+`signoff/pending` with their figures and causes. Since then the RTL has taken
+the three protocol fixes and the freeze has moved to bcf223f (see below), and
+the flow has a new clock tree (gates copied by sink cluster, SRAM and
+west-stage branch buffers, a 40 ps skew budget that `check_targets.tcl`
+holds), a new power grid, a 10 ps hold margin, an ECO stage on the routed
+database, and detailed routing without an iteration cap. No run with all of
+these has reached a GDS yet: run 4f1cc07 on the frozen RTL was still in
+detailed routing when this was written (`runs/route-4f1cc07.rst`). The layout
+rows of the table therefore still give run 8173b33, with the figures of the
+later runs and trials beside them where they were measured. The function rows
+give the frozen RTL.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -46,16 +47,19 @@ at 0).
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the five mutants drawn in the event block, which revision B rewrites, caught | 4053216, `signoff/icb_revb.toml`, same checks | met |
-| Cells of the scan netlist | about 48,000 planned, at most 96,000 | 82,015 (81,349 in the synthesised netlist that `signoff` counts) | 53af2ef, `make floorplan`; 8173b33 | over the plan, under the ceiling |
-| Utilization (scan netlist and macros over the core) | 52% | 52.0% (13,048 and 5,998 um2 on 36,621 um2); 55.6% in the final database | 8173b33, `make check-targets` | met; outline frozen |
+| Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 85,349) | 85,859, 5,900 over revision A's 79,959 at the same commit | 0637b96, `make netlist` on the patched copy (`doc/plan.rst`, "Revision B") | missed by 510 |
+| Revision B utilization in the same core | about 56% | 53.5% of the scan netlist (13,597 um2) at floorplan | 0637b96, `check_targets.tcl` with a 56% ceiling | met at floorplan; no layout yet |
+| Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
+| Cells of the scan netlist | about 48,000 planned, at most 96,000 | 80,519 on the frozen RTL (82,015 at the first freeze, 53af2ef) | 4f1cc07, `make floorplan` | over the plan, under the ceiling |
+| Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% after global routing | 4f1cc07, `make check-targets` on the global-route database | met; outline frozen |
 | Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 8173b33, `make check-targets` | met |
 | SLVT share of cells | at most 32% | 6.4% | 8173b33, `make check-targets` | met |
 | Routing (router check, LVS trace, DRC deck) | no violation | 180 router markers and 33 shorts, 141 of the markers in the hot spot over the write combiner; 20 shorts in the GDS; 21 DRC markers in the sampled windows | 8173b33, `runs/route-8173b33.rst` | open |
-| Static IR drop | 3% per rail | 5.9% on VDD, 7.8% on VSS, at the tag-context SRAMs in the top-right corner (13.7% and 16.1% in run 27983b6); an estimate, with macro power from placeholder views | 8173b33, same run | open |
+| Static IR drop | 3% per rail | 5.9% on VDD, 7.8% on VSS, at the tag-context SRAMs in the top-right corner (13.7% and 16.1% in run 27983b6); with the present grid, 1.20% and 1.18% by sign-off's own analysis on the cells of run 8173b33, not yet judged by sign-off on a routed layout; estimates, with macro power from placeholder views | 8173b33, same run; b6f2674, `runs/grid-b6f2674.rst` | open |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | none over (88 pins over the slew limit in run 27983b6) | 8173b33, same run | met |
 | Clock-pin slew at TT | 60 ps | 69.2 ps, 17 of 19,452 clock pins over | 8173b33, same run | open |
-| Port registers' clock within 50 ps of the mean | 50 ps | 54.9 ps at SS, 23 of 2,400 registers over (48.5 ps in run 27983b6) | 8173b33, same run | open |
-| Clock insertion and skew | no bar in the plan | `core_clk` 341.4 to 469.5 ps at SS (skew 128.1 ps), `ring_clk` 150.4 to 162.9 ps | 8173b33, `make check-targets` | figures |
+| Port registers' clock within 50 ps of the mean | 50 ps | 54.9 ps at SS, 23 of 2,400 registers over (48.5 ps in run 27983b6); every register within 39.1 ps of the mean after global routing in run 4f1cc07 (estimate) | 8173b33, same run; 4f1cc07 | open |
+| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 373.7 to 451.3 ps at SS around 412.2 ps, 208.7 to 267.5 ps at FF around 233.6 ps (placement-route estimate); 361.6 to 469.5 ps around 408.7 ps in run 8173b33 (extracted, 911 registers over) | 4f1cc07 after global routing, `make check-targets`; 8173b33 | met on the estimate; extracted not yet |
 | Power on the bench's workload | none set | 143.1 mW, 116.1 mW of it in the macros (an estimate) | 8173b33, same run | figure |
 | Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions in `signoff` | pass | pass | 8173b33, same run | met |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
@@ -81,84 +85,65 @@ Closed:
 
 * The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`)
   and the review table (`doc/design_review.rst`), with every finding of the
-  design review, the second review and the bench mapped to a bench run.
-* The RTL of revision A, frozen, with `WINDOWS` set to 4 from the first
-  synthesis count (`runs/synthesis-7fe8508.rst`).
-* The Murphi models of the link messages and of the outbound pipeline
-  (`make model`, results in `doc/models.rst`).
-* The self-checking testbench with a behavioural peer chip: all twelve runs
-  pass with 99.84% of lines and 99.29% of branches covered and 26 of 30
-  mutants caught, and the throughput and ack-latency figures meet the
-  specification. CI runs coverage and mutants with the bench.
+  design reviews, the protocol models and the bench mapped to a bench run.
+* The protocol faults M1 (a side could go up on a training flit of a round
+  before the peer's second reset and lose a committed packet), M2 (the
+  plain-round credit rebuild over-counted when the first ack was lost) and B3
+  (a one-sided retrain took four rounds). The specification, the link model,
+  the RTL and the behavioural peer follow four training rules on time and keep
+  the freed counts through a plain round. The model passes with the rules and
+  fails with each one taken out (`make model`, `doc/models.rst`). The bench
+  cases of M1 (`peer_reset`) and M2 (`credits`) fail on the RTL of 53af2ef and
+  pass on the frozen RTL, and `ring` counts one round for one retrain.
+* The RTL of revision A, frozen at bcf223f. The self-checking testbench with a
+  behavioural peer chip: all twelve runs pass, with 99.84% of lines and 99.38%
+  of branches covered and 26 of 30 mutants caught (19 of 20 in control logic).
+  The mutants that no test can tell apart from the design are listed with
+  their reasons in `doc/plan.rst`, "Verification".
+* Revision B's specification (*Interface of icb*, "Revision B: interrupt
+  coalescing", its register map marked as awaiting approval), its design review
+  (items R1 to R7), and its reference model, RTL and bench as patches in
+  `eco/revb/`. On the patched copy all twelve runs pass, with revision B's
+  cases in `events`, `core_reset` and `ring`, and coverage and mutants pass
+  (`signoff/icb_revb.toml`).
 * The project's own checks: the scan shift simulation through all eight
-  chains (`make scan-sim`), the four-state reset simulation in Icarus
-  (`make reset-sim`) and the targets that `signoff` does not measure
-  (`make check-targets`). Each was seen to fail on a bad input.
-* The flow from the frozen RTL to GDS (`make final`), and `make signoff`,
-  which rebuilds it from an empty build folder and runs `signoff` and the
-  project's own checks: 1 h 38 min to the GDS and 21 minutes of sign-off on
-  15 cores (`runs/signoff-27983b6.rst`). The stages repeat exactly at the
-  same thread counts.
-* The full `signoff` run on that GDS, in both modes, with every failure
-  listed in `signoff/pending`. Its gate-level simulation first failed from a
-  random start because of the bench (a peer memory read that Verilator filled
-  with random data, and two monitors that acted before reset); the bench was
-  fixed, and the RTL passes 84 of 84 runs from random, all-ones and all-zero
-  starts.
-* CI on a clean clone of 3939557 with an empty HOME: `ci: 5 passed, 0 failed`
-  in 6 minutes on 15 cores.
+  chains (`make scan-sim`), the four-state reset simulation (`make reset-sim`)
+  and the targets that `signoff` does not measure (`make check-targets`), now
+  with the plan's 40 ps skew budget. Each was seen to fail on a bad input.
+* CI on a clean clone of a196a77 with an empty HOME: `ci: 5 passed, 0 failed`
+  in 11 minutes on 15 cores, while a detailed route ran beside it.
 
 Open:
 
-* Routing. Detailed routing stops after four iterations (`flow/route.mk`),
-  since each later one ran for up to 98 minutes on one thread, and leaves
-  about 260 violations, most of them in one hot spot over the write
-  combiner's address comparators. Run 27983b6 had 174 HB hold cells there;
-  with the scan chains restitched in clock order after the tree, run 8173b33
-  has 84 (3,905 HB cells in all, against 7,855), yet the router left 268
-  violations, 112 of them on the combiner's tag clock nets. So the cause is
-  the 32 tag clock gates and their BUFx12 trees over the comparators, and
-  that is the next change. The ECO stage that is to clear what the router
-  leaves is not written yet, and the antenna rounds after detailed routing
-  are skipped (the kit has no antenna rules, and antenna repair runs after
-  global routing).
-* IR drop. The M8 pair at the top edge took the drop from 13.7% to 5.9% on
-  VDD and from 16.1% to 7.8% on VSS. What is left is at the SRAMs, which
-  sign-off counts at their placeholder Liberty's power plus the
-  specification's 3 or 1.5 mW (116 mW for the 18), where the specification
-  assumes 33 mW in all.
-* Timing with extracted parasitics (run 8173b33): 30 pass-through input
-  paths carry two hold cells each and miss setup by up to 18.4 ps; moving the
-  west stage's leaves two levels up the tree (`PT_TAP_LEVELS`, off by
-  default) left 8 such inputs through global routing. 18 hold endpoints miss
-  by up to 6.2 ps, beyond the flow's 5 ps margin, 12 of them in the routing
-  hot spot. 17 clock pins at the ends of gated branches exceed the 60 ps
-  clock slew at TT, and the tag-context read registers clock 54.9 ps after
-  the mean, 4.9 ps over the port-register limit.
-* The hand-off views (`make views`, described in `doc/integration.rst`) are
-  written from a run that is not signed off.
-* The register tree is uneven (registers clocked from 341.4 to 469.5 ps at
-  the slow corner with extracted parasitics in run 8173b33), which costs
-  hold buffers.
-* Two faults found by the link model after the freeze (items M1 and M2 of the
-  review table): a side could go up on a training flit left over from a round
-  before the peer's second reset, and the plain-round credit rebuild
-  over-counted when the peer's first ack was lost. The specification and the
-  RTL now have four training rules on time and keep the freed counts through a
-  plain round, and the behavioural peer follows them. The bench cases of M1
-  (`peer_reset`) and M2 (`credits`) fail on the RTL of 53af2ef and pass on the
-  fixed RTL. One write to `LINK_CONTROL` took four training rounds with both
-  sides following the rules (item B3), until a side that still confirms was
-  made to ignore training flits with the bit clear. With that fix (the RTL of
-  bcf223f) all twelve runs pass again, and so do the coverage and mutant
-  checks at 4053216.
-* The four surviving mutants over all modules and the one in control logic
-  (4053216) are listed, with the reason that no test reaches each, in *Plan
-  of icb*, "Mutants that no test reaches". Six branches and four lines are
-  not reached by the bench (the coverage report lists them, with a
-  65,535-count counter saturation among them).
-* Clock-gate enables are clocked about 220 ps before their registers, so
-  their paths are the worst after the tree.
+* Sign-off of the frozen RTL. The flow changes since run 8173b33 (new clock
+  tree and skew budget, power grid, hold margin, ECO stage, routing to
+  convergence) have not yet reached a GDS together. Run 4f1cc07 had its
+  router at 35,023 violations after the first iteration and was in its
+  second when this was written; runs 69082dd and 9bdb8a0 were stopped in
+  routing (`runs/route-9bdb8a0.rst`). So routing, LVS, DRC, setup, hold, clock
+  slew, port-register skew and IR drop stay open with the figures of run
+  8173b33 in `signoff/pending`.
+* Routing convergence. The hot spot over the write combiner's 32 x 42-bit tag
+  comparators is set by their signal wiring: in run 69082dd the global
+  router's guides there filled 71% of the M2 and 74% of the M3 tracks, against
+  41% and 35% over the core, and clock wires are 9 to 10% of it with or
+  without the gate copies (`runs/tree-8173b33.rst`). Lowering the cell density there is the next
+  change to try.
+* The ECO stage (`make eco`, `runs/eco-8173b33.rst`) repairs timing on
+  sign-off's parasitics, but its detailed route needs about 35 GB and has not
+  run to the end on any database.
+* IR drop under sign-off's own macro power. With the present grid, sign-off's
+  analysis on the cells of run 8173b33 gives 1.20% and 1.18%, under the 3%
+  limit, but no routed layout on this grid has been judged yet. Sign-off
+  counts each macro at its placeholder Liberty's power plus the locked
+  figure (116 mW for the 18), where the specification assumes 33 mW; the
+  grid closes the drop under sign-off's figure, so no own check stands in.
+* Revision B. Its cell count misses the goal by 510 cells (85,859 against
+  85,349), review items R2 and R3 (the pin-to-table latency in the
+  specification, and the timer-expiry loop) are open, and its layout, an ECO
+  on revision A's final database, waits for that database.
+* The hand-off views (`make views`, `doc/integration.rst`) exist only for run
+  27983b6, which is not signed off, and none for revision B.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
   counts by unit are in `runs/synthesis-7fe8508.rst`.
 * Every figure that rests on the SRAM macros' timing or power is an estimate,
@@ -177,20 +162,25 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of 3939557
-with an empty HOME it took 6 minutes on 15 cores (`ci: 5 passed, 0 failed`);
-the aim is 20.
+The function checks run beside the flow steps. On a clean clone of a196a77
+with an empty HOME it took 11 minutes on 15 cores (`ci: 5 passed, 0 failed`),
+with a detailed route running beside it; the aim is 20.
 
-`make signoff` rebuilds the layout from the RTL to the GDS and then runs
-`signoff` in full (`make signoff-run`) and the project's own checks: the scan
-shift simulation (`make scan-sim`), the reset simulation (`make reset-sim`) and
-the targets check (`make check-targets`). Each step runs even when one before
-it failed, and the last line counts them. The stages before routing run on
-`THREADS` threads (default 6) and routing on `ROUTE_THREADS` (default 12);
-results repeat exactly only at the same counts, and the runs on the frozen RTL
-used `THREADS=3`. Detailed routing needs about 38 GB on 12 threads. From an
-empty build folder the whole of `make signoff` took about 2 hours on 15 cores
-(`runs/signoff-27983b6.rst`).
+`make signoff` rebuilds the layout from the RTL to the GDS, runs the ECO stage
+on the routed database (`make eco`: sign-off's extraction, timing repair on
+it and an incremental reroute), and then runs `signoff` in full on the ECO's
+database (`make signoff-run`) and the project's own checks: the scan shift
+simulation (`make scan-sim`), the reset simulation (`make reset-sim`) and the
+targets check (`make check-targets`). Each step runs even when one before it
+failed, and the last line counts them. The stages before routing run on
+`THREADS` threads (default 6), routing on `ROUTE_THREADS` (default 12) and the
+ECO on `ECO_THREADS` (default `ROUTE_THREADS`); results repeat exactly only at
+the same counts, and the recent runs used `THREADS=3 ROUTE_THREADS=8`.
+Detailed routing needs 32 to 38 GB, and so does the ECO's reroute.
+
+Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
+and `make revb-bench` runs sign-off's function checks on them with
+`signoff/icb_revb.toml`.
 
 Other targets: `make model` (the Murphi models, outside CI), the flow stages
 `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`,
@@ -213,6 +203,7 @@ Verilator, Icarus Verilog and KLayout. `make model` also needs Debian's
 | `sim/` | behavioural models of the four SRAM macros, the scan shift and the reset simulations |
 | `flow/` | ORFS configuration, Tcl hooks and constraints by mode (`flow/sdc/`) |
 | `scripts/` | the floorplan and scan check, the targets check, the pin order writer, timing report and layout picture |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `eco/revb/` | revision B as patches on the model, the RTL and the testbench |
+| `signoff/` | sign-off configurations of both revisions, the specification's limits and the pending list |
 | `doc/` | the specification (`plan.rst`), interface, integration notes, design review, protocol models |
 | `runs/` | the run table and a record of each run that decided something |
