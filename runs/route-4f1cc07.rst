@@ -15,7 +15,7 @@ routing ran on 8 threads:
 Through global routing
 ----------------------
 
-Synthesis to the end of global routing took 36 minutes. The scan netlist has
+Synthesis to the end of global routing took 22 minutes. The scan netlist has
 80,519 cells and 12,851 um2 of standard cells, 51.47% of the frozen core with
 the macros. The tree step copied 252 gates into 976 more and moved 19
 west-stage leaves one level up. The registers' clock arrivals after global
@@ -26,8 +26,8 @@ routing (placement-route estimate) stay inside the 40 ps budget::
 
 The 10 ps hold margin doubled the delay cells of the tree step, from 2,916 in
 run 9bdb8a0 to 5,832, and took the cells after global routing to 57.4% of
-the core. Global routing ended with no overflow and 2.1 ps of setup left on
-15 scan-enable endpoints of the ring node in the flow's constraints (which
+the core. Global routing ended with no overflow and setup missed by 2.1 ps on 15
+scan-enable endpoints of the ring node in the flow's constraints (which
 leave ``scan_en`` free; sign-off's modes hold it).
 
 Detailed routing
