@@ -36,7 +36,8 @@ Detailed routing
 ========== ============= ============
 Iteration  Violations    Minutes
 ========== ============= ============
-0          35,023        40
+0          35,023        35 (after 6 of pin access)
+1          4,761         62
 ========== ============= ============
 
 Trials on the routing hot spot
