@@ -38,12 +38,12 @@ give the frozen RTL.
 |---|---|---|---|---|
 | `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | -18.4 ps, 30 endpoints, all pass-through inputs (-40.2 ps on 63 in run 27983b6) | 8173b33, `runs/route-8173b33.rst` | open |
 | Hold at FF, 8 ps uncertainty | 0 ps | -6.2 ps, 18 endpoints, in both modes (-1.5 ps on 6 in run 27983b6) | 8173b33, same run | open |
-| Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | 8173b33, `signoff` goals (bench run `workload`) | met |
-| Writes in, cycles per line | 5.0 | 5.00 | 8173b33, same run | met |
-| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 8173b33, same run | met |
-| Ack latency, last lane word in to ack out | 12 cycles | 9 | 8173b33, same run (bench run `ack_latency`) | met |
+| Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | a196a77, `signoff` goals in CI (bench run `workload`) | met |
+| Writes in, cycles per line | 5.0 | 5.00 | a196a77, same run | met |
+| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | a196a77, same run | met |
+| Ack latency, last lane word in to ack out | 12 cycles | 9 | a196a77, same run (bench run `ack_latency`) | met |
 | Bench runs on the RTL | all pass | 12 of 12 | 4053216, `signoff --only lock,design,bench,coverage,mutants` | met |
-| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 8173b33, same run | met |
+| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 on the RTL of the first freeze; not run on the frozen RTL, which has no final netlist yet | 8173b33, `runs/route-8173b33.rst` | open |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the five mutants drawn in the event block, which revision B rewrites, caught | 4053216, `signoff/icb_revb.toml`, same checks | met |
