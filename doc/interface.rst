@@ -717,15 +717,14 @@ Every rule below is evaluated in one ``core_clk`` cycle and takes effect at
 the end of it. The count and level of a vector are those after the cycle's
 event, if there is one, and a threshold or holdoff is the register's value
 during the cycle (a write to it takes effect at the end of the cycle in which
-it is performed). A pending vector is raised at the end of a cycle when any of
-these holds:
+it is performed). A pending vector is raised at the end of a cycle when
+either of these holds:
 
 * its threshold is not 0 and its count is at or above its threshold,
-* the holdoff of its level is 0,
 * the timer of its level expires in that cycle.
 
-The timer of level L depends on the vectors held at level L at the start of
-the cycle, that is, before the cycle's event:
+The timer of level L is judged at the start of the cycle, that is, before
+the cycle's event:
 
 .. list-table::
    :header-rows: 1
@@ -733,26 +732,32 @@ the cycle, that is, before the cycle's event:
 
    * - At the start of the cycle
      - At the end of the cycle
-   * - No vector is held at level L.
-     - The timer is 0.
-   * - A vector is held at level L and the timer is at or above
-       ``HOLDOFF`` (L).
+   * - The timer is at or above ``HOLDOFF`` (L).
      - The timer expires. Every pending vector at level L is raised, and the
        timer is 0.
-   * - A vector is held at level L and the timer is below ``HOLDOFF`` (L).
+   * - The timer is below ``HOLDOFF`` (L) and a vector is held at level L.
      - The timer is one higher if the cycle ends on a tick edge, and
        unchanged otherwise.
+   * - The timer is below ``HOLDOFF`` (L) and no vector is held at level L.
+     - The timer is 0.
 
-The timer never passes 255. A vector that becomes held in a cycle that starts
-with no vector held at its level stays held for at least 256 x (H - 1) + 2
-and at most 256 x H + 1 cycles, counted from the edge on which it becomes
-held to the edge on which it is raised, where H is the level's holdoff. A
-vector that becomes held in any other cycle joins a timer that is already
-running, so it is raised within the same upper bound. When an event raises
-the level of a held vector, the vector leaves the old level's timer and joins
-the new level's, and the bound counts from that event. Its wait from its
-first event can then be longer than the bound of either level, up to the sum
-of the upper bounds of the levels at which it has been held.
+With a holdoff of 0 the timer expires in every cycle, so every pending vector
+of the level is raised at once. The timer never passes 255. It can start a
+cycle at or above the holdoff with no vector held at level L only when the
+last held vector of the level was raised or moved to a higher level on the
+edge on which the timer became due (by a tick or by a holdoff write). An
+event at level L in that cycle is raised at once.
+
+A vector that becomes held in any other cycle that starts with no vector held
+at its level stays held for at least 256 x (H - 1) + 2 and at most
+256 x H + 1 cycles, counted from the edge on which it becomes held to the
+edge on which it is raised, where H is the level's holdoff. A vector that
+becomes held while another is held at its level joins a timer that is
+already running, so it is raised within the same upper bound. When an event
+raises the level of a held vector, the vector leaves the old level's timer
+and joins the new level's, and the bound counts from that event. Its wait
+from its first event can then be longer than the bound of either level, up
+to the sum of the upper bounds of the levels at which it has been held.
 
 A raised vector is offered and drives its ``evt_irq`` line as a newly arrived
 event does in revision A. ``evt_irq`` rises one cycle after the vector is

@@ -130,7 +130,7 @@ the edited model, and applied to a copy of the repository with patch -p1.
 +        end
 +      end
 +      for (int level = 1; level < 8; level++) begin
-+        expiring[level] = held_at_start[level] && timer[level] >= holdoff[level];
++        expiring[level] = timer[level] >= holdoff[level];
        end
      endfunction
  

@@ -104,7 +104,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
    // Inbound event pins
    output logic [7:1]          evt_irq,
    output logic                evt_rx_valid,
-@@ -74,35 +83,191 @@
+@@ -74,35 +83,204 @@
      end
    end
  
@@ -130,6 +130,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +  // Level 0 has no holdoff register and reads as zero. Threshold words hold
 +  // eight vectors each, so both views have the same bits.
 +  logic [7:0][7:0]         holdoff;
++  logic [7:1][7:0]         holdoff_next;
 +  logic [7:0][31:0]        threshold_word;
 +  logic [VECTORS-1:0][3:0] threshold;
 +
@@ -137,11 +138,15 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +
 +  for (genvar l = 1; l < 8; l++) begin : g_holdoff
 +    logic       gclk;
++    logic       load;
 +    logic [7:0] value;
++
++    assign load = (write_strobe & hit_holdoff & (index == 3'(l))) | !rst_q;
++    assign holdoff_next[l] = load ? (rst_q ? access_wdata[7:0] : '0) : value;
 +
 +    icb_clock_gate u_gate (
 +      .clk     (clk),
-+      .enable  ((write_strobe & hit_holdoff & (index == 3'(l))) | !rst_q),
++      .enable  (load),
 +      .scan_en (scan_en),
 +      .gclk    (gclk)
 +    );
@@ -264,25 +269,33 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
    end
  
 -  // Stage 1: lowest pending vector of each level, and the interrupt lines
-+  // Holdoff timers. A level's timer runs while the level has a held vector,
-+  // and when it reaches the holdoff every pending vector of the level is
-+  // raised. Holdoff 0 raises at once. A reset clears the timers through
-+  // held_any, since held is reset.
++  // Holdoff timers. A level's timer counts ticks while the level has a held
++  // vector, and it expires in every cycle that starts with it at or above
++  // the holdoff, so holdoff 0 raises at once. We register the expiry from
++  // the next timer and holdoff values, so that the per-level OR of the held
++  // bits and the compare sit on the way into this flop and only the select
++  // by level is left in front of the held bits. A reset clears the timers
++  // through held_any, since held is reset, and sets expire.
 +  logic [7:1][7:0] timer;
 +  logic [7:1]      expire;
 +
-+  assign raise_level[0] = 1'b0;
++  assign raise_level = {expire, 1'b0};
 +
 +  for (genvar l = 1; l < 8; l++) begin : g_timer
-+    assign expire[l] = held_any[l] & (timer[l] >= holdoff[l]);
-+    assign raise_level[l] = expire[l] | (holdoff[l] == '0);
++    logic [7:0] next;
++
++    always_comb begin
++      next = timer[l];
++      if (!held_any[l] || expire[l]) begin
++        next = '0;
++      end else if (tick) begin
++        next = timer[l] + 8'd1;
++      end
++    end
 +
 +    always_ff @(posedge clk) begin
-+      if (!held_any[l] || expire[l]) begin
-+        timer[l] <= '0;
-+      end else if (tick) begin
-+        timer[l] <= timer[l] + 8'd1;
-+      end
++      timer[l] <= next;
++      expire[l] <= next >= holdoff_next[l];
 +    end
 +  end
 +
@@ -309,7 +322,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
    logic [7:1][VECTOR_W-1:0] first_vector;
    logic [7:1][VECTOR_W-1:0] lowest;
    logic [7:1]               any;
-@@ -110,12 +275,16 @@
+@@ -110,12 +288,16 @@
    always_comb begin
      for (int l = 1; l < 8; l++) begin
        any[l] = 1'b0;
