@@ -791,6 +791,40 @@ Either raise shows on ``evt_irq`` before the response of the write leaves
 the ring node. An event in the cycle in which a write is performed is judged
 against the old value, and the new value applies from the next cycle.
 
+Cycles at the pins
+~~~~~~~~~~~~~~~~~~
+
+The rules above are stated in the cycle in which an event reaches the
+pending table and the cycle in which a register access is performed. Both
+cycles follow from the pins.
+
+An event packet reaches the pending table 14 cycles after its last lane word.
+If the ``core_clk`` edge that samples that word at the ``lnk_rx_`` pins is
+edge 0, the rules take it as the event of the cycle that ends on edge 14, and
+an event raised at once drives ``evt_irq`` from edge 15. This holds when the receive
+buffer and the inbound unit hold no earlier packet and no earlier inbound
+write waits for its B. Otherwise the event arrives later, in link order.
+
+A ring access is performed in the cycle that ends on the fourth or the fifth
+``core_clk`` edge after the ``ring_clk`` edge that follows the one that
+samples its data word at the ``ring_in`` pins. At the nominal clocks that is
+13 to 15 ns after the data word is sampled. Which of the two edges it is
+cannot be known, because the request crosses into ``core_clk`` through a
+two-flop synchronizer. So an event that meets a write sees either the old or
+the new value, and exactly one of them:
+
+* For a ``THRESHOLD`` or ``HOLDOFF`` write, an event in the cycle that ends on
+  the fifth edge is judged against either value. Events before it are judged
+  against the old value and events after it against the new one.
+* For a read of ``EVENT_COUNT``, an event in the cycle that ends on the fourth
+  edge is either included in the count returned or not. Events before it are
+  included and events after it are not.
+
+For example, take a vector with count 1 and threshold 2, a write of threshold
+4 to it, and its second event in the cycle that ends on the fifth edge. The
+vector is then either raised at once or stays held for two more events or
+its timer, and a testbench must accept both outcomes.
+
 Resets
 ~~~~~~
 
