@@ -155,7 +155,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
      // Retrain without reset through LINK_CONTROL
      note("ring: retrain through LINK_CONTROL");
      reg_read(REG_LINK_STATUS, link_before);
-@@ -4174,9 +4253,838 @@
+@@ -4174,9 +4253,900 @@
      end
      repeat (400) @(posedge core_clk);
      take_events_in_order("higher event on a pending vector");
@@ -235,12 +235,30 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +  // the pending table. Returns that cycle. An inbound write ahead of it would
 +  // delay it by its B, so none may be outstanding.
 +  task automatic peer_event_timed(input bit [VECTOR_W-1:0] vector, input bit [LEVEL_W-1:0] level, output longint arrival);
-+    timed_event_t record;
 +    bit [9:0] first_sequence;
-+    int found;
-+    int waited;
 +    first_sequence = peer.tx_seq;
 +    peer.send_event(vector, level);
++    time_sent_event(vector, level, first_sequence, arrival);
++  endtask
++
++  // Two events sent together, which the peer puts on the link back to back
++  // when nothing else waits
++  task automatic peer_event_pair_timed(input bit [VECTOR_W-1:0] first_vector, input bit [VECTOR_W-1:0] second_vector,
++                                       input bit [LEVEL_W-1:0] level, output longint first_arrival,
++                                       output longint second_arrival);
++    bit [9:0] first_sequence;
++    first_sequence = peer.tx_seq;
++    peer.send_event(first_vector, level);
++    peer.send_event(second_vector, level);
++    time_sent_event(first_vector, level, first_sequence, first_arrival);
++    time_sent_event(second_vector, level, first_sequence, second_arrival);
++  endtask
++
++  task automatic time_sent_event(input bit [VECTOR_W-1:0] vector, input bit [LEVEL_W-1:0] level,
++                                 input bit [9:0] first_sequence, output longint arrival);
++    timed_event_t record;
++    int found;
++    int waited;
 +    found = -1;
 +    waited = 0;
 +    while (found < 0 && waited < 5000) begin
@@ -632,6 +650,16 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +      note($sformatf("events: level %0d with a holdoff of %0d held its vectors for %0d and %0d cycles", level, level,
 +                     held[0], held[1]));
 +    end
++
++    // A holdoff of 40 ticks carries the timer past bit 5, and 255 would not
++    // fit in the run's watchdog
++    set_holdoff(5, 40);
++    rises = irq_rises[5];
++    peer_event_timed(6'd52, 3'd5, arrival);
++    wait_raise(5, rises, 256 * 40 + 400, "holdoff 40 at level 5", raise_edge);
++    check_hold(arrival, raise_edge, 40, "holdoff 40 at level 5", shortest, longest);
++    order = '{52};
++    take_expecting(order, "held for 40 ticks");
 +    note($sformatf("events: held vectors were raised after %0d to %0d cycles", shortest, longest));
 +
 +    // Two vectors of one level raised by one expiry: lowest vector first
@@ -693,6 +721,40 @@ copy of the repository with patch -p1 after the model and RTL patches.
 +    end
 +    order = '{44, 17};
 +    take_expecting(order, "threshold and expiry together");
++
++    // An event in the cycle after the last held vector of its level left, on
++    // the edge on which the timer became due, is raised by that timer at once
++    note("events: an event after the last held vector of its level left");
++    set_holdoff(3, 1);
++    set_threshold(20, 2);
++    begin
++      longint first_arrival;
++      longint second_arrival;
++      bit met;
++      met = 0;
++      for (int attempt = 0; attempt < 3 && !met; attempt++) begin
++        wait_for_phase(128);
++        peer_event_timed(6'd20, 3'd3, arrival);
++        wait_for_phase(0);
++        peer_event_pair_timed(6'd20, 6'd21, 3'd3, first_arrival, second_arrival);
++        met = second_arrival == first_arrival + 1 && 8'(prescaler_seen + 8'(first_arrival - prescaler_cycle)) == 8'd0;
++        while (peer.cycle < second_arrival + 4) begin
++          @(posedge core_clk);
++        end
++        order = '{20, 21};
++        take_expecting(order, "events after the last held vector left");
++        if (!met) begin
++          note($sformatf("events: the pair arrived on edges %0d and %0d, not back to back on a tick edge", first_arrival,
++                         second_arrival));
++        end else if (taken_cycle > second_arrival + 100) begin
++          error($sformatf("an event after the last held vector left: taken on edge %0d, %0d cycles after it arrived",
++                          taken_cycle, taken_cycle - second_arrival));
++        end
++      end
++      if (!met) begin
++        error("an event after the last held vector left: the pair never arrived back to back on a tick edge");
++      end
++    end
 +
 +    // Every vector held alone at its level, for every level, seven vectors
 +    // at a time, so that each vector's own term of each level's timer is used
@@ -994,7 +1056,7 @@ copy of the repository with patch -p1 after the model and RTL patches.
    // Lane skew from 0 to 8 cycles with a core reset at each, and bring-up at several round trips
    task automatic test_skew();
      int skews [6][4] = '{'{0, 0, 0, 0}, '{8, 0, 0, 0}, '{0, 8, 3, 5}, '{1, 2, 3, 4}, '{8, 8, 8, 8}, '{5, 0, 8, 1}};
-@@ -4313,13 +5221,13 @@
+@@ -4313,13 +5283,13 @@
        "workload": watchdog_cycles = 40000;
        "ack_latency": watchdog_cycles = 20000;
        "link_errors": watchdog_cycles = 80000;
