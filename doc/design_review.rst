@@ -415,11 +415,11 @@ inside the ``events``, ``core_reset`` and ``ring`` runs. Each case also holds
 given to the model in the cycle in which it reaches the pending table. That
 cycle is measured at the start of each case from events raised at once, and a
 case stops comparing only while a register write crosses into the core
-domain. The last column names the cases. At commit 4053216 they pass, with
+domain. The last column names the cases. At commit c887f98 they pass, with
 revision B's twelve runs, 99.84% of lines and 99.40% of branches covered, and
-26 of 30 mutants caught (19 of 20 in control logic). The five drawn in the
+26 of 30 mutants caught (19 of 20 in control logic). The six drawn in the
 event block, which revision B rewrites, are all caught, and the survivors are
-those of revision A's draw.
+in revision A's logic.
 
 .. list-table::
    :header-rows: 1
@@ -619,19 +619,26 @@ above.
        raised at once, and against the new one it stays held for two more
        events or its timer.
      - medium
-     - Specification: give the cycles from an event packet's last lane word
-       at ``lnk_rx_`` to the pending table while no earlier inbound write
-       waits for its B, and the range of ``core_clk`` edges, counted from the
-       ``ring_clk`` edge that takes a write's data word, in which the write is
-       performed. State that an event in that range is judged against the old
-       or the new value, exactly one of them, and the same for a read of
-       ``EVENT_COUNT``. The read's own cycle (counts at its start, without
-       that cycle's event) is now stated.
-     - ``events`` (revision B), "event during a moderation write": events at
-       every cycle offset around a ``THRESHOLD`` and a ``HOLDOFF`` write, one
-       of the two outcomes accepted and no other. "Holdoff bounds": H of 1, 2
-       and 255 at several prescaler phases, checked to the cycle. Not written
-       yet.
+     - Specification, under "Cycles at the pins": an event packet reaches the
+       pending table in the cycle that ends 14 ``core_clk`` edges after the
+       edge that samples its last lane word, while nothing earlier waits in
+       the receive buffer, the inbound unit or for a B. A ring access is
+       performed in the cycle that ends on the fourth or fifth ``core_clk``
+       edge after the ``ring_clk`` edge that follows the one that samples its
+       data word (13 to 15 ns). An event that meets a write is judged against
+       the old or the new value, exactly one of them, with one cycle in doubt,
+       and the same holds for a read of ``EVENT_COUNT``. The read's own cycle
+       (counts at its start, without that cycle's event) is stated under
+       "Moderation registers".
+     - The 14 cycles follow from the RTL (input register, deskew, assembly,
+       CRC, the registered commit, the buffer read and its output FIFO,
+       three inbound stages and ``rx_event_valid``), and the bench measures
+       14 at the start of ``events``, ``core_reset`` and ``ring`` at c887f98.
+       The window of a ring access was read from the ring node and is not
+       measured. ``events`` (revision B) holds the holdoff bounds to the cycle
+       for 1 to 7 ticks at two prescaler phases and for 40 ticks at level 5.
+       A holdoff of 255 ticks does not fit in the run's watchdog. "Event
+       during a moderation write": not written yet.
    * - R3
      - A timer expires only if a vector of its level was held at the start
        of the cycle. That puts a 64-input OR of the held bits, the timer
@@ -641,15 +648,24 @@ above.
        coalescing had 593 ps. The questions above say it has not been timed.
      - medium
      - Specification, model and RTL together: a timer expires in every cycle
-       that starts with it at or above its holdoff, whatever is held, so that
-       expiry comes from the timer and holdoff flops alone and can be
-       registered. The held vectors then only decide whether the timer runs.
-       Behaviour changes only in the cycle after the last held vector of a
-       level left as its timer became due, where an arriving event is raised
-       at once, and the lower bound excludes that cycle.
-     - Revision B's placement timing, with the loop reported. ``events``
-       (revision B), "event after the last held vector left": the changed
-       case. Not written yet.
+       that starts with it at or above its holdoff, whatever is held, and
+       holdoff 0 is no longer a term of its own. The RTL registers the expiry
+       from the next timer and holdoff values, so the per-level OR and the
+       compare end at a flop and only the select by level stays in front of
+       the held bits. The one changed cycle, after the last held vector of a
+       level left as its timer became due, is stated under "When a vector is
+       raised", and the bounds exclude it.
+     - Synthesis of ``icb_events`` alone (yosys and abc, ASAP7 RVT at SS,
+       OpenROAD repair with ideal wires and clocks, 30 ps uncertainty, 5%
+       late derate): the worst path into the held bits goes from -0.4 ps
+       (a level flop through the OR, the compare and the select) at fc3a9fc
+       to +188.4 ps at 990a46e, and the new expiry flops have +114.9 ps.
+       ``events`` (revision B), "an event after the last held vector of its
+       level left": a vector raised by its threshold on a tick edge with a
+       holdoff of 1, and an event for another vector of the level in the next
+       cycle, taken at once. With the RTL of fc3a9fc this case fails on
+       ``evt_irq`` against the model. Revision B's placement timing has not
+       been run.
    * - R4
      - The size row counts about 700 flops and estimates 3,000 to 3,500
        cells. The sketch has the same 696 flops but adds 6,049 cells and

@@ -1247,11 +1247,14 @@ Revision B
 Revision B's coalescing (*Interface of icb*, "Revision B: interrupt
 coalescing") sits in the event block, ``icb_events``, next to the pending table
 that it extends, in the centre of the upper band. Each vector gains a held bit,
-a 4-bit event count and a 4-bit threshold, and each level an 8-bit holdoff and
-an 8-bit timer, with one 8-bit tick prescaler for all seven timers. That is 9
-flops a vector and 16 a level, 696 in all. Only raised vectors (pending and not
-held) feed stage 1 of the offer and ``evt_irq``, so the offer logic of
-revision A is unchanged.
+a 4-bit event count and a 4-bit threshold, and each level an 8-bit holdoff, an
+8-bit timer and an expiry flop, with one 8-bit tick prescaler for all seven
+timers. That is 9 flops a vector and 17 a level, 703 in all. The expiry flop is
+loaded with the compare of the timer's and the holdoff's next values, so the
+per-level OR of held vectors ends at the timer and the expiry flop, and only the
+select of the level's expiry stands in front of the held bits. Only raised
+vectors (pending and not held) feed stage 1 of the offer and ``evt_irq``, so the
+offer logic of revision A is unchanged.
 
 The moderation registers are decoded in the event block from the ring node's
 access port. The register block ORs their read word into its own registered
@@ -1266,7 +1269,8 @@ is formed apart and selected last. The RTL is the patch
 ``build/revb/src``.
 
 We synthesized both revisions with ``make netlist`` and ``make floorplan`` in
-a scratch build folder, revision B from the patch at commit 0637b96 and
+a scratch build folder, revision B from the patch at commit 0637b96 (before the
+expiry flops) and
 revision A from the same head of ``rtl/``, which carries the link fixes made
 after the freeze (the frozen netlist of run 8173b33 had 81,349 cells).
 

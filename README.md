@@ -46,7 +46,7 @@ give the frozen RTL.
 | Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 8173b33, same run | met |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
-| Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the five mutants drawn in the event block, which revision B rewrites, caught | 4053216, `signoff/icb_revb.toml`, same checks | met |
+| Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the six mutants drawn in the event block, which revision B rewrites, caught | c887f98, `signoff/icb_revb.toml`, same checks | met |
 | Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 85,349) | 85,859, 5,900 over revision A's 79,959 at the same commit | 0637b96, `make netlist` on the patched copy (`doc/plan.rst`, "Revision B") | missed by 510 |
 | Revision B utilization in the same core | about 56% | 53.5% of the scan netlist (13,597 um2) at floorplan | 0637b96, `check_targets.tcl` with a 56% ceiling | met at floorplan; no layout yet |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
@@ -139,9 +139,10 @@ Open:
   figure (116 mW for the 18), where the specification assumes 33 mW; the
   grid closes the drop under sign-off's figure, so no own check stands in.
 * Revision B. Its cell count misses the goal by 510 cells (85,859 against
-  85,349), review items R2 and R3 (the pin-to-table latency in the
-  specification, and the timer-expiry loop) are open, and its layout, an ECO
-  on revision A's final database, waits for that database.
+  85,349, measured before the timer expiry was registered), and its layout, an
+  ECO on revision A's final database, waits for that database. Review items R2
+  and R3 are closed in the specification, model, RTL and bench, but the bench
+  case of an event that meets a moderation write is not written yet.
 * The hand-off views (`make views`, `doc/integration.rst`) exist only for run
   27983b6, which is not signed off, and none for revision B.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
