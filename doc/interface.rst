@@ -717,15 +717,14 @@ Every rule below is evaluated in one ``core_clk`` cycle and takes effect at
 the end of it. The count and level of a vector are those after the cycle's
 event, if there is one, and a threshold or holdoff is the register's value
 during the cycle (a write to it takes effect at the end of the cycle in which
-it is performed). A pending vector is raised at the end of a cycle when any of
-these holds:
+it is performed). A pending vector is raised at the end of a cycle when
+either of these holds:
 
 * its threshold is not 0 and its count is at or above its threshold,
-* the holdoff of its level is 0,
 * the timer of its level expires in that cycle.
 
-The timer of level L depends on the vectors held at level L at the start of
-the cycle, that is, before the cycle's event:
+The timer of level L is judged at the start of the cycle, that is, before
+the cycle's event:
 
 .. list-table::
    :header-rows: 1
@@ -733,26 +732,32 @@ the cycle, that is, before the cycle's event:
 
    * - At the start of the cycle
      - At the end of the cycle
-   * - No vector is held at level L.
-     - The timer is 0.
-   * - A vector is held at level L and the timer is at or above
-       ``HOLDOFF`` (L).
+   * - The timer is at or above ``HOLDOFF`` (L).
      - The timer expires. Every pending vector at level L is raised, and the
        timer is 0.
-   * - A vector is held at level L and the timer is below ``HOLDOFF`` (L).
+   * - The timer is below ``HOLDOFF`` (L) and a vector is held at level L.
      - The timer is one higher if the cycle ends on a tick edge, and
        unchanged otherwise.
+   * - The timer is below ``HOLDOFF`` (L) and no vector is held at level L.
+     - The timer is 0.
 
-The timer never passes 255. A vector that becomes held in a cycle that starts
-with no vector held at its level stays held for at least 256 x (H - 1) + 2
-and at most 256 x H + 1 cycles, counted from the edge on which it becomes
-held to the edge on which it is raised, where H is the level's holdoff. A
-vector that becomes held in any other cycle joins a timer that is already
-running, so it is raised within the same upper bound. When an event raises
-the level of a held vector, the vector leaves the old level's timer and joins
-the new level's, and the bound counts from that event. Its wait from its
-first event can then be longer than the bound of either level, up to the sum
-of the upper bounds of the levels at which it has been held.
+With a holdoff of 0 the timer expires in every cycle, so every pending vector
+of the level is raised at once. The timer never passes 255. It can start a
+cycle at or above the holdoff with no vector held at level L only when the
+last held vector of the level was raised or moved to a higher level on the
+edge on which the timer became due (by a tick or by a holdoff write). An
+event at level L in that cycle is raised at once.
+
+A vector that becomes held in any other cycle that starts with no vector held
+at its level stays held for at least 256 x (H - 1) + 2 and at most
+256 x H + 1 cycles, counted from the edge on which it becomes held to the
+edge on which it is raised, where H is the level's holdoff. A vector that
+becomes held while another is held at its level joins a timer that is
+already running, so it is raised within the same upper bound. When an event
+raises the level of a held vector, the vector leaves the old level's timer
+and joins the new level's, and the bound counts from that event. Its wait
+from its first event can then be longer than the bound of either level, up
+to the sum of the upper bounds of the levels at which it has been held.
 
 A raised vector is offered and drives its ``evt_irq`` line as a newly arrived
 event does in revision A. ``evt_irq`` rises one cycle after the vector is
@@ -785,6 +790,40 @@ that is in progress as follows:
 Either raise shows on ``evt_irq`` before the response of the write leaves
 the ring node. An event in the cycle in which a write is performed is judged
 against the old value, and the new value applies from the next cycle.
+
+Cycles at the pins
+~~~~~~~~~~~~~~~~~~
+
+The rules above are stated in the cycle in which an event reaches the
+pending table and the cycle in which a register access is performed. Both
+cycles follow from the pins.
+
+An event packet reaches the pending table 14 cycles after its last lane word.
+If the ``core_clk`` edge that samples that word at the ``lnk_rx_`` pins is
+edge 0, the rules take it as the event of the cycle that ends on edge 14, and
+an event raised at once drives ``evt_irq`` from edge 15. This holds when the receive
+buffer and the inbound unit hold no earlier packet and no earlier inbound
+write waits for its B. Otherwise the event arrives later, in link order.
+
+A ring access is performed in the cycle that ends on the fourth or the fifth
+``core_clk`` edge after the ``ring_clk`` edge that follows the one that
+samples its data word at the ``ring_in`` pins. At the nominal clocks that is
+13 to 15 ns after the data word is sampled. Which of the two edges it is
+cannot be known, because the request crosses into ``core_clk`` through a
+two-flop synchronizer. So an event that meets a write sees either the old or
+the new value, and exactly one of them:
+
+* For a ``THRESHOLD`` or ``HOLDOFF`` write, an event in the cycle that ends on
+  the fifth edge is judged against either value. Events before it are judged
+  against the old value and events after it against the new one.
+* For a read of ``EVENT_COUNT``, an event in the cycle that ends on the fourth
+  edge is either included in the count returned or not. Events before it are
+  included and events after it are not.
+
+For example, take a vector with count 1 and threshold 2, a write of threshold
+4 to it, and its second event in the cycle that ends on the fifth edge. The
+vector is then either raised at once or stays held for two more events or
+its timer, and a testbench must accept both outcomes.
 
 Resets
 ~~~~~~
