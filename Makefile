@@ -181,6 +181,40 @@ eco: final
 	$(call stage,eco,$(ECO_INPUTS),rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) && { $(ECO_EXTRACT); } \
 	  && $(ECO_REPAIR) && test -s $(ECO_RESULTS)/6_1_fill.odb && $(ECO_FINAL),$(ECO_RESULTS)/6_final.gds,$(ECO_THREADS))
 
+# Revision B's layout, an ECO on revision A's final database. Revision B is
+# synthesized with the flow's own settings from the patched copy, in a flow
+# folder of its own. scripts/revb_patch.py compares the two synthesized
+# netlists and lists the cones to replace, and flow/eco_revb.tcl puts them
+# into a copy of revision A's database. REVB_BASE names the stage that builds
+# that database, and can be left empty when REVB_START names one built
+# elsewhere. Sign-off reads the results folder (signoff/icb_revb.toml).
+REVB_WORK ?= $(CURDIR)/build/revb/flow
+REVB_RESULTS = $(REVB_WORK)/results
+REVB_BASE ?= final
+REVB_START ?= $(FLOW_RESULTS)/6_final.odb
+REVB_START_NETLIST = $(dir $(REVB_START))1_synth.v
+REVB_PATCH = $(REVB_WORK)/revb_patch.tcl
+REVB_THREADS ?= $(ROUTE_THREADS)
+REVB_ROUTE ?= 1
+ORFS_REVB = $(ORFS_BASE) NUM_CORES=$(REVB_THREADS) WORK_HOME=$(REVB_WORK) RESULTS_DIR=$(REVB_RESULTS) \
+  LOG_DIR=$(REVB_WORK)/logs REPORTS_DIR=$(REVB_WORK)/reports OBJECTS_DIR=$(REVB_WORK)/objects
+REVB_LAYOUT_INPUTS = $(REVB_WORK)/stamps/synth $(REVB_START) $(REVB_START_NETLIST) flow/eco_revb.tcl \
+  scripts/revb_patch.py flow/config.mk
+REVB_LAYOUT = rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_final.* \
+  && python3 scripts/revb_patch.py $(REVB_START_NETLIST) $(REVB_RESULTS)/1_synth.v $(REVB_PATCH) \
+  && $(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=6_eco_revb \
+    ICB_DATABASE=$(REVB_START) ICB_PATCH=$(REVB_PATCH) ICB_ECO_ROUTE=$(REVB_ROUTE) \
+  && test -s $(REVB_RESULTS)/6_1_fill.odb && cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc \
+  && $(ORFS_REVB) do-6_report do-gds
+
+.PHONY: revb-synth revb-layout
+revb-synth: revb-src
+	$(MAKE) --no-print-directory synth FLOW_WORK=$(REVB_WORK) "RTL=$$(echo $(REVB_SRC)/rtl/*.sv)" \
+	  "VERILOG_FILES=$$(echo $(CURDIR)/$(REVB_SRC)/rtl/*.sv)"
+
+revb-layout: $(REVB_BASE) revb-synth
+	$(call stage,revb-layout,$(REVB_LAYOUT_INPUTS),$(REVB_LAYOUT),$(REVB_RESULTS)/6_final.gds,$(REVB_THREADS) ROUTE=$(REVB_ROUTE))
+
 # CI: the flow through global placement, whose hooks stop on an illegal macro,
 # an unconnected supply, an unconstrained endpoint or a constraint that matches
 # nothing; then each mode's constraints, the floorplan and scan targets, and

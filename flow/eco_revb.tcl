@@ -1,0 +1,601 @@
+# Revision B as an ECO on revision A's database. Run through the flow's
+# environment (make revb-layout).
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ICB_DATABASE)
+source $::env(ICB_PATCH)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set started [clock seconds]
+set routed [expr {$::env(ICB_ECO_ROUTE) eq "1"}]
+
+# Netlist names keep their brackets, the database escapes them.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 940 "Instance $name of the patch is not in the database"
+  }
+  return $inst
+}
+
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match HB* $master]}
+}
+
+proc is_sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}
+}
+
+proc loads_of {net} {
+  lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }
+}
+
+set placement_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placement_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [expr {[$net getITermCount] + [$net getBTermCount]}]
+}
+set cells_before [llength [$block getInsts]]
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swept_nets [dict create]
+
+# New flops and clock gates
+# Flops come in as scan flops of the same drive, as flow/scan_replace.tcl
+# makes them; their chains and clocks are joined once they are placed.
+set new_flops {}
+set new_gates {}
+foreach entry $revb_added {
+  lassign $entry name master clock_net clock_source
+  if {[regexp {^DFFHQN(x\d)_(ASAP7_75t_\w+)$} $master -> drive suffix]} {
+    set master SDFH${drive}_$suffix
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
+  if {[string match SDFH* $master]} {
+    [$inst findITerm SE] connect $scan_enable
+    lappend new_flops [list $inst $clock_net $clock_source]
+  } else {
+    lappend new_gates [list $inst $clock_net $clock_source]
+  }
+}
+
+# Revision B's gates
+# Each patch net is created on first use. A net from a sequential cell or a
+# port is the one that the database already has, behind the port's buffer.
+set patch_nets [dict create]
+proc source_net {source} {
+  global patch_nets block
+  lassign $source kind name pin
+  switch $kind {
+    net {
+      if {![dict exists $patch_nets $name]} {
+        dict set patch_nets $name [odb::dbNet_create $block [db_name revb_$name]]
+      }
+      return [dict get $patch_nets $name]
+    }
+    pin {
+      set iterm [[find_inst $name] findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create $block [db_name revb_${name}_$pin]]
+      }
+      return [$iterm getNet]
+    }
+    port {
+      set net [[$block findBTerm $name] getNet]
+      set loads [loads_of $net]
+      if {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
+        return [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+      }
+      return $net
+    }
+  }
+}
+
+set new_cells {}
+foreach entry $revb_gates {
+  lassign $entry name master connections
+  set inst [odb::dbInst_create $block [$db findMaster $master] [db_name revb_$name]]
+  lappend new_cells $inst
+  foreach {pin source} $connections {
+    [$inst findITerm $pin] connect [source_net $source]
+  }
+}
+
+# Endpoints
+# Each replaced endpoint leaves its old cone for revision B's. A clock
+# gate's copies from flow/pre_cts.tcl share its enable and move with it.
+set gate_copies [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_clone\d+$} [$inst getName] -> original] && [string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend gate_copies $original $inst
+  }
+}
+foreach entry $revb_endpoints {
+  lassign $entry cell pin source
+  set net [source_net $source]
+  if {$cell eq "port"} {
+    set port_net [[$block findBTerm $pin] getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      utl::error FLW 941 "Output $pin has no port buffer"
+    }
+    set iterms [list [[$driver getInst] findITerm A]]
+  } else {
+    set inst [find_inst $cell]
+    set iterms [list [$inst findITerm $pin]]
+    if {[dict exists $gate_copies [$inst getName]]} {
+      foreach copy [dict get $gate_copies [$inst getName]] {
+        lappend iterms [$copy findITerm $pin]
+      }
+    }
+  }
+  foreach iterm $iterms {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $iterm disconnect
+      dict set swept_nets [$old getName] 1
+    }
+    $iterm connect $net
+  }
+}
+
+# Dead gates
+# Gates of revision A that now drive nothing go, back to the sequential
+# cells and ports, along with their nets.
+set removed_cells 0
+proc sweep {} {
+  global swept_nets block removed_cells
+  while {[dict size $swept_nets]} {
+    set name [lindex [dict keys $swept_nets] 0]
+    dict unset swept_nets $name
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [loads_of $net]] || [$net getBTermCount]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[is_sequential $inst]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          dict set swept_nets [[$iterm getNet] getName] 1
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed_cells
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Removed flops
+# A flop of revision A that revision B does not have first loses its data
+# input, so that the gates that fed it are swept. It then leaves its scan
+# chain, and what came after it (the next flop, a hold buffer or the scan
+# output's buffer) takes over its scan input.
+foreach name $revb_removed {
+  set data [[find_inst $name] findITerm D]
+  if {[$data getNet] ne "NULL"} {
+    dict set swept_nets [[$data getNet] getName] 1
+    $data disconnect
+  }
+}
+sweep
+
+foreach name $revb_removed {
+  set inst [find_inst $name]
+  set scan_input [[$inst findITerm SI] getNet]
+  set output [[$inst findITerm QN] getNet]
+  if {$output ne "NULL"} {
+    foreach iterm [loads_of $output] {
+      if {[[$iterm getMTerm] getName] ne "SI" && ![is_repeater [$iterm getInst]]} {
+        utl::error FLW 943 "Removed flop $name still drives [[$iterm getInst] getName]"
+      }
+      $iterm disconnect
+      $iterm connect $scan_input
+    }
+    odb::dbNet_destroy $output
+  }
+  odb::dbInst_destroy $inst
+}
+
+utl::info FLW 942 "Patch: [llength $revb_endpoints] endpoints, [llength $new_cells] gates and\
+  [expr {[llength $new_flops] + [llength $new_gates]}] sequential cells added, $removed_cells gates and\
+  [llength $revb_removed] sequential cells removed"
+
+# Placement
+# New cells start at the mean of the cells that they connect to, over a few
+# rounds so that the new gates settle between their startpoints and
+# endpoints, and are then legalized with every other cell locked. Nets with
+# many pins (resets, scan enable) would pull everything to one point and are
+# left out.
+set new_insts [concat $new_cells [lmap entry $new_flops { lindex $entry 0 }] [lmap entry $new_gates { lindex $entry 0 }]]
+set placed [dict create]
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+for {set round 0} {$round < 8} {incr round} {
+  set positions [dict create]
+  foreach inst $new_insts {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [$net getITermCount] > 24} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        set name [$neighbour getName]
+        if {[dict exists $placed $name]} {
+          lassign [dict get $placed $name] x y
+        } elseif {[dict exists $placement_before $name]} {
+          lassign [centre $neighbour] x y
+        } else {
+          continue
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count} {
+      dict set positions [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+  set placed $positions
+}
+set core [$block getCoreArea]
+set fallback [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+foreach inst $new_insts {
+  set position $fallback
+  if {[dict exists $placed [$inst getName]]} {
+    set position [dict get $placed [$inst getName]]
+  }
+  lassign $position x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc legalize {} {
+  global block placement_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placement_before $name]
+        && [dict get $placement_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+legalize
+
+# Clocks
+# A new flop joins the leaf net of its clock's tree whose driver is nearest,
+# and a new clock gate the nearest leaf of the core_clk tree. A new gate
+# drives its own flops directly and is sized for their load, since each of
+# them serves one register word.
+proc is_clock_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match INV* $master]}
+}
+
+proc leaf_nets {roots} {
+  set nets $roots
+  set leaves {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    set sinks 0
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[is_clock_repeater $inst]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc nearest_leaf {leaves inst} {
+  lassign [centre $inst] x y
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set point [list [$box xMin] [$box yMin]]
+    } else {
+      set point [centre [$driver getInst]]
+    }
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set leaves [dict create]
+proc leaves_of {source} {
+  global leaves block gate_copies
+  if {![dict exists $leaves $source]} {
+    set bterm [$block findBTerm $source]
+    if {$bterm ne "NULL"} {
+      set roots [list [$bterm getNet]]
+    } else {
+      set gate [find_inst $source]
+      set roots [list [[$gate findITerm GCLK] getNet]]
+      if {[dict exists $gate_copies [$gate getName]]} {
+        foreach copy [dict get $gate_copies [$gate getName]] {
+          lappend roots [[$copy findITerm GCLK] getNet]
+        }
+      }
+    }
+    dict set leaves $source [leaf_nets $roots]
+  }
+  return [dict get $leaves $source]
+}
+
+set new_gate_names [lmap entry $new_gates { [lindex $entry 0] getName }]
+set gate_sinks [dict create]
+foreach entry $new_flops {
+  lassign $entry inst clock_net clock_source
+  if {[db_name $clock_source] in $new_gate_names} {
+    dict lappend gate_sinks [db_name $clock_source] $inst
+    continue
+  }
+  [$inst findITerm CLK] connect [nearest_leaf [leaves_of $clock_source] $inst]
+}
+foreach entry $new_gates {
+  lassign $entry gate clock_net clock_source
+  set sinks [dict get $gate_sinks [$gate getName]]
+  set net [odb::dbNet_create $block [$gate getName]_gated]
+  $net setSigType CLOCK
+  [$gate findITerm GCLK] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    [$sink findITerm CLK] connect $net
+    lassign [centre $sink] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $sinks]
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  set master [[$gate getMaster] getName]
+  set drive [expr {$count > 16 ? 4 : 2}]
+  $gate swapMaster [[ord::get_db] findMaster [regsub {x\d+} $master "x$drive"]]
+  [$gate findITerm CLK] connect [nearest_leaf [leaves_of $clock_source] $gate]
+}
+utl::info FLW 944 "Clocks: [llength $new_flops] new flops, [llength $new_gates] new clock gates"
+
+# Scan chains
+# Each new flop enters the chain just ahead of the nearest old scan flop of
+# core_clk. A synchronizer's second stage is never chosen, because its first
+# stage must feed it alone.
+set bucket_size [expr {10 * $dbu}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || ![dict exists $placement_before [$inst getName]] || [$si getNet] eq "NULL"} {
+    continue
+  }
+  if {[[$inst findITerm D] getNet] eq [$si getNet]} {
+    continue
+  }
+  if {[string match *sync* [$inst getName]] || [string match u_ring_node.* [$inst getName]]} {
+    continue
+  }
+  lassign [centre $inst] x y
+  dict lappend buckets "[expr {$x / $bucket_size}] [expr {$y / $bucket_size}]" $inst
+}
+foreach entry $new_flops {
+  set flop [lindex $entry 0]
+  lassign [centre $flop] x y
+  set column [expr {$x / $bucket_size}]
+  set row [expr {$y / $bucket_size}]
+  set next ""
+  for {set radius 0} {$next eq "" && $radius < 30} {incr radius} {
+    set best_distance 0
+    for {set i [expr {$column - $radius}]} {$i <= $column + $radius} {incr i} {
+      for {set j [expr {$row - $radius}]} {$j <= $row + $radius} {incr j} {
+        if {![dict exists $buckets "$i $j"]} {
+          continue
+        }
+        foreach candidate [dict get $buckets "$i $j"] {
+          lassign [centre $candidate] cx cy
+          set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+          if {$next eq "" || $distance < $best_distance} {
+            set next $candidate
+            set best_distance $distance
+          }
+        }
+      }
+    }
+  }
+  if {$next eq ""} {
+    utl::error FLW 945 "No scan flop near [$flop getName]"
+  }
+  set si [$next findITerm SI]
+  set chain_net [$si getNet]
+  $si disconnect
+  [$flop findITerm SI] connect $chain_net
+  set output [$flop findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block [$flop getName]_scan]
+  }
+  $si connect [$output getNet]
+}
+
+# Chains traced from each scan input to its scan output, for the scan shift
+# simulation; a chain that does not arrive stops the ECO.
+# A shift path runs from QN straight to the next SI, or through hold
+# buffers, or through the scan output's buffer.
+proc scan_next {net} {
+  set repeaters {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[is_repeater $inst]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {[string match HB* [[$inst getMaster] getName]] || ($output ne "NULL" && [$output getBTermCount])} {
+        lappend repeaters $inst
+      }
+    }
+  }
+  return [lindex $repeaters 0]
+}
+
+set chain_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $chain_file "# chain length first_flop last_flop (written by flow/eco_revb.tcl)"
+for {set index 0} {$index < 8} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  set arrived 0
+  while {!$arrived && [llength $flops] < 5000} {
+    set next [scan_next $net]
+    if {[$net getBTermCount]} {
+      set arrived [string match "scan_out*" [[lindex [$net getBTerms] 0] getName]]
+    }
+    if {$arrived || $next eq ""} {
+      break
+    }
+    if {[$next findITerm SI] ne "NULL"} {
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    } else {
+      set net [[$next getFirstOutput] getNet]
+    }
+  }
+  if {!$arrived} {
+    utl::error FLW 948 "Scan chain $index breaks after [llength $flops] flops"
+  }
+  puts $chain_file "$index [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
+}
+close $chain_file
+legalize
+
+# Timing repair
+# Constraints with the tree built, as after the flow's tree stage. The HB
+# delay cells are allowed for hold, as there.
+set ::clock_tree_built 1
+source $::env(ICB_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+proc report_slack {label} {
+  puts [format "eco_revb: %-8s setup WNS %7.1f ps TNS %9.1f ps (slow), hold WNS %7.1f ps TNS %9.1f ps (fast)" $label \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+    [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+}
+report_slack patched
+
+repair_design
+set setup_margin 2
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+legalize
+check_placement -verbose
+estimate_parasitics -placement
+report_slack repaired
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+
+# Routing
+# The wires of every net whose pins changed or moved are removed, and the
+# global router takes them up again around the others.
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placement_before $name]
+      || [dict get $placement_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    dict set changed_insts $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict get $pins_before $name] != [$net getITermCount] + [$net getBTermCount]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+      break
+    }
+  }
+}
+set cells_after [llength [$block getInsts]]
+utl::info FLW 946 "ECO: [dict size $changed_insts] cells new, resized or moved, $cells_before cells before and\
+  $cells_after after, wires of $rerouted nets removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
+estimate_parasitics -global_routing
+report_slack global
+
+# Detailed routing, on a routed database only
+if {$routed} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt -verbose 1 -drc_report_iter_step 5
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+utl::info FLW 947 "ECO took [expr {([clock seconds] - $started) / 60}] minutes"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_verilog $::env(RESULTS_DIR)/6_1_fill.v
