@@ -49,9 +49,13 @@ foreach net [$block getNets] {
 }
 set cells_before [llength [$block getInsts]]
 
+# On a routed database the global router follows the edits, so that only
+# the nets they touch are routed again.
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+if {$routed} {
+  global_route -start_incremental
+}
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swept_nets [dict create]
@@ -469,23 +473,32 @@ foreach entry $new_flops {
 
 # Chains traced from each scan input to its scan output, for the scan shift
 # simulation; a chain that does not arrive stops the ECO.
-# A shift path runs from QN straight to the next SI, or through hold
-# buffers, or through the scan output's buffer.
+# A shift path runs from QN to the next SI or to the scan output, straight
+# or through buffers (hold cells, fanout buffers, the port's buffer). The
+# nearest such pin is taken.
 proc scan_next {net} {
-  set repeaters {}
-  foreach iterm [loads_of $net] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return $inst
-    }
-    if {[is_repeater $inst]} {
-      set output [[$inst getFirstOutput] getNet]
-      if {[string match HB* [[$inst getMaster] getName]] || ($output ne "NULL" && [$output getBTermCount])} {
-        lappend repeaters $inst
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set outputs {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[is_repeater $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+          lappend outputs [[$inst getFirstOutput] getNet]
+        }
       }
     }
+    set nets $outputs
   }
-  return [lindex $repeaters 0]
+  return {}
 }
 
 set chain_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -493,23 +506,15 @@ puts $chain_file "# chain length first_flop last_flop (written by flow/eco_revb.
 for {set index 0} {$index < 8} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set flops {}
-  set arrived 0
-  while {!$arrived && [llength $flops] < 5000} {
-    set next [scan_next $net]
-    if {[$net getBTermCount]} {
-      set arrived [string match "scan_out*" [[lindex [$net getBTerms] 0] getName]]
-    }
-    if {$arrived || $next eq ""} {
+  while {[llength $flops] < 5000} {
+    lassign [scan_next $net] kind next
+    if {$kind ne "flop"} {
       break
     }
-    if {[$next findITerm SI] ne "NULL"} {
-      lappend flops $next
-      set net [[$next findITerm QN] getNet]
-    } else {
-      set net [[$next getFirstOutput] getNet]
-    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
   }
-  if {!$arrived} {
+  if {$kind ne "port" || $next ne "scan_out\[$index\]"} {
     utl::error FLW 948 "Scan chain $index breaks after [llength $flops] flops"
   }
   puts $chain_file "$index [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
@@ -581,7 +586,11 @@ set cells_after [llength [$block getInsts]]
 utl::info FLW 946 "ECO: [dict size $changed_insts] cells new, resized or moved, $cells_before cells before and\
   $cells_after after, wires of $rerouted nets removed"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
+if {$routed} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
+} else {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
+}
 estimate_parasitics -global_routing
 report_slack global
 
