@@ -305,8 +305,10 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 legalize
 
 # Clocks
-# A new flop joins the leaf net of its clock's tree whose driver is nearest,
-# and a new clock gate the nearest leaf of the core_clk tree. A new gate
+# A new flop joins the nearest net of its clock's tree that drives flops,
+# and a new clock gate the nearest one that drives clock gates. The gates
+# hang higher in the tree than the flops, and a flop on a gate's net was
+# clocked 140 ps early. A new gate
 # drives its own flops directly and is sized for their load, since each of
 # them serves one register word.
 proc is_clock_repeater {inst} {
@@ -314,7 +316,7 @@ proc is_clock_repeater {inst} {
   expr {[string match BUF* $master] || [string match INV* $master]}
 }
 
-proc leaf_nets {roots} {
+proc leaf_nets {roots sink_pattern} {
   set nets $roots
   set leaves {}
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -327,7 +329,7 @@ proc leaf_nets {roots} {
         if {$output ne "NULL"} {
           lappend nets $output
         }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match $sink_pattern [[$inst getMaster] getName]]} {
         incr sinks
       }
     }
@@ -360,9 +362,9 @@ proc nearest_leaf {leaves inst} {
 }
 
 set leaves [dict create]
-proc leaves_of {source} {
+proc leaves_of {source sink_pattern} {
   global leaves block gate_copies
-  if {![dict exists $leaves $source]} {
+  if {![dict exists $leaves "$source $sink_pattern"]} {
     set bterm [$block findBTerm $source]
     if {$bterm ne "NULL"} {
       set roots [list [$bterm getNet]]
@@ -375,9 +377,9 @@ proc leaves_of {source} {
         }
       }
     }
-    dict set leaves $source [leaf_nets $roots]
+    dict set leaves "$source $sink_pattern" [leaf_nets $roots $sink_pattern]
   }
-  return [dict get $leaves $source]
+  return [dict get $leaves "$source $sink_pattern"]
 }
 
 set new_gate_names [lmap entry $new_gates { [lindex $entry 0] getName }]
@@ -388,7 +390,7 @@ foreach entry $new_flops {
     dict lappend gate_sinks [db_name $clock_source] $inst
     continue
   }
-  [$inst findITerm CLK] connect [nearest_leaf [leaves_of $clock_source] $inst]
+  [$inst findITerm CLK] connect [nearest_leaf [leaves_of $clock_source SDF*] $inst]
 }
 foreach entry $new_gates {
   lassign $entry gate clock_net clock_source
@@ -409,7 +411,7 @@ foreach entry $new_gates {
   set master [[$gate getMaster] getName]
   set drive [expr {$count > 16 ? 4 : 2}]
   $gate swapMaster [[ord::get_db] findMaster [regsub {x\d+} $master "x$drive"]]
-  [$gate findITerm CLK] connect [nearest_leaf [leaves_of $clock_source] $gate]
+  [$gate findITerm CLK] connect [nearest_leaf [leaves_of $clock_source ICG*] $gate]
 }
 utl::info FLW 944 "Clocks: [llength $new_flops] new flops, [llength $new_gates] new clock gates"
 
@@ -478,7 +480,7 @@ foreach entry $new_flops {
 # nearest such pin is taken.
 proc scan_next {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set outputs {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
@@ -551,6 +553,10 @@ estimate_parasitics -placement
 report_slack repaired
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+
+# The netlist is final here, so it is saved for the equivalence check
+# before routing.
+write_db $::env(RESULTS_DIR)/6_eco_revb_placed.odb
 
 # Routing
 # The wires of every net whose pins changed or moved are removed, and the
