@@ -548,6 +548,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 legalize
+estimate_parasitics -placement
+report_slack hold
+
+# After the hold repair the coalescing logic was 32 ps short of setup
+# again, so setup is repaired once more, with hold kept to its margin.
+repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_slack repaired
