@@ -49,13 +49,8 @@ foreach net [$block getNets] {
 }
 set cells_before [llength [$block getInsts]]
 
-# On a routed database the global router follows the edits, so that only
-# the nets they touch are routed again.
 remove_fillers
 source $::env(FASTROUTE_TCL)
-if {$routed} {
-  global_route -start_incremental
-}
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swept_nets [dict create]
@@ -566,8 +561,15 @@ report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
 write_db $::env(RESULTS_DIR)/6_eco_revb_placed.odb
 
 # Routing
-# The wires of every net whose pins changed or moved are removed, and the
-# global router takes them up again around the others.
+# On a routed database the wires of every net whose pins changed or moved
+# are removed, and the global router takes them up again around the others.
+# Its incremental mode starts only here, because with it running from the
+# start repair_timing stopped with GRT-0703 on the newly placed cells. It
+# reroutes the nets that it sees change, so each such net has one pin
+# connected again.
+if {$routed} {
+  global_route -start_incremental
+}
 set changed_insts [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -578,26 +580,33 @@ foreach inst [$block getInsts] {
 }
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {!$routed || [$net isSpecial] || [$net getITermCount] == 0} {
     continue
   }
+  set changed [expr {[$net getWire] eq "NULL"}]
   set name [$net getName]
-  if {[dict get $pins_before $name] != [$net getITermCount] + [$net getBTermCount]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-    continue
+  if {!$changed} {
+    set changed [expr {[dict get $pins_before $name] != [$net getITermCount] + [$net getBTermCount]}]
   }
   foreach iterm [$net getITerms] {
-    if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+    if {$changed} {
       break
     }
+    set changed [dict exists $changed_insts [[$iterm getInst] getName]]
+  }
+  if {$changed} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr rerouted
   }
 }
 set cells_after [llength [$block getInsts]]
 utl::info FLW 946 "ECO: [dict size $changed_insts] cells new, resized or moved, $cells_before cells before and\
-  $cells_after after, wires of $rerouted nets removed"
+  $cells_after after, $rerouted nets to route again"
 
 if {$routed} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
