@@ -194,14 +194,20 @@ REVB_BASE ?= final
 REVB_START ?= $(FLOW_RESULTS)/6_final.odb
 REVB_START_NETLIST = $(dir $(REVB_START))1_synth.v
 REVB_PATCH = $(REVB_WORK)/revb_patch.tcl
+
+# The link's CRC registers are replaced as well, although their logic is
+# unchanged: the two syntheses build their XOR trees differently, and the
+# equivalence check left 164 of them undecided.
+REVB_REPLACE = 'u_link_tx.*crc*' 'u_link_rx.*crc*'
 REVB_THREADS ?= $(ROUTE_THREADS)
 REVB_ROUTE ?= 1
 ORFS_REVB = $(ORFS_BASE) NUM_CORES=$(REVB_THREADS) WORK_HOME=$(REVB_WORK) RESULTS_DIR=$(REVB_RESULTS) \
   LOG_DIR=$(REVB_WORK)/logs REPORTS_DIR=$(REVB_WORK)/reports OBJECTS_DIR=$(REVB_WORK)/objects
 REVB_LAYOUT_INPUTS = $(REVB_WORK)/stamps/synth $(REVB_START) $(REVB_START_NETLIST) flow/eco_revb.tcl \
-  scripts/revb_patch.py flow/config.mk
+  scripts/revb_patch.py flow/config.mk Makefile
 REVB_LAYOUT = rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_final.* \
   && python3 scripts/revb_patch.py $(REVB_START_NETLIST) $(REVB_RESULTS)/1_synth.v $(REVB_PATCH) \
+    --replace $(REVB_REPLACE) \
   && $(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=6_eco_revb \
     ICB_DATABASE=$(REVB_START) ICB_PATCH=$(REVB_PATCH) ICB_ECO_ROUTE=$(REVB_ROUTE) \
   && test -s $(REVB_RESULTS)/6_1_fill.odb && cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc \

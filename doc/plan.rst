@@ -1275,4 +1275,42 @@ moved by up to 700 cells.
 With ideal wires at the slow corner, the synthesised netlist's worst path into
 the event block from a register has 409 ps of slack (a level to a held bit),
 and from ``evt_rx_ready`` 147.5 ps, against 440 ps and 142.1 ps for revision
-A. Revision B has not been placed or routed.
+A.
+
+Layout
+~~~~~~
+
+Revision B's layout is an ECO on revision A's final database, so the outline,
+the pins and every untouched cell, wire and tree buffer stay where they are.
+``make revb-layout`` synthesizes the patched RTL with the flow's own settings
+in a folder of its own (``build/revb/flow``), and ``scripts/revb_patch.py``
+compares the two synthesized netlists. Register, clock gate and macro names
+match between them, but gate and net names do not, and ABC maps even
+unchanged logic a little differently each time, so cones are not matched
+gate by gate. An endpoint (a register, clock gate or macro input, or an
+output port) is replaced with revision B's cone when it belongs to
+``u_events`` or ``u_regs``, when it is new, or when the registers and ports
+that its cone reads differ between the netlists. ``flow/eco_revb.tcl`` then
+works on a copy of the database:
+
+#. Revision B's gates for the replaced endpoints are added, and each endpoint
+   is connected to its new cone. A clock gate's copies from the tree stage
+   follow the gate.
+#. Revision A's gates that then drive nothing are swept, back to the
+   registers and ports. Registers that revision B no longer has are removed
+   the same way, and leave their scan chain.
+#. New flops become ``SDFHx1`` scan flops, as in ``flow/scan_replace.tcl``, and
+   each enters its chain ahead of the nearest old scan flop of ``core_clk``.
+#. New cells are placed at the mean of their neighbours and legalized with
+   every other cell locked.
+#. A new flop joins the nearest net of its clock's tree that drives flops. A
+   new clock gate joins the nearest net that drives clock gates, and drives
+   its own register word directly.
+#. Timing is repaired (slew and fanout, setup, hold, setup again), the
+   changed nets are routed again, and the block is filled.
+
+The proof that the patch is exact is ``signoff``'s equivalence check of the
+ECO's database against revision B's synthesized netlist, with the
+``[frozen]`` table of ``signoff/icb_revb.toml`` holding ports, pins, pin
+order and outline to revision A's final database. The run records in
+``runs/`` give the figures.

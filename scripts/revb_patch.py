@@ -8,6 +8,7 @@ that drive the replaced endpoints.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -147,6 +148,8 @@ def main():
     parser.add_argument("revision_a")
     parser.add_argument("revision_b")
     parser.add_argument("output")
+    parser.add_argument("--replace", nargs="*", default=[], metavar="PATTERN",
+                        help="further registers whose cones are replaced")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -173,6 +176,8 @@ def main():
     # result against revision B's netlist decides.
     def changed(key, support):
         if key[0].startswith(CHANGED_UNITS):
+            return True
+        if any(fnmatch.fnmatchcase(key[0], pattern) for pattern in args.replace):
             return True
         return old_endpoints.get(key) != support
 
