@@ -1,0 +1,107 @@
+Revision B as an ECO on run 4f1cc07
+===================================
+
+Revision B's coalescing went into revision A's layout by ``flow/eco_revb.tcl``
+at commit a6f5efe, with the patch that ``scripts/revb_patch.py`` wrote from
+the two synthesized netlists. Revision A's final database of run 4f1cc07 was
+still in detailed routing, so the ECO ran on the same run's globally routed
+database (``5_1_grt.odb``), which has the same cells, pins and tree. It ran
+through the flow's ``run`` target at three threads, with global routing from
+scratch at the end (``ICB_ECO_ROUTE=0``), so nothing here is detailed-routed.
+
+.. code-block:: sh
+
+   make revb-synth THREADS=3 REVB_WORK=SCRATCH/flow
+   python3 scripts/revb_patch.py R3/1_synth.v SCRATCH/flow/results/1_synth.v PATCH \
+     --replace 'u_link_tx.*crc*' 'u_link_rx.*crc*'
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=3 run \
+     RUN_SCRIPT=flow/eco_revb.tcl ICB_DATABASE=R3/5_1_grt.odb ICB_PATCH=PATCH ICB_ECO_ROUTE=0
+   signoff run signoff/icb_revb.toml --only frozen,equiv -D results=EQV \
+     -D frozen_start=R3/5_1_grt.odb --out OUT -j 1
+
+``EQV`` held revision B's synthesized netlist as ``1_synth.v`` and the
+ECO's database after timing repair (``6_eco_revb_placed.odb``) as
+``6_final.odb``.
+
+The patch
+---------
+
+Revision B's synthesized netlist has 85,859 cells against 79,959 for
+revision A at the same head. The patch replaces 2,574 of 23,372 endpoints:
+every input of the ``u_events`` and ``u_regs`` registers and clock gates
+(2,224), 24 endpoints in ``u_axi_slave`` and the link whose cones read
+other registers in the two netlists, and the link's 326 CRC register
+inputs (see below)::
+
+  [INFO FLW-0942] Patch: 2574 endpoints, 18050 gates and 967 sequential cells added, 10414 gates and 256 sequential cells removed
+  [INFO FLW-0944] Clocks: 952 new flops, 15 new clock gates
+
+Of the 256 registers removed, 192 are ``u_events.level`` and 64
+``u_events.pending``. Both come back among the 952 new flops under another
+Yosys cell type, because revision B changed their reset and enable.
+
+Equivalence
+-----------
+
+The first patch (commit 2e30f9a) replaced only the changed units and the 24
+endpoints with different support. On it, ``equiv`` passed ports, outputs,
+clocks, resets and macros, but left 164 registers undecided, none failed::
+
+  ERROR equiv        5 of 6 items passed, 563 s
+          error registers: 164 of 19853 registers' next states are undecided: u_link_rx.f5_crc16[14], ...
+
+All 164 are CRC registers of the link (``bank_crc``, ``fill_crc``,
+``b_crc32``, ``b_crc16``, ``f5_crc32``, ``f5_crc16``). Their RTL is
+unchanged, but the two syntheses build their XOR trees differently, and the
+check gives up on the proof. The CRC registers' cones are therefore replaced
+too (``REVB_REPLACE`` in the Makefile), which costs 6,546 more gates in the
+patch and 5,295 more removed. With that patch the check passes::
+
+  PASS  frozen       4 of 4 items passed, 35 s
+  PASS  equiv        6 of 6 items passed, 50 s
+          note: compared only with scan_en = 0, test_mode = 0
+
+Clocks and timing
+-----------------
+
+On the first patch, new flops joined the nearest net of the tree with any
+clock pin on it, which was often a net that feeds clock gates. Those hang
+higher in the tree, so ``u_events.held[10]`` was clocked at 283 ps against
+422 ps for its launching register, and setup ended at -56.7 ps. New flops
+now join nets that drive flops, and new clock gates nets that drive gates.
+After the hold repair the coalescing logic (``evt_rx_ready`` and
+``rx_event_level`` into ``u_events.held``) was again 22.8 ps short, so setup
+is repaired a second time. Figures are OpenROAD's, with placement
+parasitics:
+
+======================================= ============== ================ ================
+Step                                    setup WNS (ps) setup TNS (ps)   hold WNS (ps)
+======================================= ============== ================ ================
+patched, before repair                  -6,648.8       -29,296,118      -34.6
+after slew and fanout repair            -336.5         -143,228         not reported
+after setup repair (1 endpoint left)    -11.3          -11.3            not reported
+after hold repair (397 hold cells)      -22.8          -139.9           +10.0
+after the second setup repair           +2.0           0                +6.5
+======================================= ============== ================ ================
+
+The first line is dominated by 37 of revision B's nets that synthesis left
+unbuffered (RSZ-0034), which ``repair_design`` fixed with 204 buffers.
+
+Cells
+-----
+
+The database went from 99,427 to 108,403 instances, tree and taps included
+(+8,976). New cells moved by 1.0 um on average and 19.9 um at most when
+legalized with every old cell locked.
+
+What was not run
+----------------
+
+* The ECO on revision A's final database, its incremental global route and
+  its detailed route. The routed path of ``flow/eco_revb.tcl``
+  (``ICB_ECO_ROUTE=1``) has not been run at all.
+* ``make revb-layout`` as one command, and the flow's final report and GDS
+  steps on the ECO's database.
+* ``signoff`` beyond ``frozen`` and ``equiv``, and the scan shift simulation
+  on the new chains. The chains were traced from every scan input to its
+  scan output by the script itself.
