@@ -87,12 +87,29 @@ after the second setup repair           +2.0           0                +6.5
 The first line is dominated by 37 of revision B's nets that synthesis left
 unbuffered (RSZ-0034), which ``repair_design`` fixed with 204 buffers.
 
-Cells
------
+Hold ends 3.5 ps under the flow's 10 ps margin for estimated parasitics,
+because the second setup repair used some of it.
+
+Cells and targets
+-----------------
 
 The database went from 99,427 to 108,403 instances, tree and taps included
 (+8,976). New cells moved by 1.0 um on average and 19.9 um at most when
 legalized with every old cell locked.
+
+``scripts/check_targets.tcl`` ran on the repaired database with
+``ICB_UTILIZATION_CEILING=56`` and the log of revision B's own floorplan
+step (``make floorplan`` in the same folder, which gives the scan netlist's
+area in the frozen core). Every target passed::
+
+  PASS   utilization    outline sized for 13040 um2 at 51.99%, 52% within 0.5 points; this scan netlist 53.44% (13574 um2, macros 5998 um2, core 36621 um2), at most 56%
+  FIGURE utilization    60.2% in this database (cells 16031 um2 without fillers and taps, macros 5998 um2)
+  PASS   vt-mix         SLVT 8.4%, at most 32% (LVT 32547, RVT 61801, SLVT 8687)
+  PASS   clock-core_clk registers within 40 ps of their mean: slow 373.7 to 451.3 ps, mean 412.9 ps; fast 208.7 to 267.5 ps, mean 234.0 ps (19706 pins, estimated from placement)
+  PASS   pins           1857 pins on the plan's sides, in the order of icb_pins.csv
+
+The clock figures are estimated from placement, as the database has no
+detailed wires.
 
 What was not run
 ----------------
