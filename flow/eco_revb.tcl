@@ -57,7 +57,7 @@ set swept_nets [dict create]
 
 # New flops and clock gates
 # Flops come in as scan flops of the same drive, as flow/scan_replace.tcl
-# makes them; their chains and clocks are joined once they are placed.
+# makes them. Their chains and clocks are joined once they are placed.
 set new_flops {}
 set new_gates {}
 foreach entry $revb_added {
@@ -469,7 +469,7 @@ foreach entry $new_flops {
 }
 
 # Chains traced from each scan input to its scan output, for the scan shift
-# simulation; a chain that does not arrive stops the ECO.
+# simulation. A chain that does not arrive stops the ECO.
 # A shift path runs from QN to the next SI or to the scan output, straight
 # or through buffers (hold cells, fanout buffers, the port's buffer). The
 # nearest such pin is taken.
