@@ -111,6 +111,22 @@ area in the frozen core). Every target passed::
 The clock figures are estimated from placement, as the database has no
 detailed wires.
 
+Scan
+----
+
+The new flops went into the chains of their nearest old flops, so chain 5,
+which runs through the event block, grew from 2,715 to 3,418 flops, and
+chain 6, which held the removed ``level`` and ``pending`` registers, fell to
+2,647. The scan shift simulation ran on the repaired database with the chain
+file that the script writes::
+
+  $ sim/scan/scan_sim.sh 6_eco_revb_placed.odb scan_chains.txt OUT
+  scan chain 5 PASS: 3418 flops, 3518 bits back as sent
+  SCAN PASS: 8 of 8 chains, 6936 shift cycles at 10.0 ns
+
+The longest chain now takes 34.2 us to load, against 27.6 us before.
+Spreading the new flops over the seven ``core_clk`` chains was not tried.
+
 What was not run
 ----------------
 
@@ -119,6 +135,8 @@ What was not run
   (``ICB_ECO_ROUTE=1``) has not been run at all.
 * ``make revb-layout`` as one command, and the flow's final report and GDS
   steps on the ECO's database.
-* ``signoff`` beyond ``frozen`` and ``equiv``, and the scan shift simulation
-  on the new chains. The chains were traced from every scan input to its
-  scan output by the script itself.
+* The global route from scratch at the end of the unrouted path was still
+  running after 16 minutes at three threads, and was stopped.
+* ``signoff`` beyond ``frozen`` and ``equiv``. Both ran on the repaired
+  database before routing, with ``frozen_start`` on revision A's global-route
+  database, whose ports, pins and outline are those of its final database.
