@@ -116,8 +116,8 @@ Scan
 
 The new flops went into the chains of their nearest old flops, so chain 5,
 which runs through the event block, grew from 2,715 to 3,418 flops, and
-chain 6, which held the removed ``level`` and ``pending`` registers, fell to
-2,647. The scan shift simulation ran on the repaired database with the chain
+chain 6 fell from 2,718 to 2,647, since it lost more of the removed
+registers than it gained. The scan shift simulation ran on the repaired database with the chain
 file that the script writes::
 
   $ sim/scan/scan_sim.sh 6_eco_revb_placed.odb scan_chains.txt OUT
