@@ -37,4 +37,5 @@ sign-off    8173b33 GDS, full sign-off -18.4    -202.0   -6.2      0        180 
 tree trials 4e86606 global route, stop 0.44     0        5.0       0
 route       69082dd detail route, stop 0.20     0        5.0       0        7,707
 route       9bdb8a0 detail route, stop 0.03     0        5.0       0        33,818
+revb ECO    a6f5efe repair, stop       2.0      0        6.5                       16,031
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
