@@ -135,8 +135,12 @@ What was not run
   (``ICB_ECO_ROUTE=1``) has not been run at all.
 * ``make revb-layout`` as one command, and the flow's final report and GDS
   steps on the ECO's database.
-* The global route from scratch at the end of the unrouted path was still
-  running after 16 minutes at three threads, and was stopped.
+* Global routing of the ECO's database. In the script's unrouted path, the
+  plain ``global_route`` printed nothing for 20 minutes at one busy thread
+  and was stopped. Run again on the saved database as the flow's stage does
+  it (``pin_access`` first), pin access had reached 40,000 groups after 8
+  minutes at three threads when time ran out. So there is no overflow
+  figure, and the last step of the unrouted path is untested.
 * ``signoff`` beyond ``frozen`` and ``equiv``. Both ran on the repaired
   database before routing, with ``frozen_start`` on revision A's global-route
   database, whose ports, pins and outline are those of its final database.
