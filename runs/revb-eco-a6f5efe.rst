@@ -26,8 +26,8 @@ ECO's database after timing repair (``6_eco_revb_placed.odb``) as
 The patch
 ---------
 
-Revision B's synthesized netlist has 85,859 cells against 79,959 for
-revision A at the same head. The patch replaces 2,574 of 23,372 endpoints:
+Revision B's synthesized netlist has 85,839 cells, against 79,871 in run
+4f1cc07's netlist of revision A. The patch replaces 2,574 of 23,372 endpoints:
 every input of the ``u_events`` and ``u_regs`` registers and clock gates
 (2,224), 24 endpoints in ``u_axi_slave`` and the link whose cones read
 other registers in the two netlists, and the link's 326 CRC register
@@ -69,8 +69,8 @@ clock pin on it, which was often a net that feeds clock gates. Those hang
 higher in the tree, so ``u_events.held[10]`` was clocked at 283 ps against
 422 ps for its launching register, and setup ended at -56.7 ps. New flops
 now join nets that drive flops, and new clock gates nets that drive gates.
-After the hold repair the coalescing logic (``evt_rx_ready`` and
-``rx_event_level`` into ``u_events.held``) was again 22.8 ps short, so setup
+After the hold repair the coalescing logic (the inputs of
+``u_events.held``) was again 22.8 ps short, so setup
 is repaired a second time. Figures are OpenROAD's, with placement
 parasitics:
 
@@ -84,8 +84,8 @@ after hold repair (397 hold cells)      -22.8          -139.9           +10.0
 after the second setup repair           +2.0           0                +6.5
 ======================================= ============== ================ ================
 
-The first line is dominated by 37 of revision B's nets that synthesis left
-unbuffered (RSZ-0034), which ``repair_design`` fixed with 204 buffers.
+The first line is dominated by 37 nets over the slew limit after the patch
+(RSZ-0034), which ``repair_design`` fixed with 204 buffers.
 
 Hold ends 3.5 ps under the flow's 10 ps margin for estimated parasitics,
 because the second setup repair used some of it.
@@ -94,8 +94,8 @@ Cells and targets
 -----------------
 
 The database went from 99,427 to 108,403 instances, tree and taps included
-(+8,976). New cells moved by 1.0 um on average and 19.9 um at most when
-legalized with every old cell locked.
+(+8,976). Legalizing with every old cell locked moved the 19,017 new cells
+by 19.9 um at most.
 
 ``scripts/check_targets.tcl`` ran on the repaired database with
 ``ICB_UTILIZATION_CEILING=56`` and the log of revision B's own floorplan
@@ -117,8 +117,8 @@ Scan
 The new flops went into the chains of their nearest old flops, so chain 5,
 which runs through the event block, grew from 2,715 to 3,418 flops, and
 chain 6 fell from 2,718 to 2,647, since it lost more of the removed
-registers than it gained. The scan shift simulation ran on the repaired database with the chain
-file that the script writes::
+registers than it gained. The scan shift simulation ran on the repaired
+database with the chain file that the script writes::
 
   $ sim/scan/scan_sim.sh 6_eco_revb_placed.odb scan_chains.txt OUT
   scan chain 5 PASS: 3418 flops, 3518 bits back as sent
