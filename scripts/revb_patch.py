@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Revision B's logic patch for the layout ECO.
-
-Compares revision A's and revision B's synthesized netlists endpoint by
-endpoint and writes, as Tcl data for flow/eco_revb.tcl, the cones that must
-be replaced, the sequential cells that come and go, and revision B's gates
-that drive the replaced endpoints.
-"""
+"""Revision B's cones to replace in revision A's database, as Tcl data for flow/eco_revb.tcl."""
 
 import argparse
 import fnmatch
