@@ -137,10 +137,13 @@ What was not run
   steps on the ECO's database.
 * Global routing of the ECO's database. In the script's unrouted path, the
   plain ``global_route`` printed nothing for 20 minutes at one busy thread
-  and was stopped. Run again on the saved database as the flow's stage does
-  it (``pin_access`` first), pin access had reached 40,000 groups after 8
-  minutes at three threads when time ran out. So there is no overflow
-  figure, and the last step of the unrouted path is untested.
+  and was stopped. Run again on the saved database with ``pin_access``
+  first, as the flow's stage does it, pin access took 623 s at three
+  threads, and the router was still in its iterations to remove overflow
+  (12 of up to 50) nine minutes later, when it was stopped for time. That
+  run read no constraints, so it routed the clock nets as signals. So there
+  is no overflow figure, and the last step of the unrouted path is
+  untested.
 * ``signoff`` beyond ``frozen`` and ``equiv``. Both ran on the repaired
   database before routing, with ``frozen_start`` on revision A's global-route
   database, whose ports, pins and outline are those of its final database.
