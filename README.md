@@ -49,6 +49,7 @@ give the frozen RTL.
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the six mutants drawn in the event block, which revision B rewrites, caught | c887f98, `signoff/icb_revb.toml`, same checks | met |
 | Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 85,349) | 85,859, 5,900 over revision A's 79,959 at the same commit | 0637b96, `make netlist` on the patched copy (`doc/plan.rst`, "Revision B") | missed by 510 |
 | Revision B utilization in the same core | about 56% | 53.5% of the scan netlist (13,597 um2) at floorplan | 0637b96, `check_targets.tcl` with a 56% ceiling | met at floorplan; no layout yet |
+| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on the placed database of run 4f1cc07: frozen 4 of 4 and equiv 6 of 6 in `signoff`, 53.44% of the core (60.2% with the tree and repair), setup +2.0 ps and hold +6.5 ps on placement parasitics; not routed | a6f5efe, `runs/revb-eco-a6f5efe.rst` | open |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
 | Cells of the scan netlist | about 48,000 planned, at most 96,000 | 80,519 on the frozen RTL (82,015 at the first freeze, 53af2ef) | 4f1cc07, `make floorplan` | over the plan, under the ceiling |
 | Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% after global routing | 4f1cc07, `make check-targets` on the global-route database | met; outline frozen |
@@ -139,10 +140,15 @@ Open:
   figure (116 mW for the 18), where the specification assumes 33 mW; the
   grid closes the drop under sign-off's figure, so no own check stands in.
 * Revision B. Its cell count misses the goal by 510 cells (85,859 against
-  85,349, measured before the timer expiry was registered), and its layout, an
-  ECO on revision A's final database, waits for that database. Review items R2
-  and R3 are closed in the specification, model, RTL and bench, but the bench
-  case of an event that meets a moderation write is not written yet.
+  85,349, measured before the timer expiry was registered). Its layout is an
+  ECO script on revision A's database (`make revb-layout`, `flow/eco_revb.tcl`,
+  `runs/revb-eco-a6f5efe.rst`), which replaces the changed logic's cones and
+  was proved exact on the placed database of run 4f1cc07 (sign-off's frozen
+  check 4 of 4 and equivalence 6 of 6), with timing repaired on placement to
+  +2.0 ps of setup and +6.5 ps of hold. Its global and detailed routing have
+  not run to the end, and it waits for revision A's final database. Review
+  items R2 and R3 are closed in the specification, model, RTL and bench, but
+  the bench case of an event that meets a moderation write is not written yet.
 * The hand-off views (`make views`, `doc/integration.rst`) exist only for run
   27983b6, which is not signed off, and none for revision B.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
