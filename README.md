@@ -111,8 +111,8 @@ Closed:
   chains (`make scan-sim`), the four-state reset simulation (`make reset-sim`)
   and the targets that `signoff` does not measure (`make check-targets`), now
   with the plan's 40 ps skew budget. Each was seen to fail on a bad input.
-* CI on a clean clone of a196a77 with an empty HOME: `ci: 5 passed, 0 failed`
-  in 11 minutes on 15 cores, while a detailed route ran beside it.
+* CI on a clean clone of b053b6a with an empty HOME: `ci: 5 passed, 0 failed`
+  in 9 minutes on 15 cores, while a detailed route ran beside it.
 
 Open:
 
@@ -169,8 +169,8 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of a196a77
-with an empty HOME it took 11 minutes on 15 cores (`ci: 5 passed, 0 failed`),
+The function checks run beside the flow steps. On a clean clone of b053b6a
+with an empty HOME it took 9 minutes on 15 cores (`ci: 5 passed, 0 failed`),
 with a detailed route running beside it; the aim is 20.
 
 `make signoff` rebuilds the layout from the RTL to the GDS, runs the ECO stage
