@@ -39,12 +39,12 @@ Iteration  Violations    Minutes
 0          35,023        35 (after 6 of pin access)
 1          4,761         62
 2          3,202         34
+3          102           14
 ========== ============= ============
 
 The router follows run 27983b6's course (32,628, 4,144 and 2,908 after its
-first three iterations) at about two thirds of its speed, on 8 threads in
-place of 12 and beside other work. At the stop it was in its fourth
-iteration, so this run has no GDS and no sign-off figures.
+first four) at about two thirds of its speed, on 8 threads in place of 12
+and beside other work, and its fourth iteration left 102 against 260.
 
 Trials on the routing hot spot
 ------------------------------

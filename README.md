@@ -119,8 +119,8 @@ Open:
 * Sign-off of the frozen RTL. The flow changes since run 8173b33 (new clock
   tree and skew budget, power grid, hold margin, ECO stage, routing to
   convergence) have not yet reached a GDS together. Run 4f1cc07 had its
-  router at 35,023, 4,761 and 3,202 violations after its first three
-  iterations and was in its fourth when this was written; runs 69082dd and 9bdb8a0 were stopped in
+  router at 35,023, 4,761, 3,202 and 102 violations after its first four
+  iterations and was in its fifth when this was written; runs 69082dd and 9bdb8a0 were stopped in
   routing (`runs/route-9bdb8a0.rst`). So routing, LVS, DRC, setup, hold, clock
   slew, port-register skew and IR drop stay open with the figures of run
   8173b33 in `signoff/pending`.
