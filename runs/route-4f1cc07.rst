@@ -42,8 +42,8 @@ Iteration  Violations    Minutes
 3          102           14
 ========== ============= ============
 
-The router follows run 27983b6's course (32,628, 4,144 and 2,908 after its
-first four) at about two thirds of its speed, on 8 threads in place of 12
+The router follows run 27983b6's course (32,628, 4,144, 2,908 and 260 after
+its first four iterations) at about two thirds of its speed, on 8 threads in place of 12
 and beside other work, and its fourth iteration left 102 against 260.
 
 Trials on the routing hot spot
