@@ -37,6 +37,6 @@ sign-off    8173b33 GDS, full sign-off -18.4    -202.0   -6.2      0        180 
 tree trials 4e86606 global route, stop 0.44     0        5.0       0
 route       69082dd detail route, stop 0.20     0        5.0       0        7,707
 route       9bdb8a0 detail route, stop 0.03     0        5.0       0        33,818
-route       4f1cc07 detail route, stop -2.08    -14.1    10.0      0        102
+route       4f1cc07 GDS, full sign-off -31.5    -540.1   2.6       0        1
 revb ECO    a6f5efe repair, stop       2.0      0        6.5                       16,031
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
