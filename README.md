@@ -62,8 +62,8 @@ the skew budget.
 | Clock-pin slew at TT | 60 ps | none over (69.2 ps on 17 pins in run 8173b33) | 4f1cc07, same run | met |
 | Port registers' clock within 50 ps of the mean | 50 ps | none over (54.9 ps on 23 registers in run 8173b33) | 4f1cc07, same run | met |
 | Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 351.6 to 431.1 ps at SS around 387.3 ps, 21 of 19,010 registers over by up to 3.8 ps; 194.3 to 254.7 ps at FF around 216.4 ps (extracted; 911 over in run 8173b33) | 4f1cc07, `make check-targets` | missed by 3.8 ps |
-| Power on the bench's workload | none set | 143.1 mW, 116.1 mW of it in the macros (an estimate) | 8173b33, same run | figure |
-| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass, `rtl` still running at the time of writing | 4f1cc07, same run | met |
+| Power on the bench's workload | none set | 146.0 mW (143.1 mW in run 8173b33); an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | 4f1cc07, same run | figure |
+| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | 4f1cc07, same run | met |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
 ## RTL freeze
