@@ -117,5 +117,10 @@ skew pass. What is left:
 * 21 registers over the skew budget at SS, by up to 3.8 ps (351.6 to 431.1
   ps around 387.3 ps).
 
-The ECO stage did not run on this database, and the sign-off run with the
-renewed pending list was not made.
+With the pending list renewed for these four items, a second full run with
+``--record`` (14 jobs, 18 minutes) ended::
+
+  SIGNOFF OPEN icb (not signed off): 25 passed; open: routing, slack,
+  electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO stage did not run on this database.

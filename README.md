@@ -27,9 +27,10 @@ drop, LVS, the DRC deck, clock-pin slew and port-register skew now pass, and
 the router left one marker. Still open: that marker, setup on 50
 pass-through inputs (-31.5 ps), slew at the clock-gate copies' test-enable
 pins (118 pins), and 21 registers over the plan's skew budget by up to 3.8
-ps. The run ended `SIGNOFF FAIL` because the pending list was still that of
-run 8173b33; `signoff/pending` now gives this run's open items, and a run
-with it has not been made. The ECO stage (`make eco`), which `make signoff`
+ps. The first run ended `SIGNOFF FAIL` on the pending list of run 8173b33.
+With `signoff/pending` renewed for this run, a second full run with
+`--record` ended `SIGNOFF OPEN` with 25 checks passed, open: routing, slack,
+electrical. The ECO stage (`make eco`), which `make signoff`
 runs before sign-off to repair such misses on the extracted parasitics, did
 not run on this database. The project's own checks on it: scan shift 8 of 8
 chains and the reset simulation pass, and the targets check fails only on
