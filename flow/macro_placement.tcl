@@ -30,7 +30,8 @@ proc unit_macros {master_name patterns count} {
 
 # Lays out a row west to east from x (um). Each item is a gap in um, a list
 # {side macros orientations} of macros side by side, or a list {stack macros
-# orientation} of macros stacked from the core edge inward.
+# orientation ?gap?} of macros stacked from the core edge inward, gap um
+# apart (0 if not given).
 proc place_row {band x items} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set core [[ord::get_db_block] getCoreArea]
@@ -39,7 +40,10 @@ proc place_row {band x items} {
       set x [expr {$x + $item}]
       continue
     }
-    lassign $item kind macros orients
+    lassign $item kind macros orients stack_gap
+    if {$stack_gap eq ""} {
+      set stack_gap 0.0
+    }
     set offset 0.0
     set right $x
     foreach inst $macros {
@@ -60,7 +64,7 @@ proc place_row {band x items} {
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $inst setPlacementStatus FIRM
       if {$kind eq "stack"} {
-        set offset [expr {$offset + $height}]
+        set offset [expr {$offset + $height + $stack_gap}]
         set right [expr {max($right, $x + $width)}]
       } else {
         set x [expr {$x + $width}]
@@ -101,14 +105,19 @@ set replay [unit_macros fakeram_256x64 {u_replay.*} 4]
 # Upper band. The reorder buffer stands in the centre as two back-to-back
 # pairs. East of the AXI slave's logic come the combiner's data pair, its
 # valids and the tag context, the last two in stacks of two, the tag context
-# flush with the east edge.
+# flush with the east edge. The tag-context macro has a pin 48 nm from its
+# south edge (rd_out[0]), and its north neighbour's M4 blockage is wide metal,
+# which wants 72 nm: abutted, the pin could not be reached without a spacing
+# error, and run 4f1cc07's router left that one marker. The pair stands two M4
+# tracks (96 nm) apart, which keeps the pins on their tracks. The valid
+# macros' pins are 96 nm or more from their edges, and they abut.
 set centre [expr {($core_west + $core_east) / 2}]
 set reorder_row [list [list side [lrange $reorder 0 1] {R0 MY}] 10.0 [list side [lrange $reorder 2 3] {R0 MY}]]
 place_row upper [expr {$centre - [row_width $reorder_row] / 2}] $reorder_row
 set upper_east [list \
   [list side $combiner_data {R0 MY}] 10.0 \
   [list stack $combiner_valid R0] 10.0 \
-  [list stack $tag_context R0]]
+  [list stack $tag_context R0 0.096]]
 place_row upper [expr {$core_east - [row_width $upper_east]}] $upper_east
 
 # Lower band. The middle of the south edge belongs to the lane pins and their

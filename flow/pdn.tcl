@@ -46,13 +46,17 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
+# Macros count as stacked when they stand less than 0.2 um apart (the tag-context
+# pair is 96 nm apart, see macro_placement.tcl).
+set stack_gap [expr {round(0.2 * $dbu)}]
 set stacked {}
 foreach inst $macros {
   set box [$inst getBBox]
   foreach other $macros {
+    if {$other eq $inst} continue
     set other_box [$other getBBox]
     if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
-    if {[$other_box yMax] == [$box yMin] || [$other_box yMin] == [$box yMax]} {
+    if {abs([$other_box yMax] - [$box yMin]) < $stack_gap || abs([$other_box yMin] - [$box yMax]) < $stack_gap} {
       lappend stacked [[$inst getMaster] getName]
     }
   }

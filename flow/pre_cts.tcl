@@ -131,7 +131,17 @@ foreach inst $candidates {
   }
   incr gates
 }
+utl::info FLW 983 "Cloned $gates clock gates into $clones more, by sink cluster"
+
+# The copies add loads to the enable and test-enable nets that the placement
+# stage's repair buffered for the gates alone. In run 4f1cc07, which skipped
+# this, 118 test-enable pins of the copies were over the slew limit at sign-off
+# (0.432 ns against 0.32). The design is repaired again for slew, capacitance
+# and fanout before the tree; clock nets are left to the tree builder.
 if {$clones} {
+  estimate_parasitics -placement
+  repair_design_helper
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
 }
-utl::info FLW 983 "Cloned $gates clock gates into $clones more, by sink cluster"
