@@ -449,9 +449,11 @@ and how the models settle them. They should go into the specification.
   starts no replay.
 * A completion for a tag that is not outstanding is dropped and counted, as
   for a stale generation.
-* Reads that are still in the request queue at a peer reset are sent in the new
-  round, and only reads already sent fail with SLVERR. The link model sends
-  requests as they are issued, so this case is not exercised there.
+* At a peer reset every outstanding read fails with SLVERR, whether it was
+  already sent or still waited in the request queue, as the interface
+  specification says under "Link protocol" (Training) and "Reads". The link
+  model sends requests as they are issued, so it has no queued reads and does
+  not exercise this case.
 * A side that goes up in a plain round replays at once, before the peer may be
   up. Such a replay can be dropped and then waits for the replay timer. This is
   correct but slow, and replaying after hearing from the peer would be better.
