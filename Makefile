@@ -172,7 +172,8 @@ ECO_INPUTS = $(STAMPS)/final flow/eco.tcl
 ECO_EXTRACT = signoff run signoff/icb.toml --only parasitics -D results=$(FLOW_RESULTS) --out $(ECO_WORK)/signoff \
   -j $(ECO_THREADS); test -s $(ECO_PARASITICS)/SS.spef && test -s $(ECO_PARASITICS)/FF.spef
 ECO_REPAIR = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-  ICB_DATABASE=$(FLOW_RESULTS)/6_final.odb ICB_PARASITICS=$(ECO_PARASITICS)
+  ICB_DATABASE=$(FLOW_RESULTS)/6_final.odb ICB_PARASITICS=$(ECO_PARASITICS) \
+  ICB_ROUTE_DRC=$(FLOW_WORK)/reports/5_route_drc.rpt
 ECO_FINAL = cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && cp $(FLOW_RESULTS)/1_synth.v $(ECO_RESULTS) \
   && $(ORFS_ECO) do-6_report do-gds
 
@@ -185,13 +186,14 @@ eco: final
 # synthesized with the flow's own settings from the patched copy, in a flow
 # folder of its own. scripts/revb_patch.py compares the two synthesized
 # netlists and lists the cones to replace, and flow/eco_revb.tcl puts them
-# into a copy of revision A's database. REVB_BASE names the stage that builds
-# that database, and can be left empty when REVB_START names one built
-# elsewhere. Sign-off reads the results folder (signoff/icb_revb.toml).
+# into a copy of revision A's final database, the one that revision A's ECO
+# stage writes. REVB_BASE names the stage that builds that database, and can
+# be left empty when REVB_START names one built elsewhere. Sign-off reads the
+# results folder (signoff/icb_revb.toml).
 REVB_WORK ?= $(CURDIR)/build/revb/flow
 REVB_RESULTS = $(REVB_WORK)/results
-REVB_BASE ?= final
-REVB_START ?= $(FLOW_RESULTS)/6_final.odb
+REVB_BASE ?= eco
+REVB_START ?= $(ECO_RESULTS)/6_final.odb
 REVB_START_NETLIST = $(dir $(REVB_START))1_synth.v
 REVB_PATCH = $(REVB_WORK)/revb_patch.tcl
 
@@ -213,9 +215,15 @@ REVB_LAYOUT = rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_final.* \
   && test -s $(REVB_RESULTS)/6_1_fill.odb && cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc \
   && $(ORFS_REVB) do-6_report do-gds
 
-.PHONY: revb-synth revb-layout
+.PHONY: revb-synth revb-floorplan revb-layout
 revb-synth: revb-src
 	$(MAKE) --no-print-directory synth FLOW_WORK=$(REVB_WORK) "RTL=$$(echo $(REVB_SRC)/rtl/*.sv)" \
+	  "VERILOG_FILES=$$(echo $(CURDIR)/$(REVB_SRC)/rtl/*.sv)"
+
+# Revision B's own floorplan, for the area of its scan netlist in the frozen
+# core that check-targets-revb reads from its log
+revb-floorplan: revb-src
+	$(MAKE) --no-print-directory floorplan FLOW_WORK=$(REVB_WORK) "RTL=$$(echo $(REVB_SRC)/rtl/*.sv)" \
 	  "VERILOG_FILES=$$(echo $(CURDIR)/$(REVB_SRC)/rtl/*.sv)"
 
 revb-layout: $(REVB_BASE) revb-synth
@@ -249,12 +257,14 @@ report-timing:
 	$(ORFS) run ICB_DATABASE=$(or $(DATABASE),$(FLOW_RESULTS)/3_place.odb) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_timing
 
-# Sign-off rebuilds the layout first, then runs the command and the
-# project's own checks. Each step runs even when one before it failed.
-SIGNOFF_STEPS = signoff-run scan-sim reset-sim check-targets
+# Sign-off rebuilds both revisions' layouts first, then runs the command and
+# the project's own checks on revision A and then on revision B. Each step
+# runs even when one before it failed.
+SIGNOFF_STEPS = signoff-run scan-sim reset-sim check-targets \
+  signoff-run-revb scan-sim-revb reset-sim-revb check-targets-revb
 
-.PHONY: signoff signoff-run reset-sim
-signoff: eco
+.PHONY: signoff signoff-run reset-sim signoff-run-revb scan-sim-revb reset-sim-revb check-targets-revb
+signoff: eco revb-layout revb-floorplan
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -274,6 +284,22 @@ check-targets:
 	$(ORFS) run ICB_DATABASE=$(ECO_RESULTS)/$(DATABASE) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
 
+signoff-run-revb:
+	signoff run signoff/icb_revb.toml -D results=$(REVB_RESULTS) -D frozen_start=$(REVB_START) \
+	  --out build/signoff/icb_revb $(SIGNOFF_ARGS)
+
+scan-sim-revb:
+	sim/scan/scan_sim.sh $(REVB_RESULTS)/6_final.v $(REVB_WORK)/reports/scan_chains.txt build/scan-sim-revb
+
+reset-sim-revb: revb-src
+	scripts/reset_sim.sh --out build/reset-revb $$(for file in $(REVB_SRC)/rtl/*.sv; do echo --replace $$file; done)
+
+# Revision B's targets: utilization in the frozen core at most 56%
+check-targets-revb:
+	$(ORFS_BASE) NUM_CORES=$(THREADS) LOG_DIR=$(REVB_WORK)/logs REPORTS_DIR=$(REVB_WORK)/reports \
+	  run ICB_DATABASE=$(REVB_RESULTS)/6_final.odb ICB_FLOORPLAN_LOG=$(REVB_WORK)/logs/2_1_floorplan.log \
+	  ICB_UTILIZATION_CEILING=56 RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
+
 # Scan shift at 100 MHz through every chain of a netlist or database, in Icarus
 NETLIST ?= $(ECO_RESULTS)/6_final.v
 CHAINS ?= $(FLOW_WORK)/reports/scan_chains.txt
@@ -286,26 +312,45 @@ scan-sim:
 reset-sim:
 	scripts/reset_sim.sh --out build/reset
 
-# Hand-off views of the ECO's database: GDS and netlist, abstract LEF, SPEF
-# and functional-mode Liberty at each corner, SDC of each mode
+# Hand-off views of each revision's final database: GDS and netlist,
+# abstract LEF, SPEF and functional-mode Liberty at each corner, SDC of each
+# mode, and setup and hold reports of each mode at each corner. The kit has
+# one set of extraction rules, so the two SPEF files hold the same
+# extraction.
 VIEWS = build/views
-VIEW_FILES = icb.gds icb.v icb.lef icb_slow.lib icb_fast.lib icb_slow.spef icb_fast.spef icb_func.sdc icb_shift.sdc
-VIEW_RUN = $(ORFS_BASE) NUM_CORES=1 run ICB_DATABASE=$(ECO_RESULTS)/6_final.odb ICB_VIEWS=$(CURDIR)/$(VIEWS) \
-  RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl
+VIEW_FILES = icb.gds icb.v icb.lef icb_slow.lib icb_fast.lib icb_slow.spef icb_fast.spef icb_func.sdc icb_shift.sdc \
+  $(foreach mode,func shift,$(foreach corner,slow fast,timing/$(mode)_$(corner).rpt))
 
-.PHONY: views
-views: eco
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/icb.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/icb.v
-	$(VIEW_RUN) ICB_VIEW=lef RUN_LOG_NAME_STEM=views_lef
-	$(VIEW_RUN) ICB_VIEW=lib CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(VIEW_RUN) ICB_VIEW=lib CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(VIEW_RUN) ICB_VIEW=sdc ICB_MODE=func RUN_LOG_NAME_STEM=views_func
-	$(VIEW_RUN) ICB_VIEW=sdc ICB_MODE=shift RUN_LOG_NAME_STEM=views_shift
+#   $(1) database folder, $(2) views folder
+define write_views
+	rm -rf $(2) && mkdir -p $(2)/timing
+	cp $(1)/6_final.gds $(2)/icb.gds
+	cp $(1)/6_final.v $(2)/icb.v
+	$(VIEW_RUN) ICB_DATABASE=$(1)/6_final.odb ICB_VIEWS=$(CURDIR)/$(2) ICB_VIEW=lef RUN_LOG_NAME_STEM=views_lef
+	for corner in slow fast; do \
+	  $(VIEW_RUN) ICB_DATABASE=$(1)/6_final.odb ICB_VIEWS=$(CURDIR)/$(2) ICB_VIEW=lib CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  for mode in func shift; do \
+	    $(VIEW_RUN) ICB_DATABASE=$(1)/6_final.odb ICB_VIEWS=$(CURDIR)/$(2) ICB_VIEW=timing CORNERS=$$corner \
+	      ICB_MODE=$$mode RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	  done; \
+	done
+	for mode in func shift; do \
+	  $(VIEW_RUN) ICB_DATABASE=$(1)/6_final.odb ICB_VIEWS=$(CURDIR)/$(2) ICB_VIEW=sdc ICB_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=views_$$mode || exit 1; \
+	done
 	@for file in $(VIEW_FILES); do \
-	  test -s $(VIEWS)/$$file || { echo "views: $(VIEWS)/$$file was not written"; exit 1; }; \
-	done; echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
+	  test -s $(2)/$$file || { echo "views: $(2)/$$file was not written"; exit 1; }; \
+	done; echo "views: $(words $(VIEW_FILES)) files in $(2)"
+endef
+VIEW_RUN = $(ORFS_BASE) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl
+
+.PHONY: views views-revb
+views: eco views-revb
+	$(call write_views,$(ECO_RESULTS),$(VIEWS)/icb)
+
+views-revb: revb-layout
+	$(call write_views,$(REVB_RESULTS),$(VIEWS)/icb_revb)
 
 .PHONY: clean-flow
 clean-flow:

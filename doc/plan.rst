@@ -665,8 +665,8 @@ lower  receive buffer x2, completion queue x2, deskew,        lane pins, receive
 * Upper band, centre: the reorder buffer as two back-to-back pairs (``R0`` and
   ``MY``) with a 10 um channel between the pairs, centred on the core.
 * Upper band, east: the combiner data pair (``R0``, ``MY``), 10 um, the two
-  valid macros stacked, 10 um, and the two tag-context macros stacked, flush
-  with the east edge.
+  valid macros stacked, 10 um, and the two tag-context macros stacked 96 nm
+  apart, flush with the east edge.
 * Lower band, west: the receive buffer and the completion queue, all four in
   ``MY`` with their pins facing east, from the west edge with 10 um channels.
   Both units sit here because the lane pins need the centre of the south edge.
@@ -762,7 +762,12 @@ Each macro has a grid of its own. Its M5 straps every 2.16 um tap the M4 supply
 rails, M6 straps every 2.16 um cross them, and M7 straps 0.288 um wide every
 4.32 um rise straight into the M8 mesh. The core's straps on M5 to M7 stay
 2.16 um clear of every macro, except between the two stacked tag-context
-macros and the two stacked valid macros, which have no halo between them. A
+macros and the two stacked valid macros, which have no halo between them.
+The tag-context pair stands two M4 tracks (96 nm) apart, because the macro's
+``rd_out[0]`` pin lies 48 nm from its south edge and the blockage of the macro
+below is wide metal, which needs 72 nm. Abutted, that pin could not be reached
+without a spacing error (the one marker that the router left in run 4f1cc07).
+The valid macros' pins lie 96 nm or more from their edges, and they abut. A
 macro grid drops its straps inside a neighbour's halo, and with one there the
 upper tag-context macro lost its lower M6 straps and its ``VSS`` was cut off.
 The halo is 2.16 um and not the 2 um of the rows, because at 2 um the core's

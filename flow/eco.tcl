@@ -128,6 +128,23 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+# Nets that the router left with a marker are routed again as well
+set marked 0
+if {[info exists ::env(ICB_ROUTE_DRC)] && [file exists $::env(ICB_ROUTE_DRC)]} {
+  set channel [open $::env(ICB_ROUTE_DRC)]
+  foreach line [split [read $channel] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr marked
+      incr rerouted
+    }
+  }
+  close $channel
+}
+utl::info FLW 994 "ECO: wires of $marked nets with router markers removed"
+
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 utl::info FLW 991 "ECO: $added cells added, [dict size $changed_insts] new, resized or moved, wires of $rerouted nets removed"
 
@@ -141,6 +158,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 # ECO did not touch. Their wires are removed as well and the router runs
 # again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
+set route [expr {![info exists ::env(ICB_ECO_ROUTE)] || $::env(ICB_ECO_ROUTE) eq "1"}]
+if {!$route} {
+  estimate_parasitics -global_routing
+  report_slack global
+  write_db $::env(RESULTS_DIR)/6_eco_global.odb
+  utl::info FLW 995 "ECO stopped before detailed routing (ICB_ECO_ROUTE=0)"
+  exit
+}
 for {set attempt 1} {1} {incr attempt} {
   if {![catch { detailed_route {*}$route_args } message]} {
     break

@@ -1,6 +1,8 @@
 # Hand-off views of the final database, one corner or one mode per session:
 #   ICB_VIEW=lib  Liberty and SPEF of the functional mode at the corner that CORNERS names
 #   ICB_VIEW=sdc  SDC of the mode ICB_MODE, with port budgets resolved on the built tree
+#   ICB_VIEW=timing  setup and hold report of the mode ICB_MODE at the corner that
+#                    CORNERS names, on the SPEF that the lib view wrote
 #   ICB_VIEW=lef  abstract LEF
 # Run through the flow's environment by 'make views'.
 
@@ -14,6 +16,27 @@ set view $::env(ICB_VIEW)
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $views/icb.lef
+  exit
+}
+
+# Timing report of one mode at one corner
+if {$view eq "timing"} {
+  set corner $::env(CORNERS)
+  set mode $::env(ICB_MODE)
+  set spef $views/icb_$corner.spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  source flow/sdc/icb_$mode.sdc
+  read_spef $spef
+  set report $views/timing/${mode}_$corner.rpt
+  set channel [open $report w]
+  puts $channel "# icb, mode $mode, corner $corner, parasitics [file tail $spef] (written by scripts/write_views.tcl)"
+  puts $channel [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+  close $channel
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   exit
 }
 

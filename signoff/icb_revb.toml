@@ -4,11 +4,12 @@ design = "build/revb/src/design.json"
 patience = 4
 
 # Revision B's sources are the patched copy that make revb-src writes. Its
-# layout is an ECO on revision A's final database, named by frozen_start;
+# layout is an ECO on revision A's final database (its ECO stage's), named by
+# frozen_start;
 # -D results=... and -D frozen_start=... judge other builds.
 [vars]
 results = "build/revb/flow/results"
-frozen_start = "build/flow/results/6_final.odb"
+frozen_start = "build/flow/eco/results/6_final.odb"
 
 [files]
 synth = "$results/1_synth.v"
