@@ -4,6 +4,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(ICB_FLOW_DIR)/eco_route.tcl
 read_db $::env(ICB_DATABASE)
 set block [ord::get_db_block]
 set started [clock seconds]
@@ -154,9 +155,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 # The router's first iteration visits the whole die however few nets are
 # open, and on run 8173b33 it grew past 35 GB at four threads and past 16 GB
 # early on at two, as the flow's own route does. Give it the route's memory.
-# DRT-1231 (a pin with no access point) can stop the router on nets that the
-# ECO did not touch. Their wires are removed as well and the router runs
-# again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 set route [expr {![info exists ::env(ICB_ECO_ROUTE)] || $::env(ICB_ECO_ROUTE) eq "1"}]
 if {!$route} {
@@ -166,36 +164,7 @@ if {!$route} {
   utl::info FLW 995 "ECO stopped before detailed routing (ICB_ECO_ROUTE=0)"
   exit
 }
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch { detailed_route {*}$route_args } message]} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set nets {}
-  foreach {match pin_name} [regexp -all -inline {[Pp]in (\S+)} $message] {
-    set iterm [$block findITerm [string trim $pin_name "."]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  foreach {match net_name} [regexp -all -inline {net (\S+)} $message] {
-    set net [$block findNet [string trim $net_name "."]]
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  if {![llength $nets]} {
-    error $message
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::warn FLW 992 "DRT-1231 on [llength $nets] nets; their wires are removed and routing runs again"
-}
+eco_detailed_route {*}$route_args
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -4,6 +4,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(ICB_FLOW_DIR)/eco_route.tcl
 read_db $::env(ICB_DATABASE)
 source $::env(ICB_PATCH)
 set block [ord::get_db_block]
@@ -618,7 +619,7 @@ report_slack global
 
 # Detailed routing, on a routed database only
 if {$routed} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt -verbose 1 -drc_report_iter_step 5
+  eco_detailed_route -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt -verbose 1 -drc_report_iter_step 5
 }
 
 # Fill and supplies
