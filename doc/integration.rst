@@ -256,8 +256,10 @@ commit b6f2674  1.20%    1.18%    1.18%    0.88%
 The first two columns count the macros as sign-off does (116 mW in all), and
 the last two at the specification's figures alone (33 mW).
 
-The figures are estimates until a full run routes the block on this grid,
-and both rails stay on sign-off's pending list until then. With this grid the
+Sign-off's own analysis, with its larger macro power, is the figure that is
+signed off. The grid holds it under 3% on both rails (1.07% and 1.18% on the
+routed block of run 4f1cc07), so no check of our own at the specification's
+figures stands in for it. With this grid the
 worst ``VDD`` point is a clock buffer at (237.5, 134.2) um, in the channel
 between the write combiner's data and valid macros, where no M7 strap runs
 because the channels are left to signals. The worst ``VSS`` point is the lower
@@ -291,8 +293,10 @@ Hand-off
 
 For each revision the block is handed over as GDS, LEF, Liberty, netlist, SPEF and
 SDC by mode, with its timing reports, the pin order file (``doc/icb_pins.csv``)
-and this document. ``make views`` writes them from the final database into
-``build/views``:
+and this document. ``make views`` writes them from each revision's final
+database, revision A's into ``build/views/icb`` and revision B's into
+``build/views/icb_revb``. The pin order file is the same for both revisions,
+and sign-off's ``[frozen]`` check holds revision B to it:
 
 ================== ==============================================================
 File               Contents
@@ -306,6 +310,9 @@ File               Contents
 ``icb_fast.spef``  extraction rules, so the two files are equal)
 ``icb_func.sdc``   constraints of the functional mode, port budgets resolved
 ``icb_shift.sdc``  constraints of scan shift, the same way
+``timing/``        setup and hold reports of each mode at each corner
+                   (``func_slow.rpt`` and so on), on the SPEF above, with the
+                   slew, capacitance and fanout violators
 ================== ==============================================================
 
 Each Liberty file is written in a session of its own with only its corner's

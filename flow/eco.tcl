@@ -135,7 +135,10 @@ if {[info exists ::env(ICB_ROUTE_DRC)] && [file exists $::env(ICB_ROUTE_DRC)]} {
   set channel [open $::env(ICB_ROUTE_DRC)]
   foreach line [split [read $channel] \n] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet [string map {\\ {}} $name]]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
       if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
       incr marked
@@ -158,8 +161,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 set route [expr {![info exists ::env(ICB_ECO_ROUTE)] || $::env(ICB_ECO_ROUTE) eq "1"}]
 if {!$route} {
-  estimate_parasitics -global_routing
-  report_slack global
   write_db $::env(RESULTS_DIR)/6_eco_global.odb
   utl::info FLW 995 "ECO stopped before detailed routing (ICB_ECO_ROUTE=0)"
   exit

@@ -609,13 +609,22 @@ set cells_after [llength [$block getInsts]]
 utl::info FLW 946 "ECO: [dict size $changed_insts] cells new, resized or moved, $cells_before cells before and\
   $cells_after after, $rerouted nets to route again"
 
+# The incremental router keeps no guides of the nets that it did not touch,
+# so the estimate from global routing is for the unrouted path only.
 if {$routed} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
 } else {
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
+  estimate_parasitics -global_routing
+  report_slack global
 }
-estimate_parasitics -global_routing
-report_slack global
+
+# ICB_ECO_STOP=global ends the ECO here, with the globally routed database
+if {[info exists ::env(ICB_ECO_STOP)] && $::env(ICB_ECO_STOP) eq "global"} {
+  write_db $::env(RESULTS_DIR)/6_eco_revb_global.odb
+  utl::info FLW 995 "ECO stopped before detailed routing (ICB_ECO_STOP=global)"
+  exit
+}
 
 # Detailed routing, on a routed database only
 if {$routed} {
