@@ -50,8 +50,16 @@ foreach net [$block getNets] {
 }
 set cells_before [llength [$block getInsts]]
 
+# On a routed database the global router follows every change in
+# incremental mode. It routes only nets that it has seen created, so its
+# incremental mode starts before the patch. It is closed and opened again
+# before timing repair, so that every net that the repair meets has a route
+# (the repair stopped with GRT-0703 on patched nets that had none).
 remove_fillers
 source $::env(FASTROUTE_TCL)
+if {$routed} {
+  global_route -start_incremental
+}
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swept_nets [dict create]
@@ -523,6 +531,10 @@ legalize
 # Timing repair
 # Constraints with the tree built, as after the flow's tree stage. The HB
 # delay cells are allowed for hold, as there.
+if {$routed} {
+  global_route -end_incremental
+  global_route -start_incremental
+}
 set ::clock_tree_built 1
 source $::env(ICB_SDC)
 set_propagated_clock [all_clocks]
@@ -564,13 +576,8 @@ write_db $::env(RESULTS_DIR)/6_eco_revb_placed.odb
 # Routing
 # On a routed database the wires of every net whose pins changed or moved
 # are removed, and the global router takes them up again around the others.
-# Its incremental mode starts only here, because with it running from the
-# start repair_timing stopped with GRT-0703 on the newly placed cells. It
-# reroutes the nets that it sees change, so each such net has one pin
+# It reroutes the nets that it sees change, so each such net has one pin
 # connected again.
-if {$routed} {
-  global_route -start_incremental
-}
 set changed_insts [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
