@@ -419,7 +419,9 @@ domain. The last column names the cases. At commit c887f98 they pass, with
 revision B's twelve runs, 99.84% of lines and 99.40% of branches covered, and
 26 of 30 mutants caught (19 of 20 in control logic). The six drawn in the
 event block, which revision B rewrites, are all caught, and the survivors are
-in revision A's logic.
+in revision A's logic. At ec308d1, with the cases of R1, R2, R5 and R7 added
+to ``events``, ``make revb-bench`` and the same function checks give the same
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -605,8 +607,18 @@ above.
        handshake starting a new count).
      - Revision B's placement and sign-off timing, with every
        ``evt_rx_ready`` path at SS reported and positive. ``events``
-       (revision B), "takes in every cycle": a stream of events to vectors
-       with thresholds 2 to 4, taken as soon as offered. Not written yet.
+       (revision B), "takes in every cycle": the peer sends 240 events back
+       to back to vectors 24 to 31 (thresholds 2, 3 and 4) at levels 1 to 7,
+       with a holdoff of 1 tick at level 2 and 255 elsewhere, and
+       ``evt_rx_ready`` stays high, so every offer is taken at once.
+       ``evt_irq`` is held to the model in every cycle, and so is the offer,
+       against the model's offer of three edges before and withdrawn for two
+       cycles after each take. At ec308d1 it passes with 73 takes,
+       10 events in the cycle of their own vector's take and 62 in the cycle
+       of another's. With the RTL changed so that an event in the cycle of
+       its vector's take keeps the old level when that level is higher, it
+       fails on ``evt_irq`` and the offer, and no earlier case of the run
+       fails.
    * - R2
      - Every rule is stated in the cycle in which an event reaches the
        pending table or a ring write is performed, and neither cycle is tied
@@ -634,11 +646,26 @@ above.
        CRC, the registered commit, the buffer read and its output FIFO,
        three inbound stages and ``rx_event_valid``), and the bench measures
        14 at the start of ``events``, ``core_reset`` and ``ring`` at c887f98.
-       The window of a ring access was read from the ring node and is not
-       measured. ``events`` (revision B) holds the holdoff bounds to the cycle
-       for 1 to 7 ticks at two prescaler phases and for 40 ticks at level 5.
-       A holdoff of 255 ticks does not fit in the run's watchdog. "Event
-       during a moderation write": not written yet.
+       The window of a ring access was read from the ring node. The bench's
+       two clocks keep one phase (ring edges 0.13 ns before core edges), so
+       it only ever sees the write performed on the fourth edge, as the case
+       below shows. ``events`` (revision B) holds the holdoff bounds to the
+       cycle for 1 to 7 ticks at two prescaler phases and for 40 ticks at
+       level 5. A holdoff of 255 ticks does not fit in the run's watchdog.
+       "Event during a moderation
+       write": vector 13 is held at level 4 with a count of 1 and a
+       threshold of 2, and ``THRESHOLD`` (1) is written to make it 4 while
+       the second event reaches the pending table in the cycle that ends on
+       edge 3, 4, 5, 6 or 7 after the ring edge that follows the one that
+       samples the data word. Two copies of the model run through the
+       write, one taking it on edge 4 and one on edge 5, and ``evt_irq``
+       must follow one of them. Up to edge 4 the vector must be raised at
+       once, and from edge 6 it must stay held, stay held on a third event
+       and be raised on the fourth. ``EVENT_COUNT`` must read 2 after the
+       second event in every case. At ec308d1 it passes, and the event on
+       edge 5 is judged against the new value. With the RTL changed so that
+       an event sees a threshold write in the write's own cycle, the event
+       on edge 4 follows neither copy and the run fails.
    * - R3
      - A timer expires only if a vector of its level was held at the start
        of the cycle. That puts a 64-input OR of the held bits, the timer
@@ -697,8 +724,19 @@ above.
        timer runs": the bound counts from the last change of level. No
        design change.
      - ``events`` (revision B), "level change of a held vector": the case
-       above, raised within 9,986 to 10,241 cycles of the level 4 event and
-       not at level 3's expiry. Not written yet.
+       above, with a threshold of 4 for vector 12. The first event arrives
+       in the cycle before a tick, so level 3 alone would raise the vector
+       2,306 cycles later, and the level 4 event arrives 2,300 cycles after
+       it. The vector must be raised at level 4 within 9,986 to 10,241
+       cycles of that event, ``evt_irq[3]`` must not rise, and
+       ``EVENT_COUNT`` must read 2. At ec308d1 it is raised 9,990 cycles
+       after the level 4 event (12,290 after the first). With the RTL
+       changed so that a higher event leaves a held vector at its old
+       level, "takes in every cycle" fails first. Run without the two cases
+       before it, this case fails on ``evt_irq`` against the model at
+       level 3's expiry, and with that comparison off it reports
+       ``evt_irq[3]`` rising 2,308 cycles after the first event and no rise
+       of ``evt_irq[4]``.
    * - R6
      - The model's comment has the bench call ``clock()`` at the end of
        every cycle "once the core domain has left reset". Read plainly, the
@@ -723,5 +761,10 @@ above.
      - low
      - Specification: the three sentences are corrected under "Revision B:
        interrupt coalescing" and "Counts, thresholds and holdoffs".
-     - ``events`` (revision B), "reset values": ``ID`` reads 0x1CB0_000B and
-       ``EVENT_COUNT`` the counts of pending vectors. Not written yet.
+     - ``events`` (revision B), "reset values": after the run's reset and
+       before any moderation register is written, ``ID`` reads 0x1CB0_000B,
+       events for vectors 5, 8, 40 and 63 are raised at once, and
+       ``EVENT_COUNT`` reads 3, 2, 1 and 15 (after 17 events) for them while
+       they are pending and zero in every word once they are taken. At
+       ec308d1 it passes. With the RTL changed so that ``EVENT_COUNT`` shows
+       only held vectors, it fails on all four counts.

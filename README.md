@@ -142,8 +142,7 @@ Open:
   check 4 of 4 and equivalence 6 of 6), with timing repaired on placement to
   +2.0 ps of setup and +6.5 ps of hold. Its global and detailed routing have
   not run to the end, and it waits for revision A's signed-off database. Review
-  items R2 and R3 are closed in the specification, model, RTL and bench, but
-  the bench case of an event that meets a moderation write is not written yet.
+  items R2 and R3 are closed in the specification, model, RTL and bench.
 * The hand-off views (`make views`, `doc/integration.rst`) exist only for run
   27983b6, which is not signed off, and none for revision B.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
