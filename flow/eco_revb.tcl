@@ -50,16 +50,8 @@ foreach net [$block getNets] {
 }
 set cells_before [llength [$block getInsts]]
 
-# On a routed database the global router follows every change in
-# incremental mode. It routes only nets that it has seen created, so its
-# incremental mode starts before the patch. It is closed and opened again
-# before timing repair, so that every net that the repair meets has a route
-# (the repair stopped with GRT-0703 on patched nets that had none).
 remove_fillers
 source $::env(FASTROUTE_TCL)
-if {$routed} {
-  global_route -start_incremental
-}
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swept_nets [dict create]
@@ -531,10 +523,6 @@ legalize
 # Timing repair
 # Constraints with the tree built, as after the flow's tree stage. The HB
 # delay cells are allowed for hold, as there.
-if {$routed} {
-  global_route -end_incremental
-  global_route -start_incremental
-}
 set ::clock_tree_built 1
 source $::env(ICB_SDC)
 set_propagated_clock [all_clocks]
@@ -574,10 +562,12 @@ report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
 write_db $::env(RESULTS_DIR)/6_eco_revb_placed.odb
 
 # Routing
-# On a routed database the wires of every net whose pins changed or moved
-# are removed, and the global router takes them up again around the others.
-# It reroutes the nets that it sees change, so each such net has one pin
-# connected again.
+# On a routed database every signal wire is removed and the block is routed
+# again on the patched placement, as the flow's stages do. Keeping the wires
+# of the unchanged nets did not serve: the patch's 24,000 nets sit in the
+# event unit and the register file, and around the kept wires the global
+# router was still removing overflow after 26 extra iterations on run
+# 4f1cc07's database (its incremental mode had not finished in 45 minutes).
 set changed_insts [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -588,43 +578,24 @@ foreach inst [$block getInsts] {
 }
 set rerouted 0
 foreach net [$block getNets] {
-  if {!$routed || [$net isSpecial] || [$net getITermCount] == 0} {
+  if {!$routed || [$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set changed [expr {[$net getWire] eq "NULL"}]
-  set name [$net getName]
-  if {!$changed} {
-    set changed [expr {[dict get $pins_before $name] != [$net getITermCount] + [$net getBTermCount]}]
-  }
-  foreach iterm [$net getITerms] {
-    if {$changed} {
-      break
-    }
-    set changed [dict exists $changed_insts [[$iterm getInst] getName]]
-  }
-  if {$changed} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-    incr rerouted
-  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
 set cells_after [llength [$block getInsts]]
 utl::info FLW 946 "ECO: [dict size $changed_insts] cells new, resized or moved, $cells_before cells before and\
-  $cells_after after, $rerouted nets to route again"
+  $cells_after after, wires of $rerouted nets removed"
 
-# The incremental router keeps no guides of the nets that it did not touch,
-# so the estimate from global routing is for the unrouted path only.
-if {$routed} {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
-} else {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
-  estimate_parasitics -global_routing
-  report_slack global
+set route_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+  set route_args $::env(GLOBAL_ROUTE_ARGS)
 }
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt {*}$route_args
+estimate_parasitics -global_routing
+report_slack global
 
 # ICB_ECO_STOP=global ends the ECO here, with the globally routed database
 if {[info exists ::env(ICB_ECO_STOP)] && $::env(ICB_ECO_STOP) eq "global"} {
