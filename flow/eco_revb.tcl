@@ -44,10 +44,6 @@ set placement_before [dict create]
 foreach inst [$block getInsts] {
   dict set placement_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [expr {[$net getITermCount] + [$net getBTermCount]}]
-}
 set cells_before [llength [$block getInsts]]
 
 remove_fillers
