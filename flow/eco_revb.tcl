@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(ICB_FLOW_DIR)/eco_route.tcl
+source $::env(ICB_FLOW_DIR)/eco_spread.tcl
 read_db $::env(ICB_DATABASE)
 source $::env(ICB_PATCH)
 set block [ord::get_db_block]
@@ -292,6 +293,10 @@ proc legalize {} {
     $inst setPlacementStatus PLACED
   }
 }
+# Without spreading, the patch filled its 10 um bins to 95-101% of their area
+# against 74% at most in revision A, and global routing could not remove the
+# overflow.
+spread_cells $new_insts 0.72 10
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 legalize
