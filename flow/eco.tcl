@@ -155,9 +155,18 @@ utl::info FLW 991 "ECO: $added cells added, [dict size $changed_insts] new, resi
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Detailed routing, to convergence
-# The router's first iteration visits the whole die however few nets are
-# open, and on run 8173b33 it grew past 35 GB at four threads and past 16 GB
-# early on at two, as the flow's own route does. Give it the route's memory.
+# Every signal wire is removed and the router starts again from the guides,
+# which global routing has just renewed for the changed nets. With the other
+# wires kept, the router read them back with 2,448 M1 and 3,712 M2 spacing
+# violations (run e03360e) that did not fall from one iteration to the next,
+# where the flow's route of the same database had ended with none. The
+# router's first iteration visits the whole die in either case, and it needs
+# the route's memory (38 GB at 12 threads).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 set route [expr {![info exists ::env(ICB_ECO_ROUTE)] || $::env(ICB_ECO_ROUTE) eq "1"}]
 if {!$route} {
