@@ -57,8 +57,10 @@ if {abs($utilization - $target) > 2.0} {
 judge utilization $faults [format "%.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 
 # Keep-outs: no macro in the mid band, every macro in a column on the north
-# or south core edge
+# or south core edge. Macros of a column stand less than 0.2 um apart (the
+# tag-context pair is 96 nm apart).
 set faults {}
+set stack_gap [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
 set flush {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -78,7 +80,7 @@ while {$growing} {
     foreach other $flush {
       set edge [$other getBBox]
       if {[$box xMin] < [$edge xMax] && [$edge xMin] < [$box xMax] &&
-          ([$box yMax] == [$edge yMin] || [$box yMin] == [$edge yMax])} {
+          (abs([$box yMax] - [$edge yMin]) < $stack_gap || abs([$box yMin] - [$edge yMax]) < $stack_gap)} {
         lappend flush $inst
         set growing 1
         break
