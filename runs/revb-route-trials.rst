@@ -49,11 +49,13 @@ e03360e. Spreading the new cells first (``flow/eco_spread.tcl``, 4,037 of
 20,200 moved) brought the densest bin to 86%, but global routing still did
 not converge. We have not yet found where its overflow lies. The next step is
 a global route with ``-allow_congestion`` and its congestion report, on a
-machine with no other route running. Two causes are likely. The wide bus
-between the register file and the event unit (about 570 nets of thresholds,
-holdoffs and counts, where decoding the moderation registers inside the
-event unit would leave about 80, review item R4) and the density that is left
-around the event unit.
+machine with no other route running. One likely cause is the density that
+is left around the event unit. A wide bus between the register file and the
+event unit (about 570 nets of thresholds, holdoffs and counts, review item
+R4) is not the cause, since the RTL patch has always decoded the moderation
+registers inside the event unit. The two units share the access port and
+the 32-bit moderation read word, 84 nets in all with clock, reset,
+``scan_en`` and ``stat_event_drop``.
 
 What was not run
 ----------------
