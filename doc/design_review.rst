@@ -702,13 +702,24 @@ above.
        only the figure is wrong.
      - low
      - Questions above: about 6,000 cells and 53.8% until revision B's first
-       synthesis replaces them. Two savings are open to the design. The
-       pending bit equals a nonzero count (64 flops), and with the moderation
-       registers decoded in ``icb_events`` about 80 nets of the access port
-       cross from the register file instead of 568 of thresholds, holdoffs
-       and counts.
+       synthesis replaces them. Two savings were open to the design. The
+       moderation registers have been decoded in ``icb_events`` since
+       revision B's first RTL patch, so the 568 nets of thresholds, holdoffs
+       and counts were never built. The event unit shares the access port
+       (48 nets from the ring node) and the 32-bit moderation read word with
+       the register file. The pending bit as a nonzero count was tried and
+       not taken, because it made the block larger.
      - Revision B's first synthesis and floorplan check: cells added and
-       utilization against 56%.
+       utilization against 56%. The synthesized hierarchy has 84 nets between
+       ``u_regs`` and ``u_events`` (the access port, the read word,
+       ``stat_event_drop``, clock, reset and ``scan_en``), against 4 in
+       revision A. With the pending bit as a nonzero count, ``make
+       revb-synth`` gave 86,280 cells against 85,999 without it, and the
+       scan netlist 13,616 um2 (53.6% of the core) against 13,593 um2
+       (53.5%). The count's 256 flops then need a reset, about a gate each,
+       which takes back the 64 pending flops. The bench, coverage and
+       mutants passed on that variant as well (12 of 12 runs, 99.84% and
+       99.40%, 26 of 30 and 20 of 20).
    * - R5
      - Level 3 has a holdoff of 10 ticks and level 4 one of 40. Vector 12 is
        held at level 3, and 2,300 cycles later an event for it arrives at

@@ -70,11 +70,27 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# New and changed nets carry no wire parasitics until sign-off extracts them
-# again, so both margins stay a few picoseconds above zero.
-set setup_margin 2
+# Every wire is routed again below, and on run e03360e sign-off then read
+# setup 8.6 ps worse than the repair's +3.0 ps (-5.6 ps), and hold 0.4 ps
+# better. The setup margin covers that difference.
+set setup_margin 12
 set hold_margin 5
 set cells_before [llength [$block getInsts]]
+
+# Slew and capacitance on the extracted wires
+proc report_electrical {label} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set channel [open $::env(REPORTS_DIR)/eco_electrical_$label.rpt w]
+  puts $channel $text
+  close $channel
+  utl::info FLW 996 "ECO: [regexp -all -line {\(VIOLATED\)} $text] slew, capacitance and fanout violators $label"
+}
+report_electrical before
+repair_design -verbose
+report_electrical repaired
+
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose

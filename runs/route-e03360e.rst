@@ -47,3 +47,44 @@ Iteration  Violations    Minutes      Run 4f1cc07
 
 Detailed routing converged with no violation after eight iterations, in
 1 h 24 min on 12 threads, with a peak of 38.3 GB.
+
+ECO stage
+---------
+
+``make eco`` (12 threads) had sign-off extract the final database and
+repaired timing on those parasitics:
+
+.. code-block:: text
+
+   eco: before   setup WNS -21.4 ps TNS -193.8 ps (slow), hold WNS 3.3 ps (fast)
+   eco: repaired setup WNS   3.0 ps TNS    0.0 ps (slow), hold WNS 5.0 ps (fast)
+   ECO: 5 cells added, 26 new, resized or moved, wires of 53 nets removed
+
+The repair resized 21 cells (18 by threshold voltage, 3 up) and added 5 hold
+buffers. The setup misses were again the pass-through inputs.
+
+The first ECO route kept the wires of the unchanged nets. The router read the
+database with 6,384 violations after its first iteration and 6,173 after its
+second, among them 2,448 M1 and 3,712 M2 spacing violations whose count did
+not move, where the flow's route of the same database had ended with none.
+It was stopped. The ECO stage now removes every signal wire after the global
+router has renewed the guides of the changed nets, and the second run routed
+from the guides: 35,258, 4,674, 3,068, 138, 3, 1, 1 and 0 violations after
+iterations 0 to 7, in 79 minutes (peak 41.7 GB), 82 minutes for the whole
+stage. That costs a full detailed route for a few changed nets, and we have
+not found why the kept wires read back with violations.
+
+Sign-off of the ECO database
+----------------------------
+
+``signoff run signoff/icb.toml -D results=build/flow/eco/results --record``
+on the ECO's results ended ``SIGNOFF FAIL`` with 26 checks passed. Routing,
+LVS, DRC, IR, clocks, gatesim, equivalence, power, coverage, mutants and the
+goals passed. Two checks failed: ``slack`` in one of its 42 items, setup in
+the functional mode at SS at -5.6 ps (the ECO's own estimate after the
+reroute was +3.0 ps), with hold at +5.4 ps; and ``electrical`` in two of its
+13 items. The build folder of this run was lost with the machine before the
+electrical report was read, so its items are not known here. The figures
+that ``--record`` wrote are in ``runs/signoff.csv``. The own checks on the
+same database passed: ``make scan-sim``, ``make reset-sim`` and
+``make check-targets`` (the skew budget included).

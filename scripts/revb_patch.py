@@ -9,7 +9,7 @@ from collections import defaultdict
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "rd_out", "rdata_out"}
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
-CHANGED_UNITS = ("u_events.", "u_regs.")
+CHANGED_UNITS = ("u_events.",)
 
 cell_pattern = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\($")
 pin_pattern = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
@@ -163,11 +163,13 @@ def main():
         if name.startswith("u_") and clock_source(old, name) != clock_source(new, name):
             sys.exit(f"revb_patch: {name} changes clock from {clock_source(old, name)} to {clock_source(new, name)}")
 
-    # Endpoints to replace: every input of the changed units' sequential cells,
+    # Endpoints to replace: every input of the event unit's sequential cells,
     # and any other endpoint that is new or whose cone reads other cells or
     # ports. Synthesis maps unchanged logic differently from run to run, so
     # cones are not compared gate by gate; the equivalence check of the
-    # result against revision B's netlist decides.
+    # result against revision B's netlist decides. The register file changes
+    # only in its read word, whose every bit now reads the moderation word,
+    # so its changed endpoints are found by their sources like the rest.
     def changed(key, support):
         if key[0].startswith(CHANGED_UNITS):
             return True
