@@ -5,7 +5,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(ICB_FLOW_DIR)/eco_route.tcl
-source $::env(ICB_FLOW_DIR)/eco_spread.tcl
 read_db $::env(ICB_DATABASE)
 source $::env(ICB_PATCH)
 set block [ord::get_db_block]
@@ -293,10 +292,70 @@ proc legalize {} {
     $inst setPlacementStatus PLACED
   }
 }
-# Without spreading, the patch filled its 10 um bins to 95-101% of their area
-# against 74% at most in revision A, and global routing could not remove the
-# overflow.
-spread_cells $new_insts 0.72 10
+# Global placement of the new cells
+# The new cells are placed by the global placer around revision A's cells,
+# which stay where they are. Packed by the detailed placer alone, or spread to
+# the nearest bins with room, they filled the event unit's corner to 85-101%
+# and global routing did not converge. The placer does not run with an empty
+# fence, so the pass-through fences are taken off for it, their areas held
+# by blockages, and put back with their cells for legalization.
+set new_set [dict create]
+foreach inst $new_insts {
+  dict set new_set [$inst getName] 1
+}
+set firm {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_set [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend firm $inst
+  }
+}
+
+set fences {}
+foreach region [$block getRegions] {
+  set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  set groups {}
+  foreach group [$region getGroups] {
+    set members [$group getInsts]
+    foreach inst $members {
+      $group removeInst $inst
+    }
+    lappend groups [$group getName] $members
+    odb::dbGroup_destroy $group
+  }
+  lappend fences [list [$region getName] [$region getRegionType] $boxes $groups]
+  odb::dbRegion_destroy $region
+}
+set fence_blockages {}
+foreach fence $fences {
+  foreach box [lindex $fence 2] {
+    lappend fence_blockages [odb::dbBlockage_create $block {*}$box]
+  }
+}
+
+set padding $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+global_placement -density 0.65 -pad_left $padding -pad_right $padding
+
+foreach inst $firm {
+  $inst setPlacementStatus PLACED
+}
+foreach blockage $fence_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach fence $fences {
+  lassign $fence name type boxes groups
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  foreach {group_name members} $groups {
+    set group [odb::dbGroup_create $region $group_name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+  }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 legalize

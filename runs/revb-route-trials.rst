@@ -57,9 +57,86 @@ registers inside the event unit. The two units share the access port and
 the 32-bit moderation read word, 84 nets in all with clock, reset,
 ``scan_en`` and ``stat_event_drop``.
 
+Where the overflow lies, and global placement of the new cells
+----------------------------------------------------------------
+
+Two more trials ran on the clock-tree database of run c524523 (the same
+flow scripts as run e03360e, rebuilt on a new machine), whose placement is
+that of the routed database without fill. The patch now compares the
+register file's endpoints by their sources, as it does elsewhere, since the
+register file changes only in its read word: 1,521 endpoints are replaced
+instead of 2,643 (32 in ``u_regs`` instead of 1,154), with 17,558 gates
+and 974 sequential cells added and 9,723 gates and 256 flops removed.
+
+.. code-block:: sh
+
+   python3 scripts/revb_patch.py A/1_synth.v build/revb/flow/results/1_synth.v PATCH \
+     --replace 'u_link_tx.*crc*' 'u_link_rx.*crc*'
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk ... NUM_CORES=2 run \
+     RUN_SCRIPT=flow/eco_revb.tcl ICB_DATABASE=A/4_cts.odb ICB_PATCH=PATCH \
+     ICB_ECO_ROUTE=1 ICB_ECO_STOP=global \
+     GLOBAL_ROUTE_ARGS="-allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose"
+
+With the new cells spread as before (8,290 of 18,532 moved), the congestion
+report after five extra iterations listed 7,814 congested gcells with 30,303
+tracks of overflow, and after 25 iterations 11,638 with 37,570. Summed over
+25 x 20 um windows, it all lies in the upper-left part of the core, west of
+the reorder buffer's macros, where the event unit and the register file
+sit:
+
+.. code-block:: text
+
+   overflow after 5 iterations, by window (x from, um; y from, um)
+   y\x      0     25     50     75    100   125..275
+   120      0    521   1724  14766    190    0
+   100     32   1415   4068   5487    146    0
+    80     30    994    826     71      0    0
+    60      0     24      2      0      0    0
+
+After spreading, the 10 um bins of that corner held 57 to 85% cell area,
+with the new cells up to 84% of a bin. The patch adds 2,463 um2 of new cells
+(the placer's count), most of them to this corner, and the spreading only
+moves a cell to the nearest bin under its target, so the corner stayed
+full. The router
+then took the non-default rules off 29 clock nets of ``u_regs`` and
+``u_axi_slave`` and started again; the trial was stopped there.
+
+In the second trial the global placer placed the new cells, with every cell
+of revision A fixed, at a target density of 65%. The pass-through fences
+are taken off for it, their areas held by blockages, since the placer
+diverges with an empty fence (GPL-0304), and put back before legalization.
+The same global route then converged:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 3/30
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              782189        350269           44.78%             0 /  0 /  0
+   M3             1104085        474119           42.94%             0 /  0 /  0
+   M4              855806        322723           37.71%             0 /  0 /  0
+   M5              870472        158984           18.26%             0 /  0 /  0
+   M6              602868        210318           34.89%             0 /  0 /  0
+   Total          4871350       1531529           31.44%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1073520 um
+   [INFO GRT-0303] Global routing runtime = 00:01:05
+
+Revision A's own global route of the same run used 28.0% of the resources
+with 960,191 um of wire, also after three extra iterations. The timing
+repair of that trial ended at +2.4 ps of setup and +10.0 ps of hold on
+placement parasitics, and sign-off's ``frozen`` and ``equiv`` checks passed
+on its placed database against revision B's netlist (``signoff run
+signoff/icb_revb.toml --only frozen,equiv``, 2 passed), which also shows
+that the narrower patch is exact. ``flow/eco_revb.tcl`` now places the new
+cells so, and ``flow/eco_spread.tcl`` is gone. Only the target of 65% was
+tried.
+
 What was not run
 ----------------
 
 No trial reached detailed routing, so revision B has no routed database,
-no GDS and no sign-off run beyond the ``frozen`` and ``equiv`` checks of the
-placed database of run 4f1cc07 (run record "Revision B as an ECO on run 4f1cc07").
+no GDS and no sign-off run beyond the ``frozen`` and ``equiv`` checks of
+placed databases. The converged trial ran on the clock-tree database, not
+on revision A's final database after its ECO, which ``make revb-layout``
+starts from; the two have the same placement but for the ECO's 9 new cells, the
+31 that it resized or moved, and the fill.
