@@ -13,58 +13,53 @@ configuration, the specification in `doc/` and the run records in `runs/`) and
 revision B, which adds interrupt coalescing in the same outline and pins, as
 patches in `eco/revb/` that `make revb-src` applies to a copy.
 
-![Final layout of run 4f1cc07 on the frozen RTL: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-4f1cc07.png)
+![Final layout of run c524523 on the frozen RTL before its ECO: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-c524523.png)
 
 ## Targets and results
 
 Every figure names the commit and run that produced it. Nothing is signed
-off, and release 1.0 is not marked. Run 4f1cc07 took the RTL frozen at
-bcf223f to GDS with the new clock tree (gates copied by sink cluster, SRAM
-and west-stage branch buffers, a 40 ps skew budget), the new power grid, a
-10 ps hold margin and detailed routing to convergence, and `signoff` ran in
-full on that GDS (`runs/route-4f1cc07.rst`). Against run 8173b33, hold, IR
-drop, LVS, the DRC deck, clock-pin slew and port-register skew now pass, and
-the router left one marker. Still open: that marker, setup on 50
-pass-through inputs (-31.5 ps), slew at the clock-gate copies' test-enable
-pins (118 pins), and 21 registers over the plan's skew budget by up to 3.8
-ps. The first run ended `SIGNOFF FAIL` on the pending list of run 8173b33.
-With `signoff/pending` renewed for this run, a second full run with
-`--record` ended `SIGNOFF OPEN` with 25 checks passed, open: routing, slack,
-electrical. The ECO stage (`make eco`), which `make signoff`
-runs before sign-off to repair such misses on the extracted parasitics, did
-not run on this database. The project's own checks on it: scan shift 8 of 8
-chains and the reset simulation pass, and the targets check fails only on
-the skew budget.
+off, and release 1.0 is not marked. Run e03360e took the RTL frozen at
+bcf223f to GDS with detailed routing converged to no violation, and its ECO
+stage repaired timing on sign-off's extraction and routed the block again
+(`runs/route-e03360e.rst`). `signoff` in full on the ECO's database ended
+`SIGNOFF FAIL` with 26 checks passed: routing, LVS, DRC, IR, clocks and
+gatesim now pass, and setup (-5.6 ps) and two electrical items (slew at
+clock-gate pins at SS) failed. The project's own checks passed on it. Run
+c524523 rebuilt the same layout on a new machine, with the same result to
+the GDS, and its ECO stage now repairs slew first and setup to a 12 ps
+margin (+12.3 ps and no slew violator on the extracted wires before its
+reroute, `runs/route-c524523.rst`); its reroute and sign-off are the open
+step. Revision B's ECO now routes globally without overflow, and has not
+been routed in detail.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | -31.5 ps, 50 endpoints, all pass-through inputs with two hold cells each (-18.4 ps on 30 in run 8173b33, -40.2 ps on 63 in run 27983b6) | 4f1cc07, `runs/route-4f1cc07.rst` | open |
-| Hold at FF, 8 ps uncertainty | 0 ps | +2.6 ps worst, in both modes (-6.2 ps on 18 endpoints in run 8173b33) | 4f1cc07, same run | met |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | -5.6 ps on the ECO database, pass-through inputs with two hold cells each (-31.5 ps in run 4f1cc07 before any ECO); the ECO of run c524523 repaired it to +12.3 ps on the extracted wires before its reroute, not yet signed off | e03360e, `runs/route-e03360e.rst`; c524523, `runs/route-c524523.rst` | open |
+| Hold at FF, 8 ps uncertainty | 0 ps | +5.4 ps worst on the ECO database | e03360e, same run | met |
 | Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | a196a77, `signoff` goals in CI (bench run `workload`) | met |
 | Writes in, cycles per line | 5.0 | 5.00 | a196a77, same run | met |
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | a196a77, same run | met |
 | Ack latency, last lane word in to ack out | 12 cycles | 9 | a196a77, same run (bench run `ack_latency`) | met |
 | Bench runs on the RTL | all pass | 12 of 12 | 4053216, `signoff --only lock,design,bench,coverage,mutants` | met |
-| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 4f1cc07, same run | met |
+| Bench on the synthesised and final netlists (gatesim) | all pass | pass | e03360e, ECO database | met |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the six mutants drawn in the event block, which revision B rewrites, caught | c887f98, `signoff/icb_revb.toml`, same checks | met |
-| Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 85,349) | 85,859, 5,900 over revision A's 79,959 at the same commit | 0637b96, `make netlist` on the patched copy (`doc/plan.rst`, "Revision B") | missed by 510 |
+| Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 85,349) | 85,999, 6,128 over revision A's 79,871 | c524523, `make revb-synth` and `make synth` | missed by 650 |
 | Revision B utilization in the same core | about 56% | 53.5% of the scan netlist (13,597 um2) at floorplan | 0637b96, `check_targets.tcl` with a 56% ceiling | met at floorplan; no layout yet |
-| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on the placed database of run 4f1cc07: frozen 4 of 4 and equiv 6 of 6 in `signoff`, 53.44% of the core (60.2% with the tree and repair), setup +2.0 ps and hold +6.5 ps on placement parasitics; not routed | a6f5efe, `runs/revb-eco-a6f5efe.rst` | open |
+| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on the clock-tree database of run c524523 with the new cells placed by the global placer: frozen and equiv pass on the placed database, setup +2.4 ps and hold +10.0 ps on placement parasitics, global routing without overflow after three extra iterations (31.4% of the resources against revision A's 28.0%); not routed in detail | e0c51ba, `runs/revb-route-trials.rst` | open |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
 | Cells of the scan netlist | about 48,000 planned, at most 96,000 | 80,519 on the frozen RTL (82,015 at the first freeze, 53af2ef) | 4f1cc07, `make floorplan` | over the plan, under the ceiling |
 | Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% after global routing | 4f1cc07, `make check-targets` on the global-route database | met; outline frozen |
 | Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 4f1cc07, `make check-targets` | met |
 | SLVT share of cells | at most 32% | 6.7% | 4f1cc07, `make check-targets` | met |
-| Routing (router check, LVS trace, DRC deck) | no violation | 1 router marker (M4 spacing at the edge of a tag-context macro, (261.0, 130.1) um), no short; LVS and the DRC deck's sampled windows clean (180 markers, 33 shorts, 20 LVS shorts and 21 DRC markers in run 8173b33) | 4f1cc07, same run | open |
-| Static IR drop | 3% per rail | 1.07% on VDD, 1.18% on VSS, with sign-off's macro power (5.9% and 7.8% in run 8173b33); estimates, with macro power from placeholder views | 4f1cc07, same run | met |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | 118 pins over the slew limit, worst 0.432 ns against 0.32 at the test-enable pins of the clock-gate copies; capacitance and fanout within (none over in run 8173b33) | 4f1cc07, same run | open |
-| Clock-pin slew at TT | 60 ps | none over (69.2 ps on 17 pins in run 8173b33) | 4f1cc07, same run | met |
-| Port registers' clock within 50 ps of the mean | 50 ps | none over (54.9 ps on 23 registers in run 8173b33) | 4f1cc07, same run | met |
-| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 351.6 to 431.1 ps at SS around 387.3 ps, 21 of 19,010 registers over by up to 3.8 ps; 194.3 to 254.7 ps at FF around 216.4 ps (extracted; 911 over in run 8173b33) | 4f1cc07, `make check-targets` | missed by 3.8 ps |
-| Power on the bench's workload | none set | 146.0 mW (143.1 mW in run 8173b33); an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | 4f1cc07, same run | figure |
-| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | 4f1cc07, same run | met |
+| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in eight iterations; `routing`, `lvs` and `drc` pass (one router marker in run 4f1cc07) | e03360e, ECO database | met |
+| Static IR drop | 3% per rail | `ir` passes with sign-off's macro power (1.07% on VDD and 1.18% on VSS in run 4f1cc07; the figures of run e03360e were not kept) | e03360e, ECO database | met |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | two of 13 items failed, slew at SS; the ECO of run c524523 found 11 pins over at SS on the extracted wires (clock-gate enable and test-enable pins, up to 346 ps against 320) and repaired all of them before its reroute | e03360e, ECO database; c524523 | open |
+| Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | `clocks` passes | e03360e, ECO database | met |
+| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | within, `make check-targets` passes (21 registers over by up to 3.8 ps in run 4f1cc07) | e03360e, ECO database | met |
+| Power on the bench's workload | none set | 145.8 mW; an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | e03360e, ECO database | figure |
+| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | e03360e, ECO database | met |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
 ## RTL freeze
@@ -118,31 +113,29 @@ Closed:
 
 Open:
 
-* Sign-off of the frozen RTL (run 4f1cc07, `runs/route-4f1cc07.rst`): one
-  router marker at a tag-context macro's edge, setup at -31.5 ps on 50
-  pass-through inputs that carry two hold cells each, slew over the limit at
-  118 test-enable pins of the clock-gate copies (the scan-enable nets were
-  left unbuffered), and 21 registers up to 3.8 ps over the skew budget. Each
-  has its row in `signoff/pending`. The ECO stage (`make eco`) is to repair
-  the first two on the extracted parasitics; it has not run on this
-  database, and its reroute needs about 35 GB.
-* Routing time. The router converged to one marker in 2 h 38 min on 8
-  threads, 62 minutes of it in the second iteration, most of that on
-  the hot spot over the write combiner's tag comparators. The hot spot is set
-  by their signal wiring: in run 69082dd the global router's guides there
-  filled 71% of the M2 and 74% of the M3 tracks, against 41% and 35% over
-  the core, with clock wires 9 to 10% of it (`runs/tree-8173b33.rst`). The
-  placement trials of `runs/route-4f1cc07.rst` did not spread it; a region
-  for the tag array at a lower density is the next one to try.
-* Revision B. Its cell count misses the goal by 510 cells (85,859 against
-  85,349, measured before the timer expiry was registered). Its layout is an
-  ECO script on revision A's database (`make revb-layout`, `flow/eco_revb.tcl`,
-  `runs/revb-eco-a6f5efe.rst`), which replaces the changed logic's cones and
-  was proved exact on the placed database of run 4f1cc07 (sign-off's frozen
-  check 4 of 4 and equivalence 6 of 6), with timing repaired on placement to
-  +2.0 ps of setup and +6.5 ps of hold. Its global and detailed routing have
-  not run to the end, and it waits for revision A's signed-off database. Review
-  items R2 and R3 are closed in the specification, model, RTL and bench.
+* Sign-off of the frozen RTL. On the ECO database of run e03360e setup
+  missed by 5.6 ps at the pass-through inputs, whose west stage is clocked
+  55.6 ps before the mean arrival at SS and which carry two hold cells each,
+  and slew missed at 11 clock-gate pins at SS. Both have their rows in
+  `signoff/pending`. The ECO of run c524523 repairs both on the extracted
+  wires, with a setup margin for the reroute; its sign-off has not run yet.
+  The ECO routes the whole block again (79 minutes and 42 GB on 12 threads
+  in run e03360e), because the router read the kept wires back with about
+  6,200 M1 and M2 spacing violations that it did not clear, and we have not
+  found why.
+* Routing time. The router converges to no violation in eight iterations,
+  in 1 h 24 min on 12 threads (run e03360e), most of it in the first two
+  iterations over the write combiner's tag comparators.
+* Revision B. Its cell count misses the goal by 650 cells (85,999 against
+  85,349). Its layout is an ECO script on revision A's final database
+  (`make revb-layout`, `flow/eco_revb.tcl`), which replaces the changed
+  logic's cones, places the new cells with the global placer around revision
+  A's fixed cells and routes the block again. On the clock-tree database of
+  run c524523 the patched design passed sign-off's frozen and equivalence
+  checks and routed globally without overflow (`runs/revb-route-trials.rst`).
+  It has not been routed in detail or signed off, and has no rows in
+  `signoff/pending` until its first sign-off run. Review items R2 and R3 are
+  closed in the specification, model, RTL and bench.
 * The hand-off views (`make views`, `doc/integration.rst`) exist only for run
   27983b6, which is not signed off, and none for revision B.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
@@ -176,8 +169,8 @@ targets check (`make check-targets`). Each step runs even when one before it
 failed, and the last line counts them. The stages before routing run on
 `THREADS` threads (default 6), routing on `ROUTE_THREADS` (default 12) and the
 ECO on `ECO_THREADS` (default `ROUTE_THREADS`); results repeat exactly only at
-the same counts, and the recent runs used `THREADS=3 ROUTE_THREADS=8`.
-Detailed routing needs 32 to 38 GB, and so does the ECO's reroute.
+the same counts, and the recent runs used `THREADS=8 ROUTE_THREADS=12`.
+Detailed routing needs 34 to 38 GB, and the ECO's reroute up to 42 GB.
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
