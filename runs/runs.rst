@@ -12,7 +12,9 @@ DRC is the router's violation count where the run stopped (the first
 27983b6 row: after its seventh iteration, when the machine stopped). The
 sign-off rows give ``signoff``'s own figures on the GDS: slack and hold with
 extracted parasitics, and DRC as its router check's count of markers (the
-router's own counts were 260 and 268).
+router's own counts were 260 and 268). The GDS rows of e03360e and c524523
+give the slack that the ECO stage read on sign-off's extraction before its
+repair.
 
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
 Run         Commit  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2)
@@ -39,4 +41,9 @@ route       69082dd detail route, stop 0.20     0        5.0       0        7,70
 route       9bdb8a0 detail route, stop 0.03     0        5.0       0        33,818
 route       4f1cc07 GDS, full sign-off -31.5    -540.1   2.6       0        1
 revb ECO    a6f5efe repair, stop       2.0      0        6.5                       16,031
+route       e03360e GDS                -21.4    -193.8   3.3       0        0
+sign-off    e03360e ECO, full sign-off -5.6               5.4       0        0      15,031
+route       c524523 GDS                -21.4    -193.8   3.3       0        0
+revb trial  c524523 global route, stop 2.2      0        10.0      left
+revb trial  e0c51ba global route, stop 2.4      0        10.0      0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
