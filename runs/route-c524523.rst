@@ -54,3 +54,16 @@ hold cells, whose stage is clocked 55.6 ps before the mean arrival at SS
    149.2  hold15976/Y (HB4xp67_ASAP7_75t_R)
    331.6  clock network delay (propagated), u_passthrough.west_stage[282]
    -21.4  slack (VIOLATED)
+
+Every signal wire was then removed and the block routed again from the
+guides. The router counted 35,036, 4,480, 3,256, 199, 3, 3 and 0
+violations after iterations 0 to 6, and the stage took 154 minutes in all,
+with a peak of about 40 GB, on 12 threads:
+
+.. code-block:: text
+
+   eco: routed  setup WNS 12.3 ps TNS 0.0 ps (slow), hold WNS 5.0 ps TNS 0.0 ps (fast)
+   [INFO FLW-0993] ECO took 154 minutes
+
+That estimate keeps sign-off's parasitics for every net, so it does not see
+the reroute; sign-off's own extraction of the ECO database decides.
