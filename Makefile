@@ -345,8 +345,10 @@ define write_views
 endef
 VIEW_RUN = $(ORFS_BASE) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl
 
-.PHONY: views views-revb
-views: eco views-revb
+.PHONY: views views-icb views-revb
+views: views-icb views-revb
+
+views-icb: eco
 	$(call write_views,$(ECO_RESULTS),$(VIEWS)/icb)
 
 views-revb: revb-layout

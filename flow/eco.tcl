@@ -6,6 +6,11 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(ICB_FLOW_DIR)/eco_route.tcl
 read_db $::env(ICB_DATABASE)
+
+# The flow's stages bar these cells by their own set_dont_use, and so must
+# the ECO. Without it the slew repair of run c524523 drove clock-gate enables
+# through HB1xp67 delay cells, 110 and 133 ps each.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set started [clock seconds]
 

@@ -58,7 +58,7 @@ hold cells, whose stage is clocked 55.6 ps before the mean arrival at SS
 Every signal wire was then removed and the block routed again from the
 guides. The router counted 35,036, 4,480, 3,256, 199, 3, 3 and 0
 violations after iterations 0 to 6, and the stage took 154 minutes in all,
-with a peak of about 40 GB, on 12 threads:
+with a peak of 41.2 GB, on 12 threads:
 
 .. code-block:: text
 
@@ -67,3 +67,57 @@ with a peak of about 40 GB, on 12 threads:
 
 That estimate keeps sign-off's parasitics for every net, so it does not see
 the reroute; sign-off's own extraction of the ECO database decides.
+
+Sign-off
+--------
+
+``signoff run signoff/icb.toml -D results=build/r5/eco/results --record``
+on the ECO's results (-j 12, 20 minutes). Every check passed but two.
+Electrical passed in every item, so its row in ``signoff/pending`` had
+nothing left under it and failed for that reason alone. Slack failed in one
+item, setup in the functional mode at SS:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.035619 ns (at least 0), u_write_combiner.line_open[7]$_SDFFE_PP0P_/QN
+     to u_write_combiner.g_tag[3].u_gate.u_icg_clone1/ENA; 3 of 40988 endpoints miss, by 0.09639 ns in all
+
+    0.9243 ^ _074356_/Y (NOR2x1_ASAP7_75t_R)
+    1.0347 ^ wire21884/Y (HB1xp67_ASAP7_75t_L)      0.1104
+    1.1678 ^ wire21883/Y (HB1xp67_ASAP7_75t_L)      0.1330
+    1.1733 ^ u_write_combiner.g_tag[3].u_gate.u_icg_clone1/ENA
+   -0.0357   slack (VIOLATED)
+
+The three endpoints are the enables of the tag 3 clock gate's copies, the
+pins that the ECO's slew repair mended. It buffered their net with two
+HB1xp67 delay cells, which the flow's stages bar with ``set_dont_use``
+(``DONT_USE_CELLS``) and the ECO script did not, because that list is
+applied by each stage's script and not by the database. The repair's
+estimate saw the new nets with no wire parasitics, since sign-off's
+extraction predates them, and read +12.3 ps. The pass-through inputs, which
+failed on run e03360e, now pass. ``flow/eco.tcl`` and ``flow/eco_revb.tcl``
+now apply the flow's dont-use list; the ECO has not run again with it. The
+new nets' missing parasitics are a weakness of the stage that stays: only
+sign-off's extraction after the reroute shows them.
+
+=============================== ==================== ====================
+Sign-off item                   e03360e, ECO         c524523, ECO
+=============================== ==================== ====================
+setup, func, SS                 -5.6 ps              -35.6 ps (3 endpoints)
+hold, worst                     +5.4 ps              +3.5 ps
+electrical                      2 of 13 items failed pass
+routing, LVS, DRC               pass                 pass
+IR drop, VDD and VSS            pass                 1.07% and 1.18%
+port-register skew, SS          pass                 31.2 ps (at most 50)
+clock-pin slew, TT              pass                 28.6 ps (at most 60)
+power on the workload           145.8 mW             145.8 mW
+=============================== ==================== ====================
+
+The own checks on the ECO database passed: ``make check-targets`` ("Targets
+met", registers within 40 ps of their mean: 353.6 to 421.2 ps around 387.6
+at SS and 197.4 to 241.1 ps around 216.7 at FF; SLVT 6.6%; 57.4% of the
+core), ``make scan-sim`` (8 of 8 chains, 5,536 shift cycles) and
+``make reset-sim``. ``make views-icb`` wrote the 13 hand-off files of this
+database to ``build/views/icb``; their timing reports give the same setup
+(-35.6 ps at SS) and hold (+3.5 ps at FF) in the functional mode, and
++13.9 and +6.4 ps of hold in shift mode at SS and FF.

@@ -18,30 +18,29 @@ patches in `eco/revb/` that `make revb-src` applies to a copy.
 ## Targets and results
 
 Every figure names the commit and run that produced it. Nothing is signed
-off, and release 1.0 is not marked. Run e03360e took the RTL frozen at
+off, and release 1.0 is not marked. Run c524523 took the RTL frozen at
 bcf223f to GDS with detailed routing converged to no violation, and its ECO
-stage repaired timing on sign-off's extraction and routed the block again
-(`runs/route-e03360e.rst`). `signoff` in full on the ECO's database ended
-`SIGNOFF FAIL` with 26 checks passed: routing, LVS, DRC, IR, clocks and
-gatesim now pass, and setup (-5.6 ps) and two electrical items (slew at
-clock-gate pins at SS) failed. The project's own checks passed on it. Run
-c524523 rebuilt the same layout on a new machine, with the same result to
-the GDS, and its ECO stage now repairs slew first and setup to a 12 ps
-margin (+12.3 ps and no slew violator on the extracted wires before its
-reroute, `runs/route-c524523.rst`); its reroute and sign-off are the open
-step. Revision B's ECO now routes globally without overflow, and has not
-been routed in detail.
+stage repaired slew and timing on sign-off's extraction and routed the
+block again, again to no violation (`runs/route-c524523.rst`). `signoff` in
+full on the ECO's database: every check passes but `slack`, whose setup
+misses by 35.6 ps at SS on three clock-gate enables. The ECO's slew repair
+put two delay cells on their net, because the ECO script did not apply the
+flow's dont-use list; the script now does, and has not run again. The
+pass-through setup miss of run e03360e (-5.6 ps), the slew misses at
+clock-gate pins and the router marker of run 4f1cc07 are closed. The
+project's own checks pass on the same database. Revision B's ECO now routes
+globally without overflow, and has not been routed in detail.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | -5.6 ps on the ECO database, pass-through inputs with two hold cells each (-31.5 ps in run 4f1cc07 before any ECO); the ECO of run c524523 repaired it to +12.3 ps on the extracted wires before its reroute, not yet signed off | e03360e, `runs/route-e03360e.rst`; c524523, `runs/route-c524523.rst` | open |
-| Hold at FF, 8 ps uncertainty | 0 ps | +5.4 ps worst on the ECO database | e03360e, same run | met |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | -35.6 ps on 3 of 40,988 endpoints, the tag 3 clock-gate enables behind two HB1xp67 cells from the ECO's slew repair; the pass-through inputs pass (-5.6 ps in run e03360e, -31.5 ps in run 4f1cc07) | c524523, `runs/route-c524523.rst` | open |
+| Hold at FF, 8 ps uncertainty | 0 ps | +3.5 ps worst (functional mode), +6.4 ps in shift mode | c524523, same run | met |
 | Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | a196a77, `signoff` goals in CI (bench run `workload`) | met |
 | Writes in, cycles per line | 5.0 | 5.00 | a196a77, same run | met |
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | a196a77, same run | met |
 | Ack latency, last lane word in to ack out | 12 cycles | 9 | a196a77, same run (bench run `ack_latency`) | met |
 | Bench runs on the RTL | all pass | 12 of 12 | 4053216, `signoff --only lock,design,bench,coverage,mutants` | met |
-| Bench on the synthesised and final netlists (gatesim) | all pass | pass | e03360e, ECO database | met |
+| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | c524523, ECO database | met |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the six mutants drawn in the event block, which revision B rewrites, caught | c887f98, `signoff/icb_revb.toml`, same checks | met |
@@ -50,16 +49,16 @@ been routed in detail.
 | Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on the clock-tree database of run c524523 with the new cells placed by the global placer: frozen and equiv pass on the placed database, setup +2.4 ps and hold +10.0 ps on placement parasitics, global routing without overflow after three extra iterations (31.4% of the resources against revision A's 28.0%); not routed in detail | e0c51ba, `runs/revb-route-trials.rst` | open |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
 | Cells of the scan netlist | about 48,000 planned, at most 96,000 | 80,519 on the frozen RTL (82,015 at the first freeze, 53af2ef) | 4f1cc07, `make floorplan` | over the plan, under the ceiling |
-| Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% after global routing | 4f1cc07, `make check-targets` on the global-route database | met; outline frozen |
-| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 4f1cc07, `make check-targets` | met |
-| SLVT share of cells | at most 32% | 6.7% | 4f1cc07, `make check-targets` | met |
-| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in eight iterations; `routing`, `lvs` and `drc` pass (one router marker in run 4f1cc07) | e03360e, ECO database | met |
-| Static IR drop | 3% per rail | `ir` passes with sign-off's macro power (1.07% on VDD and 1.18% on VSS in run 4f1cc07; the figures of run e03360e were not kept) | e03360e, ECO database | met |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | two of 13 items failed, slew at SS; the ECO of run c524523 found 11 pins over at SS on the extracted wires (clock-gate enable and test-enable pins, up to 346 ps against 320) and repaired all of them before its reroute | e03360e, ECO database; c524523 | open |
-| Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | `clocks` passes | e03360e, ECO database | met |
-| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | within, `make check-targets` passes (21 registers over by up to 3.8 ps in run 4f1cc07) | e03360e, ECO database | met |
-| Power on the bench's workload | none set | 145.8 mW; an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | e03360e, ECO database | figure |
-| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | e03360e, ECO database | met |
+| Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% in the ECO database | c524523, `make check-targets` | met; outline frozen |
+| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | c524523, `make check-targets` | met |
+| SLVT share of cells | at most 32% | 6.6% | c524523, `make check-targets` on the ECO database | met |
+| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (eight iterations) and in the ECO's reroute (seven); `routing` 0 violations, 0 shorts, 0 opens of 94,822 nets; `lvs` and `drc` pass (one router marker in run 4f1cc07) | c524523, ECO database | met |
+| Static IR drop | 3% per rail | 1.07% on VDD and 1.18% on VSS, worst at the write combiner's valid macros, with sign-off's macro power (5.9% and 7.8% in run 8173b33); estimates, with macro power from placeholder views | c524523, ECO database | met |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | none over; the ECO repaired the 11 clock-gate pins over the slew limit at SS (up to 346 ps against 320) that failed two items on run e03360e | c524523, ECO database | met |
+| Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 28.6 ps worst; 31.2 ps worst at SS, none of 2,400 port registers over | c524523, ECO database | met |
+| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 353.6 to 421.2 ps at SS around 387.6 ps, 197.4 to 241.1 ps at FF around 216.7 ps (extracted); none over (21 over by up to 3.8 ps in run 4f1cc07) | c524523, `make check-targets` on the ECO database | met |
+| Power on the bench's workload | none set | 145.8 mW; an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | c524523, ECO database | figure |
+| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | c524523, ECO database | met |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
 ## RTL freeze
@@ -113,16 +112,15 @@ Closed:
 
 Open:
 
-* Sign-off of the frozen RTL. On the ECO database of run e03360e setup
-  missed by 5.6 ps at the pass-through inputs, whose west stage is clocked
-  55.6 ps before the mean arrival at SS and which carry two hold cells each,
-  and slew missed at 11 clock-gate pins at SS. Both have their rows in
-  `signoff/pending`. The ECO of run c524523 repairs both on the extracted
-  wires, with a setup margin for the reroute; its sign-off has not run yet.
-  The ECO routes the whole block again (79 minutes and 42 GB on 12 threads
-  in run e03360e), because the router read the kept wires back with about
-  6,200 M1 and M2 spacing violations that it did not clear, and we have not
-  found why.
+* Sign-off of the frozen RTL. On the ECO database of run c524523 setup
+  misses by 35.6 ps at SS on three clock-gate enables, which the ECO's slew
+  repair drove through two HB1xp67 delay cells, and the repair's estimate
+  gave those new nets no wire parasitics (+12.3 ps). The row is in
+  `signoff/pending`. The ECO script now applies the flow's dont-use list,
+  and its next run is the next step. The ECO routes the whole block again
+  (2 h 28 min and 41 GB on 12 threads in run c524523, beside other work),
+  because the router read the kept wires back with about 6,200 M1 and M2
+  spacing violations that it did not clear, and we have not found why.
 * Routing time. The router converges to no violation in eight iterations,
   in 1 h 24 min on 12 threads (run e03360e), most of it in the first two
   iterations over the write combiner's tag comparators.
@@ -136,8 +134,9 @@ Open:
   It has not been routed in detail or signed off, and has no rows in
   `signoff/pending` until its first sign-off run. Review items R2 and R3 are
   closed in the specification, model, RTL and bench.
-* The hand-off views (`make views`, `doc/integration.rst`) exist only for run
-  27983b6, which is not signed off, and none for revision B.
+* The hand-off views (`make views`, `doc/integration.rst`): `make views-icb`
+  wrote revision A's 13 files for the ECO database of run c524523, which is
+  not signed off; revision B has none.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
   counts by unit are in `runs/synthesis-7fe8508.rst`.
 * Every figure that rests on the SRAM macros' timing or power is an estimate,
@@ -179,8 +178,8 @@ and `make revb-bench` runs sign-off's function checks on them with
 Other targets: `make model` (the Murphi models, outside CI), the flow stages
 `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`,
 `route` and `final` (each reruns only when the content of its inputs
-changes), `make report-timing`, `make bench` and `make views` (the hand-off views of the
-final database, in `build/views`).
+changes), `make report-timing`, `make bench` and `make views` (the hand-off views of both
+revisions' final databases, in `build/views`; `make views-icb` for revision A alone).
 
 Required tools, all on the machine image: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in
