@@ -121,3 +121,11 @@ core), ``make scan-sim`` (8 of 8 chains, 5,536 shift cycles) and
 database to ``build/views/icb``; their timing reports give the same setup
 (-35.6 ps at SS) and hold (+3.5 ps at FF) in the functional mode, and
 +13.9 and +6.4 ps of hold in shift mode at SS and FF.
+
+With the electrical row taken out of ``signoff/pending``, a second full run
+with ``--record`` ended ``SIGNOFF OPEN icb (not signed off): 27 passed;
+open: slack``, with the same figures (``runs/signoff.csv``).
+
+CI (``bash .ci/run``) on a clean clone of b3e20f7 with an empty HOME:
+``ci: 5 passed, 0 failed``, in about 18 minutes with this sign-off run
+beside it.

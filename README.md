@@ -22,8 +22,9 @@ off, and release 1.0 is not marked. Run c524523 took the RTL frozen at
 bcf223f to GDS with detailed routing converged to no violation, and its ECO
 stage repaired slew and timing on sign-off's extraction and routed the
 block again, again to no violation (`runs/route-c524523.rst`). `signoff` in
-full on the ECO's database: every check passes but `slack`, whose setup
-misses by 35.6 ps at SS on three clock-gate enables. The ECO's slew repair
+full on the ECO's database ends `SIGNOFF OPEN` with 27 checks passed: every
+check passes but `slack`, whose setup misses by 35.6 ps at SS on three
+clock-gate enables. The ECO's slew repair
 put two delay cells on their net, because the ECO script did not apply the
 flow's dont-use list; the script now does, and has not run again. The
 pass-through setup miss of run e03360e (-5.6 ps), the slew misses at
@@ -107,8 +108,8 @@ Closed:
   chains (`make scan-sim`), the four-state reset simulation (`make reset-sim`)
   and the targets that `signoff` does not measure (`make check-targets`), now
   with the plan's 40 ps skew budget. Each was seen to fail on a bad input.
-* CI on a clean clone of b053b6a with an empty HOME: `ci: 5 passed, 0 failed`
-  in 9 minutes on 15 cores, while a detailed route ran beside it.
+* CI on a clean clone of b3e20f7 with an empty HOME: `ci: 5 passed, 0 failed`
+  in about 18 minutes on 15 cores, while a full sign-off run ran beside it.
 
 Open:
 
@@ -155,9 +156,9 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of b053b6a
-with an empty HOME it took 9 minutes on 15 cores (`ci: 5 passed, 0 failed`),
-with a detailed route running beside it; the aim is 20.
+The function checks run beside the flow steps. On a clean clone of b3e20f7
+with an empty HOME it took about 18 minutes on 15 cores (`ci: 5 passed, 0
+failed`), with a full sign-off run beside it; the aim is 20.
 
 `make signoff` rebuilds the layout from the RTL to the GDS, runs the ECO stage
 on the routed database (`make eco`: sign-off's extraction, timing repair on
