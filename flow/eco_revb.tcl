@@ -662,6 +662,30 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
 estimate_parasitics -global_routing
 report_slack global
 
+# Repair on the global routes, as the flow's global-route stage does, with
+# the margin that revision A's ECO keeps for the difference between the
+# estimate and sign-off's extraction. Only new and changed cells move.
+proc repair_on_global_routes {setup_margin hold_margin} {
+  repair_design
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion_design.rpt
+  estimate_parasitics -global_routing
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion_timing.rpt
+  estimate_parasitics -global_routing
+}
+repair_on_global_routes 12 $hold_margin
+check_placement -verbose
+report_slack global_repaired
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+
 # ICB_ECO_STOP=global ends the ECO here, with the globally routed database
 if {[info exists ::env(ICB_ECO_STOP)] && $::env(ICB_ECO_STOP) eq "global"} {
   write_db $::env(RESULTS_DIR)/6_eco_revb_global.odb

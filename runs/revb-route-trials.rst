@@ -131,6 +131,34 @@ that the narrower patch is exact. ``flow/eco_revb.tcl`` now places the new
 cells so, and ``flow/eco_spread.tcl`` is gone. Only the target of 65% was
 tried.
 
+Timing on the global routes
+---------------------------
+
+A third trial ran ``flow/eco_revb.tcl`` to its global route
+(``ICB_ECO_STOP=global``, two threads) on the flow's final database of run
+c524523, before revision A's ECO. After the repair on placement parasitics
+(setup +2.4 ps, hold +10.0 ps) the global routes gave:
+
+.. code-block:: text
+
+   eco_revb: global   setup WNS   -21.8 ps TNS    -518.4 ps (slow), hold WNS    -0.6 ps TNS      -0.6 ps (fast)
+
+so the ECO now repairs on the global routes as the flow's global-route
+stage does (slew, then setup to a 12 ps margin, the margin that revision
+A's ECO keeps for the step to sign-off's extraction, then hold), with only
+new and changed cells legalized and the global route updated after each
+step:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 28 buffers in 14 nets.
+   [INFO RSZ-0051] Resized 71 instances: 8 up, 0 up match, 0 down, 63 VT
+   [INFO RSZ-0032] Inserted 70 hold buffers.
+   Total          4871360       1530658           31.42%             0 /  0 /  0
+   eco_revb: global_repaired setup WNS    12.0 ps TNS       0.0 ps (slow), hold WNS    10.0 ps TNS       0.0 ps (fast)
+
+The global route still has no overflow after the repair.
+
 What was not run
 ----------------
 
