@@ -205,8 +205,11 @@ REVB_THREADS ?= $(ROUTE_THREADS)
 REVB_ROUTE ?= 1
 ORFS_REVB = $(ORFS_BASE) NUM_CORES=$(REVB_THREADS) WORK_HOME=$(REVB_WORK) RESULTS_DIR=$(REVB_RESULTS) \
   LOG_DIR=$(REVB_WORK)/logs REPORTS_DIR=$(REVB_WORK)/reports OBJECTS_DIR=$(REVB_WORK)/objects
+# The stage's hash counts its input files and its settings (threads, routing,
+# the replaced registers), not this Makefile, so that a change elsewhere in
+# it does not route revision B again.
 REVB_LAYOUT_INPUTS = $(REVB_WORK)/stamps/synth $(REVB_START) $(REVB_START_NETLIST) flow/eco_revb.tcl flow/eco_route.tcl \
-  scripts/revb_patch.py flow/config.mk Makefile
+  scripts/revb_patch.py flow/config.mk
 REVB_LAYOUT = rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_final.* \
   && python3 scripts/revb_patch.py $(REVB_START_NETLIST) $(REVB_RESULTS)/1_synth.v $(REVB_PATCH) \
     --replace $(REVB_REPLACE) \
@@ -227,7 +230,7 @@ revb-floorplan: revb-src
 	  "VERILOG_FILES=$$(echo $(CURDIR)/$(REVB_SRC)/rtl/*.sv)"
 
 revb-layout: $(REVB_BASE) revb-synth
-	$(call stage,revb-layout,$(REVB_LAYOUT_INPUTS),$(REVB_LAYOUT),$(REVB_RESULTS)/6_final.gds,$(REVB_THREADS) ROUTE=$(REVB_ROUTE))
+	$(call stage,revb-layout,$(REVB_LAYOUT_INPUTS),$(REVB_LAYOUT),$(REVB_RESULTS)/6_final.gds,$(REVB_THREADS) ROUTE=$(REVB_ROUTE) REPLACE=$(REVB_REPLACE))
 
 # CI: the flow through global placement, whose hooks stop on an illegal macro,
 # an unconnected supply, an unconstrained endpoint or a constraint that matches
