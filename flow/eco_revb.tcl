@@ -683,6 +683,13 @@ proc repair_on_global_routes {setup_margin hold_margin} {
 repair_on_global_routes 12 $hold_margin
 check_placement -verbose
 report_slack global_repaired
+
+# The router's guides come from a global route of the whole block again.
+# After the two incremental updates, the detailed router stopped on six
+# nets whose guides missed a driver pin (DRT-0222).
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion_final.rpt {*}$route_args
+estimate_parasitics -global_routing
+report_slack global_final
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
 
