@@ -684,9 +684,13 @@ repair_on_global_routes 12 $hold_margin
 check_placement -verbose
 report_slack global_repaired
 
-# The router's guides come from a global route of the whole block again.
-# After the two incremental updates, the detailed router stopped on six
-# nets whose guides missed a driver pin (DRT-0222).
+# The router's guides come from a global route of the whole block again,
+# on pin access points computed again. The repair resized drivers after the
+# first pin_access, among them clock leaf buffers and scan enable buffers
+# that the new flops load, and the detailed router then stopped on six of
+# their nets, whose guides missed the driver's pin (DRT-0222), after the
+# incremental updates and after a second global route alike.
+pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion_final.rpt {*}$route_args
 estimate_parasitics -global_routing
 report_slack global_final
