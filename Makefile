@@ -205,20 +205,28 @@ REVB_THREADS ?= $(ROUTE_THREADS)
 REVB_ROUTE ?= 1
 ORFS_REVB = $(ORFS_BASE) NUM_CORES=$(REVB_THREADS) WORK_HOME=$(REVB_WORK) RESULTS_DIR=$(REVB_RESULTS) \
   LOG_DIR=$(REVB_WORK)/logs REPORTS_DIR=$(REVB_WORK)/reports OBJECTS_DIR=$(REVB_WORK)/objects
-# The stage's hash counts its input files and its settings (threads, routing,
-# the replaced registers), not this Makefile, so that a change elsewhere in
-# it does not route revision B again.
-REVB_LAYOUT_INPUTS = $(REVB_WORK)/stamps/synth $(REVB_START) $(REVB_START_NETLIST) flow/eco_revb.tcl flow/eco_route.tcl \
+# Two stages, each with its database: revb-global patches, places, repairs
+# and routes globally (flow/eco_revb.tcl, 6_eco_revb_global.odb), and
+# revb-layout routes in detail (flow/eco_revb_route.tcl), fills and writes
+# the final views. Each stage's hash counts its input files and its settings
+# (threads, routing, the replaced registers), not this Makefile, so that a
+# change elsewhere in it does not route revision B again.
+REVB_GLOBAL_INPUTS = $(REVB_WORK)/stamps/synth $(REVB_START) $(REVB_START_NETLIST) flow/eco_revb.tcl \
   scripts/revb_patch.py flow/config.mk
-REVB_LAYOUT = rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_final.* \
+REVB_GLOBAL = rm -f $(REVB_RESULTS)/6_eco_revb_global.* $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_final.* \
   && python3 scripts/revb_patch.py $(REVB_START_NETLIST) $(REVB_RESULTS)/1_synth.v $(REVB_PATCH) \
     --replace $(REVB_REPLACE) \
   && $(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=6_eco_revb \
     ICB_DATABASE=$(REVB_START) ICB_PATCH=$(REVB_PATCH) ICB_ECO_ROUTE=$(REVB_ROUTE) \
+  && test -s $(REVB_RESULTS)/6_eco_revb_global.odb
+REVB_LAYOUT_INPUTS = $(STAMPS)/revb-global flow/eco_revb_route.tcl flow/eco_route.tcl
+REVB_LAYOUT = rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_final.* \
+  && $(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=6_eco_revb_route \
+    ICB_ECO_ROUTE=$(REVB_ROUTE) \
   && test -s $(REVB_RESULTS)/6_1_fill.odb && cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc \
   && $(ORFS_REVB) do-6_report do-gds
 
-.PHONY: revb-synth revb-floorplan revb-layout
+.PHONY: revb-synth revb-floorplan revb-global revb-layout
 revb-synth: revb-src
 	$(MAKE) --no-print-directory synth FLOW_WORK=$(REVB_WORK) "RTL=$$(echo $(REVB_SRC)/rtl/*.sv)" \
 	  "VERILOG_FILES=$$(echo $(CURDIR)/$(REVB_SRC)/rtl/*.sv)"
@@ -229,8 +237,11 @@ revb-floorplan: revb-src
 	$(MAKE) --no-print-directory floorplan FLOW_WORK=$(REVB_WORK) "RTL=$$(echo $(REVB_SRC)/rtl/*.sv)" \
 	  "VERILOG_FILES=$$(echo $(CURDIR)/$(REVB_SRC)/rtl/*.sv)"
 
-revb-layout: $(REVB_BASE) revb-synth
-	$(call stage,revb-layout,$(REVB_LAYOUT_INPUTS),$(REVB_LAYOUT),$(REVB_RESULTS)/6_final.gds,$(REVB_THREADS) ROUTE=$(REVB_ROUTE) REPLACE=$(REVB_REPLACE))
+revb-global: $(REVB_BASE) revb-synth
+	$(call stage,revb-global,$(REVB_GLOBAL_INPUTS),$(REVB_GLOBAL),$(REVB_RESULTS)/6_eco_revb_global.odb,$(REVB_THREADS) ROUTE=$(REVB_ROUTE) REPLACE=$(REVB_REPLACE))
+
+revb-layout: revb-global
+	$(call stage,revb-layout,$(REVB_LAYOUT_INPUTS),$(REVB_LAYOUT),$(REVB_RESULTS)/6_final.gds,$(REVB_THREADS) ROUTE=$(REVB_ROUTE))
 
 # CI: the flow through global placement, whose hooks stop on an illegal macro,
 # an unconnected supply, an unconstrained endpoint or a constraint that matches

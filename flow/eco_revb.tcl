@@ -1,10 +1,9 @@
 # Revision B as an ECO on revision A's database. Run through the flow's
-# environment (make revb-layout).
+# environment (make revb-global); flow/eco_revb_route.tcl routes its result.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(ICB_FLOW_DIR)/eco_route.tcl
 read_db $::env(ICB_DATABASE)
 
 # The flow's stages bar these cells by their own set_dont_use, and so must
@@ -215,8 +214,17 @@ foreach name $revb_removed {
     }
     odb::dbNet_destroy $output
   }
+  # Its clock and scan enable nets are swept as well: a clock leaf buffer or
+  # a scan enable buffer that served only removed flops drives nothing, and
+  # the router stopped on six such one-pin nets (DRT-0222).
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set swept_nets [[$iterm getNet] getName] 1
+    }
+  }
   odb::dbInst_destroy $inst
 }
+sweep
 
 utl::info FLW 942 "Patch: [llength $revb_endpoints] endpoints, [llength $new_cells] gates and\
   [expr {[llength $new_flops] + [llength $new_gates]}] sequential cells added, $removed_cells gates and\
@@ -683,38 +691,11 @@ proc repair_on_global_routes {setup_margin hold_margin} {
 repair_on_global_routes 12 $hold_margin
 check_placement -verbose
 report_slack global_repaired
-
-# The router's guides come from a global route of the whole block again,
-# on pin access points computed again. The repair resized drivers after the
-# first pin_access, among them clock leaf buffers and scan enable buffers
-# that the new flops load, and the detailed router then stopped on six of
-# their nets, whose guides missed the driver's pin (DRT-0222), after the
-# incremental updates and after a second global route alike.
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion_final.rpt {*}$route_args
-estimate_parasitics -global_routing
-report_slack global_final
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
 
-# ICB_ECO_STOP=global ends the ECO here, with the globally routed database
-if {[info exists ::env(ICB_ECO_STOP)] && $::env(ICB_ECO_STOP) eq "global"} {
-  write_db $::env(RESULTS_DIR)/6_eco_revb_global.odb
-  utl::info FLW 995 "ECO stopped before detailed routing (ICB_ECO_STOP=global)"
-  exit
-}
-
-# Detailed routing, on a routed database only
-if {$routed} {
-  eco_detailed_route -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt -verbose 1 -drc_report_iter_step 5
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-utl::info FLW 947 "ECO took [expr {([clock seconds] - $started) / 60}] minutes"
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-write_verilog $::env(RESULTS_DIR)/6_1_fill.v
+# The globally routed database, which flow/eco_revb_route.tcl routes in
+# detail as a stage of its own (make revb-layout)
+write_db $::env(RESULTS_DIR)/6_eco_revb_global.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_revb_global.sdc
+utl::info FLW 947 "ECO to global routing took [expr {([clock seconds] - $started) / 60}] minutes"
