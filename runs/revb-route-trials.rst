@@ -159,6 +159,43 @@ step:
 
 The global route still has no overflow after the repair.
 
+The first detailed route
+------------------------
+
+``make revb-layout FLOW_WORK=$PWD/build/r5 THREADS=8 ROUTE_THREADS=12`` on
+the ECO database of run 0ac56fc (commit b20720a, one stage then). The
+patch, placement and repair gave:
+
+.. code-block:: text
+
+   [INFO FLW-0942] Patch: 1521 endpoints, 17558 gates and 974 sequential cells added, 9723 gates and 256 sequential cells removed
+   eco_revb: repaired setup WNS     2.1 ps TNS       0.0 ps (slow), hold WNS     9.7 ps TNS       0.0 ps (fast)
+   eco_revb: global   setup WNS   -31.9 ps TNS    -689.7 ps (slow), hold WNS    -4.1 ps TNS     -11.0 ps (fast)
+   eco_revb: global_repaired setup WNS    12.0 ps TNS       0.0 ps (slow), hold WNS    10.0 ps TNS       0.0 ps (fast)
+
+and the detailed router stopped before its first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-0222] Pin place14924/Y is not visited by any guide
+   [ERROR DRT-0222] Pin place14921/Y is not visited by any guide
+   [ERROR DRT-0222] Pin place14902/Y is not visited by any guide
+   [ERROR DRT-0222] Pin clkbuf_leaf_166_core_clk_regs/Y is not visited by any guide
+   [ERROR DRT-0222] Pin clkbuf_leaf_169_core_clk_regs/Y is not visited by any guide
+   [ERROR DRT-0222] Pin clkbuf_leaf_172_core_clk_regs/Y is not visited by any guide
+
+A second global route of the whole block (f6be709) and a second pin
+access before it (b3420a0) gave the same six errors; they did
+not touch the cause. Reading the six nets in the placed database showed
+it: each had only its driver left (one pin, against 12 to 21 in revision
+A), since every flop that it served was a removed flop of revision A, and
+the patch swept only the data inputs of removed flops. The global router
+gives a one-pin net no guide. The patch now sweeps the clock and scan
+enable nets of removed flops too, which removed the six buffers (9,729
+gates removed in place of 9,723), and the layout is two stages with a
+database each, ``revb-global`` and ``revb-layout``, so that routing can
+start again from the global route.
+
 What was not run
 ----------------
 

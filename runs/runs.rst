@@ -14,7 +14,10 @@ sign-off rows give ``signoff``'s own figures on the GDS: slack and hold with
 extracted parasitics, and DRC as its router check's count of markers (the
 router's own counts were 260 and 268). The GDS rows of e03360e and c524523
 give the slack that the ECO stage read on sign-off's extraction before its
-repair.
+repair. The ``revb ECO`` row of b20720a gives slack on global-route
+parasitics after the repair there; its detailed routing stopped at the
+start on six one-pin nets (DRT-0222), three times, before the patch swept
+them.
 
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
 Run         Commit  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2)
@@ -46,4 +49,7 @@ sign-off    e03360e ECO, full sign-off -5.6               5.4       0        0  
 route       c524523 GDS                -21.4    -193.8   3.3       0        0
 revb trial  c524523 global route, stop 2.2      0        10.0      left
 revb trial  e0c51ba global route, stop 2.4      0        10.0      0
+sign-off    c524523 ECO, full sign-off -35.6    -96.4    3.5       0        0      15,031
+sign-off    0ac56fc ECO, full sign-off 7.1      0        3.0       0        0      15,031
+revb ECO    b20720a detail route, stop 12.0     0        10.0      0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

@@ -13,53 +13,48 @@ configuration, the specification in `doc/` and the run records in `runs/`) and
 revision B, which adds interrupt coalescing in the same outline and pins, as
 patches in `eco/revb/` that `make revb-src` applies to a copy.
 
-![Final layout of run c524523 on the frozen RTL before its ECO: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-c524523.png)
+![Final layout of revision A, the ECO database of run 0ac56fc: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-0ac56fc.png)
 
 ## Targets and results
 
-Every figure names the commit and run that produced it. Nothing is signed
-off, and release 1.0 is not marked. Run c524523 took the RTL frozen at
-bcf223f to GDS with detailed routing converged to no violation, and its ECO
-stage repaired slew and timing on sign-off's extraction and routed the
-block again, again to no violation (`runs/route-c524523.rst`). `signoff` in
-full on the ECO's database ends `SIGNOFF OPEN` with 27 checks passed: every
-check passes but `slack`, whose setup misses by 35.6 ps at SS on three
-clock-gate enables. The ECO's slew repair
-put two delay cells on their net, because the ECO script did not apply the
-flow's dont-use list; the script now does, and has not run again. The
-pass-through setup miss of run e03360e (-5.6 ps), the slew misses at
-clock-gate pins and the router marker of run 4f1cc07 are closed. The
-project's own checks pass on the same database. Revision B's ECO now routes
-globally without overflow, and has not been routed in detail.
+Every figure names the commit and run that produced it. Revision A is
+signed off: `signoff` in full on the ECO database of run 0ac56fc ends
+`SIGNOFF PASS` for `icb`, with nothing in `signoff/pending`, and the
+project's own checks pass on the same database (`runs/eco-0ac56fc.rst`).
+That database was built stage by stage from an empty build folder with the
+make targets that `make signoff` runs (run c524523 to GDS, then the ECO
+stage of 0ac56fc); `make signoff` has not been run as one command.
+Revision B is not signed off: its layout has not been routed in detail, and
+release 1.0 is not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | -35.6 ps on 3 of 40,988 endpoints, the tag 3 clock-gate enables behind two HB1xp67 cells from the ECO's slew repair; the pass-through inputs pass (-5.6 ps in run e03360e, -31.5 ps in run 4f1cc07) | c524523, `runs/route-c524523.rst` | open |
-| Hold at FF, 8 ps uncertainty | 0 ps | +3.5 ps worst (functional mode), +6.4 ps in shift mode | c524523, same run | met |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | +7.1 ps, a tag clock-gate copy's enable (-35.6 ps in run c524523, -5.6 ps in e03360e); +160.6 ps at TT, +239.9 ps at FF | 0ac56fc, `runs/eco-0ac56fc.rst` | met |
+| Hold at FF, 8 ps uncertainty | 0 ps | +3.0 ps worst (functional and shift mode); +14.7 ps at SS | 0ac56fc, same run | met |
 | Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | a196a77, `signoff` goals in CI (bench run `workload`) | met |
 | Writes in, cycles per line | 5.0 | 5.00 | a196a77, same run | met |
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | a196a77, same run | met |
 | Ack latency, last lane word in to ack out | 12 cycles | 9 | a196a77, same run (bench run `ack_latency`) | met |
 | Bench runs on the RTL | all pass | 12 of 12 | 4053216, `signoff --only lock,design,bench,coverage,mutants` | met |
-| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | c524523, ECO database | met |
+| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 0ac56fc, ECO database | met |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the six mutants drawn in the event block, which revision B rewrites, caught | c887f98, `signoff/icb_revb.toml`, same checks | met |
 | Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 85,349) | 85,999, 6,128 over revision A's 79,871 | c524523, `make revb-synth` and `make synth` | missed by 650 |
-| Revision B utilization in the same core | about 56% | 53.5% of the scan netlist (13,597 um2) at floorplan | 0637b96, `check_targets.tcl` with a 56% ceiling | met at floorplan; no layout yet |
-| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on the clock-tree database of run c524523 with the new cells placed by the global placer: frozen and equiv pass on the placed database, setup +2.4 ps and hold +10.0 ps on placement parasitics, global routing without overflow after three extra iterations (31.4% of the resources against revision A's 28.0%); not routed in detail | e0c51ba, `runs/revb-route-trials.rst` | open |
+| Revision B utilization in the same core | about 56% | 53.5% of the scan netlist (13,597 um2) at floorplan | 0637b96, `check_targets.tcl` with a 56% ceiling | met at floorplan; not measured on a layout |
+| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's ECO database of run 0ac56fc: the global route had no overflow (31.5% of the resources against revision A's 28.0%), setup +12.0 ps and hold +10.0 ps on its parasitics after the repair there; detailed routing stopped at its start on six one-pin nets (DRT-0222), which the patch now sweeps; not routed in detail (frozen and equiv passed on a placed database of e0c51ba) | b20720a, `runs/revb-route-trials.rst` | open |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
 | Cells of the scan netlist | about 48,000 planned, at most 96,000 | 80,519 on the frozen RTL (82,015 at the first freeze, 53af2ef) | 4f1cc07, `make floorplan` | over the plan, under the ceiling |
-| Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% in the ECO database | c524523, `make check-targets` | met; outline frozen |
-| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | c524523, `make check-targets` | met |
-| SLVT share of cells | at most 32% | 6.6% | c524523, `make check-targets` on the ECO database | met |
-| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (eight iterations) and in the ECO's reroute (seven); `routing` 0 violations, 0 shorts, 0 opens of 94,822 nets; `lvs` and `drc` pass (one router marker in run 4f1cc07) | c524523, ECO database | met |
-| Static IR drop | 3% per rail | 1.07% on VDD and 1.18% on VSS, worst at the write combiner's valid macros, with sign-off's macro power (5.9% and 7.8% in run 8173b33); estimates, with macro power from placeholder views | c524523, ECO database | met |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | none over; the ECO repaired the 11 clock-gate pins over the slew limit at SS (up to 346 ps against 320) that failed two items on run e03360e | c524523, ECO database | met |
-| Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 28.6 ps worst; 31.2 ps worst at SS, none of 2,400 port registers over | c524523, ECO database | met |
-| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 353.6 to 421.2 ps at SS around 387.6 ps, 197.4 to 241.1 ps at FF around 216.7 ps (extracted); none over (21 over by up to 3.8 ps in run 4f1cc07) | c524523, `make check-targets` on the ECO database | met |
-| Power on the bench's workload | none set | 145.8 mW; an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | c524523, ECO database | figure |
-| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | c524523, ECO database | met |
+| Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% in the ECO database | 0ac56fc, `make check-targets` | met; outline frozen |
+| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 0ac56fc, `make check-targets` | met |
+| SLVT share of cells | at most 32% | 6.6% | 0ac56fc, `make check-targets` on the ECO database | met |
+| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (run c524523, eight iterations) and in the ECO's reroute (eight); `routing`, `lvs` and `drc` pass (one router marker in run 4f1cc07) | 0ac56fc, ECO database | met |
+| Static IR drop | 3% per rail | 1.07% on VDD and 1.18% on VSS with sign-off's macro power (5.9% and 7.8% in run 8173b33); estimates, with macro power from placeholder views | 0ac56fc, ECO database | met |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | none over; the ECO repaired the 11 clock-gate pins over the slew limit at SS (up to 346 ps against 320) with four buffers | 0ac56fc, ECO database | met |
+| Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 28.6 ps worst; 31.3 ps worst at SS, none of 2,400 port registers over | 0ac56fc, ECO database | met |
+| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 353.4 to 420.4 ps at SS around 387.4 ps, 197.3 to 240.4 ps at FF around 216.6 ps (extracted); none over (21 over by up to 3.8 ps in run 4f1cc07) | 0ac56fc, `make check-targets` on the ECO database | met |
+| Power on the bench's workload | none set | 145.8 mW; an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | 0ac56fc, ECO database | figure |
+| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | 0ac56fc, ECO database | met |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
 ## RTL freeze
@@ -108,36 +103,42 @@ Closed:
   chains (`make scan-sim`), the four-state reset simulation (`make reset-sim`)
   and the targets that `signoff` does not measure (`make check-targets`), now
   with the plan's 40 ps skew budget. Each was seen to fail on a bad input.
+* Sign-off of revision A: `SIGNOFF PASS` for `icb` on the ECO database of
+  run 0ac56fc (setup +7.1 ps at SS, hold +3.0 ps at FF), with the own checks
+  passing on it (`runs/eco-0ac56fc.rst`). Four earlier attempts at setup
+  are in the run records (-18.4, -31.5, -5.6 and -35.6 ps).
+* Revision A's hand-off views: `make views-icb` wrote its 13 files for that
+  database (`build/views/icb`).
 * CI on a clean clone of b3e20f7 with an empty HOME: `ci: 5 passed, 0 failed`
   in about 18 minutes on 15 cores, while a full sign-off run ran beside it.
 
 Open:
 
-* Sign-off of the frozen RTL. On the ECO database of run c524523 setup
-  misses by 35.6 ps at SS on three clock-gate enables, which the ECO's slew
-  repair drove through two HB1xp67 delay cells, and the repair's estimate
-  gave those new nets no wire parasitics (+12.3 ps). The row is in
-  `signoff/pending`. The ECO script now applies the flow's dont-use list,
-  and its next run is the next step. The ECO routes the whole block again
-  (2 h 28 min and 41 GB on 12 threads in run c524523, beside other work),
-  because the router read the kept wires back with about 6,200 M1 and M2
-  spacing violations that it did not clear, and we have not found why.
+* `make signoff` as one command from an empty build folder has not been run
+  for revision A; the signed-off database comes from the same stages run one
+  at a time. The ECO routes the whole block again (2 h 41 min and 41.5 GB on
+  12 threads in run 0ac56fc), because the router read the kept wires back
+  with about 6,200 M1 and M2 spacing violations that it did not clear, and
+  we have not found why.
 * Routing time. The router converges to no violation in eight iterations,
   in 1 h 24 min on 12 threads (run e03360e), most of it in the first two
   iterations over the write combiner's tag comparators.
 * Revision B. Its cell count misses the goal by 650 cells (85,999 against
-  85,349). Its layout is an ECO script on revision A's final database
-  (`make revb-layout`, `flow/eco_revb.tcl`), which replaces the changed
+  85,349). Its layout is an ECO script on revision A's final database in two
+  stages: `make revb-global` (`flow/eco_revb.tcl`) replaces the changed
   logic's cones, places the new cells with the global placer around revision
-  A's fixed cells and routes the block again. On the clock-tree database of
-  run c524523 the patched design passed sign-off's frozen and equivalence
-  checks and routed globally without overflow (`runs/revb-route-trials.rst`).
-  It has not been routed in detail or signed off, and has no rows in
-  `signoff/pending` until its first sign-off run. Review items R2 and R3 are
-  closed in the specification, model, RTL and bench.
-* The hand-off views (`make views`, `doc/integration.rst`): `make views-icb`
-  wrote revision A's 13 files for the ECO database of run c524523, which is
-  not signed off; revision B has none.
+  A's fixed cells, repairs timing on placement and then on global-route
+  parasitics, and routes globally; `make revb-layout`
+  (`flow/eco_revb_route.tcl`) routes in detail and writes the final views.
+  On the ECO database of run 0ac56fc the global route had no overflow and
+  setup +12.0 ps and hold +10.0 ps on its parasitics, and the detailed
+  router then stopped on six one-pin nets (DRT-0222): clock leaf and scan
+  enable buffers that had served only removed flops. The patch now sweeps
+  them (`runs/revb-route-trials.rst`). Revision B has not been routed in
+  detail or signed off, and has no rows in `signoff/pending` until its first
+  sign-off run. Review items R2 and R3 are closed in the specification,
+  model, RTL and bench.
+* Revision B's hand-off views: none yet (`make views-revb`).
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
   counts by unit are in `runs/synthesis-7fe8508.rst`.
 * Every figure that rests on the SRAM macros' timing or power is an estimate,
@@ -174,7 +175,11 @@ Detailed routing needs 34 to 38 GB, and the ECO's reroute up to 42 GB.
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
-`signoff/icb_revb.toml`.
+`signoff/icb_revb.toml`. `make revb-synth` synthesizes them, `make
+revb-global` patches revision A's ECO database up to its global route, and
+`make revb-layout` routes it in detail and writes its final views;
+`make signoff-run-revb`, `scan-sim-revb`, `reset-sim-revb` and
+`check-targets-revb` check the result.
 
 Other targets: `make model` (the Murphi models, outside CI), the flow stages
 `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`,
