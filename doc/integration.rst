@@ -258,7 +258,8 @@ the last two at the specification's figures alone (33 mW).
 
 Sign-off's own analysis, with its larger macro power, is the figure that is
 signed off. The grid holds it under 3% on both rails (1.07% and 1.18% on the
-routed block of run 4f1cc07), so no check of our own at the specification's
+routed block of run 4f1cc07, and the same on revision A's signed-off ECO
+database of run 0ac56fc), so no check of our own at the specification's
 figures stands in for it. With this grid the
 worst ``VDD`` point is a clock buffer at (237.5, 134.2) um, in the channel
 between the write combiner's data and valid macros, where no M7 strap runs
@@ -283,8 +284,8 @@ register map and the interrupt behaviour only:
 * Every holdoff resets to 0, which raises each inbound event at once, so
   after a core reset revision B behaves as revision A at the pins until
   software programs a holdoff.
-* The block grows by about 5,900 cells in synthesis (85,859 against 79,959
-  at the same commit), so its power and its IR drop rise a little. The
+* The block grows by about 6,100 cells in synthesis (85,999 against 79,871
+  at commit c524523), so its power and its IR drop rise a little. The
   timing views, SPEF and Liberty of each revision come from its own final
   database.
 
@@ -321,8 +322,9 @@ the fast corner too and would hide hold misses at the top. The models are
 written without the port driver that the SDC sets, since it would be added to
 every arc, and with the clocks' source latency at zero. The SDC files keep the
 drivers and loads and give every port budget against a reference register
-(``-reference_pin``), as ``signoff`` times them. The views are meant to be
-written from the signed-off database; those of run 27983b6, which is not
-signed off, serve only for early integration. The block's timing rests on SRAM
+(``-reference_pin``), as ``signoff`` times them. Revision A's views are
+written from its signed-off database, the ECO database of run 0ac56fc
+(``make views-icb``); revision B has no views until its layout is routed
+and signed off. The block's timing rests on SRAM
 models that have a typical corner only, with a 10% derate, so its figures for
 paths through the macros are estimates.
