@@ -113,7 +113,10 @@ The own checks on the same database:
    reset-sim: PASS
 
 ``make views-icb FLOW_WORK=$PWD/build/r5 THREADS=8 ROUTE_THREADS=12`` wrote
-revision A's hand-off views of this database to ``build/views/icb``.
+revision A's 13 hand-off files of this database to ``build/views/icb``.
+Their timing reports give the same functional-mode figures as sign-off
+(setup +7.1 ps and hold +14.7 ps at SS, setup +239.9 ps and hold +3.0 ps at
+FF), and +13.9 and +5.4 ps of hold in shift mode at SS and FF.
 
 What this run does not show
 ---------------------------
