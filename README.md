@@ -177,9 +177,12 @@ Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
 `signoff/icb_revb.toml`. `make revb-synth` synthesizes them, `make
 revb-global` patches revision A's ECO database up to its global route, and
-`make revb-layout` routes it in detail and writes its final views;
-`make signoff-run-revb`, `scan-sim-revb`, `reset-sim-revb` and
-`check-targets-revb` check the result.
+`make revb-layout` routes it in detail and writes its final views, and
+`make revb-eco` runs revision A's ECO stage on that routed database
+(sign-off's extraction, timing repair on it, a reroute); `make
+signoff-run-revb`, `scan-sim-revb`, `reset-sim-revb` and
+`check-targets-revb` check the ECO's result. None of revision B's layout
+stages has finished yet.
 
 Other targets: `make model` (the Murphi models, outside CI), the flow stages
 `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`,
