@@ -171,7 +171,13 @@ failed, and the last line counts them. The stages before routing run on
 `THREADS` threads (default 6), routing on `ROUTE_THREADS` (default 12) and the
 ECO on `ECO_THREADS` (default `ROUTE_THREADS`); results repeat exactly only at
 the same counts, and the recent runs used `THREADS=8 ROUTE_THREADS=12`.
-Detailed routing needs 34 to 38 GB, and the ECO's reroute up to 42 GB.
+Detailed routing needs 34 to 38 GB, and the ECO's reroute up to 42 GB, so
+two routes cannot run side by side on a 48 GB machine. Measured stage times
+on 15 cores: synthesis to GDS 2 h 55 min (run c524523), revision A's ECO
+2 h 47 min (run 0ac56fc), a full sign-off run 20 to 45 minutes, and
+revision B's stages up to the global route 12 minutes; revision B's
+detailed route and its ECO reroute each redo the whole block's routing, so
+`make signoff` for both revisions takes about ten hours in all.
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
