@@ -177,7 +177,8 @@ on 15 cores: synthesis to GDS 2 h 55 min (run c524523), revision A's ECO
 2 h 47 min (run 0ac56fc), a full sign-off run 20 to 45 minutes, and
 revision B's stages up to the global route 12 minutes; revision B's
 detailed route and its ECO reroute each redo the whole block's routing, so
-`make signoff` for both revisions takes about ten hours in all.
+`make signoff` for both revisions is estimated at about ten hours in all
+(not measured: it has not run as one command).
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
