@@ -23,13 +23,15 @@ start = "$frozen_start"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "revision B is an ECO in revision A's outline, with no new pins"
 
-# Revision B's own targets. Cells: revision A's 81,349 synthesised cells and
-# the 4,000 that the requirements estimate for coalescing. Utilization in the
+# Revision B's own targets. Cells: revision A's 79,853 synthesised cells, as
+# sign-off counts them on the frozen RTL (run 0ac56fc; 81,349 before the
+# freeze moved), and the 4,000 that the requirements estimate for
+# coalescing. Utilization in the
 # same core, counted on the scan netlist and macros as for revision A, is
 # judged by scripts/check_targets.tcl with ICB_UTILIZATION_CEILING=56.
 [[goal]]
 figure = "synth_cells"
-max = 85349
+max = 83853
 
 # Modes
 [[mode]]

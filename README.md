@@ -40,7 +40,7 @@ release 1.0 is not marked.
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the six mutants drawn in the event block, which revision B rewrites, caught | c887f98, `signoff/icb_revb.toml`, same checks | met |
-| Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 85,349) | 85,999, 6,128 over revision A's 79,871 | c524523, `make revb-synth` and `make synth` | missed by 650 |
+| Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 83,853, from revision A's 79,853 as sign-off counts them) | 85,999, 6,128 over revision A's 79,871 (Yosys's counts) | c524523, `make revb-synth` and `make synth` | missed by about 2,100 |
 | Revision B utilization in the same core | about 56% | 53.5% of the scan netlist (13,597 um2) at floorplan | 0637b96, `check_targets.tcl` with a 56% ceiling | met at floorplan; not measured on a layout |
 | Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's ECO database of run 0ac56fc: the global route had no overflow (31.5% of the resources against revision A's 28.0%), setup +12.0 ps and hold +10.0 ps on its parasitics after the repair there; detailed routing stopped at its start on six one-pin nets (DRT-0222), which the patch now sweeps; not routed in detail (frozen and equiv passed on a placed database of e0c51ba) | b20720a, `runs/revb-route-trials.rst` | open |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
@@ -123,8 +123,9 @@ Open:
 * Routing time. The router converges to no violation in eight iterations,
   in 1 h 24 min on 12 threads (run e03360e), most of it in the first two
   iterations over the write combiner's tag comparators.
-* Revision B. Its cell count misses the goal by 650 cells (85,999 against
-  85,349). Its layout is an ECO script on revision A's final database in two
+* Revision B. Its cell count misses the goal by about 2,100 cells (85,999
+  against 83,853; the goal had counted from revision A's 81,349 cells
+  before the freeze moved, and missed by 650 then). Its layout is an ECO script on revision A's final database in two
   stages: `make revb-global` (`flow/eco_revb.tcl`) replaces the changed
   logic's cones, places the new cells with the global placer around revision
   A's fixed cells, repairs timing on placement and then on global-route
