@@ -196,12 +196,40 @@ gates removed in place of 9,723), and the layout is two stages with a
 database each, ``revb-global`` and ``revb-layout``, so that routing can
 start again from the global route.
 
+With the sweep (commit 005bdd1, ``make revb-layout`` as above, which ran
+``revb-global`` first) the patch removed 9,729 gates, and:
+
+.. code-block:: text
+
+   eco_revb: repaired setup WNS     4.0 ps TNS       0.0 ps (slow), hold WNS     9.9 ps TNS       0.0 ps (fast)
+   [INFO GRT-0018] Total wirelength: 1073460 um
+   eco_revb: global   setup WNS   -54.5 ps TNS   -1854.4 ps (slow), hold WNS    -2.3 ps TNS      -3.3 ps (fast)
+   eco_revb: global_repaired setup WNS    12.6 ps TNS       0.0 ps (slow), hold WNS    10.0 ps TNS       0.0 ps (fast)
+   Total          4871302       1531126           31.43%             0 /  0 /  0
+   [INFO FLW-0947] ECO to global routing took 12 minutes
+
+The detailed router then started without DRT-0222. On the globally routed
+database (``6_eco_revb_global.odb``), against revision A's signed-off ECO
+database of run 0ac56fc as the frozen start:
+
+.. code-block:: text
+
+   $ signoff run signoff/icb_revb.toml --only frozen,equiv -D results=DIR -D frozen_start=build/r5/eco/results/6_final.odb
+   PASS  equiv        6 of 6 items passed, 71 s
+   PASS  frozen       4 of 4 items passed, 91 s
+   $ sim/scan/scan_sim.sh build/revb/flow/results/6_eco_revb_global.odb build/revb/flow/reports/scan_chains.txt OUT
+   SCAN PASS: 8 of 8 chains, 6162 shift cycles at 10.0 ns
+
+where DIR holds that database as ``6_final.odb`` and revision B's
+synthesized netlist. ``make reset-sim-revb`` passed on revision B's RTL.
+On revision A's flow the slack went from +0.1 ps on the global routes to
+-21.4 ps on sign-off's extraction of the routed block, so revision B's
++12.6 ps is expected to need its ECO stage (``make revb-eco``).
+
 What was not run
 ----------------
 
-No trial reached detailed routing, so revision B has no routed database,
-no GDS and no sign-off run beyond the ``frozen`` and ``equiv`` checks of
-placed databases. The converged trial ran on the clock-tree database, not
-on revision A's final database after its ECO, which ``make revb-layout``
-starts from; the two have the same placement but for the ECO's 9 new cells, the
-31 that it resized or moved, and the fill.
+Revision B's detailed route had not finished when this record was written,
+so revision B has no routed database, no GDS, no ECO and no sign-off run
+beyond the ``frozen`` and ``equiv`` checks of placed and globally routed
+databases.

@@ -42,7 +42,7 @@ release 1.0 is not marked.
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the six mutants drawn in the event block, which revision B rewrites, caught | c887f98, `signoff/icb_revb.toml`, same checks | met |
 | Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 83,853, from revision A's 79,853 as sign-off counts them) | 85,999, 6,128 over revision A's 79,871 (Yosys's counts) | c524523, `make revb-synth` and `make synth` | missed by about 2,100 |
 | Revision B utilization in the same core | about 56% | 53.5% of the scan netlist (13,597 um2) at floorplan | 0637b96, `check_targets.tcl` with a 56% ceiling | met at floorplan; not measured on a layout |
-| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's ECO database of run 0ac56fc: the global route had no overflow (31.5% of the resources against revision A's 28.0%), setup +12.0 ps and hold +10.0 ps on its parasitics after the repair there; detailed routing stopped at its start on six one-pin nets (DRT-0222), which the patch now sweeps; not routed in detail (frozen and equiv passed on a placed database of e0c51ba) | b20720a, `runs/revb-route-trials.rst` | open |
+| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's signed-off ECO database of run 0ac56fc, to the global route: no overflow (31.4% of the resources against revision A's 28.0%), setup +12.6 ps and hold +10.0 ps on its parasitics; `frozen` and `equiv` pass on that database, and the scan shift passes through its 8 chains; the first detailed route stopped on six one-pin nets (DRT-0222), which the patch now sweeps; not routed in detail yet | 005bdd1, `runs/revb-route-trials.rst` | open |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
 | Cells of the scan netlist | about 48,000 planned, at most 96,000 | 80,519 on the frozen RTL (82,015 at the first freeze, 53af2ef) | 4f1cc07, `make floorplan` | over the plan, under the ceiling |
 | Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% in the ECO database | 0ac56fc, `make check-targets` | met; outline frozen |
