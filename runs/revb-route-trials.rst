@@ -229,7 +229,9 @@ On revision A's flow the slack went from +0.1 ps on the global routes to
 What was not run
 ----------------
 
-Revision B's detailed route had not finished when this record was written,
+Revision B's detailed route had not finished when this record was written
+(42,375 and 7,414 violations after iterations 0 and 1, 2 h 15 min in, 38 GB
+on 12 threads; revision A's ECO reroute had 34,912 and 4,572),
 so revision B has no routed database, no GDS, no ECO and no sign-off run
 beyond the ``frozen`` and ``equiv`` checks of placed and globally routed
 databases.
