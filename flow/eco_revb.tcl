@@ -670,9 +670,15 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
 estimate_parasitics -global_routing
 report_slack global
 
-# Repair on the global routes, as the flow's global-route stage does, with
-# the margin that revision A's ECO keeps for the difference between the
-# estimate and sign-off's extraction. Only new and changed cells move.
+# Repair on the global routes, as the flow's global-route stage does. Only
+# new and changed cells move. The setup margin is the measured difference
+# between this estimate and sign-off's extraction after detailed routing:
+# revision A's flow read +0.1 ps on its global routes, and its ECO read
+# -21.4 ps on sign-off's extraction of the routed database (run c524523,
+# the same timer on the same constraints), so 30 ps covers that loss
+# with 8.5 ps to spare, and the routed database needs no ECO of its own if
+# the difference repeats. With a margin of 12 ps (run b68f06c) the repair
+# ended at +12.6 ps.
 proc repair_on_global_routes {setup_margin hold_margin} {
   repair_design
   global_route -start_incremental
@@ -688,7 +694,7 @@ proc repair_on_global_routes {setup_margin hold_margin} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion_timing.rpt
   estimate_parasitics -global_routing
 }
-repair_on_global_routes 12 $hold_margin
+repair_on_global_routes 30 $hold_margin
 check_placement -verbose
 report_slack global_repaired
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
