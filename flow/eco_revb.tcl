@@ -409,11 +409,12 @@ proc leaf_nets {roots sink_pattern} {
   return $leaves
 }
 
-proc nearest_leaf {leaves inst} {
+proc nearest_leaf {leaves inst {max_loads 0}} {
   lassign [centre $inst] x y
   set best ""
   set best_distance 0
   foreach net $leaves {
+    if {$max_loads && [llength [loads_of $net]] >= $max_loads} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
@@ -451,6 +452,9 @@ proc leaves_of {source sink_pattern} {
   return [dict get $leaves "$source $sink_pattern"]
 }
 
+# A leaf takes new flops only below 32 loads, about the most that the tree
+# stage gave a leaf; one leaf took 40 more in run ec8dba7 and drove 79.
+set leaf_loads 32
 set new_gate_names [lmap entry $new_gates { [lindex $entry 0] getName }]
 set gate_sinks [dict create]
 foreach entry $new_flops {
@@ -459,28 +463,59 @@ foreach entry $new_flops {
     dict lappend gate_sinks [db_name $clock_source] $inst
     continue
   }
-  [$inst findITerm CLK] connect [nearest_leaf [leaves_of $clock_source SDF*] $inst]
+  set leaf [nearest_leaf [leaves_of $clock_source SDF*] $inst $leaf_loads]
+  if {$leaf eq ""} {
+    set leaf [nearest_leaf [leaves_of $clock_source SDF*] $inst]
+  }
+  [$inst findITerm CLK] connect $leaf
 }
+# A new gate with more sinks than GATE_CLONE_SINKS is copied, as the tree
+# stage copies revision A's gates, one copy for each run of its sinks along
+# the longer side of their spread. The eight threshold gates drove their 32
+# flops each on their own in run ec8dba7, which clocked them up to 64 ps
+# after the mean, against the 40 ps budget.
+set clone_sinks $::env(GATE_CLONE_SINKS)
 foreach entry $new_gates {
   lassign $entry gate clock_net clock_source
   set sinks [dict get $gate_sinks [$gate getName]]
-  set net [odb::dbNet_create $block [$gate getName]_gated]
-  $net setSigType CLOCK
-  [$gate findITerm GCLK] connect $net
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    [$sink findITerm CLK] connect $net
-    lassign [centre $sink] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $sinks]
-  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  set xs [lmap sink $sinks { lindex [centre $sink] 0 }]
+  set ys [lmap sink $sinks { lindex [centre $sink] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set order [lsort -integer -indices [expr {$width >= $height ? $xs : $ys}]]
+  set clusters [expr {max(1, int(ceil(double([llength $sinks]) / $clone_sinks)))}]
   set master [[$gate getMaster] getName]
-  set drive [expr {$count > 16 ? 4 : 2}]
-  $gate swapMaster [[ord::get_db] findMaster [regsub {x\d+} $master "x$drive"]]
-  [$gate findITerm CLK] connect [nearest_leaf [leaves_of $clock_source ICG*] $gate]
+
+  for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+    set first [expr {$cluster * [llength $sinks] / $clusters}]
+    set last [expr {($cluster + 1) * [llength $sinks] / $clusters - 1}]
+    set copy $gate
+    if {$cluster > 0} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$cluster"]
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      $copy setPlacementStatus PLACED
+      lappend new_insts $copy
+    }
+    set net [odb::dbNet_create $block [$copy getName]_gated]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach index [lrange $order $first $last] {
+      set sink [lindex $sinks $index]
+      [$sink findITerm CLK] connect $net
+      lassign [centre $sink] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [expr {$last - $first + 1}]
+    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set drive [expr {$count > 8 ? 4 : 2}]
+    $copy swapMaster [[ord::get_db] findMaster [regsub {x\d+} $master "x$drive"]]
+    [$copy findITerm CLK] connect [nearest_leaf [leaves_of $clock_source ICG*] $copy]
+  }
 }
 utl::info FLW 944 "Clocks: [llength $new_flops] new flops, [llength $new_gates] new clock gates"
 
@@ -678,9 +713,11 @@ report_slack global
 # the same timer on the same constraints), so 30 ps covers that loss
 # with 8.5 ps to spare, and the routed database needs no ECO of its own if
 # the difference repeats. With a margin of 12 ps (run b68f06c) the repair
-# ended at +12.6 ps.
+# ended at +12.6 ps. Slew grew by up to 18% from these routes to sign-off's
+# extraction in run ec8dba7 (0.378 ns against the 0.32 ns limit on 80 pins),
+# so slew and capacitance are repaired to 20% inside their limits.
 proc repair_on_global_routes {setup_margin hold_margin} {
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   legalize
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion_design.rpt

@@ -104,7 +104,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
    // Inbound event pins
    output logic [7:1]          evt_irq,
    output logic                evt_rx_valid,
-@@ -74,35 +83,204 @@
+@@ -74,35 +83,303 @@
      end
    end
  
@@ -200,44 +200,84 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +
 +  assign tick = prescaler == 8'hFF;
 +
-+  // Pending table. A pending vector is held or raised.
++  // Pending table. A pending vector is held or raised. At most one event
++  // arrives in a cycle, so we select the arriving vector's count, level and
++  // threshold once, form its next values once, and load them into that
++  // vector alone.
    logic [VECTORS-1:0]              pending;
 +  logic [VECTORS-1:0]              held;
    logic [VECTORS-1:0][LEVEL_W-1:0] level;
 +  logic [VECTORS-1:0][3:0]         count;
-+  logic [VECTORS-1:0][3:0]         count_read;
 +  logic [VECTORS-1:0]              raised;
++  logic [VECTORS-1:0]              threshold_raise;
 +  logic [7:1]                      held_any;
 +  logic [7:0]                      raise_level;
-+  logic                            raise_event_level;
    logic                            offer_fire;
  
 +  assign raised = pending & ~held;
-+  assign raise_event_level = raise_level[rx_event_level];
 +
++  // Arriving vector
++  logic                event_valid;
++  logic                event_pending;
++  logic [LEVEL_W-1:0]  event_old_level;
++  logic [3:0]          event_old_count;
++  logic [3:0]          event_threshold;
++  logic                event_taken;
++  logic                event_fresh;
++  logic                event_level_up;
++  logic [3:0]          event_stepped_count;
++  logic                event_raise_level;
++  logic                raise_fresh;
++  logic                raise_held;
++  logic [LEVEL_W-1:0]  event_level;
++  logic [3:0]          event_count;
++
++  assign event_valid = rx_event_valid & (rx_event_level != '0);
++
++  // The arriving vector's state is an AND-OR on the decoded vector number
++  logic [VECTORS-1:0] event_line;
++
++  for (genvar v = 0; v < VECTORS; v++) begin : g_event_line
++    assign event_line[v] = rx_event_vector == VECTOR_W'(v);
++  end
++
++  always_comb begin
++    event_pending = 1'b0;
++    event_old_level = '0;
++    event_old_count = '0;
++    event_threshold = '0;
++    for (int v = 0; v < VECTORS; v++) begin
++      event_pending = event_pending | (event_line[v] & pending[v]);
++      event_old_level = event_old_level | ({LEVEL_W{event_line[v]}} & level[v]);
++      event_old_count = event_old_count | ({4{event_line[v]}} & count[v]);
++      event_threshold = event_threshold | ({4{event_line[v]}} & threshold[v]);
++    end
++  end
++  assign event_taken = offer_fire & (evt_rx_vector == rx_event_vector);
++  assign event_fresh = !event_pending | event_taken;
++  assign event_level_up = rx_event_level > event_old_level;
++  assign event_stepped_count = (event_old_count != 4'hF) ? event_old_count + 4'd1 : event_old_count;
++  assign event_raise_level = raise_level[rx_event_level];
++
++  // A take comes from evt_rx_ready late in the cycle, so the raise of a
++  // vector that starts again (new, or taken with an event in the same
++  // cycle) is formed apart and selected last
++  assign raise_fresh = (event_threshold == 4'd1) | event_raise_level;
++  assign raise_held = ((event_threshold != '0) & (event_stepped_count >= event_threshold))
++                      | (event_level_up ? event_raise_level : raise_level[event_old_level]);
++  assign event_level = (event_fresh | event_level_up) ? rx_event_level : event_old_level;
++  assign event_count = event_fresh ? 4'd1 : event_stepped_count;
++
++  // A held vector that gets no event can only reach its threshold when the
++  // threshold is written, and threshold_raise covers the cycle after that
    for (genvar v = 0; v < VECTORS; v++) begin : g_vector
--    logic arrive;
--    logic cleared;
-+    logic               arrive;
-+    logic               cleared;
-+    logic               fresh;
-+    logic               level_up;
-+    logic [3:0]         stepped_count;
-+    logic               raise_fresh;
-+    logic               raise_held;
+     logic arrive;
+     logic cleared;
++    logic gclk;
  
-     assign arrive = rx_event_valid & (rx_event_vector == VECTOR_W'(v)) & (rx_event_level != '0);
+-    assign arrive = rx_event_valid & (rx_event_vector == VECTOR_W'(v)) & (rx_event_level != '0);
++    assign arrive = event_valid & event_line[v];
      assign cleared = offer_fire & (evt_rx_vector == VECTOR_W'(v));
-+    assign fresh = arrive & (!pending[v] | cleared);
-+    assign level_up = arrive & (rx_event_level > level[v]);
-+    assign stepped_count = (arrive && count[v] != 4'hF) ? count[v] + 4'd1 : count[v];
-+
-+    // A take comes from evt_rx_ready late in the cycle, so the raise of a
-+    // vector that starts again (new, or taken with an event in the same
-+    // cycle) is formed apart and selected last
-+    assign raise_fresh = (threshold[v] == 4'd1) | raise_event_level;
-+    assign raise_held = ((threshold[v] != '0) & (stepped_count >= threshold[v]))
-+                        | (level_up ? raise_event_level : raise_level[level[v]]);
  
 -    // An event in the cycle of the take stays pending at its own level
      always_ff @(posedge clk) begin
@@ -248,24 +288,32 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 -        pending[v] <= 1'b1;
 -        if (!pending[v] || cleared || rx_event_level > level[v]) begin
 -          level[v] <= rx_event_level;
--        end
--      end else if (cleared) begin
--        pending[v] <= 1'b0;
 +        held[v] <= 1'b0;
 +      end else begin
 +        pending[v] <= arrive | (pending[v] & !cleared);
-+        held[v] <= fresh ? !raise_fresh : held[v] & !cleared & !raise_held;
++        if (arrive) begin
++          held[v] <= event_fresh ? !raise_fresh : held[v] & !raise_held;
++        end else begin
++          held[v] <= held[v] & !cleared & !threshold_raise[v] & !raise_level[level[v]];
+         end
+-      end else if (cleared) begin
+-        pending[v] <= 1'b0;
        end
      end
 +
 +    // Level and count have no reset and a take leaves them, because they are
 +    // used only while the vector is pending and its first event sets them
-+    always_ff @(posedge clk) begin
-+      level[v] <= (fresh | level_up) ? rx_event_level : level[v];
-+      count[v] <= fresh ? 4'd1 : stepped_count;
-+    end
++    icb_clock_gate u_gate (
++      .clk     (clk),
++      .enable  (arrive),
++      .scan_en (scan_en),
++      .gclk    (gclk)
++    );
 +
-+    assign count_read[v] = pending[v] ? count[v] : '0;
++    always_ff @(posedge gclk) begin
++      level[v] <= event_level;
++      count[v] <= event_count;
++    end
    end
  
 -  // Stage 1: lowest pending vector of each level, and the interrupt lines
@@ -299,22 +347,71 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
 +    end
 +  end
 +
-+  // Moderation read word, registered in icb_regs
++  // Moderation read word, registered in icb_regs. It is an AND-OR of the
++  // words on decoded selects, and the counts of a word are masked by their
++  // pending bits after the select.
++  logic [7:0]       select_holdoff;
++  logic [7:0]       select_threshold;
++  logic [7:0]       select_count;
 +  logic [7:0][31:0] count_word;
++  logic [7:0][7:0]  pending_word;
++  logic [31:0]      count_read;
++  logic [7:0]       pending_read;
 +
-+  assign count_word = count_read;
++  assign count_word = count;
++  assign pending_word = pending;
++
++  for (genvar k = 0; k < 8; k++) begin : g_select
++    assign select_holdoff[k] = hit_holdoff & (index == 3'(k));
++    assign select_threshold[k] = hit_threshold & (index == 3'(k));
++    assign select_count[k] = index == 3'(k);
++  end
 +
 +  always_comb begin
 +    moderation_rdata = '0;
-+    if (hit_holdoff) begin
-+      moderation_rdata = {24'd0, holdoff[index]};
++    count_read = '0;
++    pending_read = '0;
++    for (int k = 0; k < 8; k++) begin
++      moderation_rdata = moderation_rdata | ({32{select_holdoff[k]}} & {24'd0, holdoff[k]});
++      moderation_rdata = moderation_rdata | ({32{select_threshold[k]}} & threshold_word[k]);
++      count_read = count_read | ({32{select_count[k]}} & count_word[k]);
++      pending_read = pending_read | ({8{select_count[k]}} & pending_word[k]);
 +    end
-+    if (hit_threshold) begin
-+      moderation_rdata = threshold_word[index];
++    for (int i = 0; i < 8; i++) begin
++      moderation_rdata[4 * i +: 4] = moderation_rdata[4 * i +: 4] | ({4{hit_count & pending_read[i]}} & count_read[4 * i +: 4]);
 +    end
-+    if (hit_count) begin
-+      moderation_rdata = count_word[index];
++  end
++
++  // Threshold write. The written thresholds are compared with the word's
++  // counts as they will be at the end of the cycle, and a held vector at or
++  // above its new threshold is raised at the end of the next cycle.
++  logic [7:0] written_raise;
++  logic [2:0] written_word;
++  logic       written_valid;
++
++  for (genvar i = 0; i < 8; i++) begin : g_written
++    logic [3:0] next_count;
++    logic [3:0] written_threshold;
++
++    assign next_count = (event_valid && event_line[8 * index + i]) ? event_count : count_read[4 * i +: 4];
++    assign written_threshold = access_wdata[4 * i +: 4];
++
++    always_ff @(posedge clk) begin
++      written_raise[i] <= (written_threshold != '0) & (next_count >= written_threshold);
 +    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_q) begin
++      written_valid <= 1'b0;
++    end else begin
++      written_valid <= write_strobe & hit_threshold;
++    end
++    written_word <= index;
++  end
++
++  for (genvar v = 0; v < VECTORS; v++) begin : g_threshold_raise
++    assign threshold_raise[v] = written_valid & (written_word == 3'(v / 8)) & written_raise[v % 8];
 +  end
 +
 +  // Stage 1: lowest raised vector of each level, the interrupt lines, and the
@@ -322,7 +419,7 @@ diff -ruN a/rtl/icb_events.sv b/rtl/icb_events.sv
    logic [7:1][VECTOR_W-1:0] first_vector;
    logic [7:1][VECTOR_W-1:0] lowest;
    logic [7:1]               any;
-@@ -110,12 +288,16 @@
+@@ -110,12 +387,16 @@
    always_comb begin
      for (int l = 1; l < 8; l++) begin
        any[l] = 1'b0;
