@@ -189,8 +189,9 @@ eco: final
 # into a copy of revision A's final database, the one that revision A's ECO
 # stage writes. REVB_BASE names the stage that builds that database, and can
 # be left empty when REVB_START names one built elsewhere. Sign-off
-# (signoff/icb_revb.toml) reads the results of revision B's own ECO stage
-# (revb-eco, below).
+# (signoff/icb_revb.toml), the own checks and the views read the routed
+# database of revb-layout, whose repair on global routes keeps the margin
+# that revision A's flow lost to the extraction.
 REVB_WORK ?= $(CURDIR)/build/revb/flow
 REVB_RESULTS = $(REVB_WORK)/results
 REVB_BASE ?= eco
@@ -244,29 +245,6 @@ revb-global: $(REVB_BASE) revb-synth
 revb-layout: revb-global
 	$(call stage,revb-layout,$(REVB_LAYOUT_INPUTS),$(REVB_LAYOUT),$(REVB_RESULTS)/6_final.gds,$(REVB_THREADS) ROUTE=$(REVB_ROUTE))
 
-# Revision B's ECO on its routed database, as revision A's: sign-off's
-# extraction, timing repair on it (flow/eco.tcl) and a reroute. Sign-off, the
-# own checks and the views of revision B read its results folder.
-REVB_ECO_WORK = $(REVB_WORK)/eco
-REVB_ECO_RESULTS = $(REVB_ECO_WORK)/results
-REVB_ECO_PARASITICS = $(REVB_ECO_WORK)/signoff/parasitics
-ORFS_REVB_ECO = $(ORFS_BASE) NUM_CORES=$(REVB_THREADS) WORK_HOME=$(REVB_WORK) RESULTS_DIR=$(REVB_ECO_RESULTS) \
-  LOG_DIR=$(REVB_ECO_WORK)/logs REPORTS_DIR=$(REVB_ECO_WORK)/reports OBJECTS_DIR=$(REVB_ECO_WORK)/objects
-REVB_ECO_INPUTS = $(STAMPS)/revb-layout flow/eco.tcl flow/eco_route.tcl
-REVB_ECO = rm -rf $(REVB_ECO_WORK) && mkdir -p $(REVB_ECO_RESULTS) \
-  && { signoff run signoff/icb_revb.toml --only parasitics -D results=$(REVB_RESULTS) -D frozen_start=$(REVB_START) \
-    --out $(REVB_ECO_WORK)/signoff -j $(REVB_THREADS); \
-    test -s $(REVB_ECO_PARASITICS)/SS.spef && test -s $(REVB_ECO_PARASITICS)/FF.spef; } \
-  && $(ORFS_REVB_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-    ICB_DATABASE=$(REVB_RESULTS)/6_final.odb ICB_PARASITICS=$(REVB_ECO_PARASITICS) \
-    ICB_ROUTE_DRC=$(REVB_WORK)/reports/eco_revb_route_drc.rpt \
-  && test -s $(REVB_ECO_RESULTS)/6_1_fill.odb && cp $(REVB_ECO_RESULTS)/6_1_fill.sdc $(REVB_ECO_RESULTS)/6_final.sdc \
-  && cp $(REVB_RESULTS)/1_synth.v $(REVB_ECO_RESULTS) && $(ORFS_REVB_ECO) do-6_report do-gds
-
-.PHONY: revb-eco
-revb-eco: revb-layout
-	$(call stage,revb-eco,$(REVB_ECO_INPUTS),$(REVB_ECO),$(REVB_ECO_RESULTS)/6_final.gds,$(REVB_THREADS))
-
 # CI: the flow through global placement, whose hooks stop on an illegal macro,
 # an unconnected supply, an unconstrained endpoint or a constraint that matches
 # nothing; then each mode's constraints, the floorplan and scan targets, and
@@ -302,7 +280,7 @@ SIGNOFF_STEPS = signoff-run scan-sim reset-sim check-targets \
   signoff-run-revb scan-sim-revb reset-sim-revb check-targets-revb
 
 .PHONY: signoff signoff-run reset-sim signoff-run-revb scan-sim-revb reset-sim-revb check-targets-revb
-signoff: eco revb-eco revb-floorplan
+signoff: eco revb-layout revb-floorplan
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -323,11 +301,11 @@ check-targets:
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
 
 signoff-run-revb:
-	signoff run signoff/icb_revb.toml -D results=$(REVB_ECO_RESULTS) -D frozen_start=$(REVB_START) \
+	signoff run signoff/icb_revb.toml -D results=$(REVB_RESULTS) -D frozen_start=$(REVB_START) \
 	  --out build/signoff/icb_revb $(SIGNOFF_ARGS)
 
 scan-sim-revb:
-	sim/scan/scan_sim.sh $(REVB_ECO_RESULTS)/6_final.v $(REVB_WORK)/reports/scan_chains.txt build/scan-sim-revb
+	sim/scan/scan_sim.sh $(REVB_RESULTS)/6_final.v $(REVB_WORK)/reports/scan_chains.txt build/scan-sim-revb
 
 reset-sim-revb: revb-src
 	scripts/reset_sim.sh --out build/reset-revb $$(for file in $(REVB_SRC)/rtl/*.sv; do echo --replace $$file; done)
@@ -335,7 +313,7 @@ reset-sim-revb: revb-src
 # Revision B's targets: utilization in the frozen core at most 56%
 check-targets-revb:
 	$(ORFS_BASE) NUM_CORES=$(THREADS) LOG_DIR=$(REVB_WORK)/logs REPORTS_DIR=$(REVB_WORK)/reports \
-	  run ICB_DATABASE=$(REVB_ECO_RESULTS)/6_final.odb ICB_FLOORPLAN_LOG=$(REVB_WORK)/logs/2_1_floorplan.log \
+	  run ICB_DATABASE=$(REVB_RESULTS)/6_final.odb ICB_FLOORPLAN_LOG=$(REVB_WORK)/logs/2_1_floorplan.log \
 	  ICB_UTILIZATION_CEILING=56 RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
 
 # Scan shift at 100 MHz through every chain of a netlist or database, in Icarus
@@ -389,8 +367,8 @@ views: views-icb views-revb
 views-icb: eco
 	$(call write_views,$(ECO_RESULTS),$(VIEWS)/icb)
 
-views-revb: revb-eco
-	$(call write_views,$(REVB_ECO_RESULTS),$(VIEWS)/icb_revb)
+views-revb: revb-layout
+	$(call write_views,$(REVB_RESULTS),$(VIEWS)/icb_revb)
 
 .PHONY: clean-flow
 clean-flow:

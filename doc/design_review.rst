@@ -422,14 +422,16 @@ event block, which revision B rewrites, are all caught, and the survivors are
 in revision A's logic. At ec308d1, with the cases of R1, R2, R5 and R7 added
 to ``events``, ``make revb-bench`` and the same function checks give the same
 figures. The case of a threshold written at or below the count of every
-vector was added later. A trial event block for fewer cells (under R4
-below, not adopted) raises a vector after a threshold write through a
-register of its own for each vector, and a mutant holding vector 40's at 0
-survived the earlier cases, which write the thresholds of a few vectors.
-With the new case the bench fails on that mutant ("evt_irq 1011111 when
-the response arrived, expected 1111111") and catches it in the mutants
-check, and on this RTL the twelve runs pass with it (``--only
-design,bench``; coverage and mutants were not run again here).
+vector was added later. The event block with one arrival path (under R4
+below) raises a vector after a threshold write through a register of its
+own for each vector, and a mutant holding vector 40's at 0 survived the
+earlier cases, which write the thresholds of a few vectors. With the new
+case the bench fails on that mutant ("evt_irq 1011111 when the response
+arrived, expected 1111111") and the mutants check catches it. The twelve
+runs pass with the new case on the event block before and after that
+change, and on the patches of commit 2cf95aa coverage is 99.84% of lines
+and 99.40% of branches, with 26 of 30 mutants caught (20 of 20 in
+control logic).
 
 .. list-table::
    :header-rows: 1
@@ -730,20 +732,22 @@ above.
        (53.5%). The count's 256 flops then need a reset, about a gate each,
        which takes back the 64 pending flops. The bench, coverage and
        mutants passed on that variant as well (12 of 12 runs, 99.84% and
-       99.40%, 26 of 30 and 20 of 20). A third attempt, on a trial copy
-       and not adopted yet, selects the arriving vector's pending bit,
+       99.40%, 26 of 30 and 20 of 20). The third attempt, adopted after
+       run ec8dba7, selects the arriving vector's pending bit,
        count, level and threshold once (at most one event arrives in a
        cycle), forms its next values once and loads them through one clock
        gate for each vector, and raises a held vector after a threshold
        write from a compare made in the write cycle. The event block went
        from 10,207 to 7,720 cells alone, and the whole block from 85,999 to
        83,695 in a synthesis script that gives the flow's 85,999 and 79,871
-       for the two revisions from their sources, 158 under the goal. A
+       for the two revisions from their sources, 158 under the goal (Yosys's
+       counts). A
        variant of it that selects the take last gave 83,887, so the margin
        is within the spread of the mapper. On that copy the twelve runs
        pass, coverage is 99.84% and 99.40%, and 26 of 30 and 20 of 20
        mutants are caught with the case that writes every vector's
-       threshold (see the questions above). Its layout has not been run.
+       threshold (see the questions above). Its layout is judged in
+       ``runs/revb-cells-2cf95aa.rst``.
    * - R5
      - Level 3 has a holdoff of 10 ticks and level 4 one of 40. Vector 12 is
        held at level 3, and 2,300 cycles later an event for it arrives at

@@ -24,8 +24,12 @@ project's own checks pass on the same database (`runs/eco-0ac56fc.rst`).
 That database was built stage by stage from an empty build folder with the
 make targets that `make signoff` runs (run c524523 to GDS, then the ECO
 stage of 0ac56fc); `make signoff` has not been run as one command.
-Revision B is not signed off: its layout has not been routed in detail, and
-release 1.0 is not marked.
+Revision B is not signed off. Its layout of run ec8dba7 is routed and meets
+setup and hold, and its full `signoff` run ends `SIGNOFF FAIL icb_revb` on
+three items, now in `signoff/pending`: data slew on 80 pins of the patch,
+clock slew on the new threshold registers, and the cell goal
+(`runs/revb-layout-ec8dba7.rst`). Their fixes are in commit 2cf95aa, whose
+layout has not been routed yet. Release 1.0 is not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -39,10 +43,16 @@ release 1.0 is not marked.
 | Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 0ac56fc, ECO database | met |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
-| Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 19 of 20, with the six mutants drawn in the event block, which revision B rewrites, caught | c887f98, `signoff/icb_revb.toml`, same checks | met |
-| Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 83,853, from revision A's 79,853 as sign-off counts them) | 85,999, 6,128 over revision A's 79,871 (Yosys's counts) | c524523, `make revb-synth` and `make synth` | missed by about 2,100 |
-| Revision B utilization in the same core | about 56% | 53.5% of the scan netlist (13,597 um2) at floorplan | 0637b96, `check_targets.tcl` with a 56% ceiling | met at floorplan; not measured on a layout |
-| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's signed-off ECO database of run 0ac56fc, to the global route: no overflow (31.4% of the resources against revision A's 28.0%), setup +12.6 ps and hold +10.0 ps on its parasitics; `frozen` and `equiv` pass on that database, and the scan shift passes through its 8 chains; the first detailed route stopped on six one-pin nets (DRT-0222), which the patch now sweeps; not routed in detail yet | 005bdd1, `runs/revb-route-trials.rst` | open |
+| Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 20 of 20 in control, with the mutants drawn in the event block caught (19 of 20 on the event block of run ec8dba7, at c887f98) | 2cf95aa, `signoff/icb_revb.toml`, same checks | met |
+| Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 83,853, from revision A's 79,853 as sign-off counts them) | 85,981 as sign-off counts them on the RTL of run ec8dba7 (Yosys 85,999); 83,695 (Yosys) with the event block of 2cf95aa | ec8dba7, `signoff`; 2cf95aa, `make revb-synth` | open: missed at ec8dba7; under the goal in synthesis at 2cf95aa, which is not routed yet |
+| Revision B utilization in the same core | about 56% | 53.5% of the scan netlist (13,593 um2) at floorplan; 60.3% in the routed database (16,089 um2 of cells) | ec8dba7, `make check-targets-revb` | met |
+| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's signed-off database of run 0ac56fc, routed to no violation in eight iterations; `frozen` (4 of 4), `equiv`, `routing`, `lvs` and `drc` pass | ec8dba7, `runs/revb-layout-ec8dba7.rst` | met |
+| Revision B setup at SS, hold at FF | 0 ps | +10.3 ps (+30.3 ps on the global routes); hold +4.9 ps, +8.6 ps at SS | ec8dba7, same run | met |
+| Revision B slew and capacitance | Liberty's and the SDC's limits | 80 pins of the patch over 0.32 ns at SS, worst 0.378 ns | ec8dba7, same run | open (`signoff/pending`) |
+| Revision B clock-pin slew at TT, port registers within 50 ps | 60 ps, 50 ps | 160.3 ps on the threshold registers, 297 of 19,860 pins over; port skew 38.1 ps | ec8dba7, same run | open (`signoff/pending`) for slew; skew met |
+| Revision B register clock arrivals within 40 ps of their mean | 40 ps at SS and FF | 357.3 to 456.2 ps around 392.3 ps at SS, 146 pins over, 137 of them on the threshold gates | ec8dba7, `make check-targets-revb` | open |
+| Revision B IR drop, power | 3% per rail; none set | 1.07% and 1.18%; 146.8 mW | ec8dba7, same run | met |
+| Revision B scan shift, reset simulation | all chains; no unknown | 8 of 8 chains, 6,162 cycles; PASS | ec8dba7, `scan_sim.sh` on its netlist, `make reset-sim-revb` | met |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
 | Cells of the scan netlist | about 48,000 planned, at most 96,000 | 80,519 on the frozen RTL (82,015 at the first freeze, 53af2ef) | 4f1cc07, `make floorplan` | over the plan, under the ceiling |
 | Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% in the ECO database | 0ac56fc, `make check-targets` | met; outline frozen |
@@ -123,23 +133,28 @@ Open:
 * Routing time. The router converges to no violation in eight iterations,
   in 1 h 24 min on 12 threads (run e03360e), most of it in the first two
   iterations over the write combiner's tag comparators.
-* Revision B. Its cell count misses the goal by about 2,100 cells (85,999
-  against 83,853; the goal had counted from revision A's 81,349 cells
-  before the freeze moved, and missed by 650 then). Its layout is an ECO script on revision A's final database in two
-  stages: `make revb-global` (`flow/eco_revb.tcl`) replaces the changed
-  logic's cones, places the new cells with the global placer around revision
-  A's fixed cells, repairs timing on placement and then on global-route
-  parasitics, and routes globally; `make revb-layout`
+* Revision B. Its layout is an ECO script on revision A's final database
+  in two stages: `make revb-global` (`flow/eco_revb.tcl`) replaces the
+  changed logic's cones, places the new cells with the global placer around
+  revision A's fixed cells, repairs timing on placement and then on
+  global-route parasitics to a 30 ps setup margin (the 21.5 ps that
+  revision A lost from its global routes to the extraction, and 8.5 ps to
+  spare), and routes globally; `make revb-layout`
   (`flow/eco_revb_route.tcl`) routes in detail and writes the final views.
-  On the ECO database of run 0ac56fc the global route had no overflow and
-  setup +12.0 ps and hold +10.0 ps on its parasitics, and the detailed
-  router then stopped on six one-pin nets (DRT-0222): clock leaf and scan
-  enable buffers that had served only removed flops. The patch now sweeps
-  them (`runs/revb-route-trials.rst`). Revision B has not been routed in
-  detail or signed off, and has no rows in `signoff/pending` until its first
-  sign-off run. Review items R2 and R3 are closed in the specification,
-  model, RTL and bench.
-* Revision B's hand-off views: none yet (`make views-revb`).
+  Run ec8dba7 routed it and met setup (+10.3 ps) and hold without a further
+  ECO, and its `signoff` run failed on data slew (80 pins, up to 0.378 ns
+  against 0.32), clock slew (160 ps against 60 on the threshold registers,
+  which were clocked from their new gates alone, 32 flops each) and the cell
+  goal (85,981 against 83,853); the threshold registers also break the
+  40 ps skew budget by up to 24 ps. Commit 2cf95aa repairs slew on the
+  global routes to 20% inside the limits, copies new clock gates by runs of
+  12 sinks, keeps new flops off full leaves, and adopts the event block with
+  one arrival path, the third attempt at fewer cells; its layout has been
+  judged at global routing only (`runs/revb-cells-2cf95aa.rst`), so the
+  three rows in `signoff/pending` stay until it is routed and signed off.
+* Revision B's hand-off views: `make views-revb` wrote its 13 files for the
+  database of run ec8dba7 (setup +10.3 ps and hold +8.6 ps at the slow
+  corner, +230.6 and +4.9 ps at the fast corner), which is not signed off.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
   counts by unit are in `runs/synthesis-7fe8508.rst`.
 * Every figure that rests on the SRAM macros' timing or power is an estimate,
@@ -175,22 +190,18 @@ the same counts, and the recent runs used `THREADS=8 ROUTE_THREADS=12`.
 Detailed routing needs 34 to 38 GB, and the ECO's reroute up to 42 GB, so
 two routes cannot run side by side on a 48 GB machine. Measured stage times
 on 15 cores: synthesis to GDS 2 h 55 min (run c524523), revision A's ECO
-2 h 47 min (run 0ac56fc), a full sign-off run 20 to 45 minutes, and
-revision B's stages up to the global route 12 minutes; revision B's
-detailed route and its ECO reroute each redo the whole block's routing, so
-`make signoff` for both revisions is estimated at about ten hours in all
-(not measured: it has not run as one command).
+2 h 47 min (run 0ac56fc), revision B's global stage 12 minutes and its
+detailed route to the GDS 3 h 12 min (run ec8dba7), and a full sign-off
+run 20 to 45 minutes, so `make signoff` for both revisions is estimated at
+about ten hours in all (not measured: it has not run as one command).
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
 `signoff/icb_revb.toml`. `make revb-synth` synthesizes them, `make
 revb-global` patches revision A's ECO database up to its global route, and
-`make revb-layout` routes it in detail and writes its final views, and
-`make revb-eco` runs revision A's ECO stage on that routed database
-(sign-off's extraction, timing repair on it, a reroute); `make
-signoff-run-revb`, `scan-sim-revb`, `reset-sim-revb` and
-`check-targets-revb` check the ECO's result. None of revision B's layout
-stages has finished yet.
+`make revb-layout` routes it in detail and writes its final views; `make
+signoff-run-revb`, `scan-sim-revb`, `reset-sim-revb`,
+`check-targets-revb` and `views-revb` read that routed database.
 
 Other targets: `make model` (the Murphi models, outside CI), the flow stages
 `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`,
