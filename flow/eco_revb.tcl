@@ -452,8 +452,11 @@ proc leaves_of {source sink_pattern} {
   return [dict get $leaves "$source $sink_pattern"]
 }
 
-# A leaf takes new flops only below 32 loads, about the most that the tree
-# stage gave a leaf; one leaf took 40 more in run ec8dba7 and drove 79.
+# A leaf takes new flops or gates only below 32 loads, about the most that
+# the tree stage gave a leaf. One leaf took 40 new flops in run ec8dba7 and
+# drove 79, and the 250 new gates and copies of the first trial at 2cf95aa
+# slowed the nets that clock revision A's gates, whose flops then came 120
+# ps after the mean.
 set leaf_loads 32
 set new_gate_names [lmap entry $new_gates { [lindex $entry 0] getName }]
 set gate_sinks [dict create]
@@ -469,26 +472,35 @@ foreach entry $new_flops {
   }
   [$inst findITerm CLK] connect $leaf
 }
-# A new gate with more sinks than GATE_CLONE_SINKS is copied, as the tree
-# stage copies revision A's gates, one copy for each run of its sinks along
-# the longer side of their spread. The eight threshold gates drove their 32
-# flops each on their own in run ec8dba7, which clocked them up to 64 ps
-# after the mean, against the 40 ps budget.
-set clone_sinks $::env(GATE_CLONE_SINKS)
-foreach entry $new_gates {
-  lassign $entry gate clock_net clock_source
-  set sinks [dict get $gate_sinks [$gate getName]]
+# A new gate is copied, as the tree stage copies revision A's gates, until
+# each copy drives at most GATE_CLONE_SINKS sinks within GATE_CLONE_DIAMETER
+# um: the sinks are halved along the longer side of their spread. In run
+# ec8dba7 the eight threshold gates drove their 32 flops each on their own
+# (160 ps of clock slew at TT, up to 64 ps after the mean at SS), and a
+# vector's count and level flops lie up to 55 um apart.
+proc split_sinks {sinks max_count max_span} {
   set xs [lmap sink $sinks { lindex [centre $sink] 0 }]
   set ys [lmap sink $sinks { lindex [centre $sink] 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $max_count && max($width, $height) <= $max_span)} {
+    return [list $sinks]
+  }
   set order [lsort -integer -indices [expr {$width >= $height ? $xs : $ys}]]
-  set clusters [expr {max(1, int(ceil(double([llength $sinks]) / $clone_sinks)))}]
-  set master [[$gate getMaster] getName]
+  set half [expr {[llength $sinks] / 2}]
+  set lower [lmap index [lrange $order 0 [expr {$half - 1}]] { lindex $sinks $index }]
+  set upper [lmap index [lrange $order $half end] { lindex $sinks $index }]
+  concat [split_sinks $lower $max_count $max_span] [split_sinks $upper $max_count $max_span]
+}
 
-  for {set cluster 0} {$cluster < $clusters} {incr cluster} {
-    set first [expr {$cluster * [llength $sinks] / $clusters}]
-    set last [expr {($cluster + 1) * [llength $sinks] / $clusters - 1}]
+set clone_sinks $::env(GATE_CLONE_SINKS)
+set clone_span [expr {$::env(GATE_CLONE_DIAMETER) * [$block getDbUnitsPerMicron]}]
+set gate_copies_added 0
+foreach entry $new_gates {
+  lassign $entry gate clock_net clock_source
+  set master [[$gate getMaster] getName]
+  set cluster 0
+  foreach members [split_sinks [dict get $gate_sinks [$gate getName]] $clone_sinks $clone_span] {
     set copy $gate
     if {$cluster > 0} {
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$cluster"]
@@ -497,27 +509,33 @@ foreach entry $new_gates {
       }
       $copy setPlacementStatus PLACED
       lappend new_insts $copy
+      incr gate_copies_added
     }
+    incr cluster
     set net [odb::dbNet_create $block [$copy getName]_gated]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
     set sum_x 0
     set sum_y 0
-    foreach index [lrange $order $first $last] {
-      set sink [lindex $sinks $index]
+    foreach sink $members {
       [$sink findITerm CLK] connect $net
       lassign [centre $sink] x y
       incr sum_x $x
       incr sum_y $y
     }
-    set count [expr {$last - $first + 1}]
+    set count [llength $members]
     $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     set drive [expr {$count > 8 ? 4 : 2}]
     $copy swapMaster [[ord::get_db] findMaster [regsub {x\d+} $master "x$drive"]]
-    [$copy findITerm CLK] connect [nearest_leaf [leaves_of $clock_source ICG*] $copy]
+    set leaf [nearest_leaf [leaves_of $clock_source ICG*] $copy $leaf_loads]
+    if {$leaf eq ""} {
+      set leaf [nearest_leaf [leaves_of $clock_source ICG*] $copy]
+    }
+    [$copy findITerm CLK] connect $leaf
   }
 }
-utl::info FLW 944 "Clocks: [llength $new_flops] new flops, [llength $new_gates] new clock gates"
+utl::info FLW 944 "Clocks: [llength $new_flops] new flops, [llength $new_gates] new clock gates and\
+  $gate_copies_added copies of them"
 
 # Scan chains
 # Each new flop enters the chain just ahead of the nearest old scan flop of

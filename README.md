@@ -149,9 +149,17 @@ Open:
   40 ps skew budget by up to 24 ps. Commit 2cf95aa repairs slew on the
   global routes to 20% inside the limits, copies new clock gates by runs of
   12 sinks, keeps new flops off full leaves, and adopts the event block with
-  one arrival path, the third attempt at fewer cells; its layout has been
-  judged at global routing only (`runs/revb-cells-2cf95aa.rst`), so the
-  three rows in `signoff/pending` stay until it is routed and signed off.
+  one arrival path, the third attempt at fewer cells (83,695 cells in
+  synthesis). Three trials of its layout were judged at global routing only
+  (`runs/revb-cells-2cf95aa.rst`). The event block's 64 new per-vector
+  clock gates drive flops up to 55 um apart; copied by count and spread,
+  and kept off full nets, they bring every clock pin under 100 ps of slew
+  at SS on placement parasitics (256 pins over in run ec8dba7), but 155
+  register clock pins lie more than 40 ps from the mean there (78 early on
+  the new gates, which lack the buffer level of revision A's gated
+  branches, and 74 late on revision A's gated trees), and setup ends at
+  +22.4 ps on the global routes. None was routed, so the three rows in
+  `signoff/pending` stay.
 * Revision B's hand-off views: `make views-revb` wrote its 13 files for the
   database of run ec8dba7 (setup +10.3 ps and hold +8.6 ps at the slow
   corner, +230.6 and +4.9 ps at the fast corner), which is not signed off.
