@@ -52,4 +52,7 @@ revb trial  e0c51ba global route, stop 2.4      0        10.0      0
 sign-off    c524523 ECO, full sign-off -35.6    -96.4    3.5       0        0      15,031
 sign-off    0ac56fc ECO, full sign-off 7.1      0        3.0       0        0      15,031
 revb ECO    b20720a detail route, stop 12.0     0        10.0      0
+sign-off    ec8dba7 revb, full sign-off 10.3     0        4.9       0        0      16,089
+revb trial  2cf95aa global route, stop 28.4     0        10.0      0
+revb trial  0c5eea3 global route, stop 22.4     0        10.0      0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
