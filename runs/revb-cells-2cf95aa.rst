@@ -118,3 +118,10 @@ show that the 60 ps limit at TT will hold once routed. The next step is a
 gate structure that matches revision A's: a new gate copy with a leaf
 buffer of its own, hung where revision A's gates hang without adding to
 their nets, then routing and sign-off.
+
+A fourth trial hung the new gates and copies on the nets that drive flops
+(below 32 loads) in place of the nets that drive gates. On the placed
+database the arrivals spread from 385.7 to 518.6 ps around 418.7, 683 pins
+beyond 40 ps, since the gate's delay then comes on top of a flop leaf's
+arrival. It was stopped before global routing and taken out again; the
+committed script is the third trial's.
