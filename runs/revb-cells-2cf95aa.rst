@@ -124,4 +124,6 @@ A fourth trial hung the new gates and copies on the nets that drive flops
 database the arrivals spread from 385.7 to 518.6 ps around 418.7, 683 pins
 beyond 40 ps, since the gate's delay then comes on top of a flop leaf's
 arrival. It was stopped before global routing and taken out again; the
-committed script is the third trial's.
+committed script is the third trial's. ``make revb-global`` was run again
+with it at f884076 and repeated the third trial's figures (setup +22.4 ps
+and hold +10.0 ps on the global routes).

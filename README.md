@@ -19,7 +19,7 @@ patches in `eco/revb/` that `make revb-src` applies to a copy.
 
 Every figure names the commit and run that produced it. Revision A is
 signed off: `signoff` in full on the ECO database of run 0ac56fc ends
-`SIGNOFF PASS` for `icb`, with nothing in `signoff/pending`, and the
+`SIGNOFF PASS` for `icb`, with no row for `icb` in `signoff/pending`, and the
 project's own checks pass on the same database (`runs/eco-0ac56fc.rst`).
 That database was built stage by stage from an empty build folder with the
 make targets that `make signoff` runs (run c524523 to GDS, then the ECO
@@ -28,8 +28,11 @@ Revision B is not signed off. Its layout of run ec8dba7 is routed and meets
 setup and hold, and its full `signoff` run ends `SIGNOFF FAIL icb_revb` on
 three items, now in `signoff/pending`: data slew on 80 pins of the patch,
 clock slew on the new threshold registers, and the cell goal
-(`runs/revb-layout-ec8dba7.rst`). Their fixes are in commit 2cf95aa, whose
-layout has not been routed yet. Release 1.0 is not marked.
+(`runs/revb-layout-ec8dba7.rst`). The fixes that followed (2cf95aa and
+0c5eea3) meet the cell goal in synthesis and bring the clock slew down on
+placement parasitics, but break the 40 ps skew budget there, and none of
+them has been routed (`runs/revb-cells-2cf95aa.rst`). Release 1.0 is not
+marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -119,8 +122,9 @@ Closed:
   are in the run records (-18.4, -31.5, -5.6 and -35.6 ps).
 * Revision A's hand-off views: `make views-icb` wrote its 13 files for that
   database (`build/views/icb`).
-* CI on a clean clone of b3e20f7 with an empty HOME: `ci: 5 passed, 0 failed`
-  in about 18 minutes on 15 cores, while a full sign-off run ran beside it.
+* CI on a clean clone of f884076 with an empty HOME: `ci: 5 passed, 0 failed`
+  in about 12 minutes on 15 cores, while a revision B global stage ran beside
+  it.
 
 Open:
 
