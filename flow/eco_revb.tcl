@@ -496,9 +496,47 @@ proc split_sinks {sinks max_count max_span} {
 set clone_sinks $::env(GATE_CLONE_SINKS)
 set clone_span [expr {$::env(GATE_CLONE_DIAMETER) * [$block getDbUnitsPerMicron]}]
 set gate_copies_added 0
+# Each copy drives its flops through a buffer of its own, as the tree stage
+# left revision A's gated branches (gate, then a leaf buffer of the tree's
+# master, then the flops). Without it, run 0c5eea3's copies clocked their
+# flops up to 57 ps before the mean (placement estimate).
+set copies {}
+proc clock_buffer {master name input location} {
+  global block new_insts
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  lassign $location x y
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  return $output
+}
+proc centroid {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+# The new gates leave the nets that the patch gave their clocks, so that
+# none of those counts as a gate-driving leaf of the tree.
+foreach entry $new_gates {
+  [[lindex $entry 0] findITerm CLK] disconnect
+}
+set leaf_master ""
 foreach entry $new_gates {
   lassign $entry gate clock_net clock_source
   set master [[$gate getMaster] getName]
+  if {$leaf_master eq ""} {
+    set some_leaf [lindex [leaves_of $clock_source ICG*] 0]
+    set leaf_master [[[$some_leaf getFirstOutput] getInst] getMaster]
+  }
   set cluster 0
   foreach members [split_sinks [dict get $gate_sinks [$gate getName]] $clone_sinks $clone_span] {
     set copy $gate
@@ -515,27 +553,76 @@ foreach entry $new_gates {
     set net [odb::dbNet_create $block [$copy getName]_gated]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
-    set sum_x 0
-    set sum_y 0
+    set location [centroid $members]
+    set buffered [clock_buffer $leaf_master [$copy getName]_buf $net $location]
     foreach sink $members {
-      [$sink findITerm CLK] connect $net
-      lassign [centre $sink] x y
-      incr sum_x $x
-      incr sum_y $y
+      [$sink findITerm CLK] connect $buffered
     }
-    set count [llength $members]
-    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    set drive [expr {$count > 8 ? 4 : 2}]
-    $copy swapMaster [[ord::get_db] findMaster [regsub {x\d+} $master "x$drive"]]
-    set leaf [nearest_leaf [leaves_of $clock_source ICG*] $copy $leaf_loads]
-    if {$leaf eq ""} {
-      set leaf [nearest_leaf [leaves_of $clock_source ICG*] $copy]
-    }
-    [$copy findITerm CLK] connect $leaf
+    lassign $location x y
+    $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] [expr {$y - [[$copy getMaster] getHeight] / 2}]
+    $copy swapMaster [[ord::get_db] findMaster [regsub {x\d+} $master "x2"]]
+    dict lappend copies $clock_source $copy
   }
 }
-utl::info FLW 944 "Clocks: [llength $new_flops] new flops, [llength $new_gates] new clock gates and\
-  $gate_copies_added copies of them"
+# The copies hang on leaf buffers of their own, one level below the tree
+# net that drives a nearby gate-driving leaf of revision A, at most 12
+# copies within 40 um each. On revision A's leaves themselves they slowed
+# revision A's gated branches: in run 0c5eea3, 74 of their flops came up to
+# 54 ps after the mean. Only leaves at the usual depth of the tree serve
+# (a deeper one clocked its copies 95 ps late), and a tree net takes at most
+# four new leaves (fourteen on one net made its slew 90 ps at the slow
+# corner, and its leaves 20 ps late).
+proc tree_depth {net} {
+  set depth 0
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [is_clock_repeater [$driver getInst]]} {
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $depth
+}
+set gate_leaf_sinks 12
+set gate_leaf_span [expr {40 * [$block getDbUnitsPerMicron]}]
+set leaves_per_parent 4
+set gate_leaves_added 0
+set parent_leaves [dict create]
+dict for {clock_source members_all} $copies {
+  set depths [dict create]
+  foreach leaf [leaves_of $clock_source ICG*] {
+    dict incr depths [tree_depth $leaf]
+  }
+  set depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
+  set candidates [lmap leaf [leaves_of $clock_source ICG*] {
+    if {[tree_depth $leaf] != $depth} continue
+    set leaf
+  }]
+  foreach members [split_sinks $members_all $gate_leaf_sinks $gate_leaf_span] {
+    lassign [centroid $members] x y
+    set by_distance {}
+    foreach leaf $candidates {
+      lassign [centre [[$leaf getFirstOutput] getInst]] lx ly
+      lappend by_distance [list $leaf [expr {abs($lx - $x) + abs($ly - $y)}]]
+    }
+    set parent ""
+    foreach entry [lsort -integer -index 1 $by_distance] {
+      set net [[[[[lindex $entry 0] getFirstOutput] getInst] findITerm A] getNet]
+      if {![dict exists $parent_leaves [$net getName]] || [dict get $parent_leaves [$net getName]] < $leaves_per_parent} {
+        set parent $net
+        break
+      }
+    }
+    if {$parent eq ""} {
+      utl::error FLW 953 "No tree net left for the leaf of [[lindex $members 0] getName]"
+    }
+    dict incr parent_leaves [$parent getName]
+    set output [clock_buffer $leaf_master "[[lindex $members 0] getName]_leaf" $parent [list $x $y]]
+    foreach copy $members {
+      [$copy findITerm CLK] connect $output
+    }
+    incr gate_leaves_added
+  }
+}
+utl::info FLW 944 "Clocks: [llength $new_flops] new flops, [llength $new_gates] new clock gates,\
+  $gate_copies_added copies of them, a buffer under each and $gate_leaves_added leaf buffers over them"
 
 # Scan chains
 # Each new flop enters the chain just ahead of the nearest old scan flop of
@@ -681,6 +768,65 @@ check_placement -verbose
 estimate_parasitics -placement
 report_slack repaired
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
+
+# Useful skew for new flops short of setup
+# Input delays are counted from the tree's latency, and a new flop on an
+# early leaf loses that difference on its paths from the ports: in run
+# 0c5eea3's successor, evt_rx_ready reached u_events.written_raise[5] 17 ps
+# over the global routes' margin with its clock 12 ps before the mean
+# (placement estimate). A new flop that is not behind a new gate and has
+# less than 40 ps of setup slack moves to the leaf within 25 um (below 32
+# loads) whose flops are clocked latest, at most 25 ps after the mean and
+# at most its hold slack later than now; hold repair follows on the global
+# routes.
+set clock_pins [lmap pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  set pin
+}]
+set arrivals [lmap pin $clock_pins { get_property $pin arrival_max_rise }]
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+proc leaf_arrival {net} {
+  foreach iterm [loads_of $net] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    }
+  }
+  return ""
+}
+set skew_span [expr {25 * $dbu}]
+set skewed 0
+foreach entry $new_flops {
+  lassign $entry inst clock_net clock_source
+  if {[db_name $clock_source] in $new_gate_names} continue
+  set name [$inst getName]
+  set setup [get_property [get_pins $name/D] slack_max]
+  set hold [get_property [get_pins $name/D] slack_min]
+  if {$setup eq "" || $setup >= 40} continue
+  set now [get_property [get_pins $name/CLK] arrival_max_rise]
+  set latest [expr {min($mean_arrival + 25, $now + $hold)}]
+  lassign [centre $inst] x y
+  set best ""
+  set best_arrival $now
+  foreach leaf [leaves_of $clock_source SDF*] {
+    if {[llength [loads_of $leaf]] >= $leaf_loads} continue
+    lassign [centre [[$leaf getFirstOutput] getInst]] lx ly
+    if {abs($lx - $x) + abs($ly - $y) > $skew_span} continue
+    set arrival [leaf_arrival $leaf]
+    if {$arrival ne "" && $arrival > $best_arrival && $arrival <= $latest} {
+      set best $leaf
+      set best_arrival $arrival
+    }
+  }
+  if {$best ne ""} {
+    [$inst findITerm CLK] connect $best
+    utl::info FLW 954 [format "Useful skew: %s (setup %.1f ps, hold %.1f ps) from %.1f to %.1f ps" \
+      $name $setup $hold $now $best_arrival]
+    incr skewed
+  }
+}
+utl::info FLW 955 "Useful skew: $skewed new flops moved to later leaves"
+estimate_parasitics -placement
+report_slack skewed
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
 
 # The netlist is final here, so it is saved for the equivalence check
@@ -743,6 +889,9 @@ proc repair_on_global_routes {setup_margin hold_margin} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  # The hold repair took setup from +15.0 to +8.3 ps here, so setup is
+  # repaired once more with hold kept to its margin, as on the placement.
+  repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   global_route -start_incremental
   legalize
