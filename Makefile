@@ -245,6 +245,30 @@ revb-global: $(REVB_BASE) revb-synth
 revb-layout: revb-global
 	$(call stage,revb-layout,$(REVB_LAYOUT_INPUTS),$(REVB_LAYOUT),$(REVB_RESULTS)/6_final.gds,$(REVB_THREADS) ROUTE=$(REVB_ROUTE))
 
+# Threshold swap on the routed database (flow/eco_revb_vt.tcl): sign-off
+# extracts revb-layout's database, combinational cells on paths short of
+# setup there move to SLVT (the same layout, so no wire changes), and the
+# flow's final report and GDS steps run on the result. Sign-off, the own
+# checks and the views read this stage's results folder, REVB_FINAL.
+REVB_VT_WORK = $(REVB_WORK)/vt
+REVB_FINAL = $(REVB_VT_WORK)/results
+ORFS_REVB_VT = $(ORFS_BASE) NUM_CORES=$(REVB_THREADS) RESULTS_DIR=$(REVB_FINAL) LOG_DIR=$(REVB_VT_WORK)/logs \
+  REPORTS_DIR=$(REVB_VT_WORK)/reports OBJECTS_DIR=$(REVB_VT_WORK)/objects
+REVB_VT_INPUTS = $(STAMPS)/revb-layout flow/eco_revb_vt.tcl
+REVB_VT_EXTRACT = signoff run signoff/icb_revb.toml --only parasitics -D results=$(REVB_RESULTS) \
+  -D frozen_start=$(REVB_START) --out $(REVB_VT_WORK)/signoff -j $(REVB_THREADS); \
+  test -s $(REVB_VT_WORK)/signoff/parasitics/SS.spef && test -s $(REVB_VT_WORK)/signoff/parasitics/FF.spef
+REVB_VT = rm -rf $(REVB_VT_WORK) && mkdir -p $(REVB_FINAL) && { $(REVB_VT_EXTRACT); } \
+  && $(ORFS_REVB_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_vt.tcl RUN_LOG_NAME_STEM=6_eco_revb_vt \
+    ICB_DATABASE=$(REVB_RESULTS)/6_final.odb ICB_PARASITICS=$(REVB_VT_WORK)/signoff/parasitics \
+    ICB_ROUTED_SDC=$(REVB_RESULTS)/6_final.sdc \
+  && test -s $(REVB_FINAL)/6_1_fill.odb && cp $(REVB_FINAL)/6_1_fill.sdc $(REVB_FINAL)/6_final.sdc \
+  && cp $(REVB_RESULTS)/1_synth.v $(REVB_FINAL) && $(ORFS_REVB_VT) do-6_report do-gds
+
+.PHONY: revb-vt
+revb-vt: revb-layout
+	$(call stage,revb-vt,$(REVB_VT_INPUTS),$(REVB_VT),$(REVB_FINAL)/6_final.gds,$(REVB_THREADS))
+
 # CI: the flow through global placement, whose hooks stop on an illegal macro,
 # an unconnected supply, an unconstrained endpoint or a constraint that matches
 # nothing; then each mode's constraints, the floorplan and scan targets, and
@@ -280,7 +304,7 @@ SIGNOFF_STEPS = signoff-run scan-sim reset-sim check-targets \
   signoff-run-revb scan-sim-revb reset-sim-revb check-targets-revb
 
 .PHONY: signoff signoff-run reset-sim signoff-run-revb scan-sim-revb reset-sim-revb check-targets-revb
-signoff: eco revb-layout revb-floorplan
+signoff: eco revb-vt revb-floorplan
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -301,11 +325,11 @@ check-targets:
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
 
 signoff-run-revb:
-	signoff run signoff/icb_revb.toml -D results=$(REVB_RESULTS) -D frozen_start=$(REVB_START) \
+	signoff run signoff/icb_revb.toml -D results=$(REVB_FINAL) -D frozen_start=$(REVB_START) \
 	  --out build/signoff/icb_revb $(SIGNOFF_ARGS)
 
 scan-sim-revb:
-	sim/scan/scan_sim.sh $(REVB_RESULTS)/6_final.v $(REVB_WORK)/reports/scan_chains.txt build/scan-sim-revb
+	sim/scan/scan_sim.sh $(REVB_FINAL)/6_final.v $(REVB_WORK)/reports/scan_chains.txt build/scan-sim-revb
 
 reset-sim-revb: revb-src
 	scripts/reset_sim.sh --out build/reset-revb $$(for file in $(REVB_SRC)/rtl/*.sv; do echo --replace $$file; done)
@@ -313,7 +337,7 @@ reset-sim-revb: revb-src
 # Revision B's targets: utilization in the frozen core at most 56%
 check-targets-revb:
 	$(ORFS_BASE) NUM_CORES=$(THREADS) LOG_DIR=$(REVB_WORK)/logs REPORTS_DIR=$(REVB_WORK)/reports \
-	  run ICB_DATABASE=$(REVB_RESULTS)/6_final.odb ICB_FLOORPLAN_LOG=$(REVB_WORK)/logs/2_1_floorplan.log \
+	  run ICB_DATABASE=$(REVB_FINAL)/6_final.odb ICB_FLOORPLAN_LOG=$(REVB_WORK)/logs/2_1_floorplan.log \
 	  ICB_UTILIZATION_CEILING=56 RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
 
 # Scan shift at 100 MHz through every chain of a netlist or database, in Icarus
@@ -367,8 +391,8 @@ views: views-icb views-revb
 views-icb: eco
 	$(call write_views,$(ECO_RESULTS),$(VIEWS)/icb)
 
-views-revb: revb-layout
-	$(call write_views,$(REVB_RESULTS),$(VIEWS)/icb_revb)
+views-revb: revb-vt
+	$(call write_views,$(REVB_FINAL),$(VIEWS)/icb_revb)
 
 .PHONY: clean-flow
 clean-flow:
