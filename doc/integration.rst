@@ -285,10 +285,11 @@ register map and the interrupt behaviour only:
   after a core reset revision B behaves as revision A at the pins until
   software programs a holdoff.
 * The block grows by about 3,800 cells in synthesis (83,695 against 79,871
-  at commit 2cf95aa, Yosys's counts). On the routed database of run
-  ec8dba7, with the earlier event block of 85,999 cells, the power on the
-  bench's workload was 146.8 mW against revision A's 145.8 mW, and the IR
-  drop 1.07% and 1.18% as in revision A. The timing views, SPEF and Liberty
+  at commit 2cf95aa, Yosys's counts). On revision B's signed-off database
+  (layout of run 00e972f after the threshold swap of 5d0d52b), the power
+  on the bench's workload is 146.76 mW against revision A's 145.8 mW, and
+  the IR drop 1.07% and 1.18% as in revision A; 84 more cells are SLVT
+  (8.4% of cells against 6.6%). The timing views, SPEF and Liberty
   of each revision come from its own final database.
 
 Hand-off
@@ -326,9 +327,8 @@ every arc, and with the clocks' source latency at zero. The SDC files keep the
 drivers and loads and give every port budget against a reference register
 (``-reference_pin``), as ``signoff`` times them. Revision A's views are
 written from its signed-off database, the ECO database of run 0ac56fc
-(``make views-icb``). Revision B's views of run ec8dba7 were written by
-``make views-revb`` from a database that meets setup and hold but is not
-signed off (slew, clock slew and cells), and are to be written again from
-its signed-off database. The block's timing rests on SRAM
+(``make views-icb``). Revision B's views are written
+from its signed-off database, that of the ``revb-vt`` stage at 5d0d52b
+(``make views-revb``). The block's timing rests on SRAM
 models that have a typical corner only, with a 10% derate, so its figures for
 paths through the macros are estimates.

@@ -55,4 +55,7 @@ revb ECO    b20720a detail route, stop 12.0     0        10.0      0
 sign-off    ec8dba7 revb, full sign-off 10.3     0        4.9       0        0      16,089
 revb trial  2cf95aa global route, stop 28.4     0        10.0      0
 revb trial  0c5eea3 global route, stop 22.4     0        10.0      0
+revb global 00e972f global route     28.3     0        10.0      0
+sign-off    00e972f revb, full sign-off -31.6    -225.6   3.5       0        0      16,086
+sign-off    5d0d52b revb-vt, sign-off  10.1     0        3.5       0        0      16,086
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

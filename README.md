@@ -24,15 +24,17 @@ project's own checks pass on the same database (`runs/eco-0ac56fc.rst`).
 That database was built stage by stage from an empty build folder with the
 make targets that `make signoff` runs (run c524523 to GDS, then the ECO
 stage of 0ac56fc); `make signoff` has not been run as one command.
-Revision B is not signed off. Its layout of run ec8dba7 is routed and meets
-setup and hold, and its full `signoff` run ends `SIGNOFF FAIL icb_revb` on
-three items, now in `signoff/pending`: data slew on 80 pins of the patch,
-clock slew on the new threshold registers, and the cell goal
-(`runs/revb-layout-ec8dba7.rst`). The fixes that followed (2cf95aa and
-0c5eea3) meet the cell goal in synthesis and bring the clock slew down on
-placement parasitics, but break the 40 ps skew budget there, and none of
-them has been routed (`runs/revb-cells-2cf95aa.rst`). Release 1.0 is not
-marked.
+Revision B is signed off as well: its layout of run 00e972f, after the
+threshold swap of the `revb-vt` stage (5d0d52b), ends `SIGNOFF PASS
+icb_revb` (29 checks passed) with no row for `icb_revb` in
+`signoff/pending`; the routed database before the swap had failed only
+setup, by 31.6 ps (`runs/revb-layout-00e972f.rst`). Of the own checks on
+it, the scan shift and the reset simulation pass, and the targets check
+fails the plan's 40 ps skew budget on 31 register clock pins, by up to
+3.9 ps (open below). Revision B's database, too, was built stage by stage,
+not by one `make signoff`. Release 1.0 is not marked: it needs one
+`make signoff` for both revisions from a clean checkout, estimated at
+about ten hours and not yet run as one command.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -47,15 +49,15 @@ marked.
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 20 of 20 in control, with the mutants drawn in the event block caught (19 of 20 on the event block of run ec8dba7, at c887f98) | 2cf95aa, `signoff/icb_revb.toml`, same checks | met |
-| Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 83,853, from revision A's 79,853 as sign-off counts them) | 85,981 as sign-off counts them on the RTL of run ec8dba7 (Yosys 85,999); 83,695 (Yosys) with the event block of 2cf95aa | ec8dba7, `signoff`; 2cf95aa, `make revb-synth` | open: missed at ec8dba7; under the goal in synthesis at 2cf95aa, which is not routed yet |
-| Revision B utilization in the same core | about 56% | 53.5% of the scan netlist (13,593 um2) at floorplan; 60.3% in the routed database (16,089 um2 of cells) | ec8dba7, `make check-targets-revb` | met |
-| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's signed-off database of run 0ac56fc, routed to no violation in eight iterations; `frozen` (4 of 4), `equiv`, `routing`, `lvs` and `drc` pass | ec8dba7, `runs/revb-layout-ec8dba7.rst` | met |
-| Revision B setup at SS, hold at FF | 0 ps | +10.3 ps (+30.3 ps on the global routes); hold +4.9 ps, +8.6 ps at SS | ec8dba7, same run | met |
-| Revision B slew and capacitance | Liberty's and the SDC's limits | 80 pins of the patch over 0.32 ns at SS, worst 0.378 ns | ec8dba7, same run | open (`signoff/pending`) |
-| Revision B clock-pin slew at TT, port registers within 50 ps | 60 ps, 50 ps | 160.3 ps on the threshold registers, 297 of 19,860 pins over; port skew 38.1 ps | ec8dba7, same run | open (`signoff/pending`) for slew; skew met |
-| Revision B register clock arrivals within 40 ps of their mean | 40 ps at SS and FF | 357.3 to 456.2 ps around 392.3 ps at SS, 146 pins over, 137 of them on the threshold gates | ec8dba7, `make check-targets-revb` | open |
-| Revision B IR drop, power | 3% per rail; none set | 1.07% and 1.18%; 146.8 mW | ec8dba7, same run | met |
-| Revision B scan shift, reset simulation | all chains; no unknown | 8 of 8 chains, 6,162 cycles; PASS | ec8dba7, `scan_sim.sh` on its netlist, `make reset-sim-revb` | met |
+| Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 83,853, from revision A's 79,853 as sign-off counts them) | 83,677 as sign-off counts them (Yosys 83,695) with the event block with one arrival path (85,981 in run ec8dba7) | 00e972f, `signoff` goals | met |
+| Revision B utilization in the same core | about 56% | 53.06% of the scan netlist (13,433 um2) at floorplan; 60.3% in the final database (16,086 um2 of cells) | 5d0d52b (layout of 00e972f), `make check-targets-revb` | met |
+| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's signed-off database of run 0ac56fc, routed to no violation in nine iterations; `frozen` (4 of 4), `equiv`, `routing`, `lvs` and `drc` pass | 00e972f and 5d0d52b, `runs/revb-layout-00e972f.rst` | met |
+| Revision B setup at SS, hold at FF | 0 ps | +10.1 ps (+28.3 ps on the global routes, -31.6 ps on the routed database before the swap of 84 cells to SLVT); hold +3.5 ps | 5d0d52b, same run | met |
+| Revision B slew and capacitance | Liberty's and the SDC's limits | none over (80 pins over in run ec8dba7) | 00e972f and 5d0d52b, same runs | met |
+| Revision B clock-pin slew at TT, port registers within 50 ps | 60 ps, 50 ps | `clocks` 16 of 16 pass (160.3 ps on 297 pins in run ec8dba7) | 00e972f and 5d0d52b, same runs | met |
+| Revision B register clock arrivals within 40 ps of their mean | 40 ps at SS and FF | 357.6 to 438.2 ps around 394.3 ps at SS, 31 pins over by up to 3.9 ps; 200.6 to 256.6 ps around 220.7 ps at FF, none over (146 pins over in run ec8dba7) | 5d0d52b, `make check-targets-revb` | open |
+| Revision B IR drop, power | 3% per rail; none set | 1.07% and 1.18%; 146.76 mW | 5d0d52b, `signoff` | met |
+| Revision B scan shift, reset simulation | all chains; no unknown | 8 of 8 chains, 6,152 cycles; PASS | 5d0d52b, `make scan-sim-revb`, `make reset-sim-revb` | met |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
 | Cells of the scan netlist | about 48,000 planned, at most 96,000 | 80,519 on the frozen RTL (82,015 at the first freeze, 53af2ef) | 4f1cc07, `make floorplan` | over the plan, under the ceiling |
 | Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% in the ECO database | 0ac56fc, `make check-targets` | met; outline frozen |
@@ -122,9 +124,14 @@ Closed:
   are in the run records (-18.4, -31.5, -5.6 and -35.6 ps).
 * Revision A's hand-off views: `make views-icb` wrote its 13 files for that
   database (`build/views/icb`).
-* CI on a clean clone of f884076 with an empty HOME: `ci: 5 passed, 0 failed`
-  in about 12 minutes on 15 cores, while a revision B global stage ran beside
-  it.
+* Sign-off of revision B: `SIGNOFF PASS` for `icb_revb` on the database of
+  the `revb-vt` stage at 5d0d52b (layout of run 00e972f: setup +10.1 ps at
+  SS, hold +3.5 ps at FF, cells 83,677 against at most 83,853), with the
+  scan shift and reset simulation passing on it
+  (`runs/revb-layout-00e972f.rst`); its views are written by
+  `make views-revb`.
+* CI on a clean clone of 5d0d52b with an empty HOME: `ci: 5 passed, 0
+  failed` in about 12 minutes on 15 cores, beside a full sign-off run.
 
 Open:
 
@@ -138,35 +145,30 @@ Open:
   in 1 h 24 min on 12 threads (run e03360e), most of it in the first two
   iterations over the write combiner's tag comparators.
 * Revision B. Its layout is an ECO script on revision A's final database
-  in two stages: `make revb-global` (`flow/eco_revb.tcl`) replaces the
-  changed logic's cones, places the new cells with the global placer around
-  revision A's fixed cells, repairs timing on placement and then on
-  global-route parasitics to a 30 ps setup margin (the 21.5 ps that
-  revision A lost from its global routes to the extraction, and 8.5 ps to
-  spare), and routes globally; `make revb-layout`
-  (`flow/eco_revb_route.tcl`) routes in detail and writes the final views.
-  Run ec8dba7 routed it and met setup (+10.3 ps) and hold without a further
-  ECO, and its `signoff` run failed on data slew (80 pins, up to 0.378 ns
-  against 0.32), clock slew (160 ps against 60 on the threshold registers,
-  which were clocked from their new gates alone, 32 flops each) and the cell
-  goal (85,981 against 83,853); the threshold registers also break the
-  40 ps skew budget by up to 24 ps. Commit 2cf95aa repairs slew on the
-  global routes to 20% inside the limits, copies new clock gates by runs of
-  12 sinks, keeps new flops off full leaves, and adopts the event block with
-  one arrival path, the third attempt at fewer cells (83,695 cells in
-  synthesis). Three trials of its layout were judged at global routing only
-  (`runs/revb-cells-2cf95aa.rst`). The event block's 64 new per-vector
-  clock gates drive flops up to 55 um apart; copied by count and spread,
-  and kept off full nets, they bring every clock pin under 100 ps of slew
-  at SS on placement parasitics (256 pins over in run ec8dba7), but 155
-  register clock pins lie more than 40 ps from the mean there (78 early on
-  the new gates, which lack the buffer level of revision A's gated
-  branches, and 74 late on revision A's gated trees), and setup ends at
-  +22.4 ps on the global routes. None was routed, so the three rows in
-  `signoff/pending` stay.
+  in three stages: `make revb-global` (`flow/eco_revb.tcl`) replaces the
+  changed logic's cones, places the new cells around revision A's fixed
+  cells, builds the new gates' clock branches as revision A's tree builds
+  its gated branches (each copy behind a leaf buffer, on leaf buffers of
+  its own), moves new flops short of setup to later leaves, repairs timing
+  on placement and then on global-route parasitics to a 30 ps setup margin,
+  and routes globally; `make revb-layout` (`flow/eco_revb_route.tcl`)
+  routes in detail; `make revb-vt` (`flow/eco_revb_vt.tcl`) swaps cells on
+  paths short of setup on sign-off's parasitics to SLVT of the same layout
+  and writes the final views. Run 00e972f routed to no violation and passed
+  every sign-off check but setup, which missed by 31.6 ps on the ring's
+  read path into `u_regs.access_rdata`, a string of six BUFx2 buffers from
+  synthesis whose routed wires came out far longer than estimated; the
+  swap of 84 cells gave +10.1 ps with hold unchanged
+  (`runs/revb-layout-00e972f.rst`). The clock trials before it are in
+  `runs/revb-clock-trials.rst` and `runs/revb-cells-2cf95aa.rst`.
+* Revision B's skew budget: 31 register clock pins lie up to 3.9 ps beyond
+  40 ps from the mean at SS on the extraction. The cause was not traced;
+  on the global routes 20 such pins were on revision A's own gated branch
+  of `u_inbound.u_w_slice`, where no new gate or leaf hangs.
 * Revision B's hand-off views: `make views-revb` wrote its 13 files for the
-  database of run ec8dba7 (setup +10.3 ps and hold +8.6 ps at the slow
-  corner, +230.6 and +4.9 ps at the fast corner), which is not signed off.
+  signed-off database of 5d0d52b (`build/views/icb_revb`; func setup
+  +10.1 ps and hold +8.7 ps at the slow corner, +226.7 and +3.5 ps at the
+  fast corner), each corner in a session of its own.
 * The netlist has about 1.7 times the cells of the plan's estimate; the flop
   counts by unit are in `runs/synthesis-7fe8508.rst`.
 * Every figure that rests on the SRAM macros' timing or power is an estimate,
@@ -202,18 +204,19 @@ the same counts, and the recent runs used `THREADS=8 ROUTE_THREADS=12`.
 Detailed routing needs 34 to 38 GB, and the ECO's reroute up to 42 GB, so
 two routes cannot run side by side on a 48 GB machine. Measured stage times
 on 15 cores: synthesis to GDS 2 h 55 min (run c524523), revision A's ECO
-2 h 47 min (run 0ac56fc), revision B's global stage 12 minutes and its
-detailed route to the GDS 3 h 12 min (run ec8dba7), and a full sign-off
-run 20 to 45 minutes, so `make signoff` for both revisions is estimated at
+2 h 47 min (run 0ac56fc), revision B's global stage 21 minutes, its
+detailed route to the GDS 2 h 48 min (run 00e972f) and its threshold swap
+12 minutes (5d0d52b), and a full sign-off run 20 to 45 minutes, so `make signoff` for both revisions is estimated at
 about ten hours in all (not measured: it has not run as one command).
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
 `signoff/icb_revb.toml`. `make revb-synth` synthesizes them, `make
 revb-global` patches revision A's ECO database up to its global route, and
-`make revb-layout` routes it in detail and writes its final views; `make
-signoff-run-revb`, `scan-sim-revb`, `reset-sim-revb`,
-`check-targets-revb` and `views-revb` read that routed database.
+`make revb-layout` routes it in detail, and `make revb-vt` swaps cells
+short of setup on sign-off's parasitics to SLVT and writes its final views;
+`make signoff-run-revb`, `scan-sim-revb`, `reset-sim-revb`,
+`check-targets-revb` and `views-revb` read that last database.
 
 Other targets: `make model` (the Murphi models, outside CI), the flow stages
 `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`,
