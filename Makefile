@@ -1,7 +1,7 @@
 # icb: reference model, bench, implementation flow and sign-off
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 6
+THREADS ?= 8
 ROUTE_THREADS ?= 12
 
 FLOW_WORK ?= $(CURDIR)/build/flow

@@ -17,24 +17,21 @@ patches in `eco/revb/` that `make revb-src` applies to a copy.
 
 ## Targets and results
 
-Every figure names the commit and run that produced it. Revision A is
-signed off: `signoff` in full on the ECO database of run 0ac56fc ends
-`SIGNOFF PASS` for `icb`, with no row for `icb` in `signoff/pending`, and the
-project's own checks pass on the same database (`runs/eco-0ac56fc.rst`).
-That database was built stage by stage from an empty build folder with the
-make targets that `make signoff` runs (run c524523 to GDS, then the ECO
-stage of 0ac56fc); `make signoff` has not been run as one command.
-Revision B is signed off as well: its layout of run 00e972f, after the
-threshold swap of the `revb-vt` stage (5d0d52b), ends `SIGNOFF PASS
-icb_revb` (29 checks passed) with no row for `icb_revb` in
-`signoff/pending`; the routed database before the swap had failed only
-setup, by 31.6 ps (`runs/revb-layout-00e972f.rst`). Of the own checks on
-it, the scan shift and the reset simulation pass, and the targets check
-fails the plan's 40 ps skew budget on 31 register clock pins, by up to
-3.9 ps (open below). Revision B's database, too, was built stage by stage,
-not by one `make signoff`. Release 1.0 is not marked: it needs one
-`make signoff` for both revisions from a clean checkout, estimated at
-about ten hours and not yet run as one command.
+Every figure names the commit and run that produced it. Neither revision is
+signed off yet. The requirements sign a design off only when one
+`make signoff` from a clean checkout ends in `SIGNOFF PASS` for it and the
+project's own checks pass, and that run has not been made. What stands:
+`signoff` in full ends `SIGNOFF PASS` for `icb` on revision A's ECO
+database of run 0ac56fc (`runs/eco-0ac56fc.rst`), and `SIGNOFF PASS
+icb_revb` (29 checks passed) on revision B's layout of run 00e972f after
+the threshold swap of the `revb-vt` stage (5d0d52b;
+`runs/revb-layout-00e972f.rst`). Both databases were built stage by stage
+with the make targets that `make signoff` runs, from empty build folders,
+not by the one command. Revision A's own checks pass on its database. Of
+revision B's, the scan shift and the reset simulation pass, and the targets
+check fails the plan's 40 ps skew budget on 31 register clock pins, by up
+to 3.9 ps (open below, and listed in `signoff/pending` under
+`check-targets-revb`). Release 1.0 is not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -118,18 +115,19 @@ Closed:
   chains (`make scan-sim`), the four-state reset simulation (`make reset-sim`)
   and the targets that `signoff` does not measure (`make check-targets`), now
   with the plan's 40 ps skew budget. Each was seen to fail on a bad input.
-* Sign-off of revision A: `SIGNOFF PASS` for `icb` on the ECO database of
+* `SIGNOFF PASS` for `icb` on the ECO database of
   run 0ac56fc (setup +7.1 ps at SS, hold +3.0 ps at FF), with the own checks
   passing on it (`runs/eco-0ac56fc.rst`). Four earlier attempts at setup
   are in the run records (-18.4, -31.5, -5.6 and -35.6 ps).
 * Revision A's hand-off views: `make views-icb` wrote its 13 files for that
   database (`build/views/icb`).
-* Sign-off of revision B: `SIGNOFF PASS` for `icb_revb` on the database of
+* `SIGNOFF PASS` for `icb_revb` on the database of
   the `revb-vt` stage at 5d0d52b (layout of run 00e972f: setup +10.1 ps at
   SS, hold +3.5 ps at FF, cells 83,677 against at most 83,853), with the
   scan shift and reset simulation passing on it
   (`runs/revb-layout-00e972f.rst`); its views are written by
-  `make views-revb`.
+  `make views-revb`. Both were built stage by stage, not by one
+  `make signoff`, so neither revision counts as signed off yet.
 * CI on a clean clone of 5d0d52b with an empty HOME: `ci: 5 passed, 0
   failed` in about 12 minutes on 15 cores, beside a full sign-off run.
 
@@ -198,9 +196,10 @@ database (`make signoff-run`) and the project's own checks: the scan shift
 simulation (`make scan-sim`), the reset simulation (`make reset-sim`) and the
 targets check (`make check-targets`). Each step runs even when one before it
 failed, and the last line counts them. The stages before routing run on
-`THREADS` threads (default 6), routing on `ROUTE_THREADS` (default 12) and the
+`THREADS` threads (default 8), routing on `ROUTE_THREADS` (default 12) and the
 ECO on `ECO_THREADS` (default `ROUTE_THREADS`); results repeat exactly only at
-the same counts, and the recent runs used `THREADS=8 ROUTE_THREADS=12`.
+the same counts, which are those of the recorded runs, so a bare
+`make signoff` repeats them.
 Detailed routing needs 34 to 38 GB, and the ECO's reroute up to 42 GB, so
 two routes cannot run side by side on a 48 GB machine. Measured stage times
 on 15 cores: synthesis to GDS 2 h 55 min (run c524523), revision A's ECO
