@@ -291,25 +291,61 @@ check-floorplan: globalplace
 early: globalplace
 	signoff run signoff/icb.toml --early $(PLACED) --out build/signoff/early
 
+# The router's own check on a routed database read back, in 28 um strips
+# (scripts/router_markers.tcl), with the markers counted by type and layer:
+# a diagnostic for the ECO's routing, not a sign-off check. DATABASE names
+# the database (default: the flow's routed database before fill).
+.PHONY: router-markers
+router-markers:
+	rm -rf build/router-markers && mkdir -p build/router-markers
+	ICB_CHECK_DB=$(or $(DATABASE),$(FLOW_RESULTS)/5_2_route.odb) ICB_CHECK_DIR=$(CURDIR)/build/router-markers \
+	  ICB_CHECK_STRIP=28 openroad -exit -no_init -no_splash -threads $(THREADS) scripts/router_markers.tcl \
+	  > build/router-markers/router_markers.log 2>&1
+	@grep -q "strips checked" build/router-markers/router_markers.log || { echo "router-markers: the check did not finish"; exit 1; }
+	@for f in build/router-markers/strip_*.rpt; do echo "$$f $$(grep -c 'violation type' $$f)"; done
+	@cat build/router-markers/strip_*.rpt | grep -o 'violation type: .*' | sort | uniq -c
+	@cat build/router-markers/strip_*.rpt | grep -o 'on Layer [^ ]*' | sort | uniq -c
+
 # Slack at both corners and the worst paths, of the detailed placement unless
 # DATABASE names another
 report-timing:
 	$(ORFS) run ICB_DATABASE=$(or $(DATABASE),$(FLOW_RESULTS)/3_place.odb) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_timing
 
-# Sign-off rebuilds both revisions' layouts first, then runs the command and
-# the project's own checks on revision A and then on revision B. Each step
-# runs even when one before it failed.
-SIGNOFF_STEPS = signoff-run scan-sim reset-sim check-targets \
-  signoff-run-revb scan-sim-revb reset-sim-revb check-targets-revb
+# Sign-off builds revision A's layout to its ECO database, then runs the
+# command and the project's own checks on revision A beside revision B's
+# global stage and floorplan (their memory adds up to well under the
+# machine's), waits for both, routes revision B alone (its detailed route
+# needs about 40 GB), and runs the command and the own checks on revision
+# B. Each check runs even when one before it failed; revision A's checks
+# write their logs to build/signoff-logs, printed when they end, and the
+# last line counts every check. Each part prints its start and end time.
+SIGNOFF_STEPS_A = signoff-run scan-sim reset-sim check-targets
+SIGNOFF_STEPS_B = signoff-run-revb scan-sim-revb reset-sim-revb check-targets-revb
 
 .PHONY: signoff signoff-run reset-sim signoff-run-revb scan-sim-revb reset-sim-revb check-targets-revb
-signoff: eco revb-vt revb-floorplan
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+signoff:
+	@echo "signoff: start $$(date -u '+%F %T')"; \
+	$(MAKE) --no-print-directory eco; echo "signoff: revision A's layout ended $$(date -u '+%F %T')"; \
+	mkdir -p build/signoff-logs; rm -f build/signoff-logs/*; \
+	( for step in $(SIGNOFF_STEPS_A); do \
+	    if $(MAKE) --no-print-directory $$step > build/signoff-logs/$$step.log 2>&1; then echo pass > build/signoff-logs/$$step.result; \
+	    else echo fail > build/signoff-logs/$$step.result; fi; \
+	  done ) & checks=$$!; \
+	$(MAKE) --no-print-directory revb-global revb-floorplan; \
+	wait $$checks; echo "signoff: revision A's checks and revision B's global stage ended $$(date -u '+%F %T')"; \
+	for step in $(SIGNOFF_STEPS_A); do cat build/signoff-logs/$$step.log; done; \
+	$(MAKE) --no-print-directory revb-vt; echo "signoff: revision B's layout ended $$(date -u '+%F %T')"; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS_A); do \
+	  if [ "$$(cat build/signoff-logs/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
+	done; \
+	for step in $(SIGNOFF_STEPS_B); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
 	done; \
+	echo "signoff: end $$(date -u '+%F %T')"; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -180,9 +180,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 # which global routing has just renewed for the changed nets. With the other
 # wires kept, the router read them back with 2,448 M1 and 3,712 M2 spacing
 # violations (run e03360e) that did not fall from one iteration to the next,
-# where the flow's route of the same database had ended with none. The
-# router's first iteration visits the whole die in either case, and it needs
-# the route's memory (38 GB at 12 threads).
+# where the flow's route of the same database had ended with none. The same
+# counts came back (2,448 and 3,702 after the second iteration) when the
+# wires of the 433 nets that the router's own check (flow/check_routes.tcl)
+# marked on the changed database were removed as well; that check marks no
+# such M1 spacing, and the router's first iteration on the flow's routed
+# database with no change at all had 2,333 markers within its first 30%.
+# The cause lies in the router's reading of a routed database and is not
+# found yet (runs/eco-wires-f42e2ce.rst). The router's first iteration
+# visits the whole die in either case (43 minutes on 12 threads with the
+# wires kept), and it needs the route's memory (38 to 42 GB at 12 threads).
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -84,3 +84,51 @@ What was not run
 The clock slew limit is checked at TT by sign-off only; these trials read
 the slow corner. The 20 late pins of the seventh trial were not traced to a
 cause: no new gate or leaf hangs on their tree net.
+
+
+The skew miss of 00e972f traced, and two trials (f42e2ce)
+---------------------------------------------------------
+
+On the signed-off database (``revb-vt`` of 5d0d52b), extracted as
+``make check-targets-revb`` extracts it, the 31 register clock pins beyond
+the 40 ps budget at SS are all flops of ``u_inbound.u_w_slice.out_data``
+under revision A's gated branch of ``u_main_gate`` copies 5 and 7 (leaf
+buffers ``clkbuf_1_*__f_u_inbound.u_w_slice.main_gclk_clone5`` and
+``clone7``, 434.8 to 438.2 ps against a mean of 394.3 ps). Those gates hang
+on ``clknet_leaf_114_core_clk``, whose buffer is driven by
+``clknet_5_26_0_core_clk``. Revision B's clock step hung four of its
+32 new leaf buffers on that net (``u_events.g_vector[24,29,39,41]`` gate
+copies), at x = 79 to 100 um, while the net's driver and its revision A
+loads lie at x = 136 to 185 um: the rule chose the tree net above the
+gate-driving leaf nearest to each new leaf, and that leaf
+(``clkbuf_leaf_114_core_clk`` at x = 136 um) was the nearest, 40 to 57 um
+away. The net grew by about 190 um of wire. Extracted at SS, the slew at
+``clkbuf_leaf_114_core_clk``'s input rose from 54.2 ps in revision A to
+113.8 ps, its output from 306.1 to 342.4 ps, and the flops under it came
+36 ps later than in revision A. The placement estimate put the clock wires
+on M5's resistance (19 ohm/um), so it showed none of this; the fresh global
+route, with its own layers, showed 20 of the pins late.
+
+Two changes to the rule were tried, each with ``make revb-global`` on
+revision A's database of 0ac56fc (new work folder, 12 threads):
+
+* The tree net that the new leaf adds the least wire to, measured to the
+  net's driver and all its loads, at most four new leaves a net: the first
+  far leaf on a net drew the next ones to it (their distance was measured
+  to the new leaves too), and four leaves again hung on
+  ``clknet_5_26_0_core_clk``, the farthest 61.3 um from the net's nearest
+  pin (``FLW-0944``). Not routed.
+* The same, measured to revision A's pins only, with at most 40 um of new
+  wire a net, and a leaf whose copies lie more than 15 um from the net
+  placed 15 um from it towards them, so that the long wire is the leaf's
+  own net: 14 leaves placed so, none over the 40 um. The long leaf nets
+  clocked their copies' flops late (``u_events.count[232]`` at 459.7 ps
+  on the global routes): before repair setup -45.5 ps and hold -52.5 ps
+  (-45.2 and -8.3 ps in 00e972f), and after it setup -28.5 ps and hold
+  -90.8 ps, which the repair could not mend (RSZ-0064). Taken out.
+
+The rule of 00e972f stays, and so does the miss. What the next trial needs
+is a tree net near the event unit for the far leaves that does not slow
+revision A's branches: the event unit's corner of the die (x = 30 to
+105 um) has few tree nets of the usual depth, and every such net near it
+already serves revision A's leaves.

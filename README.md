@@ -52,7 +52,7 @@ to 3.9 ps (open below, and listed in `signoff/pending` under
 | Revision B setup at SS, hold at FF | 0 ps | +10.1 ps (+28.3 ps on the global routes, -31.6 ps on the routed database before the swap of 84 cells to SLVT); hold +3.5 ps | 5d0d52b, same run | met |
 | Revision B slew and capacitance | Liberty's and the SDC's limits | none over (80 pins over in run ec8dba7) | 00e972f and 5d0d52b, same runs | met |
 | Revision B clock-pin slew at TT, port registers within 50 ps | 60 ps, 50 ps | `clocks` 16 of 16 pass (160.3 ps on 297 pins in run ec8dba7) | 00e972f and 5d0d52b, same runs | met |
-| Revision B register clock arrivals within 40 ps of their mean | 40 ps at SS and FF | 357.6 to 438.2 ps around 394.3 ps at SS, 31 pins over by up to 3.9 ps; 200.6 to 256.6 ps around 220.7 ps at FF, none over (146 pins over in run ec8dba7) | 5d0d52b, `make check-targets-revb` | open |
+| Revision B register clock arrivals within 40 ps of their mean | 40 ps at SS and FF | 357.6 to 438.2 ps around 394.3 ps at SS, 31 pins over by up to 3.9 ps, all under `clknet_leaf_114_core_clk` (traced at f42e2ce, `runs/revb-clock-trials.rst`); 200.6 to 256.6 ps around 220.7 ps at FF, none over (146 pins over in run ec8dba7) | 5d0d52b, `make check-targets-revb` | open |
 | Revision B IR drop, power | 3% per rail; none set | 1.07% and 1.18%; 146.76 mW | 5d0d52b, `signoff` | met |
 | Revision B scan shift, reset simulation | all chains; no unknown | 8 of 8 chains, 6,152 cycles; PASS | 5d0d52b, `make scan-sim-revb`, `make reset-sim-revb` | met |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
@@ -134,11 +134,26 @@ Closed:
 Open:
 
 * `make signoff` as one command from an empty build folder has not been run
-  for revision A; the signed-off database comes from the same stages run one
-  at a time. The ECO routes the whole block again (2 h 41 min and 41.5 GB on
-  12 threads in run 0ac56fc), because the router read the kept wires back
-  with about 6,200 M1 and M2 spacing violations that it did not clear, and
-  we have not found why.
+  for either revision; the databases that pass come from the same stages
+  run one at a time. With the stage times below it takes about nine and a
+  half hours, more than a working session, so the release run is to be
+  made as one command resumed once on the same build folder, whose stages
+  resume by the content of their inputs.
+* Revision A's ECO routes the whole block again (2 h 41 min and 41.5 GB on
+  12 threads in run 0ac56fc). With the unchanged wires kept, the router's
+  iterations leave 2,448 M1 and about 3,700 M2 spacing markers that do not
+  fall, in run e03360e and again at f42e2ce with the wires of the 433 nets
+  that the router's own check marks removed as well. Those markers are not
+  in the stored wires (the router's static check, `make router-markers`,
+  finds 1,058 markers on the whole die, 4 of them on M1), do not depend on
+  the ECO's changes or on fill, and appear when the router works on a
+  database that already has its wires (2,333 within the first 30% of its
+  first iteration on the unchanged database, and 2,378 with the access
+  points stored in the database instead of computed again). The cause is
+  not found (`runs/eco-wires-f42e2ce.rst`), and the aim of a 40-minute ECO
+  stage is not met. Revision B's layout reroutes every wire
+  too (its patch changes 24,000 nets, and with the other wires kept the
+  global router did not converge in run 4f1cc07).
 * Routing time. The router converges to no violation in eight iterations,
   in 1 h 24 min on 12 threads (run e03360e), most of it in the first two
   iterations over the write combiner's tag comparators.
@@ -160,9 +175,17 @@ Open:
   (`runs/revb-layout-00e972f.rst`). The clock trials before it are in
   `runs/revb-clock-trials.rst` and `runs/revb-cells-2cf95aa.rst`.
 * Revision B's skew budget: 31 register clock pins lie up to 3.9 ps beyond
-  40 ps from the mean at SS on the extraction. The cause was not traced;
-  on the global routes 20 such pins were on revision A's own gated branch
-  of `u_inbound.u_w_slice`, where no new gate or leaf hangs.
+  40 ps from the mean at SS on the extraction (listed in `signoff/pending`
+  under `check-targets-revb`). Traced: all are flops of
+  `u_inbound.u_w_slice` under revision A's gated branches on
+  `clknet_leaf_114_core_clk`, whose parent tree net
+  `clknet_5_26_0_core_clk` took four of revision B's new leaf buffers
+  placed 40 to 57 um from it; the slew at that leaf's input went from 54 to
+  114 ps and its flops came 36 ps later than in revision A. Two changes to
+  the rule that picks the tree net were tried at f42e2ce and taken out (one
+  hung four leaves on the same net again, the other missed setup and hold
+  on the global routes by 28.5 and 90.8 ps); the trials are in
+  `runs/revb-clock-trials.rst`.
 * Revision B's hand-off views: `make views-revb` wrote its 13 files for the
   signed-off database of 5d0d52b (`build/views/icb_revb`; func setup
   +10.1 ps and hold +8.7 ps at the slow corner, +226.7 and +3.5 ps at the
@@ -189,24 +212,34 @@ The function checks run beside the flow steps. On a clean clone of b3e20f7
 with an empty HOME it took about 18 minutes on 15 cores (`ci: 5 passed, 0
 failed`), with a full sign-off run beside it; the aim is 20.
 
-`make signoff` rebuilds the layout from the RTL to the GDS, runs the ECO stage
-on the routed database (`make eco`: sign-off's extraction, timing repair on
-it and an incremental reroute), and then runs `signoff` in full on the ECO's
-database (`make signoff-run`) and the project's own checks: the scan shift
-simulation (`make scan-sim`), the reset simulation (`make reset-sim`) and the
-targets check (`make check-targets`). Each step runs even when one before it
-failed, and the last line counts them. The stages before routing run on
-`THREADS` threads (default 8), routing on `ROUTE_THREADS` (default 12) and the
-ECO on `ECO_THREADS` (default `ROUTE_THREADS`); results repeat exactly only at
-the same counts, which are those of the recorded runs, so a bare
-`make signoff` repeats them.
-Detailed routing needs 34 to 38 GB, and the ECO's reroute up to 42 GB, so
-two routes cannot run side by side on a 48 GB machine. Measured stage times
-on 15 cores: synthesis to GDS 2 h 55 min (run c524523), revision A's ECO
-2 h 47 min (run 0ac56fc), revision B's global stage 21 minutes, its
-detailed route to the GDS 2 h 48 min (run 00e972f) and its threshold swap
-12 minutes (5d0d52b), and a full sign-off run 20 to 45 minutes, so `make signoff` for both revisions is estimated at
-about ten hours in all (not measured: it has not run as one command).
+`make signoff` builds both revisions and judges them. It rebuilds revision
+A's layout from the RTL to the GDS and runs the ECO stage on the routed
+database (`make eco`: sign-off's extraction, timing repair on it and a
+reroute). Then it runs `signoff` in full on the ECO's database
+(`make signoff-run`) and the project's own checks on it, the scan shift
+simulation (`make scan-sim`), the reset simulation (`make reset-sim`) and
+the targets check (`make check-targets`), beside revision B's global stage
+and floorplan (`make revb-global revb-floorplan`); it waits for both, then
+routes revision B alone (`make revb-layout revb-vt`) and runs `signoff` and
+the own checks on it (`make signoff-run-revb scan-sim-revb reset-sim-revb
+check-targets-revb`). Each check runs even when one before it failed; the
+log prints the start and end time of each part, and the last line counts
+the checks. The stages before routing run on `THREADS` threads (default 8),
+routing on `ROUTE_THREADS` (default 12) and the ECO on `ECO_THREADS`
+(default `ROUTE_THREADS`); results repeat exactly only at the same counts,
+which are those of the recorded runs, so a bare `make signoff` repeats
+them. Detailed routing needs 34 to 38 GB, and the ECO's reroute up to
+42 GB, so nothing else heavy runs beside a detailed route on a 48 GB
+machine.
+
+Expected time on 15 cores, from the stage times measured one stage at a
+time (the one command has not run yet): synthesis to GDS 2 h 55 min (run
+c524523), revision A's ECO 2 h 47 min (run 0ac56fc), revision A's sign-off
+run (20 to 45 minutes) and own checks beside revision B's global stage (21
+to 25 minutes) about 45 minutes, revision B's detailed route to the GDS 2 h
+48 min (run 00e972f), its threshold swap 12 minutes (5d0d52b), and its
+sign-off run and own checks about 50 minutes: about nine and a half hours
+in all. The release run's own times will replace these figures.
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
