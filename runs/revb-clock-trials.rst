@@ -125,7 +125,11 @@ revision A's database of 0ac56fc (new work folder, 12 threads):
   clocked their copies' flops late (``u_events.count[232]`` at 459.7 ps
   on the global routes): before repair setup -45.5 ps and hold -52.5 ps
   (-45.2 and -8.3 ps in 00e972f), and after it setup -28.5 ps and hold
-  -90.8 ps, which the repair could not mend (RSZ-0064). Taken out.
+  -90.8 ps, which the repair could not mend (RSZ-0064). On a fresh global
+  route of that database (six threads): 396.7 to 514.1 ps around 431.1 ps,
+  130 pins beyond the budget (20 in 00e972f), and the slew at
+  ``clkbuf_leaf_114_core_clk``'s input still 83.6 ps, with two new leaves
+  on ``clknet_5_26_0_core_clk``. Taken out.
 
 The rule of 00e972f stays, and so does the miss. What the next trial needs
 is a tree net near the event unit for the far leaves that does not slow
