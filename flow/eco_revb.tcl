@@ -570,8 +570,17 @@ foreach entry $new_gates {
 # revision A's gated branches: in run 0c5eea3, 74 of their flops came up to
 # 54 ps after the mean. Only leaves at the usual depth of the tree serve
 # (a deeper one clocked its copies 95 ps late), and a tree net takes at most
-# four new leaves (fourteen on one net made its slew 90 ps at the slow
-# corner, and its leaves 20 ps late).
+# six new leaves (fourteen on one net made its slew 90 ps at the slow
+# corner, and its leaves 20 ps late). The tree net is the one with a pin of
+# revision A (its driver or a load) nearest to the new leaf, over every tree
+# net above a leaf of the usual depth. Chosen as the parent of the
+# gate-driving leaf nearest to each new leaf, with four a net (run
+# 00e972f), four leaves at x = 79 to 100 um hung on clknet_5_26_0_core_clk,
+# whose pins lie at x = 136 to 185 um; about 190 um of new wire took the
+# slew at its far loads from 54 to 114 ps at SS on the extraction, and 31
+# flops of revision A under clkbuf_leaf_114_core_clk came beyond the skew
+# budget (runs/revb-clock-trials.rst). The event unit's corner has few tree
+# nets, so six leaves a net are allowed where they add little wire.
 proc tree_depth {net} {
   set depth 0
   while {[set driver [$net getFirstOutput]] ne "NULL" && [is_clock_repeater [$driver getInst]]} {
@@ -582,8 +591,10 @@ proc tree_depth {net} {
 }
 set gate_leaf_sinks 12
 set gate_leaf_span [expr {40 * [$block getDbUnitsPerMicron]}]
-set leaves_per_parent 4
+set leaves_per_parent 6
 set gate_leaves_added 0
+set longest_added 0
+set parent_points [dict create]
 set parent_leaves [dict create]
 dict for {clock_source members_all} $copies {
   set depths [dict create]
@@ -591,22 +602,34 @@ dict for {clock_source members_all} $copies {
     dict incr depths [tree_depth $leaf]
   }
   set depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
-  set candidates [lmap leaf [leaves_of $clock_source ICG*] {
+  set parents [dict create]
+  foreach leaf [concat [leaves_of $clock_source ICG*] [leaves_of $clock_source SDF*]] {
     if {[tree_depth $leaf] != $depth} continue
-    set leaf
-  }]
+    set net [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+    dict set parents [$net getName] $net
+    if {![dict exists $parent_points [$net getName]]} {
+      set points [list [centre [[$net getFirstOutput] getInst]]]
+      foreach iterm [loads_of $net] {
+        lappend points [centre [$iterm getInst]]
+      }
+      dict set parent_points [$net getName] $points
+    }
+  }
   foreach members [split_sinks $members_all $gate_leaf_sinks $gate_leaf_span] {
     lassign [centroid $members] x y
-    set by_distance {}
-    foreach leaf $candidates {
-      lassign [centre [[$leaf getFirstOutput] getInst]] lx ly
-      lappend by_distance [list $leaf [expr {abs($lx - $x) + abs($ly - $y)}]]
+    set by_wire {}
+    dict for {name net} $parents {
+      set wire [tcl::mathfunc::min {*}[lmap point [dict get $parent_points $name] {
+        expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
+      }]]
+      lappend by_wire [list $net $wire]
     }
     set parent ""
-    foreach entry [lsort -integer -index 1 $by_distance] {
-      set net [[[[[lindex $entry 0] getFirstOutput] getInst] findITerm A] getNet]
+    foreach entry [lsort -integer -index 1 $by_wire] {
+      set net [lindex $entry 0]
       if {![dict exists $parent_leaves [$net getName]] || [dict get $parent_leaves [$net getName]] < $leaves_per_parent} {
         set parent $net
+        set longest_added [expr {max($longest_added, [lindex $entry 1])}]
         break
       }
     }
@@ -622,7 +645,8 @@ dict for {clock_source members_all} $copies {
   }
 }
 utl::info FLW 944 "Clocks: [llength $new_flops] new flops, [llength $new_gates] new clock gates,\
-  $gate_copies_added copies of them, a buffer under each and $gate_leaves_added leaf buffers over them"
+  $gate_copies_added copies of them, a buffer under each and $gate_leaves_added leaf buffers over them,\
+  at most [format %.1f [expr {$longest_added / double([$block getDbUnitsPerMicron])}]] um from their tree net's nearest pin"
 
 # Scan chains
 # Each new flop enters the chain just ahead of the nearest old scan flop of

@@ -131,8 +131,23 @@ revision A's database of 0ac56fc (new work folder, 12 threads):
   ``clkbuf_leaf_114_core_clk``'s input still 83.6 ps, with two new leaves
   on ``clknet_5_26_0_core_clk``. Taken out.
 
-The rule of 00e972f stays, and so does the miss. What the next trial needs
-is a tree net near the event unit for the far leaves that does not slow
-revision A's branches: the event unit's corner of the die (x = 30 to
-105 um) has few tree nets of the usual depth, and every such net near it
-already serves revision A's leaves.
+* The tree net with a pin of revision A nearest to the new leaf, the leaf
+  at its copies' centroid as before, and at most six new leaves a net
+  instead of four (the event unit's corner of the die, x = 30 to 105 um,
+  has few tree nets of the usual depth, and four a net left 14 leaves
+  without a net within 40 um). The farthest leaf lies 42.7 um from its
+  net's nearest pin; one new leaf hangs on ``clknet_5_26_0_core_clk``
+  (four in 00e972f), and five nets take six. Global routes: before repair
+  setup -50.3 ps and hold -8.1 ps, after it +24.6 and +10.0 ps (+28.3 and
+  +10.0 in 00e972f); 20 minutes. Fresh global route of that database (six
+  threads): 396.6 to 464.3 ps around 431.2 ps, none beyond the budget (20
+  in 00e972f), slew at ``clkbuf_leaf_114_core_clk``'s input 66.9 ps.
+  Kept: ``flow/eco_revb.tcl`` of the commit that adds this paragraph is
+  this rule.
+
+What is not known yet: the arrivals on the extraction of the routed
+database, which is where 00e972f missed (the fresh global route had shown
+20 pins there, the extraction 31). That needs revision B's detailed route
+(about 2 h 50 min), which was not run; the miss stays listed in
+``signoff/pending`` until a routed database passes ``make
+check-targets-revb``.

@@ -181,11 +181,15 @@ Open:
   `clknet_leaf_114_core_clk`, whose parent tree net
   `clknet_5_26_0_core_clk` took four of revision B's new leaf buffers
   placed 40 to 57 um from it; the slew at that leaf's input went from 54 to
-  114 ps and its flops came 36 ps later than in revision A. Two changes to
-  the rule that picks the tree net were tried at f42e2ce and taken out (one
-  hung four leaves on the same net again, the other missed setup and hold
-  on the global routes by 28.5 and 90.8 ps); the trials are in
-  `runs/revb-clock-trials.rst`.
+  114 ps and its flops came 36 ps later than in revision A. Of three
+  changes to the rule that picks the tree net, two were taken out (one hung
+  four leaves on the same net again, the other missed setup and hold on the
+  global routes by 28.5 and 90.8 ps). The third is now the rule: the net
+  with a revision A pin nearest to the new leaf, at most six new leaves a
+  net. On a fresh global route it puts no pin beyond the budget (20 with
+  the old rule) with setup +24.6 ps and hold +10.0 ps after repair; it has
+  not been routed in detail and extracted yet
+  (`runs/revb-clock-trials.rst`).
 * Revision B's hand-off views: `make views-revb` wrote its 13 files for the
   signed-off database of 5d0d52b (`build/views/icb_revb`; func setup
   +10.1 ps and hold +8.7 ps at the slow corner, +226.7 and +3.5 ps at the
