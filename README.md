@@ -31,7 +31,10 @@ not by the one command. Revision A's own checks pass on its database. Of
 revision B's, the scan shift and the reset simulation pass, and the targets
 check fails the plan's 40 ps skew budget on 31 register clock pins, by up
 to 3.9 ps (open below, and listed in `signoff/pending` under
-`check-targets-revb`). Release 1.0 is not marked.
+`check-targets-revb`). Revision B's clock step has changed since that
+layout (the rule that hangs the new leaf buffers, 9a6487b), so revision
+B's figures below are of the layout of 00e972f, and the next layout run
+replaces them. Release 1.0 is not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
