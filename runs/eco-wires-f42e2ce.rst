@@ -38,13 +38,22 @@ changed database (a variant of             metal spacing 147, end-of-line spacin
                                            spacing; the second (38 min) with 6,239, among them 2,448 M1
                                            and 3,702 M2 metal spacing: the counts of e03360e. Everything
                                            else had nearly cleared (shorts 518 -> 10 on M2). Stopped.
+(a) again, on the routed database before  The first iteration took 58 min 52 s (peak 35.5 GB) and
+fill, alone with the check of global      ended with 6,273 markers, every one of them metal spacing:
+routes beside it, 8 threads               2,557 on M1, 3,712 on M2 and 4 on M3. No wire of any net had
+                                           been removed. The router went on to its second iteration
+                                           (``-droute_end_iter 1`` ends after it), whose report had not
+                                           been written when this record was made.
 (b) As (a) with ``-no_pin_access`` (the     0 markers at 10% and 20% of the first iteration, 2,378 at
 router uses the access points stored in    30% (17 min 26 s, 32.7 GB), as in (a). Stopped there.
 the database), on the routed database
 before fill, 8 threads
 ========================================== ============================================================
 
-What this shows: the M1 and M2 spacing markers are not in the wires as
+What this shows: the M1 and M2 spacing markers come with a routed
+database read back into the router, with nothing changed: 2,557 and 3,712
+on the flow's own routed database, about the 2,448 and 3,702 of the ECO
+with its changes. They are not in the wires as
 stored (the router's static check marks 4 on M1 over the whole die), do not
 depend on the ECO's changes (the same counts with 26 cells changed in
 e03360e and 39 here), and do not come from fill. They appear when the

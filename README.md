@@ -150,9 +150,10 @@ Open:
   in the stored wires (the router's static check, `make router-markers`,
   finds 1,058 markers on the whole die, 4 of them on M1), do not depend on
   the ECO's changes or on fill, and appear when the router works on a
-  database that already has its wires (2,333 within the first 30% of its
-  first iteration on the unchanged database, and 2,378 with the access
-  points stored in the database instead of computed again). The cause is
+  database that already has its wires: on the flow's routed database,
+  unchanged, its first iteration ends with 2,557 M1 and 3,712 M2 spacing
+  markers, and with the access points stored in the database instead of
+  computed again it had as many (2,378 against 2,333) at 30% of it. The cause is
   not found (`runs/eco-wires-f42e2ce.rst`), and the aim of a 40-minute ECO
   stage is not met. Revision B's layout reroutes every wire
   too (its patch changes 24,000 nets, and with the other wires kept the
