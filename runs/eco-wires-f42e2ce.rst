@@ -14,41 +14,41 @@ f42e2ce. Each ran alone with the detailed router, except where said.
 Experiments
 -----------
 
-========================================== ============================================================
-Experiment                                 Outcome
-========================================== ============================================================
-(a) ``detailed_route -droute_end_iter 1``  0 markers at 10% and 20% of the first iteration, 2,333 at
-on the final database, unchanged, 8        30% (16 min 30 s, 35.4 GB). The run was then killed by the
-threads                                    kernel for memory, with a 40 GB check (below) beside it, so
-                                           its full count after the first iteration is not known.
-The router's own check, ``drt::check_drc``  152 markers in the strip x = 55 to 85 um, the same on the
-without routing, on the final database      final database and on the routed database before fill
-and on the routed database before fill      (``5_2_route.odb``): 101 end-of-line keep-out, 13 end-of-line
-(``make router-markers``)                   spacing, 23 metal spacing, 8 corner spacing, 7 minimum width,
-                                           on M2 (83), M3 (56) and M4 (13). The one looked at lies on a
-                                           36 nm M2 stub between a V1 and a V2 via. Fill is not the cause.
-(c) The ECO with the changed nets' wires   The repair as in 0ac56fc (setup -21.4 -> +12.9 ps, hold
-removed, and also the wires of every net   +5.0 ps, 9 cells added, 39 cells changed). The check marked
-that the router's check marks on the       1,058 markers in ten 28 um strips (end-of-line keep-out 695,
-changed database (a variant of             metal spacing 147, end-of-line spacing 91, corner spacing 80,
-``flow/eco.tcl``; ECO threads 12)          minimum width 45; M1 4, M2 511, M3 369, M4 104, M5 50, M6
-                                           20), naming 433 nets; 518 nets lost their wires in all. The
-                                           first iteration took 43 min (peak 41.3 GB) and ended with
-                                           9,243 markers, among them 2,449 M1 and 3,803 M2 metal
-                                           spacing; the second (38 min) with 6,239, among them 2,448 M1
-                                           and 3,702 M2 metal spacing: the counts of e03360e. Everything
-                                           else had nearly cleared (shorts 518 -> 10 on M2). Stopped.
-(a) again, on the routed database before  The first iteration took 58 min 52 s (peak 35.5 GB) and
-fill, alone with the check of global      ended with 6,273 markers, every one of them metal spacing:
-routes beside it, 8 threads               2,557 on M1, 3,712 on M2 and 4 on M3. No wire of any net had
-                                           been removed. The router went on to its second iteration
-                                           (``-droute_end_iter 1`` ends after it), whose report had not
-                                           been written when this record was made.
-(b) As (a) with ``-no_pin_access`` (the     0 markers at 10% and 20% of the first iteration, 2,378 at
-router uses the access points stored in    30% (17 min 26 s, 32.7 GB), as in (a). Stopped there.
-the database), on the routed database
-before fill, 8 threads
-========================================== ============================================================
+* (a) ``detailed_route -droute_end_iter 1`` on the final database,
+  unchanged, 8 threads: 0 markers at 10% and 20% of the first iteration,
+  2,333 at 30% (16 min 30 s, 35.4 GB). The kernel then killed it for
+  memory, with a 40 GB check (below) beside it.
+* (a) again, on the routed database before fill, with a fresh global
+  route of another database beside it, 8 threads: the first iteration took
+  58 min 52 s (peak 35.5 GB) and ended with 6,273 markers, every one of
+  them metal spacing: 2,557 on M1, 3,712 on M2 and 4 on M3. No wire of any
+  net had been removed. The router went on to its second iteration
+  (``-droute_end_iter 1`` ends after it), whose report had not been
+  written when this record was made.
+* The router's own check, ``drt::check_drc``, without routing, on the final
+  database and on the routed database before fill (``5_2_route.odb``;
+  ``make router-markers``): 152 markers in the strip x = 55 to 85 um, the
+  same on both: 101 end-of-line keep-out, 13 end-of-line spacing, 23 metal
+  spacing, 8 corner spacing, 7 minimum width, on M2 (83), M3 (56) and M4
+  (13). The one looked at lies on a 36 nm M2 stub between a V1 and a V2
+  via. Fill is not the cause. The whole die in one call took over 40 GB and
+  was stopped; in 28 um strips it takes about 18 GB on four threads.
+* (c) The ECO with the changed nets' wires removed, and also the wires of
+  every net that the router's check marks on the changed database (a
+  variant of ``flow/eco.tcl``; 12 threads). The repair was as in 0ac56fc
+  (setup -21.4 -> +12.9 ps, hold +5.0 ps, 9 cells added, 39 cells
+  changed). The check found 1,058 markers in ten 28 um strips (end-of-line
+  keep-out 695, metal spacing 147, end-of-line spacing 91, corner spacing
+  80, minimum width 45; M1 4, M2 511, M3 369, M4 104, M5 50, M6 20),
+  naming 433 nets; 518 nets lost their wires in all. The first iteration
+  took 43 min (peak 41.3 GB) and ended with 9,243 markers, among them
+  2,449 M1 and 3,803 M2 metal spacing; the second (38 min) with 6,239,
+  among them 2,448 M1 and 3,702 M2 metal spacing, the counts of e03360e.
+  Everything else had nearly cleared (shorts 518 -> 10 on M2). Stopped.
+* (b) As (a) with ``-no_pin_access`` (the router uses the access points
+  stored in the database), on the routed database before fill, 8 threads:
+  0 markers at 10% and 20% of the first iteration, 2,378 at 30% (17 min
+  26 s, 32.7 GB), as in (a). Stopped there.
 
 What this shows: the M1 and M2 spacing markers come with a routed
 database read back into the router, with nothing changed: 2,557 and 3,712
