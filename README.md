@@ -131,8 +131,9 @@ Closed:
   (`runs/revb-layout-00e972f.rst`); its views are written by
   `make views-revb`. Both were built stage by stage, not by one
   `make signoff`, so neither revision counts as signed off yet.
-* CI on a clean clone of 5d0d52b with an empty HOME: `ci: 5 passed, 0
-  failed` in about 12 minutes on 15 cores, beside a full sign-off run.
+* CI on a clean clone of 27dfb28 with an empty HOME: `ci: 5 passed, 0
+  failed` in about 14 minutes on 15 cores, beside a detailed route on eight
+  threads (about 12 minutes on 5d0d52b beside a full sign-off run).
 
 Open:
 
