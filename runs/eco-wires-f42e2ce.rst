@@ -71,7 +71,7 @@ Commands::
 
    # (a); (b) adds -no_pin_access
    detailed_route -output_drc drc.rpt -droute_end_iter 1 -verbose 1
-   # check, in one session on the database
+   # the router's check, on the database
    drt::check_drc -output_file check.rpt -box {55000 0 85000 138240}
    make router-markers DATABASE=build/r5/results/5_2_route.odb
 

@@ -140,7 +140,7 @@ Open:
 * `make signoff` as one command from an empty build folder has not been run
   for either revision; the databases that pass come from the same stages
   run one at a time. With the stage times below it takes about nine and a
-  half hours, more than a working session, so the release run is to be
+  half hours, longer than the machine is reserved at a time, so the release run is to be
   made as one command resumed once on the same build folder, whose stages
   resume by the content of their inputs.
 * Revision A's ECO routes the whole block again (2 h 41 min and 41.5 GB on
