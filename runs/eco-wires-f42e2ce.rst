@@ -23,8 +23,15 @@ Experiments
   58 min 52 s (peak 35.5 GB) and ended with 6,273 markers, every one of
   them metal spacing: 2,557 on M1, 3,712 on M2 and 4 on M3. No wire of any
   net had been removed. The router went on to its second iteration
-  (``-droute_end_iter 1`` ends after it), whose report had not been
-  written when this record was made.
+  (``-droute_end_iter 1`` ends after it), 59 min 32 s, and ended with the
+  same 6,273 markers. Its report: 5,221 of the markers lie between a
+  supply net (VSS or VDD, the M1 and M2 rails) and a signal net, 407
+  between a net and a cell, and the signal nets that they name are clock
+  nets in 6,372 of 6,795 mentions (for example
+  ``u_rx_buffer.g_fifo[3].entry_clk_clone1`` against VSS on M1 next to its
+  clock gate). The flow's clock nets carry the tree's non-default rule
+  (wider spacing), which is the next thing to check against these
+  markers.
 * The router's own check, ``drt::check_drc``, without routing, on the final
   database and on the routed database before fill (``5_2_route.odb``;
   ``make router-markers``): 152 markers in the strip x = 55 to 85 um, the
@@ -60,11 +67,11 @@ e03360e and 39 here), and do not come from fill. They appear when the
 router's iteration works on a database that already has its wires, and they
 do not fall from one iteration to the next. Nor does the pin access that the router computes again on reading: with
 the access points stored in the database, (b) marked as many as (a) at
-the same point. The next step is to read the markers of the first
-iteration on the unchanged database (its DRC report after iteration 0,
-which needs the whole iteration, about 45 minutes and 36 GB alone on the
-machine), find which shapes they lie between, and then the router's option
-or the ECO step that avoids them. Until the cause is found, the ECO stage keeps its full reroute,
+the same point. The markers of the unchanged database lie almost all between clock
+nets and the supply rails; the next step is to find why the router marks
+them only on reading back (the clock nets' non-default rule is the first
+suspect) and then the router's option or the ECO step that avoids them,
+for example routing the clock nets again with the changed ones. Until the cause is found, the ECO stage keeps its full reroute,
 so it still takes about 2 h 45 min, against the aim of 40 minutes.
 
 Commands::

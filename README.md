@@ -154,7 +154,8 @@ Open:
   database that already has its wires: on the flow's routed database,
   unchanged, its first iteration ends with 2,557 M1 and 3,712 M2 spacing
   markers, and with the access points stored in the database instead of
-  computed again it had as many (2,378 against 2,333) at 30% of it. The cause is
+  computed again it had as many (2,378 against 2,333) at 30% of it. Almost
+  all lie between clock nets and the M1 and M2 supply rails. The cause is
   not found (`runs/eco-wires-f42e2ce.rst`), and the aim of a 40-minute ECO
   stage is not met. Revision B's layout reroutes every wire
   too (its patch changes 24,000 nets, and with the other wires kept the
