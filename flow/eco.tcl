@@ -75,9 +75,9 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Every wire is routed again below, and on run e03360e sign-off then read
-# setup 8.6 ps worse than the repair's +3.0 ps (-5.6 ps), and hold 0.4 ps
-# better. The setup margin covers that difference.
+# On run e03360e sign-off read setup 8.6 ps worse after the routing than
+# the repair's +3.0 ps (-5.6 ps), and hold 0.4 ps better. The setup margin
+# covers that difference.
 set setup_margin 12
 set hold_margin 5
 set cells_before [llength [$block getInsts]]
@@ -176,25 +176,18 @@ utl::info FLW 991 "ECO: $added cells added, [dict size $changed_insts] new, resi
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Detailed routing, to convergence
-# Every signal wire is removed and the router starts again from the guides,
-# which global routing has just renewed for the changed nets. With the other
-# wires kept, the router read them back with 2,448 M1 and 3,712 M2 spacing
-# violations (run e03360e) that did not fall from one iteration to the next,
-# where the flow's route of the same database had ended with none. The same
-# counts came back (2,448 and 3,702 after the second iteration) when the
-# wires of the 433 nets that the router's own check (flow/check_routes.tcl)
-# marked on the changed database were removed as well; that check marks no
-# such M1 spacing, and the router's first iteration on the flow's routed
-# database with no change at all had 2,333 markers within its first 30%.
-# The cause lies in the router's reading of a routed database and is not
-# found yet (runs/eco-wires-f42e2ce.rst). The router's first iteration
-# visits the whole die in either case (43 minutes on 12 threads with the
-# wires kept), and it needs the route's memory (38 to 42 GB at 12 threads).
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# The wires of the nets that the repair did not touch are kept. The tree's
+# root nets carry its non-default rule (CTS_NDR_*, double spacing), and the
+# router, reading such a net's stored wires back, marks its pin shapes
+# against the rails and cells next to them, which the rule's spacing does
+# not allow but the router had allowed when it routed them: 2,557 M1 and
+# 3,712 M2 spacing markers on run c524523's unchanged routed database, none
+# of which cleared (runs/eco-wires-f42e2ce.rst). On the flow's small example
+# block the unchanged routed database gave 4 such markers after two
+# iterations with the rule and none without it (runs/eco-keep-wires.rst).
+# The rule is therefore taken off every net whose wires are kept, for this
+# routing only, and put back afterwards; the nets that are routed again keep
+# it.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 set route [expr {![info exists ::env(ICB_ECO_ROUTE)] || $::env(ICB_ECO_ROUTE) eq "1"}]
 if {!$route} {
@@ -202,7 +195,26 @@ if {!$route} {
   utl::info FLW 995 "ECO stopped before detailed routing (ICB_ECO_ROUTE=0)"
   exit
 }
+set kept_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend kept_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+set kept 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr kept
+  }
+}
+utl::info FLW 990 "ECO: wires of $kept nets kept, $rerouted nets routed again,\
+  non-default rule taken off [expr {[llength $kept_rules] / 2}] kept nets for the routing"
 eco_detailed_route {*}$route_args
+foreach {net rule} $kept_rules {
+  $net setNonDefaultRule $rule
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

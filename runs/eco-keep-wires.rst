@@ -1,0 +1,51 @@
+Revision A's ECO with the unchanged wires kept
+==============================================
+
+Revision A's ECO stage (``flow/eco.tcl``) used to remove every signal wire
+and route the block again, because the router, reading the kept wires back,
+left 2,448 M1 and 3,712 M2 spacing markers that no iteration cleared
+(runs/eco-wires-f42e2ce.rst). On run c524523's unchanged routed database the
+markers lay almost all between clock nets and the supply rails.
+
+Cause
+-----
+
+The clock tree builder gives the tree's root nets a non-default rule
+(``CTS_NDR_0``, double spacing). Read back from a routed database, the
+router checks such a net's stored pin shapes against that rule and marks
+them against the rails, the cells and the net itself, where it had allowed
+them when it routed the net.
+
+Shown on the flow's small example block (``gcd`` of the flow's asap7
+platform, the flow's defaults, 3 threads, routed to no violation by the
+flow). Two nets carry the rule, ``clk`` and ``clknet_0_clk``.
+
+* Unchanged routed database (``5_2_route.odb``), ``detailed_route
+  -droute_end_iter 1``: 4 M1 metal spacing markers after each of the two
+  iterations, all on ``clknet_0_clk`` at the clock pins of the buffers
+  that it drives (for example ``inst:clkbuf_2_1__f_clk net:clknet_0_clk``).
+* The same with the rule taken off the two nets (``setNonDefaultRule
+  NULL``) before routing: no marker in either iteration.
+* An ECO on the final database (8 cells resized from x1 to x2, detailed
+  placement, the wires of the 16 nets on their pins removed, incremental
+  global route, ``detailed_route`` to convergence): with the rule kept,
+  12, 4, 4 and 0 violations over four iterations; with the rule taken off
+  the kept nets for the routing and put back after it, 8 and 0 over two.
+
+Change
+------
+
+``flow/eco.tcl`` now keeps the wires of every net whose pins did not
+change or move, takes the non-default rule off the nets whose wires are
+kept for the detailed routing only, puts it back afterwards, and logs the
+number of nets kept and routed again (``FLW-0990``). The nets that are
+routed again keep the rule.
+
+Revision B's layout still removes every wire. Its patch touches about
+24,000 nets, and with the other wires kept the global router had not ended
+its incremental mode after 45 minutes on run 4f1cc07's database; that
+reason is in the global router, not in the one above, and was not tried
+again.
+
+The measured time and result of the ECO stage on the block are in the
+release run's record.
