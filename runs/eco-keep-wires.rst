@@ -16,9 +16,10 @@ router checks such a net's stored pin shapes against that rule and marks
 them against the rails, the cells and the net itself, where it had allowed
 them when it routed the net.
 
-Shown on the flow's small example block (``gcd`` of the flow's asap7
-platform, the flow's defaults, 3 threads, routed to no violation by the
-flow). Two nets carry the rule, ``clk`` and ``clknet_0_clk``.
+Shown on the flow's small example block, ``gcd`` of the flow's asap7
+platform, built with the flow's defaults on 3 threads and routed to no
+violation by the flow; the scripts are ``runs/eco-keep-wires/readback.tcl``
+and ``mini_eco.tcl``, each run on 2 threads. Two nets carry the rule, ``clk`` and ``clknet_0_clk``.
 
 * Unchanged routed database (``5_2_route.odb``), ``detailed_route
   -droute_end_iter 1``: 4 M1 metal spacing markers after each of the two
