@@ -143,23 +143,24 @@ Open:
   half hours, longer than the machine is reserved at a time, so the release run is to be
   made as one command resumed once on the same build folder, whose stages
   resume by the content of their inputs.
-* Revision A's ECO routes the whole block again (2 h 41 min and 41.5 GB on
-  12 threads in run 0ac56fc). With the unchanged wires kept, the router's
-  iterations leave 2,448 M1 and about 3,700 M2 spacing markers that do not
-  fall, in run e03360e and again at f42e2ce with the wires of the 433 nets
-  that the router's own check marks removed as well. Those markers are not
-  in the stored wires (the router's static check, `make router-markers`,
-  finds 1,058 markers on the whole die, 4 of them on M1), do not depend on
-  the ECO's changes or on fill, and appear when the router works on a
-  database that already has its wires: on the flow's routed database,
-  unchanged, its first iteration ends with 2,557 M1 and 3,712 M2 spacing
-  markers, and with the access points stored in the database instead of
-  computed again it had as many (2,378 against 2,333) at 30% of it. Almost
-  all lie between clock nets and the M1 and M2 supply rails. The cause is
-  not found (`runs/eco-wires-f42e2ce.rst`), and the aim of a 40-minute ECO
-  stage is not met. Revision B's layout reroutes every wire
-  too (its patch changes 24,000 nets, and with the other wires kept the
-  global router did not converge in run 4f1cc07).
+* Revision A's ECO kept the unchanged wires only from 79b35c6 on. Before
+  it, the stage removed every wire and routed the whole block again (2 h
+  41 min and 41.5 GB on 12 threads in run 0ac56fc), because with the wires
+  kept the router's iterations left 2,448 M1 and about 3,700 M2 spacing
+  markers that did not fall (run e03360e, and `runs/eco-wires-f42e2ce.rst`:
+  2,557 and 3,712 on the flow's routed database with nothing changed, almost
+  all between clock nets and the M1 and M2 supply rails). The cause is the
+  tree's non-default rule on its root nets (double spacing): read back from
+  a routed database, the router checks those nets' stored pin shapes
+  against the rule. On the flow's small example block the unchanged routed
+  database kept 4 such markers through two iterations with the rule and had
+  none without it (`runs/eco-keep-wires.rst`). The ECO now takes the rule
+  off the nets whose wires it keeps, for its routing only. Its time and
+  result on this block come from the release run, and the aim of a
+  40-minute ECO stage is open until then. Revision B's layout still reroutes
+  every wire (its patch changes 24,000 nets, and with the other wires kept
+  the global router did not converge in run 4f1cc07); keeping its wires was
+  not tried again.
 * Routing time. The router converges to no violation in eight iterations,
   in 1 h 24 min on 12 threads (run e03360e), most of it in the first two
   iterations over the write combiner's tag comparators.
@@ -225,7 +226,7 @@ failed`), with a full sign-off run beside it; the aim is 20.
 `make signoff` builds both revisions and judges them. It rebuilds revision
 A's layout from the RTL to the GDS and runs the ECO stage on the routed
 database (`make eco`: sign-off's extraction, timing repair on it and a
-reroute). Then it runs `signoff` in full on the ECO's database
+reroute of the nets that the repair changed). Then it runs `signoff` in full on the ECO's database
 (`make signoff-run`) and the project's own checks on it, the scan shift
 simulation (`make scan-sim`), the reset simulation (`make reset-sim`) and
 the targets check (`make check-targets`), beside revision B's global stage
