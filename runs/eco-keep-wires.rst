@@ -48,5 +48,9 @@ its incremental mode after 45 minutes on run 4f1cc07's database; that
 reason is in the global router, not in the one above, and was not tried
 again.
 
-The measured time and result of the ECO stage on the block are in the
-release run's record.
+On the block, in the release run at 79b35c6 (``runs/release-79b35c6.rst``),
+the ECO kept the wires of 94,680 nets, took the rule off 2,502 of them,
+routed the 85 changed nets and converged to no violation in three
+iterations (386, 1 and 0 markers; 15 min 20 s, peak 38.7 GB, 12 threads),
+where the full reroute of run 0ac56fc had taken eight iterations and 2 h
+41 min. The stage took 31 min 8 s.

@@ -58,4 +58,7 @@ revb trial  0c5eea3 global route, stop 22.4     0        10.0      0
 revb global 00e972f global route     28.3     0        10.0      0
 sign-off    00e972f revb, full sign-off -31.6    -225.6   3.5       0        0      16,086
 sign-off    5d0d52b revb-vt, sign-off  10.1     0        3.5       0        0      16,086
+route       79b35c6 GDS                -21.4    -193.8   3.3       0        0
+sign-off    79b35c6 ECO, full sign-off 10.5     0        4.8       0        0      15,031
+revb global 79b35c6 global route     24.6     0        10.0      0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

@@ -13,39 +13,41 @@ configuration, the specification in `doc/` and the run records in `runs/`) and
 revision B, which adds interrupt coalescing in the same outline and pins, as
 patches in `eco/revb/` that `make revb-src` applies to a copy.
 
-![Final layout of revision A, the ECO database of run 0ac56fc: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-0ac56fc.png)
+![Final layout of revision A, the ECO database of the release run at 79b35c6: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-79b35c6.png)
 
 ## Targets and results
 
 Every figure names the commit and run that produced it. Neither revision is
 signed off yet. The requirements sign a design off only when one
 `make signoff` from a clean checkout ends in `SIGNOFF PASS` for it and the
-project's own checks pass, and that run has not been made. What stands:
-`signoff` in full ends `SIGNOFF PASS` for `icb` on revision A's ECO
-database of run 0ac56fc (`runs/eco-0ac56fc.rst`), and `SIGNOFF PASS
-icb_revb` (29 checks passed) on revision B's layout of run 00e972f after
-the threshold swap of the `revb-vt` stage (5d0d52b;
-`runs/revb-layout-00e972f.rst`). Both databases were built stage by stage
-with the make targets that `make signoff` runs, from empty build folders,
-not by the one command. Revision A's own checks pass on its database. Of
-revision B's, the scan shift and the reset simulation pass, and the targets
-check fails the plan's 40 ps skew budget on 31 register clock pins, by up
-to 3.9 ps (open below, and listed in `signoff/pending` under
-`check-targets-revb`). Revision B's clock step has changed since that
-layout (the rule that hangs the new leaf buffers, 9a6487b), so revision
-B's figures below are of the layout of 00e972f, and the next layout run
-replaces them. Release 1.0 is not marked.
+project's own checks pass. That run, the release run at 79b35c6
+(`runs/release-79b35c6.rst`), is made in parts on one build folder, and
+its first part has ended: it built revision A from the RTL to the ECO
+database, where `signoff` in full ended `SIGNOFF PASS icb` (28 passed; its
+`lock` check was not applicable from the clone's folder, and `signoff
+lock` at that commit in the project's checkout passes) and revision A's own
+checks passed, and it ran revision B's global stage. Revision B's detailed
+route and its checks are the second part. Revision A's rows below are of
+that run unless they name another. Revision B's figures are still of its
+layout of run 00e972f after the threshold swap of the `revb-vt` stage
+(5d0d52b; `runs/revb-layout-00e972f.rst`), on which `SIGNOFF PASS
+icb_revb` (29 checks passed) and where the targets check fails the plan's
+40 ps skew budget on 31 register clock pins, by up to 3.9 ps (open below,
+and listed in `signoff/pending` under `check-targets-revb`). Revision B's
+clock step has changed since that layout (the rule that hangs the new leaf
+buffers, 9a6487b), and the release run's second part replaces these
+figures. Release 1.0 is not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | +7.1 ps, a tag clock-gate copy's enable (-35.6 ps in run c524523, -5.6 ps in e03360e); +160.6 ps at TT, +239.9 ps at FF | 0ac56fc, `runs/eco-0ac56fc.rst` | met |
-| Hold at FF, 8 ps uncertainty | 0 ps | +3.0 ps worst (functional and shift mode); +14.7 ps at SS | 0ac56fc, same run | met |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | +10.5 ps, a compare clock-gate copy's enable (+7.1 ps in run 0ac56fc, whose ECO routed every wire again); +158.5 ps at TT, +237.1 ps at FF | 79b35c6, release run part 1 (`runs/release-79b35c6.rst`) | met |
+| Hold at FF, 8 ps uncertainty | 0 ps | +4.8 ps worst (functional and shift mode); +11.2 ps at SS | 79b35c6, same run | met |
 | Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | a196a77, `signoff` goals in CI (bench run `workload`) | met |
 | Writes in, cycles per line | 5.0 | 5.00 | a196a77, same run | met |
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | a196a77, same run | met |
 | Ack latency, last lane word in to ack out | 12 cycles | 9 | a196a77, same run (bench run `ack_latency`) | met |
 | Bench runs on the RTL | all pass | 12 of 12 | 4053216, `signoff --only lock,design,bench,coverage,mutants` | met |
-| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 0ac56fc, ECO database | met |
+| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 79b35c6, same run, ECO database | met |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 20 of 20 in control, with the mutants drawn in the event block caught (19 of 20 on the event block of run ec8dba7, at c887f98) | 2cf95aa, `signoff/icb_revb.toml`, same checks | met |
@@ -63,13 +65,14 @@ replaces them. Release 1.0 is not marked.
 | Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% in the ECO database | 0ac56fc, `make check-targets` | met; outline frozen |
 | Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 0ac56fc, `make check-targets` | met |
 | SLVT share of cells | at most 32% | 6.6% | 0ac56fc, `make check-targets` on the ECO database | met |
-| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (run c524523, eight iterations) and in the ECO's reroute (eight); `routing`, `lvs` and `drc` pass (one router marker in run 4f1cc07) | 0ac56fc, ECO database | met |
-| Static IR drop | 3% per rail | 1.07% on VDD and 1.18% on VSS with sign-off's macro power (5.9% and 7.8% in run 8173b33); estimates, with macro power from placeholder views | 0ac56fc, ECO database | met |
+| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (eight iterations) and in the ECO, which kept the wires of 94,680 nets and routed 85 (three iterations); `routing`, `lvs` and `drc` pass | 79b35c6, same run | met |
+| Revision A's ECO stage time, its unchanged wires kept | under 40 minutes | 31 min 8 s (extraction 3, repair and routing 23, report and GDS 4.5); 2 h 47 min in run 0ac56fc with every wire routed again | 79b35c6, same run | met |
+| Static IR drop | 3% per rail | 1.07% on VDD and 1.18% on VSS with sign-off's macro power (5.9% and 7.8% in run 8173b33); estimates, with macro power from placeholder views | 79b35c6, same run | met |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | none over; the ECO repaired the 11 clock-gate pins over the slew limit at SS (up to 346 ps against 320) with four buffers | 0ac56fc, ECO database | met |
 | Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 28.6 ps worst; 31.3 ps worst at SS, none of 2,400 port registers over | 0ac56fc, ECO database | met |
-| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 353.4 to 420.4 ps at SS around 387.4 ps, 197.3 to 240.4 ps at FF around 216.6 ps (extracted); none over (21 over by up to 3.8 ps in run 4f1cc07) | 0ac56fc, `make check-targets` on the ECO database | met |
-| Power on the bench's workload | none set | 145.8 mW; an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | 0ac56fc, ECO database | figure |
-| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | 0ac56fc, ECO database | met |
+| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 353.1 to 419.8 ps at SS around 387.0 ps, 197.2 to 241.0 ps at FF around 216.5 ps (extracted, 19,010 pins); none over (21 over by up to 3.8 ps in run 4f1cc07) | 79b35c6, same run, `make check-targets` | met |
+| Power on the bench's workload | none set | 145.83 mW; an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | 79b35c6, same run | figure |
+| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | 79b35c6, same run | met |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
 ## RTL freeze
@@ -137,12 +140,14 @@ Closed:
 
 Open:
 
-* `make signoff` as one command from an empty build folder has not been run
-  for either revision; the databases that pass come from the same stages
-  run one at a time. With the stage times below it takes about nine and a
-  half hours, longer than the machine is reserved at a time, so the release run is to be
-  made as one command resumed once on the same build folder, whose stages
-  resume by the content of their inputs.
+* `make signoff` as one command from an empty build folder has not ended
+  yet for either revision. The release run at 79b35c6 started from an
+  empty build folder; its first part built revision A's layout and ECO
+  (3 h 38 min and 31 min) and ran revision A's checks
+  (`runs/release-79b35c6.rst`). The whole run takes about eight and a half
+  hours, longer than the machine is reserved at a time, so it is resumed
+  with the same command at the same commit on the same build folder, whose
+  stages resume by the content of their inputs.
 * Revision A's ECO kept the unchanged wires only from 79b35c6 on. Before
   it, the stage removed every wire and routed the whole block again (2 h
   41 min and 41.5 GB on 12 threads in run 0ac56fc), because with the wires
@@ -155,9 +160,11 @@ Open:
   against the rule. On the flow's small example block the unchanged routed
   database kept 4 such markers through two iterations with the rule and had
   none without it (`runs/eco-keep-wires.rst`). The ECO now takes the rule
-  off the nets whose wires it keeps, for its routing only. Its time and
-  result on this block come from the release run, and the aim of a
-  40-minute ECO stage is open until then. Revision B's layout still reroutes
+  off the nets whose wires it keeps, for its routing only. In the release
+  run at 79b35c6 it kept the wires of 94,680 nets, routed the 85 that the
+  repair changed, and converged to no violation in three iterations (15 min
+  20 s, 38.7 GB); the stage took 31 min 8 s, so the aim of a 40-minute ECO
+  stage is met (`runs/release-79b35c6.rst`). Revision B's layout still reroutes
   every wire (its patch changes 24,000 nets, and with the other wires kept
   the global router did not converge in run 4f1cc07); keeping its wires was
   not tried again.
@@ -243,14 +250,18 @@ them. Detailed routing needs 34 to 38 GB, and the ECO's reroute up to
 42 GB, so nothing else heavy runs beside a detailed route on a 48 GB
 machine.
 
-Expected time on 15 cores, from the stage times measured one stage at a
-time (the one command has not run yet): synthesis to GDS 2 h 55 min (run
-c524523), revision A's ECO 2 h 47 min (run 0ac56fc), revision A's sign-off
-run (20 to 45 minutes) and own checks beside revision B's global stage (21
-to 25 minutes) about 45 minutes, revision B's detailed route to the GDS 2 h
-48 min (run 00e972f), its threshold swap 12 minutes (5d0d52b), and its
-sign-off run and own checks about 50 minutes: about nine and a half hours
-in all. The release run's own times will replace these figures.
+Measured and expected time on 15 cores. The release run at 79b35c6
+(`runs/release-79b35c6.rst`) measured revision A's part: synthesis to GDS
+3 h 38 min (3 h 2 min of it in detailed routing; 2 h 55 min in run c524523
+on a faster machine) and the ECO stage 31 min 8 s with its wires kept.
+Expected for the rest, from stage times measured one stage at a time:
+revision A's sign-off run (20 to 45 minutes) and own checks beside
+revision B's global stage (21 to 25 minutes) about 45 minutes, revision B's
+detailed route to the GDS 2 h 48 min (run 00e972f; about 3 h 30 min on the
+release run's machine, in proportion to revision A's routing), its
+threshold swap 12 minutes (5d0d52b), and its sign-off run and own checks
+about 50 minutes: about eight and a half hours in all. The release run's
+own times will replace these figures.
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
