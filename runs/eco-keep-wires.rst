@@ -44,9 +44,30 @@ routed again keep the rule.
 
 Revision B's layout still removes every wire. Its patch touches about
 24,000 nets, and with the other wires kept the global router had not ended
-its incremental mode after 45 minutes on run 4f1cc07's database; that
-reason is in the global router, not in the one above, and was not tried
-again.
+its incremental mode after 45 minutes on run 4f1cc07's database. That
+reason lies in the global router, not in the detailed router's reading of
+the rule above.
+
+One more trial kept the wires through revision B's global stage, on the
+ECO database of the release run at 79b35c6 (a variant of
+``flow/eco_revb.tcl`` in a scratch copy, 4 threads, not committed): the
+patch, placement and repair on placement ran as in the release run, the
+global router then ran from scratch, and the wires of every net whose pins
+had changed or whose cells were new, resized or moved were to be removed
+at the end of the stage, before detailed routing. The global router took
+the kept wires as obstructions (M2's resources fell from 1,088,371 to
+612,333, and M3's from 1,488,549 to 834,995, against the release run's
+stage, where every wire is removed first) and routed only the 17,212 nets
+without wires (176,609 um, against 1,074,326 um for all nets). The repair
+on those routes then stopped with ``RSZ-0074`` on ``net11160`` (driver
+``place11164/Y``): its route reached 1 of its 18 pins. The net has 19
+pins in revision A's database, so the patch had changed them while the old
+wire stood; that the global router took the old wire for the net's route
+is read from the message and was not traced further. The stage failed there, after 28
+minutes; nothing was routed in detail. The next trial removes a net's
+wires as soon as the patch changes its pins, before the global route, and
+again for the nets that the repair changes. Until one converges, revision B
+keeps its full reroute.
 
 On the block, in the release run at 79b35c6 (``runs/release-79b35c6.rst``),
 the ECO kept the wires of 94,680 nets, took the rule off 2,502 of them,
