@@ -166,8 +166,10 @@ Open:
   20 s, 38.7 GB); the stage took 31 min 8 s, so the aim of a 40-minute ECO
   stage is met (`runs/release-79b35c6.rst`). Revision B's layout still reroutes
   every wire (its patch changes 24,000 nets, and with the other wires kept
-  the global router did not converge in run 4f1cc07); keeping its wires was
-  not tried again.
+  the global router did not converge in run 4f1cc07). A trial at 79b35c6
+  that kept the wires through revision B's global stage stopped in its
+  repair (`RSZ-0074`) on a net whose pins the patch had changed while its
+  old wire stood (`runs/eco-keep-wires.rst`).
 * Routing time. The router converges to no violation in eight iterations,
   in 1 h 24 min on 12 threads (run e03360e), most of it in the first two
   iterations over the write combiner's tag comparators.
