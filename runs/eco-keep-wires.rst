@@ -64,10 +64,22 @@ on those routes then stopped with ``RSZ-0074`` on ``net11160`` (driver
 pins in revision A's database, so the patch had changed them while the old
 wire stood; that the global router took the old wire for the net's route
 is read from the message and was not traced further. The stage failed there, after 28
-minutes; nothing was routed in detail. The next trial removes a net's
-wires as soon as the patch changes its pins, before the global route, and
-again for the nets that the repair changes. Until one converges, revision B
-keeps its full reroute.
+minutes; nothing was routed in detail.
+
+A second trial (12 threads) removed the wires of every net whose pins had
+changed or whose cells were new, resized or moved right after the patch,
+before the global route, and was to do the same again after the repair:
+3,495 nets lost their wires there and 81,613 kept theirs. The global router
+routed 20,707 nets (234,869 um), and the estimate on its routes read setup
+-38.7 ps and hold -15.8 ps. The repair then stopped with the same
+``RSZ-0074`` on ``net11160``, a net whose pins and cells the patch had not
+changed, so its wire was kept: the route that the global router made of
+that wire reached 1 of its 18 pins. Revision B's repair runs on the global
+router's routes (``estimate_parasitics -global_routing``), and with the
+detailed wires kept those routes are not whole for every net. With run
+4f1cc07's incremental mode and these two trials, keeping revision B's
+wires has failed three ways; revision B keeps its full reroute, about 3 h
+30 min of detailed routing on the release run's machine.
 
 On the block, in the release run at 79b35c6 (``runs/release-79b35c6.rst``),
 the ECO kept the wires of 94,680 nets, took the rule off 2,502 of them,

@@ -166,10 +166,12 @@ Open:
   20 s, 38.7 GB); the stage took 31 min 8 s, so the aim of a 40-minute ECO
   stage is met (`runs/release-79b35c6.rst`). Revision B's layout still reroutes
   every wire (its patch changes 24,000 nets, and with the other wires kept
-  the global router did not converge in run 4f1cc07). A trial at 79b35c6
-  that kept the wires through revision B's global stage stopped in its
-  repair (`RSZ-0074`) on a net whose pins the patch had changed while its
-  old wire stood (`runs/eco-keep-wires.rst`).
+  the global router did not converge in run 4f1cc07). Two trials at 79b35c6
+  kept the wires through revision B's global stage, the second with the
+  changed nets' wires removed before the global route; both stopped in the
+  repair on the global routes (`RSZ-0074`), since the global router's
+  route made of a kept wire did not reach every pin of its net
+  (`runs/eco-keep-wires.rst`). Revision B keeps the full reroute.
 * Routing time. The router converges to no violation in eight iterations,
   in 1 h 24 min on 12 threads (run e03360e), most of it in the first two
   iterations over the write combiner's tag comparators.
