@@ -644,10 +644,10 @@ above.
        raised at once, and against the new one it stays held for two more
        events or its timer.
      - medium
-     - Specification, under "Cycles at the pins": an event packet reaches the
-       pending table in the cycle that ends 14 ``core_clk`` edges after the
-       edge that samples its last lane word, while nothing earlier waits in
-       the receive buffer, the inbound unit or for a B. A ring access is
+     - Specification, under "Events" and "Cycles at the pins": an event packet
+       reaches the pending table in the cycle that ends 14 ``core_clk`` edges
+       after the edge that samples its last lane word, while nothing earlier
+       waits in the receive buffer, the inbound unit or for a B. A ring access is
        performed in the cycle that ends on the fourth or fifth ``core_clk``
        edge after the ``ring_clk`` edge that follows the one that samples its
        data word (13 to 15 ns). An event that meets a write is judged against

@@ -30,7 +30,7 @@ Each reset is released through a two-stage synchronizer in its own domain.
 The ring node takes a word on the third ``ring_clk`` edge after ``ring_rst_n``
 rises. Every core-domain unit registers the synchronized reset once more, so
 the core domain leaves reset on the fourth ``core_clk`` edge after
-``core_rst_n`` rises; the AXI ready signals rise no earlier than that edge.
+``core_rst_n`` rises.
 
 Valid, ready and interrupt outputs are known from the edge on which their
 domain leaves reset. A payload output (an ID, address, data, strobe,
@@ -98,8 +98,9 @@ lanes are cleared. The swap is applied to the 128-bit beat after that. The
 number of W beats is taken from ``AWLEN``, and ``WLAST`` is ignored.
 
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` come straight from registers. After a core reset the first
-transfer is taken one cycle after the reset synchronizer releases the domain.
+``s_axi_rvalid`` come straight from registers. After a core reset the ready
+outputs rise on the fourth ``core_clk`` edge after ``core_rst_n`` rises, and the
+first transfer is taken on the fifth.
 
 Writes
 ~~~~~~
@@ -118,7 +119,10 @@ acceptance order used everywhere below.
   a flush request follows them on the link. Its B response carries the status
   of the peer's write response to that flush (OKAY or SLVERR), so it arrives
   only when the data has been written in the other chip. Up to 8 write bursts
-  can wait for their B in this way.
+  of either kind can wait for their B, so at most 8 non-bufferable bursts hold
+  a flush tag. The next one's first W beats (two at most) can be taken into
+  the port register, where they wait until a B has left and the burst has its
+  tag.
 * A write with ``AWCACHE[1]`` clear (not modifiable) is never merged with
   another write. Its first beat in a line closes any open line for that
   address, and its lines drain as soon as its last beat is in.
@@ -126,10 +130,13 @@ acceptance order used everywhere below.
 A combiner line drains when it is full, when a read hits it, when its age
 timer expires, when a new line needs room, when a non-bufferable or
 non-modifiable write has written it, or when an event is accepted (every line
-written before the event). Lines are allocated in ring order, so the line that
-drains for room is the oldest. The age timer ticks every
-max(1, ``COMBINE_AGE``/4) cycles and a line drains on its fourth tick, between
-3/4 and 1 times ``COMBINE_AGE`` after it was opened.
+written before the event). A line is full when each of its four 16-byte words
+has been written by a beat with all 16 strobes set, so a line whose 64 bytes
+are all valid through partial beats is not full and waits for another drain.
+Lines are allocated in ring order, so the line that drains for room is the
+oldest. The age timer ticks every max(1, ``COMBINE_AGE``/4) cycles, rounded
+down, and a line drains on its fourth tick, 3 to 4 tick periods after it was
+opened.
 
 A drained line goes as a full-line write only if each of its four 16-byte words
 was written by a beat with all 16 strobes set. Otherwise it goes as a partial
@@ -145,7 +152,9 @@ A read line that hits a line in the combiner drains that line first, so the
 read sees the data. A read line that is not answered within ``READ_TIMEOUT``
 cycles gets SLVERR on its beats, and so does every outstanding read when the
 peer is seen to reset. The time-out runs from the write of the line's tag
-context and is checked when the line is at the head of the release order.
+context and is checked when the line is at the head of the release order. A
+line whose answer is in when it reaches the head is released with its answer,
+whatever its age.
 
 Every read line takes a tag, including the lines of a burst that fails locally
 (DECERR or SLVERR), which send nothing on the link. A tag stays busy until its
@@ -216,17 +225,19 @@ base, mask and translation registers as the outbound ones (no swap). An inbound
 write that hits no window is dropped and counted, and a read that hits none is
 answered with DECERR.
 
-Inbound requests are issued in link order with these rules:
+Inbound requests are taken in link order and issued with these rules:
 
 * A write is issued once the previous write's address and data have been
   accepted.
 * A read to a line that has an earlier write without its B response waits for
-  that B.
+  that B. Reads and writes to different lines are not ordered against each
+  other, so a read may be issued before an earlier write to another line.
 * An event is raised only after every earlier write has its B response.
 * A flush is answered only after every earlier write has its B response. Its
   write response carries SLVERR if any write since the previous flush got a B
   response other than OKAY or missed the inbound windows, DECERR never, and
-  OKAY otherwise.
+  OKAY otherwise. A peer reset starts this status anew, so the first flush
+  after the reset covers only writes taken after it.
 
 A read waits for an earlier write to its line by comparing bits 21:6 of the
 translated address against up to 16 outstanding writes. Two different lines
@@ -263,10 +274,17 @@ Each of the 64 inbound vectors has a pending bit and a level. ``evt_rx_`` offers
 the pending vector of the highest level, and among those the lowest vector
 number. An event for a vector that is already pending leaves it pending once, at
 the higher of the two levels. An event that arrives in the cycle in which its
-vector is taken stays pending. The offer follows the best pending vector in
-every cycle, so ``evt_rx_vector`` and ``evt_rx_level`` may change while
-``evt_rx_valid`` is high, and a newly arrived event is offered two cycles after
-it arrives. After a take the offer is withdrawn for two cycles.
+vector is taken stays pending, at that event's level. The offer follows the best
+pending vector in every cycle, so ``evt_rx_vector`` and ``evt_rx_level`` may
+change while ``evt_rx_valid`` is high, and a newly arrived event is offered two
+cycles after it arrives. After a take the offer is withdrawn for two cycles.
+
+An event packet reaches the pending table 14 cycles after its last lane word.
+If the ``core_clk`` edge that samples that word at the ``lnk_rx_`` pins is
+edge 0, the event arrives in the cycle that ends on edge 14 and drives
+``evt_irq`` from edge 15. This holds when the receive buffer and the inbound
+unit hold no earlier packet and no earlier inbound write waits for its B.
+Otherwise the event arrives later, in link order.
 
 Link lanes (``lnk_``)
 ---------------------
@@ -312,7 +330,9 @@ Header bits Field
 
 A node takes a request whose hop count is zero and answers it with a response
 packet (kind plus 2, the same address, read data or zero). Any other request
-leaves with its hop count one lower, one cycle later. Responses pass unchanged.
+leaves with its hop count one lower, and responses pass unchanged. A word that
+this node samples on one ``ring_clk`` edge and forwards is sampled by the next
+node on the following edge.
 The ring master has at most one request outstanding. Two copies of the bridge on
 one ring are told apart by hop count alone.
 
@@ -332,16 +352,22 @@ until it is acknowledged. Every access gets exactly one response:
   with an error status, whatever the length of that reset, and is performed at
   most once (a write that had been performed before the reset still gets the
   error status).
-* While ``ring_rst_n`` is held the node forwards nothing. An access in flight
-  when the ring domain is reset is performed at most once; if the core side had
-  taken it, the node sends one error response after the reset ends.
+* While ``ring_rst_n`` is held the node forwards nothing. The ring outputs are
+  a register that the ring reset clears on the first ``ring_clk`` edge after
+  ``ring_rst_n`` falls. The word on ``ring_out_data`` at that edge is the last
+  one that the node loaded before the reset and counts as sent, so a ring reset
+  can leave a header without its data word, and the ring master drops such a
+  header. An access in flight when the ring domain is reset is performed at
+  most once; if the core side had taken it, the node sends one error response
+  after the reset ends.
 
 Registers
 ---------
 
 Registers are 32 bits wide and sit at word addresses on the ring. Unused
-addresses read as zero and ignore writes. Counters are 16 bits, stop at their
-maximum and clear when written. A write to a counter wins over an increment in
+addresses and bits read as zero and ignore writes. Counters (access RC) are 16
+bits and stop at their maximum. Any write clears a counter, whatever its data,
+and a read leaves it unchanged. A write to a counter wins over an increment in
 the same cycle.
 
 =========== ======================== ====== ===================================
@@ -349,9 +375,10 @@ Address     Name                     Access Description
 =========== ======================== ====== ===================================
 0x000       ``ID``                   RO     0x1CB0_000A (revision A)
 0x004       ``LINK_CONTROL``         WO     bit 0: write 1 to retrain the link without a reset; reads 0
+                                            (a write of 1 while the link is not up starts no round and is not counted)
 0x008       ``LINK_STATUS``          RO     bit 0 up, bit 1 training, bits 15:8 training rounds started (saturates at 255)
-0x00C       ``COMBINE_AGE``          RW     combiner age timer in cycles, reset 256
-0x010       ``READ_TIMEOUT``         RW     read time-out in cycles, reset 4095
+0x00C       ``COMBINE_AGE``          RW     bits 15:0: combiner age timer in cycles, reset 256
+0x010       ``READ_TIMEOUT``         RW     bits 15:0: read time-out in cycles, reset 4095
 0x020       ``CRC_ERRORS``           RC     packets and control flits with a bad CRC
 0x024       ``LOST_PACKETS``         RC     unacknowledged packets dropped at a peer reset, all added at once
 0x028       ``DROPPED_COMPLETIONS``  RC     completions dropped (see below)
@@ -374,7 +401,9 @@ Address     Name                     Access Description
 
 Outbound windows take w from 0 to ``WINDOWS`` minus 1 (``WINDOWS`` is 4), and
 inbound ones from 0 to 3. Every window register resets to zero, so all windows
-start disabled.
+start disabled. A window must be changed only while no burst that hits it, with
+the old or the new setting, is in progress. Otherwise the setting that such a
+burst gets is free.
 
 ``DROPPED_COMPLETIONS`` counts the completions that the receiver drops (stale
 generation, or a tag that is not outstanding) and those that the read tags
@@ -533,7 +562,9 @@ bit set in every training flit of that round), after a deskew overflow or 16
 bad CRCs in a row (bit clear), after a write of 1 to ``LINK_CONTROL`` (bit
 clear), and when it receives a training flit with the peer-seen bit clear while
 up and no longer sending training flits of its own (it then joins the peer's
-round).
+round). Any header or control flit that passes its check, including the header
+of a packet that is then dropped and an idle ack, starts the count of bad CRCs
+in a row again.
 
 A side takes a snapshot of its free receive-buffer flits and zeroes its freed
 count in the same cycle at two points: when its own core reset ends, and when
@@ -612,37 +643,40 @@ it. The receiver drops the packet, counts a CRC error, sends a nack and waits
 for an idle gap, as after a bad header.
 
 A round is a reset round if either side's flits carry the sender-reset bit.
+Acks and nacks that arrive while the link is not up are ignored, and the link is
+not up from the cycle after the one in which a round starts.
 
 * In a reset round both sides restart their sequence numbers and expected
   sequence numbers at zero, and each takes the peer's snapshot as its credit.
   The side that was not reset also treats the peer as reset: it completes
-  every outstanding read and flush with SLVERR, counts its unacknowledged
-  packets in ``LOST_PACKETS`` and drops them, drops the completions queued for
-  the peer, and marks every read and flush that it had already taken from the
-  peer (in its receive buffer or at its AXI master) so that no completion or
-  write response is ever sent for it. Writes and events taken before the reset
-  are still carried out. Its read tags that were waiting for a late completion
-  return to the free list with a new generation.
+  every outstanding read and flush with SLVERR, counts in ``LOST_PACKETS``
+  every packet not acknowledged when its round started and drops them, drops
+  the completions queued for the peer, and marks every read and flush that it
+  had already taken from the peer (in its receive buffer or at its AXI master)
+  so that no completion or write response is ever sent for it. Writes and
+  events taken before the reset are still carried out. Its read tags that were
+  waiting for a late completion return to the free list with a new generation.
 * Otherwise the round is a plain round, and only the lanes are realigned.
   Sequence numbers, tags, queues, freed counts and credits are kept, the
-  snapshot in the training flits is ignored, and each side replays from its
-  oldest unacknowledged packet. Such a packet took its credit when it was
-  first sent, and its room in the peer's buffer stays reserved until the peer
-  commits and frees it, so the replay takes no credit.
+  snapshot in the training flits is ignored, and each side replays from the
+  oldest packet not acknowledged when its round started. Such a packet took
+  its credit when it was first sent, and its room in the peer's buffer stays
+  reserved until the peer commits and frees it, so the replay takes no credit.
 
 Reset of one domain
 -------------------
 
-A core reset clears every core-domain register. During it ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low, no ``s_axi_bvalid``,
-``s_axi_rvalid``, ``m_axi_*valid`` or ``lnk_tx_valid`` is driven, ``evt_irq`` and
+A core reset clears every core-domain register. From the second ``core_clk``
+edge after ``core_rst_n`` falls until the domain leaves reset,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``m_axi_bready`` and
+``m_axi_rready`` are low, no ``s_axi_bvalid``, ``s_axi_rvalid``,
+``m_axi_*valid`` or ``lnk_tx_valid`` is driven, ``evt_irq`` and
 ``evt_rx_valid`` are low, and ``evt_tx_ready`` is low. Bursts that were in
 progress on either AXI interface are abandoned, since the fabric side of both
 interfaces shares ``core_rst_n``. The first access after the reset ends is
-accepted normally once the domain has left reset (the fourth ``core_clk``
-edge after the pin rises); outbound traffic waits in the bridge
-until the link is up again. The ring keeps running, and register accesses
-during the reset are answered with an error status.
+accepted normally, at the edge given under "AXI4 slave", and outbound traffic
+waits in the bridge until the link is up again. The ring keeps running, and
+register accesses during the reset are answered with an error status.
 
 A ring reset clears only the ring node. The core domain keeps running, and
 register values are kept.
@@ -691,13 +725,12 @@ The count of a vector is the number of events received for it since it was
 last taken. It stops at 15, and because no threshold is above 15, a count
 that has stopped has reached any threshold other than 0. Only a vector that
 is not pending has a count of 0. An event that arrives in the cycle in which
-its vector is taken leaves the vector pending with a count of 1, at that
-event's level. Events keep counting while a vector is raised, so
-``EVENT_COUNT`` shows how many events have arrived since the last take, up
-to 15. A take also covers the events that arrive after a read of
-``EVENT_COUNT`` and before the take. An inbound event with level 0 is ignored
-and not counted. At most one inbound event reaches the pending table in a
-cycle.
+its vector is taken leaves the vector pending with a count of 1. Events keep
+counting while a vector is raised, so ``EVENT_COUNT`` shows how many events
+have arrived since the last take, up to 15. A take also covers the events
+that arrive after a read of ``EVENT_COUNT`` and before the take. An inbound
+event with level 0 is ignored and not counted. At most one inbound event
+reaches the pending table in a cycle.
 
 ================ ============ ===============================================
 Threshold        Holdoff      A pending vector is raised
@@ -795,15 +828,8 @@ Cycles at the pins
 ~~~~~~~~~~~~~~~~~~
 
 The rules above are stated in the cycle in which an event reaches the
-pending table and the cycle in which a register access is performed. Both
-cycles follow from the pins.
-
-An event packet reaches the pending table 14 cycles after its last lane word.
-If the ``core_clk`` edge that samples that word at the ``lnk_rx_`` pins is
-edge 0, the rules take it as the event of the cycle that ends on edge 14, and
-an event raised at once drives ``evt_irq`` from edge 15. This holds when the receive
-buffer and the inbound unit hold no earlier packet and no earlier inbound
-write waits for its B. Otherwise the event arrives later, in link order.
+pending table, which "Events" ties to the pins, and the cycle in which a
+register access is performed, which follows from the pins as below.
 
 A ring access is performed in the cycle that ends on the fourth or the fifth
 ``core_clk`` edge after the ``ring_clk`` edge that follows the one that

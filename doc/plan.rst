@@ -1243,8 +1243,8 @@ specification gives the behaviour at the pins for each of them.
   each of its four words got a beat with all 16 strobes. Every read line takes a
   tag, including the lines of a burst that fails locally, and error beats carry
   stale data. The ``s_axi_`` ready and valid outputs come straight from
-  registers, and the first transfer after reset is taken one cycle after the
-  synchronizer's release.
+  registers, and the first transfer after a core reset is taken one cycle after
+  the ready outputs rise.
 
 Revision B
 ----------
