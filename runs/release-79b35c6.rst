@@ -149,3 +149,15 @@ with the stamps of every stage up to ``revb-global`` and ``revb-floorplan``
 written. Part 2 runs the same command at 79b35c6 on the same build folder.
 It repeats revision A's checks, which keep no stamp (about 33 minutes
 beside nothing else), and then routes revision B.
+
+Part 2 was not run
+------------------
+
+The build folder of part 1 did not survive the machine that held it, so
+part 2 would have had to start again from empty. The RTL changed after
+79b35c6 (the peer-reset abort, the link's arbitration between answers and
+requests, the credit loop's staging, partial-write streams, the
+``REPLAYS`` count and the shift-mode constraints), so this release run
+ends here. Its figures stand for the layout of 79b35c6 only, and revision
+B was never routed in it. The release run is made again at the commit
+that carries those changes.
