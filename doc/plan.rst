@@ -168,11 +168,16 @@ reorder buffer reads a line's tag context once, when its tag reaches the head
 of the allocation order, and the read time-out (which runs from the context
 write) is checked on that head line.
 
-Committed completions and peer resets reach the read tags only. The read tags
-give the AXI slave its flush results (``flush_done``, ``flush_abort``) and the
-reorder buffer a state per tag. ``tag_busy`` means that the tag waits for an
-answer, so a timed-out tag stays busy and its late answer is committed, dropped
-and counted.
+Committed completions reach the read tags only. The read tags give the AXI
+slave its flush results (``flush_done``, ``flush_abort``) and the reorder
+buffer a state per tag. ``tag_busy`` means that the tag waits for an answer, so
+a timed-out tag stays busy and its late answer is committed, dropped and
+counted.
+
+When we learn that the peer was reset, the read tags fail every read and flush
+that waits for an answer, and the AXI slave fails the rest of every read burst
+accepted before that point. The combiner and the transmitter drop the queued
+requests of the failed tags, so none of them reaches the link.
 
 Link
 ~~~~
@@ -319,10 +324,14 @@ cycle.
      - link_tx
      - all
      - the link is up
+   * - ``peer_abort``
+     - link_tx
+     - read_tags, axi_slave, combiner
+     - pulse: we have learned that the peer was reset
    * - ``peer_reset``
      - link_rx
-     - read_tags, link group, inbound group
-     - pulse: a reset round started by the peer
+     - link group, inbound group
+     - pulse: the link comes up from a round in which the peer was reset and we were not
    * - ``window_cfg``, ``inbound_cfg``
      - regs
      - window, inbound

@@ -149,6 +149,7 @@ module icb
   logic                              stat_inbound_miss;
   logic                              stat_event_drop;
   logic                              peer_reset;
+  logic                              peer_abort;
 
   // Register access
   logic        access_valid;
@@ -194,6 +195,7 @@ module icb
   logic                       wr_bufferable;
   logic [TAG_W-1:0]           wr_flush_tag;
   logic [GEN_W-1:0]           wr_flush_gen;
+  logic                       wr_flush_stale;
   logic                       rd_valid;
   logic                       rd_ready;
   logic [LINE_ADDR_W-1:0]     rd_line_addr;
@@ -304,6 +306,7 @@ module icb
     .flush_done_tag    (flush_done_tag),
     .flush_done_status (flush_done_status),
     .flush_abort       (flush_abort),
+    .peer_abort        (peer_abort),
     .wr_valid          (wr_valid),
     .wr_ready          (wr_ready),
     .wr_line_addr      (wr_line_addr),
@@ -317,6 +320,7 @@ module icb
     .wr_bufferable     (wr_bufferable),
     .wr_flush_tag      (wr_flush_tag),
     .wr_flush_gen      (wr_flush_gen),
+    .wr_flush_stale    (wr_flush_stale),
     .rd_valid          (rd_valid),
     .rd_ready          (rd_ready),
     .rd_line_addr      (rd_line_addr),
@@ -335,6 +339,7 @@ module icb
     .rst_n              (core_rst_sync),
     .scan_en            (scan_en),
     .link_cfg           (link_cfg),
+    .peer_abort         (peer_abort),
     .wr_valid           (wr_valid),
     .wr_ready           (wr_ready),
     .wr_line_addr       (wr_line_addr),
@@ -348,6 +353,7 @@ module icb
     .wr_bufferable      (wr_bufferable),
     .wr_flush_tag       (wr_flush_tag),
     .wr_flush_gen       (wr_flush_gen),
+    .wr_flush_stale     (wr_flush_stale),
     .rd_valid           (rd_valid),
     .rd_ready           (rd_ready),
     .rd_line_addr       (rd_line_addr),
@@ -378,7 +384,7 @@ module icb
     .rst_n                   (core_rst_sync),
     .scan_en                 (scan_en),
     .link_cfg                (link_cfg),
-    .peer_reset              (peer_reset),
+    .peer_abort              (peer_abort),
     .grant_valid             (grant_valid),
     .grant_tag               (grant_tag),
     .grant_gen               (grant_gen),
@@ -572,6 +578,7 @@ module icb
     .train_up            (train_up),
     .train_reset_round (train_reset_round),
     .train_peer_reset    (train_peer_reset),
+    .peer_abort          (peer_abort),
     .rp_wr_valid         (rp_wr_valid),
     .rp_wr_flit          (rp_wr_flit),
     .rp_wr_header        (rp_wr_header),

@@ -69,6 +69,7 @@ module icb_axi_slave
   input  logic [TAG_W-1:0]            flush_done_tag,
   input  logic [1:0]                  flush_done_status,
   input  logic                        flush_abort,
+  input  logic                        peer_abort,
 
   // Write beats to the combiner
   output logic                        wr_valid,
@@ -84,6 +85,7 @@ module icb_axi_slave
   output logic                        wr_bufferable,
   output logic [TAG_W-1:0]            wr_flush_tag,
   output logic [GEN_W-1:0]            wr_flush_gen,
+  output logic                        wr_flush_stale,
 
   // Read lines to the combiner
   output logic                        rd_valid,
@@ -902,6 +904,16 @@ module icb_axi_slave
     w_flush_gen <= grant_gen;
   end
 
+  // A flush tag taken before a peer reset is failed with it, so the flush
+  // behind the burst's data must not be sent
+  always_ff @(posedge clk) begin
+    if (!rst_n_q || w_load) begin
+      wr_flush_stale <= 1'b0;
+    end else if (peer_abort && (!w_tag_wait || take_flush)) begin
+      wr_flush_stale <= 1'b1;
+    end
+  end
+
   // Read lines. Every line of a burst takes a tag, also the lines of a
   // burst that fails locally, so that its R beats keep their place.
 
@@ -959,8 +971,35 @@ module icb_axi_slave
     s_page <= ar_burst.addr[ADDR_W-1:12];
     s_size <= ar_burst.size;
     s_full_beats <= ar_full_beats;
-    s_status <= ar_burst.status;
     s_swap <= ar_burst.swap[0];
+  end
+
+  // A peer reset fails every read burst accepted before it: the rest of the
+  // burst in progress, and then each burst that was still on its way here.
+  logic [2:0]  ar_waiting;
+  logic [2:0]  fail_left;
+  logic [1:0]  load_status;
+
+  assign ar_waiting = 3'(ar_main_valid) + 3'(ar_spare_valid) + 3'(QUEUE_DEPTH) - 3'(ar_slots);
+  assign load_status = ((peer_abort || fail_left != '0) && ar_burst.status == RESP_OKAY) ? RESP_SLVERR
+                                                                                          : ar_burst.status;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      fail_left <= '0;
+    end else if (peer_abort) begin
+      fail_left <= ar_waiting - 3'(s_load);
+    end else if (s_load && fail_left != '0) begin
+      fail_left <= fail_left - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_load) begin
+      s_status <= load_status;
+    end else if (peer_abort && s_status == RESP_OKAY) begin
+      s_status <= RESP_SLVERR;
+    end
   end
 
   icb_clock_gate u_s_step_gate (

@@ -66,6 +66,7 @@ module icb_link_tx
   output logic train_up,
   output logic train_reset_round,
   output logic train_peer_reset,
+  output logic peer_abort,
 
   output logic rp_wr_valid,
   output logic [FLIT_W-1:0] rp_wr_flit,
@@ -233,12 +234,14 @@ module icb_link_tx
       train_up <= 1'b0;
       train_reset_round <= 1'b0;
       train_peer_reset <= 1'b0;
+      peer_abort <= 1'b0;
       stat_trainings <= 1'b0;
     end else begin
       fresh <= 1'b0;
       train_start <= round_begin;
       train_up <= going_up;
       train_peer_reset <= going_up && !own_reset && (peer_reset_bit || rx_train_reset);
+      peer_abort <= train_snapshot;
       stat_trainings <= round_begin || fresh;
       if (going_up) begin
         train_reset_round <= own_reset || peer_reset_bit || rx_train_reset;
@@ -323,10 +326,19 @@ module icb_link_tx
   logic queue_pop;
   request_t head;
 
+  logic drop_head;
+  logic drop_second;
+
   // No request is taken while the unit is still in its own reset
-  assign req_ready = rst_local_n && queue_count != 2'd2;
+  assign req_ready = rst_local_n && queue_count != 2'd2 && !peer_abort;
   assign queue_push = req_valid && req_ready;
   assign head = queue[queue_rd];
+
+  // Reads and flushes failed at a peer reset leave the queue in place. No
+  // request is pushed in that cycle, and none is popped, because the link is
+  // down or has only just come up.
+  assign drop_head = peer_abort && queue_count != 2'd0 && has_tag(head.kind);
+  assign drop_second = peer_abort && queue_count == 2'd2 && has_tag(queue[!queue_rd].kind);
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -334,13 +346,13 @@ module icb_link_tx
       queue_rd <= 1'b0;
       queue_count <= '0;
     end else begin
-      if (queue_push) begin
+      if (queue_push || drop_second) begin
         queue_wr <= !queue_wr;
       end
-      if (queue_pop) begin
+      if (queue_pop || drop_head) begin
         queue_rd <= !queue_rd;
       end
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop) - 2'(drop_head) - 2'(drop_second);
     end
   end
 
@@ -856,11 +868,17 @@ module icb_link_tx
     end
   end
 
-  // Bank state
+  // Bank state. A peer reset drops the staged answers when the link comes
+  // up, and the staged reads and flushes when it is learned.
 
   logic peer_reset_drop;
+  logic [1:0] bank_drop;
 
   assign peer_reset_drop = train_up && train_peer_reset;
+
+  for (genvar b = 0; b < 2; b++) begin : g_drop
+    assign bank_drop[b] = bank_cpl[b] ? peer_reset_drop : peer_abort && has_tag(bank_kind[b]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -877,7 +895,7 @@ module icb_link_tx
         end else if (send_bank && send_bank_index == 1'(b)) begin
           bank_busy[b] <= 1'b0;
           bank_ready[b] <= 1'b0;
-        end else if (peer_reset_drop && bank_cpl[b]) begin
+        end else if (bank_drop[b]) begin
           bank_busy[b] <= 1'b0;
           bank_ready[b] <= 1'b0;
         end else if (rd4_valid && rd4_last && rd4_bank == 1'(b) && bank_busy[b]) begin

@@ -105,6 +105,11 @@ package icb_pkg;
     return kind == PKT_WRITE_FULL || kind == PKT_WRITE_PARTIAL || kind == PKT_COMPLETION;
   endfunction
 
+  // Requests that carry one of our read tags
+  function automatic bit has_tag(input logic [3:0] kind);
+    return kind == PKT_READ || kind == PKT_FLUSH;
+  endfunction
+
   function automatic bit is_request(input logic [3:0] kind);
     return kind >= PKT_WRITE_FULL && kind <= PKT_FLUSH;
   endfunction

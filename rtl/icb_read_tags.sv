@@ -15,7 +15,7 @@ module icb_read_tags
   /* verilator lint_off UNUSEDSIGNAL */
   input  link_cfg_t                   link_cfg,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                        peer_reset,
+  input  logic                        peer_abort,
 
   // Grant to the AXI slave
   output logic                        grant_valid,
@@ -188,7 +188,7 @@ module icb_read_tags
       abort <= 1'b0;
       cpl_valid <= 1'b0;
     end else begin
-      abort <= peer_reset;
+      abort <= peer_abort;
       cpl_valid <= cpl_done_valid;
     end
   end

@@ -232,7 +232,7 @@ module icb_replay
       stat_replays <= 1'b0;
       stat_lost_packets <= '0;
     end else begin
-      stat_replays <= replay_start && pending_counted;
+      stat_replays <= replay_start && pending_counted && walk_addr != wp;
       stat_lost_packets <= (train_up && train_peer_reset) ? sent_seq - ack_seq : '0;
     end
   end

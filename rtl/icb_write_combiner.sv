@@ -13,6 +13,7 @@ module icb_write_combiner
   /* verilator lint_off UNUSEDSIGNAL */
   input  link_cfg_t                   link_cfg,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                        peer_abort,
 
   // Write beats from the AXI slave
   input  logic                        wr_valid,
@@ -28,6 +29,7 @@ module icb_write_combiner
   input  logic                        wr_bufferable,
   input  logic [TAG_W-1:0]            wr_flush_tag,
   input  logic [GEN_W-1:0]            wr_flush_gen,
+  input  logic                        wr_flush_stale,
 
   // Read lines from the AXI slave
   input  logic                        rd_valid,
@@ -689,6 +691,40 @@ module icb_write_combiner
 
   assign comb_mask_rd_data = {valid_rd_data[1][31:0], valid_rd_data[0][31:0]};
 
+  // Reads and flushes whose tags a peer reset has failed are marked on their
+  // way through, and dropped as they leave the request queue
+
+  logic  in_stale;
+  logic  spare_stale;
+  logic  compare_stale;
+  logic  resolve_stale;
+
+  assign in_stale = pick == 2'd0 && wr_flush_stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      spare_stale <= 1'b0;
+      compare_stale <= 1'b0;
+      resolve_stale <= 1'b0;
+    end else begin
+      if (spare_load) begin
+        spare_stale <= in_stale || peer_abort;
+      end else if (peer_abort) begin
+        spare_stale <= 1'b1;
+      end
+      if (compare_load) begin
+        compare_stale <= (spare_valid ? spare_stale : in_stale) || peer_abort;
+      end else if (peer_abort) begin
+        compare_stale <= 1'b1;
+      end
+      if (compare_take) begin
+        resolve_stale <= compare_stale || peer_abort;
+      end else if (peer_abort) begin
+        resolve_stale <= 1'b1;
+      end
+    end
+  end
+
   // Request queue. Every entry passes the array and the output register, so
   // a line's request appears no earlier than the cycle after its last SRAM
   // write. Write entries keep their line one-hot, and the address is read
@@ -698,6 +734,8 @@ module icb_write_combiner
   request_t                                queue_in;
   request_t [QUEUE_DEPTH-1:0]              queue;
   logic [QUEUE_DEPTH-1:0][COMB_LINES-1:0]  queue_line_hot;
+  logic [QUEUE_DEPTH-1:0]                  queue_stale;
+  logic                                    head_drop;
   logic [QUEUE_W-1:0]                      queue_head;
   logic [QUEUE_W-1:0]                      queue_tail;
   logic [QUEUE_W:0]                        queue_count;
@@ -731,6 +769,7 @@ module icb_write_combiner
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
     request_t               stored;
     logic [COMB_LINES-1:0]  line_hot;
+    logic                   stale;
     logic                   entry_clk;
 
     icb_clock_gate u_gate (
@@ -745,11 +784,23 @@ module icb_write_combiner
       line_hot <= close_hot;
     end
 
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        stale <= 1'b0;
+      end else if (queue_push && queue_tail == QUEUE_W'(entry)) begin
+        stale <= resolve_stale || peer_abort;
+      end else if (peer_abort) begin
+        stale <= 1'b1;
+      end
+    end
+
     assign queue[entry] = stored;
     assign queue_line_hot[entry] = line_hot;
+    assign queue_stale[entry] = stale;
   end
 
   assign queue_pop = queue_count != '0 && (!req_valid || req_ready);
+  assign head_drop = (queue_stale[queue_head] || peer_abort) && has_tag(queue[queue_head].kind);
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -768,8 +819,8 @@ module icb_write_combiner
       queue_count <= queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(queue_pop);
       queue_room <= queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(queue_pop) != (QUEUE_W+1)'(QUEUE_DEPTH);
       if (queue_pop) begin
-        req_valid <= 1'b1;
-      end else if (req_ready) begin
+        req_valid <= !head_drop;
+      end else if (req_ready || (peer_abort && has_tag(req.kind))) begin
         req_valid <= 1'b0;
       end
     end
