@@ -22,6 +22,16 @@ module icb_peer (
   int credit_hold = 0;
   int reset_cycles = 8;
 
+  // The lanes from the DUT take one_way_delay too unless from_dut_delay is
+  // set. When free_delay is set, a request's buffer flits are freed, and an
+  // ack that says so stands in our output register, free_delay cycles after
+  // its last flit stood in our input register; otherwise they are freed once
+  // it has been served. The buffer size goes to the DUT in our snapshot, so
+  // it takes effect at our next reset.
+  int from_dut_delay = -1;
+  int free_delay = -1;
+  int buffer_flits = RXBUF_FLITS;
+
   // Completions sent twice, the copy as a packet of its own
   int completion_copies = 0;
   localparam int COPY_DELAY = 64;
@@ -61,6 +71,10 @@ module icb_peer (
   longint write_cycle [$];
   logic [41:0] write_line [$];
   logic [63:0] write_mask [$];
+  logic [3:0] write_kind [$];
+  longint completion_cycle [$];
+  int read_requests = 0;
+  int flush_requests = 0;
 
   // Counters
   int crc_errors_seen = 0;
@@ -112,6 +126,7 @@ module icb_peer (
     logic [2:0] flits;
     longint commit_cycle;
     logic stale;
+    logic early_free;
   } inbound_t;
 
   typedef struct packed {
@@ -128,6 +143,7 @@ module icb_peer (
     longint due;
     logic stale;
     logic copy;
+    logic early_free;
     packet_t packet;
   } scheduled_t;
 
@@ -380,6 +396,8 @@ module icb_peer (
   scheduled_t scheduled [$];
   int occupancy = 0;
   int held_free = 0;
+  longint free_due [$];
+  int free_due_flits [$];
   logic [9:0] freed_count = '0;
   longint freed_total = 0;
   longint freed_advertised = 0;
@@ -911,7 +929,7 @@ module icb_peer (
   // Snapshot of our free flits, with our freed count and our record of the
   // DUT's restarted, at our own reset and when we learn of the DUT's
   function automatic void take_snapshot();
-    my_snapshot = 8'(RXBUF_FLITS - occupancy);
+    my_snapshot = 8'(buffer_flits - occupancy);
     freed_count = '0;
     freed_total_at_start = freed_total;
     freed_advertised = freed_total;
@@ -1073,6 +1091,8 @@ module icb_peer (
     completion_queue.delete();
     scheduled.delete();
     inbound_queue.delete();
+    free_due.delete();
+    free_due_flits.delete();
     write_busy = 0;
     occupancy = 0;
     held_free = 0;
@@ -1180,9 +1200,9 @@ module icb_peer (
       int flits;
       flits = int'(packet_flits(kind));
       charged_total += flits;
-      if (occupancy + flits > RXBUF_FLITS)
+      if (occupancy + flits > buffer_flits)
         fail("Normal operation: the head of the request queue waits for a credit for each of its flits",
-             $sformatf("%s needs %0d flits, %0d of 128 are in use", describe(header), flits, occupancy));
+             $sformatf("%s needs %0d flits, %0d of %0d are in use", describe(header), flits, occupancy, buffer_flits));
       else if (charged_total > credit_base + freed_advertised)
         fail("Normal operation: requests use only the credits that we gave",
              $sformatf("%s brings the DUT's flits to %0d, credit given %0d", describe(header), charged_total,
@@ -1192,6 +1212,11 @@ module icb_peer (
       entry.kind = kind;
       entry.flits = 3'(flits);
       entry.commit_cycle = cycle;
+      if (free_delay >= 0) begin
+        entry.early_free = 1;
+        free_due.push_back(cycle + free_delay - 1);
+        free_due_flits.push_back(flits);
+      end
       case (kind)
         PKT_WRITE_FULL: begin
           entry.line = header[H_WRITE_ADDR_LO +: LINE_ADDR_W];
@@ -1217,6 +1242,8 @@ module icb_peer (
           entry.gen = header[H_SHORT_GEN_LO +: GEN_W];
         end
       endcase
+      if (kind == PKT_READ) read_requests++;
+      if (kind == PKT_FLUSH) flush_requests++;
       if (kind == PKT_READ || kind == PKT_FLUSH) begin
         dut_tag_gens[entry.tag].push_back(entry.gen);
         if (dut_tag_gens[entry.tag].size() > 3) void'(dut_tag_gens[entry.tag].pop_front());
@@ -1245,6 +1272,7 @@ module icb_peer (
     if (kind == PKT_COMPLETION) begin
       logic [511:0] line;
       for (int flit = 0; flit < 4; flit++) line[128 * flit +: 128] = body[flit];
+      completion_cycle.push_back(cycle);
       complete_tag(tag, line, RESP_OKAY);
     end else begin
       complete_tag(tag, '0, header[H_SHORT_STATUS_LO +: 2]);
@@ -1351,7 +1379,7 @@ module icb_peer (
       fail("Link lanes: the four lnk_tx_valid bits rise together",
            $sformatf("lnk_tx_valid %b at pin cycle %0d", from_dut_valid, cycle));
     if (from_dut_valid == '0) return;
-    slot = int'((cycle + one_way_delay) % RING);
+    slot = int'((cycle + (from_dut_delay >= 0 ? from_dut_delay : one_way_delay)) % RING);
     in_ring_data[slot] = from_dut_data;
     in_ring_valid[slot] = from_dut_valid;
     in_ring_pin[slot] = cycle;
@@ -1493,7 +1521,8 @@ module icb_peer (
     write_cycle.push_back(cycle);
     write_line.push_back(entry.line);
     write_mask.push_back(entry.mask);
-    free_flits(int'(entry.flits));
+    write_kind.push_back(entry.kind);
+    if (!entry.early_free) free_flits(int'(entry.flits));
   endfunction
 
   function automatic void serve();
@@ -1502,6 +1531,10 @@ module icb_peer (
       count = held_free;
       held_free = 0;
       free_flits(count);
+    end
+    while (free_due.size() > 0 && free_due[0] <= cycle) begin
+      void'(free_due.pop_front());
+      free_flits(free_due_flits.pop_front());
     end
     if (write_busy && cycle >= write_due) begin
       write_busy = 0;
@@ -1542,6 +1575,7 @@ module icb_peer (
           if (item.due < cycle) item.due = cycle;
           item.stale = entry.stale;
           item.copy = 0;
+          item.early_free = entry.early_free;
           item.packet = answer;
           scheduled.push_back(item);
         end
@@ -1550,7 +1584,7 @@ module icb_peer (
           event_vector.push_back(entry.vector);
           event_level.push_back(entry.level);
           event_cycle.push_back(cycle);
-          free_flits(1);
+          if (!entry.early_free) free_flits(1);
         end
         default: begin
           if (!entry.stale) begin
@@ -1561,7 +1595,7 @@ module icb_peer (
             completion_queue.push_back(answer);
           end
           flush_error = 0;
-          free_flits(1);
+          if (!entry.early_free) free_flits(1);
         end
       endcase
     end
@@ -1584,7 +1618,7 @@ module icb_peer (
       end
       if (!item.stale) completion_queue.push_back(item.packet);
       if (item.copy) continue;
-      free_flits(1);
+      if (!item.early_free) free_flits(1);
 
       // The copy leaves well after the first, when its tag is no longer outstanding
       if (!item.stale && completion_copies > 0 && item.packet.kind == PKT_COMPLETION) begin
@@ -2037,6 +2071,12 @@ module icb_peer (
   task automatic send_bad_header();
     bad_header_request = 1;
     while (bad_header_request) @(posedge clk);
+  endtask
+
+  // A well-formed nack with our expected sequence, outside any error
+  task automatic send_plain_nack();
+    nack_pending = 1;
+    while (nack_pending) @(posedge clk);
   endtask
 
   task automatic send_duplicate();

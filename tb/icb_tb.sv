@@ -1507,7 +1507,7 @@ module icb_tb;
   // in link order, the peer's event log against the data written before each
   // event, and the inbound event offer.
 
-  localparam int STREAM_LINES = 192;
+  localparam int STREAM_LINES = 320;
   localparam int READ_LINES = 256;
 
   task automatic test_workload();
@@ -1524,7 +1524,11 @@ module icb_tb;
     int handles [$];
     int read_round_trip;
 
+    // The peer takes the whole 24 cycles that the credit loop gives it: the
+    // ack that frees a request's flits stands in its output register 23
+    // cycles after the request's last flit stood in its input register
     peer.one_way_delay = 45;
+    peer.free_delay = 23;
     start_up();
     set_default_windows();
     reg_write(REG_COMBINE_AGE, 64);
@@ -1794,7 +1798,225 @@ module icb_tb;
       error($sformatf("inbound flush answered with status %0d", flush_status));
     end
     plain_round_first_ack_lost();
+    credit_loop_rates();
+    requests_beside_completions();
     finish_checks("credits");
+  endtask
+
+  // Cycles per line between two lines of a stream, each taken at the peer's
+  // last commit to it
+  function automatic real line_rate(input int log_start, input bit [LINE_ADDR_W-1:0] lines [$], input int first,
+                                    input int last);
+    longint done [bit [LINE_ADDR_W-1:0]];
+    for (int i = log_start; i < peer.write_line.size(); i++) begin
+      done[peer.write_line[i]] = peer.write_cycle[i];
+    end
+    if (!done.exists(lines[first]) || !done.exists(lines[last])) begin
+      return 1.0e9;
+    end
+    return real'(done[lines[last]] - done[lines[first]]) / real'(last - first);
+  endfunction
+
+  // The lanes of the peer change delay only between two of its idle cycles,
+  // so that no flit in flight is overlaid
+  task automatic set_lane_delays(input int to_dut, input int from_dut);
+    while (peer.tx_idle_run < 2) begin
+      @(posedge core_clk);
+    end
+    peer.one_way_delay = to_dut;
+    peer.from_dut_delay = from_dut;
+  endtask
+
+  // Write streams at a lane round trip of 89 cycles, 45 out and 44 back, to a
+  // peer whose ack that frees a request's flits stands in its output register
+  // 20 cycles after the last flit stood in its input register. That is 3
+  // cycles inside the peer's part of the credit loop, so full lines must leave
+  // every 5 cycles, alone and beside full lines coming in, and partial lines
+  // that drain at their last beat every 6 cycles.
+  localparam int RATE_LINES = 416;
+
+  task automatic credit_loop_rates();
+    bit [LINE_ADDR_W-1:0] lines [$];
+    longint stamps [$];
+    int log_start;
+    int in_start;
+    real full_rate;
+    real both_rate;
+    real in_rate;
+    real partial_rate;
+
+    note("credits: write streams at a lane round trip of 89 cycles, peer freeing after 20");
+    wait_writes(3000, "writes before the rate streams");
+    set_lane_delays(44, 45);
+    peer.free_delay = 20;
+    repeat (300) @(posedge core_clk);
+
+    // Full lines out
+    log_start = peer.write_line.size();
+    lines.delete();
+    full_lines(OUT_LOCAL + 48'h10_0000, RATE_LINES, lines);
+    for (int i = 0; i < RATE_LINES; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h10_0000 + 48'(64 * i), 4));
+    end
+    wait_writes(4000, "full-line stream at a round trip of 89");
+    wait_remote(2000, "full-line stream at a round trip of 89");
+    full_rate = line_rate(log_start, lines, RATE_LINES / 4, RATE_LINES * 9 / 10);
+
+    // Full lines out and in together
+    log_start = peer.write_line.size();
+    in_start = inbound_write_cycles.size();
+    lines.delete();
+    full_lines(OUT_LOCAL + 48'h18_0000, RATE_LINES, lines);
+    for (int i = 0; i < RATE_LINES; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h18_0000 + 48'(64 * i), 4));
+    end
+    for (int i = 0; i < RATE_LINES; i++) begin
+      peer_write(IN_REMOTE + 48'h10_0000 + 48'(64 * i), random_line());
+    end
+    wait_writes(4000, "full-line stream out beside one in");
+    wait_inbound(4000, "full-line stream in beside one out");
+    wait_remote(2000, "full-line stream out beside one in");
+    both_rate = line_rate(log_start, lines, RATE_LINES / 4, RATE_LINES * 9 / 10);
+    for (int i = in_start; i < inbound_write_cycles.size(); i++) begin
+      stamps.push_back(inbound_write_cycles[i]);
+    end
+    in_rate = steady_rate(stamps);
+
+    // Partial lines, not modifiable, so that each drains at its last beat
+    log_start = peer.write_line.size();
+    lines.delete();
+    full_lines(OUT_LOCAL + 48'h20_0000, RATE_LINES, lines);
+    for (int i = 0; i < RATE_LINES; i++) begin
+      axi_write tr;
+      tr = make_write(OUT_LOCAL + 48'h20_0000 + 48'(64 * i), 4, 3'd4, 4'b0001);
+      tr.strobes[i % 4][(5 * i) % 16] = 1'b0;
+      issue_write(tr);
+    end
+    wait_writes(4000, "partial-line stream at a round trip of 89");
+    wait_remote(2000, "partial-line stream at a round trip of 89");
+    partial_rate = line_rate(log_start, lines, RATE_LINES / 4, RATE_LINES * 9 / 10);
+
+    note($sformatf("credits: at a round trip of 89, full lines leave every %0.3f cycles, %0.3f beside writes in (in %0.3f), partial lines every %0.3f",
+                   full_rate, both_rate, in_rate, partial_rate));
+    if (full_rate > 5.0) begin
+      error($sformatf("full-line writes leave every %0.3f cycles at a lane round trip of 89 with the peer freeing after 20, expected 5.00",
+                      full_rate));
+    end
+    if (both_rate > 5.0 || in_rate > 5.0) begin
+      error($sformatf("full-line writes beside writes in leave every %0.3f cycles and arrive every %0.3f at a lane round trip of 89, expected 5.00",
+                      both_rate, in_rate));
+    end
+    if (partial_rate > 6.0) begin
+      error($sformatf("partial lines that drain at their last beat leave every %0.3f cycles at a lane round trip of 89, expected 6.00",
+                      partial_rate));
+    end
+    peer.free_delay = -1;
+  endtask
+
+  // The peer keeps its 64 tags busy with one-line reads that m_axi answers at
+  // once, so a completion is always ready. Our writes and an event must still
+  // reach the peer within a bound, and completions must keep flowing.
+  localparam int SHARE_WRITES = 100;
+  localparam int SHARE_LIMIT = 3000;
+  localparam int COMPLETION_GAP_LIMIT = 250;
+
+  bit peer_reads_running;
+  bit peer_reads_stopped;
+  int peer_read_handles [$];
+
+  task automatic requests_beside_completions();
+    longint start;
+    longint finish;
+    longint previous;
+    longint longest_gap;
+    int log_start;
+    int events_before;
+    int completions_start;
+    int completions;
+    int lines_done;
+    int reads_issued;
+
+    note("credits: our requests while the peer reads at its full tag rate");
+    wait_writes(3000, "writes before the peer's read stream");
+    memory.read_latency = 1;
+    peer.free_delay = 20;
+    peer_reads_running = 1;
+    peer_reads_stopped = 0;
+    peer_read_handles.delete();
+    fork
+      begin
+        int index;
+        index = 0;
+        while (peer_reads_running) begin
+          int handle;
+          peer_read_start(IN_REMOTE + 48'h3_0000 + 48'(64 * (index % 256)), handle);
+          peer_read_handles.push_back(handle);
+          index++;
+        end
+        peer_reads_stopped = 1;
+      end
+    join_none
+    repeat (1000) @(posedge core_clk);
+
+    start = cycle;
+    log_start = peer.write_line.size();
+    events_before = peer.event_count;
+    completions_start = peer.completion_cycle.size();
+    for (int i = 0; i < SHARE_WRITES / 4; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h28_0000 + 48'(256 * i), 16));
+    end
+    fork
+      raise_event(6'd5, 3'd5);
+    join_none
+
+    lines_done = 0;
+    while (cycle - start < SHARE_LIMIT && (lines_done < SHARE_WRITES || peer.event_count == events_before)) begin
+      @(posedge core_clk);
+      lines_done = peer.write_line.size() - log_start;
+    end
+    finish = cycle;
+    completions = peer.completion_cycle.size() - completions_start;
+    longest_gap = 0;
+    previous = start;
+    for (int i = completions_start; i < peer.completion_cycle.size(); i++) begin
+      if (peer.completion_cycle[i] > finish) begin
+        break;
+      end
+      if (peer.completion_cycle[i] - previous > longest_gap) begin
+        longest_gap = peer.completion_cycle[i] - previous;
+      end
+      previous = peer.completion_cycle[i];
+    end
+    if (finish - previous > longest_gap) begin
+      longest_gap = finish - previous;
+    end
+    peer_reads_running = 0;
+
+    note($sformatf("credits: %0d of %0d lines and %0d of 1 event reached the peer in %0d cycles beside %0d completions, longest gap between completions %0d cycles",
+                   lines_done, SHARE_WRITES, peer.event_count - events_before, finish - start, completions, longest_gap));
+    if (lines_done < SHARE_WRITES || peer.event_count == events_before) begin
+      error($sformatf("while the peer reads at its full tag rate, %0d of %0d writes and %0d of 1 event reached it within %0d cycles (%0d completions sent meanwhile)",
+                      lines_done, SHARE_WRITES, peer.event_count - events_before, SHARE_LIMIT, completions));
+    end
+    if (longest_gap > COMPLETION_GAP_LIMIT) begin
+      error($sformatf("completions stopped for %0d cycles while our writes went out, the bound is %0d",
+                      longest_gap, COMPLETION_GAP_LIMIT));
+    end
+
+    // Every read of the peer is answered with its data
+    while (!peer_reads_stopped) begin
+      @(posedge core_clk);
+    end
+    reads_issued = peer_read_handles.size();
+    foreach (peer_read_handles[i]) begin
+      peer_read_finish(peer_read_handles[i], "peer read beside our requests");
+    end
+    note($sformatf("credits: the peer read %0d lines", reads_issued));
+    wait_writes(4000, "writes beside the peer's reads");
+    wait_events_out(4000, "event beside the peer's reads");
+    wait_remote(3000, "writes beside the peer's reads");
+    memory.read_latency = 8;
+    peer.free_delay = -1;
   endtask
 
   // A plain round in mid-stream, and the peer's first ack after it corrupted
@@ -2280,7 +2502,54 @@ module icb_tb;
       error($sformatf("the replay after 256 full-line writes brought the peer %0d packets it already had",
                       peer.duplicates_dropped - duplicates));
     end
+    nacks_without_replay();
     finish_checks("link errors");
+  endtask
+
+  // Nacks that name our next sequence with nothing unacknowledged start no
+  // replay, so REPLAYS stays at zero. The peer answers a corrupted ack flit of
+  // ours with such a nack too. A nack after a corrupted packet still counts.
+  task automatic nacks_without_replay();
+    bit [LINE_ADDR_W-1:0] lines [$];
+    int packets_before;
+    int duplicates_before;
+    int count_before;
+    int log_start;
+
+    note("link errors: nacks naming the next sequence");
+    repeat (400) @(posedge core_clk);
+    reg_write(REG_REPLAYS, 0);
+    packets_before = peer.packets_from_dut;
+    duplicates_before = peer.duplicates_dropped;
+    for (int i = 0; i < 6; i++) begin
+      peer.send_plain_nack();
+      repeat (100) @(posedge core_clk);
+    end
+    if (peer.packets_from_dut != packets_before || peer.duplicates_dropped != duplicates_before) begin
+      error($sformatf("nacks naming the next sequence drew %0d packets and %0d duplicates from the DUT",
+                      peer.packets_from_dut - packets_before, peer.duplicates_dropped - duplicates_before));
+    end
+    counter_expect(REG_REPLAYS, 0, "REPLAYS after six nacks naming the next sequence");
+
+    count_before = peer.crc_errors_seen;
+    peer.corrupt_next_from_dut(CTL_ACK, 40);
+    peer_write(IN_REMOTE + 48'hC_0000, random_line());
+    wait_inbound(1000, "inbound write whose ack is corrupted");
+    wait_until_counter(peer.crc_errors_seen, count_before + 1, 2000, "corrupted ack flit from the DUT");
+    repeat (300) @(posedge core_clk);
+    counter_expect(REG_REPLAYS, 0, "REPLAYS after a corrupted ack flit");
+    reg_write(REG_REPLAYS, 0);
+
+    count_before = peer.crc_errors_seen;
+    log_start = peer.write_line.size();
+    full_lines(OUT_LOCAL + 48'hE_0000, 1, lines);
+    peer.corrupt_next_from_dut(PKT_WRITE_FULL, 100);
+    void'(write_burst(OUT_LOCAL + 48'hE_0000, 4));
+    wait_until_counter(peer.crc_errors_seen, count_before + 1, 2000, "corrupted write header before a counted replay");
+    wait_writes(2000, "write replayed after a nack");
+    wait_remote(2000, "write replayed after a nack");
+    check_written_once(log_start, lines, "write replayed after a nack");
+    counter_expect(REG_REPLAYS, 1, "REPLAYS after one replay");
   endtask
 
   // Core reset alone in mid-traffic, then accesses in the first cycle after it
@@ -2721,6 +2990,297 @@ module icb_tb;
       void'(read_burst(OUT_LOCAL + 48'h4_0000 + 48'(256 * i), 16));
     end
     finish_checks("peer reset");
+
+    queued_reads_at_peer_reset();
+    stale_tag_after_peer_reset();
+    queued_flushes_at_peer_reset();
+    reads_while_peer_reset_round();
+    finish_checks("peer reset, queued requests");
+  endtask
+
+  // Peer resets with requests queued for credit. The lanes take 45 cycles out
+  // and 44 back. The DUT learns of the reset from the first training flit with
+  // the sender-reset bit, fails every outstanding read and flush there, and
+  // none of their requests reaches the link afterwards. The peer's buffer
+  // size is set first and reaches the DUT in the snapshot of a reset round.
+  task automatic peer_reset_with_buffer(input int flits, input int free_delay);
+    peer.buffer_flits = flits;
+    peer.free_delay = free_delay;
+    peer.read_latency = 4;
+    peer.write_latency = 0;
+    set_lane_delays(44, 45);
+    reset_peer();
+    wait_link_up(4000, $sformatf("retrain with a peer buffer of %0d flits", flits));
+    repeat (300) @(posedge core_clk);
+    resync_inbound_counts();
+  endtask
+
+  // Resets the peer for 50 cycles and returns once the DUT has sent its
+  // first training flit of the round, by which point it has learned of the reset
+  task automatic reset_peer_until_learned(output longint learned_cycle);
+    int trainings_before;
+    int waited;
+    trainings_before = dut_training_flits;
+    peer.reset_cycles = 50;
+    reset_peer();
+    peer.reset_cycles = 8;
+    waited = 0;
+    while (dut_training_flits == trainings_before && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (dut_training_flits == trainings_before) begin
+      error("the DUT sent no training flit within 2000 cycles of a peer reset");
+    end
+    learned_cycle = cycle;
+  endtask
+
+  // Waits for the DUT's first ack flit, which it sends as it comes up
+  task automatic wait_dut_up(input int acks_before, input string what, output longint up_cycle);
+    int waited;
+    waited = 0;
+    while (dut_ack_flits == acks_before && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (dut_ack_flits == acks_before) begin
+      error($sformatf("%s: the DUT did not come up within 4000 cycles", what));
+    end
+    up_cycle = cycle;
+  endtask
+
+  // Case of reads queued: 20 one-line reads to a peer with an 8-flit buffer
+  // that frees after 600 cycles and answers after 3,000. 8 read requests leave
+  // and 12 wait for credit when the peer is reset 300 cycles later.
+  task automatic queued_reads_at_peer_reset();
+    axi_read reads [$];
+    longint learned_cycle;
+    longint up_cycle;
+    int acks_before;
+    int requests_before;
+    int failed;
+    int late;
+    int first_bad;
+
+    note("peer reset: reads queued for credit");
+    peer_reset_with_buffer(8, 600);
+    reg_write(REG_DROPPED_COMPLETIONS, 0);
+    preload_remote_lines(OUT_LOCAL + 48'h9_0000, 20);
+    peer.read_latency = 3000;
+    for (int i = 0; i < 20; i++) begin
+      reads.push_back(read_burst(OUT_LOCAL + 48'h9_0000 + 48'(64 * i), 4));
+    end
+    repeat (300) @(posedge core_clk);
+    requests_before = peer.read_requests;
+    reset_peer_until_learned(learned_cycle);
+    peer.read_latency = 4;
+    acks_before = dut_ack_flits;
+    wait_dut_up(acks_before, "queued reads at a peer reset", up_cycle);
+    wait_reads(2000, "reads queued at a peer reset");
+    repeat (1000) @(posedge core_clk);
+
+    failed = 0;
+    late = 0;
+    first_bad = -1;
+    foreach (reads[i]) begin
+      if (reads[i].error_beats == 4) begin
+        failed++;
+      end else if (first_bad < 0) begin
+        first_bad = i;
+      end
+      if (reads[i].done && reads[i].done_cycle >= up_cycle) begin
+        late++;
+      end
+    end
+    note($sformatf("peer reset: DUT learned of the reset by cycle %0d and came up at %0d; %0d of 20 queued reads got SLVERR, %0d finished after it came up; %0d read requests reached the peer after the reset",
+                   learned_cycle, up_cycle, failed, late, peer.read_requests - requests_before));
+    if (failed != 20) begin
+      error($sformatf("%0d of the 20 reads outstanding at a peer reset got SLVERR on every beat (read %0d at %h got %0d of 4)",
+                      failed, first_bad, reads[first_bad].address, reads[first_bad].error_beats));
+    end
+    if (late != 0) begin
+      error($sformatf("%0d reads outstanding at a peer reset finished only after the DUT came up at cycle %0d, not when it learned of the reset by cycle %0d",
+                      late, up_cycle, learned_cycle));
+    end
+    if (peer.read_requests != requests_before) begin
+      error($sformatf("%0d read requests reached the peer after its reset for reads that were outstanding at it",
+                      peer.read_requests - requests_before));
+    end
+    counter_expect(REG_DROPPED_COMPLETIONS, 0, "DROPPED_COMPLETIONS after reads queued at a peer reset");
+  endtask
+
+  // Case of a stale request: 17 one-line reads to a peer with an 8-flit
+  // buffer that frees after 6,000 cycles, so that the request of the last
+  // read, failed at the reset, would wait for credit long after it. 255
+  // reads that miss every window, each waiting for its DECERR, take the tags
+  // in turn until the next one granted is that read's tag, released once at
+  // the reset and three times since, so that its generation has come round
+  // again. Eight one-line reads of other lines must return their own data.
+  task automatic stale_tag_after_peer_reset();
+    axi_read reads [$];
+    axi_read miss;
+    longint learned_cycle;
+    longint up_cycle;
+    int acks_before;
+    int wrong;
+    int first_wrong;
+    int waited;
+
+    note("peer reset: new reads on the tags of reads failed at the reset");
+    peer_reset_with_buffer(8, 6000);
+    preload_remote_lines(OUT_LOCAL + 48'hA_0000, 40);
+    peer.read_latency = 3000;
+    for (int i = 0; i < 17; i++) begin
+      void'(read_burst(OUT_LOCAL + 48'hA_0000 + 48'(64 * i), 4));
+    end
+    repeat (300) @(posedge core_clk);
+    reset_peer_until_learned(learned_cycle);
+    peer.read_latency = 4;
+    acks_before = dut_ack_flits;
+    wait_dut_up(acks_before, "new reads on the tags of failed reads", up_cycle);
+    wait_reads(2000, "reads outstanding at the peer reset");
+
+    for (int i = 0; i < 255; i++) begin
+      miss = read_burst(48'h0000_7700_0000 + 48'(16 * i), 1);
+      wait_read_done(miss, 200, "read that misses every window");
+    end
+    for (int i = 0; i < 8; i++) begin
+      axi_read tr;
+      tr = read_burst(OUT_LOCAL + 48'hA_0000 + 48'(64 * (32 + i)), 4);
+      tr.skip_data = 1;
+      tr.allow_error = 1;
+      reads.push_back(tr);
+    end
+    // Requests from here on get their credit back soon
+    repeat (100) @(posedge core_clk);
+    peer.free_delay = 20;
+    waited = 0;
+    while (axi.reads_pending() > 0 && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    wrong = 0;
+    first_wrong = -1;
+    foreach (reads[i]) begin
+      bit same;
+      same = reads[i].done && reads[i].error_beats == 0;
+      for (int beat = 0; same && beat < 4; beat++) begin
+        same = reads[i].seen[beat] == reads[i].beats[beat].data;
+      end
+      if (!same) begin
+        wrong++;
+        if (first_wrong < 0) begin
+          first_wrong = i;
+        end
+      end
+    end
+    note($sformatf("peer reset: %0d of 8 reads on the tags of failed reads returned other data or failed", wrong));
+    if (wrong != 0) begin
+      error($sformatf("%0d of 8 reads issued after a peer reset did not return their own line with OKAY (read at %h: done %0b, %0d SLVERR beats, first beat %h, expected %h)",
+                      wrong, reads[first_wrong].address, reads[first_wrong].done, reads[first_wrong].error_beats,
+                      reads[first_wrong].seen.size() > 0 ? reads[first_wrong].seen[0] : 128'h0,
+                      reads[first_wrong].beats[0].data));
+    end
+  endtask
+
+  // Case of flushes: eight single-beat non-bufferable writes to a peer with a
+  // 12-flit buffer that frees after 600 cycles and answers writes after 3,000.
+  // One flush leaves and the rest wait for credit when the peer is reset.
+  task automatic queued_flushes_at_peer_reset();
+    axi_write writes [$];
+    longint learned_cycle;
+    longint up_cycle;
+    int acks_before;
+    int flushes_before;
+    int waited;
+    int errors_seen;
+
+    note("peer reset: flushes queued for credit");
+    peer_reset_with_buffer(12, 600);
+    peer.write_latency = 3000;
+    flushes_before = peer.flush_requests;
+    for (int i = 0; i < 8; i++) begin
+      writes.push_back(write_burst(OUT_LOCAL + 48'hB_0000 + 48'(64 * i), 1, 3'd4, 4'b0010));
+    end
+    waited = 0;
+    while (peer.flush_requests == flushes_before && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (50) @(posedge core_clk);
+    flushes_before = peer.flush_requests;
+    reset_peer_until_learned(learned_cycle);
+    peer.write_latency = 0;
+    acks_before = dut_ack_flits;
+    wait_dut_up(acks_before, "queued flushes at a peer reset", up_cycle);
+    wait_writes(2000, "non-bufferable writes at a peer reset");
+    repeat (1000) @(posedge core_clk);
+
+    errors_seen = 0;
+    foreach (writes[i]) begin
+      if (writes[i].done && writes[i].resp == RESP_SLVERR) begin
+        errors_seen++;
+      end
+    end
+    note($sformatf("peer reset: %0d of 8 non-bufferable writes got SLVERR, %0d flushes reached the peer after the reset",
+                   errors_seen, peer.flush_requests - flushes_before));
+    if (errors_seen != 8) begin
+      error($sformatf("%0d of 8 non-bufferable writes waiting for their flush at a peer reset got SLVERR", errors_seen));
+    end
+    if (peer.flush_requests != flushes_before) begin
+      error($sformatf("%0d flushes reached the peer after its reset for writes already answered SLVERR",
+                      peer.flush_requests - flushes_before));
+    end
+  endtask
+
+  // Case of new reads: the DUT has learned of the reset from the peer's
+  // round, and one-line reads from 20 cycles after its first training flit,
+  // one every 40 cycles until it comes up, wait for the link and return data
+  task automatic reads_while_peer_reset_round();
+    axi_read reads [$];
+    longint learned_cycle;
+    longint up_cycle;
+    int acks_before;
+    int failed;
+    int first_failed;
+    int waited;
+
+    note("peer reset: reads accepted after the DUT learned of the reset");
+    peer_reset_with_buffer(RXBUF_FLITS, -1);
+    reg_write(REG_DROPPED_COMPLETIONS, 0);
+    preload_remote_lines(OUT_LOCAL + 48'hC_0000, 64);
+    reset_peer_until_learned(learned_cycle);
+    acks_before = dut_ack_flits;
+    repeat (20) @(posedge core_clk);
+    while (dut_ack_flits == acks_before && reads.size() < 64) begin
+      axi_read tr;
+      tr = read_burst(OUT_LOCAL + 48'hC_0000 + 48'(64 * reads.size()), 4);
+      tr.allow_error = 1;
+      reads.push_back(tr);
+      repeat (40) @(posedge core_clk);
+    end
+    up_cycle = cycle;
+    wait_reads(3000, "reads accepted while the peer's round ran");
+
+    failed = 0;
+    first_failed = -1;
+    foreach (reads[i]) begin
+      if (reads[i].error_beats != 0) begin
+        failed++;
+        if (first_failed < 0) begin
+          first_failed = i;
+        end
+      end
+    end
+    note($sformatf("peer reset: %0d reads issued between cycle %0d and the DUT coming up at %0d, %0d got SLVERR",
+                   reads.size(), learned_cycle, up_cycle, failed));
+    if (failed != 0) begin
+      error($sformatf("%0d of %0d reads accepted after the DUT learned of a peer reset got SLVERR (read at %h accepted at cycle %0d)",
+                      failed, reads.size(), reads[first_failed].address, reads[first_failed].accepted_cycle));
+    end
+    counter_expect(REG_DROPPED_COMPLETIONS, 0, "DROPPED_COMPLETIONS after reads accepted in the peer's round");
+    set_lane_delays(45, -1);
   endtask
 
   // Ack flits leaving the DUT. The first after a round is the one that goes
@@ -3732,7 +4292,73 @@ module icb_tb;
       end
     end
     reg_write(REG_COMBINE_AGE, 20000);
+    partial_line_streams();
     finish_checks("combiner");
+  endtask
+
+  // Streams of partial lines must run at one line every 6 cycles, whatever
+  // drains the lines. In the first every byte of each line is written, by a
+  // 4-beat burst with one strobe clear and a single-byte write of that byte,
+  // with COMBINE_AGE at its reset value. In the second the bursts come alone
+  // and COMBINE_AGE is 60000, so the lines drain only for room.
+  localparam int PARTIAL_LINES = 320;
+
+  task automatic partial_line_streams();
+    bit [LINE_ADDR_W-1:0] lines [$];
+    int log_start;
+    real filled_rate;
+    real room_rate;
+
+    note("combiner: partial lines filled by a single byte, COMBINE_AGE 256");
+    reg_write(REG_COMBINE_AGE, 256);
+    repeat (300) @(posedge core_clk);
+    log_start = peer.write_line.size();
+    full_lines(OUT_LOCAL + 48'h10_0000, PARTIAL_LINES, lines);
+    for (int i = 0; i < PARTIAL_LINES; i++) begin
+      axi_write tr;
+      bit [47:0] address;
+      int beat;
+      int byte_index;
+      address = OUT_LOCAL + 48'h10_0000 + 48'(64 * i);
+      beat = i % 4;
+      byte_index = (7 * i) % 16;
+      tr = make_write(address, 4);
+      tr.strobes[beat][byte_index] = 1'b0;
+      issue_write(tr);
+      void'(write_burst(address + 48'(16 * beat + byte_index), 1, 3'd0));
+    end
+    wait_writes(6000, "partial lines filled by a single byte");
+    wait_remote(3000, "partial lines filled by a single byte");
+    filled_rate = line_rate(log_start, lines, PARTIAL_LINES / 4, PARTIAL_LINES * 9 / 10);
+
+    note("combiner: partial lines drained for room, COMBINE_AGE 60000");
+    reg_write(REG_COMBINE_AGE, 60000);
+    repeat (300) @(posedge core_clk);
+    log_start = peer.write_line.size();
+    lines.delete();
+    full_lines(OUT_LOCAL + 48'h18_0000, PARTIAL_LINES, lines);
+    for (int i = 0; i < PARTIAL_LINES; i++) begin
+      axi_write tr;
+      tr = make_write(OUT_LOCAL + 48'h18_0000 + 48'(64 * i), 4);
+      tr.strobes[i % 4][(7 * i) % 16] = 1'b0;
+      issue_write(tr);
+    end
+    wait_writes(8000, "partial lines drained for room");
+    // The last 32 lines stay until the age timer is shortened
+    reg_write(REG_COMBINE_AGE, 256);
+    wait_remote(3000, "partial lines drained for room");
+    room_rate = line_rate(log_start, lines, 64, PARTIAL_LINES - 48);
+
+    note($sformatf("combiner: partial lines filled by a single byte leave every %0.3f cycles, lines drained for room every %0.3f",
+                   filled_rate, room_rate));
+    if (filled_rate > 6.0) begin
+      error($sformatf("partial lines whose bytes are all written leave every %0.3f cycles with COMBINE_AGE 256, expected 6.00",
+                      filled_rate));
+    end
+    if (room_rate > 6.0) begin
+      error($sformatf("partial lines drained for room leave every %0.3f cycles, expected 6.00", room_rate));
+    end
+    reg_write(REG_COMBINE_AGE, 20000);
   endtask
 
   // Tags: a 64-line burst, all 64 tags out, time-outs with late completions
@@ -4314,14 +4940,14 @@ module icb_tb;
       "ack_latency": watchdog_cycles = 20000;
       "link_errors": watchdog_cycles = 80000;
       "core_reset": watchdog_cycles = 40000;
-      "peer_reset": watchdog_cycles = 30000;
+      "peer_reset": watchdog_cycles = 70000;
       "ring": watchdog_cycles = 120000;
       "windows": watchdog_cycles = 40000;
-      "combiner": watchdog_cycles = 40000;
+      "combiner": watchdog_cycles = 60000;
       "reads": watchdog_cycles = 40000;
       "events": watchdog_cycles = 40000;
       "skew": watchdog_cycles = 60000;
-      "credits": watchdog_cycles = 10000;
+      "credits": watchdog_cycles = 40000;
       default: begin
         error($sformatf("unknown test %s", test_name));
         finish_run();
