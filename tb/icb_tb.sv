@@ -3110,12 +3110,13 @@ module icb_tb;
   endtask
 
   // Case of a stale request: 17 one-line reads to a peer with an 8-flit
-  // buffer that frees after 6,000 cycles, so that the request of the last
-  // read, failed at the reset, would wait for credit long after it. 255
-  // reads that miss every window, each waiting for its DECERR, take the tags
-  // in turn until the next one granted is that read's tag, released once at
-  // the reset and three times since, so that its generation has come round
-  // again. Eight one-line reads of other lines must return their own data.
+  // buffer that frees the requests sent as the DUT comes up only after 6,000
+  // cycles, so that the request of the last read, failed at the reset, would
+  // wait for credit long after it. 255 reads that miss every window, each
+  // waiting for its DECERR, take the tags in turn until the next one granted
+  // is that read's tag, released once at the reset and three times since, so
+  // that its generation has come round again. Eight one-line reads of other
+  // lines must then return their own data.
   task automatic stale_tag_after_peer_reset();
     axi_read reads [$];
     axi_read miss;
@@ -3140,10 +3141,18 @@ module icb_tb;
     wait_dut_up(acks_before, "new reads on the tags of failed reads", up_cycle);
     wait_reads(2000, "reads outstanding at the peer reset");
 
+    // Requests committed after the round get their credit back soon. Two
+    // full-line writes ahead of the new reads keep a stale answer and the
+    // new read's own answer well apart on the lanes.
+    repeat (300) @(posedge core_clk);
+    peer.free_delay = 20;
+
     for (int i = 0; i < 255; i++) begin
       miss = read_burst(48'h0000_7700_0000 + 48'(16 * i), 1);
       wait_read_done(miss, 200, "read that misses every window");
     end
+    void'(write_burst(OUT_LOCAL + 48'hA_1000, 8));
+    wait_writes(1000, "writes ahead of the new reads");
     for (int i = 0; i < 8; i++) begin
       axi_read tr;
       tr = read_burst(OUT_LOCAL + 48'hA_0000 + 48'(64 * (32 + i)), 4);
@@ -3151,9 +3160,6 @@ module icb_tb;
       tr.allow_error = 1;
       reads.push_back(tr);
     end
-    // Requests from here on get their credit back soon
-    repeat (100) @(posedge core_clk);
-    peer.free_delay = 20;
     waited = 0;
     while (axi.reads_pending() > 0 && waited < 8000) begin
       @(posedge core_clk);
@@ -3177,10 +3183,15 @@ module icb_tb;
     end
     note($sformatf("peer reset: %0d of 8 reads on the tags of failed reads returned other data or failed", wrong));
     if (wrong != 0) begin
-      error($sformatf("%0d of 8 reads issued after a peer reset did not return their own line with OKAY (read at %h: done %0b, %0d SLVERR beats, first beat %h, expected %h)",
-                      wrong, reads[first_wrong].address, reads[first_wrong].done, reads[first_wrong].error_beats,
-                      reads[first_wrong].seen.size() > 0 ? reads[first_wrong].seen[0] : 128'h0,
-                      reads[first_wrong].beats[0].data));
+      axi_read failed_read;
+      bit stale;
+      failed_read = reads[first_wrong];
+      stale = failed_read.seen.size() > 0
+              && failed_read.seen[0] == model.remote_line(model.translate_out(OUT_LOCAL + 48'hA_0000 + 48'(64 * 16)).address[47:6])[127:0];
+      error($sformatf("%0d of 8 reads issued after a peer reset did not return their own line with OKAY (read at %h: done %0b, %0d SLVERR beats, first beat %h, expected %h%s)",
+                      wrong, failed_read.address, failed_read.done, failed_read.error_beats,
+                      failed_read.seen.size() > 0 ? failed_read.seen[0] : 128'h0, failed_read.beats[0].data,
+                      stale ? ", the data of the last read failed at the reset" : ""));
     end
   endtask
 
