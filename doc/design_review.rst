@@ -359,10 +359,10 @@ their runs pass.
        staged, and all five went unanswered until the credits came back. Two
        bridges under two-way reads can deadlock this way.
      - high
-     - A request takes a staging bank only while the other bank holds no
-       request that waits for its credit, so one bank is always left for
-       answers. Throughput and ack latency are unchanged (5.00, 5.00 and 4.94
-       cycles per line, 9 cycles).
+     - An answer that finds both staging banks taken while the first request
+       waits for its credit takes back the bank of the younger request, which
+       keeps its queue entry and its combiner line and is staged again later.
+       So no answer waits for a credit.
      - ``credits``: every read and the flush is answered within 500 cycles
        while the peer holds its credits.
    * - B2

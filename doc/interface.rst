@@ -123,18 +123,22 @@ acceptance order used everywhere below.
   another write. Its first beat in a line closes any open line for that
   address, and its lines drain as soon as its last beat is in.
 
-A combiner line drains when it is full, when a read hits it, when its age
-timer expires, when a new line needs room, when a non-bufferable or
-non-modifiable write has written it, or when an event is accepted (every line
-written before the event). Lines are allocated in ring order, so the line that
-drains for room is the oldest. The age timer ticks every
-max(1, ``COMBINE_AGE``/4) cycles and a line drains on its fourth tick, between
-3/4 and 1 times ``COMBINE_AGE`` after it was opened.
+A line is full when each of its four 16-byte words has been written by a
+beat with all 16 strobes set.
 
-A drained line goes as a full-line write only if each of its four 16-byte words
-was written by a beat with all 16 strobes set. Otherwise it goes as a partial
-write with its byte mask, even if the mask is all ones. Partial writes are six
-flits, so a stream of them runs at one line every 6 cycles.
+A combiner line drains when it is full, when a read hits it, when its age
+timer expires, when 28 newer lines have been opened, when a non-bufferable or
+non-modifiable write has written it, or when an event is accepted (every line
+written before the event). Lines are allocated in ring order, so the lines that
+drain for room are the four oldest, and their slots are free again before a
+new line needs them. The age timer ticks every max(1, ``COMBINE_AGE``/4)
+cycles and a line drains on its fourth tick, between 3/4 and 1 times
+``COMBINE_AGE`` after it was opened.
+
+A full line goes as a full-line write. Any other line goes as a partial write
+with its byte mask, even if the mask is all ones. Partial writes are six
+flits, so a stream of them runs at one line every 6 cycles, whichever rule
+drains its lines.
 
 Reads
 ~~~~~
@@ -492,7 +496,9 @@ Requests (writes, reads, events and flushes) share one queue in acceptance
 order. The head of the queue waits until the peer's receive buffer has a credit
 for each of its flits. Credits are taken at the first transmission, never on a
 replay. Completions and write responses need no credit and pass the queue,
-and control flits pass everything between packets.
+and control flits pass everything between packets. An answer never waits for
+a request that lacks credit. While answers wait, the request at the head of
+the queue leaves after at most two of them once it has its credits.
 
 Every header, first sent or replayed, carries the current acknowledge and freed
 counts, and both CRCs are computed on the way out. When either count has changed

@@ -181,10 +181,15 @@ The transmitter takes requests from the combiner, completions and write
 responses from the completion queue, and replays from the replay buffer. It has
 two staging banks of four data flits and a byte mask each. One bank goes out on
 the lanes while the other is filled from the combiner or the completion queue
-and its data CRC is computed, one flit per cycle. When a header leaves, first
-time or replayed, the transmitter fills in the current ack and freed counts and
-finishes both CRCs in one cycle, then stripes the flit over the lanes and
-registers it at the pins. Control flits go out only between packets.
+and its data CRC is computed, one flit per cycle. A request is staged before
+its credits are back, so staging stays out of the credit loop, and it keeps
+its queue entry and its combiner line until its header leaves. An answer that
+finds both banks taken while the first request lacks credit takes back the
+bank of the younger request, which is staged again later. Answers and
+requests that have their credits take turns while both wait. When a header
+leaves, first time or replayed, the transmitter fills in the current ack and
+freed counts and finishes both CRCs in one cycle, then stripes the flit over the
+lanes and registers it at the pins. Control flits go out only between packets.
 
 The replay buffer keeps every packet with its data CRC in place of the final
 CRC. It is single-port, written while new flits go out and read only during a
@@ -274,7 +279,7 @@ cycle.
    * - ``comb_release_valid/line``
      - link_tx
      - combiner
-     - the line is copied into a staging bank and may be reused
+     - the line's write has left on the lanes, so the line may be reused
    * - ``cpl_wr_en/addr/data``
      - link_rx
      - reorder

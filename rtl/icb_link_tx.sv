@@ -373,6 +373,7 @@ module icb_link_tx
   logic [1:0][PAYLOAD_W-1:0] bank_payload;
   logic [1:0][31:0] bank_crc;
   logic [1:0][63:0] bank_mask;
+  logic [1:0][COMB_LINE_W-1:0] bank_line;
   logic [7:0][FLIT_W-1:0] bank_words;
   logic older;
 
@@ -407,25 +408,47 @@ module icb_link_tx
   logic issue_first;
   logic [2:0] issue_left;
 
+  // Requests are staged whatever their credit, so that staging stays out of
+  // the credit loop. Two request banks waiting for credit would hold every
+  // answer back, and two bridges under two-way reads could then deadlock, so
+  // an answer that finds both banks holding requests while the older one
+  // lacks credit takes the younger one's bank. That request is parked with
+  // its header and line, and is staged again before the queue moves on.
+  logic request_both;
+  logic take_back;
+  logic parked_valid;
+  logic [3:0] parked_kind;
+  logic [PAYLOAD_W-1:0] parked_payload;
+  logic [COMB_LINE_W-1:0] parked_line;
+  logic request_waiting;
+  logic request_first;
+  logic request_turn;
+  logic credit_wait;
+  logic [3:0] stage_kind;
+  logic [PAYLOAD_W-1:0] stage_payload;
+  logic [COMB_LINE_W-1:0] stage_line;
+
   assign fill_idle = fill_left == 3'd0;
   assign any_free = !(&bank_busy);
-  assign free_bank = bank_busy[0];
-  assign cpl_ready = up && !train_up && fill_idle && any_free;
+  assign request_both = &(bank_busy & ~bank_cpl);
+  assign take_back = request_both && bank_ready[!older] && !credit_ok[older];
+  assign free_bank = any_free ? bank_busy[0] : !older;
+
+  // After an answer has left, a waiting request goes first, unless the last
+  // one lost its bank for want of credit and no credit has come back since
+  assign request_waiting = parked_valid || queue_count != 2'd0;
+  assign request_first = request_turn && !credit_wait && request_waiting;
+
+  assign cpl_ready = up && !train_up && fill_idle && (any_free ? !request_first : take_back);
   assign take_cpl = cpl_valid && cpl_ready;
-
-  // A request takes a bank only while the other bank holds no request that
-  // waits for credit, so one bank is always left for answers. Two request
-  // banks waiting for credits would hold every answer back, and two bridges
-  // under two-way reads can then deadlock.
-  logic request_room;
-
-  assign request_room = bank_busy[0] ? (bank_cpl[0] || credit_ok[0])
-                                     : (!bank_busy[1] || bank_cpl[1] || credit_ok[1]);
-  assign take_req = !take_cpl && up && !train_up && fill_idle && any_free && request_room
-                    && queue_count != 2'd0;
+  assign take_req = !take_cpl && up && !train_up && fill_idle && any_free && request_waiting;
   assign take = take_cpl || take_req;
-  assign queue_pop = take_req;
-  assign take_kind = take_cpl ? cpl.kind : head.kind;
+  assign queue_pop = take_req && !parked_valid;
+
+  assign stage_kind = parked_valid ? parked_kind : head.kind;
+  assign stage_payload = parked_valid ? parked_payload : request_payload(head);
+  assign stage_line = parked_valid ? parked_line : head.line;
+  assign take_kind = take_cpl ? cpl.kind : stage_kind;
   assign take_data = take && has_data(take_kind);
 
   always_comb begin
@@ -440,7 +463,7 @@ module icb_link_tx
       issue = 1'b1;
       issue_bank = free_bank;
       issue_cpl = take_cpl;
-      issue_line = take_cpl ? cpl.slot : head.line;
+      issue_line = take_cpl ? cpl.slot : stage_line;
       issue_slot = take_kind == PKT_WRITE_PARTIAL ? SLOT_MASK : 3'd0;
       issue_first = 1'b1;
       issue_left = take_kind == PKT_WRITE_PARTIAL ? 3'd5 : 3'd4;
@@ -542,20 +565,17 @@ module icb_link_tx
     rd4_last <= rd3_last;
   end
 
-  // Release the line or slot once its last word is in the bank
+  // Release the completion slot once its last word is in the bank
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      comb_release_valid <= 1'b0;
       cplq_release_valid <= 1'b0;
     end else begin
-      comb_release_valid <= rd3_valid && rd3_last && !rd3_cpl;
       cplq_release_valid <= rd3_valid && rd3_last && rd3_cpl;
     end
   end
 
   always_ff @(posedge clk) begin
-    comb_release_line <= rd3_line;
     cplq_release_slot <= rd3_line;
   end
 
@@ -590,6 +610,7 @@ module icb_link_tx
     logic [63:0] mask;
     logic [3:0] kind;
     logic [PAYLOAD_W-1:0] payload;
+    logic [COMB_LINE_W-1:0] line;
 
     icb_clock_gate u_mask_gate (
       .clk     (clk),
@@ -613,11 +634,13 @@ module icb_link_tx
 
     always_ff @(posedge header_clk) begin
       kind <= take_kind;
-      payload <= take_cpl ? completion_payload(cpl) : request_payload(head);
+      payload <= take_cpl ? completion_payload(cpl) : stage_payload;
+      line <= stage_line;
     end
 
     assign bank_kind[b] = kind;
     assign bank_payload[b] = payload;
+    assign bank_line[b] = line;
   end
 
   // Data CRC of the bank being filled
@@ -733,7 +756,7 @@ module icb_link_tx
         end else if (ack_due && !replay_wait) begin
           send_ack = 1'b1;
         end
-      end else if (|cpl_bank_ok && rp_room_ok && heard) begin
+      end else if (|cpl_bank_ok && rp_room_ok && heard && !(request_turn && |req_bank_ok)) begin
         send_bank = 1'b1;
         send_cpl_bank = 1'b1;
         send_bank_index = !cpl_bank_ok[0];
@@ -958,6 +981,52 @@ module icb_link_tx
       credits <= credit_after[0];
       credit_ok <= credit_fits[0];
     end
+  end
+
+  // Parked request, turns, and the combiner line, which is kept until the
+  // write has left because its bank may still be taken back
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      parked_valid <= 1'b0;
+      request_turn <= 1'b0;
+      credit_wait <= 1'b0;
+      comb_release_valid <= 1'b0;
+    end else begin
+      if (take_cpl && !any_free) begin
+        parked_valid <= 1'b1;
+      end else if (take_req) begin
+        parked_valid <= 1'b0;
+      end
+      if (send_bank) begin
+        request_turn <= send_cpl_bank;
+      end
+      if (credit_gain != '0 || !up) begin
+        credit_wait <= 1'b0;
+      end else if (take_cpl && !any_free) begin
+        credit_wait <= 1'b1;
+      end
+      comb_release_valid <= |send_request && has_data(bank_kind[send_bank_index]);
+    end
+  end
+
+  logic parked_clk;
+
+  icb_clock_gate u_parked_gate (
+    .clk     (clk),
+    .enable  (take_cpl && !any_free),
+    .scan_en (scan_en),
+    .gclk    (parked_clk)
+  );
+
+  always_ff @(posedge parked_clk) begin
+    parked_kind <= bank_kind[!older];
+    parked_payload <= bank_payload[!older];
+    parked_line <= bank_line[!older];
+  end
+
+  always_ff @(posedge clk) begin
+    comb_release_line <= bank_line[send_bank_index];
   end
 
   // Our record of the peer's freed count restarts when we learn of its reset,

@@ -268,6 +268,7 @@ module icb_write_combiner
   logic [3:0]              hit_words_full;
   logic [3:0]              beat_words_full;
   logic [COMB_LINES-1:0]   full_lines;
+  logic [COMB_LINES-1:0]   room_lines;
   logic [COMB_LINES-1:0]   age_lines;
   logic [COMB_LINES-1:0]   age_first;
   logic                    age_any;
@@ -276,7 +277,6 @@ module icb_write_combiner
   logic                    open_any;
   logic [COMB_LINES-1:0]   alloc_next;
   logic                    alloc_free;
-  logic                    alloc_taken_open;
   logic                    queue_room;
 
   assign candidate = resolve_same ? prev_hot : resolve_hits;
@@ -298,6 +298,23 @@ module icb_write_combiner
 
   assign age_lines = line_expired & line_open;
   assign age_any = age_lines != '0;
+
+  // At least two lines waiting, from a tree of pairs
+  logic age_more;
+
+  always_comb begin
+    logic [COMB_LINES-1:0] level_any;
+    logic [COMB_LINES-1:0] level_more;
+    level_any = age_lines;
+    level_more = '0;
+    for (int width = COMB_LINES / 2; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        level_more[node] = level_more[2*node] || level_more[2*node+1] || (level_any[2*node] && level_any[2*node+1]);
+        level_any[node] = level_any[2*node] || level_any[2*node+1];
+      end
+    end
+    age_more = level_more[0];
+  end
   assign open_any = line_open != '0;
 
   // Lowest expired and lowest open line, one-hot. The lines are taken in
@@ -340,7 +357,6 @@ module icb_write_combiner
   end
 
   assign alloc_free = !line_open[alloc_line] && !line_draining[alloc_line];
-  assign alloc_taken_open = line_open[alloc_line];
 
   logic                    close;
   logic [COMB_LINES-1:0]   close_lines;
@@ -349,7 +365,6 @@ module icb_write_combiner
   logic                    hit_full;
   logic                    age_full;
   logic                    open_full;
-  logic                    alloc_full;
   logic                    push_op;
   logic                    write;
   logic [COMB_LINES-1:0]   write_lines;
@@ -363,7 +378,6 @@ module icb_write_combiner
   assign hit_full = (hit_lines & full_lines) != '0;
   assign age_full = (age_first & full_lines) != '0;
   assign open_full = (open_first & full_lines) != '0;
-  assign alloc_full = full_lines[alloc_line];
 
   always_comb begin
     close = 1'b0;
@@ -377,7 +391,7 @@ module icb_write_combiner
     second_next = resolve_second;
     must_close = 1'b0;
 
-    // An expired line goes first and the op waits. The registered flag
+    // An expired or old line goes first and the op waits. The registered flag
     // keeps the op's decision short; the close itself uses the current lines.
     if (age_waiting) begin
       if (queue_room) begin
@@ -419,13 +433,6 @@ module icb_write_combiner
               close_full = 1'b0;
               second_next = resolve.burst_last && !resolve.bufferable;
               complete = !(resolve.burst_last && !resolve.bufferable);
-            end
-          end else if (alloc_taken_open) begin
-            // No room: the oldest line is the next to allocate
-            if (queue_room) begin
-              close = 1'b1;
-              close_lines = alloc_next;
-              close_full = alloc_full;
             end
           end
         end
@@ -477,7 +484,9 @@ module icb_write_combiner
       resolve_second <= 1'b0;
       age_waiting <= 1'b0;
     end else begin
-      age_waiting <= age_any;
+      // A close leaves the flag set only if another line waits, so that each
+      // close costs the op a single cycle
+      age_waiting <= (age_waiting && queue_room) ? age_more : age_any;
       if (resolve_accept) begin
         resolve_valid <= compare_valid;
       end
@@ -560,6 +569,9 @@ module icb_write_combiner
               line_expired[line] <= 1'b1;
             end
           end
+          if (room_lines[line]) begin
+            line_expired[line] <= 1'b1;
+          end
         end
         if (close_hot[line]) begin
           line_open[line] <= 1'b0;
@@ -572,6 +584,21 @@ module icb_write_combiner
       if (alloc) begin
         alloc_line <= alloc_line + 1'b1;
       end
+    end
+  end
+
+  // The lines at the allocation pointer and the three after it are the
+  // oldest, and they are marked expired. A stream that drains for room then
+  // finds its next slots already free, instead of closing a line and waiting
+  // for it to leave in series with its own beats. The window turns with the
+  // pointer.
+  localparam int ROOM_AHEAD = 4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      room_lines <= COMB_LINES'((1 << ROOM_AHEAD) - 1);
+    end else if (alloc) begin
+      room_lines <= {room_lines[COMB_LINES-2:0], room_lines[COMB_LINES-1]};
     end
   end
 
