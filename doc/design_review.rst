@@ -83,11 +83,12 @@ run fails at present, the row says so. At commit 77eae49 all eleven runs pass
        38 of them local. At a lane round trip of 200 to 480 cycles writes fall
        to one per 9 to 19 cycles, so the plan's 480-cycle claim could not hold.
      - high
-     - The specification states the bound. Full write rate holds up to a
-       90-cycle lane round trip, and the replay buffer never binds (448 of 512
+     - The specification states the bound. Full write rate holds up to an
+       88-cycle lane round trip, since 128 credits hold only 25 whole
+       five-flit packets, and the replay buffer never binds (448 of 512
        flits).
-     - ``workload`` writes at the 90-cycle lane round trip. No run measures a
-       longer round trip yet.
+     - ``workload`` writes at the 88-cycle lane round trip with a peer that
+       takes its whole 24 cycles. No run measures a longer round trip yet.
 
    * - R6
      - When the peer has nothing to send, freed flits are never reported and

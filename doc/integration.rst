@@ -156,7 +156,7 @@ path has 350 ps of the 1 ns cycle in both directions, and its lane interface is
 clocked by ``core_clk``.
 
 Full write rate needs a lane round trip (both PHY directions and the wires
-between the chips) of at most 90 ``core_clk`` cycles. Full read rate needs the
+between the chips) of at most 88 ``core_clk`` cycles. Full read rate needs the
 lanes in both directions plus the peer's turnaround to stay within about 299
 cycles. The derivations are in *Plan of icb*, section "Budgets". A longer link
 still works, at a lower rate, up to a lane round trip of 450 cycles, for which

@@ -978,9 +978,14 @@ because a completion is five flits as well.
 Credit loop
 ~~~~~~~~~~~
 
-The peer's receive buffer gives us 128 credits, one per flit. At five flits every
-five cycles a credit must come back within 128 cycles of being taken. The
-bridge's own part of that loop is 38 cycles:
+The peer's receive buffer gives us 128 credits, one per flit. A write takes its
+five credits at its credit check, and 128 credits hold 25 whole packets, so the
+three left over never make up a packet. At one packet every five cycles a
+packet's credits must therefore be back by the credit check of the 25th packet
+after it, 125 cycles later. The table below counts both the first check and
+the counter update that the later check reads, so the loop that it counts must
+close within 126 cycles, not 128. The bridge's own part of that loop is 38
+cycles:
 
 ====== ==============================================================================
 Cycles Step
@@ -1000,8 +1005,10 @@ Cycles Step
 ====== ==============================================================================
 
 So full write rate holds while the lane round trip (both directions of the PHY
-and the wires between the chips) is at most 128 - 38 = 90 cycles. The
-workload run writes at that bound. A longer link needs a larger receive buffer.
+and the wires between the chips) is at most 126 - 38 = 88 cycles. The
+workload run writes at that bound with a peer that takes all of its 24 cycles.
+One cycle more costs a whole packet time in every 25, about 5.2 cycles a line.
+A longer link needs a larger receive buffer.
 
 Read loop
 ~~~~~~~~~
@@ -1102,7 +1109,7 @@ skew and error injection.
 Figure                        Run              Measured as
 ============================= ================ ==============================================
 ``write_out_cycles``          ``workload``     cycles per outbound full-line write, steady state,
-                                               at the 90-cycle lane round trip
+                                               at the 88-cycle lane round trip
 ``write_in_cycles``           ``workload``     the same for inbound writes
 ``read_cycles``               ``workload``     cycles per read line at a tag life just under
                                                320 cycles
