@@ -283,7 +283,7 @@ check-constraints: globalplace
 	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/checks/constraints.tcl RUN_LOG_NAME_STEM=constraints_func \
 	  ICB_CHECK_SDC=$(CURDIR)/flow/sdc/icb_func.sdc
 	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/checks/constraints.tcl RUN_LOG_NAME_STEM=constraints_shift \
-	  ICB_CHECK_SDC=$(CURDIR)/flow/sdc/icb_shift.sdc ICB_CHECK_ENDPOINTS=0
+	  ICB_CHECK_SDC=$(CURDIR)/flow/sdc/icb_shift.sdc
 
 check-floorplan: globalplace
 	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

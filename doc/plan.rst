@@ -68,8 +68,11 @@ them. The interface specification gives the exact behaviour at the pins
 (*Interface of icb*, sections "Reset of one domain" and "Pass-through and ring").
 
 There are two timed modes. ``func`` holds ``scan_en`` and ``test_mode`` at 0 by
-case analysis. ``shift`` holds both at 1 and runs both clocks at 10 ns. Capture
-uses the functional paths and is not timed as a mode of its own.
+case analysis. ``shift`` holds ``test_mode`` and the scan flops' ``SE`` pins at
+1 and runs both clocks at 10 ns. It leaves ``scan_en`` itself free, because
+OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, and the
+flops behind the gates would then have no shift path timed. Capture uses the
+functional paths and is not timed as a mode of its own.
 
 Signals cross between the clocks only through ``icb_sync``, the reset
 synchronizers and the ring node's request and acknowledge handshake, whose

@@ -1,10 +1,7 @@
 # Constraints: every name in the SDC matches, and no endpoint is unconstrained
 #
 # Sourced in the flow after global placement with the flow's SDC, and run on
-# its own for each mode's SDC (ICB_CHECK_SDC, on ICB_DATABASE). In shift mode
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
-# the registers behind the gates come out unconstrained there. That mode sets
-# ICB_CHECK_ENDPOINTS to 0 and leaves its endpoints to sign-off's early run.
+# its own for each mode's SDC (ICB_CHECK_SDC, on ICB_DATABASE).
 
 if {[info exists ::env(ICB_DATABASE)]} {
   source $::env(SCRIPTS_DIR)/util.tcl
@@ -23,17 +20,46 @@ if {[llength $unmatched]} {
   utl::error FLW 980 "[file tail $::env(ICB_CHECK_SDC)] names objects that do not exist"
 }
 
-# The script also runs at top level, where a return would end openroad with
-# an error, so the endpoint check sits in the else branch
-if {[info exists ::env(ICB_CHECK_ENDPOINTS)] && !$::env(ICB_CHECK_ENDPOINTS)} {
-  utl::info FLW 983 "[file tail $::env(ICB_CHECK_SDC)]: every name matches, endpoints not checked"
-} else {
-  utl::redirectStringBegin
-  check_setup -verbose -unconstrained_endpoints
-  set messages [utl::redirectStringEnd]
-  if {[regexp {There (are|is) (\d+) unconstrained endpoint} $messages -> verb count]} {
-    puts [join [lrange [split $messages "\n"] 0 10] "\n"]
-    utl::error FLW 981 "$count unconstrained endpoints under [file tail $::env(ICB_CHECK_SDC)]"
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints
+set messages [utl::redirectStringEnd]
+set count 0
+set listed {}
+set pins {}
+if {[regexp {There (are|is) (\d+) unconstrained endpoint[^\n]*\n(.*)} $messages -> verb count names]} {
+  foreach line [split $names "\n"] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} break
+    lappend listed $name
+    lappend pins [sta::find_pin $name]
   }
-  utl::info FLW 982 "[file tail $::env(ICB_CHECK_SDC)]: every name matches, every endpoint is constrained"
 }
+
+# check_setup also lists an endpoint that no clocked path reaches but a
+# set_max_delay bounds, such as u_ring_node.core_rst_q in shift mode, where
+# test_mode passes the reset pin straight to its D. Such an endpoint counts as
+# constrained. A name that cannot be found again stays unconstrained.
+set bounded {}
+set found [lsearch -all -inline -not -exact $pins NULL]
+if {[llength $found]} {
+  foreach end [find_timing_paths -to $found -path_delay max -group_path_count [llength $found]] {
+    if {[$end is_path_delay]} {
+      dict set bounded [[$end path] pin] 1
+    }
+  }
+}
+set unconstrained {}
+foreach name $listed pin $pins {
+  if {![dict exists $bounded $pin]} {
+    lappend unconstrained $name
+  }
+}
+
+if {[dict size $bounded]} {
+  utl::info FLW 984 "Endpoints bounded by set_max_delay alone: [dict size $bounded]"
+}
+set left [expr {$count - [dict size $bounded]}]
+if {$left > 0} {
+  puts [join [lrange $unconstrained 0 9] "\n"]
+  utl::error FLW 981 "$left unconstrained endpoints under [file tail $::env(ICB_CHECK_SDC)]"
+}
+utl::info FLW 982 "[file tail $::env(ICB_CHECK_SDC)]: every name matches, every endpoint is constrained"

@@ -63,7 +63,7 @@ set_output_delay {*}$ring_clock -max 450 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]
 
 # The tester holds scan_en and test_mode steady while the clocks run, so their
-# trees get the whole cycle. The modes hold both by case analysis.
+# trees get the whole cycle.
 set_input_delay {*}$core_clock -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
 

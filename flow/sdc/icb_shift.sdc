@@ -3,8 +3,18 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# The tester holds the chains in shift with the reset synchronizers bypassed.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds the chains in shift. Shift is held on the scan flops' SE
+# pins and not on scan_en, because the timer passes no clock edge through a
+# clock gate whose SE is held at 1, and every flop behind a gate would then go
+# untimed. The gates' SE stays free. Before the flops are swapped for scan
+# flops this matches no pin.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+
+# Reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
 
 source flow/sdc/icb_ports.sdc
+
+# With the gates' SE free, scan_en is timed into them, at the scan inputs'
+# budget of the tester rather than the whole cycle that the other modes give.
+set_input_delay {*}$core_clock -max 450 [get_ports scan_en]
