@@ -189,6 +189,12 @@ They enter on the west edge and leave on the east. Shift runs at 100 MHz with
 27.6 us. The scan flops have only an inverting output, so every chain inverts
 once per flop.
 
+``scan_en`` also drives the ``SE`` pin of every clock gate. A chip-level shift
+SDC must hold shift on the scan flops' ``SE`` pins, as the block's own does,
+and not by case analysis on ``scan_en``, because the timer passes no clock
+through a gate whose ``SE`` is held at 1 and would leave every flop behind a
+gate untimed in shift.
+
 The first stage of every synchronizer is in a chain, directly ahead of its own
 second stage, so that it feeds nothing else. Only the four reset-synchronizer
 flops stay out of the chains. The exact lengths and order are written with
@@ -313,7 +319,8 @@ File               Contents
 ``icb_slow.spef``  parasitics extracted from the layout (ASAP7 has one set of
 ``icb_fast.spef``  extraction rules, so the two files are equal)
 ``icb_func.sdc``   constraints of the functional mode, port budgets resolved
-``icb_shift.sdc``  constraints of scan shift, the same way
+``icb_shift.sdc``  constraints of scan shift, the same way, with shift held on
+                   each scan flop's ``SE`` pin
 ``timing/``        setup and hold reports of each mode at each corner
                    (``func_slow.rpt`` and so on), on the SPEF above, with the
                    slew, capacitance and fanout violators
