@@ -1526,8 +1526,9 @@ module icb_tb;
 
     // The peer takes the whole 24 cycles that the credit loop gives it: the
     // ack that frees a request's flits stands in its output register 23
-    // cycles after the request's last flit stood in its input register
-    peer.one_way_delay = 45;
+    // cycles after the request's last flit stood in its input register. The
+    // lanes take 44 cycles each way, the 88-cycle round trip of full write rate.
+    peer.one_way_delay = 44;
     peer.free_delay = 23;
     start_up();
     set_default_windows();
@@ -1535,8 +1536,8 @@ module icb_tb;
     memory.write_latency = 6;
     memory.read_latency = 12;
 
-    // Full-line writes in both directions at once, at the 90-cycle lane round trip
-    note("workload: full-line writes both ways, lane round trip 90 cycles");
+    // Full-line writes in both directions at once, at the 88-cycle lane round trip
+    note("workload: full-line writes both ways, lane round trip 88 cycles");
     out_start = peer.write_cycle.size();
     in_start = inbound_write_cycles.size();
     for (int i = 0; i < STREAM_LINES / 4; i++) begin
@@ -1673,8 +1674,8 @@ module icb_tb;
     note($sformatf("full-line writes to an idle peer at that round trip leave every %0.2f cycles", long_write_rate));
     note($sformatf("one line read from AR to last R beat, idle: %0d cycles", read_round_trip));
     if (write_out > 5.0 || write_in > 5.0 || read_rate > 5.0) begin
-      error($sformatf("throughput: write out %0.2f, write in %0.2f, read %0.2f cycles per line; the limit is 5.0",
-                      write_out, write_in, read_rate));
+      error($sformatf("throughput: write out %0.2f, write in %0.2f (lane round trip 88, peer freeing after 23), read %0.2f (round trip %0d) cycles per line; the limit is 5.0",
+                      write_out, write_in, read_rate, 2 * READ_ONE_WAY));
     end
   endtask
 
@@ -2994,6 +2995,7 @@ module icb_tb;
     queued_reads_at_peer_reset();
     stale_tag_after_peer_reset();
     queued_flushes_at_peer_reset();
+    parked_read_at_peer_reset();
     reads_while_peer_reset_round();
     finish_checks("peer reset, queued requests");
   endtask
@@ -3243,6 +3245,109 @@ module icb_tb;
       error($sformatf("%0d flushes reached the peer after its reset for writes already answered SLVERR",
                       peer.flush_requests - flushes_before));
     end
+  endtask
+
+  // Case of a parked read. The peer holds our credits and keeps an answer
+  // ready at all times with its own reads, so 8 of our 12 one-line reads
+  // leave, the 9th waits in its staging bank for credit, and the 10th, staged
+  // behind it, is taken back by the next answer and parked while answers keep
+  // coming. The peer is then reset. Every one of the 12 reads must fail with
+  // SLVERR, and no read request may reach the peer after its reset.
+  task automatic parked_read_at_peer_reset();
+    axi_read reads [$];
+    longint reset_cycle;
+    longint learned_cycle;
+    longint up_cycle;
+    int acks_before;
+    int requests_before;
+    int flushes_before;
+    int failed;
+    int first_bad;
+
+    note("peer reset: a read parked behind answers");
+    peer_reset_with_buffer(8, -1);
+    reg_write(REG_DROPPED_COMPLETIONS, 0);
+    preload_remote_lines(OUT_LOCAL + 48'hD_0000, 12);
+    memory.read_latency = 1;
+    peer.read_latency = 3000;
+
+    peer_reads_running = 1;
+    peer_reads_stopped = 0;
+    peer_read_handles.delete();
+    fork
+      begin
+        int index;
+        index = 0;
+        while (peer_reads_running) begin
+          int handle;
+          peer_read_start(IN_REMOTE + 48'h3_0000 + 48'(64 * (index % 256)), handle);
+          peer_read_handles.push_back(handle);
+          index++;
+        end
+        peer_reads_stopped = 1;
+      end
+    join_none
+    repeat (600) @(posedge core_clk);
+
+    peer.credit_hold = 1;
+    requests_before = peer.read_requests;
+    for (int i = 0; i < 12; i++) begin
+      reads.push_back(read_burst(OUT_LOCAL + 48'hD_0000 + 48'(64 * i), 4));
+    end
+    repeat (300) @(posedge core_clk);
+    if (peer.read_requests - requests_before != 8) begin
+      error($sformatf("%0d of 12 read requests reached a peer that holds 8 credits, expected 8",
+                      peer.read_requests - requests_before));
+    end
+
+    // The peer's reads stop only just before its reset, so that the DUT still
+    // has answers queued when the reset reaches it
+    peer_reads_running = 0;
+    while (!peer_reads_stopped) begin
+      @(posedge core_clk);
+    end
+    // The peer's own reads still open fail at its reset
+    foreach (peer_read_handles[i]) begin
+      if (peer_result_done(peer_read_handles[i])) begin
+        peer_read_finish(peer_read_handles[i], "peer read before its reset");
+      end
+    end
+    requests_before = peer.read_requests;
+    flushes_before = peer.flush_requests;
+    reset_cycle = cycle;
+    reset_peer_until_learned(learned_cycle);
+    peer.credit_hold = 0;
+    peer.read_latency = 4;
+    acks_before = dut_ack_flits;
+    wait_dut_up(acks_before, "a read parked at a peer reset", up_cycle);
+    wait_reads(2000, "reads outstanding at the peer reset");
+    repeat (1000) @(posedge core_clk);
+
+    failed = 0;
+    first_bad = -1;
+    foreach (reads[i]) begin
+      if (reads[i].accepted_cycle >= reset_cycle) begin
+        error($sformatf("read %0d of 12 was accepted only at cycle %0d, after the peer reset at %0d",
+                        i, reads[i].accepted_cycle, reset_cycle));
+      end
+      if (reads[i].error_beats == 4) begin
+        failed++;
+      end else if (first_bad < 0) begin
+        first_bad = i;
+      end
+    end
+    note($sformatf("peer reset: %0d of 12 reads got SLVERR; %0d read and %0d flush requests reached the peer after its reset",
+                   failed, peer.read_requests - requests_before, peer.flush_requests - flushes_before));
+    if (failed != 12) begin
+      error($sformatf("%0d of 12 reads outstanding at a peer reset got SLVERR on every beat (read %0d at %h got %0d of 4)",
+                      failed, first_bad, reads[first_bad].address, reads[first_bad].error_beats));
+    end
+    if (peer.read_requests != requests_before || peer.flush_requests != flushes_before) begin
+      error($sformatf("%0d read and %0d flush requests reached the peer after its reset for reads answered SLVERR at it",
+                      peer.read_requests - requests_before, peer.flush_requests - flushes_before));
+    end
+    counter_expect(REG_DROPPED_COMPLETIONS, 0, "DROPPED_COMPLETIONS after a read parked at a peer reset");
+    memory.read_latency = 8;
   endtask
 
   // Case of new reads: the DUT has learned of the reset from the peer's
@@ -4136,31 +4241,46 @@ module icb_tb;
       error($sformatf("a line under a 300-cycle age timer reached the peer %0d cycles after its B", arrival - response_cycle));
     end
 
-    // A new line that needs room drains the oldest one first
-    note("combiner: oldest line drains for room");
+    // A line drains for room once 28 newer lines have been opened, so 28 open
+    // lines stay and still merge, and each line opened after them drains the
+    // oldest one
+    note("combiner: oldest lines drain for room");
     reg_write(REG_COMBINE_AGE, 20000);
     repeat (100) @(posedge core_clk);
     log_start = peer.write_line.size();
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 28; i++) begin
       void'(write_burst(OUT_LOCAL + 48'h2_0000 + 48'(64 * i), 1, 3'd3));
       wait_writes(200, "filling the combiner");
     end
+    void'(write_burst(OUT_LOCAL + 48'h2_0008, 1, 3'd3));
+    wait_writes(200, "write into the oldest of 28 open lines");
     repeat (200) @(posedge core_clk);
     if (peer.write_line.size() != log_start) begin
-      error($sformatf("%0d lines left a combiner with room to spare", peer.write_line.size() - log_start));
+      error($sformatf("%0d lines left a combiner with 28 lines open, none of which had 28 newer lines",
+                      peer.write_line.size() - log_start));
     end
-    void'(write_burst(OUT_LOCAL + 48'h2_0000 + 48'(64 * 32), 1, 3'd3));
-    wait_writes(200, "write into a full combiner");
-    repeat (200) @(posedge core_clk);
-    target = model.translate_out(OUT_LOCAL + 48'h2_0000);
-    if (peer.write_line.size() != log_start + 1 || peer.write_line[log_start] != target.address[47:6]) begin
-      error($sformatf("a full combiner drained %0d lines for one new line, expected the oldest", peer.write_line.size() - log_start));
+    for (int i = 28; i < 30; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h2_0000 + 48'(64 * i), 1, 3'd3));
+      wait_writes(200, "write that opens a line past 28");
+      repeat (200) @(posedge core_clk);
+      target = model.translate_out(OUT_LOCAL + 48'h2_0000 + 48'(64 * (i - 28)));
+      if (peer.write_line.size() != log_start + i - 27) begin
+        error($sformatf("opening line %0d of a combiner drained %0d lines in all, expected %0d", i + 1,
+                        peer.write_line.size() - log_start, i - 27));
+      end else if (peer.write_line[log_start + i - 28] != target.address[47:6]) begin
+        error($sformatf("opening line %0d of a combiner drained line %h, expected the oldest open line %h", i + 1,
+                        peer.write_line[log_start + i - 28], target.address[47:6]));
+      end
+    end
+    if (peer.write_line.size() > log_start && peer.write_mask[log_start] != 64'hFFFF) begin
+      error($sformatf("the oldest line left with byte mask %h, expected both of its writes merged (0000ffff)",
+                      peer.write_mask[log_start]));
     end
 
     // An event drains every line written before it; the peer sees the data first
     note("combiner: partial write then event");
     raise_event(6'd21, 3'd5);
-    wait_events_out(1000, "event behind 32 pending lines");
+    wait_events_out(1000, "event behind 28 pending lines");
     tr = write_burst(OUT_LOCAL + 48'h3_0000, 2, 3'd4, 4'b0011, 2'b01, 1);
     wait_write_done(tr, 1000, "partial write before an event");
     raise_event(6'd22, 3'd6);
@@ -4277,10 +4397,11 @@ module icb_tb;
     peer.credit_hold = 0;
     wait_read_done(rd, 2000, "read after credits came back");
 
-    // One partial write in each of the 32 lines, drained by the age timer.
-    // A line drains on its fourth tick, no earlier than 3/4 of COMBINE_AGE
-    // after it was opened, and the peer commits it later still.
-    note("combiner: 32 partial lines on the age timer");
+    // One partial write in each of the 32 lines. The four oldest drain for
+    // room as the last four are opened, and the other 28 on the age timer. A
+    // line drains on its fourth tick, no earlier than 3/4 of COMBINE_AGE after
+    // it was opened, and the peer commits it later still.
+    note("combiner: 32 partial lines, 4 drained for room and 28 on the age timer");
     reg_write(REG_COMBINE_AGE, 1000);
     repeat (1500) @(posedge core_clk);
     log_start = peer.write_line.size();
@@ -4291,15 +4412,23 @@ module icb_tb;
     wait_writes(2000, "32 partial lines");
     wait_remote(3000, "32 partial lines on the age timer");
     foreach (writes[i]) begin
+      longint committed;
+      committed = -1;
       target = model.translate_out(writes[i].address);
       for (int k = log_start; k < peer.write_line.size(); k++) begin
         if (peer.write_line[k] == target.address[47:6]) begin
-          if (peer.write_cycle[k] < writes[i].accepted_cycle + 750) begin
-            error($sformatf("partial line %h committed %0d cycles after its write, under 3/4 of COMBINE_AGE 1000",
-                            target.address[47:6], peer.write_cycle[k] - writes[i].accepted_cycle));
-          end
+          committed = peer.write_cycle[k];
           break;
         end
+      end
+      if (committed < 0) begin
+        error($sformatf("partial line %h never reached the peer", target.address[47:6]));
+      end else if (i < 4 && (committed < writes[i + 28].accepted_cycle || committed > writes[i + 28].accepted_cycle + 300)) begin
+        error($sformatf("partial line %h, one of the four oldest, committed %0d cycles after the write that opened line %0d, expected a drain for room within 300",
+                        target.address[47:6], committed - writes[i + 28].accepted_cycle, i + 29));
+      end else if (i >= 4 && committed < writes[i].accepted_cycle + 750) begin
+        error($sformatf("partial line %h committed %0d cycles after its write, under 3/4 of COMBINE_AGE 1000",
+                        target.address[47:6], committed - writes[i].accepted_cycle));
       end
     end
     reg_write(REG_COMBINE_AGE, 20000);
