@@ -1158,11 +1158,12 @@ replays, and every run fails with the mutant. With ``header_good`` stuck at 1
 in ``rx_traffic``, a header that fails its CRC counts as the peer's answer. In
 ring's retrain with a bad header the DUT then stops confirming and joins the
 peer's next flit with the bit clear as a second round, so the case now
-requires ``LINK_STATUS`` to count exactly one round. At commit 4053216 the
-draw's survivors are the rows on ``access_done``, the size table (the entry
-of sequence 138), the inbound read entry's clock gate, the byte-valid read
-enable and the combiner's ``open_full``, and the check catches 26 of 30 and
-19 of 20 in control logic.
+requires ``LINK_STATUS`` to count exactly one round. On the RTL with the
+peer-reset abort at the learning point, the turns between answers and
+requests and the combiner's room drain ahead, the default draw's survivors
+are the rows on ``access_done``, the inbound read entry's clock gate and the
+byte-valid read enable, and the check catches 27 of 30 and 20 of 20 in
+control logic.
 
 .. list-table::
    :header-rows: 1
