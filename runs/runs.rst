@@ -17,7 +17,9 @@ give the slack that the ECO stage read on sign-off's extraction before its
 repair. The ``revb ECO`` row of b20720a gives slack on global-route
 parasitics after the repair there; its detailed routing stopped at the
 start on six one-pin nets (DRT-0222), three times, before the patch swept
-them.
+them. The ``trial`` row of 561c9a1 took the RTL of the release run at 69fb876
+(the same RTL and flow files) to the global route, to judge its timing
+before that run; its scan netlist had 81,250 cells (51.7%).
 
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
 Run         Commit  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2)
@@ -61,4 +63,5 @@ sign-off    5d0d52b revb-vt, sign-off  10.1     0        3.5       0        0   
 route       79b35c6 GDS                -21.4    -193.8   3.3       0        0
 sign-off    79b35c6 ECO, full sign-off 10.5     0        4.8       0        0      15,031
 revb global 79b35c6 global route     24.6     0        10.0      0
+trial       561c9a1 global route, stop 0.5      0        10.0      0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

@@ -18,38 +18,40 @@ patches in `eco/revb/` that `make revb-src` applies to a copy.
 ## Targets and results
 
 Every figure names the commit and run that produced it. Neither revision is
-signed off yet. The requirements sign a design off only when one
-`make signoff` from a clean checkout ends in `SIGNOFF PASS` for it and the
-project's own checks pass. That run, the release run at 79b35c6
-(`runs/release-79b35c6.rst`), is made in parts on one build folder, and
-its first part has ended: it built revision A from the RTL to the ECO
-database, where `signoff` in full ended `SIGNOFF PASS icb` (28 passed; its
-`lock` check was not applicable from the clone's folder, and `signoff
-lock` at that commit in the project's checkout passes) and revision A's own
-checks passed, and it ran revision B's global stage. Revision B's detailed
-route and its checks are the second part. Revision A's rows below are of
-that run unless they name another. Revision B's figures are still of its
-layout of run 00e972f after the threshold swap of the `revb-vt` stage
-(5d0d52b; `runs/revb-layout-00e972f.rst`), on which `SIGNOFF PASS
-icb_revb` (29 checks passed) and where the targets check fails the plan's
-40 ps skew budget on 31 register clock pins, by up to 3.9 ps (open below,
-and listed in `signoff/pending` under `check-targets-revb`). Revision B's
-clock step has changed since that layout (the rule that hangs the new leaf
-buffers, 9a6487b), and the release run's second part replaces these
-figures. Release 1.0 is not marked.
+signed off. The requirements sign a design off only when one `make signoff`
+from a clean checkout ends in `SIGNOFF PASS` for it and the project's own
+checks pass.
+
+The RTL changed at 69fb876, after the last layout: a peer reset now fails
+outstanding reads and flushes when it is learned and withdraws their
+requests, requests that have credit take turns with answers on the link,
+staging is out of the credit loop, the combiner drains its four oldest lines
+ahead so that partial-line streams run at one line every 6 cycles, `REPLAYS`
+counts only replays that resend a packet, and shift mode holds the scan
+flops' `SE` pins instead of `scan_en`. The rows measured on the RTL and the
+bench are of that RTL. The layout rows are still of the RTL of 79b35c6, the
+first part of the release run there (`runs/release-79b35c6.rst`, revision A
+to `SIGNOFF PASS icb`), and of revision B's layout of 00e972f after the swap
+of 5d0d52b (`runs/revb-layout-00e972f.rst`). They do not describe the
+current RTL. The release run at 69fb876, from an empty build folder, lays
+out and judges both revisions again; it replaces those rows. Release 1.0 is
+not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | +10.5 ps, a compare clock-gate copy's enable (+7.1 ps in run 0ac56fc, whose ECO routed every wire again); +158.5 ps at TT, +237.1 ps at FF | 79b35c6, release run part 1 (`runs/release-79b35c6.rst`) | met |
-| Hold at FF, 8 ps uncertainty | 0 ps | +4.8 ps worst (functional and shift mode); +11.2 ps at SS | 79b35c6, same run | met |
-| Writes out, cycles per 64-byte line at a 90-cycle lane round trip | 5.0 | 5.00 | a196a77, `signoff` goals in CI (bench run `workload`) | met |
-| Writes in, cycles per line | 5.0 | 5.00 | a196a77, same run | met |
-| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | a196a77, same run | met |
-| Ack latency, last lane word in to ack out | 12 cycles | 9 | a196a77, same run (bench run `ack_latency`) | met |
-| Bench runs on the RTL | all pass | 12 of 12 | 4053216, `signoff --only lock,design,bench,coverage,mutants` | met |
+| Hold at FF, 8 ps uncertainty | 0 ps | +4.8 ps worst (functional and shift mode, shift under the constraints of that commit, which held `scan_en` itself); +11.2 ps at SS | 79b35c6, same run | met at 79b35c6; shift mode under the current constraints not yet timed on a final database |
+| Writes out, cycles per 64-byte line at an 88-cycle lane round trip, peer at its 24-cycle budget | 5.0 | 5.00 (5.19 at a 90-cycle round trip, which the credit loop cannot reach, see below) | 191ca93, `signoff --only lock,design,bench,coverage,mutants` (bench run `workload`) | met |
+| Writes out at an 89-cycle round trip, peer freeing after 20 cycles: full lines, beside writes in, partial lines | 5.0, 5.0, 6.0 | 5.000, 5.000, 6.000 | 191ca93, same run (bench run `credits`) | met |
+| Partial-line streams: lines filled by a single byte, lines drained for room only | 6.0 | 6.000, 6.000 | 191ca93, same run (bench run `combiner`) | met |
+| Our writes and events while the peer reads at its full tag rate | leave within a bound (at most two answers ahead of a request with credit) | 100 lines and 1 event delivered in 1,068 cycles beside 114 completions | 191ca93, same run (bench run `credits`) | met |
+| Writes in, cycles per line | 5.0 | 5.00 | 191ca93, same run | met |
+| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 191ca93, same run | met |
+| Ack latency, last lane word in to ack out | 12 cycles | 9 | 191ca93, same run (bench run `ack_latency`) | met |
+| Bench runs on the RTL | all pass | 12 of 12 | 191ca93, same run | met |
 | Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 79b35c6, same run, ECO database | met |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches (99.29% in run 8173b33) | 4053216, same run | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 on the RTL of bcf223f (25 of 30 and 18 of 20 before the two new checks) | 4053216, same run | met |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.41% of branches | 191ca93, same run | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | 191ca93, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 20 of 20 in control, with the mutants drawn in the event block caught (19 of 20 on the event block of run ec8dba7, at c887f98) | 2cf95aa, `signoff/icb_revb.toml`, same checks | met |
 | Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 83,853, from revision A's 79,853 as sign-off counts them) | 83,677 as sign-off counts them (Yosys 83,695) with the event block with one arrival path (85,981 in run ec8dba7) | 00e972f, `signoff` goals | met |
 | Revision B utilization in the same core | about 56% | 53.06% of the scan netlist (13,433 um2) at floorplan; 60.3% in the final database (16,086 um2 of cells) | 5d0d52b (layout of 00e972f), `make check-targets-revb` | met |
@@ -86,7 +88,10 @@ fit: a die of 277.776 x 138.240 um (38,400 um2) with a core of 273.456 x
 the last of the three RTL commits that fix them. `doc/plan.rst`, "RTL
 freeze", gives the reason for each change. The new scan netlist has 80,625
 cells and 12,842 um2 of standard cells, 51.4% of the same core, which is
-reported and not re-targeted. The derivation of the outline is in
+reported and not re-targeted. The RTL changed again at 69fb876 for the
+faults listed below under "Closed", found after the layout. Its scan netlist
+has 81,250 cells, 51.7% of the same core (run 561c9a1 in `runs/runs.rst`).
+The derivation of the outline is in
 `doc/plan.rst`, "Floorplan", and the pin order that the neighbours need is
 `doc/icb_pins.csv`, described in `doc/integration.rst`.
 
@@ -106,11 +111,37 @@ Closed:
   fails with each one taken out (`make model`, `doc/models.rst`). The bench
   cases of M1 (`peer_reset`) and M2 (`credits`) fail on the RTL of 53af2ef and
   pass on the frozen RTL, and `ring` counts one round for one retrain.
-* The RTL of revision A, frozen at bcf223f. The self-checking testbench with a
-  behavioural peer chip: all twelve runs pass, with 99.84% of lines and 99.38%
-  of branches covered and 26 of 30 mutants caught (19 of 20 in control logic).
-  The mutants that no test can tell apart from the design are listed with
-  their reasons in `doc/plan.rst`, "Verification".
+* The RTL of revision A, frozen at bcf223f and changed at 69fb876 after its
+  layout for the faults below. The self-checking testbench with a
+  behavioural peer chip: all twelve runs pass, with 99.84% of lines and 99.41%
+  of branches covered and 27 of 30 mutants caught (20 of 20 in control logic)
+  at 191ca93. The mutants that no test can tell apart from the design are
+  listed with their reasons in `doc/plan.rst`, "Verification".
+* Faults found after the layout, each mended in the RTL or the constraints
+  with a bench case (or, for the constraints, the flow's check) that fails
+  before the change and passes after it:
+  * At a peer reset, reads and flushes failed only when the link came up,
+    and their requests still left after the round, so a stale answer could
+    be matched to a new read on the same tag and generation. They now fail
+    when the reset is learned and their requests are withdrawn from the
+    combiner, the transmitter's queue, its staging banks and its parked
+    request (`peer_reset`).
+  * A peer reading at its full tag rate starved every request of ours. A
+    request with credit now leaves after at most two answers (`credits`).
+  * Staging sat in the credit loop (5.04 to 5.19 cycles a line at an
+    89-cycle round trip). Requests are staged before their credit, and an
+    answer can take a staged request's bank back (`credits`).
+  * Partial-line streams ran at 8 or 16 cycles a line. The combiner drains
+    its four oldest lines ahead, so streams run at 6 (`combiner`).
+  * `REPLAYS` counted nacks that started no replay (`link_errors`).
+  * Shift mode held `scan_en` by case analysis, which also holds every clock
+    gate's `SE` and stops the clock at the gate in the timer, so no shift
+    path behind a gate was timed by the flow's check or in the hand-off SDC.
+    Shift is now held on the scan flops' `SE` pins, and the flow's check
+    looks at every shift endpoint (it fails with 19,993 unconstrained
+    endpoints under the old shift SDC). Sign-off's own runs timed those
+    flops before, since its copy of the clock gate's Liberty has an
+    unconditional clock arc.
 * Revision B's specification (*Interface of icb*, "Revision B: interrupt
   coalescing", its register map marked as awaiting approval), its design review
   (items R1 to R7), and its reference model, RTL and bench as patches in
@@ -140,14 +171,24 @@ Closed:
 
 Open:
 
-* `make signoff` as one command from an empty build folder has not ended
-  yet for either revision. The release run at 79b35c6 started from an
-  empty build folder; its first part built revision A's layout and ECO
-  (3 h 38 min and 31 min) and ran revision A's checks
-  (`runs/release-79b35c6.rst`). The whole run takes about eight and a half
-  hours, longer than the machine is reserved at a time, so it is resumed
-  with the same command at the same commit on the same build folder, whose
-  stages resume by the content of their inputs.
+* The layout and sign-off of the current RTL. `make signoff` as one command
+  from an empty build folder has not ended yet for either revision. The
+  release run at 79b35c6 built revision A to `SIGNOFF PASS icb` in its first
+  part, and its second part was never run (`runs/release-79b35c6.rst`). The
+  release run at 69fb876 started from an empty build folder at 18:52 on
+  2026-12-24 (`runs/release-69fb876.rst`). The whole run takes about eight
+  and a half hours, longer than the machine is reserved at a time, so it is
+  resumed with the same command at the same commit on the same build
+  folder, whose stages resume by the content of their inputs. Shift mode
+  under the current constraints is timed again in it, on both revisions'
+  final databases.
+* The credit loop's bound. 128 credits hold only 25 whole five-flit
+  packets, so full write rate needs a lane round trip of at most 88 cycles
+  with a peer at its 24-cycle budget (*Plan of icb*, "Credit loop"), not the
+  90 that the plan first derived. *Integration of icb*, "Link PHY", now gives
+  88. At 90 cycles the workload writes out at 5.19 cycles a line. Meeting 90
+  would need two cycles out of the loop or a larger receive buffer; neither
+  is made.
 * Revision A's ECO kept the unchanged wires only from 79b35c6 on. Before
   it, the stage removed every wire and routed the whole block again (2 h
   41 min and 41.5 GB on 12 threads in run 0ac56fc), because with the wires
