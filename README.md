@@ -52,7 +52,7 @@ not marked.
 | Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 79b35c6, same run, ECO database | met |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.41% of branches | 191ca93, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | 191ca93, same run | met |
-| Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.84% of lines, 99.40% of branches; 26 of 30, and 20 of 20 in control, with the mutants drawn in the event block caught (19 of 20 on the event block of run ec8dba7, at c887f98) | 2cf95aa, `signoff/icb_revb.toml`, same checks | met |
+| Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.85% of lines, 99.43% of branches; 27 of 30, and 20 of 20 in control | 69fb876, `signoff/icb_revb.toml`, same checks | met |
 | Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 83,853, from revision A's 79,853 as sign-off counts them) | 83,677 as sign-off counts them (Yosys 83,695) with the event block with one arrival path (85,981 in run ec8dba7) | 00e972f, `signoff` goals | met |
 | Revision B utilization in the same core | about 56% | 53.06% of the scan netlist (13,433 um2) at floorplan; 60.3% in the final database (16,086 um2 of cells) | 5d0d52b (layout of 00e972f), `make check-targets-revb` | met |
 | Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's signed-off database of run 0ac56fc, routed to no violation in nine iterations; `frozen` (4 of 4), `equiv`, `routing`, `lvs` and `drc` pass | 00e972f and 5d0d52b, `runs/revb-layout-00e972f.rst` | met |
