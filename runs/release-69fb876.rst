@@ -21,3 +21,27 @@ Part 1
 ------
 
 Started at 18:52:03 from an empty build folder.
+
+Before the run, ``signoff run signoff/icb.toml --only lock,design,gatesim``
+on run 561c9a1's synthesized netlist and its global-route database (in
+place of the final one, which that run did not reach) passed 24 of 24, so
+the longer bench runs of the mended RTL fit sign-off's gate-level runs.
+
+Revision A's layout, stage by stage (time from one stage's stamp to the
+next, peak memory of the stage's largest process in the flow's logs):
+
+================================== =========== =================
+Stage                              Time        Peak memory
+================================== =========== =================
+``netlist`` (Yosys)                2 min 35 s  1.0 GB
+``synth``                          21 s
+``floorplan``                      1 min 25 s  1.2 GB
+``globalplace``                    6 min 25 s  2.1 GB
+``place``                          1 min 47 s  1.5 GB
+``cts``                            6 min 14 s  2.2 GB
+``globalroute``                    12 min 11 s 3.3 GB
+================================== =========== =================
+
+The global route had no overflow, and its repair ended at setup +0.5 ps
+and hold +10.0 ps, as in run 561c9a1 (the same database checksum,
+8f81ca1b). Detailed routing started at 19:23:01.
