@@ -42,6 +42,9 @@ Stage                              Time        Peak memory
 ``globalroute``                    12 min 11 s 3.3 GB
 ================================== =========== =================
 
+The clock tree's database has the checksum of run 561c9a1's (3a62b2e6).
 The global route had no overflow, and its repair ended at setup +0.5 ps
-and hold +10.0 ps, as in run 561c9a1 (the same database checksum,
-8f81ca1b). Detailed routing started at 19:23:01.
+and hold +10.0 ps, as in run 561c9a1, but the two global-route databases
+differ (checksums a5791bc2 and 8f81ca1b), so that stage did not repeat
+exactly across the two runs on 12 threads. Detailed routing started at
+19:23:01.
