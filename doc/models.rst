@@ -229,6 +229,10 @@ What it leaves out
   drain at any time is covered by the age timer input.
 * The age order of lines. Lines that start together drain in line order, and
   the line drained for room is the lowest live one.
+* The room drain ahead. The RTL drains its four oldest lines once 28 newer
+  ones are open, before any write needs the room. The model drains a line
+  when a write needs room, and the drains ahead are drains at any time, which
+  the age timer input covers.
 * The staging banks and the link. A line is read and freed as it leaves.
 * Completions, which do not pass through the queue.
 
