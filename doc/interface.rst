@@ -154,7 +154,9 @@ cycles gets SLVERR on its beats, and so does every outstanding read when the
 peer is seen to reset. The time-out runs from the write of the line's tag
 context and is checked when the line is at the head of the release order. A
 line whose answer is in when it reaches the head is released with its answer,
-whatever its age.
+whatever its age. The reads that a peer reset fails are the lines of every
+read burst accepted before the reset is seen and not answered yet, whether
+their requests were sent, still wait to be sent, or have not been made yet.
 
 Every read line takes a tag, including the lines of a burst that fails locally
 (DECERR or SLVERR), which send nothing on the link. A tag stays busy until its
