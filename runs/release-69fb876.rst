@@ -48,3 +48,21 @@ and hold +10.0 ps, as in run 561c9a1, but the two global-route databases
 differ (checksums a5791bc2 and 8f81ca1b), so that stage did not repeat
 exactly across the two runs on 12 threads. Detailed routing started at
 19:23:01.
+
+The detailed route converged to no violation in eight iterations, as on
+the RTL of 79b35c6, ending at 23:06:10 (3 h 43 min, peak 38.8 GB):
+
+============= ============ ============
+Iteration     69fb876      79b35c6
+============= ============ ============
+0             35,717       35,602
+1             4,774        4,698
+2             3,051        3,150
+3             95           151
+4             14           8
+5             4            2
+6             4            2
+7             0            0
+============= ============ ============
+
+Iteration 4 took about 33 minutes (5 minutes at 79b35c6) for 95 markers.
