@@ -66,3 +66,39 @@ Iteration     69fb876      79b35c6
 ============= ============ ============
 
 Iteration 4 took about 33 minutes (5 minutes at 79b35c6) for 95 markers.
+
+The ECO stage failed
+~~~~~~~~~~~~~~~~~~~~
+
+The flow's final stage wrote the GDS at 23:11:13, and the ECO stage started
+on sign-off's extraction. Its repair went as in the runs before it:
+
+.. code-block:: text
+
+   eco: before  setup WNS   -21.0 ps TNS    -146.8 ps (slow), hold WNS     4.1 ps TNS       0.0 ps (fast)
+   [INFO RSZ-0038] Inserted 17 buffers in 11 nets.
+   [INFO RSZ-0051] Resized 26 instances: 0 up, 0 up match, 0 down, 26 VT
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco: repaired setup WNS    12.8 ps TNS       0.0 ps (slow), hold WNS     5.1 ps TNS       0.0 ps (fast)
+   [INFO FLW-0991] ECO: 19 cells added, 45 new, resized or moved, wires of 92 nets removed
+   [INFO FLW-0990] ECO: wires of 95562 nets kept, 92 nets routed again, non-default rule taken off 2510 kept nets for the routing
+
+The detailed route then stopped in its first iteration, with 171 markers at
+30%:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_events.level\[148\]$_SDFFE_PN0P_/SE does not have access point
+   Error: eco.tcl, 214 DRT-1231
+   signoff: revision A's layout ended 2026-12-24 23:25:09
+
+The failing pin belongs to a scan flop whose own placement and nets the
+stage did not change, by its log. The router found no access point for it
+in the ECO's database, although the flow's detailed route had reached it.
+The likely cause is a cell that the ECO added or moved next to it, with its
+pin access then blocked, but this was not checked: the stage writes no
+database before its routing, and the run was stopped at 23:30 (the next
+stage, ``revb-global``, had started the same ECO again, which would have
+stopped the same way). The ECO of the release run at 79b35c6 did not meet
+this. Revision A's checks and revision B did not run. The build folder
+holds the stamps of every stage through ``final``.

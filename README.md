@@ -176,9 +176,15 @@ Open:
   release run at 79b35c6 built revision A to `SIGNOFF PASS icb` in its first
   part, and its second part was never run (`runs/release-79b35c6.rst`). The
   release run at 69fb876 started from an empty build folder at 18:52 on
-  2026-12-24 (`runs/release-69fb876.rst`). The whole run takes about eight
-  and a half hours, longer than the machine is reserved at a time, so it is
-  resumed with the same command at the same commit on the same build
+  2026-12-24 (`runs/release-69fb876.rst`). It routed revision A to no
+  violation in eight iterations (3 h 43 min) and wrote its GDS, and its ECO
+  stage repaired setup to +12.8 ps and hold to +5.1 ps on sign-off's
+  extraction, but the ECO's detailed route stopped with `DRT-1231`: the
+  `SE` pin of the scan flop `u_events.level[148]`, which the stage did not
+  change, had no access point. The cause is not found yet, so revision A's
+  checks and revision B did not run, and no layout of the current RTL is
+  signed off. The whole run takes about eight and a half hours, longer than
+  the machine is reserved at a time, so it is made in parts on one build
   folder, whose stages resume by the content of their inputs. Shift mode
   under the current constraints is timed again in it, on both revisions'
   final databases.
