@@ -95,10 +95,23 @@ The detailed route then stopped in its first iteration, with 171 markers at
 The failing pin belongs to a scan flop whose own placement and nets the
 stage did not change, by its log. The router found no access point for it
 in the ECO's database, although the flow's detailed route had reached it.
-The likely cause is a cell that the ECO added or moved next to it, with its
-pin access then blocked, but this was not checked: the stage writes no
-database before its routing, and the run was stopped at 23:30 (the next
-stage, ``revb-global``, had started the same ECO again, which would have
-stopped the same way). The ECO of the release run at 79b35c6 did not meet
-this. Revision A's checks and revision B did not run. The build folder
-holds the stamps of every stage through ``final``.
+The run was stopped at 23:30, since the next stage, ``revb-global``, had
+started the same ECO again. Revision A's checks and revision B did not run.
+The build folder holds the stamps of every stage through ``final``.
+
+The ECO was then run again on the same database up to its detailed route
+(``ICB_ECO_ROUTE=0 make eco``, 23:30 to 23:37), with the same repair and
+counts, and its database was compared with the flow's final one:
+
+* No cell within 2 um of the flop in its row or the rows beside it was
+  added, moved or resized. A neighbour that blocks the pin is therefore not
+  the cause.
+* The ``SE`` net (``net14835``, 21 pins) keeps its wire, so the pin is not
+  one that the stage routes again. The flop's other nets keep theirs too,
+  and none of them carries a non-default rule.
+
+The cause is not found. The router computes access points for every pin
+again when it reads the database, including pins of nets that it does not
+route, and here it found none for this pin with the kept wires in place.
+Taking the kept wires of the nets around such a pin off and routing them
+again is the next step to try. It has not been tried.

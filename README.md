@@ -181,9 +181,9 @@ Open:
   stage repaired setup to +12.8 ps and hold to +5.1 ps on sign-off's
   extraction, but the ECO's detailed route stopped with `DRT-1231`: the
   `SE` pin of the scan flop `u_events.level[148]`, which the stage did not
-  change, had no access point. The cause is not found yet, so revision A's
-  checks and revision B did not run, and no layout of the current RTL is
-  signed off. The whole run takes about eight and a half hours, longer than
+  change and whose neighbours and nets it did not change either, had no
+  access point. The cause is not found yet, so revision A's checks and
+  revision B did not run, and no layout of the current RTL is signed off. The whole run takes about eight and a half hours, longer than
   the machine is reserved at a time, so it is made in parts on one build
   folder, whose stages resume by the content of their inputs. Shift mode
   under the current constraints is timed again in it, on both revisions'
