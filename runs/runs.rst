@@ -19,7 +19,9 @@ parasitics after the repair there; its detailed routing stopped at the
 start on six one-pin nets (DRT-0222), three times, before the patch swept
 them. The ``trial`` row of 561c9a1 took the RTL of the release run at 69fb876
 (the same RTL and flow files) to the global route, to judge its timing
-before that run; its scan netlist had 81,250 cells (51.7%).
+before that run; its scan netlist had 81,250 cells (51.7%). The ``ECO`` row
+of 69fb876 gives slack after the ECO's repair; its detailed route stopped
+on a pin without an access point (DRT-1231).
 
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
 Run         Commit  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2)
@@ -64,4 +66,6 @@ route       79b35c6 GDS                -21.4    -193.8   3.3       0        0
 sign-off    79b35c6 ECO, full sign-off 10.5     0        4.8       0        0      15,031
 revb global 79b35c6 global route     24.6     0        10.0      0
 trial       561c9a1 global route, stop 0.5      0        10.0      0
+route       69fb876 GDS                -21.0    -146.8   4.1       0        0
+ECO         69fb876 ECO route, stop    12.8     0        5.1       0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
