@@ -56,15 +56,15 @@ revb trial  e0c51ba global route, stop 2.4      0        10.0      0
 sign-off    c524523 ECO, full sign-off -35.6    -96.4    3.5       0        0      15,031
 sign-off    0ac56fc ECO, full sign-off 7.1      0        3.0       0        0      15,031
 revb ECO    b20720a detail route, stop 12.0     0        10.0      0
-sign-off    ec8dba7 revb, full sign-off 10.3     0        4.9       0        0      16,089
+sign-off    ec8dba7 revb, sign-off      10.3     0        4.9       0        0      16,089
 revb trial  2cf95aa global route, stop 28.4     0        10.0      0
 revb trial  0c5eea3 global route, stop 22.4     0        10.0      0
-revb global 00e972f global route     28.3     0        10.0      0
-sign-off    00e972f revb, full sign-off -31.6    -225.6   3.5       0        0      16,086
+revb global 00e972f global route       28.3     0        10.0      0
+sign-off    00e972f revb, sign-off      -31.6    -225.6   3.5       0        0      16,086
 sign-off    5d0d52b revb-vt, sign-off  10.1     0        3.5       0        0      16,086
 route       79b35c6 GDS                -21.4    -193.8   3.3       0        0
 sign-off    79b35c6 ECO, full sign-off 10.5     0        4.8       0        0      15,031
-revb global 79b35c6 global route     24.6     0        10.0      0
+revb global 79b35c6 global route       24.6     0        10.0      0
 trial       561c9a1 global route, stop 0.5      0        10.0      0
 route       69fb876 GDS                -21.0    -146.8   4.1       0        0
 ECO         69fb876 ECO route, stop    12.8     0        5.1       0
