@@ -110,8 +110,11 @@ counts, and its database was compared with the flow's final one:
   one that the stage routes again. The flop's other nets keep theirs too,
   and none of them carries a non-default rule.
 
-The cause is not found. The router computes access points for every pin
-again when it reads the database, including pins of nets that it does not
-route, and here it found none for this pin with the kept wires in place.
-Taking the kept wires of the nets around such a pin off and routing them
-again is the next step to try. It has not been tried.
+The cause is not found. The error was raised inside the first iteration,
+between 30% and 40% of its work, and not in the pin access step before the
+routing. One explanation that fits is that the iteration took up a kept
+wire in a region with markers and had to reach this pin, for which the
+router had prepared no access point because none of its nets was to be
+routed; this has not been checked. Preparing access for every pin, or
+routing again the nets of every pin in a region that the router takes up,
+is the next thing to try. Neither has been tried.
