@@ -166,14 +166,30 @@ ECO_PARASITICS = $(ECO_WORK)/signoff/parasitics
 ECO_THREADS ?= $(ROUTE_THREADS)
 ORFS_ECO = $(ORFS_BASE) NUM_CORES=$(ECO_THREADS) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_WORK)/logs \
   REPORTS_DIR=$(ECO_WORK)/reports OBJECTS_DIR=$(ECO_WORK)/objects
-ECO_INPUTS = $(STAMPS)/final flow/eco.tcl flow/eco_route.tcl
+ECO_INPUTS = $(STAMPS)/final flow/eco.tcl flow/eco_detail.tcl flow/eco_route.tcl
+
+# Detailed routing of an ECO's database, in attempts: $(1) runs the flow's
+# environment, $(2) is the results folder, $(3) the script, $(4) the log's
+# stem. An attempt that stops on DRT-1231 adds the nets of the pins without
+# access to $(2)/drt1231_nets.txt (flow/eco_route.tcl), and the next attempt
+# removes their wires too and routes again from the same database. The route
+# fails when an attempt fails without adding a net, or after five attempts.
+define eco_route_attempts
+rm -f $(2)/drt1231_nets.txt && for attempt in 1 2 3 4 5; do \
+  found=$$(cat $(2)/drt1231_nets.txt 2>/dev/null | wc -l); \
+  if $(1) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(4)_$$attempt; then break; fi; \
+  if [ $$(cat $(2)/drt1231_nets.txt 2>/dev/null | wc -l) -le $$found ]; then echo "eco: $(3) failed"; exit 1; fi; \
+  echo "eco: attempt $$attempt stopped on DRT-1231; routing again"; \
+done
+endef
 
 # Sign-off's verdict on the parasitics is not needed here, only its files.
 ECO_EXTRACT = signoff run signoff/icb.toml --only parasitics -D results=$(FLOW_RESULTS) --out $(ECO_WORK)/signoff \
   -j $(ECO_THREADS); test -s $(ECO_PARASITICS)/SS.spef && test -s $(ECO_PARASITICS)/FF.spef
 ECO_REPAIR = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
   ICB_DATABASE=$(FLOW_RESULTS)/6_final.odb ICB_PARASITICS=$(ECO_PARASITICS) \
-  ICB_ROUTE_DRC=$(FLOW_WORK)/reports/5_route_drc.rpt
+  ICB_ROUTE_DRC=$(FLOW_WORK)/reports/5_route_drc.rpt && test -s $(ECO_RESULTS)/6_eco_global.odb \
+  && $(call eco_route_attempts,$(ORFS_ECO) ICB_PARASITICS=$(ECO_PARASITICS),$(ECO_RESULTS),flow/eco_detail.tcl,6_eco_detail)
 ECO_FINAL = cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && cp $(FLOW_RESULTS)/1_synth.v $(ECO_RESULTS) \
   && $(ORFS_ECO) do-6_report do-gds
 
@@ -223,8 +239,7 @@ REVB_GLOBAL = rm -f $(REVB_RESULTS)/6_eco_revb_global.* $(REVB_RESULTS)/6_1_fill
   && test -s $(REVB_RESULTS)/6_eco_revb_global.odb
 REVB_LAYOUT_INPUTS = $(STAMPS)/revb-global flow/eco_revb_route.tcl flow/eco_route.tcl
 REVB_LAYOUT = rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_final.* \
-  && $(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=6_eco_revb_route \
-    ICB_ECO_ROUTE=$(REVB_ROUTE) \
+  && $(call eco_route_attempts,$(ORFS_REVB) ICB_ECO_ROUTE=$(REVB_ROUTE),$(REVB_RESULTS),flow/eco_revb_route.tcl,6_eco_revb_route) \
   && test -s $(REVB_RESULTS)/6_1_fill.odb && cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc \
   && $(ORFS_REVB) do-6_report do-gds
 

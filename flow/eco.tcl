@@ -14,34 +14,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set started [clock seconds]
 
-# Parasitics
-# Sign-off's extraction is read again after the constraints, because a
-# set_load after read_spef is timed wrongly until the file is read again. The
-# kit has one extraction rule set, so SS.spef and FF.spef hold the same
-# extraction, and each is still read for its own corner.
-source $::env(LAYER_PARASITICS_FILE)
-
-proc read_extracted {} {
-  foreach {corner name} {slow SS fast FF} {
-    read_spef -corner $corner [file join $::env(ICB_PARASITICS) $name.spef]
-  }
-}
-read_extracted
-
-# Constraints
-# The flow's SDC leaves scan_en and test_mode free, so one repair covers the
-# functional and shift modes. Port budgets count from the mean clock arrival,
-# which is measured again on the extracted wires.
-set ::clock_tree_built 1
-source $::env(ICB_SDC)
-set_propagated_clock [all_clocks]
-read_extracted
-
-proc report_slack {label} {
-  puts [format "eco: %-7s setup WNS %7.1f ps TNS %9.1f ps (slow), hold WNS %7.1f ps TNS %9.1f ps (fast)" $label \
-    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
-    [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
-}
+# Parasitics and constraints (flow/eco_route.tcl)
+eco_read_timing
 report_slack before
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
@@ -175,56 +149,8 @@ utl::info FLW 991 "ECO: $added cells added, [dict size $changed_insts] new, resi
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# Detailed routing, to convergence
-# The wires of the nets that the repair did not touch are kept. The tree's
-# root nets carry its non-default rule (CTS_NDR_*, double spacing), and the
-# router, reading such a net's stored wires back, marks its pin shapes
-# against the rails and cells next to them, which the rule's spacing does
-# not allow but the router had allowed when it routed them: 2,557 M1 and
-# 3,712 M2 spacing markers on run c524523's unchanged routed database, none
-# of which cleared (runs/eco-wires-f42e2ce.rst). On the flow's small example
-# block the unchanged routed database gave 4 such markers after two
-# iterations with the rule and none without it (runs/eco-keep-wires.rst).
-# The rule is therefore taken off every net whose wires are kept, for this
-# routing only, and put back afterwards; the nets that are routed again keep
-# it.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
-set route [expr {![info exists ::env(ICB_ECO_ROUTE)] || $::env(ICB_ECO_ROUTE) eq "1"}]
-if {!$route} {
-  write_db $::env(RESULTS_DIR)/6_eco_global.odb
-  utl::info FLW 995 "ECO stopped before detailed routing (ICB_ECO_ROUTE=0)"
-  exit
-}
-set kept_rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    lappend kept_rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
-set kept 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    incr kept
-  }
-}
-utl::info FLW 990 "ECO: wires of $kept nets kept, $rerouted nets routed again,\
-  non-default rule taken off [expr {[llength $kept_rules] / 2}] kept nets for the routing"
-eco_detailed_route {*}$route_args
-foreach {net rule} $kept_rules {
-  $net setNonDefaultRule $rule
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Timing after the reroute, on sign-off's parasitics for the untouched nets
-# and without wire parasitics on the rerouted ones
-report_slack routed
-utl::info FLW 993 "ECO took [expr {([clock seconds] - $started) / 60}] minutes"
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# The detailed route runs in a process of its own (flow/eco_detail.tcl),
+# from this database, so that a DRT-1231 stop can be routed again from the
+# same start (flow/eco_route.tcl).
+write_db $::env(RESULTS_DIR)/6_eco_global.odb
+utl::info FLW 995 "ECO repair took [expr {([clock seconds] - $started) / 60}] minutes"

@@ -14,7 +14,8 @@ if {$::env(ICB_ECO_ROUTE) eq "1"} {
   if {![grt::have_routes]} {
     utl::error FLW 948 "6_eco_revb_global.odb has no global routes"
   }
-  eco_detailed_route -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt -verbose 1 -drc_report_iter_step 5
+  eco_remove_found_nets $::env(RESULTS_DIR)/drt1231_nets.txt
+  eco_detailed_route $::env(RESULTS_DIR)/drt1231_nets.txt -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt -verbose 1 -drc_report_iter_step 5
 }
 
 # Fill and supplies
