@@ -70,6 +70,66 @@ report_electrical before
 repair_design -verbose
 report_electrical repaired
 
+# Loads still over the slew limit on the extraction
+# repair_design judges the nets that it may buffer on its own estimate
+# (EST-0027: wire load models, since the extraction is read and not
+# estimated). At 69fb876 it left 9 loads of net11722 at up to 329.9 ps
+# against 320 ps on the extraction: a BUFx6f at one corner of 29 loads
+# spread over 40 by 30 um, whose wire reaches them only after the slew has
+# degraded. Each net whose loads are still over gets one buffer at the
+# centre of those loads, driving them, and the report is written again.
+proc slew_violators {} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match *VIOLATED* $line]} {
+      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line match name]} {
+        utl::error FLW 987 "ECO: slew report line not read: $line"
+      }
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        utl::error FLW 986 "ECO: slew violator $name is not one pin"
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc buffer_slew_loads {} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set loads [dict create]
+  foreach pin [slew_violators] {
+    if {[sta::pin_direction $pin] ne "input"} {
+      continue
+    }
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set count 0
+  dict for {net pins} $loads {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set location [list [expr {$x / [llength $pins] / $scale}] [expr {$y / [llength $pins] / $scale}]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net] -load_pins $pins -location $location \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    utl::info FLW 985 "ECO: buffer eco_slew_$count at $location um for [llength $pins] loads of $net over the slew limit"
+    incr count
+  }
+  return $count
+}
+if {[buffer_slew_loads]} {
+  report_electrical buffered
+}
+
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
