@@ -94,12 +94,6 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-# scan_en is timed in shift mode only, into the clock gates, at the budget
-# of the scan inputs
-[[timing.port]]
-name = "scan_en"
-modes = ["shift"]
-input_ns = [0.0, 0.45]
 
 # Coverage exclusions
 [[coverage.exclude]]

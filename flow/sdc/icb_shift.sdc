@@ -15,6 +15,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 source flow/sdc/icb_ports.sdc
 
-# With the gates' SE free, scan_en is timed into them, at the scan inputs'
-# budget of the tester rather than the whole cycle that the other modes give.
-set_input_delay {*}$core_clock -max 450 [get_ports scan_en]
+# With the gates' SE free, scan_en is timed into them. The tester holds it at
+# 1 through the shift, as it holds test_mode, so it keeps the whole cycle that
+# icb_ports.sdc gives both in every mode. Into the gates of ring_clk it is a
+# crossing from core_clk, bounded to 1 ns from core_clk's mean arrival.
