@@ -113,7 +113,9 @@ define stage
 endef
 
 NETLIST_INPUTS = $(RTL) flow/config.mk
-SYNTH_INPUTS = $(STAMPS)/netlist $(wildcard flow/sdc/*.sdc)
+# The layout stages read the flow SDC and the port constraints that it
+# sources; the mode SDCs serve the checks, the views and sign-off.
+SYNTH_INPUTS = $(STAMPS)/netlist flow/sdc/icb_flow.sdc flow/sdc/icb_ports.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.mk flow/io_placement.tcl flow/floorplan.tcl flow/scan_replace.tcl \
   flow/pass_through.tcl flow/macro_placement.tcl flow/pdn.tcl flow/setrc.tcl flow/checks/macros.tcl \
   flow/checks/supplies.tcl
