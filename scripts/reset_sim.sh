@@ -70,19 +70,25 @@ if [ $status -ne 0 ] || [ ! -f "$image" ]; then
   fail "iverilog exited with $status"
 fi
 
-# Icarus gives two notices on these sources, and both are accepted. A
-# constant part-select in an always_comb makes the block wake on the whole
+# Icarus gives three kinds of notice on these sources, and all are accepted.
+# A constant part-select in an always_comb makes the block wake on the whole
 # vector, which only costs time. The cell model's ifnone edge paths sit in
-# specify blocks, which are not simulated. Any other message fails the run.
+# specify blocks, which are not simulated. A for loop in an always_comb whose
+# step is not a plain addition, or whose bound is a loop variable (the write
+# combiner's tree of pairs, which halves its width at each level), is outside
+# what Icarus itself would synthesize; its bounds are elaboration constants,
+# so it is simulated exactly, and Yosys synthesizes the block. Any other
+# message fails the run.
 sensitivity='sorry: constant selects in always_\* processes are not fully supported'
 specify="^$cell_model:[0-9]*: sorry: ifnone with an edge-sensitive path is not supported\.$"
-unexpected=$(grep -v -e "$sensitivity" -e "$specify" "$out/compile.log")
+loops='^rtl/[a-z0-9_]*\.sv:[0-9]*: warning: A for statement \(step must be a simple binary +/-\|must compare against a constant value\) to be synthesized in an always_comb process\.$'
+unexpected=$(grep -v -e "$sensitivity" -e "$specify" -e "$loops" "$out/compile.log")
 if [ -n "$unexpected" ]; then
   echo "$unexpected"
   fail "unexpected compiler messages in $out/compile.log"
 fi
-echo "reset-sim: compiled, with $(grep -c -e "$sensitivity" "$out/compile.log") sensitivity and" \
-  "$(grep -c -e "$specify" "$out/compile.log") specify notices"
+echo "reset-sim: compiled, with $(grep -c -e "$sensitivity" "$out/compile.log") sensitivity," \
+  "$(grep -c -e "$specify" "$out/compile.log") specify and $(grep -c -e "$loops" "$out/compile.log") loop notices"
 
 # Run with the ready inputs held low, then high
 failed=0
