@@ -21,7 +21,14 @@ them. The ``trial`` row of 561c9a1 took the RTL of the release run at 69fb876
 (the same RTL and flow files) to the global route, to judge its timing
 before that run; its scan netlist had 81,250 cells (51.7%). The ``ECO`` row
 of 69fb876 gives slack after the ECO's repair; its detailed route stopped
-on a pin without an access point (DRT-1231).
+on a pin without an access point (DRT-1231). The rows from d6500e3 to
+6c3e3d4 continue that run's build folder (``runs/release-b7f77e9.rst``): at
+d6500e3 the ECO routed a second time in the same process and kept 171
+markers; the sign-off row of b7f77e9 gives functional setup, and its shift
+mode missed by 264.8 ps and 9 loads were over the slew limit; the sign-off
+row of 6c3e3d4 is ``signoff`` at c064687 on that commit's ECO database.
+The ``revb global`` rows give slack on global-route parasitics after the
+repair there.
 
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
 Run         Commit  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2)
@@ -68,4 +75,9 @@ revb global 79b35c6 global route       24.6     0        10.0      0
 trial       561c9a1 global route, stop 0.5      0        10.0      0
 route       69fb876 GDS                -21.0    -146.8   4.1       0        0
 ECO         69fb876 ECO route, stop    12.8     0        5.1       0
+ECO         d6500e3 ECO route, stop    12.8     0        5.1       0        171
+sign-off    b7f77e9 ECO, sign-off      12.6     0        5.1       0        0
+revb global b7f77e9 global route       -0.3     -0.3     10.0      0
+sign-off    6c3e3d4 ECO, full sign-off 12.5     0        5.1       0        0      15,135
+revb global 6c3e3d4 global route       -24.8    -86.2    10.0      0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
