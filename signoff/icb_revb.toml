@@ -117,12 +117,12 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 
-# scan_en is timed in shift mode only, into the clock gates. The tester holds
-# it at 1 through the shift, so it keeps the whole cycle, as in the SDC.
+# scan_en is timed in shift mode only, into the clock gates, at the budget
+# that the shift SDC gives it
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 # Coverage exclusions
 [[coverage.exclude]]

@@ -16,6 +16,8 @@ set_case_analysis 1 [get_ports test_mode]
 source flow/sdc/icb_ports.sdc
 
 # With the gates' SE free, scan_en is timed into them. The tester holds it at
-# 1 through the shift, as it holds test_mode, so it keeps the whole cycle that
-# icb_ports.sdc gives both in every mode. Into the gates of ring_clk it is a
-# crossing from core_clk, bounded to 1 ns from core_clk's mean arrival.
+# 1 through the shift and changes it only between shift and capture, so it
+# gets 100 ps of the tester's time, against the 450 ps of the scan data
+# inputs. Into the gates of ring_clk it is a crossing from core_clk, bounded
+# to 1 ns from core_clk's mean arrival, which leaves room for about 185 ps.
+set_input_delay {*}$core_clock -max 100 [get_ports scan_en]
