@@ -6,15 +6,15 @@ icb,bench_write_out_cycles,5
 icb,cell_area_um2,15031
 icb,core_area_um2,36621.2
 icb,die_area_um2,38399.8
-icb,excepted_endpoints,512
+icb,excepted_endpoints,530
 icb,exceptions,10
-icb,hold_slack_ns,0.002978
+icb,hold_slack_ns,0.005149
 icb,max_delays_ns,1
 icb,period_ns,1
 icb,power_mw,145.831
-icb,setup_slack_ns,0.007132
+icb,setup_slack_ns,0.012547
 icb,synth_cells,79853
-icb,timed_endpoints,83732
+icb,timed_endpoints,85544
 icb,wire_length_um,784793
 icb_revb,bench_ack_latency_cycles,9
 icb_revb,bench_read_cycles,4.94
