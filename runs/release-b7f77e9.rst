@@ -154,10 +154,15 @@ shift   -264.8        -27.4         +105.7        +5.1 (FF), +12.1 (SS)
   specification does not set. Into the nine clock gates of the
   ``ring_clk`` domain it is a crossing, bounded to 1 ns from ``core_clk``'s
   mean arrival: 0.39 ns of tree, 0.45 ns of budget and 0.33 ns through its
-  buffers. The tester holds ``scan_en`` at 1 through the shift, as it holds
-  ``test_mode``, and the port constraints give both the whole cycle in
-  every mode. At 908f886 shift mode keeps that too, and the scan-en port
-  entry goes from both sign-off configurations.
+  buffers. The tester holds ``scan_en`` at 1 through the shift and changes
+  it only between shift and capture. At 908f886 shift mode gave it the
+  whole cycle, as the port constraints give it and ``test_mode`` in the
+  other modes, and both sign-off configurations dropped its port entry;
+  sign-off's ``sdc`` check then failed, first for want of an entry
+  (4d52410), then on the entry [0, 0] ns (c064687), since it wants an
+  input budget above 0. At 51fec36 ``scan_en`` gets 100 ps in shift mode,
+  in the SDC and in both configurations. Into the ``ring_clk`` gates that
+  leaves room for about 185 ps on this layout.
 
 Revision A's own checks (``scan-sim``, ``reset-sim``, ``check-targets``)
 did not run on this database.
@@ -275,3 +280,67 @@ differs by the one slew buffer and the routes around it. Revision B's
 detailed route, its threshold swap and its checks did not run: at about
 3 h 30 min for the route alone they did not fit before the machine's
 reservation ended.
+
+Sign-off of the ECO database of 6c3e3d4
+---------------------------------------
+
+``signoff run signoff/icb.toml -D results=<ECO results> --out <own
+folder>`` ran three times on this database, from a clone at each commit
+that changed the shift constraints:
+
+============ ==================================================== ===========
+Commit       ``sdc`` item                                         Shift setup
+============ ==================================================== ===========
+4d52410      fail: no ``[[timing.port]]`` gives ``scan_en`` an    +184.9 ps
+             input budget in shift mode
+c064687      fail: ``scan_en`` [0, 0] ns (sign-off wants a budget +184.9 ps
+             above 0)
+51fec36      pass                                                 +84.9 ps
+============ ==================================================== ===========
+
+Every other item passed in all three. At 51fec36, from 03:48 to 04:34
+(the verdict came 19 minutes after the last item):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 409 s
+   PASS  slack        42 of 42 items passed, 419 s
+   PASS  lvs          7 of 7 items passed, 506 s
+   PASS  gatesim      24 of 24 items passed, 769 s
+   PASS  drc          3 of 3 items passed, 987 s
+   PASS  routing      6 of 6 items passed, 1271 s
+   PASS  clocks       16 of 16 items passed, 1649 s
+   PASS  sdc          23 of 23 items passed, 1652 s
+   FAIL  record       17 of 19 items passed, 0 s
+           fail excepted_endpoints: 530, recorded as 512 (within 0.02)
+           fail timed_endpoints: 85544, recorded as 83732 (within 1.67e+03)
+   figures: ... synth_cells=80584 ... cell_area_um2=15135 wire_length_um=7.9044e+05 power_mw=147.27 period_ns=1 setup_slack_ns=0.012547 hold_slack_ns=0.005149 timed_endpoints=85544 exceptions=10 excepted_endpoints=530 max_delays_ns=1
+   SIGNOFF FAIL icb (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+======= ============= ============= ============= =========
+Mode    Setup SS (ps) Setup TT (ps) Setup FF (ps) Hold (ps)
+======= ============= ============= ============= =========
+func    +12.5         +155.0        +233.2        +5.1 (FF)
+shift   +84.9         +322.7        +455.7        +5.1 (FF)
+======= ============= ============= ============= =========
+
+The worst functional setup path ends at the enable of a write-combiner
+clock-gate copy (``u_write_combiner.u_spare_gate.u_icg_clone16``), the
+worst hold path at ``u_inbound.g_write_entry[7].line[6]``'s scan input, and
+the worst shift setup path runs from ``scan_en`` to
+``u_ring_node.u_resp_gate.u_icg``. Static IR drop is 1.34% on VDD and 1.18%
+on VSS. Hold at SS is +12.0 ps.
+
+The ``record`` item compares the main figures with ``runs/signoff.csv``,
+last written for the layout of 79b35c6. The current RTL's layout times
+1,812 more endpoints (85,544) and excepts 18 more (530), so its figures
+were recorded again with ``--record`` on the checks that give them
+(``slack``, ``exceptions``, ``constrained``) and the file committed, and
+the full run was made again (below).
+
+``make views-icb`` in the clone at 51fec36, with ``-o eco`` and the
+ECO's flow folder, wrote its 13 files for this database from 03:48 to
+04:11.
+
+The full run at 3234019, with the figures recorded anew, started at 04:55.

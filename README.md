@@ -13,7 +13,7 @@ configuration, the specification in `doc/` and the run records in `runs/`) and
 revision B, which adds interrupt coalescing in the same outline and pins, as
 patches in `eco/revb/` that `make revb-src` applies to a copy.
 
-![Final layout of revision A, the ECO database of the release run at 79b35c6: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-79b35c6.png)
+![Final layout of revision A on the current RTL, the ECO database of 6c3e3d4 on the layout of the release run at 69fb876: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-6c3e3d4.png)
 
 ## Targets and results
 
@@ -22,25 +22,33 @@ signed off. The requirements sign a design off only when one `make signoff`
 from a clean checkout ends in `SIGNOFF PASS` for it and the project's own
 checks pass.
 
-The RTL changed at 69fb876, after the last layout: a peer reset now fails
-outstanding reads and flushes when it is learned and withdraws their
+The RTL changed at 69fb876, after the layout before it: a peer reset now
+fails outstanding reads and flushes when it is learned and withdraws their
 requests, requests that have credit take turns with answers on the link,
 staging is out of the credit loop, the combiner drains its four oldest lines
 ahead so that partial-line streams run at one line every 6 cycles, `REPLAYS`
 counts only replays that resend a packet, and shift mode holds the scan
 flops' `SE` pins instead of `scan_en`. The rows measured on the RTL and the
-bench are of that RTL. The layout rows are still of the RTL of 79b35c6, the
-first part of the release run there (`runs/release-79b35c6.rst`, revision A
-to `SIGNOFF PASS icb`), and of revision B's layout of 00e972f after the swap
-of 5d0d52b (`runs/revb-layout-00e972f.rst`). They do not describe the
-current RTL. The release run at 69fb876, from an empty build folder, lays
-out and judges both revisions again; it replaces those rows. Release 1.0 is
-not marked.
+bench are of that RTL.
+
+Revision A's layout rows are of that RTL too. The release run at 69fb876
+built it from an empty build folder to its GDS (`runs/release-69fb876.rst`),
+and its ECO stage, which stopped there, ran again on the same flow stages at
+6c3e3d4 (`runs/release-b7f77e9.rst`). `signoff` at 51fec36 passed every check
+on that ECO database but `record`, whose timing figures had last been
+recorded for the layout of 79b35c6; they are recorded anew at 3234019, where
+the full run again had not ended when these rows were written. The project's
+own checks pass on that database. It is not
+signed off: it was built in parts at four commits, not by one `make signoff`
+from an empty build folder. Revision B's layout rows are still of its layout
+of 00e972f after the swap of 5d0d52b, on the RTL before 69fb876
+(`runs/revb-layout-00e972f.rst`); on the current RTL revision B has reached
+its global route only. Release 1.0 is not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | +10.5 ps, a compare clock-gate copy's enable (+7.1 ps in run 0ac56fc, whose ECO routed every wire again); +158.5 ps at TT, +237.1 ps at FF | 79b35c6, release run part 1 (`runs/release-79b35c6.rst`) | met |
-| Hold at FF, 8 ps uncertainty | 0 ps | +4.8 ps worst (functional and shift mode, shift under the constraints of that commit, which held `scan_en` itself); +11.2 ps at SS | 79b35c6, same run | met at 79b35c6; shift mode under the current constraints not yet timed on a final database |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | +12.5 ps, a write-combiner clock-gate copy's enable; +155.0 ps at TT, +233.2 ps at FF; shift mode +84.9 ps at SS (`scan_en` into a `ring_clk` clock gate, at its 100 ps budget) | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
+| Hold at FF, 8 ps uncertainty | 0 ps | +5.1 ps worst, functional and shift mode (shift under the constraints that hold the scan flops' `SE` pins); +12.0 ps at SS | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
 | Writes out, cycles per 64-byte line at an 88-cycle lane round trip, peer at its 24-cycle budget | 5.0 | 5.00 (5.19 at a 90-cycle round trip, which the credit loop cannot reach, see below) | 191ca93, `signoff --only lock,design,bench,coverage,mutants` (bench run `workload`) | met |
 | Writes out at an 89-cycle round trip, peer freeing after 20 cycles: full lines, beside writes in, partial lines | 5.0, 5.0, 6.0 | 5.000, 5.000, 6.000 | 191ca93, same run (bench run `credits`) | met |
 | Partial-line streams: lines filled by a single byte, lines drained for room only | 6.0 | 6.000, 6.000 | 191ca93, same run (bench run `combiner`) | met |
@@ -49,7 +57,7 @@ not marked.
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 191ca93, same run | met |
 | Ack latency, last lane word in to ack out | 12 cycles | 9 | 191ca93, same run (bench run `ack_latency`) | met |
 | Bench runs on the RTL | all pass | 12 of 12 | 191ca93, same run | met |
-| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 79b35c6, same run, ECO database | met |
+| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`), ECO database | met |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.41% of branches | 191ca93, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | 191ca93, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.85% of lines, 99.43% of branches; 27 of 30, and 20 of 20 in control | 69fb876, `signoff/icb_revb.toml`, same checks | met |
@@ -64,17 +72,17 @@ not marked.
 | Revision B scan shift, reset simulation | all chains; no unknown | 8 of 8 chains, 6,152 cycles; PASS | 5d0d52b, `make scan-sim-revb`, `make reset-sim-revb` | met |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
 | Cells of the scan netlist | about 48,000 planned, at most 96,000 | 80,519 on the frozen RTL (82,015 at the first freeze, 53af2ef) | 4f1cc07, `make floorplan` | over the plan, under the ceiling |
-| Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the frozen RTL's scan netlist 51.47% (12,851 and 5,998 um2 on 36,621 um2); 57.4% in the ECO database | 0ac56fc, `make check-targets` | met; outline frozen |
-| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 0ac56fc, `make check-targets` | met |
-| SLVT share of cells | at most 32% | 6.6% | 0ac56fc, `make check-targets` on the ECO database | met |
-| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (eight iterations) and in the ECO, which kept the wires of 94,680 nets and routed 85 (three iterations); `routing`, `lvs` and `drc` pass | 79b35c6, same run | met |
-| Revision A's ECO stage time, its unchanged wires kept | under 40 minutes | 31 min 8 s (extraction 3, repair and routing 23, report and GDS 4.5); 2 h 47 min in run 0ac56fc with every wire routed again | 79b35c6, same run | met |
-| Static IR drop | 3% per rail | 1.07% on VDD and 1.18% on VSS with sign-off's macro power (5.9% and 7.8% in run 8173b33); estimates, with macro power from placeholder views | 79b35c6, same run | met |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | none over; the ECO repaired the 11 clock-gate pins over the slew limit at SS (up to 346 ps against 320) with four buffers | 0ac56fc, ECO database | met |
+| Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the current RTL's scan netlist 51.72% (12,941 and 5,998 um2 on 36,621 um2); 57.7% in the ECO database (15,135 um2 of cells) | 6c3e3d4 ECO on the release run at 69fb876, `make check-targets` (`runs/release-b7f77e9.rst`) | met; outline frozen |
+| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 6c3e3d4 ECO on the release run at 69fb876, `make check-targets` (`runs/release-b7f77e9.rst`) | met |
+| SLVT share of cells | at most 32% | 6.3% (5,991 of 95,130 cells; LVT 31,921, RVT 57,218) | 6c3e3d4 ECO on the release run at 69fb876, `make check-targets` (`runs/release-b7f77e9.rst`) | met |
+| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (eight iterations, 3 h 43 min) and in the ECO's second attempt, which kept the wires of 95,560 nets and routed 152 (four iterations); `routing`, `lvs` and `drc` pass | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
+| Revision A's ECO stage time, its unchanged wires kept | under 40 minutes | 48 min 30 s: extraction 4, repair 4, a first detailed route that stopped on `DRT-1231` 11.5, a second from the same database 23.5, report and GDS 5 (31 min 8 s at 79b35c6, whose route did not stop) | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | missed |
+| Static IR drop | 3% per rail | 1.34% on VDD and 1.18% on VSS with sign-off's macro power; estimates, with macro power from placeholder views | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | none over; after `repair_design` 9 loads of one net were still over at SS (up to 329.9 ps against 320), and the ECO's slew step buffered them | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
 | Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 28.6 ps worst; 31.3 ps worst at SS, none of 2,400 port registers over | 0ac56fc, ECO database | met |
-| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 353.1 to 419.8 ps at SS around 387.0 ps, 197.2 to 241.0 ps at FF around 216.5 ps (extracted, 19,010 pins); none over (21 over by up to 3.8 ps in run 4f1cc07) | 79b35c6, same run, `make check-targets` | met |
+| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 351.9 to 416.6 ps at SS around 387.6 ps, 198.8 to 239.6 ps at FF around 217.1 ps (extracted, 19,149 pins); `ring_clk` 155.1 to 169.2 ps at SS; none over | 6c3e3d4 ECO on the release run at 69fb876, `make check-targets` (`runs/release-b7f77e9.rst`) | met |
 | Power on the bench's workload | none set | 145.83 mW; an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | 79b35c6, same run | figure |
-| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | 79b35c6, same run | met |
+| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
 ## RTL freeze
@@ -158,6 +166,15 @@ Closed:
   are in the run records (-18.4, -31.5, -5.6 and -35.6 ps).
 * Revision A's hand-off views: `make views-icb` wrote its 13 files for that
   database (`build/views/icb`).
+* Revision A on the current RTL: `signoff` at 51fec36 passes every check but
+  `record` (timing figures last recorded for 79b35c6, recorded anew at
+  3234019) on the ECO database of 6c3e3d4 (setup +12.5 ps at SS, hold +5.1 ps at FF,
+  shift setup +84.9 ps), which the ECO stage built on the flow stages of
+  the release run at 69fb876. The scan shift simulation (8 of 8 chains) and
+  the targets check pass on it, and the reset simulation, which reads the
+  RTL, passes at db35787 (`runs/release-b7f77e9.rst`). `make views-icb` at
+  51fec36 wrote its 13 files for that database. It is not signed off, since
+  it was not built by one `make signoff` from an empty build folder.
 * `SIGNOFF PASS` for `icb_revb` on the database of
   the `revb-vt` stage at 5d0d52b (layout of run 00e972f: setup +10.1 ps at
   SS, hold +3.5 ps at FF, cells 83,677 against at most 83,853), with the
@@ -165,29 +182,51 @@ Closed:
   (`runs/revb-layout-00e972f.rst`); its views are written by
   `make views-revb`. Both were built stage by stage, not by one
   `make signoff`, so neither revision counts as signed off yet.
-* CI on a clean clone of 27dfb28 with an empty HOME: `ci: 5 passed, 0
-  failed` in about 14 minutes on 15 cores, beside a detailed route on eight
-  threads (about 12 minutes on 5d0d52b beside a full sign-off run).
+* CI on a clean clone of 51fec36 with an empty HOME: `ci: 5 passed, 0
+  failed` in 19 min 46 s on 15 cores, beside a full sign-off run and the
+  views of revision A (about 14 minutes on 27dfb28 beside a detailed
+  route).
 
 Open:
 
-* The layout and sign-off of the current RTL. `make signoff` as one command
-  from an empty build folder has not ended yet for either revision. The
-  release run at 79b35c6 built revision A to `SIGNOFF PASS icb` in its first
-  part, and its second part was never run (`runs/release-79b35c6.rst`). The
-  release run at 69fb876 started from an empty build folder at 18:52 on
-  2026-12-24 (`runs/release-69fb876.rst`). It routed revision A to no
-  violation in eight iterations (3 h 43 min) and wrote its GDS, and its ECO
-  stage repaired setup to +12.8 ps and hold to +5.1 ps on sign-off's
-  extraction, but the ECO's detailed route stopped with `DRT-1231`: the
-  `SE` pin of the scan flop `u_events.level[148]`, which the stage did not
-  change and whose neighbours and nets it did not change either, had no
-  access point. The cause is not found yet, so revision A's checks and
-  revision B did not run, and no layout of the current RTL is signed off. The whole run takes about eight and a half hours, longer than
-  the machine is reserved at a time, so it is made in parts on one build
-  folder, whose stages resume by the content of their inputs. Shift mode
-  under the current constraints is timed again in it, on both revisions'
-  final databases.
+* The sign-off of the current RTL. `make signoff` as one command from an
+  empty build folder has not ended yet for either revision. The whole run
+  takes about ten hours, longer than the machine is reserved at a time,
+  so it has been made in parts on one build folder, whose stages resume by
+  the content of their inputs.
+  * The release run at 79b35c6 built revision A to `SIGNOFF PASS icb` in its
+    first part, and its second part was never run
+    (`runs/release-79b35c6.rst`).
+  * The release run at 69fb876 built revision A's layout of the current RTL
+    from an empty build folder to its GDS (`runs/release-69fb876.rst`). Its
+    ECO stage stopped there with `DRT-1231`, a scan flop's `SE` pin
+    without an access point, which the stage had not changed. The ECO's
+    retry had looked for the pin's name in the Tcl error, where it is not.
+  * The run went on from that build folder at d6500e3, b7f77e9 and
+    6c3e3d4 (`runs/release-b7f77e9.rst`). The ECO now routes in a process
+    of its own and, after `DRT-1231`, routes again from its start database
+    with that pin's net unrouted as well; a second route in the same
+    process had kept its first attempt's 171 markers. Sign-off then found
+    9 loads of one net over the slew limit, which `repair_design` had
+    passed on its own estimate, and `scan_en` in shift mode missing by
+    264.8 ps into the `ring_clk` clock gates under the 450 ps budget that
+    this project had given it. The ECO now buffers such loads, and
+    `scan_en` gets a 100 ps budget in shift mode, with room for about
+    185 ps into the `ring_clk` clock gates (51fec36; sign-off wants an
+    input budget above 0, so the whole cycle of 908f886 did not serve).
+    `signoff` passes on the result.
+  * Revision B has reached its global route on the current RTL: on the
+    ECO database of 6c3e3d4, setup -24.8 ps (TNS -86.2 ps) at SS and hold
+    +10.0 ps at FF after repair on global-route parasitics, with no
+    overflow (-0.3 ps and +10.0 ps on the ECO database of b7f77e9). At
+    00e972f the threshold swap after routing took setup from -31.6 to
+    +10.1 ps on sign-off's extraction. Its detailed
+    route (about 3 h 30 min), threshold swap and checks have not run on the
+    current RTL, so shift mode under the current constraints has been timed
+    on revision A's final database only.
+  * The ECO stage took 48 min 30 s, over its 40-minute aim, because its
+    first detailed route stopped on `DRT-1231` and the second started
+    again from the repaired database.
 * The credit loop's bound. 128 credits hold only 25 whole five-flit
   packets, so full write rate needs a lane round trip of at most 88 cycles
   with a peer at its 24-cycle budget (*Plan of icb*, "Credit loop"), not the
@@ -277,8 +316,8 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of b3e20f7
-with an empty HOME it took about 18 minutes on 15 cores (`ci: 5 passed, 0
+The function checks run beside the flow steps. On a clean clone of 51fec36
+with an empty HOME it took 19 min 46 s on 15 cores (`ci: 5 passed, 0
 failed`), with a full sign-off run beside it; the aim is 20.
 
 `make signoff` builds both revisions and judges them. It rebuilds revision
@@ -301,18 +340,18 @@ them. Detailed routing needs 34 to 38 GB, and the ECO's reroute up to
 42 GB, so nothing else heavy runs beside a detailed route on a 48 GB
 machine.
 
-Measured and expected time on 15 cores. The release run at 79b35c6
-(`runs/release-79b35c6.rst`) measured revision A's part: synthesis to GDS
-3 h 38 min (3 h 2 min of it in detailed routing; 2 h 55 min in run c524523
-on a faster machine) and the ECO stage 31 min 8 s with its wires kept.
-Expected for the rest, from stage times measured one stage at a time:
-revision A's sign-off run (20 to 45 minutes) and own checks beside
-revision B's global stage (21 to 25 minutes) about 45 minutes, revision B's
-detailed route to the GDS 2 h 48 min (run 00e972f; about 3 h 30 min on the
-release run's machine, in proportion to revision A's routing), its
-threshold swap 12 minutes (5d0d52b), and its sign-off run and own checks
-about 50 minutes: about eight and a half hours in all. The release run's
-own times will replace these figures.
+Measured and expected time on 15 cores. The release run at 69fb876 and its
+continuation (`runs/release-69fb876.rst`, `runs/release-b7f77e9.rst`)
+measured revision A's part on the current RTL: synthesis to GDS 4 h 19 min
+(3 h 43 min of it in detailed routing; 3 h 2 min at 79b35c6), the ECO stage
+48 min 30 s with its wires kept and one route stopped by `DRT-1231` (31 min 8
+s at 79b35c6), `signoff` about 25 minutes and the own checks 7 minutes, and
+revision B's global stage 31 minutes beside them. Expected for the rest, from
+stage times measured one stage at a time: revision B's detailed route to the
+GDS 2 h 48 min (run 00e972f; about 3 h 30 min on the release run's machine,
+in proportion to revision A's routing), its threshold swap 12 minutes
+(5d0d52b), and its sign-off run and own checks about 50 minutes: about ten hours
+in all.
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
