@@ -343,4 +343,16 @@ the full run was made again (below).
 ECO's flow folder, wrote its 13 files for this database from 03:48 to
 04:11.
 
-The full run at 3234019, with the figures recorded anew, started at 04:55.
+The full run at 3234019, with the figures recorded anew, ran from 04:55:56
+to 05:38:06:
+
+.. code-block:: text
+
+   PASS  sdc          23 of 23 items passed, 1353 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS icb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is sign-off's verdict on this database and configuration. Revision A
+is still not signed off by the requirements' rule, since the database was
+built in parts at four commits and not by one ``make signoff`` from an empty
+build folder.

@@ -26,7 +26,8 @@ on a pin without an access point (DRT-1231). The rows from d6500e3 to
 d6500e3 the ECO routed a second time in the same process and kept 171
 markers; the sign-off row of b7f77e9 gives functional setup, and its shift
 mode missed by 264.8 ps and 9 loads were over the slew limit; the sign-off
-row of 6c3e3d4 is ``signoff`` at 51fec36 on that commit's ECO database.
+row of 6c3e3d4 is ``signoff`` at 51fec36 and 3234019 (``SIGNOFF PASS``) on
+that commit's ECO database.
 The ``revb global`` rows give slack on global-route parasitics after the
 repair there.
 

@@ -36,9 +36,9 @@ built it from an empty build folder to its GDS (`runs/release-69fb876.rst`),
 and its ECO stage, which stopped there, ran again on the same flow stages at
 6c3e3d4 (`runs/release-b7f77e9.rst`). `signoff` at 51fec36 passed every check
 on that ECO database but `record`, whose timing figures had last been
-recorded for the layout of 79b35c6; they are recorded anew at 3234019, where
-the full run again had not ended when these rows were written. The project's
-own checks pass on that database. It is not
+recorded for the layout of 79b35c6. With them recorded anew, `signoff` at
+3234019 ends in `SIGNOFF PASS icb` on that database (29 passed), and the
+project's own checks pass on it. It is not
 signed off: it was built in parts at four commits, not by one `make signoff`
 from an empty build folder. Revision B's layout rows are still of its layout
 of 00e972f after the swap of 5d0d52b, on the RTL before 69fb876
@@ -166,9 +166,9 @@ Closed:
   are in the run records (-18.4, -31.5, -5.6 and -35.6 ps).
 * Revision A's hand-off views: `make views-icb` wrote its 13 files for that
   database (`build/views/icb`).
-* Revision A on the current RTL: `signoff` at 51fec36 passes every check but
-  `record` (timing figures last recorded for 79b35c6, recorded anew at
-  3234019) on the ECO database of 6c3e3d4 (setup +12.5 ps at SS, hold +5.1 ps at FF,
+* Revision A on the current RTL: `SIGNOFF PASS icb` at 3234019 (29 passed;
+  at 51fec36 every check but `record`, whose timing figures were last
+  recorded for 79b35c6) on the ECO database of 6c3e3d4 (setup +12.5 ps at SS, hold +5.1 ps at FF,
   shift setup +84.9 ps), which the ECO stage built on the flow stages of
   the release run at 69fb876. The scan shift simulation (8 of 8 chains) and
   the targets check pass on it, and the reset simulation, which reads the
