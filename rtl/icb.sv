@@ -500,7 +500,8 @@ module icb
   logic                       rx_peer_valid;
   logic                       rx_peer_nack;
   logic [SEQ_W-1:0]           rx_peer_ack;
-  logic [FREED_W-1:0]         rx_peer_freed;
+  logic                       rx_credit_valid;
+  logic [FREED_W-1:0]         rx_credit_freed;
 
   // Training state from the transmitter
   logic                       train_start;
@@ -568,8 +569,8 @@ module icb
     .rx_train_seen       (rx_train_seen),
     .rx_train_reset      (rx_train_reset),
     .rx_train_free       (rx_train_free),
-    .rx_peer_valid       (rx_peer_valid),
-    .rx_peer_freed       (rx_peer_freed),
+    .rx_credit_valid     (rx_credit_valid),
+    .rx_credit_freed     (rx_credit_freed),
     .rxb_freed           (rxb_freed),
     .rxb_freed_changed   (rxb_freed_changed),
     .rxb_snapshot        (rxb_snapshot),
@@ -660,7 +661,8 @@ module icb
     .rx_peer_valid            (rx_peer_valid),
     .rx_peer_nack             (rx_peer_nack),
     .rx_peer_ack              (rx_peer_ack),
-    .rx_peer_freed            (rx_peer_freed),
+    .rx_credit_valid          (rx_credit_valid),
+    .rx_credit_freed          (rx_credit_freed),
     .stat_crc_errors          (stat_crc_errors),
     .stat_dropped_completions (stat_rx_dropped)
   );

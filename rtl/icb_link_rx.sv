@@ -51,7 +51,8 @@ module icb_link_rx
   output logic rx_peer_valid,
   output logic rx_peer_nack,
   output logic [SEQ_W-1:0] rx_peer_ack,
-  output logic [FREED_W-1:0] rx_peer_freed,
+  output logic rx_credit_valid,
+  output logic [FREED_W-1:0] rx_credit_freed,
 
   output logic stat_crc_errors,
   output logic stat_dropped_completions
@@ -823,7 +824,11 @@ module icb_link_rx
     rx_train_free <= f5_flit[T_FREE_LO +: 8];
     rx_peer_nack <= f5_nack;
     rx_peer_ack <= f5_nack ? f5_flit[H_SEQ_LO +: SEQ_W] : f5_flit[H_ACK_LO +: SEQ_W];
-    rx_peer_freed <= f5_flit[H_FREED_LO +: FREED_W];
   end
+
+  // The freed count goes to the credit counter straight from the check stage,
+  // without the register above, because every edge here is in the credit loop.
+  assign rx_credit_valid = header_good && accept_en && (sequenced || control);
+  assign rx_credit_freed = f5_flit[H_FREED_LO +: FREED_W];
 
 endmodule

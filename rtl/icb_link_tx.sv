@@ -54,8 +54,8 @@ module icb_link_tx
   input  logic rx_train_seen,
   input  logic rx_train_reset,
   input  logic [7:0] rx_train_free,
-  input  logic rx_peer_valid,
-  input  logic [FREED_W-1:0] rx_peer_freed,
+  input  logic rx_credit_valid,
+  input  logic [FREED_W-1:0] rx_credit_freed,
 
   input  logic [FREED_W-1:0] rxb_freed,
   input  logic rxb_freed_changed,
@@ -395,7 +395,7 @@ module icb_link_tx
   logic [1:0] credit_ok;
   logic [FREED_W-1:0] peer_freed_seen;
   logic [FREED_W-1:0] freed_delta;
-  assign freed_delta = rx_peer_freed - peer_freed_seen;
+  assign freed_delta = rx_credit_freed - peer_freed_seen;
 
   // Fill engine: one read a cycle from the combiner or the completion queue
 
@@ -945,41 +945,45 @@ module icb_link_tx
   // that the staging time stays out of the credit loop. A reset round starts
   // from the peer's snapshot, and a plain round leaves the credits alone.
 
+  logic credit_step;
   logic signed [10:0] credit_gain;
-  logic signed [10:0] credit_base;
-  logic [2:0][10:0] credit_after;
+  logic [1:0][10:0] credit_base;
+  logic [1:0][2:0][10:0] credit_after;
+  logic [1:0][2:0][1:0] credit_fits;
   logic [1:0][2:0] flits_next;
-  logic [2:0][1:0] credit_fits;
+  logic [2:0][1:0] credit_pick;
   logic [1:0] send_request;
 
-  // The freed count's step is registered before it reaches the credits
-  always_ff @(posedge clk) begin
-    if (!rst_local_n) begin
-      credit_gain <= '0;
-    end else begin
-      credit_gain <= (rx_peer_valid && up) ? 11'(freed_delta[7:0]) : 11'sd0;
-    end
-  end
-
-  // The credit check of each bank is registered too. The credits after this
-  // cycle are computed for no request sent and for either bank's request, so
-  // that the scheduler's choice only picks one of them at the end.
-  assign credit_base = credits + credit_gain;
+  // A freed count from the receiver's check stage reaches the credits in the
+  // same cycle. The check's outcome arrives late, so the credits after this
+  // cycle are computed both with and without the step, and for no request
+  // sent and for either bank's request. The scheduler's choice and the check
+  // only pick among them at the end.
+  assign credit_step = rx_credit_valid && up;
+  assign credit_gain = 11'(freed_delta[7:0]);
+  assign credit_base[0] = credits;
+  assign credit_base[1] = credits + credit_gain;
   assign send_request[0] = send_bank && !send_cpl_bank && !send_bank_index;
   assign send_request[1] = send_bank && !send_cpl_bank && send_bank_index;
 
-  always_comb begin
-    credit_after[0] = credit_base;
-    credit_after[1] = credit_base - 11'(packet_flits(bank_kind[0]));
-    credit_after[2] = credit_base - 11'(packet_flits(bank_kind[1]));
+  for (genvar g = 0; g < 2; g++) begin : g_step
+    assign credit_after[g][0] = credit_base[g];
+    assign credit_after[g][1] = credit_base[g] - 11'(packet_flits(bank_kind[0]));
+    assign credit_after[g][2] = credit_base[g] - 11'(packet_flits(bank_kind[1]));
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      for (genvar c = 0; c < 3; c++) begin : g_after
+        assign credit_fits[g][c][b] = $signed(credit_after[g][c]) >= $signed(11'(flits_next[b]));
+      end
+    end
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_credit
     assign flits_next[b] = (take && free_bank == 1'(b)) ? packet_flits(take_kind) : packet_flits(bank_kind[b]);
+  end
 
-    for (genvar c = 0; c < 3; c++) begin : g_after
-      assign credit_fits[c][b] = $signed(credit_after[c]) >= $signed(11'(flits_next[b]));
-    end
+  for (genvar c = 0; c < 3; c++) begin : g_pick
+    assign credit_pick[c] = credit_step ? credit_fits[1][c] : credit_fits[0][c];
   end
 
   always_ff @(posedge clk) begin
@@ -990,14 +994,14 @@ module icb_link_tx
       credits <= 11'(peer_free);
       credit_ok <= '0;
     end else if (send_request[0]) begin
-      credits <= credit_after[1];
-      credit_ok <= credit_fits[1];
+      credits <= credit_after[credit_step][1];
+      credit_ok <= credit_pick[1];
     end else if (send_request[1]) begin
-      credits <= credit_after[2];
-      credit_ok <= credit_fits[2];
+      credits <= credit_after[credit_step][2];
+      credit_ok <= credit_pick[2];
     end else begin
-      credits <= credit_after[0];
-      credit_ok <= credit_fits[0];
+      credits <= credit_after[credit_step][0];
+      credit_ok <= credit_pick[0];
     end
   end
 
@@ -1019,7 +1023,7 @@ module icb_link_tx
       if (send_bank) begin
         request_turn <= send_cpl_bank;
       end
-      if (credit_gain != '0 || !up) begin
+      if ((credit_step && credit_gain != '0) || !up) begin
         credit_wait <= 1'b0;
       end else if (take_cpl && !any_free) begin
         credit_wait <= 1'b1;
@@ -1052,8 +1056,8 @@ module icb_link_tx
   always_ff @(posedge clk) begin
     if (!rst_local_n || train_snapshot) begin
       peer_freed_seen <= '0;
-    end else if (rx_peer_valid && up) begin
-      peer_freed_seen <= rx_peer_freed;
+    end else if (credit_step) begin
+      peer_freed_seen <= rx_credit_freed;
     end
   end
 
