@@ -155,8 +155,12 @@ the earliest one, and the block deskews them itself. The PHY's side of each lane
 path has 350 ps of the 1 ns cycle in both directions, and its lane interface is
 clocked by ``core_clk``.
 
-Full write rate needs a lane round trip (both PHY directions and the wires
-between the chips) of at most 88 ``core_clk`` cycles. Full read rate needs the
+A lane of n cycles carries a word from one side's output register into the
+other side's input register on the (n + 1)th edge. Full write rate needs a lane
+round trip (both PHY directions and the wires between the chips) of at most 88
+``core_clk`` cycles, with a peer that takes its whole 24 cycles. The peer's 24
+cycles run from the cycle in which its input register holds a packet's last
+flit to the cycle in which its output register holds the ack that frees it. Full read rate needs the
 lanes in both directions plus the peer's turnaround to stay within about 299
 cycles. The derivations are in *Plan of icb*, section "Budgets". A longer link
 still works, at a lower rate, up to a lane round trip of 450 cycles, for which

@@ -122,7 +122,10 @@ acceptance order used everywhere below.
   of either kind can wait for their B, so at most 8 non-bufferable bursts hold
   a flush tag. The next one's first W beats (two at most) can be taken into
   the port register, where they wait until a B has left and the burst has its
-  tag.
+  tag. A peer reset fails with SLVERR every non-bufferable burst accepted
+  before the reset is seen that holds a flush tag then. A burst that still
+  waits for its tag then is carried out after the round, and its B carries the
+  status of its own flush.
 * A write with ``AWCACHE[1]`` clear (not modifiable) is never merged with
   another write. Its first beat in a line closes any open line for that
   address, and its lines drain as soon as its last beat is in.

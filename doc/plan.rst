@@ -985,33 +985,40 @@ The peer's receive buffer gives us 128 credits, one per flit. A write takes its
 five credits at its credit check, and 128 credits hold 25 whole packets, so the
 three left over never make up a packet. At one packet every five cycles a
 packet's credits must therefore be back by the credit check of the 25th packet
-after it, 125 cycles later. The table below counts both the first check and
-the counter update that the later check reads, so the loop that it counts must
-close within 126 cycles, not 128. The bridge's own part of that loop is 38
-cycles:
+after it, 125 cycles later.
+
+We count the loop in clock edges at the pins, from the cycle of one credit check
+to the first cycle in which a later check can use the credits that came back. A
+lane of n cycles carries a word from one side's output register into the other
+side's input register on the (n + 1)th edge. The peer's 24 cycles run from the
+cycle in which its input register holds a packet's last flit to the cycle in
+which its output register holds the ack that frees it, which is 23 edges. They
+cover its receive pipeline and commit, the inbound unit's take of the five
+flits, its freed count register, the wait for its next header (up to four
+cycles) and its header pipeline.
 
 ====== ==============================================================================
-Cycles Step
+Edges  Step
 ====== ==============================================================================
-1      our request queue head passes its credit check
-3      header fill and CRC, lane striping, output register
+3      ours: credit check to the header in the output register (header fill, CRC,
+       lane striping)
 4      the four data flits behind the header
-5      peer: input register, deskew, assembly, CRC update, compare and commit
-11     peer: the inbound unit reads the header (1, plus 2 for the SRAM), resolves
-       its window (3) and takes the five flits (5)
-1      peer: freed count register
-4      peer: wait for the next header, which leaves every five cycles
-3      peer: header fill and CRC, lane striping, output register
-5      ours: input register, deskew, assembly, CRC update and compare
-1      ours: credit counter update
-38     total
+n + 1  lane to the peer
+23     peer: last flit in its input register to the freeing ack in its output
+       register
+n + 1  lane back
+4      ours: input register to the check stage (deskew, assembly, CRC update,
+       compare)
+1      ours: credit counter and credit check, fed straight from the check stage
+37+2n  total
 ====== ==============================================================================
 
-So full write rate holds while the lane round trip (both directions of the PHY
-and the wires between the chips) is at most 126 - 38 = 88 cycles. The
-workload run writes at that bound with a peer that takes all of its 24 cycles.
-One cycle more costs a whole packet time in every 25, about 5.2 cycles a line.
-A longer link needs a larger receive buffer.
+The bridge's own part is 12 edges. Full write rate therefore holds while the
+lane round trip 2n (both directions of the PHY and the wires between the
+chips) is at most 125 - 37 = 88 cycles. The workload run writes at that bound
+with a peer that takes all of its 24 cycles. Each cycle beyond it costs one
+cycle in every 25 packets, so a line takes 5.04 cycles at 89 and 5.08 at 90. A
+longer link needs a larger receive buffer.
 
 Read loop
 ~~~~~~~~~
