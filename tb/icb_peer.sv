@@ -22,12 +22,15 @@ module icb_peer (
   int credit_hold = 0;
   int reset_cycles = 8;
 
-  // The lanes from the DUT take one_way_delay too unless from_dut_delay is
-  // set. When free_delay is set, a request's buffer flits are freed, and an
-  // ack that says so stands in our output register, free_delay cycles after
-  // its last flit stood in our input register; otherwise they are freed once
-  // it has been served. The buffer size goes to the DUT in our snapshot, so
-  // it takes effect at our next reset.
+  // Lane delays are counted at the pins. A word that one side's output
+  // register holds after edge T is taken by the other side's input register
+  // at edge T + delay + 1, so a delay of 0 is a plain wire. The lanes from the
+  // DUT take one_way_delay too unless from_dut_delay is set. When free_delay
+  // is set, a request's buffer flits are freed, and an ack that says so
+  // stands in our output register, free_delay cycles after its last flit
+  // stood in our input register (0 is the same cycle); otherwise they are
+  // freed once it has been served. The buffer size goes to the DUT in our
+  // snapshot, so it takes effect at our next reset.
   int from_dut_delay = -1;
   int free_delay = -1;
   int buffer_flits = RXBUF_FLITS;
@@ -441,6 +444,7 @@ module icb_peer (
   logic [127:0] in_ring_data [RING];
   logic [3:0] in_ring_valid [RING];
   longint in_ring_pin [RING];
+  int words_in_flight = 0;
   bit input_live = 0;
   int startup_idle = 0;
   lane_word_t lane_fifo [LANES][$];
@@ -1214,7 +1218,7 @@ module icb_peer (
       entry.commit_cycle = cycle;
       if (free_delay >= 0) begin
         entry.early_free = 1;
-        free_due.push_back(cycle + free_delay - 1);
+        free_due.push_back(cycle + free_delay);
         free_due_flits.push_back(flits);
       end
       case (kind)
@@ -1379,7 +1383,11 @@ module icb_peer (
       fail("Link lanes: the four lnk_tx_valid bits rise together",
            $sformatf("lnk_tx_valid %b at pin cycle %0d", from_dut_valid, cycle));
     if (from_dut_valid == '0) return;
-    slot = int'((cycle + (from_dut_delay >= 0 ? from_dut_delay : one_way_delay)) % RING);
+
+    // The DUT's output register took this word at the edge before; our input
+    // register takes it delay + 1 edges after that edge.
+    slot = int'((cycle + (from_dut_delay >= 0 ? from_dut_delay : one_way_delay) + 1) % RING);
+    if (in_ring_valid[slot] == '0) words_in_flight++;
     in_ring_data[slot] = from_dut_data;
     in_ring_valid[slot] = from_dut_valid;
     in_ring_pin[slot] = cycle;
@@ -1394,6 +1402,7 @@ module icb_peer (
     slot = int'(cycle % RING);
     valid = in_ring_valid[slot];
     in_ring_valid[slot] = '0;
+    if (valid != '0) words_in_flight--;
     for (int lane = 0; lane < LANES; lane++) begin
       if (valid[lane]) begin
         lane_word_t entry;
@@ -1525,6 +1534,13 @@ module icb_peer (
     if (!entry.early_free) free_flits(int'(entry.flits));
   endfunction
 
+  function automatic void free_due_by(input longint last_cycle);
+    while (free_due.size() > 0 && free_due[0] <= last_cycle) begin
+      void'(free_due.pop_front());
+      free_flits(free_due_flits.pop_front());
+    end
+  endfunction
+
   function automatic void serve();
     if (credit_hold == 0 && held_free > 0) begin
       int count;
@@ -1532,10 +1548,7 @@ module icb_peer (
       held_free = 0;
       free_flits(count);
     end
-    while (free_due.size() > 0 && free_due[0] <= cycle) begin
-      void'(free_due.pop_front());
-      free_flits(free_due_flits.pop_front());
-    end
+    free_due_by(cycle);
     if (write_busy && cycle >= write_due) begin
       write_busy = 0;
       apply_write(write_entry);
@@ -1688,6 +1701,10 @@ module icb_peer (
     logic [127:0] header;
     bit delivered;
     longint arrival;
+    // Flits due to be freed while this packet's data flits hold the lanes
+    // are freed in its header, so that no ack is later than free_delay
+    free_due_by(cycle + longint'(packet.body_count));
+
     header = packet.header;
     header[H_SEQ_LO +: 10] = packet.seq;
     header[H_ACK_LO +: 10] = rx_expected;
@@ -1925,7 +1942,11 @@ module icb_peer (
 
   // We run on the falling edge: the lanes change half a cycle away from the
   // DUT's sampling edge and its outputs are read in mid-cycle, so neither side
-  // races a clock-gated flop in the RTL or in a zero-delay netlist.
+  // races a clock-gated flop in the RTL or in a zero-delay netlist. Each
+  // falling edge stands for the rising edge before it, so a flit taken from
+  // the ring here is in our input register, and a flit planned here is in our
+  // output register and reaches the DUT's pins one_way_delay falling edges
+  // later, in time for its input register at the next rising edge.
   always @(negedge clk) begin
     logic [127:0] flit;
     logic [127:0] lanes_out;

@@ -1508,12 +1508,15 @@ module icb_tb;
   // event, and the inbound event offer.
 
   localparam int STREAM_LINES = 320;
+  localparam int ALONE_LINES = 1500;
   localparam int READ_LINES = 256;
 
   task automatic test_workload();
     longint out_start;
     longint in_start;
     longint stamps [$];
+    real alone_rate;
+    real both_rate;
     real write_out;
     real write_in;
     real read_rate;
@@ -1536,6 +1539,26 @@ module icb_tb;
     memory.write_latency = 6;
     memory.read_latency = 12;
 
+    // Full-line writes out to an idle link, one burst a line, at the 88-cycle
+    // lane round trip. Each cycle by which the credit loop runs over holds
+    // every 25th packet a cycle, about 5.04 cycles a line.
+    note($sformatf("workload: %0d full-line writes out alone, lane round trip 88 cycles", ALONE_LINES));
+    axi.b_ready_percent = 100;
+    out_start = peer.write_cycle.size();
+    for (int i = 0; i < ALONE_LINES; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h40_0000 + 48'(64 * i), 4));
+    end
+    wait_writes(5 * ALONE_LINES + 4000, "outbound full lines alone");
+    wait_remote(2000, "outbound full lines alone");
+    stamps.delete();
+    for (int i = out_start; i < peer.write_cycle.size(); i++) begin
+      stamps.push_back(peer.write_cycle[i]);
+    end
+    if (stamps.size() != ALONE_LINES) begin
+      error($sformatf("the peer committed %0d write packets for %0d full lines", stamps.size(), ALONE_LINES));
+    end
+    alone_rate = steady_rate(stamps);
+
     // Full-line writes in both directions at once, at the 88-cycle lane round trip
     note("workload: full-line writes both ways, lane round trip 88 cycles");
     out_start = peer.write_cycle.size();
@@ -1556,7 +1579,8 @@ module icb_tb;
     if (stamps.size() != STREAM_LINES) begin
       error($sformatf("the peer committed %0d write packets for %0d full lines", stamps.size(), STREAM_LINES));
     end
-    write_out = steady_rate(stamps);
+    both_rate = steady_rate(stamps);
+    write_out = alone_rate > both_rate ? alone_rate : both_rate;
     stamps.delete();
     for (int i = in_start; i < inbound_write_cycles.size(); i++) begin
       stamps.push_back(inbound_write_cycles[i]);
@@ -1666,16 +1690,18 @@ module icb_tb;
     end
     counters_clean("workload");
 
-    $display("FIGURE write_out_cycles %0.2f", write_out);
+    $display("FIGURE write_out_cycles %0.3f", write_out);
     $display("FIGURE write_in_cycles %0.2f", write_in);
     $display("FIGURE read_cycles %0.2f", read_rate);
+    note($sformatf("full-line writes out leave every %0.3f cycles alone and every %0.3f beside writes in",
+                   alone_rate, both_rate));
     note($sformatf("partial-line writes leave every %0.2f cycles; reads ran at a lane round trip of %0d cycles",
                    partial_rate, 2 * READ_ONE_WAY));
     note($sformatf("full-line writes to an idle peer at that round trip leave every %0.2f cycles", long_write_rate));
     note($sformatf("one line read from AR to last R beat, idle: %0d cycles", read_round_trip));
     if (write_out > 5.0 || write_in > 5.0 || read_rate > 5.0) begin
-      error($sformatf("throughput: write out %0.2f, write in %0.2f (lane round trip 88, peer freeing after 23), read %0.2f (round trip %0d) cycles per line; the limit is 5.0",
-                      write_out, write_in, read_rate, 2 * READ_ONE_WAY));
+      error($sformatf("throughput: write out %0.3f alone and %0.3f beside writes in, write in %0.2f (lane round trip 88, peer freeing after 23), read %0.2f (round trip %0d) cycles per line; the limit is 5.0",
+                      alone_rate, both_rate, write_in, read_rate, 2 * READ_ONE_WAY));
     end
   endtask
 
@@ -1801,7 +1827,65 @@ module icb_tb;
     plain_round_first_ack_lost();
     credit_loop_rates();
     requests_beside_completions();
+    credit_loop_alone(0);
+    credit_loop_alone(10);
     finish_checks("credits");
+  endtask
+
+  // The credit loop alone: the peer's buffer holds one write, so each write
+  // waits for the ack that frees the one before. With lanes of n cycles each
+  // way and an ack that stands in the peer's output register d cycles after
+  // the last flit stood in its input register, a write header must leave
+  // every 14 + 2n + d cycles, the loop as it closes at our pins.
+  localparam int LOOP_LINES = 24;
+  localparam int LOOP_OWN_CYCLES = 14;
+
+  task automatic credit_loop_alone(input int delay);
+    int log_start;
+    longint stamps [$];
+    real period;
+    int bound;
+
+    note($sformatf("credits: the loop alone, peer buffer of 5 flits, lanes of %0d cycles, peer freeing after %0d",
+                   delay, delay));
+    wait_writes(3000, "writes before the loop alone");
+    peer.buffer_flits = 5;
+    peer.free_delay = delay;
+    peer.read_latency = 4;
+    peer.write_latency = 0;
+    set_lane_delays(delay, -1);
+    reset_peer();
+    wait_link_up(4000, "retrain with a peer buffer of 5 flits");
+    repeat (300) @(posedge core_clk);
+    resync_inbound_counts();
+
+    log_start = peer.write_cycle.size();
+    for (int i = 0; i < LOOP_LINES; i++) begin
+      void'(write_burst(OUT_LOCAL + 48'h30_0000 + 48'(64 * i), 4));
+    end
+    wait_writes(LOOP_LINES * 80 + 2000, "writes through the loop alone");
+    wait_remote(2000, "writes through the loop alone");
+    for (int i = log_start; i < peer.write_cycle.size(); i++) begin
+      stamps.push_back(peer.write_cycle[i]);
+    end
+    if (stamps.size() != LOOP_LINES) begin
+      error($sformatf("the peer committed %0d write packets for %0d full lines", stamps.size(), LOOP_LINES));
+    end
+    period = steady_rate(stamps);
+    bound = LOOP_OWN_CYCLES + 2 * delay + delay;
+    note($sformatf("credits: with lanes of %0d cycles and the peer freeing after %0d, a write leaves every %0.2f cycles, the bound is %0d",
+                   delay, delay, period, bound));
+    if (period > real'(bound)) begin
+      error($sformatf("the credit loop alone closes in %0.2f cycles with lanes of %0d cycles and the peer freeing after %0d, expected at most %0d",
+                      period, delay, delay, bound));
+    end
+
+    peer.buffer_flits = RXBUF_FLITS;
+    peer.free_delay = -1;
+    reset_peer();
+    wait_link_up(4000, "retrain with the whole peer buffer");
+    repeat (300) @(posedge core_clk);
+    resync_inbound_counts();
   endtask
 
   // Cycles per line between two lines of a stream, each taken at the peer's
@@ -1819,10 +1903,26 @@ module icb_tb;
   endfunction
 
   // The lanes of the peer change delay only between two of its idle cycles,
-  // so that no flit in flight is overlaid
+  // so that no flit in flight is overlaid. A lane that gets shorter also
+  // waits until no word is in flight on it, since a later word could
+  // otherwise land in the same cycle as an earlier one.
   task automatic set_lane_delays(input int to_dut, input int from_dut);
-    while (peer.tx_idle_run < 2) begin
+    int from_now;
+    int from_next;
+    int waited;
+    from_now = peer.from_dut_delay >= 0 ? peer.from_dut_delay : peer.one_way_delay;
+    from_next = from_dut >= 0 ? from_dut : to_dut;
+    waited = 0;
+    while (peer.tx_idle_run < 2
+           || (to_dut < peer.one_way_delay && peer.tx_idle_run <= peer.one_way_delay + peer.max_skew())
+           || (from_next < from_now && peer.words_in_flight != 0)) begin
+      if (waited >= 4000) begin
+        error($sformatf("the lanes carried words for 4000 cycles, so their delays could not change to %0d and %0d",
+                        to_dut, from_next));
+        break;
+      end
       @(posedge core_clk);
+      waited++;
     end
     peer.one_way_delay = to_dut;
     peer.from_dut_delay = from_dut;
