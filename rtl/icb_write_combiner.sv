@@ -393,14 +393,14 @@ module icb_write_combiner
     second_next = resolve_second;
     must_close = 1'b0;
 
-    // An expired or old line goes first and the op waits. The registered flag
-    // keeps the op's decision short; the close itself uses the current lines.
-    if (age_waiting) begin
-      if (queue_room) begin
-        close = age_any;
-        close_lines = age_first;
-        close_full = age_full;
-      end
+    // An expired line goes first while the queue has room, and the op waits.
+    // Without room the op goes on, so that writes keep opening lines while the
+    // transmitter drains the queue. The registered flag keeps the op's
+    // decision short; the close itself uses the current lines.
+    if (age_waiting && queue_room) begin
+      close = age_any;
+      close_lines = age_first;
+      close_full = age_full;
     end else if (resolve_valid) begin
       case (resolve.kind)
         OP_WRITE: begin
