@@ -319,39 +319,51 @@ module icb_write_combiner
   end
   assign open_any = line_open != '0;
 
-  // Lowest expired and lowest open line, one-hot. The lines are taken in
-  // groups of four so that the priority logic stays a shallow tree.
-  logic [COMB_LINES/4-2:0] age_groups;
-  logic [COMB_LINES/4-2:0] open_groups;
+  // Oldest expired and lowest open line, one-hot. Lines from the allocation
+  // pointer up are older than those below it, so an expired line there goes
+  // first. Each search takes the lines in groups of four so that the priority
+  // logic stays a shallow tree.
+  localparam int PICK_OLDER = 0;
+  localparam int PICK_AGE = 1;
+  localparam int PICK_OPEN = 2;
 
-  for (genvar group = 0; group < COMB_LINES / 4 - 1; group++) begin : g_group
-    assign age_groups[group] = age_lines[4*group +: 4] != '0;
-    assign open_groups[group] = line_open[4*group +: 4] != '0;
-  end
+  logic [COMB_LINES-1:0]   line_older;
+  logic [2:0][COMB_LINES-1:0] pick_lines;
+  logic [2:0][COMB_LINES-1:0] pick_first;
+  logic [2:0][COMB_LINES/4-2:0] pick_groups;
+  logic                    age_older;
 
-  for (genvar line = 0; line < COMB_LINES; line++) begin : g_first
-    localparam int GROUP = line / 4;
-    localparam int PLACE = line % 4;
-    logic age_before;
-    logic open_before;
+  assign pick_lines[PICK_OLDER] = age_lines & line_older;
+  assign pick_lines[PICK_AGE] = age_lines;
+  assign pick_lines[PICK_OPEN] = line_open;
+  assign age_older = pick_lines[PICK_OLDER] != '0;
 
-    if (GROUP == 0 && PLACE == 0) begin : g_none
-      assign age_before = 1'b0;
-      assign open_before = 1'b0;
-    end else if (GROUP == 0) begin : g_place
-      assign age_before = age_lines[PLACE-1:0] != '0;
-      assign open_before = line_open[PLACE-1:0] != '0;
-    end else if (PLACE == 0) begin : g_group
-      assign age_before = age_groups[GROUP-1:0] != '0;
-      assign open_before = open_groups[GROUP-1:0] != '0;
-    end else begin : g_both
-      assign age_before = age_groups[GROUP-1:0] != '0 || age_lines[4*GROUP +: PLACE] != '0;
-      assign open_before = open_groups[GROUP-1:0] != '0 || line_open[4*GROUP +: PLACE] != '0;
+  for (genvar search = 0; search < 3; search++) begin : g_search
+    for (genvar group = 0; group < COMB_LINES / 4 - 1; group++) begin : g_group
+      assign pick_groups[search][group] = pick_lines[search][4*group +: 4] != '0;
     end
 
-    assign age_first[line] = age_lines[line] && !age_before;
-    assign open_first[line] = line_open[line] && !open_before;
+    for (genvar line = 0; line < COMB_LINES; line++) begin : g_first
+      localparam int GROUP = line / 4;
+      localparam int PLACE = line % 4;
+      logic earlier;
+
+      if (GROUP == 0 && PLACE == 0) begin : g_none
+        assign earlier = 1'b0;
+      end else if (GROUP == 0) begin : g_place
+        assign earlier = pick_lines[search][PLACE-1:0] != '0;
+      end else if (PLACE == 0) begin : g_group
+        assign earlier = pick_groups[search][GROUP-1:0] != '0;
+      end else begin : g_both
+        assign earlier = pick_groups[search][GROUP-1:0] != '0 || pick_lines[search][4*GROUP +: PLACE] != '0;
+      end
+
+      assign pick_first[search][line] = pick_lines[search][line] && !earlier;
+    end
   end
+
+  assign age_first = age_older ? pick_first[PICK_OLDER] : pick_first[PICK_AGE];
+  assign open_first = pick_first[PICK_OPEN];
 
   always_comb begin
     alloc_next = '0;
@@ -586,6 +598,15 @@ module icb_write_combiner
       if (alloc) begin
         alloc_line <= alloc_line + 1'b1;
       end
+    end
+  end
+
+  // Lines at and above the allocation pointer, kept beside it
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      line_older <= '1;
+    end else if (alloc) begin
+      line_older <= line_older[COMB_LINES-1] && !line_older[COMB_LINES-2] ? '1 : line_older << 1;
     end
   end
 
