@@ -1510,6 +1510,7 @@ module icb_tb;
   localparam int STREAM_LINES = 320;
   localparam int ALONE_LINES = 1500;
   localparam int READ_LINES = 256;
+  localparam int PARTIAL_STREAM_LINES = 256;
 
   task automatic test_workload();
     longint out_start;
@@ -1587,13 +1588,14 @@ module icb_tb;
     end
     write_in = steady_rate(stamps);
 
-    // Partial lines in both directions
-    note("workload: partial-line writes both ways");
+    // Partial lines in both directions, drained by the age timer. The stream
+    // is long enough to hold several turns of the 32-line combiner.
+    note($sformatf("workload: %0d partial-line writes both ways", PARTIAL_STREAM_LINES));
     out_start = peer.write_cycle.size();
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < PARTIAL_STREAM_LINES / 4; i++) begin
       void'(write_burst(OUT_LOCAL + 48'h2_0000 + 48'(256 * i), 16, 3'd4, 4'b0011, 2'b01, 1));
     end
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < PARTIAL_STREAM_LINES; i++) begin
       bit [63:0] mask;
       mask = {$urandom, $urandom};
       peer_write(IN_REMOTE + 48'h2_0000 + 48'(64 * i), random_line(), mask);
@@ -1702,6 +1704,10 @@ module icb_tb;
     if (write_out > 5.0 || write_in > 5.0 || read_rate > 5.0) begin
       error($sformatf("throughput: write out %0.3f alone and %0.3f beside writes in, write in %0.2f (lane round trip 88, peer freeing after 23), read %0.2f (round trip %0d) cycles per line; the limit is 5.0",
                       alone_rate, both_rate, write_in, read_rate, 2 * READ_ONE_WAY));
+    end
+    if (partial_rate > 6.0) begin
+      error($sformatf("throughput: partial-line writes out %0.2f cycles per line beside partial writes in (COMBINE_AGE 64, lane round trip 88); the limit is 6.0",
+                      partial_rate));
     end
   endtask
 
@@ -4548,6 +4554,7 @@ module icb_tb;
     int log_start;
     real filled_rate;
     real room_rate;
+    real age_rate;
 
     note("combiner: partial lines filled by a single byte, COMBINE_AGE 256");
     reg_write(REG_COMBINE_AGE, 256);
@@ -4589,6 +4596,8 @@ module icb_tb;
     wait_remote(3000, "partial lines drained for room");
     room_rate = line_rate(log_start, lines, 64, PARTIAL_LINES - 48);
 
+    partial_lines_on_age(age_rate);
+
     note($sformatf("combiner: partial lines filled by a single byte leave every %0.3f cycles, lines drained for room every %0.3f",
                    filled_rate, room_rate));
     if (filled_rate > 6.0) begin
@@ -4597,6 +4606,80 @@ module icb_tb;
     end
     if (room_rate > 6.0) begin
       error($sformatf("partial lines drained for room leave every %0.3f cycles, expected 6.00", room_rate));
+    end
+    reg_write(REG_COMBINE_AGE, 20000);
+  endtask
+
+  // Lines written by 4-beat bursts with one strobe clear, back to back, under
+  // COMBINE_AGE 64. The age timer expires a line 48 to 64 cycles after it
+  // opens, while the 28th newer line opens no earlier than 108 cycles after
+  // it (four beats a line), so every line is drained by its age timer before
+  // the room rule reaches it. Lines need not leave in address order, and a
+  // line that expires between two beats of its burst leaves as two packets,
+  // so the rate is taken over the peer's commits.
+  localparam int AGE_LINES = 256;
+
+  task automatic partial_lines_on_age(output real rate);
+    axi_write bursts [$];
+    longint stamps [$];
+    longint committed [bit [LINE_ADDR_W-1:0]];
+    translation_t target;
+    int log_start;
+    int early;
+    int first_commit;
+    int room_gap;
+    int gap;
+
+    note("combiner: partial lines drained by the age timer, COMBINE_AGE 64");
+    reg_write(REG_COMBINE_AGE, 64);
+    repeat (300) @(posedge core_clk);
+    log_start = peer.write_line.size();
+    for (int i = 0; i < AGE_LINES; i++) begin
+      axi_write tr;
+      tr = make_write(OUT_LOCAL + 48'h20_0000 + 48'(64 * i), 4);
+      tr.strobes[i % 4][(7 * i) % 16] = 1'b0;
+      issue_write(tr);
+      bursts.push_back(tr);
+    end
+    wait_writes(8000, "partial lines drained by the age timer");
+    wait_remote(3000, "partial lines drained by the age timer");
+
+    for (int i = log_start; i < peer.write_line.size(); i++) begin
+      stamps.push_back(peer.write_cycle[i]);
+      if (!committed.exists(peer.write_line[i])) begin
+        committed[peer.write_line[i]] = peer.write_cycle[i];
+      end
+    end
+    rate = steady_rate(stamps);
+
+    // No line may leave before its age timer can have expired
+    early = 0;
+    first_commit = 1000000;
+    room_gap = 1000000;
+    foreach (bursts[i]) begin
+      int wait_cycles;
+      if (i + 27 < AGE_LINES) begin
+        gap = int'(bursts[i + 27].last_beat_cycle - bursts[i].last_beat_cycle);
+        room_gap = gap < room_gap ? gap : room_gap;
+      end
+      target = model.translate_out(bursts[i].address);
+      if (!committed.exists(target.address[47:6])) begin
+        error($sformatf("partial line %h never reached the peer", target.address[47:6]));
+        continue;
+      end
+      wait_cycles = int'(committed[target.address[47:6]] - bursts[i].accepted_cycle);
+      early += wait_cycles < 48;
+      first_commit = wait_cycles < first_commit ? wait_cycles : first_commit;
+    end
+    note($sformatf("combiner: %0d partial lines leave every %0.3f cycles, drained by the age timer and not for room: each reached the peer %0d or more cycles after its AW, and its 28th newer line came %0d or more cycles after it",
+                   AGE_LINES, rate, first_commit, room_gap));
+    if (early != 0) begin
+      error($sformatf("%0d partial lines reached the peer within 48 cycles of their AW, before COMBINE_AGE 64 could expire them",
+                      early));
+    end
+    if (rate > 6.0) begin
+      error($sformatf("partial lines drained by the age timer leave every %0.3f cycles with COMBINE_AGE 64, expected 6.00",
+                      rate));
     end
     reg_write(REG_COMBINE_AGE, 20000);
   endtask
