@@ -146,7 +146,11 @@ macros under the byte mask, and the byte valids and line attributes into the
 two 32x46 macros. The line attributes are kept in flops, and the 28 spare bits
 of the valid macros are unused. Lines are allocated in ring order, so the line
 at the allocation pointer is the oldest. The age timer ticks every
-max(1, ``COMBINE_AGE``/4) cycles and a line drains on its fourth tick. The drain
+max(1, ``COMBINE_AGE``/4) cycles and a line drains on its fourth tick. An
+expired line closes in the first cycle in which the request queue has room,
+the oldest first, and the write behind it goes on while the queue is full, so
+that lines keep opening while the transmitter drains the queue and the slot at
+the allocation pointer is the first to come free. The drain
 rules are those of the interface specification ("Writes"). The combiner also puts reads, events and flushes in line behind the
 writes they follow, so the request stream that it hands to the transmitter is in
 acceptance order.
@@ -1165,12 +1169,10 @@ replays, and every run fails with the mutant. With ``header_good`` stuck at 1
 in ``rx_traffic``, a header that fails its CRC counts as the peer's answer. In
 ring's retrain with a bad header the DUT then stops confirming and joins the
 peer's next flit with the bit clear as a second round, so the case now
-requires ``LINK_STATUS`` to count exactly one round. On the RTL with the
-peer-reset abort at the learning point, the turns between answers and
-requests and the combiner's room drain ahead, the default draw's survivors
-are the rows on ``access_done``, the inbound read entry's clock gate and the
-byte-valid read enable, and the check catches 27 of 30 and 20 of 20 in
-control logic.
+requires ``LINK_STATUS`` to count exactly one round. On the current RTL the
+default draw's survivors are the rows on ``access_done``, the inbound read
+entry's clock gate and the byte-valid read enable, and the check catches 27 of
+30 and 20 of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
