@@ -1145,7 +1145,7 @@ pipeline model (``model/pipeline.m``) follows the combiner's lookup and
 allocation, with its in-flight bypass, through the request queue to the remote
 memory, cycle by cycle, with two lines, two addresses and a queue of three.
 
-The bench figures at commit 77eae49 (``make mutants``) are
+The bench figures at commit 4432a61 (``make function``) are
 ``write_out_cycles`` 5.00, ``write_in_cycles`` 5.00, ``read_cycles`` 4.94 (at a
 lane round trip of 284 cycles) and ``ack_latency_cycles`` 9. Partial-line streams run at one line
 every 6 cycles, as six flits a line require. The figures that rest on SRAM

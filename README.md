@@ -28,10 +28,16 @@ requests, requests that have credit take turns with answers on the link,
 staging is out of the credit loop, the combiner drains its four oldest lines
 ahead so that partial-line streams run at one line every 6 cycles, `REPLAYS`
 counts only replays that resend a packet, and shift mode holds the scan
-flops' `SE` pins instead of `scan_en`. The rows measured on the RTL and the
-bench are of that RTL.
+flops' `SE` pins instead of `scan_en`. It changed again at 77bdf63, dce19b2
+and 5b37e37: freed counts reach the credit counter straight from the
+receiver's check stage, two edges out of the credit loop, and the write
+combiner closes the oldest expired line first, when the request queue has
+room, without holding the write behind it. Since faee0db the bench times
+its lanes and its peer's freeing delay at the pins. The rows measured on the
+RTL and the bench are of the current RTL (4432a61).
 
-Revision A's layout rows are of that RTL too. The release run at 69fb876
+Revision A's layout rows are of the RTL of 69fb876, before the last three
+changes. The release run at 69fb876
 built it from an empty build folder to its GDS (`runs/release-69fb876.rst`),
 and its ECO stage, which stopped there, ran again on the same flow stages at
 6c3e3d4 (`runs/release-b7f77e9.rst`). `signoff` at 51fec36 passed every check
@@ -49,18 +55,19 @@ its global route only. Release 1.0 is not marked.
 |---|---|---|---|---|
 | `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | +12.5 ps, a write-combiner clock-gate copy's enable; +155.0 ps at TT, +233.2 ps at FF; shift mode +84.9 ps at SS (`scan_en` into a `ring_clk` clock gate, at its 100 ps budget) | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
 | Hold at FF, 8 ps uncertainty | 0 ps | +5.1 ps worst, functional and shift mode (shift under the constraints that hold the scan flops' `SE` pins); +12.0 ps at SS | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
-| Writes out, cycles per 64-byte line at an 88-cycle lane round trip, peer at its 24-cycle budget | 5.0 | 5.00 (5.19 at a 90-cycle round trip, which the credit loop cannot reach, see below) | 191ca93, `signoff --only lock,design,bench,coverage,mutants` (bench run `workload`) | met |
-| Writes out at an 89-cycle round trip, peer freeing after 20 cycles: full lines, beside writes in, partial lines | 5.0, 5.0, 6.0 | 5.000, 5.000, 6.000 | 191ca93, same run (bench run `credits`) | met |
-| Partial-line streams: lines filled by a single byte, lines drained for room only | 6.0 | 6.000, 6.000 | 191ca93, same run (bench run `combiner`) | met |
-| Our writes and events while the peer reads at its full tag rate | leave within a bound (at most two answers ahead of a request with credit) | 100 lines and 1 event delivered in 1,068 cycles beside 114 completions | 191ca93, same run (bench run `credits`) | met |
-| Writes in, cycles per line | 5.0 | 5.00 | 191ca93, same run | met |
-| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 191ca93, same run | met |
-| Ack latency, last lane word in to ack out | 12 cycles | 9 | 191ca93, same run (bench run `ack_latency`) | met |
-| Bench runs on the RTL | all pass | 12 of 12 | 191ca93, same run | met |
+| Writes out, cycles per 64-byte line at an 88-cycle lane round trip, peer at its 24-cycle budget, timed at the pins | 5.0 | 5.000 for 1,500 lines alone and 5.000 beside writes in (5.080 alone on the RTL before 77bdf63) | 4432a61, `make function` (`signoff --only lock,design,bench,coverage,mutants`, bench run `workload`) | met |
+| Credit loop alone at the pins, peer buffer of one write | 14 + 2n + d cycles a write, lanes of n cycles, peer delay of d | 14.00 at n = d = 0, 44.00 at n = d = 10 (16 and 46 before 77bdf63) | 4432a61, same run (bench run `credits`) | met |
+| Writes out at an 89-cycle round trip, peer freeing after 20 cycles: full lines, beside writes in, partial lines | 5.0, 5.0, 6.0 | 5.000, 5.000, 6.000 | 4432a61, same run (bench run `credits`) | met |
+| Partial-line streams: lines filled by a single byte, drained for room only, drained by the age timer (`COMBINE_AGE` 64, 256 lines); both ways at an 88-cycle round trip (256 lines, age timer) | 6.0 | 6.000, 6.000, 6.000; 6.00 (7.18 and 7.35 before dce19b2) | 4432a61, same run (bench runs `combiner`, `workload`) | met |
+| Our writes and events while the peer reads at its full tag rate | leave within a bound (at most two answers ahead of a request with credit) | 100 lines and 1 event delivered in 1,069 cycles beside 114 completions | 4432a61, same run (bench run `credits`) | met |
+| Writes in, cycles per line | 5.0 | 5.00 | 4432a61, same run | met |
+| Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 4432a61, same run | met |
+| Ack latency, last lane word in to ack out | 12 cycles | 9 | 4432a61, same run (bench run `ack_latency`) | met |
+| Bench runs on the RTL | all pass | 12 of 12 | 4432a61, same run | met |
 | Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`), ECO database | met |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.41% of branches | 191ca93, same run | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | 191ca93, same run | met |
-| Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.85% of lines, 99.43% of branches; 27 of 30, and 20 of 20 in control | 69fb876, `signoff/icb_revb.toml`, same checks | met |
+| Coverage | 90% of lines and branches | 99.77% of lines, 99.32% of branches | 4432a61, same run | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | 4432a61, same run | met |
+| Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.77% of lines, 99.33% of branches; 27 of 30, and 20 of 20 in control | 4432a61, `signoff/icb_revb.toml`, same checks | met |
 | Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 83,853, from revision A's 79,853 as sign-off counts them) | 83,677 as sign-off counts them (Yosys 83,695) with the event block with one arrival path (85,981 in run ec8dba7) | 00e972f, `signoff` goals | met |
 | Revision B utilization in the same core | about 56% | 53.06% of the scan netlist (13,433 um2) at floorplan; 60.3% in the final database (16,086 um2 of cells) | 5d0d52b (layout of 00e972f), `make check-targets-revb` | met |
 | Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's signed-off database of run 0ac56fc, routed to no violation in nine iterations; `frozen` (4 of 4), `equiv`, `routing`, `lvs` and `drc` pass | 00e972f and 5d0d52b, `runs/revb-layout-00e972f.rst` | met |
@@ -121,9 +128,9 @@ Closed:
   pass on the frozen RTL, and `ring` counts one round for one retrain.
 * The RTL of revision A, frozen at bcf223f and changed at 69fb876 after its
   layout for the faults below. The self-checking testbench with a
-  behavioural peer chip: all twelve runs pass, with 99.84% of lines and 99.41%
+  behavioural peer chip: all twelve runs pass, with 99.77% of lines and 99.32%
   of branches covered and 27 of 30 mutants caught (20 of 20 in control logic)
-  at 191ca93. The mutants that no test can tell apart from the design are
+  at 4432a61. The mutants that no test can tell apart from the design are
   listed with their reasons in `doc/plan.rst`, "Verification".
 * Faults found after the layout, each mended in the RTL or the constraints
   with a bench case (or, for the constraints, the flow's check) that fails
@@ -141,6 +148,19 @@ Closed:
     answer can take a staged request's bank back (`credits`).
   * Partial-line streams ran at 8 or 16 cycles a line. The combiner drains
     its four oldest lines ahead, so streams run at 6 (`combiner`).
+  * The bridge's part of the credit loop was two edges longer than the
+    budget: at the pins, writes left every 5.080 cycles at the 88-cycle
+    round trip with a peer at its 24 cycles, and the bench, which timed its
+    lanes one edge short, reported 5.00. Freed counts now reach the credit
+    counter from the receiver's check stage, the bench times its lanes and
+    its peer at the pins, and *Plan of icb*, "Credit loop", counts the loop
+    there (`workload`, and the loop alone in `credits`).
+  * Partial lines drained by the age timer ran at 7.2 to 7.6 cycles a line:
+    the combiner held the incoming write while an expired line waited for
+    queue room, and then closed expired lines lowest slot first, so the
+    slot that the next write needed drained last. Expired lines now close
+    oldest first when the queue has room, and writes go on meanwhile
+    (`combiner`, `workload`).
   * `REPLAYS` counted nacks that started no replay (`link_errors`).
   * Shift mode held `scan_en` by case analysis, which also holds every clock
     gate's `SE` and stops the clock at the gate in the timer, so no shift
@@ -229,11 +249,15 @@ Open:
     again from the repaired database.
 * The credit loop's bound. 128 credits hold only 25 whole five-flit
   packets, so full write rate needs a lane round trip of at most 88 cycles
-  with a peer at its 24-cycle budget (*Plan of icb*, "Credit loop"), not the
-  90 that the plan first derived. *Integration of icb*, "Link PHY", now gives
-  88. At 90 cycles the workload writes out at 5.19 cycles a line. Meeting 90
-  would need two cycles out of the loop or a larger receive buffer; neither
-  is made.
+  with a peer at its 24-cycle budget (*Plan of icb*, "Credit loop"), and the
+  loop closes there in exactly the 125 cycles allowed. Each cycle beyond
+  costs one cycle in 25 packets (5.04 cycles a line at 89). Partial lines
+  both ways at 88 have no cycle to spare either (21 six-flit packets, 126
+  cycles): the bench's peer never sends a freed count later than its 24
+  cycles, folding counts due during one of its packets into that packet's
+  header, whereas a peer that waits for its next header behind six-flit
+  packets of its own can take 25. A longer link needs a larger receive
+  buffer.
 * Revision A's ECO kept the unchanged wires only from 79b35c6 on. Before
   it, the stage removed every wire and routed the whole block again (2 h
   41 min and 41.5 GB on 12 threads in run 0ac56fc), because with the wires
