@@ -29,7 +29,8 @@ mode missed by 264.8 ps and 9 loads were over the slew limit; the sign-off
 row of 6c3e3d4 is ``signoff`` at 51fec36 and 3234019 (``SIGNOFF PASS``) on
 that commit's ECO database.
 The ``revb global`` rows give slack on global-route parasitics after the
-repair there.
+repair there. The release row of 4432a61 is the run of the current RTL in
+``runs/release-4432a61.rst``.
 
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
 Run         Commit  Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2)
@@ -81,4 +82,5 @@ sign-off    b7f77e9 ECO, sign-off      12.6     0        5.1       0        0
 revb global b7f77e9 global route       -0.3     -0.3     10.0      0
 sign-off    6c3e3d4 ECO, full sign-off 12.5     0        5.1       0        0      15,135
 revb global 6c3e3d4 global route       -24.8    -86.2    10.0      0
+release     4432a61 global route       0.2      0        10.0      0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

@@ -1,0 +1,39 @@
+Release run at 4432a61: ``make signoff`` from a clean checkout
+==============================================================
+
+One ``make signoff`` at the Makefile's defaults (``THREADS=8``,
+``ROUTE_THREADS=12``) on a fresh clone of 4432a61, beside the project's own
+checkout, with ``build/`` linked to a new, empty folder, in the background
+with its log, on 15 cores and 47 GB. It is the first layout of the RTL with
+the freed count fed to the credit counter from the receiver's check stage
+(77bdf63) and the write combiner's age drain that closes the oldest expired
+line first without holding the write behind it (dce19b2, 5b37e37). Two
+earlier starts of the same run, at bf7eed8 and dce19b2, were stopped in the
+clock tree and global route stages when each of the two combiner faults was
+found; they are not recorded further.
+
+CI on a clean clone of 1b2a3b2 ran beside the placement, clock tree and
+global route stages (07:23 to 07:36), so those stage times are longer than
+they would be alone.
+
+================================== =========== ==========================
+Stage                              Time        Result
+================================== =========== ==========================
+``netlist`` (Yosys)                2 min 39 s  81,255 scan cells, 51.7%
+``synth``                          17 s
+``floorplan``                      1 min 15 s
+``globalplace``                    5 min 14 s
+``place``                          1 min 44 s
+``cts``                            4 min 59 s  setup +0.6 ps, hold +10.0 ps
+``globalroute``                    9 min 21 s  setup +0.2 ps, hold +10.0 ps
+================================== =========== ==========================
+
+The scan netlist has 81,255 cells (12,930 um2 of standard cells and
+5,998 um2 of macros), 51.7% of the frozen core, five more than at 69fb876.
+After the clock tree's repair the worst setup endpoint is a combiner
+clock-gate copy's enable, as at 69fb876, and the new credit path from the
+receiver's check stage into the transmitter's credit counter is not among
+the worst. The global route has no overflow on any layer (M2 42.3%, M3
+39.9%, M4 33.4% of capacity), and its repair ends at setup +0.2 ps and hold
++10.0 ps at FF, with 152 cells resized and 27 buffers added. Detailed
+routing started at 07:38:54.

@@ -48,8 +48,12 @@ project's own checks pass on it. It is not
 signed off: it was built in parts at four commits, not by one `make signoff`
 from an empty build folder. Revision B's layout rows are still of its layout
 of 00e972f after the swap of 5d0d52b, on the RTL before 69fb876
-(`runs/revb-layout-00e972f.rst`); on the current RTL revision B has reached
-its global route only. Release 1.0 is not marked.
+(`runs/revb-layout-00e972f.rst`); on the RTL of 69fb876 revision B reached
+its global route only. Neither revision has been laid out on the current
+RTL yet: `make signoff` on a clean clone of 4432a61 has reached revision A's
+detailed route, with setup +0.2 ps and hold +10.0 ps after repair on the
+global routes and no overflow (`runs/release-4432a61.rst`). Release 1.0 is
+not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -202,10 +206,10 @@ Closed:
   (`runs/revb-layout-00e972f.rst`); its views are written by
   `make views-revb`. Both were built stage by stage, not by one
   `make signoff`, so neither revision counts as signed off yet.
-* CI on a clean clone of 51fec36 with an empty HOME: `ci: 5 passed, 0
-  failed` in 19 min 46 s on 15 cores, beside a full sign-off run and the
-  views of revision A (about 14 minutes on 27dfb28 beside a detailed
-  route).
+* CI on a clean clone of 1b2a3b2 with an empty HOME: `ci: 5 passed, 0
+  failed` in 13 min on 15 cores, beside the placement stages of a release
+  run (19 min 46 s on 51fec36 beside a full sign-off run and the views of
+  revision A).
 
 Open:
 
@@ -214,6 +218,10 @@ Open:
   takes about ten hours, longer than the machine is reserved at a time,
   so it has been made in parts on one build folder, whose stages resume by
   the content of their inputs.
+  * The release run at 4432a61 is the first of the current RTL, in which
+    the credit loop and the combiner's age drain changed after the layouts
+    below. It has reached revision A's detailed route
+    (`runs/release-4432a61.rst`).
   * The release run at 79b35c6 built revision A to `SIGNOFF PASS icb` in its
     first part, and its second part was never run
     (`runs/release-79b35c6.rst`).
@@ -340,9 +348,9 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of 51fec36
-with an empty HOME it took 19 min 46 s on 15 cores (`ci: 5 passed, 0
-failed`), with a full sign-off run beside it; the aim is 20.
+The function checks run beside the flow steps. On a clean clone of 1b2a3b2
+with an empty HOME it took 13 min on 15 cores (`ci: 5 passed, 0 failed`),
+beside the placement stages of a release run; the aim is 20.
 
 `make signoff` builds both revisions and judges them. It rebuilds revision
 A's layout from the RTL to the GDS and runs the ECO stage on the routed
