@@ -37,3 +37,34 @@ the worst. The global route has no overflow on any layer (M2 42.3%, M3
 39.9%, M4 33.4% of capacity), and its repair ends at setup +0.2 ps and hold
 +10.0 ps at FF, with 152 cells resized and 27 buffers added. Detailed
 routing started at 07:38:54.
+
+The detailed route converged to no violation in five iterations, in
+2 h 34 min at a peak of 40.0 GB (3 h 43 min and eight iterations at
+69fb876), and ``final`` wrote the GDS at 10:19:23:
+
+============= ============ ============
+Iteration     4432a61      69fb876
+============= ============ ============
+0             35,599       35,717
+1             4,987        4,774
+2             3,408        3,051
+3             104          95
+4             0            14
+5                          4
+6                          4
+7                          0
+============= ============ ============
+
+The ECO stage started on sign-off's extraction of that GDS:
+
+.. code-block:: text
+
+   eco: before  setup WNS   -16.6 ps TNS    -127.8 ps (slow), hold WNS     3.6 ps TNS       0.0 ps (fast)
+   [INFO FLW-0996] ECO: 34 slew, capacitance and fanout violators before
+   [INFO FLW-0996] ECO: 1 slew, capacitance and fanout violators buffered
+   eco: repaired setup WNS    12.2 ps TNS       0.0 ps (slow), hold WNS     5.1 ps TNS       0.0 ps (fast)
+   [INFO FLW-0991] ECO: 19 cells added, 46 new, resized or moved, wires of 87 nets removed
+   [INFO FLW-0990] ECO: wires of 96176 nets kept, 144 nets without wires to route, non-default rule taken off 2510 kept nets for the routing
+
+The picture (``scripts/layout_picture.py`` on the final database of the
+flow) is ``runs/layout-4432a61.png``.

@@ -50,9 +50,10 @@ from an empty build folder. Revision B's layout rows are still of its layout
 of 00e972f after the swap of 5d0d52b, on the RTL before 69fb876
 (`runs/revb-layout-00e972f.rst`); on the RTL of 69fb876 revision B reached
 its global route only. Neither revision has been laid out on the current
-RTL yet: `make signoff` on a clean clone of 4432a61 has reached revision A's
-detailed route, with setup +0.2 ps and hold +10.0 ps after repair on the
-global routes and no overflow (`runs/release-4432a61.rst`). Release 1.0 is
+RTL yet: `make signoff` on a clean clone of 4432a61 has built revision A's
+GDS, routed to no violation in five iterations (2 h 34 min), with setup
+-16.6 ps and hold +3.6 ps on sign-off's extraction before the ECO stage and
++12.2 ps and +5.1 ps after its repair (`runs/release-4432a61.rst`). Release 1.0 is
 not marked.
 
 | Target | Limit | Measured | Commit, run | State |
@@ -220,7 +221,7 @@ Open:
   the content of their inputs.
   * The release run at 4432a61 is the first of the current RTL, in which
     the credit loop and the combiner's age drain changed after the layouts
-    below. It has reached revision A's detailed route
+    below. It has reached revision A's ECO stage
     (`runs/release-4432a61.rst`).
   * The release run at 79b35c6 built revision A to `SIGNOFF PASS icb` in its
     first part, and its second part was never run
