@@ -68,3 +68,9 @@ The ECO stage started on sign-off's extraction of that GDS:
 
 The picture (``scripts/layout_picture.py`` on the final database of the
 flow) is ``runs/layout-4432a61.png``.
+
+Its one detailed route converged in four iterations (511, 3, 2, 0) in
+23 minutes, without ``DRT-1231``, and the stage ended at 10:56:42, 37 min
+19 s after the flow's GDS. Revision A's layout took 3 h 43 min from the
+empty build folder. ``signoff`` and the project's own checks then started
+on the ECO database, beside revision B's global stage.

@@ -84,5 +84,5 @@ sign-off    6c3e3d4 ECO, full sign-off 12.5     0        5.1       0        0   
 revb global 6c3e3d4 global route       -24.8    -86.2    10.0      0
 release     4432a61 global route       0.2      0        10.0      0
 release     4432a61 GDS                -16.6    -127.8   3.6       0        0
-ECO         4432a61 ECO repair         12.2     0        5.1       0
+ECO         4432a61 ECO route          12.2     0        5.1       0        0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

@@ -88,7 +88,7 @@ not marked.
 | Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 6c3e3d4 ECO on the release run at 69fb876, `make check-targets` (`runs/release-b7f77e9.rst`) | met |
 | SLVT share of cells | at most 32% | 6.3% (5,991 of 95,130 cells; LVT 31,921, RVT 57,218) | 6c3e3d4 ECO on the release run at 69fb876, `make check-targets` (`runs/release-b7f77e9.rst`) | met |
 | Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (eight iterations, 3 h 43 min) and in the ECO's second attempt, which kept the wires of 95,560 nets and routed 152 (four iterations); `routing`, `lvs` and `drc` pass | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
-| Revision A's ECO stage time, its unchanged wires kept | under 40 minutes | 48 min 30 s: extraction 4, repair 4, a first detailed route that stopped on `DRT-1231` 11.5, a second from the same database 23.5, report and GDS 5 (31 min 8 s at 79b35c6, whose route did not stop) | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | missed |
+| Revision A's ECO stage time, its unchanged wires kept | under 40 minutes | 37 min 19 s, with one detailed route of 23 min that converged in four iterations (511, 3, 2, 0); 48 min 30 s on the layout of 69fb876, whose first route stopped on `DRT-1231` | release run at 4432a61 (`runs/release-4432a61.rst`) | met |
 | Static IR drop | 3% per rail | 1.34% on VDD and 1.18% on VSS with sign-off's macro power; estimates, with macro power from placeholder views | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | none over; after `repair_design` 9 loads of one net were still over at SS (up to 329.9 ps against 320), and the ECO's slew step buffered them | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
 | Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 28.6 ps worst; 31.3 ps worst at SS, none of 2,400 port registers over | 0ac56fc, ECO database | met |
@@ -253,9 +253,12 @@ Open:
     route (about 3 h 30 min), threshold swap and checks have not run on the
     current RTL, so shift mode under the current constraints has been timed
     on revision A's final database only.
-  * The ECO stage took 48 min 30 s, over its 40-minute aim, because its
-    first detailed route stopped on `DRT-1231` and the second started
-    again from the repaired database.
+  * On the layout of 69fb876 the ECO stage took 48 min 30 s, over its
+    40-minute aim, because its first detailed route stopped on `DRT-1231`
+    and the second started again from the repaired database. On the
+    layout of 4432a61 its only route converged, and the stage took 37 min
+    19 s. The cause of that pin's lack of an access point was not found,
+    so the retry stays.
 * The credit loop's bound. 128 credits hold only 25 whole five-flit
   packets, so full write rate needs a lane round trip of at most 88 cycles
   with a peer at its 24-cycle budget (*Plan of icb*, "Credit loop"), and the
