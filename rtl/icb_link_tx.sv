@@ -952,6 +952,7 @@ module icb_link_tx
   logic [1:0][2:0][1:0] credit_fits;
   logic [1:0][2:0] flits_next;
   logic [2:0][1:0] credit_pick;
+  logic [2:0][10:0] credit_next;
   logic [1:0] send_request;
 
   // A freed count from the receiver's check stage reaches the credits in the
@@ -984,6 +985,7 @@ module icb_link_tx
 
   for (genvar c = 0; c < 3; c++) begin : g_pick
     assign credit_pick[c] = credit_step ? credit_fits[1][c] : credit_fits[0][c];
+    assign credit_next[c] = credit_step ? credit_after[1][c] : credit_after[0][c];
   end
 
   always_ff @(posedge clk) begin
@@ -994,13 +996,13 @@ module icb_link_tx
       credits <= 11'(peer_free);
       credit_ok <= '0;
     end else if (send_request[0]) begin
-      credits <= credit_after[credit_step][1];
+      credits <= credit_next[1];
       credit_ok <= credit_pick[1];
     end else if (send_request[1]) begin
-      credits <= credit_after[credit_step][2];
+      credits <= credit_next[2];
       credit_ok <= credit_pick[2];
     end else begin
-      credits <= credit_after[credit_step][0];
+      credits <= credit_next[0];
       credit_ok <= credit_pick[0];
     end
   end
