@@ -11,7 +11,7 @@ icb,exceptions,10
 icb,hold_slack_ns,0.005149
 icb,max_delays_ns,1
 icb,period_ns,1
-icb,power_mw,145.831
+icb,power_mw,151.448
 icb,setup_slack_ns,0.012547
 icb,synth_cells,79853
 icb,timed_endpoints,85544
