@@ -74,3 +74,58 @@ Its one detailed route converged in four iterations (511, 3, 2, 0) in
 19 s after the flow's GDS. Revision A's layout took 3 h 43 min from the
 empty build folder. ``signoff`` and the project's own checks then started
 on the ECO database, beside revision B's global stage.
+
+Sign-off and the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff`` on the ECO database (10:56 to 11:32) passed 28 checks and failed
+``record`` on power alone:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail power_mw: 151.45, recorded as 145.83 (within 2.92)
+   SIGNOFF FAIL icb (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The recorded figure was that of 79b35c6. The workload run has been longer
+since faee0db and 4794492 (1,500 full lines alone, 256 partial lines both
+ways), and the cell area is 1.2% larger (15,211 um2). Power was recorded
+anew by ``signoff run --only power --record`` on the same database
+(f0e7ea5). Other figures of that run:
+
+================================== ===================================================
+Item                               Figure
+================================== ===================================================
+setup, func, SS                    +9.4 ps, ``u_write_combiner.resolve_same`` to
+                                   ``line_words_full[44]``
+hold, func, FF                     +3.2 ps, a receive-buffer SRAM output register into
+                                   its FIFO
+setup, shift, SS                   +42.9 ps, ``scan_en`` into a ``ring_clk`` clock gate
+IR drop, VDD and VSS               1.08% and 1.18%
+clock-pin slew at TT               31.2 ps
+timed and excepted endpoints       85,605 and 530
+synthesised cells                  81,131
+================================== ===================================================
+
+The ECO's own timer had read +12.2 ps of setup after its repair; sign-off
+reads 2.8 ps less on its extraction of the rerouted database.
+
+Of the project's own checks, the scan shift simulation passed (8 of 8 chains,
+5,580 shift cycles). The reset simulation failed to compile: Icarus rejects
+the variable first index into the transmitter's two-dimensional
+``credit_after`` (six errors). At 1b686dd the credit step is selected by a
+mux, Yosys proves that transmitter equivalent to the one of 4432a61
+(``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 2``, 5,073 of
+5,073 cells; the same script on a copy with one credit update pointed at the
+wrong candidate stops with an error instead of a proof), and ``make
+reset-sim`` passes. The targets check passed utilization (57.9%), aspect
+ratio, SLVT share (5.2%), the ``ring_clk`` skew and the pins, and failed the
+plan's 40 ps skew budget on one ``core_clk`` register clock pin at SS
+(350.7 ps against a mean of 391.6 ps, 0.9 ps over), which has not been
+traced.
+
+Revision B's global stage ran beside the checks on this ECO database
+(10:57 to 11:29): setup -34.8 ps and hold -16.8 ps on the global routes
+before their repair, -0.2 ps and +10.0 ps after it. The run was then stopped
+before revision B's detailed route, which takes about 3 h 30 min and needs
+the memory that a second sign-off run of revision A used.

@@ -85,4 +85,6 @@ revb global 6c3e3d4 global route       -24.8    -86.2    10.0      0
 release     4432a61 global route       0.2      0        10.0      0
 release     4432a61 GDS                -16.6    -127.8   3.6       0        0
 ECO         4432a61 ECO route          12.2     0        5.1       0        0
+sign-off    4432a61 ECO, full sign-off 9.4      0        3.2       0        0      15,211
+revb global 4432a61 global route       -0.2     -0.2     10.0      0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

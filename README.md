@@ -36,30 +36,27 @@ room, without holding the write behind it. Since faee0db the bench times
 its lanes and its peer's freeing delay at the pins. The rows measured on the
 RTL and the bench are of the current RTL (4432a61).
 
-Revision A's layout rows are of the RTL of 69fb876, before the last three
-changes. The release run at 69fb876
-built it from an empty build folder to its GDS (`runs/release-69fb876.rst`),
-and its ECO stage, which stopped there, ran again on the same flow stages at
-6c3e3d4 (`runs/release-b7f77e9.rst`). `signoff` at 51fec36 passed every check
-on that ECO database but `record`, whose timing figures had last been
-recorded for the layout of 79b35c6. With them recorded anew, `signoff` at
-3234019 ends in `SIGNOFF PASS icb` on that database (29 passed), and the
-project's own checks pass on it. It is not
-signed off: it was built in parts at four commits, not by one `make signoff`
-from an empty build folder. Revision B's layout rows are still of its layout
-of 00e972f after the swap of 5d0d52b, on the RTL before 69fb876
-(`runs/revb-layout-00e972f.rst`); on the RTL of 69fb876 revision B reached
-its global route only. Neither revision has been laid out on the current
-RTL yet: `make signoff` on a clean clone of 4432a61 has built revision A's
-GDS, routed to no violation in five iterations (2 h 34 min), with setup
--16.6 ps and hold +3.6 ps on sign-off's extraction before the ECO stage and
-+12.2 ps and +5.1 ps after its repair (`runs/release-4432a61.rst`). Release 1.0 is
+Revision A's layout rows are of the release run at 4432a61, `make signoff`
+on a clean clone from an empty build folder (`runs/release-4432a61.rst`).
+It built revision A's layout and ECO in 3 h 43 min. `signoff` on the ECO
+database passed 28 checks and failed `record` on power alone (151.45 mW
+against the 145.83 recorded for the layout of 79b35c6, with the shorter
+workload of that time). Power was then recorded anew (f0e7ea5). Of the
+project's own checks on that database, the scan shift simulation passes,
+the targets check misses the plan's skew budget on one register clock pin
+by 0.9 ps, and the reset simulation failed to compile in Icarus. The RTL
+text was changed for Icarus at 1b686dd, where the reset simulation passes,
+and Yosys proves the changed transmitter equivalent to that of 4432a61.
+Revision A is therefore not signed off. Revision B reached its global
+route on that database (setup -0.2 ps, hold +10.0 ps after repair); its
+layout rows are still of its layout of 00e972f after the swap of 5d0d52b,
+on the RTL before 69fb876 (`runs/revb-layout-00e972f.rst`). Release 1.0 is
 not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | +12.5 ps, a write-combiner clock-gate copy's enable; +155.0 ps at TT, +233.2 ps at FF; shift mode +84.9 ps at SS (`scan_en` into a `ring_clk` clock gate, at its 100 ps budget) | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
-| Hold at FF, 8 ps uncertainty | 0 ps | +5.1 ps worst, functional and shift mode (shift under the constraints that hold the scan flops' `SE` pins); +12.0 ps at SS | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | +9.4 ps, write combiner `resolve_same` to `line_words_full[44]`; +158.8 ps at TT, +233.3 ps at FF; shift mode +42.9 ps at SS (`scan_en` into a `ring_clk` clock gate, at its 100 ps budget) | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
+| Hold at FF, 8 ps uncertainty | 0 ps | +3.2 ps worst, functional and shift mode (shift under the constraints that hold the scan flops' `SE` pins); +14.8 ps at SS | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
 | Writes out, cycles per 64-byte line at an 88-cycle lane round trip, peer at its 24-cycle budget, timed at the pins | 5.0 | 5.000 for 1,500 lines alone and 5.000 beside writes in (5.080 alone on the RTL before 77bdf63) | 4432a61, `make function` (`signoff --only lock,design,bench,coverage,mutants`, bench run `workload`) | met |
 | Credit loop alone at the pins, peer buffer of one write | 14 + 2n + d cycles a write, lanes of n cycles, peer delay of d | 14.00 at n = d = 0, 44.00 at n = d = 10 (16 and 46 before 77bdf63) | 4432a61, same run (bench run `credits`) | met |
 | Writes out at an 89-cycle round trip, peer freeing after 20 cycles: full lines, beside writes in, partial lines | 5.0, 5.0, 6.0 | 5.000, 5.000, 6.000 | 4432a61, same run (bench run `credits`) | met |
@@ -69,7 +66,7 @@ not marked.
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 4432a61, same run | met |
 | Ack latency, last lane word in to ack out | 12 cycles | 9 | 4432a61, same run (bench run `ack_latency`) | met |
 | Bench runs on the RTL | all pass | 12 of 12 | 4432a61, same run | met |
-| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`), ECO database | met |
+| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
 | Coverage | 90% of lines and branches | 99.77% of lines, 99.32% of branches | 4432a61, same run | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | 4432a61, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.77% of lines, 99.33% of branches; 27 of 30, and 20 of 20 in control | 4432a61, `signoff/icb_revb.toml`, same checks | met |
@@ -84,17 +81,17 @@ not marked.
 | Revision B scan shift, reset simulation | all chains; no unknown | 8 of 8 chains, 6,152 cycles; PASS | 5d0d52b, `make scan-sim-revb`, `make reset-sim-revb` | met |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
 | Cells of the scan netlist | about 48,000 planned, at most 96,000 | 80,519 on the frozen RTL (82,015 at the first freeze, 53af2ef) | 4f1cc07, `make floorplan` | over the plan, under the ceiling |
-| Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the current RTL's scan netlist 51.72% (12,941 and 5,998 um2 on 36,621 um2); 57.7% in the ECO database (15,135 um2 of cells) | 6c3e3d4 ECO on the release run at 69fb876, `make check-targets` (`runs/release-b7f77e9.rst`) | met; outline frozen |
-| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | 6c3e3d4 ECO on the release run at 69fb876, `make check-targets` (`runs/release-b7f77e9.rst`) | met |
-| SLVT share of cells | at most 32% | 6.3% (5,991 of 95,130 cells; LVT 31,921, RVT 57,218) | 6c3e3d4 ECO on the release run at 69fb876, `make check-targets` (`runs/release-b7f77e9.rst`) | met |
-| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (eight iterations, 3 h 43 min) and in the ECO's second attempt, which kept the wires of 95,560 nets and routed 152 (four iterations); `routing`, `lvs` and `drc` pass | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
+| Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the current RTL's scan netlist 51.86% (12,994 and 5,998 um2 on 36,621 um2); 57.9% in the ECO database (15,211 um2 of cells) | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | met; outline frozen |
+| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | met |
+| SLVT share of cells | at most 32% | 5.2% (4,948 of 95,783 cells; LVT 31,913, RVT 58,922) | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | met |
+| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (five iterations, 2 h 34 min) and in the ECO, which kept the wires of 96,176 nets and routed 144 (four iterations); `routing`, `lvs` and `drc` pass | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
 | Revision A's ECO stage time, its unchanged wires kept | under 40 minutes | 37 min 19 s, with one detailed route of 23 min that converged in four iterations (511, 3, 2, 0); 48 min 30 s on the layout of 69fb876, whose first route stopped on `DRT-1231` | release run at 4432a61 (`runs/release-4432a61.rst`) | met |
-| Static IR drop | 3% per rail | 1.34% on VDD and 1.18% on VSS with sign-off's macro power; estimates, with macro power from placeholder views | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | none over; after `repair_design` 9 loads of one net were still over at SS (up to 329.9 ps against 320), and the ECO's slew step buffered them | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
-| Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 28.6 ps worst; 31.3 ps worst at SS, none of 2,400 port registers over | 0ac56fc, ECO database | met |
-| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 351.9 to 416.6 ps at SS around 387.6 ps, 198.8 to 239.6 ps at FF around 217.1 ps (extracted, 19,149 pins); `ring_clk` 155.1 to 169.2 ps at SS; none over | 6c3e3d4 ECO on the release run at 69fb876, `make check-targets` (`runs/release-b7f77e9.rst`) | met |
-| Power on the bench's workload | none set | 145.83 mW; an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | 79b35c6, same run | figure |
-| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | 6c3e3d4 ECO on the release run at 69fb876, `signoff` at 51fec36 (`runs/release-b7f77e9.rst`) | met |
+| Static IR drop | 3% per rail | 1.08% on VDD and 1.18% on VSS with sign-off's macro power; estimates, with macro power from placeholder views | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | none over (worst slew 319 ps against 320 at SS, on a combiner clock gate's `SE`) | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
+| Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 31.2 ps worst; port registers within 35.0 ps at SS, none of 2,400 over | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
+| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 350.7 to 418.2 ps at SS around 391.6 ps, one of 19,165 pins 40.9 ps early (0.9 ps over), not yet traced; 200.4 to 238.3 ps at FF around 218.9 ps, none over (extracted); `ring_clk` 150.5 to 165.3 ps at SS, none over | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | missed by 0.9 ps on one pin |
+| Power on the bench's workload | none set | 151.4 mW (145.83 mW at 79b35c6, with the shorter workload before faee0db); an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | figure |
+| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
 ## RTL freeze
@@ -191,15 +188,18 @@ Closed:
   are in the run records (-18.4, -31.5, -5.6 and -35.6 ps).
 * Revision A's hand-off views: `make views-icb` wrote its 13 files for that
   database (`build/views/icb`).
-* Revision A on the current RTL: `SIGNOFF PASS icb` at 3234019 (29 passed;
-  at 51fec36 every check but `record`, whose timing figures were last
-  recorded for 79b35c6) on the ECO database of 6c3e3d4 (setup +12.5 ps at SS, hold +5.1 ps at FF,
-  shift setup +84.9 ps), which the ECO stage built on the flow stages of
-  the release run at 69fb876. The scan shift simulation (8 of 8 chains) and
-  the targets check pass on it, and the reset simulation, which reads the
-  RTL, passes at db35787 (`runs/release-b7f77e9.rst`). `make views-icb` at
-  51fec36 wrote its 13 files for that database. It is not signed off, since
-  it was not built by one `make signoff` from an empty build folder.
+* Revision A on the RTL of 69fb876: `SIGNOFF PASS icb` at 3234019 (29
+  passed) on the ECO database of 6c3e3d4 (setup +12.5 ps at SS, hold
+  +5.1 ps at FF, shift setup +84.9 ps), which the ECO stage built on the
+  flow stages of the release run at 69fb876, with the scan shift
+  simulation and the targets check passing on it and the reset simulation
+  at db35787 (`runs/release-b7f77e9.rst`). It was built in parts, and its
+  RTL has changed since.
+* Revision A on the current RTL: the release run at 4432a61 built it from
+  an empty build folder by `make signoff` (setup +9.4 ps at SS, hold
+  +3.2 ps at FF, shift setup +42.9 ps, IR drop 1.08% and 1.18%), and
+  `signoff` passed every check but `record` on power, which has been
+  recorded anew since (`runs/release-4432a61.rst`).
 * `SIGNOFF PASS` for `icb_revb` on the database of
   the `revb-vt` stage at 5d0d52b (layout of run 00e972f: setup +10.1 ps at
   SS, hold +3.5 ps at FF, cells 83,677 against at most 83,853), with the
@@ -221,8 +221,14 @@ Open:
   the content of their inputs.
   * The release run at 4432a61 is the first of the current RTL, in which
     the credit loop and the combiner's age drain changed after the layouts
-    below. It has reached revision A's ECO stage
-    (`runs/release-4432a61.rst`).
+    below. Revision A's layout and ECO took 3 h 43 min from an empty build
+    folder, and `signoff` on it failed only `record`, on power, which was
+    recorded anew. A second `signoff` run on the same database with the
+    new record was started and its verdict is not in this record. The
+    reset simulation failed to compile on Icarus (mended at 1b686dd, with
+    an equivalence proof), and the skew budget is missed on one pin by
+    0.9 ps. The run was stopped before revision B's detailed route, since
+    the 3 h 30 min that it needs did not fit (`runs/release-4432a61.rst`).
   * The release run at 79b35c6 built revision A to `SIGNOFF PASS icb` in its
     first part, and its second part was never run
     (`runs/release-79b35c6.rst`).
@@ -245,9 +251,9 @@ Open:
     input budget above 0, so the whole cycle of 908f886 did not serve).
     `signoff` passes on the result.
   * Revision B has reached its global route on the current RTL: on the
-    ECO database of 6c3e3d4, setup -24.8 ps (TNS -86.2 ps) at SS and hold
-    +10.0 ps at FF after repair on global-route parasitics, with no
-    overflow (-0.3 ps and +10.0 ps on the ECO database of b7f77e9). At
+    ECO database of the release run at 4432a61, setup -0.2 ps at SS and
+    hold +10.0 ps at FF after repair on global-route parasitics (-24.8 ps
+    on the ECO database of 6c3e3d4, on the RTL of 69fb876). At
     00e972f the threshold swap after routing took setup from -31.6 to
     +10.1 ps on sign-off's extraction. Its detailed
     route (about 3 h 30 min), threshold swap and checks have not run on the
