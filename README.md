@@ -207,9 +207,9 @@ Closed:
   (`runs/revb-layout-00e972f.rst`); its views are written by
   `make views-revb`. Both were built stage by stage, not by one
   `make signoff`, so neither revision counts as signed off yet.
-* CI on a clean clone of 1b2a3b2 with an empty HOME: `ci: 5 passed, 0
-  failed` in 13 min on 15 cores, beside the placement stages of a release
-  run (19 min 46 s on 51fec36 beside a full sign-off run and the views of
+* CI on a clean clone of 8c9b6a1 with an empty HOME: `ci: 5 passed, 0
+  failed` in 20 min on 15 cores, beside a sign-off run (13 min on 1b2a3b2
+  beside the placement stages of a release run (19 min 46 s on 51fec36 beside a full sign-off run and the views of
   revision A).
 
 Open:
@@ -365,9 +365,10 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of 1b2a3b2
-with an empty HOME it took 13 min on 15 cores (`ci: 5 passed, 0 failed`),
-beside the placement stages of a release run; the aim is 20.
+The function checks run beside the flow steps. On a clean clone of 8c9b6a1
+with an empty HOME it took 20 min on 15 cores (`ci: 5 passed, 0 failed`),
+beside a sign-off run, and 13 min on 1b2a3b2 beside lighter work; the aim
+is 20.
 
 `make signoff` builds both revisions and judges them. It rebuilds revision
 A's layout from the RTL to the GDS and runs the ECO stage on the routed
