@@ -167,6 +167,7 @@ foreach clock {core_clk ring_clk} {
   set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
   set direct 0
   set arrivals {}
+  set arrival_pins {}
   set macro_arrivals {}
   foreach pin $sinks {
     set is_macro [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
@@ -195,6 +196,7 @@ foreach clock {core_clk ring_clk} {
           dict lappend macro_arrivals $corner [dict get $latest $corner]
         } else {
           dict lappend arrivals $corner [dict get $latest $corner]
+          dict lappend arrival_pins $corner [get_full_name $pin]
         }
       } else {
         lappend faults "no $clock arrival at [get_full_name $pin] at the $corner corner"
@@ -221,6 +223,11 @@ foreach clock {core_clk ring_clk} {
     if {$over} {
       lappend faults [format "%s: %d of %d register clock pins more than %.0f ps from the mean of %.1f ps (%.1f to %.1f ps)" \
         $corner $over [llength $values] $skew_budget $mean $low $high]
+      foreach value $values pin [dict get $arrival_pins $corner] {
+        if {abs($value - $mean) > $skew_budget} {
+          lappend faults [format "%s: %s at %.1f ps, %+.1f ps from the mean" $corner $pin $value [expr {$value - $mean}]]
+        }
+      }
     }
     lappend details [format "%s %.1f to %.1f ps, mean %.1f ps" $corner $low $high $mean]
     if {[dict exists $macro_arrivals $corner]} {
