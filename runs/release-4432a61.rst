@@ -121,8 +121,43 @@ wrong candidate stops with an error instead of a proof), and ``make
 reset-sim`` passes. The targets check passed utilization (57.9%), aspect
 ratio, SLVT share (5.2%), the ``ring_clk`` skew and the pins, and failed the
 plan's 40 ps skew budget on one ``core_clk`` register clock pin at SS
-(350.7 ps against a mean of 391.6 ps, 0.9 ps over), which has not been
-traced.
+(350.7 ps against a mean of 391.6 ps, 0.9 ps over).
+
+``signoff`` ran again on the same ECO database from the project's checkout
+at 9dce138, with the new power record and the transmitter of 1b686dd
+(12:33 to 13:00 on the next day, 1,731 s, nothing beside it but CI in its
+last minutes):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1731 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS icb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of the first run (setup +9.4 ps at SS, hold +3.2 ps
+at FF, shift setup +42.9 ps, power 151.45 mW, IR drop 1.177%, synthesised
+cells 81,131). ``equiv`` and ``rtl`` judge the netlist of 4432a61 against
+the RTL of 1b686dd and pass.
+
+The skew miss, traced at ad3e767 (the targets check now names each pin
+beyond the budget, and a timing run on sign-off's SS extraction lists the
+arrivals on its leaf): the pin is the clock of
+``u_regs.inbound_cfg[365]``, on leaf ``clkbuf_leaf_143_core_clk_regs``
+with 13 west pass-through stage registers (of ``u_passthrough.west_stage``
+274 to 287, at 351.8 to 352.3 ps). ``flow/post_cts.tcl`` moves every leaf
+of which at least three quarters are west-stage registers up the tree by
+``PT_TAP_LEVELS`` (1), behind a ``pt_branch`` buffer, so that the stage
+registers are clocked early on purpose. Here the branch buffer
+``pt_branch_7`` hangs on ``clknet_3_2_0_core_clk_regs`` (279.3 ps), and
+the leaf buffer's input sees 314.6 ps: below the third level the leaf
+takes two buffers (the branch and the leaf), where the register paths of
+the same subtree take three (levels 4 and 6 and their leaf). The
+stage registers lie within the budget by 0.2 to 0.7 ps, and the one other
+register on the leaf, 1.1 ps earlier than the earliest of them on its own
+wire, lies 0.9 ps beyond it. The rule moves a leaf's other registers with
+its stage registers. This layout keeps the miss, since revision B is built
+on it; the mend belongs to the clock tree stage of the next layout.
 
 Revision B's global stage ran beside the checks on this ECO database
 (10:57 to 11:29): setup -34.8 ps and hold -16.8 ps on the global routes

@@ -13,7 +13,7 @@ configuration, the specification in `doc/` and the run records in `runs/`) and
 revision B, which adds interrupt coalescing in the same outline and pins, as
 patches in `eco/revb/` that `make revb-src` applies to a copy.
 
-![Final layout of revision A on the current RTL, the ECO database of 6c3e3d4 on the layout of the release run at 69fb876: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-6c3e3d4.png)
+![Layout of revision A on the current RTL, the flow's final database of the release run at 4432a61 before its ECO: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-4432a61.png)
 
 ## Targets and results
 
@@ -39,19 +39,22 @@ RTL and the bench are of the current RTL (4432a61).
 Revision A's layout rows are of the release run at 4432a61, `make signoff`
 on a clean clone from an empty build folder (`runs/release-4432a61.rst`).
 It built revision A's layout and ECO in 3 h 43 min. `signoff` on the ECO
-database passed 28 checks and failed `record` on power alone (151.45 mW
-against the 145.83 recorded for the layout of 79b35c6, with the shorter
-workload of that time). Power was then recorded anew (f0e7ea5). Of the
-project's own checks on that database, the scan shift simulation passes,
-the targets check misses the plan's skew budget on one register clock pin
-by 0.9 ps, and the reset simulation failed to compile in Icarus. The RTL
-text was changed for Icarus at 1b686dd, where the reset simulation passes,
-and Yosys proves the changed transmitter equivalent to that of 4432a61.
-Revision A is therefore not signed off. Revision B reached its global
-route on that database (setup -0.2 ps, hold +10.0 ps after repair); its
-layout rows are still of its layout of 00e972f after the swap of 5d0d52b,
-on the RTL before 69fb876 (`runs/revb-layout-00e972f.rst`). Release 1.0 is
-not marked.
+database first failed `record` on power alone (151.45 mW against the 145.83
+recorded for the layout of 79b35c6, with the shorter workload of that
+time). Power was recorded anew (f0e7ea5), and `signoff` at 9dce138 on the
+same database ended in `SIGNOFF PASS icb` (29 passed). Of the project's own
+checks on that database, the scan shift simulation passes, the reset
+simulation passes at 1b686dd (it failed to compile in Icarus at 4432a61;
+the RTL text changed for Icarus, and Yosys proves the changed transmitter
+equivalent to that of 4432a61), and the targets check misses the plan's
+skew budget on one register clock pin by 0.9 ps. Revision A is therefore
+not signed off: its `make signoff` failed `record` and was stopped before
+revision B's detailed route, `signoff` passes only in the later run on the
+same database, and one own check misses. Revision
+B reached its global route on that database (setup -0.2 ps, hold +10.0 ps
+after repair); its layout rows are still of its layout of 00e972f after
+the swap of 5d0d52b, on the RTL before 69fb876
+(`runs/revb-layout-00e972f.rst`). Release 1.0 is not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -89,8 +92,9 @@ not marked.
 | Static IR drop | 3% per rail | 1.08% on VDD and 1.18% on VSS with sign-off's macro power; estimates, with macro power from placeholder views | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | none over (worst slew 319 ps against 320 at SS, on a combiner clock gate's `SE`) | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
 | Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 31.2 ps worst; port registers within 35.0 ps at SS, none of 2,400 over | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
-| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 350.7 to 418.2 ps at SS around 391.6 ps, one of 19,165 pins 40.9 ps early (0.9 ps over), not yet traced; 200.4 to 238.3 ps at FF around 218.9 ps, none over (extracted); `ring_clk` 150.5 to 165.3 ps at SS, none over | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | missed by 0.9 ps on one pin |
+| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 350.7 to 418.2 ps at SS around 391.6 ps, one of 19,165 pins 40.9 ps early (0.9 ps over): `u_regs.inbound_cfg[365]`, on a leaf of west pass-through stage registers that the clock tree stage taps one level up on purpose (traced at ad3e767); 200.4 to 238.3 ps at FF around 218.9 ps, none over (extracted); `ring_clk` 150.5 to 165.3 ps at SS, none over | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | missed by 0.9 ps on one pin |
 | Power on the bench's workload | none set | 151.4 mW (145.83 mW at 79b35c6, with the shorter workload before faee0db); an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | figure |
+| Sign-off verdict, revision A | `SIGNOFF PASS` | `SIGNOFF PASS icb: 29 passed` (first run on the same database: `SIGNOFF FAIL` on `record`, power 151.45 against 145.83 mW recorded) | 9dce138, `signoff` on the ECO database of the release run at 4432a61 (`runs/release-4432a61.rst`) | met |
 | Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
@@ -198,8 +202,10 @@ Closed:
 * Revision A on the current RTL: the release run at 4432a61 built it from
   an empty build folder by `make signoff` (setup +9.4 ps at SS, hold
   +3.2 ps at FF, shift setup +42.9 ps, IR drop 1.08% and 1.18%), and
-  `signoff` passed every check but `record` on power, which has been
-  recorded anew since (`runs/release-4432a61.rst`).
+  `signoff` passed every check but `record` on power, which was recorded
+  anew. `signoff` at 9dce138 on the same database ends in `SIGNOFF PASS
+  icb` (29 passed), and the scan shift and reset simulations pass on it
+  (`runs/release-4432a61.rst`).
 * `SIGNOFF PASS` for `icb_revb` on the database of
   the `revb-vt` stage at 5d0d52b (layout of run 00e972f: setup +10.1 ps at
   SS, hold +3.5 ps at FF, cells 83,677 against at most 83,853), with the
@@ -223,12 +229,17 @@ Open:
     the credit loop and the combiner's age drain changed after the layouts
     below. Revision A's layout and ECO took 3 h 43 min from an empty build
     folder, and `signoff` on it failed only `record`, on power, which was
-    recorded anew. A second `signoff` run on the same database with the
-    new record was started and its verdict is not in this record. The
-    reset simulation failed to compile on Icarus (mended at 1b686dd, with
-    an equivalence proof), and the skew budget is missed on one pin by
-    0.9 ps. The run was stopped before revision B's detailed route, since
-    the 3 h 30 min that it needs did not fit (`runs/release-4432a61.rst`).
+    recorded anew; the second `signoff` run on the same database, at
+    9dce138, ended in `SIGNOFF PASS icb`. The reset simulation failed to
+    compile on Icarus (mended at 1b686dd, with an equivalence proof). The
+    skew budget is missed on one pin by 0.9 ps: `flow/post_cts.tcl` moves
+    a leaf up the tree when at least three quarters of its registers are
+    west pass-through stage registers, which are clocked early on purpose,
+    and moves its other registers with them; the one other register on
+    that leaf lies beyond the budget. The mend belongs to the clock tree
+    stage of the next layout, since revision B is built on this one. The
+    run was stopped before revision B's detailed route, since the 3 h
+    30 min that it needs did not fit (`runs/release-4432a61.rst`).
   * The release run at 79b35c6 built revision A to `SIGNOFF PASS icb` in its
     first part, and its second part was never run
     (`runs/release-79b35c6.rst`).
