@@ -19,7 +19,7 @@ they would be alone.
 ================================== =========== ==========================
 Stage                              Time        Result
 ================================== =========== ==========================
-``netlist`` (Yosys)                2 min 39 s  81,255 scan cells, 51.7%
+``netlist`` (Yosys)                2 min 39 s  81,797 scan cells, 51.9%
 ``synth``                          17 s
 ``floorplan``                      1 min 15 s
 ``globalplace``                    5 min 14 s
@@ -28,8 +28,11 @@ Stage                              Time        Result
 ``globalroute``                    9 min 21 s  setup +0.2 ps, hold +10.0 ps
 ================================== =========== ==========================
 
-The scan netlist has 81,255 cells (12,930 um2 of standard cells and
-5,998 um2 of macros), 51.7% of the frozen core, five more than at 69fb876.
+The scan netlist has 81,797 cells (12,994 um2 of standard cells and
+5,998 um2 of macros), 51.9% of the frozen core, by its floorplan log
+(``FLW-0911``). An earlier version of this record gave 81,255 cells,
+12,930 um2 and 51.7%, against the 12,994 um2 that the targets check read
+from the same log; the repeat below reads 81,797 cells and 12,994 um2.
 After the clock tree's repair the worst setup endpoint is a combiner
 clock-gate copy's enable, as at 69fb876, and the new credit path from the
 receiver's check stage into the transmitter's credit counter is not among
@@ -164,3 +167,109 @@ Revision B's global stage ran beside the checks on this ECO database
 before their repair, -0.2 ps and +10.0 ps after it. The run was then stopped
 before revision B's detailed route, which takes about 3 h 30 min and needs
 the memory that a second sign-off run of revision A used.
+
+Revision B's detailed route in the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make revb-layout`` then ran from the clone of 4432a61 on the same build
+folder, alone on the machine (from 13:01:14 on the next day). Its detailed
+route converged in nine iterations (45,568, 8,943, 7,041, 443, 62, 41, 10,
+10, 0 violations), ``FLW-0949`` gave 210 minutes, the machine's memory in
+use peaked at 40.4 GB, and the stage wrote its final report and GDS about
+16:35. The machine was replaced while ``make revb-vt`` ran sign-off's
+extraction, and its build folder, with both revisions' databases and the
+logs of these stages, was lost with it. The figures in this section are
+those noted from the logs while the run went on.
+
+Repeat from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the new machine (15 cores, 47 GB) the same clone of 4432a61 ran ``make
+eco`` from an empty build folder at the Makefile's defaults, alone but for
+CI on a clean clone of d412737 in its first 11 minutes and the synthesis
+and floorplan of revision B (``make revb-synth revb-floorplan``) during its
+placement. Each stage repeated the figures of the first build:
+
+================================== =========== ======================================
+Stage                              Ended       Result
+================================== =========== ======================================
+start                              16:47:52
+``netlist``, ``synth``             16:50:33    81,797 scan cells, 12,994 um2, 51.9%
+``floorplan``                      16:51:43
+``globalplace``, ``place``         16:58:20
+``cts``                            17:03:27
+``globalroute``                    17:12:01    152 resized, 27 buffers, setup +0.213
+                                               ps; hold +10.006 ps; M2 42.29%, M3
+                                               39.90%, M4 33.35%
+``route``                          19:28:00    35,599, 4,987, 3,408, 104, 0; 2 h 15
+                                               min 41 s, peak 39.2 GB
+``final``                          19:32:15
+``eco``                            19:59:23    the ECO lines below; route 511, 3, 2,
+                                               0 in 17 min
+================================== =========== ======================================
+
+.. code-block:: text
+
+   eco: before  setup WNS   -16.6 ps TNS    -127.8 ps (slow), hold WNS     3.6 ps TNS       0.0 ps (fast)
+   eco: repaired setup WNS    12.2 ps TNS       0.0 ps (slow), hold WNS     5.1 ps TNS       0.0 ps (fast)
+   [INFO FLW-0991] ECO: 19 cells added, 46 new, resized or moved, wires of 87 nets removed
+   [INFO FLW-0990] ECO: wires of 96176 nets kept, 144 nets without wires to route, non-default rule taken off 2510 kept nets for the routing
+
+The flow prints the first 20 hexadecimal digits of each stage database's
+SHA-1 (its ``sha1sum .odb`` column): ``5a9a3dd74db73baa7c93`` after the clock
+tree, ``ce01a11b30240ca5129a`` after global routing and
+``16645390ee19e099feac`` after detailed routing. The first build's logs are
+lost, so these are for the next repeat to compare. Revision A's layout
+took 3 h 11 min 31 s from the empty build folder, 32 minutes less than in
+the first build, whose placement, clock tree and global route ran beside
+CI and whose detailed route took 2 h 34 min.
+
+``signoff`` at d412737 (``signoff run signoff/icb.toml -D
+results=<repeat>/flow/eco/results``, 3 jobs) started on the repeat's ECO
+database at 19:59:40, beside revision B's global stage and then its
+detailed route. It was stopped at 20:43:58, when the memory still free fell
+under 3 GB while the router grew, so that the router would not be the
+process that the kernel ends. By then it had passed 20 checks and found
+three not applicable (``frozen``, ``rebuilt``, ``antenna``). Passed:
+``lock``, ``placement``, ``size``, ``structure``, ``grid``, ``design``,
+``crossings``, ``lvs``, ``equiv``, ``coverage``, ``power``,
+``parasitics``, ``electrical``, ``corners``, ``slack``, ``routing``,
+``bench``, ``ir``, ``macros`` and ``gatesim`` (24 of 24). ``drc``,
+``rtl``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``mutants``, ``goals``, ``record``, ``faults`` and ``levels`` had not
+ended, so this run gives no verdict. Its timing reports read what the
+first build's sign-off read: setup +9.4 ps at SS and hold +3.2 ps at FF in
+functional mode, setup +42.9 ps and hold +3.2 ps in shift mode, and IR drop
+1.08% on VDD and 1.18% on VSS.
+
+The project's own checks then ran at d412737 on the repeat's ECO database
+(20:44 to 20:49): ``make scan-sim`` passed (8 of 8 chains, 5,580 shift
+cycles), ``make reset-sim`` passed, and ``make check-targets`` gave the
+first build's figures, with the same one pin beyond the skew budget
+(``u_regs.inbound_cfg[365]`` at 350.7 ps, 40.9 ps before the mean of
+391.6 ps at SS). ``make views-icb`` from the clone of 4432a61 wrote the 13
+hand-off files (20:49 to 21:02), each corner in a session of its own; the
+setup and hold that their timing reports read:
+
+============ ============= ============ ============
+Mode         Corner        Setup (ps)   Hold (ps)
+============ ============= ============ ============
+func         slow          +9.4         +14.8
+func         fast          +233.3       +3.2
+shift        slow          +42.9        +14.8
+shift        fast          +382.6       +3.2
+============ ============= ============ ============
+
+Revision B's global stage ran on the repeat's ECO database from 19:59:40
+to 20:17:00 beside the sign-off run, and its figures are those of the first
+build:
+
+.. code-block:: text
+
+   [INFO FLW-0942] Patch: 1651 endpoints, 15694 gates and 1050 sequential cells added, 9609 gates and 256 sequential cells removed
+   eco_revb: global   setup WNS   -34.8 ps TNS   -1224.0 ps (slow), hold WNS   -16.8 ps TNS     -16.8 ps (fast)
+   eco_revb: global_repaired setup WNS    -0.2 ps TNS      -0.2 ps (slow), hold WNS    10.0 ps TNS       0.0 ps (fast)
+   [INFO FLW-0947] ECO to global routing took 17 minutes
+
+Its detailed route started at 20:17 and ended its first iteration with
+45,568 violations, as in the first build.

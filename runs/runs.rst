@@ -27,7 +27,11 @@ d6500e3 the ECO routed a second time in the same process and kept 171
 markers; the sign-off row of b7f77e9 gives functional setup, and its shift
 mode missed by 264.8 ps and 9 loads were over the slew limit; the sign-off
 row of 6c3e3d4 is ``signoff`` at 51fec36 and 3234019 (``SIGNOFF PASS``) on
-that commit's ECO database.
+that commit's ECO database. The ``revb route`` row of 4432a61 is revision
+B's detailed route in the first build, whose database was lost with its
+machine before the threshold swap; the ``repeat`` rows built 4432a61 again
+from an empty build folder on a new machine, and its sign-off run was
+stopped before its verdict (``runs/release-4432a61.rst``).
 The ``revb global`` rows give slack on global-route parasitics after the
 repair there. The release row of 4432a61 is the run of the current RTL in
 ``runs/release-4432a61.rst``.
@@ -87,4 +91,10 @@ release     4432a61 GDS                -16.6    -127.8   3.6       0        0
 ECO         4432a61 ECO route          12.2     0        5.1       0        0
 sign-off    4432a61 ECO, full sign-off 9.4      0        3.2       0        0      15,211
 revb global 4432a61 global route       -0.2     -0.2     10.0      0
+revb route  4432a61 revb GDS                                                0
+repeat      4432a61 global route       0.2      0        10.0      0
+repeat      4432a61 GDS                -16.6    -127.8   3.6       0        0
+repeat ECO  4432a61 ECO route          12.2     0        5.1       0        0
+repeat      4432a61 ECO, sign-off stop 9.4      0        3.2       0
+revb global 4432a61 repeat, global     -0.2     -0.2     10.0      0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
