@@ -162,9 +162,8 @@ Closed:
   +14.8 ps at the slow corner and +233.3 and +3.2 ps at the fast one, and
   shift setup and hold of +42.9 and +14.8 ps and +382.6 and +3.2 ps
   (`runs/release-4432a61.rst`).
-* CI on a clean clone of d412737 with an empty HOME: `ci: 5 passed, 0
-  failed` in 11 min on 15 cores, beside the first stages of the repeat
-  build.
+* CI on a clean clone of 90adb44 with an empty HOME: `ci: 5 passed, 0
+  failed` in 12 min on 15 cores, beside revision B's detailed route.
 
 Open:
 
@@ -244,10 +243,10 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of d412737
-with an empty HOME it took 11 min on 15 cores (`ci: 5 passed, 0 failed`)
-beside the first stages of a layout run, and 20 min on 8c9b6a1 beside a
-sign-off run; the aim is 20.
+The function checks run beside the flow steps. On a clean clone of 90adb44
+with an empty HOME it took 12 min on 15 cores (`ci: 5 passed, 0 failed`)
+beside a detailed route, and 20 min on 8c9b6a1 beside a sign-off run; the
+aim is 20.
 
 `make signoff` builds both revisions and judges them. It rebuilds revision
 A's layout from the RTL to the GDS and runs the ECO stage on the routed
