@@ -188,7 +188,8 @@ On the new machine (15 cores, 47 GB) the same clone of 4432a61 ran ``make
 eco`` from an empty build folder at the Makefile's defaults, alone but for
 CI on a clean clone of d412737 in its first 11 minutes and the synthesis
 and floorplan of revision B (``make revb-synth revb-floorplan``) during its
-placement. Each stage repeated the figures of the first build:
+placement (its floorplan log: 85,957 scan cells, 13,646 um2, 53.6% of the
+core). Each stage repeated the figures of the first build:
 
 ================================== =========== ======================================
 Stage                              Ended       Result

@@ -64,7 +64,7 @@ Revision B of the current RTL has no routed database to judge (see
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | 4432a61, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.77% of lines, 99.33% of branches; 27 of 30, and 20 of 20 in control | 4432a61, `signoff/icb_revb.toml`, same checks | met |
 | Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 85,531, revision A's 81,131 as sign-off counts them plus 4,400) | 85,291 as sign-off counts them, 4,160 over revision A (84,664 on the RTL of 69fb876; 83,677 at 00e972f) | 084ec7e, `make revb-floorplan` and `signoff --only size,goals` | met; goal re-based after the count, see below |
-| Revision B utilization in the same core | about 56% | 53.06% of the scan netlist (13,433 um2) at floorplan; 60.3% in the final database (16,086 um2 of cells) | 5d0d52b (layout of 00e972f), `make check-targets-revb` | met |
+| Revision B utilization in the same core | about 56% | 53.6% of the current RTL's scan netlist (85,957 cells, 13,646 um2) at floorplan; 60.3% in the final database of the layout of 00e972f (16,086 um2 of cells) | 4432a61, `make revb-floorplan` in the repeat (`runs/release-4432a61.rst`); 5d0d52b, `make check-targets-revb` | met at floorplan; the final database of the current RTL not yet measured |
 | Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's signed-off database of run 0ac56fc, routed to no violation in nine iterations; `frozen` (4 of 4), `equiv`, `routing`, `lvs` and `drc` pass | 00e972f and 5d0d52b, `runs/revb-layout-00e972f.rst` | met |
 | Revision B setup at SS, hold at FF | 0 ps | +10.1 ps (+28.3 ps on the global routes, -31.6 ps on the routed database before the swap of 84 cells to SLVT); hold +3.5 ps | 5d0d52b, same run | met |
 | Revision B slew and capacitance | Liberty's and the SDC's limits | none over (80 pins over in run ec8dba7) | 00e972f and 5d0d52b, same runs | met |
