@@ -272,5 +272,11 @@ build:
    eco_revb: global_repaired setup WNS    -0.2 ps TNS      -0.2 ps (slow), hold WNS    10.0 ps TNS       0.0 ps (fast)
    [INFO FLW-0947] ECO to global routing took 17 minutes
 
-Its detailed route started at 20:17 and ended its first iteration with
-45,568 violations, as in the first build.
+Its detailed route (``make revb-layout``, 12 threads) started at 20:17,
+beside the end of the sign-off run and the own checks, the views and CI
+on a clean clone of 90adb44 (21:10 to 21:23). It converged to no violation
+in nine iterations with the first build's counts (45,568, 8,943, 7,041,
+443, 62, 41, 10, 10, 0), ``FLW-0949`` gave 186 minutes, and the stage wrote
+its final report and GDS at 23:28:53. The machine's memory in use peaked
+at 45.0 GB at 20:43, with the sign-off run beside the router, before that
+run was stopped.

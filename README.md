@@ -183,11 +183,12 @@ Open:
   unchanged, since revision B is built on this layout.
 * Revision B on the current RTL. Its layout on revision A's ECO database of
   4432a61 routed to no violation once, in nine iterations and 3 h 34 min,
-  before that machine and its build folder were lost; on the repeat, its
-  global stage gave the same figures (setup -0.2 ps and hold +10.0 ps after
-  repair on the global routes), and its detailed route had not ended when
-  this was written. Its threshold swap, sign-off and own checks have not
-  run on the current RTL, so shift mode under the current constraints has
+  before that machine and its build folder were lost. The repeat gave the
+  same figures: setup -0.2 ps and hold +10.0 ps after repair on the global
+  routes, and a detailed route to no violation with the same count in each
+  of nine iterations, in 186 minutes (`runs/release-4432a61.rst`). Its
+  threshold swap, sign-off and own checks have not ended on the current
+  RTL, so shift mode under the current constraints has
   been timed on revision A's final database only. Its rows in the table are of
   its layout of 00e972f and the threshold swap of 5d0d52b, on the RTL
   before 69fb876, which ended in `SIGNOFF PASS icb_revb` with the scan
@@ -210,8 +211,8 @@ Open:
 * Routing time and memory. Detailed routing from global routes took
   2 h 34 min and 40.0 GB for revision A in the release run at 4432a61
   (2 h 16 min and 39.2 GB in its repeat, alone on the machine) and 3 h
-  30 min and 40.4 GB for revision B in the first build, most of it in the
-  first two iterations. Revision A's ECO keeps the wires of unchanged nets and takes
+  30 min and 40.4 GB for revision B in the first build (3 h 6 min in the
+  repeat), most of it in the first three iterations. Revision A's ECO keeps the wires of unchanged nets and takes
   the clock tree's non-default rule off them for its routing
   (`runs/eco-keep-wires.rst`); when a pin has no access point
   (`DRT-1231`) it removes that net's wires as well and routes again, since
