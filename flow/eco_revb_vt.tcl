@@ -53,16 +53,25 @@ for {set round 1} {$round <= 10} {incr round} {
   set changed 0
   foreach path $paths {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set inst [[sta::sta_to_db_pin $pin] getInst]
+      # A port on the path has no instance pin (sta_to_db_pin gives NULL)
+      set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$db_pin eq "NULL"} continue
+      set inst [$db_pin getInst]
       if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} continue
       set master [$inst getMaster]
       # Combinational cells of the data path only: flops, clock gates and
       # the clock tree keep their threshold, so hold and the tree stay as
       # signed off for revision A.
       if {[$master isSequential] || [string match ICG* [$master getName]]} continue
-      set output [$inst getFirstOutput]
-      if {$output eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+      # Cells that drive a clock net keep their threshold; an output
+      # without a net (one of a full adder's two, say) drives nothing.
+      set drives_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set drives_clock 1
+        }
+      }
+      if {$drives_clock} continue
       if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base flavour]} continue
       set faster [$db findMaster ${base}_ASAP7_75t_SL]
       if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} continue
