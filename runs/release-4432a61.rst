@@ -280,3 +280,28 @@ in nine iterations with the first build's counts (45,568, 8,943, 7,041,
 its final report and GDS at 23:28:53. The machine's memory in use peaked
 at 45.0 GB at 20:43, with the sign-off run beside the router, before that
 run was stopped.
+
+``make revb-vt`` from the same clone then stopped in its first round
+(23:34) with ``invalid command name "NULL"``, after sign-off's extraction
+read setup -38.5 ps at SS (TNS -168.8 ps) and hold +3.4 ps at FF on the
+routed database: ``flow/eco_revb_vt.tcl`` asked for the instance of every
+path point, which a port has not, and for the net of each cell's first
+output, which one that drives nothing has not. At 4f8f404 it passes over
+ports and tests every connected output for a clock net; the clone took
+that commit on a branch of its own (``repeat-4432a61``, 4432a61 and the
+script alone, so that no earlier stage's inputs changed), and the stage ran
+again from 23:46 to 23:58:24:
+
+.. code-block:: text
+
+   eco_revb_vt: before  setup WNS   -38.5 ps TNS    -168.8 ps (slow), hold WNS     3.4 ps TNS       0.0 ps (fast)
+   eco_revb_vt: round1  setup WNS     2.9 ps TNS       0.0 ps (slow), hold WNS     3.4 ps TNS       0.0 ps (fast)
+   eco_revb_vt: round3  setup WNS     2.9 ps TNS       0.0 ps (slow), hold WNS     3.4 ps TNS       0.0 ps (fast)
+   [INFO FLW-0960] Threshold swap: 87 cells to SLVT
+
+Rounds two and three swapped nothing more, so the script's timer leaves
++2.9 ps where its aim is a 10 ps margin. ``signoff`` and the own checks of
+revision B have not run on this database. The picture of its final
+database is ``runs/layout-revb-4432a61.png``. CI on a clean clone of
+4f8f404 with an empty HOME passed (``ci: 5 passed, 0 failed``, 23:45 to
+23:56, beside the swap).

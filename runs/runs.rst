@@ -98,4 +98,5 @@ repeat ECO  4432a61 ECO route          12.2     0        5.1       0        0
 repeat      4432a61 ECO, sign-off stop 9.4      0        3.2       0
 revb global 4432a61 repeat, global     -0.2     -0.2     10.0      0
 revb route  4432a61 repeat, revb GDS                                        0
+revb-vt     4432a61 repeat, swap       2.9      0        3.4       0        0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

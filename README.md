@@ -162,8 +162,8 @@ Closed:
   +14.8 ps at the slow corner and +233.3 and +3.2 ps at the fast one, and
   shift setup and hold of +42.9 and +14.8 ps and +382.6 and +3.2 ps
   (`runs/release-4432a61.rst`).
-* CI on a clean clone of 90adb44 with an empty HOME: `ci: 5 passed, 0
-  failed` in 12 min on 15 cores, beside revision B's detailed route.
+* CI on a clean clone of 4f8f404 with an empty HOME: `ci: 5 passed, 0
+  failed` in 11 min on 15 cores, beside revision B's threshold swap.
 
 Open:
 
@@ -186,9 +186,11 @@ Open:
   before that machine and its build folder were lost. The repeat gave the
   same figures: setup -0.2 ps and hold +10.0 ps after repair on the global
   routes, and a detailed route to no violation with the same count in each
-  of nine iterations, in 186 minutes (`runs/release-4432a61.rst`). Its
-  threshold swap, sign-off and own checks have not ended on the current
-  RTL, so shift mode under the current constraints has
+  of nine iterations, in 186 minutes (`runs/release-4432a61.rst`), and
+  its threshold swap moved 87 cells to SLVT, from setup -38.5 ps to
+  +2.9 ps at SS on sign-off's extraction with hold +3.4 ps at FF, short of
+  the swap's own 10 ps aim (picture: `runs/layout-revb-4432a61.png`).
+  `signoff` and the own checks have not run on that database, so shift mode under the current constraints has
   been timed on revision A's final database only. Its rows in the table are of
   its layout of 00e972f and the threshold swap of 5d0d52b, on the RTL
   before 69fb876, which ended in `SIGNOFF PASS icb_revb` with the scan
@@ -244,9 +246,9 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of 90adb44
-with an empty HOME it took 12 min on 15 cores (`ci: 5 passed, 0 failed`)
-beside a detailed route, and 20 min on 8c9b6a1 beside a sign-off run; the
+The function checks run beside the flow steps. On a clean clone of 4f8f404
+with an empty HOME it took 11 min on 15 cores (`ci: 5 passed, 0 failed`)
+beside a threshold swap, and 20 min on 8c9b6a1 beside a sign-off run; the
 aim is 20.
 
 `make signoff` builds both revisions and judges them. It rebuilds revision
