@@ -77,11 +77,13 @@ fi
 # step is not a plain addition, or whose bound is a loop variable (the write
 # combiner's tree of pairs, which halves its width at each level), is outside
 # what Icarus itself would synthesize; its bounds are elaboration constants,
-# so it is simulated exactly, and Yosys synthesizes the block. Any other
-# message fails the run.
+# so it is simulated exactly, and Yosys synthesizes the block. The loop
+# notice is accepted from the sources in rtl/ and from the copies that
+# --replace compiles in their place (revision B's). Any other message fails
+# the run.
 sensitivity='sorry: constant selects in always_\* processes are not fully supported'
 specify="^$cell_model:[0-9]*: sorry: ifnone with an edge-sensitive path is not supported\.$"
-loops='^rtl/[a-z0-9_]*\.sv:[0-9]*: warning: A for statement \(step must be a simple binary +/-\|must compare against a constant value\) to be synthesized in an always_comb process\.$'
+loops='^\([a-z0-9_./-]*/\)\{0,1\}rtl/[a-z0-9_]*\.sv:[0-9]*: warning: A for statement \(step must be a simple binary +/-\|must compare against a constant value\) to be synthesized in an always_comb process\.$'
 unexpected=$(grep -v -e "$sensitivity" -e "$specify" -e "$loops" "$out/compile.log")
 if [ -n "$unexpected" ]; then
   echo "$unexpected"
