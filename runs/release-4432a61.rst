@@ -300,8 +300,92 @@ again from 23:46 to 23:58:24:
    [INFO FLW-0960] Threshold swap: 87 cells to SLVT
 
 Rounds two and three swapped nothing more, so the script's timer leaves
-+2.9 ps where its aim is a 10 ps margin. ``signoff`` and the own checks of
-revision B have not run on this database. The picture of its final
++2.9 ps where its aim is a 10 ps margin. The picture of its final
 database is ``runs/layout-revb-4432a61.png``. CI on a clean clone of
 4f8f404 with an empty HOME passed (``ci: 5 passed, 0 failed``, 23:45 to
 23:56, beside the swap).
+
+Revision B's sign-off on the repeat's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder of the repeat was kept on the same machine. ``signoff``
+at d75d0af (``signoff run signoff/icb_revb.toml -D
+results=<repeat>/revb/flow/vt/results -D frozen_start=<repeat>/flow/eco/results/6_final.odb
+-j 12 --record``) judged revision B's database after the threshold swap
+from 01:17:11 to 01:48:30, alone on the machine but for the own checks'
+simulations, and ended in ``SIGNOFF PASS icb_revb: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record``. ``--record`` wrote
+its 17 figures to ``runs/signoff.csv`` in place of those of the layout of
+00e972f: cell area 16,086.1 to 16,360.2 um2, excepted endpoints 512 to
+532, hold +3.51 to +4.50 ps, power 146.76 to 152.67 mW, setup +10.10 to
++5.69 ps, synthesised cells 83,677 to 85,291, timed endpoints 87,092 to
+89,327 and wire length 889,853 to 903,999 um; the bench figures, areas
+of the die and core, exceptions and periods are unchanged. Its figures:
+
+================================== ===================================================
+Item                               Figure
+================================== ===================================================
+setup, functional, SS              +5.7 ps, ``evt_rx_ready`` to
+                                   ``u_events.written_raise[5]``; +130.6 ps at TT,
+                                   +194.0 ps at FF
+hold, functional, FF               +4.5 ps, ``u_replay.g_size[201].entry[1]`` to
+                                   the scan input of ``g_size[200].entry[1]``;
+                                   +17.7 ps at SS
+setup and hold, shift              +92.1 ps at SS (``scan_en`` to the clock gate of
+                                   ``u_ring_node.u_resp_gate``), hold +4.5 ps at FF
+clock slew at TT                   50.0 ps worst, none over 60 ps (20,027 pins)
+port registers' clock skew, SS     34.5 ps worst of ``core_clk``'s 2,728, 7.2 ps of
+                                   ``ring_clk``'s 86 (at most 50 ps)
+slew and capacitance               none over at any corner or mode
+IR drop                            1.08% on VDD, 1.18% on VSS
+power at TT, workload              152.7 mW (116.1 mW in the macros)
+mutants                            27 of 30, and 20 of 20 in control
+bench on the netlists (gatesim)    24 of 24
+synthesised cells                  85,291
+================================== ===================================================
+
+Three mutants of the draw survived every test: number 7 (``u_regs.rst_q``
+held at 1 in the reset of ``access_done``), number 17 (the clock inverted
+at the clock gate of inbound read entry 4) and number 20 (the read enable
+held at 1 at the macro pin of one combiner valid memory). Each was traced
+in the RTL, and none changes what the block's ports show in a simulation
+without delays. Number 7 makes ``access_done`` follow ``access_valid``
+during a core reset; the ring node's core side is reset by the same
+synchronised reset in the same cycle, so the one spurious ``access_done``
+only loads ``core_rdata``, which is sent only after a later access has
+loaded it again. Number 17 loads the entry's slot, tag and generation on
+the falling edge from the values that the rising edge would load; they are
+read only by read data beats, which come at least two cycles after the
+entry is set. Number 20 makes the macro read every cycle, but the
+wrapper's output register loads only in the cycle after a real read
+(``read_done``), from the same address. No test can catch them in a
+simulation without delays, so none was added; ``signoff`` counts them as
+survivors, not as proved equivalent.
+
+The own checks at 260a3c8 on that database: ``make scan-sim-revb`` passed
+(8 of 8 chains, 6,156 shift cycles at 10 ns). ``make reset-sim-revb``
+first stopped at compile, since the script accepted Icarus's notice on
+the write combiner's tree of pairs only from sources under ``rtl/`` and
+revision B's copy is compiled from ``build/revb/src/rtl/``; at 260a3c8 it
+accepts that notice from the replaced copies as well, and passes (2,197
+core cycles with the ready inputs low and high, no unknown control
+output). ``make check-targets-revb`` passes utilization (53.64% of the
+scan netlist at floorplan, at most 56%; 61.1% of the core in the final
+database, 16,360 um2 of cells and 5,998 um2 of macros), aspect ratio,
+threshold mix (SLVT 7.5%), ``ring_clk`` skew and the pin order, and fails
+the plan's 40 ps skew budget on one of 19,880 register clock pins at SS,
+``u_regs.inbound_cfg[365]`` at 352.8 ps, 40.6 ps before the mean of
+393.4 ps (0.6 ps over): the same pin as in revision A, on the leaf that
+the clock tree stage moved up for the west pass-through stage registers.
+
+``make views-revb`` from the clone wrote the 13 hand-off files from 01:50
+to 02:08, each corner in a session of its own. Their timing reports read:
+
+============ ============= ============ ============
+Mode         Corner        Setup (ps)   Hold (ps)
+============ ============= ============ ============
+func         slow          +5.7         +17.7
+func         fast          +194.0       +4.5
+shift        slow          +92.1        +17.7
+shift        fast          +420.2       +4.5
+============ ============= ============ ============

@@ -31,7 +31,9 @@ that commit's ECO database. The ``revb route`` row of 4432a61 is revision
 B's detailed route in the first build, whose database was lost with its
 machine before the threshold swap; the ``repeat`` rows built 4432a61 again
 from an empty build folder on a new machine, and its sign-off run was
-stopped before its verdict (``runs/release-4432a61.rst``).
+stopped before its verdict (``runs/release-4432a61.rst``); the last
+row is ``signoff`` at d75d0af on the repeat's swapped revision B database
+(``SIGNOFF PASS``).
 The ``revb global`` rows give slack on global-route parasitics after the
 repair there. The release row of 4432a61 is the run of the current RTL in
 ``runs/release-4432a61.rst``.
@@ -99,4 +101,5 @@ repeat      4432a61 ECO, sign-off stop 9.4      0        3.2       0
 revb global 4432a61 repeat, global     -0.2     -0.2     10.0      0
 revb route  4432a61 repeat, revb GDS                                        0
 revb-vt     4432a61 repeat, swap       2.9      0        3.4       0        0
+sign-off    4432a61 revb-vt, sign-off  5.7      0        4.5       0        0      16,360
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

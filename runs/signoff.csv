@@ -20,16 +20,16 @@ icb_revb,bench_ack_latency_cycles,9
 icb_revb,bench_read_cycles,4.94
 icb_revb,bench_write_in_cycles,5
 icb_revb,bench_write_out_cycles,5
-icb_revb,cell_area_um2,16086.1
+icb_revb,cell_area_um2,16360.2
 icb_revb,core_area_um2,36621.2
 icb_revb,die_area_um2,38399.8
-icb_revb,excepted_endpoints,512
+icb_revb,excepted_endpoints,532
 icb_revb,exceptions,10
-icb_revb,hold_slack_ns,0.00351
+icb_revb,hold_slack_ns,0.004501
 icb_revb,max_delays_ns,1
 icb_revb,period_ns,1
-icb_revb,power_mw,146.756
-icb_revb,setup_slack_ns,0.010097
-icb_revb,synth_cells,83677
-icb_revb,timed_endpoints,87092
-icb_revb,wire_length_um,889853
+icb_revb,power_mw,152.668
+icb_revb,setup_slack_ns,0.00569
+icb_revb,synth_cells,85291
+icb_revb,timed_endpoints,89327
+icb_revb,wire_length_um,903999

@@ -20,9 +20,10 @@ patches in `eco/revb/` that `make revb-src` applies to a copy.
 Every figure names the commit and run that produced it. The requirements
 sign the design off when one `make signoff` from a clean checkout ends in
 `SIGNOFF PASS` at every level and the project's own checks pass. Neither
-revision is signed off in that sense: no such run has ended. Revision A's
-layout of the current RTL passes `signoff`, and revision B's has not been
-judged (see "What is closed and what is open").
+revision is signed off in that sense: no such run has ended. The layouts
+of both revisions on the current RTL pass `signoff`, each in a run of its
+own, and each misses the plan's skew budget on one register clock pin by
+under 1 ps (see "What is closed and what is open").
 
 The rows measured on the RTL and the bench are of the current RTL
 (4432a61; the transmitter's text changed at 1b686dd so that Icarus
@@ -41,10 +42,12 @@ and IR drop, before it was stopped for memory. Of the project's own checks on
 that database, the scan shift and reset simulations pass, and the targets
 check misses the plan's skew budget on one register clock pin by 0.9 ps.
 
-Revision B's layout rows are of its layout of 00e972f after the threshold
-swap of 5d0d52b, on the RTL before 69fb876 (`runs/revb-layout-00e972f.rst`).
-Revision B of the current RTL has no routed database to judge (see
-"What is closed and what is open"). Release 1.0 is not marked.
+Revision B's layout rows are of its layout in that repeat, on revision A's
+ECO database: its global stage and detailed route at 4432a61, its
+threshold swap with the script of 4f8f404, and `signoff` at d75d0af on
+the swapped database, which ended in `SIGNOFF PASS icb_revb` (29 passed),
+with the own checks at 260a3c8 (`runs/release-4432a61.rst`, "Revision B's
+sign-off on the repeat's database"). Release 1.0 is not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -64,14 +67,15 @@ Revision B of the current RTL has no routed database to judge (see
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | 4432a61, same run | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.77% of lines, 99.33% of branches; 27 of 30, and 20 of 20 in control | 4432a61, `signoff/icb_revb.toml`, same checks | met |
 | Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 85,531, revision A's 81,131 as sign-off counts them plus 4,400) | 85,291 as sign-off counts them, 4,160 over revision A (84,664 on the RTL of 69fb876; 83,677 at 00e972f) | 084ec7e, `make revb-floorplan` and `signoff --only size,goals` | met; goal re-based after the count, see below |
-| Revision B utilization in the same core | about 56% | 53.6% of the current RTL's scan netlist (85,957 cells, 13,646 um2) at floorplan; 60.3% in the final database of the layout of 00e972f (16,086 um2 of cells) | 4432a61, `make revb-floorplan` in the repeat (`runs/release-4432a61.rst`); 5d0d52b, `make check-targets-revb` | met at floorplan; the final database of the current RTL not yet measured |
-| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's signed-off database of run 0ac56fc, routed to no violation in nine iterations; `frozen` (4 of 4), `equiv`, `routing`, `lvs` and `drc` pass | 00e972f and 5d0d52b, `runs/revb-layout-00e972f.rst` | met |
-| Revision B setup at SS, hold at FF | 0 ps | +10.1 ps (+28.3 ps on the global routes, -31.6 ps on the routed database before the swap of 84 cells to SLVT); hold +3.5 ps | 5d0d52b, same run | met |
-| Revision B slew and capacitance | Liberty's and the SDC's limits | none over (80 pins over in run ec8dba7) | 00e972f and 5d0d52b, same runs | met |
-| Revision B clock-pin slew at TT, port registers within 50 ps | 60 ps, 50 ps | `clocks` 16 of 16 pass (160.3 ps on 297 pins in run ec8dba7) | 00e972f and 5d0d52b, same runs | met |
-| Revision B register clock arrivals within 40 ps of their mean | 40 ps at SS and FF | 357.6 to 438.2 ps around 394.3 ps at SS, 31 pins over by up to 3.9 ps, all under `clknet_leaf_114_core_clk` (traced at f42e2ce, `runs/revb-clock-trials.rst`); 200.6 to 256.6 ps around 220.7 ps at FF, none over (146 pins over in run ec8dba7) | 5d0d52b, `make check-targets-revb` | open |
-| Revision B IR drop, power | 3% per rail; none set | 1.07% and 1.18%; 146.76 mW | 5d0d52b, `signoff` | met |
-| Revision B scan shift, reset simulation | all chains; no unknown | 8 of 8 chains, 6,152 cycles; PASS | 5d0d52b, `make scan-sim-revb`, `make reset-sim-revb` | met |
+| Revision B utilization in the same core | about 56% | 53.6% of the current RTL's scan netlist (85,957 cells, 13,646 um2) at floorplan; 61.1% in the final database (16,360 um2 of cells) | repeat at 4432a61, `make revb-floorplan` and `make check-targets-revb` at 260a3c8 (`runs/release-4432a61.rst`) | met at floorplan; 61.1% in the final database |
+| Revision B layout in the same outline and pins | frozen ports, pins, pin order and outline; equal to revision B's netlist | ECO on revision A's ECO database of the repeat at 4432a61, every wire removed and routed again to no violation in nine iterations (186 min); `frozen` (4 of 4), `equiv`, `routing`, `lvs` and `drc` pass | repeat at 4432a61, `signoff` at d75d0af on its `revb-vt` database (`runs/release-4432a61.rst`) | met |
+| Revision B setup at SS, hold at FF | 0 ps | +5.7 ps, `evt_rx_ready` to `u_events.written_raise[5]` (-0.2 ps after repair on the global routes, -38.5 ps on the routed database before the swap of 87 cells to SLVT); +130.6 ps at TT, +194.0 ps at FF; shift mode +92.1 ps at SS; hold +4.5 ps at FF in both modes, +17.7 ps at SS | repeat at 4432a61, `signoff` at d75d0af on its `revb-vt` database (`runs/release-4432a61.rst`) | met |
+| Revision B slew and capacitance | Liberty's and the SDC's limits | none over (worst slew 315.8 ps against 320 at SS, on a clock gate's `ENA`) | repeat at 4432a61, `signoff` at d75d0af on its `revb-vt` database (`runs/release-4432a61.rst`) | met |
+| Revision B clock-pin slew at TT, port registers within 50 ps | 60 ps, 50 ps | 50.0 ps worst, none of 20,027 pins over; port registers within 34.5 ps at SS, none of 2,728 over; `clocks` 16 of 16 | repeat at 4432a61, `signoff` at d75d0af on its `revb-vt` database (`runs/release-4432a61.rst`) | met |
+| Revision B register clock arrivals within 40 ps of their mean | 40 ps at SS and FF | `core_clk` 352.8 to 428.7 ps at SS around 393.4 ps, one of 19,880 pins 40.6 ps early (0.6 ps over): `u_regs.inbound_cfg[365]`, the pin that misses in revision A, on the same leaf; 200.8 to 243.6 ps at FF around 220.0 ps, none over (extracted); `ring_clk` 150.4 to 165.6 ps at SS, none over | repeat at 4432a61, `make check-targets-revb` at 260a3c8 (`runs/release-4432a61.rst`) | missed by 0.6 ps on one pin |
+| Revision B IR drop, power | 3% per rail; none set | 1.08% and 1.18%; 152.7 mW (146.76 mW on the layout of 00e972f) | repeat at 4432a61, `signoff` at d75d0af on its `revb-vt` database (`runs/release-4432a61.rst`) | met |
+| Revision B scan shift, reset simulation | all chains; no unknown | 8 of 8 chains, 6,156 cycles; PASS | repeat at 4432a61, `make scan-sim-revb` and `make reset-sim-revb` at 260a3c8 (`runs/release-4432a61.rst`) | met |
+| Sign-off verdict, revision B | `SIGNOFF PASS` | `SIGNOFF PASS icb_revb: 29 passed` (`--record` wrote its figures in place of those of the layout of 00e972f) | repeat at 4432a61, `signoff` at d75d0af on its `revb-vt` database (`runs/release-4432a61.rst`) | met |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
 | Cells of the scan netlist | about 48,000 planned, at most 96,000 | 81,797 on the current RTL (80,519 on the frozen RTL of 4f1cc07; 82,015 at the first freeze, 53af2ef) | release run at 4432a61, its floorplan stage | over the plan, under the ceiling |
 | Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the current RTL's scan netlist 51.86% (12,994 and 5,998 um2 on 36,621 um2); 57.9% in the ECO database (15,211 um2 of cells) | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | met; outline frozen |
@@ -162,6 +166,18 @@ Closed:
   +14.8 ps at the slow corner and +233.3 and +3.2 ps at the fast one, and
   shift setup and hold of +42.9 and +14.8 ps and +382.6 and +3.2 ps
   (`runs/release-4432a61.rst`).
+* Revision B's layout of the current RTL, in the repeat at 4432a61 on
+  revision A's ECO database: every wire removed and routed again to no
+  violation in nine iterations (186 min), the threshold swap of 87 cells
+  to SLVT (picture: `runs/layout-revb-4432a61.png`), and `signoff` at
+  d75d0af on that database ends in `SIGNOFF PASS icb_revb` (29 passed;
+  setup +5.7 ps at SS, hold +4.5 ps at FF, shift setup +92.1 ps, IR drop
+  1.08% and 1.18%), with the scan shift and reset simulations passing on
+  it (`runs/release-4432a61.rst`).
+* Revision B's hand-off views: `make views-revb` wrote its 13 files for
+  that database, each corner in a session of its own; functional setup and
+  hold +5.7 and +17.7 ps at the slow corner and +194.0 and +4.5 ps at the
+  fast one, shift +92.1 and +17.7 ps and +420.2 and +4.5 ps.
 * CI on a clean clone of 4f8f404 with an empty HOME: `ci: 5 passed, 0
   failed` in 11 min on 15 cores, beside revision B's threshold swap.
 
@@ -181,26 +197,16 @@ Open:
   are clocked early on purpose, and moves the leaf's other registers with
   them; this is the one other register on such a leaf. The rule is
   unchanged, since revision B is built on this layout.
-* Revision B on the current RTL. Its layout on revision A's ECO database of
-  4432a61 routed to no violation once, in nine iterations and 3 h 34 min,
-  before that machine and its build folder were lost. The repeat gave the
-  same figures: setup -0.2 ps and hold +10.0 ps after repair on the global
-  routes, and a detailed route to no violation with the same count in each
-  of nine iterations, in 186 minutes (`runs/release-4432a61.rst`), and
-  its threshold swap moved 87 cells to SLVT, from setup -38.5 ps to
-  +2.9 ps at SS on sign-off's extraction with hold +3.4 ps at FF, short of
-  the swap's own 10 ps aim (picture: `runs/layout-revb-4432a61.png`).
-  `signoff` and the own checks have not run on that database, so shift mode under the current constraints has
-  been timed on revision A's final database only. Its rows in the table are of
-  its layout of 00e972f and the threshold swap of 5d0d52b, on the RTL
-  before 69fb876, which ended in `SIGNOFF PASS icb_revb` with the scan
-  shift and reset simulations passing (`runs/revb-layout-00e972f.rst`);
-  on that layout 31 register clock pins lay up to 3.9 ps beyond the skew
-  budget, traced to four new leaf buffers on one tree net of revision A
-  (`runs/revb-clock-trials.rst`), and the rule that picks the tree net has
-  changed since.
-* Revision B's hand-off views of the current RTL, which wait for its
-  layout.
+* Revision B's skew budget: the same pin, `u_regs.inbound_cfg[365]`,
+  lies 40.6 ps before the mean at SS (0.6 ps over), on the same leaf; no
+  other of its 19,880 register clock pins is beyond 40 ps.
+* Three mutants of revision B's draw survive every test (numbers 7, 17
+  and 20: a reset held off in `u_regs.access_done`, a clock inverted at
+  the clock gate of inbound read entry 4, and a read enable held on at one
+  combiner memory's macro pin). By the reading of the RTL in
+  `runs/release-4432a61.rst` none changes what the ports show in a
+  simulation without delays, so no test was added; `signoff` counts them
+  as survivors, not as proved equivalent, and passes `mutants` at 27 of 30.
 * The credit loop's bound. 128 credits hold only 25 whole five-flit
   packets, so full write rate needs a lane round trip of at most 88 cycles
   with a peer at its 24-cycle budget (*Plan of icb*, "Credit loop"), and
@@ -267,7 +273,7 @@ the checks. The stages before routing run on `THREADS` threads (default 8),
 routing on `ROUTE_THREADS` (default 12) and the ECO on `ECO_THREADS`
 (default `ROUTE_THREADS`); results repeat exactly only at the same counts,
 which are those of the recorded runs, so a bare `make signoff` repeats
-them. Detailed routing needs 34 to 38 GB, and the ECO's reroute up to
+them. Detailed routing needs 39 to 41 GB, and the ECO's reroute up to
 42 GB, so nothing else heavy runs beside a detailed route on a 48 GB
 machine.
 
@@ -277,8 +283,9 @@ database 3 h 43 min (detailed routing 2 h 34 min, the ECO stage 37 min),
 `signoff` about 29 minutes and the own checks about 7, beside revision B's
 global stage (32 minutes); revision B's detailed route to its GDS 3 h
 34 min (the first build at 4432a61, whose later stages were lost with its
-machine), its threshold swap about 12 minutes (5d0d52b) and its sign-off
-run and own checks about 40 minutes. `make signoff` thus takes about 8 h
+machine; 3 h 12 min in the repeat, after its 17-minute global stage), its threshold
+swap 12 minutes and its sign-off run 31 minutes and own checks about 10
+(the repeat). `make signoff` thus takes about 8 h
 45 min in all.
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
