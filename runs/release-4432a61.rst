@@ -305,11 +305,23 @@ database is ``runs/layout-revb-4432a61.png``. CI on a clean clone of
 4f8f404 with an empty HOME passed (``ci: 5 passed, 0 failed``, 23:45 to
 23:56, beside the swap).
 
-Revision B's sign-off on the repeat's database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Both revisions' sign-off on the repeat's databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The build folder of the repeat was kept on the same machine. ``signoff``
-at d75d0af (``signoff run signoff/icb_revb.toml -D
+The build folder of the repeat was kept on the same machine.
+``signoff`` at 260a3c8 (``signoff run signoff/icb.toml -D
+results=<repeat>/flow/eco/results -j 10``) judged revision A's ECO
+database of the repeat in full from 01:57:49 to 02:27:24, after revision
+B's sign-off run below and beside its views (to 02:08), and ended in
+``SIGNOFF PASS icb: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, with ``record`` passing 19 of 19 figures against the
+run of 9dce138 on the first build's database. It read setup +9.4 ps at SS
+(``u_write_combiner.resolve_same`` to ``line_words_full[44]``), hold
++3.2 ps at FF, shift setup +42.9 ps, IR drop 1.08% and 1.18%, power
+151.4 mW, mutants 27 of 30 and 20 of 20 in control, with the same three
+survivors as revision B's draw below.
+
+``signoff`` at d75d0af (``signoff run signoff/icb_revb.toml -D
 results=<repeat>/revb/flow/vt/results -D frozen_start=<repeat>/flow/eco/results/6_final.odb
 -j 12 --record``) judged revision B's database after the threshold swap
 from 01:17:11 to 01:48:30, alone on the machine but for the own checks'
@@ -344,7 +356,8 @@ bench on the netlists (gatesim)    24 of 24
 synthesised cells                  85,291
 ================================== ===================================================
 
-Three mutants of the draw survived every test: number 7 (``u_regs.rst_q``
+Three mutants of the draw survived every test, in this run and in
+revision A's: number 7 (``u_regs.rst_q``
 held at 1 in the reset of ``access_done``), number 17 (the clock inverted
 at the clock gate of inbound read entry 4) and number 20 (the read enable
 held at 1 at the macro pin of one combiner valid memory). Each was traced

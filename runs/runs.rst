@@ -32,8 +32,9 @@ B's detailed route in the first build, whose database was lost with its
 machine before the threshold swap; the ``repeat`` rows built 4432a61 again
 from an empty build folder on a new machine, and its sign-off run was
 stopped before its verdict (``runs/release-4432a61.rst``); the last
-row is ``signoff`` at d75d0af on the repeat's swapped revision B database
-(``SIGNOFF PASS``).
+two rows are ``signoff`` at d75d0af on the repeat's swapped revision B
+database and at 260a3c8 on its revision A ECO database (both ``SIGNOFF
+PASS``).
 The ``revb global`` rows give slack on global-route parasitics after the
 repair there. The release row of 4432a61 is the run of the current RTL in
 ``runs/release-4432a61.rst``.
@@ -102,4 +103,5 @@ revb global 4432a61 repeat, global     -0.2     -0.2     10.0      0
 revb route  4432a61 repeat, revb GDS                                        0
 revb-vt     4432a61 repeat, swap       2.9      0        3.4       0        0
 sign-off    4432a61 revb-vt, sign-off  5.7      0        4.5       0        0      16,360
+sign-off    4432a61 repeat, sign-off   9.4      0        3.2       0        0      15,211
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

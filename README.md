@@ -37,8 +37,8 @@ power had been recorded anew for the current workload
 (`runs/release-4432a61.rst`). The same layout was built again from an empty build folder at
 4432a61 on a new machine, and every stage repeated the first build's
 figures, to the router's violation count in each iteration and the ECO's
-slack; a `signoff` run on it passed 20 checks, with the same setup, hold
-and IR drop, before it was stopped for memory. Of the project's own checks on
+slack, and `signoff` at 260a3c8 on its ECO database ended in `SIGNOFF
+PASS icb` (29 passed) with the same figures. Of the project's own checks on
 that database, the scan shift and reset simulations pass, and the targets
 check misses the plan's skew budget on one register clock pin by 0.9 ps.
 
@@ -88,7 +88,7 @@ sign-off on the repeat's database"). Release 1.0 is not marked.
 | Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 31.2 ps worst; port registers within 35.0 ps at SS, none of 2,400 over | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
 | Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 350.7 to 418.2 ps at SS around 391.6 ps, one of 19,165 pins 40.9 ps early (0.9 ps over): `u_regs.inbound_cfg[365]`, on a leaf of west pass-through stage registers that the clock tree stage taps one level up on purpose (traced at ad3e767); 200.4 to 238.3 ps at FF around 218.9 ps, none over (extracted); `ring_clk` 150.5 to 165.3 ps at SS, none over | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | missed by 0.9 ps on one pin |
 | Power on the bench's workload | none set | 151.4 mW (145.83 mW at 79b35c6, with the shorter workload before faee0db); an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | figure |
-| Sign-off verdict, revision A | `SIGNOFF PASS` | `SIGNOFF PASS icb: 29 passed` (first run on the same database: `SIGNOFF FAIL` on `record`, power 151.45 against 145.83 mW recorded) | 9dce138, `signoff` on the ECO database of the release run at 4432a61 (`runs/release-4432a61.rst`) | met |
+| Sign-off verdict, revision A | `SIGNOFF PASS` | `SIGNOFF PASS icb: 29 passed` (first run on the same database: `SIGNOFF FAIL` on `record`, power 151.45 against 145.83 mW recorded); again `SIGNOFF PASS icb: 29 passed`, `record` 19 of 19, on the repeat's ECO database | 9dce138, `signoff` on the ECO database of the release run at 4432a61; 260a3c8, `signoff` on the repeat's (`runs/release-4432a61.rst`) | met |
 | Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
@@ -159,7 +159,9 @@ Closed:
   shift and reset simulations passing on it (`runs/release-4432a61.rst`).
   The same layout was built again from an empty build folder on a new
   machine, and every stage repeated the first build's figures
-  (`runs/release-4432a61.rst`, "Repeat from an empty build folder").
+  (`runs/release-4432a61.rst`, "Repeat from an empty build folder");
+  `signoff` at 260a3c8 on that repeat's ECO database ends in `SIGNOFF
+  PASS icb` as well.
 * Revision A's hand-off views: `make views-icb` wrote its 13 files for the
   ECO database of the repeat at 4432a61, each corner in a session of its
   own. Their timing reports read functional setup and hold of +9.4 and
@@ -200,7 +202,7 @@ Open:
 * Revision B's skew budget: the same pin, `u_regs.inbound_cfg[365]`,
   lies 40.6 ps before the mean at SS (0.6 ps over), on the same leaf; no
   other of its 19,880 register clock pins is beyond 40 ps.
-* Three mutants of revision B's draw survive every test (numbers 7, 17
+* Three mutants survive every test, the same in both revisions' draws (numbers 7, 17
   and 20: a reset held off in `u_regs.access_done`, a clock inverted at
   the clock gate of inbound read entry 4, and a read enable held on at one
   combiner memory's macro pin). By the reading of the RTL in
