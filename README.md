@@ -46,8 +46,9 @@ Revision B's layout rows are of its layout in that repeat, on revision A's
 ECO database: its global stage and detailed route at 4432a61, its
 threshold swap with the script of 4f8f404, and `signoff` at d75d0af on
 the swapped database, which ended in `SIGNOFF PASS icb_revb` (29 passed),
-with the own checks at 260a3c8 (`runs/release-4432a61.rst`, "Revision B's
-sign-off on the repeat's database"). Release 1.0 is not marked.
+with the own checks at 260a3c8 (`runs/release-4432a61.rst`, "Both
+revisions' sign-off on the repeat's databases"). Release 1.0 is not
+marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -202,8 +203,8 @@ Open:
 * Revision B's skew budget: the same pin, `u_regs.inbound_cfg[365]`,
   lies 40.6 ps before the mean at SS (0.6 ps over), on the same leaf; no
   other of its 19,880 register clock pins is beyond 40 ps.
-* Three mutants survive every test, the same in both revisions' draws (numbers 7, 17
-  and 20: a reset held off in `u_regs.access_done`, a clock inverted at
+* Three mutants survive every test, the same in both revisions' draws
+  (numbers 7, 17 and 20: a reset held off in `u_regs.access_done`, a clock inverted at
   the clock gate of inbound read entry 4, and a read enable held on at one
   combiner memory's macro pin). By the reading of the RTL in
   `runs/release-4432a61.rst` none changes what the ports show in a
