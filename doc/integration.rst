@@ -267,9 +267,10 @@ The first two columns count the macros as sign-off does (116 mW in all), and
 the last two at the specification's figures alone (33 mW).
 
 Sign-off's own analysis, with its larger macro power, is the figure that is
-signed off. The grid holds it under 3% on both rails (1.07% and 1.18% on the
-routed block of run 4f1cc07, and the same on revision A's signed-off ECO
-database of run 0ac56fc), so no check of our own at the specification's
+signed off. The grid holds it under 3% on both rails (1.08% and 1.18% on
+revision A's signed-off ECO database of the release run at 4432a61, and on
+revision B's signed-off database built on it; 1.07% and 1.18% on the routed
+block of run 4f1cc07), so no check of our own at the specification's
 figures stands in for it. With this grid the
 worst ``VDD`` point is a clock buffer at (237.5, 134.2) um, in the channel
 between the write combiner's data and valid macros, where no M7 strap runs
@@ -294,13 +295,14 @@ register map and the interrupt behaviour only:
 * Every holdoff resets to 0, which raises each inbound event at once, so
   after a core reset revision B behaves as revision A at the pins until
   software programs a holdoff.
-* The block grows by about 3,800 cells in synthesis (83,695 against 79,871
-  at commit 2cf95aa, Yosys's counts). On revision B's signed-off database
-  (layout of run 00e972f after the threshold swap of 5d0d52b), the power
-  on the bench's workload is 146.76 mW against revision A's 145.8 mW, and
-  the IR drop 1.07% and 1.18% as in revision A; 84 more cells are SLVT
-  (8.4% of cells against 6.6%). The timing views, SPEF and Liberty
-  of each revision come from its own final database.
+* The block grows by about 4,200 cells in synthesis (85,291 against
+  81,131 as sign-off counts them, on the RTL of 4432a61). On revision B's
+  signed-off database (its layout in the repeat of the release run at
+  4432a61, after the threshold swap), the power on the bench's workload is
+  152.7 mW against revision A's 151.4 mW, and the IR drop 1.08% and 1.18%
+  as in revision A; SLVT cells are 7.5% of the cells against 5.2%. The
+  timing views, SPEF and Liberty of each revision come from its own final
+  database.
 
 Hand-off
 --------
@@ -337,9 +339,9 @@ written without the port driver that the SDC sets, since it would be added to
 every arc, and with the clocks' source latency at zero. The SDC files keep the
 drivers and loads and give every port budget against a reference register
 (``-reference_pin``), as ``signoff`` times them. Revision A's views are
-written from its signed-off database, the ECO database of run 0ac56fc
-(``make views-icb``). Revision B's views are written
-from its signed-off database, that of the ``revb-vt`` stage at 5d0d52b
+written from its signed-off database, the ECO database of the release run
+at 4432a61 (``make views-icb``). Revision B's views are written from its
+signed-off database, that of the ``revb-vt`` stage of the same run's repeat
 (``make views-revb``). The block's timing rests on SRAM
 models that have a typical corner only, with a 10% derate, so its figures for
 paths through the macros are estimates.

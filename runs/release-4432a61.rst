@@ -371,9 +371,9 @@ the falling edge from the values that the rising edge would load; they are
 read only by read data beats, which come at least two cycles after the
 entry is set. Number 20 makes the macro read every cycle, but the
 wrapper's output register loads only in the cycle after a real read
-(``read_done``), from the same address. No test can catch them in a
-simulation without delays, so none was added; ``signoff`` counts them as
-survivors, not as proved equivalent.
+(``read_done``), from the same address. This agrees with *Plan of icb*,
+"Mutants that no test reaches", which lists all three; no test was added,
+and ``signoff`` counts them as survivors, not as proved equivalent.
 
 The own checks at 260a3c8 on that database: ``make scan-sim-revb`` passed
 (8 of 8 chains, 6,156 shift cycles at 10 ns). ``make reset-sim-revb``

@@ -206,10 +206,10 @@ Open:
 * Three mutants survive every test, the same in both revisions' draws
   (numbers 7, 17 and 20: a reset held off in `u_regs.access_done`, a clock inverted at
   the clock gate of inbound read entry 4, and a read enable held on at one
-  combiner memory's macro pin). By the reading of the RTL in
-  `runs/release-4432a61.rst` none changes what the ports show in a
-  simulation without delays, so no test was added; `signoff` counts them
-  as survivors, not as proved equivalent, and passes `mutants` at 27 of 30.
+  combiner memory's macro pin). *Plan of icb*, "Mutants that no test
+  reaches", gives for each why it changes nothing that a port shows, so no
+  test can tell it from the design; `signoff` counts them as survivors,
+  not as proved equivalent, and passes `mutants` at 27 of 30.
 * The credit loop's bound. 128 credits hold only 25 whole five-flit
   packets, so full write rate needs a lane round trip of at most 88 cycles
   with a peer at its 24-cycle budget (*Plan of icb*, "Credit loop"), and
