@@ -895,9 +895,12 @@ SRAM clocks tapped three levels above the leaves, so ahead of the mean by up
 
 ``scripts/check_targets.tcl`` holds the registers to this budget on every
 database it reads, with extracted parasitics once routed, and gives the SRAM
-clock pins as a figure. On the final database of run 8173b33 it fails, with
-911 of 19,305 registers over at SS (361.6 to 469.5 ps around a mean of
-408.7 ps).
+clock pins as a figure. On the final databases of both revisions in the
+release run at 4432a61 (revision B in its repeat) it fails on one register,
+``u_regs.inbound_cfg[365]``, 0.9 ps and 0.6 ps beyond the budget at SS, on a
+leaf that the clock tree stage taps early for the west pass-through stage
+registers; on the final database of run 8173b33 it failed with 911 of
+19,305 registers over at SS (361.6 to 469.5 ps around a mean of 408.7 ps).
 
 An odb script replaces the flops with ``SDFHx1`` scan flops after floorplan, and
 the chains are stitched by location after global placement. Once the clock
