@@ -181,8 +181,8 @@ Closed:
   that database, each corner in a session of its own; functional setup and
   hold +5.7 and +17.7 ps at the slow corner and +194.0 and +4.5 ps at the
   fast one, shift +92.1 and +17.7 ps and +420.2 and +4.5 ps.
-* CI on a clean clone of 7eb061f with an empty HOME: `ci: 5 passed, 0
-  failed` in 11 min on 15 cores, alone on the machine.
+* CI on a clean clone of 666fc86 with an empty HOME: `ci: 5 passed, 0
+  failed` in 10 min on 15 cores, alone on the machine.
 
 Open:
 
@@ -255,8 +255,8 @@ lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of 7eb061f
-with an empty HOME it took 11 min on 15 cores (`ci: 5 passed, 0 failed`)
+The function checks run beside the flow steps. On a clean clone of 666fc86
+with an empty HOME it took 10 min on 15 cores (`ci: 5 passed, 0 failed`)
 alone on the machine, and 20 min on 8c9b6a1 beside a sign-off run; the
 aim is 20.
 
