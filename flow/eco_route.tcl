@@ -6,8 +6,8 @@
 # set_load after read_spef is timed wrongly until the file is read again. The
 # kit has one extraction rule set, so SS.spef and FF.spef hold the same
 # extraction, and each is still read for its own corner. The flow's SDC
-# leaves scan_en and test_mode free, so one repair covers the functional and
-# shift modes. Port budgets count from the mean clock arrival, which is
+# leaves scan_en and test_mode free and gives scan_en the shift SDC's budget,
+# so one repair covers the functional and shift modes. Port budgets count from the mean clock arrival, which is
 # measured again on the extracted wires.
 proc eco_read_extracted {} {
   foreach {corner name} {slow SS fast FF} {
