@@ -296,11 +296,24 @@ RUN = $(ORFS) run ICB_DATABASE=$(PLACED)
 .PHONY: ci-flow check-constraints check-floorplan early report-timing
 ci-flow: globalplace check-constraints check-floorplan early
 
+# Besides names and unconstrained endpoints, the flow's SDC must be no looser
+# than either mode's at any endpoint, since the flow repairs under it alone
+# (flow/checks/flow_covers_modes.py).
+SLACK_FILES = $(FLOW_WORK)/reports/slack
 check-constraints: globalplace
+	mkdir -p $(SLACK_FILES)
 	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/checks/constraints.tcl RUN_LOG_NAME_STEM=constraints_func \
 	  ICB_CHECK_SDC=$(CURDIR)/flow/sdc/icb_func.sdc
 	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/checks/constraints.tcl RUN_LOG_NAME_STEM=constraints_shift \
 	  ICB_CHECK_SDC=$(CURDIR)/flow/sdc/icb_shift.sdc
+	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/checks/endpoint_slack.tcl RUN_LOG_NAME_STEM=slack_func \
+	  ICB_CHECK_SDC=$(CURDIR)/flow/sdc/icb_func.sdc ICB_SLACK_FILE=$(SLACK_FILES)/func.txt
+	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/checks/endpoint_slack.tcl RUN_LOG_NAME_STEM=slack_shift \
+	  ICB_CHECK_SDC=$(CURDIR)/flow/sdc/icb_shift.sdc ICB_SLACK_FILE=$(SLACK_FILES)/shift.txt
+	$(RUN) RUN_SCRIPT=$(CURDIR)/flow/checks/endpoint_slack.tcl RUN_LOG_NAME_STEM=slack_flow \
+	  ICB_CHECK_SDC=$(CURDIR)/flow/sdc/icb_flow.sdc ICB_SLACK_FILE=$(SLACK_FILES)/flow.txt \
+	  'ICB_MODE_SLACK_FILES=$(SLACK_FILES)/func.txt $(SLACK_FILES)/shift.txt'
+	python3 flow/checks/flow_covers_modes.py $(SLACK_FILES)/flow.txt $(SLACK_FILES)/func.txt $(SLACK_FILES)/shift.txt
 
 check-floorplan: globalplace
 	$(RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -1500,6 +1500,15 @@ module icb_tb;
     end
   end
 
+  // Lines whose last W beat m_axi has taken
+  longint inbound_lines_written;
+
+  always @(posedge core_clk) begin
+    if (m_axi_wvalid && m_axi_wready && m_axi_wlast) begin
+      inbound_lines_written++;
+    end
+  end
+
   // Runs
   //
   // Every run checks, in every cycle: pt_out against pt_in, quiet ports in a
@@ -3104,6 +3113,87 @@ module icb_tb;
     parked_read_at_peer_reset();
     reads_while_peer_reset_round();
     finish_checks("peer reset, queued requests");
+    inbound_write_errors();
+    finish_checks("peer reset, inbound write errors");
+  endtask
+
+  // Inbound writes whose B on m_axi is SLVERR. The next flush answers SLVERR
+  // and the one after it OKAY. Writes that are on m_axi at a peer reset and
+  // get their SLVERR B only after the DUT is up again do not count: the next
+  // flush answers OKAY.
+  task automatic inbound_write_errors();
+    bit [LINE_ADDR_W-1:0] bad [$];
+    bit [511:0] kept [$];
+    longint responded;
+    longint written;
+    int latency;
+    int waited;
+
+    note("peer reset: inbound writes with m_axi errors");
+    for (int i = 0; i < 4; i++) begin
+      translation_t local_target;
+      bit [47:0] address;
+      address = IN_REMOTE + 48'hB_0000 + 48'(64 * i);
+      local_target = model.translate_in(address[47:6]);
+      bad.push_back(local_target.address[47:6]);
+      kept.push_back(memory.line_data(local_target.address[47:6]));
+      memory.bad_line[local_target.address[47:6]] = 1;
+    end
+    peer_write(IN_REMOTE + 48'hB_0100, random_line());
+    peer_write(IN_REMOTE + 48'hB_0000, random_line());
+    peer_write(IN_REMOTE + 48'hB_0140, random_line());
+    if (!inbound_flush_error) begin
+      error("the model expects no error from a write to a line that m_axi answers SLVERR");
+    end
+    peer_flush("flush behind an inbound write whose B is SLVERR");
+    peer_write(IN_REMOTE + 48'hB_0180, random_line());
+    peer_flush("flush behind writes whose B is OKAY, after a flush answered SLVERR");
+
+    note("peer reset: SLVERR B, after the DUT is up again, of inbound writes taken before the reset");
+    latency = memory.write_latency;
+    memory.write_latency = 3000;
+    responded = memory.writes_responded;
+    written = inbound_lines_written;
+    for (int i = 1; i < 4; i++) begin
+      peer_write(IN_REMOTE + 48'hB_0000 + 48'(64 * i), random_line());
+    end
+    waited = 0;
+    while (inbound_lines_written < written + 3 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (inbound_lines_written < written + 3) begin
+      error($sformatf("%0d of 3 inbound writes reached m_axi within 1000 cycles", inbound_lines_written - written));
+    end
+    reset_peer();
+    wait_link_up(4000, "retrain with inbound writes waiting for their B");
+    repeat (20) @(posedge core_clk);
+    if (memory.writes_responded != responded) begin
+      error($sformatf("%0d of the 3 SLVERR B came before the DUT was up again, so the case is not reached",
+                      memory.writes_responded - responded));
+    end
+    waited = 0;
+    while (memory.writes_responded < responded + 3 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (memory.writes_responded < responded + 3) begin
+      error($sformatf("%0d of 3 inbound writes got their B within 4000 cycles of the retrain",
+                      memory.writes_responded - responded));
+    end
+    memory.write_latency = latency;
+    expected_inbound.delete();
+    resync_inbound_counts();
+    if (inbound_flush_error) begin
+      error("the model still expects an error after a peer reset");
+    end
+    peer_flush("flush after a peer reset, behind the SLVERR B of writes taken before it");
+    // The memory takes no data from a write that it answers SLVERR
+    foreach (bad[i]) begin
+      memory.bad_line.delete(bad[i]);
+      model.local_mem[bad[i]] = kept[i];
+      model.local_unknown[bad[i]] = '0;
+    end
   endtask
 
   // Peer resets with requests queued for credit. The lanes take 45 cycles out
