@@ -72,7 +72,12 @@ case analysis. ``shift`` holds ``test_mode`` and the scan flops' ``SE`` pins at
 1 and runs both clocks at 10 ns. It leaves ``scan_en`` itself free, because
 OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, and the
 flops behind the gates would then have no shift path timed. Capture uses the
-functional paths and is not timed as a mode of its own.
+functional paths and is not timed as a mode of its own. The implementation
+flow repairs timing under a third SDC of its own, which runs ``core_clk`` at
+1 ns, leaves ``scan_en`` and ``test_mode`` free and gives ``scan_en`` the
+shift SDC's budget. The flow's constraint check fails when either mode
+times an endpoint that this SDC does not, or gives one less slack than it
+does.
 
 Signals cross between the clocks only through ``icb_sync``, the reset
 synchronizers and the ring node's request and acknowledge handshake, whose
@@ -1147,6 +1152,11 @@ model-counterexamples`` checks that the model fails without it. The
 pipeline model (``model/pipeline.m``) follows the combiner's lookup and
 allocation, with its in-flight bypass, through the request queue to the remote
 memory, cycle by cycle, with two lines, two addresses and a queue of three.
+
+Inbound writes whose B response is not OKAY are exercised at the end of
+``peer_reset``: such a write makes the next flush answer SLVERR and the one
+after it OKAY, and such writes still on ``m_axi_`` at a peer reset, whose B
+comes after the link is up again, leave the next flush at OKAY.
 
 The bench figures at commit 4432a61 (``make function``) are
 ``write_out_cycles`` 5.00, ``write_in_cycles`` 5.00, ``read_cycles`` 4.94 (at a

@@ -62,10 +62,10 @@ marked.
 | Writes in, cycles per line | 5.0 | 5.00 | 4432a61, same run | met |
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 4432a61, same run | met |
 | Ack latency, last lane word in to ack out | 12 cycles | 9 | 4432a61, same run (bench run `ack_latency`) | met |
-| Bench runs on the RTL | all pass | 12 of 12 | 4432a61, same run | met |
+| Bench runs on the RTL | all pass | 12 of 12 | 4432a61, same run; again 12 of 12 at f793392, with the inbound writes whose B is SLVERR in `peer_reset` (CI on a clean clone) | met |
 | Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
-| Coverage | 90% of lines and branches | 99.77% of lines, 99.32% of branches | 4432a61, same run | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | 4432a61, same run | met |
+| Coverage | 90% of lines and branches | 99.77% of lines, 99.32% of branches | 4432a61, same run; the same at f793392 (CI) | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | 4432a61, same run; the same at f793392 (CI) | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.77% of lines, 99.33% of branches; 27 of 30, and 20 of 20 in control | 4432a61, `signoff/icb_revb.toml`, same checks | met |
 | Revision B cells in synthesis | about 4,000 over revision A (the goal in `signoff/icb_revb.toml`: at most 85,531, revision A's 81,131 as sign-off counts them plus 4,400) | 85,291 as sign-off counts them, 4,160 over revision A (84,664 on the RTL of 69fb876; 83,677 at 00e972f) | 084ec7e, `make revb-floorplan` and `signoff --only size,goals` | met; goal re-based after the count, see below |
 | Revision B utilization in the same core | about 56% | 53.6% of the current RTL's scan netlist (85,957 cells, 13,646 um2) at floorplan; 61.1% in the final database (16,360 um2 of cells) | repeat at 4432a61, `make revb-floorplan` and `make check-targets-revb` at 260a3c8 (`runs/release-4432a61.rst`) | met at floorplan; 61.1% in the final database |
@@ -135,13 +135,20 @@ Closed:
   answers, and staging stays out of the credit loop (`credits`); the credit
   loop closes in the cycles that *Plan of icb*, "Credit loop", counts at
   the pins (`workload`, `credits`); partial-line streams run at one line
-  every 6 cycles however their lines drain (`combiner`, `workload`); and
-  `REPLAYS` counts only replays that resend a packet (`link_errors`).
+  every 6 cycles however their lines drain (`combiner`, `workload`);
+  `REPLAYS` counts only replays that resend a packet (`link_errors`); and
+  an inbound write whose B is SLVERR fails the next flush, unless it was
+  taken before a peer reset (`peer_reset`).
 * The shift-mode constraints hold the scan flops' `SE` pins, not
   `scan_en`, so that the timer passes the clock through every clock gate,
   and the flow's constraint check looks at every shift endpoint (it fails
   with 19,993 unconstrained endpoints under a shift SDC that holds
-  `scan_en`).
+  `scan_en`). The flow repairs under its own SDC, and the same check
+  fails when either mode gives an endpoint less slack than that SDC does,
+  or times one that it does not (`flow/checks/flow_covers_modes.py`); on
+  the placed database of 79d3198 it fails with the flow SDC of 5abae2c,
+  whose `scan_en` budget of 0 left the three `ring_clk` clock gates' `SE`
+  100 ps looser in the flow than in shift mode.
 * Revision B's specification (*Interface of icb*, "Revision B: interrupt
   coalescing", its register map marked as awaiting approval), its design
   review (items R1 to R7), and its reference model, RTL and bench as
@@ -181,8 +188,9 @@ Closed:
   that database, each corner in a session of its own; functional setup and
   hold +5.7 and +17.7 ps at the slow corner and +194.0 and +4.5 ps at the
   fast one, shift +92.1 and +17.7 ps and +420.2 and +4.5 ps.
-* CI on a clean clone of 666fc86 with an empty HOME: `ci: 5 passed, 0
-  failed` in 10 min on 15 cores, alone on the machine.
+* CI on a clean clone of f793392 with an empty HOME: `ci: 5 passed, 0
+  failed` in 14 min on 15 cores, beside a layout run's placement and
+  clock tree stages.
 
 Open:
 
@@ -253,10 +261,12 @@ The test command, which CI runs on a clean checkout:
 It installs what it needs from Debian's packages and runs `make ci`: sign-off's
 lock, design, bench, coverage and mutant checks on the RTL (`make function`),
 the flow through global placement with its own checks (unconstrained
-endpoints, unmatched constraints, illegal macros, unconnected supplies,
-floorplan and scan targets) and sign-off's early run on the placed database.
-The function checks run beside the flow steps. On a clean clone of 666fc86
-with an empty HOME it took 10 min on 15 cores (`ci: 5 passed, 0 failed`)
+endpoints, unmatched constraints, the flow's SDC no looser than either
+mode's at any endpoint, illegal macros, unconnected supplies, floorplan and
+scan targets) and sign-off's early run on the placed database.
+The function checks run beside the flow steps. On a clean clone of f793392
+with an empty HOME it took 14 min on 15 cores (`ci: 5 passed, 0 failed`)
+beside a layout run's placement and clock tree stages, 10 min on 666fc86
 alone on the machine, and 20 min on 8c9b6a1 beside a sign-off run; the
 aim is 20.
 
