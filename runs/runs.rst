@@ -35,8 +35,10 @@ stopped before its verdict (``runs/release-4432a61.rst``); the last
 two rows are ``signoff`` at d75d0af on the repeat's swapped revision B
 database and at 260a3c8 on its revision A ECO database (both ``SIGNOFF
 PASS``).
-The ``revb global`` rows give slack on global-route parasitics after the
-repair there. The release row of 4432a61 is the run of the current RTL in
+The ``layout`` row of 79d3198 is revision A under the flow SDC that gives
+``scan_en`` the shift SDC's budget, at its global route
+(``runs/layout-79d3198.rst``). The ``revb global`` rows give slack on
+global-route parasitics after the repair there. The release row of 4432a61 is the run of the current RTL in
 ``runs/release-4432a61.rst``.
 
 =========== ======= ================== ======== ======== ========= ======== ====== ==========
@@ -104,4 +106,5 @@ revb route  4432a61 repeat, revb GDS                                        0
 revb-vt     4432a61 repeat, swap       2.9      0        3.4       0        0
 sign-off    4432a61 revb-vt, sign-off  5.7      0        4.5       0        0      16,360
 sign-off    4432a61 repeat, sign-off   9.4      0        3.2       0        0      15,211
+layout      79d3198 global route       0.0      0        10.0      0
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

@@ -21,9 +21,12 @@ Every figure names the commit and run that produced it. The requirements
 sign the design off when one `make signoff` from a clean checkout ends in
 `SIGNOFF PASS` at every level and the project's own checks pass. Neither
 revision is signed off in that sense: no such run has ended. The layouts
-of both revisions on the current RTL pass `signoff`, each in a run of its
-own, and each misses the plan's skew budget on one register clock pin by
-under 1 ps (see "What is closed and what is open").
+of both revisions at 4432a61 pass `signoff`, each in a run of its own, and
+each misses the plan's skew budget on one register clock pin by under
+1 ps (see "What is closed and what is open"). Those layouts were built
+under the flow SDC before 79d3198, which gave `scan_en` 0 ps of its port
+budget where shift mode gives it 100 ps; the current flow SDC makes a
+different layout, which has not been judged yet.
 
 The rows measured on the RTL and the bench are of the current RTL
 (4432a61; the transmitter's text changed at 1b686dd so that Icarus
@@ -160,7 +163,7 @@ Closed:
   reset-sim`) and the targets that `signoff` does not measure (`make
   check-targets`, with the plan's 40 ps skew budget, naming each pin beyond
   it). Each was seen to fail on a bad input.
-* Revision A's layout of the current RTL: the release run at 4432a61 built
+* Revision A's layout at 4432a61: the release run at 4432a61 built
   it from an empty build folder (setup +9.4 ps at SS, hold +3.2 ps at FF,
   shift setup +42.9 ps, IR drop 1.08% and 1.18%), and `signoff` at 9dce138
   on its ECO database ends in `SIGNOFF PASS icb` (29 passed), with the scan
@@ -176,7 +179,7 @@ Closed:
   +14.8 ps at the slow corner and +233.3 and +3.2 ps at the fast one, and
   shift setup and hold of +42.9 and +14.8 ps and +382.6 and +3.2 ps
   (`runs/release-4432a61.rst`).
-* Revision B's layout of the current RTL, in the repeat at 4432a61 on
+* Revision B's layout at 4432a61, in the repeat at 4432a61 on
   revision A's ECO database: every wire removed and routed again to no
   violation in nine iterations (186 min), the threshold swap of 87 cells
   to SLVT (picture: `runs/layout-revb-4432a61.png`), and `signoff` at
@@ -201,6 +204,20 @@ Open:
   their inputs when the build folder is kept from one reservation to the
   next; the folder of the first build at 4432a61 was lost with its
   machine, during revision B's threshold swap.
+* Shift-mode setup on a layout of the current flow. Before 79d3198 the
+  flow SDC gave `scan_en` a port budget of 0 ps, and shift mode gives it
+  100 ps, so the flow repaired none of its paths into the clock gates that
+  missed by less than that. The layouts at 4432a61 pass shift setup
+  (+42.9 ps in revision A, +92.1 ps in revision B), but `make signoff`
+  from a clean checkout of 5abae2c, whose RTL lays out differently, ended
+  in `SIGNOFF FAIL` on two other machines on `icb:slack:setup/shift/SS`:
+  -1.4 ps, `scan_en` to `u_ring_node.u_wdata_gate.u_icg_clone2/SE`, 1 of
+  42,542 endpoints. That run was not repeated here. Since 79d3198 the flow
+  SDC gives `scan_en` the shift budget, and the constraint check fails
+  when either mode is looser than the flow at any endpoint. Revision A's
+  layout under it (`runs/layout-79d3198.rst`) has reached its detailed
+  route; its ECO, `signoff` and the own checks have not run on it, and
+  revision B has not been laid out on it.
 * Revision A's skew budget: one of 19,165 register clock pins,
   `u_regs.inbound_cfg[365]`, lies 0.9 ps beyond 40 ps from the mean at SS.
   `flow/post_cts.tcl` moves a leaf up the tree when at least three
