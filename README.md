@@ -204,20 +204,17 @@ Open:
   their inputs when the build folder is kept from one reservation to the
   next; the folder of the first build at 4432a61 was lost with its
   machine, during revision B's threshold swap.
-* Shift-mode setup on a layout of the current flow. Before 79d3198 the
-  flow SDC gave `scan_en` a port budget of 0 ps, and shift mode gives it
-  100 ps, so the flow repaired none of its paths into the clock gates that
-  missed by less than that. The layouts at 4432a61 pass shift setup
-  (+42.9 ps in revision A, +92.1 ps in revision B), but `make signoff`
-  from a clean checkout of 5abae2c, whose RTL lays out differently, ended
-  in `SIGNOFF FAIL` on two other machines on `icb:slack:setup/shift/SS`:
-  -1.4 ps, `scan_en` to `u_ring_node.u_wdata_gate.u_icg_clone2/SE`, 1 of
-  42,542 endpoints. That run was not repeated here. Since 79d3198 the flow
-  SDC gives `scan_en` the shift budget, and the constraint check fails
-  when either mode is looser than the flow at any endpoint. Revision A's
-  layout under it (`runs/layout-79d3198.rst`) has reached its detailed
-  route; its ECO, `signoff` and the own checks have not run on it, and
-  revision B has not been laid out on it.
+* Shift-mode setup on a layout of the current flow. The layouts at
+  4432a61 were built under a flow SDC that gave `scan_en` a port budget of
+  0 ps, where shift mode gives it 100 ps, and pass shift setup (+42.9 ps
+  in revision A, +92.1 ps in revision B). A layout of 5abae2c under that
+  SDC misses it by 1.4 ps (`icb:slack:setup/shift/SS`, `scan_en` to
+  `u_ring_node.u_wdata_gate.u_icg_clone2/SE`, 1 of 42,542 endpoints, by
+  `make signoff` from a clean checkout on two other machines; that run
+  was not repeated here). The current flow SDC gives `scan_en` the shift
+  budget. Revision A's layout under it (`runs/layout-79d3198.rst`) has
+  reached its detailed route; its ECO, `signoff` and the own checks have
+  not run on it, and revision B has not been laid out under it.
 * Revision A's skew budget: one of 19,165 register clock pins,
   `u_regs.inbound_cfg[365]`, lies 0.9 ps beyond 40 ps from the mean at SS.
   `flow/post_cts.tcl` moves a leaf up the tree when at least three
