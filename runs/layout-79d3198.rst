@@ -29,8 +29,10 @@ start                              20:56:46
                                                33.29%); repair: 99 buffers removed,
                                                21 inserted, 209 cells resized,
                                                setup +0.005 ps, hold +10.005 ps
-``route``                          running     iteration 0: 36,989 violations in
-                                               1 h 32 min, peak 34.6 GB
+``route``                          running     36,989 violations after iteration 0
+                                               (1 h 32 min), 4,995 after iteration 1
+                                               (2 h 20 min, peak 38.2 GB); iteration 2
+                                               running at 02:00
 ================================== =========== ======================================
 
 After the clock tree's repair the worst setup endpoint is the ``SE`` pin of
@@ -46,7 +48,10 @@ after global routing, for a repeat to compare.
 
 The detailed route had not ended when this record was written, so the
 ECO stage, ``signoff`` and the project's own checks have not run on this
-layout, and it gives no figure of shift-mode setup after routing.
+layout, and it gives no figure of shift-mode setup after routing. Its
+first two iterations took about 1.6 times as long as in the repeat at
+4432a61 (2 h 15 min for all five iterations there) for about the same
+counts (35,599 and 4,987 there); the machine is not the same.
 
 The constraint check of ``make check-constraints``
 (``flow/checks/flow_covers_modes.py``) ran on this run's placed database
