@@ -49,9 +49,10 @@ after global routing, for a repeat to compare.
 The detailed route had not ended when this record was written, so the
 ECO stage, ``signoff`` and the project's own checks have not run on this
 layout, and it gives no figure of shift-mode setup after routing. Its
-first two iterations took about 1.6 times as long as in the repeat at
-4432a61 (2 h 15 min for all five iterations there) for about the same
-counts (35,599 and 4,987 there); the machine is not the same.
+first two iterations took 3 h 52 min, where the repeat at 4432a61 took
+2 h 15 min for all five iterations, with about the same counts after the
+first two (35,599 and 4,987); the machine is not the same, and the cause
+of the difference was not looked into.
 
 The constraint check of ``make check-constraints``
 (``flow/checks/flow_covers_modes.py``) ran on this run's placed database
