@@ -29,10 +29,12 @@ start                              20:56:46
                                                33.29%); repair: 99 buffers removed,
                                                21 inserted, 209 cells resized,
                                                setup +0.005 ps, hold +10.005 ps
-``route``                          running     36,989 violations after iteration 0
+``route``                          stopped     36,989 violations after iteration 0
                                                (1 h 32 min), 4,995 after iteration 1
-                                               (2 h 20 min, peak 38.2 GB); iteration 2
-                                               running at 02:00
+                                               (2 h 20 min, peak 38.2 GB), 3,480 after
+                                               iteration 2 (about 1 h 50 min); stopped
+                                               with the machine in iteration 3, at
+                                               03:52, with no database written
 ================================== =========== ======================================
 
 After the clock tree's repair the worst setup endpoint is the ``SE`` pin of
@@ -46,9 +48,9 @@ SHA-1: ``2abbbf1df18a142d41be`` after detailed placement,
 ``e6b3754cc3be8cbce907`` after the clock tree and ``2f513eb946413ab501ec``
 after global routing, for a repeat to compare.
 
-The detailed route had not ended when this record was written, so the
-ECO stage, ``signoff`` and the project's own checks have not run on this
-layout, and it gives no figure of shift-mode setup after routing. Its
+The detailed route did not end, so the ECO stage, ``signoff`` and the
+project's own checks have not run on this layout, and it gives no figure
+of shift-mode setup after routing. Its
 first two iterations took 3 h 52 min, where the repeat at 4432a61 took
 2 h 15 min for all five iterations, with about the same counts after the
 first two (35,599 and 4,987); the machine is not the same, and the cause
@@ -66,3 +68,41 @@ flow SDC of 5abae2c it failed:
      max u_ring_node.u_wdata_gate.u_icg/SE: 600.22 ps in the mode, 700.22 ps in the flow (100.00 ps looser)
      max u_ring_node.u_resp_gate.u_icg/SE: 600.22 ps in the mode, 700.22 ps in the flow (100.00 ps looser)
      max u_ring_node.u_header_gate.u_icg/SE: 600.22 ps in the mode, 700.22 ps in the flow (100.00 ps looser)
+
+Second run, from an empty build folder
+--------------------------------------
+
+``make eco`` at the Makefile's defaults on a checkout of 696b1de, whose
+stage inputs are those of 79d3198 (the commits between change the bench,
+the checks, documents and run records only), with ``build/`` linked to a
+new, empty folder, on another machine of the same kind (15 cores, 47 GB),
+started at 04:32:59 with nothing else running beside it.
+
+================================== =========== ======================================
+Stage                              Ended       Result
+================================== =========== ======================================
+start                              04:32:59
+``netlist``, ``synth``             04:38:31
+``floorplan``                      04:40:59
+``globalplace``                    04:47:58
+``place``                          04:51:20
+``cts``                            05:00:40
+``globalroute``                    05:19:19    no overflow (M2 42.58%); repair: 99
+                                               buffers removed, 21 inserted, 209 cells
+                                               resized, 195 hold buffers
+``route``                          running     36,989 violations after iteration 0
+                                               (1 h 29 min), 4,995 after iteration 1
+                                               (2 h 16 min, peak 38.1 GB)
+================================== =========== ======================================
+
+The databases after detailed placement, the clock tree and global routing
+have the first run's SHA-1 prefixes (``2abbbf1df18a142d41be``,
+``e6b3754cc3be8cbce907``, ``2f513eb946413ab501ec``), and the router's
+counts after its first two iterations are the first run's, so the two
+runs are the same layout so far. With nothing beside it the stages took
+about as long as in the first run: the clock tree stage 9 min 16 s and
+global routing 18 min 39 s, against 4 min 59 s and 9 min 21 s in the
+repeat at 4432a61, and the router's first two iterations 3 h 45 min,
+where the repeat's whole route took 2 h 15 min. The route was in its
+third iteration when this record was written, so this run's ECO stage,
+``signoff`` and the own checks have not run either.

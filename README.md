@@ -199,8 +199,10 @@ Open:
 
 * Sign-off as the requirements define it. One `make signoff` from a clean
   checkout has not ended for either revision, so neither is signed off.
-  On 15 cores it takes about 8 h 45 min (see "Running it"), longer than
-  the machine is reserved at a time. The stages resume by the content of
+  On 15 cores it takes about 8 h 45 min by the runs at 4432a61 (see
+  "Running it"), and the stages ran about twice as long on the machines
+  of the runs at 79d3198; either is longer than the machine is reserved
+  at a time. The stages resume by the content of
   their inputs when the build folder is kept from one reservation to the
   next; the folder of the first build at 4432a61 was lost with its
   machine, during revision B's threshold swap.
@@ -212,9 +214,13 @@ Open:
   `u_ring_node.u_wdata_gate.u_icg_clone2/SE`, 1 of 42,542 endpoints, by
   `make signoff` from a clean checkout on two other machines; that run
   was not repeated here). The current flow SDC gives `scan_en` the shift
-  budget. Revision A's layout under it (`runs/layout-79d3198.rst`) has
-  reached its detailed route; its ECO, `signoff` and the own checks have
-  not run on it, and revision B has not been laid out under it.
+  budget. Revision A's layout under it (`runs/layout-79d3198.rst`) was
+  run twice from an empty build folder, on two machines, with the same
+  stage databases up to global routing and the same router counts; the
+  first run's detailed route was stopped in iteration 3, and the
+  second's had not ended when this was written. Its ECO, `signoff` and
+  the own checks have not run on it, and revision B has not been laid out
+  under it.
 * Revision A's skew budget: one of 19,165 register clock pins,
   `u_regs.inbound_cfg[365]`, lies 0.9 ps beyond 40 ps from the mean at SS.
   `flow/post_cts.tcl` moves a leaf up the tree when at least three
@@ -245,7 +251,10 @@ Open:
   2 h 34 min and 40.0 GB for revision A in the release run at 4432a61
   (2 h 16 min and 39.2 GB in its repeat, alone on the machine) and 3 h
   30 min and 40.4 GB for revision B in the first build (3 h 6 min in the
-  repeat), most of it in the first three iterations. Revision A's ECO keeps the wires of unchanged nets and takes
+  repeat), most of it in the first three iterations. On the machines of
+  the two runs at 79d3198 the stages took about twice as long, and the
+  router's first two iterations on revision A 3 h 45 min and 3 h 52 min
+  (`runs/layout-79d3198.rst`); the cause was not looked into. Revision A's ECO keeps the wires of unchanged nets and takes
   the clock tree's non-default rule off them for its routing
   (`runs/eco-keep-wires.rst`); when a pin has no access point
   (`DRT-1231`) it removes that net's wires as well and routes again, since
@@ -313,7 +322,11 @@ global stage (32 minutes); revision B's detailed route to its GDS 3 h
 machine; 3 h 12 min in the repeat, after its 17-minute global stage), its threshold
 swap 12 minutes and its sign-off run 31 minutes and own checks about 10
 (the repeat). `make signoff` thus takes about 8 h
-45 min in all.
+45 min in all. On the two machines of the layout runs at 79d3198 the
+clock tree and global route stages took about twice as long as in the
+repeat at 4432a61, and the detailed route's first two iterations
+3 h 45 min and 3 h 52 min, more than that repeat's whole route
+(`runs/layout-79d3198.rst`).
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
