@@ -67,7 +67,14 @@ proc report_electrical {label} {
   utl::info FLW 996 "ECO: [regexp -all -line {\(VIOLATED\)} $text] slew, capacitance and fanout violators $label"
 }
 report_electrical before
-repair_design -verbose
+# The repair aims 3% under each slew limit. The reroute below and sign-off's
+# extraction of its result move the slew of nets that the ECO does not touch
+# by a few picoseconds: on the layout of 79d3198, an AND4x1 driving twelve
+# clock-gate copies' ENA pins gave 316.7 and 318.8 ps on the extraction
+# before the ECO and 320.4 and 320.3 ps after it, against 320 ps. With the
+# 3% margin, the repair on that extraction buffers those two nets as well
+# (13 nets in place of 8).
+repair_design -slew_margin 3 -verbose
 report_electrical repaired
 
 # Loads still over the slew limit on the extraction
