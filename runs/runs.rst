@@ -35,9 +35,15 @@ stopped before its verdict (``runs/release-4432a61.rst``); the last
 two rows are ``signoff`` at d75d0af on the repeat's swapped revision B
 database and at 260a3c8 on its revision A ECO database (both ``SIGNOFF
 PASS``).
-The ``layout`` row of 79d3198 is revision A under the flow SDC that gives
-``scan_en`` the shift SDC's budget, at its global route
-(``runs/layout-79d3198.rst``). The ``revb global`` rows give slack on
+The ``layout`` rows of 79d3198 are revision A under the flow SDC that gives
+``scan_en`` the shift SDC's budget, at its global route and, in the third
+run of ``runs/layout-79d3198.rst``, its GDS (slack read by the ECO stage on
+sign-off's extraction before its repair); the ``ECO`` rows give slack
+after the ECO's repair, the ``sign-off`` row of 79d3198 is ``signoff`` at
+f2f9497 on that ECO database, stopped before its verdict with
+``electrical`` failed on three pins, and the rows of c9c6f8d are the ECO
+stage again on the same GDS with its slew repair 3% under the limit, and
+``signoff`` on its database. The ``revb global`` rows give slack on
 global-route parasitics after the repair there. The release row of 4432a61 is the run of the current RTL in
 ``runs/release-4432a61.rst``.
 
@@ -107,4 +113,9 @@ revb-vt     4432a61 repeat, swap       2.9      0        3.4       0        0
 sign-off    4432a61 revb-vt, sign-off  5.7      0        4.5       0        0      16,360
 sign-off    4432a61 repeat, sign-off   9.4      0        3.2       0        0      15,211
 layout      79d3198 global route       0.0      0        10.0      0
+layout      79d3198 GDS                -15.9    -95.3    2.7       0        0
+ECO         79d3198 ECO route          13.6     0        5.3       0        0
+sign-off    79d3198 ECO, sign-off stop 13.6     0        5.2       0        0
+ECO         c9c6f8d ECO route          13.6     0        5.3       0        0
+sign-off    c9c6f8d ECO, full sign-off 13.6     0        5.5       0        0      15,177
 =========== ======= ================== ======== ======== ========= ======== ====== ==========

@@ -13,50 +13,47 @@ configuration, the specification in `doc/` and the run records in `runs/`) and
 revision B, which adds interrupt coalescing in the same outline and pins, as
 patches in `eco/revb/` that `make revb-src` applies to a copy.
 
-![Layout of revision A on the current RTL, the flow's final database of the release run at 4432a61 before its ECO: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-4432a61.png)
+![Layout of revision A on the current RTL under the current flow, the flow's final database of the third run at 79d3198 before its ECO: cells by threshold voltage, macros blue in the upper and lower bands, pass-through fences red at the west and east edges](runs/layout-79d3198.png)
 
 ## Targets and results
 
 Every figure names the commit and run that produced it. The requirements
 sign the design off when one `make signoff` from a clean checkout ends in
 `SIGNOFF PASS` at every level and the project's own checks pass. Neither
-revision is signed off in that sense: no such run has ended. The layouts
-of both revisions at 4432a61 pass `signoff`, each in a run of its own, and
-each misses the plan's skew budget on one register clock pin by under
-1 ps (see "What is closed and what is open"). Those layouts were built
-under the flow SDC before 79d3198, which gave `scan_en` 0 ps of its port
-budget where shift mode gives it 100 ps; the current flow SDC makes a
-different layout, which has not been judged yet.
+revision is signed off in that sense: no such run has ended.
 
-The rows measured on the RTL and the bench are of the current RTL
-(4432a61; the transmitter's text changed at 1b686dd so that Icarus
-compiles it, and Yosys proves it equivalent to that of 4432a61).
+Revision A's layout rows are of its layout under the current flow, the
+third run of `runs/layout-79d3198.rst`: `make signoff` from an empty build
+folder with the stage inputs of 79d3198, whose flow SDC gives `scan_en`
+shift mode's 100 ps budget, through the flow's GDS (2 h 38 min of detailed
+routing, seven iterations), then the ECO stage of c9c6f8d on that GDS,
+which repairs slew 3% under the limit, `signoff` at c9c6f8d on its ECO
+database, which had passed 26 checks with none failed, and had not yet
+ended `rtl`, `goals`, `record`, `faults` and `levels` when this was
+written, so it has no verdict yet, and the project's own checks at
+c9c6f8d on the same database, which pass. The ECO stage of 79d3198 on the
+same GDS had left three clock-gate pins up to 0.4 ps over the slew limit,
+and `signoff` failed `electrical` on it. That `make signoff` run was
+stopped after revision A's layout, before revision B's, since revision B's
+detailed route (about 3 h) could not have ended within the machine's
+reservation.
 
-Revision A's layout rows are of the release run at 4432a61, `make signoff`
-on a clean clone from an empty build folder, which built its layout and ECO
-in 3 h 43 min and was stopped before revision B's detailed route; `signoff`
-at 9dce138 on its ECO database ended in `SIGNOFF PASS icb` (29 passed), once
-power had been recorded anew for the current workload
-(`runs/release-4432a61.rst`). The same layout was built again from an empty build folder at
-4432a61 on a new machine, and every stage repeated the first build's
-figures, to the router's violation count in each iteration and the ECO's
-slack, and `signoff` at 260a3c8 on its ECO database ended in `SIGNOFF
-PASS icb` (29 passed) with the same figures. Of the project's own checks on
-that database, the scan shift and reset simulations pass, and the targets
-check misses the plan's skew budget on one register clock pin by 0.9 ps.
-
-Revision B's layout rows are of its layout in that repeat, on revision A's
-ECO database: its global stage and detailed route at 4432a61, its
-threshold swap with the script of 4f8f404, and `signoff` at d75d0af on
-the swapped database, which ended in `SIGNOFF PASS icb_revb` (29 passed),
-with the own checks at 260a3c8 (`runs/release-4432a61.rst`, "Both
-revisions' sign-off on the repeat's databases"). Release 1.0 is not
-marked.
+Revision B's rows are of its last finished layout, in the repeat at
+4432a61 (`runs/release-4432a61.rst`, "Both revisions' sign-off on the
+repeat's databases"): built on revision A's ECO database of 4432a61,
+which was laid out under the flow SDC before 79d3198 (0 ps of `scan_en`'s
+port budget), its threshold swap with the script of 4f8f404, and `signoff`
+at d75d0af on the swapped database, which ended in `SIGNOFF PASS icb_revb`
+(29 passed), with the own checks at 260a3c8. Revision B has not been laid
+out under the current flow SDC or on revision A's current layout, so it is
+unjudged under the current flow. Revision A's layout of record before this
+one, of 4432a61 under the old flow SDC, is in `runs/release-4432a61.rst`.
+Release 1.0 is not marked.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | +9.4 ps, write combiner `resolve_same` to `line_words_full[44]`; +158.8 ps at TT, +233.3 ps at FF; shift mode +42.9 ps at SS (`scan_en` into a `ring_clk` clock gate, at its 100 ps budget) | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
-| Hold at FF, 8 ps uncertainty | 0 ps | +3.2 ps worst, functional and shift mode (shift under the constraints that hold the scan flops' `SE` pins); +14.8 ps at SS | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
+| `core_clk` setup at SS (5% OCV, 30 ps uncertainty) | 0 ps | +13.6 ps, write combiner `resolve[27]` to the `ENA` of the clock-gate copy `u_spare_gate.u_icg_clone15`; +163.6 ps at TT, +240.6 ps at FF; shift mode +119.3 ps at SS (`scan_en` into a `ring_clk` clock gate, at its 100 ps budget) | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
+| Hold at FF, 8 ps uncertainty | 0 ps | +5.5 ps worst, functional and shift mode (shift under the constraints that hold the scan flops' `SE` pins); +14.9 ps at TT, +21.0 ps at SS | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
 | Writes out, cycles per 64-byte line at an 88-cycle lane round trip, peer at its 24-cycle budget, timed at the pins | 5.0 | 5.000 for 1,500 lines alone and 5.000 beside writes in (5.080 alone on the RTL before 77bdf63) | 4432a61, `make function` (`signoff --only lock,design,bench,coverage,mutants`, bench run `workload`) | met |
 | Credit loop alone at the pins, peer buffer of one write | 14 + 2n + d cycles a write, lanes of n cycles, peer delay of d | 14.00 at n = d = 0, 44.00 at n = d = 10 (16 and 46 before 77bdf63) | 4432a61, same run (bench run `credits`) | met |
 | Writes out at an 89-cycle round trip, peer freeing after 20 cycles: full lines, beside writes in, partial lines | 5.0, 5.0, 6.0 | 5.000, 5.000, 6.000 | 4432a61, same run (bench run `credits`) | met |
@@ -66,7 +63,7 @@ marked.
 | Reads, cycles per line at a tag life just under 320 cycles (284-cycle lane round trip) | 5.0 | 4.94 | 4432a61, same run | met |
 | Ack latency, last lane word in to ack out | 12 cycles | 9 | 4432a61, same run (bench run `ack_latency`) | met |
 | Bench runs on the RTL | all pass | 12 of 12 | 4432a61, same run; again 12 of 12 at f793392, with the inbound writes whose B is SLVERR in `peer_reset` (CI on a clean clone) | met |
-| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
+| Bench on the synthesised and final netlists (gatesim) | all pass | 24 of 24 | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
 | Coverage | 90% of lines and branches | 99.77% of lines, 99.32% of branches | 4432a61, same run; the same at f793392 (CI) | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | 4432a61, same run; the same at f793392 (CI) | met |
 | Revision B on the RTL: bench runs, coverage, mutants | as revision A | 12 of 12; 99.77% of lines, 99.33% of branches; 27 of 30, and 20 of 20 in control | 4432a61, `signoff/icb_revb.toml`, same checks | met |
@@ -81,19 +78,19 @@ marked.
 | Revision B scan shift, reset simulation | all chains; no unknown | 8 of 8 chains, 6,156 cycles; PASS | repeat at 4432a61, `make scan-sim-revb` and `make reset-sim-revb` at 260a3c8 (`runs/release-4432a61.rst`) | met |
 | Sign-off verdict, revision B | `SIGNOFF PASS` | `SIGNOFF PASS icb_revb: 29 passed` (`--record` wrote its figures in place of those of the layout of 00e972f) | repeat at 4432a61, `signoff` at d75d0af on its `revb-vt` database (`runs/release-4432a61.rst`) | met |
 | Clock gates ahead of their registers | bounded (no figure in the plan) | about 85 ps on average with the gates copied by sink cluster, against about 220 ps in run 8173b33 | trial C on the placement of 8173b33, `runs/tree-8173b33.rst` | figure |
-| Cells of the scan netlist | about 48,000 planned, at most 96,000 | 81,797 on the current RTL (80,519 on the frozen RTL of 4f1cc07; 82,015 at the first freeze, 53af2ef) | release run at 4432a61, its floorplan stage | over the plan, under the ceiling |
-| Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the current RTL's scan netlist 51.86% (12,994 and 5,998 um2 on 36,621 um2); 57.9% in the ECO database (15,211 um2 of cells) | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | met; outline frozen |
-| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | met |
-| SLVT share of cells | at most 32% | 5.2% (4,948 of 95,783 cells; LVT 31,913, RVT 58,922) | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | met |
-| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (five iterations, 2 h 34 min) and in the ECO, which kept the wires of 96,176 nets and routed 144 (four iterations); `routing`, `lvs` and `drc` pass | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
-| Revision A's ECO stage time, its unchanged wires kept | under 40 minutes | 37 min 19 s, with one detailed route of 23 min that converged in four iterations (511, 3, 2, 0); 48 min 30 s on the layout of 69fb876, whose first route stopped on `DRT-1231` | release run at 4432a61 (`runs/release-4432a61.rst`) | met |
-| Static IR drop | 3% per rail | 1.08% on VDD and 1.18% on VSS with sign-off's macro power; estimates, with macro power from placeholder views | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | none over (worst slew 319 ps against 320 at SS, on a combiner clock gate's `SE`) | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
-| Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 31.2 ps worst; port registers within 35.0 ps at SS, none of 2,400 over | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
-| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 350.7 to 418.2 ps at SS around 391.6 ps, one of 19,165 pins 40.9 ps early (0.9 ps over): `u_regs.inbound_cfg[365]`, on a leaf of west pass-through stage registers that the clock tree stage taps one level up on purpose (traced at ad3e767); 200.4 to 238.3 ps at FF around 218.9 ps, none over (extracted); `ring_clk` 150.5 to 165.3 ps at SS, none over | release run at 4432a61, `make check-targets` on its ECO database (`runs/release-4432a61.rst`) | missed by 0.9 ps on one pin |
-| Power on the bench's workload | none set | 151.4 mW (145.83 mW at 79b35c6, with the shorter workload before faee0db); an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | figure |
-| Sign-off verdict, revision A | `SIGNOFF PASS` | `SIGNOFF PASS icb: 29 passed` (first run on the same database: `SIGNOFF FAIL` on `record`, power 151.45 against 145.83 mW recorded); again `SIGNOFF PASS icb: 29 passed`, `record` 19 of 19, on the repeat's ECO database | 9dce138, `signoff` on the ECO database of the release run at 4432a61; 260a3c8, `signoff` on the repeat's (`runs/release-4432a61.rst`) | met |
-| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`) | met |
+| Cells of the scan netlist | about 48,000 planned, at most 96,000 | 81,782 on the current RTL under the current flow SDC (81,797 under the flow SDC before 79d3198; 80,519 on the frozen RTL of 4f1cc07; 82,015 at the first freeze, 53af2ef) | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, its floorplan stage (`runs/layout-79d3198.rst`) | over the plan, under the ceiling |
+| Utilization (scan netlist and macros over the core) | 52% at freeze, outline fixed since | outline 51.99% for the 13,040 um2 it was sized for; the current scan netlist 51.84% (12,988 and 5,998 um2 on 36,621 um2); 57.8% in the ECO database (15,177 um2 of cells) | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `make check-targets` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met; outline frozen |
+| Aspect ratio | about 2:1 | die 277.776 x 138.240 um, 2.01:1 | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `make check-targets` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
+| SLVT share of cells | at most 32% | 6.6% (6,350 of 95,530 cells; LVT 32,019, RVT 57,161) | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `make check-targets` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
+| Routing (router check, LVS trace, DRC deck) | no violation | router converged to no violation in the flow (seven iterations, 2 h 38 min) and in the ECO, which kept the wires of 95,936 nets and routed 152 (four iterations, in its second attempt after `DRT-1231`); `routing`, `lvs` and `drc` pass | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
+| Revision A's ECO stage time, its unchanged wires kept | under 40 minutes | 44 min 50 s: the repair 4 min, a first detailed route that stopped on `DRT-1231` (pin `u_inbound.s1_hits[1]$_DFF_P_/SE`) and a second that converged in four iterations (664, 26, 16, 0); 43 min 23 s for the ECO of 79d3198 on the same GDS, also with two routes; 37 min 19 s with one route at 4432a61 | third run of the layout at 79d3198 with the ECO stage of c9c6f8d (`runs/layout-79d3198.rst`) | missed by 4 min 50 s |
+| Static IR drop | 3% per rail | 1.21% on VDD and 1.18% on VSS with sign-off's macro power; estimates, with macro power from placeholder views | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | none over (worst slew 306.8 ps against 320 at SS, on a receive buffer clock gate's `ENA`); the ECO stage of 79d3198 had left three clock-gate `ENA` pins at up to 320.4 ps | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
+| Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 31.2 ps worst; port registers within 35.0 ps at SS, none of 2,400 over | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`); on the current layout `clocks` passes (16 of 16), its figures not read yet | met |
+| Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 356.9 to 416.5 ps at SS around 387.7 ps, none of 19,165 pins beyond 40 ps; 197.7 to 243.8 ps at FF around 216.5 ps (extracted); `ring_clk` 152.4 to 166.7 ps at SS, none over (at 4432a61 one pin, `u_regs.inbound_cfg[365]`, lay 0.9 ps beyond) | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `make check-targets` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
+| Power on the bench's workload | none set | 151.4 mW (145.83 mW at 79b35c6, with the shorter workload before faee0db); an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`); on the current layout `power` passes, its figure not read yet | figure |
+| Sign-off verdict, revision A | `SIGNOFF PASS` | none yet on the current layout: 26 checks pass and none fails, with `rtl`, `goals`, `record`, `faults` and `levels` not ended when this was written; on the ECO database of 79d3198 `electrical` failed (3 pins at up to 320.4 ps); the layout of 4432a61 under the flow SDC before 79d3198 ended in `SIGNOFF PASS icb: 29 passed` at 9dce138 and again at 260a3c8 (`runs/release-4432a61.rst`) | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | open: no verdict yet |
+| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass, but `rtl`, which had not ended when this was written | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met but `rtl`, not ended |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
 ## RTL freeze
@@ -163,22 +160,23 @@ Closed:
   reset-sim`) and the targets that `signoff` does not measure (`make
   check-targets`, with the plan's 40 ps skew budget, naming each pin beyond
   it). Each was seen to fail on a bad input.
-* Revision A's layout at 4432a61: the release run at 4432a61 built
-  it from an empty build folder (setup +9.4 ps at SS, hold +3.2 ps at FF,
-  shift setup +42.9 ps, IR drop 1.08% and 1.18%), and `signoff` at 9dce138
-  on its ECO database ends in `SIGNOFF PASS icb` (29 passed), with the scan
-  shift and reset simulations passing on it (`runs/release-4432a61.rst`).
-  The same layout was built again from an empty build folder on a new
-  machine, and every stage repeated the first build's figures
-  (`runs/release-4432a61.rst`, "Repeat from an empty build folder");
-  `signoff` at 260a3c8 on that repeat's ECO database ends in `SIGNOFF
-  PASS icb` as well.
-* Revision A's hand-off views: `make views-icb` wrote its 13 files for the
-  ECO database of the repeat at 4432a61, each corner in a session of its
-  own. Their timing reports read functional setup and hold of +9.4 and
-  +14.8 ps at the slow corner and +233.3 and +3.2 ps at the fast one, and
-  shift setup and hold of +42.9 and +14.8 ps and +382.6 and +3.2 ps
-  (`runs/release-4432a61.rst`).
+* Revision A's layout under the current flow SDC: the third run of
+  `runs/layout-79d3198.rst` built it from an empty build folder through
+  the flow's GDS, and the ECO stage of c9c6f8d repaired it on sign-off's
+  extraction (setup +13.6 ps at SS, hold +5.5 ps at FF, shift setup
+  +119.3 ps); `signoff` at c9c6f8d on that ECO database passed 26 checks
+  with none failed (five had not ended when this was written, so there
+  is no verdict yet), and the scan shift simulation (8 of 8 chains, 5,580
+  cycles), the reset simulation and the targets check pass on it. Its
+  earlier layout, at 4432a61 under the flow SDC before 79d3198, passed
+  `signoff` at 9dce138 and again, built a second time from an empty build
+  folder, at 260a3c8 (`runs/release-4432a61.rst`).
+* Revision A's hand-off views: `make views-icb` at c9c6f8d wrote its 13
+  files for the ECO database of its layout under the current flow, each
+  corner in an OpenROAD run of its own. Their timing reports read functional
+  setup and hold of +13.6 and +21.0 ps at the slow corner and +240.6 and
+  +5.5 ps at the fast one, and shift setup and hold of +119.3 and +21.0 ps
+  and +415.1 and +5.5 ps (`runs/layout-79d3198.rst`).
 * Revision B's layout at 4432a61, in the repeat at 4432a61 on
   revision A's ECO database: every wire removed and routed again to no
   violation in nine iterations (186 min), the threshold swap of 87 cells
@@ -188,49 +186,48 @@ Closed:
   1.08% and 1.18%), with the scan shift and reset simulations passing on
   it (`runs/release-4432a61.rst`).
 * Revision B's hand-off views: `make views-revb` wrote its 13 files for
-  that database, each corner in a session of its own; functional setup and
+  that database, each corner in an OpenROAD run of its own; functional setup and
   hold +5.7 and +17.7 ps at the slow corner and +194.0 and +4.5 ps at the
   fast one, shift +92.1 and +17.7 ps and +420.2 and +4.5 ps.
-* CI on a clean clone of f793392 with an empty HOME: `ci: 5 passed, 0
-  failed` in 14 min on 15 cores, beside a layout run's placement and
-  clock tree stages.
+* CI on a clean clone of c9c6f8d, with the pending list of the commit
+  after it, and an empty HOME: `ci: 5 passed, 0
+  failed` in 16 min on 15 cores (03:48 to 04:04), beside a sign-off run
+  and the hand-off views.
 
 Open:
 
 * Sign-off as the requirements define it. One `make signoff` from a clean
   checkout has not ended for either revision, so neither is signed off.
   On 15 cores it takes about 8 h 45 min by the runs at 4432a61 (see
-  "Running it"), and the stages ran about twice as long on the machines
-  of the runs at 79d3198; either is longer than the machine is reserved
-  at a time. The stages resume by the content of
-  their inputs when the build folder is kept from one reservation to the
-  next; the folder of the first build at 4432a61 was lost with its
-  machine, during revision B's threshold swap.
-* Shift-mode setup on a layout of the current flow. The layouts at
-  4432a61 were built under a flow SDC that gave `scan_en` a port budget of
-  0 ps, where shift mode gives it 100 ps, and pass shift setup (+42.9 ps
-  in revision A, +92.1 ps in revision B). A layout of 5abae2c under that
-  SDC misses it by 1.4 ps (`icb:slack:setup/shift/SS`, `scan_en` to
+  "Running it"), longer than the machine is reserved at a time, and on
+  the machines of the first two runs at 79d3198 the stages ran about
+  twice as long. The stages resume by the content of their inputs when
+  the build folder is kept from one reservation to the next.
+* Shift-mode setup of revision B under the current flow. Revision A's
+  layout under the current flow SDC, which gives `scan_en` shift mode's
+  100 ps budget, passes shift setup by +119.3 ps at SS
+  (`runs/layout-79d3198.rst`); a layout of 5abae2c under the flow SDC
+  before it had missed by 1.4 ps (`icb:slack:setup/shift/SS`, `scan_en` to
   `u_ring_node.u_wdata_gate.u_icg_clone2/SE`, 1 of 42,542 endpoints, by
   `make signoff` from a clean checkout on two other machines; that run
-  was not repeated here). The current flow SDC gives `scan_en` the shift
-  budget. Revision A's layout under it (`runs/layout-79d3198.rst`) was
-  run twice from an empty build folder, on two machines, with the same
-  stage databases up to global routing and the same router counts; the
-  first run's detailed route was stopped in iteration 3, and the
-  second's had not ended when this was written. Its ECO, `signoff` and
-  the own checks have not run on it, and revision B has not been laid out
-  under it.
-* Revision A's skew budget: one of 19,165 register clock pins,
-  `u_regs.inbound_cfg[365]`, lies 0.9 ps beyond 40 ps from the mean at SS.
-  `flow/post_cts.tcl` moves a leaf up the tree when at least three
-  quarters of its registers are west pass-through stage registers, which
-  are clocked early on purpose, and moves the leaf's other registers with
-  them; this is the one other register on such a leaf. The rule is
-  unchanged, since revision B is built on this layout.
-* Revision B's skew budget: the same pin, `u_regs.inbound_cfg[365]`,
-  lies 40.6 ps before the mean at SS (0.6 ps over), on the same leaf; no
-  other of its 19,880 register clock pins is beyond 40 ps.
+  was not repeated here). Revision B's last finished layout, of 4432a61
+  under the old flow SDC, passes it by +92.1 ps; revision B has not been
+  laid out on revision A's current layout, so its shift setup under the
+  current flow is unjudged.
+* Revision A's ECO stage time: 44 min 50 s against the target of 40
+  minutes, because its first detailed route stopped on `DRT-1231` (a pin
+  with no access point, `u_inbound.s1_hits[1]$_DFF_P_/SE`, on a net that
+  the ECO did not change) and the stage removed that net's wires and
+  routed again from the same database; the second route took 20 minutes.
+  The cause of `DRT-1231` on a pin whose wires were kept was not found.
+* Revision B's skew budget, in its layout of 4432a61:
+  `u_regs.inbound_cfg[365]` lies 40.6 ps before the mean at SS (0.6 ps
+  over), the one other register on a leaf that `flow/post_cts.tcl` moves
+  up the tree because at least three quarters of its registers are west
+  pass-through stage registers, which are clocked early on purpose; no
+  other of its 19,880 register clock pins is beyond 40 ps. The same pin
+  lay 0.9 ps beyond in revision A's layout of 4432a61; in revision A's
+  current layout no pin is beyond 40 ps.
 * Three mutants survive every test, the same in both revisions' draws
   (numbers 7, 17 and 20: a reset held off in `u_regs.access_done`, a clock inverted at
   the clock gate of inbound read entry 4, and a read enable held on at one
@@ -251,10 +248,14 @@ Open:
   2 h 34 min and 40.0 GB for revision A in the release run at 4432a61
   (2 h 16 min and 39.2 GB in its repeat, alone on the machine) and 3 h
   30 min and 40.4 GB for revision B in the first build (3 h 6 min in the
-  repeat), most of it in the first three iterations. On the machines of
-  the two runs at 79d3198 the stages took about twice as long, and the
-  router's first two iterations on revision A 3 h 45 min and 3 h 52 min
-  (`runs/layout-79d3198.rst`); the cause was not looked into. Revision A's ECO keeps the wires of unchanged nets and takes
+  repeat), most of it in the first three iterations. Revision A under the
+  current flow SDC took 2 h 38 min and 38.9 GB in seven iterations, alone
+  on a machine of the same speed as the repeat's (the third run of
+  `runs/layout-79d3198.rst`). On the machines of the first two runs at
+  79d3198 the stages took about twice as long, and the router's first two
+  iterations 3 h 45 min and 3 h 52 min, against 1 h 36 min in the third
+  run, with the same counts; the cause was not looked into. Revision A's
+  ECO keeps the wires of unchanged nets and takes
   the clock tree's non-default rule off them for its routing
   (`runs/eco-keep-wires.rst`); when a pin has no access point
   (`DRT-1231`) it removes that net's wires as well and routes again, since
@@ -322,11 +323,13 @@ global stage (32 minutes); revision B's detailed route to its GDS 3 h
 machine; 3 h 12 min in the repeat, after its 17-minute global stage), its threshold
 swap 12 minutes and its sign-off run 31 minutes and own checks about 10
 (the repeat). `make signoff` thus takes about 8 h
-45 min in all. On the two machines of the layout runs at 79d3198 the
-clock tree and global route stages took about twice as long as in the
-repeat at 4432a61, and the detailed route's first two iterations
-3 h 45 min and 3 h 52 min, more than that repeat's whole route
-(`runs/layout-79d3198.rst`).
+45 min in all. Revision A under the current flow SDC (the third run of
+`runs/layout-79d3198.rst`) took 3 h 10 min 30 s from the RTL to the flow's
+GDS, with 2 h 38 min of detailed routing, and its ECO stage 44 min 50 s.
+On the machines of the first two layout runs at 79d3198 the clock tree
+and global route stages took about twice as long as in the repeat at
+4432a61, and the detailed route's first two iterations 3 h 45 min and
+3 h 52 min, more than that repeat's whole route.
 
 Revision B: `make revb-src` writes the patched sources to `build/revb/src`,
 and `make revb-bench` runs sign-off's function checks on them with
