@@ -234,15 +234,11 @@ figure that counts, below.
 
 ``signoff`` at c9c6f8d on this ECO database (``make signoff-run``, from
 03:27:24, alone but for the own checks, the views and CI on a clean clone
-of c9c6f8d beside it) had passed 26 checks with none failed when this
-record was written (04:11): ``lock``, ``size``, ``placement``,
-``structure``, ``grid``, ``design``, ``bench``, ``crossings``, ``equiv``,
-``coverage``, ``macros``, ``parasitics``, ``electrical`` (13 of 13),
-``slack`` (42 of 42), ``corners``, ``lvs``, ``gatesim`` (24 of 24),
-``power``, ``drc``, ``mutants``, ``ir``, ``routing``, ``exceptions``,
-``constrained``, ``clocks`` and ``sdc``, with ``frozen``, ``rebuilt`` and
-``antenna`` not applicable. ``rtl``, ``goals``, ``record``, ``faults`` and
-``levels`` had not ended, so the run has no verdict here. Its reports read:
+of c9c6f8d beside it) ended at 04:14 in ``SIGNOFF PASS icb: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``, with
+``electrical`` 13 of 13, ``slack`` 42 of 42, ``gatesim`` 24 of 24 and
+``record`` 19 of 19 (power 151.32 mW, cell area 15,177 um2, wire length
+791,140 um). Its reports read:
 
 ============ ============= ============ ============
 Mode         Corner        Setup (ps)   Hold (ps)

@@ -28,10 +28,8 @@ folder with the stage inputs of 79d3198, whose flow SDC gives `scan_en`
 shift mode's 100 ps budget, through the flow's GDS (2 h 38 min of detailed
 routing, seven iterations), then the ECO stage of c9c6f8d on that GDS,
 which repairs slew 3% under the limit, `signoff` at c9c6f8d on its ECO
-database, which had passed 26 checks with none failed, and had not yet
-ended `rtl`, `goals`, `record`, `faults` and `levels` when this was
-written, so it has no verdict yet, and the project's own checks at
-c9c6f8d on the same database, which pass. The ECO stage of 79d3198 on the
+database, which ended in `SIGNOFF PASS icb: 29 passed`, and the
+project's own checks at c9c6f8d on the same database, which pass. The ECO stage of 79d3198 on the
 same GDS had left three clock-gate pins up to 0.4 ps over the slew limit,
 and `signoff` failed `electrical` on it. That `make signoff` run was
 stopped after revision A's layout, before revision B's, since revision B's
@@ -86,11 +84,11 @@ Release 1.0 is not marked.
 | Revision A's ECO stage time, its unchanged wires kept | under 40 minutes | 44 min 50 s: the repair 4 min, a first detailed route that stopped on `DRT-1231` (pin `u_inbound.s1_hits[1]$_DFF_P_/SE`) and a second that converged in four iterations (664, 26, 16, 0); 43 min 23 s for the ECO of 79d3198 on the same GDS, also with two routes; 37 min 19 s with one route at 4432a61 | third run of the layout at 79d3198 with the ECO stage of c9c6f8d (`runs/layout-79d3198.rst`) | missed by 4 min 50 s |
 | Static IR drop | 3% per rail | 1.21% on VDD and 1.18% on VSS with sign-off's macro power; estimates, with macro power from placeholder views | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | none over (worst slew 306.8 ps against 320 at SS, on a receive buffer clock gate's `ENA`); the ECO stage of 79d3198 had left three clock-gate `ENA` pins at up to 320.4 ps | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
-| Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 31.2 ps worst; port registers within 35.0 ps at SS, none of 2,400 over | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`); on the current layout `clocks` passes (16 of 16), its figures not read yet | met |
+| Clock-pin slew at TT, port registers within 50 ps of the mean | 60 ps, 50 ps | 31.2 ps worst; port registers within 35.0 ps at SS, none of 2,400 over | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`); on the current layout `clocks` passes (16 of 16), its figures not read | met |
 | Register clock arrivals within 40 ps of their mean (the plan's skew budget) | 40 ps at SS and FF | `core_clk` 356.9 to 416.5 ps at SS around 387.7 ps, none of 19,165 pins beyond 40 ps; 197.7 to 243.8 ps at FF around 216.5 ps (extracted); `ring_clk` 152.4 to 166.7 ps at SS, none over (at 4432a61 one pin, `u_regs.inbound_cfg[365]`, lay 0.9 ps beyond) | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `make check-targets` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
-| Power on the bench's workload | none set | 151.4 mW (145.83 mW at 79b35c6, with the shorter workload before faee0db); an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | release run at 4432a61, `signoff` on its ECO database (`runs/release-4432a61.rst`); on the current layout `power` passes, its figure not read yet | figure |
-| Sign-off verdict, revision A | `SIGNOFF PASS` | none yet on the current layout: 26 checks pass and none fails, with `rtl`, `goals`, `record`, `faults` and `levels` not ended when this was written; on the ECO database of 79d3198 `electrical` failed (3 pins at up to 320.4 ps); the layout of 4432a61 under the flow SDC before 79d3198 ended in `SIGNOFF PASS icb: 29 passed` at 9dce138 and again at 260a3c8 (`runs/release-4432a61.rst`) | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | open: no verdict yet |
-| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass, but `rtl`, which had not ended when this was written | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met but `rtl`, not ended |
+| Power on the bench's workload | none set | 151.3 mW (151.4 mW on the layout of 4432a61); an estimate, with each macro at its placeholder Liberty's power plus the specification's figure | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | figure |
+| Sign-off verdict, revision A | `SIGNOFF PASS` | `SIGNOFF PASS icb: 29 passed` (`record` 19 of 19); on the ECO database of 79d3198 `electrical` failed (3 pins at up to 320.4 ps); the layout of 4432a61 under the flow SDC before 79d3198 ended in `SIGNOFF PASS icb: 29 passed` at 9dce138 and again at 260a3c8 (`runs/release-4432a61.rst`) | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
+| Size, structure, equivalence (equiv, rtl), crossings, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, coverage, mutants in `signoff` | pass | pass | third run of the layout at 79d3198 with the ECO stage of c9c6f8d, `signoff` at c9c6f8d on its ECO database (`runs/layout-79d3198.rst`) | met |
 | Antennas | no violation | not judged: the kit has no antenna rules (`signoff` N/A) | 8173b33, same run | not applicable |
 
 ## RTL freeze
@@ -164,10 +162,9 @@ Closed:
   `runs/layout-79d3198.rst` built it from an empty build folder through
   the flow's GDS, and the ECO stage of c9c6f8d repaired it on sign-off's
   extraction (setup +13.6 ps at SS, hold +5.5 ps at FF, shift setup
-  +119.3 ps); `signoff` at c9c6f8d on that ECO database passed 26 checks
-  with none failed (five had not ended when this was written, so there
-  is no verdict yet), and the scan shift simulation (8 of 8 chains, 5,580
-  cycles), the reset simulation and the targets check pass on it. Its
+  +119.3 ps); `signoff` at c9c6f8d on that ECO database ends in `SIGNOFF
+  PASS icb` (29 passed), and the scan shift simulation (8 of 8 chains,
+  5,580 cycles), the reset simulation and the targets check pass on it. Its
   earlier layout, at 4432a61 under the flow SDC before 79d3198, passed
   `signoff` at 9dce138 and again, built a second time from an empty build
   folder, at 260a3c8 (`runs/release-4432a61.rst`).
