@@ -213,10 +213,10 @@ Open:
   current flow is unjudged.
 * Revision A's ECO stage time: 44 min 50 s against the target of 40
   minutes, because its first detailed route stopped on `DRT-1231` (a pin
-  with no access point, `u_inbound.s1_hits[1]$_DFF_P_/SE`, on a net that
-  the ECO did not change) and the stage removed that net's wires and
-  routed again from the same database; the second route took 20 minutes.
-  The cause of `DRT-1231` on a pin whose wires were kept was not found.
+  with no access point, `u_inbound.s1_hits[1]$_DFF_P_/SE`, on `net14720`)
+  and the stage removed that net's wires and routed again from the same
+  database; the second route took 20 minutes. The cause of `DRT-1231`
+  there was not looked into.
 * Revision B's skew budget, in its layout of 4432a61:
   `u_regs.inbound_cfg[365]` lies 40.6 ps before the mean at SS (0.6 ps
   over), the one other register on a leaf that `flow/post_cts.tcl` moves
